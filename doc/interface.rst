@@ -1,0 +1,606 @@
+Cording-SCC interface
+=====================
+
+This is the behaviour of ``cording_scc`` as seen at its ports and registers.
+It is complete enough to verify the block from. Numbers that a testbench
+needs are stated here once. Clocks and resets come first, then each port
+group in the order of the data flow, then the registers.
+
+Conventions
+-----------
+
+An edge is a rising edge of ``clk`` unless ``reg_clk`` is named. "Sampled
+at edge n" means the input is registered at its pin at edge n. Every input
+is registered at its pin and every output is driven by a register at its
+pin, so no combinational path crosses the block.
+
+An E1 is one of 63 tributaries, numbered 0 to 62. An interval is 1 ms and
+holds 8 frames. A frame of one E1 is 256 bits, carried as four 64-bit
+words (quarters 0 to 3). A group is one 16 kb/s subchannel: 2 bits of each
+frame, 16 bits of each interval. Group g (0 to 127) lies in quarter g/32,
+at bits 2(g mod 32)+1 to 2(g mod 32) of that quarter's word. Written as a
+256-bit frame line {quarter 3, quarter 2, quarter 1, quarter 0}, group g
+is at bits 2g+1:2g.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+   * - ``clk``
+     - 86.016 MHz
+     - 11.625 ns
+     - core clock, 42 times the E1 rate
+   * - ``reg_clk``
+     - 43.008 MHz
+     - 23.25 ns
+     - synchronous to ``clk``, its rising edge on every second ``clk`` rising edge
+
+There is no asynchronous input. Every crossing between ``clk`` and
+``reg_clk`` is a timed single-cycle path, and the block has no
+synchronizer. In scan shift both clock pins carry the same 20 MHz clock
+in phase.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Both are active low and synchronous to their own clock, and each is
+registered at its pin before it is distributed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Kept
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - receive halves and word counts, drain and packer, rebuild and its
+       sequence table, jitter pointers and started flags, playout pipeline,
+       event counters, the ``clk`` side of the index-table handshake
+     - SRAM contents (index tables, interval and jitter buffers), all
+       registers of the ``reg_clk`` domain
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles (16 ``clk`` cycles)
+     - every register to its reset value, the AXI4-Lite slave, a pending
+       index-table access
+     - everything in the ``clk`` domain
+
+While ``rst_n`` is low, ``m_axis_tvalid``, ``s_axis_tready`` and
+``tdm_pl_valid`` are low, receive words and playout requests are ignored,
+and AXI4-Lite accesses to the index tables wait. Other AXI4-Lite accesses
+proceed, and the event counters read zero.
+
+While ``reg_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the
+``clk`` domain sees every register at its reset value. Because ``CTRL``
+then reads zero, ``reg_rst_n`` alone stops the drain from the next interval
+end and discards inbound packets from the next header on (see ``CTRL``).
+
+The first access after a reset is accepted in the first cycle after the
+reset's last low cycle has been sampled at the pin, plus one cycle for the
+distribution register. A testbench can rely on an access presented two
+``clk`` cycles after ``rst_n`` rises (two ``reg_clk`` cycles after
+``reg_rst_n`` rises) being accepted.
+
+After ``rst_n``:
+
+- the first ``tdm_rx_ivl`` only swaps the interval halves and starts no
+  drain, because the half before it was only partly written;
+- the packer sends one marker packet before any other (see Outbound
+  packets);
+- inbound words are discarded up to and including the first word with
+  ``s_axis_tlast`` set;
+- every E1's expected sequence number is unknown, its jitter count is 0,
+  its read slot 0 and its started flag clear.
+
+Receive port (``tdm_rx_``)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``tdm_rx_valid``
+     - 1
+     - in
+     - a word is present
+   * - ``tdm_rx_e1``
+     - 6
+     - in
+     - E1 number of the word
+   * - ``tdm_rx_widx``
+     - 5
+     - in
+     - word index {frame[2:0], quarter[1:0]}
+   * - ``tdm_rx_data``
+     - 64
+     - in
+     - the word: eight timeslots of one quarter frame
+   * - ``tdm_rx_ivl``
+     - 1
+     - in
+     - interval end strobe, one cycle
+
+There is no backpressure. A word is taken in every cycle that
+``tdm_rx_valid`` is high. It is written to the interval buffer of the
+current write half, at E1 ``tdm_rx_e1``, frame ``widx[4:2]`` and quarter
+``widx[1:0]``. A word for E1 63 is ignored. A later word for the same E1
+and index overwrites the earlier one. Words are ignored while ``rst_n`` is
+low or ``mbist_en`` is high.
+
+A word presented in the same cycle as ``tdm_rx_ivl`` belongs to the
+interval that ends. At ``tdm_rx_ivl`` the halves swap and, except for the
+first strobe after ``rst_n``, the completed half is handed to the drain.
+
+The block counts the words of each E1 in each interval. An E1 whose count
+is not exactly 32 at the interval end has a short interval: its packet is
+still sent, with ``tuser`` set, and the ``SHORT`` counter counts it. The
+mapper delivers one word every 42.67 cycles on average (63 E1 x 32 words
+per 86,016 cycles).
+
+Outbound packets (``m_axis_``)
+------------------------------
+
+``m_axis_`` is an AXI4-Stream master with ``tvalid``, ``tready``,
+``tdata[63:0]``, ``tkeep[7:0]``, ``tlast`` and ``tuser`` (one bit). A word
+is transferred at an edge where ``tvalid`` and ``tready`` are both high.
+Once ``tvalid`` is high it stays high, with the word unchanged, until the
+word is transferred, except that ``rst_n`` drops it at once.
+
+Drain
+~~~~~
+
+At each interval end (other than the first after ``rst_n``), if
+``CTRL.tx_enable`` is set, the drain takes the completed half and sends one
+packet for each enabled E1, in ascending E1 order. The enable bit of an E1
+is read when the drain reaches that E1, so a change of ``E1_ENABLE`` during
+a drain applies to the E1s not yet reached. ``CTRL.tx_enable`` is read at
+the interval end only.
+
+For each E1 the drain reads its 128 near-end indices from the near index
+table (``IDX_NEAR`` words {e1, 0} to {e1, 7}) and decides each group:
+group g is suppressed when, for all frames f = 0 to 7, its 2 bits in frame
+f equal bits 2f+1:2f of reference sequence ``REF[idx[g]]``. Otherwise the
+group is active.
+
+Packet format
+~~~~~~~~~~~~~
+
+A packet has a header word, two bitmap words and ``ceil(count/4)`` payload
+words, where count is the number of active groups (0 to 128). A fully
+active E1 gives 35 words, a fully suppressed one 3.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - E1 number (0 to 62; 63 in the marker packet)
+   * - 15:8
+     - count, the number of active groups
+   * - 31:16
+     - interval sequence number
+   * - 63:32
+     - zero
+
+The bitmap words carry bit g set for active group g: groups 0 to 63 in the
+first word and 64 to 127 in the second, group 64k+b at bit b of word k.
+
+The payload carries 2 bits of each active group of each frame: frame 0's
+active groups in ascending group order, then frame 1's, and so on to frame
+7. Bits are packed from bit 0 of the first payload word upwards, so the
+value of the r-th active group (r from 0) in frame f is at payload bit
+offset 2(f x count + r). The payload holds 16 x count bits.
+
+``tkeep`` is 0xFF on every word except the last payload word, where it
+marks the bytes that hold payload bits: 2 x (count mod 4) bytes from byte
+0, or all 8 when count is a multiple of 4. ``tlast`` is set on the last
+word (the second bitmap word when count is 0).
+
+``tuser`` is set on every word of a short interval's packet, on the
+closing word of a cut packet, and on the marker packet. It is clear
+otherwise.
+
+The sequence number counts intervals: the interval ended by the k-th
+``tdm_rx_ivl`` after ``rst_n`` (k of 2 or more) has number k-2, modulo
+65,536. Every E1 of one interval carries the same number, and intervals
+that are not sent (``tx_enable`` clear) still use their number.
+
+Marker packet
+~~~~~~~~~~~~~
+
+After every ``rst_n``, the first word sent is a one-word packet: header
+with E1 field 63, count 0, sequence 0, ``tkeep`` 0xFF, ``tlast`` and
+``tuser`` set. It is sent regardless of ``CTRL``. A receiver that was not
+reset takes it as the end of any packet cut by the reset and discards it
+as bad, so a cut packet can never be joined to the next one.
+
+Overrun
+~~~~~~~
+
+If the drain has not sent its last word when the next interval ends, the
+packet in progress is closed at once: the next word transferred carries
+``tlast`` and ``tuser`` set. The rest of the old interval is dropped, the
+``OVERRUN`` counter counts one, and the new drain starts. With all 63 E1
+fully active and ``tready`` always high, the drain ends within 3,440 cycles
+of the interval end, so overruns come only from backpressure.
+
+Inbound packets (``s_axis_``)
+-----------------------------
+
+``s_axis_`` is an AXI4-Stream slave with the same signals as ``m_axis_``.
+``s_axis_tready`` is low while ``rst_n`` is low or ``mbist_en`` is high. It
+also falls while the block loads the far-end indices of a packet (up to 8
+cycles after the second bitmap word) and while a frame line waits for the
+jitter buffer.
+
+Checks
+~~~~~~
+
+At the header word (the first word after a ``tlast``) the block reads the
+E1 and sequence number. The packet is discarded through its ``tlast`` when:
+
+- ``CTRL.rx_enable`` is clear when the header arrives (counted in
+  ``RX_DROPS``);
+- the E1 field (bits 7:0) is 63 or more (``RX_DROPS``);
+- the E1 has a known expected sequence number e, and (e - s) mod 256 is
+  1 to 4, where s is bits 23:16 of the header: the packet is late or
+  repeated (``RX_DROPS``);
+- the E1's jitter count is 4: the buffer is full, and the packet is a slip
+  by deletion (``SLIP_DELETE``).
+
+Any other sequence number is accepted. A packet that passes these is
+written to jitter slot (read slot + count) mod 4 of its E1 as it arrives.
+It is committed at its ``tlast`` only if all of these hold; otherwise it is
+bad, counted in ``RX_DROPS``, and its slot stays uncommitted:
+
+- the count field equals the number of bits set in the bitmap;
+- ``tlast`` comes on word 3 + ceil(count/4) - 1 (from word 0), and not
+  before;
+- no word of the packet has ``tuser`` set.
+
+When ``tlast`` is missing at the expected word, the rest of the packet up to
+its ``tlast`` is discarded. ``tkeep`` and header bits 63:32 are not checked.
+
+At a commit, the E1's jitter count goes up by one, ``RX_PACKETS`` counts
+one, and the expected sequence number becomes s+1. If the E1 had an
+expected number e and s is not e, ``LOST`` grows by (s - e) mod 256.
+
+Rebuild
+~~~~~~~
+
+For each frame f, every active group takes its 2 bits from the payload
+and every suppressed group g takes bits 2f+1:2f of ``REF[idx_far[g]]``,
+where ``idx_far`` is the E1's entry in the far index table ``IDX_FAR``.
+The frame line is written to jitter slot s, frame f of the E1. With equal
+near and far tables and references at both ends, the rebuilt interval
+equals the received one.
+
+Jitter buffer and playout (``tdm_pl_``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``tdm_pl_req``
+     - 1
+     - in
+     - request one word
+   * - ``tdm_pl_e1``
+     - 6
+     - in
+     - E1 of the request
+   * - ``tdm_pl_widx``
+     - 5
+     - in
+     - word index {frame, quarter}
+   * - ``tdm_pl_valid``
+     - 1
+     - out
+     - response present
+   * - ``tdm_pl_data``
+     - 64
+     - out
+     - response word
+
+A request sampled at edge n is answered at edge n+5: ``tdm_pl_valid`` is
+high, with the word, in the cycle after edge n+4, and only then. Requests
+may come in every cycle. Requests are ignored while ``rst_n`` is low or
+``mbist_en`` is high.
+
+Each E1 has a read slot (0 to 3), a count of committed slots (0 to 4,
+including the one being played) and a started flag. The response to a
+request is:
+
+- the word at {read slot, frame, quarter} of the E1's jitter buffer if the
+  E1 is started;
+- the idle word (``IDLE_HI``, ``IDLE_LO``) if it is not started, or if
+  ``tdm_pl_e1`` is 63.
+
+A request with ``widx`` 31 ends the E1's interval, after its own word is
+read:
+
+- not started, count at least 2: the E1 starts, and its next request plays
+  word 0 of the read slot. The read slot does not move.
+- started, count at least 2: the read slot advances by one and count falls
+  by one.
+- started, count below 2: the read slot stays, and the interval is played
+  again (slip by repetition, counted in ``SLIP_REPEAT``).
+
+The count has one update a cycle, count + commit - advance, so a commit and
+an advance of the same E1 in the same cycle are both kept. Playout reads
+have priority over rebuild writes on the jitter buffer. A new packet is
+always written to a slot other than the one being played.
+
+Configuration port (``s_axil_``)
+--------------------------------
+
+``s_axil_`` is an AXI4-Lite slave on ``reg_clk`` with 16-bit byte
+addresses, 32-bit data and byte strobes, and no protection signals. It
+takes one transaction at a time:
+
+- a write is accepted when ``awvalid`` and ``wvalid`` are both high,
+  ``awready`` and ``wready`` then being high together for one cycle;
+- a read is accepted when ``arvalid`` is high, ``arready`` being high for
+  one cycle;
+- when a write and a read are both waiting, the write is taken first;
+- the response (``bvalid`` or ``rvalid``) is held until ``bready`` or
+  ``rready``, and no new transaction is accepted before that.
+
+Every response is OKAY. Address bits 1:0 are ignored. Reads of unmapped
+addresses return zero, and writes to them or to read-only registers are
+ignored. ``wstrb`` masks bytes of every writable register and of the index
+tables.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``tx_enable``, bit 1 ``rx_enable``
+   * - 0x0004
+     - ``ID``
+     - RO
+     - 0x5CC0_0100
+     - block identity and version
+   * - 0x0008
+     - ``E1_ENABLE_LO``
+     - RW
+     - 0
+     - enable of E1 0 to 31, bit n for E1 n
+   * - 0x000C
+     - ``E1_ENABLE_HI``
+     - RW
+     - 0
+     - enable of E1 32 to 62 in bits 30:0; bit 31 reads zero
+   * - 0x0010
+     - ``IDLE_LO``
+     - RW
+     - 0xFFFF_FFFF
+     - idle word bits 31:0
+   * - 0x0014
+     - ``IDLE_HI``
+     - RW
+     - 0xFFFF_FFFF
+     - idle word bits 63:32
+   * - 0x0020 + 4k (k = 0 to 7)
+     - ``REF_k``
+     - RW
+     - 0
+     - ``REF[2k]`` in bits 15:0, ``REF[2k+1]`` in bits 31:16
+   * - 0x0040
+     - ``TX_PACKETS``
+     - RO
+     - 0
+     - packets sent, marker packets included
+   * - 0x0044
+     - ``RX_PACKETS``
+     - RO
+     - 0
+     - inbound packets committed
+   * - 0x0048
+     - ``RX_DROPS``
+     - RO
+     - 0
+     - inbound packets dropped as bad, late or repeated, or while
+       ``rx_enable`` is clear
+   * - 0x004C
+     - ``SLIP_DELETE``
+     - RO
+     - 0
+     - inbound packets dropped because the jitter buffer was full
+   * - 0x0050
+     - ``SLIP_REPEAT``
+     - RO
+     - 0
+     - intervals played again
+   * - 0x0054
+     - ``OVERRUN``
+     - RO
+     - 0
+     - drains cut short by the next interval end
+   * - 0x0058
+     - ``SHORT``
+     - RO
+     - 0
+     - packets sent for short intervals
+   * - 0x005C
+     - ``LOST``
+     - RO
+     - 0
+     - intervals missing between committed packets
+   * - 0x1000 to 0x1FFF
+     - ``IDX_NEAR``
+     - RW
+     - kept
+     - near index table, 512 words of 64 bits
+   * - 0x2000 to 0x2FFF
+     - ``IDX_FAR``
+     - RW
+     - kept
+     - far index table, 512 words of 64 bits
+
+The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` only.
+They count in the ``clk`` domain, so no event is lost. A read returns the
+value that the counter held at the ``reg_clk`` edge at which the read was
+accepted.
+
+Reference sequence i (0 to 15) gives frame f the value of its bits
+2f+1:2f.
+
+Index tables
+~~~~~~~~~~~~
+
+Word w (0 to 511) of an index table holds the indices of E1 w/8, groups
+16(w mod 8) to 16(w mod 8)+15. The index of group g is at bits
+4(g mod 16)+3:4(g mod 16). Words 504 to 511 are unused. Bits 31:0 of word
+w are at table base + 8w and bits 63:32 at table base + 8w + 4.
+
+An index-table access crosses to the ``clk`` domain with a four-phase
+handshake and waits for a free cycle of its SRAM: the drain's and the
+rebuild's reads have priority. Its response comes some cycles later
+(typically 6 to 10 ``clk`` cycles). A write changes only the bytes that
+``wstrb`` selects.
+
+- ``rst_n`` alone during an access: the access waits, and is carried out
+  after ``rst_n`` rises. A write whose response had not yet reached the
+  ``reg_clk`` side may be carried out twice, with the same result. No
+  access is lost.
+- ``reg_rst_n`` alone during an access: the access and its response are
+  discarded. An access that the ``clk`` side had already carried out stays
+  done. ``reg_rst_n`` never starts an access.
+- While ``mbist_en`` is high, index-table accesses wait.
+
+Changes in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Takes effect
+   * - ``CTRL.tx_enable``
+     - at the next interval end
+   * - ``CTRL.rx_enable``
+     - at the next inbound header
+   * - ``E1_ENABLE``
+     - for each E1 the drain has not yet reached
+   * - ``REF_k``
+     - at once: a drain or rebuild in progress may use old values for some
+       frames and new for others. Change references with the E1s disabled
+       at both ends.
+   * - ``IDX_NEAR`` word
+     - the drain reads an E1's eight words in eight different cycles, so a
+       write during that load affects only the words not yet read, and one
+       packet may use a mix
+   * - ``IDX_FAR`` word
+     - likewise for the rebuild's load of a packet's eight words
+   * - ``IDLE_LO``, ``IDLE_HI``
+     - at once; a response between the two writes can carry one new and
+       one old half
+
+Macro BIST port (``mbist_``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``mbist_en``
+     - 1
+     - in
+     - BIST mode
+   * - ``mbist_sel``
+     - 4
+     - in
+     - macro select (below)
+   * - ``mbist_addr``
+     - 11
+     - in
+     - word address; the low 10, 11 or 9 bits are used
+   * - ``mbist_wdata``
+     - 64
+     - in
+     - write data
+   * - ``mbist_bm``
+     - 64
+     - in
+     - bit write mask, 1 writes the bit
+   * - ``mbist_men``, ``mbist_wen``, ``mbist_ren``
+     - 1
+     - in
+     - memory enable, write, read
+   * - ``mbist_rdata``
+     - 64
+     - out
+     - read data
+
+.. list-table:: Macro select
+   :header-rows: 1
+
+   * - ``mbist_sel``
+     - Macro
+   * - 0 to 3
+     - interval buffer quarters 0 to 3 (``u_ivb_q0`` to ``u_ivb_q3``)
+   * - 4 to 7
+     - jitter buffer quarters 0 to 3 (``u_jtb_q0`` to ``u_jtb_q3``)
+   * - 8
+     - near index table (``u_idx_near``)
+   * - 9
+     - far index table (``u_idx_far``)
+   * - 10 to 15
+     - none
+
+``mbist_en`` may change only while ``rst_n`` is low, at least 4 cycles
+after ``rst_n`` falls and at least 4 cycles before it rises. The BIST
+inputs are registered at the north pins and again beside each macro, so a
+BIST access sampled at edge n reaches the macro at edge n+2. The BIST enable
+of all ten macros follows ``mbist_en`` alone, never ``mbist_sel``, so
+``mbist_sel`` may change in any cycle. Each macro ignores accesses in the
+cycle before and the cycle after its BIST enable changes.
+
+A BIST read sampled at edge n (``mbist_en``, ``mbist_men`` and ``mbist_ren``
+high, ``mbist_sel`` naming a macro) returns its word on ``mbist_rdata`` in
+the cycle after edge n+4, through the same capture registers as functional
+reads. ``mbist_rdata`` holds that word until the next BIST read returns.
+
+While ``mbist_en`` is high, no functional port accepts a transfer. SRAM
+contents after BIST are undefined, so the index tables must be written
+again before traffic.
+
+Scan (``scan_``)
+----------------
+
+``scan_en`` selects shift. ``scan_in[i]`` and ``scan_out[i]`` are the ends
+of chain i (eight chains). Every flip-flop is on a chain. Chains start with
+the ``reg_clk`` flip-flops and pass into the ``clk`` flip-flops through a
+lockup latch. ``scan_en`` must be low in functional operation.

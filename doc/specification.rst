@@ -1,0 +1,294 @@
+Cording-SCC specification
+=========================
+
+Cording-SCC is the Abis subchannel compressor and reconstructor of the
+hub-site backhaul gateway. It carries one channelized STM-1 (63 E1) as
+pseudowires. Outbound, it drops the 16 kb/s subchannels that are idle or
+silent for a whole 1 ms interval and packs the rest behind a bitmap.
+Inbound, it rebuilds the dropped subchannels from reference sequences and
+plays the E1s out through a jitter buffer.
+
+The block is ``cording_scc``, one flat level on IHP SG13G2, closed at
+86.016 MHz at the 15-year grade. It holds about 32,000 standard cells and
+ten single-port SRAM macros. The ports and registers, and everything that is
+seen at them, are specified in the Cording-SCC interface document. This
+document gives the structure, the memories, the clocking and the budgets.
+
+Data path
+---------
+
+Outbound, ``scc_rx`` writes each mapper word into the interval buffer, four
+1024x64 macros (one per quarter frame), at {half, E1, frame}. The buffer is
+double: while one half fills, the drain reads the half completed at the
+last interval end. ``scc_drain`` then takes the enabled E1s in ascending
+order. For each E1 it loads the 128 near-end indices (eight reads of
+``u_idx_near``), runs a match pass over the eight frame lines of the E1 to
+find the active groups (``scc_match``), and then a pack pass over the same
+eight frame lines, in which ``scc_compact`` moves the active groups of each
+frame line to the low end and ``scc_pack`` appends them to the 64-bit
+stream behind the header and bitmap. The index load and match pass of the
+next E1 overlap the pack pass of the current one.
+
+Inbound, ``scc_rebuild`` checks each packet's header, sequence number and
+length and loads the far-end indices of its E1 from ``u_idx_far``.
+``scc_unpack`` takes each frame's active groups from the stream,
+``scc_expand`` spreads them to their group positions, and ``scc_fill``
+puts the reference bits into every suppressed group. The frame line is
+written to the jitter buffer, four 2048x64 macros, at {E1, slot, frame}.
+``scc_jitter_ctrl`` keeps each E1's read slot, committed count and started
+flag. ``scc_playout`` answers the mapper's requests in a fixed five-cycle
+pipeline.
+
+Configuration runs on ``reg_clk`` in ``scc_regs``. The event counters run on
+``clk`` in ``scc_counters``. Index-table accesses from the configuration
+port are carried out on ``clk`` by ``scc_idx_access``. ``scc_mbist``
+registers the BIST port and returns BIST read data.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``cording_scc``
+     - both
+     - top level: units, ten SRAM wrappers, connections only
+   * - ``scc_reset``
+     - both
+     - registers ``rst_n`` and ``reg_rst_n`` at their pins and distributes them
+   * - ``scc_outbound``
+     - ``clk``
+     - outbound path: ``scc_rx`` and ``scc_drain``
+   * - ``scc_rx``
+     - ``clk``
+     - receive registers, interval buffer writes, halves, word counts
+   * - ``scc_drain``
+     - ``clk``
+     - E1 sequencing, index load, match and pack passes, overrun
+   * - ``scc_match``
+     - ``clk``
+     - group match over eight frames, active bitmap
+   * - ``scc_compact``
+     - ``clk``
+     - moves a frame line's active groups to the low end
+   * - ``scc_pack``
+     - ``clk``
+     - header, bitmap and payload words onto ``m_axis_``
+   * - ``scc_inbound``
+     - ``clk``
+     - inbound path: rebuild, jitter control and playout
+   * - ``scc_rebuild``
+     - ``clk``
+     - ``s_axis_`` registers, header checks, sequence table, index load
+   * - ``scc_unpack``
+     - ``clk``
+     - takes each frame's active groups from the stream
+   * - ``scc_expand``
+     - ``clk``
+     - spreads packed groups to their group positions
+   * - ``scc_fill``
+     - ``clk``
+     - reference bits for suppressed groups
+   * - ``scc_jitter_ctrl``
+     - ``clk``
+     - read slot, count and started flag of each E1
+   * - ``scc_playout``
+     - ``clk``
+     - five-cycle playout pipeline
+   * - ``scc_regs``
+     - ``reg_clk``
+     - AXI4-Lite slave and registers
+   * - ``scc_counters``
+     - ``clk``
+     - event counters
+   * - ``scc_idx_access``
+     - ``clk``
+     - index-table accesses from the configuration port
+   * - ``scc_mbist``
+     - ``clk``
+     - BIST port registers and read data
+   * - ``scc_sram_1024x64``, ``scc_sram_2048x64``, ``scc_sram_512x64``
+     - ``clk``
+     - SRAM wrappers
+   * - ``scc_clock_gate``
+     - ``clk``
+     - clock gate wrapper around ``sg13g2_slgcp_1``
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+Each wrapper holds its macro as ``u_sram``, ties ``A_DLY`` high and joins
+``A_CLK`` and ``A_BIST_CLK`` to ``clk``. It has two functional request
+ports, A and B, each with request, write, address, write data and bit mask.
+Port A always wins. Port B is granted in any cycle in which A does not
+request. The wrapper registers the winning request at edge n, the macro
+takes it at edge n+1, and read data appears on the wrapper's output
+register after edge n+2. The same output register returns BIST reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Port A
+     - Port B
+   * - ``u_ivb_q0`` to ``u_ivb_q3``
+     - receive writes
+     - drain reads
+   * - ``u_jtb_q0`` to ``u_jtb_q3``
+     - playout reads
+     - rebuild writes
+   * - ``u_idx_near``
+     - drain reads
+     - configuration accesses
+   * - ``u_idx_far``
+     - rebuild reads
+     - configuration accesses
+
+The BIST inputs are registered a second time in each wrapper and drive the
+macro's BIST pins. ``A_BIST_EN`` of every macro follows the registered
+``mbist_en`` alone. For the cycle before and the cycle after ``A_BIST_EN``
+changes, the wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low, as the macro
+allows no access then.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Address
+     - Words used
+   * - ``u_ivb_q0`` to ``u_ivb_q3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - {half, e1[5:0], frame[2:0]}
+     - 1008 of 1024
+   * - ``u_jtb_q0`` to ``u_jtb_q3``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - {e1[5:0], slot[1:0], frame[2:0]}
+     - 2016 of 2048
+   * - ``u_idx_near``, ``u_idx_far``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - {e1[5:0], word[2:0]}
+     - 504 of 512
+
+Reading the four quarter macros of a buffer at one address gives a
+256-bit frame line.
+
+Compaction width
+----------------
+
+The parameter ``COMPACT_GROUPS`` sets how many groups ``scc_compact`` and
+``scc_expand`` move in one cycle: 128 (one frame line a cycle) or 64 (two
+cycles a frame line). The drain is bound by the output stream at either
+value: a fully active E1 needs 35 output cycles against 8 or 16 compaction
+cycles. The first synthesis is made at both values, and the one whose placed
+cell count is nearer 32,000 is kept (runs/ records both).
+
+Budgets
+-------
+
+Drain. With all 63 E1 fully active and ``tready`` always high, the drain
+sends 63 x 35 = 2,205 words. About 30 cycles go to starting the first E1,
+and receive writes take at most one drain read cycle in 42, about 60
+cycles in all. The drain therefore ends about 2,300 cycles after the
+interval end, against the limit of 3,440 (the 40 us pseudowire budget).
+In loopback the rebuild's index load holds ``s_axis_tready`` low for up to
+8 cycles a packet, which lengthens the drain to about 63 x 43 = 2,709
+cycles.
+
+Playout. A request sampled at edge 0 is answered at edge 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - request registered at the west pins
+   * - 1
+     - read slot looked up, address registered by the wrapper
+   * - 2
+     - macro takes the address (the address crosses the macro field in cycle 1 to 2)
+   * - 3
+     - ``A_DOUT`` captured in the wrapper's output register beside the macro pins
+   * - 4
+     - quarter selected, word registered at the west pins
+
+SRAM read. At the slow corner clock to ``A_DOUT`` is 9.0 ns for the
+2048x64, 7.3 ns for the 1024x64 and 6.4 ns for the 512x64. With 5% OCV and
+the 6% aging derate (late factor 1.05 x 1.06 = 1.113) the 2048x64 takes
+about 10.0 ns of the 11.625 ns period. Uncertainty takes 0.35 ns and setup
+about 0.25 ns, which leaves about 0.9 ns for skew and wire. ``A_DOUT``
+therefore goes straight into a register beside the pins. Logic elsewhere is
+cut at about 8 ns of derated delay at slow.
+
+SRAM input hold. ``A_DIN`` and ``A_BM`` need about 1.05 ns of hold at slow
+and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34 ns. The macro clocks are set
+early within the 0.6 ns skew budget, and the rest is met with delay cells in
+the strips along the macro edges.
+
+Clocking
+--------
+
+``clk`` and ``reg_clk`` enter at the north edge. Their roots sit at the
+south end of the north channel, and their trunks run on Metal4 and Metal5 at
+twice the minimum width and spacing (0.4 um wide, 0.42 um apart), down the
+channel and east-west along both bands, tapped by local trees. Clock nets
+above the leaves have their wires on Metal4 and Metal5 only; the via stacks
+and landing pads at buffer pins are allowed. The leaves are sized for
+150 ps of slew at every register clock pin at the typical corner (about
+0.23 ns at slow), and every clock-tree pin stays under 0.4 ns at every
+corner. Skew is within 0.6 ns over all ``clk`` sinks, macro clock pins
+included. ``reg_clk`` is balanced to ``clk`` at the crossing registers.
+
+Clock gates (``scc_clock_gate``) switch the drain, compaction, packing and
+expansion pipelines, which idle for most of each interval. Their test
+enable is ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is scanned. Eight chains of equal length (within 5%) are
+stitched by placement after global placement. Each chain runs through the
+``reg_clk`` flip-flops first and passes to ``clk`` through a lockup latch.
+
+Grade
+-----
+
+The 15-year grade tightens the kit and the constraints at build time:
+
+- a 6% late derate on cell and net delays for end-of-life aging, on top of
+  the 5% OCV (late 1.113, early 0.95) in the aged modes;
+- a maximum transition of 1.0 ns on data nets and 0.4 ns on clock nets;
+- clock nets above the leaves on Metal4 or Metal5 only, at twice the
+  minimum width and spacing.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Derates
+   * - ``func``
+     - ``clk`` 11.625 ns, ``reg_clk`` 23.25 ns
+     - OCV 5% and aging 6%
+   * - ``func_unaged``
+     - the same
+     - OCV 5%
+   * - ``shift``
+     - both pins 50 ns, ``scan_en`` high
+     - OCV 5% and aging 6%
+   * - ``shift_unaged``
+     - the same
+     - OCV 5%
+
+Setup is checked at the slow corner (1.08 V, 125 C), hold at the slow and
+fast corners, with 350 ps setup and 50 ps hold uncertainty.
