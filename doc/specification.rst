@@ -292,3 +292,44 @@ Modes
 
 Setup is checked at the slow corner (1.08 V, 125 C), hold at the slow and
 fast corners, with 350 ps setup and 50 ps hold uncertainty.
+
+Protocol models
+---------------
+
+The ordering and replay rules of the inbound path were model-checked in
+Murphi before the RTL was written (``make model``, outside CI; both models
+finish in under a second). Each model is also run in a known-bad variant,
+which must fail.
+
+``model/pw_messages.m`` treats one E1 at the level of packets. The sender
+numbers its intervals, and the network loses, repeats and reorders packets
+while no packet is older than the four-interval window. The receiver keeps
+the sequence window, the four jitter slots and the playout rules of the
+interface document. It checks that a packet is never written into the slot
+being played, that playout never goes back to an older interval, and that a
+started E1 always holds its playing slot. The sequence field is 3 bits wide
+in the model (8 bits in the block), so it wraps within the run.
+
+``model/jitter_pipeline.m`` treats one E1 cycle by cycle: header, frame
+writes and commit of the rebuild, and the five-cycle playout with its
+table update at edge 1 and its macro read at edge 2. It checks that the
+count always equals the number of committed slots when a commit and an
+advance fall in the same cycle, that a playout read only sees a whole
+committed packet, and that a frame write never hits the slot being played.
+Packets have two frames in the model, not eight.
+
+Decisions that the models forced:
+
+- the count has one update a cycle, count + commit - advance, and the
+  advance is decided on the count before the update;
+- a slot freed by an advance can be allocated in the next cycle, because its
+  first frame write reaches the macro at least two edges later, after the
+  last read of the old interval (the first counterexample of the pipeline
+  model came from retiring the slot before that read);
+- with delays bounded by the window, packets are played in order. After an
+  outage of 252 to 255 intervals (modulo 256) up to four further packets
+  are dropped as late before the sequence is taken up again.
+
+The models leave out several E1s at once (their state is separate apart
+from the macro port, whose priority is modelled), the far-end index tables,
+the packet contents and the register interface.
