@@ -1,0 +1,136 @@
+module scc_sram_2048x64 #(
+  parameter bit BIT_MASK = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        a_req,
+  input  logic        a_write,
+  input  logic [10:0] a_addr,
+  input  logic [63:0] a_wdata,
+  input  logic [63:0] a_mask,
+
+  input  logic        b_req,
+  input  logic        b_write,
+  input  logic [10:0] b_addr,
+  input  logic [63:0] b_wdata,
+  input  logic [63:0] b_mask,
+  output logic        b_grant,
+
+  input  logic        bist_en,
+  input  logic        bist_hit,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [10:0] bist_addr,
+  input  logic [63:0] bist_wdata,
+  input  logic [63:0] bist_mask,
+
+  output logic [63:0] rdata
+);
+
+  logic        bist_en_early;
+  logic        bist_en_macro;
+  logic        bist_en_late;
+  logic        guard;
+
+  logic        mem_enable;
+  logic        mem_write;
+  logic [10:0] mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_mask;
+
+  logic        bist_mem_enable;
+  logic        bist_mem_write;
+  logic        bist_mem_read;
+  logic [10:0] bist_mem_addr;
+  logic [63:0] bist_mem_wdata;
+  logic [63:0] bist_mem_mask;
+
+  logic        read_done;
+  logic        capture_clk;
+  logic [63:0] dout;
+
+  // bist enable pipeline
+  always_ff @(posedge clk) begin
+    bist_en_early <= bist_en;
+    bist_en_macro <= bist_en_early;
+    bist_en_late  <= bist_en_macro;
+  end
+
+  // The macro allows no access one cycle before and after A_BIST_EN changes,
+  // so both enables stay low while the change passes through the pipeline.
+  assign guard = (bist_en ^ bist_en_early) | (bist_en_early ^ bist_en_macro) | (bist_en_macro ^ bist_en_late);
+
+  assign b_grant = b_req & ~a_req & ~guard;
+
+  // functional request, port a first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_enable <= 1'b0;
+    end else begin
+      mem_enable <= (a_req | b_req) & ~guard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_write <= a_req ? a_write : b_write;
+    mem_addr  <= a_req ? a_addr : b_addr;
+    mem_wdata <= a_req ? a_wdata : b_wdata;
+  end
+
+  if (BIT_MASK) begin : g_mask
+    always_ff @(posedge clk) begin
+      mem_mask <= a_req ? a_mask : b_mask;
+    end
+  end else begin : g_full
+    assign mem_mask = '1;
+  end
+
+  // bist request
+  always_ff @(posedge clk) begin
+    bist_mem_enable <= bist_hit & ~guard;
+    bist_mem_write  <= bist_write;
+    bist_mem_read   <= bist_read;
+    bist_mem_addr   <= bist_addr;
+    bist_mem_wdata  <= bist_wdata;
+    bist_mem_mask   <= bist_mask;
+  end
+
+  // read capture
+  always_ff @(posedge clk) begin
+    read_done <= bist_en_macro ? (bist_mem_enable & bist_mem_read) : (mem_enable & ~mem_write);
+  end
+
+  scc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout;
+  end
+
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (mem_enable),
+    .A_WEN       (mem_write),
+    .A_REN       (~mem_write),
+    .A_ADDR      (mem_addr),
+    .A_DIN       (mem_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (mem_mask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en_macro),
+    .A_BIST_MEN  (bist_mem_enable),
+    .A_BIST_WEN  (bist_mem_write),
+    .A_BIST_REN  (bist_mem_read),
+    .A_BIST_ADDR (bist_mem_addr),
+    .A_BIST_DIN  (bist_mem_wdata),
+    .A_BIST_BM   (bist_mem_mask)
+  );
+
+endmodule
