@@ -1,0 +1,2 @@
+tests/unit/infra/scc_regs_tb.sv
+rtl/scc_regs.sv
