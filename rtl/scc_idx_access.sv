@@ -40,7 +40,7 @@ module scc_idx_access (
   logic [63:0] table_rdata;
 
   // macro request
-  assign requesting = (state == REQUEST) & idx_req & ~mbist_active;
+  assign requesting = (state == REQUEST) & idx_req & ~rst & ~mbist_active;
   assign near_req   = requesting & ~idx_table;
   assign far_req    = requesting & idx_table;
   assign granted    = idx_table ? far_grant : near_grant;
