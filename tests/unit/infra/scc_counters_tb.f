@@ -1,0 +1,2 @@
+tests/unit/infra/scc_counters_tb.sv
+rtl/scc_counters.sv
