@@ -1,0 +1,76 @@
+set design cording_scc
+set threads 8
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_2048x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set macro_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend slow_libs $platform_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# floorplan
+set utilization 0.50
+set die_aspect 1.7
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set macro_halo 40.0
+set macro_gap 10.08
+set inbound_share 0.45
+
+# macro rows and their orientations, west to east
+set jitter_row {u_jtb_q0 u_jtb_q1 u_jtb_q2 u_jtb_q3}
+set jitter_orient MX
+set interval_west {u_ivb_q0 u_ivb_q1}
+set interval_east {u_ivb_q2 u_ivb_q3}
+set interval_orient R0
+set index_far u_idx_far
+set index_far_orient R0
+set index_near u_idx_near
+set index_near_orient MX
+
+# pins by edge and interface; side groups sit beside the band they serve
+set pin_pitch_tracks 2
+set pin_group_gap_tracks 12
+set west_layer Metal3
+set east_layer Metal3
+set north_layer Metal4
+set west_groups {{tdm_pl_* inbound} {tdm_rx_* outbound}}
+set east_groups {{s_axis_* inbound} {m_axis_* outbound}}
+set north_groups {{mbist_*} {scan_*} {clk reg_clk rst_n reg_rst_n} {s_axil_*}}
+set north_centre_group 2
+
+# power grid
+set rail_width 0.44
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set macro_m5_width 2.0
+set macro_m5_pitch 40.0
+set macro_vdd_zone 38.825
+
+# scan
+set scan_chains 8
+set scan_balance 0.05
+set scan_lockup sg13g2_dllrq_1
+set scan_tie_high sg13g2_tiehi
+set scan_bin 40.0
+
+# placement
+set routing_layers Metal2-Metal5
+set place_density 0.60
+set utilization_range {0.47 0.58}
