@@ -1,0 +1,58 @@
+import re
+import sys
+from pathlib import Path
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+def flipped_macro(text):
+    pattern = re.compile(r"(- \S*u_jtb_q0.u_sram RM_IHPSG13_1P_2048x64_c2_bm_bist\s+\+ \w+ \( -?\d+ -?\d+ \) )FS")
+    damaged, count = pattern.subn(r"\1N", text, count=1)
+    assert count == 1, "u_jtb_q0 not found"
+    return damaged, "orient u_jtb_q0"
+
+
+def cell_in_halo(text):
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    macro = re.search(r"- \S*u_idx_far.u_sram \S+\s+\+ \w+ \( (-?\d+) (-?\d+) \)", text)
+    x = int(macro.group(1)) + 100 * units
+    y = int(macro.group(2)) - 10 * units
+    start, end = section(text, "COMPONENTS")
+    cell = re.compile(r"(- \S+ sg13g2_\w+\s+\+ PLACED \( )-?\d+ -?\d+( \))")
+    body, count = cell.subn(rf"\g<1>{x} {y}\g<2>", text[start:end], count=1)
+    assert count == 1, "no placed cell found"
+    return text[:start] + body + text[end:], "halos"
+
+
+def pin_on_wrong_layer(text):
+    start, end = section(text, "PINS")
+    pin = re.compile(r"(- tdm_rx_data\[0\] [^;]*?LAYER )Metal3")
+    body, count = pin.subn(r"\1Metal4", text[start:end], count=1)
+    assert count == 1, "pin tdm_rx_data[0] on Metal3 not found"
+    return text[:start] + body + text[end:], "pins"
+
+
+def broken_chain(text):
+    start, end = section(text, "NETS")
+    link = re.compile(r" \( \S+ SCD \)")
+    body, count = link.subn("", text[start:end], count=1)
+    assert count == 1, "no scan data pin found"
+    return text[:start] + body + text[end:], "scan chains"
+
+
+def main():
+    source = Path(sys.argv[1]).read_text()
+    folder = Path(sys.argv[2])
+    folder.mkdir(parents=True, exist_ok=True)
+    for damage in (flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain):
+        text, expect = damage(source)
+        (folder / f"{damage.__name__}.def").write_text(text)
+        (folder / f"{damage.__name__}.expect").write_text(expect + "\n")
+
+
+if __name__ == "__main__":
+    main()
