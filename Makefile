@@ -1,0 +1,127 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := cording_scc
+OUT := build/flow
+LOGS := $(OUT)/logs
+NETLIST := build/synth/$(DESIGN).v
+FLOW_SDC ?= constraints/$(DESIGN).sdc
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# tool commands come from tools/: PNR runs a layout script, EQUIV proves a netlist equal
+# to the RTL, and the rule for the synthesized netlist is there too
+-include tools/tools.mk
+PNR ?= $(error PNR is not set, tools/tools.mk gives the command that runs a layout script)
+EQUIV ?= $(error EQUIV is not set, tools/tools.mk gives the command that proves a netlist equal to the RTL)
+THREADS := 8
+
+export FLOW_OUT := $(OUT)
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_SDC
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
+	early equivalence ci signoff clean FORCE
+
+all: place
+
+synth: $(NETLIST)
+
+# a stage reruns when the hash of its inputs changes, not their dates
+define stage_inputs
+	@mkdir -p $(@D)
+	@{ echo "sdc $(FLOW_SDC)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(OUT)/floorplan.inputs: $(NETLIST) FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST))
+
+$(OUT)/pins.inputs: $(OUT)/1_floorplan.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/pins.tcl $<)
+
+$(OUT)/pdn.inputs: $(OUT)/2_pins.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/pdn.tcl $<)
+
+$(OUT)/place.inputs: $(OUT)/3_pdn.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $<)
+
+$(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
+	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $<)
+
+$(OUT)/1_floorplan.odb: $(OUT)/floorplan.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
+
+$(OUT)/2_pins.odb: $(OUT)/pins.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/pins.tcl 2>&1 | tee $(LOGS)/2_pins.log
+
+$(OUT)/3_pdn.odb: $(OUT)/pdn.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(OUT)/4_place.odb: $(OUT)/place.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+$(OUT)/4_place.def $(OUT)/4_place.v: $(OUT)/4_place.odb
+	@test -s $@
+
+floorplan: $(OUT)/1_floorplan.odb
+pins: $(OUT)/2_pins.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.def
+
+# picture of the placed design, kept small for the documents
+doc/figures/placed.png: $(OUT)/picture.inputs
+	@mkdir -p $(@D) $(LOGS)
+	PICTURE_DEF=$(OUT)/4_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		timeout 300 $(OPENROAD) -gui -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	@test -s $@
+
+picture: doc/figures/placed.png
+
+check-floorplan: $(OUT)/4_place.def
+	@mkdir -p $(LOGS)
+	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the check must fail on each damaged copy of the placed design
+check-floorplan-selftest: $(OUT)/4_place.def
+	@mkdir -p $(OUT)/selftest
+	$(PYTHON) tests/cases/damage_floorplan.py $< $(OUT)/selftest
+	@for case in $(OUT)/selftest/*.def; do \
+		expect=$$(cat $${case%.def}.expect); \
+		if CHECK_DEF=$$case $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $${case%.def}.log 2>&1; then \
+			echo "selftest: $$case passed the check"; exit 1; \
+		fi; \
+		if ! grep -q "^MISS  $$expect" $${case%.def}.log; then \
+			echo "selftest: $$case failed without 'MISS  $$expect'"; exit 1; \
+		fi; \
+		echo "selftest: $$case fails on $$expect as it must"; \
+	done
+
+early: $(OUT)/4_place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early
+
+equivalence: $(OUT)/4_place.v
+	$(EQUIV) $<
+
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equivalence
+
+signoff: place
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+
+clean:
+	rm -rf $(OUT) build/signoff_ci build/signoff_early
+
+FORCE:
