@@ -24,8 +24,9 @@ export FLOW_SDC
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
+
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
-	early equivalence ci signoff clean FORCE
+	congestion grid-report early equivalence ci signoff clean FORCE
 
 all: place
 
@@ -104,6 +105,16 @@ check-floorplan-selftest: $(OUT)/4_place.def
 		fi; \
 		echo "selftest: $$case fails on $$expect as it must"; \
 	done
+
+# global route of the placement, for its overflow figure
+congestion: $(OUT)/4_place.odb
+	@mkdir -p $(LOGS)
+	$(PNR) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+
+# supply drop and currents at the placement, fed where the chip's TopMetal2 crosses
+grid-report: $(OUT)/4_place.odb
+	@mkdir -p $(LOGS)
+	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
 
 early: $(OUT)/4_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early

@@ -74,3 +74,11 @@ set scan_bin 40.0
 set routing_layers Metal2-Metal5
 set place_density 0.60
 set utilization_range {0.47 0.58}
+
+# grid report
+set grid_activity 0.1
+set supply_volts 1.2
+set chip_feed_pitch 150.0
+
+# global route, for the congestion figure of a placement
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
