@@ -7,6 +7,16 @@ source $rc_script
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
 
+# The macro views give A_DOUT a max_capacitance of 6.4e-14 in pF, which no net meets.
+# Repair would buffer all 640 read nets in vain and slow the read path, so they stay whole.
+foreach inst [all_macros] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [get_nets [[$iterm getNet] getName]]
+        }
+    }
+}
+
 # first placement, then chains by location
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
