@@ -44,11 +44,19 @@ def broken_chain(text):
     return text[:start] + body + text[end:], "scan chains"
 
 
+def loose_scan_enable(text):
+    start, end = section(text, "NETS")
+    link = re.compile(r" \( \S+ SCE \)")
+    body, count = link.subn("", text[start:end], count=1)
+    assert count == 1, "no scan enable pin found"
+    return text[:start] + body + text[end:], "scan enable"
+
+
 def main():
     source = Path(sys.argv[1]).read_text()
     folder = Path(sys.argv[2])
     folder.mkdir(parents=True, exist_ok=True)
-    for damage in (flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain):
+    for damage in (flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain, loose_scan_enable):
         text, expect = damage(source)
         (folder / f"{damage.__name__}.def").write_text(text)
         (folder / f"{damage.__name__}.expect").write_text(expect + "\n")
