@@ -1,0 +1,60 @@
+include = "signoff/cording_scc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cording_scc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# one constraints file, the mode chosen by SCC_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/cording_scc.sdc"]
+vars = { SCC_MODE = "func" }
+
+[[mode]]
+name = "func_unaged"
+sdc = ["constraints/cording_scc.sdc"]
+vars = { SCC_MODE = "func_unaged" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cording_scc.sdc"]
+vars = { SCC_MODE = "shift" }
+
+[[mode]]
+name = "shift_unaged"
+sdc = ["constraints/cording_scc.sdc"]
+vars = { SCC_MODE = "shift_unaged" }
+
+# the kit's three corners
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+# the fast corner takes each macro's fast_1p32V_m55C view, which the kit ships in place of m40C
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and the RTL ties scan_out low until then"
