@@ -1,0 +1,89 @@
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+empty :=
+space := $(empty) $(empty)
+comma := ,
+TOOL_THREADS ?= 4
+DESIGN_JSON ?= design.json
+GRADE_DIR ?= build/grade
+
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist
+SLOW_LIBS = $(GRADE_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAM_MASTERS),$(GRADE_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+
+# synthesis
+SYNTH ?= gatesyn --no-guess --allow GUESS-203
+SYNTH_PARAMS ?= COMPACT_GROUPS=128
+SYNTH_DIR ?= build/synth
+SYNTH_MODE ?= func
+
+$(SYNTH_DIR)/cording_scc.v: tools/synth.tcl constraints/cording_scc.sdc $(DESIGN_JSON) $(RTL_FILES) $(GRADE_DIR)/grade_aged.sdc
+	mkdir -p $(SYNTH_DIR)
+	SCC_MODE=$(SYNTH_MODE) $(SYNTH) tools/synth.tcl out $(SYNTH_DIR) grade $(GRADE_DIR) \
+	    params "$(SYNTH_PARAMS)" files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { grep -E "ERROR|Warning" $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/cording_scc.v
+
+# layout
+PNR ?= laypnr -threads $(TOOL_THREADS) -no_splash -exit
+
+# simulation
+SIM ?= poppy sim --threads $(TOOL_THREADS)
+SIM_MODELS = $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach m,$(SRAM_MASTERS),$(KIT_SRAM)/verilog/$(m).v) \
+    $(KIT_CELLS)/verilog/sg13g2_udp.v $(KIT_CELLS)/verilog/sg13g2_stdcell.v
+SIM_SEED ?= 1
+SIM_ARGS ?=
+
+.PHONY: sim
+sim: $(RTL_FILES) $(BENCH_FILES)
+	$(SIM) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+
+# equivalence
+EQ ?= eqcheck
+EQ_NETLIST ?= $(SYNTH_DIR)/cording_scc.v
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_DIR ?= build/eqcheck
+EQ_REMOVE_PORTS ?=
+EQ_WALL_S ?= 1800
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top cording_scc $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
+	    --threads $(TOOL_THREADS) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	for port in $(EQ_REMOVE_PORTS); do \
+	    sed -i -E -e "s/^( *)output (\[[0-9]+:[0-9]+\] )?$$port;/\1wire \2$$port;/" -e "s/\b$$port, //" $(EQ_DIR)/in/net.v; \
+	done
+	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
+	cp $(SLOW_LIBS) $(EQ_DIR)/in/
+	{ \
+	    echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: 'cording_scc'"; \
+	    echo "verilog_design2_top: 'cording_scc'"; \
+	    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(addprefix in/,$(notdir $(SLOW_LIBS))))]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/ref.found && echo dont_care || echo free)"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [clk, reg_clk]"; \
+	    echo "control_rule: off"; \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: $(TOOL_THREADS)"; \
+	    echo "budget_wall_s: $(EQ_WALL_S)"; \
+	    echo "report_json: 'report.json'"; \
+	    echo "log_file: 'eqcheck.log'"; \
+	} > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml
