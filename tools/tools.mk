@@ -1,8 +1,5 @@
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
-empty :=
-space := $(empty) $(empty)
-comma := ,
 TOOL_THREADS ?= 4
 DESIGN_JSON ?= design.json
 GRADE_DIR ?= build/grade
@@ -48,42 +45,14 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 	$(SIM) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 # equivalence
-EQ ?= eqcheck
+EQUIV ?= tools/equiv.sh
 EQ_NETLIST ?= $(SYNTH_DIR)/cording_scc.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= build/eqcheck
-EQ_REMOVE_PORTS ?=
+EQ_REMOVE_PORTS ?= scan_out
 EQ_WALL_S ?= 1800
+export EQ_STAGES EQ_DIR EQ_REMOVE_PORTS EQ_WALL_S TOOL_THREADS SLOW_LIBS RTL_FILES
 
 .PHONY: eqcheck
 eqcheck: $(EQ_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top cording_scc $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
-	    --threads $(TOOL_THREADS) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
-	for port in $(EQ_REMOVE_PORTS); do \
-	    sed -i -E -e "s/^( *)output (\[[0-9]+:[0-9]+\] )?$$port;/\1wire \2$$port;/" -e "s/\b$$port, //" $(EQ_DIR)/in/net.v; \
-	done
-	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
-	cp $(SLOW_LIBS) $(EQ_DIR)/in/
-	{ \
-	    echo "input_paths:"; \
-	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	    echo "verilog_design1_top: 'cording_scc'"; \
-	    echo "verilog_design2_top: 'cording_scc'"; \
-	    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(addprefix in/,$(notdir $(SLOW_LIBS))))]"; \
-	    echo "mode: replace"; \
-	    echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/ref.found && echo dont_care || echo free)"; \
-	    echo "coarse_cells: true"; \
-	    echo "clock: [clk, reg_clk]"; \
-	    echo "control_rule: off"; \
-	    echo "constants: {scan_en: 0}"; \
-	    echo "hints: ['in/stages']"; \
-	    echo "threads: $(TOOL_THREADS)"; \
-	    echo "budget_wall_s: $(EQ_WALL_S)"; \
-	    echo "report_json: 'report.json'"; \
-	    echo "log_file: 'eqcheck.log'"; \
-	} > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQ) --config job.yaml
+	$(EQUIV) $(EQ_NETLIST)
