@@ -1,0 +1,219 @@
+Cording-SCC constraints
+=======================
+
+The timing constraints of ``cording_scc`` are one SDC file,
+``constraints/cording_scc.sdc``, which serves all four modes. The mode is
+chosen by the variable ``SCC_MODE``, read as a Tcl variable or from the
+environment, and is ``func`` when neither is set. The sign-off
+configuration sets it for each mode, and synthesis and the layout flow set
+it in the environment. An unknown mode stops the file with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - Derates (early, late)
+   * - ``func``
+     - ``clk`` 11.625 ns, ``reg_clk`` 23.25 ns
+     - 0
+     - 0.95, 1.113
+   * - ``func_unaged``
+     - ``clk`` 11.625 ns, ``reg_clk`` 23.25 ns
+     - 0
+     - 0.95, 1.05
+   * - ``shift``
+     - both 50 ns, in phase
+     - 1
+     - 0.95, 1.113
+   * - ``shift_unaged``
+     - both 50 ns, in phase
+     - 1
+     - 0.95, 1.05
+
+Arrangement
+-----------
+
+The sections follow the order that port budgets against the mean clock
+arrival need, since that arrival is measured once the clocks, derates,
+drivers and loads are set.
+
+1. Clocks. ``clk`` and ``reg_clk`` are each created on their own port.
+   ``reg_clk`` is ``clk`` divided by two outside the block, so both
+   waveforms start at 0 and every ``reg_clk`` rising edge meets a ``clk``
+   rising edge. Setup uncertainty is 0.35 ns and hold uncertainty 0.05 ns on
+   both clocks.
+2. Grade. The graded derates and slew limits are sourced from
+   ``build/grade/grade_aged.sdc`` or ``build/grade/grade_unaged.sdc``, which
+   ``scripts/grade.tcl`` writes. ``SCC_GRADE_DIR`` can point elsewhere.
+3. Scan enable, held by case analysis in every mode.
+4. Drive and load. Every input, the clocks included, is driven by
+   ``sg13g2_buf_2``, and every output carries 20 fF.
+5. Port budgets, one group for each interface. Each group sets the maximum input
+   and output delay to its budget and the minimum to 0, against
+   ``at_mean_arrival`` of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional modes (ns)
+     - Shift modes (ns)
+   * - TDM, west
+     - ``tdm_*``
+     - ``clk``
+     - 4.6
+     - 20.0
+   * - Streams, east
+     - ``m_axis_*``, ``s_axis_*``
+     - ``clk``
+     - 5.2
+     - 20.0
+   * - Reset, scan and BIST, north
+     - ``rst_n``, ``scan_*``, ``mbist_*``
+     - ``clk``
+     - 5.8125
+     - 20.0
+   * - Configuration, north
+     - ``s_axil_*``
+     - ``reg_clk``
+     - 11.6
+     - 20.0
+   * - Register reset, north
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - 11.625
+     - 20.0
+
+The resets are synchronous inputs with normal budgets. ``scan_in`` and
+``scan_out`` are named in every mode, since the RTL declares them from the
+start and ties ``scan_out`` low until the chains are stitched.
+
+Exceptions
+----------
+
+The only exceptions are the two cases of ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - ``func``, ``func_unaged``
+     - ``set_case_analysis 0`` on ``scan_en``
+     - The chains and the clock gates' test enable carry no functional
+       data, so only the functional paths are timed at 86.016 MHz.
+   * - ``shift``, ``shift_unaged``
+     - ``set_case_analysis 1`` on ``scan_en``
+     - Only the chains are timed at the 20 MHz scan clock.
+
+There is no false path, multicycle path, maximum delay or clock group. The
+crossings between ``clk`` and ``reg_clk`` are timed as ordinary
+single-cycle paths. A path from ``reg_clk`` to ``clk`` gets the
+``clk`` period, and a path from ``clk`` to ``reg_clk`` is checked from the
+``clk`` edge halfway through the ``reg_clk`` period, so it also gets one
+``clk`` period. Hold is checked on the shared edges.
+
+Grade
+-----
+
+``scripts/grade.tcl`` applies the 15-year grade at build time. It reads the
+installed kit, writes the graded copies and constraints into
+``build/grade``, and prints the stock figure of each item beside the graded
+one. It only tightens: where the kit is already tighter, the kit's figure
+is kept. It stops with an error when a Liberty file has no
+``default_max_transition`` or when twice the minimum width and spacing of
+a clock layer in the technology LEF differ from the 0.4 um and 0.42 um
+that the specification gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lib/*.lib``
+     - the slow, typical and fast views of the cells and the three SRAM
+       types, with every ``max_transition`` above 1.0 ns set to 1.0 ns
+   * - ``grade_aged.sdc``, ``grade_unaged.sdc``
+     - derates on cell and net delays, ``set_max_transition 1.0`` on the
+       design and 0.4 on clock paths
+   * - ``clock_rule.tcl``
+     - the non-default rule ``scc_clock`` (0.4 um wide and 0.42 um apart on
+       Metal4 and Metal5) and the clock layer range Metal4 to Metal5
+   * - ``grade.tsv``
+     - the table below
+
+The table is the output of ``tclsh scripts/grade.tcl build/grade`` on the
+installed ihp-sg13g2 kit. The kit carries no derate, so the stock derate is
+the 5% OCV that sign-off demands of every mode. The stock clock layers are
+every routing layer of the technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stock
+     - Graded
+     - Note
+   * - late derate, aged modes
+     - 1.050
+     - 1.113
+     - 5% OCV times 6% aging
+   * - early derate, aged modes
+     - 0.950
+     - 0.950
+     - 5% OCV
+   * - late derate, unaged modes
+     - 1.050
+     - 1.050
+     - 5% OCV
+   * - early derate, unaged modes
+     - 0.950
+     - 0.950
+     - 5% OCV
+   * - max transition, cells, each of the three corners (ns)
+     - 2.5074
+     - 1.0
+     - capped
+   * - max transition, each SRAM view, default (ns)
+     - 1.0
+     - 1.0
+     - stock kept
+   * - max transition, SRAM pins, slow, typical, fast (ns)
+     - 0.5952, 0.476, 0.38
+     - 0.5952, 0.476, 0.38
+     - stock kept, tighter than the grade
+   * - max transition, data nets, constraints (ns)
+     - 2.5074
+     - 1.0
+     - ``set_max_transition`` on the design
+   * - max transition, clock paths, constraints (ns)
+     - 2.5074
+     - 0.4
+     - ``set_max_transition -clock_path``
+   * - clock width on Metal4 and Metal5 (um)
+     - 0.20
+     - 0.40
+     - twice minimum
+   * - clock spacing on Metal4 and Metal5 (um)
+     - 0.21
+     - 0.42
+     - twice minimum
+   * - clock layers above the leaves
+     - Metal1 to TopMetal2
+     - Metal4 to Metal5
+     - trunks and branches
+
+The clock wires at 0.40 um are wider than the 0.39 um step of the Metal4
+and Metal5 spacing tables, so the kit asks 0.24 um to a neighbour over
+long parallel runs. The rule's 0.42 um covers that.
+
+Sign-off reads the kit's own Liberty files, and the graded slew limits reach
+it through the constraints. The graded copies serve synthesis and the
+layout flow. The SRAMs have no fast view at -40 C. Their
+``fast_1p32V_m55C`` view stands in at the fast corner, both in the flow and
+in sign-off, which takes it by the macro's name.
