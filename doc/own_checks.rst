@@ -1,0 +1,249 @@
+Own sign-off checks
+===================
+
+The sign-off command leaves several targets of the block unmeasured: the
+clock rules of the 15-year grade, core skew, grid current density, the
+empty TopMetal2 layer, the scan chains and the state of the control outputs
+after reset. Each of these has a short script of the block's own in
+``scripts/``, run by a make target from ``scripts/checks.mk``, which the top
+Makefile includes. ``make checks`` runs them all and fails if one fails.
+
+Every check prints its figures as ``FIGURE name value``, its faults as lines
+that begin with ``MISS``, and ends with one verdict line,
+``check_NAME: PASS (...)`` or ``check_NAME: FAIL (...)``. It exits non-zero
+on a miss and on anything that keeps it from judging: a missing tool, file
+or report section, a line it cannot read, a crash, a time-out or an
+unfinished simulation. The layout checks read ``build/flow/final.def``.
+While that file does not exist they take the newest stage DEF, print its
+figures and fail, because a stage is not the final layout. Results and logs
+are written under ``build/checks/NAME/``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - Target
+     - Measures
+     - Limit
+     - Input
+   * - ``check-clock-slew``
+     - slew at every pin of the clock tree, in each mode and corner
+     - 0.4 ns
+     - final DEF, SPEF of each corner, constraints of each mode
+   * - ``check-clock-nets``
+     - layer and width of every routed wire of the clock nets above the
+       leaves, and their spacing rule
+     - Metal4 or Metal5, 0.4 um wide, 0.42 um apart
+     - final DEF
+   * - ``check-clock-tree``
+     - core skew, insertion delay, utilization, per corner
+     - 0.6 ns skew over all ``clk`` sinks
+     - final DEF, SPEF of each corner, ``func`` constraints
+   * - ``check-scan-shift``
+     - shift through each chain, chain lengths
+     - intact after exactly the chain length, lengths within 5%
+     - final netlist, kit cell and macro models
+   * - ``check-reset-x``
+     - control outputs after both resets at their least length
+     - never unknown from 4 cycles after the resets rise
+     - the RTL files of ``design.json``, and the final netlist where it exists
+   * - ``check-grid-em``
+     - current density of each supply segment and via
+     - the technology LEF's ``DCCURRENTDENSITY``
+     - final DEF, sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+   * - ``check-no-topmetal2``
+     - shapes on TopMetal2 and TopVia2
+     - none
+     - final DEF and final GDS
+
+The clock and scan limits are those of the specification (sections
+Clocking, Scan and Grade). The supply grid is held to the kit's DC current
+limits, and TopMetal2 is kept empty because the chip routes its own straps
+there.
+
+Clock slew
+~~~~~~~~~~
+
+The layout is timed once for each of the four modes (``func``,
+``func_unaged``, ``shift``, ``shift_unaged``) at each of the three corners,
+with the constraints that ``signoff/cording_scc.toml`` lists for the mode and
+with propagated clocks. The fast corner takes the macros' -55 C views, as
+the kit has no -40 C view of them. The clock tree is traced from the port of
+every clock through each cell whose output the timer counts as clock, and
+the slew of every pin on it is read: drivers, buffer and gate inputs,
+register and macro clock pins, and any other load of a clock net. The worst
+pin of each mode and corner is printed, and every pin over 0.4 ns is a miss.
+All pins go to ``MODE.CORNER.csv``.
+
+Parasitics are sign-off's ``parasitics/CORNER.spef`` when they are newer
+than the layout. Otherwise the script extracts them once with the
+platform's rules at nominal RC and uses them at every corner. Figures from
+that extraction are estimates, and the check says so.
+
+Clock nets above the leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is traced from ``clk`` and ``reg_clk`` through buffers, inverters
+and clock gates. A net above the leaves is a net that drives at least one
+further tree cell; the last-level nets, which drive only register and macro
+clock pins, are left out. Each routed wire segment of those nets, special
+wiring included, is judged by its layer and drawn width. A segment shorter
+than 1.5 um within 1.5 um of a pin of its net is taken as a landing pad and
+allowed on any layer and width, and so is a piece no longer than its own
+width, which is part of a via landing. Vias are not judged. Spacing is judged from
+the net's non-default rule, which must ask for 0.42 um on Metal4 and
+Metal5; the drawn distance to other wires is left to the router and to
+sign-off's DRC. The list goes to ``clock_nets.csv`` with the columns net,
+layer, width_um, length_um and kind (wire or landing_pad), and is handed
+over with the block.
+
+Core skew, insertion delay and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In mode ``func`` at each corner, the rising-edge arrival is read at every
+clock pin of a register or macro that the tree reaches, with the mode's
+derates removed, because skew is judged as a property of the tree. The skew
+of ``clk`` is the latest arrival less the earliest over all its sinks,
+``A_CLK`` and ``A_BIST_CLK`` of the ten macros included, and a macro clock
+pin that the tree does not reach is a miss. The same figures are printed for
+``reg_clk`` without a limit. Utilization is the area of all cells but fill
+and decap, macros included, over the core area.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist from ``scan_in[i]`` along the scan
+inputs of the flip-flops, through buffers, inverters and lockup latches, to
+``scan_out[i]``. The trace gives each chain's length, its polarity and the
+clock of each flip-flop, and fails on a break, a branch, a flip-flop on no
+chain, a chain that does not take its ``reg_clk`` flip-flops first, or a
+clock change without a lockup latch. Lengths must lie within 5% of the
+longest.
+
+A generated testbench then runs the netlist with the kit's cell models and
+the macros' models, from an unknown start, with ``scan_en`` high and both
+clock pins on one 20 MHz clock. Each chain gets its own pseudo-random
+sequence, and from the cycle equal to its length on, ``scan_out[i]`` must
+equal the bit that entered exactly that many cycles before. A chain one
+stage longer or shorter fails on about half of the compared bits.
+
+Unknown control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A generated testbench runs the RTL in the simulator's four-state mode, with
+the kit's models of the clock gate cell and the macros. Every register starts
+unknown and every input is driven. ``rst_n`` is held low for 16 ``clk``
+cycles and ``reg_rst_n`` for 8 ``reg_clk`` cycles, and both rise together.
+Then follow 40 idle cycles, a write of ``REF_0`` over AXI4-Lite, its read
+and 40 more idle cycles. On every falling edge of ``clk`` the testbench
+looks at ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+``s_axis_tready``, ``tdm_pl_valid`` and every valid, ready and response
+output of ``s_axil_``. An unknown or floating value from the fourth cycle
+after the resets rise is a miss. The cycle from which all of them stay known
+is printed as a figure. The final netlist, once it exists, is run the same
+way with ``scan_en`` low.
+
+Grid current density
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off writes the current of each segment of the supply grid. Each row
+gives two nodes (layer and position) and a current in amperes. A segment on
+one layer is matched to the special wire or macro supply pin that holds both
+of its ends, and the widest such shape gives its width. A segment between two
+layers is matched to the vias of the layout at that point, and their cuts
+are counted. The density is then compared with ``DCCURRENTDENSITY`` of the
+kit's technology LEF, in mA per um of width for a wire and in mA per cut
+for a via. A segment that no shape or via holds is a miss, as is any
+segment over its limit. The worst ratio of each layer is printed, and every
+segment over half its limit goes to ``grid_em.csv``.
+
+TopMetal2
+~~~~~~~~~
+
+The GDS layers of TopMetal2 and TopVia2 are looked up in the kit's KLayout
+layer map. Any shape on them, in any cell of the final GDS and at any
+datatype, is a miss. The DEF is searched for both layers, and for every via
+that reaches them, in its pins, special nets and nets.
+
+Tests of the checks
+-------------------
+
+``make checks-selftest`` writes small inputs with
+``tests/cases/checks/make_cases.py`` under ``build/checks/selftest/`` and
+runs each check's make target on them. A bad case passes the selftest only
+if the check fails and prints every line that its case expects; a good case
+must pass. The results of the selftest were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Case
+     - Input
+     - Result
+   * - clock-slew, bad_heavy_leaf
+     - a ``sg13g2_buf_1`` drives 32 clock pins and 1.5 pF
+     - fails: 9.87 ns at ``u_leaf/X`` at slow, misses in all 12 modes and corners
+   * - clock-slew, good_light_leaf
+     - a ``sg13g2_buf_8`` drives 75 fF
+     - passes
+   * - clock-nets, bad_low_and_narrow
+     - a 25 um Metal3 run and an 18 um Metal4 run at 0.2 um on the trunk
+     - fails on both runs; the 0.8 um Metal2 landing pad at the root buffer is allowed
+   * - clock-nets, good_trunk
+     - the same trunk on Metal4 and Metal5 at 0.4 um
+     - passes
+   * - clock-tree, bad_long_branch
+     - eight more buffers on one branch than on the other
+     - fails: skew 2.91 ns at slow, 1.82 ns at typical, 1.15 ns at fast
+   * - clock-tree, good_one_level
+     - one leaf buffer
+     - passes
+   * - scan-shift, bad_cut_enable
+     - one flip-flop of chain 3 with its scan enable tied low
+     - fails: 48 of 96 bits of chain 3 wrong
+   * - scan-shift, bad_unbalanced
+     - chain 5 of 12 flip-flops, the others of 10
+     - fails: lengths differ by 16.7%
+   * - scan-shift, good_chains
+     - eight chains with lockup latches, a clock buffer, a clock gate and an
+       inverter in one chain
+     - passes
+   * - reset-x, bad_read_valid
+     - a top whose ``s_axil_rvalid`` register has no reset
+     - fails: ``s_axil_rvalid`` unknown from cycle 4, then ``s_axil_arready``
+   * - reset-x, good_read_valid
+     - the same top with the reset
+     - passes
+   * - grid-em, bad_rail_and_via
+     - 0.8 mA on a 0.44 um Metal1 rail, 0.6 mA through one Via1 cut
+     - fails: 1.82 and 1.50 times the limits
+   * - grid-em, good_light_load
+     - a tenth of those currents
+     - passes
+   * - no-topmetal2, bad_strap
+     - a TopMetal2 strap in the DEF, a TopMetal2 box in a child cell of the GDS
+     - fails on both
+   * - no-topmetal2, good_strap
+     - the same on TopMetal1
+     - passes
+
+Limits of the checks
+--------------------
+
+- The spacing of clock wires is judged from the rule they were routed
+  with, not measured between drawn shapes.
+- The clock-net trace passes the clock only through buffers, inverters and
+  clock gates. The block has no clock multiplexer.
+- Without sign-off's parasitics the timing checks use one nominal
+  extraction at every corner, so their figures are estimates.
+- The grid check reads the current file in the column layout of the
+  power-grid analysis (``Node0 Layer`` to ``Current``). A file with other
+  columns stops the check. Rows for a point of no length are left out and
+  counted.
+- The reset check runs a fixed, short stretch of traffic. It shows that the
+  reset clears the control outputs, not that they stay known under every
+  input.
