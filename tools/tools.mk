@@ -19,7 +19,10 @@ SYNTH_PARAMS ?= COMPACT_GROUPS=128
 SYNTH_DIR ?= build/synth
 SYNTH_MODE ?= func
 
-$(SYNTH_DIR)/cording_scc.v: tools/synth.tcl constraints/cording_scc.sdc $(DESIGN_JSON) $(RTL_FILES) $(GRADE_DIR)/grade_aged.sdc
+# the graded constraints and Liberty copies are made first, since synthesis reads both
+$(SYNTH_DIR)/cording_scc.v: tools/synth.tcl constraints/cording_scc.sdc scripts/grade.tcl $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(GRADE_DIR)
+	tclsh scripts/grade.tcl $(GRADE_DIR) > $(GRADE_DIR).log
 	mkdir -p $(SYNTH_DIR)
 	SCC_MODE=$(SYNTH_MODE) $(SYNTH) tools/synth.tcl out $(SYNTH_DIR) grade $(GRADE_DIR) \
 	    params "$(SYNTH_PARAMS)" files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 \
