@@ -21,6 +21,7 @@ THREADS := 8
 export FLOW_OUT := $(OUT)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
+export FLOW_LIBS := $(SLOW_LIBS)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
@@ -40,7 +41,7 @@ define stage_inputs
 endef
 
 $(OUT)/floorplan.inputs: $(NETLIST) FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST))
+	$(call stage_inputs,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(FLOW_LIBS))
 
 $(OUT)/pins.inputs: $(OUT)/1_floorplan.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/pins.tcl $<)
@@ -49,7 +50,7 @@ $(OUT)/pdn.inputs: $(OUT)/2_pins.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/pdn.tcl $<)
 
 $(OUT)/place.inputs: $(OUT)/3_pdn.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $<)
+	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $<)
 
 $(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
 	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $<)

@@ -10,6 +10,9 @@ proc fail {message} {
 }
 
 proc read_libraries {} {
+    if {[llength $::slow_libs] == 0} {
+        fail "FLOW_LIBS names no Liberty files"
+    }
     foreach lib $::slow_libs {
         read_liberty $lib
     }

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # typical corner, as the power figure of sign-off
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $macro_masters {
-    read_liberty $platform_dir/lib/${master}_typ_1p20V_25C.lib
+foreach lib $slow_libs {
+    read_liberty [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
 }
 read_db [file join $out_dir 4_place.odb]
 read_checked_sdc $::env(FLOW_SDC)

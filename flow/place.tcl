@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 3_pdn
 set block [ord::get_db_block]
 read_checked_sdc $::env(FLOW_SDC)
+
+# scan_en is left free while placing, so that its net gets a buffer tree; the modes hold it
+unset_case_analysis [get_ports scan_en]
 source $rc_script
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
@@ -15,6 +18,45 @@ foreach inst [all_macros] {
             set_dont_touch [get_nets [[$iterm getNet] getName]]
         }
     }
+}
+
+# A_DOUT goes straight into a capture register, kept in a strip beside the pin edge
+set dbu [$block getDefUnits]
+set halo [expr {round($macro_halo * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [all_macros] {
+    set flops {}
+    set flop_area 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                set flop [$load getInst]
+                lappend flops $flop
+                set flop_area [expr {$flop_area + [[$flop getMaster] getWidth] * double([[$flop getMaster] getHeight])}]
+            }
+        }
+    }
+    if {[llength $flops] == 0} {
+        fail "no capture register on the outputs of [$inst getName]"
+    }
+    set box [$inst getBBox]
+    set rows [expr {max(2, int(ceil($flop_area / ([$box dx] * $capture_strip_density * $row_height))))}]
+    set depth [expr {$rows * $row_height}]
+    if {[$inst getOrient] eq "MX"} {
+        set y0 [expr {[$box yMax] + $halo}]
+    } else {
+        set y0 [expr {[$box yMin] - $halo - $depth}]
+    }
+    set region [odb::dbRegion_create $block "capture_[$inst getName]"]
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] [expr {$y0 + $depth}]
+    $region setRegionType INCLUSIVE
+    foreach flop $flops {
+        $region addInst $flop
+    }
+    puts "capture: [llength $flops] registers of [$inst getName] in a strip of $rows rows"
 }
 
 # first placement, then chains by location
@@ -37,6 +79,8 @@ foreach net {VDD VSS} {
 }
 check_constrained [file join $out_dir place_constraints.rpt]
 
+# timing of the functional mode
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 3

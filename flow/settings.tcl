@@ -11,10 +11,14 @@ set macro_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 set macro_lefs {}
-set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
     lappend macro_lefs $platform_dir/lef/$master.lef
-    lappend slow_libs $platform_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# slow Liberty: the graded run-time copies that the build makes ahead of synthesis
+set slow_libs {}
+if {[info exists ::env(FLOW_LIBS)]} {
+    set slow_libs $::env(FLOW_LIBS)
 }
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
@@ -82,3 +86,4 @@ set chip_feed_pitch 150.0
 
 # global route, for the congestion figure of a placement
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set capture_strip_density 0.4
