@@ -16,7 +16,7 @@ module scc_compact #(
   output logic                        empty,
   output logic                        out_valid,
   output logic                        out_last,
-  output logic [7:0]                  out_count,
+  output logic [$clog2(COMPACT_GROUPS):0] out_count,
   output logic [2*COMPACT_GROUPS-1:0] out_data,
   input  logic                        out_take
 );
@@ -147,7 +147,7 @@ module scc_compact #(
   logic             in_clk;
   logic             head_clk;
   logic             out_clk;
-  logic [7:0]       head_count;
+  logic [STAGES:0]  head_count;
   logic [GROUPS-1:0] head_mask;
   logic [WIDTH-1:0] head_data;
 
@@ -170,7 +170,7 @@ module scc_compact #(
     end
 
     assign head_final = head_half || part[1].part_count_q == '0;
-    assign head_count = 8'(head_half ? part[1].part_count_q : part[0].part_count_q);
+    assign head_count = head_half ? part[1].part_count_q : part[0].part_count_q;
     assign head_mask = head_half ? mask[127:64] : mask[63:0];
     assign head_data = head_half ? head_line[255:128] : head_line[127:0];
     assign first_half = part[0].part_count_q == '0;

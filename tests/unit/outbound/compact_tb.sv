@@ -21,7 +21,7 @@ module tb;
   logic empty;
   logic out_valid;
   logic out_last;
-  logic [7:0] out_count;
+  logic [$clog2(GROUPS):0] out_count;
   logic [WIDTH-1:0] out_data;
   logic out_take;
 
@@ -126,7 +126,7 @@ module tb;
         $error("output with nothing expected");
         errors++;
       end else begin
-        if (out_data !== expect_data[0] || out_count != 8'(expect_count[0]) || out_last !== expect_last[0]) begin
+        if (out_data !== expect_data[0] || int'(out_count) != expect_count[0] || out_last !== expect_last[0]) begin
           $error("part %0d: data %h count %0d last %0b, expected %h count %0d last %0b",
                  checked, out_data, out_count, out_last, expect_data[0], expect_count[0], expect_last[0]);
           errors++;

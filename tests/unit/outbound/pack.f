@@ -1,0 +1,3 @@
+tests/unit/outbound/clock_gate_model.sv
+rtl/scc_pack.sv
+tests/unit/outbound/pack_tb.sv
