@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
 DESIGN := cording_scc
 OUT := build/flow
 LOGS := $(OUT)/logs
@@ -14,6 +15,7 @@ SIGNOFF ?= signoff
 # tool commands come from tools/: PNR runs a layout script, EQUIV proves a netlist equal
 # to the RTL, and the rule for the synthesized netlist is there too
 -include tools/tools.mk
+-include scripts/checks.mk
 PNR ?= $(error PNR is not set, tools/tools.mk gives the command that runs a layout script)
 EQUIV ?= $(error EQUIV is not set, tools/tools.mk gives the command that proves a netlist equal to the RTL)
 THREADS := 8
@@ -132,6 +134,7 @@ ci:
 
 signoff: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) checks
 
 clean:
 	rm -rf $(OUT) build/signoff_ci build/signoff_early
