@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module cording_scc_smoke_tb;
+module cording_scc_smoke_tb #(
+  parameter int COMPACT_GROUPS = 128
+);
 
   localparam real PERIOD = 11.625;
 
@@ -78,7 +80,9 @@ module cording_scc_smoke_tb;
     end
   end
 
-  cording_scc dut (.*);
+  cording_scc #(
+    .COMPACT_GROUPS (COMPACT_GROUPS)
+  ) dut (.*);
 
   int errors = 0;
   int checks = 0;
@@ -272,7 +276,9 @@ module cording_scc_smoke_tb;
     check(dut.cfg_e1_enable === {31'h7FFF_FFFF, 32'h0034_0078}, "E1 enable not on cfg_e1_enable");
     expect_read(16'h0018, 32'h0);
     expect_read(16'h4000, 32'h0);
-    for (int k = 0; k < 8; k++) begin
+    // the marker packet after rst_n is the only one counted
+    expect_read(16'h0040, 32'h1);
+    for (int k = 1; k < 8; k++) begin
       expect_read(16'(16'h0040 + 4 * k), 32'h0);
     end
     axil_write(16'h000C, 32'h0, 4'hF);
