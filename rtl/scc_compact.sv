@@ -146,7 +146,8 @@ module scc_compact #(
   logic             in_step;
   logic             in_clk;
   logic             head_clk;
-  logic             out_clk;
+  logic             head_room;
+  logic             out_held;
   logic [STAGES:0]  head_count;
   logic [GROUPS-1:0] head_mask;
   logic [WIDTH-1:0] head_data;
@@ -176,22 +177,20 @@ module scc_compact #(
     assign first_half = part[0].part_count_q == '0;
   end
 
-  assign head_step = head_valid && (!out_valid || out_take);
+  assign head_step = head_valid && head_room;
   assign head_free = !head_valid || (head_step && head_final);
   assign in_step = in_valid && head_free;
   assign line_done = head_step && head_final;
   assign loaded = in_valid || head_valid;
-  assign empty = !in_valid && !head_valid && !out_valid;
+  assign empty = !in_valid && !head_valid && !out_held;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       in_valid <= 1'b0;
       head_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       in_valid <= line_valid || (in_valid && !in_step);
       head_valid <= in_step || (head_valid && !(head_step && head_final));
-      out_valid <= head_step || (out_valid && !out_take);
     end
   end
 
@@ -207,13 +206,6 @@ module scc_compact #(
     .enable      (in_step),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
-  );
-
-  scc_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (head_step),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
   );
 
   always_ff @(posedge in_clk) begin
@@ -262,10 +254,92 @@ module scc_compact #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    out_data <= level[STAGES];
-    out_count <= head_count;
-    out_last <= head_last && head_final;
+  // output slots
+  if (PARTS == 1) begin : single_output
+    logic out_clk;
+
+    assign head_room = !out_valid || out_take;
+    assign out_held = out_valid;
+
+    always_ff @(posedge clk) begin
+      if (rst || flush)
+        out_valid <= 1'b0;
+      else
+        out_valid <= head_step || (out_valid && !out_take);
+    end
+
+    scc_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (head_step),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data <= level[STAGES];
+      out_count <= head_count;
+      out_last <= head_last && head_final;
+    end
+  end else begin : double_output
+    // Two half-line slots let both halves of the last line leave the head early, so
+    // the next mask can load as soon as at the full width.
+    logic             second_valid;
+    logic [WIDTH-1:0] second_data;
+    logic [STAGES:0]  second_count;
+    logic             second_last;
+    logic             from_network;
+    logic             from_second;
+    logic             second_load;
+    logic             out_clk;
+    logic             second_clk;
+
+    assign head_room = !second_valid || out_take;
+    assign out_held = out_valid || second_valid;
+    assign from_network = head_step && (!out_valid || (out_take && !second_valid));
+    assign from_second = out_take && second_valid;
+    assign second_load = head_step && out_valid && (second_valid || !out_take);
+
+    always_ff @(posedge clk) begin
+      if (rst || flush) begin
+        out_valid <= 1'b0;
+        second_valid <= 1'b0;
+      end else begin
+        out_valid <= from_network || from_second || (out_valid && !out_take);
+        second_valid <= second_load || (second_valid && !out_take);
+      end
+    end
+
+    scc_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (from_network || from_second),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    scc_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_load),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_data <= level[STAGES];
+      second_count <= head_count;
+      second_last <= head_last && head_final;
+    end
+
+    always_ff @(posedge out_clk) begin
+      if (from_second) begin
+        out_data <= second_data;
+        out_count <= second_count;
+        out_last <= second_last;
+      end else begin
+        out_data <= level[STAGES];
+        out_count <= head_count;
+        out_last <= head_last && head_final;
+      end
+    end
   end
 
 endmodule
