@@ -63,10 +63,10 @@ module scc_compact #(
     .gated_clk   (prefix_clk)
   );
 
-  // The network is an inverse butterfly. Stage k swaps position i and i + 2^k inside
-  // each block of 2^(k+1) groups; the swap bits follow from the number of active groups
-  // below each block's midpoint, modulo the block size. These prefix counts are
-  // registered once per mask, in two steps (block counts, then prefix counts).
+  // the network is an inverse butterfly: stage k swaps position i and i + 2^k inside
+  // each block of 2^(k+1) groups, and the swap bits follow from the number of active
+  // groups below each block's midpoint, modulo the block size. these prefix counts are
+  // registered once per mask, in two steps (block counts, then prefix counts)
   for (genvar p = 0; p < PARTS; p++) begin : part
     logic [GROUPS-1:0] bits;
     logic [7:0] block_count [STAGES][GROUPS];
@@ -281,8 +281,8 @@ module scc_compact #(
       out_last <= head_last && head_final;
     end
   end else begin : double_output
-    // Two half-line slots let both halves of the last line leave the head early, so
-    // the next mask can load as soon as at the full width.
+    // two half-line slots let both halves of an E1's last line leave the head together,
+    // so the next mask loads as early as at 128 groups
     logic             second_valid;
     logic [WIDTH-1:0] second_data;
     logic [STAGES:0]  second_count;

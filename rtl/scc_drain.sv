@@ -207,8 +207,8 @@ module scc_drain #(
     .active           (match_active)
   );
 
-  // The finished bitmap moves to a result register, so the next E1's match can start
-  // while the pack pass still holds the one before.
+  // the finished bitmap moves to a result register, so the next E1's match can start
+  // while the pack pass still holds the one before
   logic         compact_loaded;
   logic         compact_empty;
   logic         line_done;
@@ -217,7 +217,7 @@ module scc_drain #(
   logic [127:0] result;
   logic [5:0]   result_e1;
   logic         result_short;
-  logic [1:0]   describe_wait;
+  logic [1:0]   count_wait;
   logic         packet_valid;
   logic         packet_taken;
   logic [127:0] mask;
@@ -225,14 +225,14 @@ module scc_drain #(
   logic         pack_busy;
 
   assign result_load = match_full && !result_valid;
-  assign switch_e1 = result_valid && describe_wait == 2'd0 && !packet_valid && pack_left == 4'd0
+  assign switch_e1 = result_valid && count_wait == 2'd0 && !packet_valid && pack_left == 4'd0
                      && !pack_flight && !compact_loaded && !overrun;
 
   always_ff @(posedge clk) begin
     if (rst || overrun) begin
       match_full <= 1'b0;
       result_valid <= 1'b0;
-      describe_wait <= 2'd0;
+      count_wait <= 2'd0;
       packet_valid <= 1'b0;
       pack_left <= 4'd0;
       pack_frame <= 3'd0;
@@ -246,8 +246,8 @@ module scc_drain #(
         result_valid <= 1'b1;
       else if (switch_e1)
         result_valid <= 1'b0;
-      describe_wait <= {describe_wait[0], switch_e1};
-      if (describe_wait[1])
+      count_wait <= {count_wait[0], switch_e1};
+      if (count_wait[1])
         packet_valid <= 1'b1;
       else if (packet_taken)
         packet_valid <= 1'b0;
@@ -350,7 +350,7 @@ module scc_drain #(
     .ev_short        (ev_short)
   );
 
-  assign busy = front != FRONT_IDLE || match_full || result_valid || match_flight || describe_wait != 2'd0 || packet_valid
+  assign busy = front != FRONT_IDLE || match_full || result_valid || match_flight || count_wait != 2'd0 || packet_valid
                 || pack_left != 4'd0 || pack_flight || !compact_empty || pack_busy;
 
 endmodule

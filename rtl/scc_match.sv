@@ -50,8 +50,8 @@ module scc_match (
       column[2*i +: 2] <= cfg_ref[16*i + 2*frame_next +: 2];
   end
 
-  // The read data stay in the wrappers' capture registers for a second cycle, so
-  // groups 0 to 63 are matched in the cycle the line arrives and 64 to 127 in the next.
+  // the read data stay in the wrappers' capture registers for a second cycle, so
+  // groups 0 to 63 are matched in the cycle the line arrives and 64 to 127 in the next
   logic         upper_valid;
   logic         upper_first;
   logic [255:0] half_index;

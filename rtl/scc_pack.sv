@@ -166,6 +166,7 @@ module scc_pack #(
           push_user = 1'b1;
           push_short = 1'b0;
         end else if (close_pending) begin
+          // a word already at the pins goes out unchanged, so the closing word follows it
           push = space;
           push_data = 64'd0;
           push_last = 1'b1;
@@ -261,9 +262,9 @@ module scc_pack #(
     end
   end
 
-  // Output skid. The pin's tready only enables the registers at the pins; the packer
-  // sees the registered space flag, so a stall reaches it one cycle late and the skid
-  // word absorbs the word pushed in that cycle.
+  // output skid: tready from the pin only enables the registers at the pins, because a
+  // transfer must be known at its own edge. the packer sees the registered space flag,
+  // so a stall reaches it one cycle late and the skid word takes the word pushed then
   logic        skid_valid;
   logic [63:0] skid_data;
   logic [7:0]  skid_keep;

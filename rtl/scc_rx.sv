@@ -79,8 +79,8 @@ module scc_rx (
     end
   end
 
-  // Word counts close one cycle after the strobe, once the word that came with it
-  // has been counted; a word in that cycle is the first of the new interval.
+  // word counts close one cycle after the strobe, once the word that came with it
+  // has been counted; a word in that cycle is the first of the new interval
   logic [5:0] word_count [63];
   logic [5:0] selected;
   logic [5:0] incremented;
