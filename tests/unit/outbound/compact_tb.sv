@@ -50,10 +50,10 @@ module tb;
 
   always #5 clk = !clk;
 
-  // reads arrive three cycles after they are issued
-  logic         issue;
-  logic         issue_last;
-  logic [255:0] issue_line;
+  // reads arrive three cycles after their request
+  logic         request;
+  logic         request_last;
+  logic [255:0] request_line;
   logic [2:0]   pipe_valid;
   logic [2:0]   pipe_last;
   logic [255:0] pipe_line [3];
@@ -62,10 +62,10 @@ module tb;
     if (rst || flush) begin
       pipe_valid <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[1:0], issue};
+      pipe_valid <= {pipe_valid[1:0], request};
     end
-    pipe_last <= {pipe_last[1:0], issue_last};
-    pipe_line[0] <= issue_line;
+    pipe_last <= {pipe_last[1:0], request_last};
+    pipe_line[0] <= request_line;
     pipe_line[1] <= pipe_line[0];
     pipe_line[2] <= pipe_line[1];
   end
@@ -146,7 +146,7 @@ module tb;
     if (rst || flush)
       in_flight <= 0;
     else
-      in_flight <= in_flight + int'(issue) - int'(line_valid);
+      in_flight <= in_flight + int'(request) - int'(line_valid);
   end
 
   function automatic logic [127:0] random_mask();
@@ -167,9 +167,9 @@ module tb;
   endfunction
 
   initial begin
-    issue = 1'b0;
-    issue_last = 1'b0;
-    issue_line = '0;
+    request = 1'b0;
+    request_last = 1'b0;
+    request_line = '0;
     take_percent = 60;
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -196,12 +196,12 @@ module tb;
           data[32*w +: 32] = $urandom();
         while (credits == 0)
           @(negedge clk);
-        issue = 1'b1;
-        issue_last = (l == lines - 1);
-        issue_line = data;
+        request = 1'b1;
+        request_last = (l == lines - 1);
+        request_line = data;
         expect_line(data, l == lines - 1);
         @(negedge clk);
-        issue = 1'b0;
+        request = 1'b0;
       end
       if (m == MASKS / 2) begin
         flush = 1'b1;
@@ -230,7 +230,7 @@ module tb;
     if (rst || flush)
       credits <= 2;
     else
-      credits <= credits - int'(issue) + int'(line_done);
+      credits <= credits - int'(request) + int'(line_done);
   end
 
   always @(posedge clk) begin
