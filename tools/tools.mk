@@ -14,7 +14,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
 # synthesis
-SYNTH ?= gatesyn --no-guess --allow GUESS-203
+SYNTH ?= gatesyn --no-guess --allow GUESS-203,GUESS-223
 SYNTH_PARAMS ?= COMPACT_GROUPS=128
 SYNTH_DIR ?= build/synth
 SYNTH_MODE ?= func
