@@ -231,9 +231,13 @@ Overrun
 ~~~~~~~
 
 If the drain has not sent its last word when the next interval ends, the
-packet in progress is closed at once: the next word transferred carries
-``tlast`` and ``tuser`` set. The rest of the old interval is dropped, the
-``OVERRUN`` counter counts one, and the new drain starts. With all 63 E1
+``OVERRUN`` counter counts one, the rest of the old interval is dropped,
+and the new drain starts. A packet in progress is closed at once. A word
+already presented on the port stays until it is transferred, as AXI4-Stream
+requires. If that word does not end the packet, it is followed by a closing
+word (``tdata`` zero, ``tkeep`` 0xFF, ``tlast`` and ``tuser`` set). No
+closing word is sent when the interval ends between two packets or while
+the last word of a packet is waiting. With all 63 E1
 fully active and ``tready`` always high, the drain ends within 3,440 cycles
 of the interval end, so overruns come only from backpressure.
 
