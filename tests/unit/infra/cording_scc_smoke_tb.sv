@@ -24,18 +24,18 @@ module cording_scc_smoke_tb #(
   logic [63:0] tdm_pl_data;
 
   logic        m_axis_tvalid;
-  logic        m_axis_tready = 1'b1;
+  logic        m_axis_tready;
   logic [63:0] m_axis_tdata;
   logic [7:0]  m_axis_tkeep;
   logic        m_axis_tlast;
   logic        m_axis_tuser;
 
-  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tvalid;
   logic        s_axis_tready;
-  logic [63:0] s_axis_tdata = '0;
-  logic [7:0]  s_axis_tkeep = '0;
-  logic        s_axis_tlast = 1'b0;
-  logic        s_axis_tuser = 1'b0;
+  logic [63:0] s_axis_tdata;
+  logic [7:0]  s_axis_tkeep;
+  logic        s_axis_tlast;
+  logic        s_axis_tuser;
 
   logic        s_axil_awvalid;
   logic        s_axil_awready;
@@ -87,6 +87,52 @@ module cording_scc_smoke_tb #(
   int errors = 0;
   int checks = 0;
 
+  // outbound packets loop back to the inbound port in the traffic phase
+  bit loopback = 1'b0;
+
+  always_comb begin
+    m_axis_tready = loopback ? s_axis_tready : 1'b1;
+    s_axis_tvalid = loopback & m_axis_tvalid;
+    s_axis_tdata  = m_axis_tdata;
+    s_axis_tkeep  = m_axis_tkeep;
+    s_axis_tlast  = m_axis_tlast;
+    s_axis_tuser  = m_axis_tuser;
+  end
+
+  // packets sent, and the playout latency while traffic runs
+  int packets_sent = 0;
+  int words_sent = 0;
+  int playout_answers = 0;
+  bit playout_check = 1'b0;
+  int clk_cycle = 0;
+  int playout_due [$];
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (m_axis_tvalid && m_axis_tready) begin
+      words_sent++;
+      if (m_axis_tlast) begin
+        packets_sent++;
+      end
+    end
+    if (playout_check) begin
+      if (playout_due.size() > 0 && playout_due[0] == clk_cycle) begin
+        void'(playout_due.pop_front());
+        playout_answers++;
+        if (tdm_pl_valid !== 1'b1) begin
+          $error("cycle %0d: no playout answer five cycles after the request", clk_cycle);
+          errors++;
+        end
+      end else if (tdm_pl_valid !== 1'b0) begin
+        $error("cycle %0d: playout answer without a request", clk_cycle);
+        errors++;
+      end
+      if (tdm_pl_req) begin
+        playout_due.push_back(clk_cycle + 5);
+      end
+    end
+  end
+
   task automatic check(bit condition, string what);
     checks++;
     if (!condition) begin
@@ -103,6 +149,14 @@ module cording_scc_smoke_tb #(
     end
     if (dut.jtb_b_req && (dut.jtb_a_req != 4'd0)) begin
       $error("jitter buffer write requested with a playout read");
+      errors++;
+    end
+  end
+
+  // no control output unknown out of reset
+  always @(posedge clk) begin
+    if (rst_n && !dut.rst && $isunknown({m_axis_tvalid, s_axis_tready, tdm_pl_valid, s_axil_awready, s_axil_arready, s_axil_bvalid, s_axil_rvalid})) begin
+      $error("control output unknown");
       errors++;
     end
   end
@@ -239,6 +293,9 @@ module cording_scc_smoke_tb #(
   initial begin
     logic [31:0] data;
     logic [63:0] pattern [10];
+    logic [31:0] tx_before;
+    logic [31:0] tx_after;
+    logic [31:0] counter_value [8];
 
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
@@ -358,6 +415,72 @@ module cording_scc_smoke_tb #(
     expect_read(16'h0020, 32'h0);
     expect_read(16'h0010, 32'hFFFF_FFFF);
 
+    // traffic: four E1 fully delivered for five intervals, packets looped
+    // back, playout requests in a quarter of the cycles
+    for (int w = 0; w < 32; w++) begin
+      axil_write(16'h1000 + 16'(8 * w), 32'h0, 4'hF);
+      axil_write(16'h1004 + 16'(8 * w), 32'h0, 4'hF);
+      axil_write(16'h2000 + 16'(8 * w), 32'h0, 4'hF);
+      axil_write(16'h2004 + 16'(8 * w), 32'h0, 4'hF);
+    end
+    axil_write(16'h0008, 32'h0000_000F, 4'hF);
+    axil_write(16'h0000, 32'h0000_0003, 4'hF);
+    axil_read(16'h0040, tx_before);
+    packets_sent = 0;
+    loopback = 1'b1;
+    fork
+      begin
+        for (int interval = 0; interval < 5; interval++) begin
+          for (int e1 = 0; e1 < 4; e1++) begin
+            for (int w = 0; w < 32; w++) begin
+              @(posedge clk);
+              #1;
+              tdm_rx_valid = 1'b1;
+              tdm_rx_e1    = 6'(e1);
+              tdm_rx_widx  = 5'(w);
+              tdm_rx_data  = {$urandom, $urandom};
+              @(posedge clk);
+              #1;
+              tdm_rx_valid = 1'b0;
+            end
+          end
+          repeat (400) @(posedge clk);
+          #1;
+          tdm_rx_ivl = 1'b1;
+          @(posedge clk);
+          #1;
+          tdm_rx_ivl = 1'b0;
+        end
+        repeat (1500) @(posedge clk);
+      end
+      begin
+        playout_check = 1'b1;
+        repeat (5 * 657) begin
+          @(posedge clk);
+          #1;
+          tdm_pl_req  = ($urandom_range(0, 3) == 0);
+          tdm_pl_e1   = 6'($urandom_range(0, 4));
+          tdm_pl_widx = 5'($urandom);
+        end
+        tdm_pl_req = 1'b0;
+        repeat (8) @(posedge clk);
+        playout_check = 1'b0;
+      end
+    join
+    loopback = 1'b0;
+    axil_read(16'h0040, tx_after);
+    check(packets_sent == 16, $sformatf("%0d packets sent, expected 16", packets_sent));
+    check(tx_after - tx_before == 32'(packets_sent), $sformatf("TX_PACKETS moved by %0d for %0d packets", tx_after - tx_before, packets_sent));
+    for (int k = 1; k < 8; k++) begin
+      axil_read(16'(16'h0040 + 4 * k), counter_value[k]);
+    end
+    check(counter_value[5] == 0 && counter_value[6] == 0, $sformatf("OVERRUN %0d SHORT %0d", counter_value[5], counter_value[6]));
+    // the first looped packet only ends the discard that follows rst_n
+    check(counter_value[1] + counter_value[2] + counter_value[3] == 32'(packets_sent - 1), "inbound packets not all counted");
+    $display("%0d packets of %0d words sent, %0d playout answers", packets_sent, words_sent, playout_answers);
+    $display("RX_PACKETS %0d RX_DROPS %0d SLIP_DELETE %0d SLIP_REPEAT %0d LOST %0d",
+             counter_value[1], counter_value[2], counter_value[3], counter_value[4], counter_value[7]);
+
     repeat (10) @(posedge clk);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
@@ -369,7 +492,7 @@ module cording_scc_smoke_tb #(
   end
 
   initial begin
-    #2ms;
+    #5ms;
     $error("watchdog");
     $finish;
   end
