@@ -323,7 +323,7 @@ module cording_scc #(
   );
 
   // interval buffer
-  // Port b only reads, so it takes port a's write data and the data mux folds away.
+  // port b only reads, so it takes port a's write data and the data mux folds away
   scc_sram_1024x64 #(.BIT_MASK(1'b0)) u_ivb_q0 (
     .clk        (clk),
     .rst        (rst),
@@ -425,7 +425,7 @@ module cording_scc #(
   );
 
   // jitter buffer
-  // Port a only reads, so it takes port b's write data and the data mux folds away.
+  // port a only reads, so it takes port b's write data and the data mux folds away
   scc_sram_2048x64 #(.BIT_MASK(1'b0)) u_jtb_q0 (
     .clk        (clk),
     .rst        (rst),
@@ -527,7 +527,7 @@ module cording_scc #(
   );
 
   // index tables
-  // Port a only reads, so it takes port b's write data and mask.
+  // port a only reads, so it takes port b's write data and mask
   scc_sram_512x64 u_idx_near (
     .clk        (clk),
     .rst        (rst),

@@ -56,8 +56,8 @@ module scc_idx_access (
     end
   end
 
-  // A falling request ends every state, so an access that rst cut short and
-  // then repeated never answers a later request.
+  // a falling request ends every state, so an access that rst cut short and
+  // then repeated never answers a later request
   always_ff @(posedge clk) begin
     if (rst || !idx_req) begin
       state   <= IDLE;

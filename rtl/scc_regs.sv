@@ -75,8 +75,8 @@ module scc_regs (
   assign s_axil_rresp   = 2'b00;
 
   // pin registers
-  // The payload registers load only while idle, so they keep the accepted
-  // transaction after the master has moved on.
+  // the payload registers load only while idle, so they keep the accepted
+  // transaction after the master has moved on
   always_ff @(posedge reg_clk) begin
     awvalid_pin <= s_axil_awvalid;
     wvalid_pin  <= s_axil_wvalid;
@@ -97,8 +97,8 @@ module scc_regs (
   assign index_access = (address[15:12] == 4'h1) | (address[15:12] == 4'h2);
 
   // transaction sequence
-  // The valid registers drop in the cycle after bready or rready is seen at
-  // the pin, since a response must not be offered twice.
+  // bready and rready go from the pins straight into the valid registers,
+  // because a response must end at the edge that takes it
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       state         <= IDLE;
@@ -207,7 +207,7 @@ module scc_regs (
   end
 
   // register reads
-  // Counters are taken at the edge that accepts the read.
+  // counters are taken at the edge that accepts the read
   assign read_index = araddr_pin[11:2];
 
   always_comb begin

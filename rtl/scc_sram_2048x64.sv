@@ -58,8 +58,8 @@ module scc_sram_2048x64 #(
     bist_en_late  <= bist_en_macro;
   end
 
-  // The macro allows no access one cycle before and after A_BIST_EN changes,
-  // so both enables stay low while the change passes through the pipeline.
+  // the macro allows no access one cycle before and after A_BIST_EN changes,
+  // so both enables stay low while the change passes through the pipeline
   assign guard = (bist_en ^ bist_en_early) | (bist_en_early ^ bist_en_macro) | (bist_en_macro ^ bist_en_late);
 
   assign b_grant = b_req & ~a_req & ~guard;
@@ -98,6 +98,8 @@ module scc_sram_2048x64 #(
   end
 
   // read capture
+  // a clock gate holds the capture register, so A_DOUT, the slowest path of
+  // the block, reaches its register through no logic
   always_ff @(posedge clk) begin
     read_done <= bist_en_macro ? (bist_mem_enable & bist_mem_read) : (mem_enable & ~mem_write);
   end
