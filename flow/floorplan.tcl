@@ -16,10 +16,6 @@ set dbu [$block getDefUnits]
 # scan flops are swapped in before the core is sized, so the core counts their area
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# each tie output gets its own cell
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
-
 # core from the measured area
 set cell_area 0.0
 set macro_area 0.0
@@ -33,6 +29,10 @@ foreach inst [$block getInsts] {
     }
 }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# one tie cell for each tied pin, made before the macros are placed so that none lands in a halo
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 
 # die width = aspect x die height; the margins keep the core on the site and track grid
 foreach lib [[ord::get_db] getLibs] {
