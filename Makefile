@@ -122,6 +122,7 @@ grid-report: $(OUT)/4_place.odb
 early: $(OUT)/4_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early
 
+equivalence: EQ_DIR = $(OUT)/eqcheck
 equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
