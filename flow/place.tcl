@@ -10,17 +10,8 @@ source $rc_script
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
 
-# The macro views give A_DOUT a max_capacitance of 6.4e-14 in pF, which no net meets.
-# Repair would buffer all 640 read nets in vain and slow the read path, so they stay whole.
-foreach inst [all_macros] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set_dont_touch [get_nets [[$iterm getNet] getName]]
-        }
-    }
-}
-
 # A_DOUT goes straight into a capture register, kept in a strip beside the pin edge
+set capture_strips {}
 set dbu [$block getDefUnits]
 set halo [expr {round($macro_halo * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -56,6 +47,7 @@ foreach inst [all_macros] {
     foreach flop $flops {
         $region addInst $flop
     }
+    lappend capture_strips $inst $y0 $rows
     puts "capture: [llength $flops] registers of [$inst getName] in a strip of $rows rows"
 }
 
@@ -63,6 +55,34 @@ foreach inst [all_macros] {
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -incremental -density $place_density
+
+# each capture register over its own pin, the rows of the strip taken in turn from the halo outwards
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach {inst y0 rows} $capture_strips {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                lappend loads [list [[$iterm getBBox] xCenter] [$load getInst]]
+            }
+        }
+    }
+    set row 0
+    foreach load [lsort -integer -index 0 $loads] {
+        lassign $load x flop
+        if {[$inst getOrient] eq "MX"} {
+            set y [expr {$y0 + $row * $row_height}]
+        } else {
+            set y [expr {$y0 + ($rows - 1 - $row) * $row_height}]
+        }
+        set x [expr {($x - [[$flop getMaster] getWidth] / 2) / $site_width * $site_width}]
+        $flop setLocation $x $y
+        set row [expr {($row + 1) % 2}]
+    }
+}
 
 estimate_parasitics -placement
 repair_design
