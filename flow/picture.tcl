@@ -12,8 +12,8 @@ if {[catch {
     set dbu [[ord::get_db_block] getDefUnits]
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Layers/*" visible false
-    gui::set_heatmap Placement GridX 20
-    gui::set_heatmap Placement GridY 20
+    gui::set_heatmap Placement GridX 40
+    gui::set_heatmap Placement GridY 40
     gui::set_heatmap Placement rebuild
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
