@@ -1,0 +1,767 @@
+package scc_model_pkg;
+
+  localparam int E1S = 63;
+
+  // a commit and a word-31 request of one E1 this close together at the pins may take effect in either order
+  localparam int RACE_CYCLES = 16;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+    logic        user;
+  } beat_t;
+
+  typedef struct {
+    int read;
+    int count;
+    bit started;
+    int repeats;
+  } play_t;
+
+  typedef struct {
+    logic [63:0] word0;
+    logic [63:0] word1;
+    bit          two;
+    int          e1;
+    int          ambiguity;
+  } answer_t;
+
+  class packet_t;
+    int    e1;
+    int    interval;
+    bit    short_interval;
+    beat_t beats [$];
+  endclass
+
+  class scc_model;
+
+    // configuration mirror
+    bit        tx_enable;
+    bit        rx_enable;
+    bit [62:0] e1_enable;
+    bit [15:0] refs [16];
+    bit [63:0] idle;
+    bit [63:0] idx_near [512];
+    bit [63:0] idx_far [512];
+    bit [7:0]  near_known [512];
+    bit [7:0]  far_known [512];
+
+    // receive halves
+    bit [63:0] half_data [2][E1S][32];
+    bit        half_known [2][E1S][32];
+    int        words [E1S];
+    int        drained_words [E1S];
+    int        write_half;
+    int        strobes;
+    longint    strobe_edge [int];
+
+    // expected outbound stream
+    packet_t   tx_queue [$];
+    int        tx_pos;
+    packet_t   old_queue [$];
+    int        old_pos;
+    int        cut_budget;
+    int        drain_worst;
+    int        drain_last;
+    int        drains_measured;
+
+    // received intervals by sequence number, for the loopback check
+    bit [63:0] history [int][E1S][32];
+    bit        loopback_equal;
+
+    // inbound
+    typedef enum {IN_DISCARD, IN_HEADER, IN_BODY, IN_SKIP} in_state_e;
+    in_state_e in_state;
+    int        in_e1;
+    int        in_count;
+    int        in_seq;
+    int        in_word;
+    int        in_slot;
+    bit        in_user;
+    bit [127:0] in_bitmap;
+    bit [63:0] in_payload [$];
+    bit        expect_known [E1S];
+    bit [7:0]  expect_seq [E1S];
+
+    // jitter buffer and playout
+    bit [63:0] jitter [E1S][4][32];
+    bit        slot_known [E1S][4];
+    int        slot_seq [E1S][4];
+    play_t     play [E1S][2];
+    bit        two [E1S];
+    int        ambiguity [E1S];
+    int        choice [E1S];
+    play_t     before_commit [E1S];
+    play_t     before_w31 [E1S];
+    longint    commit_edge [E1S];
+    longint    w31_edge [E1S];
+    int        first_played_seq [E1S];
+    int        slip_repeat_base;
+
+    // expected counters
+    int unsigned tx_packets;
+    int unsigned rx_packets;
+    int unsigned rx_drops;
+    int unsigned slip_delete;
+    int unsigned overrun;
+    int unsigned short_count;
+    int unsigned lost;
+
+    // trouble the model finds in the stimulus rather than in the design
+    string     hazards [$];
+
+    function new();
+      reg_reset();
+      for (int w = 0; w < 512; w++) begin
+        idx_near[w] = '0;
+        idx_far[w] = '0;
+        near_known[w] = '0;
+        far_known[w] = '0;
+      end
+      for (int e = 0; e < E1S; e++)
+        for (int s = 0; s < 4; s++) begin
+          slot_known[e][s] = 0;
+          slot_seq[e][s] = -1;
+        end
+      loopback_equal = 0;
+      drain_worst = 0;
+      drain_last = 0;
+      drains_measured = 0;
+      clk_reset();
+    endfunction
+
+    function void hazard(string text);
+      hazards.push_back(text);
+    endfunction
+
+    // resets
+
+    function void reg_reset();
+      tx_enable = 0;
+      rx_enable = 0;
+      e1_enable = '0;
+      idle = '1;
+      for (int i = 0; i < 16; i++)
+        refs[i] = '0;
+    endfunction
+
+    function void clk_reset();
+      packet_t marker;
+      for (int h = 0; h < 2; h++)
+        for (int e = 0; e < E1S; e++)
+          for (int w = 0; w < 32; w++)
+            half_known[h][e][w] = 0;
+      for (int e = 0; e < E1S; e++) begin
+        words[e] = 0;
+        expect_known[e] = 0;
+        expect_seq[e] = 0;
+        for (int h = 0; h < 2; h++)
+          play[e][h] = '{read: 0, count: 0, started: 0, repeats: 0};
+        two[e] = 0;
+        ambiguity[e] = 0;
+        choice[e] = 0;
+        commit_edge[e] = -1000;
+        w31_edge[e] = -1000;
+        first_played_seq[e] = -1;
+      end
+      write_half = 0;
+      strobes = 0;
+      strobe_edge.delete();
+      tx_queue.delete();
+      old_queue.delete();
+      tx_pos = 0;
+      old_pos = 0;
+      cut_budget = 0;
+      in_state = IN_DISCARD;
+      slip_repeat_base = 0;
+      tx_packets = 0;
+      rx_packets = 0;
+      rx_drops = 0;
+      slip_delete = 0;
+      overrun = 0;
+      short_count = 0;
+      lost = 0;
+
+      // marker packet
+      marker = new();
+      marker.e1 = 63;
+      marker.interval = 0;
+      marker.short_interval = 0;
+      marker.beats.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+      tx_queue.push_back(marker);
+    endfunction
+
+    // configuration
+
+    function void write_index(bit far_end, int word, bit [63:0] value, bit [7:0] bytes);
+      for (int b = 0; b < 8; b++)
+        if (bytes[b]) begin
+          if (far_end) begin
+            idx_far[word][8*b +: 8] = value[8*b +: 8];
+            far_known[word][b] = 1;
+          end else begin
+            idx_near[word][8*b +: 8] = value[8*b +: 8];
+            near_known[word][b] = 1;
+          end
+        end
+    endfunction
+
+    function void forget_index(bit far_end, int word);
+      if (far_end)
+        far_known[word] = '0;
+      else
+        near_known[word] = '0;
+    endfunction
+
+    function int index_of(bit far_end, int e1, int group);
+      bit [63:0] word;
+      word = far_end ? idx_far[e1 * 8 + group / 16] : idx_near[e1 * 8 + group / 16];
+      return int'(word[4 * (group % 16) +: 4]);
+    endfunction
+
+    function bit table_known(bit far_end, int e1);
+      for (int k = 0; k < 8; k++)
+        if ((far_end ? far_known[e1 * 8 + k] : near_known[e1 * 8 + k]) != 8'hFF)
+          return 0;
+      return 1;
+    endfunction
+
+    // outbound
+
+    function void rx_word(int e1, int widx, bit [63:0] data);
+      if (e1 >= E1S)
+        return;
+      half_data[write_half][e1][widx] = data;
+      half_known[write_half][e1][widx] = 1;
+      words[e1]++;
+    endfunction
+
+    function packet_t make_packet(int e1, int seq, int half, int count_of_words);
+      bit [63:0] line [32];
+      for (int w = 0; w < 32; w++) begin
+        if (!half_known[half][e1][w])
+          hazard($sformatf("E1 %0d word %0d is drained but was never written", e1, w));
+        line[w] = half_data[half][e1][w];
+      end
+      if (!table_known(0, e1))
+        hazard($sformatf("E1 %0d is drained but its near index words were not all written", e1));
+      return pack_words(e1, seq, line, 0, count_of_words != 32);
+    endfunction
+
+    // a packet as the far end sends it, from the far end's own indices when far_end is set
+    function packet_t pack_words(int e1, int seq, bit [63:0] line [32], bit far_end, bit short_interval);
+      packet_t   packet;
+      bit [1:0]  value [8][128];
+      bit [127:0] active;
+      int        count;
+      int        position;
+      int        payload_words;
+      bit [63:0] payload [];
+      int        last_bytes;
+
+      packet = new();
+      packet.e1 = e1;
+      packet.short_interval = short_interval;
+
+      // group values
+      for (int f = 0; f < 8; f++)
+        for (int g = 0; g < 128; g++)
+          value[f][g] = line[f * 4 + g / 32][2 * (g % 32) +: 2];
+
+      // match
+      count = 0;
+      for (int g = 0; g < 128; g++) begin
+        bit [15:0] reference;
+        bit        same;
+        reference = refs[index_of(far_end, e1, g)];
+        same = 1;
+        for (int f = 0; f < 8; f++)
+          if (value[f][g] != reference[2 * f +: 2])
+            same = 0;
+        active[g] = !same;
+        if (!same)
+          count++;
+      end
+
+      // pack
+      payload_words = (count + 3) / 4;
+      payload = new[payload_words];
+      for (int k = 0; k < payload_words; k++)
+        payload[k] = '0;
+      position = 0;
+      for (int f = 0; f < 8; f++)
+        for (int g = 0; g < 128; g++)
+          if (active[g]) begin
+            payload[position / 64][position % 64 +: 2] = value[f][g];
+            position += 2;
+          end
+
+      packet.beats.push_back('{data: {32'h0, 16'(seq), 8'(count), 8'(e1)}, keep: 8'hFF, last: 1'b0, user: short_interval});
+      packet.beats.push_back('{data: active[63:0], keep: 8'hFF, last: 1'b0, user: short_interval});
+      packet.beats.push_back('{data: active[127:64], keep: 8'hFF, last: (count == 0), user: short_interval});
+      last_bytes = (count % 4 == 0) ? 8 : 2 * (count % 4);
+      for (int k = 0; k < payload_words; k++)
+        packet.beats.push_back('{data: payload[k],
+                                 keep: (k == payload_words - 1) ? 8'((1 << last_bytes) - 1) : 8'hFF,
+                                 last: (k == payload_words - 1),
+                                 user: short_interval});
+      return packet;
+    endfunction
+
+    // held: a word was on m_axis_ and not taken at the strobe; stalled: tready stays low long after it
+    function void interval_end(longint at_edge, bit held, bit stalled);
+      int completed;
+      int seq;
+
+      completed = write_half;
+      write_half ^= 1;
+      strobes++;
+      if (strobes == 1) begin
+        for (int e = 0; e < E1S; e++)
+          words[e] = 0;
+        return;
+      end
+      seq = (strobes - 2) & 16'hFFFF;
+      strobe_edge[strobes] = at_edge;
+      for (int e = 0; e < E1S; e++)
+        drained_words[e] = words[e];
+
+      // overrun
+      foreach (tx_queue[i])
+        if (tx_queue[i].e1 != 63)
+          old_queue.push_back(tx_queue[i]);
+      if (old_queue.size() > 0) begin
+        int left;
+        left = 0;
+        foreach (old_queue[i])
+          left += old_queue[i].beats.size();
+        left -= tx_pos;
+        if (left <= 3 && !stalled)
+          hazard($sformatf("strobe at edge %0d came %0d words before the drain's end", at_edge, left));
+        overrun++;
+        old_pos = (tx_queue[0].e1 == 63) ? 0 : tx_pos;
+        cut_budget = stalled ? (held ? 1 : 0) : 6;
+        tx_queue = tx_queue.find(p) with (p.e1 == 63);
+        tx_pos = 0;
+      end
+
+      // drain
+      if (tx_enable)
+        for (int e = 0; e < E1S; e++)
+          if (e1_enable[e]) begin
+            packet_t packet;
+            packet = make_packet(e, seq, completed, drained_words[e]);
+            packet.interval = strobes;
+            tx_queue.push_back(packet);
+          end
+
+      // kept for the loopback check
+      if (history.exists(seq - 8))
+        history.delete(seq - 8);
+      for (int e = 0; e < E1S; e++)
+        for (int w = 0; w < 32; w++)
+          history[seq][e][w] = half_data[completed][e][w];
+
+      for (int e = 0; e < E1S; e++)
+        words[e] = 0;
+    endfunction
+
+    // an E1_ENABLE change while the drain is at E1 'reached': E1s above reached+2 follow the new mask
+    function void enable_change(bit [62:0] mask, int reached);
+      bit [62:0] changed;
+      int        interval;
+      packet_t   kept [$];
+
+      changed = mask ^ e1_enable;
+      e1_enable = mask;
+      interval = 0;
+      foreach (tx_queue[i])
+        if (tx_queue[i].e1 != 63)
+          interval = tx_queue[i].interval;
+      if (interval == 0)
+        return;
+      for (int e = 0; e < E1S; e++)
+        if (changed[e] && e > reached && e <= reached + 2)
+          hazard($sformatf("E1_ENABLE bit %0d changed just ahead of the drain", e));
+      for (int i = 0; i < tx_queue.size(); i++)
+        if (tx_queue[i].e1 <= reached + 2 || tx_queue[i].e1 == 63 || (i == 0 && tx_pos > 0))
+          kept.push_back(tx_queue[i]);
+        else if (mask[tx_queue[i].e1])
+          kept.push_back(tx_queue[i]);
+      for (int e = reached + 3; e < E1S; e++)
+        if (mask[e] && changed[e]) begin
+          packet_t packet;
+          int      at;
+          packet = make_packet(e, (interval - 2) & 16'hFFFF, write_half ^ 1, drained_words[e]);
+          packet.interval = interval;
+          at = kept.size();
+          for (int i = 0; i < kept.size(); i++)
+            if (kept[i].e1 != 63 && kept[i].e1 > e && !(i == 0 && tx_pos > 0)) begin
+              at = i;
+              break;
+            end
+          kept.insert(at, packet);
+        end
+      tx_queue = kept;
+    endfunction
+
+    function bit tx_idle();
+      foreach (tx_queue[i])
+        if (tx_queue[i].e1 != 63)
+          return 0;
+      return old_queue.size() == 0;
+    endfunction
+
+    function string beat_text(beat_t beat);
+      return $sformatf("data %016h keep %02h last %0b user %0b", beat.data, beat.keep, beat.last, beat.user);
+    endfunction
+
+    function void count_header(packet_t packet);
+      tx_packets++;
+      if (packet.short_interval)
+        short_count++;
+    endfunction
+
+    // one word taken from m_axis_; returns an empty string or the mismatch
+    function string tx_word(beat_t seen, longint at_edge);
+      beat_t want;
+
+      // the packet cut by an overrun
+      if (old_queue.size() > 0) begin
+        want = old_queue[0].beats[old_pos];
+        if (cut_budget > 0 && seen === want) begin
+          if (old_pos == 0)
+            count_header(old_queue[0]);
+          cut_budget--;
+          old_pos++;
+          if (old_pos == old_queue[0].beats.size()) begin
+            void'(old_queue.pop_front());
+            old_pos = 0;
+          end
+          return "";
+        end
+        if (old_pos > 0) begin
+          old_queue.delete();
+          old_pos = 0;
+          if (seen.last === 1'b1 && seen.user === 1'b1)
+            return "";
+          return $sformatf("after an overrun, expected the cut packet's closing word (tlast and tuser), seen %s", beat_text(seen));
+        end
+        old_queue.delete();
+        old_pos = 0;
+      end
+
+      if (tx_queue.size() == 0)
+        return $sformatf("no word expected on m_axis_, seen %s", beat_text(seen));
+      want = tx_queue[0].beats[tx_pos];
+      if (seen !== want)
+        return $sformatf("E1 %0d word %0d: expected %s, seen %s", tx_queue[0].e1, tx_pos, beat_text(want), beat_text(seen));
+      if (tx_pos == 0)
+        count_header(tx_queue[0]);
+      tx_pos++;
+      if (tx_pos == tx_queue[0].beats.size()) begin
+        packet_t done;
+        done = tx_queue.pop_front();
+        tx_pos = 0;
+        if (done.e1 != 63 && (tx_queue.size() == 0 || tx_queue[0].interval != done.interval)
+            && strobe_edge.exists(done.interval)) begin
+          drain_last = int'(at_edge - strobe_edge[done.interval]);
+          drains_measured++;
+          if (drain_last > drain_worst)
+            drain_worst = drain_last;
+        end
+      end
+      return "";
+    endfunction
+
+    // inbound
+
+    function int popcount(bit [127:0] bits);
+      int n;
+      n = 0;
+      for (int i = 0; i < 128; i++)
+        n += bits[i];
+      return n;
+    endfunction
+
+    function void rebuild(int e1, int count, bit [127:0] bitmap, ref bit [63:0] line [32]);
+      int position;
+      for (int w = 0; w < 32; w++)
+        line[w] = '0;
+      if (!table_known(1, e1) && popcount(bitmap) < 128)
+        hazard($sformatf("E1 %0d is rebuilt but its far_end index words were not all written", e1));
+      for (int f = 0; f < 8; f++) begin
+        int r;
+        r = 0;
+        for (int g = 0; g < 128; g++) begin
+          bit [1:0] v;
+          if (bitmap[g]) begin
+            position = 2 * (f * count + r);
+            v = in_payload[position / 64][position % 64 +: 2];
+            r++;
+          end else begin
+            bit [15:0] reference;
+            reference = refs[index_of(1, e1, g)];
+            v = reference[2 * f +: 2];
+          end
+          line[f * 4 + g / 32][2 * (g % 32) +: 2] = v;
+        end
+      end
+    endfunction
+
+    function play_t commit_step(play_t p);
+      p.count++;
+      return p;
+    endfunction
+
+    function play_t w31_step(play_t p);
+      if (!p.started) begin
+        if (p.count >= 2)
+          p.started = 1;
+      end else if (p.count >= 2) begin
+        p.read = (p.read + 1) % 4;
+        p.count--;
+      end else
+        p.repeats++;
+      return p;
+    endfunction
+
+    function void commit(int e1, longint at_edge);
+      bit [63:0] line [32];
+      play_t     now;
+
+      rebuild(e1, in_count, in_bitmap, line);
+      for (int w = 0; w < 32; w++)
+        jitter[e1][in_slot][w] = line[w];
+      slot_known[e1][in_slot] = 1;
+      slot_seq[e1][in_slot] = in_seq;
+      if (loopback_equal) begin
+        if (!history.exists(in_seq))
+          hazard($sformatf("E1 %0d sequence %0d committed but never sent", e1, in_seq));
+        else
+          for (int w = 0; w < 32; w++)
+            if (line[w] != history[in_seq][e1][w]) begin
+              hazard($sformatf("E1 %0d sequence %0d word %0d rebuilds as %016h, received %016h",
+                               e1, in_seq, w, line[w], history[in_seq][e1][w]));
+              break;
+            end
+      end
+
+      // count and the word-31 race
+      now = play[e1][0];
+      if (!two[e1] && at_edge - w31_edge[e1] <= RACE_CYCLES && commit_edge[e1] < w31_edge[e1]) begin
+        play[e1][1] = w31_step(commit_step(before_w31[e1]));
+        play[e1][0] = commit_step(play[e1][0]);
+        two[e1] = 1;
+        ambiguity[e1]++;
+      end else begin
+        play[e1][0] = commit_step(play[e1][0]);
+        if (two[e1])
+          play[e1][1] = commit_step(play[e1][1]);
+      end
+      before_commit[e1] = now;
+      commit_edge[e1] = at_edge;
+
+      rx_packets++;
+      if (expect_known[e1] && 8'(in_seq) != expect_seq[e1])
+        lost += int'(8'(8'(in_seq) - expect_seq[e1]));
+      expect_seq[e1] = 8'(in_seq) + 8'd1;
+      expect_known[e1] = 1;
+    endfunction
+
+    // one word taken on s_axis_; returns what happened to a packet ending here
+    function string rx_packet_word(beat_t beat, longint at_edge);
+      string result;
+      result = "";
+      case (in_state)
+        IN_DISCARD: begin
+          if (beat.last)
+            in_state = IN_HEADER;
+          result = beat.last ? "discarded after reset" : "";
+        end
+        IN_SKIP: begin
+          if (beat.last)
+            in_state = IN_HEADER;
+        end
+        IN_HEADER: begin
+          int       e1;
+          bit [7:0] s;
+          bit       dropped;
+          e1 = int'(beat.data[7:0]);
+          s = beat.data[23:16];
+          in_e1 = e1;
+          in_count = int'(beat.data[15:8]);
+          in_seq = int'(beat.data[31:16]);
+          in_user = beat.user;
+          dropped = 1;
+          if (!rx_enable) begin
+            rx_drops++;
+            result = "dropped, rx_enable clear";
+          end else if (e1 >= E1S) begin
+            rx_drops++;
+            result = "dropped, E1 63 or more";
+          end else if (expect_known[e1] && 8'(expect_seq[e1] - s) >= 1 && 8'(expect_seq[e1] - s) <= 4) begin
+            rx_drops++;
+            result = "dropped, late or repeated";
+          end else begin
+            if (two[e1] && play[e1][0].count != play[e1][1].count && (play[e1][0].count == 4 || play[e1][1].count == 4))
+              hazard($sformatf("E1 %0d header at edge %0d races a word-31 request at a full buffer", e1, at_edge));
+            if (play[e1][0].count == 4) begin
+              slip_delete++;
+              result = "dropped, buffer full";
+            end else begin
+              dropped = 0;
+              in_slot = (play[e1][0].read + play[e1][0].count) % 4;
+              in_word = 1;
+              in_bitmap = '0;
+              in_payload.delete();
+              if (beat.last) begin
+                rx_drops++;
+                result = "bad, early tlast";
+              end else
+                in_state = IN_BODY;
+            end
+          end
+          if (dropped && !beat.last)
+            in_state = IN_SKIP;
+        end
+        IN_BODY: begin
+          int expected_last;
+          expected_last = 2 + (in_count + 3) / 4;
+          in_user |= beat.user;
+          if (in_word == 1)
+            in_bitmap[63:0] = beat.data;
+          else if (in_word == 2)
+            in_bitmap[127:64] = beat.data;
+          else
+            in_payload.push_back(beat.data);
+          if (in_word < expected_last && beat.last) begin
+            rx_drops++;
+            in_state = IN_HEADER;
+            result = "bad, early tlast";
+          end else if (in_word == expected_last && !beat.last) begin
+            rx_drops++;
+            in_state = IN_SKIP;
+            result = "bad, tlast missing";
+          end else if (in_word == expected_last) begin
+            in_state = IN_HEADER;
+            if (popcount(in_bitmap) != in_count) begin
+              rx_drops++;
+              result = "bad, count differs from bitmap";
+            end else if (in_user) begin
+              rx_drops++;
+              result = "bad, tuser";
+            end else begin
+              commit(in_e1, at_edge);
+              result = "committed";
+            end
+          end
+          in_word++;
+        end
+      endcase
+      return result;
+    endfunction
+
+    // playout
+
+    function logic [63:0] play_word(int e1, play_t p, int widx);
+      if (!p.started)
+        return idle;
+      if (!slot_known[e1][p.read])
+        hazard($sformatf("E1 %0d plays slot %0d, which was never committed", e1, p.read));
+      return jitter[e1][p.read][widx];
+    endfunction
+
+    function answer_t pl_request(int e1, int widx, longint at_edge);
+      answer_t answer;
+      play_t   now;
+
+      answer.e1 = e1;
+      answer.two = 0;
+      answer.ambiguity = 0;
+      if (e1 >= E1S) begin
+        answer.word0 = idle;
+        answer.word1 = idle;
+        return answer;
+      end
+      answer.word0 = play_word(e1, play[e1][0], widx);
+      answer.word1 = two[e1] ? play_word(e1, play[e1][1], widx) : answer.word0;
+      answer.two = two[e1];
+      answer.ambiguity = ambiguity[e1];
+      if (play[e1][0].started && first_played_seq[e1] < 0)
+        first_played_seq[e1] = slot_seq[e1][play[e1][0].read];
+      if (widx != 31)
+        return answer;
+
+      now = play[e1][0];
+      if (!two[e1] && at_edge - commit_edge[e1] <= RACE_CYCLES && w31_edge[e1] < commit_edge[e1]) begin
+        play[e1][1] = commit_step(w31_step(before_commit[e1]));
+        play[e1][0] = w31_step(play[e1][0]);
+        two[e1] = 1;
+        ambiguity[e1]++;
+      end else begin
+        play[e1][0] = w31_step(play[e1][0]);
+        if (two[e1])
+          play[e1][1] = w31_step(play[e1][1]);
+      end
+      before_w31[e1] = now;
+      w31_edge[e1] = at_edge;
+      return answer;
+    endfunction
+
+    // keeps the order of commit and advance that the design showed
+    function void resolve(int e1, int which);
+      if (!two[e1])
+        return;
+      play[e1][0] = play[e1][which];
+      two[e1] = 0;
+      choice[e1] = which;
+    endfunction
+
+    function string pl_check(answer_t answer, logic [63:0] seen);
+      if (!answer.two)
+        return (seen === answer.word0) ? "" :
+               $sformatf("E1 %0d: expected %016h, seen %016h", answer.e1, answer.word0, seen);
+      if (two[answer.e1] && ambiguity[answer.e1] == answer.ambiguity) begin
+        if (seen === answer.word0 && seen === answer.word1)
+          return "";
+        if (seen === answer.word0) begin
+          resolve(answer.e1, 0);
+          return "";
+        end
+        if (seen === answer.word1) begin
+          resolve(answer.e1, 1);
+          return "";
+        end
+        return $sformatf("E1 %0d: expected %016h or %016h, seen %016h", answer.e1, answer.word0, answer.word1, seen);
+      end
+      if (ambiguity[answer.e1] == answer.ambiguity) begin
+        logic [63:0] want;
+        want = choice[answer.e1] ? answer.word1 : answer.word0;
+        return (seen === want) ? "" : $sformatf("E1 %0d: expected %016h, seen %016h", answer.e1, want, seen);
+      end
+      return (seen === answer.word0 || seen === answer.word1) ? "" :
+             $sformatf("E1 %0d: expected %016h or %016h, seen %016h", answer.e1, answer.word0, answer.word1, seen);
+    endfunction
+
+    // counters
+
+    function int unsigned slip_repeat(int which);
+      int unsigned total;
+      total = slip_repeat_base;
+      for (int e = 0; e < E1S; e++)
+        total += (two[e] && which == 1) ? play[e][1].repeats : play[e][0].repeats;
+      return total;
+    endfunction
+
+    function bit undecided();
+      for (int e = 0; e < E1S; e++)
+        if (two[e])
+          return 1;
+      return 0;
+    endfunction
+
+  endclass
+
+endpackage
