@@ -1,0 +1,2429 @@
+`timescale 1ns/1ps
+
+module tb_cording_scc;
+  import scc_model_pkg::*;
+
+  logic        clk;
+  logic        reg_clk;
+  logic        rst_n;
+  logic        reg_rst_n;
+
+  logic        tdm_rx_valid;
+  logic        tdm_rx_ivl;
+  logic [5:0]  tdm_rx_e1;
+  logic [4:0]  tdm_rx_widx;
+  logic [63:0] tdm_rx_data;
+
+  logic        tdm_pl_req;
+  logic [5:0]  tdm_pl_e1;
+  logic [4:0]  tdm_pl_widx;
+  logic        tdm_pl_valid;
+  logic [63:0] tdm_pl_data;
+
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic        m_axis_tuser;
+
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic [7:0]  s_axis_tkeep;
+  logic        s_axis_tlast;
+  logic        s_axis_tuser;
+
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [15:0] s_axil_awaddr;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [15:0] s_axil_araddr;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  logic        mbist_en;
+  logic [3:0]  mbist_sel;
+  logic [10:0] mbist_addr;
+  logic [63:0] mbist_wdata;
+  logic [63:0] mbist_bm;
+  logic        mbist_men;
+  logic        mbist_wen;
+  logic        mbist_ren;
+  logic [63:0] mbist_rdata;
+
+  cording_scc dut (
+    .clk            (clk),
+    .reg_clk        (reg_clk),
+    .rst_n          (rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .tdm_rx_valid   (tdm_rx_valid),
+    .tdm_rx_ivl     (tdm_rx_ivl),
+    .tdm_rx_e1      (tdm_rx_e1),
+    .tdm_rx_widx    (tdm_rx_widx),
+    .tdm_rx_data    (tdm_rx_data),
+    .tdm_pl_req     (tdm_pl_req),
+    .tdm_pl_e1      (tdm_pl_e1),
+    .tdm_pl_widx    (tdm_pl_widx),
+    .tdm_pl_valid   (tdm_pl_valid),
+    .tdm_pl_data    (tdm_pl_data),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mbist_en       (mbist_en),
+    .mbist_sel      (mbist_sel),
+    .mbist_addr     (mbist_addr),
+    .mbist_wdata    (mbist_wdata),
+    .mbist_bm       (mbist_bm),
+    .mbist_men      (mbist_men),
+    .mbist_wen      (mbist_wen),
+    .mbist_ren      (mbist_ren),
+    .mbist_rdata    (mbist_rdata)
+  );
+
+  // register map
+  localparam logic [15:0] CTRL         = 16'h0000;
+  localparam logic [15:0] ID           = 16'h0004;
+  localparam logic [15:0] E1_ENABLE_LO = 16'h0008;
+  localparam logic [15:0] E1_ENABLE_HI = 16'h000C;
+  localparam logic [15:0] IDLE_LO      = 16'h0010;
+  localparam logic [15:0] IDLE_HI      = 16'h0014;
+  localparam logic [15:0] REF_BASE     = 16'h0020;
+  localparam logic [15:0] TX_PACKETS   = 16'h0040;
+  localparam logic [15:0] RX_PACKETS   = 16'h0044;
+  localparam logic [15:0] RX_DROPS     = 16'h0048;
+  localparam logic [15:0] SLIP_DELETE  = 16'h004C;
+  localparam logic [15:0] SLIP_REPEAT  = 16'h0050;
+  localparam logic [15:0] OVERRUN      = 16'h0054;
+  localparam logic [15:0] SHORT        = 16'h0058;
+  localparam logic [15:0] LOST         = 16'h005C;
+  localparam logic [15:0] IDX_NEAR     = 16'h1000;
+  localparam logic [15:0] IDX_FAR      = 16'h2000;
+  localparam logic [31:0] ID_VALUE     = 32'h5CC0_0100;
+
+  localparam int INTERVAL_CYCLES = 86016;
+  localparam int WORDS_PER_INTERVAL = 63 * 32;
+  localparam int AXIL_TIMEOUT = 4000;
+
+  scc_model model;
+
+  // run control
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  realtime     high_time;
+  realtime     low_time;
+  longint      edge_no;
+  longint      watchdog_cycles;
+  int          errors;
+  int          checks;
+  bit          trace;
+  bit          finished;
+
+  // clocks
+  initial begin
+    clk = 0;
+    reg_clk = 0;
+    edge_no = 0;
+    period_ns = 11.625;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 11.625;
+    high_time = $floor(period_ns * 500.0) / 1000.0;
+    low_time = period_ns - high_time;
+    forever begin
+      #(low_time);
+      edge_no = edge_no + 1;
+      clk = 1;
+      reg_clk = ~reg_clk;
+      #(high_time);
+      clk = 0;
+    end
+  end
+
+  // random numbers, the same in every simulator
+  longint unsigned rng;
+
+  function automatic longint unsigned rand64();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng;
+  endfunction
+
+  function automatic int below(int n);
+    return int'(rand64() % longint'(n));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  // reporting
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR edge %0d: %s", edge_no, text);
+    if (errors >= 30)
+      finish_run();
+  endfunction
+
+  function automatic void expect_equal(string what, logic [63:0] seen, logic [63:0] want);
+    checks++;
+    if (seen !== want)
+      fail($sformatf("%s: expected %0h, seen %0h", what, want, seen));
+  endfunction
+
+  function automatic void flush_hazards();
+    while (model.hazards.size() > 0)
+      fail($sformatf("model: %s", model.hazards.pop_front()));
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    flush_hazards();
+    $display("checks %0d, errors %0d", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  initial begin
+    #1;
+    wait (watchdog_cycles > 0);
+    while (edge_no < watchdog_cycles)
+      #(period_ns * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // just after a rising edge, once the monitor has seen it; queue entries pushed here start at the next falling edge
+  task automatic tick(int n = 1);
+    repeat (n) @(posedge clk);
+    #0.1;
+  endtask
+
+  // stream ends
+  typedef enum {SINK_LOOP, SINK_FIFO, SINK_SET} sink_mode_e;
+  typedef enum {SOURCE_LOOP, SOURCE_QUEUE} source_mode_e;
+
+  sink_mode_e   sink_mode;
+  source_mode_e source_mode;
+  bit           sink_level;
+  int           ready_percent;
+  int           gap_percent;
+  beat_t        source_queue [$];
+  bit           s_taken;
+  bit           sink_stalled;
+  bit           loopback_fifo;
+  bit           source_reset_with_dut;
+
+  always @(negedge clk) begin
+    case (sink_mode)
+      SINK_LOOP: m_axis_tready = s_axis_tready;
+      SINK_FIFO: m_axis_tready = (source_queue.size() < 24) && chance(ready_percent);
+      default:   m_axis_tready = sink_level;
+    endcase
+    if (source_reset_with_dut && rst_n !== 1'b1) begin
+      source_queue.delete();
+      s_axis_tvalid = 0;
+    end else if (source_mode == SOURCE_LOOP) begin
+      s_axis_tvalid = m_axis_tvalid;
+      s_axis_tdata = m_axis_tdata;
+      s_axis_tkeep = m_axis_tkeep;
+      s_axis_tlast = m_axis_tlast;
+      s_axis_tuser = m_axis_tuser;
+    end else if (s_axis_tvalid !== 1'b1 || s_taken) begin
+      s_taken = 0;
+      if (source_queue.size() > 0 && !chance(gap_percent)) begin
+        beat_t beat;
+        beat = source_queue.pop_front();
+        s_axis_tdata = beat.data;
+        s_axis_tkeep = beat.keep;
+        s_axis_tlast = beat.last;
+        s_axis_tuser = beat.user;
+        s_axis_tvalid = 1;
+      end else
+        s_axis_tvalid = 0;
+    end
+  end
+
+  // mapper queues, one entry a cycle after its gap
+  typedef struct {
+    int          gap;
+    bit          valid;
+    bit          ivl;
+    int          e1;
+    int          widx;
+    logic [63:0] data;
+  } rx_entry_t;
+
+  typedef struct {
+    int gap;
+    int e1;
+    int widx;
+  } pl_entry_t;
+
+  rx_entry_t rx_queue [$];
+  pl_entry_t pl_queue [$];
+  int        rx_gap;
+  int        pl_gap;
+
+  always @(negedge clk) begin
+    tdm_rx_valid = 0;
+    tdm_rx_ivl = 0;
+    if (rx_queue.size() > 0) begin
+      if (rx_gap < rx_queue[0].gap)
+        rx_gap++;
+      else begin
+        rx_entry_t entry;
+        entry = rx_queue.pop_front();
+        rx_gap = 0;
+        tdm_rx_valid = entry.valid;
+        tdm_rx_ivl = entry.ivl;
+        tdm_rx_e1 = 6'(entry.e1);
+        tdm_rx_widx = 5'(entry.widx);
+        tdm_rx_data = entry.data;
+      end
+    end
+    tdm_pl_req = 0;
+    if (pl_queue.size() > 0) begin
+      if (pl_gap < pl_queue[0].gap)
+        pl_gap++;
+      else begin
+        pl_entry_t entry;
+        entry = pl_queue.pop_front();
+        pl_gap = 0;
+        tdm_pl_req = 1;
+        tdm_pl_e1 = 6'(entry.e1);
+        tdm_pl_widx = 5'(entry.widx);
+      end
+    end
+  end
+
+  function automatic void rx_push(int gap, int e1, int widx, logic [63:0] data);
+    rx_queue.push_back('{gap: gap, valid: 1'b1, ivl: 1'b0, e1: e1, widx: widx, data: data});
+  endfunction
+
+  function automatic void strobe_push(int gap);
+    rx_queue.push_back('{gap: gap, valid: 1'b0, ivl: 1'b1, e1: 0, widx: 0, data: '0});
+  endfunction
+
+  function automatic void pl_push(int gap, int e1, int widx);
+    pl_queue.push_back('{gap: gap, e1: e1, widx: widx});
+  endfunction
+
+  // monitor state
+  int         rst_low_run;
+  int         after_rst;
+  longint     rst_first;
+  int         bist_since;
+  int         reg_low_run;
+  int         reg_after_rst;
+  bit         m_held;
+  beat_t      m_held_beat;
+  int         playout_worst;
+  longint     played_started;
+  string      inbound_log [$];
+  longint     last_s_edge;
+  longint     m_words;
+  longint     s_words;
+  int         m_header_e1;
+  longint     last_m_edge;
+  longint     last_strobe_edge;
+  int         strobes_seen;
+
+  typedef struct {
+    longint  at_edge;
+    answer_t answer;
+    bit      optional;
+  } pending_t;
+
+  pending_t   pending [$];
+
+  typedef struct {
+    longint      at_edge;
+    logic [63:0] want;
+    logic [63:0] known;
+  } bist_read_t;
+
+  bist_read_t bist_reads [$];
+  logic [63:0] bist_last;
+  bit          bist_last_valid;
+
+  function automatic beat_t m_beat();
+    return '{data: m_axis_tdata, keep: m_axis_tkeep, last: m_axis_tlast, user: m_axis_tuser};
+  endfunction
+
+  function automatic beat_t s_beat();
+    return '{data: s_axis_tdata, keep: s_axis_tkeep, last: s_axis_tlast, user: s_axis_tuser};
+  endfunction
+
+  always @(posedge clk) begin
+    bit quiet;
+    bit tolerate;
+    bit outputs_low;
+    bit bist_zone;
+
+    // reset and bist zones
+    if (rst_n !== 1'b1) begin
+      if (rst_low_run == 0)
+        rst_first = edge_no;
+      rst_low_run++;
+      after_rst = 0;
+    end else begin
+      rst_low_run = 0;
+      if (after_rst < 1000000)
+        after_rst++;
+    end
+    if (mbist_en === 1'b1)
+      bist_since = 0;
+    else if (bist_since < 1000000)
+      bist_since++;
+    bist_zone = bist_since <= 3;
+    quiet = rst_low_run > 0 || after_rst <= 2 || bist_zone;
+    tolerate = rst_low_run > 0 && rst_low_run <= 3;
+    outputs_low = (rst_low_run >= 4) || (after_rst >= 1 && after_rst <= 3 && rst_first > 0) || (bist_zone && rst_low_run == 0);
+
+    if (trace && (rst_low_run == 1 || after_rst == 1))
+      $display("edge %0d: rst_n sampled %b", edge_no, rst_n);
+    if (rst_low_run == 1) begin
+      source_queue.delete();
+      foreach (pending[i])
+        pending[i].optional = 1;
+    end
+    if (rst_low_run == 4) begin
+      model.clk_reset();
+      pending.delete();
+      m_held = 0;
+    end
+
+    // outputs held low in reset and bist
+    if (outputs_low && !finished) begin
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is %b in reset or bist, expected 0", m_axis_tvalid));
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b in reset or bist, expected 0", s_axis_tready));
+      if (tdm_pl_valid !== 1'b0)
+        fail($sformatf("tdm_pl_valid is %b in reset or bist, expected 0", tdm_pl_valid));
+    end else if (!quiet && !finished) begin
+      if ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready) || $isunknown(tdm_pl_valid))
+        fail("a control output is unknown after reset");
+    end
+
+    // outbound words
+    if (!quiet && !finished) begin
+      if (m_held) begin
+        checks++;
+        if (m_axis_tvalid !== 1'b1 || m_beat() !== m_held_beat)
+          fail($sformatf("m_axis_ word changed or withdrawn before it was taken: held %s, now valid %b %s",
+                         model.beat_text(m_held_beat), m_axis_tvalid, model.beat_text(m_beat())));
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        string result;
+        checks++;
+        if (model.old_queue.size() == 0 && model.tx_pos == 0) begin
+          m_header_e1 = int'(m_axis_tdata[7:0]);
+          if (trace)
+            $display("edge %0d: m_axis_ header %016h", edge_no, m_axis_tdata);
+        end
+        m_words++;
+        result = model.tx_word(m_beat(), edge_no);
+        if (result != "")
+          fail($sformatf("outbound mismatch: %s", result));
+        if (loopback_fifo)
+          source_queue.push_back(m_beat());
+        last_m_edge = edge_no;
+      end
+      m_held = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      m_held_beat = m_beat();
+    end else begin
+      m_held = 0;
+      if (tolerate && loopback_fifo && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+        last_m_edge = edge_no;
+    end
+
+    // receive words and the interval strobe
+    if (quiet && rst_low_run == 0 && !bist_zone && tdm_rx_ivl === 1'b1)
+      fail("the bench put a strobe in the two cycles after rst_n, where the interface leaves it open");
+    if (!quiet && !finished) begin
+      if (tdm_rx_valid === 1'b1)
+        model.rx_word(int'(tdm_rx_e1), int'(tdm_rx_widx), tdm_rx_data);
+      if (tdm_rx_ivl === 1'b1) begin
+        model.interval_end(edge_no, m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1, sink_stalled);
+        last_strobe_edge = edge_no;
+        strobes_seen++;
+        if (trace)
+          $display("edge %0d: strobe %0d, %0d packets expected", edge_no, strobes_seen, model.tx_queue.size());
+      end
+    end
+
+    // inbound words
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      s_taken = 1;
+      last_s_edge = edge_no;
+      s_words++;
+      if (!quiet && !finished) begin
+        string result;
+        result = model.rx_packet_word(s_beat(), edge_no);
+        if (result != "")
+          inbound_log.push_back(result);
+        if (trace && result != "")
+          $display("edge %0d: s_axis_ packet %s", edge_no, result);
+      end
+    end
+
+    // playout responses, then requests; a request in the two cycles after rst_n may or may not be taken
+    if (!finished) begin
+      while (pending.size() > 0 && edge_no - pending[0].at_edge > 5) begin
+        if (!pending[0].optional && !quiet)
+          fail($sformatf("no playout response to the request of E1 %0d at edge %0d", pending[0].answer.e1, pending[0].at_edge));
+        void'(pending.pop_front());
+      end
+      if (tdm_pl_valid === 1'b1 && !outputs_low) begin
+        if (pending.size() == 0) begin
+          if (!tolerate)
+            fail("tdm_pl_valid with no request outstanding");
+        end else begin
+          pending_t request;
+          int latency;
+          string result;
+          request = pending.pop_front();
+          latency = int'(edge_no - request.at_edge);
+          if (trace)
+            $display("edge %0d: playout answer %016h to the request at edge %0d", edge_no, tdm_pl_data, request.at_edge);
+          if (latency > playout_worst)
+            playout_worst = latency;
+          checks++;
+          if (latency != 5)
+            fail($sformatf("playout answered %0d cycles after the request, expected 5", latency));
+          result = model.pl_check(request.answer, tdm_pl_data);
+          if (result != "")
+            fail($sformatf("playout mismatch, request at edge %0d: %s", request.at_edge, result));
+          if (request.answer.e1 < 63 && model.play[request.answer.e1][0].started)
+            played_started++;
+        end
+      end else if (pending.size() > 0 && edge_no - pending[0].at_edge == 5) begin
+        if (!pending[0].optional && !quiet)
+          fail($sformatf("no playout response to the request of E1 %0d at edge %0d", pending[0].answer.e1, pending[0].at_edge));
+        void'(pending.pop_front());
+      end
+      if (tdm_pl_req === 1'b1 && (!quiet || (rst_low_run == 0 && !bist_zone))) begin
+        pending_t request;
+        request.at_edge = edge_no;
+        request.optional = quiet;
+        request.answer = model.pl_request(int'(tdm_pl_e1), int'(tdm_pl_widx), edge_no);
+        pending.push_back(request);
+        if (trace)
+          $display("edge %0d: playout request E1 %0d word %0d", edge_no, tdm_pl_e1, tdm_pl_widx);
+      end
+    end
+
+    // bist read data
+    if (bist_reads.size() > 0 && bist_reads[0].at_edge == edge_no) begin
+      bist_read_t read;
+      read = bist_reads.pop_front();
+      checks++;
+      if ((mbist_rdata & read.known) !== (read.want & read.known))
+        fail($sformatf("bist read data: expected %016h (mask %016h), seen %016h", read.want, read.known, mbist_rdata));
+      bist_last = mbist_rdata;
+      bist_last_valid = 1;
+    end else if (bist_last_valid && mbist_en === 1'b1 && rst_n === 1'b1 && mbist_rdata !== bist_last) begin
+      fail($sformatf("mbist_rdata changed from %016h to %016h with no read returning", bist_last, mbist_rdata));
+      bist_last = mbist_rdata;
+    end
+
+    flush_hazards();
+  end
+
+  // configuration port resets
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      reg_low_run++;
+      reg_after_rst = 0;
+      if (reg_low_run == 1)
+        model.reg_reset();
+    end else begin
+      reg_low_run = 0;
+      if (reg_after_rst < 1000000)
+        reg_after_rst++;
+    end
+    if ((reg_low_run >= 4 || (reg_after_rst >= 1 && reg_after_rst <= 3)) && !finished && edge_no > 2) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+          s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail("an AXI4-Lite ready or valid output is high in reg_rst_n");
+    end
+  end
+
+  // AXI4-Lite master
+
+  int  write_latency;
+  bit  bready_delay;
+
+  task automatic axil_align();
+    @(posedge reg_clk);
+    @(negedge clk);
+  endtask
+
+  task automatic axil_idle();
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+  endtask
+
+  function automatic logic [31:0] strobe_mask(logic [3:0] strb);
+    logic [31:0] mask;
+    for (int b = 0; b < 4; b++)
+      mask[8*b +: 8] = strb[b] ? 8'hFF : 8'h00;
+    return mask;
+  endfunction
+
+  // the register contents the model implies
+  function automatic logic [31:0] reg_value(logic [15:0] addr);
+    logic [15:0] a;
+    a = {addr[15:2], 2'b00};
+    if (a >= IDX_NEAR && a < IDX_NEAR + 16'h1000)
+      return a[2] ? model.idx_near[(a - IDX_NEAR) >> 3][63:32] : model.idx_near[(a - IDX_NEAR) >> 3][31:0];
+    if (a >= IDX_FAR && a < IDX_FAR + 16'h1000)
+      return a[2] ? model.idx_far[(a - IDX_FAR) >> 3][63:32] : model.idx_far[(a - IDX_FAR) >> 3][31:0];
+    case (a)
+      CTRL:         return {30'b0, model.rx_enable, model.tx_enable};
+      ID:           return ID_VALUE;
+      E1_ENABLE_LO: return model.e1_enable[31:0];
+      E1_ENABLE_HI: return {1'b0, model.e1_enable[62:32]};
+      IDLE_LO:      return model.idle[31:0];
+      IDLE_HI:      return model.idle[63:32];
+      TX_PACKETS:   return model.tx_packets;
+      RX_PACKETS:   return model.rx_packets;
+      RX_DROPS:     return model.rx_drops;
+      SLIP_DELETE:  return model.slip_delete;
+      SLIP_REPEAT:  return model.slip_repeat(0);
+      OVERRUN:      return model.overrun;
+      SHORT:        return model.short_count;
+      LOST:         return model.lost;
+      default:
+        if (a >= REF_BASE && a < REF_BASE + 16'h20)
+          return {model.refs[2 * ((a - REF_BASE) >> 2) + 1], model.refs[2 * ((a - REF_BASE) >> 2)]};
+    endcase
+    return 32'h0;
+  endfunction
+
+  function automatic void apply_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb);
+    logic [15:0] a;
+    logic [31:0] value;
+    logic [31:0] mask;
+    a = {addr[15:2], 2'b00};
+    mask = strobe_mask(strb);
+    value = (reg_value(a) & ~mask) | (data & mask);
+    if (a >= IDX_NEAR && a < IDX_FAR + 16'h1000) begin
+      bit far_end;
+      int word;
+      far_end = a >= IDX_FAR;
+      word = int'((a - (far_end ? IDX_FAR : IDX_NEAR)) >> 3);
+      model.write_index(far_end, word, a[2] ? {data, 32'h0} : {32'h0, data}, a[2] ? {strb, 4'h0} : {4'h0, strb});
+      return;
+    end
+    case (a)
+      CTRL: begin
+        model.tx_enable = value[0];
+        model.rx_enable = value[1];
+      end
+      E1_ENABLE_LO: model.e1_enable[31:0] = value;
+      E1_ENABLE_HI: model.e1_enable[62:32] = value[30:0];
+      IDLE_LO:      model.idle[31:0] = value;
+      IDLE_HI:      model.idle[63:32] = value;
+      default:
+        if (a >= REF_BASE && a < REF_BASE + 16'h20) begin
+          model.refs[2 * ((a - REF_BASE) >> 2)] = value[15:0];
+          model.refs[2 * ((a - REF_BASE) >> 2) + 1] = value[31:16];
+        end
+    endcase
+  endfunction
+
+  // a write; ok is clear when reg_rst_n cut it off
+  task automatic axil_write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                output bit ok, input bit update = 1);
+    int waited;
+    longint presented;
+    ok = 0;
+    axil_align();
+    presented = edge_no;
+    s_axil_awaddr = addr;
+    s_axil_awvalid = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_wvalid = 1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        axil_idle();
+        return;
+      end
+      if (s_axil_bvalid === 1'b1)
+        fail("bvalid before the write was accepted");
+      if (s_axil_awready === 1'b1 || s_axil_wready === 1'b1) begin
+        if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
+          fail("awready and wready are not high together");
+        break;
+      end
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("write to %04h not accepted", addr));
+        axil_idle();
+        return;
+      end
+    end
+    @(negedge clk);
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    if (bready_delay) begin
+      repeat (12) begin
+        @(posedge reg_clk);
+        if (s_axil_arready === 1'b1)
+          fail("a read was accepted while a write response was held");
+      end
+      if (s_axil_bvalid !== 1'b1)
+        fail("bvalid was not held until bready");
+      @(negedge clk);
+    end
+    s_axil_bready = 1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        axil_idle();
+        return;
+      end
+      if (s_axil_bvalid === 1'b1)
+        break;
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("no write response from %04h", addr));
+        axil_idle();
+        return;
+      end
+    end
+    checks++;
+    if (s_axil_bresp !== 2'b00)
+      fail($sformatf("write response %b, expected OKAY", s_axil_bresp));
+    write_latency = int'(edge_no - presented);
+    @(negedge clk);
+    s_axil_bready = 0;
+    ok = 1;
+    if (update)
+      apply_write(addr, data, strb);
+  endtask
+
+  task automatic axil_read_raw(input logic [15:0] addr, output logic [31:0] data, output bit ok);
+    int waited;
+    ok = 0;
+    data = 'x;
+    axil_align();
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        axil_idle();
+        return;
+      end
+      if (s_axil_rvalid === 1'b1)
+        fail("rvalid before the read was accepted");
+      if (s_axil_arready === 1'b1)
+        break;
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("read of %04h not accepted", addr));
+        axil_idle();
+        return;
+      end
+    end
+    @(negedge clk);
+    s_axil_arvalid = 0;
+    s_axil_rready = 1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        axil_idle();
+        return;
+      end
+      if (s_axil_rvalid === 1'b1)
+        break;
+      if (++waited > AXIL_TIMEOUT) begin
+        fail($sformatf("no read data from %04h", addr));
+        axil_idle();
+        return;
+      end
+    end
+    checks++;
+    if (s_axil_rresp !== 2'b00)
+      fail($sformatf("read response %b, expected OKAY", s_axil_rresp));
+    data = s_axil_rdata;
+    @(negedge clk);
+    s_axil_rready = 0;
+    ok = 1;
+  endtask
+
+  task automatic axil_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, bit update = 1);
+    bit ok;
+    axil_write_raw(addr, data, strb, ok, update);
+    if (!ok)
+      fail($sformatf("write to %04h lost", addr));
+  endtask
+
+  task automatic axil_read(logic [15:0] addr, output logic [31:0] data);
+    bit ok;
+    axil_read_raw(addr, data, ok);
+    if (!ok)
+      fail($sformatf("read of %04h lost", addr));
+  endtask
+
+  task automatic check_reg(logic [15:0] addr, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    axil_read(addr, data);
+    expect_equal($sformatf("register %04h", addr), data & mask, reg_value(addr) & mask);
+  endtask
+
+  task automatic write_index(bit far_end, int word, logic [63:0] value);
+    logic [15:0] base;
+    base = (far_end ? IDX_FAR : IDX_NEAR) + 16'(8 * word);
+    axil_write(base, value[31:0]);
+    axil_write(base + 16'h4, value[63:32]);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    string       names [8];
+    logic [15:0] addresses [8];
+    names = '{"TX_PACKETS", "RX_PACKETS", "RX_DROPS", "SLIP_DELETE", "SLIP_REPEAT", "OVERRUN", "SHORT", "LOST"};
+    addresses = '{TX_PACKETS, RX_PACKETS, RX_DROPS, SLIP_DELETE, SLIP_REPEAT, OVERRUN, SHORT, LOST};
+    for (int i = 0; i < 8; i++) begin
+      axil_read(addresses[i], data);
+      checks++;
+      if (addresses[i] == SLIP_REPEAT && model.undecided()) begin
+        if (data !== model.slip_repeat(0) && data !== model.slip_repeat(1))
+          fail($sformatf("counter %s: expected %0d or %0d, seen %0d", names[i], model.slip_repeat(0), model.slip_repeat(1), data));
+      end else if (data !== reg_value(addresses[i]))
+        fail($sformatf("counter %s: expected %0d, seen %0d", names[i], reg_value(addresses[i]), data));
+      else
+        $display("counter %s = %0d", names[i], data);
+    end
+  endtask
+
+  // resets, driven between clock edges
+  task automatic clk_reset(int length = 16);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length - 1) @(negedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic reg_reset(int length = 8);
+    @(posedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 0;
+    repeat (length) @(posedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      clk_reset(16);
+      reg_reset(8);
+    join
+  endtask
+
+  // the first access the interface promises after each reset
+  task automatic after_clk_reset();
+    @(negedge clk);
+  endtask
+
+  task automatic after_reg_reset();
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+  endtask
+
+  // interval data
+
+  function automatic logic [1:0] other_than(logic [1:0] value);
+    return value ^ 2'(1 + below(3));
+  endfunction
+
+  // groups set in active differ from their reference in frame 0; the rest match it in every frame
+  function automatic void make_words(int e1, logic [127:0] active, output logic [63:0] words [32], input bit far_end = 0);
+    for (int w = 0; w < 32; w++)
+      words[w] = '0;
+    for (int g = 0; g < 128; g++) begin
+      logic [15:0] reference;
+      reference = model.refs[model.index_of(far_end, e1, g)];
+      for (int f = 0; f < 8; f++) begin
+        logic [1:0] v;
+        if (!active[g])
+          v = reference[2 * f +: 2];
+        else if (f == 0)
+          v = other_than(reference[1:0]);
+        else
+          v = 2'(below(4));
+        words[f * 4 + g / 32][2 * (g % 32) +: 2] = v;
+      end
+    end
+  endfunction
+
+  function automatic logic [127:0] random_groups(int percent);
+    logic [127:0] mask;
+    for (int g = 0; g < 128; g++)
+      mask[g] = chance(percent);
+    return mask;
+  endfunction
+
+  function automatic logic [127:0] first_groups(int count);
+    logic [127:0] mask;
+    mask = '0;
+    for (int g = 0; g < count; g++)
+      mask[g] = 1;
+    return mask;
+  endfunction
+
+  // configuration helpers
+  task automatic set_enables(logic [62:0] mask);
+    axil_write(E1_ENABLE_LO, mask[31:0]);
+    axil_write(E1_ENABLE_HI, {1'b0, mask[62:32]});
+  endtask
+
+  task automatic set_refs(logic [15:0] values [16]);
+    for (int k = 0; k < 8; k++)
+      axil_write(REF_BASE + 16'(4 * k), {values[2 * k + 1], values[2 * k]});
+  endtask
+
+  task automatic set_tables(int e1, bit near_end, bit far_end, bit random_indices);
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] value;
+      value = random_indices ? rand64() : {16{4'(k)}};
+      if (near_end)
+        write_index(0, e1 * 8 + k, value);
+      if (far_end)
+        write_index(1, e1 * 8 + k, value);
+    end
+  endtask
+
+  // waits
+
+  task automatic wait_outbound_done(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (!model.tx_idle() || source_queue.size() > 0 || s_axis_tvalid === 1'b1 ||
+           edge_no - last_s_edge < RACE_CYCLES + 8 || edge_no - last_m_edge < 4) begin
+      tick();
+      if (++waited > limit) begin
+        fail("outbound packets did not finish");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_mapper();
+    while (rx_queue.size() > 0 || pl_queue.size() > 0)
+      tick();
+    tick(8);
+  endtask
+
+  // one interval at a compressed rate: words, requests for words 0 to 30, the drain, word-31 requests, the strobe
+
+  int   pool [$];
+  int   requested [$];
+  int   active_percent [63];
+  bit   allow_short;
+  int   skip_w31_percent;
+  int   word_gap;
+
+  function automatic logic [127:0] groups_for(int e1);
+    int percent;
+    percent = active_percent[e1];
+    if (percent >= 1000)
+      return first_groups(percent - 1000);
+    return percent >= 100 ? '1 : random_groups(percent);
+  endfunction
+
+  // words and requests for words 0 to 30, queued
+  function automatic void interval_words();
+    int order [$];
+    logic [63:0] words [63][32];
+
+    foreach (pool[i]) begin
+      logic [63:0] w [32];
+      make_words(pool[i], groups_for(pool[i]), w);
+      for (int k = 0; k < 32; k++) begin
+        words[pool[i]][k] = w[k];
+        order.push_back(pool[i] * 32 + k);
+      end
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      int e1;
+      int widx;
+      e1 = order[i] / 32;
+      widx = order[i] % 32;
+      if (allow_short && chance(1))
+        continue;
+      rx_push(below(word_gap + 1), e1, widx, words[e1][widx]);
+      if (allow_short && chance(1))
+        rx_push(0, e1, widx, rand64());
+      if (chance(2))
+        rx_push(0, 63, below(32), rand64());
+    end
+
+    order.delete();
+    foreach (requested[i])
+      for (int k = 0; k < 31; k++)
+        order.push_back(requested[i] * 32 + k);
+    order.shuffle();
+    foreach (order[i])
+      pl_push(below(3), order[i] / 32, order[i] % 32);
+  endfunction
+
+  // the rest of the interval: wait for the packets, ask for word 31, strobe
+  task automatic interval_finish();
+    int order [$];
+    wait_mapper();
+    wait_outbound_done();
+    foreach (requested[i])
+      if (!chance(skip_w31_percent))
+        order.push_back(requested[i]);
+    order.shuffle();
+    foreach (order[i])
+      pl_push(below(2), order[i], 31);
+    wait_mapper();
+    strobe_push(0);
+    wait_mapper();
+  endtask
+
+  task automatic run_interval();
+    tick();
+    interval_words();
+    interval_finish();
+  endtask
+
+  // start of every run: both resets together at their minimum length, from whatever state the design powered up in
+  task automatic start_up();
+    fork
+      clk_reset(16);
+      reg_reset(8);
+    join
+    after_reg_reset();
+  endtask
+
+  // tests
+
+  // the sustained run: all 63 E1 fully active at the mapper's rate, looped back, played out
+
+  function automatic void schedule_workload(int intervals);
+    longint rx_previous;
+    longint pl_previous;
+    strobe_push(0);
+    rx_previous = 0;
+    pl_previous = -1;
+    for (int i = 0; i < intervals; i++) begin
+      longint base;
+      base = longint'(i) * INTERVAL_CYCLES;
+      for (int k = 0; k < WORDS_PER_INTERVAL; k++) begin
+        longint at;
+        int e1;
+        int widx;
+        logic [63:0] data;
+        at = base + 1 + (k * 128) / 3;
+        e1 = k % 63;
+        widx = k / 63;
+        data = rand64();
+        // frame 0 never equals a reference, whose frame-0 bits are all 00
+        if (widx < 4)
+          data |= 64'h5555_5555_5555_5555;
+        rx_push(int'(at - rx_previous - 1), e1, widx, data);
+        pl_push(int'(at - pl_previous - 1), e1, widx);
+        rx_previous = at;
+        pl_previous = at;
+      end
+      strobe_push(int'(base + INTERVAL_CYCLES - rx_previous - 1));
+      rx_previous = base + INTERVAL_CYCLES;
+    end
+  endfunction
+
+  task automatic test_workload();
+    logic [15:0] refs [16];
+    longint      setup_start;
+    int          intervals;
+    intervals = 6;
+    watchdog_cycles = longint'(intervals + 1) * INTERVAL_CYCLES + 20000;
+    sink_mode = SINK_LOOP;
+    source_mode = SOURCE_LOOP;
+    model.loopback_equal = 1;
+    start_up();
+
+    axil_write(IDLE_LO, 32'h0F1E_2D3C);
+    axil_write(IDLE_HI, 32'h4B5A_6978);
+    tick();
+    schedule_workload(intervals);
+
+    // set-up within the first interval
+    setup_start = edge_no;
+    axil_write(CTRL, 32'h3);
+    set_enables('1);
+    for (int i = 0; i < 16; i++)
+      refs[i] = {16'(rand64()) & 16'hFFFC};
+    set_refs(refs);
+    for (int e = 0; e < 63; e++)
+      set_tables(e, 1, 1, 1);
+    $display("set-up took %0d cycles", edge_no - setup_start);
+    if (strobes_seen >= 2)
+      fail("set-up did not finish within the first interval");
+
+    wait_mapper();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+
+    // the first played interval of every E1 is the first one received
+    for (int e = 0; e < 63; e++)
+      if (model.first_played_seq[e] != 0)
+        fail($sformatf("E1 %0d first played interval %0d, expected 0", e, model.first_played_seq[e]));
+    checks++;
+    if (played_started < longint'(intervals - 3) * WORDS_PER_INTERVAL)
+      fail($sformatf("only %0d words played from the jitter buffer, expected %0d", played_started,
+                     (intervals - 3) * WORDS_PER_INTERVAL));
+    checks++;
+    if (model.drains_measured != intervals)
+      fail($sformatf("%0d drains measured, expected %0d", model.drains_measured, intervals));
+    $display("FIGURE drain_cycles %0d", model.drain_worst);
+    $display("FIGURE playout_cycles %0d", playout_worst);
+    if (model.drain_worst > 3440)
+      fail($sformatf("drain took %0d cycles, limit 3440", model.drain_worst));
+    if (playout_worst > 5)
+      fail($sformatf("playout took %0d cycles, limit 5", playout_worst));
+  endtask
+
+  // random traffic in loopback through a queue, with backpressure and gaps
+
+  function automatic void pick_pool(int size);
+    int all [$];
+    for (int e = 0; e < 63; e++)
+      all.push_back(e);
+    all.shuffle();
+    pool.delete();
+    for (int i = 0; i < size; i++)
+      pool.push_back(all[i]);
+    pool.sort();
+  endfunction
+
+  function automatic int pick_percent();
+    case (below(6))
+      0: return 100;
+      1: return 0;
+      2: return 1000 + below(129);
+      default: return 10 + below(90);
+    endcase
+  endfunction
+
+  task automatic loopback_queue();
+    sink_mode = SINK_FIFO;
+    source_mode = SOURCE_QUEUE;
+    loopback_fifo = 1;
+    source_reset_with_dut = 1;
+    model.loopback_equal = 1;
+  endtask
+
+  task automatic setup_pool(logic [62:0] enables);
+    logic [15:0] refs [16];
+    for (int i = 0; i < 16; i++)
+      refs[i] = 16'(rand64());
+    refs[3] = refs[7];
+    set_refs(refs);
+    axil_write(IDLE_LO, 32'(rand64()));
+    axil_write(IDLE_HI, 32'(rand64()));
+    foreach (pool[i])
+      set_tables(pool[i], 1, 1, 1);
+    set_enables(enables);
+    axil_write(CTRL, 32'h3);
+  endtask
+
+  task automatic test_random();
+    logic [62:0] enables;
+    watchdog_cycles = 200000;
+    loopback_queue();
+    ready_percent = 35 + below(60);
+    gap_percent = below(50);
+    word_gap = 1 + below(3);
+    $display("tready %0d%%, tvalid gaps %0d%%, word gap up to %0d", ready_percent, gap_percent, word_gap);
+    start_up();
+
+    pick_pool(12);
+    if (chance(50))
+      pool[0] = 0;
+    if (chance(50))
+      pool[pool.size() - 1] = 62;
+    enables = '0;
+    foreach (pool[i])
+      if (chance(80))
+        enables[pool[i]] = 1;
+    requested = pool;
+    requested.push_back(63);
+    foreach (pool[i])
+      active_percent[pool[i]] = pick_percent();
+    setup_pool(enables);
+
+    for (int i = 0; i < 12; i++) begin
+      allow_short = i >= 3;
+      skip_w31_percent = i >= 4 ? 15 : 0;
+      if (i == 6 || i == 9) begin
+        int flip;
+        between_drains();
+        for (int n = 0; n < 2; n++) begin
+          flip = pool[below(pool.size())];
+          enables[flip] = !enables[flip];
+        end
+        set_enables(enables);
+        foreach (pool[k])
+          active_percent[pool[k]] = pick_percent();
+        interval_finish();
+      end else
+        run_interval();
+    end
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  // outbound directed cases
+
+  task automatic wait_m_words(longint count);
+    int waited;
+    waited = 0;
+    while (m_words < count) begin
+      tick();
+      if (++waited > 20000) begin
+        fail("outbound words stopped");
+        return;
+      end
+    end
+  endtask
+
+  // words for the pool in E1 order; missing and extra words make short intervals
+  function automatic void push_interval(int missing_e1, int extra_e1, bit last_with_strobe);
+    logic [63:0] words [32];
+    foreach (pool[i]) begin
+      make_words(pool[i], groups_for(pool[i]), words);
+      for (int k = 0; k < 32; k++) begin
+        if (pool[i] == missing_e1 && k == 13)
+          continue;
+        if (last_with_strobe && i == pool.size() - 1 && k == 31)
+          rx_queue.push_back('{gap: 0, valid: 1'b1, ivl: 1'b1, e1: pool[i], widx: k, data: words[k]});
+        else
+          rx_push(below(2), pool[i], k, words[k]);
+        if (pool[i] == extra_e1 && k == 20)
+          rx_push(0, pool[i], k, rand64());
+      end
+      rx_push(0, 63, below(32), rand64());
+    end
+  endfunction
+
+  task automatic test_outbound();
+    longint base;
+    watchdog_cycles = 100000;
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+
+    // the marker comes with CTRL still clear
+    tick(12);
+    checks++;
+    if (model.tx_queue.size() != 0)
+      fail("no marker packet after reset");
+
+    pool = '{0, 1, 2, 3, 4, 5, 62};
+    active_percent[0] = 100;
+    active_percent[1] = 0;
+    active_percent[2] = 1001;
+    active_percent[3] = 1002;
+    active_percent[4] = 1003;
+    active_percent[5] = 1004;
+    active_percent[62] = 1000 + 125;
+    setup_pool(63'h4000_0000_0000_003F);
+    axil_write(CTRL, 32'h1);
+
+    // first interval is only swapped, then three ordinary ones, the last word of each with its strobe
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < 3; i++) begin
+      push_interval(-1, -1, 1);
+      wait_mapper();
+      wait_outbound_done();
+    end
+
+    // short intervals: a word missing, a word twice, and a word overwritten
+    tick();
+    push_interval(3, 4, 0);
+    strobe_push(0);
+    wait_mapper();
+    wait_outbound_done();
+
+    // tx_enable clear at an interval end: nothing sent, the number still used
+    axil_write(CTRL, 32'h0);
+    tick();
+    push_interval(-1, -1, 1);
+    wait_mapper();
+    axil_write(CTRL, 32'h1);
+    tick();
+    push_interval(-1, -1, 1);
+    wait_mapper();
+    wait_outbound_done();
+
+    // overruns with tready held low across the strobe: in a packet, at a packet boundary, before the first word
+    for (int k = 0; k < 3; k++) begin
+      tick();
+      push_interval(-1, -1, 0);
+      base = m_words;
+      if (k == 2)
+        sink_level = 0;
+      strobe_push(0);
+      if (k < 2)
+        wait_m_words(base + (k == 0 ? 10 : 35));
+      sink_level = 0;
+      wait_mapper();
+      tick(30);
+      push_interval(-1, -1, 0);
+      wait_mapper();
+      sink_stalled = 1;
+      strobe_push(0);
+      tick(24);
+      sink_stalled = 0;
+      sink_level = 1;
+      wait_outbound_done();
+    end
+
+    tick(20);
+    check_counters();
+
+    // the strobe as the first access after rst_n
+    clk_reset(16);
+    tick();
+    rx_gap = 0;
+    strobe_push(1);
+    tick(3);
+    push_interval(-1, -1, 0);
+    strobe_push(0);
+    wait_mapper();
+    wait_outbound_done();
+    checks++;
+    if (model.drains_measured == 0)
+      fail("no drain measured");
+    tick(20);
+    check_counters();
+  endtask
+
+  // inbound directed cases, from a modelled far end
+
+  logic [63:0] far_words [63][256][32];
+
+  function automatic void far_send(int e1, int seq, logic [127:0] active = '1);
+    logic [63:0] words [32];
+    packet_t packet;
+    make_words(e1, active, words, 1);
+    for (int k = 0; k < 32; k++)
+      far_words[e1][seq % 256][k] = words[k];
+    packet = model.pack_words(e1, seq, words, 1, 0);
+    foreach (packet.beats[i])
+      source_queue.push_back(packet.beats[i]);
+  endfunction
+
+  // a far-end packet with one thing wrong
+  function automatic void far_send_bad(int e1, int seq, string fault);
+    logic [63:0] words [32];
+    packet_t packet;
+    beat_t beats [$];
+    make_words(e1, first_groups(40), words, 1);
+    packet = model.pack_words(e1, seq, words, 1, 0);
+    beats = packet.beats;
+    case (fault)
+      "e1 63":       beats[0].data[7:0] = 8'd63;
+      "e1 200":      beats[0].data[7:0] = 8'd200;
+      "count":       beats[0].data[15:8] = 8'd39;
+      "early tlast": begin
+        beats = beats[0:5];
+        beats[5].last = 1;
+      end
+      "missing tlast": begin
+        beats[beats.size() - 1].last = 0;
+        beats.push_back('{data: rand64(), keep: 8'hFF, last: 1'b0, user: 1'b0});
+        beats.push_back('{data: rand64(), keep: 8'hFF, last: 1'b1, user: 1'b0});
+      end
+      "tuser header":  beats[0].user = 1;
+      "tuser payload": beats[4].user = 1;
+      "tuser last":    beats[beats.size() - 1].user = 1;
+      "one word": begin
+        beats = beats[0:0];
+        beats[0].last = 1;
+      end
+      default: fail($sformatf("unknown fault %s", fault));
+    endcase
+    foreach (beats[i])
+      source_queue.push_back(beats[i]);
+  endfunction
+
+  task automatic far_wait();
+    int waited;
+    waited = 0;
+    while (source_queue.size() > 0 || s_axis_tvalid === 1'b1 || edge_no - last_s_edge < RACE_CYCLES + 8) begin
+      tick();
+      if (++waited > 20000) begin
+        fail("far-end packets were not taken");
+        return;
+      end
+    end
+  endtask
+
+  // one interval of an E1 played in order
+  task automatic play(int e1, int first = 0, int last = 31);
+    tick();
+    for (int k = first; k <= last; k++)
+      pl_push(0, e1, k);
+    wait_mapper();
+  endtask
+
+  task automatic expect_inbound(string what);
+    checks++;
+    if (inbound_log.size() == 0)
+      fail($sformatf("inbound: expected '%s', nothing ended", what));
+    else begin
+      string seen;
+      seen = inbound_log.pop_front();
+      if (seen != what)
+        fail($sformatf("inbound: expected '%s', seen '%s'", what, seen));
+    end
+  endtask
+
+  task automatic test_inbound();
+    logic [15:0] refs [16];
+    logic [63:0] words [32];
+    packet_t     packet;
+    int          outcome [3];
+    watchdog_cycles = 150000;
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+
+    for (int i = 0; i < 16; i++)
+      refs[i] = 16'(rand64());
+    set_refs(refs);
+    axil_write(IDLE_LO, 32'h600D_1D1E);
+    axil_write(IDLE_HI, 32'h1D1E_600D);
+    for (int e = 1; e <= 9; e++)
+      set_tables(e, 0, 1, 1);
+    for (int e = 20; e <= 40; e++)
+      set_tables(e, 0, 1, 1);
+    axil_write(CTRL, 32'h2);
+
+    // the far end's first word ends the discard after reset
+    tick();
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("discarded after reset");
+
+    // playout from word 0 of the first stored interval, committed early and started late
+    tick();
+    far_send(1, 0);
+    far_send(1, 1);
+    far_wait();
+    expect_inbound("committed");
+    expect_inbound("committed");
+    tick(300);
+    play(1, 7, 30);
+    play(1, 31, 31);
+    play(1);
+    play(1);
+    play(1);
+
+    // each check of a header and of a packet, then a good packet to show the stream is back in step
+    tick();
+    far_send_bad(2, 0, "e1 63");
+    far_send_bad(2, 0, "e1 200");
+    far_send_bad(2, 0, "count");
+    far_send_bad(2, 0, "early tlast");
+    far_send_bad(2, 0, "missing tlast");
+    far_send(2, 0);
+    far_send_bad(2, 1, "tuser header");
+    far_send_bad(2, 1, "tuser payload");
+    far_send_bad(2, 1, "tuser last");
+    far_send_bad(2, 1, "one word");
+    far_send(2, 1);
+    far_wait();
+    expect_inbound("dropped, E1 63 or more");
+    expect_inbound("dropped, E1 63 or more");
+    expect_inbound("bad, count differs from bitmap");
+    expect_inbound("bad, early tlast");
+    expect_inbound("bad, tlast missing");
+    expect_inbound("committed");
+    expect_inbound("bad, tuser");
+    expect_inbound("bad, tuser");
+    expect_inbound("bad, tuser");
+    expect_inbound("bad, early tlast");
+    expect_inbound("committed");
+    play(2, 31, 31);
+    play(2);
+    play(2);
+
+    // reordered, repeated and lost packets
+    tick();
+    far_send(3, 10);
+    far_send(3, 11);
+    far_send(3, 13);
+    far_send(3, 12);
+    far_send(3, 13);
+    far_send(3, 10);
+    far_send(3, 9);
+    far_send(3, 14);
+    far_wait();
+    expect_inbound("committed");
+    expect_inbound("committed");
+    expect_inbound("committed");
+    expect_inbound("dropped, late or repeated");
+    expect_inbound("dropped, late or repeated");
+    expect_inbound("dropped, late or repeated");
+    expect_inbound("committed");
+    expect_inbound("dropped, buffer full");
+    play(3, 31, 31);
+    for (int i = 0; i < 5; i++)
+      play(3);
+
+    // a jump after an outage of 150 intervals, and a far end restarted at 0, are taken at once
+    tick();
+    far_send(4, 20);
+    far_send(4, 21);
+    far_send(5, 55);
+    far_send(5, 56);
+    far_wait();
+    play(4, 31, 31);
+    play(5, 31, 31);
+    play(4);
+    play(5);
+    tick();
+    far_send(4, 172);
+    far_send(5, 0);
+    far_wait();
+    for (int i = 0; i < 4; i++)
+      expect_inbound("committed");
+    expect_inbound("committed");
+    expect_inbound("committed");
+    play(4);
+    play(5);
+    play(4);
+    play(5);
+
+    // back to back into a filling buffer: the fifth is a slip by deletion
+    tick();
+    for (int s = 0; s < 5; s++)
+      far_send(6, s);
+    far_wait();
+    for (int s = 0; s < 4; s++)
+      expect_inbound("committed");
+    expect_inbound("dropped, buffer full");
+    for (int i = 0; i < 6; i++)
+      play(6);
+
+    // a sender reset in mid-packet: cut packet, marker, short packet; nothing of the cut one is committed
+    tick();
+    far_send(8, 3);
+    begin
+      beat_t cut [$];
+      for (int i = 0; i < 10; i++)
+        cut.push_back(source_queue[source_queue.size() - 35 + i]);
+      repeat (35)
+        void'(source_queue.pop_back());
+      foreach (cut[i])
+        source_queue.push_back(cut[i]);
+    end
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_send(8, 3, '0);
+    far_send(8, 4, '0);
+    far_wait();
+    expect_inbound("bad, early tlast");
+    expect_inbound("committed");
+    expect_inbound("committed");
+    play(8, 31, 31);
+    play(8);
+    play(8);
+
+    // rx_enable clear at the header: dropped
+    axil_write(CTRL, 32'h0);
+    tick();
+    far_send(9, 0);
+    far_wait();
+    expect_inbound("dropped, rx_enable clear");
+    axil_write(CTRL, 32'h2);
+
+    // a commit and a word-31 advance of one E1 close together: each E1 at count 1 takes its packet
+    // at a different offset from its request, and the intervals after it show the count
+    tick();
+    for (int e = 20; e <= 40; e++) begin
+      far_send(e, 0);
+      far_send(e, 1);
+    end
+    far_wait();
+    inbound_log.delete();
+    for (int e = 20; e <= 40; e++) begin
+      play(e, 31, 31);
+      play(e);
+    end
+    for (int e = 20; e <= 40; e++) begin
+      longint base;
+      tick();
+      base = s_words;
+      far_send(e, 2, first_groups(4));
+      while (s_words < base + 3)
+        tick();
+      tick(e - 20);
+      pl_push(0, e, 31);
+      wait_mapper();
+      far_wait();
+    end
+    for (int i = 0; i < 3; i++)
+      for (int e = 20; e <= 40; e++)
+        play(e);
+    outcome = '{0, 0, 0};
+    for (int e = 20; e <= 40; e++)
+      outcome[model.two[e] ? 2 : model.choice[e]]++;
+    $display("commit and advance together: %0d resolved as commit first, %0d as advance first, %0d undecided",
+             outcome[0], outcome[1], outcome[2]);
+
+    tick(20);
+    check_counters();
+  endtask
+
+  // registers, and changes in mid-traffic
+
+  // a write and a read of one register presented together: the write is taken first
+  task automatic write_and_read(logic [15:0] addr, logic [31:0] data);
+    bit wrote;
+    logic [31:0] seen;
+    axil_align();
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1;
+    s_axil_bready = 1;
+    s_axil_rready = 1;
+    wrote = 0;
+    for (int waited = 0; waited < 200; waited++) begin
+      bit write_taken;
+      bit read_taken;
+      @(posedge reg_clk);
+      write_taken = s_axil_awready === 1'b1 && s_axil_awvalid === 1'b1;
+      read_taken = s_axil_arready === 1'b1 && s_axil_arvalid === 1'b1;
+      if (read_taken && !wrote)
+        fail("the read was accepted before the write response");
+      if (s_axil_bvalid === 1'b1 && !wrote) begin
+        wrote = 1;
+        apply_write(addr, data, 4'hF);
+      end
+      if (s_axil_rvalid === 1'b1) begin
+        seen = s_axil_rdata;
+        @(negedge clk);
+        axil_idle();
+        expect_equal("read presented with a write", seen, reg_value(addr));
+        return;
+      end
+      if (write_taken || read_taken) begin
+        @(negedge clk);
+        if (write_taken) begin
+          s_axil_awvalid = 0;
+          s_axil_wvalid = 0;
+        end
+        if (read_taken)
+          s_axil_arvalid = 0;
+      end
+    end
+    fail("write and read together did not complete");
+    axil_idle();
+  endtask
+
+  // responses are held until taken, and nothing new is accepted meanwhile
+  task automatic held_responses();
+    logic [31:0] seen;
+    axil_align();
+    s_axil_awaddr = IDLE_LO;
+    s_axil_wdata = 32'hA5A5_0F0F;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    do @(posedge reg_clk); while (s_axil_awready !== 1'b1);
+    @(negedge clk);
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_araddr = IDLE_LO;
+    s_axil_arvalid = 1;
+    repeat (3) @(posedge reg_clk);
+    repeat (10) begin
+      @(posedge reg_clk);
+      checks++;
+      if (s_axil_bvalid !== 1'b1)
+        fail("bvalid fell before bready");
+      if (s_axil_arready === 1'b1)
+        fail("a read was accepted while a write response waited");
+    end
+    @(negedge clk);
+    s_axil_bready = 1;
+    @(posedge reg_clk);
+    @(negedge clk);
+    s_axil_bready = 0;
+    apply_write(IDLE_LO, 32'hA5A5_0F0F, 4'hF);
+    do @(posedge reg_clk); while (s_axil_arready !== 1'b1);
+    @(negedge clk);
+    s_axil_arvalid = 0;
+    do @(posedge reg_clk); while (s_axil_rvalid !== 1'b1);
+    seen = s_axil_rdata;
+    repeat (6) begin
+      @(posedge reg_clk);
+      checks++;
+      if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== seen)
+        fail("read data changed or withdrawn before rready");
+    end
+    @(negedge clk);
+    s_axil_rready = 1;
+    @(posedge reg_clk);
+    @(negedge clk);
+    s_axil_rready = 0;
+    expect_equal("held read", seen, reg_value(IDLE_LO));
+  endtask
+
+  task automatic test_config();
+    logic [15:0] addresses [$];
+    logic [31:0] data;
+    logic [62:0] enables;
+    int          reached;
+    watchdog_cycles = 150000;
+    sink_mode = SINK_LOOP;
+    source_mode = SOURCE_LOOP;
+    model.loopback_equal = 1;
+    start_up();
+
+    // reset values
+    addresses = '{CTRL, ID, E1_ENABLE_LO, E1_ENABLE_HI, IDLE_LO, IDLE_HI, TX_PACKETS, RX_PACKETS, RX_DROPS,
+                  SLIP_DELETE, SLIP_REPEAT, OVERRUN, SHORT, LOST};
+    for (int k = 0; k < 8; k++)
+      addresses.push_back(REF_BASE + 16'(4 * k));
+    foreach (addresses[i])
+      check_reg(addresses[i]);
+
+    // read-write registers with byte strobes
+    for (int i = 0; i < 24; i++) begin
+      logic [15:0] a;
+      case (below(5))
+        0: a = E1_ENABLE_LO;
+        1: a = E1_ENABLE_HI;
+        2: a = IDLE_LO;
+        3: a = IDLE_HI;
+        default: a = REF_BASE + 16'(4 * below(8));
+      endcase
+      axil_write(a, 32'(rand64()), 4'(below(16)));
+      check_reg(a);
+    end
+    axil_write(CTRL, 32'h3);
+    check_reg(CTRL, 32'h3);
+    axil_write(CTRL, 32'h0, 4'h0);
+    check_reg(CTRL, 32'h3);
+    axil_write(CTRL, 32'h0);
+    check_reg(CTRL, 32'h3);
+
+    // read-only and unmapped addresses, and address bits 1:0
+    axil_write(ID, 32'hFFFF_FFFF, 4'hF, 0);
+    axil_write(TX_PACKETS, 32'h1234_5678, 4'hF, 0);
+    axil_write(LOST, 32'h1234_5678, 4'hF, 0);
+    axil_write(16'h0018, 32'hFFFF_FFFF, 4'hF, 0);
+    axil_write(16'h0060, 32'hFFFF_FFFF, 4'hF, 0);
+    foreach (addresses[i])
+      check_reg(addresses[i]);
+    addresses = '{16'h0018, 16'h001C, 16'h0060, 16'h0FFC, 16'h3000, 16'h8000, 16'hFFFC};
+    foreach (addresses[i])
+      check_reg(addresses[i]);
+    axil_write(REF_BASE + 16'h3, 32'hCAFE_F00D);
+    check_reg(REF_BASE + 16'h1);
+    check_reg(ID + 16'h3);
+
+    // index tables, both halves, with strobes, first and last words
+    for (int i = 0; i < 5; i++) begin
+      int words [5];
+      words = '{0, 1, 250, 503, 511};
+      for (int t = 0; t < 2; t++) begin
+        logic [15:0] base;
+        base = (t ? IDX_FAR : IDX_NEAR) + 16'(8 * words[i]);
+        axil_write(base, 32'(rand64()));
+        axil_write(base + 16'h4, 32'(rand64()));
+        axil_write(base + 16'h4, 32'(rand64()), 4'b0101);
+        axil_write(base, 32'(rand64()), 4'b1000);
+        check_reg(base);
+        check_reg(base + 16'h4);
+      end
+    end
+
+    // write first, and held responses
+    write_and_read(IDLE_HI, 32'h1357_9BDF);
+    write_and_read(IDX_NEAR + 16'h8, 32'h0246_8ACE);
+    held_responses();
+
+    // traffic
+    pick_pool(12);
+    pool[pool.size() - 1] = 62;
+    requested = pool;
+    requested.push_back(63);
+    foreach (pool[i])
+      active_percent[pool[i]] = pick_percent();
+    enables = '0;
+    foreach (pool[i])
+      enables[pool[i]] = 1;
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < 4; i++)
+      run_interval();
+
+    // tx_enable cleared during a drain: this drain ends, the next interval is not sent
+    tick();
+    interval_words();
+    wait_m_words(m_words + 20);
+    axil_write(CTRL, 32'h2);
+    interval_finish();
+    tick();
+    interval_words();
+    axil_write(CTRL, 32'h3);
+    interval_finish();
+    run_interval();
+
+    // rx_enable cleared between packets: the next drain is dropped at the far end
+    between_drains();
+    axil_write(CTRL, 32'h1);
+    interval_finish();
+    between_drains();
+    axil_write(CTRL, 32'h3);
+    interval_finish();
+    run_interval();
+
+    // E1_ENABLE during a drain: E1s behind the drain are unaffected, those well ahead follow it
+    tick();
+    interval_words();
+    while (m_header_e1 < pool[3] || m_header_e1 == 63)
+      tick();
+    reached = m_header_e1;
+    enables[pool[1]] = 0;
+    enables[pool[10]] = 0;
+    enables[pool[9]] ^= 1;
+    axil_write(E1_ENABLE_LO, enables[31:0], 4'hF, 0);
+    model.enable_change({model.e1_enable[62:32], enables[31:0]}, m_header_e1);
+    axil_write(E1_ENABLE_HI, {1'b0, enables[62:32]}, 4'hF, 0);
+    model.enable_change(enables, m_header_e1);
+    $display("enables changed while the drain was at E1 %0d, then %0d", reached, m_header_e1);
+    interval_finish();
+    run_interval();
+    between_drains();
+    enables[pool[1]] = 1;
+    enables[pool[10]] = 1;
+    enables[pool[9]] = 1;
+    set_enables(enables);
+    interval_finish();
+    run_interval();
+
+    // references with every E1 disabled at both ends, and new indices between drains
+    between_drains();
+    set_enables('0);
+    interval_finish();
+    between_drains();
+    for (int k = 0; k < 8; k++)
+      axil_write(REF_BASE + 16'(4 * k), 32'(rand64()));
+    foreach (pool[i])
+      if (i % 3 == 0)
+        begin
+          logic [63:0] value;
+          value = rand64();
+          write_index(0, pool[i] * 8 + 5, value);
+          write_index(1, pool[i] * 8 + 5, value);
+        end
+    set_enables(enables);
+    interval_finish();
+    for (int i = 0; i < 4; i++)
+      run_interval();
+
+    // idle word halves: a request between the two writes gets one new and one old half
+    wait_mapper();
+    axil_write(IDLE_LO, 32'h0BAD_CAFE);
+    play_idle();
+    axil_write(IDLE_HI, 32'hFEED_BEEF);
+    play_idle();
+
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  // mid-interval with the last drain done: configuration may change here
+  task automatic between_drains();
+    tick();
+    interval_words();
+    wait_outbound_done();
+  endtask
+
+  task automatic play_idle();
+    tick();
+    pl_push(0, 63, 3);
+    pl_push(0, 63, 17);
+    wait_mapper();
+  endtask
+
+  // macro BIST
+
+  logic [63:0] bist_data [int];
+  logic [63:0] bist_known [int];
+
+  function automatic int bist_depth(int sel);
+    return sel < 4 ? 1024 : (sel < 8 ? 2048 : 512);
+  endfunction
+
+  task automatic bist_write(int sel, int addr, logic [63:0] data, logic [63:0] mask = '1);
+    int key;
+    @(negedge clk);
+    mbist_sel = 4'(sel);
+    mbist_addr = 11'(addr);
+    mbist_wdata = data;
+    mbist_bm = mask;
+    mbist_men = 1;
+    mbist_wen = 1;
+    mbist_ren = 0;
+    if (sel < 10) begin
+      key = sel * 4096 + addr % bist_depth(sel);
+      if (!bist_data.exists(key)) begin
+        bist_data[key] = '0;
+        bist_known[key] = '0;
+      end
+      bist_data[key] = (bist_data[key] & ~mask) | (data & mask);
+      bist_known[key] |= mask;
+    end
+  endtask
+
+  task automatic bist_read(int sel, int addr);
+    int key;
+    @(negedge clk);
+    mbist_sel = 4'(sel);
+    mbist_addr = 11'(addr);
+    mbist_men = 1;
+    mbist_wen = 0;
+    mbist_ren = 1;
+    key = sel * 4096 + addr % bist_depth(sel);
+    bist_reads.push_back('{at_edge: edge_no + 6,
+                           want: bist_data.exists(key) ? bist_data[key] : '0,
+                           known: bist_data.exists(key) ? bist_known[key] : '0});
+  endtask
+
+  task automatic bist_idle();
+    @(negedge clk);
+    mbist_men = 0;
+    mbist_wen = 0;
+    mbist_ren = 0;
+  endtask
+
+  task automatic test_bist();
+    logic [63:0] kept;
+    logic [31:0] data;
+    bit          pending_ok;
+    bit          pending_done;
+    watchdog_cycles = 80000;
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    source_reset_with_dut = 1;
+    start_up();
+    kept = rand64();
+    write_index(0, 5, kept);
+    bist_data[8 * 4096 + 5] = kept;
+    bist_known[8 * 4096 + 5] = '1;
+
+    // entry: mbist_en changes only inside rst_n
+    @(negedge clk);
+    rst_n = 0;
+    cycles(5);
+    mbist_en = 1;
+    cycles(12);
+    rst_n = 1;
+    cycles(6);
+
+    // a word written before bist is read back through it
+    bist_read(8, 5);
+
+    // every macro: first and last words and two others, then a masked write
+    for (int sel = 0; sel < 10; sel++) begin
+      int addresses [4];
+      addresses = '{0, bist_depth(sel) - 1, 1 + below(bist_depth(sel) - 2), 1 + below(bist_depth(sel) - 2)};
+      foreach (addresses[i])
+        bist_write(sel, addresses[i], rand64());
+      bist_write(sel, addresses[2], rand64(), rand64());
+      foreach (addresses[i])
+        bist_read(sel, addresses[i]);
+    end
+
+    // the select changes between consecutive accesses
+    for (int sel = 0; sel < 9; sel++) begin
+      bist_read(sel, bist_depth(sel) - 1);
+      bist_write(sel + 1, 0, rand64());
+      bist_read(sel, 0);
+      bist_read(sel + 1, 0);
+    end
+
+    // selects 10 to 15 reach no macro
+    bist_write(12, 0, '1);
+    bist_write(15, 1, '1);
+    for (int sel = 0; sel < 10; sel++)
+      bist_read(sel, 0);
+    bist_idle();
+    cycles(8);
+
+    // no functional port takes anything while mbist_en is high
+    for (int h = 0; h < 2; h++)
+      for (int f = 0; f < 8; f++)
+        bist_write(0, h * 512 + 5 * 8 + f, rand64());
+    bist_idle();
+    tick();
+    for (int f = 0; f < 8; f++)
+      rx_push(0, 5, f * 4, rand64());
+    strobe_push(0);
+    for (int f = 0; f < 8; f++)
+      rx_push(0, 5, f * 4, rand64());
+    for (int k = 0; k < 32; k++)
+      pl_push(0, 7, k);
+    source_queue.push_back('{data: 64'h0005_0000_0000_0105, keep: 8'hFF, last: 1'b0, user: 1'b0});
+    source_queue.push_back('{data: 64'h0, keep: 8'hFF, last: 1'b0, user: 1'b0});
+    wait_mapper();
+    bist_write(8, 7, 64'h0123_4567_89AB_CDEF);
+    bist_idle();
+    pending_done = 0;
+    fork
+      begin
+        axil_write_raw(IDX_NEAR + 16'h38, 32'h5555_AAAA, 4'hF, pending_ok, 0);
+        pending_done = 1;
+      end
+    join_none
+    cycles(200);
+    checks++;
+    if (pending_done)
+      fail("an index-table write completed while mbist_en was high");
+    for (int h = 0; h < 2; h++)
+      for (int f = 0; f < 8; f++)
+        bist_read(0, h * 512 + 5 * 8 + f);
+    bist_read(8, 7);
+    bist_idle();
+    cycles(10);
+
+    // exit, and the index tables written again
+    @(negedge clk);
+    rst_n = 0;
+    cycles(5);
+    mbist_en = 0;
+    cycles(12);
+    rst_n = 1;
+    bist_last_valid = 0;
+    for (int w = 0; w < 512; w++) begin
+      model.forget_index(0, w);
+      model.forget_index(1, w);
+    end
+    while (!pending_done)
+      tick();
+    checks++;
+    if (!pending_ok)
+      fail("the index-table write held over bist was lost");
+    apply_write(IDX_NEAR + 16'h38, 32'h5555_AAAA, 4'hF);
+    axil_read(IDX_NEAR + 16'h38, data);
+    expect_equal("index write held over bist", data, 32'h5555_AAAA);
+
+    // traffic after bist
+    loopback_queue();
+    ready_percent = 80;
+    gap_percent = 10;
+    pick_pool(6);
+    requested = pool;
+    foreach (pool[i])
+      active_percent[pool[i]] = pick_percent();
+    setup_pool('0);
+    begin
+      logic [62:0] enables;
+      enables = '0;
+      foreach (pool[i])
+        enables[pool[i]] = 1;
+      set_enables(enables);
+    end
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < 5; i++)
+      run_interval();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  // resets in mid-traffic
+
+  // the interval words keep flowing into the reset; the first accesses after it land in the first cycle promised
+  task automatic first_accesses_after_clk_reset();
+    tick();
+    rx_queue.delete();
+    pl_queue.delete();
+    rx_gap = 0;
+    pl_gap = 0;
+    strobe_push(1);
+    pl_push(1, requested[0], 0);
+    rx_push(0, requested[0], 0, rand64());
+    wait_mapper();
+  endtask
+
+  task automatic test_resets();
+    logic [62:0] enables;
+    logic [31:0] data;
+    longint      base;
+    watchdog_cycles = 150000;
+    loopback_queue();
+    ready_percent = 90;
+    gap_percent = 5;
+    start_up();
+    pick_pool(6);
+    requested = pool;
+    enables = '0;
+    foreach (pool[i]) begin
+      enables[pool[i]] = 1;
+      active_percent[pool[i]] = pick_percent();
+    end
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < 4; i++)
+      run_interval();
+
+    // rst_n alone in mid-drain, mid-interval, with playout running; counters read zero meanwhile
+    tick();
+    interval_words();
+    base = m_words;
+    wait_m_words(base + 40);
+    fork
+      clk_reset(60);
+      begin
+        cycles(8);
+        axil_read(TX_PACKETS, data);
+        expect_equal("TX_PACKETS while rst_n is low", data, 0);
+      end
+    join
+    first_accesses_after_clk_reset();
+    for (int i = 0; i < 4; i++)
+      run_interval();
+
+    // reg_rst_n alone in mid-interval with playout running, then set up again with the tables kept
+    tick();
+    interval_words();
+    wait_outbound_done();
+    reg_reset(8);
+    after_reg_reset();
+    check_reg(CTRL);
+    check_reg(E1_ENABLE_LO);
+    check_reg(IDLE_HI);
+    interval_finish();
+    between_drains();
+    begin
+      logic [15:0] refs [16];
+      for (int i = 0; i < 16; i++)
+        refs[i] = 16'(rand64());
+      set_refs(refs);
+    end
+    set_enables(enables);
+    axil_write(CTRL, 32'h3);
+    interval_finish();
+    for (int i = 0; i < 4; i++)
+      run_interval();
+
+    // both together at their minimum length in mid-drain
+    tick();
+    interval_words();
+    base = m_words;
+    wait_m_words(base + 25);
+    both_resets();
+    fork
+      first_accesses_after_clk_reset();
+      begin
+        check_reg(CTRL);
+      end
+    join
+    set_enables(enables);
+    axil_write(CTRL, 32'h3);
+    for (int i = 0; i < 5; i++)
+      run_interval();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  // a reset landing in each cycle of an index-table access
+
+  // starts a reset d cycles after the access is presented
+  task automatic reset_during_access(int kind, int d);
+    while (s_axil_awvalid !== 1'b1 && s_axil_arvalid !== 1'b1)
+      @(negedge clk);
+    repeat (d) @(negedge clk);
+    case (kind)
+      0: clk_reset(16);
+      1: reg_reset(8);
+      default: both_resets();
+    endcase
+  endtask
+
+  task automatic test_handshake();
+    logic [31:0] sentinel [4];
+    logic [31:0] data;
+    int          word;
+    int          span;
+    string       kinds [3];
+    watchdog_cycles = 120000;
+    kinds = '{"rst_n", "reg_rst_n", "both resets"};
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+
+    for (int i = 0; i < 4; i++)
+      sentinel[i] = 32'(rand64()) | 32'h1;
+    axil_write(IDX_NEAR, sentinel[0]);
+    axil_write(IDX_NEAR + 16'h4, sentinel[1]);
+    axil_write(IDX_FAR, sentinel[2]);
+    axil_write(IDX_FAR + 16'h4, sentinel[3]);
+    axil_write(IDX_NEAR + 16'h10, 32'h1);
+    span = write_latency + 8;
+    $display("index-table write takes %0d cycles from address to response", write_latency);
+
+    word = 2;
+    for (int kind = 0; kind < 3; kind++)
+      for (int is_read = 0; is_read < 2; is_read++)
+        for (int d = 0; d <= span; d++) begin
+          logic [15:0] addr;
+          logic [31:0] old;
+          logic [31:0] value;
+          bit          ok;
+          word = word % 500 + 1;
+          addr = (d % 2 ? IDX_FAR : IDX_NEAR) + 16'(8 * word) + 16'(4 * (d % 3 == 0));
+          axil_write(addr, 32'(rand64()));
+          old = reg_value(addr);
+          value = 32'(rand64());
+          fork
+            if (is_read)
+              axil_read_raw(addr, data, ok);
+            else
+              axil_write_raw(addr, value, 4'hF, ok, 0);
+            reset_during_access(kind, d);
+          join
+          if (kind != 0)
+            after_reg_reset();
+
+          // rst_n alone loses nothing; reg_rst_n may discard the access, but only as a whole
+          if (kind == 0 && !ok)
+            fail($sformatf("%s at cycle %0d of an index-table %s lost it", kinds[kind], d, is_read ? "read" : "write"));
+          if (is_read && ok)
+            expect_equal($sformatf("read with %s at cycle %0d", kinds[kind], d), data, old);
+          axil_read(addr, data);
+          checks++;
+          if (!is_read && ok) begin
+            apply_write(addr, value, 4'hF);
+            if (data !== value)
+              fail($sformatf("write with %s at cycle %0d: read back %08h, expected %08h", kinds[kind], d, data, value));
+          end else if (!is_read && data !== old && data !== value)
+            fail($sformatf("write cut by %s at cycle %0d: read back %08h, expected %08h or %08h", kinds[kind], d, data, old, value));
+          else if (!is_read)
+            apply_write(addr, data, 4'hF);
+          else if (data !== old)
+            fail($sformatf("read with %s at cycle %0d changed the word to %08h", kinds[kind], d, data));
+          if (kind != 0) begin
+            check_reg(IDX_NEAR);
+            check_reg(IDX_NEAR + 16'h4);
+            check_reg(IDX_FAR);
+            check_reg(IDX_FAR + 16'h4);
+          end
+        end
+
+    // a reset between two accesses, the second in the first cycle promised after it
+    for (int kind = 0; kind < 3; kind++) begin
+      axil_write(IDX_NEAR + 16'h20, 32'(rand64()));
+      case (kind)
+        0: clk_reset(16);
+        1: reg_reset(8);
+        default: both_resets();
+      endcase
+      if (kind != 0)
+        after_reg_reset();
+      axil_write(IDX_NEAR + 16'h24, 32'(rand64()));
+      check_reg(IDX_NEAR + 16'h20);
+      check_reg(IDX_NEAR + 16'h24);
+      axil_write(IDX_FAR + 16'h20, 32'(rand64()));
+      check_reg(IDX_FAR + 16'h20);
+    end
+    tick(20);
+    check_counters();
+  endtask
+
+
+  initial begin
+    errors = 0;
+    checks = 0;
+    finished = 0;
+    watchdog_cycles = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    tdm_rx_valid = 0;
+    tdm_rx_ivl = 0;
+    tdm_rx_e1 = 0;
+    tdm_rx_widx = 0;
+    tdm_rx_data = 0;
+    tdm_pl_req = 0;
+    tdm_pl_e1 = 0;
+    tdm_pl_widx = 0;
+    m_axis_tready = 0;
+    s_axis_tvalid = 0;
+    s_axis_tdata = 0;
+    s_axis_tkeep = 0;
+    s_axis_tlast = 0;
+    s_axis_tuser = 0;
+    s_axil_awvalid = 0;
+    s_axil_awaddr = 0;
+    s_axil_wvalid = 0;
+    s_axil_wdata = 0;
+    s_axil_wstrb = 0;
+    s_axil_bready = 0;
+    s_axil_arvalid = 0;
+    s_axil_araddr = 0;
+    s_axil_rready = 0;
+    scan_en = 0;
+    scan_in = 0;
+    mbist_en = 0;
+    mbist_sel = 0;
+    mbist_addr = 0;
+    mbist_wdata = 0;
+    mbist_bm = 0;
+    mbist_men = 0;
+    mbist_wen = 0;
+    mbist_ren = 0;
+    sink_mode = SINK_SET;
+    source_mode = SOURCE_QUEUE;
+    sink_level = 1;
+    ready_percent = 100;
+    gap_percent = 0;
+    s_taken = 0;
+    sink_stalled = 0;
+    loopback_fifo = 0;
+    source_reset_with_dut = 0;
+    m_words = 0;
+    s_words = 0;
+    m_header_e1 = -1;
+    rx_gap = 0;
+    pl_gap = 0;
+    rst_low_run = 0;
+    after_rst = 1000000;
+    rst_first = 0;
+    bist_since = 1000000;
+    reg_low_run = 0;
+    reg_after_rst = 1000000;
+    m_held = 0;
+    playout_worst = 0;
+    played_started = 0;
+    last_s_edge = 0;
+    last_m_edge = 0;
+    last_strobe_edge = 0;
+    strobes_seen = 0;
+    bist_last_valid = 0;
+    bist_last = 0;
+    write_latency = 0;
+    bready_delay = 0;
+    allow_short = 0;
+    skip_w31_percent = 0;
+    word_gap = 1;
+    for (int e = 0; e < 63; e++)
+      active_percent[e] = 100;
+    model = new();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    void'(rand64());
+
+    case (test_name)
+      "workload":  test_workload();
+      "random":    test_random();
+      "outbound":  test_outbound();
+      "inbound":   test_inbound();
+      "config":    test_config();
+      "bist":      test_bist();
+      "resets":    test_resets();
+      "handshake": test_handshake();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(20);
+    finish_run();
+  end
+
+endmodule
