@@ -36,7 +36,7 @@ foreach kind [lsort -unique $kinds] {
     } else {
         set vdd_centre [expr {$height - $macro_vdd_zone / 2.0}]
     }
-    set offset [expr {fmod($vdd_centre - $macro_m5_width / 2.0, $macro_m5_pitch)}]
+    set offset [expr {fmod($vdd_centre, $macro_m5_pitch)}]
     set offset [expr {round($offset * 100.0) / 100.0}]
     set grid ${master}_$orient
     define_pdn_grid -name $grid -macro -cells $master -orient $orient \
