@@ -33,8 +33,8 @@ and placed by the flow at commit 80cf26b.
 
 Placed cells count every standard cell but the macros, with the tie cells
 and the buffers of placement repair. Both counts lie far above the plan's
-32,000, and 64 is the nearer. The clock tree and the hold repair of about
-2,200 macro inputs will add some thousands more, so at 128 the count
+32,000, and 64 is the nearer. The clock tree and the hold repair of the 2,214
+macro inputs that miss hold (run 006) will add some thousands more, so at 128 the count
 approaches the sign-off ceiling of 64,000 cells.
 
 The choice of width belongs to synthesis and is not changed by this run;
