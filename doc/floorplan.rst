@@ -1,0 +1,296 @@
+Cording-SCC floorplan
+=====================
+
+The block is a 1.7:1 rectangle, long side east-west, laid out as three rows
+of macros with a logic band between each pair of rows. The jitter buffer
+fills the south row, the interval buffer the north row, and the two index
+macros stand back to back at the centre. Data flows east and west inside
+the bands and never has to cross a macro row, and every macro turns its
+pins towards the band whose logic reads or writes it.
+
+.. figure:: figures/placed.png
+   :width: 100%
+
+   Cell density of the reference placement (run 006) under the ten macros,
+   drawn by ``make picture``.
+
+Data flow
+---------
+
+Outbound words arrive on ``tdm_rx_`` at the west edge and are written into
+the interval macros (``u_ivb_q0`` to ``u_ivb_q3``) in the north row. The
+drain reads a frame line across all four, captures each macro's 64 bits in
+registers under its pins, matches and compacts the groups in the outbound
+band, and packs them onto ``m_axis_`` at the east edge. ``u_idx_near``
+feeds the match and faces north into the same band.
+
+Inbound packets arrive on ``s_axis_`` at the east edge. Rebuild, unpack,
+expansion and fill run in the inbound band, with ``u_idx_far`` facing south
+into it, and write frame lines into the jitter macros (``u_jtb_q0`` to
+``u_jtb_q3``), whose pins face north. Playout reads the jitter row and
+returns words on ``tdm_pl_`` at the west edge.
+
+Configuration, both clocks and resets, scan and macro BIST enter at the
+north edge, through the channel between the two pairs of interval macros.
+
+Sizes
+-----
+
+The floorplan stage derives every size and position from the synthesized
+netlist and the macro views; nothing below is typed into the flow except
+the utilization, the aspect ratio, the margins, the halo, the gap between
+neighbouring macros and the share of the free height given to the inbound
+band. The
+figures are those of run 006.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Cell area
+     - netlist cells, each flip-flop at its scan twin's size
+     - 958,923 um2
+   * - Macro area
+     - 4 x 784.48 x 626.70 + 4 x 784.48 x 336.46 + 2 x 784.48 x 191.34
+     - 3,322,524 um2
+   * - Core area
+     - (cells + macros) / 0.50
+     - 8,562,922 um2
+   * - Core
+     - 1.7:1 die, height rounded to whole rows of 3.78 um, width to sites of 0.48 um
+     - 3826.56 x 2237.76 um
+   * - Margins
+     - 10.08 um east and west (21 tracks), 11.34 um north and south (3 rows)
+     -
+   * - Die
+     - core and margins
+     - 3846.72 x 2260.44 um (1.702:1)
+   * - Halo
+     - placement keep-out around every macro (run 002)
+     - 40 um
+   * - Gap between macros of a row or stack
+     - covered by the halos
+     - 10.08 um
+   * - Jitter row
+     - 4 x 784.48 + 3 x 10.08, centred
+     - 3168.2 um, 329 um free at each end
+   * - North channel
+     - 3826.56 - 4 x 784.48 - 2 x 10.08 - 2 x 40
+     - 588.5 um between halos
+   * - Free height
+     - 2237.76 - 626.70 - 336.46 - 2 x 191.34 - 10.08
+     - 881.8 um
+   * - Inbound band
+     - 0.45 of the free height
+     - 396.8 um
+   * - Outbound band
+     - the rest
+     - 485.0 um
+
+The inbound share of 0.45 is the plan's. The placed netlist has 4,396
+registers in the inbound units and their macro wrappers against 4,638 in
+the outbound ones, a split of 0.49, but the compaction network that sits in
+the outbound band is mostly logic without registers, so the plan's share
+is kept. The placement fills the middle of both bands and leaves their east
+and west ends almost empty, so the share is not what limits either band.
+
+Macro positions
+---------------
+
+Positions are the lower left corners of the placed macros, in um from the
+die's lower left corner. All macros are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x
+     - y
+     - Pins face
+   * - ``u_jtb_q0``, ``q1``, ``q2``, ``q3``
+     - MX
+     - 338.88, 1133.76, 1928.16, 2722.56
+     - 11.34
+     - north
+   * - ``u_idx_far``
+     - R0
+     - 1530.72
+     - 1034.46
+     - south
+   * - ``u_idx_near``
+     - MX
+     - 1530.72
+     - 1236.06
+     - north
+   * - ``u_ivb_q0``, ``q1``, ``q2``, ``q3``
+     - R0
+     - 10.08, 804.48, 2257.44, 3051.84
+     - 1912.26
+     - south
+
+The jitter row lies on the south edge of the core and the interval row
+within one track of its north edge. The index stack is centred on the
+core's mid-width, ``u_idx_far`` below ``u_idx_near`` with 10.26 um between
+them after snapping to the track grid.
+
+Strips along the pin edges
+--------------------------
+
+Each macro's pin edge has two strips of rows beyond its halo.
+
+The capture strip holds the register that takes ``A_DOUT``. The 2048x64
+read takes 10.09 ns of the 11.625 ns period at the slow corner with the
+aging derate, so the read net must be a short wire. The placement stage
+puts each capture register over its own pin, in the two rows of a four-row
+strip (15.12 um) nearest the halo: 64 registers of 16.8 um fill 1,075 um of
+rows against the macro's 784.48 um.
+
+The hold strip holds the delay cells that the macro inputs need. Their hold
+requirement is 1.05 ns at slow for ``A_DIN``, ``A_BM`` and the BIST data
+and mask pins, and 0.85 ns for the addresses, while a register launches in
+about 0.33 ns. With ideal clocks 2,214 macro inputs miss hold by up to
+0.63 ns (run 006), so each takes two ``sg13g2_dlygate4sd3_1`` of 16.33 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Inputs that need delay
+     - Delay cell area
+     - Strip at 60% fill
+   * - ``u_jtb_q*``, ``u_ivb_q*``
+     - about 214 (data, address, BIST data, mask and address)
+     - 6,989 um2
+     - 14.9 um, 4 rows
+   * - ``u_idx_near``, ``u_idx_far``
+     - about 274 (the functional mask too)
+     - 8,949 um2
+     - 19.0 um, 5 rows
+
+Halo, capture strip and hold strip take at most 74 um from each pin edge,
+which leaves 252 um of the inbound band and 341 um of the outbound band to
+the units themselves. No other channel is narrow enough to crowd: the gaps
+between macros of a row lie inside their halos, so the floorplan has no
+soft blockage.
+
+Pins
+----
+
+Pins are placed by query of the port names, in groups by interface, each
+group in the dictionary order of its port names at two tracks' pitch. The
+west and east groups are centred on the band that they serve. The north
+groups run west to east as ``mbist_``, ``scan_``, the clocks and resets,
+and ``s_axil_``, with the clock pins as near the channel's centre as the
+groups allow. The 346 north pins take 345.6 um of the 588.5 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Groups
+   * - west
+     - Metal3
+     - ``tdm_pl_`` beside the inbound band, ``tdm_rx_`` beside the outbound band
+   * - east
+     - Metal3
+     - ``s_axis_`` beside the inbound band, ``m_axis_`` beside the outbound band
+   * - north
+     - Metal4
+     - ``mbist_``, ``scan_``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``s_axil_``
+
+Power grid
+----------
+
+The cell rails on Metal1 (0.44 um) rise through via stacks to TopMetal1
+straps, 2.2 um wide, one VDD and one VSS strap every 75.6 um, which are
+also the block's supply pins. Over each macro a grid of Metal5 straps,
+2.0 um wide with a VDD and a VSS strap every 40 um, crosses the macro's
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and joins the TopMetal1
+straps above. ``VDDARRAY!`` is on VDD. One VDD strap of each macro grid is
+centred on the periphery ``VDD!`` pins, which reach only 38.8 um in from
+the pin edge. Nothing is drawn on TopMetal2.
+
+Metal5 carries no straps over the bands. There they would run along the
+Metal1 rails, so they could join the rails only through long via rows, and
+they would take the Metal5 tracks that the frame lines need.
+
+The straps are sized for current density and left wide of the drop limit.
+The placed design draws 117 mW at the typical corner with an activity of
+0.1 (80 mW of it in the macros), about 97 mA per rail. Fed where TopMetal2
+every 150 um crosses the TopMetal1 straps, the largest current in any wire
+or via of the grid is 0.32 mA, against 33 mA for a TopMetal1 strap and
+0.4 mA for one Metal1 to Metal4 via cut. The worst static drop is 0.45 %
+on VDD and 0.46 % on VSS (run 006), at clock gates that drive their whole
+gated net until the clock tree is built; TopMetal2 every 300 um gives the
+same drop and twice the strap current (run 004). These are
+placement estimates, not the routed figure that sign-off measures.
+
+Placement
+---------
+
+Flip-flops take their scan twins before the core is sized. After a first
+timing-driven global placement the flops are stitched into eight chains by
+location: the ``reg_clk`` flops in eight slices from west to east, then a
+``sg13g2_dllrq_1`` lockup latch, then the ``clk`` flops in eight slices,
+each slice in a serpentine order from north to south. The chains hold 1,258
+flops each (495 on ``reg_clk`` and 9,569 on ``clk`` in all). A second,
+incremental placement follows, then the capture registers are put over
+their pins, and repair and legalization finish the stage. ``scan_en`` is
+free during repair, so that it gets a buffer tree to every scan enable pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 006)
+     - Value
+   * - Placed cells, macros not counted
+     - 56,703
+   * - Cell area
+     - 1,045,811 um2
+   * - Utilization, cells and macros over the core
+     - 51.0 %
+   * - Worst setup slack, slow corner, aged, ideal clocks
+     - 0.520 ns
+   * - Worst setup slack of the 2048x64 reads
+     - 0.892 ns
+   * - Global-route overflow over the adjusted capacity
+     - 103 tracks on 79 edges, free tracks on all
+
+Floorplan check
+---------------
+
+``make check-floorplan`` holds the placed DEF to the following, and fails on
+any miss. ``make check-floorplan-selftest`` writes five damaged copies of the
+DEF (a flipped macro, a cell in a halo, a pin on the wrong layer, a broken
+chain and a scan enable pin cut from ``scan_en``) and requires each to fail
+on its item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Outline
+     - die aspect 1.7:1 within 2 %, long side east-west
+   * - Utilization
+     - cells and macros between 47 % and 58 % of the core
+   * - Macros
+     - ten, each in its role's orientation; jitter row on the core's south
+       edge in order west to east; interval row within one track of the north
+       edge, two macros each side of mid-width; index stack centred, far
+       below near, at most one gap apart, between the rows
+   * - Halos
+     - no standard cell within 40 um of a macro
+   * - Pins
+     - each on its group's edge and layer, inside the die
+   * - Layers
+     - signal routing within Metal1 to Metal5 (the flow routes Metal2 to
+       Metal5); no TopMetal2 shape
+   * - Scan
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through every scan
+       flop once, lengths within 5 % of the longest; every scan enable pin
+       reached from ``scan_en``

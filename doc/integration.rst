@@ -1,0 +1,128 @@
+Cording-SCC integration notes
+=============================
+
+``cording_scc`` is a hard block of 3846.72 x 2260.44 um, placed in the chip
+in orientation R0 with its long side east-west. Its signals and clock trees
+use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
+nothing on TopMetal2, which is left to the chip for the supply feed and for
+routes over the block. Coordinates below are in um from the block's lower
+left corner. Figures are those of the reference placement (run 006).
+
+Signal pins
+-----------
+
+Every pin is a minimum-size shape on the die edge, two routing tracks from
+its neighbours. Every input goes straight to a register and every output
+comes straight from one, so no path runs through the block. The port
+functions and budgets are given in the Cording-SCC interface and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge
+   * - ``tdm_pl_`` (playout)
+     - west
+     - Metal3
+     - 77
+     - y 804.30 to 868.14
+   * - ``tdm_rx_`` (receive)
+     - west
+     - Metal3
+     - 77
+     - y 1638.00 to 1701.84
+   * - ``s_axis_`` (inbound packets)
+     - east
+     - Metal3
+     - 76
+     - y 804.72 to 867.72
+   * - ``m_axis_`` (outbound packets)
+     - east
+     - Metal3
+     - 76
+     - y 1638.42 to 1701.42
+   * - ``mbist_`` (macro BIST)
+     - north
+     - Metal4
+     - 211
+     - x 1693.44 to 1895.04
+   * - ``scan_``
+     - north
+     - Metal4
+     - 17
+     - x 1900.80 to 1916.16
+   * - ``clk``, ``reg_clk``, ``reg_rst_n``, ``rst_n``
+     - north
+     - Metal4
+     - 4
+     - x 1921.92 to 1924.80
+   * - ``s_axil_`` (configuration)
+     - north
+     - Metal4
+     - 114
+     - x 1930.56 to 2039.04
+
+The west and east groups sit level with the bands that they serve, so the
+mapper and the pseudowire side should enter at those heights. The north
+pins lie over the channel between the interval macros, the only part of the
+north edge not covered by a macro.
+
+Clocks and resets
+-----------------
+
+``clk`` (86.016 MHz) and ``reg_clk`` (43.008 MHz) enter side by side at the
+centre of the north edge. ``reg_clk`` is ``clk`` divided by two outside the
+block, with its rising edge on every second rising edge of ``clk``, and the
+block's own tree balances the two at the registers where they meet; the
+chip must deliver both pins with their rising edges aligned. In scan shift
+both pins carry the same 20 MHz scan clock, in phase. ``rst_n`` and
+``reg_rst_n`` are synchronous to their clocks and registered at their pins.
+
+Supply pins
+-----------
+
+VDD and VSS are pins on TopMetal1 straps that run the full height of the
+core, 2.2 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (x)
+     - Straps
+     - y
+   * - VDD
+     - 23.68 + 75.6 k
+     - 51 (k = 0 to 50)
+     - 11.12 to 2249.32
+   * - VSS
+     - 61.48 + 75.6 k
+     - 50 (k = 0 to 49)
+     - 10.92 to 2249.12
+
+The block holds no TopMetal2 or TopVia2 shape, and the chip owns both
+layers over it.
+
+TopMetal2 feed
+--------------
+
+The chip feeds each net through TopMetal2 straps that run east-west across
+the whole block, at most 150 um apart for each net, with a TopVia2 array at
+every crossing of a TopMetal2 strap with a TopMetal1 strap of its net. With
+feed points at exactly those crossings the placed block drops 0.45 % on VDD
+and 0.46 % on VSS at 117 mW (typical corner, activity 0.1), and no grid wire
+or via carries more than 0.32 mA. The block's drop limit is 2 % per rail
+(specification), and the drop of the chip's own TopMetal2 comes on top of
+it. Wide TopMetal2 straps that run side by side over the block must keep
+the kit's 5 um spacing.
+
+Keep-outs
+---------
+
+The chip may route over the block on TopMetal2 only. Metal1 to Metal5 are
+the block's own over its whole area, and TopMetal1 carries its supply
+straps at a pitch of 37.8 um.
