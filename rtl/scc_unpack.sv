@@ -26,73 +26,80 @@ module scc_unpack #(
 
   logic        running;
   logic        complete;
-  logic [1:0]  quarter;
   logic [2:0]  frame;
+  logic [1:0]  select;
+  logic        found;
+  logic        more;
+  logic [5:0]  need;
   logic [63:0] low;
   logic        low_valid;
   logic [4:0]  offset;
 
   logic [3:0]  nonzero;
-  logic        half;
-  logic [3:0]  in_unit;
   logic [1:0]  unit_end;
-  logic [3:0]  candidates;
-  logic        found;
-  logic [1:0]  select;
-  logic        more;
-  logic [5:0]  need;
+  logic        frame_done;
+  logic [1:0]  lane;
+  logic [9:0]  scan_start;
+  logic [9:0]  scan_unit;
+  logic [9:0]  scan_next;
   logic [5:0]  span;
   logic        needs_word;
   logic        step;
   logic        chunk;
   logic        finish;
-  logic        frame_done;
   logic        last_unit;
-  logic [1:0]  lane;
   logic [63:0] piece;
   logic        low_clk;
 
-  // quarters left in this unit
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       nonzero[q] = quarter_count[6*q +: 6] != 6'd0;
     end
   end
 
+  // Quarters with no active group are skipped. With none left in a unit,
+  // select stays on the unit's first quarter so that the unit is known. The
+  // three possible next quarters are found ahead of the step that picks one.
+  function automatic logic [9:0] scan(logic [1:0] from, logic [3:0] present, logic [23:0] counts);
+    logic [3:0] candidates;
+    logic [1:0] first;
+    for (int q = 0; q < 4; q++) begin
+      candidates[q] = present[q] & (2'(q) >= from) & ((COMPACT_GROUPS == 128) | (q[1] == from[1]));
+    end
+    first = from;
+    for (int q = 3; q >= 0; q--) begin
+      if (candidates[q]) begin
+        first = 2'(q);
+      end
+    end
+    return {counts[6*first +: 6], |(candidates & ~(4'b0001 << first)), |candidates, first};
+  endfunction
+
   if (COMPACT_GROUPS == 128) begin : g_frame_units
-    assign half       = 1'b0;
-    assign in_unit    = 4'b1111;
     assign unit_end   = 2'd3;
     assign frame_done = 1'b1;
     assign lane       = select;
   end else begin : g_half_units
-    assign half       = quarter[1];
-    assign in_unit    = quarter[1] ? 4'b1100 : 4'b0011;
-    assign unit_end   = {quarter[1], 1'b1};
-    assign frame_done = quarter[1];
+    assign unit_end   = {select[1], 1'b1};
+    assign frame_done = select[1];
     assign lane       = {1'b0, select[0]};
   end
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      candidates[q] = nonzero[q] & in_unit[q] & (2'(q) >= quarter);
+  assign scan_start = scan(2'd0, nonzero, quarter_count);
+  assign scan_unit  = scan(unit_end + 2'd1, nonzero, quarter_count);
+  assign scan_next  = scan(select + 2'd1, nonzero, quarter_count);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      {need, more, found, select} <= scan_start;
+    end else if (finish) begin
+      {need, more, found, select} <= scan_unit;
+    end else if (chunk) begin
+      {need, more, found, select} <= scan_next;
     end
   end
-
-  always_comb begin
-    select = 2'd3;
-    for (int q = 3; q >= 0; q--) begin
-      if (candidates[q]) begin
-        select = 2'(q);
-      end
-    end
-  end
-
-  assign found = |candidates;
-  assign more  = |(candidates & ~(4'b0001 << select));
 
   // one quarter a cycle
-  assign need       = quarter_count[6*select +: 6];
   assign span       = {1'b0, offset} + need;
   assign needs_word = ~low_valid | (span > 6'd32);
   assign step       = running & go & (~complete | emit_ready) & (~found | ~needs_word | word_valid);
@@ -129,7 +136,6 @@ module scc_unpack #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      quarter   <= 2'd0;
       frame     <= 3'd0;
       low_valid <= 1'b0;
       offset    <= 5'd0;
@@ -139,10 +145,7 @@ module scc_unpack #(
         low_valid <= |span[4:0];
       end
       if (finish) begin
-        quarter <= unit_end + 2'd1;
-        frame   <= frame + 3'(frame_done);
-      end else if (chunk) begin
-        quarter <= select + 2'd1;
+        frame <= frame + 3'(frame_done);
       end
     end
   end
@@ -150,7 +153,7 @@ module scc_unpack #(
   always_ff @(posedge clk) begin
     if (finish) begin
       unit_frame <= frame;
-      unit_half  <= half;
+      unit_half  <= (COMPACT_GROUPS == 64) & select[1];
     end
   end
 
