@@ -1,0 +1,17 @@
++define+FUNCTIONAL
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+rtl/scc_clock_gate.sv
+rtl/scc_sram_2048x64.sv
+rtl/scc_sram_512x64.sv
+rtl/scc_playout.sv
+rtl/scc_jitter_ctrl.sv
+rtl/scc_rebuild.sv
+rtl/scc_unpack.sv
+rtl/scc_expand.sv
+rtl/scc_fill.sv
+rtl/scc_inbound.sv
+tests/unit/inbound/scc_inbound_tb.sv
