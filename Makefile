@@ -27,9 +27,8 @@ export FLOW_LIBS := $(SLOW_LIBS)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
-	congestion grid-report early equivalence ci signoff clean FORCE
+	flow-selftest congestion grid-report early equivalence ci signoff clean FORCE
 
 all: place
 
@@ -118,6 +117,24 @@ congestion: $(OUT)/4_place.odb
 grid-report: $(OUT)/4_place.odb
 	@mkdir -p $(LOGS)
 	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
+
+# each stage must stop on a damaged input: a constraint that matches nothing, an
+# unconstrained endpoint, overlapping macros and a macro supply left off the grid
+flow-selftest: $(OUT)/3_pdn.odb
+	@while read -r name stage expect; do \
+		dir=$(OUT)/selftest_flow/$${name%.*}; \
+		rm -rf $$dir; mkdir -p $$dir; cp $(OUT)/[0-9]_*.odb $$dir/; \
+		sdc=$(FLOW_SDC); settings=flow/settings.tcl; \
+		if [ "$${name##*.}" = sdc ]; then sdc=tests/cases/flow/$$name; \
+		else cat flow/settings.tcl tests/cases/flow/$$name > $$dir/settings.tcl; settings=$$dir/settings.tcl; fi; \
+		if FLOW_OUT=$$dir FLOW_SDC=$$sdc FLOW_SETTINGS=$$settings $(PNR) flow/$$stage.tcl > $$dir/run.log 2>&1; then \
+			echo "flow selftest: $$name passed the $$stage stage"; exit 1; \
+		fi; \
+		if ! grep -q "^FLOW-FAIL: .*$$expect" $$dir/run.log; then \
+			echo "flow selftest: $$name stopped the $$stage stage without '$$expect', see $$dir/run.log"; exit 1; \
+		fi; \
+		echo "flow selftest: $$name stops the $$stage stage: $$(grep '^FLOW-FAIL' $$dir/run.log)"; \
+	done < tests/cases/flow/cases.txt
 
 early: $(OUT)/4_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early

@@ -76,10 +76,11 @@ proc snap {value pitch} {
     return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
 
+# overlaps are judged once all macros stand, by check_macros_legal
 proc put_macro {inst x y orient} {
     set x [snap $x $::track_pitch_x]
     set y [snap $y $::track_pitch_y]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact -allow_overlap
     $inst setPlacementStatus FIRM
     puts [format "macro %-20s %-32s %s at %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
 }

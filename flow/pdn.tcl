@@ -3,12 +3,10 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 2_pins
 set block [ord::get_db_block]
 
-# supplies of cells and macros; the array supply joins VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+# supplies of cells and macros
+foreach {net pattern kind} $supply_pins {
+    add_global_connection -net $net -pin_pattern $pattern -$kind
+}
 global_connect
 check_supplies
 

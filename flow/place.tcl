@@ -4,6 +4,8 @@ read_stage 3_pdn
 set block [ord::get_db_block]
 read_checked_sdc $::env(FLOW_SDC)
 
+check_constrained [file join $out_dir read_constraints.rpt]
+
 # scan_en is left free while placing, so that its net gets a buffer tree; the modes hold it
 unset_case_analysis [get_ports scan_en]
 source $rc_script

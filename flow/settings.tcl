@@ -58,7 +58,14 @@ set east_groups {{s_axis_* inbound} {m_axis_* outbound}}
 set north_groups {{mbist_*} {scan_*} {clk reg_clk rst_n reg_rst_n} {s_axil_*}}
 set north_centre_group 2
 
-# power grid
+# power grid; the macros' array supply joins VDD
+set supply_pins {
+    VDD {^VDD$} power
+    VSS {^VSS$} ground
+    VDD {^VDD!$} power
+    VDD {^VDDARRAY!$} power
+    VSS {^VSS!$} ground
+}
 set rail_width 0.44
 set strap_tm1_width 2.2
 set strap_tm1_pitch 75.6

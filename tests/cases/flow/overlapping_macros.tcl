@@ -1,0 +1,1 @@
+set macro_gap -20.16

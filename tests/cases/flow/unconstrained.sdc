@@ -1,0 +1,2 @@
+source constraints/cording_scc.sdc
+unset_output_delay -clock clk [get_ports m_axis_tlast]
