@@ -52,7 +52,7 @@ module scc_expand #(
   // block of n groups keeps its first n/2 packed groups in its lower half and
   // shifts the rest down by the number of active groups in that lower half.
   for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
-    // the top group of each block of eight never moves a neighbour
+    // the top group of each block of eight moves no other group
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] mask;
     /* verilator lint_on UNUSEDSIGNAL */

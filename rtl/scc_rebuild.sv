@@ -172,9 +172,13 @@ module scc_rebuild (
     end
   end
 
+  // A header is checked only once the packet before it has left the
+  // pipeline: its commit must reach both tables first, and its bitmap and
+  // far indices are read until its last frame line is filled.
+  assign check_ready = ~pipe_busy & ~loading & ~|fetch_valid;
+
   assign behind      = expected_seq - header_seq;
   assign refuse      = ~header_rx_enable | header_e1_bad | (known & (behind != 8'd0) & (behind <= 8'd4));
-  assign check_ready = ~pipe_busy & ~loading & ~|fetch_valid;
   assign take_packet = (state == CHECK) & check_ready & ~refuse & ~alloc_full & ~header_last & ~header_user;
   assign alloc_e1    = header_e1;
 
@@ -429,7 +433,8 @@ module scc_rebuild (
     end
   end
 
-  // frame line writes and the commit of the last one
+  // A packet commits as its last frame line goes to the jitter buffer, so
+  // playout can never reach a slot that is still being written.
   assign jtb_b_req  = write_valid & go;
   assign jtb_b_addr = {packet_e1, packet_slot, write_frame};
   assign commit     = jtb_b_req & (write_frame == 3'd7) & packet_good;
