@@ -147,6 +147,7 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest flow-selftest
 	$(MAKE) early
 	$(MAKE) equivalence
 

@@ -132,9 +132,9 @@ proc read_checked_sdc {sdc} {
     }
 }
 
-proc check_constrained {report} {
+proc check_constrained {report checks} {
     with_output_to_variable log {
-        check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+        check_setup -verbose {*}$checks
     }
     set handle [open $report w]
     puts -nonewline $handle $log

@@ -4,7 +4,8 @@ read_stage 3_pdn
 set block [ord::get_db_block]
 read_checked_sdc $::env(FLOW_SDC)
 
-check_constrained [file join $out_dir read_constraints.rpt]
+# scan data pins are open until the chains are stitched, so endpoints are judged after placement
+check_constrained [file join $out_dir read_constraints.rpt] {-no_clock -generated_clocks -loops}
 
 # scan_en is left free while placing, so that its net gets a buffer tree; the modes hold it
 unset_case_analysis [get_ports scan_en]
@@ -99,7 +100,7 @@ foreach net {VDD VSS} {
         fail "supply $net is not connected: $message"
     }
 }
-check_constrained [file join $out_dir place_constraints.rpt]
+check_constrained [file join $out_dir place_constraints.rpt] {-unconstrained_endpoints -no_clock -generated_clocks -loops}
 
 # timing of the functional mode
 set_case_analysis 0 [get_ports scan_en]
