@@ -84,6 +84,7 @@ set scan_bin 40.0
 # placement
 set routing_layers Metal2-Metal5
 set place_density 0.60
+set capture_strip_density 0.4
 set utilization_range {0.47 0.58}
 
 # grid report
@@ -93,4 +94,3 @@ set chip_feed_pitch 150.0
 
 # global route, for the congestion figure of a placement
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set capture_strip_density 0.4
