@@ -246,9 +246,11 @@ Inbound packets (``s_axis_``)
 
 ``s_axis_`` is an AXI4-Stream slave with the same signals as ``m_axis_``.
 ``s_axis_tready`` is low while ``rst_n`` is low or ``mbist_en`` is high. It
-also falls while the block loads the far-end indices of a packet (up to 8
-cycles after the second bitmap word) and while a frame line waits for the
-jitter buffer.
+also falls after the second bitmap word while the previous packet's last
+frame lines are written and the far-end indices of the new one are loaded
+(10 to 25 cycles, the longest for packets with few active groups), and in
+every cycle in which a playout request holds the jitter buffer. A fully
+active packet of 35 words takes about 45 cycles.
 
 Checks
 ~~~~~~
