@@ -11,7 +11,7 @@ pins towards the band whose logic reads or writes it.
 .. figure:: figures/placed.png
    :width: 100%
 
-   Cell density of the reference placement (run 006) under the ten macros,
+   Cell density of the reference placement (run 007) under the ten macros,
    drawn by ``make picture``.
 
 Data flow
@@ -41,7 +41,7 @@ netlist and the macro views; nothing below is typed into the flow except
 the utilization, the aspect ratio, the margins, the halo, the gap between
 neighbouring macros and the share of the free height given to the inbound
 band. The
-figures are those of run 006.
+figures are those of run 007.
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +51,22 @@ figures are those of run 006.
      - Value
    * - Cell area
      - netlist cells, each flip-flop at its scan twin's size
-     - 958,923 um2
+     - 963,390 um2
    * - Macro area
      - 4 x 784.48 x 626.70 + 4 x 784.48 x 336.46 + 2 x 784.48 x 191.34
      - 3,322,524 um2
    * - Core area
      - (cells + macros) / 0.50
-     - 8,562,922 um2
+     - 8,572,008 um2
    * - Core
      - 1.7:1 die, height rounded to whole rows of 3.78 um, width to sites of 0.48 um
-     - 3826.56 x 2237.76 um
+     - 3824.16 x 2241.54 um
    * - Margins
      - 10.08 um east and west (21 tracks), 11.34 um north and south (3 rows)
      -
    * - Die
      - core and margins
-     - 3846.72 x 2260.44 um (1.702:1)
+     - 3844.32 x 2264.22 um (1.698:1)
    * - Halo
      - placement keep-out around every macro (run 002)
      - 40 um
@@ -75,21 +75,21 @@ figures are those of run 006.
      - 10.08 um
    * - Jitter row
      - 4 x 784.48 + 3 x 10.08, centred
-     - 3168.2 um, 329 um free at each end
+     - 3168.2 um, 328 um free at each end
    * - North channel
-     - 3826.56 - 4 x 784.48 - 2 x 10.08 - 2 x 40
-     - 588.5 um between halos
+     - 3824.16 - 4 x 784.48 - 2 x 10.08 - 2 x 40
+     - 586.1 um between halos
    * - Free height
-     - 2237.76 - 626.70 - 336.46 - 2 x 191.34 - 10.08
-     - 881.8 um
+     - 2241.54 - 626.70 - 336.46 - 2 x 191.34 - 10.08
+     - 885.6 um
    * - Inbound band
      - 0.45 of the free height
-     - 396.8 um
+     - 398.5 um
    * - Outbound band
      - the rest
-     - 485.0 um
+     - 487.1 um
 
-The inbound share of 0.45 is the plan's. The placed netlist has 4,396
+The inbound share of 0.45 is the plan's. The placed netlist has 4,445
 registers in the inbound units and their macro wrappers against 4,638 in
 the outbound ones, a split of 0.49, but the compaction network that sits in
 the outbound band is mostly logic without registers, so the plan's share
@@ -112,28 +112,28 @@ die's lower left corner. All macros are fixed.
      - Pins face
    * - ``u_jtb_q0``, ``q1``, ``q2``, ``q3``
      - MX
-     - 338.88, 1133.76, 1928.16, 2722.56
+     - 337.92, 1132.32, 1927.20, 2721.60
      - 11.34
      - north
    * - ``u_idx_far``
      - R0
-     - 1530.72
-     - 1034.46
+     - 1529.76
+     - 1036.56
      - south
    * - ``u_idx_near``
      - MX
-     - 1530.72
-     - 1236.06
+     - 1529.76
+     - 1237.74
      - north
    * - ``u_ivb_q0``, ``q1``, ``q2``, ``q3``
      - R0
-     - 10.08, 804.48, 2257.44, 3051.84
-     - 1912.26
+     - 10.08, 804.48, 2255.04, 3049.44
+     - 1916.04
      - south
 
 The jitter row lies on the south edge of the core and the interval row
 within one track of its north edge. The index stack is centred on the
-core's mid-width, ``u_idx_far`` below ``u_idx_near`` with 10.26 um between
+core's mid-width, ``u_idx_far`` below ``u_idx_near`` with 9.84 um between
 them after snapping to the track grid.
 
 Strips along the pin edges
@@ -151,8 +151,8 @@ rows against the macro's 784.48 um.
 The hold strip holds the delay cells that the macro inputs need. Their hold
 requirement is 1.05 ns at slow for ``A_DIN``, ``A_BM`` and the BIST data
 and mask pins, and 0.85 ns for the addresses, while a register launches in
-about 0.33 ns. With ideal clocks 2,214 macro inputs miss hold by up to
-0.63 ns (run 006), so each takes two ``sg13g2_dlygate4sd3_1`` of 16.33 um2.
+about 0.33 ns. With ideal clocks 2,183 macro inputs miss hold by up to
+0.65 ns (run 007), so each takes two ``sg13g2_dlygate4sd3_1`` of 16.33 um2.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ about 0.33 ns. With ideal clocks 2,214 macro inputs miss hold by up to
      - 19.0 um, 5 rows
 
 Halo, capture strip and hold strip take at most 74 um from each pin edge,
-which leaves 252 um of the inbound band and 341 um of the outbound band to
+which leaves 254 um of the inbound band and 343 um of the outbound band to
 the units themselves. No other channel is narrow enough to crowd: the gaps
 between macros of a row lie inside their halos, so the floorplan has no
 soft blockage.
@@ -184,7 +184,7 @@ group in the dictionary order of its port names at two tracks' pitch. The
 west and east groups are centred on the band that they serve. The north
 groups run west to east as ``mbist_``, ``scan_``, the clocks and resets,
 and ``s_axil_``, with the clock pins as near the channel's centre as the
-groups allow. The 346 north pins take 345.6 um of the 588.5 um channel.
+groups allow. The 346 north pins take 345.6 um of the 586.1 um channel.
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +220,11 @@ they would take the Metal5 tracks that the frame lines need.
 
 The straps are sized for current density and left wide of the drop limit.
 The placed design draws 117 mW at the typical corner with an activity of
-0.1 (80 mW of it in the macros), about 97 mA per rail. Fed where TopMetal2
+0.1 (80 mW of it in the macros), about 98 mA per rail. Fed where TopMetal2
 every 150 um crosses the TopMetal1 straps, the largest current in any wire
-or via of the grid is 0.32 mA, against 33 mA for a TopMetal1 strap and
-0.4 mA for one Metal1 to Metal4 via cut. The worst static drop is 0.45 %
-on VDD and 0.46 % on VSS (run 006), at clock gates that drive their whole
+or via of the grid is 0.31 mA, against 33 mA for a TopMetal1 strap and
+0.4 mA for one Metal1 to Metal4 via cut. The worst static drop is 0.55 %
+on VDD and 0.47 % on VSS (run 007), at clock gates that drive their whole
 gated net until the clock tree is built; TopMetal2 every 300 um gives the
 same drop and twice the strap current (run 004). These are
 placement estimates, not the routed figure that sign-off measures.
@@ -236,8 +236,8 @@ Flip-flops take their scan twins before the core is sized. After a first
 timing-driven global placement the flops are stitched into eight chains by
 location: the ``reg_clk`` flops in eight slices from west to east, then a
 ``sg13g2_dllrq_1`` lockup latch, then the ``clk`` flops in eight slices,
-each slice in a serpentine order from north to south. The chains hold 1,258
-flops each (495 on ``reg_clk`` and 9,569 on ``clk`` in all). A second,
+each slice in a serpentine order from north to south. The chains hold 1,264
+or 1,265 flops each (495 on ``reg_clk`` and 9,618 on ``clk`` in all). A second,
 incremental placement follows, then the capture registers are put over
 their pins, and repair and legalization finish the stage. ``scan_en`` is
 free during repair, so that it gets a buffer tree to every scan enable pin.
@@ -245,20 +245,20 @@ free during repair, so that it gets a buffer tree to every scan enable pin.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 006)
+   * - Figure (run 007)
      - Value
    * - Placed cells, macros not counted
-     - 56,703
+     - 56,689
    * - Cell area
-     - 1,045,811 um2
+     - 1,055,300 um2
    * - Utilization, cells and macros over the core
-     - 51.0 %
-   * - Worst setup slack, slow corner, aged, ideal clocks
-     - 0.520 ns
-   * - Worst setup slack of the 2048x64 reads
+     - 51.1 %
+   * - Worst setup slack, slow corner, aged, ideal clocks (2048x64 reads)
      - 0.892 ns
+   * - Worst setup slack outside the macro reads
+     - 1.13 ns
    * - Global-route overflow over the adjusted capacity
-     - 103 tracks on 79 edges, free tracks on all
+     - 138 tracks on 99 edges, free tracks on all
 
 Floorplan check
 ---------------

@@ -5,3 +5,4 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 004,feed-pitch,f53b7aa,placement,0.665,0.000,-0.655,83,not routed,1053535,51.1,56611
 005,compact-64,80cf26b,placement,0.861,0.000,-0.645,not run,not routed,974498,51.0,50178
 006,reference-placement,e7fd1d5,placement,0.520,0.000,-0.631,103,not routed,1045811,51.0,56703
+007,current-rtl,b9e0be4,placement,0.892,0.000,-0.646,138,not routed,1055300,51.1,56689
