@@ -8,6 +8,7 @@ threads="${TOOL_THREADS:-4}"
 read -r -a libs <<< "${SLOW_LIBS:?SLOW_LIBS names the slow Liberty files}"
 read -r -a rtl <<< "${RTL_FILES:?RTL_FILES names the RTL in order}"
 read -r -a removed <<< "${EQ_REMOVE_PORTS-scan_out}"
+read -r -a params <<< "${SYNTH_PARAMS:-}"
 
 rm -rf "$dir"
 mkdir -p "$dir/in"
@@ -19,6 +20,9 @@ for lib in "${libs[@]}"; do
 done
 for port in "${removed[@]}"; do
     ref_options+=(--remove-port "$port")
+done
+for param in "${params[@]}"; do
+    ref_options+=(-G "$param")
 done
 gatesyn ref --top cording_scc "${ref_options[@]}" --threads "$threads" \
     --findings "$dir/in/ref.found" -o "$dir/in/ref.v" "${rtl[@]}"
