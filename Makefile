@@ -139,7 +139,7 @@ flow-selftest: $(OUT)/3_pdn.odb
 early: $(OUT)/4_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early
 
-equivalence: EQ_DIR = $(OUT)/eqcheck
+equivalence: EQ_DIR = $(OUT)/equivalence
 equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 

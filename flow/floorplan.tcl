@@ -129,7 +129,7 @@ put_macro [lindex $west 1] [expr {$x0 + $interval_width + $macro_gap}] $interval
 put_macro [lindex $east 1] [expr {$x1 - $interval_width}] $interval_y $interval_orient
 put_macro [lindex $east 0] [expr {$x1 - 2 * $interval_width - $macro_gap}] $interval_y $interval_orient
 
-# index macros back to back at mid-width; the free height is shared by the two bands
+# index macros back to back at mid-width; the free height is split between the two bands
 set far [find_macro $index_far]
 set near [find_macro $index_near]
 lassign [macro_size $far] index_width index_height

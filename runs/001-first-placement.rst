@@ -15,7 +15,7 @@ placement.
    scan: 8 chains of 1258 to 1258 flops
    worst slack max 0.823
    worst slack min -0.632
-   [INFO GRT-9010] 87 gcell edges exceed the adjusted capacity by 115 tracks; all have free tracks.
+   Total          4643334        847120           18.24%             4 /  4 / 115
 
 The worst setup path is the 2048x64 read into its capture register
 (``u_jtb_q1.u_sram/A_DOUT[30]`` to ``u_jtb_q1.rdata[30]``): 10.09 ns from the
@@ -35,6 +35,8 @@ from, states 0.064 pF. Run 003 fixes both.
 The placed cell count, 56,738 without the macros, is well above the
 specification's planned 32,000; run 005 places the other compaction width.
 
-The floorplan check passed all 23 items. ``signoff run --early`` on the
+The last line is the global route's congestion total: 115 tracks of
+overflow over the adjusted capacity, on gcell edges that all keep free
+tracks. The floorplan check passed all 23 items. ``signoff run --early`` on the
 placed DEF passed lock, sdc, constrained and exceptions (4 of 4 groups,
 90,976 timed endpoints).

@@ -56,9 +56,8 @@ the five damaged copies of this DEF on the item it damages.
 ``make equivalence`` did not pass on this netlist. The equivalence script
 takes ``scan_out`` off the netlist's port list only where it is followed by
 a comma and a space on the same line, and the placement writes one port a
-line, so the checker refused the netlist (``REJECTED (exit 3):
-candidate-unparsable ... scan_out: a header's name with no direction``).
-With that one header line deleted by hand in a copy of the script, the same
-netlist was proven equal to the RTL with ``scan_en`` held low
-(``EQUIVALENT (exit 0)``, ten macros compared at their pins). The script
-itself is not changed here.
+line, so the checker refused the netlist as unreadable: ``scan_out`` was
+left in its port list without a direction. With that header line also
+deleted, in a copy of the script, the same netlist was proven equal to the
+RTL with ``scan_en`` held low and the ten macros compared at their pins.
+The script itself is not changed here.

@@ -12,8 +12,7 @@ shows how much the worst path owes to placement alone.
    worst slack max 0.520
    worst slack min -0.631
    tns min -1047.353
-   [INFO GRT-9010] 79 gcell edges exceed the adjusted capacity by 103 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1353.6, 1036.8) (1382.4, 1065.6) um: 106% of what detailed routing can fill; 0.0% of the die is above 100%.
+   Total          4647977        846555           18.21%             4 /  5 / 103
 
 .. list-table::
    :header-rows: 1
