@@ -1,5 +1,5 @@
 module cording_scc #(
-  parameter int COMPACT_GROUPS = 128
+  parameter int COMPACT_GROUPS = 64
 ) (
   input  logic        clk,
   input  logic        reg_clk,
