@@ -5,7 +5,7 @@ if {[info exists ::env(SCC_MODE)]} {
 if {[info exists ::SCC_MODE]} {
     set mode $::SCC_MODE
 }
-if {$mode ni {func func_unaged shift shift_unaged}} {
+if {$mode ni {func func_unaged shift shift_unaged flow}} {
     error "unknown mode $mode"
 }
 set shift [string match shift* $mode]
@@ -36,10 +36,11 @@ if {[string match *_unaged $mode]} {
 }
 
 # scan enable
+# the flow mode leaves scan_en free, so that layout builds its tree and repairs hold on the chains too
 if {$shift} {
     # shift mode holds scan_en high, so that only the chains are timed at the scan clock
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode ne "flow"} {
     # functional modes hold scan_en low, so that the chains and the gates' test enable drop out
     set_case_analysis 0 [get_ports scan_en]
 }
