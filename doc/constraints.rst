@@ -8,6 +8,11 @@ environment, and is ``func`` when neither is set. The sign-off
 configuration sets it for each mode, and synthesis and the layout flow set
 it in the environment. An unknown mode stops the file with an error.
 
+A fifth mode, ``flow``, is for layout alone. It is ``func`` with
+``scan_en`` left free, so that placement and repair see the scan enable's
+fan-out and repair hold on the chains, which the functional modes cut off.
+Sign-off never reads it.
+
 .. list-table::
    :header-rows: 1
 
@@ -95,7 +100,8 @@ start and ties ``scan_out`` low until the chains are stitched.
 Exceptions
 ----------
 
-The only exceptions are the two cases of ``scan_en``.
+The only exceptions are the two cases of ``scan_en``, and the ``flow`` mode
+has none.
 
 .. list-table::
    :header-rows: 1
