@@ -15,7 +15,7 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSO
 
 # synthesis
 SYNTH ?= gatesyn --no-guess --allow GUESS-203,GUESS-223
-SYNTH_PARAMS ?= COMPACT_GROUPS=128
+SYNTH_PARAMS ?=
 SYNTH_DIR ?= build/synth
 SYNTH_MODE ?= func
 
