@@ -28,8 +28,8 @@ gatesyn ref --top cording_scc "${ref_options[@]}" --threads "$threads" \
     --findings "$dir/in/ref.found" -o "$dir/in/ref.v" "${rtl[@]}"
 cp "$netlist" "$dir/in/net.v"
 for port in "${removed[@]}"; do
-    sed -i -E -e "s/^( *)output (\[[0-9]+:[0-9]+\] )?$port;/\1wire \2$port;/" -e "s/\b$port, //" "$dir/in/net.v"
-    if grep -qE "^ *output .*\b$port;" "$dir/in/net.v"; then
+    sed -i -E -e "s/^( *)output (\[[0-9]+:[0-9]+\] )?$port;/\1wire \2$port;/" -e "s/\b$port, //" -e "/^ *$port,\$/d" "$dir/in/net.v"
+    if grep -qE "^ *output .*\b$port;|^ *$port,\$" "$dir/in/net.v"; then
         echo "equiv: could not take $port off the netlist" >&2
         exit 1
     fi
