@@ -1,9 +1,13 @@
 package scc_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int E1S = 63;
 
-  // a commit and a word-31 request of one E1 this close together at the pins may take effect in either order
-  localparam int RACE_CYCLES = 16;
+  // a commit takes effect some cycles after its tlast (a short packet waits for its index load), so a commit
+  // and a word-31 request of one E1 this close together at the pins may take effect in either order
+  localparam int RACE_CYCLES = 48;
 
   typedef struct packed {
     logic [63:0] data;
@@ -426,6 +430,8 @@ package scc_model_pkg;
     // one word taken from m_axis_; returns an empty string or the mismatch
     function string tx_word(beat_t seen, longint at_edge);
       beat_t want;
+      beat_t closing;
+      closing = '{data: 64'h0, keep: 8'hFF, last: 1'b1, user: 1'b1};
 
       // the packet cut by an overrun
       if (old_queue.size() > 0) begin
@@ -442,11 +448,12 @@ package scc_model_pkg;
           return "";
         end
         if (old_pos > 0) begin
+          string text;
+          text = $sformatf("after an overrun, expected the closing word %s, seen %s (E1 %0d word %0d would be %s)",
+                           beat_text(closing), beat_text(seen), old_queue[0].e1, old_pos, beat_text(want));
           old_queue.delete();
           old_pos = 0;
-          if (seen.last === 1'b1 && seen.user === 1'b1)
-            return "";
-          return $sformatf("after an overrun, expected the cut packet's closing word (tlast and tuser), seen %s", beat_text(seen));
+          return (seen === closing) ? "" : text;
         end
         old_queue.delete();
         old_pos = 0;

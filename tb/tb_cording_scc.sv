@@ -197,6 +197,17 @@ module tb_cording_scc;
     return int'(rand64() % longint'(n));
   endfunction
 
+  function automatic void shuffle(ref int items [$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int j;
+      int kept;
+      j = below(i + 1);
+      kept = items[i];
+      items[i] = items[j];
+      items[j] = kept;
+    end
+  endfunction
+
   function automatic bit chance(int percent);
     return below(100) < percent;
   endfunction
@@ -270,7 +281,11 @@ module tb_cording_scc;
   always @(negedge clk) begin
     case (sink_mode)
       SINK_LOOP: m_axis_tready = s_axis_tready;
-      SINK_FIFO: m_axis_tready = (source_queue.size() < 24) && chance(ready_percent);
+      SINK_FIFO: begin
+        m_axis_tready = 0;
+        if (source_queue.size() < 24)
+          m_axis_tready = chance(ready_percent);
+      end
       default:   m_axis_tready = sink_level;
     endcase
     if (source_reset_with_dut && rst_n !== 1'b1) begin
@@ -284,16 +299,17 @@ module tb_cording_scc;
       s_axis_tuser = m_axis_tuser;
     end else if (s_axis_tvalid !== 1'b1 || s_taken) begin
       s_taken = 0;
-      if (source_queue.size() > 0 && !chance(gap_percent)) begin
-        beat_t beat;
-        beat = source_queue.pop_front();
-        s_axis_tdata = beat.data;
-        s_axis_tkeep = beat.keep;
-        s_axis_tlast = beat.last;
-        s_axis_tuser = beat.user;
-        s_axis_tvalid = 1;
-      end else
-        s_axis_tvalid = 0;
+      s_axis_tvalid = 0;
+      if (source_queue.size() > 0)
+        if (!chance(gap_percent)) begin
+          beat_t beat;
+          beat = source_queue.pop_front();
+          s_axis_tdata = beat.data;
+          s_axis_tkeep = beat.keep;
+          s_axis_tlast = beat.last;
+          s_axis_tuser = beat.user;
+          s_axis_tvalid = 1;
+        end
     end
   end
 
@@ -409,6 +425,7 @@ module tb_cording_scc;
   endfunction
 
   always @(posedge clk) begin
+    int drains;
     bit quiet;
     bit tolerate;
     bit outputs_low;
@@ -477,9 +494,14 @@ module tb_cording_scc;
             $display("edge %0d: m_axis_ header %016h", edge_no, m_axis_tdata);
         end
         m_words++;
+        if (trace && model.old_queue.size() > 0)
+          $display("edge %0d: m_axis_ after an overrun %s", edge_no, model.beat_text(m_beat()));
+        drains = model.drains_measured;
         result = model.tx_word(m_beat(), edge_no);
         if (result != "")
           fail($sformatf("outbound mismatch: %s", result));
+        if (model.drains_measured != drains)
+          $display("drain of strobe %0d ended %0d cycles after it", strobes_seen, model.drain_last);
         if (loopback_fifo)
           source_queue.push_back(m_beat());
         last_m_edge = edge_no;
@@ -501,6 +523,7 @@ module tb_cording_scc;
       if (tdm_rx_ivl === 1'b1) begin
         model.interval_end(edge_no, m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1, sink_stalled);
         last_strobe_edge = edge_no;
+        m_header_e1 = -1;
         strobes_seen++;
         if (trace)
           $display("edge %0d: strobe %0d, %0d packets expected", edge_no, strobes_seen, model.tx_queue.size());
@@ -692,8 +715,8 @@ module tb_cording_scc;
   endfunction
 
   // a write; ok is clear when reg_rst_n cut it off
-  task automatic axil_write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                                output bit ok, input bit update = 1);
+  task automatic axil_write_do(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               output bit ok, input bit update);
     int waited;
     longint presented;
     ok = 0;
@@ -764,7 +787,7 @@ module tb_cording_scc;
       apply_write(addr, data, strb);
   endtask
 
-  task automatic axil_read_raw(input logic [15:0] addr, output logic [31:0] data, output bit ok);
+  task automatic axil_read_do(input logic [15:0] addr, output logic [31:0] data, output bit ok);
     int waited;
     ok = 0;
     data = 'x;
@@ -813,6 +836,72 @@ module tb_cording_scc;
     @(negedge clk);
     s_axil_rready = 0;
     ok = 1;
+  endtask
+
+  // one process carries out every access, so that its code is built once
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    bit          update;
+  } axil_job_t;
+
+  axil_job_t   axil_jobs [$];
+  int          axil_issued;
+  int          axil_finished;
+  bit          axil_ok_of [int];
+  logic [31:0] axil_data_of [int];
+
+  initial begin
+    axil_issued = 0;
+    axil_finished = 0;
+    forever begin
+      axil_job_t job;
+      bit ok;
+      logic [31:0] data;
+      // polled just after the falling edge, so a job queued at that edge is seen at once in any simulator
+      while (axil_jobs.size() == 0) begin
+        @(negedge clk);
+        #0.1;
+      end
+      job = axil_jobs[0];
+      data = job.data;
+      if (job.write)
+        axil_write_do(job.addr, job.data, job.strb, ok, job.update);
+      else
+        axil_read_do(job.addr, data, ok);
+      void'(axil_jobs.pop_front());
+      axil_ok_of[axil_finished + 1] = ok;
+      axil_data_of[axil_finished + 1] = data;
+      axil_finished++;
+    end
+  end
+
+  task automatic axil_access(bit write, logic [15:0] addr, logic [31:0] value, logic [3:0] strb, bit update,
+                             output logic [31:0] data, output bit ok);
+    int id;
+    axil_jobs.push_back('{write: write, addr: addr, data: value, strb: strb, update: update});
+    axil_issued++;
+    id = axil_issued;
+    while (axil_finished < id) begin
+      @(negedge clk);
+      #0.2;
+    end
+    ok = axil_ok_of[id];
+    data = axil_data_of[id];
+    axil_ok_of.delete(id);
+    axil_data_of.delete(id);
+  endtask
+
+  task automatic axil_write_raw(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                output bit ok, input bit update = 1);
+    logic [31:0] unused;
+    axil_access(1, addr, data, strb, update, unused, ok);
+  endtask
+
+  task automatic axil_read_raw(input logic [15:0] addr, output logic [31:0] data, output bit ok);
+    axil_access(0, addr, '0, 4'h0, 0, data, ok);
   endtask
 
   task automatic axil_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, bit update = 1);
@@ -952,7 +1041,9 @@ module tb_cording_scc;
   task automatic set_tables(int e1, bit near_end, bit far_end, bit random_indices);
     for (int k = 0; k < 8; k++) begin
       logic [63:0] value;
-      value = random_indices ? rand64() : {16{4'(k)}};
+      value = {16{4'(k)}};
+      if (random_indices)
+        value = rand64();
       if (near_end)
         write_index(0, e1 * 8 + k, value);
       if (far_end)
@@ -990,12 +1081,21 @@ module tb_cording_scc;
   int   skip_w31_percent;
   int   word_gap;
 
+  // a word for E1 63, which the block ignores
+  function automatic void junk_word();
+    int widx;
+    widx = below(32);
+    rx_push(0, 63, widx, rand64());
+  endfunction
+
   function automatic logic [127:0] groups_for(int e1);
     int percent;
     percent = active_percent[e1];
     if (percent >= 1000)
       return first_groups(percent - 1000);
-    return percent >= 100 ? '1 : random_groups(percent);
+    if (percent >= 100)
+      return '1;
+    return random_groups(percent);
   endfunction
 
   // words and requests for words 0 to 30, queued
@@ -1011,26 +1111,28 @@ module tb_cording_scc;
         order.push_back(pool[i] * 32 + k);
       end
     end
-    order.shuffle();
+    shuffle(order);
     foreach (order[i]) begin
       int e1;
       int widx;
       e1 = order[i] / 32;
       widx = order[i] % 32;
-      if (allow_short && chance(1))
-        continue;
+      if (allow_short)
+        if (below(1000) < 3)
+          continue;
       rx_push(below(word_gap + 1), e1, widx, words[e1][widx]);
-      if (allow_short && chance(1))
-        rx_push(0, e1, widx, rand64());
+      if (allow_short)
+        if (below(1000) < 3)
+          rx_push(0, e1, widx, rand64());
       if (chance(2))
-        rx_push(0, 63, below(32), rand64());
+        junk_word();
     end
 
     order.delete();
     foreach (requested[i])
       for (int k = 0; k < 31; k++)
         order.push_back(requested[i] * 32 + k);
-    order.shuffle();
+    shuffle(order);
     foreach (order[i])
       pl_push(below(3), order[i] / 32, order[i] % 32);
   endfunction
@@ -1043,7 +1145,7 @@ module tb_cording_scc;
     foreach (requested[i])
       if (!chance(skip_w31_percent))
         order.push_back(requested[i]);
-    order.shuffle();
+    shuffle(order);
     foreach (order[i])
       pl_push(below(2), order[i], 31);
     wait_mapper();
@@ -1160,7 +1262,7 @@ module tb_cording_scc;
     int all [$];
     for (int e = 0; e < 63; e++)
       all.push_back(e);
-    all.shuffle();
+    shuffle(all);
     pool.delete();
     for (int i = 0; i < size; i++)
       pool.push_back(all[i]);
@@ -1274,7 +1376,7 @@ module tb_cording_scc;
         if (pool[i] == extra_e1 && k == 20)
           rx_push(0, pool[i], k, rand64());
       end
-      rx_push(0, 63, below(32), rand64());
+      junk_word();
     end
   endfunction
 
@@ -1375,26 +1477,27 @@ module tb_cording_scc;
 
   // inbound directed cases, from a modelled far end
 
-  logic [63:0] far_words [63][256][32];
-
-  function automatic void far_send(int e1, int seq, logic [127:0] active = '1);
+  function automatic packet_t far_packet(int e1, int seq, logic [127:0] active);
     logic [63:0] words [32];
-    packet_t packet;
+    bit [63:0]   line [32];
     make_words(e1, active, words, 1);
     for (int k = 0; k < 32; k++)
-      far_words[e1][seq % 256][k] = words[k];
-    packet = model.pack_words(e1, seq, words, 1, 0);
+      line[k] = words[k];
+    return model.pack_words(e1, seq, line, 1, 0);
+  endfunction
+
+  function automatic void far_send(int e1, int seq, logic [127:0] active = '1);
+    packet_t packet;
+    packet = far_packet(e1, seq, active);
     foreach (packet.beats[i])
       source_queue.push_back(packet.beats[i]);
   endfunction
 
   // a far-end packet with one thing wrong
   function automatic void far_send_bad(int e1, int seq, string fault);
-    logic [63:0] words [32];
     packet_t packet;
     beat_t beats [$];
-    make_words(e1, first_groups(40), words, 1);
-    packet = model.pack_words(e1, seq, words, 1, 0);
+    packet = far_packet(e1, seq, first_groups(40));
     beats = packet.beats;
     case (fault)
       "e1 63":       beats[0].data[7:0] = 8'd63;
@@ -1454,47 +1557,32 @@ module tb_cording_scc;
     end
   endtask
 
-  task automatic test_inbound();
+  // far end set up, and the discard after reset ended by its first word
+  task automatic inbound_start(int first, int last, int second_first, int second_last);
     logic [15:0] refs [16];
-    logic [63:0] words [32];
-    packet_t     packet;
-    int          outcome [3];
-    watchdog_cycles = 150000;
     sink_mode = SINK_SET;
     sink_level = 1;
     source_mode = SOURCE_QUEUE;
     start_up();
-
     for (int i = 0; i < 16; i++)
       refs[i] = 16'(rand64());
     set_refs(refs);
     axil_write(IDLE_LO, 32'h600D_1D1E);
     axil_write(IDLE_HI, 32'h1D1E_600D);
-    for (int e = 1; e <= 9; e++)
+    for (int e = first; e <= last; e++)
       set_tables(e, 0, 1, 1);
-    for (int e = 20; e <= 40; e++)
+    for (int e = second_first; e <= second_last; e++)
       set_tables(e, 0, 1, 1);
     axil_write(CTRL, 32'h2);
-
-    // the far end's first word ends the discard after reset
     tick();
     source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
     far_wait();
     expect_inbound("discarded after reset");
+  endtask
 
-    // playout from word 0 of the first stored interval, committed early and started late
-    tick();
-    far_send(1, 0);
-    far_send(1, 1);
-    far_wait();
-    expect_inbound("committed");
-    expect_inbound("committed");
-    tick(300);
-    play(1, 7, 30);
-    play(1, 31, 31);
-    play(1);
-    play(1);
-    play(1);
+  task automatic test_inbound_errors();
+    watchdog_cycles = 80000;
+    inbound_start(2, 9, 1, 0);
 
     // each check of a header and of a packet, then a good packet to show the stream is back in step
     tick();
@@ -1563,25 +1651,12 @@ module tb_cording_scc;
     far_send(4, 172);
     far_send(5, 0);
     far_wait();
-    for (int i = 0; i < 4; i++)
-      expect_inbound("committed");
-    expect_inbound("committed");
-    expect_inbound("committed");
-    play(4);
-    play(5);
-    play(4);
-    play(5);
-
-    // back to back into a filling buffer: the fifth is a slip by deletion
-    tick();
-    for (int s = 0; s < 5; s++)
-      far_send(6, s);
-    far_wait();
-    for (int s = 0; s < 4; s++)
-      expect_inbound("committed");
-    expect_inbound("dropped, buffer full");
     for (int i = 0; i < 6; i++)
-      play(6);
+      expect_inbound("committed");
+    play(4);
+    play(5);
+    play(4);
+    play(5);
 
     // a sender reset in mid-packet: cut packet, marker, short packet; nothing of the cut one is committed
     tick();
@@ -1613,6 +1688,40 @@ module tb_cording_scc;
     far_wait();
     expect_inbound("dropped, rx_enable clear");
     axil_write(CTRL, 32'h2);
+
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_slips();
+    int outcome [3];
+    watchdog_cycles = 80000;
+    inbound_start(1, 6, 20, 40);
+
+    // playout from word 0 of the first stored interval, committed early and started late; then repetition
+    tick();
+    far_send(1, 0);
+    far_send(1, 1);
+    far_wait();
+    expect_inbound("committed");
+    expect_inbound("committed");
+    tick(300);
+    play(1, 7, 30);
+    play(1, 31, 31);
+    play(1);
+    play(1);
+    play(1);
+
+    // back to back into a filling buffer: the fifth is a slip by deletion
+    tick();
+    for (int s = 0; s < 5; s++)
+      far_send(6, s);
+    far_wait();
+    for (int s = 0; s < 4; s++)
+      expect_inbound("committed");
+    expect_inbound("dropped, buffer full");
+    for (int i = 0; i < 6; i++)
+      play(6);
 
     // a commit and a word-31 advance of one E1 close together: each E1 at count 1 takes its packet
     // at a different offset from its request, and the intervals after it show the count
@@ -1780,7 +1889,8 @@ module tb_cording_scc;
         3: a = IDLE_HI;
         default: a = REF_BASE + 16'(4 * below(8));
       endcase
-      axil_write(a, 32'(rand64()), 4'(below(16)));
+      data = 32'(rand64());
+      axil_write(a, data, 4'(below(16)));
       check_reg(a);
     end
     axil_write(CTRL, 32'h3);
@@ -2015,10 +2125,17 @@ module tb_cording_scc;
     // every macro: first and last words and two others, then a masked write
     for (int sel = 0; sel < 10; sel++) begin
       int addresses [4];
-      addresses = '{0, bist_depth(sel) - 1, 1 + below(bist_depth(sel) - 2), 1 + below(bist_depth(sel) - 2)};
+      addresses[0] = 0;
+      addresses[1] = bist_depth(sel) - 1;
+      addresses[2] = 1 + below(bist_depth(sel) - 2);
+      addresses[3] = 1 + below(bist_depth(sel) - 2);
       foreach (addresses[i])
         bist_write(sel, addresses[i], rand64());
-      bist_write(sel, addresses[2], rand64(), rand64());
+      begin
+        logic [63:0] data;
+        data = rand64();
+        bist_write(sel, addresses[2], data, rand64());
+      end
       foreach (addresses[i])
         bist_read(sel, addresses[i]);
     end
@@ -2136,7 +2253,7 @@ module tb_cording_scc;
     wait_mapper();
   endtask
 
-  task automatic test_resets();
+  task automatic test_reset_alone();
     logic [62:0] enables;
     logic [31:0] data;
     longint      base;
@@ -2233,7 +2350,7 @@ module tb_cording_scc;
     endcase
   endtask
 
-  task automatic test_handshake();
+  task automatic test_reset_transfer();
     logic [31:0] sentinel [4];
     logic [31:0] data;
     int          word;
@@ -2325,9 +2442,87 @@ module tb_cording_scc;
   endtask
 
 
+  // each run is a process of its own, which keeps the simulator's code for each one small
+  bit started;
+  bit test_done;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "outbound") begin
+      test_outbound();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "inbound_errors") begin
+      test_inbound_errors();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slips") begin
+      test_slips();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      test_config();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_alone") begin
+      test_reset_alone();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_transfer") begin
+      test_reset_transfer();
+      test_done = 1;
+    end
+  end
+
   initial begin
     errors = 0;
     checks = 0;
+    started = 0;
+    test_done = 0;
     finished = 0;
     watchdog_cycles = 0;
     rst_n = 0;
@@ -2411,17 +2606,13 @@ module tb_cording_scc;
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(rand64());
 
-    case (test_name)
-      "workload":  test_workload();
-      "random":    test_random();
-      "outbound":  test_outbound();
-      "inbound":   test_inbound();
-      "config":    test_config();
-      "bist":      test_bist();
-      "resets":    test_resets();
-      "handshake": test_handshake();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "random", "outbound", "inbound_errors", "slips", "config", "bist",
+                            "reset_alone", "reset_transfer"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1;
+    end
+    started = 1;
+    wait (test_done);
     cycles(20);
     finish_run();
   end
