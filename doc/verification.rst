@@ -1,0 +1,380 @@
+Cording-SCC verification
+========================
+
+The block is verified by one self-checking testbench, ``tb_cording_scc``,
+around the whole of ``cording_scc``. It drives every port the way the mapper,
+the far end, the configuration host and the BIST controller would, and it
+compares every output with a transaction-level reference model,
+``scc_model``. The model was written from the interface document alone,
+before the RTL existed, and the bench does not look inside the design.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/scc_model.sv``
+     - package ``scc_model_pkg``: the reference model as a class
+   * - ``tb/tb_cording_scc.sv``
+     - module ``tb_cording_scc``: clocks, drivers, monitors and the runs
+
+The bench needs the kit's SRAM model (``RM_IHPSG13_1P_*_c2_bm_bist.v`` with
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, built with ``FUNCTIONAL``
+defined) and a model of the clock gate cell ``sg13g2_slgcp_1``. Both come
+from the PDK at build time and are never copied into the repository.
+
+Each run is selected by ``+test=NAME``, with ``+seed=N`` for the random
+stimulus and ``+period_ns=P`` for the ``clk`` period (11.625 ns when
+absent). ``+trace`` prints strobes, packet headers, inbound results and
+playout traffic. The last line of a run is ``BENCH PASS`` when no check
+failed, and ``BENCH FAIL`` otherwise, after a line for each failed check.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+``reg_clk`` has twice the ``clk`` period, and its rising edges coincide with
+every second rising edge of ``clk``. Inputs of the ``clk`` domain change at
+the falling edge of ``clk``. AXI4-Lite inputs change at the falling edge of
+``clk`` that follows a rising edge of ``reg_clk``. Outputs are sampled at the
+rising edge of their clock.
+
+Every run starts with both resets low together for their minimum length
+(16 ``clk`` cycles and 8 ``reg_clk`` cycles) from whatever state the design
+powered up in. No output is judged before that reset has acted.
+
+Model
+~~~~~
+
+The model receives the mapper words and interval strobes and predicts each
+outbound packet word for word (order, header, bitmap, payload, ``tkeep``,
+``tlast``, ``tuser`` and the marker). It consumes the inbound packets seen on
+``s_axis_``, applies the header and length checks, rebuilds each committed
+interval from the far index table and the references, and keeps the
+sequence table, the jitter slots, the read slot, count and started flag of
+each E1. It answers each playout request with the expected word and keeps
+the expected value of every event counter.
+
+In loopback the model also keeps each sent interval by its sequence number
+and checks that every rebuilt interval equals the one received, so the
+played stream of an E1 is the received stream delayed by the jitter buffer.
+
+Checks made in every run
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - outbound words
+     - every word taken on ``m_axis_`` equals the model's next word, all
+       fields compared
+   * - outbound stability
+     - a word presented and not taken stays, unchanged, until it is taken
+   * - playout
+     - each response comes exactly 5 cycles after its request, with the
+       model's word, and there is no response without a request
+   * - reset and BIST
+     - ``m_axis_tvalid``, ``s_axis_tready`` and ``tdm_pl_valid`` are low from
+       the fourth cycle of ``rst_n`` to the third cycle after it, and while
+       ``mbist_en`` is high; the AXI4-Lite ready and valid outputs are low in
+       ``reg_rst_n`` likewise
+   * - unknown outputs
+     - the three control outputs above are never unknown after reset
+   * - AXI4-Lite
+     - every response is OKAY, ``awready`` and ``wready`` come together, no
+       response comes before its request is accepted, and each access
+       completes within 4,000 ``reg_clk`` cycles
+   * - counters
+     - at the end of a run the eight counters equal the model's counts
+   * - watchdog
+     - a run that is still going after its cycle budget fails
+
+Runs
+----
+
+Nine runs make up the bench. All of them run under sign-off, each with
+``+period_ns=11.625`` added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Content
+   * - ``workload``
+     - ``+test=workload``
+     - Six intervals at the mapper's rate (one word every 42.67 cycles,
+       strobe every 86,016 cycles), all 63 E1 enabled and fully active,
+       ``m_axis_`` looped straight into ``s_axis_`` with equal near and far
+       tables, playout requests for all 63 E1 at the same rate with each
+       word 31 near the end of the interval. Set-up is done over AXI4-Lite
+       within the first interval. Prints ``FIGURE drain_cycles`` (strobe to
+       last packet word, worst interval) and ``FIGURE playout_cycles``
+       (worst request to response), checks them against 3,440 and 5, checks
+       that the first played interval of each E1 is the first received one,
+       and compares the counters.
+   * - ``random``
+     - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Twelve shortened intervals in loopback through a queue, with random
+       ``m_axis_tready``, random gaps in ``s_axis_tvalid``, random enables,
+       references and indices, groups suppressed by matching references,
+       packets of 0 to 128 active groups, short intervals (a word missing or
+       repeated), E1 63 words, playout of E1 63, skipped word-31 requests
+       (slips by deletion) and lost packets (slips by repetition), and
+       enable changes between drains.
+   * - ``outbound``
+     - ``+test=outbound``
+     - The marker with ``CTRL`` clear; counts 0 to 4, 125 and 128 for every
+       ``tkeep`` pattern; a word in the strobe's cycle; a word missing, one
+       twice and one overwritten; E1 63 words; an interval with
+       ``tx_enable`` clear; three overruns with ``tready`` held low (in a
+       packet, at a packet boundary, before the first word); the strobe as
+       the first access after ``rst_n``.
+   * - ``inbound_errors``
+     - ``+test=inbound_errors``
+     - From a modelled far end: each header and packet check (E1 63, E1
+       200, count and bitmap differ, early ``tlast``, missing ``tlast``,
+       ``tuser`` on the header, a payload word and the last word, a one-word
+       packet), each followed by a good packet; reordered, repeated and lost
+       packets; a jump of 150 intervals; a far end restarted at 0; a packet
+       cut by a sender reset, the marker and a short packet; ``rx_enable``
+       clear.
+   * - ``slips``
+     - ``+test=slips``
+     - Packets committed early and word 31 requested late; repetition at
+       count 1; five packets back to back into an empty buffer (the fifth a
+       slip by deletion); a commit and a word-31 request of one E1 brought
+       together at 21 offsets, with three intervals played after each.
+   * - ``config``
+     - ``+test=config``
+     - Reset values; each read-write register with random byte strobes;
+       read-only and unmapped addresses; address bits 1:0; index words 0,
+       1, 250, 503 and 511 of both tables with strobes; a write and a read
+       presented together; held responses. Then in loopback traffic:
+       ``tx_enable`` cleared during a drain; ``rx_enable`` cleared between
+       packets; ``E1_ENABLE`` changed during a drain; references changed
+       with all E1 disabled and index words changed between drains; the
+       idle word written one half at a time.
+   * - ``bist``
+     - ``+test=bist``
+     - BIST entry and exit inside ``rst_n``; a word written before BIST
+       read through it; first, last and random words of all ten macros with
+       full and partial masks; consecutive accesses across every change of
+       ``mbist_sel``; selects 10 to 15 reach nothing; receive words, strobes,
+       playout requests, inbound words and an index-table write presented
+       during BIST are not taken (the write completes after exit); after
+       exit the tables are written again and five intervals run in
+       loopback.
+   * - ``reset_alone``
+     - ``+test=reset_alone``
+     - In loopback traffic: ``rst_n`` alone in mid-drain, with a counter
+       read while it is low and the strobe, a playout request and a receive
+       word in the first cycle after it; ``reg_rst_n`` alone in
+       mid-interval, a register read in the first cycle after it, and the
+       set-up done again without rewriting the index tables; both resets
+       together at their minimum length in mid-drain.
+   * - ``reset_transfer``
+     - ``+test=reset_transfer``
+     - An index-table write and an index-table read with ``rst_n`` alone,
+       ``reg_rst_n`` alone, and both, landing at each cycle from the
+       presentation of the access to past its response; then a read-back,
+       and a check that the sentinel words were not written by an access
+       nobody issued. Each reset also falls between two accesses, the second
+       presented in the first cycle after it.
+
+Accesses after a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+An access is presented two cycles after its reset rises, which is the cycle
+the interface promises. If edge L is the last edge at which ``rst_n`` is
+sampled low, the first ``clk`` access is sampled at edge L+3. The interface
+leaves open whether an input sampled at edge L+1 or L+2 is taken. The bench
+presents no strobe there, and a playout request there may be answered or
+not. The same holds for ``reg_rst_n`` and ``reg_clk``.
+
+Where the interface leaves a choice
+-----------------------------------
+
+The bench takes these readings and holds the design to them:
+
+- A commit takes effect some cycles after its ``tlast``, because a short
+  packet's frame lines are written after its index load. A commit and a
+  word-31 request of one E1 within 48 cycles of each other may take effect
+  in either order. The model follows both orders until the played words
+  show which one the design took, and any other outcome fails.
+- After an overrun with ``tready`` held low, the word presented at the
+  strobe is taken next, and if it does not end its packet the closing word
+  (data zero, ``tkeep`` 0xFF, ``tlast`` and ``tuser``) comes right after it.
+  When ``tready`` is high at the strobe, up to six further words of the old
+  stream may pass before the closing word.
+- ``TX_PACKETS`` and ``SHORT`` count a packet when its header is
+  transferred, so a cut packet counts and a dropped one does not.
+- The words discarded after ``rst_n`` up to the first ``tlast`` are not
+  counted in ``RX_DROPS``.
+- When a header fails more than one check, it is counted by the first in
+  the interface's order (``rx_enable``, E1, late, full).
+- An ``E1_ENABLE`` change applies to E1s more than two ahead of the last
+  header sent. The bench changes no bit nearer the drain than that.
+- Bits 31:2 of ``CTRL`` are not checked.
+- Index words 504 to 511 are read and written as storage.
+
+Review findings
+---------------
+
+The numbers are those of the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Shown by
+   * - first round 1, jitter slot off by one
+     - ``workload`` (first played interval of each E1 equals the first
+       received, every played word checked), ``random``
+   * - first round 2, commit and advance in one cycle
+     - ``slips`` (21 offsets of a commit against a word-31 request; the
+       three intervals played after each show the count)
+   * - first round 3, handshake across resets
+     - ``reset_transfer``, ``reset_alone``
+   * - first round 4, BIST entry and exit
+     - ``bist`` (see the limits below)
+   * - first round 5, clock slew; first round 6, size
+     - not shown by the testbench (sign-off clock checks and the trial
+       synthesis)
+   * - first round 10, counters on ``clk``
+     - ``workload`` and every other run (counters compared at the end)
+   * - first round 11, length of the sustained run
+     - ``workload``
+   * - first round 13, stale first interval after ``rst_n``
+     - ``reset_alone``, ``outbound``
+   * - first round 14, order and reset of inbound packets
+     - ``inbound_errors``, ``reset_alone``
+   * - second round 1, outage and far-end restart
+     - ``inbound_errors``
+   * - second round 2, BIST across a change of ``mbist_sel``
+     - ``bist``
+   * - second round 3, ``rst_n`` during an index-table access
+     - ``reset_transfer``
+   * - second round 4, sender reset in mid-packet
+     - ``inbound_errors``
+   * - second round 5, playout from word 0 of the first interval
+     - ``slips``
+
+Results
+-------
+
+The runs below were made on the RTL at commit 9c18944 (``COMPACT_GROUPS``
+of 64), with the kit's SRAM model and the kit's cell model of
+``sg13g2_slgcp_1``. Cycles count ``clk`` edges to the end of the run. CPU
+time is that of the two-state simulator alone (one thread, C++ at -O1), and
+the last column is the wall time of the same run in the four-state
+simulator. The two simulators draw the same stimulus and gave the same
+trace in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - CPU (s)
+     - Four-state (s)
+     - Result
+   * - ``workload``
+     - 516,129
+     - 6.2
+     - 6.5
+     - pass
+   * - ``random +seed=1``
+     - 16,860
+     - 0.22
+     - 1.1
+     - pass
+   * - ``random +seed=2``
+     - 17,204
+     - 0.27
+     - 1.0
+     - pass
+   * - ``outbound``
+     - 11,440
+     - 0.15
+     - 0.8
+     - fail (overrun closing word, below)
+   * - ``inbound_errors``
+     - 4,301
+     - 0.06
+     - 0.4
+     - pass
+   * - ``slips``
+     - 15,225
+     - 0.19
+     - 0.9
+     - pass
+   * - ``config``
+     - 26,666
+     - 0.37
+     - 1.5
+     - pass
+   * - ``bist``
+     - 6,365
+     - 0.10
+     - 0.6
+     - pass
+   * - ``reset_alone``
+     - 12,989
+     - 0.17
+     - 0.8
+     - pass
+   * - ``reset_transfer``
+     - 16,688
+     - 0.21
+     - 0.9
+     - pass
+
+The ten runs take 8.0 s of CPU together. The ``workload`` run printed
+``FIGURE drain_cycles 2849`` and ``FIGURE playout_cycles 5``, against limits
+of 3,440 and 5. Five of its six drains ended 2,849 cycles after their strobe
+and the last one 2,806. Its set-up over AXI4-Lite took 32,365 cycles of the
+first interval, and its counters ended at 379 packets sent (the marker and
+six drains of 63) and 378 committed, with every other counter at zero. In
+the ``slips`` run, 1 of the 21 commit and advance pairs took the commit
+first and 20 the advance first.
+
+Each run also gave the same result from a random start and from all ones,
+in both simulators.
+
+One check fails on this RTL. In each of the three overruns of ``outbound``,
+the word held at the strobe is followed by one more word of the old packet,
+and only then by the closing word. In the first case the held word is word
+10 of E1 0, and at edge 8142 word 11 (data 8c4a68e24b9d46e5, ``tlast``
+clear) is taken where the closing word was expected, which follows at edge
+8143. The interface says the closing word comes right after the held word.
+
+Each check of the bench was seen to fail once, by a copy of the bench with
+one expectation made wrong, run in the four-state simulator on this RTL:
+the outbound word, outbound stability, playout latency, the played word,
+the idle word, outputs low in reset, the AXI4-Lite response, a register
+read, a counter, an inbound result, BIST read data, BIST read data held,
+the watchdog, the loopback rebuild, the slip and lost counts, the read-back
+after a reset in an access, the drain limit and the first played interval.
+Each of those runs ended in ``BENCH FAIL`` on its first check.
+
+Limits of the bench
+-------------------
+
+- The macro rule around ``A_BIST_EN`` (first round 4) can only be seen at
+  the macro pins, which the bench does not reach. The bench shows that BIST
+  accesses next to the edges are not needed and that functional traffic
+  before and after BIST is correct.
+- A receive word presented while ``rst_n`` is low cannot be seen at the
+  ports, since the first interval after a reset is not sent.
+- An ``E1_ENABLE`` change within two E1s of the drain, an index word
+  written during the drain's or the rebuild's load, and a reference change
+  with E1s enabled are left open by the interface and are not run.
+- Overruns are run with ``tready`` held low only.
+- The counters are compared at the end of each run, not while they change,
+  and no run reaches their wrap.
+- Scan is not exercised.
