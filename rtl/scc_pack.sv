@@ -217,8 +217,7 @@ module scc_pack #(
       close_pending <= 1'b0;
     end else if (flush) begin
       state <= IDLE;
-      if (state != IDLE)
-        close_pending <= 1'b1;
+      close_pending <= packet_open;
     end else begin
       case (state)
         IDLE: begin
@@ -273,13 +272,23 @@ module scc_pack #(
   logic        skid_short;
   logic        out_short;
   logic        load_output;
+  logic        load_skid;
+  logic        packet_open;
 
   assign space = !skid_valid;
   assign load_output = !m_axis_tvalid || m_axis_tready;
 
+  // an overrun drops the skid word, which was never presented, so the closing word
+  // follows the word at the pins
+  assign load_skid = load_output && skid_valid && !flush;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (flush) begin
+      if (load_output)
+        m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (load_output) begin
       m_axis_tvalid <= skid_valid || push;
@@ -289,12 +298,22 @@ module scc_pack #(
     end
   end
 
+  // open packet: the last word loaded at the pins did not carry tlast
+  always_ff @(posedge clk) begin
+    if (rst)
+      packet_open <= 1'b0;
+    else if (load_skid)
+      packet_open <= !skid_last;
+    else if (load_output && push)
+      packet_open <= !push_last;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tkeep <= 8'h00;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
-    end else if (load_output && skid_valid) begin
+    end else if (load_skid) begin
       m_axis_tkeep <= skid_keep;
       m_axis_tlast <= skid_last;
       m_axis_tuser <= skid_user;
@@ -306,7 +325,7 @@ module scc_pack #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_output && skid_valid) begin
+    if (load_skid) begin
       m_axis_tdata <= skid_data;
       out_short <= skid_short;
     end else if (load_output && push) begin
