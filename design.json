@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=outbound", "+test=inbound_errors", "+test=slips", "+test=config", "+test=bist", "+test=reset_alone", "+test=reset_transfer"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scc_model.sv",
