@@ -145,3 +145,149 @@ proc check_constrained {report checks} {
         fail "constraint check found faults, see $report"
     }
 }
+
+# slow and fast corners, for the stages from the clock tree on
+proc read_corner_stage {name} {
+    if {[llength $::slow_libs] == 0 || [llength $::fast_libs] == 0} {
+        fail "FLOW_LIBS or FLOW_FAST_LIBS names no Liberty files"
+    }
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db [file join $::out_dir $name.odb]
+}
+
+# behind the tree the port budgets follow the clock arrival, and scan_en stays free for
+# its buffer tree and the hold repair of the chains
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_checked_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    source $::rc_script
+}
+
+# clock nets that drive a buffer, inverter or clock gate of the tree
+proc clock_upper_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port $::clock_ports {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    set seen {}
+    set upper {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set tree_loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                set passes [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+            } else {
+                set passes [expr {[$master getType] eq "CORE" && [llength [lsearch -all -regexp \
+                    [lmap mterm [$master getMTerms] {$mterm getSigType}] {SIGNAL|CLOCK}]] == 2}]
+            }
+            if {!$passes} {
+                continue
+            }
+            incr tree_loads
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        if {$tree_loads > 0} {
+            lappend upper $net
+        }
+    }
+    return $upper
+}
+
+# the clock rule on every net above the leaves, again after each change to the tree
+proc assign_clock_rule {} {
+    set upper [clock_upper_nets]
+    foreach net $upper {
+        assign_ndr -ndr $::clock_rule -net [$net getName]
+    }
+    puts "clock rule $::clock_rule on [llength $upper] nets above the leaves"
+}
+
+# worst slack of one side at one corner, over all path groups
+proc corner_slack {side scene} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -scenes $scene -format slack_only -digits 3
+    }
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {^\S+\s+(-?[0-9.]+)$} $line -> slack]} {
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+proc report_corner_slacks {stage} {
+    set totals {}
+    foreach side {max min} {
+        with_output_to_variable text {
+            report_tns -$side -digits 3
+        }
+        regexp {tns \S+ (-?[0-9.]+)} $text -> total
+        lappend totals $total
+    }
+    puts [format "timing %s: setup slow %s (tns %s), hold slow %s, hold fast %s (tns %s)" $stage \
+        [corner_slack max slow] [lindex $totals 0] [corner_slack min slow] [corner_slack min fast] [lindex $totals 1]]
+}
+
+# midway between early and late arrival of a clock's rising edge at one pin
+proc pin_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene $pin
+    }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        fail "no clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# the net on the one input of a buffer or inverter
+proc buffer_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}

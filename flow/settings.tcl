@@ -94,3 +94,46 @@ set chip_feed_pitch 150.0
 
 # global route, for the congestion figure of a placement
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# fast corner: cells at m40C, macros at m55C, the only fast view the kit ships for them
+set grade_dir build/grade
+if {[info exists ::env(FLOW_GRADE_DIR)]} {
+    set grade_dir $::env(FLOW_GRADE_DIR)
+}
+set fast_libs {}
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    set fast_libs $::env(FLOW_FAST_LIBS)
+}
+set clock_rule_file [file join $grade_dir clock_rule.tcl]
+set clock_rule scc_clock
+
+# clock tree
+set clock_ports {clk reg_clk}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_sink_slew 0.22
+set clock_tree_slew 0.25
+set clock_max_skew 0.25
+set clock_buffer_distance 600
+set clock_root_rows 2
+set macro_clock_buffer sg13g2_buf_4
+set clock_balance_buffer sg13g2_buf_8
+set macro_clock_lead 0.3
+set macro_clock_tolerance 0.08
+
+# timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+# antenna repair after global route
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route and fill; decap cells break M1.b, so the rows take fill cells alone
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO round on the routed design; sign-off writes its parasitics by corner name
+set eco_parasitics {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set eco_hold_margin 0.05
+set eco_buffer_pins {}

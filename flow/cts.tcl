@@ -1,0 +1,176 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_stage 4_place
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+read_checked_sdc $::env(FLOW_SDC)
+source $rc_script
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use
+
+# the fast corner must time every macro by its own m55C view
+foreach inst [all_macros] {
+    set name [$inst getName]
+    foreach corner {slow fast} {
+        with_output_to_variable text {
+            report_dcalc -from $name/A_CLK -to "$name/A_DOUT\[0\]" -corner $corner
+        }
+        if {![regexp {Library: (\S+)} $text -> library] || ![regexp {V = (\S+) T = (\S+)} $text -> volts celsius] ||
+            ![regexp {Delay = (\S+)} $text -> delay]} {
+            fail "no $corner timing view for macro $name"
+        }
+        puts [format "macro view: %-18s %-5s %-48s %s V %6s C, A_CLK to A_DOUT %s ns" \
+            $name $corner $library $volts $celsius $delay]
+    }
+}
+
+# double width and spacing above the leaves, on Metal4 and Metal5 only
+source $clock_rule_file
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_sink_slew $clock_sink_slew \
+    -max_slew $clock_tree_slew -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none
+
+# roots at the south end of the north channel, below their pins
+set west_edge 0
+set east_edge [[$block getDieArea] xMax]
+set channel_floor [[$block getDieArea] yMax]
+foreach role [concat $interval_west $interval_east] {
+    set box [[find_macro $role] getBBox]
+    set channel_floor [expr {min($channel_floor, [$box yMin])}]
+    if {$role in $interval_west} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_y [expr {$channel_floor + $clock_root_rows * $row_height}]
+foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    set roots {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend roots [$iterm getInst]
+        }
+    }
+    if {[llength $roots] != 1} {
+        fail "clock port $port drives [llength $roots] cells, not one root buffer"
+    }
+    set root [lindex $roots 0]
+    set pin_x [[$bterm getBBox] xCenter]
+    if {$pin_x < $west_edge || $pin_x > $east_edge} {
+        fail "clock pin $port lies outside the north channel"
+    }
+    $root setLocation [expr {$pin_x - [[$root getMaster] getWidth] / 2}] $root_y
+    puts [format "clock root: %s at %.2f %.2f um ([[$root getMaster] getName])" \
+        [$root getName] [expr {$pin_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+}
+detailed_placement
+
+# each macro is tapped higher up its tree by a buffer of its own, until it runs about
+# macro_clock_lead ahead of the registers; its read into the capture register and the hold
+# of its inputs both gain, and the lead stays inside the skew budget
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+set macro_target [expr {$register_mean - $macro_clock_lead}]
+foreach inst [all_macros] {
+    set name [$inst getName]
+    set leaf [[$inst findITerm A_CLK] getNet]
+    if {[[$inst findITerm A_BIST_CLK] getNet] ne $leaf} {
+        fail "A_CLK and A_BIST_CLK of $name are on different nets"
+    }
+    set before [pin_arrival $name/A_CLK slow]
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list $name/A_CLK $name/A_BIST_CLK] \
+        -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+    set tap [[net_driver [[$inst findITerm A_CLK] getNet]] getInst]
+    set tap_input [$tap findITerm A]
+    set arrival [pin_arrival $name/A_CLK slow]
+    set cursor [$tap_input getNet]
+    while {$arrival > $macro_target + $macro_clock_tolerance} {
+        set upper_driver [net_driver $cursor]
+        if {$upper_driver eq "NULL"} {
+            break
+        }
+        set cursor [buffer_input_net [$upper_driver getInst]]
+        if {$cursor eq "NULL" || [llength [$cursor getBTerms]] > 0} {
+            break
+        }
+
+        # a net at the fanout limit is passed over for the one above it
+        if {[llength [net_loads $cursor]] >= $clock_cluster_size} {
+            continue
+        }
+        set was [$tap_input getNet]
+        $tap_input disconnect
+        $tap_input connect $cursor
+        estimate_parasitics -placement
+        set next [pin_arrival $name/A_CLK slow]
+        if {$next < $macro_target - $macro_clock_tolerance} {
+            $tap_input disconnect
+            $tap_input connect $was
+            break
+        }
+        set arrival $next
+    }
+
+    # a leaf buffer left without loads goes
+    if {[llength [net_loads $leaf]] == 0} {
+        set idle [net_driver $leaf]
+        if {$idle ne "NULL"} {
+            odb::dbInst_destroy [$idle getInst]
+        }
+        odb::dbNet_destroy $leaf
+    }
+    estimate_parasitics -placement
+    puts [format "macro clock: %-18s %.3f ns before, %.3f ns after, tapped from %s, registers at %.3f ns" \
+        $name $before [pin_arrival $name/A_CLK slow] [[$tap_input getNet] getName] $register_mean]
+}
+
+# reg_clk meets clk at the crossing registers: stages behind its root bring its mean arrival up to clk's
+set clk_mean [mean_clock_arrival clk slow]
+set register_clock_mean [mean_clock_arrival reg_clk slow]
+puts [format "clock means at slow: clk %.3f ns, reg_clk %.3f ns" $clk_mean $register_clock_mean]
+set register_root [[lindex [net_loads [[$block findBTerm reg_clk] getNet]] 0] getInst]
+set root_net [[$register_root findITerm X] getNet]
+set root_box [$register_root getBBox]
+while {$register_clock_mean < $clk_mean - $macro_clock_tolerance} {
+    insert_buffer -buffer_cell $clock_balance_buffer -net [$root_net getName] \
+        -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+    estimate_parasitics -placement
+    set register_clock_mean [mean_clock_arrival reg_clk slow]
+    puts [format "clock balance: reg_clk at %.3f ns after a stage" $register_clock_mean]
+}
+detailed_placement
+
+# timing of the built tree, ports against the mean clock arrival
+read_tree_constraints
+estimate_parasitics -placement
+report_corner_slacks tree
+
+# repair at both corners: setup at slow, hold at slow and fast
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+assign_clock_rule
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_corner_slacks cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
+
+write_db [file join $out_dir 5_cts.odb]

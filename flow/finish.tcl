@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_stage 7_route
+read_tree_constraints
+set block [ord::get_db_block]
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+
+# final checks
+with_output_to_variable antennas {
+    check_antennas
+}
+puts -nonewline $antennas
+if {![regexp {Found 0 net violations} $antennas]} {
+    fail "antenna violations in the routed design"
+}
+with_output_to_variable rules {
+    drt::check_drc -output_file [file join $out_dir final_drc.rpt]
+}
+puts -nonewline $rules
+if {![regexp {check_drc: 0 violations} $rules]} {
+    fail "design rule violations in the routed design, see [file join $out_dir final_drc.rpt]"
+}
+
+# sign-off reads the DEF; the database is written before extraction, which drops the router's patches
+write_db [file join $out_dir 8_finish.odb]
+write_db [file join $out_dir final.odb]
+write_def [file join $out_dir final.def]
+write_verilog [file join $out_dir final.v]
+
+# extracted timing, one nominal set of parasitics at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $out_dir final.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_design_area
+report_clock_skew -scenes slow
+report_clock_skew -hold -scenes fast
+report_corner_slacks final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_stage 6_global
+read_tree_constraints
+
+detailed_route -output_drc [file join $out_dir route_drc.rpt] -verbose 1
+write_db [file join $out_dir 7_route.odb]
+
+check_antennas
+puts "router violations: [detailed_route -check_only]"
