@@ -1,0 +1,126 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_stage final
+read_tree_constraints
+set block [ord::get_db_block]
+
+# sign-off's parasitics serve only if they were extracted from this very layout
+set final_odb [file join $out_dir final.odb]
+set signoff_spefs {}
+foreach {corner name} $eco_parasitics {
+    set spef [file join $::env(FLOW_SIGNOFF_OUT) parasitics $name.spef]
+    if {[file exists $spef] && [file mtime $spef] >= [file mtime $final_odb]} {
+        lappend signoff_spefs $corner $spef
+    }
+}
+if {[llength $signoff_spefs] == [llength $eco_parasitics]} {
+    foreach {corner spef} $signoff_spefs {
+        read_spef -corner $corner $spef
+    }
+    puts "eco: parasitics from sign-off"
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file join $out_dir eco.spef]
+    write_spef $spef
+    read_spef $spef
+    puts "eco: parasitics from the flow's own extraction"
+}
+report_corner_slacks eco
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [expr {[sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: $setup_misses setup, $hold_misses hold, $slew_misses slew and $load_misses load or fanout misses, [expr {[llength $eco_buffer_pins] / 2}] pins named"
+if {$setup_misses + $hold_misses + $slew_misses + $load_misses == 0 && [llength $eco_buffer_pins] == 0} {
+    puts "eco: nothing to fix, the final files stay as they are"
+    exit 0
+}
+
+# cells and their nets before the edits
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach {pin cell} $eco_buffer_pins {
+    insert_buffer -buffer_cell $cell -load_pins [list $pin]
+}
+detailed_placement
+
+# new, resized, moved and removed cells take the wires of their nets with them
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} {
+        dict unset before $name
+        continue
+    }
+    dict unset before $name
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+dict for {name entry} $before {
+    foreach net [lindex $entry 2] {
+        dict set touched $net 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [dict size $before] cells removed, $rerouted nets routed again"
+assign_clock_rule
+global_route -end_incremental
+detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+with_output_to_variable antennas {
+    check_antennas
+}
+puts -nonewline $antennas
+if {![regexp {Found 0 net violations} $antennas]} {
+    fail "antenna violations after the ECO round"
+}
+with_output_to_variable rules {
+    drt::check_drc -output_file [file join $out_dir eco_check_drc.rpt]
+}
+puts -nonewline $rules
+if {![regexp {check_drc: 0 violations} $rules]} {
+    fail "design rule violations after the ECO round"
+}
+
+write_db [file join $out_dir 9_eco.odb]
+write_db $final_odb
+write_def [file join $out_dir final.def]
+write_verilog [file join $out_dir final.v]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $out_dir eco.spef]
+write_spef $spef
+read_spef $spef
+report_corner_slacks eco_done
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
