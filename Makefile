@@ -25,10 +25,32 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
 export FLOW_LIBS := $(SLOW_LIBS)
 
+# the fast corner takes the macros' m55C views, the only fast ones that the kit ships
+FAST_LIBS = $(GRADE_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAM_MASTERS),$(GRADE_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export FLOW_FAST_LIBS := $(FAST_LIBS)
+export FLOW_GRADE_DIR := $(GRADE_DIR)
+
+# GDS merge: the platform's technology and LEF files in place, the cells' and macros' GDS from the kit
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+
+# the ECO round reads sign-off's parasitics where a sign-off run has left them
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_SPEFS = $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef)
+export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
+
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
-	flow-selftest congestion grid-report early equivalence ci signoff clean FORCE
+	flow-selftest congestion grid-report early equivalence ci signoff clean FORCE \
+	cts global route finish eco gds final layout-picture
 
 all: place
 
@@ -53,6 +75,24 @@ $(OUT)/pdn.inputs: $(OUT)/2_pins.odb FORCE
 $(OUT)/place.inputs: $(OUT)/3_pdn.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $<)
 
+$(OUT)/cts.inputs: $(OUT)/4_place.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(GRADE_DIR)/clock_rule.tcl $(FLOW_LIBS) $(FAST_LIBS) $<)
+
+$(OUT)/global.inputs: $(OUT)/5_cts.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/global_route.tcl $(GRADE_DIR)/clock_rule.tcl $<)
+
+$(OUT)/route.inputs: $(OUT)/6_global.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/route.tcl $<)
+
+$(OUT)/finish.inputs: $(OUT)/7_route.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/finish.tcl $<)
+
+$(OUT)/eco.inputs: $(OUT)/8_finish.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $< $(SIGNOFF_SPEFS))
+
+$(OUT)/gds.inputs: $(OUT)/eco.done FORCE
+	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
+
 $(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
 	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $<)
 
@@ -74,6 +114,42 @@ $(OUT)/4_place.odb: $(OUT)/place.inputs
 
 $(OUT)/4_place.def $(OUT)/4_place.v: $(OUT)/4_place.odb
 	@test -s $@
+
+# every stage behind the placement loads both corners, and timing follows the built tree
+$(OUT)/5_cts.odb: $(OUT)/cts.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+$(OUT)/6_global.odb: $(OUT)/global.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_global.log
+
+$(OUT)/7_route.odb: $(OUT)/route.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+
+# the finish writes the final files, and the ECO round writes them again only if it changes the layout
+$(OUT)/8_finish.odb: $(OUT)/finish.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
+
+$(OUT)/eco.done: $(OUT)/eco.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	@touch $@
+
+$(OUT)/final.gds: $(OUT)/gds.inputs
+	@mkdir -p $(LOGS)
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(OUT)/final.def --out $@ --tech $(GDS_TECH) \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) 2>&1 | tee $(LOGS)/gds.log
+
+cts: $(OUT)/5_cts.odb
+global: $(OUT)/6_global.odb
+route: $(OUT)/7_route.odb
+finish: $(OUT)/8_finish.odb
+eco: $(OUT)/eco.done
+gds: $(OUT)/final.gds
+final: gds
 
 floorplan: $(OUT)/1_floorplan.odb
 pins: $(OUT)/2_pins.odb
@@ -151,8 +227,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) equivalence
 
-signoff: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+signoff: final
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 
 clean:
