@@ -1421,6 +1421,18 @@ module tb_cording_scc;
     wait_mapper();
     wait_outbound_done();
 
+    // an E1 given 64 and then 96 words in an interval is short, however its count is kept
+    for (int repeats = 2; repeats <= 3; repeats++) begin
+      tick();
+      push_interval(-1, -1, 0);
+      for (int r = 1; r < repeats; r++)
+        for (int k = 0; k < 32; k++)
+          rx_push(0, 2, k, rand64());
+      strobe_push(0);
+      wait_mapper();
+      wait_outbound_done();
+    end
+
     // tx_enable clear at an interval end: nothing sent, the number still used
     axil_write(CTRL, 32'h0);
     tick();
@@ -1635,6 +1647,24 @@ module tb_cording_scc;
     play(3, 31, 31);
     for (int i = 0; i < 5; i++)
       play(3);
+
+    // one-word packets dropped at their header, back to back with good ones
+    tick();
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    source_queue.push_back('{data: 64'h0000_0000_0008_0003, keep: 8'hFF, last: 1'b1, user: 1'b0});
+    far_send(7, 0);
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_send(7, 1);
+    source_queue.push_back('{data: 64'h0000_0000_0007, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("dropped, E1 63 or more");
+    expect_inbound("dropped, late or repeated");
+    expect_inbound("committed");
+    expect_inbound("dropped, E1 63 or more");
+    expect_inbound("committed");
+    expect_inbound("dropped, late or repeated");
+    play(7, 31, 31);
+    play(7);
 
     // a jump after an outage of 150 intervals, and a far end restarted at 0, are taken at once
     tick();
