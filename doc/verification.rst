@@ -130,7 +130,8 @@ Nine runs make up the bench. All of them run under sign-off, each with
      - ``+test=outbound``
      - The marker with ``CTRL`` clear; counts 0 to 4, 125 and 128 for every
        ``tkeep`` pattern; a word in the strobe's cycle; a word missing, one
-       twice and one overwritten; E1 63 words; an interval with
+       twice and one overwritten; an E1 given 64 and then 96 words; E1 63
+       words; an interval with
        ``tx_enable`` clear; three overruns with ``tready`` held low (in a
        packet, at a packet boundary, before the first word); the strobe as
        the first access after ``rst_n``.
@@ -139,8 +140,9 @@ Nine runs make up the bench. All of them run under sign-off, each with
      - From a modelled far end: each header and packet check (E1 63, E1
        200, count and bitmap differ, early ``tlast``, missing ``tlast``,
        ``tuser`` on the header, a payload word and the last word, a one-word
-       packet), each followed by a good packet; reordered, repeated and lost
-       packets; a jump of 150 intervals; a far end restarted at 0; a packet
+       packet), each followed by a good packet; one-word packets dropped at
+       their header, back to back with good ones; reordered, repeated and
+       lost packets; a jump of 150 intervals; a far end restarted at 0; a packet
        cut by a sender reset, the marker and a short packet; ``rx_enable``
        clear.
    * - ``slips``
@@ -267,7 +269,7 @@ The numbers are those of the design review.
 Results
 -------
 
-The runs below were made on the RTL at commit 9c18944 (``COMPACT_GROUPS``
+The runs below were made on the RTL at commit 68aafdb (``COMPACT_GROUPS``
 of 64), with the kit's SRAM model and the kit's cell model of
 ``sg13g2_slgcp_1``. Cycles count ``clk`` edges to the end of the run. CPU
 time is that of the two-state simulator alone (one thread, C++ at -O1), and
@@ -285,56 +287,56 @@ trace in every run.
      - Result
    * - ``workload``
      - 516,129
-     - 6.2
-     - 6.5
+     - 5.1
+     - 5.9
      - pass
    * - ``random +seed=1``
      - 16,860
-     - 0.22
-     - 1.1
+     - 0.25
+     - 1.0
      - pass
    * - ``random +seed=2``
      - 17,204
-     - 0.27
-     - 1.0
+     - 0.30
+     - 1.1
      - pass
    * - ``outbound``
-     - 11,440
-     - 0.15
-     - 0.8
-     - fail (overrun closing word, below)
+     - 12,817
+     - 0.17
+     - 0.9
+     - pass
    * - ``inbound_errors``
-     - 4,301
+     - 4,473
      - 0.06
      - 0.4
      - pass
    * - ``slips``
      - 15,225
      - 0.19
-     - 0.9
+     - 1.0
      - pass
    * - ``config``
      - 26,666
-     - 0.37
-     - 1.5
+     - 0.35
+     - 1.6
      - pass
    * - ``bist``
      - 6,365
-     - 0.10
+     - 0.08
      - 0.6
      - pass
    * - ``reset_alone``
      - 12,989
-     - 0.17
-     - 0.8
+     - 0.21
+     - 1.0
      - pass
    * - ``reset_transfer``
      - 16,688
-     - 0.21
+     - 0.11
      - 0.9
      - pass
 
-The ten runs take 8.0 s of CPU together. The ``workload`` run printed
+The ten runs take 6.8 s of CPU together. The ``workload`` run printed
 ``FIGURE drain_cycles 2849`` and ``FIGURE playout_cycles 5``, against limits
 of 3,440 and 5. Five of its six drains ended 2,849 cycles after their strobe
 and the last one 2,806. Its set-up over AXI4-Lite took 32,365 cycles of the
@@ -344,17 +346,18 @@ the ``slips`` run, 1 of the 21 commit and advance pairs took the commit
 first and 20 the advance first.
 
 Each run also gave the same result from a random start and from all ones,
-in both simulators.
+in both simulators. The sign-off bench and coverage checks, run with these
+ten runs on the same RTL, passed, with 4.6 s of simulation, 98.7% of the
+RTL's lines and 97.5% of its branches.
 
-One check fails on this RTL. In each of the three overruns of ``outbound``,
-the word held at the strobe is followed by one more word of the old packet,
-and only then by the closing word. In the first case the held word is word
-10 of E1 0, and at edge 8142 word 11 (data 8c4a68e24b9d46e5, ``tlast``
-clear) is taken where the closing word was expected, which follows at edge
-8143. The interface says the closing word comes right after the held word.
+On the RTL before 68aafdb, ``outbound`` failed in each of its three
+overruns: the word held at the strobe was followed by one more word of the
+old packet before the closing word (at edge 8142, word 11 of E1 0, data
+8c4a68e24b9d46e5, where the closing word was expected).
 
 Each check of the bench was seen to fail once, by a copy of the bench with
-one expectation made wrong, run in the four-state simulator on this RTL:
+one expectation made wrong, run in the four-state simulator on the RTL at
+9c18944:
 the outbound word, outbound stability, playout latency, the played word,
 the idle word, outputs low in reset, the AXI4-Lite response, a register
 read, a counter, an inbound result, BIST read data, BIST read data held,
