@@ -5,8 +5,8 @@ package scc_model_pkg;
 
   localparam int E1S = 63;
 
-  // a commit takes effect some cycles after its tlast (a short packet waits for its index load), so a commit
-  // and a word-31 request of one E1 this close together at the pins may take effect in either order
+  // a commit takes effect some cycles after its tlast, since a short packet waits for its index load,
+  // so a commit and a word-31 request of one E1 this close together may take effect in either order
   localparam int RACE_CYCLES = 48;
 
   typedef struct packed {
@@ -70,7 +70,7 @@ package scc_model_pkg;
     int        drain_last;
     int        drains_measured;
 
-    // received intervals by sequence number, for the loopback check
+    // sent intervals by sequence
     bit [63:0] history [int][E1S][32];
     bit        loopback_equal;
 
@@ -112,7 +112,7 @@ package scc_model_pkg;
     int unsigned short_count;
     int unsigned lost;
 
-    // trouble the model finds in the stimulus rather than in the design
+    // faults of the stimulus
     string     hazards [$];
 
     function new();
@@ -253,7 +253,7 @@ package scc_model_pkg;
       return pack_words(e1, seq, line, 0, count_of_words != 32);
     endfunction
 
-    // a packet as the far end sends it, from the far end's own indices when far_end is set
+    // packet from either index table
     function packet_t pack_words(int e1, int seq, bit [63:0] line [32], bit far_end, bit short_interval);
       packet_t   packet;
       bit [1:0]  value [8][128];
@@ -313,7 +313,7 @@ package scc_model_pkg;
       return packet;
     endfunction
 
-    // held: a word was on m_axis_ and not taken at the strobe; stalled: tready stays low long after it
+    // held means a word waits on m_axis_ at the strobe, stalled that tready stays low well after it
     function void interval_end(longint at_edge, bit held, bit stalled);
       int completed;
       int seq;
@@ -360,7 +360,7 @@ package scc_model_pkg;
             tx_queue.push_back(packet);
           end
 
-      // kept for the loopback check
+      // loopback history
       if (history.exists(seq - 8))
         history.delete(seq - 8);
       for (int e = 0; e < E1S; e++)
@@ -371,7 +371,7 @@ package scc_model_pkg;
         words[e] = 0;
     endfunction
 
-    // an E1_ENABLE change while the drain is at E1 'reached': E1s above reached+2 follow the new mask
+    // E1s more than two past the last header follow the new mask
     function void enable_change(bit [62:0] mask, int reached);
       bit [62:0] changed;
       int        interval;
@@ -427,13 +427,13 @@ package scc_model_pkg;
         short_count++;
     endfunction
 
-    // one word taken from m_axis_; returns an empty string or the mismatch
+    // returns the mismatch, if any
     function string tx_word(beat_t seen, longint at_edge);
       beat_t want;
       beat_t closing;
       closing = '{data: 64'h0, keep: 8'hFF, last: 1'b1, user: 1'b1};
 
-      // the packet cut by an overrun
+      // packet cut by an overrun
       if (old_queue.size() > 0) begin
         want = old_queue[0].beats[old_pos];
         if (cut_budget > 0 && seen === want) begin
@@ -555,7 +555,7 @@ package scc_model_pkg;
             end
       end
 
-      // count and the word-31 race
+      // count, with either order near a word-31 request
       now = play[e1][0];
       if (!two[e1] && at_edge - w31_edge[e1] <= RACE_CYCLES && commit_edge[e1] < w31_edge[e1]) begin
         play[e1][1] = w31_step(commit_step(before_w31[e1]));
@@ -577,7 +577,7 @@ package scc_model_pkg;
       expect_known[e1] = 1;
     endfunction
 
-    // one word taken on s_axis_; returns what happened to a packet ending here
+    // returns the fate of a packet ending here
     function string rx_packet_word(beat_t beat, longint at_edge);
       string result;
       result = "";
@@ -717,7 +717,7 @@ package scc_model_pkg;
       return answer;
     endfunction
 
-    // keeps the order of commit and advance that the design showed
+    // keeps the order the design showed
     function void resolve(int e1, int which);
       if (!two[e1])
         return;

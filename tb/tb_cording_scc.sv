@@ -257,7 +257,7 @@ module tb_cording_scc;
     repeat (n) @(negedge clk);
   endtask
 
-  // just after a rising edge, once the monitor has seen it; queue entries pushed here start at the next falling edge
+  // entries queued after a tick are driven from the next falling edge, with no race against the drivers
   task automatic tick(int n = 1);
     repeat (n) @(posedge clk);
     #0.1;
@@ -313,7 +313,7 @@ module tb_cording_scc;
     end
   end
 
-  // mapper queues, one entry a cycle after its gap
+  // mapper queues
   typedef struct {
     int          gap;
     bit          valid;
@@ -464,7 +464,7 @@ module tb_cording_scc;
       m_held = 0;
     end
 
-    // outputs held low in reset and bist
+    // outputs low in reset and bist
     if (outputs_low && !finished) begin
       if (m_axis_tvalid !== 1'b0)
         fail($sformatf("m_axis_tvalid is %b in reset or bist, expected 0", m_axis_tvalid));
@@ -514,7 +514,7 @@ module tb_cording_scc;
         last_m_edge = edge_no;
     end
 
-    // receive words and the interval strobe
+    // receive words and strobes
     if (quiet && rst_low_run == 0 && !bist_zone && tdm_rx_ivl === 1'b1)
       fail("the bench put a strobe in the two cycles after rst_n, where the interface leaves it open");
     if (!quiet && !finished) begin
@@ -545,7 +545,7 @@ module tb_cording_scc;
       end
     end
 
-    // playout responses, then requests; a request in the two cycles after rst_n may or may not be taken
+    // playout; a request in the two cycles after rst_n may or may not be answered
     if (!finished) begin
       while (pending.size() > 0 && edge_no - pending[0].at_edge > 5) begin
         if (!pending[0].optional && !quiet)
@@ -652,7 +652,7 @@ module tb_cording_scc;
     return mask;
   endfunction
 
-  // the register contents the model implies
+  // expected register contents
   function automatic logic [31:0] reg_value(logic [15:0] addr);
     logic [15:0] a;
     a = {addr[15:2], 2'b00};
@@ -714,7 +714,7 @@ module tb_cording_scc;
     endcase
   endfunction
 
-  // a write; ok is clear when reg_rst_n cut it off
+  // ok stays clear when reg_rst_n cuts the write off
   task automatic axil_write_do(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                output bit ok, input bit update);
     int waited;
@@ -838,7 +838,7 @@ module tb_cording_scc;
     ok = 1;
   endtask
 
-  // one process carries out every access, so that its code is built once
+  // one process makes every access, so its code is compiled once
   typedef struct {
     bit          write;
     logic [15:0] addr;
@@ -950,7 +950,7 @@ module tb_cording_scc;
     end
   endtask
 
-  // resets, driven between clock edges
+  // resets
   task automatic clk_reset(int length = 16);
     @(negedge clk);
     rst_n = 0;
@@ -976,7 +976,7 @@ module tb_cording_scc;
     join
   endtask
 
-  // the first access the interface promises after each reset
+  // first access after a reset
   task automatic after_clk_reset();
     @(negedge clk);
   endtask
@@ -992,7 +992,7 @@ module tb_cording_scc;
     return value ^ 2'(1 + below(3));
   endfunction
 
-  // groups set in active differ from their reference in frame 0; the rest match it in every frame
+  // active groups differ from their reference in frame 0, and the others match it in every frame
   function automatic void make_words(int e1, logic [127:0] active, output logic [63:0] words [32], input bit far_end = 0);
     for (int w = 0; w < 32; w++)
       words[w] = '0;
@@ -1072,7 +1072,7 @@ module tb_cording_scc;
     tick(8);
   endtask
 
-  // one interval at a compressed rate: words, requests for words 0 to 30, the drain, word-31 requests, the strobe
+  // one shortened interval
 
   int   pool [$];
   int   requested [$];
@@ -1081,7 +1081,7 @@ module tb_cording_scc;
   int   skip_w31_percent;
   int   word_gap;
 
-  // a word for E1 63, which the block ignores
+  // word for E1 63
   function automatic void junk_word();
     int widx;
     widx = below(32);
@@ -1098,7 +1098,7 @@ module tb_cording_scc;
     return random_groups(percent);
   endfunction
 
-  // words and requests for words 0 to 30, queued
+  // words and early requests
   function automatic void interval_words();
     int order [$];
     logic [63:0] words [63][32];
@@ -1137,7 +1137,7 @@ module tb_cording_scc;
       pl_push(below(3), order[i] / 32, order[i] % 32);
   endfunction
 
-  // the rest of the interval: wait for the packets, ask for word 31, strobe
+  // word 31 and the strobe
   task automatic interval_finish();
     int order [$];
     wait_mapper();
@@ -1159,7 +1159,7 @@ module tb_cording_scc;
     interval_finish();
   endtask
 
-  // start of every run: both resets together at their minimum length, from whatever state the design powered up in
+  // both resets at minimum length
   task automatic start_up();
     fork
       clk_reset(16);
@@ -1170,7 +1170,7 @@ module tb_cording_scc;
 
   // tests
 
-  // the sustained run: all 63 E1 fully active at the mapper's rate, looped back, played out
+  // sustained run
 
   function automatic void schedule_workload(int intervals);
     longint rx_previous;
@@ -1190,7 +1190,7 @@ module tb_cording_scc;
         e1 = k % 63;
         widx = k / 63;
         data = rand64();
-        // frame 0 never equals a reference, whose frame-0 bits are all 00
+        // references have 00 in frame 0, so every group stays active
         if (widx < 4)
           data |= 64'h5555_5555_5555_5555;
         rx_push(int'(at - rx_previous - 1), e1, widx, data);
@@ -1237,7 +1237,7 @@ module tb_cording_scc;
     tick(20);
     check_counters();
 
-    // the first played interval of every E1 is the first one received
+    // first played interval
     for (int e = 0; e < 63; e++)
       if (model.first_played_seq[e] != 0)
         fail($sformatf("E1 %0d first played interval %0d, expected 0", e, model.first_played_seq[e]));
@@ -1256,7 +1256,7 @@ module tb_cording_scc;
       fail($sformatf("playout took %0d cycles, limit 5", playout_worst));
   endtask
 
-  // random traffic in loopback through a queue, with backpressure and gaps
+  // random loopback traffic
 
   function automatic void pick_pool(int size);
     int all [$];
@@ -1361,7 +1361,7 @@ module tb_cording_scc;
     end
   endtask
 
-  // words for the pool in E1 order; missing and extra words make short intervals
+  // one interval in E1 order
   function automatic void push_interval(int missing_e1, int extra_e1, bit last_with_strobe);
     logic [63:0] words [32];
     foreach (pool[i]) begin
@@ -1388,7 +1388,7 @@ module tb_cording_scc;
     source_mode = SOURCE_QUEUE;
     start_up();
 
-    // the marker comes with CTRL still clear
+    // marker with CTRL clear
     tick(12);
     checks++;
     if (model.tx_queue.size() != 0)
@@ -1405,7 +1405,7 @@ module tb_cording_scc;
     setup_pool(63'h4000_0000_0000_003F);
     axil_write(CTRL, 32'h1);
 
-    // first interval is only swapped, then three ordinary ones, the last word of each with its strobe
+    // last word with the strobe
     tick();
     strobe_push(0);
     for (int i = 0; i < 3; i++) begin
@@ -1414,14 +1414,14 @@ module tb_cording_scc;
       wait_outbound_done();
     end
 
-    // short intervals: a word missing, a word twice, and a word overwritten
+    // short intervals
     tick();
     push_interval(3, 4, 0);
     strobe_push(0);
     wait_mapper();
     wait_outbound_done();
 
-    // an E1 given 64 and then 96 words in an interval is short, however its count is kept
+    // 64 and 96 words
     for (int repeats = 2; repeats <= 3; repeats++) begin
       tick();
       push_interval(-1, -1, 0);
@@ -1433,7 +1433,7 @@ module tb_cording_scc;
       wait_outbound_done();
     end
 
-    // tx_enable clear at an interval end: nothing sent, the number still used
+    // one interval not sent
     axil_write(CTRL, 32'h0);
     tick();
     push_interval(-1, -1, 1);
@@ -1444,7 +1444,7 @@ module tb_cording_scc;
     wait_mapper();
     wait_outbound_done();
 
-    // overruns with tready held low across the strobe: in a packet, at a packet boundary, before the first word
+    // overruns with tready held low
     for (int k = 0; k < 3; k++) begin
       tick();
       push_interval(-1, -1, 0);
@@ -1470,7 +1470,7 @@ module tb_cording_scc;
     tick(20);
     check_counters();
 
-    // the strobe as the first access after rst_n
+    // strobe first after rst_n
     clk_reset(16);
     tick();
     rx_gap = 0;
@@ -1487,7 +1487,7 @@ module tb_cording_scc;
     check_counters();
   endtask
 
-  // inbound directed cases, from a modelled far end
+  // far-end packets
 
   function automatic packet_t far_packet(int e1, int seq, logic [127:0] active);
     logic [63:0] words [32];
@@ -1505,7 +1505,7 @@ module tb_cording_scc;
       source_queue.push_back(packet.beats[i]);
   endfunction
 
-  // a far-end packet with one thing wrong
+  // packet with one fault
   function automatic void far_send_bad(int e1, int seq, string fault);
     packet_t packet;
     beat_t beats [$];
@@ -1549,7 +1549,7 @@ module tb_cording_scc;
     end
   endtask
 
-  // one interval of an E1 played in order
+  // one played interval
   task automatic play(int e1, int first = 0, int last = 31);
     tick();
     for (int k = first; k <= last; k++)
@@ -1569,7 +1569,7 @@ module tb_cording_scc;
     end
   endtask
 
-  // far end set up, and the discard after reset ended by its first word
+  // far-end set-up
   task automatic inbound_start(int first, int last, int second_first, int second_last);
     logic [15:0] refs [16];
     sink_mode = SINK_SET;
@@ -1596,7 +1596,7 @@ module tb_cording_scc;
     watchdog_cycles = 80000;
     inbound_start(2, 9, 1, 0);
 
-    // each check of a header and of a packet, then a good packet to show the stream is back in step
+    // header and packet checks
     tick();
     far_send_bad(2, 0, "e1 63");
     far_send_bad(2, 0, "e1 200");
@@ -1648,7 +1648,7 @@ module tb_cording_scc;
     for (int i = 0; i < 5; i++)
       play(3);
 
-    // one-word packets dropped at their header, back to back with good ones
+    // one-word dropped packets
     tick();
     source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
     source_queue.push_back('{data: 64'h0000_0000_0008_0003, keep: 8'hFF, last: 1'b1, user: 1'b0});
@@ -1666,7 +1666,7 @@ module tb_cording_scc;
     play(7, 31, 31);
     play(7);
 
-    // a jump after an outage of 150 intervals, and a far end restarted at 0, are taken at once
+    // outage and far-end restart
     tick();
     far_send(4, 20);
     far_send(4, 21);
@@ -1688,7 +1688,7 @@ module tb_cording_scc;
     play(4);
     play(5);
 
-    // a sender reset in mid-packet: cut packet, marker, short packet; nothing of the cut one is committed
+    // sender reset in mid-packet
     tick();
     far_send(8, 3);
     begin
@@ -1711,7 +1711,7 @@ module tb_cording_scc;
     play(8);
     play(8);
 
-    // rx_enable clear at the header: dropped
+    // rx_enable clear
     axil_write(CTRL, 32'h0);
     tick();
     far_send(9, 0);
@@ -1728,7 +1728,7 @@ module tb_cording_scc;
     watchdog_cycles = 80000;
     inbound_start(1, 6, 20, 40);
 
-    // playout from word 0 of the first stored interval, committed early and started late; then repetition
+    // early commits, late word 31
     tick();
     far_send(1, 0);
     far_send(1, 1);
@@ -1742,7 +1742,7 @@ module tb_cording_scc;
     play(1);
     play(1);
 
-    // back to back into a filling buffer: the fifth is a slip by deletion
+    // slip by deletion
     tick();
     for (int s = 0; s < 5; s++)
       far_send(6, s);
@@ -1753,8 +1753,9 @@ module tb_cording_scc;
     for (int i = 0; i < 6; i++)
       play(6);
 
-    // a commit and a word-31 advance of one E1 close together: each E1 at count 1 takes its packet
-    // at a different offset from its request, and the intervals after it show the count
+    // commit against advance
+    // each E1 at count 1 takes its packet at another offset from its word-31 request, and the
+    // three intervals played after it show the count
     tick();
     for (int e = 20; e <= 40; e++) begin
       far_send(e, 0);
@@ -1791,9 +1792,9 @@ module tb_cording_scc;
     check_counters();
   endtask
 
-  // registers, and changes in mid-traffic
+  // configuration
 
-  // a write and a read of one register presented together: the write is taken first
+  // write and read together
   task automatic write_and_read(logic [15:0] addr, logic [31:0] data);
     bit wrote;
     logic [31:0] seen;
@@ -1841,7 +1842,7 @@ module tb_cording_scc;
     axil_idle();
   endtask
 
-  // responses are held until taken, and nothing new is accepted meanwhile
+  // held responses
   task automatic held_responses();
     logic [31:0] seen;
     axil_align();
@@ -1930,7 +1931,7 @@ module tb_cording_scc;
     axil_write(CTRL, 32'h0);
     check_reg(CTRL, 32'h3);
 
-    // read-only and unmapped addresses, and address bits 1:0
+    // read-only and unmapped addresses
     axil_write(ID, 32'hFFFF_FFFF, 4'hF, 0);
     axil_write(TX_PACKETS, 32'h1234_5678, 4'hF, 0);
     axil_write(LOST, 32'h1234_5678, 4'hF, 0);
@@ -1945,7 +1946,7 @@ module tb_cording_scc;
     check_reg(REF_BASE + 16'h1);
     check_reg(ID + 16'h3);
 
-    // index tables, both halves, with strobes, first and last words
+    // index table words
     for (int i = 0; i < 5; i++) begin
       int words [5];
       words = '{0, 1, 250, 503, 511};
@@ -1961,7 +1962,7 @@ module tb_cording_scc;
       end
     end
 
-    // write first, and held responses
+    // access order
     write_and_read(IDLE_HI, 32'h1357_9BDF);
     write_and_read(IDX_NEAR + 16'h8, 32'h0246_8ACE);
     held_responses();
@@ -1982,7 +1983,7 @@ module tb_cording_scc;
     for (int i = 0; i < 4; i++)
       run_interval();
 
-    // tx_enable cleared during a drain: this drain ends, the next interval is not sent
+    // tx_enable cleared mid-drain
     tick();
     interval_words();
     wait_m_words(m_words + 20);
@@ -1994,7 +1995,7 @@ module tb_cording_scc;
     interval_finish();
     run_interval();
 
-    // rx_enable cleared between packets: the next drain is dropped at the far end
+    // rx_enable cleared between packets
     between_drains();
     axil_write(CTRL, 32'h1);
     interval_finish();
@@ -2003,7 +2004,7 @@ module tb_cording_scc;
     interval_finish();
     run_interval();
 
-    // E1_ENABLE during a drain: E1s behind the drain are unaffected, those well ahead follow it
+    // E1_ENABLE during a drain
     tick();
     interval_words();
     while (m_header_e1 < pool[3] || m_header_e1 == 63)
@@ -2027,7 +2028,7 @@ module tb_cording_scc;
     interval_finish();
     run_interval();
 
-    // references with every E1 disabled at both ends, and new indices between drains
+    // references and indices between drains
     between_drains();
     set_enables('0);
     interval_finish();
@@ -2047,7 +2048,7 @@ module tb_cording_scc;
     for (int i = 0; i < 4; i++)
       run_interval();
 
-    // idle word halves: a request between the two writes gets one new and one old half
+    // idle word halves
     wait_mapper();
     axil_write(IDLE_LO, 32'h0BAD_CAFE);
     play_idle();
@@ -2059,7 +2060,7 @@ module tb_cording_scc;
     check_counters();
   endtask
 
-  // mid-interval with the last drain done: configuration may change here
+  // quiet point between drains
   task automatic between_drains();
     tick();
     interval_words();
@@ -2140,7 +2141,7 @@ module tb_cording_scc;
     bist_data[8 * 4096 + 5] = kept;
     bist_known[8 * 4096 + 5] = '1;
 
-    // entry: mbist_en changes only inside rst_n
+    // entry inside rst_n
     @(negedge clk);
     rst_n = 0;
     cycles(5);
@@ -2149,10 +2150,10 @@ module tb_cording_scc;
     rst_n = 1;
     cycles(6);
 
-    // a word written before bist is read back through it
+    // word written before bist
     bist_read(8, 5);
 
-    // every macro: first and last words and two others, then a masked write
+    // every macro
     for (int sel = 0; sel < 10; sel++) begin
       int addresses [4];
       addresses[0] = 0;
@@ -2170,7 +2171,7 @@ module tb_cording_scc;
         bist_read(sel, addresses[i]);
     end
 
-    // the select changes between consecutive accesses
+    // select change between accesses
     for (int sel = 0; sel < 9; sel++) begin
       bist_read(sel, bist_depth(sel) - 1);
       bist_write(sel + 1, 0, rand64());
@@ -2186,7 +2187,7 @@ module tb_cording_scc;
     bist_idle();
     cycles(8);
 
-    // no functional port takes anything while mbist_en is high
+    // functional ports during bist
     for (int h = 0; h < 2; h++)
       for (int f = 0; f < 8; f++)
         bist_write(0, h * 512 + 5 * 8 + f, rand64());
@@ -2222,7 +2223,7 @@ module tb_cording_scc;
     bist_idle();
     cycles(10);
 
-    // exit, and the index tables written again
+    // exit inside rst_n
     @(negedge clk);
     rst_n = 0;
     cycles(5);
@@ -2270,7 +2271,7 @@ module tb_cording_scc;
 
   // resets in mid-traffic
 
-  // the interval words keep flowing into the reset; the first accesses after it land in the first cycle promised
+  // first accesses after rst_n
   task automatic first_accesses_after_clk_reset();
     tick();
     rx_queue.delete();
@@ -2305,7 +2306,7 @@ module tb_cording_scc;
     for (int i = 0; i < 4; i++)
       run_interval();
 
-    // rst_n alone in mid-drain, mid-interval, with playout running; counters read zero meanwhile
+    // rst_n alone in mid-drain
     tick();
     interval_words();
     base = m_words;
@@ -2322,7 +2323,7 @@ module tb_cording_scc;
     for (int i = 0; i < 4; i++)
       run_interval();
 
-    // reg_rst_n alone in mid-interval with playout running, then set up again with the tables kept
+    // reg_rst_n alone, tables kept
     tick();
     interval_words();
     wait_outbound_done();
@@ -2345,7 +2346,7 @@ module tb_cording_scc;
     for (int i = 0; i < 4; i++)
       run_interval();
 
-    // both together at their minimum length in mid-drain
+    // both together in mid-drain
     tick();
     interval_words();
     base = m_words;
@@ -2366,9 +2367,9 @@ module tb_cording_scc;
     check_counters();
   endtask
 
-  // a reset landing in each cycle of an index-table access
+  // reset in each access cycle
 
-  // starts a reset d cycles after the access is presented
+  // reset d cycles into an access
   task automatic reset_during_access(int kind, int d);
     while (s_axil_awvalid !== 1'b1 && s_axil_arvalid !== 1'b1)
       @(negedge clk);
@@ -2426,7 +2427,7 @@ module tb_cording_scc;
           if (kind != 0)
             after_reg_reset();
 
-          // rst_n alone loses nothing; reg_rst_n may discard the access, but only as a whole
+          // reg_rst_n may discard an access, but only as a whole
           if (kind == 0 && !ok)
             fail($sformatf("%s at cycle %0d of an index-table %s lost it", kinds[kind], d, is_read ? "read" : "write"));
           if (is_read && ok)
@@ -2451,7 +2452,7 @@ module tb_cording_scc;
           end
         end
 
-    // a reset between two accesses, the second in the first cycle promised after it
+    // reset between two accesses
     for (int kind = 0; kind < 3; kind++) begin
       axil_write(IDX_NEAR + 16'h20, 32'(rand64()));
       case (kind)
@@ -2472,7 +2473,7 @@ module tb_cording_scc;
   endtask
 
 
-  // each run is a process of its own, which keeps the simulator's code for each one small
+  // each run is its own process, which keeps the compiled code of each one small
   bit started;
   bit test_done;
 
