@@ -80,8 +80,8 @@ Checks made in every run
    * - reset and BIST
      - ``m_axis_tvalid``, ``s_axis_tready`` and ``tdm_pl_valid`` are low from
        the fourth cycle of ``rst_n`` to the third cycle after it, and while
-       ``mbist_en`` is high; the AXI4-Lite ready and valid outputs are low in
-       ``reg_rst_n`` likewise
+       ``mbist_en`` is high. The AXI4-Lite ready and valid outputs are low in
+       ``reg_rst_n`` likewise.
    * - unknown outputs
      - the three control outputs above are never unknown after reset
    * - AXI4-Lite
@@ -96,8 +96,8 @@ Checks made in every run
 Runs
 ----
 
-Nine runs make up the bench. All of them run under sign-off, each with
-``+period_ns=11.625`` added.
+Nine runs, ten with the second seed of ``random``, make up the bench. All of
+them run under sign-off, each with ``+period_ns=11.625`` added.
 
 .. list-table::
    :header-rows: 1
@@ -107,86 +107,91 @@ Nine runs make up the bench. All of them run under sign-off, each with
      - Content
    * - ``workload``
      - ``+test=workload``
-     - Six intervals at the mapper's rate (one word every 42.67 cycles,
-       strobe every 86,016 cycles), all 63 E1 enabled and fully active,
-       ``m_axis_`` looped straight into ``s_axis_`` with equal near and far
-       tables, playout requests for all 63 E1 at the same rate with each
-       word 31 near the end of the interval. Set-up is done over AXI4-Lite
-       within the first interval. Prints ``FIGURE drain_cycles`` (strobe to
-       last packet word, worst interval) and ``FIGURE playout_cycles``
-       (worst request to response), checks them against 3,440 and 5, checks
-       that the first played interval of each E1 is the first received one,
-       and compares the counters.
+     - Six intervals run at the mapper's rate, one word every 42.67 cycles
+       and a strobe every 86,016 cycles. All 63 E1 are enabled and fully
+       active, ``m_axis_`` is looped straight into ``s_axis_`` with equal
+       near and far tables, and playout requests for all 63 E1 come at the
+       same rate, each word 31 near the end of the interval. The set-up over
+       AXI4-Lite is done within the first interval. The run prints ``FIGURE
+       drain_cycles`` (strobe to last packet word, worst interval) and
+       ``FIGURE playout_cycles`` (worst request to response) and holds them
+       to 3,440 and 5. It checks that the first played interval of each E1
+       is the first one received, and it compares the counters.
    * - ``random``
-     - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - Twelve shortened intervals in loopback through a queue, with random
-       ``m_axis_tready``, random gaps in ``s_axis_tvalid``, random enables,
-       references and indices, groups suppressed by matching references,
-       packets of 0 to 128 active groups, short intervals (a word missing or
-       repeated), E1 63 words, playout of E1 63, skipped word-31 requests
-       (slips by deletion) and lost packets (slips by repetition), and
-       enable changes between drains.
+     - ``+test=random +seed=1`` and ``+test=random +seed=2``
+     - Twelve shortened intervals run in loopback through a queue, with
+       random ``m_axis_tready`` and random gaps in ``s_axis_tvalid``.
+       Enables, references and indices are random, and groups are suppressed
+       by matching references, so packets carry 0 to 128 active groups. Some
+       intervals are short by a missing or a repeated word, E1 63 gets words
+       and playout requests, some word-31 requests are skipped (slips by
+       deletion follow) and short packets are lost (slips by repetition
+       follow). Enables change between drains.
    * - ``outbound``
      - ``+test=outbound``
-     - The marker with ``CTRL`` clear; counts 0 to 4, 125 and 128 for every
-       ``tkeep`` pattern; a word in the strobe's cycle; a word missing, one
-       twice and one overwritten; an E1 given 64 and then 96 words; E1 63
-       words; an interval with
-       ``tx_enable`` clear; three overruns with ``tready`` held low (in a
-       packet, at a packet boundary, before the first word); the strobe as
-       the first access after ``rst_n``.
+     - The marker is sent with ``CTRL`` clear. Packets of 0 to 4, 125 and
+       128 active groups give every ``tkeep`` pattern. A word comes in the
+       strobe's cycle, intervals are short by a missing word, a word twice
+       and an overwritten word, and an E1 gets 64 and then 96 words. E1 63
+       gets words, and one interval is not sent because ``tx_enable`` is
+       clear. Three overruns come with ``tready`` held low, in a packet, at
+       a packet boundary and before the first word. The run ends with the
+       strobe as the first access after ``rst_n``.
    * - ``inbound_errors``
      - ``+test=inbound_errors``
-     - From a modelled far end: each header and packet check (E1 63, E1
-       200, count and bitmap differ, early ``tlast``, missing ``tlast``,
-       ``tuser`` on the header, a payload word and the last word, a one-word
-       packet), each followed by a good packet; one-word packets dropped at
-       their header, back to back with good ones; reordered, repeated and
-       lost packets; a jump of 150 intervals; a far end restarted at 0; a packet
-       cut by a sender reset, the marker and a short packet; ``rx_enable``
-       clear.
+     - Packets come from a modelled far end. Each header and packet check
+       is failed once (E1 63, E1 200, count and bitmap apart, early
+       ``tlast``, missing ``tlast``, ``tuser`` on the header, on a payload
+       word and on the last word, a one-word packet), and a good packet
+       follows. One-word packets dropped at their header come back to back
+       with good ones. Packets come reordered, repeated and lost, after a
+       jump of 150 intervals and from a far end restarted at 0. A packet cut
+       by a sender reset is followed by the marker and a short packet. A
+       packet comes with ``rx_enable`` clear.
    * - ``slips``
      - ``+test=slips``
-     - Packets committed early and word 31 requested late; repetition at
-       count 1; five packets back to back into an empty buffer (the fifth a
-       slip by deletion); a commit and a word-31 request of one E1 brought
-       together at 21 offsets, with three intervals played after each.
+     - Packets are committed early and word 31 is requested late, then the
+       interval is repeated at count 1. Five packets come back to back into
+       an empty buffer, and the fifth is a slip by deletion. A commit and a
+       word-31 request of one E1 are brought together at 21 offsets, and
+       three intervals are played after each.
    * - ``config``
      - ``+test=config``
-     - Reset values; each read-write register with random byte strobes;
-       read-only and unmapped addresses; address bits 1:0; index words 0,
-       1, 250, 503 and 511 of both tables with strobes; a write and a read
-       presented together; held responses. Then in loopback traffic:
-       ``tx_enable`` cleared during a drain; ``rx_enable`` cleared between
-       packets; ``E1_ENABLE`` changed during a drain; references changed
-       with all E1 disabled and index words changed between drains; the
-       idle word written one half at a time.
+     - Every register is read at its reset value. Each read-write register
+       is written with random byte strobes, read-only and unmapped addresses
+       are written and read, and address bits 1:0 are set. Index words 0, 1,
+       250, 503 and 511 of both tables are written with strobes. A write and
+       a read are presented together, and responses are held. Then, in
+       loopback traffic, ``tx_enable`` is cleared during a drain,
+       ``rx_enable`` between packets and ``E1_ENABLE`` bits during a drain.
+       References are changed with all E1 disabled, index words between
+       drains, and the idle word one half at a time.
    * - ``bist``
      - ``+test=bist``
-     - BIST entry and exit inside ``rst_n``; a word written before BIST
-       read through it; first, last and random words of all ten macros with
-       full and partial masks; consecutive accesses across every change of
-       ``mbist_sel``; selects 10 to 15 reach nothing; receive words, strobes,
-       playout requests, inbound words and an index-table write presented
-       during BIST are not taken (the write completes after exit); after
-       exit the tables are written again and five intervals run in
-       loopback.
+     - BIST is entered and left inside ``rst_n``. A word written before BIST
+       is read through it. The first, last and two other words of all ten
+       macros are written with full and partial masks and read. Accesses in
+       consecutive cycles cross every change of ``mbist_sel``, and selects 10
+       to 15 reach nothing. Receive words, strobes, playout requests,
+       inbound words and an index-table write presented during BIST are not
+       taken, and the write completes after the exit. The tables are then
+       written again and five intervals run in loopback.
    * - ``reset_alone``
      - ``+test=reset_alone``
-     - In loopback traffic: ``rst_n`` alone in mid-drain, with a counter
-       read while it is low and the strobe, a playout request and a receive
-       word in the first cycle after it; ``reg_rst_n`` alone in
-       mid-interval, a register read in the first cycle after it, and the
-       set-up done again without rewriting the index tables; both resets
-       together at their minimum length in mid-drain.
+     - In loopback traffic, ``rst_n`` alone falls in mid-drain. A counter is
+       read while it is low, and the strobe, a playout request and a receive
+       word come in the first cycle after it. ``reg_rst_n`` alone falls in
+       mid-interval, a register is read in the first cycle after it, and the
+       set-up is done again without writing the index tables. Both resets
+       then fall together at their minimum length in mid-drain.
    * - ``reset_transfer``
      - ``+test=reset_transfer``
-     - An index-table write and an index-table read with ``rst_n`` alone,
-       ``reg_rst_n`` alone, and both, landing at each cycle from the
-       presentation of the access to past its response; then a read-back,
-       and a check that the sentinel words were not written by an access
-       nobody issued. Each reset also falls between two accesses, the second
-       presented in the first cycle after it.
+     - An index-table write and an index-table read meet ``rst_n`` alone,
+       ``reg_rst_n`` alone and both, landing at each cycle from the
+       presentation of the access to past its response. Each is followed by
+       a read-back and by a check that no access nobody issued wrote the
+       sentinel words. Each reset also falls between two accesses, the
+       second presented in the first cycle after it.
 
 Accesses after a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -238,13 +243,13 @@ The numbers are those of the design review.
      - ``workload`` (first played interval of each E1 equals the first
        received, every played word checked), ``random``
    * - first round 2, commit and advance in one cycle
-     - ``slips`` (21 offsets of a commit against a word-31 request; the
-       three intervals played after each show the count)
+     - ``slips`` (21 offsets of a commit against a word-31 request, with
+       three intervals played after each to show the count)
    * - first round 3, handshake across resets
      - ``reset_transfer``, ``reset_alone``
    * - first round 4, BIST entry and exit
      - ``bist`` (see the limits below)
-   * - first round 5, clock slew; first round 6, size
+   * - first round 5 (clock slew) and 6 (size)
      - not shown by the testbench (sign-off clock checks and the trial
        synthesis)
    * - first round 10, counters on ``clk``
@@ -350,6 +355,14 @@ in both simulators. The sign-off bench and coverage checks, run with these
 ten runs on the same RTL, passed, with 4.6 s of simulation, 98.7% of the
 RTL's lines and 97.5% of its branches.
 
+The sign-off mutant check could not start on this RTL. Its first pass, with
+no mutant on and the RTL as the check's own synthesis front end reads it,
+failed in eight of the ten runs. There the ``REF_k`` registers read back
+zero (``config``, register 0x0034 expected ec000a00, seen 0), so no group
+matched its reference. Only ``workload`` and ``reset_transfer``, which do
+not depend on the references, passed. The two simulators read the same RTL
+correctly.
+
 On the RTL before 68aafdb, ``outbound`` failed in each of its three
 overruns: the word held at the strobe was followed by one more word of the
 old packet before the closing word (at edge 8142, word 11 of E1 0, data
@@ -357,8 +370,7 @@ old packet before the closing word (at edge 8142, word 11 of E1 0, data
 
 Each check of the bench was seen to fail once, by a copy of the bench with
 one expectation made wrong, run in the four-state simulator on the RTL at
-9c18944:
-the outbound word, outbound stability, playout latency, the played word,
+9c18944. The checks so shown are the outbound word, outbound stability, playout latency, the played word,
 the idle word, outputs low in reset, the AXI4-Lite response, a register
 read, a counter, an inbound result, BIST read data, BIST read data held,
 the watchdog, the loopback rebuild, the slip and lost counts, the read-back
