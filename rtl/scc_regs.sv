@@ -190,8 +190,14 @@ module scc_regs (
           if (write_index == 10'd5) begin
             cfg_idle_word[32 + 8*b +: 8] <= wdata_pin[8*b +: 8];
           end
-          if (write_index[9:3] == 7'd1) begin
-            cfg_ref[32*write_index[2:0] + 8*b +: 8] <= wdata_pin[8*b +: 8];
+        end
+      end
+      // constant slices only: the synthesis front end lost these writes when the slice
+      // was selected by write_index
+      for (int k = 0; k < 8; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (write_index == 10'(8 + k) && wstrb_pin[b]) begin
+            cfg_ref[32*k + 8*b +: 8] <= wdata_pin[8*b +: 8];
           end
         end
       end
