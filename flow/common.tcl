@@ -216,6 +216,17 @@ proc clock_upper_nets {} {
     return $upper
 }
 
+# clock nets above the leaves keep to the layers of the grade's clock rule
+proc set_clock_layers {} {
+    set handle [open $::clock_rule_file]
+    set found [regexp {set_routing_layers -clock (\S+)} [read $handle] -> ::clock_layers]
+    close $handle
+    if {!$found} {
+        fail "$::clock_rule_file names no clock layers"
+    }
+    set_routing_layers -clock $::clock_layers
+}
+
 # the clock rule on every net above the leaves, again after each change to the tree
 proc assign_clock_rule {} {
     set upper [clock_upper_nets]

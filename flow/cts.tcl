@@ -24,6 +24,10 @@ foreach inst [all_macros] {
     }
 }
 
+# a buffer at every switching port; scan_en, held in the modes, has its tree from placement
+buffer_ports -inputs -outputs
+detailed_placement
+
 # double width and spacing above the leaves, on Metal4 and Metal5 only
 source $clock_rule_file
 
@@ -153,7 +157,7 @@ estimate_parasitics -placement
 report_corner_slacks tree
 
 # repair at both corners: setup at slow, hold at slow and fast
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_corner_stage final
 read_tree_constraints
+set_routing_layers -signal $routing_layers
+set_clock_layers
+set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # sign-off's parasitics serve only if they were extracted from this very layout
@@ -13,28 +16,27 @@ foreach {corner name} $eco_parasitics {
         lappend signoff_spefs $corner $spef
     }
 }
+# the flow's own extraction is nominal, under sign-off's slow corner, so slews keep a margin then
 if {[llength $signoff_spefs] == [llength $eco_parasitics]} {
     foreach {corner spef} $signoff_spefs {
         read_spef -corner $corner $spef
     }
+    set eco_slew_margin 0
     puts "eco: parasitics from sign-off"
 } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file join $out_dir eco.spef]
     write_spef $spef
     read_spef $spef
+    set eco_slew_margin $slew_margin
     puts "eco: parasitics from the flow's own extraction"
 }
 report_corner_slacks eco
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
-set slew_misses [sta::max_slew_violation_count]
-set load_misses [expr {[sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "eco: $setup_misses setup, $hold_misses hold, $slew_misses slew and $load_misses load or fanout misses, [expr {[llength $eco_buffer_pins] / 2}] pins named"
-if {$setup_misses + $hold_misses + $slew_misses + $load_misses == 0 && [llength $eco_buffer_pins] == 0} {
-    puts "eco: nothing to fix, the final files stay as they are"
-    exit 0
-}
+puts "eco: $setup_misses setup, $hold_misses hold, [sta::max_slew_violation_count] slew,\
+    [sta::max_capacitance_violation_count] load and [sta::max_fanout_violation_count] fanout misses,\
+    [expr {[llength $eco_buffer_pins] / 2}] pins named"
 
 # cells and their nets before the edits
 remove_fillers
@@ -42,17 +44,22 @@ set before {}
 foreach inst [$block getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
             lappend nets [[$iterm getNet] getName]
         }
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
+# timing repairs only where their kind of miss is left
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $eco_slew_margin
+if {$setup_misses > 0} {
+    repair_timing -setup -setup_margin 0
+}
+if {$hold_misses > 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 foreach {pin cell} $eco_buffer_pins {
     insert_buffer -buffer_cell $cell -load_pins [list $pin]
 }
@@ -69,7 +76,7 @@ foreach inst [$block getInsts] {
     }
     dict unset before $name
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
             dict set touched [[$iterm getNet] getName] 1
         }
     }
@@ -79,16 +86,21 @@ dict for {name entry} $before {
         dict set touched $net 1
     }
 }
-set rerouted 0
+if {[dict size $touched] == 0} {
+    puts "eco: nothing to fix, the final files stay as they are"
+    exit 0
+}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
     }
 }
-puts "eco: [dict size $before] cells removed, $rerouted nets routed again"
+puts "eco: [dict size $before] cells removed, [dict size $touched] nets routed again"
 assign_clock_rule
+foreach hook $route_hooks {
+    source $hook
+}
 global_route -end_incremental
 detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
 

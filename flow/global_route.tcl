@@ -6,14 +6,11 @@ set_dont_use $dont_use
 
 # signals on Metal2 to Metal5; clock nets above the leaves on the rule's layers
 set_routing_layers -signal $routing_layers
-set handle [open $clock_rule_file]
-foreach line [split [read $handle] \n] {
-    if {[string match "set_routing_layers *" $line]} {
-        eval $line
-    }
-}
-close $handle
+set_clock_layers
 assign_clock_rule
+foreach hook $route_hooks {
+    source $hook
+}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -23,11 +20,14 @@ report_corner_slacks global
 
 # repair on the routed estimates, then the routes of what moved
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 assign_clock_rule
+foreach hook $route_hooks {
+    source $hook
+}
 global_route -end_incremental -congestion_report_file [file join $out_dir global_route_repaired.rpt]
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -122,9 +122,17 @@ set clock_balance_buffer sg13g2_buf_8
 set macro_clock_lead 0.3
 set macro_clock_tolerance 0.08
 
-# timing repair after the tree
+# timing repair after the tree; the slew margin covers what routed wires add to estimates
 set setup_margin 0.05
 set hold_margin 0.1
+set slew_margin 10
+
+# global route: nets above the leaves whose pins share a gcell get no Metal4 or Metal5 guide,
+# so a router that can hold named nets to layers does so in a hook of its own
+set route_hooks {}
+if {[info exists ::env(FLOW_ROUTE_HOOKS)]} {
+    set route_hooks $::env(FLOW_ROUTE_HOOKS)
+}
 
 # antenna repair after global route
 set antenna_cell sg13g2_antennanp
