@@ -93,6 +93,9 @@ $(OUT)/eco.inputs: $(OUT)/8_finish.odb FORCE
 $(OUT)/gds.inputs: $(OUT)/eco.done FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
 
+$(OUT)/layout_picture.inputs: $(OUT)/eco.done FORCE
+	$(call stage_inputs,flow/settings.tcl flow/layout_picture.tcl $(OUT)/final.def)
+
 $(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
 	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $<)
 
@@ -164,6 +167,15 @@ doc/figures/placed.png: $(OUT)/picture.inputs
 	@test -s $@
 
 picture: doc/figures/placed.png
+
+# picture of the routed layout
+doc/figures/layout.png: $(OUT)/layout_picture.inputs
+	@mkdir -p $(@D) $(LOGS)
+	PICTURE_DEF=$(OUT)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		timeout 300 $(OPENROAD) -gui -no_splash flow/layout_picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
+	@test -s $@
+
+layout-picture: doc/figures/layout.png
 
 check-floorplan: $(OUT)/4_place.def
 	@mkdir -p $(LOGS)
