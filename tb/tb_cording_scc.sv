@@ -1891,6 +1891,55 @@ module tb_cording_scc;
     expect_equal("held read", seen, reg_value(IDLE_LO));
   endtask
 
+  function automatic bit mapped(logic [15:0] addr);
+    logic [15:0] a;
+    a = {addr[15:2], 2'b00};
+    return a <= IDLE_HI || (a >= REF_BASE && a <= LOST) || (a >= IDX_NEAR && a < IDX_FAR + 16'h1000);
+  endfunction
+
+  // writes and reads one address bit away from each register
+  task automatic alias_accesses();
+    logic [15:0] registers [$];
+    logic [15:0] words [$];
+    registers = '{CTRL, ID, E1_ENABLE_LO, E1_ENABLE_HI, IDLE_LO, IDLE_HI, TX_PACKETS, RX_PACKETS, RX_DROPS,
+                  SLIP_DELETE, SLIP_REPEAT, OVERRUN, SHORT, LOST};
+    for (int k = 0; k < 8; k++)
+      registers.push_back(REF_BASE + 16'(4 * k));
+    foreach (registers[i])
+      if (registers[i] != ID && registers[i] < TX_PACKETS)
+        axil_write(registers[i], 32'(rand64()));
+    for (int b = 2; b < 16; b++) begin
+      int written;
+      written = 0;
+      foreach (registers[i]) begin
+        logic [15:0] a;
+        a = registers[i] ^ (16'h1 << b);
+        if (!mapped(a)) begin
+          axil_write(a, ~reg_value(registers[i]), 4'hF, 0);
+          check_reg(a);
+          written++;
+        end
+      end
+      if (written > 0)
+        foreach (registers[i])
+          check_reg(registers[i]);
+    end
+    // index words, into unmapped 0x3000 to 0xFFFF
+    words = '{IDX_NEAR + 16'h8, IDX_NEAR + 16'hFBC, IDX_FAR + 16'h7D4, IDX_FAR + 16'hFF8};
+    foreach (words[i])
+      for (int b = 12; b < 16; b++) begin
+        logic [15:0] a;
+        a = words[i] ^ (16'h1 << b);
+        if (!mapped(a)) begin
+          axil_write(a, ~reg_value(words[i]), 4'hF, 0);
+          check_reg(a);
+        end
+      end
+    foreach (words[i])
+      check_reg(words[i]);
+    axil_write(CTRL, 32'h0);
+  endtask
+
   task automatic test_config();
     logic [15:0] addresses [$];
     logic [31:0] data;
@@ -1961,6 +2010,8 @@ module tb_cording_scc;
         check_reg(base + 16'h4);
       end
     end
+
+    alias_accesses();
 
     // access order
     write_and_read(IDLE_HI, 32'h1357_9BDF);
