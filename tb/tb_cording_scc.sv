@@ -2238,6 +2238,26 @@ module tb_cording_scc;
     bist_idle();
     cycles(8);
 
+    // writes to every macro after a read, 0 to 3 cycles behind it
+    for (int sel = 0; sel < 10; sel++)
+      for (int gap = 0; gap < 4; gap++) begin
+        int          addr;
+        logic [63:0] word;
+        addr = below(bist_depth(sel));
+        word = rand64();
+        bist_write(sel, addr, word);
+        bist_read(sel, addr);
+        if (gap > 0) begin
+          bist_idle();
+          cycles(gap - 1);
+        end
+        bist_write(sel, addr, ~word);
+        for (int other = 1; other < 10; other++)
+          bist_write((sel + other) % 10, below(bist_depth((sel + other) % 10)), rand64());
+        bist_idle();
+        cycles(8);
+      end
+
     // functional ports during bist
     for (int h = 0; h < 2; h++)
       for (int f = 0; f < 8; f++)
