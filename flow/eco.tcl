@@ -16,7 +16,7 @@ foreach {corner name} $eco_parasitics {
         lappend signoff_spefs $corner $spef
     }
 }
-# the flow's own extraction is nominal, under sign-off's slow corner, so slews keep a margin then
+# the flow's own extraction is nominal, under sign-off's slow corner, so slews keep a margin there
 if {[llength $signoff_spefs] == [llength $eco_parasitics]} {
     foreach {corner spef} $signoff_spefs {
         read_spef -corner $corner $spef
@@ -28,7 +28,7 @@ if {[llength $signoff_spefs] == [llength $eco_parasitics]} {
     set spef [file join $out_dir eco.spef]
     write_spef $spef
     read_spef $spef
-    set eco_slew_margin $slew_margin
+    set eco_slew_margin $eco_extraction_slew_margin
     puts "eco: parasitics from the flow's own extraction"
 }
 report_corner_slacks eco

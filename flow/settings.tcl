@@ -141,7 +141,9 @@ set antenna_margin 10
 # detailed route and fill; decap cells break M1.b, so the rows take fill cells alone
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO round on the routed design; sign-off writes its parasitics by corner name
+# ECO round on the routed design; sign-off writes its parasitics by corner name, and its
+# slow corner takes 1.12 times the capacitance of the flow's own nominal extraction
 set eco_parasitics {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set eco_extraction_slew_margin 15
 set eco_hold_margin 0.05
 set eco_buffer_pins {}
