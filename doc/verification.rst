@@ -84,6 +84,9 @@ Checks made in every run
        ``reg_rst_n`` likewise.
    * - unknown outputs
      - the three control outputs above are never unknown after reset
+   * - BIST read data
+     - each BIST read returns the bits written to its word so far, and while
+       ``mbist_en`` is high ``mbist_rdata`` changes only when a read returns
    * - AXI4-Lite
      - every response is OKAY, ``awready`` and ``wready`` come together, no
        response comes before its request is accepted, and each access
@@ -160,7 +163,12 @@ them run under sign-off, each with ``+period_ns=11.625`` added.
      - Every register is read at its reset value. Each read-write register
        is written with random byte strobes, read-only and unmapped addresses
        are written and read, and address bits 1:0 are set. Index words 0, 1,
-       250, 503 and 511 of both tables are written with strobes. A write and
+       250, 503 and 511 of both tables are written with strobes. Each
+       register's address is then taken with one bit of 2 to 15 inverted,
+       wherever that lands in unmapped space, and the alias is written with
+       the complement of the register and read as zero; every register is
+       read back after each bit. Four index words are written likewise
+       through aliases at 0x3000 and above, and read back. A write and
        a read are presented together, and responses are held. Then, in
        loopback traffic, ``tx_enable`` is cleared during a drain,
        ``rx_enable`` between packets and ``E1_ENABLE`` bits during a drain.
@@ -172,7 +180,10 @@ them run under sign-off, each with ``+period_ns=11.625`` added.
        is read through it. The first, last and two other words of all ten
        macros are written with full and partial masks and read. Accesses in
        consecutive cycles cross every change of ``mbist_sel``, and selects 10
-       to 15 reach nothing. Receive words, strobes, playout requests,
+       to 15 reach nothing. A read of each macro is followed, 0 to 3 cycles
+       behind it, by a write of the complement to the same word and writes
+       to the other nine macros; the read returns the old word and
+       ``mbist_rdata`` holds it until the next read. Receive words, strobes, playout requests,
        inbound words and an index-table write presented during BIST are not
        taken, and the write completes after the exit. The tables are then
        written again and five intervals run in loopback.
@@ -274,13 +285,12 @@ The numbers are those of the design review.
 Results
 -------
 
-The runs below were made on the RTL at commit 68aafdb (``COMPACT_GROUPS``
-of 64), with the kit's SRAM model and the kit's cell model of
-``sg13g2_slgcp_1``. Cycles count ``clk`` edges to the end of the run. CPU
-time is that of the two-state simulator alone (one thread, C++ at -O1), and
-the last column is the wall time of the same run in the four-state
-simulator. The two simulators draw the same stimulus and gave the same
-trace in every run.
+The runs below were made by the sign-off bench, coverage and mutant checks,
+run together on the testbench at commit 0b334e9 and the RTL of d06d2cc
+(``COMPACT_GROUPS`` of 64), with the kit's SRAM model and the kit's cell
+model of ``sg13g2_slgcp_1``. Cycles are the ``clk`` edges that sign-off
+counts to the end of a run. CPU time is that of the two-state simulator
+(one thread, C++ at -O1), taken while the three checks ran side by side.
 
 .. list-table::
    :header-rows: 1
@@ -288,94 +298,175 @@ trace in every run.
    * - Run
      - Cycles
      - CPU (s)
-     - Four-state (s)
      - Result
    * - ``workload``
-     - 516,129
-     - 5.1
-     - 5.9
+     - 519,120
+     - 5.55
      - pass
    * - ``random +seed=1``
-     - 16,860
-     - 0.25
-     - 1.0
+     - 16,890
+     - 0.18
      - pass
    * - ``random +seed=2``
-     - 17,204
-     - 0.30
-     - 1.1
+     - 17,242
+     - 0.19
      - pass
    * - ``outbound``
-     - 12,817
-     - 0.17
-     - 0.9
+     - 12,838
+     - 0.15
      - pass
    * - ``inbound_errors``
-     - 4,473
-     - 0.06
-     - 0.4
+     - 4,472
+     - 0.05
      - pass
    * - ``slips``
-     - 15,225
-     - 0.19
-     - 1.0
+     - 15,202
+     - 0.13
      - pass
    * - ``config``
-     - 26,666
-     - 0.35
-     - 1.6
+     - 33,934
+     - 0.37
      - pass
    * - ``bist``
-     - 6,365
+     - 7,424
      - 0.08
-     - 0.6
      - pass
    * - ``reset_alone``
-     - 12,989
-     - 0.21
-     - 1.0
+     - 13,002
+     - 0.15
      - pass
    * - ``reset_transfer``
-     - 16,688
-     - 0.11
-     - 0.9
+     - 16,724
+     - 0.20
      - pass
 
-The ten runs take 6.8 s of CPU together. The ``workload`` run printed
-``FIGURE drain_cycles 2849`` and ``FIGURE playout_cycles 5``, against limits
-of 3,440 and 5. Five of its six drains ended 2,849 cycles after their strobe
-and the last one 2,806. Its set-up over AXI4-Lite took 32,365 cycles of the
-first interval, and its counters ended at 379 packets sent (the marker and
-six drains of 63) and 378 committed, with every other counter at zero. In
-the ``slips`` run, 1 of the 21 commit and advance pairs took the commit
-first and 20 the advance first.
+The ten runs take 7.0 s of CPU together, and 5.6 s when the bench check
+runs alone on the same commit. The alias accesses added 7,286 cycles to
+``config`` and the BIST writes behind a read 1,090 to ``bist``.
 
-Each run also gave the same result from a random start and from all ones,
-in both simulators. The sign-off bench and coverage checks, run with these
-ten runs on the same RTL, passed, with 4.6 s of simulation, 98.7% of the
-RTL's lines and 97.5% of its branches.
+The ``workload`` run printed ``FIGURE drain_cycles 2849`` and ``FIGURE
+playout_cycles 5``, against limits of 3,440 and 5. Five of its six drains
+ended 2,849 cycles after their strobe and the last one 2,806. Its set-up
+over AXI4-Lite took 32,365 cycles of the first interval, and its counters
+ended at 379 packets sent (the marker and six drains of 63) and 378
+committed, with every other counter at zero. In the ``slips`` run, 1 of the
+21 commit and advance pairs took the commit first and 20 the advance first.
 
-The sign-off mutant check could not start on this RTL. Its first pass, with
-no mutant on and the RTL as the check's own synthesis front end reads it,
-failed in eight of the ten runs. There the ``REF_k`` registers read back
-zero (``config``, register 0x0034 expected ec000a00, seen 0), so no group
-matched its reference. Only ``workload`` and ``reset_transfer``, which do
-not depend on the references, passed. The two simulators read the same RTL
-correctly.
+The same sign-off run reached 98.7% of the RTL's lines (982 of 995) and
+97.5% of its branches (430 of 441).
+
+Mutant check
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant check
+     - Caught, all modules
+     - Caught, control logic
+     - Survivors
+   * - bench at d06d2cc
+     - 28 of 30
+     - 20 of 20
+     - 2
+   * - bench at 0b334e9, alone
+     - 29 of 30
+     - 20 of 20
+     - 1
+   * - bench at 0b334e9, with bench and coverage
+     - 29 of 30
+     - 20 of 20
+     - 1
+
+In each, one more mutant of the draw was proved to change no output and was
+replaced. The mutant check took 144 s alone and 211 s beside the other two
+checks, whose run took 212 s of wall time in all. The bars are 26 of 30 and
+14 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Answer
+   * - ``rtl/scc_regs.sv:199``
+     - ``write_index[6]`` stuck at 0 in ``write_index == 8 + k``, so a write
+       to an address 0x100 away from ``REF_k`` reaches it
+     - caught by ``config`` since 944546e: after the aliases of address
+       bit 8 (0x0100 to 0x013C) were written, ``REF_0`` read back
+       2647be7d where d947be7d was held (edge 4891)
+   * - ``rtl/scc_sram_2048x64.sv:91``
+     - ``u_jtb_q0.bist_mem_read`` stuck at 1
+     - not caught, and no output shows it; see below
+
+With the kit's macro model, a read enable held high during a BIST write
+makes the macro's data output take the written word (a write-through
+read), and does nothing while the macro is not enabled. No output shows
+that word. Besides the ten runs, a copy of ``bist`` was run with and
+without the mutant, at seeds 1 to 4: 20,000 cycles of BIST accesses with
+select, enables, mask and data at random and addresses 0 to 3, then 60
+entries and exits of BIST inside ``rst_n`` with the random accesses going
+on throughout and 40 random playout requests after each exit. Every output
+of the mutant equalled the design's at every edge of all four runs. The
+check's proof of the mutant did not finish within its limit. The writes
+behind a read in ``bist`` stay: they hold the design to the interface's
+rule for ``mbist_rdata`` at four distances, which no run did before.
+
+Earlier commits
+~~~~~~~~~~~~~~~
+
+On the RTL at 68aafdb, the ten runs passed in both the two-state and the
+four-state simulator, which drew the same stimulus and gave the same trace
+in every run, from a random start and from all ones. The sign-off mutant
+check could not start on that RTL. Its first pass, with no mutant on and
+the RTL as the check's own synthesis front end reads it, failed in eight of
+the ten runs. There the ``REF_k`` registers read back zero (``config``,
+register 0x0034 expected ec000a00, seen 0), so no group matched its
+reference. Only ``workload`` and ``reset_transfer``, which do not depend on
+the references, passed. d06d2cc removed the cause.
 
 On the RTL before 68aafdb, ``outbound`` failed in each of its three
 overruns: the word held at the strobe was followed by one more word of the
 old packet before the closing word (at edge 8142, word 11 of E1 0, data
 8c4a68e24b9d46e5, where the closing word was expected).
 
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
 Each check of the bench was seen to fail once, by a copy of the bench with
 one expectation made wrong, run in the four-state simulator on the RTL at
-9c18944. The checks so shown are the outbound word, outbound stability, playout latency, the played word,
-the idle word, outputs low in reset, the AXI4-Lite response, a register
-read, a counter, an inbound result, BIST read data, BIST read data held,
-the watchdog, the loopback rebuild, the slip and lost counts, the read-back
-after a reset in an access, the drain limit and the first played interval.
-Each of those runs ended in ``BENCH FAIL`` on its first check.
+9c18944. The checks so shown are the outbound word, outbound stability,
+playout latency, the played word, the idle word, outputs low in reset, the
+AXI4-Lite response, a register read, a counter, an inbound result, BIST
+read data, BIST read data held, the watchdog, the loopback rebuild, the slip
+and lost counts, the read-back after a reset in an access, the drain limit
+and the first played interval. Each of those runs ended in ``BENCH FAIL``
+on its first check.
+
+The checks added at 944546e and 0b334e9 were shown the same way in the
+two-state simulator on the RTL at d06d2cc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Wrong expectation
+     - First failure
+   * - alias read
+     - the alias reads as its register
+     - ``config``, edge 2301
+   * - register after alias writes
+     - the alias write reaches its register
+     - ``config``, edge 2351, register 0010
+   * - index word after alias writes
+     - the alias write reaches its index word
+     - ``config``, edge 8429, register 1008
+   * - BIST read with a write behind it
+     - the read returns the word written after it
+     - ``bist``, edge 233
+   * - BIST word held after those writes
+     - the held word becomes the one written
+     - ``bist``, edge 245
 
 Limits of the bench
 -------------------
@@ -392,4 +483,6 @@ Limits of the bench
 - Overruns are run with ``tready`` held low only.
 - The counters are compared at the end of each run, not while they change,
   and no run reaches their wrap.
+- A BIST write that also reads its macro cannot be told at the ports from
+  one that does not (the survivor above).
 - Scan is not exercised.
