@@ -75,12 +75,12 @@ foreach port $clock_ports {
 detailed_placement
 
 # each macro is tapped higher up its tree by a buffer of its own, until it runs about
-# macro_clock_lead ahead of the registers; its read into the capture register and the hold
-# of its inputs both gain, and the lead stays inside the skew budget
+# macro_clock_advance ahead of the registers; its read into the capture register and the hold
+# of its inputs both gain, and the advance stays inside the skew budget
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
-set macro_target [expr {$register_mean - $macro_clock_lead}]
+set macro_target [expr {$register_mean - $macro_clock_advance}]
 foreach inst [all_macros] {
     set name [$inst getName]
     set leaf [[$inst findITerm A_CLK] getNet]
