@@ -6,3 +6,7 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 005,compact-64,80cf26b,placement,0.861,0.000,-0.645,not run,not routed,974498,51.0,50178
 006,reference-placement,e7fd1d5,placement,0.520,0.000,-0.631,103,not routed,1045811,51.0,56703
 007,current-rtl,b9e0be4,placement,0.892,0.000,-0.646,138,not routed,1055300,51.1,56689
+008,first-route,7debbb7,routed,1.125,0.000,0.046,51,0,1068398,52.1,57082
+009,port-buffers,a7f6b61,routed,1.116,0.000,0.038,47,0,1066216,52.1,57055
+010,clock-net-layers,a7f6b61,routed,1.115,0.000,0.027,42,0,1062278,52.0,56682
+011,eco-margin,aa166ce,routed,1.116,0.000,0.038,47,0,1066228,52.1,57055
