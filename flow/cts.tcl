@@ -12,12 +12,15 @@ set_dont_use $dont_use
 foreach inst [all_macros] {
     set name [$inst getName]
     foreach corner {slow fast} {
-        with_output_to_variable text {
-            report_dcalc -from $name/A_CLK -to "$name/A_DOUT\[0\]" -corner $corner
+        set text ""
+        catch {
+            with_output_to_variable text {
+                report_dcalc -from $name/A_CLK -to "$name/A_DOUT\[0\]" -corner $corner
+            }
         }
         if {![regexp {Library: (\S+)} $text -> library] || ![regexp {V = (\S+) T = (\S+)} $text -> volts celsius] ||
             ![regexp {Delay = (\S+)} $text -> delay]} {
-            fail "no $corner timing view for macro $name"
+            fail "macro $name has no timing view at the $corner corner, or lacks one at another"
         }
         puts [format "macro view: %-18s %-5s %-48s %s V %6s C, A_CLK to A_DOUT %s ns" \
             $name $corner $library $volts $celsius $delay]
