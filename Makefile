@@ -48,6 +48,7 @@ export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
+.PHONY: ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff clean FORCE \
 	cts global route finish eco gds final layout-picture
@@ -231,13 +232,21 @@ equivalence: EQ_DIR = $(OUT)/equivalence
 equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
+# the checks of a landing, in order; each must pass
+CI_STEPS := bench place check-floorplan check-floorplan-selftest flow-selftest checks-selftest early equivalence
+
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-selftest flow-selftest
-	$(MAKE) early
-	$(MAKE) equivalence
+	@for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		$(MAKE) --no-print-directory ci-$$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
+	$(MAKE) --no-print-directory $*
 
 signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
