@@ -43,6 +43,7 @@ module scc_pack #(
   state_t                state;
   logic                  marker_pending;
   logic                  close_pending;
+  logic                  packet_open;
   logic                  short_current;
   logic [1:0]            tail_groups;
   logic [63:0]           carry;
@@ -273,7 +274,6 @@ module scc_pack #(
   logic        out_short;
   logic        load_output;
   logic        load_skid;
-  logic        packet_open;
 
   assign space = !skid_valid;
   assign load_output = !m_axis_tvalid || m_axis_tready;
