@@ -48,7 +48,7 @@ export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff clean FORCE \
 	cts global route finish eco gds final layout-picture
@@ -251,6 +251,10 @@ ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-chec
 signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
+
+# protocol models of the sequence window and jitter slots, outside CI
+model:
+	MODEL_OUT=$(CURDIR)/build/model bash model/run.sh
 
 clean:
 	rm -rf $(OUT) build/signoff_ci build/signoff_early
