@@ -89,4 +89,11 @@ Metal3, mostly on nets whose pins lie a few microns apart, so that the
 global route gives them no Metal4 or Metal5 guide, and 53 tapers of 0.2 um
 near buffer pins. Run 010 takes this up.
 
+The stages' own checks were each seen to fail on a bad input. With the
+technology LEF left out of the GDS merge, the DEF's routes held 584,515 vias
+and the GDS 96,916 via instances, and the merge stopped. With the macros'
+fast views left out of the fast corner, the tree stage stopped with
+``FLOW-FAIL: macro u_idx_far.u_sram has no timing view at the slow corner,
+or lacks one at another`` (flow commit 0daf808).
+
 Not run: the full sign-off, DRC and LVS on the GDS, power and IR drop.

@@ -88,5 +88,41 @@ writes nothing.
      - 6,014 and 487,599
      - 6,023 and 489,891
 
-The clock-net check still finds 328 pieces of wire off the clock rule
-(run 010).
+Full sign-off
+-------------
+
+The whole sign-off (``signoff run signoff/cording_scc.toml --out
+build/signoff/cording_scc``, 71 minutes) read this layout:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 902 s
+           fail pending/*: nothing fails under the pending row cording_scc:routing: remove the row
+   FAIL  lvs          12 of 13 items passed, 1327 s
+           fail pending/*: nothing fails under the pending row cording_scc:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 4217 s
+           fail pending/*: nothing fails under the pending row cording_scc:drc: remove the row
+           note: density was not checked
+   figures: bench_drain_cycles=2849 bench_playout_cycles=5 synth_cells=38595 die_area_um2=8.5584e+06 core_area_um2=8.4272e+06 cell_area_um2=1.0662e+06 wire_length_um=6.0228e+06 power_mw=27.219 period_ns=11.625 setup_slack_ns=1.1157 hold_slack_ns=0.038065 timed_endpoints=89424 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL cording_scc (not signed off): 7 passed; failed: equiv, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; open: gatesim, rtl, structure, record; not applicable: frozen, rebuilt, levels, faults
+
+Every group listed as failed fails only on its pending row, which must now
+be removed: routing, antennas, DRC (with the macros as black boxes and
+density left out), LVS, the grid, IR drop (0.04 %), power (27.2 mW),
+slack, clocks and the electrical limits all passed. Sign-off's clock
+figures were a skew of 0.333 ns, a port skew of 0.106 ns, a latency of
+2.289 ns and a clock-pin slew of 104 ps at typical. Four items stay open,
+none of them the layout's: ``gatesim`` and ``rtl`` fail the outbound
+overrun test and 78 registers of ``u_pack``, because the netlist was
+synthesized before the RTL change to the overrun close, which did not yet
+pass synthesis; ``structure`` wants the lockup latches, the constant
+response outputs and the unread address inputs listed as allowed; and
+``record`` wants a recorded run.
+
+The project's own checks on this layout: ``check-clock-tree`` passed (0.534 ns
+of ``clk`` skew at slow), ``check-clock-slew`` passed (0.243 ns),
+``check-scan-shift`` and ``check-reset-x`` passed, ``check-no-topmetal2``
+passed, ``check-clock-nets`` failed with 328 pieces of wire off the clock
+rule (run 010), and ``check-grid-em`` failed on 63,172 current segments
+that lie inside the cells' own supply pins, where it finds no layout shape,
+with the worst ratio to the limit 0.055.
