@@ -77,9 +77,9 @@ foreach port $clock_ports {
 }
 detailed_placement
 
-# each macro is tapped higher up its tree by a buffer of its own, until it runs about
-# macro_clock_advance ahead of the registers; its read into the capture register and the hold
-# of its inputs both gain, and the advance stays inside the skew budget
+# each macro is tapped higher up its tree by a buffer of its own, at the net whose arrival
+# comes nearest to macro_clock_advance ahead of the registers; its read into the capture
+# register and the hold of its inputs both gain, and the advance stays inside the skew budget
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
@@ -117,12 +117,22 @@ foreach inst [all_macros] {
         $tap_input connect $cursor
         estimate_parasitics -placement
         set next [pin_arrival $name/A_CLK slow]
-        if {$next < $macro_target - $macro_clock_tolerance} {
+        if {abs($next - $macro_target) >= abs($arrival - $macro_target)} {
             $tap_input disconnect
             $tap_input connect $was
             break
         }
         set arrival $next
+    }
+
+    # a macro that came out a level too early gets stages behind its tap
+    set stages 0
+    while {$arrival < $macro_target - $macro_clock_tolerance && $stages < 3} {
+        insert_buffer -buffer_cell $macro_clock_buffer -net [[[$inst findITerm A_CLK] getNet] getName] \
+            -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+        estimate_parasitics -placement
+        set arrival [pin_arrival $name/A_CLK slow]
+        incr stages
     }
 
     # a leaf buffer left without loads goes
@@ -134,8 +144,8 @@ foreach inst [all_macros] {
         odb::dbNet_destroy $leaf
     }
     estimate_parasitics -placement
-    puts [format "macro clock: %-18s %.3f ns before, %.3f ns after, tapped from %s, registers at %.3f ns" \
-        $name $before [pin_arrival $name/A_CLK slow] [[$tap_input getNet] getName] $register_mean]
+    puts [format "macro clock: %-18s %.3f ns before, %.3f ns after, tapped from %s with %d stages behind, registers at %.3f ns" \
+        $name $before [pin_arrival $name/A_CLK slow] [[$tap_input getNet] getName] $stages $register_mean]
 }
 
 # reg_clk meets clk at the crossing registers: stages behind its root bring its mean arrival up to clk's
@@ -145,7 +155,7 @@ puts [format "clock means at slow: clk %.3f ns, reg_clk %.3f ns" $clk_mean $regi
 set register_root [[lindex [net_loads [[$block findBTerm reg_clk] getNet]] 0] getInst]
 set root_net [[$register_root findITerm X] getNet]
 set root_box [$register_root getBBox]
-while {$register_clock_mean < $clk_mean - $macro_clock_tolerance} {
+while {$register_clock_mean < $clk_mean - $clock_balance_tolerance} {
     insert_buffer -buffer_cell $clock_balance_buffer -net [$root_net getName] \
         -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
     estimate_parasitics -placement

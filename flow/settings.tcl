@@ -119,8 +119,9 @@ set clock_buffer_distance 600
 set clock_root_rows 2
 set macro_clock_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_8
-set macro_clock_advance 0.3
-set macro_clock_tolerance 0.08
+set macro_clock_advance 0.25
+set macro_clock_tolerance 0.05
+set clock_balance_tolerance 0.08
 
 # timing repair after the tree; the slew margin covers what routed wires add to estimates
 set setup_margin 0.05
