@@ -58,3 +58,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the reg_clk and clk parts of each scan chain"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep"]
+reason = "the inbound payload length follows from the bitmap, so tkeep is not checked"
