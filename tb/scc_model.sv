@@ -96,6 +96,7 @@ package scc_model_pkg;
     bit        two [E1S];
     int        ambiguity [E1S];
     int        choice [E1S];
+    int        commit_first [E1S];
     play_t     before_commit [E1S];
     play_t     before_w31 [E1S];
     longint    commit_edge [E1S];
@@ -165,6 +166,7 @@ package scc_model_pkg;
         two[e] = 0;
         ambiguity[e] = 0;
         choice[e] = 0;
+        commit_first[e] = 0;
         commit_edge[e] = -1000;
         w31_edge[e] = -1000;
         first_played_seq[e] = -1;
@@ -560,6 +562,7 @@ package scc_model_pkg;
       if (!two[e1] && at_edge - w31_edge[e1] <= RACE_CYCLES && commit_edge[e1] < w31_edge[e1]) begin
         play[e1][1] = w31_step(commit_step(before_w31[e1]));
         play[e1][0] = commit_step(play[e1][0]);
+        commit_first[e1] = 1;
         two[e1] = 1;
         ambiguity[e1]++;
       end else begin
@@ -705,6 +708,7 @@ package scc_model_pkg;
       if (!two[e1] && at_edge - commit_edge[e1] <= RACE_CYCLES && w31_edge[e1] < commit_edge[e1]) begin
         play[e1][1] = commit_step(w31_step(before_commit[e1]));
         play[e1][0] = w31_step(play[e1][0]);
+        commit_first[e1] = 0;
         two[e1] = 1;
         ambiguity[e1]++;
       end else begin

@@ -1725,6 +1725,7 @@ module tb_cording_scc;
 
   task automatic test_slips();
     int outcome [3];
+    int first_offset;
     watchdog_cycles = 80000;
     inbound_start(1, 6, 20, 40);
 
@@ -1755,7 +1756,7 @@ module tb_cording_scc;
 
     // commit against advance
     // each E1 at count 1 takes its packet at another offset from its word-31 request, and the
-    // three intervals played after it show the count
+    // three intervals played after it show the count; offsets 10 to 30 span the commit's cycle
     tick();
     for (int e = 20; e <= 40; e++) begin
       far_send(e, 0);
@@ -1774,7 +1775,7 @@ module tb_cording_scc;
       far_send(e, 2, first_groups(4));
       while (s_words < base + 3)
         tick();
-      tick(e - 20);
+      tick(e - 10);
       pl_push(0, e, 31);
       wait_mapper();
       far_wait();
@@ -1783,10 +1784,16 @@ module tb_cording_scc;
       for (int e = 20; e <= 40; e++)
         play(e);
     outcome = '{0, 0, 0};
-    for (int e = 20; e <= 40; e++)
-      outcome[model.two[e] ? 2 : model.choice[e]]++;
-    $display("commit and advance together: %0d resolved as commit first, %0d as advance first, %0d undecided",
-             outcome[0], outcome[1], outcome[2]);
+    first_offset = -1;
+    for (int e = 20; e <= 40; e++) begin
+      int order;
+      order = model.two[e] ? 2 : (model.choice[e] == model.commit_first[e] ? 0 : 1);
+      outcome[order]++;
+      if (order == 0 && first_offset < 0)
+        first_offset = e - 10;
+    end
+    $display("commit and advance together: %0d resolved as commit first, from offset %0d, %0d as advance first, %0d undecided",
+             outcome[0], first_offset, outcome[1], outcome[2]);
 
     tick(20);
     check_counters();
