@@ -1795,6 +1795,32 @@ module tb_cording_scc;
     $display("commit and advance together: %0d resolved as commit first, from offset %0d, %0d as advance first, %0d undecided",
              outcome[0], first_offset, outcome[1], outcome[2]);
 
+    // commit against advance at count 2
+    // either order leaves the count at 2; an advance that overwrote the commit of its cycle would leave 1
+    tick();
+    inbound_log.delete();
+    for (int e = 20; e <= 40; e++)
+      far_send(e, 3);
+    far_wait();
+    for (int e = 20; e <= 40; e++)
+      expect_inbound("committed");
+    for (int e = 20; e <= 40; e++) begin
+      longint base;
+      tick();
+      base = s_words;
+      far_send(e, 4, first_groups(4));
+      while (s_words < base + 3)
+        tick();
+      tick(e - 10);
+      pl_push(0, e, 31);
+      wait_mapper();
+      far_wait();
+      expect_inbound("committed");
+    end
+    for (int i = 0; i < 2; i++)
+      for (int e = 20; e <= 40; e++)
+        play(e);
+
     tick(20);
     check_counters();
   endtask
