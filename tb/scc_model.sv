@@ -9,6 +9,9 @@ package scc_model_pkg;
   // so a commit and a word-31 request of one E1 this close together may take effect in either order
   localparam int RACE_CYCLES = 48;
 
+  // a header of a full E1 taken this close after its word-31 request may see the count before or after the advance
+  localparam int HEADER_RACE_CYCLES = 5;
+
   typedef struct packed {
     logic [63:0] data;
     logic [7:0]  keep;
@@ -85,6 +88,10 @@ package scc_model_pkg;
     bit        in_user;
     bit [127:0] in_bitmap;
     bit [63:0] in_payload [$];
+    bit        in_race;
+    bit        race_open;
+    int        race_e1;
+    longint    race_edge;
     bit        expect_known [E1S];
     bit [7:0]  expect_seq [E1S];
 
@@ -180,6 +187,8 @@ package scc_model_pkg;
       old_pos = 0;
       cut_budget = 0;
       in_state = IN_DISCARD;
+      in_race = 0;
+      race_open = 0;
       slip_repeat_base = 0;
       tx_packets = 0;
       rx_packets = 0;
@@ -536,7 +545,8 @@ package scc_model_pkg;
       return p;
     endfunction
 
-    function void commit(int e1, longint at_edge);
+    // after_advance: the header saw the advance, so the commit follows it
+    function void commit(int e1, longint at_edge, bit after_advance = 0);
       bit [63:0] line [32];
       play_t     now;
 
@@ -559,7 +569,9 @@ package scc_model_pkg;
 
       // count, with either order near a word-31 request
       now = play[e1][0];
-      if (!two[e1] && at_edge - w31_edge[e1] <= RACE_CYCLES && commit_edge[e1] < w31_edge[e1]) begin
+      // a commit cannot come first when it would take the count past 4
+      if (!two[e1] && !after_advance && before_w31[e1].count < 4 && at_edge - w31_edge[e1] <= RACE_CYCLES
+          && commit_edge[e1] < w31_edge[e1]) begin
         play[e1][1] = w31_step(commit_step(before_w31[e1]));
         play[e1][0] = commit_step(play[e1][0]);
         commit_first[e1] = 1;
@@ -580,8 +592,8 @@ package scc_model_pkg;
       expect_known[e1] = 1;
     endfunction
 
-    // returns the fate of a packet ending here
-    function string rx_packet_word(beat_t beat, longint at_edge);
+    // returns the fate of a packet ending here; w31_e1 is the E1 of a word-31 request sampled at this edge
+    function string rx_packet_word(beat_t beat, longint at_edge, int w31_e1 = -1);
       string result;
       result = "";
       case (in_state)
@@ -604,7 +616,10 @@ package scc_model_pkg;
           in_count = int'(beat.data[15:8]);
           in_seq = int'(beat.data[31:16]);
           in_user = beat.user;
+          in_race = 0;
           dropped = 1;
+          if (race_open)
+            hazard($sformatf("header at edge %0d before the bench settled the race of E1 %0d", at_edge, race_e1));
           if (!rx_enable) begin
             rx_drops++;
             result = "dropped, rx_enable clear";
@@ -617,12 +632,21 @@ package scc_model_pkg;
           end else begin
             if (two[e1] && play[e1][0].count != play[e1][1].count && (play[e1][0].count == 4 || play[e1][1].count == 4))
               hazard($sformatf("E1 %0d header at edge %0d races a word-31 request at a full buffer", e1, at_edge));
-            if (play[e1][0].count == 4) begin
+            if (!two[e1] && play[e1][0].started && play[e1][0].count == 4 && w31_e1 == e1) begin
+              in_race = 1;
+              in_slot = play[e1][0].read;
+            end else if (!two[e1] && play[e1][0].count == 3 && before_w31[e1].started && before_w31[e1].count == 4
+                         && commit_edge[e1] < w31_edge[e1] && at_edge - w31_edge[e1] <= HEADER_RACE_CYCLES)
+              in_race = 1;
+            if (play[e1][0].count == 4 && !in_race) begin
               slip_delete++;
               result = "dropped, buffer full";
             end else begin
               dropped = 0;
-              in_slot = (play[e1][0].read + play[e1][0].count) % 4;
+              if (!(in_race && play[e1][0].count == 4))
+                in_slot = (play[e1][0].read + play[e1][0].count) % 4;
+              if (in_race && beat.last)
+                hazard($sformatf("E1 %0d one-word packet at edge %0d races a word-31 request", e1, at_edge));
               in_word = 1;
               in_bitmap = '0;
               in_payload.delete();
@@ -662,15 +686,34 @@ package scc_model_pkg;
             end else if (in_user) begin
               rx_drops++;
               result = "bad, tuser";
+            end else if (in_race) begin
+              race_open = 1;
+              race_e1 = in_e1;
+              race_edge = at_edge;
+              result = "committed or dropped, buffer full";
             end else begin
               commit(in_e1, at_edge);
               result = "committed";
             end
           end
+          if (in_race && result != "" && !race_open)
+            hazard($sformatf("E1 %0d bad packet at edge %0d races a word-31 request", in_e1, at_edge));
           in_word++;
         end
       endcase
       return result;
+    endfunction
+
+    // the outcome that the design's counters showed
+    function void settle_race(bit committed);
+      if (!race_open)
+        return;
+      race_open = 0;
+      in_race = 0;
+      if (committed)
+        commit(race_e1, race_edge, 1);
+      else
+        slip_delete++;
     endfunction
 
     // playout
@@ -687,6 +730,8 @@ package scc_model_pkg;
       answer_t answer;
       play_t   now;
 
+      if (race_open && e1 == race_e1)
+        hazard($sformatf("E1 %0d played at edge %0d before the bench settled its race", e1, at_edge));
       answer.e1 = e1;
       answer.two = 0;
       answer.ambiguity = 0;

@@ -389,6 +389,8 @@ module tb_cording_scc;
   beat_t      m_held_beat;
   int         playout_worst;
   longint     played_started;
+  logic [63:0] pl_seen_data;
+  longint     pl_seen_at;
   string      inbound_log [$];
   longint     last_s_edge;
   longint     m_words;
@@ -537,7 +539,9 @@ module tb_cording_scc;
       s_words++;
       if (!quiet && !finished) begin
         string result;
-        result = model.rx_packet_word(s_beat(), edge_no);
+        int    w31_e1;
+        w31_e1 = (tdm_pl_req === 1'b1 && tdm_pl_widx === 5'd31) ? int'(tdm_pl_e1) : -1;
+        result = model.rx_packet_word(s_beat(), edge_no, w31_e1);
         if (result != "")
           inbound_log.push_back(result);
         if (trace && result != "")
@@ -566,6 +570,8 @@ module tb_cording_scc;
             $display("edge %0d: playout answer %016h to the request at edge %0d", edge_no, tdm_pl_data, request.at_edge);
           if (latency > playout_worst)
             playout_worst = latency;
+          pl_seen_data = tdm_pl_data;
+          pl_seen_at = request.at_edge;
           checks++;
           if (latency != 5)
             fail($sformatf("playout answered %0d cycles after the request, expected 5", latency));
@@ -1821,8 +1827,88 @@ module tb_cording_scc;
       for (int e = 20; e <= 40; e++)
         play(e);
 
+    // freed slot taken at once
+    tick();
+    for (int e = 41; e <= 49; e++)
+      set_tables(e, 0, 1, 1);
+    for (int e = 41; e <= 49; e++) begin
+      far_send(e, 0);
+      far_send(e, 1);
+    end
+    far_wait();
+    for (int e = 41; e <= 49; e++)
+      play(e, 31, 31);
+    for (int e = 41; e <= 49; e++) begin
+      far_send(e, 2);
+      far_send(e, 3);
+    end
+    far_wait();
+    for (int i = 0; i < 36; i++)
+      expect_inbound("committed");
+    for (int k = 0; k <= 8; k++)
+      freed_slot(41 + k, k);
+
     tick(20);
     check_counters();
+  endtask
+
+  // count 4, next header k cycles after the word-31 request that frees the played slot; a header taken up to
+  // HEADER_RACE_CYCLES after the request may be committed or deleted, a later one must be committed
+  task automatic freed_slot(int e1, int k);
+    int          slot;
+    int          taken;
+    bit          kept;
+    logic [63:0] old_word;
+    logic [31:0] packets;
+    logic [31:0] deletions;
+    string       fate;
+    longint      base;
+
+    play(e1, 0, 30);
+    tick();
+    slot = model.play[e1][0].read;
+    old_word = model.jitter[e1][slot][31];
+    base = s_words;
+    pl_push(0, e1, 31);
+    if (k > 0)
+      tick(k);
+    far_send(e1, 4, first_groups(4));
+    while (s_words == base)
+      tick();
+    taken = int'(last_s_edge - model.w31_edge[e1]);
+    far_wait();
+
+    // outcome, from the counters
+    fate = (inbound_log.size() > 0) ? inbound_log.pop_front() : "nothing";
+    axil_read(RX_PACKETS, packets);
+    axil_read(SLIP_DELETE, deletions);
+    checks++;
+    kept = 1;
+    if (fate == "committed or dropped, buffer full") begin
+      kept = packets !== model.rx_packets;
+      if (!(packets === model.rx_packets + 1 && deletions === model.slip_delete) &&
+          !(packets === model.rx_packets && deletions === model.slip_delete + 1))
+        fail($sformatf("E1 %0d, header %0d cycles after word 31: neither committed nor a slip by deletion (packets %0d, deletions %0d, before it %0d and %0d)",
+                       e1, taken, packets, deletions, model.rx_packets, model.slip_delete));
+      model.settle_race(kept);
+    end else if (fate != "committed" || packets !== model.rx_packets || deletions !== model.slip_delete)
+      fail($sformatf("E1 %0d, header %0d cycles after word 31: expected committed (packets %0d, deletions %0d), seen '%s' with %0d and %0d",
+                     e1, taken, model.rx_packets, model.slip_delete, fate, packets, deletions));
+    fate = kept ? "committed" : "slip by deletion";
+    $display("freed slot: E1 %0d header presented %0d and taken %0d cycles after word 31, %s", e1, k, taken, fate);
+
+    // the word-31 response is the old interval's
+    checks++;
+    if (pl_seen_at != model.w31_edge[e1] || pl_seen_data !== old_word || (kept && model.jitter[e1][slot][31] === old_word))
+      fail($sformatf("E1 %0d word 31 at edge %0d: expected the old interval's %016h, not the new packet's %016h; seen %016h",
+                     e1, model.w31_edge[e1], old_word, model.jitter[e1][slot][31], pl_seen_data));
+
+    // the next four intervals in order
+    for (int i = 1; i <= 4; i++) begin
+      expect_equal($sformatf("E1 %0d sequence of interval %0d after the freed slot", e1, i),
+                   64'(model.slot_seq[e1][model.play[e1][0].read]), 64'((i == 4 && !kept) ? 3 : i));
+      play(e1);
+    end
   endtask
 
   // configuration
