@@ -156,8 +156,14 @@ them run under sign-off, each with ``+period_ns=11.625`` added.
      - Packets are committed early and word 31 is requested late, then the
        interval is repeated at count 1. Five packets come back to back into
        an empty buffer, and the fifth is a slip by deletion. A commit and a
-       word-31 request of one E1 are brought together at 21 offsets, and
-       three intervals are played after each.
+       word-31 request of one E1 are brought together at 21 offsets, the
+       request 10 to 30 cycles after the packet's third word, and three
+       intervals are played after each. The same 21 offsets are run again
+       with the E1 at count 2, and two intervals are played after each.
+       Nine E1s at count 4 then take their next header 0 to 8 cycles after
+       the word-31 request that frees the played slot. Each checks the
+       word-31 response, the packet's fate by ``RX_PACKETS`` and
+       ``SLIP_DELETE``, and the next four intervals, every word.
    * - ``config``
      - ``+test=config``
      - Every register is read at its reset value. Each read-write register
@@ -223,7 +229,15 @@ The bench takes these readings and holds the design to them:
   packet's frame lines are written after its index load. A commit and a
   word-31 request of one E1 within 48 cycles of each other may take effect
   in either order. The model follows both orders until the played words
-  show which one the design took, and any other outcome fails.
+  show which one the design took, and any other outcome fails. A commit
+  never comes before an advance from count 4, since the count cannot pass 4.
+- A header of a full E1 taken 0 to 5 cycles after that E1's word-31
+  request, which advances the read slot, may find the count before or after
+  the advance: the packet is either committed into the freed slot or
+  dropped as a slip by deletion. The bench reads ``RX_PACKETS`` and
+  ``SLIP_DELETE`` to learn which, and fails on any other result. From
+  6 cycles on, once the request has been answered, the packet must be
+  committed.
 - After an overrun with ``tready`` held low, the word presented at the
   strobe is taken next, and if it does not end its packet the closing word
   (data zero, ``tkeep`` 0xFF, ``tlast`` and ``tuser``) comes right after it.
@@ -254,8 +268,9 @@ The numbers are those of the design review.
      - ``workload`` (first played interval of each E1 equals the first
        received, every played word checked), ``random``
    * - first round 2, commit and advance in one cycle
-     - ``slips`` (21 offsets of a commit against a word-31 request, with
-       three intervals played after each to show the count)
+     - ``slips`` (21 offsets of a commit against a word-31 request at
+       count 1 and at count 2, with intervals played after each to show
+       the count)
    * - first round 3, handshake across resets
      - ``reset_transfer``, ``reset_alone``
    * - first round 4, BIST entry and exit
@@ -281,6 +296,51 @@ The numbers are those of the design review.
      - ``inbound_errors``
    * - second round 5, playout from word 0 of the first interval
      - ``slips``
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the protocol models (``make model``) is a directed
+case of ``slips``. The edges are those of the ``slips`` run of the bench at
+be7f437 on the RTL of 3370714.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Case
+     - Shown
+   * - ``jitter_pipeline``, first: a slot freed by a word-31 advance is
+       allocated while the read of the old interval's word 31 is in flight
+     - freed slot, E1 41 to 49: four packets held, and the next header
+       presented 0 to 8 cycles after the word-31 request
+     - each header was taken as presented, 0 to 8 cycles after the request,
+       and committed into the freed slot; each word-31 response was the old
+       interval's, and the next four intervals played in order
+   * - ``bad_advance``: an advance at count 1
+     - repetition at count 1: E1 1 after its early commits, E1 6 after its
+       slip by deletion, and the 17 advance-first pairs of the count-1 sweep
+     - E1 1's word-31 requests at edges 7661 and 7702 came at count 1 and
+       left the read slot: the interval requested from edge 7671 began with
+       85c62e100a1e45a0 again, as the one from 7630 did
+   * - ``bad_count``: an advance overwrites a commit of the same cycle
+     - commit against advance at count 2, E1 20 to 40, at the offsets of
+       the count-1 sweep
+     - not by the count-1 sweep; see below
+
+The count-1 sweep cannot show ``bad_count``: at count 1 a word-31 request
+takes no advance, so a commit of its cycle meets no second writer. Up to
+0b334e9 its offsets, 0 to 20, also all ended before the commit took effect:
+on the RTL of 3370714 every pair took the advance first, read by the played
+words, while the run's line, which counted the orders as they came at the
+ports, gave 1 commit first and 20 advance first. From be700ee the offsets
+are 10 to 30, and the pairs take the advance first up to offset 26 and the
+commit first from 27. A commit and an advance of one
+cycle read as advance first at count 1, so the request at offset 26 meets
+the commit's cycle if that cycle does not move with the offset. The count-2
+sweep repeats the offsets; either order leaves the count at 2 there, and an
+advance that overwrote the commit would leave 1 and repeat the next
+interval.
 
 Results
 -------
@@ -349,8 +409,73 @@ playout_cycles 5``, against limits of 3,440 and 5. Five of its six drains
 ended 2,849 cycles after their strobe and the last one 2,806. Its set-up
 over AXI4-Lite took 32,365 cycles of the first interval, and its counters
 ended at 379 packets sent (the marker and six drains of 63) and 378
-committed, with every other counter at zero. In the ``slips`` run, 1 of the
-21 commit and advance pairs took the commit first and 20 the advance first.
+committed, with every other counter at zero. The ``slips`` run's count of
+commit and advance pairs, 1 commit first and 20 advance first, counted the
+orders as they came at the ports, not as the design took them. The same
+bench on the RTL of 3370714 printed the same count, and its played words
+show all 21 taking the advance first (see Protocol model counterexamples).
+
+Bench at be7f437
+~~~~~~~~~~~~~~~~
+
+The sign-off bench check alone (``--only bench``, two cores) on the bench at
+be7f437 and the RTL of 3370714 passed all ten runs, and took 85 s with the
+build. CPU time is that of the two-state simulator, taken with other
+checks running on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - CPU (s)
+     - Result
+   * - ``workload``
+     - 519,120
+     - 2.99
+     - pass
+   * - ``random +seed=1``
+     - 16,890
+     - 0.17
+     - pass
+   * - ``random +seed=2``
+     - 17,242
+     - 0.12
+     - pass
+   * - ``outbound``
+     - 12,838
+     - 0.12
+     - pass
+   * - ``inbound_errors``
+     - 4,472
+     - 0.04
+     - pass
+   * - ``slips``
+     - 25,898
+     - 0.23
+     - pass
+   * - ``config``
+     - 33,934
+     - 0.22
+     - pass
+   * - ``bist``
+     - 7,424
+     - 0.07
+     - pass
+   * - ``reset_alone``
+     - 13,002
+     - 0.08
+     - pass
+   * - ``reset_transfer``
+     - 16,724
+     - 0.14
+     - pass
+
+The ten runs took 4.2 s of CPU together. ``slips`` grew by 10,696 cycles
+with the count-2 sweep, the freed-slot case and the later offsets of the
+count-1 sweep. It printed 4 commit-first pairs,
+from offset 27, and 17 advance-first. The figures were ``FIGURE
+drain_cycles 2849`` and ``FIGURE playout_cycles 5``, as before.
 
 The same sign-off run reached 98.7% of the RTL's lines (982 of 995) and
 97.5% of its branches (430 of 441).
@@ -468,6 +593,32 @@ two-state simulator on the RTL at d06d2cc:
      - the held word becomes the one written
      - ``bist``, edge 245
 
+The checks added at be7f437, and the reading of ``bad_advance``, were shown
+the same way on the RTL of 3370714, and each copy ended in ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Wrong expectation
+     - First failure
+   * - freed slot, packet's fate
+     - every header is a slip by deletion
+     - ``slips``, edge 23295, E1 41, header 0 cycles after word 31;
+       edge 25029 for E1 47, 6 cycles after
+   * - freed slot, word-31 response
+     - the response is the new packet's word 31
+     - ``slips``, edge 23295, E1 41
+   * - freed slot, intervals in order
+     - the first interval after is the second held
+     - ``slips``, edge 23295, E1 41
+   * - count-2 sweep
+     - the advance overwrites the commit (a copy of the model)
+     - ``slips``, edge 18233, E1 20, second interval after the sweep
+   * - repetition at count 1 (``bad_advance``)
+     - the advance is taken at count 1 (a copy of the model)
+     - ``slips``, edge 7671, E1 1
+
 Limits of the bench
 -------------------
 
@@ -481,6 +632,12 @@ Limits of the bench
   written during the drain's or the rebuild's load, and a reference change
   with E1s enabled are left open by the interface and are not run.
 - Overruns are run with ``tready`` held low only.
+- Whether a request of the count-2 sweep meets the commit in its very cycle
+  cannot be seen at the ports; offset 26 does if the commit's cycle does
+  not move with the offset.
+- No header of a full E1 is taken before that E1's word-31 request, and
+  the design took no header of the freed-slot case as a slip by deletion,
+  so that outcome was never seen.
 - The counters are compared at the end of each run, not while they change,
   and no run reaches their wrap.
 - A BIST write that also reads its macro cannot be told at the ports from
