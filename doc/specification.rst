@@ -299,7 +299,10 @@ Protocol models
 The ordering and replay rules of the inbound path were model-checked in
 Murphi before the RTL was written (``make model``, outside CI; both models
 finish in under a second). Each model is also run in a known-bad variant,
-which must fail.
+which must fail. The bench's ``slips`` run has a directed case for each
+counterexample: the freed slot taken at once for the pipeline model's first,
+the repetition at count 1 for ``bad_advance`` and the commit against an
+advance at count 2 for ``bad_count``.
 
 ``model/pw_messages.m`` treats one E1 at the level of packets. The sender
 numbers its intervals, and the network loses, repeats and reorders packets
