@@ -58,7 +58,8 @@ First round
      - serious
      - Leaves sized for 150 ps at typical (about 0.23 ns at slow); 0.4 ns
        at every tree pin stays as the grade's own check.
-     - first routed layout (not yet run)
+     - sign-off run r2, clocks (met at every register clock pin);
+       own clock-slew check on r2, worst 0.235 ns at slow
    * - 6
      - At 128 groups the compaction and expansion networks alone came to
        about 17,000 cells, and the block above 33,000.
@@ -72,21 +73,24 @@ First round
      - moderate
      - Macro clocks early within the skew budget, delay cells in strips
        along the macro edges.
-     - hold report at the SRAM pins after the clock tree (not yet run)
+     - sign-off run r2, slack (hold met in all four modes at slow and
+       fast, worst +0.004 ns)
    * - 8
      - The clock-layer rule as first written failed on every via stack at a
        buffer pin.
      - moderate
      - The rule applies to routed wire segments; pin via stacks and
        landing pads are allowed.
-     - clock-net list script (not yet written)
+     - own clock-net check (``make check-clock-nets``); it still finds
+       wire off the rule on r2, listed as open
    * - 9
      - The SRAMs' fast Liberty is at -55 C, so a corner named by the cells'
        library left the macros without fast timing.
      - moderate
      - The fast corner loads the macros' m55C views with the cells' m40C
        views.
-     - flow log of the fast corner
+     - the clock-tree stage stops when a macro lacks a corner's view;
+       sign-off run r2 timed the fast corner with the m55C views
    * - 10
      - Event counters on ``reg_clk`` missed one-cycle ``clk`` events.
      - moderate
