@@ -208,6 +208,22 @@ case("grid-em", "bad_rail_and_via", {"layout.def": grid_def, "VDD.current.csv": 
 case("grid-em", "good_light_load", {"layout.def": grid_def, "VDD.current.csv": currents(0.1)}, [],
      {"CHECK_DEF": "{here}/layout.def", "CHECK_CURRENTS": "VDD={here}/VDD.current.csv"})
 
+# grid current: the supply stub of a flipped inverter, held only by the cell's LEF pin, carries too much
+cell_def = layout_def([("u_inv", "sg13g2_inv_1", 20160, 20000)], [], [], special=special.replace(
+    "( PIN VDD )", "( PIN VDD ) ( * VDD )"), vias=vias).replace("( 20160 20000 ) N ;", "( 20160 20000 ) FS ;")
+
+
+def cell_currents(scale):
+    stub = f"Metal1,20.6200,20.0000,Metal1,20.6200,21.2000,{6.0e-4 * scale:.3e}\n"
+    return currents(0.1) + stub
+
+
+case("grid-em", "bad_cell_pin", {"layout.def": cell_def, "VDD.current.csv": cell_currents(1.0)},
+     ["on Metal1: 0.600 mA over 0.26 um of a cell pin"],
+     {"CHECK_DEF": "{here}/layout.def", "CHECK_CURRENTS": "VDD={here}/VDD.current.csv"})
+case("grid-em", "good_cell_pin", {"layout.def": cell_def, "VDD.current.csv": cell_currents(0.1)}, [],
+     {"CHECK_DEF": "{here}/layout.def", "CHECK_CURRENTS": "VDD={here}/VDD.current.csv"})
+
 
 # TopMetal2: one strap in the DEF and one box in a child cell of the GDS
 def gds(path, layers):
