@@ -53,7 +53,8 @@ Checks
    * - ``check-grid-em``
      - current density of each supply segment and via
      - the technology LEF's ``DCCURRENTDENSITY``
-     - final DEF, sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+     - final DEF, cell and macro LEFs, sign-off's ``ir/VDD.current.csv`` and
+       ``ir/VSS.current.csv``
    * - ``check-no-topmetal2``
      - shapes on TopMetal2 and TopVia2
      - none
@@ -150,15 +151,66 @@ Grid current density
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off writes the current of each segment of the supply grid. Each row
-gives two nodes (layer and position) and a current in amperes. A segment on
-one layer is matched to the special wire or macro supply pin that holds both
-of its ends, and the widest such shape gives its width. A segment between two
-layers is matched to the vias of the layout at that point, and their cuts
-are counted. The density is then compared with ``DCCURRENTDENSITY`` of the
-kit's technology LEF, in mA per um of width for a wire and in mA per cut
-for a via. A segment that no shape or via holds is a miss, as is any
-segment over its limit. The worst ratio of each layer is printed, and every
-segment over half its limit goes to ``grid_em.csv``.
+gives two nodes (layer and position) and a current in amperes. Besides the
+rails and straps, the analysis links the grid into the supply pins of every
+cell and macro, often on a slant between two pin rectangles. A segment on
+one layer takes its width from the first of these that fits:
+
+- the widest special wire of the DEF or macro supply pin rectangle that
+  holds both ends, the latter from the macro's LEF at the instance's place
+  and orientation;
+- the widest rectangle holding both ends of a cell's ``VDD`` or ``VSS`` pin in
+  ``sg13g2_stdcell.lef``, placed the same way. Cells are looked up by row
+  and position, and only those next to such a segment are placed;
+- two of the shapes above that hold one end each and overlap or touch. The
+  width is the least of the narrower sides of both and of the longer side of
+  their common part.
+
+The width of a shape is its extent across the segment: its height for a run
+in x, its width for a run in y, its narrower side for a slanted run. A
+segment between two layers is matched to the via of that pair at either
+node. The analysis may link a via to the nearest node of either layer, a
+few um away, so failing that the via whose metal on either layer meets the
+box between the two nodes is taken. Vias at one place overlap and count as
+the one with most cuts; where vias at several places qualify, the fewest
+cuts are taken. The density is then compared with
+``DCCURRENTDENSITY`` of the kit's technology LEF, in mA per um of width for a
+wire and in mA per cut for a via. A segment that no shape or via holds is a
+miss, as is any segment over its limit. The worst ratio of each layer and
+the count of each kind are printed, every segment over half its limit goes
+to ``grid_em.csv``, and every miss to ``misses.txt``.
+
+On the final layout of sign-off run ``r2`` the check judged every one of
+922,994 segments and vias and passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Net
+     - special wire
+     - macro pin
+     - cell pin
+     - two shapes
+     - via
+   * - ``VDD``
+     - 381,449
+     - 6,568
+     - 18,844
+     - 9,062
+     - 48,683
+   * - ``VSS``
+     - 376,058
+     - 6,800
+     - 18,757
+     - 8,540
+     - 48,233
+
+The worst segment is 0.093 of the limit: 0.022 mA in the 0.235 um ``VSS``
+stub of a ``sg13g2_sdfrbpq_1`` at (1590.1, 963.9). The worst via is 0.011
+(the 1 by 5 stack of Via1 to Via4 at (1611.28, 967.68)), Metal4 and Metal5
+stay at 0.001, TopVia1 at 0.008. Before cell pins and nearby vias were
+matched, the same run gave 67,464 misses.
 
 TopMetal2
 ~~~~~~~~~
@@ -224,6 +276,12 @@ must pass. The results of the selftest were:
    * - grid-em, good_light_load
      - a tenth of those currents
      - passes
+   * - grid-em, bad_cell_pin
+     - 0.6 mA in the ``VDD`` stub of a ``sg13g2_inv_1`` placed ``FS``
+     - fails: 2.31 times the limit over 0.26 um of a cell pin
+   * - grid-em, good_cell_pin
+     - a tenth of that current
+     - passes
    * - no-topmetal2, bad_strap
      - a TopMetal2 strap in the DEF, a TopMetal2 box in a child cell of the GDS
      - fails on both
@@ -244,6 +302,10 @@ Limits of the checks
   power-grid analysis (``Node0 Layer`` to ``Current``). A file with other
   columns stops the check. Rows for a point of no length are left out and
   counted.
+- The grid check takes the currents as the analysis spreads them. It feeds
+  each net along the whole length of its TopMetal1 straps, so TopMetal1
+  shows almost no current, and it draws a cell's current at one node of its
+  pin, so the flow inside the cell is not seen.
 - The reset check runs a fixed, short stretch of traffic. It shows that the
   reset clears the control outputs, not that they stay known under every
   input.
