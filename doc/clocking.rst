@@ -2,9 +2,9 @@ Cording-SCC clock tree
 ======================
 
 This document describes the clock trees of ``cording_scc`` as the flow
-builds them (``flow/cts.tcl``), and gives their figures for run 009, the
-layout that the last sign-off run read. The budgets that the trees serve are
-those of the specification's clocking and budget sections.
+builds them (``flow/cts.tcl``), and gives their figures for run 013. The
+budgets that the trees serve are those of the specification's clocking and
+budget sections.
 
 Structure
 ---------
@@ -27,25 +27,27 @@ leaves take the clock rule.
      - Leaf buffers
      - Clock gates
    * - ``clk``
-     - 9,375 registers, 10 macros (20 pins)
-     - 12 or 13, 11 to a macro
-     - 1,610, with 10 macro taps
-     - 1,248
+     - 9,376 registers, 10 macros (20 pins)
+     - 11 to 13
+     - 1,666, with 10 macro taps and 5 stages behind them
+     - 1,293
      - 47
    * - ``reg_clk``
      - 495 registers, 8 scan lockup latches
-     - 17
-     - 108, with 7 balance stages
-     - 77
+     - 18
+     - 110, with 5 balance stages
+     - 76
      - none
 
-The roots are ``clkbuf_0_clk`` at (1904.64, 1904.70) um and
-``clkbuf_0_reg_clk`` at (1905.60, 1904.70) um. In the ``clk`` tree the root
-drives two further ``sg13g2_buf_16`` stages down the channel before the
-first branch. Leaves drive eight pins at most, since the kit's Liberty
-limits fanout to eight on clock nets too, and are sized for 176 ps of slew
-at the slow corner at their registers, within the 150 ps at typical that
-sign-off allows.
+The roots are ``clkbuf_0_clk`` at (1905.12, 1904.70) um and
+``clkbuf_0_reg_clk`` at (1906.08, 1904.70) um. In the ``clk`` tree the root
+drives two further stages down the channel before the first branch. The
+``reg_clk`` tree is much smaller, and the tree builder holds it back behind
+a chain of eight ``sg13g2_buf_16``, so that paths from it into ``clk``
+registers keep their hold. Leaves drive eight pins at most, since the kit's
+Liberty limits fanout to eight on clock nets too, and are sized for 176 ps
+of slew at the slow corner at their registers, within the 150 ps at typical
+that sign-off allows.
 
 Clock rule
 ----------
@@ -62,22 +64,23 @@ change the tree.
 .. list-table::
    :header-rows: 1
 
-   * - Nets above the leaves (run 009)
+   * - Nets above the leaves (run 013)
      - Value
    * - Nets
-     - 457
+     - 470
    * - Wire on Metal4
-     - 50.3 mm
+     - 55.7 mm
    * - Wire on Metal5
-     - 72.7 mm
+     - 71.5 mm
    * - Wire on Metal2 and Metal3, landing pads included
-     - 3.9 mm
+     - 4.0 mm
 
 Nets whose pins lie within a few microns of each other get no Metal4 or
 Metal5 guide, and are wired on Metal2 and Metal3. The project's clock-net
-check counts 328 pieces off the rule on run 009 (run 010). A per-net layer
-limit of the router, named in ``FLOW_ROUTE_HOOKS``, brings that to 50, of
-which 48 are tapers of 2.31 um at buffer pins.
+check counts 306 pieces off the rule on run 013. A per-net layer limit of
+the router, named in ``FLOW_ROUTE_HOOKS``, brought the count from 328 to 50
+on run 009's netlist (run 010), of which 48 were tapers of 2.31 um at buffer
+pins.
 
 Macro clocks
 ------------
@@ -85,10 +88,13 @@ Macro clocks
 After the tree is built, each macro's ``A_CLK`` and ``A_BIST_CLK`` are moved
 to a tap buffer of their own (``sg13g2_buf_4``) beside the macro's pin edge.
 The tap's input is then moved up the tree one net at a time, passing over
-nets already at the fanout limit, until the macro's clock arrives about
-0.3 ns before the mean of the registers at the slow corner. This gains
-0.3 ns on the read into the capture register and on the hold of the macro's
-inputs, and it stays within the 0.6 ns skew budget.
+nets already at the fanout limit, to the net whose arrival comes nearest to
+0.25 ns before the mean of the registers at the slow corner. The levels of
+the tree lie about 0.18 ns apart, so a macro that lands more than 0.05 ns
+too early gets up to three buffer stages behind its tap. The advance gains
+time on the read into the capture register and on the hold of the macro's
+inputs. Routing adds about 0.1 ns to it, since the tap nets run on the wide
+Metal4 and Metal5 wires, and the skew stays within the 0.6 ns budget.
 
 .. list-table::
    :header-rows: 1
@@ -96,31 +102,36 @@ inputs, and it stays within the 0.6 ns skew budget.
    * - Macro
      - Arrival before the tap (ns)
      - Arrival after (ns)
+     - Stages behind the tap
    * - ``u_idx_far``
-     - 2.065
-     - 1.885
+     - 2.270
+     - 2.225
+     - 1
    * - ``u_idx_near``
-     - 2.105
-     - 1.865
-   * - ``u_ivb_q0`` to ``u_ivb_q3``
-     - 2.100 to 2.140
-     - 1.875 to 1.935
-   * - ``u_jtb_q0`` to ``u_jtb_q3``
-     - 2.065 to 2.145
-     - 1.875 to 1.940
+     - 2.355
+     - 2.170
+     - 0
+   * - ``u_ivb_q0``, ``u_ivb_q1``, ``u_ivb_q2``, ``u_ivb_q3``
+     - 2.325, 2.275, 2.285, 2.270
+     - 2.120, 2.230, 2.205, 2.180
+     - 0, 1, 1, 1
+   * - ``u_jtb_q0``, ``u_jtb_q1``, ``u_jtb_q2``, ``u_jtb_q3``
+     - 2.315, 2.310, 2.280, 2.325
+     - 2.115, 2.125, 2.235, 2.125
+     - 0, 0, 1, 0
 
-The arrivals are the flow's, at the slow corner on placement estimates,
-midway between early and late; the registers' mean was 2.207 ns.
+The arrivals are the flow's for run 013, at the slow corner on placement
+estimates, midway between early and late; the registers' mean was 2.408 ns.
 
 Balance of the two clocks
 -------------------------
 
 ``reg_clk`` is ``clk`` divided by two outside the block, with aligned edges,
 so the registers where the two meet must see both at the same time. Its
-tree is much smaller and comes out earlier (1.49 ns against 2.21 ns at slow).
-The flow inserts ``sg13g2_buf_8`` stages behind the ``reg_clk`` root, about
-0.1 ns each, until its mean arrival is within 0.08 ns of ``clk``'s, which took
-seven stages.
+tree still comes out earlier (1.84 ns against 2.41 ns at slow, on placement
+estimates). The flow inserts ``sg13g2_buf_8`` stages behind the ``reg_clk``
+root, about 0.1 ns each, until its mean arrival is within 0.08 ns of
+``clk``'s, which took five stages.
 
 Timing behind the tree
 ----------------------
@@ -136,7 +147,7 @@ Figures
 -------
 
 The arrivals below come from the project's clock-tree check (``make
-check-clock-tree``) on the routed layout of run 009, with sign-off's
+check-clock-tree``) on the routed layout of run 013, with sign-off's
 parasitics and without derates, at the rising edge of each sink. Skew is
 the spread over all sinks of a clock, the macros' clock pins included.
 
@@ -150,28 +161,43 @@ the spread over all sinks of a clock, the macros' clock pins included.
      - ``reg_clk`` arrival (ns)
      - ``reg_clk`` mean (ns)
    * - slow_1p08V_125C
-     - 1.834 to 2.368
-     - 2.218
-     - 0.534
-     - 2.095 to 2.141
-     - 2.123
+     - 2.096 to 2.578
+     - 2.438
+     - 0.483
+     - 2.221 to 2.315
+     - 2.289
    * - typ_1p20V_25C
-     - 1.153 to 1.540
-     - 1.399
-     - 0.387
-     - 1.325 to 1.354
-     - 1.344
+     - 1.308 to 1.634
+     - 1.521
+     - 0.327
+     - 1.410 to 1.473
+     - 1.453
    * - fast_1p32V_m40C
-     - 0.773 to 1.061
-     - 0.934
-     - 0.288
-     - 0.907 to 0.928
-     - 0.920
+     - 0.854 to 1.085
+     - 0.992
+     - 0.230
+     - 0.967 to 1.016
+     - 0.999
 
 At every corner the earliest ``clk`` sink is a macro clock pin
-(``u_ivb_q2.u_sram/A_BIST_CLK``) and the latest an expansion register
-behind its clock gate, so the macros' advance takes most of the skew budget.
-The worst slew at any of the 13,428 clock-tree pins, over the four modes at
-the three corners, is 0.243 ns at slow (``clkbuf_3_1__f__00649_/A``),
-against the grade's 0.4 ns (``make check-clock-slew``).
-Sign-off's own clock figures on the same layout are given in run 009.
+(``u_jtb_q3.u_sram/A_BIST_CLK``) and the latest a register, so the macros'
+advance takes most of the skew budget. The worst slew at any of the clock
+tree's pins, over the four modes at the three corners, is 0.226 ns at slow
+(``clkbuf_2_0_0_clk/A``), against the grade's 0.4 ns (``make
+check-clock-slew``).
+
+Sign-off's clock check passed on the same layout, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 013)
+     - Value
+   * - Mean ``clk`` latency at slow, aged
+     - 2.515 ns
+   * - Clock skew
+     - 0.331 ns
+   * - Port skew
+     - 0.143 ns
+   * - Largest clock-pin slew at typical
+     - 101 ps

@@ -1,0 +1,75 @@
+Macro clock advance within the skew budget
+==========================================
+
+Run 012 left 26 ps of the 0.6 ns skew budget. The macro taps aimed at
+0.3 ns ahead of the registers' mean on placement estimates, but the tree's
+levels lie about 0.18 ns apart and the tap nets run on the wide Metal4 and
+Metal5 wires, so the routed macros ran up to 0.42 ns ahead. At flow commit
+ffe20ed the tap climbs to the level nearest a 0.25 ns advance, and a macro
+that lands more than 0.05 ns too early gets up to three buffer stages behind
+its tap (five of the ten took one). The netlist of run 012 was taken from
+the placement to GDS in a separate folder (``make final OUT=build/flow_013``)
+and sign-off read it with ``--only slack,electrical,clocks``.
+
+.. code-block:: text
+
+   FAIL  electrical   37 of 38 items passed, 252 s
+           fail pending/*: nothing fails under the pending row cording_scc:electrical: remove the row
+   FAIL  slack        60 of 61 items passed, 253 s
+           fail pending/*: nothing fails under the pending row cording_scc:slack: remove the row
+   FAIL  clocks       32 of 33 items passed, 528 s
+           fail pending/*: nothing fails under the pending row cording_scc:clocks: remove the row
+   figures: period_ns=11.625 setup_slack_ns=0.93522 hold_slack_ns=0.075707
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 012
+     - Run 013
+   * - ``clk`` skew at slow, the project's check on sign-off's parasitics (ns)
+     - 0.574
+     - 0.483
+   * - Worst clock-tree slew (ns)
+     - 0.238
+     - 0.226
+   * - Setup slack, slow, sign-off (ns)
+     - 0.949 (flow's extraction)
+     - 0.935
+   * - Hold slack, slow and fast, sign-off (ns)
+     - 0.096, 0.028 (flow's extraction)
+     - 0.257, 0.076
+   * - Hold buffers
+     - 5,267
+     - 5,903
+   * - Standard cells, fill not counted
+     - 57,621
+     - 59,014
+   * - Cell area (um2)
+     - 1,075,865
+     - 1,089,360
+   * - Global-route overflow over the adjusted capacity
+     - 21 tracks on 21 edges
+     - 65 tracks on 59 edges
+   * - Router violations
+     - 0
+     - 0
+   * - Clock-rule misses, nets above the leaves
+     - 326 on 465
+     - 306 on 470
+
+The worst setup path is still the 2048x64 read, ``u_jtb_q0.u_sram`` to
+``u_jtb_q0.rdata[1]``; the worst hold path at fast is the BIST write data
+of ``u_idx_far`` into its macro, and at slow the mask of ``u_idx_near``.
+Sign-off's clock figures were a latency of 2.515 ns, a skew of 0.331 ns, a
+port skew of 0.143 ns and a clock-pin slew of 101 ps at typical.
+
+The flow's finish left one hold end at fast 8 ps short on its own
+extraction, and the ECO round mended it: it added 479 hold buffers, since
+it repairs every end under 0.05 ns once one misses, routed 1,067 nets again
+and left the router and antenna checks clean. It also counted one fanout
+miss, an antenna diode that the router had put on the net of the
+``u_idx_far`` tap, which sign-off does not count.
+
+Not run on this layout: the other sign-off groups. A whole sign-off of
+run 012 was in progress when this record was written.
