@@ -34,11 +34,11 @@ and sign-off read it with ``--only slack,electrical,clocks``.
      - 0.238
      - 0.226
    * - Setup slack, slow, sign-off (ns)
-     - 0.949 (flow's extraction)
+     - 0.967
      - 0.935
-   * - Hold slack, slow and fast, sign-off (ns)
-     - 0.096, 0.028 (flow's extraction)
-     - 0.257, 0.076
+   * - Hold slack, fast, sign-off (ns)
+     - 0.004
+     - 0.076
    * - Hold buffers
      - 5,267
      - 5,903
@@ -71,5 +71,5 @@ and left the router and antenna checks clean. It also counted one fanout
 miss, an antenna diode that the router had put on the net of the
 ``u_idx_far`` tap, which sign-off does not count.
 
-Not run on this layout: the other sign-off groups. A whole sign-off of
-run 012 was in progress when this record was written.
+Not run on this layout: the other sign-off groups, which passed on run
+012.

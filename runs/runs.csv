@@ -10,5 +10,5 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 009,port-buffers,a7f6b61,routed,1.116,0.000,0.038,47,0,1066216,52.1,57055
 010,clock-net-layers,a7f6b61,routed,1.115,0.000,0.027,42,0,1062278,52.0,56682
 011,eco-margin,aa166ce,routed,1.116,0.000,0.038,47,0,1066228,52.1,57055
-012,current-rtl-route,0daf808,routed,0.949,0.000,0.028,21,0,1075865,52.2,57621
+012,current-rtl-route,0daf808,routed,0.967,0.000,0.004,21,0,1075865,52.2,57621
 013,macro-advance,ffe20ed,routed,0.935,0.000,0.076,65,0,1089360,52.4,59014
