@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_corner_stage 7_route
 read_tree_constraints
-set block [ord::get_db_block]
 
 filler_placement $fill_cells
 global_connect

@@ -5,6 +5,4 @@ read_tree_constraints
 
 detailed_route -output_drc [file join $out_dir route_drc.rpt] -verbose 1
 write_db [file join $out_dir 7_route.odb]
-
 check_antennas
-puts "router violations: [detailed_route -check_only]"
