@@ -1,10 +1,14 @@
 include = "signoff/cording_scc.limits.toml"
 design = "design.json"
 
+# the layout folder, so that a copy of a finished layout can be judged while the flow goes on
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/cording_scc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # one constraints file, the mode chosen by SCC_MODE
 [[mode]]
