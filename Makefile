@@ -80,7 +80,7 @@ $(OUT)/cts.inputs: $(OUT)/4_place.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(GRADE_DIR)/clock_rule.tcl $(FLOW_LIBS) $(FAST_LIBS) $<)
 
 $(OUT)/global.inputs: $(OUT)/5_cts.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/global_route.tcl $(GRADE_DIR)/clock_rule.tcl $<)
+	$(call stage_inputs,$(FLOW_COMMON) flow/global_route.tcl $(GRADE_DIR)/clock_rule.tcl $(FLOW_ROUTE_HOOKS) $<)
 
 $(OUT)/route.inputs: $(OUT)/6_global.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/route.tcl $<)
@@ -89,7 +89,7 @@ $(OUT)/finish.inputs: $(OUT)/7_route.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/finish.tcl $<)
 
 $(OUT)/eco.inputs: $(OUT)/8_finish.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $< $(SIGNOFF_SPEFS))
+	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $(FLOW_ROUTE_HOOKS) $< $(SIGNOFF_SPEFS))
 
 $(OUT)/gds.inputs: $(OUT)/eco.done FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
