@@ -16,11 +16,13 @@ north edge, the jitter buffer along the south edge, the two index tables at
 the centre and the logic bands between the rows.
 
 **Status: not signed off.** On the layout of run 013, which `make signoff`
-builds from this checkout, sign-off run r3 passed every check that it ran,
-which was all but DRC, and recorded the main figures. DRC passed on the
-layout of run 012 (run r2), which differs in the macro clock taps; a whole
-sign-off run of run 013 was still going when this was written. The
-project's check of the grade's clock-net rule fails (see below).
+builds from this checkout, the whole sign-off run (`--out
+build/signoff/cording_scc`, 71 minutes) passed every item of every check,
+DRC with the kit's main and extra rules and LVS included. Its verdict was
+still FAIL, only because the pending list that it read named checks that
+then passed; that list now holds one row. No run has yet printed SIGNOFF
+PASS, and the project's check of the grade's clock-net rule fails (see
+below).
 
 ## Targets and results
 
@@ -47,7 +49,7 @@ sign-off excerpts in `runs/012-signoff.rst` and `runs/013-signoff.rst`.
 | Grid current density | LEF DC limit | 0.090 of the limit | own check on r3's currents |
 | Scan chains balanced | within 5% | 1,233 to 1,234 flip-flops | own check |
 | LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r3 lvs, antenna, routing |
-| DRC, kit's main and extra rules | no marker | 0 markers | r2 drc, on run 012 |
+| DRC, kit's main and extra rules | no marker | 0 markers | whole run of run 013 |
 | Standard cells | about 32,000 planned | 38,734 synthesized, 59,014 placed | r3 size and placement |
 | Coverage, lines and branches | 90% | 98.7% and 97.5% | r3 coverage |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r3 mutants |
@@ -62,8 +64,8 @@ Closed on the layout of run 013 (r3): setup and hold in all four modes at
 the slow, typical and fast corners, clocks, electrical limits, constraints
 and exceptions, equivalence with the synthesized netlist and with the RTL,
 gate-level simulation, crossings, placement, macros, the power grid,
-antennas, routing, LVS, power, static drop and the record of the main
-figures. The project's own checks of clock slew, skew, scan shift, reset to
+antennas, routing, DRC, LVS, power, static drop and the record of the
+main figures. The project's own checks of clock slew, skew, scan shift, reset to
 known outputs, grid current density and the absence of TopMetal2 pass on
 the same layout.
 
@@ -73,8 +75,8 @@ Open, each listed with its figure in `signoff/pending` where it fails:
   are off Metal4/Metal5 or narrower than 0.4 um, mostly short nets between
   neighbouring tree buffers that the router wires on Metal2 and Metal3
   (runs 010 and 013 record the attempts);
-- DRC of the layout of run 013, and one whole sign-off run that ends in
-  SIGNOFF PASS.
+- one whole sign-off run that ends in SIGNOFF PASS, with the pending list
+  as it stands now.
 
 Static drop is judged by sign-off with each rail fed over its TopMetal1 pin
 shapes. With feeds at a 150 um TopMetal2 pitch, the flow's own analysis at
