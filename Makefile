@@ -95,7 +95,7 @@ $(OUT)/gds.inputs: $(OUT)/eco.done FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
 
 $(OUT)/layout_picture.inputs: $(OUT)/eco.done FORCE
-	$(call stage_inputs,flow/settings.tcl flow/layout_picture.tcl $(OUT)/final.def)
+	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $(OUT)/final.def)
 
 $(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
 	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $<)
@@ -163,7 +163,7 @@ place: $(OUT)/4_place.def
 # picture of the placed design, kept small for the documents
 doc/figures/placed.png: $(OUT)/picture.inputs
 	@mkdir -p $(@D) $(LOGS)
-	PICTURE_DEF=$(OUT)/4_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_VIEW=density PICTURE_DEF=$(OUT)/4_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		timeout 300 $(OPENROAD) -gui -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	@test -s $@
 
@@ -172,8 +172,8 @@ picture: doc/figures/placed.png
 # picture of the routed layout
 doc/figures/layout.png: $(OUT)/layout_picture.inputs
 	@mkdir -p $(@D) $(LOGS)
-	PICTURE_DEF=$(OUT)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		timeout 300 $(OPENROAD) -gui -no_splash flow/layout_picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
+	PICTURE_VIEW=wires PICTURE_DEF=$(OUT)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		timeout 300 $(OPENROAD) -gui -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
 	@test -s $@
 
 layout-picture: doc/figures/layout.png
