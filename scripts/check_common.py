@@ -252,6 +252,15 @@ def special_wiring(tokens):
     return segments, vias, rects
 
 
+# statements of a LEF file, one line each, with the first word upper-cased
+def lef_lines(path):
+    with open(path) as handle:
+        for line in handle:
+            tokens = line.replace(";", " ; ").split()
+            if tokens and not tokens[0].startswith("#"):
+                yield tokens[0].upper(), tokens
+
+
 # layer types and DC current limits, and the layers and cuts of each fixed via
 def lef_layers(path):
     layers = {}
@@ -259,43 +268,38 @@ def lef_layers(path):
     block = None
     kind = None
     via_layer = None
-    with open(path) as handle:
-        for line in handle:
-            tokens = line.replace(";", " ; ").split()
-            if not tokens or tokens[0].startswith("#"):
-                continue
-            keyword = tokens[0].upper()
-            if block is None:
-                if keyword in ("PROPERTYDEFINITIONS", "UNITS"):
-                    block = keyword
-                    kind = keyword
-                elif keyword in ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE", "SITE", "MACRO") and len(tokens) >= 2:
-                    block = tokens[1]
-                    kind = keyword
-                    if kind == "LAYER":
-                        layers[block] = {"type": None, "limit": None, "table": False, "order": len(layers)}
-                    elif kind == "VIA":
-                        vias[block] = {"layers": [], "cuts": {}}
-                        via_layer = None
-                continue
-            if keyword == "END" and len(tokens) >= 2 and tokens[1] == block:
-                block = None
-                continue
-            if kind == "LAYER":
-                if keyword == "TYPE":
-                    layers[block]["type"] = tokens[1].upper()
-                elif keyword == "DCCURRENTDENSITY":
-                    if len(tokens) >= 3 and tokens[1].upper() == "AVERAGE" and tokens[2] != ";" \
-                            and tokens[2].upper() not in ("WIDTH", "CUTAREA"):
-                        layers[block]["limit"] = float(tokens[2])
-                    else:
-                        layers[block]["table"] = True
-            elif kind == "VIA":
-                if keyword == "LAYER":
-                    via_layer = tokens[1]
-                    vias[block]["layers"].append(via_layer)
-                elif keyword in ("RECT", "POLYGON") and via_layer is not None:
-                    vias[block]["cuts"][via_layer] = vias[block]["cuts"].get(via_layer, 0) + 1
+    for keyword, tokens in lef_lines(path):
+        if block is None:
+            if keyword in ("PROPERTYDEFINITIONS", "UNITS"):
+                block = keyword
+                kind = keyword
+            elif keyword in ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE", "SITE", "MACRO") and len(tokens) >= 2:
+                block = tokens[1]
+                kind = keyword
+                if kind == "LAYER":
+                    layers[block] = {"type": None, "limit": None, "table": False, "order": len(layers)}
+                elif kind == "VIA":
+                    vias[block] = {"layers": [], "cuts": {}}
+                    via_layer = None
+            continue
+        if keyword == "END" and len(tokens) >= 2 and tokens[1] == block:
+            block = None
+            continue
+        if kind == "LAYER":
+            if keyword == "TYPE":
+                layers[block]["type"] = tokens[1].upper()
+            elif keyword == "DCCURRENTDENSITY":
+                if len(tokens) >= 3 and tokens[1].upper() == "AVERAGE" and tokens[2] != ";" \
+                        and tokens[2].upper() not in ("WIDTH", "CUTAREA"):
+                    layers[block]["limit"] = float(tokens[2])
+                else:
+                    layers[block]["table"] = True
+        elif kind == "VIA":
+            if keyword == "LAYER":
+                via_layer = tokens[1]
+                vias[block]["layers"].append(via_layer)
+            elif keyword in ("RECT", "POLYGON") and via_layer is not None:
+                vias[block]["cuts"][via_layer] = vias[block]["cuts"].get(via_layer, 0) + 1
     return layers, vias
 
 
@@ -305,34 +309,29 @@ def lef_macros(path):
     macro = None
     pin = None
     layer = None
-    with open(path) as handle:
-        for line in handle:
-            tokens = line.replace(";", " ; ").split()
-            if not tokens:
-                continue
-            keyword = tokens[0].upper()
-            if keyword == "MACRO" and len(tokens) >= 2:
-                macro = tokens[1]
-                macros[macro] = {"size": (0.0, 0.0), "class": "", "pins": {}}
-            elif macro is None:
-                continue
-            elif keyword == "END" and len(tokens) >= 2 and tokens[1] == macro:
-                macro = None
-                pin = None
-            elif keyword == "CLASS" and pin is None:
-                macros[macro]["class"] = tokens[1].upper()
-            elif keyword == "SIZE" and len(tokens) >= 4:
-                macros[macro]["size"] = (float(tokens[1]), float(tokens[3]))
-            elif keyword == "PIN" and len(tokens) >= 2:
-                pin = tokens[1]
-                macros[macro]["pins"][pin] = []
-            elif pin is not None and keyword == "END" and len(tokens) >= 2 and tokens[1] == pin:
-                pin = None
-            elif pin is not None and keyword == "LAYER":
-                layer = tokens[1]
-            elif pin is not None and keyword == "RECT" and len(tokens) >= 5:
-                values = [float(value) for value in tokens[1:5]]
-                macros[macro]["pins"][pin].append((layer, *values))
+    for keyword, tokens in lef_lines(path):
+        if keyword == "MACRO" and len(tokens) >= 2:
+            macro = tokens[1]
+            macros[macro] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+        elif macro is None:
+            continue
+        elif keyword == "END" and len(tokens) >= 2 and tokens[1] == macro:
+            macro = None
+            pin = None
+        elif keyword == "CLASS" and pin is None:
+            macros[macro]["class"] = tokens[1].upper()
+        elif keyword == "SIZE" and len(tokens) >= 4:
+            macros[macro]["size"] = (float(tokens[1]), float(tokens[3]))
+        elif keyword == "PIN" and len(tokens) >= 2:
+            pin = tokens[1]
+            macros[macro]["pins"][pin] = []
+        elif pin is not None and keyword == "END" and len(tokens) >= 2 and tokens[1] == pin:
+            pin = None
+        elif pin is not None and keyword == "LAYER":
+            layer = tokens[1]
+        elif pin is not None and keyword == "RECT" and len(tokens) >= 5:
+            values = [float(value) for value in tokens[1:5]]
+            macros[macro]["pins"][pin].append((layer, *values))
     return macros
 
 

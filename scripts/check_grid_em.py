@@ -3,7 +3,7 @@ import csv
 import os
 from pathlib import Path
 
-from check_common import Check, def_sections, lef_layers, lef_macros, place_rect, special_wiring
+from check_common import Check, def_sections, lef_layers, lef_lines, lef_macros, place_rect, special_wiring
 
 BUCKET_UM = 20.0
 TOLERANCE_UM = 0.01
@@ -59,23 +59,18 @@ def lef_via_boxes(path):
     boxes = {}
     via = None
     layer = None
-    with open(path) as handle:
-        for line in handle:
-            tokens = line.replace(";", " ; ").split()
-            if not tokens:
-                continue
-            keyword = tokens[0].upper()
-            if via is None:
-                if keyword == "VIA" and len(tokens) >= 2:
-                    via = tokens[1]
-                    boxes[via] = {}
-                continue
-            if keyword == "END" and len(tokens) >= 2 and tokens[1] == via:
-                via = None
-            elif keyword == "LAYER":
-                layer = tokens[1]
-            elif keyword == "RECT" and len(tokens) >= 5:
-                boxes[via].setdefault(layer, []).append(tuple(float(value) for value in tokens[1:5]))
+    for keyword, tokens in lef_lines(path):
+        if via is None:
+            if keyword == "VIA" and len(tokens) >= 2:
+                via = tokens[1]
+                boxes[via] = {}
+            continue
+        if keyword == "END" and len(tokens) >= 2 and tokens[1] == via:
+            via = None
+        elif keyword == "LAYER":
+            layer = tokens[1]
+        elif keyword == "RECT" and len(tokens) >= 5:
+            boxes[via].setdefault(layer, []).append(tuple(float(value) for value in tokens[1:5]))
     return {name: bounds(found) for name, found in boxes.items()}
 
 
