@@ -34,6 +34,8 @@ synth: $(SYNTH_DIR)/cording_scc.v
 
 # layout
 PNR ?= laypnr -threads $(TOOL_THREADS) -no_splash -exit
+FLOW_ROUTE_HOOKS ?= tools/hooks/clock_net_layers.tcl
+export FLOW_ROUTE_HOOKS
 
 # simulation
 SIM ?= poppy sim --threads $(TOOL_THREADS)
