@@ -302,3 +302,213 @@ proc buffer_input_net {inst} {
     }
     return NULL
 }
+
+proc wire_operation {op} {
+    foreach name {PATH RULE POINT POINT_EXT TECH_VIA RECT} {
+        if {$op == [set odb::dbWireDecoder_$name]} {
+            return [string tolower $name]
+        }
+    }
+    return other
+}
+
+# clock wires that the router narrowed near pins take the clock rule again
+proc widen_clock_tapers {layers} {
+    set widened 0
+    foreach net [clock_upper_nets] {
+        set rule [$net getNonDefaultRule]
+        set wire [$net getWire]
+        if {$rule eq "NULL" || $wire eq "NULL"} {
+            continue
+        }
+        # read the wire as paths of operations
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set paths {}
+        set path {}
+        set changed 0
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            switch -- [wire_operation $op] {
+                path {
+                    if {[llength $path] > 0} {
+                        lappend paths $path
+                    }
+                    set path [list [list path [$decoder getLayer] [$decoder getWireType]]]
+                }
+                rule {
+                    lset path 0 [linsert [lindex $path 0] end [$decoder getRule]]
+                }
+                point {
+                    lappend path [list point {*}[$decoder getPoint]]
+                }
+                point_ext {
+                    lappend path [list point_ext {*}[$decoder getPoint_ext]]
+                }
+                tech_via {
+                    lappend path [list via [$decoder getTechVia]]
+                }
+                rect {
+                    lappend path [list rect {*}[$decoder getRect]]
+                }
+                default {
+                    fail "widen_clock_tapers: [$net getName] has wire operation $op, which is not copied"
+                }
+            }
+        }
+        if {[llength $path] > 0} {
+            lappend paths $path
+        }
+
+        # a narrowed path that stays on the clock layers takes its layer's rule
+        for {set index 0} {$index < [llength $paths]} {incr index} {
+            set head [lindex $paths $index 0]
+            if {[llength $head] > 3} {
+                continue
+            }
+            set items [lrange [lindex $paths $index] 1 end]
+            if {[lsearch -index 0 $items via] >= 0 || [lsearch -index 0 $items point] < 0} {
+                continue
+            }
+            set layer [lindex $head 1]
+            if {[$layer getName] ni $layers} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            lset paths $index 0 [list path $layer [lindex $head 2] $layer_rule]
+            incr changed
+        }
+        if {$changed == 0} {
+            continue
+        }
+
+        # write the wire again
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        foreach path $paths {
+            lassign [lindex $path 0] - layer type layer_rule
+            if {$layer_rule ne ""} {
+                $encoder newPath $layer $type $layer_rule
+            } else {
+                $encoder newPath $layer $type
+            }
+            foreach item [lrange $path 1 end] {
+                switch -- [lindex $item 0] {
+                    point {$encoder addPoint [lindex $item 1] [lindex $item 2]}
+                    point_ext {$encoder addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3]}
+                    via {$encoder addTechVia [lindex $item 1]}
+                    rect {$encoder addRect {*}[lrange $item 1 4]}
+                }
+            }
+        }
+        $encoder end
+        incr widened $changed
+    }
+    puts "widened $widened narrowed clock wires on $layers"
+    return $widened
+}
+
+# clock nets above the leaves with a jog of their own below the clock layers, and the clock
+# nets whose wires on the clock layers pass within reach of that jog
+proc clock_jog_nets {layers jog_length reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set jogs {}
+    foreach net [clock_upper_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia] || [$iterator isPatch] || [[$shape getTechLayer] getName] in $layers} {
+                continue
+            }
+            set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+            if {$long > $jog_length * $dbu} {
+                lappend jogs $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set nets [dict create]
+    set margin [expr {int($reach * $dbu)}]
+    foreach {net box} $jogs {
+        dict set nets [$net getName] $net
+    }
+    if {[llength $jogs] == 0} {
+        return {}
+    }
+    foreach other [$block getNets] {
+        if {[$other getSigType] ne "CLOCK" || [$other getWire] eq "NULL" || [dict exists $nets [$other getName]]} {
+            continue
+        }
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin [$other getWire]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} {
+                continue
+            }
+            set near 0
+            foreach {net box} $jogs {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMin] <= $x1 + $margin && [$shape xMax] >= $x0 - $margin &&
+                    [$shape yMin] <= $y1 + $margin && [$shape yMax] >= $y0 - $margin} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                dict set nets [$other getName] $other
+                break
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# clock wires back on the rule after detailed route: narrowed pieces widened, and nets
+# with a jog below the clock layers routed again together with their neighbours
+proc clean_clock_wires {drc_report} {
+    set layers [clock_layer_names]
+    for {set round 1} {$round <= $::clock_cleanup_rounds} {incr round} {
+        set widened [widen_clock_tapers $layers]
+        detailed_route -output_drc $drc_report -verbose 0
+        set jogged [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]
+        puts "clock wires, round $round: $widened narrowed pieces widened, [llength $jogged] nets to route again"
+        if {[llength $jogged] == 0} {
+            return
+        }
+        foreach net $jogged {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route -output_drc $drc_report -verbose 0
+    }
+    set widened [widen_clock_tapers $layers]
+    detailed_route -output_drc $drc_report -verbose 0
+    puts "clock wires, last round: $widened narrowed pieces widened"
+}
+
+# the clock rule's layer range as layer names
+proc clock_layer_names {} {
+    lassign [split $::clock_layers -] bottom top
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $bottom] getRoutingLevel]
+    set high [[$tech findLayer $top] getRoutingLevel]
+    set names {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= $low && $level <= $high} {
+            lappend names [$layer getName]
+        }
+    }
+    return $names
+}

@@ -103,6 +103,7 @@ foreach hook $route_hooks {
 }
 global_route -end_incremental
 detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
+clean_clock_wires [file join $out_dir eco_drc.rpt]
 
 filler_placement $fill_cells
 global_connect

@@ -142,6 +142,13 @@ set antenna_margin 10
 # detailed route and fill; decap cells break M1.b, so the rows take fill cells alone
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# clock wires after detailed route: the router narrows clock wires near pins, and these are
+# widened to the rule again; a clock net with a jog below Metal4 longer than a landing pad
+# is routed again with the clock nets that pass within reach of the jog
+set clock_cleanup_rounds 3
+set clock_jog_length 1.5
+set clock_jog_reach 1.5
+
 # ECO round on the routed design; sign-off writes its parasitics by corner name, and its
 # slow corner takes 1.12 times the capacitance of the flow's own nominal extraction
 set eco_parasitics {slow slow_1p08V_125C fast fast_1p32V_m40C}
