@@ -50,7 +50,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
-	flow-selftest congestion grid-report early equivalence ci signoff clean FORCE \
+	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	cts global route finish eco gds final layout-picture
 
 all: place
@@ -251,6 +251,37 @@ ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-chec
 signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
+	$(MAKE) handover
+
+# hand-over set from the final layout and its sign-off run: GDS, netlist, constraints with
+# the grade, aged and unaged timing reports, the abstract, timing models and the clock nets
+HANDOVER := build/handover
+HANDOVER_MODELS := slow:func slow:func_unaged fast:func fast:func_unaged
+HANDOVER_REPORTS := slow_1p08V_125C fast_1p32V_m40C
+
+define handover_view
+	FLOW_HANDOVER=$(HANDOVER) FLOW_VIEW=$(1) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(3) \
+	    $(PNR) flow/handover.tcl > $(LOGS)/handover_$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -5 $(LOGS)/handover_$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+handover: $(OUT)/final.gds
+	@test -s $(SIGNOFF_OUT)/report.json || { echo "handover: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	rm -rf $(HANDOVER)
+	mkdir -p $(HANDOVER)/timing $(LOGS)
+	cp $(OUT)/final.gds $(HANDOVER)/$(DESIGN).gds
+	cp $(OUT)/final.v $(HANDOVER)/$(DESIGN).v
+	$(call handover_view,abstract,slow,func)
+	$(foreach mode,func func_unaged,$(call handover_view,constraints,slow,$(mode))
+	)
+	$(foreach view,$(HANDOVER_MODELS),$(call handover_view,model,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))
+	)
+	for mode in func func_unaged; do for corner in $(HANDOVER_REPORTS); do for side in setup hold; do \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$side.rpt $(HANDOVER)/timing/$${mode}_$${corner}_$$side.rpt; \
+	done; done; done
+	$(MAKE) --no-print-directory check-clock-nets
+	cp $(CHECK_OUT_DIR)/clock_nets/clock_nets.csv $(HANDOVER)/$(DESIGN)_clock_nets.csv
+	ls -l $(HANDOVER) $(HANDOVER)/timing
 
 # protocol models of the sequence window and jitter slots, outside CI
 model:
