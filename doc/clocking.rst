@@ -76,11 +76,24 @@ change the tree.
      - 4.0 mm
 
 Nets whose pins lie within a few microns of each other get no Metal4 or
-Metal5 guide, and are wired on Metal2 and Metal3. The project's clock-net
-check counts 306 pieces off the rule on run 013. A per-net layer limit of
-the router, named in ``FLOW_ROUTE_HOOKS``, brought the count from 328 to 50
-on run 009's netlist (run 010), of which 48 were tapers of 2.31 um at buffer
-pins.
+Metal5 guide from the global route. The router's own per-net layer range
+holds every net above the leaves to the rule's layers instead. It is a
+command of the router, so it stands in a hook under ``tools/`` that the
+flow sources before global route and in the ECO round
+(``FLOW_ROUTE_HOOKS``).
+
+The router narrows a net with a non-default rule to the default width near
+its pins (the ``TAPER`` pieces of the DEF). On Metal4 these ran up to
+2.31 um from a pin, past the 1.5 um that the clock-net check takes as a
+landing pad. After detailed route, and again after the ECO round, the flow
+decodes the wire of each net above the leaves and gives every narrowed path
+on Metal4 or Metal5 that holds no via the rule's width again. The router
+then mends what the wider wire breaks. A net that still has a jog below
+Metal4 longer than a landing pad (1.5 um) loses its wire, together with
+every clock net whose wire on Metal4 or Metal5 passes within 1.5 um of the
+jog, and the router wires them again, for at most three rounds. The
+router narrows some wire again while it mends, but only within a landing
+pad of a pin.
 
 Macro clocks
 ------------
