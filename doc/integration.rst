@@ -126,3 +126,36 @@ Keep-outs
 The chip may route over the block on TopMetal2 only. Metal1 to Metal5 are
 the block's own over its whole area, and TopMetal1 carries its supply
 straps at a pitch of 37.8 um.
+
+Hand-over views
+---------------
+
+``make signoff`` ends by writing the hand-over set into ``build/handover``
+from the final layout and the parasitics of its sign-off run. The timing
+models are written one corner to a session, and without the block's own
+input drive (``set_driving_cell``), which the chip top gives. Their arcs
+therefore hold the block's clock-tree insertion delay, and the chip top
+must time the block's ports against its own ``clk`` and ``reg_clk``
+arrivals at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cording_scc.gds``, ``cording_scc.v``
+     - the layout and the routed netlist
+   * - ``cording_scc.lef``
+     - abstract with pins and routing blockages (every used layer blocked)
+   * - ``cording_scc_func.sdc``, ``cording_scc_func_unaged.sdc``
+     - the block's constraints of each functional mode, with the grade
+       applied, written flat
+   * - ``cording_scc_slow_func.lib``, ``cording_scc_slow_func_unaged.lib``,
+       ``cording_scc_fast_func.lib``, ``cording_scc_fast_func_unaged.lib``
+     - timing models at the slow and fast corners, aged and unaged
+   * - ``timing/*_setup.rpt``, ``timing/*_hold.rpt``
+     - sign-off's setup and hold reports of the aged and unaged modes at
+       the slow and fast corners
+   * - ``cording_scc_clock_nets.csv``
+     - every piece of wire of the clock nets above the leaves, with net,
+       layer, width, length and kind (wire or landing pad)
