@@ -259,23 +259,19 @@ HANDOVER := build/handover
 HANDOVER_MODELS := slow:func slow:func_unaged fast:func fast:func_unaged
 HANDOVER_REPORTS := slow_1p08V_125C fast_1p32V_m40C
 
-define handover_view
-	FLOW_HANDOVER=$(HANDOVER) FLOW_VIEW=$(1) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(3) \
-	    $(PNR) flow/handover.tcl > $(LOGS)/handover_$(1)_$(2)_$(3).log 2>&1 \
-	    || { tail -5 $(LOGS)/handover_$(1)_$(2)_$(3).log; exit 1; }
-endef
-
 handover: $(OUT)/final.gds
 	@test -s $(SIGNOFF_OUT)/report.json || { echo "handover: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
 	rm -rf $(HANDOVER)
 	mkdir -p $(HANDOVER)/timing $(LOGS)
 	cp $(OUT)/final.gds $(HANDOVER)/$(DESIGN).gds
 	cp $(OUT)/final.v $(HANDOVER)/$(DESIGN).v
-	$(call handover_view,abstract,slow,func)
-	$(foreach mode,func func_unaged,$(call handover_view,constraints,slow,$(mode))
-	)
-	$(foreach view,$(HANDOVER_MODELS),$(call handover_view,model,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))
-	)
+	for view in abstract:slow:func constraints:slow:func constraints:slow:func_unaged \
+	    $(addprefix model:,$(HANDOVER_MODELS)); do \
+	    IFS=: read kind corner mode <<< "$$view"; \
+	    log=$(LOGS)/handover_$${kind}_$${corner}_$$mode.log; \
+	    FLOW_HANDOVER=$(HANDOVER) FLOW_VIEW=$$kind FLOW_VIEW_CORNER=$$corner FLOW_VIEW_MODE=$$mode \
+	        $(PNR) flow/handover.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	done
 	for mode in func func_unaged; do for corner in $(HANDOVER_REPORTS); do for side in setup hold; do \
 	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$side.rpt $(HANDOVER)/timing/$${mode}_$${corner}_$$side.rpt; \
 	done; done; done
