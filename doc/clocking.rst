@@ -64,16 +64,16 @@ change the tree.
 .. list-table::
    :header-rows: 1
 
-   * - Nets above the leaves (run 013)
+   * - Nets above the leaves (run 014)
      - Value
    * - Nets
      - 470
    * - Wire on Metal4
-     - 55.7 mm
+     - 56.3 mm
    * - Wire on Metal5
-     - 71.5 mm
+     - 73.0 mm
    * - Wire on Metal2 and Metal3, landing pads included
-     - 4.0 mm
+     - 2.4 mm
 
 Nets whose pins lie within a few microns of each other get no Metal4 or
 Metal5 guide from the global route. The router's own per-net layer range

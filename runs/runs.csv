@@ -12,3 +12,4 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 011,eco-margin,aa166ce,routed,1.116,0.000,0.038,47,0,1066228,52.1,57055
 012,current-rtl-route,0daf808,routed,0.967,0.000,0.004,21,0,1075865,52.2,57621
 013,macro-advance,ffe20ed,routed,0.935,0.000,0.076,65,0,1089360,52.4,59014
+014,clock-wires,bab8b4e,routed,0.942,0.000,0.072,76,0,1085500,52.5,58642
