@@ -35,7 +35,7 @@ Checks
      - final DEF, SPEF of each corner, constraints of each mode
    * - ``check-clock-nets``
      - layer and width of every routed wire of the clock nets above the
-       leaves, and their spacing rule
+       leaves, their spacing rule and their drawn spacing
      - Metal4 or Metal5, 0.4 um wide, 0.42 um apart
      - final DEF
    * - ``check-clock-tree``
@@ -94,10 +94,20 @@ clock pins, are left out. Each routed wire segment of those nets, special
 wiring included, is judged by its layer and drawn width. A segment shorter
 than 1.5 um within 1.5 um of a pin of its net is taken as a landing pad and
 allowed on any layer and width, and so is a piece no longer than its own
-width, which is part of a via landing. Vias are not judged. Spacing is judged from
-the net's non-default rule, which must ask for 0.42 um on Metal4 and
-Metal5; the drawn distance to other wires is left to the router and to
-sign-off's DRC. The list goes to ``clock_nets.csv`` with the columns net,
+width, which is part of a via landing. Vias are not judged.
+
+Spacing is judged twice. The net's non-default rule must ask for 0.42 um on
+Metal4 and Metal5, and the drawn distance is measured from every wire on
+the rule to the metal of every other net on the same layer: wires, the
+metal of every via, special wiring, the ports, and the pins and
+obstructions of the macros. A gap under 0.42 um is a miss, reported once
+for each pair of nets with the smallest gap. Landing pads are not measured,
+since the router narrows the wire there to reach the pin. Sign-off's routing
+check holds nets with a non-default rule to the LEF's spacing alone, so
+this measurement is the only one of the doubled spacing besides the
+router's own check in the flow.
+
+The list goes to ``clock_nets.csv`` with the columns net,
 layer, width_um, length_um and kind (wire or landing_pad), and is handed
 over with the block.
 
@@ -245,6 +255,10 @@ must pass. The results of the selftest were:
    * - clock-nets, bad_low_and_narrow
      - a 25 um Metal3 run and an 18 um Metal4 run at 0.2 um on the trunk
      - fails on both runs; the 0.8 um Metal2 landing pad at the root buffer is allowed
+   * - clock-nets, bad_spacing
+     - the good trunk, with another net's Metal4 wire 0.30 um from it and a
+       Via4 of a third net 0.295 um from it
+     - fails on both, each reported with its gap
    * - clock-nets, good_trunk
      - the same trunk on Metal4 and Metal5 at 0.4 um
      - passes

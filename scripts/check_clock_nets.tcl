@@ -141,6 +141,7 @@ proc near_pin {zones x0 y0 x1 y1} {
 
 set rows {}
 set misses {}
+set rule_wires {}
 set wire_count 0
 set pad_count 0
 set via_count 0
@@ -157,6 +158,7 @@ proc judge {net layer x0 y0 x1 y1 patch} {
     if {$ok_layer && $ok_width} {
         set kind wire
         incr ::wire_count
+        lappend ::rule_wires [list $layer $x0 $y0 $x1 $y1 $name]
     } elseif {$length <= $width || ($length < $::pad_length && [near_pin $::zones $x0 $y0 $x1 $y1])} {
         set kind landing_pad
         incr ::pad_count
@@ -222,6 +224,169 @@ foreach net $upper_nets {
     }
 }
 
+# doubled spacing, measured from each wire on the rule to the metal of every other net, to
+# the macros' pins and obstructions and to the ports, on Metal4 and Metal5
+set reach [expr {int(round($min_spacing * $dbu))}]
+set tile [expr {10 * $dbu}]
+set tiles [dict create]
+set index 0
+foreach box $rule_wires {
+    lassign $box layer x0 y0 x1 y1
+    for {set ix [expr {($x0 - $reach) / $tile}]} {$ix <= ($x1 + $reach) / $tile} {incr ix} {
+        for {set iy [expr {($y0 - $reach) / $tile}]} {$iy <= ($y1 + $reach) / $tile} {incr iy} {
+            dict lappend tiles $layer,$ix,$iy $index
+        }
+    }
+    incr index
+}
+
+set crowded [dict create]
+proc measure {layer x0 y0 x1 y1 owner} {
+    set seen {}
+    for {set ix [expr {$x0 / $::tile}]} {$ix <= $x1 / $::tile} {incr ix} {
+        for {set iy [expr {$y0 / $::tile}]} {$iy <= $y1 / $::tile} {incr iy} {
+            if {![dict exists $::tiles $layer,$ix,$iy]} {
+                continue
+            }
+            foreach index [dict get $::tiles $layer,$ix,$iy] {
+                if {[dict exists $seen $index]} {
+                    continue
+                }
+                dict set seen $index 1
+                lassign [lindex $::rule_wires $index] - wx0 wy0 wx1 wy1 name
+                if {$name eq $owner} {
+                    continue
+                }
+                set dx [expr {max(0, max($x0, $wx0) - min($x1, $wx1))}]
+                set dy [expr {max(0, max($y0, $wy0) - min($y1, $wy1))}]
+                set gap [expr {hypot($dx, $dy)}]
+                if {$gap < $::reach && (![dict exists $::crowded $name,$owner] || $gap < [lindex [dict get $::crowded $name,$owner] 0])} {
+                    dict set ::crowded $name,$owner [list $gap $layer [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}]]
+                }
+            }
+        }
+    }
+}
+
+set measured_layers $allowed_layers
+set via_boxes [dict create]
+proc via_layer_boxes {via} {
+    set key [$via getName]
+    if {![dict exists $::via_boxes $key]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $::measured_layers} {
+                lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set ::via_boxes $key $boxes
+    }
+    return [dict get $::via_boxes $key]
+}
+proc measure_via {via x y owner} {
+    foreach box [via_layer_boxes $via] {
+        lassign $box layer x0 y0 x1 y1
+        measure $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $owner
+    }
+}
+
+set measured_shapes 0
+foreach net [$block getNets] {
+    set owner [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                measure_via $via $x $y $owner
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$layer in $measured_layers} {
+                incr measured_shapes
+                measure $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lassign [$box getViaXY] x y
+                measure_via $via $x $y $owner
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $measured_layers} {
+                incr measured_shapes
+                measure $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $measured_layers} {
+                measure $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$bterm getNet] getName]
+            }
+        }
+    }
+}
+
+# macro geometry on the measured layers, placed by the instance's transform
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set boxes {}
+    foreach box [$master getObstructions] {
+        lappend boxes $box "[$inst getName] (obstruction)"
+    }
+    foreach mterm [$master getMTerms] {
+        set iterm [$inst findITerm [$mterm getName]]
+        set owner "[$inst getName]/[$mterm getName]"
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set owner [[$iterm getNet] getName]
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes $box $owner
+            }
+        }
+    }
+    set transform [$inst getTransform]
+    foreach {box owner} $boxes {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni $measured_layers} {
+            continue
+        }
+        set rect [$box getBox]
+        $transform apply $rect
+        measure [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $owner
+    }
+}
+
+dict for {pair found} $crowded {
+    lassign [split $pair ,] name owner
+    lassign $found gap layer x y
+    lappend misses [format "%s: %.3f um from %s on %s near (%.2f, %.2f), under %.2f" $name [um $gap] $owner $layer [um $x] [um $y] $min_spacing]
+}
+puts "note: spacing measured from [llength $rule_wires] wires on the rule against $measured_shapes wires of the layout,\
+    every via, the ports and the macros' pins and obstructions"
+
 set csv [file join $out_dir clock_nets.csv]
 set handle [open $csv w]
 puts $handle "net,layer,width_um,length_um,kind"
@@ -246,6 +411,7 @@ if {[llength $misses] > 20} {
 
 puts "FIGURE clock_nets_above_leaves [llength $upper_nets]"
 puts "FIGURE clock_wire_segments $wire_count"
+puts "FIGURE clock_spacing_misses [dict size $crowded]"
 puts "FIGURE clock_wire_misses [llength $misses]"
 
 if {[llength $misses] > 0} {

@@ -169,6 +169,13 @@ case("clock-nets", "bad_low_and_narrow", {
         "NEW Metal3 ( 30500 110000 ) ( * 85000 ) NEW Metal4 TAPER ( 121200 110000 ) ( * 92000 )"), rules=rules),
 }, ["clk_root: 25.00 um on Metal3, outside Metal4/Metal5", "clk_root: 18.00 um on Metal4 at 0.200 um wide"],
     {"CHECK_DEF": "{here}/layout.def"})
+case("clock-nets", "bad_spacing", {
+    "layout.def": layout_def(tree, pins, trunk_nets(
+        "NEW Metal4 ( 30500 110000 ) ( * 92000 ) NEW Metal4 ( 121200 110000 ) ( * 92000 )") + [
+        ("data_near", [], "", "Metal4 ( 83600 112000 ) ( * 118000 )"),
+        ("data_via", [], "", "Metal5 ( 83600 120000 ) ( 90000 * ) NEW Metal4 ( 83600 120000 ) Via4_YX")], rules=rules),
+}, ["clk_root: 0.300 um from data_near on Metal4", "clk_root: 0.295 um from data_via on Metal4"],
+    {"CHECK_DEF": "{here}/layout.def"})
 case("clock-nets", "good_trunk", {
     "layout.def": layout_def(tree, pins, trunk_nets(
         "NEW Metal4 ( 30500 110000 ) ( * 92000 ) NEW Metal4 ( 121200 110000 ) ( * 92000 )"), rules=rules),
