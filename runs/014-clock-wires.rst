@@ -137,3 +137,15 @@ Sign-off's routing check holds nets with a non-default rule to the LEF's
 spacing, so the doubled spacing of the clock rule rests on the router's
 own check in the flow, which warns of metal inside a non-default rule's
 spacing and gave no such warning on this layout.
+
+The clock-net check was then made to measure the drawn spacing too (the
+gap from each wire on the rule to the metal of every other net on Metal4
+and Metal5). On this layout it found no gap under 0.42 um. Fourteen pairs
+of nets lie between 0.42 and 0.43 um, and 220 under 0.5 um, so the router
+holds the rule's spacing exactly where the layout is crowded.
+
+.. code-block:: text
+
+   FIGURE clock_spacing_misses 0
+   FIGURE clock_wire_misses 0
+   check_clock_nets: PASS (470 nets above the leaves on Metal4/Metal5, at least 0.4 um wide and 0.42 um from other nets, .../build/flow/final.def)

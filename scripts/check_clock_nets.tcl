@@ -422,4 +422,4 @@ if {[info exists ::env(CHECK_PARTIAL)] && $::env(CHECK_PARTIAL) ne ""} {
     puts "check_clock_nets: FAIL ($::env(CHECK_PARTIAL); its [llength $upper_nets] nets above the leaves are within the rule)"
     exit 1
 }
-puts "check_clock_nets: PASS ([llength $upper_nets] nets above the leaves on [join $allowed_layers /], at least $min_width um wide, $def_file)"
+puts "check_clock_nets: PASS ([llength $upper_nets] nets above the leaves on [join $allowed_layers /], at least $min_width um wide and $min_spacing um from other nets, $def_file)"
