@@ -41,7 +41,7 @@ netlist and the macro views; nothing below is typed into the flow except
 the utilization, the aspect ratio, the margins, the halo, the gap between
 neighbouring macros and the share of the free height given to the inbound
 band. The
-figures are those of run 007.
+figures are those of run 014, on the netlist of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +51,22 @@ figures are those of run 007.
      - Value
    * - Cell area
      - netlist cells, each flip-flop at its scan twin's size
-     - 963,390 um2
+     - 892,393 um2
    * - Macro area
      - 4 x 784.48 x 626.70 + 4 x 784.48 x 336.46 + 2 x 784.48 x 191.34
      - 3,322,524 um2
    * - Core area
      - (cells + macros) / 0.50
-     - 8,572,008 um2
+     - 8,429,834 um2
    * - Core
      - 1.7:1 die, height rounded to whole rows of 3.78 um, width to sites of 0.48 um
-     - 3824.16 x 2241.54 um
+     - 3792.48 x 2222.64 um
    * - Margins
      - 10.08 um east and west (21 tracks), 11.34 um north and south (3 rows)
      -
    * - Die
      - core and margins
-     - 3844.32 x 2264.22 um (1.698:1)
+     - 3812.64 x 2245.32 um (1.698:1)
    * - Halo
      - placement keep-out around every macro (run 002)
      - 40 um
@@ -75,19 +75,19 @@ figures are those of run 007.
      - 10.08 um
    * - Jitter row
      - 4 x 784.48 + 3 x 10.08, centred
-     - 3168.2 um, 328 um free at each end
+     - 3168.2 um, 312.1 um free at each end
    * - North channel
-     - 3824.16 - 4 x 784.48 - 2 x 10.08 - 2 x 40
-     - 586.1 um between halos
+     - 3792.48 - 4 x 784.48 - 2 x 10.08 - 2 x 40
+     - 554.4 um between halos
    * - Free height
-     - 2241.54 - 626.70 - 336.46 - 2 x 191.34 - 10.08
-     - 885.6 um
+     - 2222.64 - 626.70 - 336.46 - 2 x 191.34 - 10.08
+     - 866.7 um
    * - Inbound band
      - 0.45 of the free height
-     - 398.5 um
+     - 390.0 um
    * - Outbound band
      - the rest
-     - 487.1 um
+     - 476.7 um
 
 The inbound share of 0.45 is the plan's. The placed netlist has 4,445
 registers in the inbound units and their macro wrappers against 4,638 in
@@ -100,7 +100,7 @@ Macro positions
 ---------------
 
 Positions are the lower left corners of the placed macros, in um from the
-die's lower left corner. All macros are fixed.
+die's lower left corner (run 014). All macros are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -112,28 +112,28 @@ die's lower left corner. All macros are fixed.
      - Pins face
    * - ``u_jtb_q0``, ``q1``, ``q2``, ``q3``
      - MX
-     - 337.92, 1132.32, 1927.20, 2721.60
+     - 322.08, 1116.48, 1911.36, 2705.76
      - 11.34
      - north
    * - ``u_idx_far``
      - R0
-     - 1529.76
-     - 1036.56
+     - 1513.92
+     - 1027.74
      - south
    * - ``u_idx_near``
      - MX
-     - 1529.76
-     - 1237.74
+     - 1513.92
+     - 1229.34
      - north
    * - ``u_ivb_q0``, ``q1``, ``q2``, ``q3``
      - R0
-     - 10.08, 804.48, 2255.04, 3049.44
-     - 1916.04
+     - 10.08, 804.48, 2223.36, 3017.76
+     - 1897.14
      - south
 
 The jitter row lies on the south edge of the core and the interval row
 within one track of its north edge. The index stack is centred on the
-core's mid-width, ``u_idx_far`` below ``u_idx_near`` with 9.84 um between
+core's mid-width, ``u_idx_far`` below ``u_idx_near`` with 10.26 um between
 them after snapping to the track grid.
 
 Strips along the pin edges
@@ -171,7 +171,7 @@ about 0.33 ns. With ideal clocks 2,183 macro inputs miss hold by up to
      - 19.0 um, 5 rows
 
 Halo, capture strip and hold strip take at most 74 um from each pin edge,
-which leaves 254 um of the inbound band and 343 um of the outbound band to
+which leaves 242 um of the inbound band and 329 um of the outbound band to
 the units themselves. No other channel is narrow enough to crowd: the gaps
 between macros of a row lie inside their halos, so the floorplan has no
 soft blockage.
@@ -184,7 +184,7 @@ group in the dictionary order of its port names at two tracks' pitch. The
 west and east groups are centred on the band that they serve. The north
 groups run west to east as ``mbist_``, ``scan_``, the clocks and resets,
 and ``s_axil_``, with the clock pins as near the channel's centre as the
-groups allow. The 346 north pins take 345.6 um of the 586.1 um channel.
+groups allow. The 346 north pins take 345.6 um of the 554.4 um channel.
 
 .. list-table::
    :header-rows: 1

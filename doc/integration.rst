@@ -1,12 +1,12 @@
 Cording-SCC integration notes
 =============================
 
-``cording_scc`` is a hard block of 3844.32 x 2264.22 um, placed in the chip
+``cording_scc`` is a hard block of 3812.64 x 2245.32 um, placed in the chip
 in orientation R0 with its long side east-west. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. Figures are those of the reference placement (run 007).
+left corner. Figures are those of the final layout (run 014).
 
 Signal pins
 -----------
@@ -29,42 +29,42 @@ specification.
      - west
      - Metal3
      - 77
-     - y 805.56 to 869.40
+     - y 800.94 to 864.78
    * - ``tdm_rx_`` (receive)
      - west
      - Metal3
      - 77
-     - y 1640.52 to 1704.36
+     - y 1627.08 to 1690.92
    * - ``s_axis_`` (inbound packets)
      - east
      - Metal3
      - 76
-     - y 805.98 to 868.98
+     - y 801.36 to 864.36
    * - ``m_axis_`` (outbound packets)
      - east
      - Metal3
      - 76
-     - y 1640.94 to 1703.94
+     - y 1627.50 to 1690.50
    * - ``mbist_`` (macro BIST)
      - north
      - Metal4
      - 211
-     - x 1692.48 to 1894.08
+     - x 1676.64 to 1878.24
    * - ``scan_``
      - north
      - Metal4
      - 17
-     - x 1899.84 to 1915.20
+     - x 1884.00 to 1899.36
    * - ``clk``, ``reg_clk``, ``reg_rst_n``, ``rst_n``
      - north
      - Metal4
      - 4
-     - x 1920.96 to 1923.84
+     - x 1905.12 to 1908.00
    * - ``s_axil_`` (configuration)
      - north
      - Metal4
      - 114
-     - x 1929.60 to 2038.08
+     - x 1913.76 to 2022.24
 
 The west and east groups sit level with the bands that they serve, so the
 mapper and the pseudowire side should enter at those heights. The north
@@ -97,12 +97,12 @@ core, 2.2 um wide:
      - y
    * - VDD
      - 23.68 + 75.6 k
-     - 51 (k = 0 to 50)
-     - 11.12 to 2253.10
+     - 50 (k = 0 to 49)
+     - 11.12 to 2234.20
    * - VSS
      - 61.48 + 75.6 k
      - 50 (k = 0 to 49)
-     - 10.71 to 2253.10
+     - 10.71 to 2234.61
 
 The block holds no TopMetal2 or TopVia2 shape, and the chip owns both
 layers over it.
@@ -113,7 +113,7 @@ TopMetal2 feed
 The chip feeds each net through TopMetal2 straps that run east-west across
 the whole block, at most 150 um apart for each net, with a TopVia2 array at
 every crossing of a TopMetal2 strap with a TopMetal1 strap of its net. With
-feed points at exactly those crossings the placed block drops 0.55 % on VDD
+feed points at exactly those crossings the reference placement (run 007) drops 0.55 % on VDD
 and 0.47 % on VSS at 117 mW (typical corner, activity 0.1), and no grid wire
 or via carries more than 0.31 mA. The block's drop limit is 2 % per rail
 (specification), and the drop of the chip's own TopMetal2 comes on top of
