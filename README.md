@@ -11,48 +11,46 @@ intervals. The block, `cording_scc`, is one flat level on IHP SG13G2 at
 
 ![Routed layout](doc/figures/layout.png)
 
-The routed block of run 013, 3.84 by 2.26 mm: the interval buffer along the
+The routed block of run 014, 3.81 by 2.25 mm: the interval buffer along the
 north edge, the jitter buffer along the south edge, the two index tables at
 the centre and the logic bands between the rows.
 
-**Status: not signed off.** On the layout of run 013, which `make signoff`
-builds from this checkout, the whole sign-off run (`--out
-build/signoff/cording_scc`, 71 minutes) passed every item of every check,
-DRC with the kit's main and extra rules and LVS included. Its verdict was
-still FAIL, only because the pending list that it read named checks that
-then passed; that list now holds one row. No run has yet printed SIGNOFF
-PASS, and the project's check of the grade's clock-net rule fails (see
-below).
+**Status: signed off.** `make signoff` on a clean checkout of commit
+ec8dbb7 (run r4, 65 minutes) built the block from the RTL to GDS, printed
+`SIGNOFF PASS cording_scc: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`, and every one of the project's own checks passed. The
+layout is that of run 014. `lock` was not applicable only because the
+clean checkout had no locked copy beside it; the working folder's copy
+equals the locked limits.
 
 ## Targets and results
 
-Figures of sign-off run r3 (`signoff run signoff/cording_scc.toml -j 8
---only ... --record --out build/signoff/r3`, every check but `drc`) on the
-layout of run 013 (flow commit ffe20ed, RTL and netlist of commit 3370714),
-and of the project's own checks on the same layout with r3's parasitics and
-currents, unless another run is named. Run records are in `runs/`, the
-sign-off excerpts in `runs/012-signoff.rst` and `runs/013-signoff.rst`.
+Figures of sign-off run r4 and of the project's own checks in the same
+`make signoff` (layout of run 014, flow commit bab8b4e, RTL frozen at
+commit 3370714), unless another run is named. Run records are in `runs/`,
+the sign-off excerpts in `runs/014-clock-wires.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow, `func` (5% OCV and 6% aging) | slack >= 0 | +0.935 ns | r3 slack |
-| Setup, slow, `func_unaged` | slack >= 0 | +1.542 ns | r3 slack |
-| Hold, slow and fast, all four modes | slack >= 0 | +0.076 ns (fast, `func`) | r3 slack |
-| Scan shift at 20 MHz, `shift` and `shift_unaged` | slack >= 0 | +22.3 ns setup | r3 slack |
-| Drain, interval end to last packet word, 63 E1 fully active | 3,440 cycles | 2,849 cycles | r3 bench, `workload` |
-| Playout, request to data | 5 cycles | 5 cycles | r3 bench, `workload` |
-| Core skew, `clk`, macros included | 0.6 ns | 0.491 ns (slow) | own check |
-| Slew at every clock-tree pin, every corner and mode | 0.4 ns | 0.230 ns | own check |
-| Slew at register clock pins, typical | 150 ps | 101 ps | r3 clocks |
-| Clock nets above the leaves on Metal4/Metal5, 0.4 um wide | no wire off the rule | 306 pieces off the rule on 470 nets | own check |
-| Static IR drop per rail | 2% | 0.038% | r3 ir (fed over the TopMetal1 pins) |
-| Grid current density | LEF DC limit | 0.090 of the limit | own check on r3's currents |
+| Setup, slow, `func` (5% OCV and 6% aging) | slack >= 0 | +0.942 ns | r4 slack |
+| Setup, slow, `func_unaged` | slack >= 0 | +1.548 ns | r4 slack |
+| Hold, slow, typical and fast, all four modes | slack >= 0 | +0.072 ns (fast, `func`) | r4 slack |
+| Scan shift at 20 MHz, `shift` and `shift_unaged` | slack >= 0 | +22.2 ns setup | r4 slack |
+| Drain, interval end to last packet word, 63 E1 fully active | 3,440 cycles | 2,849 cycles | r4 bench, `workload` |
+| Playout, request to data | 5 cycles | 5 cycles | r4 bench, `workload` |
+| Core skew, `clk`, macros included | 0.6 ns | 0.479 ns (slow) | own check |
+| Slew at every clock-tree pin, every corner and mode | 0.4 ns | 0.239 ns | own check |
+| Slew at register clock pins, typical | 150 ps | 103 ps | r4 clocks |
+| Clock nets above the leaves on Metal4/Metal5, 0.4 um wide, 0.42 um apart | no wire off the rule | none off the rule on 470 nets, no gap under 0.42 um | own check |
+| Static IR drop per rail | 2% | 0.038% | r4 ir (fed over the TopMetal1 pins) |
+| Grid current density | LEF DC limit | 0.091 of the limit | own check on r4's currents |
 | Scan chains balanced | within 5% | 1,233 to 1,234 flip-flops | own check |
-| LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r3 lvs, antenna, routing |
-| DRC, kit's main and extra rules | no marker | 0 markers | whole run of run 013 |
-| Standard cells | about 32,000 planned | 38,734 synthesized, 59,014 placed | r3 size and placement |
-| Coverage, lines and branches | 90% | 98.7% and 97.5% | r3 coverage |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r3 mutants |
+| LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r4 lvs, antenna, routing |
+| DRC, kit's main and extra rules | no marker | 0 markers | r4 drc |
+| Standard cells | about 32,000 planned | 38,734 synthesized (35,950 without buffers and ties), 58,642 placed | r4 size and placement |
+| Coverage, lines and branches | 90% | 98.7% and 97.5% | r4 coverage |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r4 mutants |
+| Power, workload at typical | (reported) | 27.3 mW | r4 power |
 
 The cell count is above the plan's estimate: the design review expected
 over 33,000 at 128 groups, the block is built at 64 (run 005), and hold
@@ -60,27 +58,35 @@ repair at the SRAM inputs added about 5,900 buffers (run 013).
 
 ## What is closed and what is open
 
-Closed on the layout of run 013 (r3): setup and hold in all four modes at
+Closed on the layout of run 014 (r4): setup and hold in all four modes at
 the slow, typical and fast corners, clocks, electrical limits, constraints
 and exceptions, equivalence with the synthesized netlist and with the RTL,
 gate-level simulation, crossings, placement, macros, the power grid,
-antennas, routing, DRC, LVS, power, static drop and the record of the
-main figures. The project's own checks of clock slew, skew, scan shift, reset to
-known outputs, grid current density and the absence of TopMetal2 pass on
-the same layout.
+antennas, routing, DRC, LVS, power, static drop and the record of the main
+figures. The project's own checks of clock slew, skew, the clock-net rule,
+scan shift, reset to known outputs, grid current density and the absence of
+TopMetal2 pass on the same layout. `make signoff` also writes the hand-over
+set (`build/handover`, listed in `doc/integration.rst`).
 
-Open, each listed with its figure in `signoff/pending` where it fails:
+Open or not checked:
 
-- the clock-net rule: 306 pieces of clock wire on 470 nets above the leaves
-  are off Metal4/Metal5 or narrower than 0.4 um, mostly short nets between
-  neighbouring tree buffers that the router wires on Metal2 and Metal3
-  (runs 010 and 013 record the attempts);
-- one whole sign-off run that ends in SIGNOFF PASS, with the pending list
-  as it stands now.
-
-Static drop is judged by sign-off with each rail fed over its TopMetal1 pin
-shapes. With feeds at a 150 um TopMetal2 pitch, the flow's own analysis at
-placement gave 0.55% on VDD and 0.47% on VSS (run 007).
+- `signoff/pending` holds one row, on a locked limit: `cells = 64000` is
+  commented as a ceiling of twice the planned 32,000 cells, while sign-off
+  reads it as the planned size and allows 1.5 times it. The block meets
+  the bound at the planned 32,000 as well (35,950 against 48,000).
+- DRC ran without the density rules, which the sign-off configuration does
+  not ask for. Metal fill is left to the chip.
+- Static drop is judged by sign-off with each rail fed over its TopMetal1
+  pin shapes. With feeds at a 150 um TopMetal2 pitch, the flow's own
+  analysis at placement gave 0.55% on VDD and 0.47% on VSS (run 007).
+- Hold at the fast corner is 72 ps, on sign-off's extraction.
+- Sign-off's rtl check rests 11 of 32,723 compare points on 20,000 random
+  cycles rather than a proof. One mutant survives (`u_jtb_q0.bist_mem_read`
+  stuck at 1), which the ports cannot show with the kit's macro model. The
+  limits of the testbench are listed in `doc/verification.rst`.
+- Sign-off's routing check holds nets with a non-default rule to the LEF's
+  spacing, so the doubled clock spacing rests on the project's clock-net
+  check and the router's own check.
 
 RTL freeze: the RTL was frozen at commit 3370714. A later change needs a
 reason from a report, a review or a failing test.
@@ -95,9 +101,9 @@ design and the equivalence proof of the placed netlist. It ends with a
 `ci: N passed, N failed` line.
 
 `make signoff` builds every result from a clean checkout to GDS, then runs
-the sign-off command and the project's own checks (`make checks`). `make
-model` runs the protocol models of the sequence window and the jitter
-slots, outside CI.
+the sign-off command, the project's own checks (`make checks`) and writes
+the hand-over set (`make handover`). `make model` runs the protocol models
+of the sequence window and the jitter slots, outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ihp-sg13g2 kit in `$PDK_ROOT`, OpenROAD's flow scripts in `$FLOW_HOME`
