@@ -50,7 +50,6 @@ the layout they were extracted from:
    [INFO RSZ-0034] Found 1 slew violations.
    [INFO RSZ-0039] Resized 1 instances.
    eco: 0 cells removed, 2 nets routed again
-   [INFO DRT-9903] check_drc: 0 violations.
    gds: 586807 vias in the DEF routes, 586807 via instances in the GDS
 
 Timed again on the same parasitics, the resized driver leaves no pin over

@@ -16,11 +16,10 @@ and the detailed router wires it on Metal2 and Metal3:
 
 OpenROAD's commands give no layer range for single nets. The router's own
 per-net layer limit was tried in a scratch folder, as a hook of one line
-sourced before global route:
-
-.. code-block:: tcl
-
-   set_net_routing -layers $clock_layers [lmap net [clock_upper_nets] {$net getName}]
+sourced before global route that gives every net above the leaves the clock
+rule's layers. It is a command of the router alone, so it is kept with the
+tools (``tools/hooks/clock_net_layers.tcl``, described in
+``tools/README.rst``).
 
 .. list-table::
    :header-rows: 1

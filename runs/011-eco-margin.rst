@@ -24,7 +24,6 @@ folder (``make final OUT=build/flow_next``), and sign-off read that layout
    [INFO RSZ-0034] Found 9 slew violations.
    [INFO RSZ-0039] Resized 9 instances.
    eco: 0 cells removed, 21 nets routed again
-   [INFO DRT-9903] check_drc: 0 violations.
 
    FAIL  electrical   37 of 38 items passed, 241 s
            fail pending/*: nothing fails under the pending row cording_scc:electrical: remove the row
@@ -51,7 +50,8 @@ folder (``make final OUT=build/flow_next``), and sign-off read that layout
      - 0.152, 0.038
      - 0.152, 0.038
 
-Every electrical and timing item passes; the two groups fail only on their
+The router's rule check found no violation after the round. Every
+electrical and timing item passes; the two groups fail only on their
 pending rows. The worst setup path is the 2048x64 read into
 ``u_jtb_q0.rdata[17]``, and the worst hold path the write data from
 ``u_jtb_q0.mem_wdata[3]`` into its macro at the fast corner.

@@ -19,9 +19,9 @@ the centre and the logic bands between the rows.
 ec8dbb7 (run r4, 65 minutes) built the block from the RTL to GDS, printed
 `SIGNOFF PASS cording_scc: 29 passed; not applicable: lock, frozen, rebuilt,
 levels, faults`, and every one of the project's own checks passed. The
-layout is that of run 014. `lock` was not applicable only because the
-clean checkout had no locked copy beside it; the working folder's copy
-equals the locked limits.
+layout is that of run 014. `lock` was not applicable in the clean
+checkout, which has no reference to compare the limits with; `signoff lock`
+in the working folder passed at the same commit.
 
 ## Targets and results
 
