@@ -149,3 +149,45 @@ holds the rule's spacing exactly where the layout is crowded.
    FIGURE clock_spacing_misses 0
    FIGURE clock_wire_misses 0
    check_clock_nets: PASS (470 nets above the leaves on Metal4/Metal5, at least 0.4 um wide and 0.42 um from other nets, .../build/flow/final.def)
+
+Release run
+-----------
+
+After the spacing measurement and the hand-over views were added, commit
+dd89f7d was cloned into another empty folder and built the same way (run
+r5, 75 minutes, DRC slower while CI ran beside it). The layout was byte
+for byte the DEF of run r4, sign-off gave the same figures, and ``make
+handover`` wrote the hand-over set.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4345 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cording_scc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   check_clock_nets: PASS (470 nets above the leaves on Metal4/Metal5, at least 0.4 um wide and 0.42 um from other nets, build/flow/final.def)
+   checks: all passed
+
+Static drop with feeds at TopMetal2 crossings
+---------------------------------------------
+
+Sign-off feeds each rail over its TopMetal1 pin shapes. To see what the
+chip's TopMetal2 feed changes, a scratch copy of the configuration gave
+``power.sources`` at the crossings of TopMetal2 straps every 150 um for
+each rail with the TopMetal1 straps (750 points on VDD, 700 on VSS), and
+``--only ir`` read run r5's layout. The copy was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD drop
+     - VSS drop
+   * - TopMetal1 pin shapes (r5)
+     - 0.0376 % (0.451 mV)
+     - 0.0314 % (0.377 mV)
+   * - TopMetal2 crossings every 150 um
+     - 0.0391 % (0.469 mV)
+     - 0.0327 % (0.392 mV)
+
+The worst points stay at the same clock buffers, so the drop lies in the
+rails and via stacks below TopMetal1, not along the straps.
