@@ -23,7 +23,7 @@ hand-over set. An earlier clean checkout of ec8dbb7 (run r4) gave the same
 verdict on the same layout, that of run 014. Later commits change documents
 and run records only. `lock` was not applicable in the clean
 checkout, which has no reference to compare the limits with; `signoff lock`
-in the working folder passed at the same commit.
+passes in the working folder, whose limits file has not changed since.
 
 ## Targets and results
 
