@@ -291,6 +291,24 @@ proc measure_via {via x y owner} {
     }
 }
 
+# a wire piece or a via of a net's routing or special wiring
+proc measure_piece {piece via_method owner} {
+    if {[$piece isVia]} {
+        set via [$piece getTechVia]
+        if {$via eq "NULL"} {
+            set via [$piece $via_method]
+        }
+        lassign [$piece getViaXY] x y
+        measure_via $via $x $y $owner
+        return
+    }
+    set layer [[$piece getTechLayer] getName]
+    if {$layer in $::measured_layers} {
+        incr ::measured_shapes
+        measure $layer [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax] $owner
+    }
+}
+
 set measured_shapes 0
 foreach net [$block getNets] {
     set owner [$net getName]
@@ -300,38 +318,12 @@ foreach net [$block getNets] {
         set shape [odb::dbShape]
         $iterator begin $wire
         while {[$iterator next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                measure_via $via $x $y $owner
-                continue
-            }
-            set layer [[$shape getTechLayer] getName]
-            if {$layer in $measured_layers} {
-                incr measured_shapes
-                measure $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
-            }
+            measure_piece $shape getVia $owner
         }
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                lassign [$box getViaXY] x y
-                measure_via $via $x $y $owner
-                continue
-            }
-            set layer [[$box getTechLayer] getName]
-            if {$layer in $measured_layers} {
-                incr measured_shapes
-                measure $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
-            }
+            measure_piece $box getBlockVia $owner
         }
     }
 }
