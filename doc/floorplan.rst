@@ -36,12 +36,19 @@ north edge, through the channel between the two pairs of interval macros.
 Sizes
 -----
 
-The floorplan stage derives every size and position from the synthesized
-netlist and the macro views; nothing below is typed into the flow except
-the utilization, the aspect ratio, the margins, the halo, the gap between
-neighbouring macros and the share of the free height given to the inbound
-band. The
-figures are those of run 014, on the netlist of the frozen RTL.
+The outline is fixed: the die of 3812.64 x 2245.32 um (8,560,597 um2) is
+the block's contract with the chip, and the settings give it as such. It
+was derived once, at RTL freeze, from the synthesized netlist of the frozen
+RTL and the macro views, as the table below shows, and the floorplan stage
+still prints that derivation beside the fixed outline for comparison. A
+later netlist (an ECO, area work) keeps the outline: the floorplan stage
+stops where the netlist's starting utilization in the fixed core leaves
+45 % to 55 %, and the floorplan check fails where the placed utilization
+leaves 47 % to 58 % or the die differs from the contract. Everything else
+(macro positions, bands, rows) follows from the core, the macro sizes, the
+halo, the gap between neighbouring macros and the share of the free height
+given to the inbound band. The figures are those of run 014, on the
+netlist of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +72,7 @@ figures are those of run 014, on the netlist of the frozen RTL.
      - 10.08 um east and west (21 tracks), 11.34 um north and south (3 rows)
      -
    * - Die
-     - core and margins
+     - core and margins; fixed from here on as the contract
      - 3812.64 x 2245.32 um (1.698:1)
    * - Halo
      - placement keep-out around every macro (run 002)
@@ -264,10 +271,12 @@ Floorplan check
 ---------------
 
 ``make check-floorplan`` holds the placed DEF to the following, and fails on
-any miss. ``make check-floorplan-selftest`` writes five damaged copies of the
-DEF (a flipped macro, a cell in a halo, a pin on the wrong layer, a broken
-chain and a scan enable pin cut from ``scan_en``) and requires each to fail
-on its item.
+any miss. ``make check-floorplan-selftest`` writes six damaged copies of the
+DEF (a die 0.96 um wider than the contract, a flipped macro, a cell in a
+halo, a pin on the wrong layer, a broken chain and a scan enable pin cut
+from ``scan_en``) and requires each to fail on its item. The flow's own
+selftest (``make flow-selftest``) includes an outline too small for the
+netlist, which stops the floorplan stage on its starting utilization.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +285,8 @@ on its item.
      - Rule
    * - Outline
      - die aspect 1.7:1 within 2 %, long side east-west
+   * - Die
+     - 3812.64 x 2245.32 um, the contract, within 1 nm
    * - Utilization
      - cells and macros between 47 % and 58 % of the core
    * - Macros

@@ -34,7 +34,8 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-# die width = aspect x die height; the margins keep the core on the site and track grid
+# the outline that the frozen netlist gave at the planned utilization and aspect, for
+# comparison only: the die is the fixed one of the settings
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} {
@@ -44,15 +45,30 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set b [expr {2.0 * ($die_aspect * $core_margin_y - $core_margin_x)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin_x}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+set derived_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
+set derived_height [expr {round($derived_height / $row_height) * $row_height}]
+set derived_width [expr {round($core_target / $derived_height / $site_width) * $site_width}]
+puts [format "derived: core %.2f x %.2f um, die %.2f x %.2f um at %.0f%% and %.2f:1" \
+    $derived_width $derived_height [expr {$derived_width + 2.0 * $core_margin_x}] \
+    [expr {$derived_height + 2.0 * $core_margin_y}] [expr {100.0 * $utilization}] $die_aspect]
+
+# fixed die; the margins keep the core on the site and track grid
+set core_width [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+foreach {name length pitch} [list "core width" $core_width $site_width "core height" $core_height $row_height] {
+    if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+        fail "$name of $length um is not a whole number of [expr {$pitch}] um steps"
+    }
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "area: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um (%.3f:1)" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $start_utilization}] \
     $die_width $die_height [expr {$die_width / $die_height}]]
+lassign $start_utilization_range low high
+if {$start_utilization < $low || $start_utilization > $high} {
+    fail [format "starting utilization %.1f%% in the fixed core leaves the planned %.0f%% to %.0f%%" \
+        [expr {100.0 * $start_utilization}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -24,9 +24,15 @@ set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
-# floorplan
+# floorplan: the outline is the chip's contract, fixed at RTL freeze from the frozen netlist
+# at 50% starting utilization and 1.7:1 (doc/floorplan.rst gives the derivation); later
+# netlists keep it, and the floorplan stage and check fail where their utilization leaves
+# the ranges below
+set die_width 3812.64
+set die_height 2245.32
 set utilization 0.50
 set die_aspect 1.7
+set start_utilization_range {0.45 0.55}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set track_pitch_x 0.48

@@ -40,11 +40,14 @@ proc find_role {role} {
 }
 
 # outline
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-set aspect [expr {$die_width / $die_height}]
+set drawn_width [um [$die dx]]
+set drawn_height [um [$die dy]]
+set aspect [expr {$drawn_width / $drawn_height}]
 verdict outline [expr {abs($aspect - $die_aspect) <= 0.02 * $die_aspect}] \
-    [format "die %.2f x %.2f um, %.3f:1 (plan %.2f:1, east-west long)" $die_width $die_height $aspect $die_aspect]
+    [format "die %.2f x %.2f um, %.3f:1 (plan %.2f:1, east-west long)" $drawn_width $drawn_height $aspect $die_aspect]
+verdict die [expr {abs($drawn_width - $die_width) < 0.001 && abs($drawn_height - $die_height) < 0.001}] \
+    [format "die %.2f x %.2f um (contract %.2f x %.2f um, %.0f um2)" $drawn_width $drawn_height \
+        $die_width $die_height [expr {$die_width * $die_height}]]
 
 # utilization of cells and macros over the core
 set cell_area 0.0

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 32,000 standard cells
+# twice the planned 32,000 standard cells; sign-off holds the synthesized
+# netlist to 1.5 times this setting
 cells = 64000
 
 # reg_clk is clk divided by two, rising edges aligned
@@ -92,3 +93,9 @@ max = 3440
 [[goal]]
 figure = "bench_playout_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 1.7:1 at 50% starting utilization of the
+# frozen netlist and macros, 3812.64 x 2245.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 8561000

@@ -52,11 +52,19 @@ def loose_scan_enable(text):
     return text[:start] + body + text[end:], "scan enable"
 
 
+def other_outline(text):
+    area = re.compile(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;")
+    match = area.search(text)
+    assert match, "DIEAREA not found"
+    width = int(match.group(1)) + 960
+    return text[:match.start()] + f"DIEAREA ( 0 0 ) ( {width} {match.group(2)} ) ;" + text[match.end():], "die"
+
+
 def main():
     source = Path(sys.argv[1]).read_text()
     folder = Path(sys.argv[2])
     folder.mkdir(parents=True, exist_ok=True)
-    for damage in (flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain, loose_scan_enable):
+    for damage in (other_outline, flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain, loose_scan_enable):
         text, expect = damage(source)
         (folder / f"{damage.__name__}.def").write_text(text)
         (folder / f"{damage.__name__}.expect").write_text(expect + "\n")

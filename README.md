@@ -73,10 +73,11 @@ set (`build/handover`, listed in `doc/integration.rst`).
 
 Open or not checked:
 
-- `signoff/pending` holds one row, on a locked limit: `cells = 64000` is
-  commented as a ceiling of twice the planned 32,000 cells, while sign-off
-  reads it as the planned size and allows 1.5 times it. The block meets
-  the bound at the planned 32,000 as well (35,950 against 48,000).
+- The locked limits now say how sign-off reads `cells` (the synthesized
+  netlist within 1.5 times the setting) and add a die-area goal of at most
+  8,561,000 um2; `signoff/pending` is empty. The outline is fixed at
+  3812.64 x 2245.32 um (8,560,597 um2); no sign-off run has yet judged the
+  goal.
 - DRC ran without the density rules, which the sign-off configuration does
   not ask for. Metal fill is left to the chip.
 - Static drop is judged by sign-off with each rail fed over its TopMetal1
