@@ -48,9 +48,10 @@ export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
+	feed-points check-feed-points feed-points-selftest \
 	cts global route finish eco gds final layout-picture
 
 all: place
@@ -225,6 +226,26 @@ flow-selftest: $(OUT)/3_pdn.odb
 		echo "flow selftest: $$name stops the $$stage stage: $$(grep '^FLOW-FAIL' $$dir/run.log)"; \
 	done < tests/cases/flow/cases.txt
 
+# feed points of the chip's TopMetal2 supply, for sign-off's drop check: written from the
+# layout's straps, and checked against them before sign-off and in CI (the placed DEF has
+# the same straps); the selftest moves one strap and must see the check fail
+FEED_POINTS := signoff/$(DESIGN).feed.toml
+
+feed-points: $(OUT)/4_place.def
+	$(PYTHON) scripts/feed_points.py $< $(FEED_POINTS)
+
+check-feed-points: $(OUT)/4_place.def
+	$(PYTHON) scripts/feed_points.py $(or $(wildcard $(OUT)/final.def),$<) $(FEED_POINTS) --check
+
+feed-points-selftest: $(OUT)/4_place.def
+	@mkdir -p $(OUT)/selftest
+	sed -E '/^SPECIALNETS/,/^END SPECIALNETS/ s/(TopMetal1 2200 \+ SHAPE STRIPE \( )23680 /\123200 /' $< > $(OUT)/selftest/moved_strap.def
+	@if ! grep -q 'STRIPE ( 23200 ' $(OUT)/selftest/moved_strap.def; then echo "feed points selftest: no strap was moved"; exit 1; fi
+	@if $(PYTHON) scripts/feed_points.py $(OUT)/selftest/moved_strap.def $(FEED_POINTS) --check > $(OUT)/selftest/moved_strap.log 2>&1; then \
+		echo "feed points selftest: a moved strap passed the check"; exit 1; fi
+	@grep -q "feed_points: FAIL" $(OUT)/selftest/moved_strap.log || { echo "feed points selftest: no FAIL line"; exit 1; }
+	@echo "feed points selftest: a VDD strap with one end moved by 0.48 um fails the check as it must"
+
 early: $(OUT)/4_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early
 
@@ -233,7 +254,7 @@ equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
 # the checks of a landing, in order; each must pass
-CI_STEPS := bench place check-floorplan check-floorplan-selftest flow-selftest checks-selftest early equivalence
+CI_STEPS := bench place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest flow-selftest checks-selftest early equivalence
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -245,10 +266,11 @@ ci:
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-ci-place ci-check-floorplan ci-check-floorplan-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
+ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
 	$(MAKE) --no-print-directory $*
 
 signoff: final
+	$(MAKE) --no-print-directory check-feed-points
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 	$(MAKE) handover

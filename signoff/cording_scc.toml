@@ -1,4 +1,6 @@
-include = "signoff/cording_scc.limits.toml"
+# the locked limits, the feed points of the chip's TopMetal2 supply (written by make feed-points)
+# and the faults that the own checks must catch
+include = ["signoff/cording_scc.limits.toml", "signoff/cording_scc.feed.toml", "signoff/cording_scc.faults.toml"]
 design = "design.json"
 
 # the layout folder, so that a copy of a finished layout can be judged while the flow goes on
