@@ -1,1 +1,45 @@
 # faults planted in a copy of the project, each caught by one of the own checks
+
+[[fault]]
+name = "clock_wire_on_metal3"
+build = "python3 tests/faults/clock_wire_on_metal3.py"
+command = "make check-clock-nets TOOL_THREADS=1"
+says = "on Metal3, outside Metal4/Metal5"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "small_clock_buffer"
+build = "make -f Makefile -f tests/faults/faults.mk fault-clock-buffer FAULT_CELL=sg13g2_buf_1 TOOL_THREADS=1"
+command = "make check-clock-slew TOOL_THREADS=1"
+says = "MISS  func slow_1p08V_125C: "
+needs = ["build/flow/final.odb", "build/flow/final.def", "build/grade/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[fault]]
+name = "late_clock_branch"
+build = "make -f Makefile -f tests/faults/faults.mk fault-clock-buffer FAULT_CELL=sg13g2_dlygate4sd3_1 TOOL_THREADS=1"
+command = "make check-clock-tree TOOL_THREADS=1"
+says = "ns over 0.6 ns"
+needs = ["build/flow/final.odb", "build/flow/final.def", "build/grade/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "make check-scan-shift TOOL_THREADS=1"
+says = "into a net with no scan input"
+needs = ["build/flow/final.v"]
+
+# A copy takes nothing of a sign-off run folder but its report, so the currents are missing
+# there and this fault fails on the undamaged copy until they are kept elsewhere.
+[[fault]]
+name = "hot_grid_current"
+build = "python3 tests/faults/raise_grid_current.py"
+command = "make check-grid-em"
+says = "times the limit of"
+needs = ["build/flow/final.def", "build/signoff/cording_scc/ir/VDD.current.csv", "build/signoff/cording_scc/ir/VSS.current.csv"]
+
+[[fault]]
+name = "topmetal2_strap"
+build = "python3 tests/faults/topmetal2_strap.py"
+command = "make check-no-topmetal2"
+says = "shapes on TopMetal2 ("
+needs = ["build/flow/final.gds", "build/flow/final.def"]

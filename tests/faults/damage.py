@@ -1,0 +1,36 @@
+import os
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"{Path(sys.argv[0]).name}: {message}")
+
+
+# The damage is written in place. Refuse where build/ is a link, as in a checkout, because
+# that would damage the layout that everyone reads.
+def built_file(name):
+    if Path("build").is_symlink():
+        fail("build/ is a link to the shared build; run this only in a copy of the project")
+    path = Path(name)
+    if not path.is_file():
+        fail(f"nothing to damage, {name} does not exist")
+    return path
+
+
+def rewrite(path, lines):
+    damaged = path.with_name(path.name + ".damaged")
+    with damaged.open("w") as handle:
+        handle.writelines(lines)
+    os.replace(damaged, path)
+
+
+def def_units(path):
+    with path.open() as handle:
+        for line in handle:
+            tokens = line.split()
+            if tokens[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return int(tokens[3])
+            if tokens[:1] == ["COMPONENTS"]:
+                break
+    fail(f"{path} has no UNITS line")
