@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=outbound", "+test=inbound_errors", "+test=slips", "+test=config", "+test=bist", "+test=reset_alone", "+test=reset_transfer"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=outbound", "+test=inbound_errors", "+test=slips", "+test=config", "+test=bist", "+test=reset_alone", "+test=reset_transfer", "+test=overrun_ready,counter_carry", "+test=enable_near_drain,index_during_load,ref_change"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scc_model.sv",

@@ -32,13 +32,20 @@ package scc_model_pkg;
     bit          two;
     int          e1;
     int          ambiguity;
+    bit          has_other;
+    logic [63:0] other;
   } answer_t;
 
   class packet_t;
-    int    e1;
-    int    interval;
-    bit    short_interval;
-    beat_t beats [$];
+    int      e1;
+    int      interval;
+    bit      short_interval;
+    bit      optional;
+    int      ahead;
+    bit      enabling;
+    bit [7:0] frames_old;
+    beat_t   beats [$];
+    packet_t others [$];
   endclass
 
   class scc_model;
@@ -47,10 +54,15 @@ package scc_model_pkg;
     bit        tx_enable;
     bit        rx_enable;
     bit [62:0] e1_enable;
+    bit [62:0] enabled_before;
     bit [15:0] refs [16];
+    bit [15:0] refs_old [16];
+    bit [7:0]  old_frames;
     bit [63:0] idle;
     bit [63:0] idx_near [512];
     bit [63:0] idx_far [512];
+    bit [63:0] far_before [512];
+    bit        use_far_before;
     bit [7:0]  near_known [512];
     bit [7:0]  far_known [512];
 
@@ -68,7 +80,9 @@ package scc_model_pkg;
     int        tx_pos;
     packet_t   old_queue [$];
     int        old_pos;
-    int        cut_budget;
+    longint    cut_until;
+    bit        cut_held;
+    bit        cut_counted;
     int        drain_worst;
     int        drain_last;
     int        drains_measured;
@@ -99,6 +113,24 @@ package scc_model_pkg;
     bit [63:0] jitter [E1S][4][32];
     bit        slot_known [E1S][4];
     int        slot_seq [E1S][4];
+    bit [63:0] jitter_other [E1S][4][32];
+    bit        slot_other [E1S][4];
+    longint    slot_edge [E1S][4];
+    int        slot_count [E1S][4];
+    bit [127:0] slot_bitmap [E1S][4];
+    bit [63:0] slot_payload [E1S][4][$];
+    bit        far_loose [E1S];
+    int        loose_seq [E1S];
+    int        closings;
+    longint    ref_change_edge;
+    int        optional_sent;
+    int        optional_skipped;
+    int        new_ahead [5];
+    int        old_ahead [5];
+    int        changes_beyond;
+    int        others_taken;
+    int        others_played;
+    int        mixes_taken;
     play_t     play [E1S][2];
     bit        two [E1S];
     int        ambiguity [E1S];
@@ -136,6 +168,24 @@ package scc_model_pkg;
           slot_known[e][s] = 0;
           slot_seq[e][s] = -1;
         end
+      closings = 0;
+      for (int e = 0; e < E1S; e++) begin
+        far_loose[e] = 0;
+        loose_seq[e] = -1;
+        for (int s = 0; s < 4; s++)
+          slot_other[e][s] = 0;
+      end
+      old_frames = '0;
+      ref_change_edge = -1000000;
+      optional_sent = 0;
+      optional_skipped = 0;
+      new_ahead = '{default: 0};
+      old_ahead = '{default: 0};
+      changes_beyond = 0;
+      others_taken = 0;
+      others_played = 0;
+      mixes_taken = 0;
+      use_far_before = 0;
       loopback_equal = 0;
       drain_worst = 0;
       drain_last = 0;
@@ -185,7 +235,9 @@ package scc_model_pkg;
       old_queue.delete();
       tx_pos = 0;
       old_pos = 0;
-      cut_budget = 0;
+      cut_until = -1;
+      cut_held = 0;
+      cut_counted = 1;
       in_state = IN_DISCARD;
       in_race = 0;
       race_open = 0;
@@ -231,7 +283,8 @@ package scc_model_pkg;
 
     function int index_of(bit far_end, int e1, int group);
       bit [63:0] word;
-      word = far_end ? idx_far[e1 * 8 + group / 16] : idx_near[e1 * 8 + group / 16];
+      word = far_end ? (use_far_before ? far_before[e1 * 8 + group / 16] : idx_far[e1 * 8 + group / 16])
+                     : idx_near[e1 * 8 + group / 16];
       return int'(word[4 * (group % 16) +: 4]);
     endfunction
 
@@ -289,11 +342,12 @@ package scc_model_pkg;
       for (int g = 0; g < 128; g++) begin
         bit [15:0] reference;
         bit        same;
-        reference = refs[index_of(far_end, e1, g)];
         same = 1;
-        for (int f = 0; f < 8; f++)
+        for (int f = 0; f < 8; f++) begin
+          reference = old_frames[f] ? refs_old[index_of(far_end, e1, g)] : refs[index_of(far_end, e1, g)];
           if (value[f][g] != reference[2 * f +: 2])
             same = 0;
+        end
         active[g] = !same;
         if (!same)
           count++;
@@ -324,8 +378,7 @@ package scc_model_pkg;
       return packet;
     endfunction
 
-    // held means a word waits on m_axis_ at the strobe, stalled that tready stays low well after it
-    function void interval_end(longint at_edge, bit held, bit stalled);
+    function void interval_end(longint at_edge);
       int completed;
       int seq;
 
@@ -342,21 +395,17 @@ package scc_model_pkg;
       for (int e = 0; e < E1S; e++)
         drained_words[e] = words[e];
 
-      // overrun
+      drop_optional_tail();
+
+      // overrun: words transferred up to edge at_edge+3, and a word still waiting at that edge, are of the old drain
       foreach (tx_queue[i])
         if (tx_queue[i].e1 != 63)
           old_queue.push_back(tx_queue[i]);
       if (old_queue.size() > 0) begin
-        int left;
-        left = 0;
-        foreach (old_queue[i])
-          left += old_queue[i].beats.size();
-        left -= tx_pos;
-        if (left <= 3 && !stalled)
-          hazard($sformatf("strobe at edge %0d came %0d words before the drain's end", at_edge, left));
-        overrun++;
         old_pos = (tx_queue[0].e1 == 63) ? 0 : tx_pos;
-        cut_budget = stalled ? (held ? 1 : 0) : 6;
+        cut_until = at_edge + 3;
+        cut_held = 0;
+        cut_counted = 0;
         tx_queue = tx_queue.find(p) with (p.e1 == 63);
         tx_pos = 0;
       end
@@ -382,49 +431,214 @@ package scc_model_pkg;
         words[e] = 0;
     endfunction
 
-    // E1s more than two past the last header follow the new mask
+    function int drain_interval();
+      foreach (tx_queue[i])
+        if (tx_queue[i].e1 != 63)
+          return tx_queue[i].interval;
+      return 0;
+    endfunction
+
+    function packet_t drained_packet(int e1, int interval);
+      packet_t packet;
+      packet = make_packet(e1, (interval - 2) & 16'hFFFF, write_half ^ 1, drained_words[e1]);
+      packet.interval = interval;
+      return packet;
+    endfunction
+
+    // index of the first packet not yet started
+    function int first_waiting();
+      foreach (tx_queue[i])
+        if (!(i == 0 && tx_pos > 0) && tx_queue[i].e1 != 63)
+          return i;
+      return tx_queue.size();
+    endfunction
+
+    // rank of an E1 among those enabled after the last header, counted in the mask before the change
+    function int enabled_between(int reached, int e1);
+      int n;
+      n = 0;
+      for (int e = reached + 1; e < e1; e++)
+        n += enabled_before[e];
+      return n + 1;
+    endfunction
+
+    // the drain reads an E1's bit up to four enabled E1s past the last header transferred (reached)
     function void enable_change(bit [62:0] mask, int reached);
       bit [62:0] changed;
       int        interval;
-      packet_t   kept [$];
+      int        last_read;
+      int        ahead;
 
       changed = mask ^ e1_enable;
+      enabled_before = e1_enable;
+      last_read = E1S - 1;
+      ahead = 0;
+      for (int e = reached + 1; e < E1S; e++) begin
+        ahead += e1_enable[e];
+        if (ahead == 4) begin
+          last_read = e;
+          break;
+        end
+      end
       e1_enable = mask;
-      interval = 0;
-      foreach (tx_queue[i])
-        if (tx_queue[i].e1 != 63)
-          interval = tx_queue[i].interval;
+      interval = drain_interval();
       if (interval == 0)
         return;
-      for (int e = 0; e < E1S; e++)
-        if (changed[e] && e > reached && e <= reached + 2)
-          hazard($sformatf("E1_ENABLE bit %0d changed just ahead of the drain", e));
-      for (int i = 0; i < tx_queue.size(); i++)
-        if (tx_queue[i].e1 <= reached + 2 || tx_queue[i].e1 == 63 || (i == 0 && tx_pos > 0))
-          kept.push_back(tx_queue[i]);
-        else if (mask[tx_queue[i].e1])
-          kept.push_back(tx_queue[i]);
-      for (int e = reached + 3; e < E1S; e++)
-        if (mask[e] && changed[e]) begin
+      for (int e = reached + 1; e < E1S; e++) begin
+        int at;
+        if (!changed[e])
+          continue;
+        at = tx_queue.size();
+        for (int i = first_waiting(); i < tx_queue.size(); i++)
+          if (tx_queue[i].e1 >= e) begin
+            at = i;
+            break;
+          end
+        if (e > last_read)
+          changes_beyond++;
+        if (!mask[e]) begin
+          if (at < tx_queue.size() && tx_queue[at].e1 == e) begin
+            if (e <= last_read) begin
+              tx_queue[at].optional = 1;
+              tx_queue[at].ahead = enabled_between(reached, e);
+              tx_queue[at].enabling = 0;
+            end else
+              tx_queue.delete(at);
+          end
+        end else begin
           packet_t packet;
-          int      at;
-          packet = make_packet(e, (interval - 2) & 16'hFFFF, write_half ^ 1, drained_words[e]);
-          packet.interval = interval;
-          at = kept.size();
-          for (int i = 0; i < kept.size(); i++)
-            if (kept[i].e1 != 63 && kept[i].e1 > e && !(i == 0 && tx_pos > 0)) begin
-              at = i;
-              break;
-            end
-          kept.insert(at, packet);
+          packet = drained_packet(e, interval);
+          packet.optional = e <= last_read;
+          packet.ahead = enabled_between(reached, e);
+          packet.enabling = 1;
+          tx_queue.insert(at, packet);
         end
-      tx_queue = kept;
+      end
+    endfunction
+
+    // packets of the drain not yet started may still use the old word of a near index write
+    function void index_change(bit far_end, int word, bit [63:0] value, bit [7:0] bytes);
+      int e1;
+      int interval;
+      e1 = word / 8;
+      if (far_end)
+        far_before = idx_far;
+      write_index(far_end, word, value, bytes);
+      if (drain_interval() != 0)
+        loose_seq[e1] = (drain_interval() - 2) & 16'hFFFF;
+      if (far_end) begin
+        far_loose[e1] = 1;
+        return;
+      end
+      interval = drain_interval();
+      if (interval == 0)
+        return;
+      for (int i = first_waiting(); i < tx_queue.size(); i++)
+        if (tx_queue[i].e1 == e1) begin
+          packet_t packet;
+          packet = drained_packet(e1, interval);
+          packet.optional = tx_queue[i].optional;
+          packet.others = tx_queue[i].others;
+          tx_queue[i].others.delete();
+          packet.others.push_back(tx_queue[i]);
+          tx_queue[i] = packet;
+        end
+    endfunction
+
+    // a reference write: every frame of a match or fill in progress may see the old or the new values
+    function void ref_change(int k, bit [31:0] value, longint at_edge);
+      int interval;
+      refs_old = refs;
+      refs[2 * k] = value[15:0];
+      refs[2 * k + 1] = value[31:16];
+      ref_change_edge = at_edge;
+
+      // outbound
+      interval = drain_interval();
+      if (interval != 0)
+        for (int e = 0; e < E1S; e++)
+          loose_seq[e] = (interval - 2) & 16'hFFFF;
+      if (interval != 0)
+        for (int i = first_waiting(); i < tx_queue.size(); i++) begin
+          packet_t packet;
+          packet = drained_packet(tx_queue[i].e1, interval);
+          packet.optional = tx_queue[i].optional;
+          // all frames old first, so a mix is kept only where neither whole table explains it
+          for (int m = 0; m < 255; m++) begin
+            packet_t other;
+            bit      seen_before;
+            old_frames = (m == 0) ? 8'hFF : 8'(m);
+            other = drained_packet(tx_queue[i].e1, interval);
+            other.frames_old = old_frames;
+            seen_before = 0;
+            foreach (packet.others[j])
+              if (packet.others[j].beats[1] == other.beats[1] && packet.others[j].beats[2] == other.beats[2])
+                seen_before = 1;
+            if (!seen_before && (other.beats[1] != packet.beats[1] || other.beats[2] != packet.beats[2]))
+              packet.others.push_back(other);
+          end
+          old_frames = '0;
+          tx_queue[i] = packet;
+        end
+
+      // slots committed lately may have been filled with the new values
+      for (int e = 0; e < E1S; e++)
+        for (int s = 0; s < 4; s++)
+          if (slot_known[e][s] && slot_edge[e][s] >= at_edge - RACE_CYCLES) begin
+            bit [63:0] line [32];
+            rebuild(e, slot_count[e][s], slot_bitmap[e][s], slot_payload[e][s], line);
+            jitter_other[e][s] = line;
+            slot_other[e][s] = 1;
+          end
+    endfunction
+
+    function void note_ahead(packet_t packet, bit sent);
+      if (packet.ahead < 1 || packet.ahead > 4)
+        return;
+      if (sent == packet.enabling)
+        new_ahead[packet.ahead]++;
+      else
+        old_ahead[packet.ahead]++;
+    endfunction
+
+    function bit same_start(packet_t a, packet_t b, int words);
+      if (a.beats.size() <= words)
+        return 0;
+      for (int i = 0; i < words; i++)
+        if (a.beats[i] !== b.beats[i])
+          return 0;
+      return 1;
+    endfunction
+
+    // called at every edge before the word transferred there
+    function void tx_edge(longint at_edge, bit waiting);
+      if (cut_counted || at_edge != cut_until)
+        return;
+      cut_counted = 1;
+      if (old_queue.size() > 0) begin
+        overrun++;
+        cut_held = waiting;
+      end
+    endfunction
+
+    // optional packets left at the end of a drain were not sent
+    function void drop_optional_tail();
+      while (tx_queue.size() > 0 && tx_queue[tx_queue.size() - 1].optional
+             && !(tx_queue.size() == 1 && tx_pos > 0)) begin
+        note_ahead(tx_queue[tx_queue.size() - 1], 0);
+        void'(tx_queue.pop_back());
+        optional_skipped++;
+      end
     endfunction
 
     function bit tx_idle();
-      foreach (tx_queue[i])
-        if (tx_queue[i].e1 != 63)
+      bit only_optional;
+      only_optional = 1;
+      for (int i = tx_queue.size() - 1; i >= 0; i--) begin
+        only_optional &= tx_queue[i].optional && i >= first_waiting();
+        if (tx_queue[i].e1 != 63 && !only_optional)
           return 0;
+      end
       return old_queue.size() == 0;
     endfunction
 
@@ -447,10 +661,11 @@ package scc_model_pkg;
       // packet cut by an overrun
       if (old_queue.size() > 0) begin
         want = old_queue[0].beats[old_pos];
-        if (cut_budget > 0 && seen === want) begin
+        if ((at_edge <= cut_until || cut_held) && seen === want) begin
+          if (at_edge > cut_until)
+            cut_held = 0;
           if (old_pos == 0)
             count_header(old_queue[0]);
-          cut_budget--;
           old_pos++;
           if (old_pos == old_queue[0].beats.size()) begin
             void'(old_queue.pop_front());
@@ -458,25 +673,55 @@ package scc_model_pkg;
           end
           return "";
         end
+        if (at_edge <= cut_until)
+          return $sformatf("within three edges of the strobe, expected E1 %0d word %0d %s, seen %s",
+                           old_queue[0].e1, old_pos, beat_text(want), beat_text(seen));
         if (old_pos > 0) begin
           string text;
           text = $sformatf("after an overrun, expected the closing word %s, seen %s (E1 %0d word %0d would be %s)",
                            beat_text(closing), beat_text(seen), old_queue[0].e1, old_pos, beat_text(want));
           old_queue.delete();
           old_pos = 0;
+          if (seen === closing)
+            closings++;
           return (seen === closing) ? "" : text;
         end
         old_queue.delete();
         old_pos = 0;
       end
 
+      // optional packets and other outcomes of a change in mid-drain
+      while (tx_queue.size() > 0 && tx_queue[0].beats[tx_pos] !== seen) begin
+        packet_t other;
+        other = null;
+        foreach (tx_queue[0].others[i])
+          if (other == null && same_start(tx_queue[0].others[i], tx_queue[0], tx_pos) && tx_queue[0].others[i].beats[tx_pos] === seen)
+            other = tx_queue[0].others[i];
+        if (other != null) begin
+          other.optional = tx_queue[0].optional;
+          tx_queue[0] = other;
+          others_taken++;
+          if (other.frames_old != 0 && other.frames_old != 8'hFF)
+            mixes_taken++;
+        end else if (tx_pos == 0 && tx_queue[0].optional) begin
+          note_ahead(tx_queue[0], 0);
+          void'(tx_queue.pop_front());
+          optional_skipped++;
+        end else
+          break;
+      end
       if (tx_queue.size() == 0)
         return $sformatf("no word expected on m_axis_, seen %s", beat_text(seen));
       want = tx_queue[0].beats[tx_pos];
       if (seen !== want)
         return $sformatf("E1 %0d word %0d: expected %s, seen %s", tx_queue[0].e1, tx_pos, beat_text(want), beat_text(seen));
-      if (tx_pos == 0)
+      if (tx_pos == 0) begin
         count_header(tx_queue[0]);
+        if (tx_queue[0].optional) begin
+          optional_sent++;
+          note_ahead(tx_queue[0], 1);
+        end
+      end
       tx_pos++;
       if (tx_pos == tx_queue[0].beats.size()) begin
         packet_t done;
@@ -503,7 +748,7 @@ package scc_model_pkg;
       return n;
     endfunction
 
-    function void rebuild(int e1, int count, bit [127:0] bitmap, ref bit [63:0] line [32]);
+    function void rebuild(int e1, int count, bit [127:0] bitmap, bit [63:0] payload [$], ref bit [63:0] line [32]);
       int position;
       for (int w = 0; w < 32; w++)
         line[w] = '0;
@@ -516,11 +761,11 @@ package scc_model_pkg;
           bit [1:0] v;
           if (bitmap[g]) begin
             position = 2 * (f * count + r);
-            v = in_payload[position / 64][position % 64 +: 2];
+            v = payload[position / 64][position % 64 +: 2];
             r++;
           end else begin
             bit [15:0] reference;
-            reference = refs[index_of(1, e1, g)];
+            reference = old_frames[f] ? refs_old[index_of(1, e1, g)] : refs[index_of(1, e1, g)];
             v = reference[2 * f +: 2];
           end
           line[f * 4 + g / 32][2 * (g % 32) +: 2] = v;
@@ -550,12 +795,32 @@ package scc_model_pkg;
       bit [63:0] line [32];
       play_t     now;
 
-      rebuild(e1, in_count, in_bitmap, line);
+      rebuild(e1, in_count, in_bitmap, in_payload, line);
       for (int w = 0; w < 32; w++)
         jitter[e1][in_slot][w] = line[w];
       slot_known[e1][in_slot] = 1;
       slot_seq[e1][in_slot] = in_seq;
-      if (loopback_equal) begin
+      slot_edge[e1][in_slot] = at_edge;
+      slot_count[e1][in_slot] = in_count;
+      slot_bitmap[e1][in_slot] = in_bitmap;
+      slot_payload[e1][in_slot] = in_payload;
+
+      // a packet rebuilt across an index or reference write may show the old contents
+      slot_other[e1][in_slot] = 0;
+      if (far_loose[e1] || at_edge <= ref_change_edge + 2 * RACE_CYCLES) begin
+        bit [63:0] other [32];
+        use_far_before = far_loose[e1];
+        if (!far_loose[e1])
+          old_frames = '1;
+        rebuild(e1, in_count, in_bitmap, in_payload, other);
+        use_far_before = 0;
+        old_frames = '0;
+        jitter_other[e1][in_slot] = other;
+        slot_other[e1][in_slot] = 1;
+        far_loose[e1] = 0;
+      end
+      // a packet drained or rebuilt across a write is not held to the received interval
+      if (loopback_equal && !slot_other[e1][in_slot] && in_seq != loose_seq[e1]) begin
         if (!history.exists(in_seq))
           hazard($sformatf("E1 %0d sequence %0d committed but never sent", e1, in_seq));
         else
@@ -735,12 +1000,15 @@ package scc_model_pkg;
       answer.e1 = e1;
       answer.two = 0;
       answer.ambiguity = 0;
+      answer.has_other = 0;
       if (e1 >= E1S) begin
         answer.word0 = idle;
         answer.word1 = idle;
         return answer;
       end
       answer.word0 = play_word(e1, play[e1][0], widx);
+      answer.has_other = play[e1][0].started && slot_other[e1][play[e1][0].read];
+      answer.other = jitter_other[e1][play[e1][0].read][widx];
       answer.word1 = two[e1] ? play_word(e1, play[e1][1], widx) : answer.word0;
       answer.two = two[e1];
       answer.ambiguity = ambiguity[e1];
@@ -776,6 +1044,11 @@ package scc_model_pkg;
     endfunction
 
     function string pl_check(answer_t answer, logic [63:0] seen);
+      if (answer.has_other && seen === answer.other && !answer.two) begin
+        if (seen !== answer.word0)
+          others_played++;
+        return "";
+      end
       if (!answer.two)
         return (seen === answer.word0) ? "" :
                $sformatf("E1 %0d: expected %016h, seen %016h", answer.e1, answer.word0, seen);

@@ -236,7 +236,7 @@ module tb_cording_scc;
       return;
     finished = 1;
     flush_hazards();
-    $display("checks %0d, errors %0d", checks, errors);
+    $display("checks %0d, errors %0d, edge %0d", checks, errors, edge_no);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -274,7 +274,6 @@ module tb_cording_scc;
   int           gap_percent;
   beat_t        source_queue [$];
   bit           s_taken;
-  bit           sink_stalled;
   bit           loopback_fifo;
   bit           source_reset_with_dut;
 
@@ -481,6 +480,7 @@ module tb_cording_scc;
 
     // outbound words
     if (!quiet && !finished) begin
+      model.tx_edge(edge_no, m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1);
       if (m_held) begin
         checks++;
         if (m_axis_tvalid !== 1'b1 || m_beat() !== m_held_beat)
@@ -523,7 +523,7 @@ module tb_cording_scc;
       if (tdm_rx_valid === 1'b1)
         model.rx_word(int'(tdm_rx_e1), int'(tdm_rx_widx), tdm_rx_data);
       if (tdm_rx_ivl === 1'b1) begin
-        model.interval_end(edge_no, m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1, sink_stalled);
+        model.interval_end(edge_no);
         last_strobe_edge = edge_no;
         m_header_e1 = -1;
         strobes_seen++;
@@ -720,6 +720,33 @@ module tb_cording_scc;
     endcase
   endfunction
 
+  // a write in mid-drain reaches the model at the edge that accepts it, since the register changes there
+  bit watch_writes;
+
+  function automatic void write_accepted(logic [15:0] addr, logic [31:0] data, logic [3:0] strb);
+    logic [15:0] a;
+    int          reached;
+    if (!watch_writes)
+      return;
+    a = {addr[15:2], 2'b00};
+    reached = (m_header_e1 == 63) ? -1 : m_header_e1;
+    if (strb != 4'hF)
+      fail("a watched write must have all byte strobes");
+    if (a == E1_ENABLE_LO)
+      model.enable_change({model.e1_enable[62:32], data}, reached);
+    else if (a == E1_ENABLE_HI)
+      model.enable_change({data[30:0], model.e1_enable[31:0]}, reached);
+    else if (a >= REF_BASE && a < REF_BASE + 16'h20)
+      model.ref_change(int'((a - REF_BASE) >> 2), data, edge_no);
+    else if (a >= IDX_NEAR && a < IDX_FAR + 16'h1000) begin
+      bit far_end;
+      far_end = a >= IDX_FAR;
+      model.index_change(far_end, int'((a - (far_end ? IDX_FAR : IDX_NEAR)) >> 3),
+                         a[2] ? {data, 32'h0} : {32'h0, data}, a[2] ? 8'hF0 : 8'h0F);
+    end else
+      fail($sformatf("write to %04h is not watched", addr));
+  endfunction
+
   // ok stays clear when reg_rst_n cuts the write off
   task automatic axil_write_do(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                output bit ok, input bit update);
@@ -753,6 +780,7 @@ module tb_cording_scc;
         return;
       end
     end
+    write_accepted(addr, data, strb);
     @(negedge clk);
     s_axil_awvalid = 0;
     s_axil_wvalid = 0;
@@ -1465,10 +1493,8 @@ module tb_cording_scc;
       tick(30);
       push_interval(-1, -1, 0);
       wait_mapper();
-      sink_stalled = 1;
       strobe_push(0);
       tick(24);
-      sink_stalled = 0;
       sink_level = 1;
       wait_outbound_done();
     end
@@ -2244,6 +2270,250 @@ module tb_cording_scc;
     wait_mapper();
   endtask
 
+  // overruns with tready high or random
+
+  task automatic overrun_at(int k, int total);
+    longint base;
+    tick();
+    push_interval(-1, -1, 0);
+    base = m_words;
+    strobe_push(0);
+    while (rx_queue.size() > 0)
+      tick();
+    tick(4);
+    if (k < total)
+      wait_m_words(base + k);
+    else
+      wait_outbound_done();
+    strobe_push(0);
+    wait_mapper();
+    wait_outbound_done();
+  endtask
+
+  task automatic test_overrun_ready();
+    int total;
+    int cut;
+    longint base;
+    watchdog_cycles = edge_no + 200000;
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+
+    pool = '{0, 1, 2, 5, 62};
+    active_percent[0] = 100;
+    active_percent[1] = 0;
+    active_percent[2] = 1001;
+    active_percent[5] = 1004;
+    active_percent[62] = 1000 + 125;
+    setup_pool(63'h4000_0000_0000_0027);
+    axil_write(CTRL, 32'h1);
+
+    // one whole drain gives the stream length
+    tick();
+    strobe_push(0);
+    push_interval(-1, -1, 0);
+    base = m_words;
+    strobe_push(0);
+    wait_mapper();
+    wait_outbound_done();
+    total = int'(m_words - base);
+    $display("a drain of this pool is %0d words", total);
+
+    // tready high, a strobe after every word of the drain
+    for (int k = 0; k <= total; k++)
+      overrun_at(k, total);
+    cut = model.closings;
+    $display("tready high: %0d overruns, %0d closing words", model.overrun, cut);
+
+    // tready at random
+    sink_mode = SINK_FIFO;
+    ready_percent = 50;
+    for (int i = 0; i < 24; i++)
+      overrun_at(below(total), total);
+    sink_mode = SINK_SET;
+    $display("tready at random: %0d overruns in all, %0d closing words", model.overrun, model.closings - cut);
+
+    tick(20);
+    check_counters();
+  endtask
+
+  // LOST grows by up to 255 a packet, so its bits above 15 are reached in a short run
+
+  task automatic test_counter_carry();
+    int seq [63];
+    watchdog_cycles = edge_no + 120000;
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    axil_write(CTRL, 32'h2);
+    tick();
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("discarded after reset");
+
+    // four packets to every E1, each sequence 5 below the one before, so each after the first loses 250
+    for (int e = 0; e < 63; e++)
+      seq[e] = below(65536);
+    for (int r = 0; r < 4; r++)
+      for (int e = 0; e < 63; e++) begin
+        far_send(e, seq[e]);
+        seq[e] = (seq[e] - 5) & 16'hFFFF;
+      end
+    far_wait();
+
+    // start every E1 and free two slots, away from any commit
+    for (int r = 0; r < 3; r++) begin
+      tick();
+      for (int e = 0; e < 63; e++)
+        pl_push(1, e, 31);
+      wait_mapper();
+    end
+    tick(RACE_CYCLES + 8);
+    for (int r = 0; r < 2; r++)
+      for (int e = 0; e < 63; e++) begin
+        far_send(e, seq[e]);
+        seq[e] = (seq[e] - 5) & 16'hFFFF;
+      end
+    far_wait();
+
+    tick(20);
+    check_counters();
+    checks++;
+    if (model.lost < 32'h1_0000 || model.slip_delete != 0)
+      fail($sformatf("LOST expected past 65535 with no slip by deletion, model at %0d and %0d", model.lost, model.slip_delete));
+    $display("LOST reached %0d", model.lost);
+  endtask
+
+  // configuration writes in mid-drain, in loopback
+
+  task automatic mid_drain_start();
+    logic [62:0] enables;
+    sink_mode = SINK_LOOP;
+    source_mode = SOURCE_LOOP;
+    model.loopback_equal = 1;
+    start_up();
+    pick_pool(12);
+    pool[pool.size() - 1] = 62;
+    requested = pool;
+    requested.push_back(63);
+    foreach (pool[i])
+      active_percent[pool[i]] = pick_percent();
+    enables = '0;
+    foreach (pool[i])
+      enables[pool[i]] = 1;
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < 3; i++)
+      run_interval();
+  endtask
+
+  // the interval's words are queued, then the bench waits for a header at or past pool[j] and a few cycles more
+  task automatic into_drain(int j, int delay);
+    int waited;
+    tick();
+    interval_words();
+    waited = 0;
+    while ((m_header_e1 < pool[j] || m_header_e1 == 63) && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    tick(delay);
+  endtask
+
+  task automatic test_enable_near_drain();
+    logic [62:0] enables;
+    watchdog_cycles = edge_no + 150000;
+    mid_drain_start();
+    for (int t = 0; t < 24; t++) begin
+      int j;
+      int flip;
+      j = below(pool.size() - 2);
+      flip = pool[j + 1 + below(pool.size() - j - 1 < 8 ? pool.size() - j - 1 : 8)];
+      into_drain(j, below(30));
+      enables = model.e1_enable;
+      enables[flip] = !enables[flip];
+      watch_writes = 1;
+      if (flip < 32)
+        axil_write(E1_ENABLE_LO, enables[31:0], 4'hF, 0);
+      else
+        axil_write(E1_ENABLE_HI, {1'b0, enables[62:32]}, 4'hF, 0);
+      watch_writes = 0;
+      interval_finish();
+    end
+    $display("E1_ENABLE near the drain: %0d changes beyond the fourth enabled E1", model.changes_beyond);
+    for (int a = 1; a <= 4; a++)
+      $display("E1_ENABLE near the drain: enabled E1 %0d after the last header, new bit taken %0d times, old %0d",
+               a, model.new_ahead[a], model.old_ahead[a]);
+    enables = '0;
+    foreach (pool[i])
+      enables[pool[i]] = 1;
+    between_drains();
+    set_enables(enables);
+    interval_finish();
+    run_interval();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_index_during_load();
+    watchdog_cycles = edge_no + 150000;
+    mid_drain_start();
+    for (int t = 0; t < 16; t++) begin
+      int j;
+      int word;
+      logic [15:0] offset;
+      logic [31:0] value;
+      bit          far_first;
+      j = below(pool.size() - 3);
+      word = pool[j + 1 + below(3)] * 8 + below(8);
+      offset = 16'(8 * word + 4 * below(2));
+      value = 32'(rand64());
+      // a far word is written as its E1's header comes in, to meet the rebuild's load
+      far_first = chance(50);
+      if (far_first)
+        into_drain(pool.find_first_index(e) with (e == word / 8)[0], 0);
+      else
+        into_drain(j, below(30));
+      watch_writes = 1;
+      axil_write((far_first ? IDX_FAR : IDX_NEAR) + offset, value, 4'hF, 0);
+      axil_write((far_first ? IDX_NEAR : IDX_FAR) + offset, value, 4'hF, 0);
+      watch_writes = 0;
+      interval_finish();
+    end
+    $display("index words written in mid-drain: %0d packets took the old near word, %0d played words the old far word",
+             model.others_taken, model.others_played);
+    run_interval();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_ref_change();
+    watchdog_cycles = edge_no + 150000;
+    mid_drain_start();
+    for (int t = 0; t < 20; t++) begin
+      int j;
+      int k;
+      j = below(pool.size() - 2);
+      k = below(8);
+      into_drain(j, below(45));
+      watch_writes = 1;
+      axil_write(REF_BASE + 16'(4 * k), 32'(rand64()), 4'hF, 0);
+      watch_writes = 0;
+      interval_finish();
+    end
+    $display("references written in mid-drain: %0d packets took old values, %0d of them a mix, and %0d played words",
+             model.others_taken, model.mixes_taken, model.others_played);
+    run_interval();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
   // macro BIST
 
   logic [63:0] bist_data [int];
@@ -2675,6 +2945,28 @@ module tb_cording_scc;
     end
   end
 
+  // a comma list runs its tests in turn, each from both resets
+  string run_list [$];
+
+  initial begin
+    wait (started);
+    if (run_list.size() > 0) begin
+      foreach (run_list[i]) begin
+        model = new();
+        source_queue.delete();
+        case (run_list[i])
+          "overrun_ready":     test_overrun_ready();
+          "counter_carry":     test_counter_carry();
+          "enable_near_drain": test_enable_near_drain();
+          "index_during_load": test_index_during_load();
+          "ref_change":        test_ref_change();
+          default: ;
+        endcase
+      end
+      test_done = 1;
+    end
+  end
+
   initial begin
     wait (started);
     if (test_name == "random") begin
@@ -2787,7 +3079,7 @@ module tb_cording_scc;
     ready_percent = 100;
     gap_percent = 0;
     s_taken = 0;
-    sink_stalled = 0;
+    watch_writes = 0;
     loopback_fifo = 0;
     source_reset_with_dut = 0;
     m_words = 0;
@@ -2827,8 +3119,28 @@ module tb_cording_scc;
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(rand64());
 
-    if (!(test_name inside {"workload", "random", "outbound", "inbound_errors", "slips", "config", "bist",
-                            "reset_alone", "reset_transfer"})) begin
+    begin
+      string rest;
+      rest = test_name;
+      while (rest != "") begin
+        int cut;
+        cut = rest.len();
+        for (int i = 0; i < rest.len(); i++)
+          if (rest[i] == ",") begin
+            cut = i;
+            break;
+          end
+        if (rest.substr(0, cut - 1) inside {"overrun_ready", "counter_carry", "enable_near_drain", "index_during_load",
+                                            "ref_change"})
+          run_list.push_back(rest.substr(0, cut - 1));
+        else if (cut < rest.len() || run_list.size() > 0)
+          run_list.push_back("unknown");
+        rest = (cut + 1 < rest.len()) ? rest.substr(cut + 1, rest.len() - 1) : "";
+      end
+    end
+    if (run_list.size() == 0 && !(test_name inside {"workload", "random", "outbound", "inbound_errors", "slips", "config",
+                                                    "bist", "reset_alone", "reset_transfer"})
+        || "unknown" inside {run_list}) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1;
     end
