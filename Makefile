@@ -275,31 +275,105 @@ signoff: final
 	$(MAKE) checks
 	$(MAKE) handover
 
-# hand-over set from the final layout and its sign-off run: GDS, netlist, constraints with
-# the grade, aged and unaged timing reports, the abstract, timing models and the clock nets
-HANDOVER := build/handover
-HANDOVER_MODELS := slow:func slow:func_unaged fast:func fast:func_unaged
-HANDOVER_REPORTS := slow_1p08V_125C fast_1p32V_m40C
+# hand-over set from the final layout and its sign-off run: GDS, netlists, abstract, timing
+# models, SPEF, the graded constraints of every mode, sign-off's timing reports, the clock
+# nets and a manifest; the views are written and checked in a work folder beside it
+HANDOVER ?= build/handover
+HANDOVER_WORK = $(HANDOVER)_work
+HANDOVER_MODES := func func_unaged shift shift_unaged
+HANDOVER_MODELS := slow:func typ:func fast:func slow:func_unaged typ:func_unaged fast:func_unaged \
+	slow:shift fast:shift
+HANDOVER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TYP_LIBS = $(GRADE_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(SRAM_MASTERS),$(GRADE_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export FLOW_TYP_LIBS = $(TYP_LIBS)
 
-handover: $(OUT)/final.gds
+.PHONY: check-abstract check-abstract-selftest check-models check-models-selftest handover-manifest
+
+# Handover takes the layout as it stands and never rebuilds it. The source check fails where
+# final.def or the GDS is not the one that the sign-off run read. A GDS streamed again differs
+# in its dates alone, and passes only against a copy of the one that sign-off read.
+HANDOVER_GDS ?= $(OUT)/final.gds
+HANDOVER_GDS_REFERENCE ?=
+
+handover:
+	@test -s $(OUT)/final.odb && test -s $(HANDOVER_GDS) || { echo "handover: no final layout in $(OUT)"; exit 1; }
 	@test -s $(SIGNOFF_OUT)/report.json || { echo "handover: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
-	rm -rf $(HANDOVER)
-	mkdir -p $(HANDOVER)/timing $(LOGS)
-	cp $(OUT)/final.gds $(HANDOVER)/$(DESIGN).gds
-	cp $(OUT)/final.v $(HANDOVER)/$(DESIGN).v
-	for view in abstract:slow:func constraints:slow:func constraints:slow:func_unaged \
+	$(PYTHON) scripts/handover_manifest.py check-source --report $(SIGNOFF_OUT)/report.json \
+	    $(if $(HANDOVER_GDS_REFERENCE),--gds-reference $(HANDOVER_GDS_REFERENCE)) \
+	    $(OUT)/final.def $(HANDOVER_GDS)=$(OUT)/final.gds
+	rm -rf $(HANDOVER) $(HANDOVER_WORK)
+	mkdir -p $(HANDOVER)/timing $(HANDOVER)/parasitics $(HANDOVER_WORK)
+	cp $(HANDOVER_GDS) $(HANDOVER)/$(DESIGN).gds
+	for view in netlist:slow:func abstract:slow:func $(addprefix constraints:slow:,$(HANDOVER_MODES)) \
 	    $(addprefix model:,$(HANDOVER_MODELS)); do \
 	    IFS=: read kind corner mode <<< "$$view"; \
-	    log=$(LOGS)/handover_$${kind}_$${corner}_$$mode.log; \
-	    FLOW_HANDOVER=$(HANDOVER) FLOW_VIEW=$$kind FLOW_VIEW_CORNER=$$corner FLOW_VIEW_MODE=$$mode \
+	    log=$(HANDOVER_WORK)/$${kind}_$${corner}_$$mode.log; \
+	    FLOW_HANDOVER=$(HANDOVER) FLOW_HANDOVER_WORK=$(HANDOVER_WORK) FLOW_VIEW=$$kind \
+	        FLOW_VIEW_CORNER=$$corner FLOW_VIEW_MODE=$$mode \
 	        $(PNR) flow/handover.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	done
-	for mode in func func_unaged; do for corner in $(HANDOVER_REPORTS); do for side in setup hold; do \
+	for corner in $(HANDOVER_CORNERS); do \
+	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOVER)/parasitics/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(HANDOVER_MODES); do for corner in $(HANDOVER_CORNERS); do for side in setup hold; do \
 	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$side.rpt $(HANDOVER)/timing/$${mode}_$${corner}_$$side.rpt; \
 	done; done; done
-	$(MAKE) --no-print-directory check-clock-nets
-	cp $(CHECK_OUT_DIR)/clock_nets/clock_nets.csv $(HANDOVER)/$(DESIGN)_clock_nets.csv
-	ls -l $(HANDOVER) $(HANDOVER)/timing
+	$(MAKE) --no-print-directory check-clock-nets CHECK_OUT_DIR=$(HANDOVER_WORK)/checks
+	cp $(HANDOVER_WORK)/checks/clock_nets/clock_nets.csv $(HANDOVER)/$(DESIGN)_clock_nets.csv
+	mkdir -p $(HANDOVER)/checks/models
+
+	# a failed check leaves the set complete, with its log and manifest, and fails at the end
+	status=0; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
+	$(MAKE) --no-print-directory check-models || status=1; \
+	cp $(HANDOVER_WORK)/check_abstract.log $(HANDOVER_WORK)/check_models.log $(HANDOVER)/checks/; \
+	cp $(HANDOVER_WORK)/check_models/summary.tsv $(HANDOVER)/checks/check_models_summary.tsv; \
+	for model in $(subst :,_,$(HANDOVER_MODELS)); do \
+	    cp $(HANDOVER_WORK)/check_models/$$model/compare.tsv $(HANDOVER)/checks/models/$$model.tsv; \
+	done; \
+	$(MAKE) --no-print-directory handover-manifest; \
+	exit $$status
+
+# the abstract as the chip's router reads it: pins on their edges and layers, the used
+# layers blocked, supply pins on TopMetal1, nothing on TopMetal2
+check-abstract:
+	CHECK_ABSTRACT_LEF=$(HANDOVER)/$(DESIGN).lef $(PNR) scripts/check_abstract.tcl 2>&1 | tee $(HANDOVER_WORK)/check_abstract.log
+	@grep -q "^check_abstract: PASS" $(HANDOVER_WORK)/check_abstract.log
+
+# each timing model against the block's flat timing, both in a wrapper with a register at every port
+check-models:
+	$(PYTHON) scripts/check_models.py --handover $(HANDOVER) --work $(HANDOVER_WORK)/check_models \
+	    --pnr "$(PNR)" --models "$(HANDOVER_MODELS)" --grade $(GRADE_DIR) 2>&1 | tee $(HANDOVER_WORK)/check_models.log
+
+# each check must fail on its damaged inputs: an abstract with TopMetal1 open, a pin off its
+# edge or a supply on TopMetal2, and a model with one arc edited, a model missing, a flat
+# table with a garbled line and one with a port left out
+check-abstract-selftest:
+	$(PYTHON) tests/cases/models/damage_abstract.py $(HANDOVER)/$(DESIGN).lef $(HANDOVER_WORK)/selftest_abstract
+	@for case in $(HANDOVER_WORK)/selftest_abstract/*.lef; do \
+	    expect=$$(cat $${case%.lef}.expect); \
+	    if CHECK_ABSTRACT_LEF=$$case $(PNR) scripts/check_abstract.tcl > $${case%.lef}.log 2>&1; then \
+	        echo "abstract selftest: $$case passed the check"; exit 1; \
+	    fi; \
+	    grep -q "^MISS  $$expect" $${case%.lef}.log || { echo "abstract selftest: $$case failed without '$$expect'"; exit 1; }; \
+	    echo "abstract selftest: $$(basename $$case) fails on '$$expect' as it must"; \
+	done
+
+check-models-selftest:
+	$(PYTHON) tests/cases/models/make_cases.py $(HANDOVER) $(HANDOVER_WORK)/check_models $(HANDOVER_WORK)/selftest_models
+	@for case in $(HANDOVER_WORK)/selftest_models/*/; do \
+	    expect=$$(cat $$case/expect); \
+	    if $(PYTHON) scripts/check_models.py --handover $$case/handover --flat-from $$case/flat --work $$case/work \
+	        --pnr "$(PNR)" --models fast:func --grade $(GRADE_DIR) > $$case/check.log 2>&1; then \
+	        echo "models selftest: $$case passed the check"; exit 1; \
+	    fi; \
+	    grep -q "$$expect" $$case/check.log || { echo "models selftest: $$case failed without '$$expect'"; exit 1; }; \
+	    echo "models selftest: $$(basename $$case) fails on '$$expect' as it must"; \
+	done
+
+handover-manifest:
+	$(PYTHON) scripts/handover_manifest.py write --report $(SIGNOFF_OUT)/report.json $(HANDOVER)
 
 # protocol models of the sequence window and jitter slots, outside CI
 model:
