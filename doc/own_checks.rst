@@ -303,6 +303,105 @@ must pass. The results of the selftest were:
      - the same on TopMetal1
      - passes
 
+Planted faults
+--------------
+
+Sign-off's ``faults`` check plants the faults of
+``signoff/cording_scc.faults.toml``, each in a throw-away copy of the project
+and its build. A script under ``tests/faults/`` damages one built file of the
+copy, and the own check then runs there with one tool thread. A fault is
+caught when the check fails and prints the line given in the table. The same
+check also runs once on an undamaged copy, where it must pass without that
+line. The scripts write in place, so they refuse to run where ``build/`` is a
+link, as it is in a checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 16 26
+
+   * - Fault
+     - Damage
+     - Check
+     - Line printed
+   * - ``clock_wire_on_metal3``
+     - the first Metal4 or Metal5 wire of ``clknet_0_clk`` that is 5 um or
+       longer moved to Metal3 in ``final.def``
+     - ``check-clock-nets``
+     - ``on Metal3, outside Metal4/Metal5``
+   * - ``small_clock_buffer``
+     - the tree buffer that drives the longest clock wire swapped for
+       ``sg13g2_buf_1`` in ``final.odb``, its two nets routed again as in the
+       flow's ECO round, and ``final.def`` written anew
+     - ``check-clock-slew``
+     - ``MISS  func slow_1p08V_125C:``
+   * - ``late_clock_branch``
+     - the same buffer swapped for ``sg13g2_dlygate4sd3_1`` in the same way
+     - ``check-clock-tree``
+     - ``ns over 0.6 ns``
+   * - ``cut_scan_chain``
+     - in ``final.v``, the scan input of the first flip-flop fed by another
+       flip-flop tied low
+     - ``check-scan-shift``
+     - ``into a net with no scan input``
+   * - ``hot_grid_current``
+     - every current of sign-off's ``ir/VDD.current.csv`` raised 20 times
+     - ``check-grid-em``
+     - ``times the limit of``
+   * - ``topmetal2_strap``
+     - a TopMetal2 strap, 4 um wide, over the full height of the top cell of
+       ``final.gds``
+     - ``check-no-topmetal2``
+     - ``shapes on TopMetal2 (``
+
+The two buffer faults need the layout tool and run as
+``make -f Makefile -f tests/faults/faults.mk fault-clock-buffer``. In the
+copy the clock checks find no sign-off parasitics and extract their own at
+nominal RC, as described under Clock slew.
+
+Every fault takes under 3 minutes for both runs together, so none is
+held for a release. On the layout of run 014 with its sign-off run, the
+faults run alone with 3 threads (run folder ``build/signoff_faults``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Fault
+     - Result
+     - Time
+   * - ``clock_wire_on_metal3``
+     - caught, 55.68 um of ``clknet_0_clk`` on Metal3
+     - 9 s
+   * - ``small_clock_buffer``
+     - caught, ``clkbuf_leaf_1_clk`` (``sg13g2_buf_16``, 1637.8 um of wire)
+       as ``sg13g2_buf_1`` gives 1.928 ns and 84 misses
+     - 109 s
+   * - ``late_clock_branch``
+     - caught, ``clk`` skew 2.542 ns at the slow corner, 1.620 ns at typical
+       and 1.048 ns at fast
+     - 49 s
+   * - ``cut_scan_chain``
+     - caught, chain 2 ends after 509 flip-flops, 725 are on no chain and 524
+       of 821 bits of chain 2 shift out wrong
+     - 17 s
+   * - ``hot_grid_current``
+     - not run, the check fails on the undamaged copy
+     - 1 s
+   * - ``topmetal2_strap``
+     - caught, one TopMetal2 shape (134/0) in ``cording_scc``
+     - 17 s
+
+``hot_grid_current`` is a miss. The copy takes nothing of a sign-off run
+folder but its ``report.json``, even when a fault lists the files in
+``needs``, so sign-off's current files never reach it. ``check-grid-em``
+then stops with "no currents of VDD" on the undamaged copy, and the
+``faults`` check reports an error on every run until the currents are kept
+where a copy can take them. Run by hand on a copy of the run-014 currents,
+the same damage gave misses up to 1.44 times the limit on Metal1. A strap
+narrowed in the DEF is no use as a fault, because on run 014 the worst
+segment carries 0.091 of its limit and the Metal4, Metal5 and TopMetal1
+straps 0.001 or less.
+
 Limits of the checks
 --------------------
 
