@@ -271,7 +271,7 @@ ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-
 
 signoff: final
 	$(MAKE) --no-print-directory check-feed-points
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	SCC_SIGNOFF_RUN=$(abspath $(SIGNOFF_OUT)) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 	$(MAKE) handover
 

@@ -344,7 +344,7 @@ link, as it is in a checkout.
      - ``check-scan-shift``
      - ``into a net with no scan input``
    * - ``hot_grid_current``
-     - every current of sign-off's ``ir/VDD.current.csv`` raised 20 times
+     - every current of the VDD current file raised 20 times
      - ``check-grid-em``
      - ``times the limit of``
    * - ``topmetal2_strap``
@@ -385,19 +385,21 @@ faults run alone with 3 threads (run folder ``build/signoff_faults``) gave:
        of 821 bits of chain 2 shift out wrong
      - 17 s
    * - ``hot_grid_current``
-     - not run, the check fails on the undamaged copy
-     - 1 s
+     - caught, misses up to 1.44 times the limit on Metal1 (run folder
+       ``build/signoff_faults2``)
+     - 2 s
    * - ``topmetal2_strap``
      - caught, one TopMetal2 shape (134/0) in ``cording_scc``
      - 17 s
 
-``hot_grid_current`` is a miss. The copy takes nothing of a sign-off run
-folder but its ``report.json``, even when a fault lists the files in
-``needs``, so sign-off's current files never reach it. ``check-grid-em``
-then stops with "no currents of VDD" on the undamaged copy, and the
-``faults`` check reports an error on every run until the currents are kept
-where a copy can take them. Run by hand on a copy of the run-014 currents,
-the same damage gave misses up to 1.44 times the limit on Metal1. A strap
+A copy of the project takes nothing of a sign-off run folder but its
+``report.json``, even when a fault lists the files in ``needs``, so the
+grid currents of the running sign-off never reach it. ``make signoff``
+therefore names its run folder in ``SCC_SIGNOFF_RUN``, and the grid fault
+and its check (``make -f Makefile -f tests/faults/faults.mk
+fault-grid-current`` and ``check-grid-em-kept``) fetch the two current
+files from there into ``build/grid_currents`` of the copy, read only. A
+sign-off run started without that variable fails this fault. A strap
 narrowed in the DEF is no use as a fault, because on run 014 the worst
 segment carries 0.091 of its limit and the Metal4, Metal5 and TopMetal1
 straps 0.001 or less.

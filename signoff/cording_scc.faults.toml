@@ -28,14 +28,14 @@ command = "make check-scan-shift TOOL_THREADS=1"
 says = "into a net with no scan input"
 needs = ["build/flow/final.v"]
 
-# A copy takes nothing of a sign-off run folder but its report, so the currents are missing
-# there and this fault fails on the undamaged copy until they are kept elsewhere.
+# a copy holds nothing of a sign-off run folder but its report, so the currents are fetched
+# from the running one, which make signoff names in SCC_SIGNOFF_RUN
 [[fault]]
 name = "hot_grid_current"
-build = "python3 tests/faults/raise_grid_current.py"
-command = "make check-grid-em"
+build = "make -f Makefile -f tests/faults/faults.mk fault-grid-current"
+command = "make -f Makefile -f tests/faults/faults.mk check-grid-em-kept"
 says = "times the limit of"
-needs = ["build/flow/final.def", "build/signoff/cording_scc/ir/VDD.current.csv", "build/signoff/cording_scc/ir/VSS.current.csv"]
+needs = ["build/flow/final.def"]
 
 [[fault]]
 name = "topmetal2_strap"

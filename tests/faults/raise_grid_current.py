@@ -1,10 +1,13 @@
 import csv
+import sys
 
 from damage import built_file, fail, rewrite
 
 FACTOR = 20.0
 
-path = built_file("build/signoff/cording_scc/ir/VDD.current.csv")
+if len(sys.argv) != 2:
+    fail("give the VDD currents file to damage")
+path = built_file(sys.argv[1])
 
 
 def damaged(lines):
