@@ -163,10 +163,23 @@ Drain
 
 At each interval end (other than the first after ``rst_n``), if
 ``CTRL.tx_enable`` is set, the drain takes the completed half and sends one
-packet for each enabled E1, in ascending E1 order. The enable bit of an E1
-is read when the drain reaches that E1, so a change of ``E1_ENABLE`` during
-a drain applies to the E1s not yet reached. ``CTRL.tx_enable`` is read at
-the interval end only.
+packet for each enabled E1, in ascending E1 order. ``CTRL.tx_enable`` is
+read at the interval end only.
+
+The enable bit of an E1 is read once in each drain, when the drain starts
+that E1's index load. The index load and match pass run ahead of the
+output, so the bit of an E1 may be read while the packets of up to four
+enabled E1s before it are still to be sent. For a change of ``E1_ENABLE``
+accepted during a drain, let p be the E1 whose header was last transferred
+and count the E1s above p that were enabled before the change:
+
+- the change applies to every E1 above the fourth of them;
+- it does not apply to p or to any E1 below p in this drain;
+- for the E1s above p up to the fourth, the outcome is free. Each such E1
+  is either sent, with its whole packet in its place in E1 order, or not
+  sent at all. The other packets of the drain are not affected.
+
+The next drain follows the new bits for every E1.
 
 For each E1 the drain reads its 128 near-end indices from the near index
 table (``IDX_NEAR`` words {e1, 0} to {e1, 7}) and decides each group:
@@ -232,14 +245,26 @@ Overrun
 
 If the drain has not sent its last word when the next interval ends, the
 ``OVERRUN`` counter counts one, the rest of the old interval is dropped,
-and the new drain starts. A packet in progress is closed at once. A word
-already presented on the port stays until it is transferred, as AXI4-Stream
-requires. If that word does not end the packet, it is followed by a closing
-word (``tdata`` zero, ``tkeep`` 0xFF, ``tlast`` and ``tuser`` set). No
-closing word is sent when the interval ends between two packets or while
-the last word of a packet is waiting. With all 63 E1
-fully active and ``tready`` always high, the drain ends within 3,440 cycles
-of the interval end, so overruns come only from backpressure.
+and the new drain starts. The interval end reaches the drain three cycles
+after the strobe. For a strobe sampled at edge n:
+
+- words of the old drain are still transferred, as ``tready`` allows, up
+  to edge n+3;
+- a word still presented at edge n+3 stays until it is transferred, as
+  AXI4-Stream requires;
+- no other word of the old drain is sent. If the last word sent does not
+  end its packet, it is followed by a closing word (``tdata`` zero,
+  ``tkeep`` 0xFF, ``tlast`` and ``tuser`` set). No closing word is sent
+  when the old drain stops between two packets or with the last word of a
+  packet;
+- the interval end counts as an overrun when the last word of the old
+  drain is transferred at edge n+3 or later, or never. A drain whose last
+  word is transferred by edge n+2 is complete, and nothing is counted.
+
+With ``tready`` held low from the strobe on, the word presented at the
+strobe is therefore the only one taken before the closing word. With all
+63 E1 fully active and ``tready`` always high, the drain ends within 3,440
+cycles of the interval end, so overruns come only from backpressure.
 
 Inbound packets (``s_axis_``)
 -----------------------------
@@ -472,10 +497,16 @@ Registers
      - kept
      - far index table, 512 words of 64 bits
 
-The counters are 32 bits wide, wrap, and are cleared by ``rst_n`` only.
-They count in the ``clk`` domain, so no event is lost. A read returns the
+The counters are 32 bits wide and are cleared by ``rst_n`` only. They
+count in the ``clk`` domain, so no event is lost. A read returns the
 value that the counter held at the ``reg_clk`` edge at which the read was
 accepted.
+
+Every counter counts modulo 2^32: after 0xFFFF_FFFF it goes on from zero,
+with nothing flagged, and ``LOST`` adds its (s - e) mod 256 modulo 2^32
+as well. A counter can be neither written nor preset, so a wrap comes
+only after 2^32 counted events, and for ``LOST`` after at least
+16,843,010 committed packets.
 
 Reference sequence i (0 to 15) gives frame f the value of its bits
 2f+1:2f.
@@ -516,20 +547,50 @@ Changes in mid-traffic
    * - ``CTRL.rx_enable``
      - at the next inbound header
    * - ``E1_ENABLE``
-     - for each E1 the drain has not yet reached
+     - for each E1 whose bit the drain has not yet read (see Drain)
    * - ``REF_k``
-     - at once: a drain or rebuild in progress may use old values for some
-       frames and new for others. Change references with the E1s disabled
-       at both ends.
+     - at once (see below)
    * - ``IDX_NEAR`` word
-     - the drain reads an E1's eight words in eight different cycles, so a
-       write during that load affects only the words not yet read, and one
-       packet may use a mix
+     - at the next index load of its E1 (see below)
    * - ``IDX_FAR`` word
-     - likewise for the rebuild's load of a packet's eight words
+     - at the next far index load of its E1 (see below)
    * - ``IDLE_LO``, ``IDLE_HI``
      - at once; a response between the two writes can carry one new and
        one old half
+
+An index word written during traffic is taken by the first load of its
+E1 that starts after the write has been carried out, which is before the
+write's response. The drain loads an E1's eight near words before that
+E1's match pass, and the rebuild loads a packet's eight far words after its
+second bitmap word. A load that meets the write may read each of the
+eight words before or after it, so one packet may use a mix of old and new
+words. What the ports show is free only in that way:
+
+- an outbound packet is a well-formed packet of the drained interval whose
+  bitmap, count and payload follow the near table with each word old or
+  new. A packet whose header was transferred before the write was
+  accepted uses the old word, and a drain that starts after the response
+  uses the new one;
+- a rebuilt interval takes each suppressed group from ``REF[idx_far[g]]``
+  with each far word old or new. A packet whose ``tlast`` was taken before
+  the write was accepted uses the old word, and one whose header comes
+  after the response uses the new one. The packet's checks, commit and
+  counters are not affected.
+
+A ``REF_k`` write takes effect at the edge that accepts it. The match pass
+compares each frame of an E1 with the reference bits of that frame as they
+stand when the frame is matched, so a packet whose match spans the write
+may be decided with old values for some frames and new for others. Its
+bitmap may then follow neither the old nor the new references alone, but
+the packet stays well formed (count, bitmap, payload and ``tkeep``
+agree). A packet whose header was transferred before the write was
+accepted uses the old values only, and a drain that starts after it the
+new ones. Each 64-bit word of a rebuilt frame line likewise takes its
+reference bits from either the old or the new values, including the lines
+of a packet still being written after its ``tlast``. In loopback a packet
+matched with one set and rebuilt with the other no longer equals the
+received interval, so change references with the E1s disabled at both
+ends where that matters.
 
 Macro BIST port (``mbist_``)
 ----------------------------

@@ -232,6 +232,50 @@ and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34 ns. The macro clocks are set
 early within the 0.6 ns skew budget, and the rest is met with delay cells in
 the strips along the macro edges.
 
+Interval ends and changes in traffic
+------------------------------------
+
+The rules that these give at the ports are in the Cording-SCC interface
+document, under Drain, Overrun, Registers and Changes in mid-traffic.
+
+Overrun. The strobe passes the receive pin register and two registers of
+``scc_rx`` before it reaches ``scc_drain`` as the interval end, three
+cycles in all. At that edge the drain's front, match and compaction are
+cleared, and ``scc_pack`` drops the word in its output skid register,
+which was never presented. The word at the pins stays, and the closing
+word follows it when the last word loaded at the pins did not end its
+packet. The drain counts an overrun when it is still busy at that edge,
+which includes a last word that is presented but not yet transferred.
+
+``E1_ENABLE``. The front reads an E1's enable bit as it scans that E1, just
+before the E1's index load, and the bit is not read again in that drain.
+Behind the front, one E1 waits in the packer, one in the result register
+and one in the finished match, so the front can be four enabled E1s past
+the one whose header was last transferred (the packer's header may still
+sit in the skid register). An E1 that is skipped is skipped whole, and one
+that is scanned is sent whole, so a change near the drain never cuts or
+reorders a packet.
+
+Index words. A near or far index load reads its eight words on port A of
+``u_idx_near`` or ``u_idx_far`` in eight consecutive cycles. Port A always
+wins, so a configuration write that meets a load waits for its end, and
+each load in fact uses the table as it stood when the load began. The
+interface allows a mix of old and new words, which leaves room for a load
+that shares its cycles.
+
+``REF_k``. ``scc_match`` takes the reference column of each frame into a
+register as that frame's line is read, so a write splits a match between
+frames, never within one. ``scc_fill`` reads the references in each cycle
+in which it writes a part of a frame line, which with ``COMPACT_GROUPS`` of
+64 is one half (groups 0 to 63, then 64 to 127). A write can therefore
+split a rebuilt frame line between its halves, but never a 64-bit word.
+
+Counters. ``scc_counters`` holds eight plain 32-bit adders, each stepping
+by one (``LOST`` by up to 255) and wrapping modulo 2^32. There is no preset
+or test load, so a wrap needs 2^32 counted steps of one, or for ``LOST``
+more than 16 million committed packets, which is out of reach of a
+simulation run.
+
 Clocking
 --------
 

@@ -28,7 +28,9 @@ from the PDK at build time and are never copied into the repository.
 
 Each run is selected by ``+test=NAME``, with ``+seed=N`` for the random
 stimulus and ``+period_ns=P`` for the ``clk`` period (11.625 ns when
-absent). ``+trace`` prints strobes, packet headers, inbound results and
+absent). The five tests added for overruns, counters and writes in
+mid-drain may also be given as a comma list (``+test=A,B``), which runs
+them in turn, each from both resets and with a fresh model. ``+trace`` prints strobes, packet headers, inbound results and
 playout traffic. The last line of a run is ``BENCH PASS`` when no check
 failed, and ``BENCH FAIL`` otherwise, after a line for each failed check.
 
@@ -99,8 +101,10 @@ Checks made in every run
 Runs
 ----
 
-Nine runs, ten with the second seed of ``random``, make up the bench. All of
-them run under sign-off, each with ``+period_ns=11.625`` added.
+Fourteen tests in twelve runs make up the bench: nine runs of one test
+each, the second seed of ``random``, and two runs of a comma list. Sign-off
+allows twelve runs at most. All of them run under sign-off, each with
+``+period_ns=11.625`` added.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +197,39 @@ them run under sign-off, each with ``+period_ns=11.625`` added.
        inbound words and an index-table write presented during BIST are not
        taken, and the write completes after the exit. The tables are then
        written again and five intervals run in loopback.
+   * - ``overrun_ready``
+     - ``+test=overrun_ready,counter_carry``
+     - Five E1s give a drain of 81 words (packets of 35, 3, 4, 4 and 35
+       words). With ``tready`` held high, the next strobe comes after each
+       count of words from 0 to 81 of the drain, from before the first word
+       to after the last, and with ``tready`` at random (50%) after 24
+       random counts. The words up to the strobe's edge plus three, the
+       closing word, the new drain's packets and ``OVERRUN`` are checked
+       against the interface's rule, edge by edge.
+   * - ``counter_carry``
+     - (second test of the same run)
+     - A modelled far end sends four fully active packets to each of the
+       63 E1s, each sequence number 5 below the one before, so every
+       commit after an E1's first adds 250 to ``LOST``. Three word-31
+       requests to each E1 start it and free two slots, and two more
+       packets each follow. ``LOST`` ends at 78,750, past bit 16.
+   * - ``enable_near_drain``
+     - ``+test=enable_near_drain,index_during_load,ref_change``
+     - Twelve E1s at random activity run in loopback with playout. In 24
+       drains one ``E1_ENABLE`` bit, of one of the eight pool E1s after a
+       chosen header, is inverted 0 to 29 cycles after that header. The
+       model takes the write at the edge that accepts it and holds each E1
+       above the fourth enabled after the last header to the new bit.
+   * - ``index_during_load``
+     - (second test of the same run)
+     - In 16 drains one half of an index word of one of the three E1s
+       after a chosen header is written in both tables with the same
+       random value. The far write comes first in about half of them, as
+       the header of its own E1 is transferred, to meet the rebuild's load.
+   * - ``ref_change``
+     - (third test of the same run)
+     - In 20 drains one ``REF_k`` register is written with a random value 0
+       to 44 cycles after a chosen header, with every pool E1 enabled.
    * - ``reset_alone``
      - ``+test=reset_alone``
      - In loopback traffic, ``rst_n`` alone falls in mid-drain. A counter is
@@ -238,19 +275,35 @@ The bench takes these readings and holds the design to them:
   ``SLIP_DELETE`` to learn which, and fails on any other result. From
   6 cycles on, once the request has been answered, the packet must be
   committed.
-- After an overrun with ``tready`` held low, the word presented at the
-  strobe is taken next, and if it does not end its packet the closing word
-  (data zero, ``tkeep`` 0xFF, ``tlast`` and ``tuser``) comes right after it.
-  When ``tready`` is high at the strobe, up to six further words of the old
-  stream may pass before the closing word.
+- At an overrun the model takes the interface's rule as it stands: old
+  words transferred up to the strobe's edge plus three, and a word still
+  presented at that edge, then the closing word where the last of them did
+  not end its packet. ``OVERRUN`` counts exactly when a word of the old
+  drain is left at that edge.
 - ``TX_PACKETS`` and ``SHORT`` count a packet when its header is
   transferred, so a cut packet counts and a dropped one does not.
 - The words discarded after ``rst_n`` up to the first ``tlast`` are not
   counted in ``RX_DROPS``.
 - When a header fails more than one check, it is counted by the first in
   the interface's order (``rx_enable``, E1, late, full).
-- An ``E1_ENABLE`` change applies to E1s more than two ahead of the last
-  header sent. The bench changes no bit nearer the drain than that.
+- An ``E1_ENABLE`` change is taken by the model at the edge that accepts
+  the write. For the E1s up to the fourth enabled after the last header
+  transferred, the model accepts the packet or its absence, and it checks
+  that a packet which comes is whole and in E1 order. Every other E1 must
+  follow the rule.
+- An index word written in mid-drain gives each packet of its E1 not yet
+  begun two outcomes, the old word or the new one, and the model follows
+  the one the packet's words show. A far word gives the next packet of its
+  E1 two rebuilt intervals, and every played word of it must equal the
+  word of one or the other. A packet that spans a write in one table is
+  not held to the received interval.
+- A ``REF_k`` write in mid-drain gives each packet not yet begun every mix
+  of old and new values by frame (up to 256, kept where their bitmaps
+  differ), and the model follows the one the bitmap shows. Slots committed
+  within 48 cycles before the write, and packets committed up to 96 cycles
+  after it, have a second rebuilt interval from the other values, and each
+  played word must equal one of the two. The packets of the drain in
+  progress are not held to the received interval.
 - Bits 31:2 of ``CTRL`` are not checked.
 - Index words 504 to 511 are read and written as storage.
 
@@ -480,6 +533,107 @@ drain_cycles 2849`` and ``FIGURE playout_cycles 5``, as before.
 The same sign-off run reached 98.7% of the RTL's lines (982 of 995) and
 97.5% of its branches (430 of 441).
 
+Bench at c5e13af
+~~~~~~~~~~~~~~~~
+
+The sign-off bench, coverage and mutant checks, run together (four
+threads) on the bench at c5e13af and the RTL of 3370714, passed all twelve
+runs. CPU time is that of the two-state simulator while the three checks
+ran side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - CPU (s)
+     - Result
+   * - ``workload``
+     - 519,120
+     - 5.06
+     - pass
+   * - ``random +seed=1``
+     - 16,890
+     - 0.18
+     - pass
+   * - ``random +seed=2``
+     - 17,242
+     - 0.19
+     - pass
+   * - ``outbound``
+     - 12,838
+     - 0.11
+     - pass
+   * - ``inbound_errors``
+     - 4,472
+     - 0.05
+     - pass
+   * - ``slips``
+     - 25,898
+     - 0.27
+     - pass
+   * - ``config``
+     - 33,934
+     - 0.38
+     - pass
+   * - ``bist``
+     - 7,424
+     - 0.07
+     - pass
+   * - ``reset_alone``
+     - 13,002
+     - 0.15
+     - pass
+   * - ``reset_transfer``
+     - 16,724
+     - 0.14
+     - pass
+   * - ``overrun_ready,counter_carry``
+     - 88,516
+     - 0.94
+     - pass
+   * - ``enable_near_drain,index_during_load,ref_change``
+     - 87,982
+     - 1.27
+     - pass
+
+The twelve runs took 8.8 s of CPU together, against the limit of 40 s.
+The two new runs printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Printed
+   * - ``overrun_ready``
+     - 78 overruns and 68 closing words with ``tready`` high (strobes after
+       0 to 81 words of an 81-word drain, the last four not overruns), then
+       24 overruns and 24 closing words with ``tready`` at random
+   * - ``counter_carry``
+     - ``LOST`` 78,750, no slip by deletion
+   * - ``enable_near_drain``
+     - 4 changes beyond the fourth enabled E1 after the last header. At
+       places 1 to 4 the new bit was taken 0, 3, 4 and 6 times and the old
+       one 6, 1, 0 and 0 times
+   * - ``index_during_load``
+     - 3 packets took the old near word, and 16 played words the old far
+       word
+   * - ``ref_change``
+     - 22 packets took the old values, none of them a mix by frame, and
+       59 played words the old values
+
+The same run reached 98.9% of the RTL's lines (984 of 995) and 97.7% of
+its branches (431 of 441). The lines and branches left are the default
+arms of the packer's and the rebuild's state machines, two ``space`` waits
+of the packer and the rebuild's header checks of a one-word packet and of
+``tuser``.
+
+Outside the bench, the simulator ran the new tests alone at other seeds
+(``build/tb_cases``). ``ref_change`` at seeds 1 and 2 took 2 and 1
+packets that only a mix by frame explains, and ``enable_near_drain`` at
+seed 2 took the old bit once at place 3. No run showed the old bit at
+place 4.
+
 Mutant check
 ~~~~~~~~~~~~
 
@@ -502,11 +656,17 @@ Mutant check
      - 29 of 30
      - 20 of 20
      - 1
+   * - bench at c5e13af, with bench and coverage
+     - 29 of 30
+     - 20 of 20
+     - 1
 
 In each, one more mutant of the draw was proved to change no output and was
 replaced. The mutant check took 144 s alone and 211 s beside the other two
-checks, whose run took 212 s of wall time in all. The bars are 26 of 30 and
-14 of 20.
+checks, whose run took 212 s of wall time in all. At c5e13af it took 320 s
+beside the other two, and its survivor was again
+``u_jtb_q0.bist_mem_read`` stuck at 1. The bars are 26 of 30 and 14 of
+20.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +779,47 @@ the same way on the RTL of 3370714, and each copy ended in ``BENCH FAIL``.
      - the advance is taken at count 1 (a copy of the model)
      - ``slips``, edge 7671, E1 1
 
+The checks added at c5e13af were shown the same way, each by a copy of the
+model with one rule made wrong, in the two-state simulator on the RTL of
+3370714, each test run alone at seed 1 unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Wrong expectation
+     - First failure
+   * - overrun cut
+     - old words only up to the strobe's edge plus two
+     - ``overrun_ready``, edge 4536, word 3 of E1 0 where the closing
+       word was expected
+   * - overrun count
+     - old words up to the strobe's edge plus four
+     - ``overrun_ready``, edge 71087, ``OVERRUN`` 102 where 101 was
+       expected
+   * - enable bit read ahead
+     - only the first enabled E1 after the last header is free
+     - ``enable_near_drain``, edge 18742, a packet of E1 62 not expected
+   * - near index word
+     - the packet always uses the new word
+     - ``index_during_load``, edge 9346, header of E1 43
+   * - far index word
+     - the rebuild always uses the new word
+     - ``index_during_load`` at seed 2, edge 11942, played word of E1 27
+   * - reference mix by frame
+     - the packet uses all old or all new values
+     - ``ref_change``, edge 10284, header of E1 38
+   * - rebuilt words across a reference write
+     - the rebuild always uses the new values
+     - ``ref_change``, edge 10874, played word of E1 43
+   * - ``LOST`` past bit 15
+     - the counter wraps at 2^16
+     - ``counter_carry``, edge 17389, ``LOST`` 78,750 where 13,214 was
+       expected
+
+A copy that held only the first two places free to an ``E1_ENABLE``
+change passed ``enable_near_drain`` at seed 1.
+
 Limits of the bench
 -------------------
 
@@ -628,18 +829,38 @@ Limits of the bench
   before and after BIST is correct.
 - A receive word presented while ``rst_n`` is low cannot be seen at the
   ports, since the first interval after a reset is not sent.
-- An ``E1_ENABLE`` change within two E1s of the drain, an index word
-  written during the drain's or the rebuild's load, and a reference change
-  with E1s enabled are left open by the interface and are not run.
-- Overruns are run with ``tready`` held low only.
+- The interface lets the drain read an enable bit up to four enabled E1s
+  past the last header transferred. The old bit was seen up to the second
+  place in the bench and the third at another seed, never at the fourth,
+  so the bench does not show that the fourth place is needed. A model
+  that held only the first two places free passed the test alone at
+  seed 1.
+- Which words of an index load a write reached cannot be told at the
+  ports, since one write changes one word. The bench checks that each
+  packet used the old or the new word, not that a load met the write.
+- The rebuild side of an index or reference write is checked word by word
+  in the played words, so a rebuilt interval that took old values in one
+  word and new in another of the same frame (or of the same far word)
+  would pass.
+- No run shows a packet decided with a mix of old and new references by
+  frame. ``ref_change`` saw such packets only when run alone.
+- The counters are compared at the end of each run, not while they change.
+  No counter reaches its wrap at 2^32, which is not run. The counters can
+  be neither written nor preset, so ``counter_carry`` takes the fastest,
+  ``LOST``, past bit 16 (78,750 in about 17,400 cycles) and no further. A
+  wrap of ``LOST`` needs more than 16 million committed packets, at least
+  50 million cycles, and any other counter 2^32 cycles at least. At the
+  bench's speed of about 100,000 cycles a second (``workload`` at
+  c5e13af) that is over eight minutes and over eleven hours, against 40 s
+  for all runs together.
+- An overrun while the drain is busy with nothing to send (the front
+  scanning disabled E1s) is not run.
 - Whether a request of the count-2 sweep meets the commit in its very cycle
   cannot be seen at the ports; offset 26 does if the commit's cycle does
   not move with the offset.
 - No header of a full E1 is taken before that E1's word-31 request, and
   the design took no header of the freed-slot case as a slip by deletion,
   so that outcome was never seen.
-- The counters are compared at the end of each run, not while they change,
-  and no run reaches their wrap.
 - A BIST write that also reads its macro cannot be told at the ports from
   one that does not (the survivor above).
 - Scan is not exercised.
