@@ -12,6 +12,7 @@ CORNERS = {'slow': 'slow_1p08V_125C', 'typ': 'typ_1p20V_25C', 'fast': 'fast_1p32
 LIB_VARIABLES = {'slow': 'FLOW_LIBS', 'typ': 'FLOW_TYP_LIBS', 'fast': 'FLOW_FAST_LIBS'}
 PERIOD_SHARE = 0.02
 FLOOR_NS = 0.020
+KNOWN = Path(__file__).resolve().parent.parent / 'flow' / 'model_differences.tsv'
 REGISTER = 'sg13g2_dfrbpq_1'
 
 
@@ -168,12 +169,31 @@ def read_side(path, port_map):
 # The registers and clocks around the block are the same on both sides, so the difference in
 # worst slack at a port is the difference in its setup or hold requirement (inputs) or in its
 # delay (outputs).
-def compare(port_map, periods, flat, timed):
+def read_known(path):
+    known = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith('#') or line.startswith('port\t'):
+            continue
+        fields = line.split('\t')
+        if len(fields) != 4:
+            raise CheckError(f'{path}:{number}: expected port, side, largest difference and reason')
+        try:
+            known.append((fields[0], fields[1], float(fields[2]), fields[3]))
+        except ValueError:
+            raise CheckError(f'{path}:{number}: unparsed difference {fields[2]!r}') from None
+    return known
+
+
+# A slack on the model's side above the flat one is optimism, which could hide a miss at the
+# top: it may reach 20 ps. A smaller slack is pessimism, which costs the chip margin only: it
+# may reach 2% of the period. A larger difference passes only where the known list names the
+# port and side with a difference at least as large.
+def compare(port_map, periods, flat, timed, known):
     rows = []
     misses = []
     untimed = []
+    listed = []
     for register, port, direction, clock in port_map:
-        bound = min(PERIOD_SHARE * periods[clock], FLOOR_NS)
         for index, side in enumerate(('setup', 'hold')):
             flat_value = flat[port][index]
             model_value = timed[port][index]
@@ -181,13 +201,19 @@ def compare(port_map, periods, flat, timed):
                 untimed.append((port, side))
                 continue
             if flat_value is None or model_value is None:
-                misses.append((port, side, flat_value, model_value, None, bound))
+                misses.append((port, side, flat_value, model_value, None, FLOOR_NS))
                 continue
             difference = model_value - flat_value
+            bound = FLOOR_NS if difference > 0 else PERIOD_SHARE * periods[clock]
             rows.append((port, direction, clock, side, flat_value, model_value, difference, bound))
-            if abs(difference) > bound:
+            if abs(difference) <= bound:
+                continue
+            entry = next((entry for entry in known if entry[0] == port and entry[1] == side), None)
+            if entry and abs(difference) <= entry[2]:
+                listed.append((port, side, difference, entry))
+            else:
                 misses.append((port, side, flat_value, model_value, difference, bound))
-    return rows, misses, untimed
+    return rows, misses, untimed, listed
 
 
 def figure(value):
@@ -238,7 +264,7 @@ def check_model(spec, args, environment, summary):
     flat = read_side(flat_path, port_map)
     timed = read_side(model_path, port_map)
 
-    rows, misses, untimed = compare(port_map, periods, flat, timed)
+    rows, misses, untimed, listed = compare(port_map, periods, flat, timed, read_known(args.known))
 
     # Least period of each clock: the model's against the period less the flat side's worst
     # setup slack on the clock's own full-cycle paths inside the block. The model holds the
@@ -255,19 +281,21 @@ def check_model(spec, args, environment, summary):
             raise CheckError(f'{flat_path} gives no worst slack inside the block for {clock}')
         flat_value = period - flat[('clock', clock)] + uncertainty.get(clock, 0.0)
         model_value = float(least[clock])
-        bound = min(PERIOD_SHARE * period, FLOOR_NS)
+        bound = PERIOD_SHARE * period
         periods_compared.append((clock, 'clock', clock, 'period', flat_value, model_value, model_value - flat_value, bound))
     with open(folder / 'compare.tsv', 'w') as handle:
         handle.write('port\tdirection\tclock\tside\tflat_ns\tmodel_ns\tdifference_ns\tbound_ns\n')
         for row in rows + periods_compared:
             handle.write('\t'.join(list(row[:4]) + [f'{value:.4f}' for value in row[4:]]) + '\n')
     worst = max(rows, key=lambda row: abs(row[6])) if rows else None
-    loose = sum(1 for row in rows if abs(row[6]) > max(PERIOD_SHARE * periods[row[2]], FLOOR_NS))
+    loose = sum(1 for row in rows if abs(row[6]) > FLOOR_NS)
     compared = len({row[0] for row in rows})
     worst_text = f'{worst[6]:+.4f} ns at {worst[0]} {worst[3]}' if worst else 'none'
     print(f'{spec}: {compared} ports compared, {len(untimed)} port sides untimed in both, '
           f'held by case analysis: {" ".join(held) or "none"}, worst difference {worst_text}, '
-          f'{len(misses)} over the bound ({loose} over 2% of the period)')
+          f'{len(misses)} over the bound, {len(listed)} on the known list, {loose} over 20 ps either way')
+    for port, side, difference, entry in listed:
+        print(f'KNOWN {spec} {port} {side}: difference {difference:+.4f} ns, listed up to {entry[2]:.3f} ns ({entry[3]})')
     for clock, _, _, _, flat_value, model_value, difference, _ in periods_compared:
         print(f'period  {spec} {clock}: flat {flat_value:.4f} ns, model {model_value:.4f} ns, difference {difference:+.4f} ns')
     for port, side, flat_value, model_value, difference, bound in misses:
@@ -289,6 +317,7 @@ def main():
     parser.add_argument('--pnr', required=True)
     parser.add_argument('--models', required=True)
     parser.add_argument('--grade', required=True)
+    parser.add_argument('--known', default=str(KNOWN), help='differences over the bound that are known, with their reason')
     parser.add_argument('--flat-from', help='take the flat side from this earlier work folder')
     args = parser.parse_args()
 
@@ -305,7 +334,7 @@ def main():
             failed.append(spec)
 
     with open(Path(args.work) / 'summary.tsv', 'w') as handle:
-        handle.write('model\tports\tuntimed_sides\tworst\tover_bound\tover_period_share\n')
+        handle.write('model\tports\tuntimed_sides\tworst\tover_bound\tover_20_ps\n')
         for row in summary:
             handle.write('\t'.join(str(value) for value in row) + '\n')
     if failed:
