@@ -450,30 +450,58 @@ Hand-over views
 
 ``make signoff`` ends by writing the hand-over set into ``build/handover``
 from the final layout and the parasitics of its sign-off run. The timing
-models are written one corner to a session, and without the block's own
-input drive (``set_driving_cell``), which the chip top gives. Their arcs
-therefore hold the block's clock-tree insertion delay, and the chip top
-must time the block's ports against its own ``clk`` and ``reg_clk``
-arrivals at the pins.
+models are written one corner to a session, with that corner's sign-off
+SPEF, and without the block's own input drive (``set_driving_cell``),
+which the chip top gives. Their arcs therefore hold the block's clock-tree
+insertion delay, and the chip top must time the block's ports against its
+own ``clk`` and ``reg_clk`` arrivals at the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``cording_scc.gds``, ``cording_scc.v``
-     - the layout and the routed netlist
+   * - ``cording_scc.gds``
+     - the layout, the GDS that sign-off read
+   * - ``cording_scc.v``, ``cording_scc_pg.v``
+     - the routed netlist, without and with supply connections
    * - ``cording_scc.lef``
-     - abstract with pins and routing blockages (every used layer blocked)
-   * - ``cording_scc_func.sdc``, ``cording_scc_func_unaged.sdc``
-     - the block's constraints of each functional mode, with the grade
-       applied, written flat
-   * - ``cording_scc_slow_func.lib``, ``cording_scc_slow_func_unaged.lib``,
-       ``cording_scc_fast_func.lib``, ``cording_scc_fast_func_unaged.lib``
-     - timing models at the slow and fast corners, aged and unaged
-   * - ``timing/*_setup.rpt``, ``timing/*_hold.rpt``
-     - sign-off's setup and hold reports of the aged and unaged modes at
+     - abstract with pins, Metal1 to TopMetal1 blocked over the outline,
+       supply pins on TopMetal1
+   * - ``cording_scc_func.sdc``, ``cording_scc_func_unaged.sdc``,
+       ``cording_scc_shift.sdc``, ``cording_scc_shift_unaged.sdc``
+     - the block's constraints of each mode with the grade applied,
+       written flat
+   * - ``cording_scc_{slow,typ,fast}_func.lib``,
+       ``cording_scc_{slow,typ,fast}_func_unaged.lib``,
+       ``cording_scc_{slow,fast}_shift.lib``
+     - timing models, aged and unaged at every corner, and scan shift at
        the slow and fast corners
+   * - ``parasitics/cording_scc_<corner>.spef``
+     - sign-off's parasitics at the slow, typical and fast corners
+   * - ``timing/<mode>_<corner>_{setup,hold}.rpt``
+     - sign-off's setup and hold reports of all four modes at every corner
    * - ``cording_scc_clock_nets.csv``
      - every piece of wire of the clock nets above the leaves, with net,
        layer, width, length and kind (wire or landing pad)
+   * - ``checks/``
+     - the logs of the abstract check and the model check, with each
+       model's comparison by port
+   * - ``MANIFEST.tsv``
+     - each file with its contents, the commit and the state of the tree
+       it was written from, the sign-off run and its sha256
+
+The abstract is checked as the chip's router reads it: every signal pin
+on its group's layer and edge, Metal1 to TopMetal1 blocked over the whole
+outline, the supply pins on TopMetal1 and nothing on TopMetal2. The chip
+may therefore route over the block on TopMetal2 only, and it reaches the
+block's supply from TopMetal2 on the VDD and VSS straps of TopMetal1.
+
+Each timing model is compared with the block's flat timing, both inside a
+wrapper with a register at every port, at the model's corner and mode
+with the same parasitics. A model may give up to 20 ps more slack than
+flat timing at any port (optimism), or up to 2 % of the period less
+(pessimism). The models of ``s_axil_bready`` and ``s_axil_rready`` give
+more slack than flat timing, by up to 91 ps on hold and 33 ps on setup at
+the slow corner (run 017), for a reason not yet found. The chip must keep
+0.1 ns of hold margin and 0.04 ns of setup margin on these two inputs.
