@@ -250,7 +250,72 @@ proc corner_slack {side scene} {
     return $worst
 }
 
+# parasitics as sign-off takes them: the layout as DEF in a fresh session of the open tool, which
+# reads the platform's LEF and so the kit's via resistances (the rc script leaves a tenth or less in
+# the database), one nominal extraction, and a copy for each corner with its capacitance scaled;
+# the layout tool's own extractor gave about 5% more capacitance than sign-off's on run 014
+proc read_corner_parasitics {name} {
+    set dir [file join $::out_dir parasitics]
+    file mkdir $dir
+    set def [file join $dir $name.def]
+    set spef [file join $dir $name.spef]
+    set script [file join $dir $name.extract.tcl]
+    set log [file join $dir $name.extract.log]
+    write_def $def
+
+    set handle [open $script w]
+    foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] {
+        puts $handle [list read_lef $lef]
+    }
+    puts $handle [list read_def $def]
+    puts $handle {foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} { puts "cut [$layer getName] [$layer getResistance]" }
+}}
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle [list extract_parasitics -ext_model_file $::extraction_rules]
+    puts $handle [list write_spef $spef]
+    close $handle
+    file delete $spef
+    if {[catch {exec $::extraction_tool -no_splash -no_init -threads 1 -exit $script > $log 2>@1} message]} {
+        fail "extraction for $name stopped, see $log ($message)"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+        fail "extraction for $name wrote no SPEF, see $log"
+    }
+    file delete $def
+
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    foreach {corner scale} $::corner_capacitance_scales {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            fail "$spef has no C_UNIT line of 1 PF to scale"
+        }
+        set copy [file join $dir ${name}_$corner.spef]
+        set handle [open $copy w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $copy
+    }
+    set ::corner_parasitics $name
+    puts "parasitics $name: extracted from the DEF as sign-off does, capacitance scaled by corner ($::corner_capacitance_scales)"
+}
+
+# a routed layout has wires on its signal nets; estimates serve before that
+proc routed_layout {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# on a routed layout the figures come from parasitics read by corner as sign-off reads them
 proc report_corner_slacks {stage} {
+    if {![info exists ::corner_parasitics] && [routed_layout]} {
+        read_corner_parasitics $stage
+    }
     set totals {}
     foreach side {max min} {
         with_output_to_variable text {

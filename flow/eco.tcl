@@ -1,40 +1,24 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_corner_stage final
+read_corner_stage 8_finish
 read_tree_constraints
 set_routing_layers -signal $routing_layers
 set_clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# sign-off's parasitics serve only if they were extracted from this very layout
+# the round starts from the finish each time, so the final files are the finish's until it edits
 set final_odb [file join $out_dir final.odb]
-set signoff_spefs {}
-foreach {corner name} $eco_parasitics {
-    set spef [file join $::env(FLOW_SIGNOFF_OUT) parasitics $name.spef]
-    if {[file exists $spef] && [file mtime $spef] >= [file mtime $final_odb]} {
-        lappend signoff_spefs $corner $spef
-    }
-}
-# the flow's own extraction is nominal, under sign-off's slow corner, so slews keep a margin there
-if {[llength $signoff_spefs] == [llength $eco_parasitics]} {
-    foreach {corner spef} $signoff_spefs {
-        read_spef -corner $corner $spef
-    }
-    set eco_slew_margin 0
-    puts "eco: parasitics from sign-off"
-} else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef [file join $out_dir eco.spef]
-    write_spef $spef
-    read_spef $spef
-    set eco_slew_margin $eco_extraction_slew_margin
-    puts "eco: parasitics from the flow's own extraction"
-}
+write_db $final_odb
+write_def [file join $out_dir final.def]
+write_verilog [file join $out_dir final.v]
+
+read_corner_parasitics eco
 report_corner_slacks eco
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
-puts "eco: $setup_misses setup, $hold_misses hold, [sta::max_slew_violation_count] slew,\
+set hold_worst [expr {min([corner_slack min slow], [corner_slack min fast])}]
+puts "eco: $setup_misses setup, $hold_misses hold (worst $hold_worst), [sta::max_slew_violation_count] slew,\
     [sta::max_capacitance_violation_count] load and [sta::max_fanout_violation_count] fanout misses,\
     [expr {[llength $eco_buffer_pins] / 2}] pins named"
 
@@ -53,11 +37,11 @@ foreach inst [$block getInsts] {
 
 # timing repairs only where their kind of miss is left
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
+repair_design
 if {$setup_misses > 0} {
     repair_timing -setup -setup_margin 0
 }
-if {$hold_misses > 0} {
+if {$hold_worst < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 foreach {pin cell} $eco_buffer_pins {
@@ -129,10 +113,7 @@ write_db $final_odb
 write_def [file join $out_dir final.def]
 write_verilog [file join $out_dir final.v]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file join $out_dir eco.spef]
-write_spef $spef
-read_spef $spef
+read_corner_parasitics eco_done
 report_corner_slacks eco_done
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end

@@ -155,9 +155,20 @@ set clock_cleanup_rounds 3
 set clock_jog_length 1.5
 set clock_jog_reach 1.5
 
-# ECO round on the routed design; sign-off writes its parasitics by corner name, and its
-# slow corner takes 1.12 times the capacitance of the flow's own nominal extraction
-set eco_parasitics {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set eco_extraction_slew_margin 15
+# extracted timing on the routed design, as sign-off takes it: the open tool's extraction with
+# the kit's rules, and the capacitance scaled by 1.12 at slow (rc max) and by 0.88 at fast (rc min),
+# the factors in sign-off's SPEF headers
+set extraction_tool openroad
+if {[info exists ::env(OPENROAD)]} {
+    set extraction_tool $::env(OPENROAD)
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set corner_capacitance_scales {slow 1.12 fast 0.88}
+
+# ECO round on the routed design: once the worst hold end at either corner is under the margin,
+# every end under it is repaired. On sign-off's parasitics the flow reads fast hold about 10 ps
+# under sign-off (its graded Liberty is the kit's newer cell release) and the round's routing
+# left its worst end above the target, so 0.05 ns came out at 0.079 ns in sign-off (run 016);
+# 0.03 ns had left nothing while the flow's own extraction read fast hold 30 ps high
 set eco_hold_margin 0.05
 set eco_buffer_pins {}
