@@ -208,6 +208,18 @@ grid-report: $(OUT)/4_place.odb
 	@mkdir -p $(LOGS)
 	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
 
+# worst hold by endpoint class, aged and unaged at slow and fast, on sign-off's parasitics
+HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+.PHONY: hold-report
+
+hold-report: $(OUT)/final.odb
+	@mkdir -p $(LOGS)
+	@for view in func:slow func:fast func_unaged:slow func_unaged:fast; do \
+		log=$(LOGS)/hold_$${view/:/_}.log; \
+		if HOLD_VIEW=$$view HOLD_ODB=$< HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) $(PNR) scripts/hold_classes.tcl > $$log 2>&1; \
+		then grep '^hold ' $$log; else tail -3 $$log; exit 1; fi; \
+	done
+
 # each stage must stop on a damaged input: a constraint that matches nothing, an
 # unconstrained endpoint, overlapping macros and a macro supply left off the grid
 flow-selftest: $(OUT)/3_pdn.odb
