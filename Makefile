@@ -41,9 +41,8 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-# the ECO round reads sign-off's parasitics where a sign-off run has left them
+# the hand-over views read the parasitics of the sign-off run
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_SPEFS = $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef)
 export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -90,7 +89,7 @@ $(OUT)/finish.inputs: $(OUT)/7_route.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/finish.tcl $<)
 
 $(OUT)/eco.inputs: $(OUT)/8_finish.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $(FLOW_ROUTE_HOOKS) $< $(SIGNOFF_SPEFS))
+	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $(FLOW_ROUTE_HOOKS) $<)
 
 $(OUT)/gds.inputs: $(OUT)/eco.done FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
