@@ -207,6 +207,18 @@ grid-report: $(OUT)/4_place.odb
 	@mkdir -p $(LOGS)
 	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
 
+# placed cells of the final layout by origin; a cell of no known origin fails the target,
+# and the damaged case under tests/cases must fail it too
+CELL_ORIGINS_OUT := build/cell_origins
+
+cell-origins: $(OUT)/final.odb
+	@mkdir -p $(CELL_ORIGINS_OUT)
+	CELL_ORIGINS_PNR="$(PNR)" $(PYTHON) scripts/cell_origins.py --flow $(OUT) --netlist $(NETLIST) --out $(CELL_ORIGINS_OUT)
+	@if $(PYTHON) scripts/cell_origins.py --dumps tests/cases/cell_origins --netlist tests/cases/cell_origins/synth.v \
+	    --out $(CELL_ORIGINS_OUT)/bad_case > $(CELL_ORIGINS_OUT)/bad_case.log 2>&1; then \
+	    echo "cell origins: the case with a cell of no known origin passed"; exit 1; fi
+	@grep "^unclassified: \|cell_origins: FAIL" $(CELL_ORIGINS_OUT)/bad_case.log
+
 # worst hold by endpoint class, aged and unaged at slow and fast, on sign-off's parasitics
 HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 .PHONY: hold-report

@@ -1,0 +1,538 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+STAGES = ["1_floorplan", "2_pins", "3_pdn", "4_place", "5_cts", "6_global", "7_route", "8_finish", "9_eco", "final"]
+DUMP_FIELDS = {"stage": 3, "inst": 6, "net": 3, "pin": 5, "port": 4, "mterm": 5, "end": 1}
+
+# the kit's Liberty sets default_max_fanout 8, which every net above it must meet
+FANOUT_LIMIT = 8
+
+# a short tree whose driver and loads span more than this is taken as a long wire
+LONG_WIRE_UM = 400.0
+
+# buffers that repairs and the clock steps put in, by name prefix and the stage that adds them
+REPAIR_PREFIXES = {"rebuffer", "fanout", "load_slew", "max_cap", "wire", "input", "output", "buf", "hold", "clkbuf", "clkload"}
+MACRO_DATA_PINS = {"A_DIN", "A_BM", "A_BIST_DIN", "A_BIST_BM"}
+MACRO_CLOCK_PINS = {"A_CLK", "A_BIST_CLK"}
+HOLD_ENDPOINT_ORDER = ["macro data and mask", "macro address and control", "register data", "register scan data",
+                       "register scan enable", "register reset", "clock gate enable", "output port"]
+
+GROUPS = [
+    ("physical", ["fill", "tap and endcap", "antenna diode"]),
+    ("synthesized", ["logic", "register", "tie"]),
+    ("placement repair", ["slew and capacitance", "fanout", "long wire", "ports", "SRAM pins", "tree stage"]),
+    ("setup repair", ["logic rebuilt"]),
+    ("clock", ["tree buffer", "macro clock tap", "reg_clk balance", "clock gate", "lockup latch"]),
+    ("hold", HOLD_ENDPOINT_ORDER),
+    ("unclassified", ["unclassified"]),
+]
+
+
+class Unparsed(Exception):
+    pass
+
+
+def fail(message):
+    print(f"cell_origins: FAIL ({message})")
+    sys.exit(1)
+
+
+def run_dumps(pnr, flow, dump_dir, tcl):
+    os.makedirs(dump_dir, exist_ok=True)
+    for stage in STAGES:
+        odb = os.path.join(flow, stage + ".odb")
+        if not os.path.isfile(odb):
+            fail(f"no stage database {odb}")
+        dump = os.path.join(dump_dir, stage + ".dump")
+        env = dict(os.environ, CELL_ORIGINS_ODB=odb, CELL_ORIGINS_STAGE=stage, CELL_ORIGINS_DUMP=dump,
+                   CELL_ORIGINS_NETS="1" if stage == "final" else "0")
+        log = os.path.join(dump_dir, stage + ".log")
+        with open(log, "w") as handle:
+            status = subprocess.run(shlex.split(pnr) + [tcl], env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            fail(f"the layout tool exited {status} on {odb}, see {log}")
+
+
+def read_dump(path):
+    records = collections.defaultdict(list)
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if ended or DUMP_FIELDS.get(fields[0]) != len(fields):
+                raise Unparsed(f"{path}:{number}: {line.strip()[:80]}")
+            if fields[0] == "end":
+                ended = True
+            else:
+                records[fields[0]].append(fields[1:])
+    if not ended:
+        raise Unparsed(f"{path}: cut short, no end line")
+    return records
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def unit_of(name):
+    top = plain(name).split(".")[0]
+    return top if top.startswith("u_") else None
+
+
+def prefix_of(name):
+    match = re.match(r"([A-Za-z_]+?)_?\d+$", name)
+    if name.startswith("clkbuf_") or name.startswith("clkload"):
+        return "clkbuf"
+    if name.startswith("scan_lockup_tie_"):
+        return "scan_lockup_tie"
+    if name.startswith("scan_lockup_"):
+        return "scan_lockup"
+    if name.startswith("ANTENNA"):
+        return "ANTENNA"
+    return match.group(1) if match else None
+
+
+# flat netlist out of synthesis
+def read_netlist(path, directions):
+    text = open(path).read()
+    body = re.search(r"\bmodule\s+\w+\s*\(.*?\);(.*)\bendmodule", text, re.S)
+    if not body:
+        raise Unparsed(f"{path}: no module")
+    cells = {}
+    for statement in body.group(1).split(";"):
+        statement = statement.strip()
+        if not statement or re.match(r"(wire|input|output|inout)\b", statement):
+            continue
+        match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        if not match:
+            raise Unparsed(f"{path}: {statement[:80]}")
+        master, name, ports = match.groups()
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", ports):
+            if net:
+                pins[pin] = net.lstrip("\\").strip()
+        if master not in directions:
+            raise Unparsed(f"{path}: master {master} of {name} has no pin directions")
+        cells[name.lstrip("\\")] = (master, pins)
+    return cells
+
+
+# each cell out of synthesis goes with the unit whose cells take most of its output,
+# else with the unit of most of its inputs
+def assign_units(cells, directions):
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "OUTPUT":
+                drivers[net] = name
+            else:
+                loads[net].append(name)
+    units = {name: unit_of(name) for name in cells}
+    split = set()
+
+    def vote(name, neighbours):
+        counts = collections.Counter(units[other] for other in neighbours if units.get(other))
+        if not counts:
+            return None
+        ranked = counts.most_common()
+        if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+            split.add(name)
+            return min(unit for unit, count in ranked if count == ranked[0][1])
+        if len(ranked) > 1:
+            split.add(name)
+        return ranked[0][0]
+
+    for side in ("loads", "drivers"):
+        changed = True
+        while changed:
+            changed = False
+            for name, (master, pins) in cells.items():
+                if units[name]:
+                    continue
+                if side == "loads":
+                    neighbours = [load for pin, net in pins.items() if directions[master].get(pin) == "OUTPUT"
+                                  for load in loads[net]]
+                else:
+                    neighbours = [drivers[net] for pin, net in pins.items()
+                                  if directions[master].get(pin) != "OUTPUT" and net in drivers]
+                unit = vote(name, neighbours)
+                if unit:
+                    units[name] = unit
+                    changed = True
+    return units, split
+
+
+class Layout:
+    def __init__(self, final):
+        self.dbu = int(final["stage"][0][1])
+        self.insts = {}
+        for name, master, kind, x, y in final["inst"]:
+            self.insts[name] = (master, kind, int(x) / self.dbu, int(y) / self.dbu)
+        self.directions = collections.defaultdict(dict)
+        self.clock_pins = collections.defaultdict(set)
+        for master, pin, direction, signal in final["mterm"]:
+            self.directions[master][pin] = direction
+            if signal == "CLOCK":
+                self.clock_pins[master].add(pin)
+        self.pin_net = {}
+        self.net_pins = collections.defaultdict(list)
+        self.driver = {}
+        for net, inst, pin, direction in final["pin"]:
+            self.pin_net[(inst, pin)] = net
+            self.net_pins[net].append((inst, pin, direction))
+            if direction == "OUTPUT":
+                self.driver[net] = (inst, pin)
+        for net, port, direction in final["port"]:
+            self.net_pins[net].append((None, port, direction))
+            if direction == "INPUT":
+                self.driver[net] = (None, port)
+
+    def output_net(self, inst):
+        master = self.insts[inst][0]
+        for pin, direction in self.directions[master].items():
+            if direction == "OUTPUT" and (inst, pin) in self.pin_net:
+                return self.pin_net[(inst, pin)]
+        return None
+
+    def input_nets(self, inst):
+        master = self.insts[inst][0]
+        return [self.pin_net[(inst, pin)] for pin, direction in self.directions[master].items()
+                if direction == "INPUT" and (inst, pin) in self.pin_net]
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin, direction in self.net_pins.get(net, [])
+                if (inst is None and direction == "OUTPUT") or (inst is not None and direction == "INPUT")]
+
+
+def is_buffer(layout, inst):
+    master = layout.insts[inst][0]
+    return re.match(r"sg13g2_(buf|inv|dlygate)", master) is not None
+
+
+def endpoint_class(layout, inst, pin):
+    if inst is None:
+        return "output port"
+    master, kind = layout.insts[inst][:2]
+    base = pin.split("[")[0]
+    if kind == "BLOCK":
+        if base in MACRO_CLOCK_PINS:
+            return None
+        return "macro data and mask" if base in MACRO_DATA_PINS else "macro address and control"
+    if "lgcp" in master:
+        return "clock gate enable" if base in ("GATE", "SCE") else None
+    if layout.clock_pins[master] and pin not in layout.clock_pins[master]:
+        return {"D": "register data", "SCD": "register scan data", "SCE": "register scan enable",
+                "RESET_B": "register reset"}.get(pin, "register data")
+    return None
+
+
+# endpoints that a cell feeds, nearest first, through buffers and logic
+def endpoints(layout, inst, limit=64):
+    found = []
+    seen = {inst}
+    frontier = [inst]
+    while frontier and not found and len(seen) < limit * 64:
+        following = []
+        for current in frontier:
+            net = layout.output_net(current)
+            for load, pin in layout.loads(net) if net else []:
+                kind = endpoint_class(layout, load, pin)
+                if kind:
+                    found.append((kind, load, pin))
+                elif load is not None and load not in seen and layout.insts[load][1] != "BLOCK":
+                    seen.add(load)
+                    following.append(load)
+        frontier = following
+    return found
+
+
+# the net that a tree of inserted buffers was grown on, and the loads at its leaves
+def tree_root(layout, inst, inserted):
+    net = layout.input_nets(inst)[0]
+    while True:
+        driver = layout.driver.get(net)
+        if driver is None or driver[0] is None or driver[0] not in inserted or not is_buffer(layout, driver[0]):
+            return net
+        net = layout.input_nets(driver[0])[0]
+
+
+def tree_leaves(layout, net, inserted):
+    leaves = []
+    buffers = 0
+    stack = [net]
+    while stack:
+        for load, pin in layout.loads(stack.pop()):
+            if load is not None and load in inserted and is_buffer(layout, load):
+                buffers += 1
+                following = layout.output_net(load)
+                if following:
+                    stack.append(following)
+            else:
+                leaves.append((load, pin))
+    return leaves, buffers
+
+
+def span_um(layout, net, leaves):
+    points = []
+    driver = layout.driver.get(net)
+    for inst in [driver[0] if driver else None] + [load for load, pin in leaves]:
+        if inst is not None:
+            points.append(layout.insts[inst][2:4])
+    if len(points) < 2:
+        return 0.0
+    xs, ys = zip(*points)
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+# a stage of the macro clock taps reaches a macro clock pin through the taps behind it
+def feeds_macro_clock(layout, inst):
+    stack = [inst]
+    while stack:
+        net = layout.output_net(stack.pop())
+        for load, pin in layout.loads(net) if net else []:
+            if load is None:
+                continue
+            if pin.split("[")[0] in MACRO_CLOCK_PINS:
+                return True
+            if prefix_of(load) == "buf":
+                stack.append(load)
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--netlist", default="build/synth/cording_scc.v")
+    parser.add_argument("--out", default="build/cell_origins")
+    parser.add_argument("--dumps", help="read these stage dumps instead of dumping the stage databases")
+    args = parser.parse_args()
+
+    dump_dir = args.dumps
+    if not dump_dir:
+        pnr = os.environ.get("CELL_ORIGINS_PNR", "")
+        if not pnr:
+            fail("no layout tool: CELL_ORIGINS_PNR is empty")
+        dump_dir = os.path.join(args.out, "dumps")
+        run_dumps(pnr, args.flow, dump_dir, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_origins.tcl"))
+
+    # stage dumps and the synthesized netlist
+    try:
+        stages = {stage: read_dump(os.path.join(dump_dir, stage + ".dump")) for stage in STAGES}
+        layout = Layout(stages["final"])
+        synth = read_netlist(args.netlist, layout.directions)
+    except (Unparsed, OSError) as error:
+        fail(f"unparsed input: {error}")
+    first_stage = {}
+    for stage in STAGES:
+        for name, *rest in stages[stage]["inst"]:
+            first_stage.setdefault(name, stage)
+    synth_names = {plain(name): name for name in synth}
+    units, split = assign_units(synth, layout.directions)
+
+    # cells that some step put in rather than synthesis
+    inserted = {name for name in layout.insts if plain(name) not in synth_names}
+
+    # trees of placement repair buffers by the net they were grown on
+    trees = {}
+    for name in layout.insts:
+        if name in inserted and prefix_of(name) == "rebuffer" and first_stage[name] == "4_place":
+            root = tree_root(layout, name, inserted)
+            if root not in trees:
+                leaves, buffers = tree_leaves(layout, root, inserted)
+                trees[root] = (leaves, buffers, span_um(layout, root, leaves))
+            trees.setdefault(("members", root), []).append(name)
+
+    def tree_reason(name):
+        root = tree_root(layout, name, inserted)
+        leaves, buffers, span = trees[root]
+        if len(leaves) > FANOUT_LIMIT:
+            return "fanout", root
+        if any(load is not None and layout.insts[load][1] == "BLOCK" for load, pin in leaves):
+            return "SRAM pins", root
+        if span > LONG_WIRE_UM:
+            return "long wire", root
+        return "slew and capacitance", root
+
+    rows = []
+    repair_nets = collections.Counter()
+    hold_macros = collections.Counter()
+    hold_pins = collections.Counter()
+    for name, (master, kind, x, y) in sorted(layout.insts.items()):
+        stage = first_stage[name]
+        prefix = prefix_of(name)
+        unit = ""
+        detail = ""
+        if kind == "BLOCK":
+            continue
+        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap") or kind == "CORE_SPACER":
+            group, label = "physical", "fill"
+        elif kind in ("CORE_WELLTAP", "ENDCAP", "CORE_TIEHIGH_ENDCAP") or "tap" in master:
+            group, label = "physical", "tap and endcap"
+        elif kind == "CORE_ANTENNACELL" or "antenna" in master:
+            group, label = "physical", "antenna diode"
+        elif plain(name) in synth_names:
+            synth_master = synth[synth_names[plain(name)]][0]
+            unit = units.get(synth_names[plain(name)]) or ""
+            if "lgcp" in synth_master:
+                group, label = "clock", "clock gate"
+            elif layout.clock_pins.get(synth_master) or layout.clock_pins.get(master):
+                group, label = "synthesized", "register"
+            elif "tie" in synth_master:
+                group, label = "synthesized", "tie"
+            elif unit:
+                group, label = "synthesized", "logic"
+            else:
+                group, label = "unclassified", "unclassified"
+                detail = "no unit"
+        elif "tie" in master and (stage == "1_floorplan" or prefix == "scan_lockup_tie"):
+            group, label = "synthesized", "tie"
+            feeds = [endpoint_class(layout, load, pin) or layout.insts[load][0] if load else "port"
+                     for load, pin in layout.loads(layout.output_net(name))]
+            loads = layout.loads(layout.output_net(name))
+            detail = ",".join(sorted({(pin.split("[")[0] if load and layout.insts[load][1] == "BLOCK" else str(feed))
+                                      for (load, pin), feed in zip(loads, feeds)}))
+            if loads and loads[0][0]:
+                unit = unit_of(loads[0][0]) or ""
+        elif prefix == "scan_lockup" and stage == "4_place":
+            group, label = "clock", "lockup latch"
+        elif prefix == "clkbuf" and stage == "5_cts":
+            group, label = "clock", "tree buffer"
+        elif prefix == "buf" and stage == "5_cts":
+            group = "clock"
+            label = "macro clock tap" if feeds_macro_clock(layout, name) else "reg_clk balance"
+        elif prefix == "rebuffer" and stage == "4_place":
+            group = "placement repair"
+            label, root = tree_reason(name)
+            detail = root
+            repair_nets[(label, root)] += 1
+        elif prefix in ("fanout", "load_slew", "max_cap", "wire") and stage in ("4_place", "6_global", "9_eco"):
+            group = "placement repair"
+            label = {"fanout": "fanout", "wire": "long wire"}.get(prefix, "slew and capacitance")
+            detail = tree_root(layout, name, inserted)
+            repair_nets[(label, detail)] += 1
+        elif prefix in ("fanout", "load_slew") and stage == "5_cts":
+            group, label = "placement repair", "tree stage"
+            detail = prefix
+        elif prefix in ("input", "output") and stage == "5_cts":
+            group, label = "placement repair", "ports"
+        elif prefix == "remap" and stage == "5_cts":
+            group, label = "setup repair", "logic rebuilt"
+        elif prefix == "hold" and stage in ("5_cts", "6_global", "9_eco"):
+            group = "hold"
+            found = endpoints(layout, name)
+            kinds = sorted({kind for kind, load, pin in found}, key=HOLD_ENDPOINT_ORDER.index)
+            if kinds:
+                label = kinds[0]
+                load, pin = next((load, pin) for kind, load, pin in found if kind == label)
+                detail = f"{load or 'port'}/{pin}"
+                if label.startswith("macro"):
+                    hold_macros[(plain(load), label)] += 1
+                    hold_pins[pin.split("[")[0]] += 1
+                if len(kinds) > 1:
+                    detail += " (also " + ", ".join(kinds[1:]) + ")"
+                unit = unit_of(load) if load else ""
+            else:
+                group, label = "unclassified", "unclassified"
+                detail = "hold buffer reaches no endpoint"
+        else:
+            group, label = "unclassified", "unclassified"
+            detail = f"prefix {prefix} at {stage}"
+        rows.append((name, master, stage, group, label, unit or "", detail, f"{x:.2f}", f"{y:.2f}"))
+
+    # cell list and summary
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "cell_origins.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "master", "first_stage", "group", "class", "unit", "detail", "x_um", "y_um"])
+        writer.writerows(rows)
+
+    counts = collections.Counter((row[3], row[4]) for row in rows)
+    by_stage = collections.Counter((row[3], row[4], row[2]) for row in rows)
+    lines = []
+    fill = counts.get(("physical", "fill"), 0)
+    placed = len(rows) - fill
+    lines.append(f"final layout: {len(rows)} cells besides the macros, {fill} of them fill and "
+                 f"{placed} placed standard cells (antenna diodes and taps included)")
+    lines.append("")
+    lines.append(f"{'group':18} {'class':28} {'cells':>7}  first stage")
+    for group, labels in GROUPS:
+        total = 0
+        for label in labels:
+            count = counts.get((group, label), 0)
+            total += count
+            stages_seen = ", ".join(f"{stage} {by_stage[(group, label, stage)]}" for stage in STAGES
+                                    if by_stage.get((group, label, stage)))
+            lines.append(f"{group:18} {label:28} {count:7d}  {stages_seen}")
+        lines.append(f"{group:18} {'total':28} {total:7d}")
+    unknown = {key for key in counts if key not in {(group, label) for group, labels in GROUPS for label in labels}}
+    for group, label in sorted(unknown):
+        lines.append(f"{group:18} {label:28} {counts[(group, label)]:7d}  (no row in the table)")
+
+    lines.append("")
+    lines.append("synthesized logic by unit")
+    unit_counts = collections.Counter(row[5] for row in rows if row[3] == "synthesized" and row[4] == "logic")
+    register_counts = collections.Counter(row[5] for row in rows if row[3] == "synthesized" and row[4] == "register")
+    for unit in sorted(set(unit_counts) | set(register_counts)):
+        lines.append(f"  {unit:14} logic {unit_counts[unit]:6d}  registers {register_counts[unit]:5d}")
+    lines.append(f"  cells whose loads or inputs lie in more than one unit, given to the majority: {len(split)}")
+
+    lines.append("")
+    placed_names = {plain(inst) for inst in layout.insts}
+    removed = collections.Counter(synth[name][0] for name in synth if plain(name) not in placed_names)
+    lines.append(f"synthesis: {len(synth)} cells, of which {sum(removed.values())} are gone from the layout: "
+                 + ", ".join(f"{master} {count}" for master, count in removed.most_common(8)))
+
+    lines.append("")
+    lines.append("placement repair trees with most buffers (class, net, buffers, loads, span um)")
+    for (label, net), count in repair_nets.most_common(20):
+        leaves, buffers, span = trees.get(net) or (tree_leaves(layout, net, inserted) + (0.0,))
+        lines.append(f"  {label:22} {net:48} {count:5d} {len(leaves):6d} {span_um(layout, net, leaves):8.0f}")
+    tree_sizes = collections.Counter()
+    for (label, net), count in repair_nets.items():
+        if label == "fanout" and net in trees:
+            loads = len(trees[net][0])
+            tree_sizes["9-16" if loads <= 16 else "17-64" if loads <= 64 else "65-256" if loads <= 256 else ">256"] += count
+    lines.append("  fanout buffers by loads of their tree: "
+                 + ", ".join(f"{size} {tree_sizes[size]}" for size in ("9-16", "17-64", "65-256", ">256")))
+
+    lines.append("")
+    lines.append("tie cells by the pins they hold")
+    for detail, count in collections.Counter(row[6] for row in rows if row[4] == "tie").most_common(8):
+        lines.append(f"  {detail:40} {count:6d}")
+
+    lines.append("")
+    lines.append("hold cells by master")
+    for master, count in collections.Counter(row[1] for row in rows if row[3] == "hold").most_common():
+        lines.append(f"  {master:22} {count:6d}")
+    lines.append("")
+    lines.append("hold buffers at macro pins, by pin")
+    for pin, count in hold_pins.most_common():
+        lines.append(f"  {pin:14} {count:6d}")
+    lines.append("hold buffers by macro")
+    for macro in sorted({macro for macro, label in hold_macros}):
+        lines.append(f"  {macro:20} data and mask {hold_macros[(macro, 'macro data and mask')]:5d}"
+                     f"  address and control {hold_macros[(macro, 'macro address and control')]:5d}")
+
+    unclassified = counts.get(("unclassified", "unclassified"), 0)
+    lines.append("")
+    for row in [row for row in rows if row[3] == "unclassified"][:20]:
+        lines.append(f"unclassified: {row[0]} {row[1]} {row[2]} {row[6]}")
+    summary = "\n".join(lines) + "\n"
+    with open(os.path.join(args.out, "summary.txt"), "w") as handle:
+        handle.write(summary)
+    print(summary, end="")
+    if unclassified or unknown:
+        fail(f"{unclassified} cells unclassified, see {os.path.join(args.out, 'cell_origins.csv')}")
+    print(f"cell_origins: PASS ({placed} placed cells, every one classified)")
+
+
+if __name__ == "__main__":
+    main()
