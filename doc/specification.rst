@@ -9,8 +9,12 @@ Inbound, it rebuilds the dropped subchannels from reference sequences and
 plays the E1s out through a jitter buffer.
 
 The block is ``cording_scc``, one flat level on IHP SG13G2, closed at
-86.016 MHz at the 15-year grade. It holds about 32,000 standard cells and
-ten single-port SRAM macros. The ports and registers, and everything that is
+86.016 MHz at the 15-year grade. It holds about 59,600 standard cells as
+placed and ten single-port SRAM macros. Of these, about 37,500 come from
+synthesis (25,700 logic cells, 9,900 registers, 1,900 tie cells), 13,800
+from placement and timing repair, 1,800 from the clock tree and 6,500 from
+hold repair, most of them at the SRAM data and mask inputs (run 015). The
+first plan of about 32,000 counted the synthesized logic and registers only. The ports and registers, and everything that is
 seen at them, are specified in the Cording-SCC interface document. This
 document gives the structure, the memories, the clocking and the budgets.
 
@@ -186,8 +190,8 @@ The parameter ``COMPACT_GROUPS`` sets how many groups ``scc_compact`` and
 ``scc_expand`` move in one cycle: 128 (one frame line a cycle) or 64 (two
 cycles a frame line). The drain is bound by the output stream at either
 value: a fully active E1 needs 35 output cycles against 8 or 16 compaction
-cycles. The first synthesis is made at both values, and the one whose placed
-cell count is nearer 32,000 is kept (runs/ records both).
+cycles. The first synthesis was made at both values, and the one with the
+smaller placed cell count, 64, is kept (run 005).
 
 Budgets
 -------

@@ -265,14 +265,56 @@ above.
 The savings overlap (the scan_en line is part of the fanout line, and the two
 BIST lines exclude each other), so they must not be added.
 
+Final layout
+------------
+
+The layout that is signed off is that of run 016, whose ECO round repairs
+hold on parasitics extracted as sign-off extracts them. Up to the finish
+stage it is run 014's, so ``make cell-origins`` on it (build/flow rebuilt
+at commit 04bd93f, final.def identical to run 016's) differs only in the
+hold class and four cells of the ECO stage. It has 59,646 placed standard
+cells and 275,884 fill cells, none unclassified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold class
+     - Run 014
+     - Run 016
+   * - macro data and mask inputs
+     - 3,697
+     - 4,114
+   * - macro address and control inputs
+     - 258
+     - 306
+   * - register scan data (SCD)
+     - 1,127
+     - 1,560
+   * - register data (D)
+     - 436
+     - 520
+   * - register scan enable
+     - 4
+     - 5
+   * - output ports
+     - 14
+     - 39
+   * - total
+     - 5,536
+     - 6,544
+
+The other groups are 37,497 synthesized, 13,634 placement repair, 137
+setup repair, 1,831 clock and 3 antenna diodes (total 59,646).
+
 Planned size
 ------------
 
 The plan's "about 32,000 standard cells as placed" is nearer the synthesized
-logic and registers alone. From this breakdown the planned size should read
-about 58,600 standard cells as placed: 37,500 synthesized (25,700 logic, 9,900
-registers, 1,900 tie cells), 13,800 repair (13,638 placement, 137 setup), 1,800
-clock and 5,500 hold, with 276,000 fill cells besides.
+logic and registers alone. From this breakdown of the final layout the
+planned size reads about 59,600 standard cells as placed: 37,500 synthesized
+(25,700 logic, 9,900 registers, 1,900 tie cells), 13,800 repair (13,634
+placement, 137 setup), 1,800 clock and 6,500 hold, with 276,000 fill cells
+besides.
 
 Not checked
 -----------
