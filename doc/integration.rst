@@ -6,8 +6,11 @@ in orientation R0 with its long side east-west. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. Figures are those of the final layout (run 014) and of its
-sign-off run r5 unless another run is named.
+left corner. The final layout is that of run 016, which differs from run
+014 only in the hold buffers that its ECO round added, so that pins, supply
+and clock tree are run 014's. Figures are those of run 016 and its release
+sign-off run r7 where they depend on the hold buffers, and of run 014 and
+its sign-off run r5 where they do not, as named.
 
 Signal pins
 -----------
@@ -398,20 +401,22 @@ the block's static drop with ideal sources at exactly those points.
      - Largest current in a grid wire or via
    * - VDD
      - 750
-     - 0.0391 % (0.469 mV)
+     - 0.0393 % (0.471 mV)
      - ``clkbuf_leaf_128_clk`` (1819.27, 952.28)
-     - 0.107 mA
+     - 0.106 mA
    * - VSS
      - 700
-     - 0.0327 % (0.392 mV)
-     - ``clkbuf_leaf_586_clk`` (2913.78, 714.73)
+     - 0.0353 % (0.424 mV)
+     - a Metal1 rail at (1128.48, 706.86)
      - 0.099 mA
 
-The figures are those of sign-off, feed points of the chip, run 014 layout.
-That run put 27.3 mW on the grid, the power at the typical corner with the
+The figures are those of sign-off run r7 on the run 016 layout, fed at
+these points. On run 014 the same feed gave 0.0391 % and 0.0327 %.
+Run r7 put 27.3 mW on the grid, the power at the typical corner with the
 activity of the sign-off workload (the testbench's ``workload`` test,
-519,120 ``clk`` cycles). The worst points are clock leaf buffers, so the drop lies in the
-rails and via stacks below TopMetal1 rather than along the straps.
+519,120 ``clk`` cycles). The worst points lie on the Metal1 rails beside
+clock leaf buffers, so the drop lies in the rails and via stacks below
+TopMetal1 rather than along the straps.
 Sign-off's limit is 2 % per rail, and the drop of the chip's own TopMetal2
 comes on top of it.
 
