@@ -407,7 +407,7 @@ the block's static drop with ideal sources at exactly those points.
    * - VSS
      - 700
      - 0.0353 % (0.424 mV)
-     - a Metal1 rail at (1128.48, 706.86)
+     - ``clkbuf_leaf_130_clk`` (1131.06, 707.17)
      - 0.099 mA
 
 The figures are those of sign-off run r7 on the run 016 layout, fed at
