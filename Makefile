@@ -132,7 +132,7 @@ $(OUT)/7_route.odb: $(OUT)/route.inputs
 	@mkdir -p $(LOGS)
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
-# the finish writes the final files, and the ECO round writes them again only if it changes the layout
+# the ECO round starts from the finish every time and writes the final files, edited or not
 $(OUT)/8_finish.odb: $(OUT)/finish.inputs
 	@mkdir -p $(LOGS)
 	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log

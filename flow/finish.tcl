@@ -24,18 +24,12 @@ if {![regexp {check_drc: 0 violations} $rules]} {
     fail "design rule violations in the routed design, see [file join $out_dir final_drc.rpt]"
 }
 
-# sign-off reads the DEF; the database is written before extraction, which drops the router's patches
+# the database is written before extraction, which drops the router's patches; the final
+# files are the ECO round's, which starts from this database every time
 write_db [file join $out_dir 8_finish.odb]
-write_db [file join $out_dir final.odb]
-write_def [file join $out_dir final.def]
-write_verilog [file join $out_dir final.v]
 
-# extracted timing, one nominal set of parasitics at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file join $out_dir final.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# extracted timing, with parasitics by corner as sign-off takes them
+read_corner_parasitics final
 report_design_area
 report_clock_skew -scenes slow
 report_clock_skew -hold -scenes fast
