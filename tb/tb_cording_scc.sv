@@ -1334,6 +1334,24 @@ module tb_cording_scc;
     axil_write(CTRL, 32'h3);
   endtask
 
+  // twelve E1s with E1 62 among them, every one enabled, run for some intervals
+  task automatic full_pool_traffic(int intervals, output logic [62:0] enables);
+    pick_pool(12);
+    pool[pool.size() - 1] = 62;
+    requested = pool;
+    requested.push_back(63);
+    foreach (pool[i])
+      active_percent[pool[i]] = pick_percent();
+    enables = '0;
+    foreach (pool[i])
+      enables[pool[i]] = 1;
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < intervals; i++)
+      run_interval();
+  endtask
+
   task automatic test_random();
     logic [62:0] enables;
     watchdog_cycles = 200000;
@@ -2164,20 +2182,7 @@ module tb_cording_scc;
     held_responses();
 
     // traffic
-    pick_pool(12);
-    pool[pool.size() - 1] = 62;
-    requested = pool;
-    requested.push_back(63);
-    foreach (pool[i])
-      active_percent[pool[i]] = pick_percent();
-    enables = '0;
-    foreach (pool[i])
-      enables[pool[i]] = 1;
-    setup_pool(enables);
-    tick();
-    strobe_push(0);
-    for (int i = 0; i < 4; i++)
-      run_interval();
+    full_pool_traffic(4, enables);
 
     // tx_enable cleared mid-drain
     tick();
@@ -2394,20 +2399,7 @@ module tb_cording_scc;
     source_mode = SOURCE_LOOP;
     model.loopback_equal = 1;
     start_up();
-    pick_pool(12);
-    pool[pool.size() - 1] = 62;
-    requested = pool;
-    requested.push_back(63);
-    foreach (pool[i])
-      active_percent[pool[i]] = pick_percent();
-    enables = '0;
-    foreach (pool[i])
-      enables[pool[i]] = 1;
-    setup_pool(enables);
-    tick();
-    strobe_push(0);
-    for (int i = 0; i < 3; i++)
-      run_interval();
+    full_pool_traffic(3, enables);
   endtask
 
   // the interval's words are queued, then the bench waits for a header at or past pool[j] and a few cycles more
