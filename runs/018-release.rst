@@ -138,6 +138,14 @@ Figures
    * - Wire length, signal nets
      - 6.03 m
 
+After the release commit, 6cea475 leaves the final files to the ECO round
+(the finish stage no longer writes them, nor an extraction that nothing
+read) and 27d4224 gives the bench one set-up task for the configuration
+and mid-drain runs. The layout rebuilt at 6cea475 has the same
+``final.def``, and the own checks, flow selftest and floorplan check pass
+on it. The bench, coverage, mutants and gate simulation checks pass at
+27d4224 with the figures above. Neither commit had a whole sign-off run.
+
 Not checked
 -----------
 
