@@ -144,7 +144,9 @@ read) and 27d4224 gives the bench one set-up task for the configuration
 and mid-drain runs. The layout rebuilt at 6cea475 has the same
 ``final.def``, and the own checks, flow selftest and floorplan check pass
 on it. The bench, coverage, mutants and gate simulation checks pass at
-27d4224 with the figures above. Neither commit had a whole sign-off run.
+27d4224 with the figures above. Neither commit had a whole sign-off run. At 2687f71, CI defaults ``FLOW_HOME`` beside ``PDK_ROOT``, and ``bash
+.ci/run`` with only ``PATH`` and an empty home folder set ended ``ci: 10
+passed, 0 failed``.
 
 Not checked
 -----------

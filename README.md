@@ -24,7 +24,7 @@ same commit in a second clean checkout (run r9, final.def identical),
 printed `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels`. `lock` is not applicable in a clean checkout,
 which has no reference copy of the locked limits; `signoff lock` in the
 working folder passes. `bash .ci/run` on a fresh clone of the same commit
-ended `ci: 10 passed, 0 failed`. Later commits change the README, `doc/release.rst`, one worst-point name in `doc/integration.rst` and the run records, and two clean-ups that no sign-off run has judged in full: the finish stage no longer writes the final files or an unread extraction (6cea475; the layout rebuilt from it has the same `final.def` and the own checks pass), and the bench's mid-drain runs share one set-up task with the configuration run (27d4224; bench, coverage, mutants and gate simulation pass with the same figures in `build/signoff_tbdedup`). The release is described in
+ended `ci: 10 passed, 0 failed`. Later commits change the README, `doc/release.rst`, one worst-point name in `doc/integration.rst` and the run records, and two clean-ups that no sign-off run has judged in full: the finish stage no longer writes the final files or an unread extraction (6cea475; the layout rebuilt from it has the same `final.def` and the own checks pass), and the bench's mid-drain runs share one set-up task with the configuration run (27d4224; bench, coverage, mutants and gate simulation pass with the same figures in `build/signoff_tbdedup`), and CI defaults `FLOW_HOME` as it does `PDK_ROOT` (2687f71). `bash .ci/run` with only `PATH` and an empty `HOME` set passes at 2687f71: `ci: 10 passed, 0 failed`. The release is described in
 `doc/release.rst`.
 
 ## Targets and results
