@@ -136,6 +136,40 @@ Metal4 and Metal5 wires, and the skew stays within the 0.6 ns budget.
 The arrivals are the flow's for run 013, at the slow corner on placement
 estimates, midway between early and late; the registers' mean was 2.408 ns.
 
+Macro inputs
+------------
+
+The macros sample their inputs late and hold them long. At the slow corner
+``A_DIN`` and ``A_BM`` need 0.40 to 1.05 ns of hold and have a negative
+setup time (-0.40 to -0.94 ns), ``A_ADDR`` and ``A_BIST_EN`` 0.31 to 0.85 ns
+of hold, and ``A_MEN`` and ``A_WEN`` 0.36 ns of hold with 0.31 to 0.85 ns of
+setup, by input slew. At the fast corner the hold times are about 0.4 ns. A
+register that drives a pin through no logic changes its output about
+0.35 ns after its own clock edge, and the macro clock cannot come earlier
+than the registers by more than the 0.6 ns skew budget allows. In release
+1.0 every input pin therefore took delay cells (4,420 hold buffers at the
+functional and BIST pins, run 015).
+
+Since release 1.1, a latch open while ``clk`` is low (``sg13g2_dllrq_1``)
+follows each input register. The latch opens at the falling edge and passes
+the register's value to the pin, and closes at the next rising edge, at
+which the macro samples it. Launched from the falling edge, each pin has
+half a period less its hold time, about 4.7 ns at slow, as hold slack. The
+write path from the register to the pin has a full period to reach the
+latch before it closes, and the latch's path to the pin has half a period
+from the falling edge, less the gate-to-output delay and the pin's setup
+time. The latch's own hold at its closing edge is that of a register pair
+on one leaf, since each latch is placed beside its register.
+
+The shared BIST latches in ``scc_mbist`` drive the pins of all ten macros,
+up to about 3 mm away. Their path from the falling edge has 5.8 ns for the
+buffered wire, of which about 2 ns is spent at the far macros.
+
+No timing exception is needed. The analysis times the latches as it finds
+them: a setup check at the latch's closing edge, with time borrowing where
+data arrives after it opens, and paths launched at its opening edge into
+the macros.
+
 Balance of the two clocks
 -------------------------
 

@@ -132,6 +132,14 @@ request. The wrapper registers the winning request at edge n, the macro
 takes it at edge n+1, and read data appears on the wrapper's output
 register after edge n+2. The same output register returns BIST reads.
 
+A hold latch (``sg13g2_dllrq_1``, open while ``clk`` is low, ``RESET_B``
+tied high) stands between each input register and its macro pin. It opens
+at the falling edge after edge n and closes at edge n+1, so the macro's
+inputs change half a period after the edge at which the macro samples
+them. The latches change no value that the macro samples, only the time at
+which its inputs change (see the clock tree document, section Macro
+inputs).
+
 .. list-table::
    :header-rows: 1
 
@@ -151,8 +159,13 @@ register after edge n+2. The same output register returns BIST reads.
      - rebuild reads
      - configuration accesses
 
-The BIST inputs are registered a second time in each wrapper and drive the
-macro's BIST pins. ``A_BIST_EN`` of every macro follows the registered
+The BIST inputs are registered a second time, once for the whole block in
+``scc_mbist``, and held by latches as above. Write, read, address, write
+data and mask from these latches drive the BIST pins of all ten macros.
+Each wrapper keeps its own registered and latched ``A_BIST_MEN`` (the
+macro's select, with the guard below) and ``A_BIST_EN``, so every macro pin
+carries in every cycle the value that a register stage in each wrapper
+would give. ``A_BIST_EN`` of every macro follows the registered
 ``mbist_en`` alone. For the cycle before and the cycle after ``A_BIST_EN``
 changes, the wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low, as the macro
 allows no access then.
