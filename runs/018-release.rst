@@ -2,8 +2,8 @@ Run 018: release 1.0
 ====================
 
 Release 1.0 is the layout of run 016 at commit e047c5b. Four sign-off runs
-judged it, each from a clean checkout with its own build folder under
-/var/cache, on three commits whose layouts are identical (``final.def``
+judged it, each from a clean checkout with a build folder of its own, on
+three commits whose layouts are identical (``final.def``
 with md5 fecd4a2a... in all four):
 
 .. list-table::
