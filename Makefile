@@ -47,7 +47,7 @@ export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	feed-points check-feed-points feed-points-selftest \
@@ -231,6 +231,31 @@ hold-report: $(OUT)/final.odb
 		then grep '^hold ' $$log; else tail -3 $$log; exit 1; fi; \
 	done
 
+# the report must stop on each broken input of tests/cases/hold, and run to its end on the
+# placed layout with the placement's wire estimate, whose figures (no clock tree yet) are not read
+HOLD_SELFTEST := $(OUT)/selftest_hold
+.PHONY: hold-report-selftest
+
+hold-report-selftest: $(OUT)/4_place.odb
+	@rm -rf $(HOLD_SELFTEST) && mkdir -p $(HOLD_SELFTEST)
+	@HOLD_ODB=$< HOLD_SPEF_DIR=$(HOLD_SELFTEST)/placed $(PNR) tests/cases/hold/placed_parasitics.tcl \
+		> $(HOLD_SELFTEST)/placed.log 2>&1 || { tail -3 $(HOLD_SELFTEST)/placed.log; exit 1; }
+	@for view in func:slow func:fast; do \
+		log=$(HOLD_SELFTEST)/placed_$${view/:/_}.log; \
+		HOLD_VIEW=$$view HOLD_ODB=$< HOLD_SPEF_DIR=$(HOLD_SELFTEST)/placed $(PNR) scripts/hold_classes.tcl > $$log 2>&1 \
+			|| { echo "hold selftest: the placed layout failed $$view, see $$log"; exit 1; }; \
+		grep -q '^hold .* all ' $$log || { echo "hold selftest: $$view ended without its closing line, see $$log"; exit 1; }; \
+		echo "hold selftest: the placed layout runs through $$view as it must"; \
+	done
+	@while read -r view dir expect; do \
+		log=$(HOLD_SELFTEST)/$$(basename $$dir)_$${view/:/_}.log; \
+		if HOLD_VIEW=$$view HOLD_ODB=$< HOLD_SPEF_DIR=$$dir $(PNR) scripts/hold_classes.tcl > $$log 2>&1; then \
+			echo "hold selftest: $$dir passed $$view"; exit 1; \
+		fi; \
+		grep -q "^HOLD-FAIL: .*$$expect" $$log || { echo "hold selftest: $$dir failed $$view without '$$expect', see $$log"; exit 1; }; \
+		echo "hold selftest: $$dir fails $$view on '$$expect' as it must"; \
+	done < tests/cases/hold/cases.txt
+
 # each stage must stop on a damaged input: a constraint that matches nothing, an
 # unconstrained endpoint, overlapping macros and a macro supply left off the grid
 flow-selftest: $(OUT)/3_pdn.odb
@@ -277,7 +302,7 @@ equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
 # the checks of a landing, in order; each must pass
-CI_STEPS := bench place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest flow-selftest checks-selftest early equivalence
+CI_STEPS := bench place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest early equivalence
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -289,7 +314,7 @@ ci:
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
+ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
 	$(MAKE) --no-print-directory $*
 
 signoff: final
