@@ -79,10 +79,19 @@ register and macro clock pins, and any other load of a clock net. The worst
 pin of each mode and corner is printed, and every pin over 0.4 ns is a miss.
 All pins go to ``MODE.CORNER.csv``.
 
-Parasitics are sign-off's ``parasitics/CORNER.spef`` when they are newer
-than the layout. Otherwise the script extracts them once with the
-platform's rules at nominal RC and uses them at every corner. Figures from
-that extraction are estimates, and the check says so.
+The parasitics are those that sign-off reads, and the check prints which
+it took. Sign-off's ``parasitics/CORNER.spef`` serve when the
+``report.json`` of the same run lists the layout's DEF by its sha256 and
+the run left a SPEF for every corner. Otherwise the layout is extracted
+once by the flow's own procedure for routed timing, which does as sign-off
+does: the DEF in a fresh session of the open tool with the kit's rules,
+one nominal extraction for the typical corner, and copies with the
+capacitance scaled by 1.12 at slow and by 0.88 at fast. On the final layout
+of run 016 that extraction wrote the same three SPEF files as sign-off,
+apart from their date line (run 020). The extraction is kept beside the results
+with the layout's sha256 and taken again while the layout is unchanged.
+Where the layout can be extracted by neither, the check fails and says why.
+The clock-tree check takes its parasitics the same way.
 
 Clock nets above the leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,6 +261,14 @@ must pass. The results of the selftest were:
    * - clock-slew, good_light_leaf
      - a ``sg13g2_buf_8`` drives 75 fF
      - passes
+   * - clock-slew, good_extracted
+     - the same tree, with a sign-off report beside it that lists another
+       layout
+     - passes on the tree extracted as sign-off does
+   * - clock-slew, bad_stale_parasitics
+     - the same, with the extraction tool missing
+     - fails: the report lists another layout, and the layout cannot be
+       extracted
    * - clock-nets, bad_low_and_narrow
      - a 25 um Metal3 run and an 18 um Metal4 run at 0.2 um on the trunk
      - fails on both runs; the 0.8 um Metal2 landing pad at the root buffer is allowed
@@ -355,8 +372,8 @@ link, as it is in a checkout.
 
 The two buffer faults need the layout tool and run as
 ``make -f Makefile -f tests/faults/faults.mk fault-clock-buffer``. In the
-copy the clock checks find no sign-off parasitics and extract their own at
-nominal RC, as described under Clock slew.
+copy the clock checks find no sign-off SPEF, so they extract the layout as
+sign-off does, as described under Clock slew.
 
 Every fault takes under 3 minutes for both runs together, so none is
 held for a release. On the layout of run 014 with its sign-off run, the
@@ -411,8 +428,8 @@ Limits of the checks
   with, not measured between drawn shapes.
 - The clock-net trace passes the clock only through buffers, inverters and
   clock gates. The block has no clock multiplexer.
-- Without sign-off's parasitics the timing checks use one nominal
-  extraction at every corner, so their figures are estimates.
+- The clock checks trust that sign-off's SPEF files belong to the run
+  whose report lies beside them, as sign-off writes both into one folder.
 - The grid check reads the current file in the column layout of the
   power-grid analysis (``Node0 Layer`` to ``Current``). A file with other
   columns stops the check. Rows for a point of no length are left out and

@@ -10,7 +10,7 @@ layout = check.input_file("CHECK_DEF", "layout")
 layout_tool = check.tool("CHECK_PNR", "layout tool")
 modes = signoff_modes(check)
 out_dir = check.output_dir()
-spefs, extract_to = parasitics(check, layout, out_dir)
+spefs = parasitics(check, layout, out_dir)
 
 worst = {}
 for mode in MODES:
@@ -23,8 +23,7 @@ for mode in MODES:
             "CHECK_MACRO_CORNER": macro_corner,
             "CHECK_SDC": " ".join(modes[mode]["sdc"]),
             "CHECK_VARS": tcl_dict(modes[mode]["vars"]),
-            "CHECK_SPEF": str(spefs[corner] or ""),
-            "CHECK_EXTRACT_TO": str(extract_to or ""),
+            "CHECK_SPEF": str(spefs[corner]),
             "CHECK_NO_DERATE": "0",
             "CHECK_PINS_CSV": str(pins_csv),
             "SIGNOFF_MODE": mode,
@@ -35,9 +34,6 @@ for mode in MODES:
         parse_worker(check, text, log)
         if status != 0:
             check.give_up(f"the timing session of {mode} at {corner} ended with {status}, see {log}")
-        if extract_to:
-            spefs = {name: extract_to for name in CORNERS}
-            extract_to = None
 
         pins = 0
         unknown = 0

@@ -29,13 +29,7 @@ foreach sdc $::env(CHECK_SDC) {
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns
 
-if {$::env(CHECK_EXTRACT_TO) ne ""} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(CHECK_EXTRACT_TO)
-    read_spef $::env(CHECK_EXTRACT_TO)
-} else {
-    read_spef $::env(CHECK_SPEF)
-}
+read_spef $::env(CHECK_SPEF)
 
 # skew is a property of the tree, so its arrivals are taken without the mode's derates
 if {$::env(CHECK_NO_DERATE) eq "1"} {

@@ -11,7 +11,7 @@ layout = check.input_file("CHECK_DEF", "layout")
 layout_tool = check.tool("CHECK_PNR", "layout tool")
 modes = signoff_modes(check)
 out_dir = check.output_dir()
-spefs, extract_to = parasitics(check, layout, out_dir)
+spefs = parasitics(check, layout, out_dir)
 check.note(f"arrivals in mode {MODE} without its derates, rising edge at each sink")
 
 skews = {}
@@ -24,8 +24,7 @@ for corner, macro_corner in CORNERS.items():
         "CHECK_MACRO_CORNER": macro_corner,
         "CHECK_SDC": " ".join(modes[MODE]["sdc"]),
         "CHECK_VARS": tcl_dict(modes[MODE]["vars"]),
-        "CHECK_SPEF": str(spefs[corner] or ""),
-        "CHECK_EXTRACT_TO": str(extract_to or ""),
+        "CHECK_SPEF": str(spefs[corner]),
         "CHECK_NO_DERATE": "1",
         "CHECK_PINS_CSV": str(pins_csv),
         "SIGNOFF_MODE": MODE,
@@ -36,9 +35,6 @@ for corner, macro_corner in CORNERS.items():
     result = parse_worker(check, text, log)
     if status != 0:
         check.give_up(f"the timing session at {corner} ended with {status}, see {log}")
-    if extract_to:
-        spefs = {name: extract_to for name in CORNERS}
-        extract_to = None
     utilization = float(result[1])
 
     arrivals = {}

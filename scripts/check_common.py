@@ -1,3 +1,5 @@
+import hashlib
+import json
 import os
 import shlex
 import subprocess
@@ -19,6 +21,10 @@ CORNER_ROLES = {
     "fast_1p32V_m40C": "fast",
 }
 MODES = ("func", "func_unaged", "shift", "shift_unaged")
+
+# the flow's extraction writes the nominal SPEF for the typical corner and a scaled copy for each other
+EXTRACTED_SUFFIX = {"slow": "_slow", "typical": "", "fast": "_fast"}
+EXTRACTION_SECONDS = 1800
 LISTED_MISSES = 20
 
 
@@ -142,24 +148,72 @@ def tcl_dict(values):
     return " ".join(f"{{{key}}} {{{value}}}" for key, value in values.items())
 
 
-# sign-off's SPEF of each corner when newer than the layout, else one nominal extraction of our own
-def parasitics(check, layout, out_dir):
-    spef_dir = Path(os.environ.get("CHECK_SPEF_DIR", "build/signoff/cording_scc/parasitics"))
-    if not spef_dir.is_absolute():
-        spef_dir = ROOT / spef_dir
-    found = {}
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def input_path(variable, default):
+    path = Path(os.environ.get(variable, "") or default)
+    return path if path.is_absolute() else ROOT / path
+
+
+# Why sign-off's SPEF files cannot serve this layout, or None when they can: the run's report must
+# list this very DEF among its inputs, and the run folder must hold a SPEF of every corner.
+def signoff_spef_fault(check, digest, spef_dir, report):
+    if not report.is_file():
+        return f"no sign-off report at {report}"
+    try:
+        inputs = json.loads(report.read_text())["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        check.give_up(f"cannot read the inputs of sign-off's report {report}: {error}")
+    if digest not in [value for key, value in inputs.items() if key.endswith(".def")]:
+        return f"sign-off's run {report.parent} read another layout"
     for corner in CORNERS:
         spef = spef_dir / f"{corner}.spef"
-        if spef.is_file() and spef.stat().st_mtime >= layout.stat().st_mtime:
-            found[corner] = spef
-    if len(found) == len(CORNERS):
-        return found, None
-    own = out_dir / "nominal.spef"
-    if own.is_file() and own.stat().st_mtime >= layout.stat().st_mtime:
-        check.note(f"parasitics from {own.name}, extracted here at nominal RC for every corner (an estimate)")
-        return {corner: own for corner in CORNERS}, None
-    check.note(f"no sign-off parasitics for this layout in {spef_dir}: extracting at nominal RC for every corner (an estimate)")
-    return {corner: None for corner in CORNERS}, own
+        if not spef.is_file() or spef.stat().st_size == 0:
+            return f"sign-off's run {report.parent} read this layout but left no {spef.name} in {spef_dir}"
+    return None
+
+
+# The corner parasitics that sign-off reads: its own SPEF where its run read this layout, else
+# this layout extracted by the flow's procedure that does as sign-off does. Figures from any
+# other extraction would not be sign-off's, so a layout that neither gives fails the check.
+def parasitics(check, layout, out_dir):
+    digest = file_digest(layout)
+    spef_dir = input_path("CHECK_SPEF_DIR", "build/signoff/cording_scc/parasitics")
+    report = input_path("CHECK_SIGNOFF_REPORT", spef_dir.parent / "report.json")
+    fault = signoff_spef_fault(check, digest, spef_dir, report)
+    if fault is None:
+        check.note(f"parasitics: sign-off's SPEF of this layout from {spef_dir}")
+        return {corner: spef_dir / f"{corner}.spef" for corner in CORNERS}
+
+    folder = out_dir / "extraction"
+    spefs = {corner: folder / "parasitics" / f"layout{EXTRACTED_SUFFIX[role]}.spef"
+             for corner, role in CORNER_ROLES.items()}
+    stamp = folder / "layout.sha256"
+    if stamp.is_file() and stamp.read_text().strip() == digest and all(path.is_file() for path in spefs.values()):
+        check.note(f"parasitics: {fault}, so this layout was extracted as sign-off does, into {folder}")
+        return spefs
+    check.note(f"parasitics: {fault}, so this layout is extracted as sign-off does, into {folder}")
+    stamp.unlink(missing_ok=True)
+    folder.mkdir(parents=True, exist_ok=True)
+    log = folder / "extract.log"
+    status, text = check.run(check.tool("CHECK_PNR", "layout tool") + [str(ROOT / "scripts/check_clock_extract.tcl")],
+                             log, EXTRACTION_SECONDS, {"CHECK_DEF": str(layout), "FLOW_OUT": str(folder)})
+    if status != 0:
+        reason = [line for line in text.splitlines() if line.startswith("FLOW-FAIL")] or error_lines(text)
+        for line in reason[:5]:
+            print(line)
+        check.give_up(f"this layout could not be extracted as sign-off does, see {log}")
+    missing = [path.name for path in spefs.values() if not path.is_file() or path.stat().st_size == 0]
+    if missing:
+        check.give_up(f"the extraction wrote no {', '.join(missing)}, see {log}")
+    stamp.write_text(digest + "\n")
+    return spefs
 
 
 def parse_worker(check, text, log):

@@ -28,6 +28,7 @@ CHECK_NETLIST_PARTIAL ?= $(if $(filter $(CHECK_FLOW)/final.v,$(CHECK_NETLIST)),,
 CHECK_RESET_NETLIST ?= $(wildcard $(CHECK_FLOW)/final.v)
 CHECK_GDS ?= $(CHECK_FLOW)/final.gds
 CHECK_SPEF_DIR ?= $(CHECK_SIGNOFF_OUT)/parasitics
+CHECK_SIGNOFF_REPORT ?= $(CHECK_SIGNOFF_OUT)/report.json
 CHECK_CURRENTS ?= VDD=$(CHECK_SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(CHECK_SIGNOFF_OUT)/ir/VSS.current.csv
 CHECK_SIGNOFF_CONFIG ?= signoff/cording_scc.toml
 CHECK_DESIGN_JSON ?= design.json
@@ -43,13 +44,13 @@ endef
 
 check-clock-slew:
 	$(call run_check,clock_slew,CHECK_DEF="$(CHECK_DEF)" CHECK_PARTIAL="$(CHECK_DEF_PARTIAL)" \
-		CHECK_SPEF_DIR="$(CHECK_SPEF_DIR)" CHECK_SIGNOFF_CONFIG="$(CHECK_SIGNOFF_CONFIG)" CHECK_PNR="$(CHECK_PNR)" \
-		CHECK_OUT="$(CHECK_OUT_DIR)/clock_slew" $(CHECK_PYTHON) scripts/check_clock_slew.py)
+		CHECK_SPEF_DIR="$(CHECK_SPEF_DIR)" CHECK_SIGNOFF_REPORT="$(CHECK_SIGNOFF_REPORT)" \
+		CHECK_SIGNOFF_CONFIG="$(CHECK_SIGNOFF_CONFIG)" CHECK_PNR="$(CHECK_PNR)" CHECK_OUT="$(CHECK_OUT_DIR)/clock_slew" $(CHECK_PYTHON) scripts/check_clock_slew.py)
 
 check-clock-tree:
 	$(call run_check,clock_tree,CHECK_DEF="$(CHECK_DEF)" CHECK_PARTIAL="$(CHECK_DEF_PARTIAL)" \
-		CHECK_SPEF_DIR="$(CHECK_SPEF_DIR)" CHECK_SIGNOFF_CONFIG="$(CHECK_SIGNOFF_CONFIG)" CHECK_PNR="$(CHECK_PNR)" \
-		CHECK_OUT="$(CHECK_OUT_DIR)/clock_tree" $(CHECK_PYTHON) scripts/check_clock_tree.py)
+		CHECK_SPEF_DIR="$(CHECK_SPEF_DIR)" CHECK_SIGNOFF_REPORT="$(CHECK_SIGNOFF_REPORT)" \
+		CHECK_SIGNOFF_CONFIG="$(CHECK_SIGNOFF_CONFIG)" CHECK_PNR="$(CHECK_PNR)" CHECK_OUT="$(CHECK_OUT_DIR)/clock_tree" $(CHECK_PYTHON) scripts/check_clock_tree.py)
 
 check-clock-nets:
 	$(call run_check,clock_nets,CHECK_DEF="$(CHECK_DEF)" CHECK_PARTIAL="$(CHECK_DEF_PARTIAL)" \

@@ -1,3 +1,5 @@
+import hashlib
+import json
 import sys
 from pathlib import Path
 
@@ -67,18 +69,25 @@ def spef(nets, ports):
     return "\n".join(text) + "\n"
 
 
-# a routed tree with given parasitics, in four modes that all clock clk
-def timing_case(check, name, components, parasitics, nets, expect):
+# A routed tree with given parasitics, in four modes that all clock clk. The case's SPEF serves
+# as sign-off's where the report beside it names the case's layout; a report of another layout
+# has the check extract the layout as sign-off does, with the extraction tool given.
+def timing_case(check, name, components, parasitics, nets, expect, report_layout=True, variables=None):
     pins = [("clk", "INPUT", 82080, 173780)]
     sdc = "create_clock -name clk -period 11.625 [get_ports clk]\nset_input_transition 0.1 [get_ports clk]\n"
     modes = "".join(f'[[mode]]\nname = "{mode}"\nsdc = ["{{here}}/case.sdc"]\n\n' for mode in MODES)
-    files = {"layout.def": layout_def(components, pins, nets), "case.sdc": sdc}
+    layout = layout_def(components, pins, nets)
+    digest = hashlib.sha256(layout.encode()).hexdigest() if report_layout else "0" * 64
+    files = {"layout.def": layout, "case.sdc": sdc,
+             "report.json": json.dumps({"inputs": {"build/flow/final.def": digest}}) + "\n"}
     for corner in CORNERS:
         files[f"{corner}.spef"] = spef(parasitics, ["clk"])
     folder = case(check, name, files, expect, {
         "CHECK_DEF": "{here}/layout.def",
         "CHECK_SIGNOFF_CONFIG": "{here}/modes.toml",
         "CHECK_SPEF_DIR": "{here}",
+        "CHECK_SIGNOFF_REPORT": "{here}/report.json",
+        **(variables or {}),
     })
     (folder / "modes.toml").write_text(modes.replace("{here}", str(folder)))
 
@@ -111,6 +120,13 @@ timing_case("clock-slew", "bad_heavy_leaf", *leaf_tree("sg13g2_buf_1", 1.5), tre
             ["at u_leaf/X (driver, clk)", "FIGURE clock_slew_shift_unaged_fast_1p32V_m40C_ns"])
 timing_case("clock-slew", "good_light_leaf", *leaf_tree("sg13g2_buf_8", 0.075), tree_nets, [])
 timing_case("clock-tree", "good_one_level", *leaf_tree("sg13g2_buf_8", 0.075), tree_nets, [])
+
+# parasitics of another layout beside the case: extracted anew, or a failure where that cannot be done
+timing_case("clock-slew", "good_extracted", *leaf_tree("sg13g2_buf_8", 0.075), tree_nets, [], report_layout=False)
+timing_case("clock-slew", "bad_stale_parasitics", *leaf_tree("sg13g2_buf_8", 0.075), tree_nets,
+            ["read another layout, so this layout is extracted as sign-off does",
+             "check_clock_slew: FAIL (this layout could not be extracted as sign-off does"],
+            report_layout=False, variables={"OPENROAD": "{here}/no_extraction_tool"})
 
 # clock tree: one branch runs through eight more buffers than the other
 near = flops("near_", 8, 20160, 30240)
