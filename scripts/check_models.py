@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shlex
@@ -13,6 +14,7 @@ LIB_VARIABLES = {'slow': 'FLOW_LIBS', 'typ': 'FLOW_TYP_LIBS', 'fast': 'FLOW_FAST
 PERIOD_SHARE = 0.02
 FLOOR_NS = 0.020
 KNOWN = Path(__file__).resolve().parent.parent / 'flow' / 'model_differences.tsv'
+DESIGN = Path(__file__).resolve().parent.parent / 'design.json'
 REGISTER = 'sg13g2_dfrbpq_1'
 
 
@@ -67,6 +69,10 @@ def mode_constraints(sdc_path):
     return periods, uncertainty, clock_ports, port_clock, cases
 
 
+# Each launch register takes a data input of its own. Launched from one net, two inputs would
+# carry one signal, and the layout tool times a gate that both reach as switching together
+# (0.11 ns more hold requirement at s_axil_bready and s_axil_rready at slow), which no model
+# can hold. The model describes inputs that switch apart, and so does this wrapper.
 def write_wrapper(folder, ports, clock_ports, port_clock, cases):
     """A wrapper with a launch register on every input and a capture register on every output."""
     lines = []
@@ -74,6 +80,7 @@ def write_wrapper(folder, ports, clock_ports, port_clock, cases):
     wires = []
     connections = []
     held = []
+    data = []
     index = 0
     for name, direction, width in ports:
         if name in clock_ports:
@@ -94,12 +101,13 @@ def write_wrapper(folder, ports, clock_ports, port_clock, cases):
             clock = port_clock[port]
             register = f'launch_{index}' if direction == 'input' else f'capture_{index}'
             if direction == 'input':
-                lines.append(f'  {REGISTER} {register} (.CLK({clock}), .D(seed), .RESET_B(reset_n), .Q({net}));')
+                data.append(f'data_{index}')
+                lines.append(f'  {REGISTER} {register} (.CLK({clock}), .D(data_{index}), .RESET_B(reset_n), .Q({net}));')
             else:
                 lines.append(f'  {REGISTER} {register} (.CLK({clock}), .D({net}), .RESET_B(reset_n), .Q());')
             port_map.append((register, port, direction, clock))
             index += 1
-    inputs = sorted(set(clock_ports) | set(held)) + ['seed', 'reset_n']
+    inputs = sorted(set(clock_ports) | set(held)) + data + ['reset_n']
     text = [f'module cording_scc_wrapper ({", ".join(inputs)});']
     text += [f'  input {name};' for name in inputs]
     text += wires + lines
@@ -216,6 +224,55 @@ def compare(port_map, periods, flat, timed, known):
     return rows, misses, untimed, listed
 
 
+def design_periods(path):
+    """Clock periods by port from the design description."""
+    try:
+        clocks = json.loads(read_text(path))['clocks']
+        return dict((clock['port'], float(clock['period_ns'])) for clock in clocks)
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f'{path}: no clock periods ({error})') from None
+
+
+# The model's least period is the one figure of the clock that the chip reads, so it must not
+# exceed the clock's period in the constraints: for the functional modes that is the period of
+# the design description, which the mode's constraints must repeat, and for the shift modes the
+# scan clock's. Against the flat side it takes the ports' bounds. The flat figure is the period
+# less the worst setup slack on the clock's own full-cycle paths inside the block, plus the
+# setup uncertainty, which the model holds and the wrapper leaves out.
+def judge_periods(spec, mode, model, least, periods, uncertainty, flat, flat_path, design, known, listed):
+    rows = []
+    misses = []
+    for clock, period in sorted(periods.items()):
+        if clock not in least:
+            raise CheckError(f'{model} gives no minimum_period for {clock}')
+        if ('clock', clock) not in flat:
+            raise CheckError(f'{flat_path} gives no worst slack inside the block for {clock}')
+        if mode.startswith('func'):
+            if clock not in design:
+                raise CheckError(f'the design description gives no period for {clock}')
+            if abs(design[clock] - period) > 1e-6:
+                misses.append(f'{clock} period: the constraints give {period:.4f} ns, the design description '
+                              f'{design[clock]:.4f} ns')
+                continue
+        flat_value = period - flat[('clock', clock)] + uncertainty.get(clock, 0.0)
+        model_value = float(least[clock])
+        difference = model_value - flat_value
+        bound = FLOOR_NS if difference < 0 else PERIOD_SHARE * period
+        rows.append((clock, 'clock', clock, 'period', flat_value, model_value, difference, bound))
+        if model_value > period:
+            misses.append(f'{clock} period: the model\'s least period {model_value:.4f} ns is over the clock\'s '
+                          f'{period:.4f} ns')
+        if abs(difference) <= bound:
+            continue
+        entry = next((entry for entry in known if entry[0] == clock and entry[1] == 'period'), None)
+        if entry and abs(difference) <= entry[2]:
+            listed.append((clock, 'period', difference, entry))
+        else:
+            misses.append(f'{clock} period: flat {flat_value:.4f} ns, model {model_value:.4f} ns, '
+                          f'difference {difference:+.4f} ns over {bound:.3f} ns')
+    return rows, misses
+
+
 def figure(value):
     return 'none' if value is None else f'{value:.4f}'
 
@@ -264,25 +321,14 @@ def check_model(spec, args, environment, summary):
     flat = read_side(flat_path, port_map)
     timed = read_side(model_path, port_map)
 
-    rows, misses, untimed, listed = compare(port_map, periods, flat, timed, read_known(args.known))
+    known = read_known(args.known)
+    rows, misses, untimed, listed = compare(port_map, periods, flat, timed, known)
 
-    # Least period of each clock: the model's against the period less the flat side's worst
-    # setup slack on the clock's own full-cycle paths inside the block. The model holds the
-    # mode's setup uncertainty, which the wrapper leaves out, so it is added to the flat figure.
-    # The model's figure for reg_clk follows some other rule, so the periods are printed and
-    # kept in the table but do not fail the check.
+    # least period of each clock
     least = dict(re.findall(r'related_pin : "(\w+)";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
                             r'values\("([-\d.]+)"\)', read_text(model)))
-    periods_compared = []
-    for clock, period in sorted(periods.items()):
-        if clock not in least:
-            raise CheckError(f'{model} gives no minimum_period for {clock}')
-        if ('clock', clock) not in flat:
-            raise CheckError(f'{flat_path} gives no worst slack inside the block for {clock}')
-        flat_value = period - flat[('clock', clock)] + uncertainty.get(clock, 0.0)
-        model_value = float(least[clock])
-        bound = PERIOD_SHARE * period
-        periods_compared.append((clock, 'clock', clock, 'period', flat_value, model_value, model_value - flat_value, bound))
+    periods_compared, period_misses = judge_periods(spec, mode, model, least, periods, uncertainty, flat, flat_path,
+                                                    design_periods(args.design), known, listed)
     with open(folder / 'compare.tsv', 'w') as handle:
         handle.write('port\tdirection\tclock\tside\tflat_ns\tmodel_ns\tdifference_ns\tbound_ns\n')
         for row in rows + periods_compared:
@@ -293,11 +339,13 @@ def check_model(spec, args, environment, summary):
     worst_text = f'{worst[6]:+.4f} ns at {worst[0]} {worst[3]}' if worst else 'none'
     print(f'{spec}: {compared} ports compared, {len(untimed)} port sides untimed in both, '
           f'held by case analysis: {" ".join(held) or "none"}, worst difference {worst_text}, '
-          f'{len(misses)} over the bound, {len(listed)} on the known list, {loose} over 20 ps either way')
+          f'{len(misses) + len(period_misses)} over the bound, {len(listed)} on the known list, {loose} over 20 ps either way')
     for port, side, difference, entry in listed:
         print(f'KNOWN {spec} {port} {side}: difference {difference:+.4f} ns, listed up to {entry[2]:.3f} ns ({entry[3]})')
     for clock, _, _, _, flat_value, model_value, difference, _ in periods_compared:
         print(f'period  {spec} {clock}: flat {flat_value:.4f} ns, model {model_value:.4f} ns, difference {difference:+.4f} ns')
+    for line in period_misses:
+        print(f'MISS  {spec} {line}')
     for port, side, flat_value, model_value, difference, bound in misses:
         if difference is None:
             print(f'MISS  {spec} {port} {side}: no figure on one side (flat {figure(flat_value)}, model {figure(model_value)})')
@@ -306,8 +354,8 @@ def check_model(spec, args, environment, summary):
                   f'difference {difference:+.4f} ns over {bound:.3f} ns')
     with open(folder / 'untimed.tsv', 'w') as handle:
         handle.write(''.join(f'{port}\t{side}\n' for port, side in untimed))
-    summary.append((spec, compared, len(untimed), worst_text, len(misses), loose))
-    return not misses
+    summary.append((spec, compared, len(untimed), worst_text, len(misses) + len(period_misses), loose))
+    return not misses and not period_misses
 
 
 def main():
@@ -318,6 +366,7 @@ def main():
     parser.add_argument('--models', required=True)
     parser.add_argument('--grade', required=True)
     parser.add_argument('--known', default=str(KNOWN), help='differences over the bound that are known, with their reason')
+    parser.add_argument('--design', default=str(DESIGN), help='design description with the clock periods')
     parser.add_argument('--flat-from', help='take the flat side from this earlier work folder')
     args = parser.parse_args()
 

@@ -99,20 +99,26 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
-# worst setup slack of each clock on its own paths inside the block, for its least period
+# Worst setup slack of each clock on its own paths inside the block, for its least period. The
+# search is held to paths launched and captured by that clock: with one path an endpoint, a
+# crossing from the other clock hid the worst reg_clk path in the functional modes.
 if {$side eq "flat"} {
-    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
-        set clock [sta::get_full_name [$end target_clk]]
-        if {[sta::get_full_name [get_property $end startpoint_clock]] ne $clock || [$end check_role] ne "setup"} {
-            continue
+    foreach clock_object [all_clocks] {
+        set clock [get_name $clock_object]
+        foreach end [find_timing_paths -path_delay max -from $clock_object -to $clock_object \
+                         -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+            if {[$end check_role] ne "setup"} {
+                continue
+            }
+            set from [sta::get_full_name [get_property $end startpoint]]
+            set to [sta::get_full_name [$end pin]]
+            if {![string match u_block/* $from] || ![string match u_block/* $to]} {
+                continue
+            }
+            set inside($clock) [format %.4f [expr {[$end slack] * 1e9}]]
+            puts $out [join [list clock $clock $inside($clock) $from $to] \t]
+            break
         }
-        set from [sta::get_full_name [get_property $end startpoint]]
-        set to [sta::get_full_name [$end pin]]
-        if {[info exists inside($clock)] || ![string match u_block/* $from] || ![string match u_block/* $to]} {
-            continue
-        }
-        set inside($clock) [format %.4f [expr {[$end slack] * 1e9}]]
-        puts $out [join [list clock $clock $inside($clock) $from $to] \t]
     }
 }
 puts $out end

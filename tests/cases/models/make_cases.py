@@ -50,6 +50,20 @@ def main():
     shutil.copy(flat_table, case / 'flat' / 'fast_func')
     write_case(case, 'MISS  fast:func tdm_rx_valid hold')
 
+    # reg_clk's least period raised over the 23.25 ns of the functional modes
+    case = out / 'period_over'
+    linked_copy(handover, case / 'handover', leave_out=(MODEL,))
+    text, count = re.subn(r'(related_pin : "reg_clk";\s*timing_type : minimum_period;\s*'
+                          r'rise_constraint\(scalar\) \{\s*values\(")[-\d.]+("\);\s*\}\s*'
+                          r'fall_constraint\(scalar\) \{\s*values\(")[-\d.]+',
+                          r'\g<1>24.00000\g<2>24.00000', (handover / MODEL).read_text())
+    if count != 1:
+        sys.exit(f'make_cases: found {count} least periods of reg_clk in {MODEL}')
+    (case / 'handover' / MODEL).write_text(text)
+    (case / 'flat' / 'fast_func').mkdir(parents=True)
+    shutil.copy(flat_table, case / 'flat' / 'fast_func')
+    write_case(case, "MISS  fast:func reg_clk period: the model's least period 24.0000 ns is over the clock's 23.2500 ns")
+
     case = out / 'missing_model'
     linked_copy(handover, case / 'handover', leave_out=(MODEL,))
     (case / 'flat' / 'fast_func').mkdir(parents=True)
