@@ -506,7 +506,38 @@ Each timing model is compared with the block's flat timing, both inside a
 wrapper with a register at every port, at the model's corner and mode
 with the same parasitics. A model may give up to 20 ps more slack than
 flat timing at any port (optimism), or up to 2 % of the period less
-(pessimism). The models of ``s_axil_bready`` and ``s_axil_rready`` give
-more slack than flat timing, by up to 91 ps on hold and 33 ps on setup at
-the slow corner (run 017), for a reason not yet found. The chip must keep
-0.1 ns of hold margin and 0.04 ns of setup margin on these two inputs.
+(pessimism). Each clock's least period in a model takes the same bounds
+against flat timing and must not exceed the clock's period in the
+constraints, which is 11.625 ns for ``clk`` and 23.25 ns for ``reg_clk``
+in the functional modes and 50 ns for both in the shift modes. All eight
+models of the run 016 layout pass with no known difference (run 020).
+
+The models time each input on its own. ``s_axil_bready`` and
+``s_axil_rready``, unlike the other inputs, pass at least five gates
+before their registers (``u_regs.state``, ``s_axil_bvalid`` and
+``s_axil_rvalid``), and they meet in one of them. When both change at
+the same edge of ``reg_clk``, they switch together into that gate, whose
+delay then differs from that of one input alone. The layout tool's flat
+timing counts this where both inputs come from one signal, and no model
+can hold it. The hold and setup requirements of both inputs are then
+higher than the model's by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold (ns)
+     - Setup (ns)
+   * - slow_1p08V_125C
+     - 0.109
+     - 0.018
+   * - typ_1p20V_25C
+     - 0.063
+     - 0.011
+   * - fast_1p32V_m40C
+     - 0.039
+     - 0.007
+
+The chip must keep these margins on the two inputs, 0.11 ns of hold and
+0.02 ns of setup at the slow corner, unless its logic never changes both
+at the same edge.

@@ -393,3 +393,15 @@ Not checked
   in a shift model (50 ns period) would pass.
 
 The layout tool served every step. OpenROAD was not needed.
+
+Later findings
+--------------
+
+Run 020 traced both open points to the check's flat side. The wrapper
+launched every input from one net, so the layout tool timed the gate
+where ``s_axil_bready`` and ``s_axil_rready`` meet as switching with both,
+which no model can hold. The least period of ``reg_clk`` on the flat side
+missed the clock's worst own path behind a crossing from ``clk``. With a
+data net for each input and the search held to each clock's own paths,
+the eight models pass with an empty known list, and the chip's margin on
+the two inputs is that of run 020.
