@@ -56,7 +56,8 @@ The columns are slew, delay and time in ns. Load (15.7 fF on ``_28018_``),
 input slew and every other cell of the path are the same in both flat
 runs. The layout tool's delay calculation shows a correction of -0.082 ns
 on that arc for inputs that switch together, and +0.016 ns on the rising
-arc, which the setup path takes.
+arc, which the setup path takes. Its own lines are kept in
+``tools/logs/model_inputs.txt``.
 
 The other suspects were read side by side and ruled out:
 
@@ -247,6 +248,16 @@ missing:
    check_clock_slew: FAIL (this layout could not be extracted as sign-off does, see .../extract.log)
 
 All 20 cases of ``make checks-selftest`` gave their expected result.
+
+Sign-off's ``faults`` check (``signoff run ... --only faults``) ran on
+this layout with the new checks. In each copy the clock checks found the
+report of an older layout and extracted this one. Both clock faults were
+caught and both clean runs passed: ``small_clock_buffer`` with 84 misses
+and 1.948 ns at ``clkbuf_8_1_0_clk/A``, ``late_clock_branch`` with a
+``clk`` skew of 2.561 ns at slow. Four more faults were caught.
+``hot_grid_current`` failed its clean run, because the run was given the
+grid currents of that older layout's sign-off run, which do not fit this
+grid (235 misses). It was not run again with matching currents.
 
 Hold-class report selftest
 --------------------------
