@@ -170,6 +170,158 @@ them: a setup check at the latch's closing edge, with time borrowing where
 data arrives after it opens, and paths launched at its opening edge into
 the macros.
 
+Clock gating
+------------
+
+Release 1.0 has 47 clock gates (``scc_clock_gate``, one ``sg13g2_slgcp_1``
+each), all on ``clk``. The flow puts one ``sg13g2_buf_16`` behind each gate
+and builds a subtree from it. The gates hold back 4,233 registers, and 5,638
+registers run on the free clocks. In the workload of the sign-off record of
+release 1.0 (run 016 layout, typical corner) the free registers take
+18.1 mW of the 27.3 mW, and the leaf buffers that drive them take 4.4 mW,
+although the outputs of most of them change in fewer than one cycle in a
+hundred. The SRAM
+wrappers and ``scc_mbist`` hold 2,568 of the free registers and are
+outside this plan.
+
+Release 1.1 adds 93 gates in front of 1,822 registers, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Gates
+     - Gate enable
+     - Loads per cycle (workload)
+     - Saving (mW)
+   * - ``scc_rebuild`` ``expected``
+     - 504
+     - 63, one per E1
+     - ``commit & (packet_e1 == e)``
+     - 0.0007 over all E1s
+     - 2.0
+   * - ``scc_jitter_ctrl`` ``slot``, ``count``, ``running``
+     - 378
+     - 8, one per eight E1s
+     - ``rst``, an interval end (``request_valid & request_last``) or a commit of the eight
+     - 0.0002
+     - 1.5
+   * - ``scc_rx`` ``word_count``
+     - 378
+     - 8, one per eight E1s
+     - ``rst | count_close``, or ``take`` of the eight
+     - 0.003
+     - 1.4
+   * - ``scc_counters`` ``counters``
+     - 256
+     - 8, one per counter
+     - ``rst`` or a step of the counter
+     - 0.0007 for two counters, none for six
+     - 1.1
+   * - ``scc_rebuild`` ``held``
+     - 132
+     - 2, one per word
+     - the push or shift into the word
+     - below 0.026
+     - 0.5
+   * - ``scc_rebuild`` ``expected_valid``
+     - 63
+     - 1
+     - ``rst | commit``
+     - 0.0008
+     - 0.25
+   * - ``scc_rx`` ``short_interval``
+     - 63
+     - 1
+     - ``count_close``
+     - 0.00001
+     - 0.25
+   * - ``scc_idx_access`` ``idx_rdata``
+     - 32
+     - 1
+     - ``state == READ_DATA``
+     - none
+     - 0.14
+   * - ``scc_drain`` ``sequence_number``
+     - 16
+     - 1
+     - ``rst | interval_end``
+     - 0.00001
+     - 0.06
+
+The savings add up to about 7 mW at typical. Each is the power of the
+registers in the sign-off record, plus their share of the leaf buffers
+(0.82 uW a register), scaled by the share of cycles in which the gate stays
+closed, less 1.3 uW for each gate (what each of the 47 gates draws). The load rates come from the workload
+activity of the enable's source registers. No layout was run with the
+gates, so these are estimates.
+
+An enable is either exactly the load condition of the group or a superset
+of it built from registers. Where it is exact, the register takes its new
+value directly and its hold multiplexer goes away (``expected``,
+``short_interval``, ``idx_rdata``, ``sequence_number``, the second ``held``
+word, and the hold term of the first ``held`` word).
+The synthesized netlist has about 1,350 such cells, 1,010 of them in
+``expected``. Where the enable is a superset, as for a group of
+eight E1s, the data path keeps its hold term and gives the same value while
+the gate is closed.
+
+Reset
+~~~~~
+
+``rst`` is synchronous and comes from a register in ``scc_reset``. Every gated group with a reset has it in its enable, since a
+closed gate would otherwise skip the reset edge. ``expected``,
+``short_interval``, ``held`` and the read data registers have no reset.
+
+Enable timing
+~~~~~~~~~~~~~
+
+``sg13g2_slgcp_1`` is a ``latch_posedge_precontrol`` gate. Its latch is open
+while ``CLK`` is low and closes at the rising edge, so the Liberty times
+``GATE`` against the rising edge (``setup_rising``, 0.04 to 0.37 ns at the
+slow corner for slews up to 0.5 ns, and a hold time under 0.03 ns). The enable has the whole cycle, less
+the time by which the gate's clock comes ahead of its registers (the gate
+and its ``sg13g2_buf_16``). In run 016 the 47 gates have at least 5.11 ns
+of setup slack and 0.82 ns of hold slack at ``GATE`` at the slow corner.
+All new enables are a few gates from registers, except those of ``held``,
+which come from the pop logic. The ``held`` data inputs have
+2.905 ns of setup slack at the slow corner in run 016, and the enable is
+part of that path.
+
+Scan
+~~~~
+
+``SCE`` takes ``scan_en``, and the latch passes ``GATE | SCE``, so every
+gated register shifts. In capture, with ``scan_en`` low, a gated register
+captures only where its enable is true. The enables come from scanned
+registers, so the pattern generator controls them. ``scan_en`` gains 93
+loads.
+
+Clock trees
+~~~~~~~~~~~
+
+Each gated branch is one gate deeper than its neighbours, and the tree
+builder must start it earlier to keep the 0.6 ns skew budget, macro clock
+pins included. The macro taps are placed from the mean register arrival,
+which moves with the new branches.
+
+Not gated
+~~~~~~~~~
+
+The pin registers (``in_word``, ``data_q``, ``tdm_pl_data``,
+``m_axis_tdata`` and ``skid_data``) load from the ports or on
+``m_axis_tready``, and their enable would depend on a port's input delay. The
+registers on ``reg_clk`` are left free (about 1 mW at the workload): their
+tree is balanced to ``clk`` with buffer stages at the registers where the
+two clocks meet, and gated branches there would move that balance. The
+AXI4-Lite pin registers in ``scc_regs`` load while the interface is idle,
+which is most of the time. ``half_count`` and ``quarter_count`` in
+``scc_rebuild`` and the counts in ``scc_expand`` are computed again every
+cycle from registers that seldom change. Gating them needs a delayed load
+strobe, and it would give them a different value from the RTL before the
+first packet. Single control registers are too narrow to pay for a gate.
+
 Balance of the two clocks
 -------------------------
 

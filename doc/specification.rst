@@ -308,8 +308,13 @@ corner. Skew is within 0.6 ns over all ``clk`` sinks, macro clock pins
 included. ``reg_clk`` is balanced to ``clk`` at the crossing registers.
 
 Clock gates (``scc_clock_gate``) switch the drain, compaction, packing and
-expansion pipelines, which idle for most of each interval. Their test
-enable is ``scan_en``.
+expansion pipelines, which idle for most of each interval. Since release
+1.1 they also hold the per-E1 tables that load only at a packet's commit or
+an interval end (expected sequence numbers, jitter slots and counts, word
+counts), the event counters and a few wide registers that load rarely (see
+the clock tree document, section Clock gating). Every gated register with
+a reset has ``rst`` in its gate's enable. The test enable of every gate is
+``scan_en``.
 
 Scan
 ----
