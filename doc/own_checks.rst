@@ -409,6 +409,11 @@ faults run alone with 3 threads (run folder ``build/signoff_faults``) gave:
      - caught, one TopMetal2 shape (134/0) in ``cording_scc``
      - 17 s
 
+On the run 016 layout, with the clock checks extracting each copy as
+sign-off does (run 020), ``small_clock_buffer`` was caught with 84 misses
+and 1.948 ns at ``clkbuf_8_1_0_clk/A``, and ``late_clock_branch`` with a
+``clk`` skew of 2.561 ns at the slow corner.
+
 A copy of the project takes nothing of a sign-off run folder but its
 ``report.json``, even when a fault lists the files in ``needs``, so the
 grid currents of the running sign-off never reach it. ``make signoff``
