@@ -54,9 +54,13 @@ foreach inst [all_macros] {
     puts "capture: [llength $flops] registers of [$inst getName] in a strip of $rows rows"
 }
 
-# first placement, then chains by location
+# first placement, then chains by location; tied pins share tie cells by location before the
+# placement takes them in
 global_placement -timing_driven -density $place_density
-source [file join [file dirname [info script]] scan_stitch.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir scan_stitch.tcl]
+source [file join $flow_dir clusters.tcl]
+source [file join $flow_dir tie_share.tcl]
 global_placement -timing_driven -incremental -density $place_density
 
 # each capture register over its own pin, the rows of the strip taken in turn from the halo outwards

@@ -93,6 +93,15 @@ set place_density 0.60
 set capture_strip_density 0.4
 set utilization_range {0.47 0.58}
 
+# loads per tie cell: the kit's Liberty default_max_fanout
+set fanout_limit 8
+
+# tie cells shared by location; a full tie net within 150 um carries about as much wire
+# capacitance (0.17 fF per um) as its eight reset pins (4.8 fF each), the bound at which the
+# repair would part it
+set tie_cells {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO}
+set tie_span 150.0
+
 # grid report
 set grid_activity 0.1
 set supply_volts 1.2
