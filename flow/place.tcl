@@ -7,8 +7,9 @@ read_checked_sdc $::env(FLOW_SDC)
 # scan data pins are open until the chains are stitched, so endpoints are judged after placement
 check_constrained [file join $out_dir read_constraints.rpt] {-no_clock -generated_clocks -loops}
 
-# scan_en is left free while placing, so that its net gets a buffer tree; the modes hold it
-unset_case_analysis [get_ports scan_en]
+# scan_en stays held and whole while placing, since the placement's own repair would grow a
+# tree on it despite the case analysis; its tree is built below
+set_dont_touch [get_nets scan_en]
 source $rc_script
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
@@ -54,13 +55,17 @@ foreach inst [all_macros] {
     puts "capture: [llength $flops] registers of [$inst getName] in a strip of $rows rows"
 }
 
-# first placement, then chains by location; tied pins share tie cells by location before the
-# placement takes them in
+# first placement, then chains by location; tied pins share tie cells and scan_en gets a tree
+# of its own, both by location, before the placement takes them in
 global_placement -timing_driven -density $place_density
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir scan_stitch.tcl]
 source [file join $flow_dir clusters.tcl]
 source [file join $flow_dir tie_share.tcl]
+source [file join $flow_dir scan_enable_tree.tcl]
+
+# scan_en free from here on, as in the later stages, so that the chains are timed
+unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -incremental -density $place_density
 
 # each capture register over its own pin, the rows of the strip taken in turn from the halo outwards
@@ -91,10 +96,14 @@ foreach {inst y0 rows} $capture_strips {
     }
 }
 
+# scan-enable tree sized where it now stands
+size_scan_enable_tree
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+estimate_parasitics -placement
+check_scan_enable_tree
 global_connect
 
 check_macros_legal

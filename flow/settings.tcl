@@ -87,13 +87,28 @@ set scan_lockup sg13g2_dllrq_1
 set scan_tie_high sg13g2_tiehi
 set scan_bin 40.0
 
+# scan-enable tree after placement: a leaf of eight SCE pins (35 fF) within 150 um takes the
+# smallest buffer under the target slew, which leaves half the 1 ns limit to routing
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_leaf_span 150.0
+set scan_enable_slew 0.5
+
+# above the leaves every path of the tree passes, so its buffers are sized for sharp edges and
+# short stages; in the flow's mode the tree's delay counts against a clk period
+set scan_enable_trunk_slew 0.25
+
+# a link of 600 um of the estimate's signal wire (2.07 ohm and 0.173 fF per um) adds about
+# 0.12 ns of slew, which leaves room for the driver's share when eight such links meet on one
+# net; longer links between tree buffers take repeaters
+set scan_enable_reach 600.0
+
 # placement
 set routing_layers Metal2-Metal5
 set place_density 0.60
 set capture_strip_density 0.4
 set utilization_range {0.47 0.58}
 
-# loads per tie cell: the kit's Liberty default_max_fanout
+# loads per tie cell and per scan-enable buffer: the kit's Liberty default_max_fanout
 set fanout_limit 8
 
 # tie cells shared by location; a full tie net within 150 um carries about as much wire
