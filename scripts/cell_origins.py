@@ -28,8 +28,9 @@ GROUPS = [
     ("physical", ["fill", "tap and endcap", "antenna diode"]),
     ("synthesized", ["logic", "register", "tie"]),
     ("placement repair", ["slew and capacitance", "fanout", "long wire", "ports", "SRAM pins", "tree stage"]),
-    ("setup repair", ["logic rebuilt"]),
+    ("setup repair", ["logic rebuilt", "buffers rebuilt"]),
     ("clock", ["tree buffer", "macro clock tap", "reg_clk balance", "clock gate", "lockup latch"]),
+    ("scan", ["enable tree"]),
     ("hold", HOLD_ENDPOINT_ORDER),
     ("unclassified", ["unclassified"]),
 ]
@@ -44,15 +45,15 @@ def fail(message):
     sys.exit(1)
 
 
-def run_dumps(pnr, flow, dump_dir, tcl):
+def run_dumps(pnr, flow, dump_dir, tcl, stages):
     os.makedirs(dump_dir, exist_ok=True)
-    for stage in STAGES:
+    for stage in stages:
         odb = os.path.join(flow, stage + ".odb")
         if not os.path.isfile(odb):
             fail(f"no stage database {odb}")
         dump = os.path.join(dump_dir, stage + ".dump")
         env = dict(os.environ, CELL_ORIGINS_ODB=odb, CELL_ORIGINS_STAGE=stage, CELL_ORIGINS_DUMP=dump,
-                   CELL_ORIGINS_NETS="1" if stage == "final" else "0")
+                   CELL_ORIGINS_NETS="1" if stage == stages[-1] else "0")
         log = os.path.join(dump_dir, stage + ".log")
         with open(log, "w") as handle:
             status = subprocess.run(shlex.split(pnr) + [tcl], env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -90,6 +91,8 @@ def prefix_of(name):
     match = re.match(r"([A-Za-z_]+?)_?\d+$", name)
     if name.startswith("clkbuf_") or name.startswith("clkload"):
         return "clkbuf"
+    if name.startswith("scan_enable_tree_"):
+        return "scan_enable_tree"
     if name.startswith("scan_lockup_tie_"):
         return "scan_lockup_tie"
     if name.startswith("scan_lockup_"):
@@ -313,7 +316,10 @@ def main():
     parser.add_argument("--netlist", default="build/synth/cording_scc.v")
     parser.add_argument("--out", default="build/cell_origins")
     parser.add_argument("--dumps", help="read these stage dumps instead of dumping the stage databases")
+    parser.add_argument("--last-stage", default="final", choices=STAGES,
+                        help="take the layout of this stage, and the stages before it, instead of the final one")
     args = parser.parse_args()
+    stage_names = STAGES[:STAGES.index(args.last_stage) + 1]
 
     dump_dir = args.dumps
     if not dump_dir:
@@ -321,17 +327,18 @@ def main():
         if not pnr:
             fail("no layout tool: CELL_ORIGINS_PNR is empty")
         dump_dir = os.path.join(args.out, "dumps")
-        run_dumps(pnr, args.flow, dump_dir, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_origins.tcl"))
+        run_dumps(pnr, args.flow, dump_dir, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_origins.tcl"),
+                  stage_names)
 
     # stage dumps and the synthesized netlist
     try:
-        stages = {stage: read_dump(os.path.join(dump_dir, stage + ".dump")) for stage in STAGES}
-        layout = Layout(stages["final"])
+        stages = {stage: read_dump(os.path.join(dump_dir, stage + ".dump")) for stage in stage_names}
+        layout = Layout(stages[args.last_stage])
         synth = read_netlist(args.netlist, layout.directions)
     except (Unparsed, OSError) as error:
         fail(f"unparsed input: {error}")
     first_stage = {}
-    for stage in STAGES:
+    for stage in stage_names:
         for name, *rest in stages[stage]["inst"]:
             first_stage.setdefault(name, stage)
     synth_names = {plain(name): name for name in synth}
@@ -392,7 +399,7 @@ def main():
             else:
                 group, label = "unclassified", "unclassified"
                 detail = "no unit"
-        elif "tie" in master and (stage == "1_floorplan" or prefix == "scan_lockup_tie"):
+        elif "tie" in master and (stage == "1_floorplan" or prefix in ("scan_lockup_tie", "tie_high", "tie_low")):
             group, label = "synthesized", "tie"
             feeds = [endpoint_class(layout, load, pin) or layout.insts[load][0] if load else "port"
                      for load, pin in layout.loads(layout.output_net(name))]
@@ -403,6 +410,9 @@ def main():
                 unit = unit_of(loads[0][0]) or ""
         elif prefix == "scan_lockup" and stage == "4_place":
             group, label = "clock", "lockup latch"
+        elif prefix == "scan_enable_tree" and stage == "4_place":
+            group, label = "scan", "enable tree"
+            detail = master
         elif prefix == "clkbuf" and stage == "5_cts":
             group, label = "clock", "tree buffer"
         elif prefix == "buf" and stage == "5_cts":
@@ -425,6 +435,8 @@ def main():
             group, label = "placement repair", "ports"
         elif prefix == "remap" and stage == "5_cts":
             group, label = "setup repair", "logic rebuilt"
+        elif prefix == "rebuffer" and stage in ("5_cts", "6_global", "9_eco"):
+            group, label = "setup repair", "buffers rebuilt"
         elif prefix == "hold" and stage in ("5_cts", "6_global", "9_eco"):
             group = "hold"
             found = endpoints(layout, name)
@@ -459,7 +471,7 @@ def main():
     lines = []
     fill = counts.get(("physical", "fill"), 0)
     placed = len(rows) - fill
-    lines.append(f"final layout: {len(rows)} cells besides the macros, {fill} of them fill and "
+    lines.append(f"{args.last_stage} layout: {len(rows)} cells besides the macros, {fill} of them fill and "
                  f"{placed} placed standard cells (antenna diodes and taps included)")
     lines.append("")
     lines.append(f"{'group':18} {'class':28} {'cells':>7}  first stage")
