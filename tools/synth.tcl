@@ -31,8 +31,10 @@ set_dont_use {
     sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 }
 
-# the clock gate wrapper places sg13g2_slgcp_1, which the library bars
+# the clock gate wrapper places sg13g2_slgcp_1, which the library bars, and the
+# hold latches at the macro inputs are sg13g2_dllrq_1, barred above for mapping
 unset_dont_use sg13g2_slgcp_1
+unset_dont_use sg13g2_dllrq_1
 
 # registers keep their names for the rtl and equivalence checks
 set_register_policy keep
