@@ -24,6 +24,11 @@ create_clock -name reg_clk -period $reg_period -waveform [list 0 [expr {$reg_per
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# the hold latches at the macro inputs launch at the falling edge of clk, and the pin's duty
+# cycle may lie anywhere from 45 to 55%, so paths from the falling to the rising edge lose
+# another 5% of the period
+set_clock_uncertainty -setup [expr {0.35 + 0.05 * $clk_period}] -fall_from clk -rise_to clk
+
 # grade
 set grade_dir [file join [file dirname [file dirname [file normalize [info script]]]] build grade]
 if {[info exists ::env(SCC_GRADE_DIR)]} {

@@ -101,6 +101,7 @@ module cording_scc #(
   logic [10:0]  bist_addr;
   logic [63:0]  bist_wdata;
   logic [63:0]  bist_mask;
+  logic [140:0] bist_pins;
   logic [639:0] sram_rdata;
 
   logic [3:0]   ivb_a_req;
@@ -239,12 +240,21 @@ module cording_scc #(
     .mbist_rdata  (mbist_rdata),
     .mbist_active (mbist_active),
     .bist_hit     (bist_hit),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_mask    (bist_mask),
+    .stage_write  (bist_write),
+    .stage_read   (bist_read),
+    .stage_addr   (bist_addr),
+    .stage_wdata  (bist_wdata),
+    .stage_mask   (bist_mask),
     .sram_rdata   (sram_rdata)
+  );
+
+  // bist pin latches, one set for all macros
+  scc_hold_latch #(
+    .WIDTH (141)
+  ) u_bist_hold (
+    .clk (clk),
+    .d   ({bist_write, bist_read, bist_addr, bist_wdata, bist_mask}),
+    .q   (bist_pins)
   );
 
   // outbound path
@@ -340,12 +350,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[0]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[0]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (ivb_rdata[63:0])
   );
 
@@ -365,12 +376,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[1]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[1]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (ivb_rdata[127:64])
   );
 
@@ -390,12 +402,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[2]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[2]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (ivb_rdata[191:128])
   );
 
@@ -415,12 +428,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[3]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[3]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (ivb_rdata[255:192])
   );
 
@@ -442,12 +456,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[4]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[4]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (jtb_rdata[63:0])
   );
 
@@ -467,12 +482,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[5]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[5]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (jtb_rdata[127:64])
   );
 
@@ -492,12 +508,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[6]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[6]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (jtb_rdata[191:128])
   );
 
@@ -517,12 +534,13 @@ module cording_scc #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[7]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[7]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (jtb_rdata[255:192])
   );
 
@@ -544,12 +562,13 @@ module cording_scc #(
     .b_mask     (idx_b_mask),
     .b_grant    (idx_near_b_grant),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[8]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[8]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (idx_near_rdata)
   );
 
@@ -569,12 +588,13 @@ module cording_scc #(
     .b_mask     (idx_b_mask),
     .b_grant    (idx_far_b_grant),
     .bist_en    (mbist_active),
-    .bist_hit   (bist_hit[9]),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_mask  (bist_mask),
+    .bist_hit       (bist_hit[9]),
+    .bist_read      (bist_read),
+    .bist_pin_write (bist_pins[140]),
+    .bist_pin_read  (bist_pins[139]),
+    .bist_pin_addr  (bist_pins[138:128]),
+    .bist_pin_wdata (bist_pins[127:64]),
+    .bist_pin_mask  (bist_pins[63:0]),
     .rdata      (idx_far_rdata)
   );
 

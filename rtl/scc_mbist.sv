@@ -13,13 +13,19 @@ module scc_mbist (
 
   output logic         mbist_active,
   output logic [9:0]   bist_hit,
-  output logic         bist_write,
-  output logic         bist_read,
-  output logic [10:0]  bist_addr,
-  output logic [63:0]  bist_wdata,
-  output logic [63:0]  bist_mask,
+  output logic         stage_write,
+  output logic         stage_read,
+  output logic [10:0]  stage_addr,
+  output logic [63:0]  stage_wdata,
+  output logic [63:0]  stage_mask,
   input  logic [639:0] sram_rdata
 );
+
+  logic        bist_write;
+  logic        bist_read;
+  logic [10:0] bist_addr;
+  logic [63:0] bist_wdata;
+  logic [63:0] bist_mask;
 
   logic [3:0] select_pin;
   logic       enable_pin;
@@ -38,6 +44,15 @@ module scc_mbist (
     bist_addr    <= mbist_addr;
     bist_wdata   <= mbist_wdata;
     bist_mask    <= mbist_bm;
+  end
+
+  // second stage, one for all macros
+  always_ff @(posedge clk) begin
+    stage_write <= bist_write;
+    stage_read  <= bist_read;
+    stage_addr  <= bist_addr;
+    stage_wdata <= bist_wdata;
+    stage_mask  <= bist_mask;
   end
 
   // macro select

@@ -20,11 +20,12 @@ module scc_sram_512x64 #(
 
   input  logic        bist_en,
   input  logic        bist_hit,
-  input  logic        bist_write,
   input  logic        bist_read,
-  input  logic [10:0] bist_addr,
-  input  logic [63:0] bist_wdata,
-  input  logic [63:0] bist_mask,
+  input  logic        bist_pin_write,
+  input  logic        bist_pin_read,
+  input  logic [10:0] bist_pin_addr,
+  input  logic [63:0] bist_pin_wdata,
+  input  logic [63:0] bist_pin_mask,
 
   output logic [63:0] rdata
 );
@@ -41,11 +42,14 @@ module scc_sram_512x64 #(
   logic [63:0] mem_mask;
 
   logic        bist_mem_enable;
-  logic        bist_mem_write;
-  logic        bist_mem_read;
-  logic [8:0]  bist_mem_addr;
-  logic [63:0] bist_mem_wdata;
-  logic [63:0] bist_mem_mask;
+
+  logic        pin_enable;
+  logic        pin_write;
+  logic [8:0]  pin_addr;
+  logic [63:0] pin_wdata;
+  logic [63:0] pin_mask;
+  logic        pin_bist_en;
+  logic        pin_bist_enable;
 
   logic        read_done;
   logic        capture_clk;
@@ -83,25 +87,28 @@ module scc_sram_512x64 #(
     always_ff @(posedge clk) begin
       mem_mask <= a_req ? a_mask : b_mask;
     end
+
+    scc_hold_latch #(
+      .WIDTH (64)
+    ) u_mask_hold (
+      .clk (clk),
+      .d   (mem_mask),
+      .q   (pin_mask)
+    );
   end else begin : g_full
-    assign mem_mask = '1;
+    assign pin_mask = '1;
   end
 
-  // bist request
+  // bist request, the rest of it registered once for all macros
   always_ff @(posedge clk) begin
     bist_mem_enable <= bist_hit & ~guard;
-    bist_mem_write  <= bist_write;
-    bist_mem_read   <= bist_read;
-    bist_mem_addr   <= bist_addr[8:0];
-    bist_mem_wdata  <= bist_wdata;
-    bist_mem_mask   <= bist_mask;
   end
 
   // read capture
   // a clock gate holds the capture register, so A_DOUT, the slowest path of
   // the block, reaches its register through no logic
   always_ff @(posedge clk) begin
-    read_done <= bist_en_macro ? (bist_mem_enable & bist_mem_read) : (mem_enable & ~mem_write);
+    read_done <= bist_en_macro ? (bist_mem_enable & bist_read) : (mem_enable & ~mem_write);
   end
 
   scc_clock_gate u_capture_gate (
@@ -115,24 +122,33 @@ module scc_sram_512x64 #(
     rdata <= dout;
   end
 
+  // the macro's inputs change half a period after the edge that samples them
+  scc_hold_latch #(
+    .WIDTH (77)
+  ) u_input_hold (
+    .clk (clk),
+    .d   ({mem_enable, mem_write, mem_addr, mem_wdata, bist_en_macro, bist_mem_enable}),
+    .q   ({pin_enable, pin_write, pin_addr, pin_wdata, pin_bist_en, pin_bist_enable})
+  );
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK       (clk),
-    .A_MEN       (mem_enable),
-    .A_WEN       (mem_write),
-    .A_REN       (~mem_write),
-    .A_ADDR      (mem_addr),
-    .A_DIN       (mem_wdata),
+    .A_MEN       (pin_enable),
+    .A_WEN       (pin_write),
+    .A_REN       (~pin_write),
+    .A_ADDR      (pin_addr),
+    .A_DIN       (pin_wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
-    .A_BM        (mem_mask),
+    .A_BM        (pin_mask),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en_macro),
-    .A_BIST_MEN  (bist_mem_enable),
-    .A_BIST_WEN  (bist_mem_write),
-    .A_BIST_REN  (bist_mem_read),
-    .A_BIST_ADDR (bist_mem_addr),
-    .A_BIST_DIN  (bist_mem_wdata),
-    .A_BIST_BM   (bist_mem_mask)
+    .A_BIST_EN   (pin_bist_en),
+    .A_BIST_MEN  (pin_bist_enable),
+    .A_BIST_WEN  (bist_pin_write),
+    .A_BIST_REN  (bist_pin_read),
+    .A_BIST_ADDR (bist_pin_addr[8:0]),
+    .A_BIST_DIN  (bist_pin_wdata),
+    .A_BIST_BM   (bist_pin_mask)
   );
 
 endmodule

@@ -71,6 +71,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches between the reg_clk and clk parts of each scan chain"
 
 [[allow]]
+what = "latch"
+names = ["u_*.u_input_hold.*", "u_*.g_mask.u_mask_hold.*", "u_bist_hold.*"]
+reason = "hold latches at the SRAM inputs, open while clk is low, so that each macro pin changes half a period after the edge that samples it"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every AXI4-Lite response is OKAY, as the interface specifies"
