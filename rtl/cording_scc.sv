@@ -189,6 +189,7 @@ module cording_scc #(
   scc_counters u_counters (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .ev_tx_packet   (ev_tx_packet),
     .ev_rx_packet   (ev_rx_packet),
     .ev_rx_drop     (ev_rx_drop),
@@ -204,6 +205,7 @@ module cording_scc #(
   scc_idx_access u_idx_access (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .mbist_active (mbist_active),
     .idx_req      (idx_req),
     .idx_write    (idx_write),

@@ -1,6 +1,7 @@
 module scc_counters (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         ev_tx_packet,
   input  logic         ev_rx_packet,
   input  logic         ev_rx_drop,
@@ -27,15 +28,33 @@ module scc_counters (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      counters <= '0;
-    end else begin
-      for (int k = 0; k < 7; k++) begin
-        counters[32*k +: 32] <= counters[32*k +: 32] + {31'd0, event_step[k]};
-      end
-      counters[255:224] <= counters[255:224] + {24'd0, lost_step};
+  // each counter is clocked only at reset and at a step of its own
+  for (genvar k = 0; k < 8; k++) begin : g_counter
+    logic [31:0] step;
+    logic        counter_clk;
+    logic [31:0] count;
+
+    if (k < 7) begin : g_event
+      assign step = {31'd0, event_step[k]};
+    end else begin : g_lost
+      assign step = {24'd0, lost_step};
     end
+
+    scc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (step != 32'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (rst)
+        count <= '0;
+      else
+        count <= count + step;
+    end
+
+    assign counters[32*k +: 32] = count;
   end
 
 endmodule

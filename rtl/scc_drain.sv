@@ -42,18 +42,29 @@ module scc_drain #(
   logic        busy;
   logic        overrun;
   logic [15:0] sequence_number;
+  logic        sequence_clk;
 
   assign overrun = interval_end && busy;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  scc_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (rst | interval_end),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (rst)
       sequence_number <= 16'hffff;
+    else
+      sequence_number <= sequence_number + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       ev_overrun <= 1'b0;
-    end else begin
-      if (interval_end)
-        sequence_number <= sequence_number + 16'd1;
+    else
       ev_overrun <= overrun;
-    end
   end
 
   // front: E1 scan, index load and match reads

@@ -1,6 +1,7 @@
 module scc_idx_access (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        mbist_active,
 
   input  logic        idx_req,
@@ -92,10 +93,17 @@ module scc_idx_access (
   // read data, held for the register side
   assign table_rdata = idx_table ? far_rdata : near_rdata;
 
-  always_ff @(posedge clk) begin
-    if (state == READ_DATA) begin
-      idx_rdata <= idx_upper ? table_rdata[63:32] : table_rdata[31:0];
-    end
+  logic rdata_clk;
+
+  scc_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (state == READ_DATA),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    idx_rdata <= idx_upper ? table_rdata[63:32] : table_rdata[31:0];
   end
 
 endmodule

@@ -115,6 +115,7 @@ module scc_inbound #(
   scc_jitter_ctrl u_jitter_ctrl (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .request_valid  (request_valid),
     .request_e1     (request_e1),
     .request_last   (request_last),

@@ -1,6 +1,7 @@
 module scc_jitter_ctrl (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   input  logic       request_valid,
   input  logic [5:0] request_e1,
@@ -57,23 +58,45 @@ module scc_jitter_ctrl (
   assign begin_play   = interval_end & ~started & enough;
   assign repeat_play  = interval_end & started & ~enough;
 
+  // One gate serves eight e1s. It opens at an interval end or a commit of
+  // any of them, which covers every step, add and start.
+  logic [7:0] table_clk;
+
+  for (genvar g = 0; g < 8; g++) begin : g_table_gate
+    scc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (interval_end & (request_e1[5:3] == 3'(g))) | (commit & (commit_e1[5:3] == 3'(g)))),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk[g])
+    );
+  end
+
   // A commit and an advance of one e1 in the same cycle are both kept.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 63; i++) begin
-      logic step;
-      logic add;
-      step = advance & (request_e1 == 6'(i));
-      add  = commit & (commit_e1 == 6'(i));
+  for (genvar i = 0; i < 63; i++) begin : g_entry
+    logic       step;
+    logic       add;
+    logic [1:0] entry_slot;
+    logic [2:0] entry_count;
+    logic       entry_running;
+
+    assign step = advance & (request_e1 == 6'(i));
+    assign add  = commit & (commit_e1 == 6'(i));
+
+    always_ff @(posedge table_clk[i / 8]) begin
       if (rst) begin
-        slot[i]    <= 2'd0;
-        count[i]   <= 3'd0;
-        running[i] <= 1'b0;
+        entry_slot    <= 2'd0;
+        entry_count   <= 3'd0;
+        entry_running <= 1'b0;
       end else begin
-        slot[i]    <= slot[i] + 2'(step);
-        count[i]   <= count[i] + 3'(add) - 3'(step);
-        running[i] <= running[i] | (begin_play & (request_e1 == 6'(i)));
+        entry_slot    <= entry_slot + 2'(step);
+        entry_count   <= entry_count + 3'(add) - 3'(step);
+        entry_running <= entry_running | (begin_play & (request_e1 == 6'(i)));
       end
     end
+
+    assign slot[i]    = entry_slot;
+    assign count[i]   = entry_count;
+    assign running[i] = entry_running;
   end
 
   always_ff @(posedge clk) begin

@@ -41,6 +41,7 @@ module scc_outbound #(
   scc_rx u_rx (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .mbist_active   (mbist_active),
     .tdm_rx_valid   (tdm_rx_valid),
     .tdm_rx_ivl     (tdm_rx_ivl),

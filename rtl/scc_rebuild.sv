@@ -151,16 +151,41 @@ module scc_rebuild (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push & (after_pop == 2'd0)) begin
-      held[0] <= in_word;
-    end else if (from_held & (held_count == 2'd2)) begin
-      held[0] <= held[1];
-    end
-    if (push & (after_pop == 2'd1)) begin
-      held[1] <= in_word;
-    end
+  logic [1:0]  held_clk;
+  logic [65:0] held_head;
+  logic [65:0] held_next;
+  logic        held_first;
+  logic        held_shift;
+  logic        held_second;
+
+  assign held_first  = push & (after_pop == 2'd0);
+  assign held_shift  = from_held & (held_count == 2'd2);
+  assign held_second = push & (after_pop == 2'd1);
+
+  scc_clock_gate u_held_first_gate (
+    .clk         (clk),
+    .enable      (held_first | held_shift),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk[0])
+  );
+
+  scc_clock_gate u_held_second_gate (
+    .clk         (clk),
+    .enable      (held_second),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk[1])
+  );
+
+  always_ff @(posedge held_clk[0]) begin
+    held_head <= held_first ? in_word : held_next;
   end
+
+  always_ff @(posedge held_clk[1]) begin
+    held_next <= in_word;
+  end
+
+  assign held[0] = held_head;
+  assign held[1] = held_next;
 
   // expected sequence number of the header's e1
   always_comb begin
@@ -440,18 +465,40 @@ module scc_rebuild (
   assign commit     = jtb_b_req & (write_frame == 3'd7) & packet_good;
   assign commit_e1  = packet_e1;
 
-  always_ff @(posedge clk) begin
+  logic valid_clk;
+
+  scc_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (rst | commit),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (rst) begin
       expected_valid <= '0;
-    end else if (commit) begin
+    end else begin
       expected_valid[packet_e1] <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      expected[packet_e1] <= packet_seq + 8'd1;
+  // one gate per e1, so that the entries need no hold multiplexer
+  for (genvar e = 0; e < 63; e++) begin : g_expected
+    logic       expected_clk;
+    logic [7:0] entry;
+
+    scc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit & (packet_e1 == 6'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (expected_clk)
+    );
+
+    always_ff @(posedge expected_clk) begin
+      entry <= packet_seq + 8'd1;
     end
+
+    assign expected[e] = entry;
   end
 
   // events

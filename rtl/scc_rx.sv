@@ -1,6 +1,7 @@
 module scc_rx (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        mbist_active,
   input  logic        tdm_rx_valid,
   input  logic        tdm_rx_ivl,
@@ -94,23 +95,45 @@ module scc_rx (
 
   assign incremented = selected == 6'd63 ? 6'd63 : selected + 6'd1;
 
+  // one gate for each eight e1s, opened by a word of the eight, the close or reset
+  logic [7:0] count_clk;
+  logic       close_clk;
+
+  for (genvar g = 0; g < 8; g++) begin : count_gates
+    scc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | count_close | (take & (e1_q[5:3] == 3'(g)))),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[g])
+    );
+  end
+
+  scc_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (count_close),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
   for (genvar e = 0; e < 63; e++) begin : counts
-    logic hit;
+    logic       hit;
+    logic [5:0] count;
 
     assign hit = take && e1_q == 6'(e);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk[e / 8]) begin
       if (rst)
-        word_count[e] <= 6'd0;
+        count <= 6'd0;
       else if (count_close)
-        word_count[e] <= {5'd0, hit};
+        count <= {5'd0, hit};
       else if (hit)
-        word_count[e] <= incremented;
+        count <= incremented;
     end
 
-    always_ff @(posedge clk)
-      if (count_close)
-        short_interval[e] <= word_count[e] != 6'd32;
+    assign word_count[e] = count;
+
+    always_ff @(posedge close_clk)
+      short_interval[e] <= word_count[e] != 6'd32;
   end
 
 endmodule
