@@ -74,7 +74,8 @@ $(OUT)/pdn.inputs: $(OUT)/2_pins.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/pdn.tcl $<)
 
 $(OUT)/place.inputs: $(OUT)/3_pdn.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $<)
+	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/clusters.tcl \
+	    flow/tie_share.tcl flow/scan_enable_tree.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $<)
 
 $(OUT)/cts.inputs: $(OUT)/4_place.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(GRADE_DIR)/clock_rule.tcl $(FLOW_LIBS) $(FAST_LIBS) $<)
