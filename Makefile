@@ -78,7 +78,7 @@ $(OUT)/place.inputs: $(OUT)/3_pdn.odb FORCE
 	    flow/tie_share.tcl flow/scan_enable_tree.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $<)
 
 $(OUT)/cts.inputs: $(OUT)/4_place.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(GRADE_DIR)/clock_rule.tcl $(FLOW_LIBS) $(FAST_LIBS) $<)
+	$(call stage_inputs,$(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(GRADE_DIR)/clock_rule.tcl $(FLOW_LIBS) $(FAST_LIBS) $<)
 
 $(OUT)/global.inputs: $(OUT)/5_cts.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/global_route.tcl $(GRADE_DIR)/clock_rule.tcl $(FLOW_ROUTE_HOOKS) $<)
@@ -258,11 +258,12 @@ hold-report-selftest: $(OUT)/4_place.odb
 	done < tests/cases/hold/cases.txt
 
 # each stage must stop on a damaged input: a constraint that matches nothing, an
-# unconstrained endpoint, overlapping macros and a macro supply left off the grid
-flow-selftest: $(OUT)/3_pdn.odb
+# unconstrained endpoint, overlapping macros, a macro supply left off the grid and a
+# chain list that does not match the settings
+flow-selftest: $(OUT)/4_place.odb
 	@while read -r name stage expect; do \
 		dir=$(OUT)/selftest_flow/$${name%.*}; \
-		rm -rf $$dir; mkdir -p $$dir; cp $(OUT)/[0-9]_*.odb $$dir/; \
+		rm -rf $$dir; mkdir -p $$dir; cp $(OUT)/[0-9]_*.odb $(OUT)/scan_chains.txt $$dir/; \
 		sdc=$(FLOW_SDC); settings=flow/settings.tcl; \
 		if [ "$${name##*.}" = sdc ]; then sdc=tests/cases/flow/$$name; \
 		else cat flow/settings.tcl tests/cases/flow/$$name > $$dir/settings.tcl; settings=$$dir/settings.tcl; fi; \

@@ -164,6 +164,9 @@ while {$register_clock_mean < $clk_mean - $clock_balance_tolerance} {
 }
 detailed_placement
 
+# scan hops within a clock leaf need no hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # timing of the built tree, ports against the mean clock arrival
 read_tree_constraints
 estimate_parasitics -placement

@@ -1,0 +1,2 @@
+# one chain fewer than placement stitched
+set scan_chains 7
