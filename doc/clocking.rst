@@ -141,8 +141,8 @@ Macro inputs
 
 The macros sample their inputs late and hold them long. At the slow corner
 ``A_DIN`` and ``A_BM`` need 0.40 to 1.05 ns of hold and have a negative
-setup time (-0.40 to -0.94 ns), ``A_ADDR`` and ``A_BIST_EN`` 0.31 to 0.85 ns
-of hold, and ``A_MEN`` and ``A_WEN`` 0.36 ns of hold with 0.31 to 0.85 ns of
+setup time (-0.40 to -0.94 ns), ``A_ADDR`` 0.31 to 0.85 ns of
+hold, and ``A_MEN`` and ``A_WEN`` 0.36 ns of hold with 0.31 to 0.85 ns of
 setup, by input slew. At the fast corner the hold times are about 0.4 ns. A
 register that drives a pin through no logic changes its output about
 0.35 ns after its own clock edge, and the macro clock cannot come earlier
@@ -154,21 +154,39 @@ Since release 1.1, a latch open while ``clk`` is low (``sg13g2_dllrq_1``)
 follows each input register. The latch opens at the falling edge and passes
 the register's value to the pin, and closes at the next rising edge, at
 which the macro samples it. Launched from the falling edge, each pin has
-half a period less its hold time, about 4.7 ns at slow, as hold slack. The
-write path from the register to the pin has a full period to reach the
-latch before it closes, and the latch's path to the pin has half a period
-from the falling edge, less the gate-to-output delay and the pin's setup
-time. The latch's own hold at its closing edge is that of a register pair
-on one leaf, since each latch is placed beside its register.
+half a period less its hold time, about 4.7 ns at slow, as hold slack.
+The register-to-pin path still has exactly one period. Whatever the data
+needs to reach the latch after it opens comes out of the half period from
+the falling edge to the pin, which must also cover the latch's
+gate-to-output delay (about 0.6 to 0.75 ns at slow), the pin's setup time,
+the early macro clock (about 0.25 ns planned, up to 0.55 ns measured) and
+the duty cycle below. The flow has no placement rule for the latches. The
+latch's own hold at its closing edge is that of a register pair, and hold
+repair pads it where the latch's clock arrives after the register's.
 
-The shared BIST latches in ``scc_mbist`` drive the pins of all ten macros,
-up to about 3 mm away. Their path from the falling edge has 5.8 ns for the
-buffered wire, of which about 2 ns is spent at the far macros.
+The shared BIST latches of ``u_bist_hold`` drive the pins of all ten
+macros, up to about 3 mm away, through repeaters. Their paths from the
+falling edge are the longest of the latches (the figures are in the
+release 1.1 run records). Latches at each macro or each row of macros
+would shorten them, and were tried at placement (run 022). Both took
+about 1,500 more cells, mostly repeaters on the separate nets, so the one
+shared set was kept.
 
-No timing exception is needed. The analysis times the latches as it finds
-them: a setup check at the latch's closing edge, with time borrowing where
-data arrives after it opens, and paths launched at its opening edge into
-the macros.
+The duty cycle of ``clk`` may lie between 45% and 55% at the pin (interface
+document, section Clocks). The constraints take the worst case by adding
+5% of the period to the setup uncertainty of paths from the falling to the
+rising edge of ``clk``.
+
+``A_BIST_EN`` has no timing arc in any of the macros' Liberty views, as in
+release 1.0. It is driven from a latch like the other pins, and the
+wrappers keep every access off the cycles either side of its change. A data
+check against ``A_CLK`` was tried, but synthesis paired it with the wrong
+clock edge, so the path from the latch to ``A_BIST_EN`` stays untimed.
+
+No other timing exception is needed. The analysis times the latches as it
+finds them: a setup check at the latch's closing edge, with time borrowing
+where data arrives after it opens, and paths launched at its opening edge
+into the macros.
 
 Clock gating
 ------------
@@ -264,8 +282,11 @@ value directly and its hold multiplexer goes away (``expected``,
 word, and the hold term of the first ``held`` word).
 The synthesized netlist has about 1,350 such cells, 1,010 of them in
 ``expected``. Where the enable is a superset, as for a group of
-eight E1s, the data path keeps its hold term and gives the same value while
-the gate is closed.
+eight E1s, two conditions keep the values of the ungated design. In a cycle
+with the gate closed, no register of the group would have changed. In a
+cycle with the gate open for another E1 of the group, each register's own
+hold term keeps its value. The equivalence checker proves the gated netlist
+equal to the ungated RTL (run 021), which covers both.
 
 Reset
 ~~~~~
@@ -284,8 +305,13 @@ slow corner for slews up to 0.5 ns, and a hold time under 0.03 ns). The enable h
 the time by which the gate's clock comes ahead of its registers (the gate
 and its ``sg13g2_buf_16``). In run 016 the 47 gates have at least 5.11 ns
 of setup slack and 0.82 ns of hold slack at ``GATE`` at the slow corner.
-All new enables are a few gates from registers, except those of ``held``,
-which come from the pop logic. The ``held`` data inputs have
+The new enables are a few gates from registers, with two exceptions.
+Those of ``held`` come from the pop logic, and ``rst``, a term of every
+gate whose group has a reset, comes from one register in ``scc_reset``
+through its buffer tree of about 850 loads. A gate's clock arrives ahead of
+its registers by the gate and its ``sg13g2_buf_16``, so its enable has that
+much less time than the registers' data, and at the fast corner its hold
+is the tighter check. The release 1.1 run records give both. The ``held`` data inputs have
 2.905 ns of setup slack at the slow corner in run 016, and the enable is
 part of that path.
 
@@ -293,7 +319,9 @@ Scan
 ~~~~
 
 ``SCE`` takes ``scan_en``, and the latch passes ``GATE | SCE``, so every
-gated register shifts. In capture, with ``scan_en`` low, a gated register
+gated register shifts. ``scan_en`` must therefore settle while ``clk`` is
+low before the first shift edge and before the capture edge (interface
+document, section Scan); no mode times it at the gates. In capture, with ``scan_en`` low, a gated register
 captures only where its enable is true. The enables come from scanned
 registers, so the pattern generator controls them. ``scan_en`` gains 93
 loads.
@@ -304,7 +332,10 @@ Clock trees
 Each gated branch is one gate deeper than its neighbours, and the tree
 builder must start it earlier to keep the 0.6 ns skew budget, macro clock
 pins included. The macro taps are placed from the mean register arrival,
-which moves with the new branches.
+which moves with the new branches. The event counters and ``idx_rdata``
+are read by ``scc_regs`` on ``reg_clk``, so their gated branches also sit
+on a ``clk`` to ``reg_clk`` crossing. The own skew check and sign-off's
+timing judge these as they judge every other branch.
 
 Not gated
 ~~~~~~~~~

@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before any design work, in two rounds, by readers who
-had no part in it and who had only the requirements and the plan. Each
+had no part in it and who had only the requirements and the plan. The
+architecture changes of release 1.1 were reviewed in the same way before
+their RTL, each by a reader who had the specification and the changed
+sections only. Each
 finding below came with a failing case that was worked through the plan.
 The plan and the specification were changed as stated, and the last column
 names the testbench run or the flow run that shows the fix. Runs are the
@@ -172,3 +175,172 @@ Second round
      - The E1 starts only at a word-31 request with count at least 2, and
        plays word 0 of the read slot next.
      - ``slips`` (early commits, late word 31)
+
+Release 1.1, hold latches and the BIST stage
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - About 1,570 paths now launch at the falling edge of ``clk``. With a
+       45/55 clock the farthest shared BIST path keeps about 0.6 ns, and
+       timing at an exact 50% would not show a real duty-cycle error.
+     - serious
+     - The interface document states 45% to 55% at the pin, and the
+       constraints add 5% of the period to the setup uncertainty from the
+       falling to the rising edge of ``clk``.
+     - sign-off timing of the release 1.1 layout (run 022), with the latch
+       paths listed
+   * - 2
+     - The shared BIST budget counted the whole half period as wire,
+       where the latch delay, the pin's setup, the skew and the duty cycle
+       leave about 2.9 ns.
+     - minor
+     - The clock tree document gives the real budget. Latches at each
+       macro pair and at each macro row were laid out and cost about 1,500
+       more cells, so the shared set was kept.
+     - run 022 (three placements), sign-off setup at slow
+   * - 3
+     - The text read as if a period and a half were available from
+       register to pin, and placed each latch beside its register.
+     - minor
+     - The clock tree document now says that the path has one period and
+       that the flow places the latches freely.
+     - document
+   * - 4
+     - ``A_BIST_EN`` has no timing arc in the macros' Liberty, so its path
+       is untimed.
+     - minor
+     - A data check against ``A_CLK`` was tried, and synthesis paired it
+       with the wrong edge. The path stays untimed, as in release 1.0, and
+       the wrappers' guard keeps every access off the cycles either side of
+       a change. Listed as open.
+     - not shown
+   * - 5
+     - A hold latch behind a clock gate would be open while the gate is
+       off and pass the register's new value at the sampling edge.
+     - minor
+     - Every hold latch takes ``clk`` itself in the RTL, and the clock gates
+       of release 1.1 leave the SRAM wrappers, ``scc_mbist`` and the top's
+       BIST latches out. No netlist check traces the latches' clock.
+     - RTL only, listed as open
+   * - 6
+     - The budgets section still said that delay cells meet the input hold.
+     - minor
+     - Rewritten for the latches.
+     - document
+   * - 7
+     - The claim that the pins keep their values needed its source: a
+       wrapper select register fed from the shared stage would come a
+       cycle late.
+     - note
+     - The specification names the source of each wrapper BIST register.
+       An equivalence proof from the release 1.0 RTL to the new netlist was
+       tried and failed on the macro pins, since the checker compares them
+       per cycle and the latch moves each change into the low phase.
+     - ``bist``, all twelve runs on the RTL and in sign-off's gate-level
+       runs
+   * - 8
+     - If the analysis carried a minimum arrival through a closed latch,
+       hold repair would fill the strips again without a message.
+     - note
+     - None needed.
+     - run 022: no hold buffer at a macro pin
+   * - 9
+     - In shift the macros see random ``A_MEN``, ``A_WEN`` and
+       ``A_BIST_EN``, as in release 1.0.
+     - note
+     - None, not new.
+     - not shown
+   * - 10
+     - A falling-edge flip-flop in place of the latch would never
+       simulate transparency, and a zero-delay netlist run could race.
+     - note
+     - The RTL instantiates the kit's latch cell. The netlists are
+       simulated by sign-off's gate-level runs.
+     - sign-off gatesim
+   * - 11
+     - The early macro clocks now cost the latch paths, and the clock
+       figures of run 013 no longer apply.
+     - note
+     - The macro clocks stay about 0.25 ns early for the read path. The
+       clock figures are those of the release 1.1 run.
+     - own clock-tree check on the release 1.1 layout
+
+Release 1.1, clock gates
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - An enable that missed a term of the load condition (a start of
+       playout without a commit, a disable in mid-traffic) would freeze a
+       register, and the workload does not reach the rare terms.
+     - serious
+     - The equivalence checker proves the gated netlist equal to the RTL
+       without the gates, with ``scan_en`` held at 0 and registers matched
+       freely, so every output and macro pin is covered in every cycle.
+     - run 021 (equivalent); all twelve bench runs
+   * - 2
+     - The specification listed the word counts among tables that load
+       only at a commit or an interval end.
+     - minor
+     - Corrected: they load with each received word of their group.
+     - document
+   * - 3
+     - The superset argument was worded backwards.
+     - minor
+     - The clock tree document states both conditions.
+     - run 021
+   * - 4
+     - The event counters and ``idx_rdata`` are read on ``reg_clk``, so
+       their gated branches sit on a crossing.
+     - minor
+     - Kept gated. Sign-off times the crossings in every mode and corner.
+     - sign-off timing of run 022
+   * - 5
+     - ``rst`` reaches about 85 gate enables through its buffer tree, with
+       less time than at the registers.
+     - minor
+     - Named in the clock tree document.
+     - sign-off setup at slow (run 022)
+   * - 6
+     - The rule that ``rst`` is in every enable also read as covering the
+       47 gates of release 1.0.
+     - minor
+     - The sentence is limited to the release 1.1 groups.
+     - document
+   * - 7
+     - Hold at a gate's enable at the fast corner was not budgeted.
+     - note
+     - Hold repair pads it.
+     - sign-off hold at fast (run 022)
+   * - 8
+     - A gated branch is one gate deeper and scales differently across
+       corners, inside a skew budget that already holds the early macros.
+     - note
+     - The tree builder balances the branches; the own skew check judges
+       every ``clk`` sink with the macros.
+     - own clock-tree check of run 022
+   * - 9
+     - ``scan_en`` is held in every mode, so its timing at the gates is
+       never checked.
+     - note
+     - The interface document asks for ``scan_en`` to settle while ``clk``
+       is low before the capture and first shift edges.
+     - not shown
+

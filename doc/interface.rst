@@ -46,6 +46,11 @@ There is no asynchronous input. Every crossing between ``clk`` and
 synchronizer. In scan shift both clock pins carry the same 20 MHz clock
 in phase.
 
+The duty cycle of ``clk`` at the pin must lie between 45% and 55%. Since
+release 1.1 the latches in front of the SRAM inputs launch at the falling
+edge of ``clk``, and the constraints time those paths against the shortest
+low phase.
+
 Resets
 ------
 
@@ -670,4 +675,7 @@ Scan (``scan_``)
 ``scan_en`` selects shift. ``scan_in[i]`` and ``scan_out[i]`` are the ends
 of chain i (eight chains). Every flip-flop is on a chain. Chains start with
 the ``reg_clk`` flip-flops and pass into the ``clk`` flip-flops through a
-lockup latch. ``scan_en`` must be low in functional operation.
+lockup latch. ``scan_en`` must be low in functional operation. It must
+settle while ``clk`` is low, before the capture edge and before the first
+shift edge, because it also opens every clock gate in shift. Shift is timed
+at 20 MHz only, and no launch-off-shift at speed is planned.

@@ -163,9 +163,12 @@ The BIST inputs are registered a second time, once for the whole block in
 ``scc_mbist``, and held by latches as above. Write, read, address, write
 data and mask from these latches drive the BIST pins of all ten macros.
 Each wrapper keeps its own registered and latched ``A_BIST_MEN`` (the
-macro's select, with the guard below) and ``A_BIST_EN``, so every macro pin
-carries in every cycle the value that a register stage in each wrapper
-would give. ``A_BIST_EN`` of every macro follows the registered
+macro's select, with the guard below) and ``A_BIST_EN``. The wrapper's
+select register takes the select decoded from the pin registers of
+``scc_mbist``, and the shared stage takes those same pin registers, so both
+reach the macro in the same cycle and every macro pin carries at each
+sampling edge the value that a register stage in each wrapper gave in
+release 1.0. ``A_BIST_EN`` of every macro follows the registered
 ``mbist_en`` alone. For the cycle before and the cycle after ``A_BIST_EN``
 changes, the wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low, as the macro
 allows no access then.
@@ -245,9 +248,12 @@ therefore goes straight into a register beside the pins. Logic elsewhere is
 cut at about 8 ns of derated delay at slow.
 
 SRAM input hold. ``A_DIN`` and ``A_BM`` need about 1.05 ns of hold at slow
-and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34 ns. The macro clocks are set
-early within the 0.6 ns skew budget, and the rest is met with delay cells in
-the strips along the macro edges.
+and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34 ns. Since release 1.1 the hold
+latches in front of the pins meet it with about half a period to spare, and
+no delay cell stands at a macro input. The macro clocks are still set about
+0.25 ns early within the 0.6 ns skew budget, for the read path into the
+capture registers, and that advance comes off the half period from a latch
+to its pin.
 
 Interval ends and changes in traffic
 ------------------------------------
@@ -309,11 +315,13 @@ included. ``reg_clk`` is balanced to ``clk`` at the crossing registers.
 
 Clock gates (``scc_clock_gate``) switch the drain, compaction, packing and
 expansion pipelines, which idle for most of each interval. Since release
-1.1 they also hold the per-E1 tables that load only at a packet's commit or
-an interval end (expected sequence numbers, jitter slots and counts, word
-counts), the event counters and a few wide registers that load rarely (see
-the clock tree document, section Clock gating). Every gated register with
-a reset has ``rst`` in its gate's enable. The test enable of every gate is
+1.1 they also hold the per-E1 tables that load at a packet's commit or an
+interval end (expected sequence numbers, jitter slots and counts), the
+per-E1 word counts, which load with each received word of their group of
+eight E1s and close at the interval end, the event counters and a few wide
+registers that load rarely (see the clock tree document, section Clock
+gating). Every register of these release 1.1 groups that has a reset has
+``rst`` in its gate's enable. The test enable of every gate is
 ``scan_en``.
 
 Scan
