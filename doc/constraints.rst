@@ -9,9 +9,10 @@ configuration sets it for each mode, and synthesis and the layout flow set
 it in the environment. An unknown mode stops the file with an error.
 
 A fifth mode, ``flow``, is for layout alone. It is ``func`` with
-``scan_en`` left free, so that placement and repair see the scan enable's
-fan-out and repair hold on the chains, which the functional modes cut off.
-Sign-off never reads it.
+``scan_en`` left free, so that repair after the tree sees the scan paths and
+repairs hold on the chains, which the functional modes cut off. The
+scan-enable tree itself is built by the flow at placement (run 019), not
+grown by repair. Sign-off never reads it.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +49,10 @@ drivers and loads are set.
    ``reg_clk`` is ``clk`` divided by two outside the block, so both
    waveforms start at 0 and every ``reg_clk`` rising edge meets a ``clk``
    rising edge. Setup uncertainty is 0.35 ns and hold uncertainty 0.05 ns on
-   both clocks.
+   both clocks. Paths from the falling to the rising edge of ``clk`` (the
+   hold latches in front of the SRAM inputs) take 5% of the period more
+   setup uncertainty, 0.93 ns in the functional modes, for a duty cycle of
+   45% to 55% at the pin (interface document, section Clocks).
 2. Grade. The graded derates and slew limits are sourced from
    ``build/grade/grade_aged.sdc`` or ``build/grade/grade_unaged.sdc``, which
    ``scripts/grade.tcl`` writes. ``SCC_GRADE_DIR`` can point elsewhere.

@@ -162,7 +162,7 @@ proc read_corner_stage {name} {
 }
 
 # behind the tree the port budgets follow the clock arrival, and scan_en stays free for
-# its buffer tree and the hold repair of the chains
+# the hold repair of the chains
 proc read_tree_constraints {} {
     set ::clock_tree_built 1
     read_checked_sdc $::env(FLOW_SDC)
