@@ -199,6 +199,41 @@ def clock_root(net):
     return None
 
 
+# a latch is a stage of a chain only if its output reaches a scan input or a scan output;
+# the hold latches in front of the SRAM pins sit on functional nets and are passed over
+lockup_cache = {}
+
+
+def on_scan_path(name):
+    if name in lockup_cache:
+        return lockup_cache[name]
+    cell, pins = instances[name]
+    output = "Q" if "Q" in pins else "Q_N"
+    start = net_of(pins.get(output, ""))
+    reached = False
+    queue = [start] if start else []
+    visited = set()
+    while queue and not reached:
+        current = find(queue.pop())
+        if current in visited:
+            continue
+        visited.add(current)
+        if current.startswith("scan_out["):
+            reached = True
+        for load, pin in loads.get(current, []):
+            load_cell, load_pins = instances[load]
+            kind = kind_of(load_cell)
+            if kind == "flop" and pin == "SCD":
+                reached = True
+            elif kind in ("buffer", "inverter"):
+                (out,) = library[load_cell]["outputs"]
+                following = net_of(load_pins.get(out, []))
+                if following:
+                    queue.append(following)
+    lockup_cache[name] = reached
+    return reached
+
+
 # scan inputs reached from a net through buffers and inverters, with polarity
 def next_stage(net, port, seen):
     found = []
@@ -217,7 +252,7 @@ def next_stage(net, port, seen):
             kind = kind_of(cell)
             if kind == "flop" and pin == "SCD":
                 found.append(("flop", name, invert))
-            elif kind == "latch" and pin == "D":
+            elif kind == "latch" and pin == "D" and on_scan_path(name):
                 found.append(("latch", name, invert))
             elif kind in ("buffer", "inverter"):
                 (out,) = library[cell]["outputs"]
