@@ -6,19 +6,22 @@ in orientation R0 with its long side east-west. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. The final layout is that of run 016, which differs from run
-014 only in the hold buffers that its ECO round added, so that pins, supply
-and clock tree are run 014's. Figures are those of run 016 and its release
-sign-off run r7 where they depend on the hold buffers, and of run 014 and
-its sign-off run r5 where they do not, as named.
+left corner. The final layout is that of release 1.1, laid out as run 022
+(``final.def`` with md5 30ea3c38...), and its figures come from the
+sign-off record run of that layout, r10, unless another run is named.
+Every check of r10 that gives a figure here passed. Its verdict is FAIL,
+from its fault check, in which the project's own clock-tree, clock-net and
+scan-shift checks failed on this layout without a fault planted.
+Release 1.1 changes only the inside of the block. Pins, outline, supply
+straps, feed points and port budgets are those of release 1.0, and the
+section Changes from release 1.0 lists what the chip sees differently.
 
 Signal pins
 -----------
 
 Every pin is a minimum-size shape on the die edge, two routing tracks from
-its neighbours. Every input goes straight to a register and every output
-comes straight from one, so no path runs through the block. The port
-functions are given in the Cording-SCC interface and the specification.
+its neighbours. The port functions are given in the Cording-SCC interface
+and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +77,27 @@ mapper and the pseudowire side should enter at those heights. The north
 pins lie over the channel between the interval macros, the only part of the
 north edge not covered by a macro.
 
+No path runs through the block from an input to an output. Every output
+comes from a register through buffers alone, except ``s_axil_bresp`` and
+``s_axil_rresp``, which are tied low. Most inputs go to a register through
+buffers alone, and the others are listed below (routed netlist of run 022,
+as in release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Before their registers
+   * - ``s_axil_araddr[15:2]``, ``s_axil_awaddr[15:2]``, ``s_axil_wdata``,
+       ``s_axil_wstrb``
+     - one or two gates
+   * - ``s_axis_tvalid``, ``tdm_pl_req``, ``tdm_rx_ivl``, ``tdm_rx_valid``
+     - one gate
+   * - ``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``
+     - up to six gates
+   * - ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axis_tkeep``
+     - nothing, the pins have no load
+
 Clocks
 ------
 
@@ -84,55 +108,72 @@ edge on every second rising edge of ``clk``. The block's own tree balances
 the two at the registers where they meet, so the chip must deliver both pins
 with their rising edges aligned.
 
+The duty cycle of ``clk`` at the pin must lie between 45% and 55%. A hold
+latch (``sg13g2_dllrq_1``, open while ``clk`` is low) stands between every
+SRAM input register and its macro pin. It passes the register's value at
+the falling edge, and the macro samples it at the next rising edge, so these
+paths have the low phase of ``clk`` only. The constraints add 5% of the
+period (0.581 ns) to the setup uncertainty from the falling to the rising
+edge of ``clk`` for the shortest low phase.
+
 The paths between the two clocks lie inside the block and are not part of
 the hand-over timing models, so the chip's timing cannot check the
 alignment. Their hold slack bounds it. At the fast corner, with the
 constraints of mode ``func``, the worst path from ``clk`` to ``reg_clk``
-holds by 0.21 ns and the worst from ``reg_clk`` to ``clk`` by 0.24 ns, so
-``reg_clk`` may arrive at most 0.21 ns after ``clk`` and at most 0.24 ns
+holds by 0.29 ns and the worst from ``reg_clk`` to ``clk`` by 0.20 ns, so
+``reg_clk`` may arrive at most 0.29 ns after ``clk`` and at most 0.20 ns
 before it. The chip's skew and jitter between the two pins must fit within
 these, on top of the 0.05 ns hold uncertainty that sign-off already takes.
-Setup across the two clocks keeps at least 2.99 ns (slow corner). These
+Setup across the two clocks keeps at least 2.75 ns (slow corner). These
 slacks were read with the timer from the layout, parasitics and libraries
-of sign-off run r5, since sign-off reports each endpoint's worst path only.
+of sign-off run r10, since sign-off reports each endpoint's worst path only.
+At the slow corner the two hold slacks are 0.91 and 0.57 ns.
 
-The insertion delay below is the arrival of each clock's rising edge at the
-clock pins of the block's flip-flops and macros, without derates. The flip-flop figures are those of
-sign-off run r5 on the run 014 layout (timing of mode ``func_unaged`` at
-each corner, whose arrival midway between early and late is the arrival
-without derates). Sign-off lists no macro among the sinks, so the macro
-clock pins (``A_CLK`` and ``A_BIST_CLK`` of all ten) were read with the timer
-from the same layout, parasitics and libraries. The flow sets the macros
-about 0.2 ns early on purpose, for the read into the capture registers and
-the hold of the macro inputs.
+The insertion delay below is the arrival of each clock at the clock pins of
+the block's flip-flops, hold latches and macros, without derates: the rising
+edge at flip-flops and macros, and the falling edge, which opens them, at
+the latches. The flip-flop and latch figures are those of sign-off run r10
+(timing of mode ``func_unaged`` at each corner, whose arrival midway
+between early and late is the arrival without derates). Sign-off lists no
+macro among the sinks, so the macro clock pins (``A_CLK`` and
+``A_BIST_CLK`` of all ten) were read with the timer from the same layout,
+parasitics and libraries. The flow sets the macros about 0.2 ns early on
+purpose, for the read into the capture registers. The 140 clock gates are
+no sinks and are left out.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk`` flip-flops, min to max (mean) (ns)
+     - ``clk`` hold latches, falling edge, min to max (mean) (ns)
      - ``clk`` macro pins, min to max (ns)
      - ``reg_clk`` flip-flops, min to max (mean) (ns)
    * - slow_1p08V_125C
-     - 2.269 to 2.593 (2.453)
-     - 2.113 to 2.324
-     - 2.254 to 2.323 (2.299)
+     - 1.808 to 2.290 (2.011)
+     - 1.875 to 2.189 (1.992)
+     - 1.686 to 1.924
+     - 1.956 to 2.020 (1.991)
    * - typ_1p20V_25C
-     - 1.410 to 1.622 (1.529)
-     - 1.322 to 1.441
-     - 1.432 to 1.479 (1.461)
+     - 1.154 to 1.525 (1.285)
+     - 1.192 to 1.422 (1.273)
+     - 1.081 to 1.255
+     - 1.236 to 1.282 (1.260)
    * - fast_1p32V_m40C
-     - 0.915 to 1.071 (0.996)
-     - 0.867 to 0.946
-     - 0.987 to 1.021 (1.007)
+     - 0.783 to 1.075 (0.869)
+     - 0.801 to 0.974 (0.861)
+     - 0.737 to 0.867
+     - 0.837 to 0.878 (0.857)
 
-The arrivals count from the edge at the input of the ``sg13g2_buf_2`` that
-the constraints place in front of each clock pin. That driver and the pin
-wire take 0.129, 0.081 and 0.051 ns of it on ``clk`` and 0.142, 0.088 and
-0.056 ns on ``reg_clk`` (slow, typical, fast). In sign-off's timing reports
-the driver sees 52.9, 50.0 and 47.4 fF on ``clk`` and 58.3, 54.9 and
-51.6 fF on ``reg_clk``. Sign-off's aged modes take 0.95 of each delay early
-and 1.113 late.
+There are 8,115 flip-flops and 1,051 hold latches on ``clk``, and 495
+flip-flops on ``reg_clk``. The arrivals count from the edge at the input of
+the ``sg13g2_buf_2`` that the constraints place in front of each clock pin.
+That driver and the pin wire take 0.125, 0.078 and 0.049 ns of it on
+``clk`` and 0.136, 0.085 and 0.054 ns on ``reg_clk`` (slow, typical,
+fast). In sign-off's timing reports the driver sees 50.7, 48.1 and
+45.7 fF on ``clk`` and 56.0, 52.8 and 49.9 fF on ``reg_clk`` at the
+rising edge. Sign-off's aged modes take 0.95 of each delay early and 1.113
+late.
 
 Resets
 ------
@@ -205,10 +246,11 @@ Port budgets
 
 The constraints document sets the port budgets by interface. Each is the
 maximum input and output delay, against the mean arrival of the port's
-clock at the block's registers (the constraints take the register nearest
-that mean as reference pin), so the budgets do not depend on the block's
-insertion delay. Outside logic may use the budget before an input pin and
-after an output pin. The minimum input and output delay is 0 throughout.
+clock at the block's flip-flops and latches (the constraints take the clock
+pin nearest that mean as reference pin), so the budgets do not depend on
+the block's insertion delay and are those of release 1.0. Outside logic may
+use the budget before an input pin and after an output pin. The minimum
+input and output delay is 0 throughout.
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +331,10 @@ tables must be written again before traffic. ``reg_rst_n`` plays no part.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains. Shift is
-entered with ``scan_en`` alone. There is no test-mode pin, and ``scan_en``
-also drives the test enable of the 47 clock gates, which pass the clock
-while ``scan_en`` is high.
+Every flip-flop is a scan flip-flop on one of eight chains. The hold
+latches are not on the chains. Shift is entered with ``scan_en`` alone.
+There is no test-mode pin, and ``scan_en`` also drives the test enable of
+the 140 clock gates, which pass the clock while ``scan_en`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -314,14 +356,20 @@ while ``scan_en`` is high.
      - out
      - ``scan_out[i]`` ends chain i
 
-Each chain runs from ``scan_in[i]`` through its ``reg_clk`` flip-flops, then
-a lockup latch ``scan_lockup_i`` (``sg13g2_dllrq_1`` on ``reg_clk``,
+Each chain runs from ``scan_in[i]`` through its ``reg_clk`` flip-flops,
+then a lockup latch ``scan_lockup_i`` (``sg13g2_dllrq_1`` on ``reg_clk``,
 transparent while ``reg_clk`` is low), then its ``clk`` flip-flops to
 ``scan_out[i]``. The latch closes at the rising edge of ``reg_clk`` and
 holds the last ``reg_clk`` bit through the high phase, so the first ``clk``
 flip-flop takes the right bit even when its clock comes later than
-``reg_clk``. No chain inverts. The lengths are those of the run 014
-layout.
+``reg_clk``. No chain inverts. The lengths are those of the run 022 layout,
+traced from ``scan_out[i]`` back to ``scan_in[i]`` in its routed netlist.
+The 1.1 chains were traced but not simulated, since the project's
+scan-shift check stops where a flip-flop drives both the next scan input
+and a hold latch. Release 1.1 regroups the ``clk`` part of each chain by
+clock leaf after the clock tree is built, so the order of the flip-flops
+differs from release 1.0, and test patterns must be generated again from
+the 1.1 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -334,27 +382,36 @@ layout.
    * - 0
      - 61
      - ``scan_lockup_0``
-     - 1,172
-     - 1,233
-   * - 1 to 7
+     - 1,015
+     - 1,076
+   * - 1, 2, 4, 5, 6
      - 62 each
-     - ``scan_lockup_1`` to ``scan_lockup_7``
-     - 1,172 each
-     - 1,234
+     - ``scan_lockup_1``, ``scan_lockup_2``, ``scan_lockup_4``,
+       ``scan_lockup_5``, ``scan_lockup_6``
+     - 1,014 each
+     - 1,076
+   * - 3, 7
+     - 62 each
+     - ``scan_lockup_3``, ``scan_lockup_7``
+     - 1,015 each
+     - 1,077
 
 During shift the chip must hold ``scan_en`` high and drive both clock pins
 with the same clock, in phase, of at most 20 MHz (the 50 ns period of the
-shift modes). The other inputs may take any value, since each is taken by a
-flip-flop on a chain. ``scan_en`` is a constant in every sign-off mode, so
-its own paths are not timed. On the run 014 layout it reaches the last
-scan enable pin 2.94 ns after its pin at the slow corner (read with the
-timer from run r5's parasitics, without derates), so it should change only
-while both clock pins are low.
+shift modes). The other inputs may take any value, since none reaches
+anything but flip-flop data inputs, which shift does not take. ``scan_en``
+is a constant in every sign-off mode, so its own paths are not timed. On
+the run 022 layout it reaches the last of its 8,750 pins (8,610 flip-flops
+and 140 clock gates) 2.56 ns after its pin at the slow corner (read with
+the timer from run r10's parasitics, without derates). It must change only
+while both clock pins are low, and settle before the first shift edge and
+before the capture edge, since it also opens the clock gates (interface
+document, section Scan).
 
-The macro enables come from flip-flops on the chains and the macros are
-clocked in shift, so SRAM contents are undefined after scan, as after BIST.
-Both resets must be applied and the index tables written again before
-traffic.
+The macro enables come from flip-flops on the chains through the hold
+latches, and the macros are clocked in shift, so SRAM contents are
+undefined after scan, as after BIST. Both resets must be applied and the
+index tables written again before traffic.
 
 Supply pins
 -----------
@@ -401,22 +458,25 @@ the block's static drop with ideal sources at exactly those points.
      - Largest current in a grid wire or via
    * - VDD
      - 750
-     - 0.0393 % (0.471 mV)
-     - ``clkbuf_leaf_128_clk`` (1819.27, 952.28)
-     - 0.106 mA
+     - 0.0505 % (0.606 mV)
+     - ``clkbuf_3_2_0_clk`` (1618.32, 1482.27)
+     - 0.178 mA
    * - VSS
      - 700
-     - 0.0353 % (0.424 mV)
-     - ``clkbuf_leaf_130_clk`` (1131.06, 707.17)
-     - 0.099 mA
+     - 0.0553 % (0.664 mV)
+     - ``clkbuf_1_0_0_clk`` (1846.04, 1893.48)
+     - 0.142 mA
 
-The figures are those of sign-off run r7 on the run 016 layout, fed at
-these points. On run 014 the same feed gave 0.0391 % and 0.0327 %.
-Run r7 put 27.3 mW on the grid, the power at the typical corner with the
-activity of the sign-off workload (the testbench's ``workload`` test,
-519,120 ``clk`` cycles). The worst points lie on the Metal1 rails beside
-clock leaf buffers, so the drop lies in the rails and via stacks below
-TopMetal1 rather than along the straps.
+The figures are those of sign-off run r10 on the run 022 layout, fed at
+these points, and the largest current is read from its grid currents. On
+release 1.0 (run 016, sign-off run r7) the same feed gave 0.0393 % and
+0.0353 %. Run r10 put 18.8 mW on the grid (27.3 mW in r7), the power at
+the typical corner with the activity of the sign-off workload (the
+testbench's ``workload`` test, 519,120 ``clk`` cycles). The worst points
+lie on the Metal1 rails beside buffers of the ``clk`` trunk
+(``sg13g2_buf_16`` and ``sg13g2_buf_8``), so the drop lies in the rails and
+via stacks below TopMetal1 rather than along the straps. The drop is higher
+than in release 1.0 although the power is lower. Its cause was not traced.
 Sign-off's limit is 2 % per rail, and the drop of the chip's own TopMetal2
 comes on top of it.
 
@@ -424,24 +484,24 @@ The kit sets TopMetal2 at least 2.00 um wide (TM2.a) and 2.00 um apart
 (TM2.b). Lines wider than 5.0 um that run side by side for more than 50 um
 must be 5.00 um apart (TM2.bR, a recommended rule of the kit's layout
 rules, section 5.25). The technology LEF carries the same spacing table, so
-wide straps over the block keep 5 um between them. TopVia2 cuts are 0.90 um square and 1.06 um
-apart, with 0.50 um of TopMetal1 and TopMetal2 around them (TV2.a to
-TV2.d), so a 2.2 um TopMetal1 strap takes one column of cuts at each
-crossing.
+wide straps over the block keep 5 um between them. TopVia2 cuts are 0.90 um
+square and 1.06 um apart, with 0.50 um of TopMetal1 and TopMetal2 around
+them (TV2.a to TV2.d), so a 2.2 um TopMetal1 strap takes one column of cuts
+at each crossing.
 
 Fill and density
 ----------------
 
-The block is delivered without metal fill. Sign-off's DRC of run r5 ran
+The block is delivered without metal fill. Sign-off's DRC of run r10 ran
 862 rules of the kit's KLayout deck, its main and extra rules, without the
-density rules, and found no marker. The SRAM macros were taken as black boxes. The chip's
-fill must bring every layer over the block within the kit's density rules,
-globally and in every window: M1.j, M1.k, Mn.j and Mn.k with MFil.h and
-MFil.k (any 800 x 800 um window) on Metal1 to Metal5, TM1.c and TM1.d on
-TopMetal1, TM2.c and TM2.d on TopMetal2 (between 25 % and 70 %, the chip's
-straps included), and AFil.g to AFil.g3 and GFil.g on Activ and GatPoly.
-Sign-off's parasitics hold no fill, so the coupling that the fill adds
-comes on top of the timing figures above.
+density rules, and found no marker. The SRAM macros were taken as black
+boxes. The chip's fill must bring every layer over the block within the
+kit's density rules, globally and in every window: M1.j, M1.k, Mn.j and
+Mn.k with MFil.h and MFil.k (any 800 x 800 um window) on Metal1 to Metal5,
+TM1.c and TM1.d on TopMetal1, TM2.c and TM2.d on TopMetal2 (between 25 %
+and 70 %, the chip's straps included), and AFil.g to AFil.g3 and GFil.g on
+Activ and GatPoly. Sign-off's parasitics hold no fill, so the coupling that
+the fill adds comes on top of the timing figures above.
 
 Keep-outs
 ---------
@@ -510,17 +570,48 @@ flat timing at any port (optimism), or up to 2 % of the period less
 against flat timing and must not exceed the clock's period in the
 constraints, which is 11.625 ns for ``clk`` and 23.25 ns for ``reg_clk``
 in the functional modes and 50 ns for both in the shift modes. All eight
-models of the run 016 layout pass with no known difference (run 020).
+models of release 1.0 (run 016 layout) pass with no known difference
+(run 020).
+
+For the run 022 layout the views were written by the flow's hand-over
+script, one view to a session, from the final layout and the parasitics of
+r10 into a folder of their own, and the abstract and model checks ran
+there, as in run 020. ``make handover`` had not run on this layout. The
+abstract check passes (652 signal pins, 50 VDD and 50 VSS shapes on
+TopMetal1, Metal1 to TopMetal1 blocked). The model check fails in seven of
+the eight models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models
+     - Miss
+   * - slow ``func_unaged``
+     - hold of ``tdm_pl_e1[1]``, 20.2 ps more slack in the model than flat,
+       over the 20 ps bound
+   * - typical and fast ``func`` and ``func_unaged``, slow and fast
+       ``shift``
+     - least period of ``clk``, 1.9 to 18.1 ns shorter in the model than in
+       the check's flat figure
+
+Every other port side of every model lies within the bounds, and the slow
+``func`` model passes. On the flat side the worst ``clk`` path of the six
+models starts at a BIST hold latch (``u_bist_hold``) and ends at a macro's
+``A_BIST_BM`` pin. It runs from the falling to the rising edge, and the
+check's flat figure (the period less the slack plus the setup uncertainty)
+takes it as a path of one whole period. Until the check judges such paths,
+the least period of ``clk`` in the typical, fast and shift models is
+unconfirmed, and the chip should keep 21 ps of hold over the slow
+``func_unaged`` model at ``tdm_pl_e1[1]``.
 
 The models time each input on its own. ``s_axil_bready`` and
-``s_axil_rready``, unlike the other inputs, pass at least five gates
-before their registers (``u_regs.state``, ``s_axil_bvalid`` and
-``s_axil_rvalid``), and they meet in one of them. When both change at
-the same edge of ``reg_clk``, they switch together into that gate, whose
-delay then differs from that of one input alone. The layout tool's flat
-timing counts this where both inputs come from one signal, and no model
-can hold it. The hold and setup requirements of both inputs are then
-higher than the model's by:
+``s_axil_rready`` pass up to six gates before their registers
+(``u_regs.state``, ``s_axil_bvalid`` and ``s_axil_rvalid``), and they meet
+in the first of them. When both change at the same edge of ``reg_clk``,
+they switch together into that gate, whose delay then differs from that of
+one input alone. The layout tool's flat timing counts this where both
+inputs come from one signal, and no model can hold it. The hold and setup
+requirements of both inputs are then higher than the model's by:
 
 .. list-table::
    :header-rows: 1
@@ -529,15 +620,111 @@ higher than the model's by:
      - Hold (ns)
      - Setup (ns)
    * - slow_1p08V_125C
-     - 0.109
-     - 0.018
+     - 0.161
+     - 0.019
    * - typ_1p20V_25C
-     - 0.063
-     - 0.011
+     - 0.091
+     - 0.012
    * - fast_1p32V_m40C
-     - 0.039
-     - 0.007
+     - 0.058
+     - 0.008
 
-The chip must keep these margins on the two inputs, 0.11 ns of hold and
-0.02 ns of setup at the slow corner, unless its logic never changes both
-at the same edge.
+Each figure is the difference between two flat timings of the run 022
+layout with the parasitics of r10, in the model check's wrapper, one with
+each input launched from a net of its own and one with both launched from
+one net, and the larger of the two inputs and of the modes ``func`` and
+``func_unaged``, rounded up to the picosecond. This is the measurement of
+run 020, which gave 0.109 ns of hold and 0.018 ns of setup at slow for
+release 1.0 and gives the same again on that layout (slow, ``func``). The
+chip must keep these margins on the two inputs, 0.161 ns of hold and 0.019
+ns of setup at the slow corner, unless its logic never changes both at the
+same edge.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 puts a hold latch behind every SRAM input register and one
+shared latch stage (``u_bist_hold``) behind the BIST inputs, adds 93 clock
+gates to the 47 of release 1.0, shares tie cells, builds a buffer tree for
+``scan_en`` and regroups the scan chains by clock leaf. Nothing changes at
+the pins. The ``PINS`` section of the run 022 ``final.def``, which holds
+every pin's name, layer and rectangles and the supply straps, is identical
+to that of release 1.0 (run 016 at commit e047c5b, ``final.def`` with md5
+fecd4a2a...), and so are the die area and units. With ``REL`` the build
+folder of a checkout of e047c5b::
+
+  $ diff <(sed -n '/^PINS /,/^END PINS/p' build/flow/final.def) \
+         <(sed -n '/^PINS /,/^END PINS/p' $REL/flow/final.def); echo $?
+  0
+
+The chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - duty cycle of ``clk`` at the pin
+     - not constrained
+     - 45% to 55%
+   * - mean ``clk`` arrival at the flip-flops, slow / typical / fast (ns)
+     - 2.453 / 1.529 / 0.996
+     - 2.011 / 1.285 / 0.869
+   * - mean ``reg_clk`` arrival at the flip-flops, slow / typical / fast (ns)
+     - 2.299 / 1.461 / 1.007
+     - 1.991 / 1.260 / 0.857
+   * - ``clk`` macro pins, slow (ns)
+     - 2.113 to 2.324
+     - 1.686 to 1.924
+   * - ``reg_clk`` at most after / before ``clk`` (ns)
+     - 0.21 / 0.24
+     - 0.29 / 0.20
+   * - setup across the two clocks, slow (ns)
+     - 2.99
+     - 2.75
+   * - load on the ``clk`` / ``reg_clk`` driver, slow (fF)
+     - 52.9 / 58.3
+     - 50.7 / 56.0
+   * - scan chain lengths
+     - 1,233 and 1,234
+     - 1,076 and 1,077, in a new order
+   * - ``scan_en`` loads, and its delay to the last at slow (ns)
+     - 9,918, 2.94
+     - 8,750, 2.56
+   * - margin on ``s_axil_bready`` and ``s_axil_rready``, slow, hold /
+       setup (ns)
+     - 0.109 / 0.018
+     - 0.161 / 0.019
+   * - worst static drop at the feed points, VDD / VSS
+     - 0.0393 % / 0.0353 %
+     - 0.0505 % / 0.0553 %
+   * - power at typical in the sign-off workload
+     - 27.3 mW
+     - 18.8 mW
+   * - antenna figures of the abstract's pins
+     - as in the release 1.0 abstract
+     - changed on 538 of the 654 pins
+
+The abstract written for release 1.1 (by the flow's hand-over script, see
+Hand-over views) differs from the ``cording_scc.lef`` of the release 1.0
+hand-over set only in the ``ANTENNA`` lines of its pins, which follow the
+wires and gates inside the block. Without them the two files are
+identical::
+
+  $ diff <(grep -v ANTENNA cording_scc.lef) \
+         <(grep -v ANTENNA $REL/handover/cording_scc.lef); echo $?
+  0
+
+The chip's antenna check must therefore read the release 1.1 abstract. The
+largest ``ANTENNAMAXAREACAR`` of any pin is 1151 on Metal5
+(``tdm_pl_widx[4]``), against 1164 in release 1.0.
+
+Port budgets, feed points, supply straps and outline are unchanged. The
+constraints differ from release 1.0 only in the duty-cycle term, and the
+feed points that sign-off reads (``signoff/cording_scc.feed.toml``) still
+match the layout's TopMetal1 straps (``scripts/feed_points.py`` with
+``--check`` on the run 022 ``final.def``). The timing models carry the new
+insertion delay in their arcs, so the chip must time the block with the
+release 1.1 models. The release 1.0 figures are those of the earlier
+version of this document (runs r5 and r7).
