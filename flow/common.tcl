@@ -339,6 +339,21 @@ proc pin_arrival {pin scene} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# the latest of those arrivals over a clock's registers and latches
+proc latest_clock_arrival {clock scene} {
+    set latest ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [pin_arrival [get_full_name $pin] $scene]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    if {$latest eq ""} {
+        fail "no register clock pin on $clock"
+    }
+    return $latest
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -494,10 +509,15 @@ proc clock_jog_nets {layers jog_length reach} {
         set shape [odb::dbShape]
         $iterator begin $wire
         while {[$iterator next $shape]} {
-            if {[$shape isVia] || [$iterator isPatch] || [[$shape getTechLayer] getName] in $layers} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} {
                 continue
             }
-            set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+            # a patch counts by its whole length, a path by its length between centres, as the clock-net check takes them
+            if {[$iterator isPatch]} {
+                set long [expr {max([$shape getDX], [$shape getDY])}]
+            } else {
+                set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+            }
             if {$long > $jog_length * $dbu} {
                 lappend jogs $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
@@ -560,6 +580,103 @@ proc clean_clock_wires {drc_report} {
     set widened [widen_clock_tapers $layers]
     detailed_route -output_drc $drc_report -verbose 0
     puts "clock wires, last round: $widened narrowed pieces widened"
+
+    # a jog that routing keeps is the stub from a pin to the nearest free track of the rule:
+    # the cell moves along the row by the stub's length, and its nets are routed again
+    set moved [shift_jogged_cells $layers $::clock_jog_length $::clock_jog_reach]
+    if {[llength $moved] > 0} {
+        global_route -start_incremental
+        foreach {inst x y} $moved {
+            $inst setLocation $x $y
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc_report -verbose 0
+        set widened [widen_clock_tapers $layers]
+        detailed_route -output_drc $drc_report -verbose 0
+        puts "clock wires, shifted: [expr {[llength $moved] / 3}] cells moved off their jogs, $widened narrowed pieces widened, [llength [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]] nets still jogged"
+    }
+}
+
+# for each jog left on a clock net, the load cell whose pin starts it, and a free place
+# along its row that puts the pin at the jog's far end
+proc shift_jogged_cells {layers jog_length reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set margin [expr {int($reach * $dbu)}]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set moves {}
+    set taken {}
+    foreach net [clock_upper_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} {
+                continue
+            }
+            if {[$shape getDX] <= [$shape getDY]} {
+                continue
+            }
+            set long [expr {[$iterator isPatch] ? [$shape getDX] : [$shape getDX] - [$shape getDY]}]
+            if {$long <= $jog_length * $dbu} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[dict exists $taken [$inst getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+                    continue
+                }
+                set pin [$iterm getBBox]
+                set pin_x [$pin xCenter]
+                if {[$pin yCenter] < [$shape yMin] - $margin || [$pin yCenter] > [$shape yMax] + $margin} {
+                    continue
+                }
+                if {abs($pin_x - [$shape xMin]) <= $margin} {
+                    set shift [expr {[$shape xMax] - $pin_x}]
+                } elseif {abs($pin_x - [$shape xMax]) <= $margin} {
+                    set shift [expr {[$shape xMin] - $pin_x}]
+                } else {
+                    continue
+                }
+                set shift [expr {round(double($shift) / $site) * $site}]
+                lassign [$inst getLocation] x y
+                set box [$inst getBBox]
+                set x0 [expr {[$box xMin] + $shift}]
+                set x1 [expr {[$box xMax] + $shift}]
+                set free 1
+                foreach other [$block getInsts] {
+                    if {$other eq $inst} {
+                        continue
+                    }
+                    set other_box [$other getBBox]
+                    if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 &&
+                        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    dict set taken [$inst getName] 1
+                    lappend moves $inst [expr {$x + $shift}] $y
+                    break
+                }
+            }
+        }
+    }
+    return $moves
 }
 
 # the clock rule's layer range as layer names

@@ -75,15 +75,27 @@ foreach port $clock_ports {
     puts [format "clock root: %s at %.2f %.2f um ([[$root getMaster] getName])" \
         [$root getName] [expr {$pin_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 }
+
+# tree buffers kept apart, since the router joins the inputs of two abutting buffers on
+# Metal3 below the clock layers and rerouting only rebuilds that jog
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_buffers $inst
+    }
+}
+set_placement_padding -instances $tree_buffers -left $clock_buffer_padding -right $clock_buffer_padding
 detailed_placement
 
 # each macro is tapped higher up its tree by a buffer of its own, at the net whose arrival
-# comes nearest to macro_clock_advance ahead of the registers; its read into the capture
-# register and the hold of its inputs both gain, and the advance stays inside the skew budget
+# comes nearest to macro_clock_advance ahead of the registers, but no earlier than the skew
+# budget allows below the latest register; its read into the capture register gains
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
-set macro_target [expr {$register_mean - $macro_clock_advance}]
+set register_latest [latest_clock_arrival clk slow]
+set macro_target [expr {max($register_mean - $macro_clock_advance, $register_latest - $macro_skew_budget)}]
+puts [format "macro target: %.3f ns, registers at %.3f ns mean and %.3f ns latest" $macro_target $register_mean $register_latest]
 foreach inst [all_macros] {
     set name [$inst getName]
     set leaf [[$inst findITerm A_CLK] getNet]

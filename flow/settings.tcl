@@ -145,11 +145,13 @@ set clock_cluster_size 8
 set clock_sink_slew 0.22
 set clock_tree_slew 0.25
 set clock_max_skew 0.25
-set clock_buffer_distance 600
+set clock_buffer_distance 300
 set clock_root_rows 2
 set macro_clock_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_8
-set macro_clock_advance 0.25
+set macro_clock_advance 0.3
+set macro_skew_budget 0.5
+set clock_buffer_padding 8
 set macro_clock_tolerance 0.05
 set clock_balance_tolerance 0.08
 
