@@ -16,6 +16,7 @@ FLOOR_NS = 0.020
 KNOWN = Path(__file__).resolve().parent.parent / 'flow' / 'model_differences.tsv'
 DESIGN = Path(__file__).resolve().parent.parent / 'design.json'
 REGISTER = 'sg13g2_dfrbpq_1'
+EDGES = ('rise', 'fall')
 
 
 class CheckError(Exception):
@@ -49,6 +50,9 @@ def block_ports(netlist):
 def mode_constraints(sdc_path):
     """Clock periods, each port's clock and the ports under case analysis, from a written SDC."""
     text = read_text(sdc_path)
+    if re.search(r'^create_clock .*-waveform', text, re.M):
+        raise CheckError(f'{sdc_path} gives a clock a waveform of its own; the least period takes the falling edge '
+                         f'at half the period')
     periods = {}
     clock_ports = {}
     for name, period, port in re.findall(
@@ -62,8 +66,19 @@ def mode_constraints(sdc_path):
             r'^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]', text, re.M):
         if port_clock.setdefault(port, clock) != clock:
             raise CheckError(f'port {port} is timed on two clocks in {sdc_path}')
-    uncertainty = dict((clock, float(value)) for value, clock in re.findall(
-        r'^set_clock_uncertainty -setup (\S+) (\S+)$', text, re.M))
+    uncertainty = {}
+    for line in re.findall(r'^set_clock_uncertainty .*$', text, re.M):
+        plain = re.fullmatch(r'set_clock_uncertainty -(setup|hold) (\S+) (\S+)', line)
+        edges = re.fullmatch(r'set_clock_uncertainty -(rise|fall)_from \[get_clocks \{(\S+)\}\] '
+                             r'-(rise|fall)_to \[get_clocks \{(\S+)\}\]\s+-(setup|hold) (\S+)', line)
+        if plain:
+            if plain.group(1) == 'setup':
+                uncertainty[(plain.group(3), None, None)] = float(plain.group(2))
+        elif edges and edges.group(2) == edges.group(4):
+            if edges.group(5) == 'setup':
+                uncertainty[(edges.group(2), edges.group(1), edges.group(3))] = float(edges.group(6))
+        else:
+            raise CheckError(f'{sdc_path}: unparsed clock uncertainty: {line!r}')
     cases = dict((port, value) for value, port in re.findall(
         r'^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]', text, re.M))
     return periods, uncertainty, clock_ports, port_clock, cases
@@ -153,11 +168,12 @@ def read_side(path, port_map):
     figures = {}
     for number, line in enumerate(lines[:-1], 1):
         fields = line.split('\t')
-        if fields[0] == 'clock' and len(fields) == 5:
+        if fields[0] == 'clock' and len(fields) == 7 and fields[2] in EDGES and fields[3] in EDGES:
             try:
-                figures[('clock', fields[1])] = float(fields[2])
+                slack = float(fields[4])
             except ValueError:
                 raise CheckError(f'{path}:{number}: unparsed figure: {line!r}')
+            figures.setdefault(('clock', fields[1]), []).append((fields[2], fields[3], slack, fields[5], fields[6]))
             continue
         if len(fields) != 6 or fields[0] != 'port':
             raise CheckError(f'{path}:{number}: unparsed line: {line!r}')
@@ -236,12 +252,24 @@ def design_periods(path):
 # The model's least period is the one figure of the clock that the chip reads, so it must not
 # exceed the clock's period in the constraints: for the functional modes that is the period of
 # the design description, which the mode's constraints must repeat, and for the shift modes the
-# scan clock's. Against the flat side it takes the ports' bounds. The flat figure is the period
-# less the worst setup slack on the clock's own full-cycle paths inside the block, plus the
-# setup uncertainty, which the model holds and the wrapper leaves out.
+# scan clock's. Against the flat side it takes the ports' bounds.
+#
+# The flat figure is the largest least period of the clock's own paths inside the block, taken
+# for each pair of launch and capture edges as the model writer takes it. A path between like
+# edges needs the period less its slack, plus the setup uncertainty, which the model holds and
+# the wrapper leaves out. A path between opposite edges has half the period, so the period must
+# cover twice its requirement: twice the half period less its slack, plus the uncertainty of that
+# edge pair (for clk from fall to rise this holds 5% of the mode's period for the duty cycle).
+def least_period(period, launch, capture, slack, uncertainty, clock):
+    window = period if launch == capture else period / 2
+    margin = uncertainty.get((clock, launch, capture), uncertainty.get((clock, None, None), 0.0))
+    return (window - slack + margin) * period / window
+
+
 def judge_periods(spec, mode, model, least, periods, uncertainty, flat, flat_path, design, known, listed):
     rows = []
     misses = []
+    worst_paths = {}
     for clock, period in sorted(periods.items()):
         if clock not in least:
             raise CheckError(f'{model} gives no minimum_period for {clock}')
@@ -254,11 +282,15 @@ def judge_periods(spec, mode, model, least, periods, uncertainty, flat, flat_pat
                 misses.append(f'{clock} period: the constraints give {period:.4f} ns, the design description '
                               f'{design[clock]:.4f} ns')
                 continue
-        flat_value = period - flat[('clock', clock)] + uncertainty.get(clock, 0.0)
+        paths = flat[('clock', clock)]
+        flat_value, launch, capture, start, end = max(
+            (least_period(period, launch, capture, slack, uncertainty, clock), launch, capture, start, end)
+            for launch, capture, slack, start, end in paths)
         model_value = float(least[clock])
         difference = model_value - flat_value
         bound = FLOOR_NS if difference < 0 else PERIOD_SHARE * period
         rows.append((clock, 'clock', clock, 'period', flat_value, model_value, difference, bound))
+        worst_paths[clock] = f'{launch} to {capture}, {start} to {end}'
         if model_value > period:
             misses.append(f'{clock} period: the model\'s least period {model_value:.4f} ns is over the clock\'s '
                           f'{period:.4f} ns')
@@ -270,7 +302,7 @@ def judge_periods(spec, mode, model, least, periods, uncertainty, flat, flat_pat
         else:
             misses.append(f'{clock} period: flat {flat_value:.4f} ns, model {model_value:.4f} ns, '
                           f'difference {difference:+.4f} ns over {bound:.3f} ns')
-    return rows, misses
+    return rows, misses, worst_paths
 
 
 def figure(value):
@@ -327,8 +359,8 @@ def check_model(spec, args, environment, summary):
     # least period of each clock
     least = dict(re.findall(r'related_pin : "(\w+)";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*'
                             r'values\("([-\d.]+)"\)', read_text(model)))
-    periods_compared, period_misses = judge_periods(spec, mode, model, least, periods, uncertainty, flat, flat_path,
-                                                    design_periods(args.design), known, listed)
+    periods_compared, period_misses, worst_paths = judge_periods(
+        spec, mode, model, least, periods, uncertainty, flat, flat_path, design_periods(args.design), known, listed)
     with open(folder / 'compare.tsv', 'w') as handle:
         handle.write('port\tdirection\tclock\tside\tflat_ns\tmodel_ns\tdifference_ns\tbound_ns\n')
         for row in rows + periods_compared:
@@ -343,7 +375,8 @@ def check_model(spec, args, environment, summary):
     for port, side, difference, entry in listed:
         print(f'KNOWN {spec} {port} {side}: difference {difference:+.4f} ns, listed up to {entry[2]:.3f} ns ({entry[3]})')
     for clock, _, _, _, flat_value, model_value, difference, _ in periods_compared:
-        print(f'period  {spec} {clock}: flat {flat_value:.4f} ns, model {model_value:.4f} ns, difference {difference:+.4f} ns')
+        print(f'period  {spec} {clock}: flat {flat_value:.4f} ns, model {model_value:.4f} ns, difference {difference:+.4f} ns '
+              f'(flat from {worst_paths[clock]})')
     for line in period_misses:
         print(f'MISS  {spec} {line}')
     for port, side, flat_value, model_value, difference, bound in misses:

@@ -99,25 +99,32 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
-# Worst setup slack of each clock on its own paths inside the block, for its least period. The
-# search is held to paths launched and captured by that clock: with one path an endpoint, a
-# crossing from the other clock hid the worst reg_clk path in the functional modes.
+# Worst setup slack of each clock on its own paths inside the block, one for each pair of launch
+# and capture edges, for its least period. The search is held to paths launched and captured by
+# that clock: with one path an endpoint, a crossing from the other clock hid the worst reg_clk
+# path in the functional modes. A half-cycle path (the hold latches into the macros) needs the
+# pair, because its slack is not a full period's.
 if {$side eq "flat"} {
     foreach clock_object [all_clocks] {
         set clock [get_name $clock_object]
-        foreach end [find_timing_paths -path_delay max -from $clock_object -to $clock_object \
-                         -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
-            if {[$end check_role] ne "setup"} {
-                continue
+        foreach launch {rise fall} {
+            foreach capture {rise fall} {
+                foreach end [find_timing_paths -path_delay max -${launch}_from $clock_object \
+                                 -${capture}_to $clock_object -group_path_count 5000 \
+                                 -endpoint_path_count 1 -sort_by_slack] {
+                    if {[$end check_role] ne "setup"} {
+                        continue
+                    }
+                    set from [sta::get_full_name [get_property $end startpoint]]
+                    set to [sta::get_full_name [$end pin]]
+                    if {![string match u_block/* $from] || ![string match u_block/* $to]} {
+                        continue
+                    }
+                    set slack [format %.4f [expr {[$end slack] * 1e9}]]
+                    puts $out [join [list clock $clock $launch $capture $slack $from $to] \t]
+                    break
+                }
             }
-            set from [sta::get_full_name [get_property $end startpoint]]
-            set to [sta::get_full_name [$end pin]]
-            if {![string match u_block/* $from] || ![string match u_block/* $to]} {
-                continue
-            }
-            set inside($clock) [format %.4f [expr {[$end slack] * 1e9}]]
-            puts $out [join [list clock $clock $inside($clock) $from $to] \t]
-            break
         }
     }
 }

@@ -64,6 +64,21 @@ def main():
     shutil.copy(flat_table, case / 'flat' / 'fast_func')
     write_case(case, "MISS  fast:func reg_clk period: the model's least period 24.0000 ns is over the clock's 23.2500 ns")
 
+    # clk's least period lowered by 0.1 ns, below what its half-cycle paths into the macros need
+    case = out / 'period_low'
+    linked_copy(handover, case / 'handover', leave_out=(MODEL,))
+    model_text = (handover / MODEL).read_text()
+    pattern = (r'(related_pin : "clk";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")'
+               r'([-\d.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
+    text, count = re.subn(pattern, lambda match: f'{match.group(1)}{float(match.group(2)) - 0.1:.5f}{match.group(3)}'
+                                                 f'{float(match.group(4)) - 0.1:.5f}', model_text)
+    if count != 1:
+        sys.exit(f'make_cases: found {count} least periods of clk in {MODEL}')
+    (case / 'handover' / MODEL).write_text(text)
+    (case / 'flat' / 'fast_func').mkdir(parents=True)
+    shutil.copy(flat_table, case / 'flat' / 'fast_func')
+    write_case(case, 'MISS  fast:func clk period: flat')
+
     case = out / 'missing_model'
     linked_copy(handover, case / 'handover', leave_out=(MODEL,))
     (case / 'flat' / 'fast_func').mkdir(parents=True)
