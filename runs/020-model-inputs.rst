@@ -301,3 +301,141 @@ Not checked
   checks did; nothing compares it with the layout.
 - The integration notes still say under Signal pins that every input goes
   straight to a register, which these two inputs do not.
+
+Release 1.1: half-cycle paths and ``tdm_pl_e1[1]``
+-------------------------------------------------
+
+The check ran on the views of the release 1.1 layout (run 022, sign-off
+record run r10 with its SPEF per corner), written by ``flow/handover.tcl``
+one view to a session. It failed 7 of 8 models.
+
+Least period of ``clk``. The worst flat ``clk`` path now runs from a hold
+latch (``u_bist_hold.g_bit[26].u_latch``, ``sg13g2_dllrq_1``) to a macro
+pin (``u_jtb_q3.u_sram/A_BIST_BM[26]``), launched at the falling edge and
+captured at the rising edge. The flat side took every path as a full-period
+path, period less slack plus the plain setup uncertainty, which is wrong for
+a half-cycle path. The flat side now reports the worst path inside the block
+for each pair of launch and capture edges. Each pair's least period is
+``(W - slack + U) * P / W``, where ``W`` is the period for like edges and
+half of it for opposite edges, and ``U`` is the setup uncertainty of that
+edge pair from the mode's constraints (0.93125 ns from fall to rise in the
+functional modes, 2.85 ns in the shift modes). The largest is compared. This
+is the model writer's rule: its figures match to 2.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Model ``clk`` (ns)
+     - Flat before
+     - Flat after
+     - Worst path after
+   * - slow, ``func``
+     - 10.7481
+     - 10.7481
+     - 10.7481
+     - rise to rise, SRAM ``A_DOUT[40]``
+   * - typ, ``func``
+     - 6.7042
+     - 8.5826
+     - 6.7027
+     - fall to rise, hold latch
+   * - fast, ``func``
+     - 4.9520
+     - 7.7061
+     - 4.9497
+     - fall to rise, hold latch
+   * - slow, ``func_unaged``
+     - 10.1139
+     - 10.1139
+     - 10.1139
+     - rise to rise, SRAM ``A_DOUT[40]``
+   * - typ, ``func_unaged``
+     - 6.2947
+     - 8.3779
+     - 6.2933
+     - fall to rise, hold latch
+   * - fast, ``func_unaged``
+     - 4.6895
+     - 7.5750
+     - 4.6875
+     - fall to rise, hold latch
+   * - slow, ``shift``
+     - 13.7684
+     - 29.3840
+     - 13.7680
+     - fall to rise, hold latch
+   * - fast, ``shift``
+     - 8.7896
+     - 26.8936
+     - 8.7872
+     - fall to rise, hold latch
+
+``reg_clk`` is unchanged, within 0.1 ps. Note that the writer keeps the
+duty-cycle term at 5% of the mode's period, not of the least period itself.
+At typ ``func`` a period of 6.16 ns would meet the latch path with the term
+taken at that period, so the model's figure is 0.55 ns pessimistic there
+(4.6 ns in the shift modes). This costs the chip nothing at its own clock,
+and the check follows the writer.
+
+Hold of ``tdm_pl_e1[1]``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At slow ``func_unaged`` the model gave 20.2 ps more hold slack than flat
+timing. The path is the same on both sides: the launch register drives
+152 fF (0.768 ns slew at the port, falling), then ``rebuffer23536``
+(``sg13g2_dlygate4sd2_1``) into ``u_inbound.u_playout.request_e1[1]``.
+
+.. code-block:: text
+
+   flat, the wrapper
+     0.7680    0.0000    0.7566 v u_block/rebuffer23536/A (sg13g2_dlygate4sd2_1)
+     0.2448    0.7120    1.4686 v u_block/rebuffer23536/X (sg13g2_dlygate4sd2_1)
+                         1.6775   data required time (clock 1.9512 at CLK)
+                        -0.2024   slack (VIOLATED)
+
+   the block alone with its SPEF joined, 0.768 ns at the port
+     0.6138    0.0240    0.0240 v rebuffer23536/A (sg13g2_dlygate4sd2_1)
+     0.2448    0.6775    0.7014 v rebuffer23536/X (sg13g2_dlygate4sd2_1)
+                                  (clock 1.9635 at CLK)
+
+   model
+                         0.9388   library hold time
+                        -0.1822   slack (VIOLATED)
+
+The wrapper is not the cause. The port net is 151 fF of wire. Because the
+wrapper's nets are not joined to the block's SPEF, the flat side lacks the
+wire's resistance (24 ps of wire delay, and the rebuffer delay at the
+unshielded slew) and the clock root wire (12 ps). With both, the flat hold
+requirement at this port is 0.9818 ns against the flat 0.9589 ns. Either
+wire, added, would widen the gap to the model, not close it.
+
+The model's table was then read against the block alone at its own index
+(0.6408 ns at the port, clock slew 0, no uncertainty). The table lies below
+that session's hold requirement at every input read: 28 to 30 ps at
+``tdm_pl_e1[0]``, ``tdm_pl_e1[4]`` and ``tdm_pl_widx[3]``, 78 ps at
+``scan_in[1]``, and 45 ps on the falling side of ``tdm_pl_e1[1]``. The
+17 ps over its neighbours is taken as an optimism of the model writer on
+the long port wire, and the port's hold is on the known list up to
+0.021 ns. The check's bound is unchanged.
+
+.. code-block:: text
+
+   KNOWN slow:func_unaged tdm_pl_e1[1] hold: difference +0.0202 ns, listed up to 0.021 ns (...)
+   check_models: PASS (8 models)
+
+``make check-models-selftest`` has a sixth case, the fast model with the
+least period of ``clk`` lowered by 0.1 ns:
+
+.. code-block:: text
+
+   models selftest: period_low fails on 'MISS  fast:func clk period: flat' as it must
+
+The other five cases failed as before.
+
+Not checked in this section: the 28 to 78 ps by which the model's hold
+tables lie below the block-alone session at every input read was not traced
+to its rule in the writer, so the 17 ps at ``tdm_pl_e1[1]`` rests on its
+neighbours as the reference. The check ran on views written from the
+layout of run 022. A layout rebuilt with another clock tree needs the check
+again, and the known entry may then be over or under its figure.
