@@ -398,8 +398,8 @@ check-models:
 
 # each check must fail on its damaged inputs: an abstract with TopMetal1 open, a pin off its
 # edge or a supply on TopMetal2, and a model with one arc edited, a model whose reg_clk least
-# period is over the clock's period, a model missing, a flat table with a garbled line and one
-# with a port left out
+# period is over the clock's period, one whose clk least period is under flat timing's, a model
+# missing, a flat table with a garbled line and one with a port left out
 check-abstract-selftest:
 	$(PYTHON) tests/cases/models/damage_abstract.py $(HANDOVER)/$(DESIGN).lef $(HANDOVER_WORK)/selftest_abstract
 	@for case in $(HANDOVER_WORK)/selftest_abstract/*.lef; do \

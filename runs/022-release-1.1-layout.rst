@@ -121,6 +121,9 @@ Breakdown of F
      - 51,926
      - 59,646
 
+Layout F is not the released one: its clock tree missed the own skew and
+clock-net checks, and run 023 changed the tree (52,524 placed cells).
+
 Sign-off timing of F (``signoff run --only timing,electrical`` on the work
 tree's layout, final.def md5 30ea3c38...): setup +0.908 ns at slow in
 ``func``, +1.288 ns in ``func_unaged``, hold +0.105 ns at fast, shift setup
