@@ -2,7 +2,8 @@ Cording-SCC clock tree
 ======================
 
 This document describes the clock trees of ``cording_scc`` as the flow
-builds them (``flow/cts.tcl``), and gives their figures for run 013. The
+builds them (``flow/cts.tcl``), and gives their figures for the release 1.1
+layout (runs 022 and 023; earlier figures were those of run 013). The
 budgets that the trees serve are those of the specification's clocking and
 budget sections.
 
@@ -14,7 +15,10 @@ Each feeds one ``sg13g2_buf_16`` root, which the flow moves after the tree is
 built to the south end of the north channel, two rows above the lower edge
 of the interval macros and under its own pin. From the roots the trees run
 south into the outbound band and on round the index macros into the inbound
-band. Tree buffers stand at most 600 um apart, and the nets above the
+band. Tree buffers stand at most 300 um apart (600 um up to release 1.0,
+which let a gated leaf hang 580 um from its parent and come 0.3 ns later
+routed than estimated, run 023), eight sites are kept free either side of
+each tree buffer, and the nets above the
 leaves take the clock rule.
 
 .. list-table::
@@ -102,12 +106,15 @@ After the tree is built, each macro's ``A_CLK`` and ``A_BIST_CLK`` are moved
 to a tap buffer of their own (``sg13g2_buf_4``) beside the macro's pin edge.
 The tap's input is then moved up the tree one net at a time, passing over
 nets already at the fanout limit, to the net whose arrival comes nearest to
-0.25 ns before the mean of the registers at the slow corner. The levels of
-the tree lie about 0.18 ns apart, so a macro that lands more than 0.05 ns
-too early gets up to three buffer stages behind its tap. The advance gains
-time on the read into the capture register and on the hold of the macro's
-inputs. Routing adds about 0.1 ns to it, since the tap nets run on the wide
-Metal4 and Metal5 wires, and the skew stays within the 0.6 ns budget.
+the target at the slow corner: 0.3 ns before the mean of the registers, but
+no earlier than 0.5 ns before the latest register, so that the skew stays
+within the 0.6 ns budget (the second term did not bind in release 1.1,
+where the estimate saw the latest register 0.054 ns after the mean). A
+macro that lands more than 0.05 ns too early gets up to three buffer
+stages behind its tap. Since release 1.1 the advance serves the read into
+the capture registers alone, and it comes off the half period of the hold
+latches' paths into the macro. The worst setup paths of the block are
+these two kinds, and 0.3 ns balanced them (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -116,25 +123,22 @@ Metal4 and Metal5 wires, and the skew stays within the 0.6 ns budget.
      - Arrival before the tap (ns)
      - Arrival after (ns)
      - Stages behind the tap
-   * - ``u_idx_far``
-     - 2.270
-     - 2.225
-     - 1
-   * - ``u_idx_near``
-     - 2.355
-     - 2.170
-     - 0
+   * - ``u_idx_far``, ``u_idx_near``
+     - 2.675, 2.700
+     - 2.455, 2.455
+     - 0, 0
    * - ``u_ivb_q0``, ``u_ivb_q1``, ``u_ivb_q2``, ``u_ivb_q3``
-     - 2.325, 2.275, 2.285, 2.270
-     - 2.120, 2.230, 2.205, 2.180
-     - 0, 1, 1, 1
+     - 2.740, 2.720, 2.660, 2.720
+     - 2.550, 2.600, 2.435, 2.495
+     - 1, 0, 0, 0
    * - ``u_jtb_q0``, ``u_jtb_q1``, ``u_jtb_q2``, ``u_jtb_q3``
-     - 2.315, 2.310, 2.280, 2.325
-     - 2.115, 2.125, 2.235, 2.125
-     - 0, 0, 1, 0
+     - 2.720, 2.760, 2.680, 2.685
+     - 2.475, 2.475, 2.425, 2.540
+     - 0, 0, 0, 1
 
-The arrivals are the flow's for run 013, at the slow corner on placement
-estimates, midway between early and late; the registers' mean was 2.408 ns.
+The arrivals are the flow's for the release 1.1 layout (commit 43ebe14), at
+the slow corner on placement estimates, midway between early and late; the
+registers' mean was 2.771 ns and the target 2.471 ns.
 
 Macro inputs
 ------------
@@ -357,11 +361,16 @@ Balance of the two clocks
 -------------------------
 
 ``reg_clk`` is ``clk`` divided by two outside the block, with aligned edges,
-so the registers where the two meet must see both at the same time. Its
-tree still comes out earlier (1.84 ns against 2.41 ns at slow, on placement
-estimates). The flow inserts ``sg13g2_buf_8`` stages behind the ``reg_clk``
-root, about 0.1 ns each, until its mean arrival is within 0.08 ns of
-``clk``'s, which took five stages.
+so the registers where the two meet must see both at the same time. The
+flow inserts ``sg13g2_buf_8`` stages behind the ``reg_clk`` root, about
+0.1 ns each, until its mean arrival is within 0.08 ns of ``clk``'s. In
+release 1.0 its tree came out earlier (1.84 ns against 2.41 ns at slow, on
+placement estimates) and took five stages. In release 1.1, with hops of at
+most 300 um, the ``clk`` tree is deeper than before but the ``reg_clk``
+tree deeper still: its mean comes out 0.21 ns after ``clk``'s (2.983 ns
+against 2.774 ns), the flow inserts no stage, and hold repair pads the
+crossing paths from ``clk`` into ``reg_clk``. The chip's alignment bounds
+follow from those paths (integration notes, section Clocks).
 
 Timing behind the tree
 ----------------------

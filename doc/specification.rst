@@ -9,12 +9,15 @@ Inbound, it rebuilds the dropped subchannels from reference sequences and
 plays the E1s out through a jitter buffer.
 
 The block is ``cording_scc``, one flat level on IHP SG13G2, closed at
-86.016 MHz at the 15-year grade. It holds about 59,600 standard cells as
-placed and ten single-port SRAM macros. Of these, about 37,500 come from
-synthesis (25,700 logic cells, 9,900 registers, 1,900 tie cells), 13,800
-from placement and timing repair, 1,800 from the clock tree and 6,500 from
-hold repair, most of them at the SRAM data and mask inputs (run 015). The
-first plan of about 32,000 counted the synthesized logic and registers only. The ports and registers, and everything that is
+86.016 MHz at the 15-year grade. Release 1.1 holds 52,524 standard cells as
+placed, against at most 53,000 planned for it, and ten single-port SRAM
+macros. Of these, 35,228 come from synthesis (24,228 logic cells, 8,610
+registers and 1,051 latches, 1,339 shared tie cells), 10,840 from placement
+repair, 669 from setup repair at the tree, 2,068 from the clock tree, 1,341
+from the scan-enable tree and 2,374 from hold repair (runs 022 and 023).
+Release 1.0 held 59,646, of which 6,544 hold buffers, most of them at the
+SRAM inputs (run 015). The first plan of about 32,000 counted the
+synthesized logic and registers only. The ports and registers, and everything that is
 seen at them, are specified in the Cording-SCC interface document. This
 document gives the structure, the memories, the clocking and the budgets.
 
