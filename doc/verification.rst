@@ -820,6 +820,30 @@ model with one rule made wrong, in the two-state simulator on the RTL of
 A copy that held only the first two places free to an ``E1_ENABLE``
 change passed ``enable_near_drain`` at seed 1.
 
+Release 1.1
+-----------
+
+The testbench files are those of release 1.0, locked beside the limits,
+and no bench file was added. The release 1.1 RTL (hold latches at the SRAM
+inputs, one BIST stage for all macros, 93 more clock gates) was run as
+follows.
+
+- All twelve runs passed on the RTL in the simulator after each of the two
+  RTL changes, and in sign-off's bench, coverage, mutant and gate-level
+  checks of the release runs (runs 024).
+- The equivalence checker proved the synthesized netlist with the clock
+  gates equal to the RTL without them (hold latches in both), with
+  ``scan_en`` held at 0 and registers matched freely (run 021).
+- An equivalence proof from the release 1.0 RTL to the release 1.1 netlist
+  failed at ``u_ivb_q0.u_sram.A_DIN[62]``, since the checker compares the
+  macro pins per cycle and the latches move every change into the low
+  phase. It is listed as not shown, and the claim that the macros sample
+  the same values rests on the bench runs, which read every word back
+  through the ports, and on the specification's derivation.
+- The mutant draw of release 1.1 holds no mutant of the removed BIST
+  registers, so the former survivor (``u_jtb_q0.bist_mem_read``) is gone,
+  not caught.
+
 Limits of the bench
 -------------------
 
@@ -864,3 +888,6 @@ Limits of the bench
 - A BIST write that also reads its macro cannot be told at the ports from
   one that does not (the survivor above).
 - Scan is not exercised.
+- The hold latches are transparent in the simulator's cell model, but no
+  run looks at the macro pins in the low phase; the values sampled at the
+  rising edge are judged through the ports only.
