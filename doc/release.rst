@@ -1,39 +1,162 @@
-Cording-SCC release 1.0
-=======================
+Cording-SCC releases
+====================
 
-Release 1.0 is the block ``cording_scc`` of commit e047c5b: the RTL frozen
-at commit 3370714, synthesized, laid out as run 016 and signed off by
-``make signoff`` on a clean checkout of that commit (run r8), which
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Sign-off runs
+     - Placed cells
+     - Record
+   * - 1.1
+     - 660b5b3
+     - r11 (``--record``), r12 (``make signoff``), r13 (``--release``)
+     - 52,524
+     - ``runs/024-release-1.1.rst``
+   * - 1.0
+     - e047c5b
+     - r8 (``make signoff``), r9 (``--release``)
+     - 59,646
+     - ``runs/018-release.rst``
+
+Both releases have the same outline, pins, port budgets and supply feed
+points, so 1.1 replaces 1.0 at the chip as it stands. Release 1.0 stays
+buildable from its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is the block ``cording_scc`` of commit 660b5b3, laid out as run
+023. ``signoff run signoff/cording_scc.toml --record`` on that layout (run
+r11, built from 43ebe14, whose flow and RTL the release commit keeps)
 printed:
 
 .. code-block:: text
 
-   SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS cording_scc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-``signoff run signoff/cording_scc.toml --release`` on the same layout,
-rebuilt from the same commit in a second clean checkout (run r9, identical
-``final.def``), with the release bars and nothing open, printed:
+Every own check passed on the same layout, and ``make handover`` wrote the
+hand-over set, whose abstract and model checks passed. ``signoff lock`` in
+the working folder passes. The release runs, ``make signoff`` on a clean
+checkout of 660b5b3 (r12) and ``signoff run --release`` on the layout of a
+second clean checkout (r13), are recorded with their verdicts in
+``runs/024-release-1.1.rst``.
 
-.. code-block:: text
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+- Hold latches (``sg13g2_dllrq_1``, open while ``clk`` is low) behind every
+  SRAM input register, so that no delay cell stands at a macro pin, and one
+  BIST register and latch stage for all ten macros in place of a stage in
+  each wrapper (specification, section SRAM wrappers; clock tree document,
+  section Macro inputs; run 022).
+- 93 more clock gates on register groups that load rarely (clock tree
+  document, section Clock gating; run 021).
+- Shared tie cells and a built scan-enable tree (run 019), scan chains
+  regrouped by clock leaf after the tree (run 022), and a clock tree with
+  hops of at most 300 um (run 023).
+- The duty cycle of ``clk`` at the pin must lie between 45% and 55%
+  (interface document, section Clocks).
+- The model check launches every input from its own net and judges each
+  clock's least period from its paths' edges (run 020), and the clock
+  checks read sign-off's parasitics of the very layout or extract it.
 
-Every own check of the project passed on that layout, and ``make handover``
-wrote the complete hand-over set. ``lock`` is not applicable in a clean
-checkout, which has no reference copy of the locked limits to compare with.
-``bash .ci/run`` on a fresh clone of the same commit with an empty home
-folder ended ``ci: 10 passed, 0 failed``. The records are in
-``runs/018-release.rst``.
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r11, layout of run 023)
+     - Release 1.1
+     - Release 1.0 (r8)
+   * - Die, fixed outline
+     - 3812.64 x 2245.32 um
+     - the same
+   * - Standard cells, synthesized and placed
+     - 36,902 and 52,524
+     - 38,734 and 59,646
+   * - Cell area
+     - 980,299 um2
+     - 1,092,960 um2
+   * - Setup slack, slow, ``func`` and ``func_unaged``
+     - +0.927 ns and +1.618 ns
+     - +0.943 ns and +1.548 ns
+   * - Hold slack, fast, ``func``
+     - +0.098 ns
+     - +0.079 ns
+   * - Scan shift setup slack, slow
+     - +18.744 ns
+     - +22.190 ns
+   * - Core skew, ``clk``, macros included (own check)
+     - 0.522 ns
+     - 0.480 ns
+   * - Static drop at the chip's feed points
+     - 0.049 %
+     - 0.039 %
+   * - Power, sign-off workload, typical corner
+     - 18.99 mW
+     - 27.3 mW
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM macros are checked as black boxes by DRC and LVS, with the kit's
+  models and views.
+- DRC ran without the density rules, and the block is delivered without
+  metal fill. The chip's fill must meet the kit's density rules over it.
+- Static drop is judged with ideal sources at the chip's TopMetal2 feed
+  points. The drop along the chip's own TopMetal2 comes on top.
+- ``A_BIST_EN`` has no timing arc in the macros' Liberty, so the path from
+  its latch is untimed, as in release 1.0. The wrappers' guard keeps every
+  access off the cycles either side of its change.
+- No netlist check traces the hold latches' clock to ``clk``; the RTL gives
+  each latch ``clk`` itself (design review, release 1.1, finding 5).
+- The timing model of ``tdm_pl_e1[1]`` gives 20.2 ps more hold slack than
+  flat timing at slow in ``func_unaged``, over the check's 20 ps bound, and
+  stands on the known-differences list (run 020). If the chip changes
+  ``s_axil_bready`` and ``s_axil_rready`` at one ``reg_clk`` edge, their
+  hold and setup requirements rise over the models (integration notes).
+- The flow times the layout with Liberty copies graded from the kit's cell
+  library, revision 0.1.4, while sign-off reads the platform's copy,
+  revision 0.1.3.
+- Sign-off's equivalence of the netlist with the RTL rests 17 of 29,991
+  compare points on 20,000 random cycles rather than a proof.
+- An equivalence proof from the release 1.0 RTL to the release 1.1 netlist
+  was tried and fails at the macro pins, where the checker compares values
+  per cycle and the latches move each change into the low phase. The
+  bench runs and the RTL-to-netlist proofs of release 1.1 stand in for it.
+- The counters wrap modulo 2^32, which no run reaches. The other limits of
+  the testbench are listed in the verification document, section "Limits
+  of the bench".
+
+Open items
+~~~~~~~~~~
+
+- The mux selects of the drain and the expander (``upper_valid``,
+  ``head_half``, ``line_half``) and the synchronous reset were not given
+  duplicated driving registers. With the kit's fanout limit of 8 on a
+  register output too, a copy per slice still needs a buffer tree below
+  it, and a copy per eight loads replaces each leaf buffer with a scan
+  flip-flop of four times its area; the estimated saving in cells is under
+  a hundred for each select, so the change was not made.
+- Near pins, short pieces of clock wire on Metal4 are narrower than the
+  clock rule. Each is a landing pad within 1.5 um of a pin, which the
+  clock-net check allows.
+- Sign-off's routing check holds nets with a non-default rule to the LEF's
+  spacing only, so the doubled clock spacing rests on the project's
+  clock-net check.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Where
-   * - RTL, 23 modules
+   * - RTL, 24 modules
      - ``rtl/``, listed in ``design.json``
    * - testbench and reference model
      - ``tb/``, 12 runs (``doc/verification.rst``)
@@ -51,7 +174,7 @@ Contents
      - ``runs/``
 
 Hand-over set
--------------
+~~~~~~~~~~~~~
 
 ``make signoff`` ends by writing ``build/handover`` from the final layout
 and its sign-off run: the GDS that sign-off read, the routed netlist with
@@ -62,76 +185,6 @@ SPEF of each corner, sign-off's setup and hold reports of every mode and
 corner, the clock nets above the leaves with layer and width, the logs of
 the abstract and model checks, and a manifest with the commit, the sign-off
 run and the sha256 of each file. The integration notes (section "Hand-over
-views") describe each file.
-
-Main figures
-------------
-
-Figures of run r8, on the layout of run 016.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Die, fixed outline
-     - 3812.64 x 2245.32 um (8,560,597 um2)
-   * - Standard cells, synthesized and placed
-     - 38,734 and 59,646 (fill cells besides)
-   * - Setup slack, slow, ``func`` and ``func_unaged``
-     - +0.943 ns and +1.548 ns
-   * - Hold slack, fast, ``func``
-     - +0.079 ns
-   * - Scan shift setup slack, slow
-     - +22.190 ns
-   * - Static drop at the chip's feed points, VDD
-     - 0.039 %
-   * - Power, sign-off workload, typical corner
-     - 27.3 mW
-
-Known limitations
------------------
-
-- The SRAM macros are checked as black boxes by DRC and LVS, with the kit's
-  models and views.
-- DRC ran without the density rules, and the block is delivered without
-  metal fill. The chip's fill must meet the kit's density rules over it.
-- Static drop is judged with ideal sources at the chip's TopMetal2 feed
-  points. The drop along the chip's own TopMetal2 comes on top.
-- The timing models of ``s_axil_bready`` and ``s_axil_rready`` give up to
-  91 ps more hold slack and 33 ps more setup slack than the block's flat
-  timing at the slow corner (run 017). The chip must keep 0.1 ns of hold
-  margin and 0.04 ns of setup margin on these two inputs. The models'
-  least period of ``reg_clk`` in the functional modes is not judged.
-- The flow times the layout with Liberty copies graded from the kit's cell
-  library, revision 0.1.4, while sign-off reads the platform's copy,
-  revision 0.1.3. The flow's hold figure at fast is about 10 ps under
-  sign-off's as a result, the safe direction (run 016).
-- Sign-off's equivalence of the netlist with the RTL rests 11 of 32,723
-  compare points on 20,000 random cycles rather than a proof.
-- One mutant survives (``u_jtb_q0.bist_mem_read`` stuck at 1), since a BIST
-  write that also reads its macro cannot be told at the ports with the
-  kit's macro model.
-- The counters wrap modulo 2^32, which no run reaches: the counters cannot
-  be preset, and a wrap needs far more cycles than the bench's time limit.
-  The fastest counter is run past bit 16. The other limits of the
-  testbench are listed in the verification document, section "Limits of
-  the bench".
-
-Open items
-----------
-
-- Hold at the fast corner is +0.079 ns on sign-off's extraction, after an
-  ECO round that repaired to 0.05 ns on the flow's own figures.
-- The block has 59,646 placed standard cells. The specification's first
-  plan of about 32,000 counted logic and registers only, and it now reads
-  about 59,600. The changes that would remove cells (a wider fanout limit
-  for repair, an earlier macro clock, one BIST register stage per macro
-  group) are listed with their estimated savings in run 015 and were not
-  made.
-- Near pins, 595 pieces of clock wire on Metal4 (311 um in all) are
-  narrower than the clock rule. Each is a landing pad within 1.5 um of a
-  pin, which the clock-net check allows (run r8).
-- Sign-off's routing check holds nets with a non-default rule to the LEF's
-  spacing only, so the doubled clock spacing rests on the project's
-  clock-net check, which measures the drawn gaps.
+views") describe each file. The abstract's pins are those of release 1.0;
+its antenna figures differ, so the chip's antenna check needs the 1.1
+abstract.

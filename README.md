@@ -11,102 +11,124 @@ intervals. The block, `cording_scc`, is one flat level on IHP SG13G2 at
 
 ![Routed layout](doc/figures/layout.png)
 
-The routed block of run 016, 3.81 by 2.25 mm: the interval buffer along the
-north edge, the jitter buffer along the south edge, the two index tables at
-the centre and the logic bands between the rows.
+The routed block of release 1.1 (run 023), 3.81 by 2.25 mm: the interval
+buffer along the north edge, the jitter buffer along the south edge, the two
+index tables at the centre and the logic bands between the rows.
 
-**Release 1.0: signed off.** `make signoff` on a clean checkout of commit
-e047c5b (run r8, 94 minutes) built the block from the RTL to GDS and
-printed `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels`. Every one of the project's own checks passed
-and the complete hand-over set was written. `signoff run
-signoff/cording_scc.toml --release` on the same layout, rebuilt from the
-same commit in a second clean checkout (run r9, final.def identical),
-printed `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels`. `lock` is not applicable in a clean checkout,
-which has no reference copy of the locked limits; `signoff lock` in the
-working folder passes. `bash .ci/run` on a fresh clone of the same commit
-ended `ci: 10 passed, 0 failed`. Later commits change the README, `doc/release.rst`, one worst-point name in `doc/integration.rst` and the run records, and two clean-ups that no sign-off run has judged in full: the finish stage no longer writes the final files or an unread extraction (6cea475; the layout rebuilt from it has the same `final.def` and the own checks pass), and the bench's mid-drain runs share one set-up task with the configuration run (27d4224; bench, coverage, mutants and gate simulation pass with the same figures in `build/signoff_tbdedup`), and CI defaults `FLOW_HOME` as it does `PDK_ROOT` (2687f71). `bash .ci/run` with only `PATH` and an empty `HOME` set passes at 2687f71: `ci: 10 passed, 0 failed`. The release is described in
+## Releases
+
+| Release | Commit | Sign-off | Placed cells | Record |
+|---|---|---|---|---|
+| 1.1 | 660b5b3 | r11 `signoff run --record` on the layout of 43ebe14 (same flow and RTL): `SIGNOFF PASS`; release runs r12 (`make signoff`, clean checkout) and r13 (`--release`, second clean checkout): see below | 52,524 | `runs/024-release-1.1.rst` |
+| 1.0 | e047c5b | r8 (`make signoff`, clean checkout) and r9 (`--release`): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 59,646 | `runs/018-release.rst` |
+
+Both releases have the same outline, pins, port budgets and supply feed
+points; 1.1 is a drop-in replacement for 1.0 at the chip, which must now
+keep the duty cycle of `clk` between 45% and 55% (`doc/integration.rst`).
+Release 1.0 stays buildable from its commit.
+
+**Release 1.1.** `signoff run signoff/cording_scc.toml --record` on the
+final layout (run r11, built from commit 43ebe14, whose flow and RTL the
+release commit 660b5b3 keeps) printed `SIGNOFF PASS cording_scc: 30 passed;
+not applicable: frozen, rebuilt, levels, record`, and renewed
+`runs/signoff.csv`. Every own check passed on that layout (`make checks`),
+and `make handover` wrote the hand-over set, whose abstract and model
+checks passed. The release runs on clean checkouts of 660b5b3 are recorded
+in `runs/024-release-1.1.rst`; until that record gives their verdicts,
+release 1.1 stands on r11 alone. The release is described in
 `doc/release.rst`.
 
-## Targets and results
+## Targets of release 1.1
 
-Figures of sign-off run r8 and of the own checks in the same `make
-signoff`, on the layout of run 016 (RTL frozen at commit 3370714), unless
-another run is named. Run records are in `runs/`, the release run and
-excerpts of its reports in `runs/018-release.rst`.
+Figures of sign-off run r11 and of the own checks on the same layout
+(run 023), unless another run is named.
+
+| Figure | Release 1.0 (r8) | Target of 1.1 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Placed standard cells, fill not counted | 59,646 | at most 53,000 | 52,524 | r11 placement, `make cell-origins` (run 023) |
+| Cell area | 1,092,960 um2 | lower | 980,299 um2 | r11 placement |
+| Power, workload at typical | 27.3 mW | lower | 18.99 mW (11.1 sequential, 5.9 clock) | r11 power |
+| Setup, slow, `func` | +0.943 ns | at least +0.80 ns | +0.927 ns | r11 slack |
+| Hold, fast, `func` | +0.079 ns | at least +0.05 ns | +0.098 ns | r11 slack |
+| Core skew, `clk`, macros included, own check | 0.480 ns | at most 0.6 ns | 0.522 ns | own check |
+| Drain, playout | 2,849 / 5 cycles | unchanged | 2,849 / 5 cycles | r11 bench, `workload` |
+| Outline, pins, port budgets, feed points | as 1.0 | identical | identical pins, outline, budgets and feed points; abstract pins equal to 1.0's | `doc/integration.rst` |
+
+## All targets
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, slow, `func` (5% OCV and 6% aging) | slack >= 0 | +0.943 ns | r8 slack |
-| Setup, slow, `func_unaged` | slack >= 0 | +1.548 ns | r8 slack |
-| Hold, slow, typical and fast, all four modes | slack >= 0 | +0.079 ns (fast, `func`) | r8 slack |
-| Scan shift at 20 MHz, `shift` and `shift_unaged` | slack >= 0 | +22.190 ns setup | r8 slack |
-| Drain, interval end to last packet word, 63 E1 fully active | 3,440 cycles | 2,849 cycles | r8 bench, `workload` |
-| Playout, request to data | 5 cycles | 5 cycles | r8 bench, `workload` |
-| Core skew, `clk`, macros included | 0.6 ns | 0.480 ns (slow) | own check |
-| Slew at every clock-tree pin, every corner and mode | 0.4 ns | 0.239 ns | own check |
-| Slew at register clock pins, typical | 150 ps | 103 ps | r8 clocks |
-| Clock nets above the leaves on Metal4/Metal5, 0.4 um wide, 0.42 um apart | no wire off the rule | none off the rule on 470 nets, no gap under 0.42 um | own check |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2% | 0.039% | r8 ir |
-| Grid current density | LEF DC limit | 0.091 of the limit | own check on r8's currents |
-| Scan chains balanced | within 5% | 1,233 to 1,234 flip-flops | own check |
-| LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r8 lvs, antenna, routing |
-| DRC, kit's main and extra rules | no marker | 0 markers | r8 drc |
-| Die area, fixed outline | 8,561,000 um2 | 8,560,597 um2 | r8 goals |
-| Standard cells | about 59,600 as placed (specification) | 38,734 synthesized (35,950 without buffers and ties), 59,646 placed | r8 size and placement, run 015 |
-| Coverage, lines and branches | 90% | 98.9% and 97.7% | r8 coverage |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r8 mutants |
-| Planted faults caught by the own checks | all | 6 of 6 | r8 faults |
-| Power, workload at typical | (reported) | 27.3 mW | r8 power |
+| Setup, slow, `func` (5% OCV and 6% aging) | slack >= 0 | +0.927 ns | r11 slack |
+| Setup, slow, `func_unaged` | slack >= 0 | +1.618 ns | r11 slack |
+| Hold, slow, typical and fast, all four modes | slack >= 0 | +0.098 ns (fast, `func`) | r11 slack |
+| Scan shift at 20 MHz, `shift` and `shift_unaged` | slack >= 0 | +18.744 ns setup | r11 slack |
+| Drain, interval end to last packet word, 63 E1 fully active | 3,440 cycles | 2,849 cycles | r11 bench, `workload` |
+| Playout, request to data | 5 cycles | 5 cycles | r11 bench, `workload` |
+| Core skew, `clk`, macros included | 0.6 ns | 0.522 ns (slow) | own check |
+| Slew at every clock-tree pin, every corner and mode | 0.4 ns | 0.229 ns | own check |
+| Slew at register clock pins, typical | 150 ps | 110 ps | r11 clocks |
+| Clock nets above the leaves on Metal4/Metal5, 0.4 um wide, 0.42 um apart | no wire off the rule | none off the rule on 781 nets | own check |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2% | 0.049% | r11 ir |
+| Grid current density | LEF DC limit | 0.094 of the limit | own check on r11's currents |
+| Scan chains balanced | within 5% | 1,076 to 1,077 flip-flops | own check |
+| LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r11 lvs, antenna, routing |
+| DRC, kit's main and extra rules | no marker | 0 markers | r11 drc |
+| Die area, fixed outline | 8,561,000 um2 | 8,560,597 um2 | r11 goals |
+| Coverage, lines and branches | 90% | 98.9% and 97.7% | r11 coverage |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r11 mutants |
+| Planted faults caught by the own checks | all | 6 of 6 | r11 faults |
 
-The specification first planned about 32,000 cells, which counted logic
-and registers only. The breakdown of the placed cells by origin (run 015)
-gives 37,497 synthesized, 13,771 from placement and timing repair, 1,831
-from the clock tree and 6,544 hold buffers, most of them at the SRAM data
-and mask inputs, and the specification now plans about 59,600.
+The cell count of release 1.1 came from hold latches at the SRAM inputs and
+one BIST stage for all macros (run 022), 93 clock gates (run 021), shared
+tie cells and a built scan-enable tree (run 019), scan chains regrouped by
+clock leaf (run 022) and a clock tree with shorter hops (run 023).
 
 ## What is closed and what is open
 
-Closed on the layout of run 016 (r8 and r9): setup and hold in all four
-modes at the slow, typical and fast corners, clocks, electrical limits,
-constraints and exceptions, equivalence with the synthesized netlist and
-with the RTL, gate-level simulation, crossings, placement, macros, the
-power grid, antennas, routing, DRC, LVS, power, static drop at the chip's
-feed points, the die-area goal, the planted faults and the record of the
-main figures. The project's own checks of clock slew, skew, the clock-net
-rule, scan shift, reset to known outputs, grid current density and the
-absence of TopMetal2 pass on the same layout, and each catches its planted
-fault. The hand-over set is complete, its abstract passes the abstract
-check and its eight timing models pass the model check.
+Closed on the layout of run 023 (r11): setup and hold in all four modes at
+the slow, typical and fast corners, clocks, electrical limits, constraints
+and exceptions, equivalence with the synthesized netlist and with the RTL,
+gate-level simulation, crossings, placement, macros, the power grid,
+antennas, routing, DRC, LVS, power, static drop at the chip's feed points,
+the die-area goal and the planted faults. The project's own checks of
+clock slew, skew, the clock-net rule, scan shift, reset to known outputs,
+grid current density and the absence of TopMetal2 pass on the same layout.
+The hand-over set is complete, its abstract passes the abstract check and
+its eight timing models pass the model check.
 
 Open or not checked:
 
 - `signoff/pending` is empty.
-- Hold at the fast corner is +0.079 ns on sign-off's extraction. The flow
-  now extracts and reads parasitics by corner as sign-off does (run 016),
-  but it times with Liberty graded from the kit's cell library (revision
-  0.1.4), where sign-off reads the platform's copy (0.1.3), so its hold
-  figure is about 10 ps under sign-off's.
-- DRC ran without the density rules, which the sign-off configuration does
-  not ask for, and the release run without the kit's extra rules (sign-off
-  leaves them out of a release of over 10,000 cells; `make signoff` runs
-  them). Metal fill is left to the chip.
-- The timing models of `s_axil_bready` and `s_axil_rready` are up to 91 ps
-  optimistic on hold against flat timing (cause not found); the chip must
-  keep 0.1 ns of margin on them (run 017, `doc/integration.rst`).
-- Sign-off's rtl check rests 11 of 32,723 compare points on 20,000 random
-  cycles rather than a proof. One mutant survives (`u_jtb_q0.bist_mem_read`
-  stuck at 1), which the ports cannot show with the kit's macro model.
-- The counters wrap modulo 2^32, which no run reaches (no preset, and a
-  wrap needs far more cycles than the bench's time). The other limits of
+- The release runs r12 and r13 on clean checkouts of 660b5b3 are recorded
+  in `runs/024-release-1.1.rst`.
+- The timing model of `tdm_pl_e1[1]` gives 20.2 ps more hold slack than
+  flat timing at slow in `func_unaged`, over the 20 ps bound; it stands on
+  the known-differences list with the chip's margin (run 020). The models
+  of `s_axil_bready` and `s_axil_rready` differ from flat timing only where
+  both inputs change at one edge (run 020, `doc/integration.rst`).
+- `A_BIST_EN` has no timing arc in the macros' Liberty and its path is
+  untimed, as in release 1.0. No netlist check traces the hold latches'
+  clock to `clk`.
+- An equivalence proof from the release 1.0 RTL to the 1.1 netlist was
+  tried and fails at the macro pins, which the checker compares per cycle
+  while the latches move each change into the low phase.
+- Sign-off's rtl check rests 17 of 29,991 compare points on 20,000 random
+  cycles rather than a proof.
+- The mux selects of the drain and the expander and the synchronous reset
+  were not given duplicated driving registers; the estimated saving is
+  small at the kit's fanout limit of 8 (`doc/release.rst`).
+- DRC ran without the density rules; metal fill is left to the chip.
+- The flow times with Liberty graded from the kit's cell library revision
+  0.1.4, sign-off with the platform's 0.1.3.
+- The counters wrap modulo 2^32, which no run reaches. The other limits of
   the testbench are listed in `doc/verification.rst`.
-- The cell count is not reduced: the changes that would remove cells are
-  listed with their estimated savings in run 015.
 - Sign-off's routing check holds nets with a non-default rule to the LEF's
   spacing, so the doubled clock spacing rests on the project's clock-net
   check.
 
-RTL freeze: the RTL was frozen at commit 3370714. A later change needs a
-reason from a report, a review or a failing test.
+RTL: frozen at commit 3370714 for release 1.0; release 1.1 changed it in
+772dbb2 (hold latches and the BIST stage, from run 015) and 4d32475 (clock
+gates, from run 021).
 
 ## Building and testing
 
@@ -114,7 +136,8 @@ The test command is `bash .ci/run`. It installs what it needs and runs
 `make ci`: the testbench with coverage and mutants under the sign-off
 command, synthesis and placement, the floorplan check and its selftest,
 the check of the committed feed points against the layout's straps and its
-selftest, the flow's and the own checks' selftests, the early sign-off run
+selftest, the hold-class report's selftest, the flow's and the own checks'
+selftests, the early sign-off run
 on the placed design and the equivalence proof of the placed netlist. It
 ends with a `ci: N passed, N failed` line.
 
@@ -140,6 +163,6 @@ their versions and the steps they run are listed in `tools/README.rst`.
 - `doc/constraints.rst`: constraints by mode and the grade
 - `doc/verification.rst`: testbench runs and results
 - `doc/own_checks.rst`: the project's own sign-off scripts and their planted faults
-- `doc/release.rst`: release 1.0, its contents, limitations and open items
+- `doc/release.rst`: releases 1.1 and 1.0, their contents, limitations and open items
 - `doc/design_review.rst`: review findings and the runs that show them
 - `runs/`: the run table and a record of each run that decided something
