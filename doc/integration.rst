@@ -6,15 +6,16 @@ in orientation R0 with its long side east-west. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. The final layout is that of release 1.1, laid out as run 022
-(``final.def`` with md5 30ea3c38...), and its figures come from the
-sign-off record run of that layout, r10, unless another run is named.
-Every check of r10 that gives a figure here passed. Its verdict is FAIL,
-from its fault check, in which the project's own clock-tree, clock-net and
-scan-shift checks failed on this layout without a fault planted.
-Release 1.1 changes only the inside of the block. Pins, outline, supply
-straps, feed points and port budgets are those of release 1.0, and the
-section Changes from release 1.0 lists what the chip sees differently.
+left corner. The final layout is that of release 1.1, laid out as run 023
+(``final.def`` with md5 5094451f...), and its figures come from the
+sign-off record run of that layout, r11, unless another run is named.
+Its verdict is PASS, the fault check with the project's own checks on a
+clean copy included. The figures first given for release 1.1 came from
+r10, the sign-off record run of the run 022 layout, which is not the
+released one, since run 023 built its clock tree again. Release 1.1
+changes only the inside of the block. Pins, outline, supply straps, feed
+points and port budgets are those of release 1.0, and the section Changes
+from release 1.0 lists what the chip sees differently.
 
 Signal pins
 -----------
@@ -80,7 +81,7 @@ north edge not covered by a macro.
 No path runs through the block from an input to an output. Every output
 comes from a register through buffers alone, except ``s_axil_bresp`` and
 ``s_axil_rresp``, which are tied low. Most inputs go to a register through
-buffers alone, and the others are listed below (routed netlist of run 022,
+buffers alone, and the others are listed below (routed netlist of run 023,
 as in release 1.0).
 
 .. list-table::
@@ -104,9 +105,9 @@ Clocks
 ``clk`` (86.016 MHz) and ``reg_clk`` (43.008 MHz) enter side by side at the
 centre of the north edge, ``clk`` at x 1905.12 and ``reg_clk`` at x 1906.08.
 ``reg_clk`` is ``clk`` divided by two outside the block, with its rising
-edge on every second rising edge of ``clk``. The block's own tree balances
-the two at the registers where they meet, so the chip must deliver both pins
-with their rising edges aligned.
+edge on every second rising edge of ``clk``. The block's timing takes the
+two as aligned at the pins, so the chip must deliver both pins with their
+rising edges aligned, within the bounds below.
 
 The duty cycle of ``clk`` at the pin must lie between 45% and 55%. A hold
 latch (``sg13g2_dllrq_1``, open while ``clk`` is low) stands between every
@@ -120,26 +121,37 @@ The paths between the two clocks lie inside the block and are not part of
 the hand-over timing models, so the chip's timing cannot check the
 alignment. Their hold slack bounds it. At the fast corner, with the
 constraints of mode ``func``, the worst path from ``clk`` to ``reg_clk``
-holds by 0.29 ns and the worst from ``reg_clk`` to ``clk`` by 0.20 ns, so
-``reg_clk`` may arrive at most 0.29 ns after ``clk`` and at most 0.20 ns
+holds by 0.32 ns and the worst from ``reg_clk`` to ``clk`` by 0.23 ns, so
+``reg_clk`` may arrive at most 0.32 ns after ``clk`` and at most 0.23 ns
 before it. The chip's skew and jitter between the two pins must fit within
 these, on top of the 0.05 ns hold uncertainty that sign-off already takes.
-Setup across the two clocks keeps at least 2.75 ns (slow corner). These
+Setup across the two clocks keeps at least 2.22 ns (slow corner). These
 slacks were read with the timer from the layout, parasitics and libraries
-of sign-off run r10, since sign-off reports each endpoint's worst path only.
-At the slow corner the two hold slacks are 0.91 and 0.57 ns.
+of sign-off run r11, since sign-off reports each endpoint's worst path only.
+At the slow corner the two hold slacks are 1.17 and 0.42 ns.
+
+Inside the block the ``reg_clk`` tree is the later one, and the flow adds
+no stage to balance it, so hold repair pads the paths from ``clk`` into
+``reg_clk`` (Cording-SCC clock tree, section Balance of the two clocks).
+With sign-off's parasitics the mean of the ``reg_clk`` flip-flops comes
+0.13, 0.12 and 0.14 ns after that of the ``clk`` flip-flops (slow,
+typical, fast, table below). The bounds above are read from the paths
+themselves, so they already take this offset in.
 
 The insertion delay below is the arrival of each clock at the clock pins of
 the block's flip-flops, hold latches and macros, without derates: the rising
 edge at flip-flops and macros, and the falling edge, which opens them, at
-the latches. The flip-flop and latch figures are those of sign-off run r10
+the latches. The flip-flop and latch figures are those of sign-off run r11
 (timing of mode ``func_unaged`` at each corner, whose arrival midway
 between early and late is the arrival without derates). Sign-off lists no
 macro among the sinks, so the macro clock pins (``A_CLK`` and
 ``A_BIST_CLK`` of all ten) were read with the timer from the same layout,
-parasitics and libraries. The flow sets the macros about 0.2 ns early on
-purpose, for the read into the capture registers. The 140 clock gates are
-no sinks and are left out.
+parasitics and libraries. The flow aims the macros 0.3 ns before the mean
+of the ``clk`` flip-flops on its own estimate, on purpose, for the read
+into the capture registers. With sign-off's parasitics their mean comes
+0.26, 0.17 and 0.12 ns early (slow, typical, fast). The 140 clock gates
+are no sinks and are left out, and so are the eight scan lockup latches
+on ``reg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -150,28 +162,28 @@ no sinks and are left out.
      - ``clk`` macro pins, min to max (ns)
      - ``reg_clk`` flip-flops, min to max (mean) (ns)
    * - slow_1p08V_125C
-     - 1.808 to 2.290 (2.011)
-     - 1.875 to 2.189 (1.992)
-     - 1.686 to 1.924
-     - 1.956 to 2.020 (1.991)
+     - 2.624 to 2.990 (2.796)
+     - 2.569 to 2.885 (2.777)
+     - 2.468 to 2.650
+     - 2.889 to 2.948 (2.922)
    * - typ_1p20V_25C
-     - 1.154 to 1.525 (1.285)
-     - 1.192 to 1.422 (1.273)
-     - 1.081 to 1.255
-     - 1.236 to 1.282 (1.260)
+     - 1.634 to 1.854 (1.753)
+     - 1.621 to 1.815 (1.740)
+     - 1.531 to 1.655
+     - 1.850 to 1.888 (1.868)
    * - fast_1p32V_m40C
-     - 0.783 to 1.075 (0.869)
-     - 0.801 to 0.974 (0.861)
-     - 0.737 to 0.867
-     - 0.837 to 0.878 (0.857)
+     - 1.080 to 1.231 (1.166)
+     - 1.077 to 1.206 (1.149)
+     - 1.015 to 1.098
+     - 1.285 to 1.321 (1.301)
 
 There are 8,115 flip-flops and 1,051 hold latches on ``clk``, and 495
 flip-flops on ``reg_clk``. The arrivals count from the edge at the input of
 the ``sg13g2_buf_2`` that the constraints place in front of each clock pin.
-That driver and the pin wire take 0.125, 0.078 and 0.049 ns of it on
+That driver and the pin wire take 0.131, 0.082 and 0.052 ns of it on
 ``clk`` and 0.136, 0.085 and 0.054 ns on ``reg_clk`` (slow, typical,
-fast). In sign-off's timing reports the driver sees 50.7, 48.1 and
-45.7 fF on ``clk`` and 56.0, 52.8 and 49.9 fF on ``reg_clk`` at the
+fast). In sign-off's timing reports the driver sees 53.8, 50.8 and
+48.1 fF on ``clk`` and 55.7, 52.6 and 49.6 fF on ``reg_clk`` at the
 rising edge. Sign-off's aged modes take 0.95 of each delay early and 1.113
 late.
 
@@ -362,14 +374,15 @@ transparent while ``reg_clk`` is low), then its ``clk`` flip-flops to
 ``scan_out[i]``. The latch closes at the rising edge of ``reg_clk`` and
 holds the last ``reg_clk`` bit through the high phase, so the first ``clk``
 flip-flop takes the right bit even when its clock comes later than
-``reg_clk``. No chain inverts. The lengths are those of the run 022 layout,
+``reg_clk``. No chain inverts. The lengths are those of the run 023 layout,
 traced from ``scan_out[i]`` back to ``scan_in[i]`` in its routed netlist.
-The 1.1 chains were traced but not simulated, since the project's
-scan-shift check stops where a flip-flop drives both the next scan input
-and a hold latch. Release 1.1 regroups the ``clk`` part of each chain by
-clock leaf after the clock tree is built, so the order of the flip-flops
-differs from release 1.0, and test patterns must be generated again from
-the 1.1 netlist.
+The project's scan-shift check, run on that netlist in r11's fault check,
+shifted 774 bits through the chains in the simulator without an error and
+found the same lengths, with the ``reg_clk`` flip-flops, the lockup latch
+and the ``clk`` flip-flops in that order. Release 1.1 regroups the ``clk``
+part of each chain by clock leaf after the clock tree is built, so the
+order of the flip-flops differs from release 1.0, and test patterns must
+be generated again from the 1.1 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +414,9 @@ with the same clock, in phase, of at most 20 MHz (the 50 ns period of the
 shift modes). The other inputs may take any value, since none reaches
 anything but flip-flop data inputs, which shift does not take. ``scan_en``
 is a constant in every sign-off mode, so its own paths are not timed. On
-the run 022 layout it reaches the last of its 8,750 pins (8,610 flip-flops
-and 140 clock gates) 2.56 ns after its pin at the slow corner (read with
-the timer from run r10's parasitics, without derates). It must change only
+the run 023 layout it reaches the last of its 8,750 pins (8,610 flip-flops
+and 140 clock gates) 2.59 ns after its pin at the slow corner (read with
+the timer from run r11's parasitics, without derates). It must change only
 while both clock pins are low, and settle before the first shift edge and
 before the capture edge, since it also opens the clock gates (interface
 document, section Scan).
@@ -458,25 +471,27 @@ the block's static drop with ideal sources at exactly those points.
      - Largest current in a grid wire or via
    * - VDD
      - 750
-     - 0.0505 % (0.606 mV)
-     - ``clkbuf_3_2_0_clk`` (1618.32, 1482.27)
-     - 0.178 mA
+     - 0.0438 % (0.526 mV)
+     - ``clkbuf_leaf_406_clk`` (1727.59, 1904.84)
+     - 0.175 mA
    * - VSS
      - 700
-     - 0.0553 % (0.664 mV)
-     - ``clkbuf_1_0_0_clk`` (1846.04, 1893.48)
-     - 0.142 mA
+     - 0.0493 % (0.591 mV)
+     - ``u_idx_near.g_mask.u_mask_hold.g_bit[33].u_latch`` (1937.87,
+       1485.35)
+     - 0.140 mA
 
-The figures are those of sign-off run r10 on the run 022 layout, fed at
+The figures are those of sign-off run r11 on the run 023 layout, fed at
 these points, and the largest current is read from its grid currents. On
 release 1.0 (run 016, sign-off run r7) the same feed gave 0.0393 % and
-0.0353 %. Run r10 put 18.8 mW on the grid (27.3 mW in r7), the power at
+0.0353 %. Run r11 put 19.0 mW on the grid (27.3 mW in r7), the power at
 the typical corner with the activity of the sign-off workload (the
 testbench's ``workload`` test, 519,120 ``clk`` cycles). The worst points
-lie on the Metal1 rails beside buffers of the ``clk`` trunk
-(``sg13g2_buf_16`` and ``sg13g2_buf_8``), so the drop lies in the rails and
-via stacks below TopMetal1 rather than along the straps. The drop is higher
-than in release 1.0 although the power is lower. Its cause was not traced.
+lie on the Metal1 rails, beside a clock leaf buffer and the BIST hold
+latches on VDD and beside hold latches of ``u_idx_near`` on VSS.
+The largest currents flow in TopMetal1 straps next to a feed point. The
+drop is higher than in release 1.0 although the power is lower. Its cause
+was not traced.
 Sign-off's limit is 2 % per rail, and the drop of the chip's own TopMetal2
 comes on top of it.
 
@@ -492,7 +507,7 @@ at each crossing.
 Fill and density
 ----------------
 
-The block is delivered without metal fill. Sign-off's DRC of run r10 ran
+The block is delivered without metal fill. Sign-off's DRC of run r11 ran
 862 rules of the kit's KLayout deck, its main and extra rules, without the
 density rules, and found no marker. The SRAM macros were taken as black
 boxes. The chip's fill must bring every layer over the block within the
@@ -573,36 +588,24 @@ in the functional modes and 50 ns for both in the shift modes. All eight
 models of release 1.0 (run 016 layout) pass with no known difference
 (run 020).
 
-For the run 022 layout the views were written by the flow's hand-over
-script, one view to a session, from the final layout and the parasitics of
-r10 into a folder of their own, and the abstract and model checks ran
-there, as in run 020. ``make handover`` had not run on this layout. The
-abstract check passes (652 signal pins, 50 VDD and 50 VSS shapes on
-TopMetal1, Metal1 to TopMetal1 blocked). The model check fails in seven of
-the eight models:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Models
-     - Miss
-   * - slow ``func_unaged``
-     - hold of ``tdm_pl_e1[1]``, 20.2 ps more slack in the model than flat,
-       over the 20 ps bound
-   * - typical and fast ``func`` and ``func_unaged``, slow and fast
-       ``shift``
-     - least period of ``clk``, 1.9 to 18.1 ns shorter in the model than in
-       the check's flat figure
-
-Every other port side of every model lies within the bounds, and the slow
-``func`` model passes. On the flat side the worst ``clk`` path of the six
-models starts at a BIST hold latch (``u_bist_hold``) and ends at a macro's
-``A_BIST_BM`` pin. It runs from the falling to the rising edge, and the
-check's flat figure (the period less the slack plus the setup uncertainty)
-takes it as a path of one whole period. Until the check judges such paths,
-the least period of ``clk`` in the typical, fast and shift models is
-unconfirmed, and the chip should keep 21 ps of hold over the slow
-``func_unaged`` model at ``tdm_pl_e1[1]``.
+For release 1.1, ``make handover`` wrote the set from the run 023 layout
+and r11. The same views, written beforehand by the flow's hand-over script
+one view to a session into a folder of their own, as in run 020, are
+identical to its abstract and timing models byte for byte, and both sets
+gave the same check results. The abstract check passes (652 signal pins,
+50 VDD and 50 VSS shapes on TopMetal1, Metal1 to TopMetal1 blocked). The
+model check, which since run 020 takes each clock's least period from the
+launch and capture edges of each path, passes all eight models without
+the list of known differences. No model gives more than
+15.5 ps of optimism at any port, and the largest pessimism is 25.8 ps
+(setup of ``scan_out[0]``, slow). The least period of ``clk`` comes from
+the read of a macro into its capture registers at the slow and typical
+corners, and at the fast corner and in the slow ``shift`` model from a
+half-cycle path, from a BIST hold latch (``u_bist_hold``) at the falling
+edge to a macro's ``A_BIST_ADDR`` pin at the rising edge. The hold of
+``tdm_pl_e1[1]``, which run 020 listed as a known difference of up to
+21 ps on the run 022 layout, is 3.6 ps pessimistic in the slow
+``func_unaged`` model of this layout.
 
 The models time each input on its own. ``s_axil_bready`` and
 ``s_axil_rready`` pass up to six gates before their registers
@@ -620,23 +623,23 @@ requirements of both inputs are then higher than the model's by:
      - Hold (ns)
      - Setup (ns)
    * - slow_1p08V_125C
-     - 0.161
+     - 0.158
      - 0.019
    * - typ_1p20V_25C
-     - 0.091
+     - 0.090
      - 0.012
    * - fast_1p32V_m40C
-     - 0.058
+     - 0.056
      - 0.008
 
-Each figure is the difference between two flat timings of the run 022
-layout with the parasitics of r10, in the model check's wrapper, one with
+Each figure is the difference between two flat timings of the run 023
+layout with the parasitics of r11, in the model check's wrapper, one with
 each input launched from a net of its own and one with both launched from
 one net, and the larger of the two inputs and of the modes ``func`` and
 ``func_unaged``, rounded up to the picosecond. This is the measurement of
 run 020, which gave 0.109 ns of hold and 0.018 ns of setup at slow for
 release 1.0 and gives the same again on that layout (slow, ``func``). The
-chip must keep these margins on the two inputs, 0.161 ns of hold and 0.019
+chip must keep these margins on the two inputs, 0.158 ns of hold and 0.019
 ns of setup at the slow corner, unless its logic never changes both at the
 same edge.
 
@@ -647,7 +650,7 @@ Release 1.1 puts a hold latch behind every SRAM input register and one
 shared latch stage (``u_bist_hold``) behind the BIST inputs, adds 93 clock
 gates to the 47 of release 1.0, shares tie cells, builds a buffer tree for
 ``scan_en`` and regroups the scan chains by clock leaf. Nothing changes at
-the pins. The ``PINS`` section of the run 022 ``final.def``, which holds
+the pins. The ``PINS`` section of the run 023 ``final.def``, which holds
 every pin's name, layer and rectangles and the supply straps, is identical
 to that of release 1.0 (run 016 at commit e047c5b, ``final.def`` with md5
 fecd4a2a...), and so are the die area and units. With ``REL`` the build
@@ -670,61 +673,60 @@ The chip sees these differences:
      - 45% to 55%
    * - mean ``clk`` arrival at the flip-flops, slow / typical / fast (ns)
      - 2.453 / 1.529 / 0.996
-     - 2.011 / 1.285 / 0.869
+     - 2.796 / 1.753 / 1.166
    * - mean ``reg_clk`` arrival at the flip-flops, slow / typical / fast (ns)
      - 2.299 / 1.461 / 1.007
-     - 1.991 / 1.260 / 0.857
+     - 2.922 / 1.868 / 1.301
    * - ``clk`` macro pins, slow (ns)
      - 2.113 to 2.324
-     - 1.686 to 1.924
+     - 2.468 to 2.650
    * - ``reg_clk`` at most after / before ``clk`` (ns)
      - 0.21 / 0.24
-     - 0.29 / 0.20
+     - 0.32 / 0.23
    * - setup across the two clocks, slow (ns)
      - 2.99
-     - 2.75
+     - 2.22
    * - load on the ``clk`` / ``reg_clk`` driver, slow (fF)
      - 52.9 / 58.3
-     - 50.7 / 56.0
+     - 53.8 / 55.7
    * - scan chain lengths
      - 1,233 and 1,234
      - 1,076 and 1,077, in a new order
    * - ``scan_en`` loads, and its delay to the last at slow (ns)
      - 9,918, 2.94
-     - 8,750, 2.56
+     - 8,750, 2.59
    * - margin on ``s_axil_bready`` and ``s_axil_rready``, slow, hold /
        setup (ns)
      - 0.109 / 0.018
-     - 0.161 / 0.019
+     - 0.158 / 0.019
    * - worst static drop at the feed points, VDD / VSS
      - 0.0393 % / 0.0353 %
-     - 0.0505 % / 0.0553 %
+     - 0.0438 % / 0.0493 %
    * - power at typical in the sign-off workload
      - 27.3 mW
-     - 18.8 mW
+     - 19.0 mW
    * - antenna figures of the abstract's pins
      - as in the release 1.0 abstract
-     - changed on 538 of the 654 pins
+     - changed on 560 of the 654 pins
 
-The abstract written for release 1.1 (by the flow's hand-over script, see
-Hand-over views) differs from the ``cording_scc.lef`` of the release 1.0
-hand-over set only in the ``ANTENNA`` lines of its pins, which follow the
-wires and gates inside the block. Without them the two files are
-identical::
+The abstract of the release 1.1 hand-over set (see Hand-over views)
+differs from the ``cording_scc.lef`` of the release 1.0 hand-over set only
+in the ``ANTENNA`` lines of its pins, which follow the wires and gates
+inside the block. Without them the two files are identical::
 
   $ diff <(grep -v ANTENNA cording_scc.lef) \
          <(grep -v ANTENNA $REL/handover/cording_scc.lef); echo $?
   0
 
 The chip's antenna check must therefore read the release 1.1 abstract. The
-largest ``ANTENNAMAXAREACAR`` of any pin is 1151 on Metal5
-(``tdm_pl_widx[4]``), against 1164 in release 1.0.
+largest ``ANTENNAMAXAREACAR`` of any pin is 1162 on Metal5
+(``tdm_pl_widx[3]``), against 1164 in release 1.0.
 
 Port budgets, feed points, supply straps and outline are unchanged. The
 constraints differ from release 1.0 only in the duty-cycle term, and the
 feed points that sign-off reads (``signoff/cording_scc.feed.toml``) still
 match the layout's TopMetal1 straps (``scripts/feed_points.py`` with
-``--check`` on the run 022 ``final.def``). The timing models carry the new
+``--check`` on the run 023 ``final.def``). The timing models carry the new
 insertion delay in their arcs, so the chip must time the block with the
 release 1.1 models. The release 1.0 figures are those of the earlier
 version of this document (runs r5 and r7).
