@@ -113,9 +113,11 @@ Known limitations
   access off the cycles either side of its change.
 - No netlist check traces the hold latches' clock to ``clk``; the RTL gives
   each latch ``clk`` itself (design review, release 1.1, finding 5).
-- The timing model of ``tdm_pl_e1[1]`` gives 20.2 ps more hold slack than
-  flat timing at slow in ``func_unaged``, over the check's 20 ps bound, and
-  stands on the known-differences list (run 020). If the chip changes
+- The eight timing models of the release layout pass the model check
+  without its known-differences list (``tdm_pl_e1[1]`` hold 3.6 ps
+  pessimistic). On the run 022 layout the same model was 20.2 ps
+  optimistic, over the check's 20 ps bound, and the entry stays on the
+  list with its reason (run 020). If the chip changes
   ``s_axil_bready`` and ``s_axil_rready`` at one ``reg_clk`` edge, their
   hold and setup requirements rise over the models (integration notes).
 - The flow times the layout with Liberty copies graded from the kit's cell

@@ -101,9 +101,12 @@ Open or not checked:
 - `signoff/pending` is empty.
 - The release runs r12 and r13 on clean checkouts of 660b5b3 are recorded
   in `runs/024-release-1.1.rst`.
-- The timing model of `tdm_pl_e1[1]` gives 20.2 ps more hold slack than
-  flat timing at slow in `func_unaged`, over the 20 ps bound; it stands on
-  the known-differences list with the chip's margin (run 020). The models
+- The eight timing models of the release layout pass the model check
+  without its known-differences list. On the run 022 layout the model of
+  `tdm_pl_e1[1]` gave 20.2 ps more hold slack than flat timing at slow in
+  `func_unaged`, over the 20 ps bound, with the cause read as the model
+  writer's on a long port wire but not traced further; the entry stays on
+  the list (run 020). The models
   of `s_axil_bready` and `s_axil_rready` differ from flat timing only where
   both inputs change at one edge (run 020, `doc/integration.rst`).
 - `A_BIST_EN` has no timing arc in the macros' Liberty and its path is
