@@ -147,7 +147,11 @@ ends with a `ci: N passed, N failed` line.
 `make signoff` builds every result from a clean checkout to GDS, then runs
 the sign-off command (which also plants the project's faults), the
 project's own checks (`make checks`) and writes and checks the hand-over
-set (`make handover`). `make hold-report` gives the worst hold by endpoint
+set (`make handover`). A sign-off run started by hand, such as
+`signoff run signoff/cording_scc.toml --release`, must name its own output
+folder (absolute) in `SCC_SIGNOFF_RUN`, as `make signoff` does, since the
+planted grid fault fetches its currents from there; without it the fault
+check fails on its clean copy. `make hold-report` gives the worst hold by endpoint
 class on sign-off's parasitics, `make cell-origins` the breakdown of the
 placed cells, and `make model` runs the protocol models of the sequence
 window and the jitter slots, outside CI.
