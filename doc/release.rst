@@ -11,7 +11,7 @@ Cording-SCC releases
      - Record
    * - 1.1
      - 660b5b3
-     - r11 (``--record``), r12 (``make signoff``), r13 (``--release``)
+     - r12 (``make signoff``), r14 (``--release``); r11 (``--record``)
      - 52,524
      - ``runs/024-release-1.1.rst``
    * - 1.0
@@ -28,20 +28,21 @@ Release 1.1
 -----------
 
 Release 1.1 is the block ``cording_scc`` of commit 660b5b3, laid out as run
-023. ``signoff run signoff/cording_scc.toml --record`` on that layout (run
-r11, built from 43ebe14, whose flow and RTL the release commit keeps)
-printed:
+023 and signed off by ``make signoff`` on a clean checkout of that commit
+(run r12), which printed:
 
 .. code-block:: text
 
-   SIGNOFF PASS cording_scc: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
-Every own check passed on the same layout, and ``make handover`` wrote the
-hand-over set, whose abstract and model checks passed. ``signoff lock`` in
-the working folder passes. The release runs, ``make signoff`` on a clean
-checkout of 660b5b3 (r12) and ``signoff run --release`` on the layout of a
-second clean checkout (r13), are recorded with their verdicts in
-``runs/024-release-1.1.rst``.
+``signoff run signoff/cording_scc.toml --release`` on the same layout,
+rebuilt from the same commit in a second clean checkout and run with its
+folder in ``SCC_SIGNOFF_RUN`` (run r14, identical ``final.def``), printed
+the same line. Every own check of the project passed on that layout, and
+``make handover`` wrote the complete hand-over set, whose abstract and model
+checks passed. ``signoff lock`` in the working folder passes, and ``bash
+.ci/run`` on a fresh clone of 6c5255d ended ``ci: 11 passed, 0 failed``.
+The records are in ``runs/024-release-1.1.rst``.
 
 What changed from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

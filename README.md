@@ -19,7 +19,7 @@ index tables at the centre and the logic bands between the rows.
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
-| 1.1 | 660b5b3 | r11 `signoff run --record` on the layout of 43ebe14 (same flow and RTL): `SIGNOFF PASS`; release runs r12 (`make signoff`, clean checkout) and r13 (`--release`, second clean checkout): see below | 52,524 | `runs/024-release-1.1.rst` |
+| 1.1 | 660b5b3 | r12 (`make signoff`, clean checkout) and r14 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 52,524 | `runs/024-release-1.1.rst` |
 | 1.0 | e047c5b | r8 (`make signoff`, clean checkout) and r9 (`--release`): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 59,646 | `runs/018-release.rst` |
 
 Both releases have the same outline, pins, port budgets and supply feed
@@ -27,21 +27,28 @@ points; 1.1 is a drop-in replacement for 1.0 at the chip, which must now
 keep the duty cycle of `clk` between 45% and 55% (`doc/integration.rst`).
 Release 1.0 stays buildable from its commit.
 
-**Release 1.1.** `signoff run signoff/cording_scc.toml --record` on the
-final layout (run r11, built from commit 43ebe14, whose flow and RTL the
-release commit 660b5b3 keeps) printed `SIGNOFF PASS cording_scc: 30 passed;
-not applicable: frozen, rebuilt, levels, record`, and renewed
-`runs/signoff.csv`. Every own check passed on that layout (`make checks`),
-and `make handover` wrote the hand-over set, whose abstract and model
-checks passed. The release runs on clean checkouts of 660b5b3 are recorded
-in `runs/024-release-1.1.rst`; until that record gives their verdicts,
-release 1.1 stands on r11 alone. The release is described in
-`doc/release.rst`.
+**Release 1.1: signed off.** `make signoff` on a clean checkout of commit
+660b5b3 (run r12, 86 minutes) built the block from the RTL to GDS and
+printed `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels`. Every one of the project's own checks passed,
+and the hand-over set was written with its abstract and model checks
+passing. `SCC_SIGNOFF_RUN=<its folder> signoff run
+signoff/cording_scc.toml --release` on the same layout, rebuilt from the
+same commit in a second clean checkout (run r14, final.def identical),
+printed the same line; a first attempt without `SCC_SIGNOFF_RUN` (r13)
+failed only its grid fault's clean copy. `lock` is not applicable in a
+clean checkout; `signoff lock` in the working folder passes. `bash
+.ci/run` on a fresh clone of 6c5255d with an empty home folder ended
+`ci: 11 passed, 0 failed`. The main figures were renewed with `--record`
+(r11) on the same layout before the release commit. Later commits change
+the README, the release document, the integration notes' run names and
+the run records only. The release is described in `doc/release.rst`.
 
 ## Targets of release 1.1
 
 Figures of sign-off run r11 and of the own checks on the same layout
-(run 023), unless another run is named.
+(run 023), unless another run is named; r12 and r14 gave the same figures
+(their `record` check compares them within 2%, and the own checks of r12
+printed the same lines).
 
 | Figure | Release 1.0 (r8) | Target of 1.1 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -99,8 +106,6 @@ its eight timing models pass the model check.
 Open or not checked:
 
 - `signoff/pending` is empty.
-- The release runs r12 and r13 on clean checkouts of 660b5b3 are recorded
-  in `runs/024-release-1.1.rst`.
 - The eight timing models of the release layout pass the model check
   without its known-differences list. On the run 022 layout the model of
   `tdm_pl_e1[1]` gave 20.2 ps more hold slack than flat timing at slow in
