@@ -40,8 +40,8 @@ clean checkout; `signoff lock` in the working folder passes. `bash
 .ci/run` on a fresh clone of 6c5255d with an empty home folder ended
 `ci: 11 passed, 0 failed`. The main figures were renewed with `--record`
 (r11) on the same layout before the release commit. Later commits change
-the README, the release document, the integration notes' run names and
-the run records only. The release is described in `doc/release.rst`.
+the README, the release document, the integration notes (brought to the
+figures of the release layout and r11) and the run records only. The release is described in `doc/release.rst`.
 
 ## Targets of release 1.1
 
