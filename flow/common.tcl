@@ -496,9 +496,10 @@ proc widen_clock_tapers {layers} {
 
 # clock nets above the leaves with a jog of their own below the clock layers, and the clock
 # nets whose wires on the clock layers pass within reach of that jog
-proc clock_jog_nets {layers jog_length reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
+# wire shapes of clock nets above the leaves that run below the clock layers for longer
+# than jog_length, as a list of net and box
+proc clock_jogs {layers jog_length} {
+    set dbu [[ord::get_db_block] getDefUnits]
     set jogs {}
     foreach net [clock_upper_nets] {
         set wire [$net getWire]
@@ -523,6 +524,13 @@ proc clock_jog_nets {layers jog_length reach} {
             }
         }
     }
+    return $jogs
+}
+
+proc clock_jog_nets {layers jog_length reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set jogs [clock_jogs $layers $jog_length]
     set nets [dict create]
     set margin [expr {int($reach * $dbu)}]
     foreach {net box} $jogs {
@@ -612,67 +620,52 @@ proc shift_jogged_cells {layers jog_length reach} {
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
     set moves {}
     set taken {}
-    foreach net [clock_upper_nets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
+    foreach {net jog} [clock_jogs $layers $jog_length] {
+        lassign $jog jog_x0 jog_y0 jog_x1 jog_y1
+        if {$jog_x1 - $jog_x0 <= $jog_y1 - $jog_y0} {
             continue
         }
-        set iterator [odb::dbWireShapeItr]
-        set shape [odb::dbShape]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[$shape getDX] <= [$shape getDY]} {
+            set inst [$iterm getInst]
+            if {[dict exists $taken [$inst getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
                 continue
             }
-            set long [expr {[$iterator isPatch] ? [$shape getDX] : [$shape getDX] - [$shape getDY]}]
-            if {$long <= $jog_length * $dbu} {
+            set pin [$iterm getBBox]
+            set pin_x [$pin xCenter]
+            if {[$pin yCenter] < $jog_y0 - $margin || [$pin yCenter] > $jog_y1 + $margin} {
                 continue
             }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
+            if {abs($pin_x - $jog_x0) <= $margin} {
+                set shift [expr {$jog_x1 - $pin_x}]
+            } elseif {abs($pin_x - $jog_x1) <= $margin} {
+                set shift [expr {$jog_x0 - $pin_x}]
+            } else {
+                continue
+            }
+            set shift [expr {round(double($shift) / $site) * $site}]
+            lassign [$inst getLocation] x y
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] + $shift}]
+            set x1 [expr {[$box xMax] + $shift}]
+            set free 1
+            foreach other [$block getInsts] {
+                if {$other eq $inst} {
                     continue
                 }
-                set inst [$iterm getInst]
-                if {[dict exists $taken [$inst getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-                    continue
-                }
-                set pin [$iterm getBBox]
-                set pin_x [$pin xCenter]
-                if {[$pin yCenter] < [$shape yMin] - $margin || [$pin yCenter] > [$shape yMax] + $margin} {
-                    continue
-                }
-                if {abs($pin_x - [$shape xMin]) <= $margin} {
-                    set shift [expr {[$shape xMax] - $pin_x}]
-                } elseif {abs($pin_x - [$shape xMax]) <= $margin} {
-                    set shift [expr {[$shape xMin] - $pin_x}]
-                } else {
-                    continue
-                }
-                set shift [expr {round(double($shift) / $site) * $site}]
-                lassign [$inst getLocation] x y
-                set box [$inst getBBox]
-                set x0 [expr {[$box xMin] + $shift}]
-                set x1 [expr {[$box xMax] + $shift}]
-                set free 1
-                foreach other [$block getInsts] {
-                    if {$other eq $inst} {
-                        continue
-                    }
-                    set other_box [$other getBBox]
-                    if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 &&
-                        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
-                    dict set taken [$inst getName] 1
-                    lappend moves $inst [expr {$x + $shift}] $y
+                set other_box [$other getBBox]
+                if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 &&
+                    [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+                    set free 0
                     break
                 }
+            }
+            if {$free} {
+                dict set taken [$inst getName] 1
+                lappend moves $inst [expr {$x + $shift}] $y
+                break
             }
         }
     }

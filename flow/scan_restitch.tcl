@@ -2,15 +2,6 @@
 # hop crosses between leaves once for each leaf of the chain rather than at most hops
 set block [ord::get_db_block]
 
-proc restitch_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # buffers and inverters left without loads once their scan input has moved
 proc restitch_sweep {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -21,7 +12,7 @@ proc restitch_sweep {net} {
             return 0
         }
     }
-    set driver [restitch_driver $net]
+    set driver [net_driver $net]
     set removed 0
     if {$driver ne "NULL"} {
         set inst [$driver getInst]
