@@ -30,6 +30,17 @@ def shift_group(text, pin, group, offset):
     return text[:at] + shifted + text[end:]
 
 
+# the least period of one clock, both edges, set from its old value
+def set_least_period(text, clock, value):
+    pattern = (rf'(related_pin : "{clock}";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{{\s*values\(")'
+               r'([-\d.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
+    text, count = re.subn(pattern, lambda match: f'{match.group(1)}{value(float(match.group(2))):.5f}{match.group(3)}'
+                                                 f'{value(float(match.group(4))):.5f}', text)
+    if count != 1:
+        sys.exit(f'make_cases: found {count} least periods of {clock} in {MODEL}')
+    return text
+
+
 def write_case(folder, expect):
     (folder / 'expect').write_text(expect + '\n')
 
@@ -53,12 +64,7 @@ def main():
     # reg_clk's least period raised over the 23.25 ns of the functional modes
     case = out / 'period_over'
     linked_copy(handover, case / 'handover', leave_out=(MODEL,))
-    text, count = re.subn(r'(related_pin : "reg_clk";\s*timing_type : minimum_period;\s*'
-                          r'rise_constraint\(scalar\) \{\s*values\(")[-\d.]+("\);\s*\}\s*'
-                          r'fall_constraint\(scalar\) \{\s*values\(")[-\d.]+',
-                          r'\g<1>24.00000\g<2>24.00000', (handover / MODEL).read_text())
-    if count != 1:
-        sys.exit(f'make_cases: found {count} least periods of reg_clk in {MODEL}')
+    text = set_least_period((handover / MODEL).read_text(), 'reg_clk', lambda old: 24.0)
     (case / 'handover' / MODEL).write_text(text)
     (case / 'flat' / 'fast_func').mkdir(parents=True)
     shutil.copy(flat_table, case / 'flat' / 'fast_func')
@@ -67,13 +73,7 @@ def main():
     # clk's least period lowered by 0.1 ns, below what its half-cycle paths into the macros need
     case = out / 'period_low'
     linked_copy(handover, case / 'handover', leave_out=(MODEL,))
-    model_text = (handover / MODEL).read_text()
-    pattern = (r'(related_pin : "clk";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")'
-               r'([-\d.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
-    text, count = re.subn(pattern, lambda match: f'{match.group(1)}{float(match.group(2)) - 0.1:.5f}{match.group(3)}'
-                                                 f'{float(match.group(4)) - 0.1:.5f}', model_text)
-    if count != 1:
-        sys.exit(f'make_cases: found {count} least periods of clk in {MODEL}')
+    text = set_least_period((handover / MODEL).read_text(), 'clk', lambda old: old - 0.1)
     (case / 'handover' / MODEL).write_text(text)
     (case / 'flat' / 'fast_func').mkdir(parents=True)
     shutil.copy(flat_table, case / 'flat' / 'fast_func')
