@@ -423,8 +423,9 @@ Registers
    * - 0x0004
      - ``ID``
      - RO
-     - 0x5CC0_0100
-     - block identity and version
+     - 0x5CC0_0102
+     - block identity in bits 31:16 (0x5CC0), major version in bits 15:8,
+       minor version in bits 7:0
    * - 0x0008
      - ``E1_ENABLE_LO``
      - RW
@@ -452,43 +453,43 @@ Registers
      - ``REF[2k]`` in bits 15:0, ``REF[2k+1]`` in bits 31:16
    * - 0x0040
      - ``TX_PACKETS``
-     - RO
+     - RW
      - 0
      - packets sent, marker packets included
    * - 0x0044
      - ``RX_PACKETS``
-     - RO
+     - RW
      - 0
      - inbound packets committed
    * - 0x0048
      - ``RX_DROPS``
-     - RO
+     - RW
      - 0
      - inbound packets dropped as bad, late or repeated, or while
        ``rx_enable`` is clear
    * - 0x004C
      - ``SLIP_DELETE``
-     - RO
+     - RW
      - 0
      - inbound packets dropped because the jitter buffer was full
    * - 0x0050
      - ``SLIP_REPEAT``
-     - RO
+     - RW
      - 0
      - intervals played again
    * - 0x0054
      - ``OVERRUN``
-     - RO
+     - RW
      - 0
      - drains cut short by the next interval end
    * - 0x0058
      - ``SHORT``
-     - RO
+     - RW
      - 0
      - packets sent for short intervals
    * - 0x005C
      - ``LOST``
-     - RO
+     - RW
      - 0
      - intervals missing between committed packets
    * - 0x1000 to 0x1FFF
@@ -502,16 +503,49 @@ Registers
      - kept
      - far index table, 512 words of 64 bits
 
-The counters are 32 bits wide and are cleared by ``rst_n`` only. They
-count in the ``clk`` domain, so no event is lost. A read returns the
-value that the counter held at the ``reg_clk`` edge at which the read was
-accepted.
+``ID`` reads 0x5CC0_0102 from release 1.2 on, the first release whose
+counters can be written. Releases 1.0 and 1.1 read 0x5CC0_0100.
+
+The counters are 32 bits wide. They count in the ``clk`` domain, so no
+event is lost, and ``rst_n`` clears them. A read returns the value that
+the counter held at the ``reg_clk`` edge at which the read was accepted.
 
 Every counter counts modulo 2^32: after 0xFFFF_FFFF it goes on from zero,
 with nothing flagged, and ``LOST`` adds its (s - e) mod 256 modulo 2^32
-as well. A counter can be neither written nor preset, so a wrap comes
-only after 2^32 counted events, and for ``LOST`` after at least
-16,843,010 committed packets.
+as well.
+
+Counter writes
+~~~~~~~~~~~~~~
+
+From release 1.2 on, software can write the counters, to clear them
+(write 0 with all four strobes) or to preset them. A write replaces the
+bytes that ``wstrb`` selects and keeps the others.
+
+- The write takes effect at one ``clk`` edge only: the one that coincides
+  with the ``reg_clk`` edge at which the write is accepted (``awready`` and
+  ``wready`` high). The acceptance cycle spans two ``clk`` cycles, and the
+  ``clk`` edge in its middle leaves the counter alone.
+- At that edge the counter takes the value it held before the edge, with
+  the selected bytes replaced, plus what the counter counts at that edge.
+  The sum is a 32-bit add modulo 2^32, so its carry crosses into the kept
+  bytes. An event counted at the edge of the write therefore lands on top
+  of the written value: writing 0 at the edge of one ``TX_PACKETS`` event
+  leaves 1, and ``LOST`` keeps that edge's (s - e) mod 256.
+- Every event is counted once: events counted at earlier edges go into
+  the value before the write (and are replaced with the bytes that the
+  write selects), events at the edge of the write and after it into the
+  value after it. A write changes no other counter and no other register.
+- While the ``clk`` domain is in reset (``rst_n`` low, and the two cycles
+  of its distribution), the counters stay at zero and a write to them is
+  lost, although the write's response still comes.
+- A write accepted at the edge at which the ``reg_clk`` domain's reset
+  takes effect (``reg_rst_n`` sampled low at the pin two ``reg_clk`` edges
+  before) is discarded, as a write to any other register is at that edge.
+- A read accepted after the write's response returns the written value
+  plus what was counted since.
+
+A counter preset to 0xFFFF_FFF0 wraps after 16 events; ``LOST`` wraps on
+its (s - e) mod 256 step with the modulo add above.
 
 Reference sequence i (0 to 15) gives frame f the value of its bits
 2f+1:2f.

@@ -297,10 +297,26 @@ in which it writes a part of a frame line, which with ``COMPACT_GROUPS`` of
 split a rebuilt frame line between its halves, but never a 64-bit word.
 
 Counters. ``scc_counters`` holds eight plain 32-bit adders, each stepping
-by one (``LOST`` by up to 255) and wrapping modulo 2^32. There is no preset
-or test load, so a wrap needs 2^32 counted steps of one, or for ``LOST``
-more than 16 million committed packets, which is out of reach of a
-simulation run.
+by one (``LOST`` by up to 255) and wrapping modulo 2^32. The events are
+registered once (``event_step``, ``lost_step``) before they are added.
+
+Since release 1.2 a counter can be written (Cording-SCC interface,
+Counter writes). ``scc_regs`` decodes a write to 0x0040 to 0x005C in
+its acceptance state, a ``reg_clk`` register that lasts one ``reg_clk``
+cycle, and hands the counter index, the strobes and the data, all
+``reg_clk`` registers held through that state, to ``scc_counters``.
+There one ``clk`` register, ``write_seen``, takes the decoded write at
+every edge, so the write is taken at the second ``clk`` edge that sees
+it, the one that coincides with the ``reg_clk`` edge of acceptance, and
+never twice. At that edge the counter loads its own value with the
+strobed bytes replaced, plus that edge's step, unless ``rst`` or
+``reg_rst`` is high. Each counter's clock gate opens for the write too.
+
+The write path runs from ``reg_clk`` registers into all 256 counter
+bits and is timed as a ``reg_clk`` to ``clk`` crossing of one ``clk``
+period (the two clocks are related, rising edges aligned), although the
+write data is stable for two. It adds a byte select and the 32-bit add
+behind it to each counter's path.
 
 Clocking
 --------
