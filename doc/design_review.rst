@@ -5,11 +5,13 @@ The plan was reviewed before any design work, in two rounds, by readers who
 had no part in it and who had only the requirements and the plan. The
 architecture changes of release 1.1 were reviewed in the same way before
 their RTL, each by a reader who had the specification and the changed
-sections only. Each
+sections only, and so was the counter-write change of release 1.2. Each
 finding below came with a failing case that was worked through the plan.
-The plan and the specification were changed as stated, and the last column
-names the testbench run or the flow run that shows the fix. Runs are the
-``+test=`` names of the top-level testbench (see the verification plan).
+For releases 1.0 and 1.1 the plan and the specification were changed as
+stated, and the last column names the testbench run or the flow run that
+shows the fix. For release 1.2 the fixes are proposals and the last column
+names bench cases still to be written. Runs are the ``+test=`` names of the
+top-level testbench (see the verification plan).
 
 First round
 -----------
@@ -344,3 +346,177 @@ Release 1.1, clock gates
        is low before the capture and first shift edges.
      - not shown
 
+
+Release 1.2, counter writes
+---------------------------
+
+The specification change of release 1.2, which makes the eight event
+counters writable under ``wstrb`` and sets ``ID`` to 0x5CC0_0102, was
+reviewed before its RTL by a reader who had no part in it. The reader had
+the changed sections of the interface document (Clocks, Resets,
+Configuration port, Registers and Counter writes), the specification's
+paragraph on the counters with its sections Clocking, Scan and Modes, the
+release 1.1 RTL of the registers, counters, resets and clock gates, and the
+constraints. The cases were worked edge by edge through the interface text
+and through the plan's ``write_seen`` register. Nothing was simulated or
+synthesized. The interface and the specification have not yet been
+changed, and none of the bench cases below has been written or run.
+Sign-off allows twelve runs and the bench already has twelve, so these
+cases must join existing runs as comma lists.
+
+The following were worked through and found sound. ``write_seen`` finds the
+write's edge without knowing the ``reg_clk`` phase, because the acceptance
+state starts at a ``reg_clk`` edge and is seen by exactly two ``clk``
+edges, so the write loads once. Two writes are at least two ``reg_clk``
+cycles apart (response, then idle), so ``write_seen`` is low again before
+the next one. This depends on the ratio of two that the interface requires.
+With equal clocks no write would load, and at a ratio of four a write would
+load three times. An event at the write's edge, at the middle edge or at
+the edge before, a ``LOST`` step of up to 255 at the write's edge and across
+the wrap, and partial strobes with a carry into kept bytes all follow from
+one rule (bytes replaced, then the step added modulo 2^32). A write to one
+counter while another counts leaves the other alone. ``reg_rst`` changes
+only at ``reg_clk`` edges, so both ``clk`` edges of the acceptance state see
+the value that ``scc_regs`` sees at the accepting edge, and a write
+discarded there is discarded on both sides. Both resets together clear the
+counters and drop the response. One transaction is taken at a time, so the
+earliest read after a write is accepted three ``reg_clk`` edges after the
+write's edge. ``write_seen`` needs no reset and is scanned like any other
+``clk`` flip-flop. A random acceptance state after power-up or scan lasts
+only until the first ``reg_clk`` edge, and the resets that must follow
+clear whatever it loaded. The one-period constraint on the write path is
+the right one, since the decode must reach ``write_seen`` by the middle
+edge, and no multicycle path is taken that would need a proof. Its slack
+at the slow aged corner was not judged, because the release 1.2 RTL has not
+been synthesized. Apart from ``ID`` and the counters' access, the register
+map, the ports and the packet format are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - The interface places each event at the ``clk`` edge at which it is
+       counted, but never says which edge that is for an event seen at the
+       ports. ``TX_PACKETS`` holds 5 and the last word of a packet is
+       transferred at edge n. The release 1.1 event path counts it at edge
+       n+2, so a write of 0 with all strobes whose edge is n+2 leaves 1,
+       and one at n+4 leaves 0. A bench that takes the transfer as the
+       event expects 0 in both. For the inbound counters, ``SLIP_REPEAT``
+       and ``OVERRUN`` the bench has no port edge to count from at all.
+     - serious
+     - The interface gives for each counter the edge at which an event is
+       counted, relative to the port edge that causes it (``TX_PACKETS``
+       and ``SHORT`` at edge n+2 for a last word transferred at edge n),
+       and the plan keeps that latency fixed. Where no port edge exists, a
+       window of edges around the write is stated, inside which the event
+       may land on either side.
+     - ``+test=counter_write_event``: writes of 0 with all strobes to
+       ``TX_PACKETS`` at each ``reg_clk`` edge from n-2 to n+6 around a
+       packet's last word, and to ``LOST`` around a commit that adds 250,
+       each read back against the stated edge
+   * - 2
+     - "The ``clk`` edge in its middle leaves the counter alone" reads as
+       if that edge did not count. ``TX_PACKETS`` holds 0x0000_00FF, 0 is
+       written with ``wstrb`` 0001, and an event is counted at the middle
+       edge. The next two items of the list give 0x0000_0100, since the
+       middle edge's carry into byte 1 is kept. An event held back to the
+       write's edge gives 0x0000_0001, and one dropped gives 0x0000_0000.
+     - minor
+     - Say that the middle edge does not take the write and counts like
+       every other edge.
+     - ``+test=counter_write_partial``: the case above with the event at
+       the edge before, at the middle edge and at the write's edge
+   * - 3
+     - The last item says that a read after the response returns the
+       written value plus what was counted since. ``TX_PACKETS`` holds
+       0x1234_5678 and 0 is written with ``wstrb`` 0001 and no event, so
+       it holds 0x1234_5600, not 0. A write lost in ``rst_n`` still gets
+       its response, and the item then promises the written value where
+       the counter holds only what was counted since the reset.
+     - minor
+     - A read accepted after the response of a write that took effect
+       returns the value the counter took at the write's edge plus the
+       steps of the later edges. After a write lost in reset it returns
+       what was counted since the reset.
+     - ``+test=counter_write_partial`` (a read after every partial write),
+       ``+test=counter_write_reset`` (a read after a write lost in
+       ``rst_n``)
+   * - 4
+     - ``TX_PACKETS`` holds 7 and ``reg_rst_n`` alone is held low for 8
+       ``reg_clk`` cycles. The counters are now read-write registers with
+       reset value 0, the new text drops the "only" of "cleared by
+       ``rst_n`` only", and the Resets table has ``reg_rst_n`` set every
+       register to its reset value, so a bench may expect 0. The same table
+       keeps the ``clk`` domain, and the plan leaves the counter at 7.
+     - minor
+     - Counter writes states that only ``rst_n`` clears the counters and
+       that ``reg_rst_n`` leaves them as they are. The Resets table's
+       ``reg_rst_n`` row names the configuration registers, as the
+       integration notes do.
+     - ``+test=reset_alone``: the counters preset to distinct values before
+       ``reg_rst_n`` alone, and read unchanged after it
+   * - 5
+     - The plan does not say whether ``write_seen`` has a reset, nor that
+       ``reg_rst`` blocks the load only. ``rst_n`` is last sampled low at
+       edge m, so the counters count again from edge m+3. A write whose
+       edge is m+3 has its middle edge at m+2, where ``rst`` is still
+       high. With ``write_seen`` cleared by ``rst``, as ``event_step`` is,
+       that write is lost, while the interface says it takes effect.
+       Likewise "loads ... plus that edge's step, unless ``rst`` or
+       ``reg_rst`` is high" can be built so that an event at the edge at
+       which ``reg_rst`` discards a write is dropped with it.
+     - minor
+     - The plan states that ``write_seen`` has no reset (the load also
+       needs the decoded write, which ``reg_rst`` clears), and that
+       ``reg_rst`` blocks the load only, the step being added at every edge
+       at which ``rst`` is low.
+     - ``+test=counter_write_reset``: writes whose edge is m+1 (lost) and
+       m+3 (taken) after ``rst_n``, and a write at the edge at which
+       ``reg_rst_n`` takes effect with an event at that edge (write
+       discarded, no response, event counted)
+   * - 6
+     - The reset window is given as ``rst_n`` low and the two cycles of its
+       distribution, but the counters clear only from the second edge
+       after ``rst_n`` is first sampled low (edge j). A read accepted at
+       edge j+2 returns the count from before the reset, where the Resets
+       section and the new item both say zero. A write whose edge is j or
+       j+1 loads and is cleared at j+2, which the ports cannot see.
+     - note
+     - Give the window in edges. With ``rst_n`` first and last sampled low
+       at edges j and m, the counters are cleared at edges j+2 to m+2, a
+       write whose edge lies in that range is lost, and reads accepted at
+       edges j+3 to m+3 return zero.
+     - ``+test=reset_alone``: reads of a nonzero counter accepted at every
+       ``reg_clk`` edge from j to m+4
+   * - 7
+     - Under the new fields releases 1.0 and 1.1 both read version 1.0, so
+       ``ID`` numbers the register map rather than the release. "Reads
+       0x5CC0_0102 from release 1.2 on" would have a release 1.3 read
+       either 0x0102 or 0x0103.
+     - note
+     - Say that release 1.2 reads 0x5CC0_0102, that the version fields
+       number the register map, and that a version of 1.2 or higher means
+       the counters can be written.
+     - ``+test=config``: ``ID`` read as 0x5CC0_0102 (the bench's expected
+       value changes with the RTL)
+   * - 8
+     - Other documents still describe the release 1.1 counters. The clock
+       tree document gives the counters' gate enable as ``rst`` or a step
+       of the counter, and a gate built to it loses every write at an edge
+       without an event (``TX_PACKETS`` holds 5, 0 is written with no
+       event, and it stays 5). The gate equivalence proof of run 021 covers
+       the old enables only. The verification document's limits say that
+       the counters can be neither written nor preset, and the ``config``
+       run writes ``TX_PACKETS`` as a read-only register.
+     - note
+     - Change these with the RTL, and run the gate equivalence proof again
+       on the release 1.2 netlist.
+     - ``+test=counter_write_idle``: a write with no event to each of the
+       eight counters, read back; the equivalence check of the gated
+       netlist
