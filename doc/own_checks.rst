@@ -3,8 +3,8 @@ Own sign-off checks
 
 The sign-off command leaves several targets of the block unmeasured: the
 clock rules of the 15-year grade, core skew, grid current density, the
-empty TopMetal2 layer, the scan chains and the state of the control outputs
-after reset. Each of these has a short script of the block's own in
+empty TopMetal2 layer, the scan chains, the clocks of the latches and the
+state of the control outputs after reset. Each of these has a short script of the block's own in
 ``scripts/``, run by a make target from ``scripts/checks.mk``, which the top
 Makefile includes. ``make checks`` runs them all and fails if one fails.
 
@@ -46,6 +46,11 @@ Checks
      - shift through each chain, chain lengths
      - intact after exactly the chain length, lengths within 5%
      - final netlist, kit cell and macro models
+   * - ``check-latch-clocks``
+     - source and polarity of the gate of every latch
+     - hold latches open while ``clk`` is low, fed from ``clk`` through
+       buffers and inverters alone
+     - final netlist, kit cell Liberty (typical), macro models
    * - ``check-reset-x``
      - control outputs after both resets at their least length
      - never unknown from 4 cycles after the resets rise
@@ -149,6 +154,59 @@ clock pins on one 20 MHz clock. Each chain gets its own pseudo-random
 sequence, and from the cycle equal to its length on, ``scan_out[i]`` must
 equal the bit that entered exactly that many cycles before. A chain one
 stage longer or shorter fails on about half of the compared bits.
+
+Latch clocks
+~~~~~~~~~~~~
+
+The hold latches in front of the SRAM pins (``u_*.u_input_hold.*``,
+``u_*.g_mask.u_mask_hold.*`` and ``u_bist_hold.*``) must be open while
+``clk`` is low and closed while it is high, so that a macro pin changes half
+a period after the register edge and holds over the macro's sampling edge.
+A latch whose gate came from a clock gate would stand open for as long as
+the gate is off and pass the register's new value at the sampling edge.
+Timing does not show this, because the timer takes the gated clock as
+running.
+
+Every latch cell of the final netlist is found by its ``latch`` group in the
+kit's cell Liberty, and the enable of that group gives the gate pin and its
+level. ``sg13g2_dllrq_1`` has the enable ``!GATE_N``, so it is open while
+``GATE_N`` is low, and ``GATE_N`` must reach ``clk`` through an even
+number of inverters. A cell that opens on a high gate would need an odd
+number. The gate of each hold latch is traced back, net by net, through
+cells whose Liberty function is a plain buffer or inverter. The trace must
+end at the ``clk`` port. Any other driver is a miss: a clock gate, another
+port, a logic cell, a flip-flop, a macro, a constant, or a net with no
+driver or more than one.
+
+The scan lockup latches (``scan_lockup_*``) are of another kind. The flow's
+scan stitching places one in each chain between the last ``reg_clk``
+flip-flop and the first ``clk`` flip-flop, with ``GATE_N`` on the clock net
+of that ``reg_clk`` flip-flop. Its output reaches only a scan input, which
+counts in shift alone, while ``scan_en`` holds every clock gate on. A lockup
+latch may therefore sit behind a clock gate, and the rule for hold latches
+would be wrong for it. It must take its data from a flip-flop through
+buffers and inverters, and its gate must reach the same clock port as that
+flip-flop's clock pin, through buffers, inverters and clock gates, so that
+the latch is open while that pin is low.
+
+A latch of neither kind is a miss, and so is a hold group with no latch.
+The check fails when the netlist, the Liberty or a macro model is missing,
+on a statement of the netlist that it cannot read, and when the netlist
+holds no latch. Every latch goes to ``latches.csv`` with its gate net, the
+port or driver that its trace ended at, the number of stages, the
+inversions and the cells passed.
+
+On the release 1.1 layout (run 023) the check passed:
+
+.. code-block:: text
+
+   hold group u_*.u_input_hold.*: 782
+   hold group u_*.g_mask.u_mask_hold.*: 128
+   hold group u_bist_hold.*: 141
+   check_latch_clocks: PASS (1051 of 1051 hold latches open while clk is low, 17 buffers and inverters from clk; 8 of 8 lockup latches open while their flop's clock is low; final.v)
+
+Every hold latch is 17 buffers from ``clk`` with no inverter. The 8 lockup
+latches reach ``reg_clk`` through 24 to 26 buffers and no clock gate.
 
 Unknown control outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,6 +353,24 @@ must pass. The results of the selftest were:
      - eight chains with lockup latches, a clock buffer, a clock gate and an
        inverter in one chain
      - passes
+   * - latch-clocks, bad_gated_and_inverted
+     - an input hold latch on a clock gate's output, a BIST hold latch on
+       ``clk`` through one inverter
+     - fails on both
+   * - latch-clocks, bad_unreadable
+     - the good netlist with an ``always`` block
+     - fails: the line cannot be read
+   * - latch-clocks, bad_no_latch
+     - the good netlist without its latches
+     - fails: no latch
+   * - latch-clocks, bad_missing_netlist
+     - no netlist
+     - fails: no netlist
+   * - latch-clocks, good_latches
+     - one hold latch of each group on ``clk`` through a buffer and two
+       inverters, and a lockup latch behind a ``reg_clk`` flip-flop and a
+       clock gate
+     - passes
    * - reset-x, bad_read_valid
      - a top whose ``s_axil_rvalid`` register has no reset
      - fails: ``s_axil_rvalid`` unknown from cycle 4, then ``s_axil_arready``
@@ -360,6 +436,11 @@ link, as it is in a checkout.
        flip-flop tied low
      - ``check-scan-shift``
      - ``into a net with no scan input``
+   * - ``gated_hold_latch``
+     - in ``final.v``, ``GATE_N`` of the first input hold latch moved to the
+       output of its own wrapper's capture clock gate
+     - ``check-latch-clocks``
+     - ``reaches clock gate``
    * - ``hot_grid_current``
      - every current of the VDD current file raised 20 times
      - ``check-grid-em``
@@ -414,6 +495,15 @@ sign-off does (run 020), ``small_clock_buffer`` was caught with 84 misses
 and 1.948 ns at ``clkbuf_8_1_0_clk/A``, and ``late_clock_branch`` with a
 ``clk`` skew of 2.561 ns at the slow corner.
 
+``gated_hold_latch`` was added after those runs and has not yet run in
+sign-off's ``faults`` check. Run by hand in a copy of the project with the
+release 1.1 ``final.v`` (run 023), the undamaged copy passed without the
+line, and the damaged copy failed, build and check in 11 s, with:
+
+.. code-block:: text
+
+   MISS  hold latch u_idx_far.u_input_hold.g_bit[0].u_latch: GATE_N reaches clock gate u_idx_far.u_capture_gate.u_cell (sg13g2_slgcp_1) after 0 buffers and inverters, not clk
+
 A copy of the project takes nothing of a sign-off run folder but its
 ``report.json``, even when a fault lists the files in ``needs``, so the
 grid currents of the running sign-off never reach it. ``make signoff``
@@ -443,6 +533,12 @@ Limits of the checks
   each net along the whole length of its TopMetal1 straps, so TopMetal1
   shows almost no current, and it draws a cell's current at one node of its
   pin, so the flow inside the cell is not seen.
+- The latch check judges the structure of the gate's path, not its
+  timing. A delay cell counts as a buffer, since its Liberty function is
+  one. Hold latches are known by their instance names, so a latch that the
+  flow renamed shows as a latch of neither kind and fails the check. The
+  lockup rule takes the feeding flip-flop to sample on the rising edge of
+  its clock pin, as the block's scan flip-flops do.
 - The reset check runs a fixed, short stretch of traffic. It shows that the
   reset clears the control outputs, not that they stay known under every
   input.

@@ -114,6 +114,9 @@ Known limitations
   access off the cycles either side of its change.
 - No netlist check traces the hold latches' clock to ``clk``; the RTL gives
   each latch ``clk`` itself (design review, release 1.1, finding 5).
+  Release 1.2 adds the own check ``check-latch-clocks``, which traces the
+  gate of every latch in the final netlist and passes on the release 1.1
+  layout (own sign-off checks, section Latch clocks).
 - The eight timing models of the release layout pass the model check
   without its known-differences list (``tdm_pl_e1[1]`` hold 3.6 ps
   pessimistic). On the run 022 layout the same model was 20.2 ps

@@ -4,7 +4,7 @@ CHECK_SIM ?= $(SIM)
 CHECK_PYTHON ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OUT_DIR ?= build/checks
-CHECK_NAMES := clock-slew clock-nets clock-tree scan-shift reset-x grid-em no-topmetal2
+CHECK_NAMES := clock-slew clock-nets clock-tree scan-shift latch-clocks reset-x grid-em no-topmetal2
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # kit views
@@ -12,6 +12,7 @@ CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2
 CHECK_TECH_LEF ?= $(CHECK_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CHECK_LEF_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECK_LAYER_MAP ?= $(CHECK_KIT)/libs.tech/klayout/tech/sg13g2.map
+CHECK_CELL_LIB ?= $(CHECK_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECK_CELL_MODELS ?= $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECK_MACRO_MODELS ?= $(foreach size,1024x64 2048x64 512x64,$(CHECK_KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
@@ -61,6 +62,11 @@ check-scan-shift:
 	$(call run_check,scan_shift,CHECK_NETLIST="$(CHECK_NETLIST)" CHECK_PARTIAL="$(CHECK_NETLIST_PARTIAL)" \
 		CHECK_SIM="$(CHECK_SIM)" CHECK_CELL_MODELS="$(CHECK_CELL_MODELS)" CHECK_MACRO_MODELS="$(CHECK_MACRO_MODELS)" \
 		CHECK_OUT="$(CHECK_OUT_DIR)/scan_shift" $(CHECK_PYTHON) scripts/check_scan_shift.py)
+
+check-latch-clocks:
+	$(call run_check,latch_clocks,CHECK_NETLIST="$(CHECK_NETLIST)" CHECK_PARTIAL="$(CHECK_NETLIST_PARTIAL)" \
+		CHECK_CELL_LIB="$(CHECK_CELL_LIB)" CHECK_MACRO_MODELS="$(CHECK_MACRO_MODELS)" \
+		CHECK_OUT="$(CHECK_OUT_DIR)/latch_clocks" $(CHECK_PYTHON) scripts/check_latch_clocks.py)
 
 check-reset-x:
 	$(call run_check,reset_x,CHECK_RTL="$(CHECK_RTL)" CHECK_DESIGN_JSON="$(CHECK_DESIGN_JSON)" \

@@ -43,3 +43,10 @@ build = "python3 tests/faults/topmetal2_strap.py"
 command = "make check-no-topmetal2"
 says = "shapes on TopMetal2 ("
 needs = ["build/flow/final.gds", "build/flow/final.def"]
+
+[[fault]]
+name = "gated_hold_latch"
+build = "python3 tests/faults/gated_hold_latch.py"
+command = "make check-latch-clocks TOOL_THREADS=1"
+says = "reaches clock gate"
+needs = ["build/flow/final.v"]

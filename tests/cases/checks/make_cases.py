@@ -317,6 +317,48 @@ case("scan-shift", "bad_unbalanced", {"netlist.v": scan_netlist([10] * 5 + [12] 
 case("scan-shift", "good_chains", {"netlist.v": scan_netlist([10] * 8)}, [], {"CHECK_NETLIST": "{here}/netlist.v"})
 
 
+# hold latches: one of each group on the clk tree, a lockup latch behind a reg_clk flop and a clock gate
+HOLD_LATCHES = ("u_ivb_q0.u_input_hold.g_bit[0].u_latch", "u_idx_far.g_mask.u_mask_hold.g_bit[0].u_latch",
+                "u_bist_hold.g_bit[0].u_latch")
+
+
+def latch_netlist(gates=None, latches=True, extra=""):
+    gates = gates or {}
+    body = ["module cording_scc (clk, reg_clk, rst_n, scan_en, data, held);",
+            " input clk;", " input reg_clk;", " input rst_n;", " input scan_en;", " input data;",
+            " output [3:0] held;",
+            " wire clk_trunk;", " wire clk_leaf;", " wire clk_inverted;", " wire clk_gated;", " wire reg_gated;",
+            " wire gate_enable;", " wire stage_q;",
+            " sg13g2_buf_8 u_trunk (.A(clk), .X(clk_trunk));",
+            " sg13g2_inv_2 u_inverter_0 (.A(clk_trunk), .Y(clk_inverted));",
+            " sg13g2_inv_2 u_inverter_1 (.A(clk_inverted), .Y(clk_leaf));",
+            " sg13g2_tielo u_gate_off (.L_LO(gate_enable));",
+            " sg13g2_slgcp_1 u_gate (.CLK(clk_trunk), .GATE(gate_enable), .SCE(scan_en), .GCLK(clk_gated));",
+            " sg13g2_slgcp_1 u_reg_gate (.CLK(reg_clk), .GATE(gate_enable), .SCE(scan_en), .GCLK(reg_gated));",
+            " sg13g2_sdfrbpq_1 u_stage (.CLK(reg_gated), .D(data), .RESET_B(rst_n), .SCD(data), .SCE(scan_en), .Q(stage_q));"]
+    if latches:
+        for index, name in enumerate(HOLD_LATCHES):
+            body.append(f" sg13g2_dllrq_1 \\{name} (.D(data), .GATE_N({gates.get(name, 'clk_leaf')}), .RESET_B(1'b1), "
+                        f".Q(held[{index}]));")
+        body.append(" sg13g2_dllrq_1 scan_lockup_0 (.D(stage_q), .GATE_N(reg_gated), .RESET_B(1'b1), .Q(held[3]));")
+    body.append(extra)
+    body.append("endmodule")
+    return "\n".join(body) + "\n"
+
+
+case("latch-clocks", "bad_gated_and_inverted",
+     {"netlist.v": latch_netlist({HOLD_LATCHES[0]: "clk_gated", HOLD_LATCHES[2]: "clk_inverted"})},
+     [f"hold latch {HOLD_LATCHES[0]}: GATE_N reaches clock gate u_gate (sg13g2_slgcp_1) after 0 buffers",
+      f"hold latch {HOLD_LATCHES[2]}: GATE_N reaches clk through 1 inverter, so the latch is open while clk is high"],
+     {"CHECK_NETLIST": "{here}/netlist.v"})
+case("latch-clocks", "bad_unreadable", {"netlist.v": latch_netlist(extra=" always @(posedge clk) held[0] <= data;")},
+     ["cannot read netlist.v at line"], {"CHECK_NETLIST": "{here}/netlist.v"})
+case("latch-clocks", "bad_no_latch", {"netlist.v": latch_netlist(latches=False)}, ["netlist.v holds no latch"],
+     {"CHECK_NETLIST": "{here}/netlist.v"})
+case("latch-clocks", "bad_missing_netlist", {}, ["no netlist:", "does not exist"],
+     {"CHECK_NETLIST": "{here}/netlist.v"})
+case("latch-clocks", "good_latches", {"netlist.v": latch_netlist()}, [], {"CHECK_NETLIST": "{here}/netlist.v"})
+
 # reset: a stand-in top whose read response has no reset
 def reset_top(reset_read):
     read_reset = "if (reg_rst) s_axil_rvalid <= 1'b0; else " if reset_read else ""

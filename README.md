@@ -115,8 +115,10 @@ Open or not checked:
   of `s_axil_bready` and `s_axil_rready` differ from flat timing only where
   both inputs change at one edge (run 020, `doc/integration.rst`).
 - `A_BIST_EN` has no timing arc in the macros' Liberty and its path is
-  untimed, as in release 1.0. No netlist check traces the hold latches'
-  clock to `clk`.
+  untimed, as in release 1.0. Until release 1.2 no netlist check traced the
+  hold latches' clock to `clk`. `make check-latch-clocks` now does, and it
+  passes on the release 1.1 netlist (own sign-off checks, section Latch
+  clocks).
 - An equivalence proof from the release 1.0 RTL to the 1.1 netlist was
   tried and fails at the macro pins, which the checker compares per cycle
   while the latches move each change into the low phase.
