@@ -605,7 +605,10 @@ half-cycle path, from a BIST hold latch (``u_bist_hold``) at the falling
 edge to a macro's ``A_BIST_ADDR`` pin at the rising edge. The hold of
 ``tdm_pl_e1[1]``, which run 020 listed as a known difference of up to
 21 ps on the run 022 layout, is 3.6 ps pessimistic in the slow
-``func_unaged`` model of this layout.
+``func_unaged`` model of this layout. Release 1.2 removes that entry, the
+only one on the list, because this layout does not need it and it would
+hide a later regression at that port. With the list empty the check
+passes all eight models of this layout.
 
 The models time each input on its own. ``s_axil_bready`` and
 ``s_axil_rready`` pass up to six gates before their registers

@@ -121,7 +121,10 @@ Known limitations
   without its known-differences list (``tdm_pl_e1[1]`` hold 3.6 ps
   pessimistic). On the run 022 layout the same model was 20.2 ps
   optimistic, over the check's 20 ps bound, and the entry stays on the
-  list with its reason (run 020). If the chip changes
+  list with its reason (run 020). Release 1.2 removes the entry, because
+  the release 1.1 layout does not need it and it would hide a later
+  regression at that port. The eight models of release 1.1 pass the check
+  with the empty list. If the chip changes
   ``s_axil_bready`` and ``s_axil_rready`` at one ``reg_clk`` edge, their
   hold and setup requirements rise over the models (integration notes).
 - The flow times the layout with Liberty copies graded from the kit's cell

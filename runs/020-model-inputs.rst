@@ -439,3 +439,9 @@ to its rule in the writer, so the 17 ps at ``tdm_pl_e1[1]`` rests on its
 neighbours as the reference. The check ran on views written from the
 layout of run 022. A layout rebuilt with another clock tree needs the check
 again, and the known entry may then be over or under its figure.
+
+The entry was removed in release 1.2. The model check, run again with the
+list empty on the hand-over set of release 1.1 (layout of run 023), passed
+all eight models, with the port's hold 3.3 to 4.5 ps pessimistic, and an
+entry that the layout does not need would only hide a later regression at
+that port.

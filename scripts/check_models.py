@@ -309,7 +309,7 @@ def figure(value):
     return 'none' if value is None else f'{value:.4f}'
 
 
-def check_model(spec, args, environment, summary):
+def check_model(spec, args, environment, summary, known):
     corner, mode = spec.split(':')
     if corner not in CORNERS:
         raise CheckError(f'unknown corner {corner}')
@@ -353,7 +353,6 @@ def check_model(spec, args, environment, summary):
     flat = read_side(flat_path, port_map)
     timed = read_side(model_path, port_map)
 
-    known = read_known(args.known)
     rows, misses, untimed, listed = compare(port_map, periods, flat, timed, known)
 
     # least period of each clock
@@ -407,9 +406,22 @@ def main():
     Path(args.work).mkdir(parents=True, exist_ok=True)
     summary = []
     failed = []
+
+    # The list is read once and its size printed, so that an empty list shows in the log. A
+    # missing or unreadable list stops the check.
+    try:
+        known = read_known(args.known)
+    except CheckError as error:
+        print(f'MISS  known differences: {error}')
+        print('check_models: FAIL (known differences unreadable)')
+        return 1
+    print(f'known differences: {len(known)} in {args.known}')
+    for port, side, largest, reason in known:
+        print(f'known  {port} {side} up to {largest:.3f} ns: {reason}')
+
     for spec in args.models.split():
         try:
-            if not check_model(spec, args, environment, summary):
+            if not check_model(spec, args, environment, summary, known):
                 failed.append(spec)
         except CheckError as error:
             print(f'MISS  {spec}: {error}')
@@ -422,7 +434,7 @@ def main():
     if failed:
         print(f'check_models: FAIL ({len(failed)} of {len(args.models.split())} models: {" ".join(failed)})')
         return 1
-    print(f'check_models: PASS ({len(summary)} models)')
+    print(f'check_models: PASS ({len(summary)} models, {len(known)} known differences listed)')
     return 0
 
 

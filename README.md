@@ -110,10 +110,14 @@ Open or not checked:
   without its known-differences list. On the run 022 layout the model of
   `tdm_pl_e1[1]` gave 20.2 ps more hold slack than flat timing at slow in
   `func_unaged`, over the 20 ps bound, with the cause read as the model
-  writer's on a long port wire but not traced further; the entry stays on
-  the list (run 020). The models
-  of `s_axil_bready` and `s_axil_rready` differ from flat timing only where
-  both inputs change at one edge (run 020, `doc/integration.rst`).
+  writer's on a long port wire but not traced further (run 020). Release
+  1.2 removes that entry, the list's only one, because the release 1.1
+  models are 3.3 to 4.5 ps pessimistic there (the check run again on the
+  release 1.1 hand-over set with the list empty) and an entry that the
+  layout does not need would hide a later regression at that port. The
+  list is now empty, and the check prints how many entries it read. The
+  models of `s_axil_bready` and `s_axil_rready` differ from flat timing
+  only where both inputs change at one edge (run 020, `doc/integration.rst`).
 - `A_BIST_EN` has no timing arc in the macros' Liberty and its path is
   untimed, as in release 1.0. Until release 1.2 no netlist check traced the
   hold latches' clock to `clk`. `make check-latch-clocks` now does, and it
