@@ -238,7 +238,7 @@ Release 1.1 adds 93 gates in front of 1,822 registers, all on ``clk``.
    * - ``scc_counters`` ``counters``
      - 256
      - 8, one per counter
-     - ``rst`` or a step of the counter
+     - ``rst``, a step of the counter, or (since release 1.2) a write to it
      - 0.0007 for two counters, none for six
      - 1.1
    * - ``scc_rebuild`` ``held``

@@ -520,3 +520,22 @@ map, the ports and the packet format are unchanged.
      - ``+test=counter_write_idle``: a write with no event to each of the
        eight counters, read back; the equivalence check of the gated
        netlist
+
+All eight findings were taken. The interface (Counter writes, Resets,
+Registers) now names the write's edge, says that the middle edge counts
+like any other (2), gives the read-back value (3), says that only
+``rst_n`` clears the counters and has the ``reg_rst_n`` row of the Resets
+table name the configuration registers (4), gives the reset window in
+edges (6) and says that ``ID``'s version fields number the register map
+(7). For finding 1 it fixes edge n+2 for ``TX_PACKETS`` and ``SHORT`` and,
+for the counters whose event has no fixed port edge, says that a write
+near such an event may find it on either side, and that the event is
+still counted once. The specification states that ``write_seen`` has no
+reset and that ``reg_rst`` blocks the load only (5). For finding 8 the
+clock tree document's enable table now includes the write, and the
+verification document and the ``config`` run change with the bench; the
+equivalence of the gated netlist with the RTL is shown by sign-off's
+``equiv`` and ``rtl`` checks on the release 1.2 layout. The bench cases
+named in the last column are in the verification plan's release 1.2
+section, with their results.
+

@@ -74,7 +74,8 @@ registered at its pin before it is distributed.
        registers of the ``reg_clk`` domain
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (16 ``clk`` cycles)
-     - every register to its reset value, the AXI4-Lite slave, a pending
+     - every configuration register to its reset value (the counters
+       keep theirs), the AXI4-Lite slave, a pending
        index-table access
      - everything in the ``clk`` domain
 
@@ -503,11 +504,13 @@ Registers
      - kept
      - far index table, 512 words of 64 bits
 
-``ID`` reads 0x5CC0_0102 from release 1.2 on, the first release whose
-counters can be written. Releases 1.0 and 1.1 read 0x5CC0_0100.
+The version fields of ``ID`` number the register map, not the release:
+releases 1.0 and 1.1 read 0x5CC0_0100 (map 1.0), release 1.2 reads
+0x5CC0_0102 (map 1.2). A map of 1.2 or higher means that the counters can
+be written.
 
 The counters are 32 bits wide. They count in the ``clk`` domain, so no
-event is lost, and ``rst_n`` clears them. A read returns the value that
+event is lost, and only ``rst_n`` clears them. A read returns the value that
 the counter held at the ``reg_clk`` edge at which the read was accepted.
 
 Every counter counts modulo 2^32: after 0xFFFF_FFFF it goes on from zero,
@@ -519,30 +522,45 @@ Counter writes
 
 From release 1.2 on, software can write the counters, to clear them
 (write 0 with all four strobes) or to preset them. A write replaces the
-bytes that ``wstrb`` selects and keeps the others.
+bytes that ``wstrb`` selects and keeps the others. Only ``rst_n`` clears
+the counters; ``reg_rst_n`` leaves them as they are.
 
-- The write takes effect at one ``clk`` edge only: the one that coincides
-  with the ``reg_clk`` edge at which the write is accepted (``awready`` and
-  ``wready`` high). The acceptance cycle spans two ``clk`` cycles, and the
-  ``clk`` edge in its middle leaves the counter alone.
-- At that edge the counter takes the value it held before the edge, with
-  the selected bytes replaced, plus what the counter counts at that edge.
-  The sum is a 32-bit add modulo 2^32, so its carry crosses into the kept
-  bytes. An event counted at the edge of the write therefore lands on top
+- The write takes effect at one ``clk`` edge only, the write's edge: the
+  one that coincides with the ``reg_clk`` edge at which the write is
+  accepted (``awready`` and ``wready`` high). The acceptance cycle spans
+  two ``clk`` cycles. The ``clk`` edge in its middle does not take the
+  write, and counts like every other edge.
+- At the write's edge the counter takes the value it held before the edge,
+  with the selected bytes replaced, plus what the counter counts at that
+  edge. The sum is a 32-bit add modulo 2^32, so its carry crosses into the
+  kept bytes. An event counted at the write's edge therefore lands on top
   of the written value: writing 0 at the edge of one ``TX_PACKETS`` event
   leaves 1, and ``LOST`` keeps that edge's (s - e) mod 256.
 - Every event is counted once: events counted at earlier edges go into
   the value before the write (and are replaced with the bytes that the
-  write selects), events at the edge of the write and after it into the
-  value after it. A write changes no other counter and no other register.
-- While the ``clk`` domain is in reset (``rst_n`` low, and the two cycles
-  of its distribution), the counters stay at zero and a write to them is
-  lost, although the write's response still comes.
+  write selects), events at the write's edge and after it into the value
+  after it. A write changes no other counter and no other register.
+- ``TX_PACKETS`` and ``SHORT`` count a packet at edge n+2, where n is the
+  edge at which its last word is transferred (``m_axis_tvalid``,
+  ``m_axis_tready`` and ``m_axis_tlast`` high). The other counters count
+  two edges after the block decides the event (a commit, a drop, an
+  interval end), which follows the port edge that caused it by a number
+  of edges that depends on the traffic, so the interface fixes no port
+  edge for them. Software or a bench that writes one of these while its
+  events may come must take either outcome for such an event: counted
+  before the write and replaced, or counted after it.
+- With ``rst_n`` first and last sampled low at the pin at edges j and m,
+  the counters are cleared at edges j+2 to m+2. A write whose edge lies
+  in that range is lost, although its response still comes; reads
+  accepted at ``reg_clk`` edges j+3 to m+3 return zero. A write whose
+  edge is m+3 or later takes effect.
 - A write accepted at the edge at which the ``reg_clk`` domain's reset
   takes effect (``reg_rst_n`` sampled low at the pin two ``reg_clk`` edges
   before) is discarded, as a write to any other register is at that edge.
-- A read accepted after the write's response returns the written value
-  plus what was counted since.
+  An event at that edge is still counted.
+- A read accepted after the write's response returns the value that the
+  counter took at the write's edge plus the steps of the later edges. After
+  a write lost in reset it returns what was counted since the reset.
 
 A counter preset to 0xFFFF_FFF0 wraps after 16 events; ``LOST`` wraps on
 its (s - e) mod 256 step with the modulo add above.

@@ -308,15 +308,21 @@ cycle, and hands the counter index, the strobes and the data, all
 There one ``clk`` register, ``write_seen``, takes the decoded write at
 every edge, so the write is taken at the second ``clk`` edge that sees
 it, the one that coincides with the ``reg_clk`` edge of acceptance, and
-never twice. At that edge the counter loads its own value with the
-strobed bytes replaced, plus that edge's step, unless ``rst`` or
-``reg_rst`` is high. Each counter's clock gate opens for the write too.
+never twice. ``write_seen`` has no reset: the decoded write comes from
+the ``reg_clk`` state machine, which ``reg_rst`` clears, and a reset of
+``write_seen`` by ``rst`` would lose a write whose middle edge falls in
+the last cycle of ``rst``. At the write's edge the counter loads its own
+value with the strobed bytes replaced, plus that edge's step; ``rst``
+clears the counter instead, and ``reg_rst`` blocks the load only, never
+the step. Each counter's clock gate opens for the write too.
 
 The write path runs from ``reg_clk`` registers into all 256 counter
 bits and is timed as a ``reg_clk`` to ``clk`` crossing of one ``clk``
 period (the two clocks are related, rising edges aligned), although the
-write data is stable for two. It adds a byte select and the 32-bit add
-behind it to each counter's path.
+write data is stable for two. It adds a byte select in front of each
+counter's add. The add is written as the low byte's sum whose carry
+selects the upper three bytes or their increment; synthesis maps it as it
+sees fit (release 1.2 run record of the change).
 
 Clocking
 --------
