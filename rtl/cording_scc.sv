@@ -82,6 +82,10 @@ module cording_scc #(
   logic         idx_upper;
   logic [31:0]  idx_wdata;
   logic [3:0]   idx_wstrb;
+  logic         counter_write;
+  logic [2:0]   counter_index;
+  logic [31:0]  counter_wdata;
+  logic [3:0]   counter_wstrb;
   logic         idx_ack;
   logic [31:0]  idx_rdata;
 
@@ -175,6 +179,10 @@ module cording_scc #(
     .cfg_ref        (cfg_ref),
     .cfg_idle_word  (cfg_idle_word),
     .counters       (counters),
+    .counter_write  (counter_write),
+    .counter_index  (counter_index),
+    .counter_wdata  (counter_wdata),
+    .counter_wstrb  (counter_wstrb),
     .idx_req        (idx_req),
     .idx_write      (idx_write),
     .idx_table      (idx_table),
@@ -189,6 +197,7 @@ module cording_scc #(
   scc_counters u_counters (
     .clk            (clk),
     .rst            (rst),
+    .reg_rst        (reg_rst),
     .scan_en        (scan_en),
     .ev_tx_packet   (ev_tx_packet),
     .ev_rx_packet   (ev_rx_packet),
@@ -199,6 +208,10 @@ module cording_scc #(
     .ev_short       (ev_short),
     .ev_lost        (ev_lost),
     .lost_count     (lost_count),
+    .counter_write  (counter_write),
+    .counter_index  (counter_index),
+    .counter_wdata  (counter_wdata),
+    .counter_wstrb  (counter_wstrb),
     .counters       (counters)
   );
 

@@ -1,6 +1,7 @@
 module scc_counters (
   input  logic         clk,
   input  logic         rst,
+  input  logic         reg_rst,
   input  logic         scan_en,
   input  logic         ev_tx_packet,
   input  logic         ev_rx_packet,
@@ -11,6 +12,10 @@ module scc_counters (
   input  logic         ev_short,
   input  logic         ev_lost,
   input  logic [7:0]   lost_count,
+  input  logic         counter_write,
+  input  logic [2:0]   counter_index,
+  input  logic [31:0]  counter_wdata,
+  input  logic [3:0]   counter_wstrb,
   output logic [255:0] counters
 );
 
@@ -28,30 +33,58 @@ module scc_counters (
     end
   end
 
-  // each counter is clocked only at reset and at a step of its own
+  // counter writes
+  // a write stays up for both clk cycles of its reg_clk cycle; it loads at the second,
+  // which coincides with the reg_clk edge that accepts it and updates the other registers
+  logic write_seen;
+  logic write_load;
+
+  // no reset: rst would lose a write whose middle edge falls in its last cycle
+  always_ff @(posedge clk) begin
+    write_seen <= counter_write;
+  end
+
+  assign write_load = counter_write & write_seen & ~reg_rst;
+
+  // each counter is clocked only at reset, at a step and at a write of its own
   for (genvar k = 0; k < 8; k++) begin : g_counter
-    logic [31:0] step;
+    logic [7:0]  step;
+    logic        load;
+    logic [31:0] base;
+    logic [8:0]  low_sum;
+    logic [23:0] high_up;
     logic        counter_clk;
     logic [31:0] count;
 
     if (k < 7) begin : g_event
-      assign step = {31'd0, event_step[k]};
+      assign step = {7'd0, event_step[k]};
     end else begin : g_lost
-      assign step = {24'd0, lost_step};
+      assign step = lost_step;
+    end
+
+    // the written bytes replace the count's, and the step of the same edge adds on top
+    assign load = write_load & (counter_index == 3'(k));
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      assign base[8*b +: 8] = (load & counter_wstrb[b]) ? counter_wdata[8*b +: 8] : count[8*b +: 8];
     end
 
     scc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (step != 32'd0)),
+      .enable      (rst | load | (step != 8'd0)),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
+
+    // the low byte's carry selects the upper bytes, so that the write's byte select and the
+    // upper increment do not line up behind the low byte's add within one clk period
+    assign low_sum = {1'b0, base[7:0]} + {1'b0, step};
+    assign high_up = base[31:8] + 24'd1;
 
     always_ff @(posedge counter_clk) begin
       if (rst)
         count <= '0;
       else
-        count <= count + step;
+        count <= {low_sum[8] ? high_up : base[31:8], low_sum[7:0]};
     end
 
     assign counters[32*k +: 32] = count;

@@ -26,6 +26,10 @@ module scc_regs (
   output logic [255:0] cfg_ref,
   output logic [63:0]  cfg_idle_word,
   input  logic [255:0] counters,
+  output logic         counter_write,
+  output logic [2:0]   counter_index,
+  output logic [31:0]  counter_wdata,
+  output logic [3:0]   counter_wstrb,
 
   output logic         idx_req,
   output logic         idx_write,
@@ -38,7 +42,7 @@ module scc_regs (
   input  logic [31:0]  idx_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5CC0_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h5CC0_0102;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -211,6 +215,13 @@ module scc_regs (
       end
     end
   end
+
+  // counter writes
+  // held for the whole acceptance cycle, two clk cycles; the counters take it once
+  assign counter_write = register_write & (write_index[9:3] == 7'd2);
+  assign counter_index = write_index[2:0];
+  assign counter_wdata = wdata_pin;
+  assign counter_wstrb = wstrb_pin;
 
   // register reads
   // counters are taken at the edge that accepts the read
