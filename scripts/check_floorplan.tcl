@@ -282,9 +282,39 @@ proc chain_successors {net} {
     return $found
 }
 
+# a spare flop of the metal-fix clusters whose clock and scan enable are still on tie cells
+# belongs to no chain; once a fix clocks it, it is held to the chains as any other
+proc tied {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        foreach mterm [[[$driver getInst] getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                return 0
+            }
+        }
+        return 1
+    }
+    return 0
+}
+
+proc unused_spare {inst} {
+    return [expr {[string match spare_* [$inst getName]] && [tied [$inst findITerm CLK]] && [tied [$inst findITerm SCE]]}]
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[unused_spare $inst]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -336,7 +366,7 @@ if {[llength $lengths] == $scan_chains} {
     set balanced 0
 }
 verdict "scan chains" [expr {[llength $chain_misses] == 0 && $chained == $scan_flops && $balanced}] \
-    "lengths {$lengths}, $chained of $scan_flops scan flops chained, balance within [expr {100 * $scan_balance}]% [lrange $chain_misses 0 3]"
+    "lengths {$lengths}, $chained of $scan_flops scan flops chained ($spare_flops unused spares apart), balance within [expr {100 * $scan_balance}]% [lrange $chain_misses 0 3]"
 
 # every scan enable pin reached from scan_en
 set enable_nets {}
@@ -360,7 +390,7 @@ set enables 0
 set loose 0
 foreach inst $cells {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL"} {
+    if {$pin eq "NULL" || [unused_spare $inst]} {
         continue
     }
     incr enables

@@ -178,6 +178,24 @@ for name, (cell, pins) in instances.items():
             loads.setdefault(net, []).append((name, pin))
 
 
+# a spare flop of the metal-fix clusters stays off the chains while its clock and scan enable are
+# tied; once a fix clocks it, it counts as any other scan flop
+def tied(expression):
+    if len(expression) == 1 and re.fullmatch(r"\d*'[bB][01]", expression[0]):
+        return True
+    driver = drivers.get(net_of(expression))
+    if driver is None:
+        return False
+    view = library.get(instances[driver[0]][0])
+    return view is not None and not view["inputs"] and len(view["outputs"]) == 1
+
+
+def unused_spare(name):
+    cell, pins = instances[name]
+    return (name.lstrip("\\").startswith("spare_") and kind_of(cell) == "flop"
+            and tied(pins.get("CLK", [])) and tied(pins.get("SCE", [])))
+
+
 def clock_root(net):
     for _ in range(200):
         net = find(net)
@@ -265,7 +283,10 @@ def next_stage(net, port, seen):
 if "scan_in" not in inputs or "scan_out" not in outputs:
     check.give_up(f"{netlist.name} has no scan_in and scan_out ports")
 chain_count = len(bits("scan_in", inputs["scan_in"]))
-flop_total = sum(1 for cell, _ in instances.values() if kind_of(cell) == "flop")
+spares = {name for name in instances if unused_spare(name)}
+flop_total = sum(1 for name, (cell, _) in instances.items() if kind_of(cell) == "flop" and name not in spares)
+if spares:
+    print(f"{len(spares)} unused spare flops, clock and scan enable tied, are left off the chains", flush=True)
 lengths = []
 polarity = []
 chained = set()
@@ -328,6 +349,7 @@ spread = (longest - shortest) / longest if longest else 1.0
 check.figure("scan_chain_spread_pct", round(100 * spread, 2))
 check.figure("scan_flops_chained", len(chained))
 check.figure("scan_flops", flop_total)
+check.figure("scan_spare_flops", len(spares))
 if spread > BALANCE:
     check.miss(f"chains of {shortest} to {longest} flops differ by {100 * spread:.1f}%, over {100 * BALANCE:.0f}%")
 if len(chained) != flop_total:

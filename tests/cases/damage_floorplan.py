@@ -52,6 +52,24 @@ def loose_scan_enable(text):
     return text[:start] + body + text[end:], "scan enable"
 
 
+# a scan flop named as a spare, with its scan enable on a tie but its clock live, is still held
+# to the scan rules
+def spare_by_name(text):
+    start, end = section(text, "COMPONENTS")
+    flop = re.search(r"- (\S+) sg13g2_sdfrbpq_1 ", text[start:end])
+    assert flop, "no scan flop found"
+    name = re.escape(flop.group(1))
+    text = text[:start] + text[start:end].replace(f"- {flop.group(1)} ", "- spare_0_flop ", 1) + text[end:]
+    start, end = section(text, "NETS")
+    body, count = re.subn(rf"\( {name} (\S+) \)", r"( spare_0_flop \1 )", text[start:end])
+    assert count > 0, "scan flop on no net"
+    body, count = re.subn(r" \( spare_0_flop SCE \)", "", body, count=1)
+    assert count == 1, "scan flop without a scan enable"
+    body, count = re.subn(r"(\( \S+ L_LO \))", r"\1 ( spare_0_flop SCE )", body, count=1)
+    assert count == 1, "no tie-low net found"
+    return text[:start] + body + text[end:], "scan enable"
+
+
 def other_outline(text):
     area = re.compile(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;")
     match = area.search(text)
@@ -64,7 +82,8 @@ def main():
     source = Path(sys.argv[1]).read_text()
     folder = Path(sys.argv[2])
     folder.mkdir(parents=True, exist_ok=True)
-    for damage in (other_outline, flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain, loose_scan_enable):
+    for damage in (other_outline, flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain, loose_scan_enable,
+                   spare_by_name):
         text, expect = damage(source)
         (folder / f"{damage.__name__}.def").write_text(text)
         (folder / f"{damage.__name__}.expect").write_text(expect + "\n")

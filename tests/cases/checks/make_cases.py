@@ -277,7 +277,7 @@ gds(folder / "layout.gds", [126])
 
 
 # scan chains: eight chains, reg_clk flops, a lockup latch, then clk flops, some behind a buffer or a gate
-def scan_netlist(lengths, cut=None):
+def scan_netlist(lengths, cut=None, spare=None):
     ports = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "mbist_en", "scan_in", "scan_out"]
     body = [f"module cording_scc ({', '.join(ports)});",
             " input clk;", " input reg_clk;", " input rst_n;", " input reg_rst_n;", " input scan_en;",
@@ -306,6 +306,13 @@ def scan_netlist(lengths, cut=None):
                 body.append(f" sg13g2_inv_1 c2_inverter (.A({previous}), .Y(c2_inverted));")
                 previous = "c2_inverted"
         body.append(f" sg13g2_buf_1 c{chain}_out (.A({previous}), .X(scan_out[{chain}]));")
+    # a spare flop of a metal-fix cluster, its inputs on the cluster's tie, its output open
+    if spare:
+        clock = "spare_tied_0_low_0" if spare == "unused" else "clk"
+        body.append(" wire spare_tied_0_low_0;")
+        body.append(" sg13g2_tielo spare_tie_0_low_0 (.L_LO(spare_tied_0_low_0));")
+        body.append(f" sg13g2_sdfrbpq_1 spare_0_flop (.CLK({clock}), .D(spare_tied_0_low_0), .RESET_B(spare_tied_0_low_0), "
+                    ".SCD(spare_tied_0_low_0), .SCE(spare_tied_0_low_0), .Q());")
     body.append("endmodule")
     return "\n".join(body) + "\n"
 
@@ -315,6 +322,10 @@ case("scan-shift", "bad_cut_enable", {"netlist.v": scan_netlist([10] * 8, cut=(3
 case("scan-shift", "bad_unbalanced", {"netlist.v": scan_netlist([10] * 5 + [12] + [10] * 2)},
      ["chains of 10 to 12 flops differ by 16.7%"], {"CHECK_NETLIST": "{here}/netlist.v"})
 case("scan-shift", "good_chains", {"netlist.v": scan_netlist([10] * 8)}, [], {"CHECK_NETLIST": "{here}/netlist.v"})
+case("scan-shift", "bad_clocked_spare", {"netlist.v": scan_netlist([10] * 8, spare="clocked")},
+     ["1 of 81 scan flops are on no chain"], {"CHECK_NETLIST": "{here}/netlist.v"})
+case("scan-shift", "good_unused_spare", {"netlist.v": scan_netlist([10] * 8, spare="unused")}, [],
+     {"CHECK_NETLIST": "{here}/netlist.v"})
 
 
 # hold latches: one of each group on the clk tree, a lockup latch behind a reg_clk flop and a clock gate
