@@ -146,7 +146,10 @@ inputs of the flip-flops, through buffers, inverters and lockup latches, to
 clock of each flip-flop, and fails on a break, a branch, a flip-flop on no
 chain, a chain that does not take its ``reg_clk`` flip-flops first, or a
 clock change without a lockup latch. Lengths must lie within 5% of the
-longest.
+longest. An unused spare flip-flop of the metal-fix clusters (named
+``spare_``, with its clock and scan enable on tie cells) is counted apart
+and needs no chain. A spare whose clock a fix has connected counts as any
+other flip-flop.
 
 A generated testbench then runs the netlist with the kit's cell models and
 the macros' models, from an unknown start, with ``scan_en`` high and both
@@ -352,6 +355,12 @@ must pass. The results of the selftest were:
    * - scan-shift, good_chains
      - eight chains with lockup latches, a clock buffer, a clock gate and an
        inverter in one chain
+     - passes
+   * - scan-shift, bad_clocked_spare
+     - the good chains and a spare flip-flop on ``clk`` that is on no chain
+     - fails: 1 of 81 scan flops on no chain
+   * - scan-shift, good_unused_spare
+     - the good chains and a spare flip-flop with all inputs on a tie cell
      - passes
    * - latch-clocks, bad_gated_and_inverted
      - an input hold latch on a clock gate's output, a BIST hold latch on

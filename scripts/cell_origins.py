@@ -31,6 +31,7 @@ GROUPS = [
     ("setup repair", ["logic rebuilt", "buffers rebuilt"]),
     ("clock", ["tree buffer", "macro clock tap", "reg_clk balance", "clock gate", "lockup latch"]),
     ("scan", ["enable tree"]),
+    ("ECO", ["eco change", "spare"]),
     ("hold", HOLD_ENDPOINT_ORDER),
     ("unclassified", ["unclassified"]),
 ]
@@ -220,6 +221,25 @@ def is_buffer(layout, inst):
     return re.match(r"sg13g2_(buf|inv|dlygate)", master) is not None
 
 
+# the spare clusters' masters; a spare is unused while its inputs hang on ties and its output
+# drives nothing, and a spare tie while it holds only spares
+SPARE_MASTERS = {"sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_2", "sg13g2_mux2_1", "sg13g2_buf_2", "sg13g2_sdfrbpq_1",
+                 "sg13g2_tielo", "sg13g2_tiehi"}
+
+
+def spare_unused(layout, inst):
+    loads = layout.loads(layout.output_net(inst)) if layout.output_net(inst) else []
+    if "tie" in layout.insts[inst][0]:
+        return all(load is not None and plain(load).startswith("spare_") for load, pin in loads)
+    if loads:
+        return False
+    for net in layout.input_nets(inst):
+        driver = layout.driver.get(net)
+        if driver is None or driver[0] is None or "tie" not in layout.insts[driver[0]][0]:
+            return False
+    return True
+
+
 def endpoint_class(layout, inst, pin):
     if inst is None:
         return "output port"
@@ -385,6 +405,14 @@ def main():
             group, label = "physical", "tap and endcap"
         elif kind == "CORE_ANTENNACELL" or "antenna" in master:
             group, label = "physical", "antenna diode"
+        elif plain(name).startswith("eco_"):
+            group, label = "ECO", "eco change"
+            loads = layout.loads(layout.output_net(name)) if layout.output_net(name) else []
+            if loads and loads[0][0]:
+                unit = unit_of(loads[0][0]) or ""
+        elif plain(name).startswith("spare_") and master in SPARE_MASTERS:
+            group, label = "ECO", "spare"
+            detail = "unused" if spare_unused(layout, name) else "in use"
         elif plain(name) in synth_names:
             synth_master = synth[synth_names[plain(name)]][0]
             unit = units.get(synth_names[plain(name)]) or ""
@@ -519,6 +547,10 @@ def main():
     lines.append("tie cells by the pins they hold")
     for detail, count in collections.Counter(row[6] for row in rows if row[4] == "tie").most_common(8):
         lines.append(f"  {detail:40} {count:6d}")
+
+    lines.append("")
+    spare_use = collections.Counter(row[6] for row in rows if row[4] == "spare")
+    lines.append(f"spare cells: {spare_use['unused']} unused, {spare_use['in use']} in use")
 
     lines.append("")
     lines.append("hold cells by master")
