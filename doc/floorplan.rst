@@ -267,14 +267,129 @@ free during repair, so that it gets a buffer tree to every scan enable pin.
    * - Global-route overflow over the adjusted capacity
      - 138 tracks on 99 edges, free tracks on all
 
+Spare cells
+-----------
+
+From release 1.2 on, the layout carries clusters of spare cells, so that a
+logic fix after tape-out can be made by changing metal and vias alone. The
+change stage adds them after its own new cells are placed and before it
+routes, with ``add_spare_cells``. Every cell of a cluster is ``dont_touch``,
+its inputs are tied and its outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Master
+     - Inputs tied
+   * - two 2-input NANDs
+     - ``sg13g2_nand2_1``
+     - low
+   * - two 2-input NORs
+     - ``sg13g2_nor2_1``
+     - high
+   * - two inverters
+     - ``sg13g2_inv_2``
+     - high
+   * - a 2:1 mux
+     - ``sg13g2_mux2_1``
+     - low
+   * - a buffer
+     - ``sg13g2_buf_2``
+     - low
+   * - a flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - low (``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``)
+   * - tie cells
+     - two ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - none
+
+NAND and NOR gates together build any function, the inverters give either
+polarity, the mux serves a select or a bypass, and the buffer re-drives a
+net that a fix lengthens. Inverter and buffer have twice the least drive,
+because a fix can bring a wire of a few hundred microns. NAND inputs are
+tied low and NOR inputs high, so that the series stack of each is off and
+leaks least.
+
+The flip-flop is the design's own scan flip-flop, not a plain one. A fix that
+adds a register can then put it on a scan chain by cutting one link between
+two neighbouring flip-flops, so that every register stays scanned, as the
+specification (section Scan) requires. A plain flip-flop would save
+15 um2 a cluster but leave each added register untested. Its reset is
+that of every other register of the block. While unused, the spare is held
+in reset with its clock low, so it is no clock sink and its output is a
+known 0. The scan checks recognise an unused spare flip-flop by its name
+and by its clock and scan enable being on tie cells. Once a fix connects
+its clock, it is held to the chain rules like any other flip-flop.
+
+The 19 tied inputs of a cluster need three tie cells, because a tie cell
+takes at most eight loads (the kit's fanout limit). Every spare instance is
+named ``spare_<cluster>_<role>``, its tie cells ``spare_tie_<cluster>_<level>_<index>``
+and their nets ``spare_tied_<cluster>_<level>_<index>``.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The spare gates are a metal-fix budget of 1% of the placed cells, which is
+nine gates in each cluster. Changes are most likely near the registers and
+in the units that release 1.2 changes or that have the most control logic:
+``u_counters``, ``u_regs``, the drain (``u_outbound.u_drain``) and the
+rebuild (``u_inbound.u_rebuild``). The cells found by these names are
+registers and clock gates, so the placement follows every register of the
+block and every cell of those four units.
+
+The core is cut into a square lattice of tiles from its lower left corner.
+A tile that holds five or more of those cells gets one cluster at their
+centroid. The pitch is the one, in steps of 5 um, whose tile count comes
+nearest to the budget. Each cell of the cluster is then put in the nearest
+free row space, never inside a macro's halo or a capture strip, and
+legalised while every other instance is ``LOCKED``. Each instance's
+placement status is restored afterwards. The gaps between macros lie
+inside their halos, and the north channel holds logic itself, so no other
+area is kept clear. The procedure stops if any cell of the start placement
+has moved.
+
+The procedure takes out any fill that is left, and the change stage fills
+again after routing. The timing check for unclocked registers lists every
+spare flip-flop's clock pin, so the change stage runs that check before it
+adds the spares.
+
+The figures below come from the spare test in ``tests/cases/spares`` on a
+copy of the release 1.1 layout of run 024, with its fill removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells, macros and fill not counted
+     - 52,524
+   * - Budget, 1%
+     - 525 gates
+   * - Lattice pitch
+     - 250 um
+   * - Clusters
+     - 61
+   * - Spare gates, tie cells
+     - 549, 183
+   * - Cell area of the clusters
+     - 9,517 um2 (156 um2 a cluster)
+   * - Registers and unit cells followed
+     - 8,716
+   * - Greatest distance from one of them to a cluster's flip-flop
+     - 236 um (Manhattan), 181 um for 95%
+   * - Cells of the start placement moved
+     - none
+
 Floorplan check
 ---------------
 
 ``make check-floorplan`` holds the placed DEF to the following, and fails on
-any miss. ``make check-floorplan-selftest`` writes six damaged copies of the
+any miss. ``make check-floorplan-selftest`` writes seven damaged copies of the
 DEF (a die 0.96 um wider than the contract, a flipped macro, a cell in a
-halo, a pin on the wrong layer, a broken chain and a scan enable pin cut
-from ``scan_en``) and requires each to fail on its item. The flow's own
+halo, a pin on the wrong layer, a broken chain, a scan enable pin cut
+from ``scan_en``, and a clocked flip-flop renamed as a spare with its scan
+enable on a tie) and requires each to fail on its item. The flow's own
 selftest (``make flow-selftest``) includes an outline too small for the
 netlist, which stops the floorplan stage on its starting utilization.
 
@@ -304,4 +419,5 @@ netlist, which stops the floorplan stage on its starting utilization.
    * - Scan
      - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through every scan
        flop once, lengths within 5 % of the longest; every scan enable pin
-       reached from ``scan_en``
+       reached from ``scan_en``; unused spare flops (clock and scan enable
+       on tie cells) apart
