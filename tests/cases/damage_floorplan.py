@@ -65,8 +65,8 @@ def spare_by_name(text):
     assert count > 0, "scan flop on no net"
     body, count = re.subn(r" \( spare_0_flop SCE \)", "", body, count=1)
     assert count == 1, "scan flop without a scan enable"
-    body, count = re.subn(r"(\( \S+ L_LO \))", r"\1 ( spare_0_flop SCE )", body, count=1)
-    assert count == 1, "no tie-low net found"
+    body, count = re.subn(r"(\( \S+ L_(LO|HI) \))", r"\1 ( spare_0_flop SCE )", body, count=1)
+    assert count == 1, "no tie net found"
     return text[:start] + body + text[end:], "scan enable"
 
 
