@@ -186,6 +186,9 @@ proc add_spare_cells {args} {
         if {[string match spare_* $name]} {
             fail "add_spare_cells: $name exists already"
         }
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            fail "add_spare_cells: $name is not placed"
+        }
         set master [$inst getMaster]
         dict set start $name [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
         if {[$master isBlock]} {
