@@ -646,6 +646,7 @@ package scc_model_pkg;
       return $sformatf("data %016h keep %02h last %0b user %0b", beat.data, beat.keep, beat.last, beat.user);
     endfunction
 
+    // at the packet's last word, or at the closing word of a cut packet
     function void count_header(packet_t packet);
       tx_packets++;
       if (packet.short_interval)
@@ -664,10 +665,9 @@ package scc_model_pkg;
         if ((at_edge <= cut_until || cut_held) && seen === want) begin
           if (at_edge > cut_until)
             cut_held = 0;
-          if (old_pos == 0)
-            count_header(old_queue[0]);
           old_pos++;
           if (old_pos == old_queue[0].beats.size()) begin
+            count_header(old_queue[0]);
             void'(old_queue.pop_front());
             old_pos = 0;
           end
@@ -680,6 +680,8 @@ package scc_model_pkg;
           string text;
           text = $sformatf("after an overrun, expected the closing word %s, seen %s (E1 %0d word %0d would be %s)",
                            beat_text(closing), beat_text(seen), old_queue[0].e1, old_pos, beat_text(want));
+          if (seen === closing)
+            count_header(old_queue[0]);
           old_queue.delete();
           old_pos = 0;
           if (seen === closing)
@@ -716,7 +718,6 @@ package scc_model_pkg;
       if (seen !== want)
         return $sformatf("E1 %0d word %0d: expected %s, seen %s", tx_queue[0].e1, tx_pos, beat_text(want), beat_text(seen));
       if (tx_pos == 0) begin
-        count_header(tx_queue[0]);
         if (tx_queue[0].optional) begin
           optional_sent++;
           note_ahead(tx_queue[0], 1);
@@ -726,6 +727,7 @@ package scc_model_pkg;
       if (tx_pos == tx_queue[0].beats.size()) begin
         packet_t done;
         done = tx_queue.pop_front();
+        count_header(done);
         tx_pos = 0;
         if (done.e1 != 63 && (tx_queue.size() == 0 || tx_queue[0].interval != done.interval)
             && strobe_edge.exists(done.interval)) begin
@@ -1089,6 +1091,33 @@ package scc_model_pkg;
         if (two[e])
           return 1;
       return 0;
+    endfunction
+
+    // k is the counter's word offset from 0x0040
+    function int unsigned counter(int k);
+      case (k)
+        0: return tx_packets;
+        1: return rx_packets;
+        2: return rx_drops;
+        3: return slip_delete;
+        4: return slip_repeat(0);
+        5: return overrun;
+        6: return short_count;
+        default: return lost;
+      endcase
+    endfunction
+
+    function void write_counter(int k, int unsigned value);
+      case (k)
+        0: tx_packets = value;
+        1: rx_packets = value;
+        2: rx_drops = value;
+        3: slip_delete = value;
+        4: slip_repeat_base += value - slip_repeat(0);
+        5: overrun = value;
+        6: short_count = value;
+        default: lost = value;
+      endcase
     endfunction
 
   endclass

@@ -142,7 +142,7 @@ module tb_cording_scc;
   localparam logic [15:0] LOST         = 16'h005C;
   localparam logic [15:0] IDX_NEAR     = 16'h1000;
   localparam logic [15:0] IDX_FAR      = 16'h2000;
-  localparam logic [31:0] ID_VALUE     = 32'h5CC0_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h5CC0_0102;
 
   localparam int INTERVAL_CYCLES = 86016;
   localparam int WORDS_PER_INTERVAL = 63 * 32;
@@ -264,7 +264,7 @@ module tb_cording_scc;
   endtask
 
   // stream ends
-  typedef enum {SINK_LOOP, SINK_FIFO, SINK_SET} sink_mode_e;
+  typedef enum {SINK_LOOP, SINK_FIFO, SINK_SET, SINK_GATED} sink_mode_e;
   typedef enum {SOURCE_LOOP, SOURCE_QUEUE} source_mode_e;
 
   sink_mode_e   sink_mode;
@@ -276,6 +276,11 @@ module tb_cording_scc;
   bit           s_taken;
   bit           loopback_fifo;
   bit           source_reset_with_dut;
+  bit           header_open;
+  bit           hold_last;
+  longint       last_release;
+  bit           hold_inbound;
+  bit           s_at_header;
 
   always @(negedge clk) begin
     case (sink_mode)
@@ -285,6 +290,11 @@ module tb_cording_scc;
         if (source_queue.size() < 24)
           m_axis_tready = chance(ready_percent);
       end
+      // headers pass while open, and held last words at their release edge
+      SINK_GATED: m_axis_tready = model.old_queue.size() > 0 || model.tx_queue.size() == 0 ||
+                                  ((model.tx_pos != 0 || header_open) &&
+                                   (!hold_last || model.tx_pos != model.tx_queue[0].beats.size() - 1 ||
+                                    last_release == edge_no + 1));
       default:   m_axis_tready = sink_level;
     endcase
     if (source_reset_with_dut && rst_n !== 1'b1) begin
@@ -299,7 +309,7 @@ module tb_cording_scc;
     end else if (s_axis_tvalid !== 1'b1 || s_taken) begin
       s_taken = 0;
       s_axis_tvalid = 0;
-      if (source_queue.size() > 0)
+      if (source_queue.size() > 0 && !(hold_inbound && s_at_header))
         if (!chance(gap_percent)) begin
           beat_t beat;
           beat = source_queue.pop_front();
@@ -396,6 +406,8 @@ module tb_cording_scc;
   longint     s_words;
   int         m_header_e1;
   longint     last_m_edge;
+  longint     m_last_edge;
+  longint     s_header_edge;
   longint     last_strobe_edge;
   int         strobes_seen;
 
@@ -507,6 +519,8 @@ module tb_cording_scc;
         if (loopback_fifo)
           source_queue.push_back(m_beat());
         last_m_edge = edge_no;
+        if (m_axis_tlast === 1'b1)
+          m_last_edge = edge_no;
       end
       m_held = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
       m_held_beat = m_beat();
@@ -536,6 +550,9 @@ module tb_cording_scc;
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       s_taken = 1;
       last_s_edge = edge_no;
+      if (s_at_header)
+        s_header_edge = edge_no;
+      s_at_header = s_axis_tlast === 1'b1;
       s_words++;
       if (!quiet && !finished) begin
         string result;
@@ -713,7 +730,9 @@ module tb_cording_scc;
       IDLE_LO:      model.idle[31:0] = value;
       IDLE_HI:      model.idle[63:32] = value;
       default:
-        if (a >= REF_BASE && a < REF_BASE + 16'h20) begin
+        if (a >= TX_PACKETS && a <= LOST)
+          model.write_counter(int'((a - TX_PACKETS) >> 2), value);
+        else if (a >= REF_BASE && a < REF_BASE + 16'h20) begin
           model.refs[2 * ((a - REF_BASE) >> 2)] = value[15:0];
           model.refs[2 * ((a - REF_BASE) >> 2) + 1] = value[31:16];
         end
@@ -2143,10 +2162,10 @@ module tb_cording_scc;
     axil_write(CTRL, 32'h0);
     check_reg(CTRL, 32'h3);
 
-    // read-only and unmapped addresses
+    // read-only and unmapped addresses, and two counters loaded
     axil_write(ID, 32'hFFFF_FFFF, 4'hF, 0);
-    axil_write(TX_PACKETS, 32'h1234_5678, 4'hF, 0);
-    axil_write(LOST, 32'h1234_5678, 4'hF, 0);
+    axil_write(TX_PACKETS, 32'h1234_5678);
+    axil_write(LOST, 32'h1234_5678);
     axil_write(16'h0018, 32'hFFFF_FFFF, 4'hF, 0);
     axil_write(16'h0060, 32'hFFFF_FFFF, 4'hF, 0);
     foreach (addresses[i])
@@ -2506,6 +2525,773 @@ module tb_cording_scc;
     check_counters();
   endtask
 
+  // counter writes
+
+  function automatic logic [15:0] counter_address(int k);
+    return TX_PACKETS + 16'(4 * k);
+  endfunction
+
+  function automatic string counter_name(int k);
+    string names [8];
+    names = '{"TX_PACKETS", "RX_PACKETS", "RX_DROPS", "SLIP_DELETE", "SLIP_REPEAT", "OVERRUN", "SHORT", "LOST"};
+    return names[k];
+  endfunction
+
+  function automatic logic [31:0] replaced(logic [31:0] value, logic [31:0] data, logic [3:0] strb);
+    return (value & ~strobe_mask(strb)) | (data & strobe_mask(strb));
+  endfunction
+
+  task automatic check_counter(int k, string what);
+    logic [31:0] data;
+    axil_read(counter_address(k), data);
+    expect_equal($sformatf("%s, %s", what, counter_name(k)), data, model.counter(k));
+  endtask
+
+  task automatic wait_edge(longint e);
+    while (edge_no < e)
+      tick();
+  endtask
+
+  // reg_clk rises with the odd clk edges
+  function automatic longint reg_edge(longint e);
+    return (e % 2 == 1) ? e : e + 1;
+  endfunction
+
+  // a comma list keeps the bench's settings from one test to the next
+  task automatic counter_test_start();
+    loopback_fifo = 0;
+    source_reset_with_dut = 0;
+    header_open = 1;
+    hold_last = 0;
+    last_release = -1;
+    hold_inbound = 0;
+    gap_percent = 0;
+    allow_short = 0;
+    skip_w31_percent = 0;
+    inbound_log.delete();
+  endtask
+
+  // accesses presented after reg_clk edge at; accepted is the edge of the handshake, or -1
+  task automatic timed_write(longint at, logic [15:0] addr, logic [31:0] data, logic [3:0] strb,
+                             output longint accepted, output bit responded, input int limit = 64);
+    accepted = -1;
+    responded = 0;
+    if (edge_no >= at)
+      fail($sformatf("write planned after edge %0d, which has passed", at));
+    while (edge_no < at)
+      @(posedge clk);
+    if (reg_clk !== 1'b1)
+      fail($sformatf("edge %0d is not a reg_clk edge", at));
+    @(negedge clk);
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    for (int waited = 0; waited < limit && accepted < 0; waited++) begin
+      @(posedge reg_clk);
+      if (s_axil_awready === 1'b1 || s_axil_wready === 1'b1) begin
+        if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
+          fail("awready and wready are not high together");
+        accepted = edge_no;
+      end
+    end
+    @(negedge clk);
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    if (accepted < 0)
+      return;
+    s_axil_bready = 1;
+    for (int waited = 0; waited < 64 && !responded && reg_rst_n === 1'b1; waited++) begin
+      @(posedge reg_clk);
+      responded = s_axil_bvalid === 1'b1 && reg_rst_n === 1'b1;
+    end
+    if (responded && s_axil_bresp !== 2'b00)
+      fail($sformatf("write response %b, expected OKAY", s_axil_bresp));
+    @(negedge clk);
+    s_axil_bready = 0;
+  endtask
+
+  task automatic timed_read(longint at, logic [15:0] addr, output logic [31:0] data, output longint accepted);
+    accepted = -1;
+    data = 'x;
+    if (edge_no >= at)
+      fail($sformatf("read planned after edge %0d, which has passed", at));
+    while (edge_no < at)
+      @(posedge clk);
+    if (reg_clk !== 1'b1)
+      fail($sformatf("edge %0d is not a reg_clk edge", at));
+    @(negedge clk);
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1;
+    for (int waited = 0; waited < 64 && accepted < 0; waited++) begin
+      @(posedge reg_clk);
+      if (s_axil_arready === 1'b1)
+        accepted = edge_no;
+    end
+    @(negedge clk);
+    s_axil_arvalid = 0;
+    if (accepted < 0) begin
+      fail($sformatf("read of %04h not accepted", addr));
+      return;
+    end
+    s_axil_rready = 1;
+    for (int waited = 0; waited < 64; waited++) begin
+      @(posedge reg_clk);
+      if (s_axil_rvalid === 1'b1) begin
+        data = s_axil_rdata;
+        break;
+      end
+    end
+    @(negedge clk);
+    s_axil_rready = 0;
+    if ($isunknown(data))
+      fail($sformatf("no read data from %04h", addr));
+  endtask
+
+  int write_delay;
+  int read_delay;
+
+  // edges from the presentation of an access to its handshake, on an idle port
+  task automatic measure_access();
+    longint      at;
+    longint      accepted;
+    bit          responded;
+    logic [31:0] data;
+    at = reg_edge(edge_no + 4);
+    timed_write(at, IDLE_LO, model.idle[31:0], 4'hF, accepted, responded);
+    write_delay = int'(accepted - at);
+    at = reg_edge(edge_no + 4);
+    timed_read(at, ID, data, accepted);
+    read_delay = int'(accepted - at);
+    expect_equal("ID", data, ID_VALUE);
+    if (!responded || write_delay <= 0 || read_delay <= 0)
+      fail($sformatf("access delays not measured: write %0d, read %0d", write_delay, read_delay));
+    $display("an access presented after reg_clk edge n is accepted at edge n+%0d (write) and n+%0d (read)",
+             write_delay, read_delay);
+  endtask
+
+  // events whose port edge the bench sets: the last word of an outbound packet at the gated sink, a word-31
+  // request of an E1 that repeats its interval, and the header of a fully active inbound packet that commits
+  typedef enum {EVENT_TX, EVENT_W31, EVENT_COMMIT} event_e;
+
+  // edges from the port edge to the counting edge; the interface gives 2 for TX_PACKETS, the others are measured
+  int latency [8];
+  int slip_e1;
+  int commit_e1;
+  int commit_uses [63];
+  int commit_seq [63];
+  int outcome_calibrated;
+  int outcome_other;
+
+  function automatic int event_step(event_e kind, int k, int lost_step);
+    case (kind)
+      EVENT_TX:  return k == 0 ? 1 : 0;
+      EVENT_W31: return k == 4 ? 1 : 0;
+      default:   return k == 1 ? 1 : (k == 7 ? lost_step : 0);
+    endcase
+  endfunction
+
+  function automatic bit last_waiting();
+    return m_axis_tvalid === 1'b1 && model.old_queue.size() == 0 && model.tx_queue.size() > 0 &&
+           model.tx_pos == model.tx_queue[0].beats.size() - 1;
+  endfunction
+
+  task automatic event_ready(event_e kind);
+    int waited;
+    if (kind == EVENT_TX) begin
+      if (!last_waiting() && model.tx_idle()) begin
+        tick();
+        push_interval(-1, -1, 0);
+        strobe_push(0);
+        wait_mapper();
+      end
+      waited = 0;
+      while (!last_waiting()) begin
+        tick();
+        if (++waited > 5000) begin
+          fail("no last word came to the gated sink");
+          return;
+        end
+      end
+    end else if (kind == EVENT_COMMIT) begin
+      while (commit_e1 < 60 && (commit_uses[commit_e1] >= 3 || commit_e1 == slip_e1))
+        commit_e1++;
+      if (commit_e1 >= 60)
+        fail("no E1 left with room for a commit");
+    end
+  endtask
+
+  // the event's port edge is at
+  task automatic fire(event_e kind, longint at, int lost_step);
+    if (edge_no >= at - 1)
+      fail($sformatf("event planned for edge %0d at edge %0d", at, edge_no));
+    case (kind)
+      EVENT_TX: begin
+        last_release = at;
+        wait_edge(at);
+        last_release = -1;
+        if (m_last_edge != at)
+          fail($sformatf("last word planned for edge %0d, last taken at %0d", at, m_last_edge));
+      end
+      EVENT_W31: begin
+        wait_edge(at - 1);
+        if (pl_queue.size() != 0 || pl_gap != 0)
+          fail("playout queue busy at a timed request");
+        pl_push(0, slip_e1, 31);
+        wait_edge(at);
+        if (model.w31_edge[slip_e1] != at)
+          fail($sformatf("word-31 request planned for edge %0d, sampled at %0d", at, model.w31_edge[slip_e1]));
+      end
+      default: begin
+        wait_edge(at - 1);
+        if (source_queue.size() != 0 || s_axis_tvalid === 1'b1)
+          fail("inbound busy at a timed packet");
+        commit_seq[commit_e1] = (commit_seq[commit_e1] + 1 + lost_step) & 16'hFFFF;
+        far_send(commit_e1, commit_seq[commit_e1]);
+        commit_uses[commit_e1]++;
+        wait_edge(at);
+        if (s_header_edge != at)
+          fail($sformatf("inbound header planned for edge %0d, last taken at %0d", at, s_header_edge));
+      end
+    endcase
+  endtask
+
+  task automatic settle(event_e kind);
+    if (kind == EVENT_COMMIT)
+      far_wait();
+    tick(RACE_CYCLES + 64);
+    inbound_log.delete();
+  endtask
+
+  // a read of counter k handshaken d edges after the event's port edge; seen when it holds the event
+  task automatic probe(event_e kind, int k, int d, output bit seen);
+    longint      at;
+    longint      accepted;
+    logic [31:0] previous;
+    logic [31:0] data;
+    int          step;
+    event_ready(kind);
+    step = event_step(kind, k, 7);
+    previous = model.counter(k);
+    at = reg_edge(edge_no + 6 + (d > read_delay ? d - read_delay : 0));
+    fork
+      timed_read(at, counter_address(k), data, accepted);
+      fire(kind, at + read_delay - d, 7);
+    join
+    settle(kind);
+    seen = data === previous + 32'(step);
+    if (accepted != at + read_delay)
+      fail($sformatf("read planned for edge %0d, accepted at %0d", at + read_delay, accepted));
+    else if (data !== previous && !seen)
+      fail($sformatf("%s read %0d edges after its event: %0h, expected %0h or %0h", counter_name(k), d, data,
+                     previous, previous + 32'(step)));
+  endtask
+
+  // a read accepted at edge R holds the events counted up to R-1, so the first read that sees the event gives its edge
+  task automatic calibrate(event_e kind, int k);
+    int  first;
+    bit  seen;
+    first = -1;
+    for (int d = 0; d <= 160 && first < 0; d += 8) begin
+      probe(kind, k, d, seen);
+      if (seen)
+        first = d;
+    end
+    if (first <= 0) begin
+      fail($sformatf("%s: no read saw its event in the window, or one saw it at the event's own edge", counter_name(k)));
+      latency[k] = 0;
+      return;
+    end
+    for (int d = first - 7; d < first; d++) begin
+      probe(kind, k, d, seen);
+      if (seen) begin
+        first = d;
+        break;
+      end
+    end
+    $display("%s counted its event at the port edge plus %0d: reads accepted %0d edges after the port edge saw it, %0d after did not",
+             counter_name(k), first - 1, first, first - 1);
+    if (kind == EVENT_TX)
+      expect_equal("TX_PACKETS counting edge after the last word", first - 1, 2);
+    else
+      latency[k] = first - 1;
+  endtask
+
+  // counter k written so that the event counter's counting edge is the write's edge plus offset; the outcome is
+  // exact for TX_PACKETS, and either side of the write for an event with no port edge in the interface
+  task automatic edge_trial(event_e kind, int event_k, int k, int offset, logic [31:0] old, logic [31:0] data,
+                            logic [3:0] strb, int lost_step = 0);
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    logic [31:0] want;
+    logic [31:0] seen;
+    int          step;
+    longint      at;
+    longint      accepted;
+    bit          responded;
+    string       what;
+    step = event_step(kind, k, lost_step);
+    axil_write(counter_address(k), old);
+    event_ready(kind);
+    at = reg_edge(edge_no + 6 + (latency[event_k] - write_delay - offset > 0 ? latency[event_k] - write_delay - offset : 0));
+    fork
+      timed_write(at, counter_address(k), data, strb, accepted, responded);
+      fire(kind, at + write_delay + offset - latency[event_k], lost_step);
+    join
+    settle(kind);
+    if (accepted != at + write_delay || !responded)
+      fail($sformatf("write planned for edge %0d, accepted at %0d, response %b", at + write_delay, accepted, responded));
+    counted_before = replaced(old + 32'(step), data, strb);
+    counted_after = replaced(old, data, strb) + 32'(step);
+    want = offset < 0 ? counted_before : counted_after;
+    axil_read(counter_address(k), seen);
+    what = $sformatf("%s at %08h written with %08h under strobes %b, %s counting at the write's edge %s%0d",
+                     counter_name(k), old, data, strb, counter_name(event_k), offset < 0 ? "" : "+", offset);
+    if (kind == EVENT_TX || counted_before == counted_after)
+      expect_equal(what, seen, want);
+    else begin
+      checks++;
+      if (seen !== counted_before && seen !== counted_after)
+        fail($sformatf("%s: expected %0h (counted before) or %0h (after), seen %0h", what, counted_before, counted_after, seen));
+      else if (seen === want)
+        outcome_calibrated++;
+      else begin
+        outcome_other++;
+        $display("%s: %08h, the other side of the write from the measured counting edge", what, seen);
+      end
+      want = seen;
+    end
+    if (offset >= -2 && offset <= 0)
+      $display("write at edge %0d, %s counting at %s%0d: %s %08h, %08h under %b gives %08h", accepted,
+               counter_name(event_k), offset < 0 ? "" : "+", offset, counter_name(k), old, data, strb, seen);
+    model.write_counter(k, want);
+    for (int c = 0; c < 8; c++)
+      if (c != k)
+        check_counter(c, $sformatf("not written, after a write to %s", counter_name(k)));
+  endtask
+
+  // E1 62 started at count 1, so each word-31 request repeats its interval; E1s 10 to 59 take commits
+  task automatic write_event_start();
+    logic [62:0] enables;
+    sink_mode = SINK_GATED;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    tick(12);
+    hold_last = 1;
+    outcome_calibrated = 0;
+    outcome_other = 0;
+    latency[0] = 2;
+    latency[6] = 2;
+
+    pick_pool(8);
+    enables = '0;
+    foreach (pool[i]) begin
+      enables[pool[i]] = 1;
+      active_percent[pool[i]] = 100;
+    end
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    wait_mapper();
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("discarded after reset");
+
+    slip_e1 = 62;
+    far_send(slip_e1, 0);
+    far_send(slip_e1, 1);
+    commit_e1 = 10;
+    for (int e = 10; e < 60; e++) begin
+      commit_uses[e] = 0;
+      commit_seq[e] = 16'(rand64());
+      far_send(e, commit_seq[e]);
+    end
+    far_wait();
+    inbound_log.delete();
+    tick(RACE_CYCLES + 8);
+    play(slip_e1, 31, 31);
+    play(slip_e1, 31, 31);
+    checks++;
+    if (!model.play[slip_e1][0].started || model.play[slip_e1][0].count != 1)
+      fail("E1 62 is not started at count 1");
+
+    measure_access();
+    calibrate(EVENT_TX, 0);
+    calibrate(EVENT_W31, 4);
+    calibrate(EVENT_COMMIT, 1);
+    calibrate(EVENT_COMMIT, 7);
+  endtask
+
+  task automatic write_event_end();
+    $display("events with no port edge: %0d outcomes on the side of the measured counting edge, %0d on the other",
+             outcome_calibrated, outcome_other);
+    hold_last = 0;
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_counter_write_event();
+    watchdog_cycles = edge_no + 300000;
+    counter_test_start();
+    write_event_start();
+
+    // 0 with all strobes at each edge from n-2 to n+6 around a last word at edge n, counted at n+2
+    for (int n = -2; n <= 6; n++)
+      edge_trial(EVENT_TX, 0, 0, 2 - n, 32'h0000_0005, 32'h0, 4'hF);
+    // and around a commit that adds 250
+    for (int offset = -4; offset <= 4; offset++)
+      edge_trial(EVENT_COMMIT, 7, 7, offset, 32'(rand64()), 32'h0, 4'hF, 250);
+    for (int offset = -2; offset <= 1; offset++) begin
+      edge_trial(EVENT_W31, 4, 4, offset, 32'(rand64()), 32'h0, 4'hF);
+      edge_trial(EVENT_COMMIT, 1, 1, offset, 32'(rand64()), 32'h0, 4'hF, 3);
+    end
+
+    // another counter counts at the write's edge
+    for (int offset = -1; offset <= 0; offset++) begin
+      edge_trial(EVENT_TX, 0, 6, offset, 32'(rand64()), 32'(rand64()), 4'hF);
+      edge_trial(EVENT_W31, 4, 0, offset, 32'(rand64()), 32'(rand64()), 4'hF);
+      edge_trial(EVENT_COMMIT, 7, 2, offset, 32'(rand64()), 32'(rand64()), 4'hF, 5);
+    end
+    write_event_end();
+  endtask
+
+  task automatic test_counter_write_partial();
+    watchdog_cycles = edge_no + 300000;
+    counter_test_start();
+    write_event_start();
+
+    // 0x0000_00FF written with 0 under strobe 0001, the event at the edge before, the middle edge, the write's edge
+    for (int offset = -2; offset <= 1; offset++)
+      edge_trial(EVENT_TX, 0, 0, offset, 32'h0000_00FF, 32'h0, 4'b0001);
+
+    // carries into and out of the written bytes, and a middle pair
+    for (int offset = -2; offset <= 1; offset++) begin
+      int steps [3];
+      steps = '{251, 1, 200};
+      edge_trial(EVENT_TX, 0, 0, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
+      edge_trial(EVENT_TX, 0, 0, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001);
+      edge_trial(EVENT_TX, 0, 0, offset, 32'(rand64()), 32'(rand64()), 4'b0110);
+      edge_trial(EVENT_W31, 4, 4, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
+      edge_trial(EVENT_W31, 4, 4, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001);
+      edge_trial(EVENT_COMMIT, 7, 7, offset, 32'h0100_0000 - 32'(steps[0]), {8'hAB, 24'(rand64())}, 4'b1000, steps[0]);
+      edge_trial(EVENT_COMMIT, 7, 7, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001, steps[2]);
+      edge_trial(EVENT_COMMIT, 7, 7, offset, 32'(rand64()), 32'(rand64()), 4'b0110, steps[1]);
+      edge_trial(EVENT_COMMIT, 1, 1, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000, 3);
+    end
+    write_event_end();
+  endtask
+
+  task automatic test_counter_write_idle();
+    logic [15:0] others [$];
+    watchdog_cycles = edge_no + 80000;
+    counter_test_start();
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    tick(12);
+
+    // other registers away from their reset values
+    others = '{CTRL, ID, E1_ENABLE_LO, E1_ENABLE_HI, IDLE_LO, IDLE_HI};
+    for (int k = 0; k < 8; k++)
+      others.push_back(REF_BASE + 16'(4 * k));
+    foreach (others[i])
+      if (others[i] != ID && others[i] != CTRL)
+        axil_write(others[i], 32'(rand64()));
+
+    // every strobe pattern on every counter, all eight read back each time
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 16; s++) begin
+        logic [3:0] strb;
+        strb = 4'((s + 5 * k) % 16);
+        axil_write(counter_address(k), 32'(rand64()), strb);
+        for (int c = 0; c < 8; c++)
+          check_counter(c, $sformatf("after a write to %s under strobes %b", counter_name(k), strb));
+      end
+    foreach (others[i])
+      check_reg(others[i]);
+    check_counters();
+  endtask
+
+  // no outbound word and no inbound packet near the writes, so every event falls clearly before or after them
+  task automatic quiet_window();
+    int waited;
+    header_open = 0;
+    hold_inbound = 1;
+    waited = 0;
+    while (edge_no - last_m_edge < 32 || !s_at_header || s_axis_tvalid === 1'b1 ||
+           edge_no - last_s_edge < RACE_CYCLES + 32) begin
+      tick();
+      if (++waited > 5000) begin
+        fail("no quiet point for the counter writes");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_counter_clear();
+    logic [62:0] enables;
+    watchdog_cycles = edge_no + 250000;
+    counter_test_start();
+    sink_mode = SINK_GATED;
+    source_mode = SOURCE_QUEUE;
+    loopback_fifo = 1;
+    source_reset_with_dut = 1;
+    model.loopback_equal = 1;
+    gap_percent = 10;
+    start_up();
+    full_pool_traffic(3, enables);
+
+    for (int w = 0; w < 3; w++) begin
+      allow_short = 1;
+      skip_w31_percent = 25;
+      into_drain(2 + 3 * w, below(20));
+      quiet_window();
+      $display("counter writes in the drain after the header of E1 %0d", m_header_e1);
+      for (int k = 0; k < 8; k++)
+        if (w == 1)
+          axil_write(counter_address(k), 32'(rand64()), 4'(below(16)));
+        else
+          axil_write(counter_address(k), 32'h0);
+      for (int k = 0; k < 8; k++)
+        check_counter(k, w == 1 ? "preset in traffic" : "cleared in traffic");
+      header_open = 1;
+      hold_inbound = 0;
+      interval_finish();
+      run_interval();
+      run_interval();
+    end
+    allow_short = 0;
+    skip_w31_percent = 0;
+    run_interval();
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_counter_wrap();
+    logic [62:0] enables;
+    logic [31:0] presets [8];
+    logic [31:0] data;
+    longint      base;
+    watchdog_cycles = edge_no + 150000;
+    counter_test_start();
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    tick(12);
+    presets = '{32'hFFFF_FFF0, 32'hFFFF_FFF0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFF0, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                32'hFFFF_FFF0};
+    for (int k = 0; k < 8; k++) begin
+      axil_write(counter_address(k), presets[k]);
+      check_counter(k, "preset");
+    end
+
+    // 24 packets, two of them short, and an overrun
+    pick_pool(12);
+    enables = '0;
+    foreach (pool[i]) begin
+      enables[pool[i]] = 1;
+      active_percent[pool[i]] = pick_percent();
+    end
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    for (int i = 0; i < 2; i++) begin
+      tick();
+      push_interval(-1, pool[i], 0);
+      strobe_push(0);
+      wait_mapper();
+      wait_outbound_done();
+    end
+    tick();
+    push_interval(-1, -1, 0);
+    base = m_words;
+    strobe_push(0);
+    wait_m_words(base + 10);
+    sink_level = 0;
+    wait_mapper();
+    tick(30);
+    push_interval(-1, -1, 0);
+    wait_mapper();
+    strobe_push(0);
+    tick(24);
+    sink_level = 1;
+    wait_outbound_done();
+
+    // LOST across the wrap by steps of 251, the largest that is not a late packet, and of 1
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("discarded after reset");
+    far_send(0, 100);
+    far_send(0, 96);
+    far_wait();
+    axil_read(LOST, data);
+    expect_equal("LOST from FFFFFFF0 after a step of 251", data, 32'h0000_00EB);
+    axil_write(LOST, 32'hFFFF_FF05);
+    far_send(1, 7);
+    far_send(1, 3);
+    far_wait();
+    axil_read(LOST, data);
+    expect_equal("LOST from FFFFFF05 after a step of 251", data, 32'h0000_0000);
+    axil_write(LOST, 32'hFFFF_FFFF);
+    far_send(2, 0);
+    far_send(2, 2);
+    far_wait();
+    axil_read(LOST, data);
+    expect_equal("LOST from FFFFFFFF after a step of 1", data, 32'h0000_0000);
+
+    // RX_PACKETS past 16 commits, a slip by deletion, a drop
+    for (int e = 3; e < 13; e++)
+      far_send(e, 0);
+    for (int s = 1; s <= 4; s++)
+      far_send(3, s);
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b0});
+    far_wait();
+    inbound_log.delete();
+
+    // 17 intervals played again
+    tick(RACE_CYCLES + 8);
+    play(2, 31, 31);
+    play(2, 31, 31);
+    for (int i = 0; i < 17; i++)
+      play(2, 31, 31);
+
+    tick(20);
+    check_counters();
+    for (int k = 0; k < 8; k++) begin
+      checks++;
+      if (model.counter(k) >= presets[k])
+        fail($sformatf("%s did not wrap: model at %08h from %08h", counter_name(k), model.counter(k), presets[k]));
+    end
+  endtask
+
+  task automatic test_counter_write_reset();
+    logic [62:0] enables;
+    logic [31:0] data;
+    longint      at;
+    longint      accepted;
+    longint      first_low;
+    bit          responded;
+    watchdog_cycles = edge_no + 100000;
+    counter_test_start();
+    sink_mode = SINK_GATED;
+    hold_last = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    measure_access();
+
+    // the write's edge from m-6 to m+5, with rst_n last sampled low at edge m; the counters count again from m+3
+    for (int offset = -6; offset <= 5; offset++) begin
+      int          k;
+      logic [31:0] value;
+      longint      last_low;
+      k = (offset + 6) % 8;
+      value = 32'(rand64()) | 32'h1;
+      at = reg_edge(edge_no + 40);
+      last_low = at + write_delay - offset;
+      fork
+        timed_write(at, counter_address(k), value, 4'hF, accepted, responded);
+        begin
+          wait_edge(last_low - 20);
+          @(negedge clk);
+          rst_n = 0;
+          wait_edge(last_low);
+          @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      tick(4);
+      checks++;
+      if (accepted != at + write_delay || !responded)
+        fail($sformatf("write in rst_n planned for edge %0d, accepted at %0d, response %b", at + write_delay, accepted, responded));
+      if (accepted >= last_low + 3)
+        model.write_counter(k, value);
+      axil_read(counter_address(k), data);
+      expect_equal($sformatf("%s written at edge m%s%0d", counter_name(k), offset < 0 ? "" : "+", offset),
+                   data, model.counter(k));
+    end
+
+    // the write's edge from one reg_clk edge before reg_rst_n is first sampled low to three after it
+    for (int q = -1; q <= 3; q++) begin
+      int          k;
+      logic [31:0] value;
+      bit          taken;
+      k = (q + 3) % 8;
+      axil_write(counter_address(k), 32'(rand64()));
+      value = 32'(rand64());
+      at = reg_edge(edge_no + 24);
+      first_low = at + write_delay - 2 * q;
+      fork
+        timed_write(at, counter_address(k), value, 4'hF, accepted, responded, write_delay / 2 + 3);
+        begin
+          wait_edge(first_low - 2);
+          @(negedge clk);
+          reg_rst_n = 0;
+          repeat (8) @(posedge reg_clk);
+          @(negedge clk);
+          reg_rst_n = 1;
+        end
+      join
+      after_reg_reset();
+      taken = accepted >= 0 && accepted < first_low + 4;
+      if (accepted >= 0)
+        $display("reg_rst_n sampled low from edge %0d: write to %s accepted %0d edges after, %s", first_low,
+                 counter_name(k), accepted - first_low, taken ? "taken" : "discarded");
+      else
+        $display("reg_rst_n sampled low from edge %0d: write to %s not accepted", first_low, counter_name(k));
+      if (taken)
+        model.write_counter(k, value);
+      axil_read(counter_address(k), data);
+      expect_equal($sformatf("%s written with reg_rst_n sampled low from edge %0d", counter_name(k), first_low),
+                   data, model.counter(k));
+    end
+
+    // a write at the edge at which reg_rst_n takes effect, with a TX_PACKETS event at that edge
+    last_release = edge_no + 2;
+    tick(4);
+    last_release = -1;
+    pick_pool(1);
+    enables = '0;
+    enables[pool[0]] = 1;
+    active_percent[pool[0]] = 100;
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+    event_ready(EVENT_TX);
+    axil_write(TX_PACKETS, 32'h0000_0007);
+    event_ready(EVENT_TX);
+    at = reg_edge(edge_no + 24);
+    first_low = at + write_delay - 4;
+    fork
+      timed_write(at, TX_PACKETS, 32'h0, 4'hF, accepted, responded, write_delay / 2 + 3);
+      fire(EVENT_TX, at + write_delay - 2, 0);
+      begin
+        wait_edge(first_low - 2);
+        @(negedge clk);
+        reg_rst_n = 0;
+        repeat (8) @(posedge reg_clk);
+        @(negedge clk);
+        reg_rst_n = 1;
+      end
+    join
+    after_reg_reset();
+    checks++;
+    if (accepted != first_low + 4 || responded)
+      fail($sformatf("write planned at the edge of reg_rst_n's effect %0d: accepted at %0d, response %b", first_low + 4,
+                     accepted, responded));
+    axil_read(TX_PACKETS, data);
+    expect_equal("TX_PACKETS written with 0 at the edge of reg_rst_n's effect, with an event there", data, 32'h0000_0008);
+
+    hold_last = 0;
+    wait_outbound_done();
+    tick(20);
+    check_counters();
+  endtask
+
   // macro BIST
 
   logic [63:0] bist_data [int];
@@ -2775,15 +3561,19 @@ module tb_cording_scc;
     for (int i = 0; i < 4; i++)
       run_interval();
 
-    // reg_rst_n alone, tables kept
+    // reg_rst_n alone, tables kept, counters at distinct values kept
     tick();
     interval_words();
     wait_outbound_done();
+    for (int k = 0; k < 8; k++)
+      axil_write(TX_PACKETS + 16'(4 * k), 32'h1111_1111 * (k + 1));
     reg_reset(8);
     after_reg_reset();
     check_reg(CTRL);
     check_reg(E1_ENABLE_LO);
     check_reg(IDLE_HI);
+    for (int k = 0; k < 8; k++)
+      check_reg(TX_PACKETS + 16'(4 * k));
     interval_finish();
     between_drains();
     begin
@@ -2816,6 +3606,36 @@ module tb_cording_scc;
       run_interval();
     wait_outbound_done();
     tick(20);
+    check_counters();
+
+    // a read of LOST accepted at each edge from j to m+4, with rst_n first and last sampled low at edges j and m
+    measure_access();
+    for (int r = 0; r <= 19; r++) begin
+      longint      at;
+      longint      accepted;
+      longint      first_low;
+      logic [31:0] value;
+      value = 32'h0BAD_0000 + 32'(r);
+      axil_write(LOST, value);
+      at = reg_edge(edge_no + 30);
+      first_low = at + read_delay - r;
+      fork
+        timed_read(at, LOST, data, accepted);
+        begin
+          wait_edge(first_low - 1);
+          @(negedge clk);
+          rst_n = 0;
+          wait_edge(first_low + 15);
+          @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      checks++;
+      if (accepted != at + read_delay)
+        fail($sformatf("read planned for edge %0d, accepted at %0d", at + read_delay, accepted));
+      expect_equal($sformatf("LOST read at edge j+%0d of rst_n", r), data, r <= 2 ? value : 32'h0);
+      tick(4);
+    end
     check_counters();
   endtask
 
@@ -2952,6 +3772,12 @@ module tb_cording_scc;
           "enable_near_drain": test_enable_near_drain();
           "index_during_load": test_index_during_load();
           "ref_change":        test_ref_change();
+          "counter_write_idle":    test_counter_write_idle();
+          "counter_write_event":   test_counter_write_event();
+          "counter_write_partial": test_counter_write_partial();
+          "counter_write_reset":   test_counter_write_reset();
+          "counter_clear":         test_counter_clear();
+          "counter_wrap":          test_counter_wrap();
           default: ;
         endcase
       end
@@ -3074,6 +3900,13 @@ module tb_cording_scc;
     watch_writes = 0;
     loopback_fifo = 0;
     source_reset_with_dut = 0;
+    header_open = 1;
+    hold_last = 0;
+    last_release = -1;
+    hold_inbound = 0;
+    s_at_header = 1;
+    m_last_edge = -1;
+    s_header_edge = -1;
     m_words = 0;
     s_words = 0;
     m_header_e1 = -1;
@@ -3123,7 +3956,9 @@ module tb_cording_scc;
             break;
           end
         if (rest.substr(0, cut - 1) inside {"overrun_ready", "counter_carry", "enable_near_drain", "index_during_load",
-                                            "ref_change"})
+                                            "ref_change", "counter_write_idle", "counter_write_event",
+                                            "counter_write_partial", "counter_write_reset", "counter_clear",
+                                            "counter_wrap"})
           run_list.push_back(rest.substr(0, cut - 1));
         else if (cut < rest.len() || run_list.size() > 0)
           run_list.push_back("unknown");
