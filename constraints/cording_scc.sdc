@@ -42,10 +42,9 @@ if {[string match *_unaged $mode]} {
 
 # scan enable
 # the flow mode leaves scan_en free, so that layout builds its tree and repairs hold on the chains too
-if {$shift} {
-    # shift mode holds scan_en high, so that only the chains are timed at the scan clock
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
+# the shift modes leave it free as well, under the north budget below, so that its tree to every
+# scan enable pin, the chains and the capture cycle are all timed at the scan clock
+if {$mode in {func func_unaged}} {
     # functional modes hold scan_en low, so that the chains and the gates' test enable drop out
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -31,11 +31,11 @@ grown by repair. Sign-off never reads it.
      - 0.95, 1.05
    * - ``shift``
      - both 50 ns, in phase
-     - 1
+     - timed, 0 to 20 ns after ``clk``
      - 0.95, 1.113
    * - ``shift_unaged``
      - both 50 ns, in phase
-     - 1
+     - timed, 0 to 20 ns after ``clk``
      - 0.95, 1.05
 
 Arrangement
@@ -56,7 +56,8 @@ drivers and loads are set.
 2. Grade. The graded derates and slew limits are sourced from
    ``build/grade/grade_aged.sdc`` or ``build/grade/grade_unaged.sdc``, which
    ``scripts/grade.tcl`` writes. ``SCC_GRADE_DIR`` can point elsewhere.
-3. Scan enable, held by case analysis in every mode.
+3. Scan enable, held at 0 by case analysis in the functional modes and
+   left free in the shift modes, where the north budget times it.
 4. Drive and load. Every input, the clocks included, is driven by
    ``sg13g2_buf_2``, and every output carries 20 fF.
 5. Port budgets, one group for each interface. Each group sets the maximum input
@@ -99,13 +100,16 @@ drivers and loads are set.
 
 The resets are synchronous inputs with normal budgets. ``scan_in`` and
 ``scan_out`` are named in every mode, since the RTL declares them from the
-start and ties ``scan_out`` low until the chains are stitched.
+start and ties ``scan_out`` low until the chains are stitched. In the shift
+modes ``scan_en`` takes the north budget like its neighbours, so it may
+change from 0 to 20 ns after the rising edge of ``clk``, which is the window
+that the interface document gives (section Scan).
 
 Exceptions
 ----------
 
-The only exceptions are the two cases of ``scan_en``, and the ``flow`` mode
-has none.
+The only exception is the case analysis of ``scan_en`` in the functional
+modes. The shift modes and the ``flow`` mode have none.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +122,10 @@ has none.
      - The chains and the clock gates' test enable carry no functional
        data, so only the functional paths are timed at 86.016 MHz.
    * - ``shift``, ``shift_unaged``
-     - ``set_case_analysis 1`` on ``scan_en``
-     - Only the chains are timed at the 20 MHz scan clock.
+     - none
+     - ``scan_en`` is an ordinary input, so the shift paths along the
+       chains, the capture paths and the scan-enable tree are all timed at
+       the 20 MHz scan clock.
 
 There is no false path, multicycle path, maximum delay or clock group. The
 crossings between ``clk`` and ``reg_clk`` are timed as ordinary
@@ -127,6 +133,98 @@ single-cycle paths. A path from ``reg_clk`` to ``clk`` gets the
 ``clk`` period, and a path from ``clk`` to ``reg_clk`` is checked from the
 ``clk`` edge halfway through the ``reg_clk`` period, so it also gets one
 ``clk`` period. Hold is checked on the shared edges.
+
+Scan enable in the shift modes
+------------------------------
+
+In release 1.1 the shift modes held ``scan_en`` at 1. That left the
+scan-enable tree (1,341 buffers) untimed, with its 8,610 SE pins (``SCE``
+of the scan flip-flops) and 140 TE pins (``SCE`` of the clock gates), so
+nothing showed that a change of ``scan_en`` reaches every pin between two
+scan clock edges. With the enable free, each shift mode has 8,750 timed
+endpoints more, and sign-off's count over the four modes rises from 83,920
+to 101,420. The capture paths into the flip-flops' D pins and the clock
+gates' enables were already timed at the scan clock, because the kit's scan
+flip-flop puts no condition on SE in its D setup and hold checks. They now
+also use the clock-to-output arcs with SE low.
+
+The figures below come from sign-off run ``build/signoff_shift`` (timing
+and crossings groups, all passed) on the release 1.1 layout, commit
+660b5b3, final.def md5 5094451fc046d9ee6000eadfb3ad3d17. The worst path of
+each pin class was read in one STA session for each mode and corner, from
+that run's layout and parasitics with the committed constraints. The
+session's worst slack over all ends equals sign-off's in every view. Slack is in ns, setup
+then hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - SE pins
+     - TE pins
+     - Capture, D pins
+     - Capture, gate enables
+   * - ``shift``
+     - slow
+     - 25.857, 1.063
+     - 25.589, 1.455
+     - 25.129, 0.363
+     - 41.186, 0.981
+   * - ``shift``
+     - typical
+     - 27.342, 0.637
+     - 27.186, 0.858
+     - 26.874, 0.209
+     - 44.494, 0.546
+   * - ``shift``
+     - fast
+     - 28.181, 0.324
+     - 28.083, 0.526
+     - 27.830, 0.119
+     - 46.428, 0.296
+   * - ``shift_unaged``
+     - slow
+     - 26.192, 1.246
+     - 25.881, 1.593
+     - 25.513, 0.413
+     - 41.735, 1.067
+   * - ``shift_unaged``
+     - typical
+     - 27.549, 0.751
+     - 27.367, 0.944
+     - 27.111, 0.240
+     - 44.832, 0.609
+   * - ``shift_unaged``
+     - fast
+     - 28.317, 0.407
+     - 28.200, 0.583
+     - 27.985, 0.139
+     - 46.643, 0.339
+
+Every SE and TE path starts at ``scan_en``. The worst setup ends are
+``u_inbound.u_rebuild.g_expected[21].entry[6]$_DFF_P_/SCE`` (slow and
+typical), ``u_ivb_q0.mem_wdata[21]$_DFF_P_/SCE`` (fast) and
+``u_inbound.u_expand.u_line_gate.u_cell/SCE``. The worst hold ends are
+``u_idx_near.rdata[18]$_DFF_P_/SCE`` (slow and typical),
+``u_regs.cfg_ref[171]$_SDFFE_PP0P_/SCE`` (fast) and
+``u_idx_near.u_capture_gate.u_cell/SCE``. At the slow corner the tree adds
+2.8 ns from the pin to the latest SE pin. The worst capture setup starts at
+``m_axis_tready``, and the worst capture hold runs from
+``u_mbist.bist_wdata[14]$_DFF_P_`` to ``u_mbist.stage_wdata[14]$_DFF_P_``.
+One D pin is tied low and untimed
+(``u_outbound.u_drain.u_pack.stage_high[63]$_DFF_P_``). No path fails. The
+worst slack of each shift mode is still that of a BIST hold latch into an
+SRAM for setup and of an SRAM input hold latch for hold, as before. The crossings check
+still takes ``scan_en`` as 0, as the sign-off configuration declares it an
+inserted enable, so it does not search the chains.
+
+The functional modes read exactly the constraints they read before. Their
+effective constraints and setup and hold reports in that run equal, byte
+for byte, those of ``build/signoff_record``, a run of the former file on
+the same layout. The layout flow never reads a shift mode, so it behaves as
+before. The hand-over's shift-mode constraints and timing models carry the
+free ``scan_en`` from now on.
 
 Grade
 -----

@@ -727,7 +727,9 @@ Scan (``scan_``)
 ``scan_en`` selects shift. ``scan_in[i]`` and ``scan_out[i]`` are the ends
 of chain i (eight chains). Every flip-flop is on a chain. Chains start with
 the ``reg_clk`` flip-flops and pass into the ``clk`` flip-flops through a
-lockup latch. ``scan_en`` must be low in functional operation. It must
-settle while ``clk`` is low, before the capture edge and before the first
-shift edge, because it also opens every clock gate in shift. Shift is timed
-at 20 MHz only, and no launch-off-shift at speed is planned.
+lockup latch. ``scan_en`` must be low in functional operation. In scan it
+may change only in the first 20 ns after a rising edge of ``clk``, so that
+it is stable from then through the next rising edge, be that the capture
+edge or a shift edge. It has thus settled while ``clk`` is low, as it must,
+because it also opens every clock gate in shift. Shift is timed at 20 MHz
+only, and no launch-off-shift at speed is planned.
