@@ -539,3 +539,13 @@ equivalence of the gated netlist with the RTL is shown by sign-off's
 named in the last column are in the verification plan's release 1.2
 section, with their results.
 
+After the review, the layout of the change (release 1.2 run record of the
+change) showed the address decode in front of every counter's add, and
+the plan's single ``write_seen`` became eight ``write_armed`` registers,
+one per counter, that take the decoded write at the middle edge and clear
+themselves at the write's edge. The cases above were worked again against
+it: the write still loads once, at the write's edge; the arming needs no
+reset, for the reasons of finding 5; and ``reg_rst``, which changes only
+at ``reg_clk`` edges, blocks the arming exactly when it would block the
+load, never the step.
+

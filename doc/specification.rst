@@ -305,20 +305,26 @@ Counter writes). ``scc_regs`` decodes a write to 0x0040 to 0x005C in
 its acceptance state, a ``reg_clk`` register that lasts one ``reg_clk``
 cycle, and hands the counter index, the strobes and the data, all
 ``reg_clk`` registers held through that state, to ``scc_counters``.
-There one ``clk`` register, ``write_seen``, takes the decoded write at
-every edge, so the write is taken at the second ``clk`` edge that sees
-it, the one that coincides with the ``reg_clk`` edge of acceptance, and
-never twice. ``write_seen`` has no reset: the decoded write comes from
-the ``reg_clk`` state machine, which ``reg_rst`` clears, and a reset of
-``write_seen`` by ``rst`` would lose a write whose middle edge falls in
-the last cycle of ``rst``. At the write's edge the counter loads its own
-value with the strobed bytes replaced, plus that edge's step; ``rst``
-clears the counter instead, and ``reg_rst`` blocks the load only, never
-the step. Each counter's clock gate opens for the write too.
+There eight ``clk`` registers, ``write_armed``, one per counter, take the
+decoded write at the first ``clk`` edge that sees it (the middle edge of
+the acceptance cycle), unless one of them is already set, so the counter
+loads at the next edge, the one that coincides with the ``reg_clk`` edge
+of acceptance, and never twice; the armed register then clears itself.
+The load thus comes straight from a register, and the address decode
+lies before ``write_armed``, not in front of the counter's add.
+``write_armed`` has no reset: the decoded write comes from the ``reg_clk``
+state machine, which ``reg_rst`` clears, a set register clears itself at
+the next edge, and a reset by ``rst`` would lose a write whose middle edge
+falls in the last cycle of ``rst``. ``reg_rst`` is folded into the arming,
+which is the same as blocking the load, since ``reg_rst`` changes only at
+``reg_clk`` edges; it never blocks the step. At the write's edge the
+counter loads its own value with the strobed bytes replaced, plus that
+edge's step; ``rst`` clears the counter instead. Each counter's clock gate
+opens for the write too.
 
-The write path runs from ``reg_clk`` registers into all 256 counter
-bits and is timed as a ``reg_clk`` to ``clk`` crossing of one ``clk``
-period (the two clocks are related, rising edges aligned), although the
+The write path runs from ``write_armed`` and from the ``reg_clk`` data
+and strobe registers into all 256 counter bits, within one ``clk`` period
+(``reg_clk`` and ``clk`` are related, rising edges aligned), although the
 write data is stable for two. It adds a byte select in front of each
 counter's add. The add is written as the low byte's sum whose carry
 selects the upper three bytes or their increment; synthesis maps it as it

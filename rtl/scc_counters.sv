@@ -34,17 +34,17 @@ module scc_counters (
   end
 
   // counter writes
-  // a write stays up for both clk cycles of its reg_clk cycle; it loads at the second,
-  // which coincides with the reg_clk edge that accepts it and updates the other registers
-  logic write_seen;
-  logic write_load;
+  // a write stays up for both clk cycles of its reg_clk cycle: the first arms its counter's
+  // load, the second, which coincides with the reg_clk edge that accepts it, loads; the
+  // load then comes straight from a register, not from the address decode
+  // no reset: rst would lose a write whose middle edge falls in its last cycle, and an
+  // armed load clears itself at the next edge
+  logic [7:0] write_armed;
 
-  // no reset: rst would lose a write whose middle edge falls in its last cycle
   always_ff @(posedge clk) begin
-    write_seen <= counter_write;
+    for (int k = 0; k < 8; k++)
+      write_armed[k] <= counter_write & ~reg_rst & (counter_index == 3'(k)) & ~(|write_armed);
   end
-
-  assign write_load = counter_write & write_seen & ~reg_rst;
 
   // each counter is clocked only at reset, at a step and at a write of its own
   for (genvar k = 0; k < 8; k++) begin : g_counter
@@ -63,7 +63,7 @@ module scc_counters (
     end
 
     // the written bytes replace the count's, and the step of the same edge adds on top
-    assign load = write_load & (counter_index == 3'(k));
+    assign load = write_armed[k];
     for (genvar b = 0; b < 4; b++) begin : g_byte
       assign base[8*b +: 8] = (load & counter_wstrb[b]) ? counter_wdata[8*b +: 8] : count[8*b +: 8];
     end
