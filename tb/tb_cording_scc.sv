@@ -2871,6 +2871,60 @@ module tb_cording_scc;
         check_counter(c, $sformatf("not written, after a write to %s", counter_name(k)));
   endtask
 
+  // measurements and trials run in one process, so their code is compiled once
+  typedef enum {JOB_MEASURE, JOB_CALIBRATE, JOB_TRIAL} counter_job_e;
+
+  typedef struct {
+    counter_job_e job;
+    event_e       kind;
+    int           event_k;
+    int           k;
+    int           offset;
+    logic [31:0]  old;
+    logic [31:0]  data;
+    logic [3:0]   strb;
+    int           lost_step;
+  } counter_job_t;
+
+  counter_job_t counter_jobs [$];
+  int           counter_jobs_done;
+
+  initial begin
+    counter_jobs_done = 0;
+    forever begin
+      counter_job_t job;
+      while (counter_jobs.size() == 0) begin
+        @(negedge clk);
+        #0.1;
+      end
+      job = counter_jobs[0];
+      case (job.job)
+        JOB_MEASURE:   measure_access();
+        JOB_CALIBRATE: calibrate(job.kind, job.k);
+        default:       edge_trial(job.kind, job.event_k, job.k, job.offset, job.old, job.data, job.strb, job.lost_step);
+      endcase
+      void'(counter_jobs.pop_front());
+      counter_jobs_done++;
+    end
+  end
+
+  task automatic counter_job(counter_job_e job, event_e kind = EVENT_TX, int event_k = 0, int k = 0, int offset = 0,
+                             logic [31:0] old = '0, logic [31:0] data = '0, logic [3:0] strb = '0, int lost_step = 0);
+    int id;
+    counter_jobs.push_back('{job: job, kind: kind, event_k: event_k, k: k, offset: offset, old: old, data: data,
+                             strb: strb, lost_step: lost_step});
+    id = counter_jobs_done + counter_jobs.size();
+    while (counter_jobs_done < id) begin
+      @(negedge clk);
+      #0.2;
+    end
+  endtask
+
+  task automatic trial(event_e kind, int event_k, int k, int offset, logic [31:0] old, logic [31:0] data,
+                       logic [3:0] strb, int lost_step = 0);
+    counter_job(JOB_TRIAL, kind, event_k, k, offset, old, data, strb, lost_step);
+  endtask
+
   // E1 62 started at count 1, so each word-31 request repeats its interval; E1s 10 to 59 take commits
   task automatic write_event_start();
     logic [62:0] enables;
@@ -2916,11 +2970,11 @@ module tb_cording_scc;
     if (!model.play[slip_e1][0].started || model.play[slip_e1][0].count != 1)
       fail("E1 62 is not started at count 1");
 
-    measure_access();
-    calibrate(EVENT_TX, 0);
-    calibrate(EVENT_W31, 4);
-    calibrate(EVENT_COMMIT, 1);
-    calibrate(EVENT_COMMIT, 7);
+    counter_job(JOB_MEASURE);
+    counter_job(JOB_CALIBRATE, EVENT_TX, 0, 0);
+    counter_job(JOB_CALIBRATE, EVENT_W31, 0, 4);
+    counter_job(JOB_CALIBRATE, EVENT_COMMIT, 0, 1);
+    counter_job(JOB_CALIBRATE, EVENT_COMMIT, 0, 7);
   endtask
 
   task automatic write_event_end();
@@ -2939,20 +2993,20 @@ module tb_cording_scc;
 
     // 0 with all strobes at each edge from n-2 to n+6 around a last word at edge n, counted at n+2
     for (int n = -2; n <= 6; n++)
-      edge_trial(EVENT_TX, 0, 0, 2 - n, 32'h0000_0005, 32'h0, 4'hF);
+      trial(EVENT_TX, 0, 0, 2 - n, 32'h0000_0005, 32'h0, 4'hF);
     // and around a commit that adds 250
     for (int offset = -4; offset <= 4; offset++)
-      edge_trial(EVENT_COMMIT, 7, 7, offset, 32'(rand64()), 32'h0, 4'hF, 250);
+      trial(EVENT_COMMIT, 7, 7, offset, 32'(rand64()), 32'h0, 4'hF, 250);
     for (int offset = -2; offset <= 1; offset++) begin
-      edge_trial(EVENT_W31, 4, 4, offset, 32'(rand64()), 32'h0, 4'hF);
-      edge_trial(EVENT_COMMIT, 1, 1, offset, 32'(rand64()), 32'h0, 4'hF, 3);
+      trial(EVENT_W31, 4, 4, offset, 32'(rand64()), 32'h0, 4'hF);
+      trial(EVENT_COMMIT, 1, 1, offset, 32'(rand64()), 32'h0, 4'hF, 3);
     end
 
     // another counter counts at the write's edge
     for (int offset = -1; offset <= 0; offset++) begin
-      edge_trial(EVENT_TX, 0, 6, offset, 32'(rand64()), 32'(rand64()), 4'hF);
-      edge_trial(EVENT_W31, 4, 0, offset, 32'(rand64()), 32'(rand64()), 4'hF);
-      edge_trial(EVENT_COMMIT, 7, 2, offset, 32'(rand64()), 32'(rand64()), 4'hF, 5);
+      trial(EVENT_TX, 0, 6, offset, 32'(rand64()), 32'(rand64()), 4'hF);
+      trial(EVENT_W31, 4, 0, offset, 32'(rand64()), 32'(rand64()), 4'hF);
+      trial(EVENT_COMMIT, 7, 2, offset, 32'(rand64()), 32'(rand64()), 4'hF, 5);
     end
     write_event_end();
   endtask
@@ -2964,21 +3018,21 @@ module tb_cording_scc;
 
     // 0x0000_00FF written with 0 under strobe 0001, the event at the edge before, the middle edge, the write's edge
     for (int offset = -2; offset <= 1; offset++)
-      edge_trial(EVENT_TX, 0, 0, offset, 32'h0000_00FF, 32'h0, 4'b0001);
+      trial(EVENT_TX, 0, 0, offset, 32'h0000_00FF, 32'h0, 4'b0001);
 
     // carries into and out of the written bytes, and a middle pair
     for (int offset = -2; offset <= 1; offset++) begin
       int steps [3];
       steps = '{251, 1, 200};
-      edge_trial(EVENT_TX, 0, 0, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
-      edge_trial(EVENT_TX, 0, 0, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001);
-      edge_trial(EVENT_TX, 0, 0, offset, 32'(rand64()), 32'(rand64()), 4'b0110);
-      edge_trial(EVENT_W31, 4, 4, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
-      edge_trial(EVENT_W31, 4, 4, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001);
-      edge_trial(EVENT_COMMIT, 7, 7, offset, 32'h0100_0000 - 32'(steps[0]), {8'hAB, 24'(rand64())}, 4'b1000, steps[0]);
-      edge_trial(EVENT_COMMIT, 7, 7, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001, steps[2]);
-      edge_trial(EVENT_COMMIT, 7, 7, offset, 32'(rand64()), 32'(rand64()), 4'b0110, steps[1]);
-      edge_trial(EVENT_COMMIT, 1, 1, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000, 3);
+      trial(EVENT_TX, 0, 0, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
+      trial(EVENT_TX, 0, 0, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001);
+      trial(EVENT_TX, 0, 0, offset, 32'(rand64()), 32'(rand64()), 4'b0110);
+      trial(EVENT_W31, 4, 4, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
+      trial(EVENT_W31, 4, 4, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001);
+      trial(EVENT_COMMIT, 7, 7, offset, 32'h0100_0000 - 32'(steps[0]), {8'hAB, 24'(rand64())}, 4'b1000, steps[0]);
+      trial(EVENT_COMMIT, 7, 7, offset, {16'(rand64()), 16'h0010}, {24'(rand64()), 8'hFF}, 4'b0001, steps[2]);
+      trial(EVENT_COMMIT, 7, 7, offset, 32'(rand64()), 32'(rand64()), 4'b0110, steps[1]);
+      trial(EVENT_COMMIT, 1, 1, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000, 3);
     end
     write_event_end();
   endtask
@@ -3182,7 +3236,7 @@ module tb_cording_scc;
     hold_last = 1;
     source_mode = SOURCE_QUEUE;
     start_up();
-    measure_access();
+    counter_job(JOB_MEASURE);
 
     // the write's edge from m-6 to m+5, with rst_n last sampled low at edge m; the counters count again from m+3
     for (int offset = -6; offset <= 5; offset++) begin
@@ -3609,7 +3663,7 @@ module tb_cording_scc;
     check_counters();
 
     // a read of LOST accepted at each edge from j to m+4, with rst_n first and last sampled low at edges j and m
-    measure_access();
+    counter_job(JOB_MEASURE);
     for (int r = 0; r <= 19; r++) begin
       longint      at;
       longint      accepted;
@@ -3760,6 +3814,59 @@ module tb_cording_scc;
   // a comma list runs its tests in turn, each from both resets
   string run_list [$];
 
+  // the counter-write tests run in processes of their own
+  int apart;
+
+  task automatic run_apart(int test);
+    apart = test;
+    wait (apart == 0);
+  endtask
+
+  initial
+    apart = 0;
+
+  initial
+    forever begin
+      wait (apart == 1);
+      test_counter_write_idle();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 2);
+      test_counter_write_event();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 3);
+      test_counter_write_partial();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 4);
+      test_counter_write_reset();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 5);
+      test_counter_clear();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 6);
+      test_counter_wrap();
+      apart = 0;
+    end
+
   initial begin
     wait (started);
     if (run_list.size() > 0) begin
@@ -3772,12 +3879,12 @@ module tb_cording_scc;
           "enable_near_drain": test_enable_near_drain();
           "index_during_load": test_index_during_load();
           "ref_change":        test_ref_change();
-          "counter_write_idle":    test_counter_write_idle();
-          "counter_write_event":   test_counter_write_event();
-          "counter_write_partial": test_counter_write_partial();
-          "counter_write_reset":   test_counter_write_reset();
-          "counter_clear":         test_counter_clear();
-          "counter_wrap":          test_counter_wrap();
+          "counter_write_idle":    run_apart(1);
+          "counter_write_event":   run_apart(2);
+          "counter_write_partial": run_apart(3);
+          "counter_write_reset":   run_apart(4);
+          "counter_clear":         run_apart(5);
+          "counter_wrap":          run_apart(6);
           default: ;
         endcase
       end
