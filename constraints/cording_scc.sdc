@@ -5,7 +5,7 @@ if {[info exists ::env(SCC_MODE)]} {
 if {[info exists ::SCC_MODE]} {
     set mode $::SCC_MODE
 }
-if {$mode ni {func func_unaged shift shift_unaged flow}} {
+if {$mode ni {func func_unaged shift shift_unaged flow change}} {
     error "unknown mode $mode"
 }
 set shift [string match shift* $mode]
@@ -28,6 +28,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # cycle may lie anywhere from 45 to 55%, so paths from the falling to the rising edge lose
 # another 5% of the period
 set_clock_uncertainty -setup [expr {0.35 + 0.05 * $clk_period}] -fall_from clk -rise_to clk
+
+# The synthesis of a functional change on a finished layout ("change") is the functional
+# mode with less time into the event counters: the change's stages copy those cones into the
+# layout as synthesized and may only size and buffer them there, so the wide carry networks
+# that the flow's repair would otherwise build must come from synthesis
+if {$mode eq "change"} {
+    set_max_delay [expr {$clk_period - 6.0}] -to [get_cells {u_counters.g_counter*count*}]
+}
 
 # grade
 set grade_dir [file join [file dirname [file dirname [file normalize [info script]]]] build grade]
