@@ -47,11 +47,24 @@ export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
+# Release 1.2 is a functional change on the signed-off release 1.1 layout: that layout is
+# built from its own commit in build/start, and the change's stages take it from there into
+# $(OUT). LAYOUT_BUILD=full runs the whole flow on the current RTL instead (OUT=build/full,
+# say), which is how the change's run time and figures were compared.
+LAYOUT_BUILD ?= change
+ifeq ($(LAYOUT_BUILD),change)
+FINAL_DONE := $(OUT)/change.done
+else ifeq ($(LAYOUT_BUILD),full)
+FINAL_DONE := $(OUT)/eco.done
+else
+$(error LAYOUT_BUILD is change or full, not $(LAYOUT_BUILD))
+endif
+
 .PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	feed-points check-feed-points feed-points-selftest \
-	cts global route finish eco gds final layout-picture
+	cts global route finish eco gds final layout-picture start change-plan change-edit change-route change
 
 all: place
 
@@ -92,10 +105,10 @@ $(OUT)/finish.inputs: $(OUT)/7_route.odb FORCE
 $(OUT)/eco.inputs: $(OUT)/8_finish.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $(FLOW_ROUTE_HOOKS) $<)
 
-$(OUT)/gds.inputs: $(OUT)/eco.done FORCE
+$(OUT)/gds.inputs: $(FINAL_DONE) FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
 
-$(OUT)/layout_picture.inputs: $(OUT)/eco.done FORCE
+$(OUT)/layout_picture.inputs: $(FINAL_DONE) FORCE
 	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $(OUT)/final.def)
 
 $(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
@@ -147,6 +160,102 @@ $(OUT)/final.gds: $(OUT)/gds.inputs
 	@mkdir -p $(LOGS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(OUT)/final.def --out $@ --tech $(GDS_TECH) \
 		--lef $(GDS_LEFS) --gds $(GDS_CELLS) 2>&1 | tee $(LOGS)/gds.log
+
+# the start of the change: release 1.1's layout, built from its own commit by its own
+# Makefile in a clean environment, and judged to be it by the md5 of its DEF
+START_COMMIT := 660b5b3b5b46777972295013b670ad7d59303f35
+START_DEF_MD5 := 5094451fc046d9ee6000eadfb3ad3d17
+START := build/start
+START_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+	PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp
+
+$(START)/start.inputs: FORCE
+	@mkdir -p $(@D)
+	@echo "$(START_COMMIT) $(START_DEF_MD5)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(START)/final.def: $(START)/start.inputs
+	rm -rf $(START)/src && mkdir -p $(START)/src
+	git archive $(START_COMMIT) | tar -x -C $(START)/src
+	(cd $(START)/src && $(START_ENV) make final TOOL_THREADS=$(TOOL_THREADS)) > $(START)/build.log 2>&1 \
+		|| { tail -20 $(START)/build.log; exit 1; }
+	echo "$(START_DEF_MD5)  $(START)/src/build/flow/final.def" | md5sum -c --quiet \
+		|| { echo "start: the layout built from $(START_COMMIT) is not release 1.1's"; exit 1; }
+	cp $(START)/src/build/flow/final.odb $(START)/final.odb
+	cp $(START)/src/build/flow/final.v $(START)/final.v
+	cp $(START)/src/build/synth/cording_scc.v $(START)/synth.v
+	cp $(START)/src/build/flow/final.def $@
+
+start: $(START)/final.def
+
+# the change's netlist: the flow's synthesis script with the constraints' change mode, which
+# gives the counters' cones the time that repair cannot give them on the finished layout
+CHANGE := build/change
+CHANGE_SYNTH_DIR := $(CHANGE)/synth
+CHANGE_NETLIST := $(CHANGE_SYNTH_DIR)/cording_scc.v
+export FLOW_CHANGE_PLAN := $(CHANGE)/plan.tsv
+
+$(CHANGE_NETLIST): tools/synth.tcl constraints/cording_scc.sdc scripts/grade.tcl $(DESIGN_JSON) $(RTL_FILES)
+	$(MAKE) --no-print-directory synth SYNTH_MODE=change SYNTH_DIR=$(CHANGE_SYNTH_DIR)
+
+# the plan: cones that differ in structure, those of them that the checker finds to differ in
+# function, and the cells and connections that bring them into the layout
+CHANGE_PLAN_ARGS = --old $(START)/synth.v --new $(CHANGE_NETLIST) --layout $(START)/final.v \
+	--lib $(SLOW_LIBS) --out $(CHANGE)
+
+$(CHANGE)/plan.inputs: $(START)/final.def $(CHANGE_NETLIST) FORCE
+	$(call stage_inputs,flow/change_plan.py tools/cone_diff.py $(START)/synth.v $(CHANGE_NETLIST) $(START)/final.v $(SLOW_LIBS))
+
+$(CHANGE)/plan.tsv: $(CHANGE)/plan.inputs
+	$(PYTHON) flow/change_plan.py $(CHANGE_PLAN_ARGS) 2>&1 | tee $(CHANGE)/plan.log
+	$(CONE_DIFF) --old $(CHANGE)/old_cones.v --new $(CHANGE)/new_cones.v --lib $(firstword $(SLOW_LIBS)) \
+		--work $(CHANGE)/cone_diff --out $(CHANGE)/differ.txt 2>&1 | tee -a $(CHANGE)/plan.log
+	$(PYTHON) flow/change_plan.py $(CHANGE_PLAN_ARGS) --differ $(CHANGE)/differ.txt 2>&1 | tee -a $(CHANGE)/plan.log
+
+change-plan: $(CHANGE)/plan.tsv
+
+$(OUT)/c0_start.odb: $(START)/final.def
+	@mkdir -p $(@D)
+	cp $(START)/final.odb $@
+
+$(OUT)/change_edit.inputs: $(OUT)/c0_start.odb $(CHANGE)/plan.tsv FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/change_edit.tcl flow/change_common.tcl flow/spares.tcl $(FLOW_SDC) \
+	    $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $(FAST_LIBS) $(CHANGE)/plan.tsv $<)
+
+$(OUT)/change_route.inputs: $(OUT)/c1_edit.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/change_route.tcl flow/change_common.tcl $(GRADE_DIR)/clock_rule.tcl \
+	    $(FLOW_ROUTE_HOOKS) $<)
+
+$(OUT)/change_finish.inputs: $(OUT)/c2_route.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/change_finish.tcl flow/change_common.tcl $(FLOW_ROUTE_HOOKS) $<)
+
+$(OUT)/c1_edit.odb: $(OUT)/change_edit.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/change_edit.tcl 2>&1 | tee $(LOGS)/c1_edit.log
+
+$(OUT)/c2_route.odb: $(OUT)/change_route.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/change_route.tcl 2>&1 | tee $(LOGS)/c2_route.log
+
+$(OUT)/change.done: $(OUT)/change_finish.inputs
+	@mkdir -p $(LOGS)
+	$(PNR) flow/change_finish.tcl 2>&1 | tee $(LOGS)/c3_finish.log
+	@touch $@
+
+change-edit: $(OUT)/c1_edit.odb
+change-route: $(OUT)/c2_route.odb
+change: $(OUT)/change.done
+
+# sign-off's [frozen] table, written from the change's lists, and compared with them before sign-off
+FROZEN_CONFIG := signoff/$(DESIGN).frozen.toml
+FROZEN_ARGS = --removed $(OUT)/c1_removed.txt --sinks $(OUT)/c1_sinks.txt --out $(FROZEN_CONFIG)
+.PHONY: frozen-config check-frozen-config
+
+frozen-config: $(OUT)/change.done
+	$(PYTHON) scripts/frozen_config.py $(FROZEN_ARGS)
+
+check-frozen-config: $(OUT)/change.done
+	$(PYTHON) scripts/frozen_config.py $(FROZEN_ARGS) --check
 
 cts: $(OUT)/5_cts.odb
 global: $(OUT)/6_global.odb
@@ -209,16 +318,27 @@ grid-report: $(OUT)/4_place.odb
 	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
 
 # placed cells of the final layout by origin; a cell of no known origin fails the target,
-# and the damaged case under tests/cases must fail it too
+# and the damaged cases under tests/cases must fail it too. A change layout counts the
+# start's cells by their stage in the start's own flow, and the change's cells apart.
 CELL_ORIGINS_OUT := build/cell_origins
+CELL_ORIGINS_CASES := tests/cases/cell_origins
+ifeq ($(LAYOUT_BUILD),change)
+CELL_ORIGINS_ARGS = --flow $(START)/src/build/flow --netlist $(START)/synth.v --change $(OUT)
+else
+CELL_ORIGINS_ARGS = --flow $(OUT) --netlist $(NETLIST)
+endif
 
 cell-origins: $(OUT)/final.odb
 	@mkdir -p $(CELL_ORIGINS_OUT)
-	CELL_ORIGINS_PNR="$(PNR)" $(PYTHON) scripts/cell_origins.py --flow $(OUT) --netlist $(NETLIST) --out $(CELL_ORIGINS_OUT)
-	@if $(PYTHON) scripts/cell_origins.py --dumps tests/cases/cell_origins --netlist tests/cases/cell_origins/synth.v \
+	CELL_ORIGINS_PNR="$(PNR)" $(PYTHON) scripts/cell_origins.py $(CELL_ORIGINS_ARGS) --out $(CELL_ORIGINS_OUT)
+	@if $(PYTHON) scripts/cell_origins.py --dumps $(CELL_ORIGINS_CASES) --netlist $(CELL_ORIGINS_CASES)/synth.v \
 	    --out $(CELL_ORIGINS_OUT)/bad_case > $(CELL_ORIGINS_OUT)/bad_case.log 2>&1; then \
 	    echo "cell origins: the case with a cell of no known origin passed"; exit 1; fi
-	@grep "^unclassified: \|cell_origins: FAIL" $(CELL_ORIGINS_OUT)/bad_case.log
+	@grep "^unclassified: spare42 " $(CELL_ORIGINS_OUT)/bad_case.log
+	@if $(PYTHON) scripts/cell_origins.py --dumps $(CELL_ORIGINS_CASES)/change --change $(CELL_ORIGINS_CASES)/change \
+	    --netlist $(CELL_ORIGINS_CASES)/synth.v --out $(CELL_ORIGINS_OUT)/bad_change > $(CELL_ORIGINS_OUT)/bad_change.log 2>&1; \
+	    then echo "cell origins: the change case with a cell of no known origin passed"; exit 1; fi
+	@grep "^unclassified: stray_9 " $(CELL_ORIGINS_OUT)/bad_change.log
 
 # worst hold by endpoint class, aged and unaged at slow and fast, on sign-off's parasitics
 HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -321,6 +441,7 @@ ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-
 
 signoff: final
 	$(MAKE) --no-print-directory check-feed-points
+	$(MAKE) --no-print-directory check-frozen-config
 	SCC_SIGNOFF_RUN=$(abspath $(SIGNOFF_OUT)) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 	$(MAKE) handover

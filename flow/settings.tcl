@@ -198,3 +198,11 @@ set corner_capacitance_scales {slow 1.12 fast 0.88}
 # 0.03 ns had left nothing while the flow's own extraction read fast hold 30 ps high
 set eco_hold_margin 0.05
 set eco_buffer_pins {}
+
+# functional change on the finished layout: the copied cones are repaired on the placement's
+# estimate with this much setup in hand, since their routes, laid among the start's wires,
+# came out about 1.2 ns later than that estimate on the counter writes of release 1.2
+set change_setup_margin 1.2
+
+# a new register takes the earliest leaf of its clock's tree within this reach (um)
+set change_leaf_reach 250.0
