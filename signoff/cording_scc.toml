@@ -1,14 +1,18 @@
-# the locked limits, the feed points of the chip's TopMetal2 supply (written by make feed-points)
-# and the faults that the own checks must catch
-include = ["signoff/cording_scc.limits.toml", "signoff/cording_scc.feed.toml", "signoff/cording_scc.faults.toml"]
+# the locked limits, the feed points of the chip's TopMetal2 supply (written by make feed-points),
+# the faults that the own checks must catch, and what the change keeps of release 1.1's layout
+# (written by make frozen-config)
+include = ["signoff/cording_scc.limits.toml", "signoff/cording_scc.feed.toml", "signoff/cording_scc.faults.toml",
+    "signoff/cording_scc.frozen.toml"]
 design = "design.json"
 
 # the layout folder, so that a copy of a finished layout can be judged while the flow goes on
 [vars]
 layout = "build/flow"
 
+# synth is the netlist that the change was copied from: the RTL through the flow's synthesis
+# script under the constraints' change mode
 [files]
-synth = "build/synth/cording_scc.v"
+synth = "build/change/synth/cording_scc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
