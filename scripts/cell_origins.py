@@ -9,6 +9,10 @@ import subprocess
 import sys
 
 STAGES = ["1_floorplan", "2_pins", "3_pdn", "4_place", "5_cts", "6_global", "7_route", "8_finish", "9_eco", "final"]
+
+# the change's stages on the start layout, and the database each one leaves
+CHANGE_STAGES = {"c1_edit": "c1_edit.odb", "c2_route": "c2_route.odb", "c3_finish": "final.odb"}
+
 DUMP_FIELDS = {"stage": 3, "inst": 6, "net": 3, "pin": 5, "port": 4, "mterm": 5, "end": 1}
 
 # the kit's Liberty sets default_max_fanout 8, which every net above it must meet
@@ -19,6 +23,9 @@ LONG_WIRE_UM = 400.0
 
 # buffers that repairs and the clock steps put in, by name prefix and the stage that adds them
 REPAIR_PREFIXES = {"rebuffer", "fanout", "load_slew", "max_cap", "wire", "input", "output", "buf", "hold", "clkbuf", "clkload"}
+
+# cells that the change's repairs put in, by name prefix
+CHANGE_REPAIR_PREFIXES = {"rebuffer", "fanout", "load_slew", "max_cap", "wire", "remap", "hold"}
 MACRO_DATA_PINS = {"A_DIN", "A_BM", "A_BIST_DIN", "A_BIST_BM"}
 MACRO_CLOCK_PINS = {"A_CLK", "A_BIST_CLK"}
 HOLD_ENDPOINT_ORDER = ["macro data and mask", "macro address and control", "register data", "register scan data",
@@ -32,6 +39,8 @@ GROUPS = [
     ("clock", ["tree buffer", "macro clock tap", "reg_clk balance", "clock gate", "lockup latch"]),
     ("scan", ["enable tree"]),
     ("ECO", ["eco change", "spare"]),
+    ("change", ["copied cone", "new tie", "new register", "edit repair", "finish repair", "antenna diode",
+                "spare", "spare tie"]),
     ("hold", HOLD_ENDPOINT_ORDER),
     ("unclassified", ["unclassified"]),
 ]
@@ -46,15 +55,14 @@ def fail(message):
     sys.exit(1)
 
 
-def run_dumps(pnr, flow, dump_dir, tcl, stages):
+def run_dumps(pnr, dump_dir, tcl, databases, with_nets):
     os.makedirs(dump_dir, exist_ok=True)
-    for stage in stages:
-        odb = os.path.join(flow, stage + ".odb")
+    for stage, odb in databases.items():
         if not os.path.isfile(odb):
             fail(f"no stage database {odb}")
         dump = os.path.join(dump_dir, stage + ".dump")
         env = dict(os.environ, CELL_ORIGINS_ODB=odb, CELL_ORIGINS_STAGE=stage, CELL_ORIGINS_DUMP=dump,
-                   CELL_ORIGINS_NETS="1" if stage == stages[-1] else "0")
+                   CELL_ORIGINS_NETS="1" if stage in with_nets else "0")
         log = os.path.join(dump_dir, stage + ".log")
         with open(log, "w") as handle:
             status = subprocess.run(shlex.split(pnr) + [tcl], env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -330,33 +338,118 @@ def feeds_macro_clock(layout, inst):
     return False
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", default="build/flow")
-    parser.add_argument("--netlist", default="build/synth/cording_scc.v")
-    parser.add_argument("--out", default="build/cell_origins")
-    parser.add_argument("--dumps", help="read these stage dumps instead of dumping the stage databases")
-    parser.add_argument("--last-stage", default="final", choices=STAGES,
-                        help="take the layout of this stage, and the stages before it, instead of the final one")
-    args = parser.parse_args()
-    stage_names = STAGES[:STAGES.index(args.last_stage) + 1]
+def is_fill(master, kind):
+    return master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap") or kind == "CORE_SPACER"
 
-    dump_dir = args.dumps
-    if not dump_dir:
-        pnr = os.environ.get("CELL_ORIGINS_PNR", "")
-        if not pnr:
-            fail("no layout tool: CELL_ORIGINS_PNR is empty")
-        dump_dir = os.path.join(args.out, "dumps")
-        run_dumps(pnr, args.flow, dump_dir, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_origins.tcl"),
-                  stage_names)
 
-    # stage dumps and the synthesized netlist
-    try:
-        stages = {stage: read_dump(os.path.join(dump_dir, stage + ".dump")) for stage in stage_names}
-        layout = Layout(stages[args.last_stage])
-        synth = read_netlist(args.netlist, layout.directions)
-    except (Unparsed, OSError) as error:
-        fail(f"unparsed input: {error}")
+def read_list(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+
+
+# the unit of the nearest load that names one, through the change's unnamed cells
+def unit_downstream(layout, name, limit=256):
+    seen = {name}
+    frontier = [name]
+    while frontier and len(seen) < limit:
+        following = []
+        for current in frontier:
+            net = layout.output_net(current)
+            for load, pin in layout.loads(net) if net else []:
+                if load is None or load in seen:
+                    continue
+                if unit_of(load):
+                    return unit_of(load)
+                seen.add(load)
+                following.append(load)
+        frontier = following
+    return ""
+
+
+def change_class(layout, name, stage):
+    master, kind = layout.insts[name][:2]
+    base = plain(name)
+    prefix = prefix_of(name)
+    if kind == "CORE_ANTENNACELL" or "antenna" in master:
+        return "antenna diode", ""
+    # a tie that the edit makes for a tied pin of a new cell when no tie near it has room
+    if re.fullmatch(r"eco_tie_\d+", base) and "tie" in master:
+        return "new tie", ""
+    if base.startswith("eco_"):
+        return "copied cone", ""
+    if base.startswith("u_counters.write_armed[") and layout.clock_pins[master]:
+        return "new register", ""
+    if base.startswith("spare_tie_") and "tie" in master:
+        return "spare tie", "unused" if spare_unused(layout, name) else "in use"
+    if base.startswith("spare_") and master in SPARE_MASTERS:
+        return "spare", "unused" if spare_unused(layout, name) else "in use"
+    if prefix in CHANGE_REPAIR_PREFIXES and stage == "c1_edit":
+        return "edit repair", prefix
+    if prefix in CHANGE_REPAIR_PREFIXES and stage == "c3_finish":
+        return "finish repair", prefix
+    return None, f"prefix {prefix} at {stage}"
+
+
+# the final layout's cells: start cells that the change kept, with their class in the start,
+# and the change's own; a start cell gone without being listed as removed, or a listed cell
+# missing, is a broken record of the change
+def apply_change(start_rows, stages, layout, added, removed):
+    first_stage = {}
+    for stage in CHANGE_STAGES:
+        for name, *rest in stages[stage]["inst"]:
+            first_stage.setdefault(name, stage)
+    start = {row[0]: row for row in start_rows if row[4] != "fill"}
+    added_set = set(added)
+    removed_set = set(removed)
+    problems = []
+    unlisted = []
+    rows = []
+    gone = []
+    for name, row in start.items():
+        if name not in layout.insts:
+            if name in removed_set:
+                gone.append(row)
+            else:
+                problems.append(f"start cell {name} is gone but not listed as removed")
+            continue
+        if name in removed_set or name in added_set:
+            problems.append(f"start cell {name} is still in the layout but listed as removed or added")
+        master, kind, x, y = layout.insts[name]
+        if master != row[1]:
+            problems.append(f"start cell {name} is {master} now, {row[1]} in the start")
+        rows.append(row[:7] + (f"{x:.2f}", f"{y:.2f}"))
+    for name in sorted(removed_set - set(start)):
+        problems.append(f"{name} is listed as removed but is no placed cell of the start")
+    for name in sorted(added_set - set(layout.insts)):
+        problems.append(f"{name} is listed as added but is not in the layout")
+
+    for name, (master, kind, x, y) in sorted(layout.insts.items()):
+        if kind == "BLOCK" or name in start:
+            continue
+        stage = first_stage[name]
+        unit = ""
+        if is_fill(master, kind) and name not in added_set:
+            group, label, detail = "physical", "fill", ""
+        elif name in added_set or (kind == "CORE_ANTENNACELL" and stage == "c2_route"):
+            label, detail = change_class(layout, name, stage)
+            group = "change" if label else "unclassified"
+            if not label:
+                label = "unclassified"
+            elif label == "new register":
+                unit = unit_of(name) or ""
+            elif not label.startswith("spare"):
+                unit = unit_downstream(layout, name)
+            # the router's antenna diodes of the route stage are not in the change's list
+            if name not in added_set:
+                unlisted.append(f"{name} ({label}, {stage})")
+        else:
+            group, label = "unclassified", "unclassified"
+            detail = "not a start cell and not listed as added"
+        rows.append((name, master, stage, group, label, unit, detail, f"{x:.2f}", f"{y:.2f}"))
+    return rows, gone, problems, unlisted
+
+
+def classify_start(stages, stage_names, layout, synth):
     first_stage = {}
     for stage in stage_names:
         for name, *rest in stages[stage]["inst"]:
@@ -389,9 +482,7 @@ def main():
         return "slew and capacitance", root
 
     rows = []
-    repair_nets = collections.Counter()
-    hold_macros = collections.Counter()
-    hold_pins = collections.Counter()
+    hold_targets = {}
     for name, (master, kind, x, y) in sorted(layout.insts.items()):
         stage = first_stage[name]
         prefix = prefix_of(name)
@@ -399,7 +490,7 @@ def main():
         detail = ""
         if kind == "BLOCK":
             continue
-        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap") or kind == "CORE_SPACER":
+        if is_fill(master, kind):
             group, label = "physical", "fill"
         elif kind in ("CORE_WELLTAP", "ENDCAP", "CORE_TIEHIGH_ENDCAP") or "tap" in master:
             group, label = "physical", "tap and endcap"
@@ -450,12 +541,10 @@ def main():
             group = "placement repair"
             label, root = tree_reason(name)
             detail = root
-            repair_nets[(label, root)] += 1
         elif prefix in ("fanout", "load_slew", "max_cap", "wire") and stage in ("4_place", "6_global", "9_eco"):
             group = "placement repair"
             label = {"fanout": "fanout", "wire": "long wire"}.get(prefix, "slew and capacitance")
             detail = tree_root(layout, name, inserted)
-            repair_nets[(label, detail)] += 1
         elif prefix in ("fanout", "load_slew") and stage == "5_cts":
             group, label = "placement repair", "tree stage"
             detail = prefix
@@ -473,9 +562,7 @@ def main():
                 label = kinds[0]
                 load, pin = next((load, pin) for kind, load, pin in found if kind == label)
                 detail = f"{load or 'port'}/{pin}"
-                if label.startswith("macro"):
-                    hold_macros[(plain(load), label)] += 1
-                    hold_pins[pin.split("[")[0]] += 1
+                hold_targets[name] = (load, pin)
                 if len(kinds) > 1:
                     detail += " (also " + ", ".join(kinds[1:]) + ")"
                 unit = unit_of(load) if load else ""
@@ -487,34 +574,142 @@ def main():
             detail = f"prefix {prefix} at {stage}"
         rows.append((name, master, stage, group, label, unit or "", detail, f"{x:.2f}", f"{y:.2f}"))
 
+    return rows, hold_targets, trees, inserted, split
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow", default="build/flow", help="the flow's stage databases (the start's, with --change)")
+    parser.add_argument("--netlist", default="build/synth/cording_scc.v", help="the netlist that the flow placed")
+    parser.add_argument("--change", help="count the layout of the change in this folder, from its stage databases "
+                                         "and its lists of added and removed cells, on the start in --flow")
+    parser.add_argument("--out", default="build/cell_origins")
+    parser.add_argument("--dumps", help="read these stage dumps instead of dumping the stage databases")
+    parser.add_argument("--last-stage", default="final", choices=STAGES,
+                        help="take the layout of this stage, and the stages before it, instead of the final one")
+    args = parser.parse_args()
+    if args.change and args.last_stage != "final":
+        fail("a change starts from the final layout, so --last-stage does not apply")
+    stage_names = STAGES[:STAGES.index(args.last_stage) + 1]
+    change_names = list(CHANGE_STAGES) if args.change else []
+
+    dump_dir = args.dumps
+    if not dump_dir:
+        pnr = os.environ.get("CELL_ORIGINS_PNR", "")
+        if not pnr:
+            fail("no layout tool: CELL_ORIGINS_PNR is empty")
+        dump_dir = os.path.join(args.out, "dumps")
+        databases = {stage: os.path.join(args.flow, stage + ".odb") for stage in stage_names}
+        for stage in change_names:
+            databases[stage] = os.path.join(args.change, CHANGE_STAGES[stage])
+        run_dumps(pnr, dump_dir, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_origins.tcl"),
+                  databases, {args.last_stage} | set(change_names[-1:]))
+
+    # stage dumps, the synthesized netlist and the change's lists
+    try:
+        stages = {stage: read_dump(os.path.join(dump_dir, stage + ".dump")) for stage in stage_names + change_names}
+        layout = Layout(stages[args.last_stage])
+        synth = read_netlist(args.netlist, layout.directions)
+        if args.change:
+            final_layout = Layout(stages[change_names[-1]])
+            added = read_list(os.path.join(args.change, "c3_added.txt"))
+            removed = read_list(os.path.join(args.change, "c1_removed.txt"))
+    except (Unparsed, OSError) as error:
+        fail(f"unparsed input: {error}")
+
+    start_rows, hold_targets, trees, inserted, split = classify_start(stages, stage_names, layout, synth)
+    rows = start_rows
+    gone = []
+    problems = []
+    unlisted = []
+    if args.change:
+        rows, gone, problems, unlisted = apply_change(start_rows, stages, final_layout, added, removed)
+
     # cell list and summary
     os.makedirs(args.out, exist_ok=True)
+    header = ["instance", "master", "first_stage", "group", "class", "unit", "detail", "x_um", "y_um"]
     with open(os.path.join(args.out, "cell_origins.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "master", "first_stage", "group", "class", "unit", "detail", "x_um", "y_um"])
+        writer.writerow(header)
         writer.writerows(rows)
+    if args.change:
+        with open(os.path.join(args.out, "removed.csv"), "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(header)
+            writer.writerows(gone)
 
     counts = collections.Counter((row[3], row[4]) for row in rows)
     by_stage = collections.Counter((row[3], row[4], row[2]) for row in rows)
     lines = []
     fill = counts.get(("physical", "fill"), 0)
     placed = len(rows) - fill
-    lines.append(f"{args.last_stage} layout: {len(rows)} cells besides the macros, {fill} of them fill and "
-                 f"{placed} placed standard cells (antenna diodes and taps included)")
-    lines.append("")
-    lines.append(f"{'group':18} {'class':28} {'cells':>7}  first stage")
+    if args.change:
+        start_counts = collections.Counter((row[3], row[4]) for row in start_rows)
+        gone_counts = collections.Counter((row[3], row[4]) for row in gone)
+        start_placed = len(start_rows) - start_counts.get(("physical", "fill"), 0)
+        added_counts = collections.Counter(row[4] for row in rows if row[3] == "change")
+        added_total = sum(added_counts.values())
+        lines.append(f"change layout (stages c1_edit, c2_route and c3_finish, the final layout, of {args.change}, "
+                     f"on the start in {args.dumps or args.flow}): {len(rows)} cells besides the macros, {fill} of "
+                     f"them fill and {placed} placed standard cells (antenna diodes and taps included)")
+        lines.append(f"  {start_placed} placed cells of the start, less {len(gone)} removed: "
+                     f"{start_placed - len(gone)} kept")
+        lines.append(f"  {added_total} added by the change: "
+                     + ", ".join(f"{label} {added_counts[label]}" for label in dict(GROUPS)["change"]
+                                 if added_counts[label]))
+        lines.append(f"  {start_placed} - {len(gone)} + {added_total} = {start_placed - len(gone) + added_total}, "
+                     f"{'equal to' if start_placed - len(gone) + added_total == placed else 'NOT equal to'} "
+                     f"the {placed} placed cells")
+        lines.append("")
+        lines.append(f"{'group':18} {'class':28} {'start':>7} {'removed':>7} {'added':>7} {'cells':>7}  first stage")
+    else:
+        lines.append(f"{args.last_stage} layout: {len(rows)} cells besides the macros, {fill} of them fill and "
+                     f"{placed} placed standard cells (antenna diodes and taps included)")
+        lines.append("")
+        lines.append(f"{'group':18} {'class':28} {'cells':>7}  first stage")
     for group, labels in GROUPS:
-        total = 0
+        if group == "change" and not args.change:
+            continue
+        totals = collections.Counter()
         for label in labels:
             count = counts.get((group, label), 0)
-            total += count
-            stages_seen = ", ".join(f"{stage} {by_stage[(group, label, stage)]}" for stage in STAGES
+            totals["cells"] += count
+            stages_seen = ", ".join(f"{stage} {by_stage[(group, label, stage)]}" for stage in STAGES + change_names
                                     if by_stage.get((group, label, stage)))
-            lines.append(f"{group:18} {label:28} {count:7d}  {stages_seen}")
-        lines.append(f"{group:18} {'total':28} {total:7d}")
+            if args.change:
+                start_count = start_counts.get((group, label), 0)
+                # the change takes the fill out and fills again after routing
+                removed_count = start_count if label == "fill" else gone_counts.get((group, label), 0)
+                added_count = count - start_count + removed_count
+                totals.update(start=start_count, removed=removed_count, added=added_count)
+                lines.append(f"{group:18} {label:28} {start_count:7d} {removed_count:7d} {added_count:7d} {count:7d}  "
+                             f"{stages_seen}")
+            else:
+                lines.append(f"{group:18} {label:28} {count:7d}  {stages_seen}")
+        if args.change:
+            lines.append(f"{group:18} {'total':28} {totals['start']:7d} {totals['removed']:7d} {totals['added']:7d} "
+                         f"{totals['cells']:7d}")
+        else:
+            lines.append(f"{group:18} {'total':28} {totals['cells']:7d}")
     unknown = {key for key in counts if key not in {(group, label) for group, labels in GROUPS for label in labels}}
     for group, label in sorted(unknown):
         lines.append(f"{group:18} {label:28} {counts[(group, label)]:7d}  (no row in the table)")
+
+    if args.change:
+        lines.append("")
+        lines.append("change cells by class and unit")
+        for (label, unit), count in sorted(collections.Counter((row[4], row[5]) for row in rows
+                                                               if row[3] == "change").items()):
+            lines.append(f"  {label:16} {unit or '-':14} {count:6d}")
+        lines.append("repair cells of the change by stage and prefix")
+        repairs = collections.Counter((row[2], row[6]) for row in rows if row[4] in ("edit repair", "finish repair"))
+        for (stage, prefix), count in sorted(repairs.items()):
+            lines.append(f"  {stage:10} {prefix:14} {count:6d}")
+        lines.append(f"change cells missing from c3_added.txt: {len(unlisted)}" +
+                     (" (" + ", ".join(unlisted[:10]) + ")" if unlisted else ""))
+        lines.append("removed start cells by master")
+        for master, count in collections.Counter(row[1] for row in gone).most_common(8):
+            lines.append(f"  {master:22} {count:6d}")
 
     lines.append("")
     lines.append("synthesized logic by unit")
@@ -525,13 +720,16 @@ def main():
     lines.append(f"  cells whose loads or inputs lie in more than one unit, given to the majority: {len(split)}")
 
     lines.append("")
-    placed_names = {plain(inst) for inst in layout.insts}
-    removed = collections.Counter(synth[name][0] for name in synth if plain(name) not in placed_names)
-    lines.append(f"synthesis: {len(synth)} cells, of which {sum(removed.values())} are gone from the layout: "
-                 + ", ".join(f"{master} {count}" for master, count in removed.most_common(8)))
+    placed_names = {plain(inst) for inst in (final_layout if args.change else layout).insts}
+    missing = collections.Counter(synth[name][0] for name in synth if plain(name) not in placed_names)
+    lines.append(f"synthesis: {len(synth)} cells, of which {sum(missing.values())} are gone from the layout: "
+                 + ", ".join(f"{master} {count}" for master, count in missing.most_common(8)))
 
+    # trees as the start's flow grew them
     lines.append("")
     lines.append("placement repair trees with most buffers (class, net, buffers, loads, span um)")
+    repair_nets = collections.Counter((row[4], row[6]) for row in rows if row[3] == "placement repair"
+                                      and row[4] not in ("tree stage", "ports"))
     for (label, net), count in repair_nets.most_common(20):
         leaves, buffers, span = trees.get(net) or (tree_leaves(layout, net, inserted) + (0.0,))
         lines.append(f"  {label:22} {net:48} {count:5d} {len(leaves):6d} {span_um(layout, net, leaves):8.0f}")
@@ -556,6 +754,13 @@ def main():
     lines.append("hold cells by master")
     for master, count in collections.Counter(row[1] for row in rows if row[3] == "hold").most_common():
         lines.append(f"  {master:22} {count:6d}")
+    hold_macros = collections.Counter()
+    hold_pins = collections.Counter()
+    for row in rows:
+        if row[3] == "hold" and row[4].startswith("macro"):
+            load, pin = hold_targets[row[0]]
+            hold_macros[(plain(load), row[4])] += 1
+            hold_pins[pin.split("[")[0]] += 1
     lines.append("")
     lines.append("hold buffers at macro pins, by pin")
     for pin, count in hold_pins.most_common():
@@ -565,14 +770,19 @@ def main():
         lines.append(f"  {macro:20} data and mask {hold_macros[(macro, 'macro data and mask')]:5d}"
                      f"  address and control {hold_macros[(macro, 'macro address and control')]:5d}")
 
-    unclassified = counts.get(("unclassified", "unclassified"), 0)
+    unclassified = counts.get(("unclassified", "unclassified"), 0) + \
+        sum(1 for row in gone if row[3] == "unclassified")
     lines.append("")
-    for row in [row for row in rows if row[3] == "unclassified"][:20]:
+    for row in [row for row in rows + gone if row[3] == "unclassified"][:20]:
         lines.append(f"unclassified: {row[0]} {row[1]} {row[2]} {row[6]}")
+    for problem in problems[:20]:
+        lines.append(f"change record: {problem}")
     summary = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(summary)
     print(summary, end="")
+    if problems:
+        fail(f"{len(problems)} cells disagree with the change's lists in {args.change}")
     if unclassified or unknown:
         fail(f"{unclassified} cells unclassified, see {os.path.join(args.out, 'cell_origins.csv')}")
     print(f"cell_origins: PASS ({placed} placed cells, every one classified)")

@@ -164,8 +164,12 @@ folder (absolute) in `SCC_SIGNOFF_RUN`, as `make signoff` does, since the
 planted grid fault fetches its currents from there; without it the fault
 check fails on its clean copy. `make hold-report` gives the worst hold by endpoint
 class on sign-off's parasitics, `make cell-origins` the breakdown of the
-placed cells, and `make model` runs the protocol models of the sequence
-window and the jitter slots, outside CI.
+placed cells by origin, and `make model` runs the protocol models of the sequence
+window and the jitter slots, outside CI. On a change layout it counts the start's
+cells by their origin in the start's own flow, less those that the change
+removed, and the change's own cells by class (copied cones, new registers and
+ties, repair by change stage, antenna diodes, spares). A start cell that is
+gone without being in the change's list of removed cells fails it.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ihp-sg13g2 kit in `$PDK_ROOT`, OpenROAD's flow scripts in `$FLOW_HOME`
