@@ -537,6 +537,7 @@ if {$moved > 0} {
 
 
 # lists for the next stages and the run record
+write_list c1_start.txt [lsort [dict keys $start_insts]]
 write_list c1_removed.txt [lsort $removed]
 set added {}
 foreach inst [$block getInsts] {

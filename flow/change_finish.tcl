@@ -161,9 +161,16 @@ if {![regexp {check_drc: 0 violations} $rules]} {
     fail "design rule violations after the change, see [file join $out_dir c3_check_drc.rpt]"
 }
 
+# every cell of the final layout that the start did not hold, fill aside: the router's own
+# antenna diodes included
+set start_names [dict create]
+foreach name [read_list c1_start.txt] {
+    dict set start_names $name 1
+}
 set added {}
-dict for {name one} $added_cells {
-    if {[$block findInst $name] ne "NULL"} {
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_names $name] && [[$inst getMaster] getName] ni $fill_cells} {
         lappend added $name
     }
 }
