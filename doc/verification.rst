@@ -28,8 +28,8 @@ from the PDK at build time and are never copied into the repository.
 
 Each run is selected by ``+test=NAME``, with ``+seed=N`` for the random
 stimulus and ``+period_ns=P`` for the ``clk`` period (11.625 ns when
-absent). The five tests added for overruns, counters and writes in
-mid-drain may also be given as a comma list (``+test=A,B``), which runs
+absent). The tests added for overruns, counters, writes in mid-drain and
+counter writes may also be given as a comma list (``+test=A,B``), which runs
 them in turn, each from both resets and with a fresh model. ``+trace`` prints strobes, packet headers, inbound results and
 playout traffic. The last line of a run is ``BENCH PASS`` when no check
 failed, and ``BENCH FAIL`` otherwise, after a line for each failed check.
@@ -101,8 +101,9 @@ Checks made in every run
 Runs
 ----
 
-Fourteen tests in twelve runs make up the bench: nine runs of one test
-each, the second seed of ``random``, and two runs of a comma list. Sign-off
+Twenty tests in twelve runs make up the bench: nine runs of one test
+each, the second seed of ``random``, and two runs of a comma list. The six
+counter-write tests of release 1.2 are described in their own section. Sign-off
 allows twelve runs at most. All of them run under sign-off, each with
 ``+period_ns=11.625`` added.
 
@@ -198,7 +199,8 @@ allows twelve runs at most. All of them run under sign-off, each with
        taken, and the write completes after the exit. The tables are then
        written again and five intervals run in loopback.
    * - ``overrun_ready``
-     - ``+test=overrun_ready,counter_carry``
+     - ``+test=overrun_ready,counter_carry,counter_write_idle,``
+       ``counter_write_event,counter_write_partial``
      - Five E1s give a drain of 81 words (packets of 35, 3, 4, 4 and 35
        words). With ``tready`` held high, the next strobe comes after each
        count of words from 0 to 81 of the drain, from before the first word
@@ -214,7 +216,8 @@ allows twelve runs at most. All of them run under sign-off, each with
        requests to each E1 start it and free two slots, and two more
        packets each follow. ``LOST`` ends at 78,750, past bit 16.
    * - ``enable_near_drain``
-     - ``+test=enable_near_drain,index_during_load,ref_change``
+     - ``+test=enable_near_drain,index_during_load,ref_change,``
+       ``counter_write_reset,counter_clear,counter_wrap``
      - Twelve E1s at random activity run in loopback with playout. In 24
        drains one ``E1_ENABLE`` bit, of one of the eight pool E1s after a
        chosen header, is inverted 0 to 29 cycles after that header. The
@@ -280,8 +283,15 @@ The bench takes these readings and holds the design to them:
   presented at that edge, then the closing word where the last of them did
   not end its packet. ``OVERRUN`` counts exactly when a word of the old
   drain is left at that edge.
-- ``TX_PACKETS`` and ``SHORT`` count a packet when its header is
-  transferred, so a cut packet counts and a dropped one does not.
+- ``TX_PACKETS`` and ``SHORT`` count a packet at its last word, or at the
+  closing word of a cut packet, so a cut packet counts and a dropped one
+  does not. The interface fixes the counting edge two edges after that
+  word, and the model counts when the word is transferred. Up to release
+  1.1 the model counted at the header, with the same totals.
+- A counter other than ``TX_PACKETS`` and ``SHORT``, written near its own
+  event, may take the event on either side of the write. The bench then
+  accepts the value with the event counted before the write and replaced,
+  or the value with the event added on top, and nothing else.
 - The words discarded after ``rst_n`` up to the first ``tlast`` are not
   counted in ``RX_DROPS``.
 - When a header fails more than one check, it is counted by the first in
@@ -844,6 +854,301 @@ follows.
   registers, so the former survivor (``u_jtb_q0.bist_mem_read``) is gone,
   not caught.
 
+Release 1.2
+-----------
+
+Release 1.2 makes the eight event counters writable under byte strobes and
+sets ``ID`` to 0x5CC0_0102 (Cording-SCC interface, Counter writes). The
+bench was written from the interface text after the review of the change,
+and run on the release 1.2 RTL of dc70cf3.
+
+Changes to the release 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 checks stay as they were, except for these:
+
+- ``ID`` is expected to read 0x5CC0_0102.
+- ``config`` writes 0x1234_5678 to ``TX_PACKETS`` and ``LOST`` as before,
+  and now expects both to load it: the read-back of every register and the
+  counters at the end of the run take the loaded values.
+- The model counts ``TX_PACKETS`` and ``SHORT`` at a packet's last word
+  (see Where the interface leaves a choice), where it counted at the
+  header. Every run's totals are the same.
+- The sink can hold a packet's last word until a chosen edge, or the next
+  header, and the source can hold its next packet. Only the new tests use
+  them.
+- ``reset_alone`` gains two cases of the review (findings 4 and 6 below).
+  Before ``reg_rst_n`` alone, the eight counters are written with distinct
+  values and read back unchanged after it. At the end of the run, ``LOST``
+  is preset and then read once in each of 20 pulses of ``rst_n``, accepted
+  at each edge from j to m+4 (``rst_n`` first and last sampled low at j and
+  m = j+15). Reads up to j+2 must return the preset, and from j+3 on zero.
+
+Placing events around a write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access presented after a ``reg_clk`` edge on an idle port is accepted
+6 edges later, for writes and reads alike. The bench measures that delay at
+the start of each test and fails any timed access that is accepted at
+another edge. It then sets the port edge of three kinds of event:
+
+- the last word of an outbound packet, held at the sink and released at a
+  chosen edge n. ``TX_PACKETS`` counts it at n+2 by the interface;
+- a word-31 request of an E1 started at count 1 (E1 62), which repeats the
+  interval and counts ``SLIP_REPEAT``;
+- the header of a fully active inbound packet of 35 words whose sequence
+  number skips, which commits and counts ``RX_PACKETS`` and ``LOST``.
+
+For each, reads are handshaken at a chosen distance after the port edge,
+first in steps of 8 edges and then edge by edge, and the first distance at
+which the read holds the event gives the counting edge, since a read
+accepted at edge R holds what was counted up to R-1. ``TX_PACKETS`` must
+show the interface's n+2 there, which checks the read rule. The interface
+fixes no port edge for the other counters, so the measured edges only
+place their events. A write near such an event may take it on either side,
+and the bench accepts either value, counts which side was taken and prints
+any outcome on the other side from the measured edge.
+
+New tests
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Content
+   * - ``counter_write_idle``
+     - With no event, each counter is written with random data under each
+       of the 16 strobe patterns, and all eight are read back after every
+       write. The other registers are set to random values first and read
+       back at the end.
+   * - ``counter_write_event``
+     - ``TX_PACKETS`` holds 5 and is written with 0 under all strobes at
+       each edge from n-2 to n+6 around a last word at edge n: it must read
+       1 for a write's edge up to n+2 and 0 from n+3. ``LOST`` is written
+       with 0 around a commit that adds 250, its counting edge from 4
+       before the write's edge to 4 after, and ``SLIP_REPEAT`` and
+       ``RX_PACKETS`` around theirs from 2 before to 1 after. A write to
+       ``SHORT`` while ``TX_PACKETS`` counts, to ``TX_PACKETS`` while
+       ``SLIP_REPEAT`` counts and to ``RX_DROPS`` while a commit counts,
+       at the middle edge and at the write's edge, must leave the counting
+       counter one step up.
+   * - ``counter_write_partial``
+     - ``TX_PACKETS`` holds 0x0000_00FF and is written with 0 under strobe
+       0001, with the event at the edge before the middle edge, at the
+       middle edge, at the write's edge and after it (0x0000_0100 twice,
+       then 0x0000_0001 twice). Then, at the same four edges, writes
+       under 1000 with a carry out of the kept bytes (0x00FF_FFFF), under
+       0001 with 0xFF written into a low byte that the step carries out of,
+       and under 0110, on ``TX_PACKETS`` (exact), ``SLIP_REPEAT``,
+       ``LOST`` (steps of 251, 200 and 1) and ``RX_PACKETS``.
+   * - ``counter_write_reset``
+     - A write to a counter with its edge at each edge from m-6 to m+5,
+       where m is the last edge at which ``rst_n`` is sampled low. The
+       response must come, and the counter must read zero up to m+2 and
+       the written value from m+3. Then a write accepted one ``reg_clk``
+       edge before ``reg_rst_n`` is first sampled low (edge p) and at p,
+       p+2, p+4 and p+6: the first three are taken, the one at p+4, where
+       the reset takes effect, is discarded, and none is accepted at p+6.
+       Last, ``TX_PACKETS`` holds 7 and is written with 0 at p+4 with a
+       last word at p+2: the write has no response and the counter reads 8.
+   * - ``counter_clear``
+     - Twelve E1s in loopback with short intervals and skipped word-31
+       requests. In three drains the sink holds the next header and the
+       source the next inbound packet until no word has moved for 32 edges
+       and no inbound word for 80. The eight counters are cleared there
+       (the second time preset with random data under random strobes),
+       read back, and the traffic goes on for two more intervals each. The
+       counters at the end must equal the model's counts since the last
+       write.
+   * - ``counter_wrap``
+     - Every counter is preset to 0xFFFF_FFF0 or 0xFFFF_FFFF, and 37
+       packets (two short), an overrun, 19 commits, a slip by deletion, a
+       drop and 17 repeated intervals take all eight across zero. ``LOST``
+       is read after steps of 251 from 0xFFFF_FFF0 (0x0000_00EB) and from
+       0xFFFF_FF05 (0), and of 1 from 0xFFFF_FFFF (0).
+
+Review findings of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design review names a bench case for each finding. The tests carry
+its names, apart from the items noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case named
+     - Shown by
+   * - 1, no port edge for a counted event
+     - ``counter_write_event``
+     - ``counter_write_event`` as named. ``LOST`` around its commit is
+       accepted on either side, as the interface now allows, and the side
+       taken is reported
+   * - 2, the middle edge
+     - ``counter_write_partial``
+     - ``counter_write_partial``, first four writes
+   * - 3, the read-back value
+     - ``counter_write_partial``, ``counter_write_reset``
+     - a read after every write of both tests, and after each write lost
+       in ``rst_n``
+   * - 4, ``reg_rst_n`` and the counters
+     - ``reset_alone``
+     - ``reset_alone``, and ``counter_write_reset`` (the written counter
+       read after each of five pulses of ``reg_rst_n``)
+   * - 5, ``write_seen``'s reset and ``reg_rst``'s scope
+     - ``counter_write_reset``
+     - ``counter_write_reset``: edges m+1 (lost) and m+3 (taken), and the
+       write at the edge of ``reg_rst_n``'s effect with an event there
+   * - 6, the reset window in edges
+     - ``reset_alone``
+     - ``reset_alone``, reads at each edge from j to m+4
+   * - 7, ``ID``
+     - ``config``
+     - ``config`` and every new test
+   * - 8, other documents
+     - ``counter_write_idle``
+     - ``counter_write_idle``. The equivalence of the gated netlist is not
+       a bench case and was not run here
+
+Runs of release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Before the release 1.2 RTL was committed, each new test was run alone in
+the four-state simulator on the release 1.1 RTL (that of 4d32475), and
+each failed there, which shows that it can fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First failures on the release 1.1 RTL
+   * - ``counter_write_idle``
+     - edge 263, ``TX_PACKETS`` d3 expected after a write under 0001,
+       1 seen
+   * - ``counter_write_event``
+     - edge 6769, ``ID`` 5cc00100; edge 14821, ``TX_PACKETS`` written with
+       0 four edges before its count, 1 expected, 7 seen
+   * - ``counter_write_partial``
+     - edge 14821, ``TX_PACKETS`` 100 expected, 7 seen
+   * - ``counter_write_reset``
+     - edge 673, ``RX_PACKETS`` written at edge m+3, 1f727dc1 expected,
+       0 seen
+   * - ``counter_clear``
+     - edge 9259, ``TX_PACKETS`` cleared in traffic, 0 expected, 1c seen
+   * - ``counter_wrap``
+     - edge 53, ``TX_PACKETS`` preset to fffffff0, 1 seen
+   * - ``reset_alone`` (new cases)
+     - edge 7731, ``TX_PACKETS`` preset before ``reg_rst_n``, 11111111
+       expected, 19 seen
+   * - ``config``
+     - edge 41, ``ID``; edge 901, ``TX_PACKETS`` 12345678 expected, 1 seen
+
+On a state of the release 1.2 RTL in the working tree before dc70cf3, the
+write at edge m+3 of ``counter_write_reset`` was lost (edge 673,
+``RX_PACKETS`` written at edge 657 with ``rst_n`` last sampled low at 654,
+1f727dc1 expected, 0 seen), the case of review finding 5. dc70cf3 passes
+it.
+
+The sign-off bench, coverage and mutant checks were run together (four
+threads) on the bench at 33835de and the RTL of dc70cf3
+(``build/signoff_bench12``), and passed. CPU time is that of the two-state
+simulator while the three checks ran side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - CPU (s)
+     - Result
+   * - ``workload``
+     - 519,120
+     - 114.8
+     - pass
+   * - ``random +seed=1``
+     - 16,890
+     - 4.2
+     - pass
+   * - ``random +seed=2``
+     - 17,242
+     - 4.2
+     - pass
+   * - ``outbound``
+     - 12,838
+     - 3.6
+     - pass
+   * - ``inbound_errors``
+     - 4,472
+     - 1.0
+     - pass
+   * - ``slips``
+     - 25,898
+     - 5.9
+     - pass
+   * - ``config``
+     - 33,934
+     - 8.3
+     - pass
+   * - ``bist``
+     - 7,424
+     - 2.0
+     - pass
+   * - ``reset_alone``
+     - 14,434
+     - 3.4
+     - pass
+   * - ``reset_transfer``
+     - 16,724
+     - 3.4
+     - pass
+   * - ``overrun_ready`` to ``counter_write_partial``
+     - 149,938
+     - 35.2
+     - pass
+   * - ``enable_near_drain`` to ``counter_wrap``
+     - 120,532
+     - 29.8
+     - pass
+
+The runs took 216 s of CPU together, against the limit of 40 s, which is
+not met. It was not met before this change either: the release 1.1
+sign-off record (``build/signoff_record``, the 1.1 bench on the 1.1 RTL)
+took 176 s, 104.7 s of it in ``workload``, where the runs of c5e13af took
+8.8 s. The simulator's speed fell about twentyfold with the release 1.1
+RTL (hold latches and clock gates), not with the bench. The counter-write
+tests add about 95,000 cycles and 40 s.
+
+Every test read the same delays and counting edges: accesses accepted 6
+edges after their presentation, ``TX_PACKETS`` counted 2 edges after the
+last word (the interface's edge), ``SLIP_REPEAT`` 3 edges after the
+request, and ``RX_PACKETS`` and ``LOST`` 47 edges after the header of a
+35-word packet. Of the 37 trials whose event has no port edge, all took
+the side of the measured counting edge. With the event at the middle edge,
+``TX_PACKETS`` at 0x0000_00FF written with 0 under 0001 read 0x0000_0100,
+and with it at the write's edge 0x0000_0001. ``LOST`` written with 0 at its
+commit's edge read 0xFA. Around ``reg_rst_n``, writes accepted 2 edges
+before p, at p and at p+2 were taken, the one at p+4 was discarded, and
+none was accepted at p+6. The write of 0 to ``TX_PACKETS`` at p+4 had no
+response and left 8.
+
+The coverage check reached 98.9% of the RTL's lines (966 of 977) and 97.7%
+of its branches (423 of 433). Every line and branch of ``scc_counters`` and
+``scc_regs`` was reached. The lines and branches left are those of
+release 1.1 (the packer's and the rebuild's default arms, two ``space``
+waits and the rebuild's one-word and ``tuser`` header checks).
+
+The mutant check caught 30 of 30 mutants drawn over all modules and 20 of
+20 in control logic, four of them by a hang, with no survivor. The draw
+held one mutant of ``scc_counters`` (``load`` stuck at 1 in the byte
+select of ``SLIP_REPEAT``, caught by ``random +seed=1``) and three of
+``scc_regs``. It took 651 s.
+
+A first sign-off run on the bench at 79a3f45 was stopped: its bench build
+spent over 20 minutes on one function, since all the new tests were
+compiled into the process of the comma list. 33835de gives them processes
+of their own.
+
 Limits of the bench
 -------------------
 
@@ -868,15 +1173,30 @@ Limits of the bench
   would pass.
 - No run shows a packet decided with a mix of old and new references by
   frame. ``ref_change`` saw such packets only when run alone.
-- The counters are compared at the end of each run, not while they change.
-  No counter reaches its wrap at 2^32, which is not run. The counters can
-  be neither written nor preset, so ``counter_carry`` takes the fastest,
-  ``LOST``, past bit 16 (78,750 in about 17,400 cycles) and no further. A
-  wrap of ``LOST`` needs more than 16 million committed packets, at least
-  50 million cycles, and any other counter 2^32 cycles at least. At the
-  bench's speed of about 100,000 cycles a second (``workload`` at
-  c5e13af) that is over eight minutes and over eleven hours, against 40 s
-  for all runs together.
+- The counters are compared at the end of each run, and read while they
+  change only in the counter-write tests. A counter wraps only from a
+  preset (``counter_wrap``), and ``counter_carry`` still takes ``LOST``
+  from zero past bit 16 and no further. A ``LOST`` step of 252 to 255
+  cannot be sent, because a packet 1 to 4 behind the expected sequence
+  number is dropped as late, so 251 is the largest step run.
+- The events of ``RX_DROPS``, ``SLIP_DELETE``, ``OVERRUN`` and ``SHORT``
+  are never placed at a write's edge. ``SHORT`` shares the counting edge
+  of ``TX_PACKETS`` in the interface, but no short packet's last word is
+  timed. These four are written only with no event of their own near the
+  write, or while another counter counts.
+- The counting edges of ``SLIP_REPEAT`` and of a commit were measured only
+  in quiet conditions (one request or one 35-word packet, no other
+  traffic). The interface gives them no port edge, so a write near them
+  is held only to one of the two values, and the side is reported, not
+  judged.
+- ``counter_clear`` does not meet an event at its writes' edges. Its
+  quiet window (32 edges after the last outbound word, 80 after the last
+  inbound word) is longer than every counting delay measured after a
+  word (2 for ``TX_PACKETS`` and, for a commit, 47 from the header of a
+  35-word packet), and a longer delay in traffic would fail the test
+  rather than pass it.
+- The equivalence of the gated netlist of release 1.2 (review finding 8)
+  is outside the bench and was not run here.
 - An overrun while the drain is busy with nothing to send (the front
   scanning disabled E1s) is not run.
 - Whether a request of the count-2 sweep meets the commit in its very cycle
