@@ -93,7 +93,9 @@ while {[gets $handle line] >= 0} {
             odb::dbNet_create $block [lindex $field 1]
         }
         inst - reg {
-            set inst [odb::dbInst_create $block [layout_master [lindex $field 2]] [lindex $field 1]]
+            # the database keeps a bracket of a flattened name escaped, as the start's registers have it
+            set name [string map {[ \\[ ] \\]} [lindex $field 1]]
+            set inst [odb::dbInst_create $block [layout_master [lindex $field 2]] $name]
             lappend new_insts $inst
             if {$op eq "reg"} {
                 lappend new_regs $inst
@@ -345,49 +347,65 @@ proc scan_enable_leaf {net driver} {
     return 0
 }
 
-# the earliest leaf of a root's tree within reach of a new register and with room under the
-# fanout limit, or else the nearest: a new register launches into logic whose registers sit
-# behind clock gates, which the tree clocks early
-proc early_leaf {inst root reach} {
+# the leaf of a root's tree, with room under the fanout limit, whose sinks lie nearest a new
+# register's place: the register then moves beside those sinks, so that it adds no long branch
+# to the leaf, and its data moves as little as it can
+proc sink_centre {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [net_loads $net] {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc nearest_leaf {inst root} {
     lassign [$inst getLocation] x y
-    set reach [expr {int($reach * [[ord::get_db_block] getDefUnits])}]
     set best NULL
-    set best_arrival {}
+    set best_distance {}
     foreach net [[ord::get_db_block] getNets] {
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![clock_leaf_of $root $net $driver]} {
             continue
         }
-        if {[llength [net_loads $net]] >= $::fanout_limit || [distance [$driver getInst] $x $y] > $reach} {
+        if {[llength [net_loads $net]] >= $::fanout_limit} {
             continue
         }
-        set load [lindex [net_loads $net] 0]
-        set arrival [pin_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]" slow]
-        if {$best eq "NULL" || $arrival < $best_arrival} {
+        lassign [sink_centre $net] cx cy
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "NULL" || $d < $best_distance} {
             set best $net
-            set best_arrival $arrival
+            set best_distance $d
         }
-    }
-    if {$best eq "NULL"} {
-        return [nearest_net $inst [list clock_leaf_of $root]]
     }
     return $best
 }
 
 # clocks of new registers: a leaf of the tree near it, within the fanout limit
-estimate_parasitics -placement
 set new_sinks {}
 foreach item $pending_clocks {
     lassign $item name pin root
     set inst [find_inst $name]
-    set net [early_leaf $inst $root $change_leaf_reach]
+    set net [nearest_leaf $inst $root]
     if {$net eq "NULL"} {
         fail "change: no leaf of $root's tree has room for $name"
     }
+    # the register moves beside the leaf's other sinks: the leaf buffer was sized for their
+    # wire, and a long branch to the register would slow every edge on it
+    $inst setLocation {*}[sink_centre $net]
     connect_kept [find_iterm $inst $pin] $net
     touch $net
     lappend new_sinks [join [list $name $pin [$net getName]] \t]
-    puts "change: $name/$pin joins [$net getName] ([llength [net_loads $net]] loads)"
+    puts "change: $name/$pin joins [$net getName] ([llength [net_loads $net]] loads) and moves beside its sinks"
+}
+if {[llength $pending_clocks] > 0} {
+    lock_start_cells
+    detailed_placement
+    unlock_start_cells
 }
 
 # tied pins take a shared tie near them

@@ -203,6 +203,3 @@ set eco_buffer_pins {}
 # estimate with this much setup in hand, since their routes, laid among the start's wires,
 # came out about 1.2 ns later than that estimate on the counter writes of release 1.2
 set change_setup_margin 1.2
-
-# a new register takes the earliest leaf of its clock's tree within this reach (um)
-set change_leaf_reach 250.0
