@@ -383,6 +383,10 @@ def change_class(layout, name, stage):
         return "spare tie", "unused" if spare_unused(layout, name) else "in use"
     if base.startswith("spare_") and master in SPARE_MASTERS:
         return "spare", "unused" if spare_unused(layout, name) else "in use"
+    # repair gives a load of a shared tie a tie of its own, named after that load
+    tied = re.fullmatch(r"(.+)_\d+", name)
+    if "tie" in master and tied and tied.group(1) in layout.insts and stage in ("c1_edit", "c3_finish"):
+        return ("edit repair" if stage == "c1_edit" else "finish repair"), "tie copy"
     if prefix in CHANGE_REPAIR_PREFIXES and stage == "c1_edit":
         return "edit repair", prefix
     if prefix in CHANGE_REPAIR_PREFIXES and stage == "c3_finish":
