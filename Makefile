@@ -195,8 +195,11 @@ CHANGE_SYNTH_DIR := $(CHANGE)/synth
 CHANGE_NETLIST := $(CHANGE_SYNTH_DIR)/cording_scc.v
 export FLOW_CHANGE_PLAN := $(CHANGE)/plan.tsv
 
+# (the synthesis rule of tools/tools.mk builds it in the inner make, whose SYNTH_DIR is this folder)
+ifneq ($(SYNTH_DIR),$(CHANGE_SYNTH_DIR))
 $(CHANGE_NETLIST): tools/synth.tcl constraints/cording_scc.sdc scripts/grade.tcl $(DESIGN_JSON) $(RTL_FILES)
-	$(MAKE) --no-print-directory synth SYNTH_MODE=change SYNTH_DIR=$(CHANGE_SYNTH_DIR)
+	$(MAKE) --no-print-directory $(CHANGE_NETLIST) SYNTH_MODE=change SYNTH_DIR=$(CHANGE_SYNTH_DIR)
+endif
 
 # the plan: cones that differ in structure, those of them that the checker finds to differ in
 # function, and the cells and connections that bring them into the layout
