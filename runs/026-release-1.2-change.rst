@@ -59,8 +59,10 @@ cells). Slew and setup are then repaired on the placement's estimate with
 1.2 ns in hand, with every start cell and every unchanged net kept (32
 buffers, 9 resized). ``change_route`` (``c2_route.odb``) takes the wires
 off the 2,158 nets whose pins changed and routes them again inside an
-incremental global route; the detailed router kept the other wires and
-ended with no violation. ``change_finish`` extracts the layout as sign-off
+incremental global route, which left 1,104 gcell edges over the adjusted
+capacity by 2,085 tracks, all within the tracks that the layers have
+(the adjustments hold back 65% of Metal2 and 50% of Metal3); the detailed
+router kept the other wires and ended with no violation. ``change_finish`` extracts the layout as sign-off
 does, repairs the changed nets again (10 buffers), reroutes the 62 nets
 that this touched, and fills. No start cell moved; the stage fails if one
 does.
@@ -117,3 +119,35 @@ not save time on this block; what it keeps is the signed-off layout. The
 whole flow of the release 1.2 RTL (``make eco LAYOUT_BUILD=full
 OUT=build/full``) ended at setup +0.372 ns and hold +0.085 ns fast on the
 flow's extraction, against +0.881 and +0.088 ns for the change.
+
+Sign-off
+--------
+
+Run r15 was ``signoff run signoff/cording_scc.toml --record`` on this
+layout in the working folder (flow at fcf0ac2, ``final.def`` md5
+ef742ca3): ``SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt,
+levels, record``, with ``frozen`` judged and passing against release 1.1's
+DEF. Its figures of the change: 2,308 cells added, 858 removed, none
+resized or moved, 3,955 nets rerouted (the changed nets and those that the
+router moved beside them). An earlier run on the layout before fcf0ac2
+failed three checks, all mended in that commit: ``clocks`` (the leaf slew
+of the new registers, above) and ``parasitics``, ``power`` and ``ir``,
+because the new registers had unescaped brackets in their names, so the
+extracted parasitics did not find their pins.
+
+The worst paths through the new logic, timed with sign-off's parasitics of
+r15 and the flow's graded Liberty (slow corner, ``func``):
+
+.. code-block:: text
+
+   setup, reg_clk to clk into the counter bits
+     u_regs.wdata_pin[0] -> u_counters.g_counter[7].count[21]/D    +1.31 ns
+     (launch 3.28 ns, 24 cells of the copied cone, capture 2.63 ns on the
+     counter's gated clock)
+   setup, clk to clk into the counter bits (write_armed and the counts)
+     -> u_counters.g_counter[3].count[16]/D                        +1.46 ns
+   hold into the counter bits, fast corner
+     -> u_counters.g_counter[7].count[3]/D                         +0.25 ns
+
+The block's worst setup (+0.925 ns) and hold (+0.098 ns) paths are
+release 1.1's own, which the change did not touch.
