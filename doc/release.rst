@@ -9,6 +9,12 @@ Cording-SCC releases
      - Sign-off runs
      - Placed cells
      - Record
+   * - 1.2
+     - d0c10da
+     - r15 (``--record``); r16 (``make signoff``) and r17 (``--release``)
+       running
+     - 53,974
+     - ``runs/027-release-1.2.rst``
    * - 1.1
      - 660b5b3
      - r12 (``make signoff``), r14 (``--release``); r11 (``--record``)
@@ -20,9 +26,112 @@ Cording-SCC releases
      - 59,646
      - ``runs/018-release.rst``
 
-Both releases have the same outline, pins, port budgets and supply feed
-points, so 1.1 replaces 1.0 at the chip as it stands. Release 1.0 stays
-buildable from its commit.
+All three releases have the same outline, pins, port budgets and supply
+feed points. Release 1.2 is release 1.1's layout with a functional change
+made on it, so every cell of release 1.1 that the change keeps stands where
+it stood, and the clock tree is release 1.1's with eight more sinks. Each
+release stays buildable from its commit: ``make signoff`` on a clean
+checkout of 660b5b3 builds and signs off release 1.1, and on one of the
+release 1.2 commit it builds release 1.1's layout from 660b5b3 first
+(``make start``) and then the change.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit d0c10da. It makes the eight event counters at 0x0040
+to 0x005C writable under ``wstrb`` and sets ``ID`` to 0x5CC0_0102, whose
+version fields number the register map (interface document, sections
+Registers and Counter writes). Nothing else of the register map, the
+ports, the packet format or the timing at the pins changes.
+
+The layout is release 1.1's with a functional change made on it by make
+stages (run 026): ``make start`` builds release 1.1's layout from 660b5b3
+and checks its DEF's md5; the change's netlist comes from the flow's
+synthesis script under the constraints' change mode; the equivalence
+checker names the 265 fan-in cones that differ in function; the change
+copies them in, removes the 858 gates left without loads, places the new
+cells beside their loads with every start cell locked, hangs the eight new
+``write_armed`` registers on clock leaves with room and on the scan
+chains, adds 61 spare clusters, and routes and repairs only the changed
+nets. Sign-off's ``frozen`` check compares the result with release 1.1's
+DEF and passes: ports, pins, pin order, outline, placement and clock tree
+are kept, except the removed gates, the new registers and the spare flops,
+each listed with its reason in ``signoff/cording_scc.frozen.toml``.
+
+Run r15, ``signoff run --record`` on that layout in the working folder,
+printed ``SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt,
+levels, record``, and every own check passed on it. The release runs on
+clean checkouts of d0c10da, ``make signoff`` (r16) and ``--release``
+(r17), are running.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Counter writes: a write loads the strobed bytes at the ``clk`` edge of
+  its acceptance, with that edge's event added on top, so that no event is
+  lost or counted twice; reviewed before the RTL (design review, section
+  Release 1.2, counter writes), and eight self-clearing ``write_armed``
+  registers take the load off the address decode (specification, section
+  Counters).
+- ``ID`` 0x5CC0_0102.
+- ``scan_en`` is timed in the shift modes within 20 ns after the rising
+  edge of ``clk`` (constraints document; interface document, section
+  Scan).
+- Spare cells: 61 clusters of two NAND2, two NOR2, two inverters, a mux, a
+  buffer and a scan flip-flop, 549 gates and 183 tie cells, about 1% of the
+  placed cells (floorplan document, section Spare cells).
+- The own check ``check-latch-clocks`` traces every hold latch's gate to
+  ``clk`` in the netlist, with a planted fault that it catches; the model
+  check's known-differences list is empty; the static drop's rise of
+  release 1.1 is traced to the hold latches (run 025).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r15, layout of run 026)
+     - Release 1.2
+     - Release 1.1 (r11)
+   * - Standard cells, synthesized and placed
+     - 38,585 (the change's netlist) and 53,974
+     - 36,902 and 52,524
+   * - Cell area
+     - 996,848 um2
+     - 980,299 um2
+   * - Setup slack, slow, ``func`` and ``func_unaged``
+     - +0.925 ns and +1.616 ns
+     - +0.927 ns and +1.618 ns
+   * - Hold slack, fast, ``func``
+     - +0.098 ns
+     - +0.098 ns
+   * - Scan shift setup slack, slow (``scan_en`` timed in 1.2)
+     - +18.680 ns
+     - +18.744 ns
+   * - Core skew, ``clk``, macros included (own check)
+     - 0.524 ns
+     - 0.522 ns
+   * - Static drop at the chip's feed points
+     - 0.049 %
+     - 0.049 %
+   * - Power, sign-off workload, typical corner
+     - 19.05 mW
+     - 18.99 mW
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 below hold, but for the latch-clock check and the
+model check's list, which release 1.2 closes. Also:
+
+- The change does not save run time on this block (run 026).
+- The change's netlist is synthesized with 6 ns less into the counters
+  than the functional mode gives, since the change can only size and
+  buffer on the fixed layout.
+- The bench's runs take 221 s against the 40 s of ``design.json``.
+- No bench case writes ``RX_DROPS``, ``SLIP_DELETE``, ``OVERRUN`` or
+  ``SHORT`` at the edge of one of its own events.
 
 Release 1.1
 -----------
