@@ -14,6 +14,15 @@ repairs hold on the chains, which the functional modes cut off. The
 scan-enable tree itself is built by the flow at placement (run 019), not
 grown by repair. Sign-off never reads it.
 
+A sixth mode, ``change``, is for the synthesis of a functional change on a
+finished layout alone (release 1.2, run 026). It is ``func`` with a maximum
+delay of the ``clk`` period less 6 ns on every path into the event
+counters' registers, so that synthesis builds their adders with the wide
+carry networks that the change cannot build on the fixed layout, where it
+may only size and buffer the copied cones. Sign-off and the layout flow
+never read it; sign-off times the counters with the functional modes like
+every other path.
+
 .. list-table::
    :header-rows: 1
 

@@ -1211,3 +1211,11 @@ Limits of the bench
 - The hold latches are transparent in the simulator's cell model, but no
   run looks at the macro pins in the low phase; the values sampled at the
   rising edge are judged through the ports only.
+
+After the RTL of dc70cf3 the counters' single ``write_seen`` register
+became eight ``write_armed`` registers (eb43793), with the same behaviour
+at the ports. Sign-off run r15 (``--record``, on the release 1.2 change
+layout) ran the bench on that RTL: all twelve runs passed, coverage 98.9%
+of lines and 97.7% of branches, mutants 30 of 30 and 20 of 20 of the
+control logic, and gate-level simulation of the final netlist passed.
+
