@@ -53,6 +53,18 @@ Liberty limits fanout to eight on clock nets too, and are sized for 176 ps
 of slew at the slow corner at their registers, within the 150 ps at typical
 that sign-off allows.
 
+Release 1.2 keeps release 1.1's tree. Its change adds eight sinks, the
+counters' ``write_armed`` registers, each on the ``clk`` leaf with room
+under the fanout limit whose sinks lie nearest it (``clknet_leaf_84_clk``
+and ``clknet_leaf_434_clk`` take two each, ``clknet_leaf_79_clk``,
+``_87_``, ``_89_`` and ``_329_`` one), and moves each register beside
+that leaf's sinks: registers left where their logic pulled them, up to
+250 um from their leaves, had slowed those leaves' edges to 274 ps at
+typical, against the 150 ps that sign-off allows at register clock pins
+(run 026). The spare flip-flops have their clock pins tied low and are no
+sinks. The own skew check reads 0.524 ns at slow on the release 1.2
+layout (0.522 ns in release 1.1).
+
 Clock rule
 ----------
 
