@@ -6,16 +6,64 @@ in orientation R0 with its long side east-west. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. The final layout is that of release 1.1, laid out as run 023
-(``final.def`` with md5 5094451f...), and its figures come from the
-sign-off record run of that layout, r11, unless another run is named.
-Its verdict is PASS, the fault check with the project's own checks on a
-clean copy included. The figures first given for release 1.1 came from
-r10, the sign-off record run of the run 022 layout, which is not the
-released one, since run 023 built its clock tree again. Release 1.1
+left corner. The final layout is that of release 1.2 (``final.def`` with md5
+ef742ca3...), made in run 026 as a functional change on the signed-off
+layout of release 1.1 (run 023, md5 5094451f...). Its figures come from r15,
+the sign-off record run of that layout, unless another run is named, and the
+release 1.1 figures kept for comparison come from r11 on the run 023 layout.
+Sign-off run r15 passed all 31 checks that apply, among them the fault
+check, in which the project's own checks must catch faults planted in a
+copy, and the ``frozen`` check against the release 1.1 layout. Release 1.2
 changes only the inside of the block. Pins, outline, supply straps, feed
-points and port budgets are those of release 1.0, and the section Changes
-from release 1.0 lists what the chip sees differently.
+points and port budgets are those of releases 1.0 and 1.1. The next section
+gives what software and test see differently, and the section Changes
+between releases lists what the chip sees differently in each release.
+
+Release 1.2 for the chip
+------------------------
+
+The eight event counters (``TX_PACKETS`` to ``LOST``, 0x0040 to 0x005C)
+become writable. A write replaces the bytes that ``wstrb`` selects and
+keeps the others, so software can clear a counter (0 with all four
+strobes) or preset it. The write takes effect at the ``clk`` edge that
+coincides with the ``reg_clk`` edge at which it is accepted, and an event
+counted at that edge is added on top of the written value, so every event
+is counted once. Only ``rst_n`` clears the counters. The Cording-SCC
+interface, section Counter writes, gives the edges, both resets and the
+value read back.
+
+``ID`` reads 0x5CC0_0102. Its version fields number the register map, not
+the release, and releases 1.0 and 1.1 read 0x5CC0_0100. Software tells
+release 1.2 from 1.1 by bits 15:0 of ``ID``: 0x0102 or higher means that
+the counters can be written. With 0x0100 they are read-only, and a write
+to them is ignored.
+
+In the shift modes ``scan_en`` is now timed as an ordinary input under the
+north budget, and its tree to the 8,758 scan-enable pins of flip-flops and
+clock gates has setup and hold at the scan clock. The chip's test
+controller must change ``scan_en`` only in the first 20 ns after a rising
+edge of the scan clock at the pins, and hold it from then through the next
+rising edge, be that a shift edge or the capture edge (Cording-SCC
+interface, section Scan). The window replaces the release 1.1 rule that it
+change while both clock pins are low. Sign-off times a change from 0 to
+20 ns after the edge only, and the low phase at 20 MHz lies 25 to 50 ns
+after it. The section Scan gives the delay and slack of ``scan_en`` in
+r15.
+
+Nothing changes at the pins. The ``PINS`` and ``SPECIALNETS`` sections of
+the release 1.2 ``final.def`` are identical to those of release 1.1, and so
+are the die area and units. The functional modes' constraints (their flat
+files in the hand-over set included), the port budgets and the feed points
+are unchanged. Sign-off's ``frozen`` check of r15 passes against the
+release 1.1 layout: ports, pins and pin order, outline, the placement of
+every release 1.1 cell but the 858 cells that the change removed, and the
+clock tree, which only gains the eight new registers as sinks.
+
+The chip must read the release 1.2 hand-over set in place of release
+1.1's: the abstract, whose antenna figures follow the new wires, the timing
+models, whose arcs carry the new insertion delays, the netlists,
+whose scan chains hold the new registers, and the GDS. Test patterns must
+be generated again from the release 1.2 netlist (section Scan).
 
 Signal pins
 -----------
@@ -81,8 +129,8 @@ north edge not covered by a macro.
 No path runs through the block from an input to an output. Every output
 comes from a register through buffers alone, except ``s_axil_bresp`` and
 ``s_axil_rresp``, which are tied low. Most inputs go to a register through
-buffers alone, and the others are listed below (routed netlist of run 023,
-as in release 1.0).
+buffers alone, and the others are listed below (routed netlist of run 026,
+as in releases 1.0 and 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +169,19 @@ The paths between the two clocks lie inside the block and are not part of
 the hand-over timing models, so the chip's timing cannot check the
 alignment. Their hold slack bounds it. At the fast corner, with the
 constraints of mode ``func``, the worst path from ``clk`` to ``reg_clk``
-holds by 0.32 ns and the worst from ``reg_clk`` to ``clk`` by 0.23 ns, so
-``reg_clk`` may arrive at most 0.32 ns after ``clk`` and at most 0.23 ns
-before it. The chip's skew and jitter between the two pins must fit within
-these, on top of the 0.05 ns hold uncertainty that sign-off already takes.
-Setup across the two clocks keeps at least 2.22 ns (slow corner). These
-slacks were read with the timer from the layout, parasitics and libraries
-of sign-off run r11, since sign-off reports each endpoint's worst path only.
-At the slow corner the two hold slacks are 1.17 and 0.42 ns.
+holds by 0.234 ns and the worst from ``reg_clk`` to ``clk`` by 0.235 ns,
+so ``reg_clk`` may arrive at most 0.23 ns after ``clk`` and at most
+0.23 ns before it. The chip's skew and jitter between the two pins must fit
+within these, on top of the 0.05 ns hold uncertainty that sign-off already
+takes. Setup across the two clocks keeps at least 1.57 ns (slow corner).
+These slacks were read with the timer from the layout, parasitics and
+libraries of sign-off run r15, since sign-off reports each endpoint's worst
+path only. At the slow corner the two hold slacks are 1.16 and 0.47 ns.
+Release 1.2 moved two of these paths. The worst setup across the clocks
+is now a counter write, from the ``reg_clk`` register of
+``s_axil_wdata[0]`` into bit 21 of ``LOST``, and the worst hold from
+``clk`` to ``reg_clk`` ends at bit 1 of ``s_axil_rdata``, whose cone the
+change replaced for the new ``ID`` value.
 
 Inside the block the ``reg_clk`` tree is the later one, and the flow adds
 no stage to balance it, so hold repair pads the paths from ``clk`` into
@@ -141,7 +194,7 @@ themselves, so they already take this offset in.
 The insertion delay below is the arrival of each clock at the clock pins of
 the block's flip-flops, hold latches and macros, without derates: the rising
 edge at flip-flops and macros, and the falling edge, which opens them, at
-the latches. The flip-flop and latch figures are those of sign-off run r11
+the latches. The flip-flop and latch figures are those of sign-off run r15
 (timing of mode ``func_unaged`` at each corner, whose arrival midway
 between early and late is the arrival without derates). Sign-off lists no
 macro among the sinks, so the macro clock pins (``A_CLK`` and
@@ -162,30 +215,34 @@ on ``reg_clk``.
      - ``clk`` macro pins, min to max (ns)
      - ``reg_clk`` flip-flops, min to max (mean) (ns)
    * - slow_1p08V_125C
-     - 2.624 to 2.990 (2.796)
-     - 2.569 to 2.885 (2.777)
-     - 2.468 to 2.650
-     - 2.889 to 2.948 (2.922)
+     - 2.628 to 2.996 (2.802)
+     - 2.575 to 2.891 (2.783)
+     - 2.472 to 2.657
+     - 2.895 to 2.957 (2.932)
    * - typ_1p20V_25C
-     - 1.634 to 1.854 (1.753)
-     - 1.621 to 1.815 (1.740)
-     - 1.531 to 1.655
-     - 1.850 to 1.888 (1.868)
+     - 1.636 to 1.857 (1.757)
+     - 1.625 to 1.817 (1.743)
+     - 1.534 to 1.660
+     - 1.853 to 1.894 (1.875)
    * - fast_1p32V_m40C
-     - 1.080 to 1.231 (1.166)
-     - 1.077 to 1.206 (1.149)
-     - 1.015 to 1.098
-     - 1.285 to 1.321 (1.301)
+     - 1.081 to 1.235 (1.169)
+     - 1.080 to 1.207 (1.151)
+     - 1.016 to 1.101
+     - 1.293 to 1.324 (1.305)
 
-There are 8,115 flip-flops and 1,051 hold latches on ``clk``, and 495
-flip-flops on ``reg_clk``. The arrivals count from the edge at the input of
-the ``sg13g2_buf_2`` that the constraints place in front of each clock pin.
-That driver and the pin wire take 0.131, 0.082 and 0.052 ns of it on
-``clk`` and 0.136, 0.085 and 0.054 ns on ``reg_clk`` (slow, typical,
-fast). In sign-off's timing reports the driver sees 53.8, 50.8 and
-48.1 fF on ``clk`` and 55.7, 52.6 and 49.6 fF on ``reg_clk`` at the
-rising edge. Sign-off's aged modes take 0.95 of each delay early and 1.113
-late.
+There are 8,123 flip-flops and 1,051 hold latches on ``clk``, and 495
+flip-flops on ``reg_clk``. The eight ``write_armed`` registers of release
+1.2 sit on existing ``clk`` leaves beside those leaves' sinks, and the 61
+spare flip-flops have their clock tied low and are no sinks. The arrivals
+count from the edge at the input of the ``sg13g2_buf_2`` that the
+constraints place in front of each clock pin. That driver and the pin wire
+take 0.134, 0.083 and 0.053 ns of it on ``clk`` and 0.138, 0.086 and
+0.054 ns on ``reg_clk`` (slow, typical, fast). In sign-off's timing
+reports the driver sees 54.9, 51.9 and 49.0 fF on ``clk`` and 56.2, 53.0
+and 50.0 fF on ``reg_clk`` at the rising edge. The pin wires are those of
+release 1.1, and the extraction gives them 1.0 fF (``clk``) and 0.5 fF
+(``reg_clk``) more at the slow corner, for a reason that was not traced.
+Sign-off's aged modes take 0.95 of each delay early and 1.113 late.
 
 Resets
 ------
@@ -299,8 +356,10 @@ input and output delay is 0 throughout.
      - 0.4 of the period (20 ns)
 
 Every input, the clocks included, is assumed driven by ``sg13g2_buf_2``,
-and every output is assumed to carry 20 fF. ``scan_en`` is a constant in
-every mode (see Scan), so its budget is not used.
+and every output is assumed to carry 20 fF. ``scan_en`` is held low in the
+functional modes. In the shift modes it takes the north budget like its
+neighbours, so it may change from 0 to 20 ns after the rising edge of
+``clk`` (see Scan).
 
 Macro BIST
 ----------
@@ -343,7 +402,8 @@ tables must be written again before traffic. ``reg_rst_n`` plays no part.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains. The hold
+Every flip-flop is a scan flip-flop on one of eight chains, except the 61
+unused spare flip-flops, whose clock and scan enable are tied low. The hold
 latches are not on the chains. Shift is entered with ``scan_en`` alone.
 There is no test-mode pin, and ``scan_en`` also drives the test enable of
 the 140 clock gates, which pass the clock while ``scan_en`` is high.
@@ -374,15 +434,16 @@ transparent while ``reg_clk`` is low), then its ``clk`` flip-flops to
 ``scan_out[i]``. The latch closes at the rising edge of ``reg_clk`` and
 holds the last ``reg_clk`` bit through the high phase, so the first ``clk``
 flip-flop takes the right bit even when its clock comes later than
-``reg_clk``. No chain inverts. The lengths are those of the run 023 layout,
-traced from ``scan_out[i]`` back to ``scan_in[i]`` in its routed netlist.
-The project's scan-shift check, run on that netlist in r11's fault check,
-shifted 774 bits through the chains in the simulator without an error and
-found the same lengths, with the ``reg_clk`` flip-flops, the lockup latch
-and the ``clk`` flip-flops in that order. Release 1.1 regroups the ``clk``
-part of each chain by clock leaf after the clock tree is built, so the
-order of the flip-flops differs from release 1.0, and test patterns must
-be generated again from the 1.1 netlist.
+``reg_clk``. No chain inverts. The lengths below are those that the
+project's scan-shift check traced from ``scan_out[i]`` back to
+``scan_in[i]`` in the routed netlist of the run 026 layout (``make checks``
+after r15). The check found the ``reg_clk`` flip-flops, the lockup latch
+and the ``clk`` flip-flops in that order and the 61 spares off the chains,
+and shifted 790 bits through the chains in the simulator without an error.
+Release 1.2 puts each of its eight ``write_armed`` registers on a chain,
+before a flip-flop of the same clock leaf, so the chains differ from
+release 1.1 and test patterns must be generated again from the 1.2
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -397,29 +458,43 @@ be generated again from the 1.1 netlist.
      - ``scan_lockup_0``
      - 1,015
      - 1,076
-   * - 1, 2, 4, 5, 6
+   * - 1
+     - 62
+     - ``scan_lockup_1``
+     - 1,018
+     - 1,080
+   * - 2
+     - 62
+     - ``scan_lockup_2``
+     - 1,017
+     - 1,079
+   * - 3, 4, 7
      - 62 each
-     - ``scan_lockup_1``, ``scan_lockup_2``, ``scan_lockup_4``,
-       ``scan_lockup_5``, ``scan_lockup_6``
-     - 1,014 each
-     - 1,076
-   * - 3, 7
-     - 62 each
-     - ``scan_lockup_3``, ``scan_lockup_7``
+     - ``scan_lockup_3``, ``scan_lockup_4``, ``scan_lockup_7``
      - 1,015 each
      - 1,077
+   * - 5, 6
+     - 62 each
+     - ``scan_lockup_5``, ``scan_lockup_6``
+     - 1,014 each
+     - 1,076
 
 During shift the chip must hold ``scan_en`` high and drive both clock pins
 with the same clock, in phase, of at most 20 MHz (the 50 ns period of the
 shift modes). The other inputs may take any value, since none reaches
-anything but flip-flop data inputs, which shift does not take. ``scan_en``
-is a constant in every sign-off mode, so its own paths are not timed. On
-the run 023 layout it reaches the last of its 8,750 pins (8,610 flip-flops
-and 140 clock gates) 2.59 ns after its pin at the slow corner (read with
-the timer from run r11's parasitics, without derates). It must change only
-while both clock pins are low, and settle before the first shift edge and
-before the capture edge, since it also opens the clock gates (interface
-document, section Scan).
+anything but flip-flop data inputs, which shift does not take.
+
+``scan_en`` may change only in the first 20 ns after a rising edge of the
+scan clock, and must hold from then through the next rising edge, be that
+a shift edge or the capture edge. It has then settled while the clocks are
+low, which it must, because it also opens the clock gates (interface
+document, section Scan). The shift modes time it under the north budget,
+0 to 20 ns after the mean arrival of ``clk`` at the flip-flops (section
+Port budgets). On the run 026 layout it reaches the last of its 8,758
+pins (8,618 flip-flops and 140 clock gates) 2.59 ns after its pin at the
+slow corner (read with the timer from r15's parasitics, without derates),
+and its worst paths keep 25.43 ns of setup at the slow corner and 0.34 ns
+of hold at the fast corner, both in mode ``shift``.
 
 The macro enables come from flip-flops on the chains through the hold
 latches, and the macros are clocked in shift, so SRAM contents are
@@ -471,27 +546,29 @@ the block's static drop with ideal sources at exactly those points.
      - Largest current in a grid wire or via
    * - VDD
      - 750
-     - 0.0438 % (0.526 mV)
+     - 0.0451 % (0.541 mV)
      - ``clkbuf_leaf_406_clk`` (1727.59, 1904.84)
-     - 0.175 mA
+     - 0.176 mA
    * - VSS
      - 700
-     - 0.0493 % (0.591 mV)
+     - 0.0487 % (0.584 mV)
      - ``u_idx_near.g_mask.u_mask_hold.g_bit[33].u_latch`` (1937.87,
        1485.35)
-     - 0.140 mA
+     - 0.141 mA
 
-The figures are those of sign-off run r11 on the run 023 layout, fed at
-these points, and the largest current is read from its grid currents. On
-release 1.0 (run 016, sign-off run r7) the same feed gave 0.0393 % and
-0.0353 %. Run r11 put 19.0 mW on the grid (27.3 mW in r7), the power at
-the typical corner with the activity of the sign-off workload (the
+The figures are those of sign-off run r15 on the run 026 layout, fed at
+these points, and the largest current is read from its grid currents.
+Release 1.1 gave 0.0438 % and 0.0493 % at the same two points (r11), and
+release 1.0 0.0393 % and 0.0353 % (run 016, sign-off run r7). Run r15 put
+19.05 mW on the grid (18.99 mW in r11, 27.3 mW in r7), the power at the
+typical corner with the activity of the sign-off workload (the
 testbench's ``workload`` test, 519,120 ``clk`` cycles). The worst points
 lie on the Metal1 rails, beside a clock leaf buffer and the BIST hold
-latches on VDD and beside hold latches of ``u_idx_near`` on VSS.
-The largest currents flow in TopMetal1 straps next to a feed point. The
-drop is higher than in release 1.0 although the power is lower. Its cause
-was not traced.
+latches on VDD and beside hold latches of ``u_idx_near`` on VSS, and the
+largest currents flow in TopMetal1 straps next to a feed point, all as in
+release 1.1. Run 025 traced the rise from release 1.0 to 1.1 to the hold
+latches at the pin edge of ``u_idx_near.u_sram`` and the clock buffers
+that drive them, which load the via stacks there.
 Sign-off's limit is 2 % per rail, and the drop of the chip's own TopMetal2
 comes on top of it.
 
@@ -507,7 +584,7 @@ at each crossing.
 Fill and density
 ----------------
 
-The block is delivered without metal fill. Sign-off's DRC of run r11 ran
+The block is delivered without metal fill. Sign-off's DRC of run r15 ran
 862 rules of the kit's KLayout deck, its main and extra rules, without the
 density rules, and found no marker. The SRAM macros were taken as black
 boxes. The chip's fill must bring every layer over the block within the
@@ -588,27 +665,24 @@ in the functional modes and 50 ns for both in the shift modes. All eight
 models of release 1.0 (run 016 layout) pass with no known difference
 (run 020).
 
-For release 1.1, ``make handover`` wrote the set from the run 023 layout
-and r11. The same views, written beforehand by the flow's hand-over script
-one view to a session into a folder of their own, as in run 020, are
-identical to its abstract and timing models byte for byte, and both sets
-gave the same check results. The abstract check passes (652 signal pins,
-50 VDD and 50 VSS shapes on TopMetal1, Metal1 to TopMetal1 blocked). The
-model check, which since run 020 takes each clock's least period from the
-launch and capture edges of each path, passes all eight models without
-the list of known differences. No model gives more than
-15.5 ps of optimism at any port, and the largest pessimism is 25.8 ps
-(setup of ``scan_out[0]``, slow). The least period of ``clk`` comes from
-the read of a macro into its capture registers at the slow and typical
-corners, and at the fast corner and in the slow ``shift`` model from a
-half-cycle path, from a BIST hold latch (``u_bist_hold``) at the falling
-edge to a macro's ``A_BIST_ADDR`` pin at the rising edge. The hold of
-``tdm_pl_e1[1]``, which run 020 listed as a known difference of up to
-21 ps on the run 022 layout, is 3.6 ps pessimistic in the slow
-``func_unaged`` model of this layout. Release 1.2 removes that entry, the
-only one on the list, because this layout does not need it and it would
-hide a later regression at that port. With the list empty the check
-passes all eight models of this layout.
+For release 1.2, ``make handover`` wrote the set from the run 026 layout
+and r15. The abstract check passes (652 signal pins, 50 VDD and 50 VSS
+shapes on TopMetal1, Metal1 to TopMetal1 blocked). The model check, which
+takes each clock's least period from the launch and capture edges of each
+path, passes all eight models. No model gives more than 15.7 ps of
+optimism at any port (hold of ``scan_in[2]``, slow ``func_unaged``), and
+the largest pessimism is 26.0 ps (setup of ``scan_out[0]``, slow), against
+15.5 ps and 25.8 ps for release 1.1. The shift models now time
+``scan_en`` too, within 15.1 ps of flat timing. The least period of
+``clk`` comes from the read of a macro into its capture registers at the
+slow and typical corners, and at the fast corner and in the slow
+``shift`` model from a half-cycle path, from a BIST hold latch
+(``u_bist_hold``) at the falling edge to a macro's ``A_BIST_ADDR`` pin at
+the rising edge, as in release 1.1. The list of known differences is empty
+since release 1.2. Its one entry, the hold of ``tdm_pl_e1[1]``, which run
+020 listed as up to 21 ps optimistic on the run 022 layout, was 3.6 ps
+pessimistic in the slow ``func_unaged`` model of release 1.1, and it would
+hide a later regression at that port.
 
 The models time each input on its own. ``s_axil_bready`` and
 ``s_axil_rready`` pass up to six gates before their registers
@@ -629,24 +703,24 @@ requirements of both inputs are then higher than the model's by:
      - 0.158
      - 0.019
    * - typ_1p20V_25C
-     - 0.090
+     - 0.091
      - 0.012
    * - fast_1p32V_m40C
      - 0.056
      - 0.008
 
-Each figure is the difference between two flat timings of the run 023
-layout with the parasitics of r11, in the model check's wrapper, one with
+Each figure is the difference between two flat timings of the run 026
+layout with the parasitics of r15, in the model check's wrapper, one with
 each input launched from a net of its own and one with both launched from
 one net, and the larger of the two inputs and of the modes ``func`` and
 ``func_unaged``, rounded up to the picosecond. This is the measurement of
 run 020, which gave 0.109 ns of hold and 0.018 ns of setup at slow for
-release 1.0 and gives the same again on that layout (slow, ``func``). The
-chip must keep these margins on the two inputs, 0.158 ns of hold and 0.019
-ns of setup at the slow corner, unless its logic never changes both at the
-same edge.
+release 1.0. Repeated on release 1.1 (r11) it gives that release's
+0.158 ns and 0.019 ns again. The chip must keep these margins on the two
+inputs, 0.158 ns of hold and 0.019 ns of setup at the slow corner, unless
+its logic never changes both at the same edge.
 
-Changes from release 1.0
+Changes between releases
 ------------------------
 
 Release 1.1 puts a hold latch behind every SRAM input register and one
@@ -663,6 +737,22 @@ folder of a checkout of e047c5b::
          <(sed -n '/^PINS /,/^END PINS/p' $REL/flow/final.def); echo $?
   0
 
+Release 1.2 is made on the release 1.1 layout itself (run 026). The change
+removes the 858 cells that it leaves without loads and adds 2,308: the 1,523
+gates of the changed cones (the counters, their clock-gate enables and bit 1
+of ``s_axil_rdata``), the eight ``write_armed`` registers with one tie cell,
+44 cells of repair, and 61 spare clusters of 549 gates and 183 tie cells for
+metal-only fixes (Cording-SCC floorplan, section Spare cells). The block
+holds 52,524 - 858 + 2,308 = 53,974 placed cells. Every other release 1.1
+cell keeps its place, and the nets whose pins changed are routed again. The
+``PINS`` and ``SPECIALNETS`` sections of the run 026 ``final.def`` equal
+those of release 1.1, which ``make start`` rebuilds from commit 660b5b3 in
+``build/start`` and checks by its md5 (5094451f...)::
+
+  $ diff <(sed -n '/^PINS /,/^END PINS/p' build/flow/final.def) \
+         <(sed -n '/^PINS /,/^END PINS/p' build/start/final.def); echo $?
+  0
+
 The chip sees these differences:
 
 .. list-table::
@@ -671,65 +761,97 @@ The chip sees these differences:
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 1.2
+   * - event counters at 0x0040 to 0x005C
+     - read-only
+     - read-only
+     - writable under ``wstrb``
+   * - ``ID``
+     - 0x5CC0_0100
+     - 0x5CC0_0100
+     - 0x5CC0_0102
    * - duty cycle of ``clk`` at the pin
      - not constrained
      - 45% to 55%
+     - 45% to 55%
+   * - ``scan_en`` in the shift modes
+     - held at 1, not timed
+     - held at 1, not timed
+     - timed, 0 to 20 ns after ``clk``
    * - mean ``clk`` arrival at the flip-flops, slow / typical / fast (ns)
      - 2.453 / 1.529 / 0.996
      - 2.796 / 1.753 / 1.166
+     - 2.802 / 1.757 / 1.169
    * - mean ``reg_clk`` arrival at the flip-flops, slow / typical / fast (ns)
      - 2.299 / 1.461 / 1.007
      - 2.922 / 1.868 / 1.301
+     - 2.932 / 1.875 / 1.305
    * - ``clk`` macro pins, slow (ns)
      - 2.113 to 2.324
      - 2.468 to 2.650
+     - 2.472 to 2.657
    * - ``reg_clk`` at most after / before ``clk`` (ns)
      - 0.21 / 0.24
      - 0.32 / 0.23
+     - 0.23 / 0.23
    * - setup across the two clocks, slow (ns)
      - 2.99
      - 2.22
+     - 1.57
    * - load on the ``clk`` / ``reg_clk`` driver, slow (fF)
      - 52.9 / 58.3
      - 53.8 / 55.7
+     - 54.9 / 56.2
    * - scan chain lengths
      - 1,233 and 1,234
      - 1,076 and 1,077, in a new order
+     - 1,076 to 1,080, with the eight new registers
    * - ``scan_en`` loads, and its delay to the last at slow (ns)
      - 9,918, 2.94
      - 8,750, 2.59
+     - 8,758, 2.59
    * - margin on ``s_axil_bready`` and ``s_axil_rready``, slow, hold /
        setup (ns)
      - 0.109 / 0.018
      - 0.158 / 0.019
+     - 0.158 / 0.019
    * - worst static drop at the feed points, VDD / VSS
      - 0.0393 % / 0.0353 %
      - 0.0438 % / 0.0493 %
+     - 0.0451 % / 0.0487 %
    * - power at typical in the sign-off workload
      - 27.3 mW
-     - 19.0 mW
+     - 18.99 mW
+     - 19.05 mW
    * - antenna figures of the abstract's pins
      - as in the release 1.0 abstract
      - changed on 560 of the 654 pins
+     - changed on 2 of the 654 pins against release 1.1
 
-The abstract of the release 1.1 hand-over set (see Hand-over views)
-differs from the ``cording_scc.lef`` of the release 1.0 hand-over set only
-in the ``ANTENNA`` lines of its pins, which follow the wires and gates
-inside the block. Without them the two files are identical::
+The abstract of the release 1.2 hand-over set (see Hand-over views)
+differs from that of release 1.1, kept in ``build/handover_1.1``, only in
+the ``ANTENNA`` lines of its pins, which follow the wires and gates inside
+the block. The release 1.1 abstract differed from release 1.0's in the
+same way. Without those lines the two files are identical::
 
-  $ diff <(grep -v ANTENNA cording_scc.lef) \
-         <(grep -v ANTENNA $REL/handover/cording_scc.lef); echo $?
+  $ diff <(grep -v ANTENNA build/handover/cording_scc.lef) \
+         <(grep -v ANTENNA build/handover_1.1/cording_scc.lef); echo $?
   0
 
-The chip's antenna check must therefore read the release 1.1 abstract. The
-largest ``ANTENNAMAXAREACAR`` of any pin is 1162 on Metal5
-(``tdm_pl_widx[3]``), against 1164 in release 1.0.
+Release 1.2 changes the antenna figures of ``scan_in[1]`` and
+``scan_in[2]`` alone. The ``ANTENNAMAXAREACAR`` of ``scan_in[1]`` rises
+from 302 to 706 on Metal5, and that of ``scan_in[2]`` falls from 195 to
+194.8. The chip's antenna check must therefore read the release 1.2
+abstract. The largest ``ANTENNAMAXAREACAR`` of any pin is still 1162 on
+Metal5 (``tdm_pl_widx[3]``), against 1164 in release 1.0.
 
 Port budgets, feed points, supply straps and outline are unchanged. The
-constraints differ from release 1.0 only in the duty-cycle term, and the
-feed points that sign-off reads (``signoff/cording_scc.feed.toml``) still
-match the layout's TopMetal1 straps (``scripts/feed_points.py`` with
-``--check`` on the run 023 ``final.def``). The timing models carry the new
-insertion delay in their arcs, so the chip must time the block with the
-release 1.1 models. The release 1.0 figures are those of the earlier
-version of this document (runs r5 and r7).
+constraints differ from release 1.0 in the duty-cycle term, and from
+release 1.1 in the shift modes, which time ``scan_en``. The feed points
+that sign-off reads (``signoff/cording_scc.feed.toml``) still match the
+layout's TopMetal1 straps (``scripts/feed_points.py`` with ``--check`` on
+the run 026 ``final.def``). The timing models carry the insertion delay in
+their arcs, so the chip must time the block with the release 1.2 models.
+The release 1.1 figures are those of r11 on the run 023 layout, and the
+release 1.0 figures those of an earlier version of this document (runs r5
+and r7).
