@@ -11,8 +11,7 @@ Cording-SCC releases
      - Record
    * - 1.2
      - d0c10da
-     - r15 (``--record``); r16 (``make signoff``) and r17 (``--release``)
-       running
+     - r16 (``make signoff``), r17 (``--release``); r15 (``--record``)
      - 53,974
      - ``runs/027-release-1.2.rst``
    * - 1.1
@@ -60,9 +59,21 @@ each listed with its reason in ``signoff/cording_scc.frozen.toml``.
 
 Run r15, ``signoff run --record`` on that layout in the working folder,
 printed ``SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt,
-levels, record``, and every own check passed on it. The release runs on
-clean checkouts of d0c10da, ``make signoff`` (r16) and ``--release``
-(r17), are running.
+levels, record``, and every own check passed on it. ``make signoff`` on a
+fresh clean checkout of d0c10da (run r16) built release 1.1's layout from
+660b5b3, made the change and printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels
+
+Every own check passed, and ``make handover`` wrote the hand-over set from
+the clean commit, with its abstract and model checks passing.
+``signoff run signoff/cording_scc.toml --release`` on a second clean
+checkout of d0c10da, with its folder in ``SCC_SIGNOFF_RUN`` (run r17),
+printed the same line. The three layouts have the same ``final.def`` (md5
+ef742ca3). The records are in ``runs/026-release-1.2-change.rst`` and
+``runs/027-release-1.2.rst``.
 
 What changed from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

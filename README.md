@@ -20,7 +20,7 @@ and the logic bands between the rows.
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
-| 1.2 | d0c10da | r15 (`--record` in the working folder): `SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt, levels, record`; release runs r16 (`make signoff`, clean checkout) and r17 (`--release`) are running | 53,974 | `runs/026-release-1.2-change.rst` |
+| 1.2 | d0c10da | r16 (`make signoff`, clean checkout) and r17 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` judged and passing; r15 (`--record`) | 53,974 | `runs/026-release-1.2-change.rst`, `runs/027-release-1.2.rst` |
 | 1.1 | 660b5b3 | r12 (`make signoff`, clean checkout) and r14 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 52,524 | `runs/024-release-1.1.rst` |
 | 1.0 | e047c5b | r8 (`make signoff`, clean checkout) and r9 (`--release`): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 59,646 | `runs/018-release.rst` |
 
@@ -42,8 +42,18 @@ fixes. In the shift modes `scan_en` is now timed instead of held. Run r15,
 `signoff run --record` on the change layout in the working folder, printed
 `SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt, levels,
 record`, with `frozen` judged and passing against release 1.1's layout;
-every own check passed on it. The release runs on clean checkouts of
-d0c10da are running. The release is described in `doc/release.rst`.
+every own check passed on it. **Release 1.2: signed off.** `make signoff`
+on a fresh clean checkout of d0c10da (run r16, 99 minutes) built release
+1.1's layout from 660b5b3, made the change on it and printed `SIGNOFF PASS
+cording_scc: 31 passed; not applicable: lock, rebuilt, levels`; every own
+check passed and the hand-over set was written from the clean commit with
+its abstract and model checks passing. `SCC_SIGNOFF_RUN=<its folder>
+signoff run signoff/cording_scc.toml --release` on a second clean checkout
+of d0c10da (run r17) printed the same line. All three layouts have the
+same `final.def` (md5 ef742ca3). `lock` is not applicable in a clean
+checkout; `signoff lock` in the working folder passes. Commits after
+d0c10da change documents and run records only. The release is described
+in `doc/release.rst`.
 
 ## Targets of release 1.2
 
@@ -112,9 +122,6 @@ density and the absence of TopMetal2 pass on the same layout.
 
 Open or not checked:
 
-- The release runs r16 (`make signoff` on a clean checkout of d0c10da) and
-  r17 (`--release` on a second) are running; the release is not signed off
-  until they end.
 - `signoff/pending` is empty.
 - The change does not save run time on this block: most of both the change
   and the whole flow is detailed routing over the whole block (run 026).
