@@ -58,7 +58,10 @@ in `doc/release.rst`.
 ## Targets of release 1.2
 
 Figures of sign-off run r15 and of the own checks on the same layout
-(`make checks` after r15), unless another run is named.
+(`make checks` after r15), unless another run is named. The release runs
+r16 and r17 read the same layout (same `final.def`), their `record` check
+found the main figures within 2% of r15's (16 of 16), and the own checks
+of r16 printed the same lines.
 
 | Figure | Release 1.1 (r11) | Target of 1.2 | Release 1.2 | Source |
 |---|---|---|---|---|
