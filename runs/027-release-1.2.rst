@@ -60,7 +60,5 @@ d0c10da, with ``check_abstract: PASS (652 signal pins, ...)`` and
 ``check_models: PASS (8 models, 0 known differences listed)``.
 
 CI: ``bash .ci/run`` on a fresh clone of 0cf2bd1, in a bare environment
-with no home folder, ended ``ci: 11 passed, 0 failed``. Commits after it
-touch the change's stages, the Makefile's change rules, the sign-off
-configuration's frozen table and documents; CI runs none of the change's
-stages.
+with no home folder, ended ``ci: 11 passed, 0 failed``, and so did the
+same on a fresh clone of c31dd6e, after the release runs.

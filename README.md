@@ -51,8 +51,10 @@ its abstract and model checks passing. `SCC_SIGNOFF_RUN=<its folder>
 signoff run signoff/cording_scc.toml --release` on a second clean checkout
 of d0c10da (run r17) printed the same line. All three layouts have the
 same `final.def` (md5 ef742ca3). `lock` is not applicable in a clean
-checkout; `signoff lock` in the working folder passes. Commits after
-d0c10da change documents and run records only. The release is described
+checkout; `signoff lock` in the working folder passes. `bash .ci/run` on
+a fresh clone of c31dd6e with no home folder and a bare environment ended
+`ci: 11 passed, 0 failed`. Commits after d0c10da change documents and run
+records only. The release is described
 in `doc/release.rst`.
 
 ## Targets of release 1.2
