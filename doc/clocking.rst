@@ -63,7 +63,8 @@ that leaf's sinks: registers left where their logic pulled them, up to
 typical, against the 150 ps that sign-off allows at register clock pins
 (run 026). The spare flip-flops have their clock pins tied low and are no
 sinks. The own skew check reads 0.524 ns at slow on the release 1.2
-layout (0.522 ns in release 1.1).
+layout (``make checks`` after r15 and in r16; 0.522 ns in release 1.1,
+after r11).
 
 Clock rule
 ----------

@@ -62,3 +62,56 @@ d0c10da, with ``check_abstract: PASS (652 signal pins, ...)`` and
 CI: ``bash .ci/run`` on a fresh clone of 0cf2bd1, in a bare environment
 with no home folder, ended ``ci: 11 passed, 0 failed``, and so did the
 same on a fresh clone of c31dd6e, after the release runs.
+
+Excerpts of r16
+---------------
+
+Sign-off (``make signoff`` on the clean checkout of d0c10da):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 388 s
+   PASS  slack        60 of 60 items passed, 961 s
+   PASS  clocks       32 of 32 items passed, 1202 s
+   PASS  frozen       7 of 7 items passed, 1288 s
+           note: placement: frozen.except allows 858 changes
+           note: clock_tree: frozen.except allows 69 changes
+   PASS  rtl          7 of 7 items passed, 1358 s
+   PASS  lvs          12 of 12 items passed, 1875 s
+   PASS  ir           2 of 2 items passed, 1914 s
+   PASS  drc          3 of 3 items passed, 5140 s
+   PASS  faults       7 of 7 items passed, 152 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_drain_cycles=2849 bench_playout_cycles=5 synth_cells=38585
+   die_area_um2=8.5606e+06 core_area_um2=8.4293e+06 cell_area_um2=9.9685e+05
+   wire_length_um=6.1711e+06 power_mw=19.045 period_ns=11.625
+   setup_slack_ns=0.92464 hold_slack_ns=0.09812 timed_endpoints=1.015e+05
+   exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels
+
+Own checks and hand-over of the same run:
+
+.. code-block:: text
+
+   check_clock_slew: PASS (worst 0.229 ns at clkbuf_0__01811_/A against 0.4 ns, 12 modes and corners, final.def)
+   check_clock_nets: PASS (781 nets above the leaves on Metal4/Metal5, at least 0.4 um wide and 0.42 um from other nets, build/flow/final.def)
+   check_clock_tree: PASS (worst clk skew 0.524 ns at slow_1p08V_125C against 0.6 ns, utilization 51.2%, final.def)
+   check_scan_shift: PASS (8 chains of 1076 to 1080 flops, 790 bits shifted through, final.v)
+   check_latch_clocks: PASS (1051 of 1051 hold latches open while clk is low, 17 buffers and inverters from clk; 8 of 8 lockup latches open while their flop's clock is low; final.v)
+   check_reset_x: PASS (no control output unknown from 4 cycles after both resets, rtl and netlist)
+   check_grid_em: PASS (worst 0.097 of the limit on Metal1, final.def)
+   checks: all passed
+   check_abstract: PASS (652 signal pins, VDD 50 and VSS 50 TopMetal1 shapes, blocked: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)
+   check_models: PASS (8 models, 0 known differences listed)
+   handover_manifest: 55 files, commit d0c10da301ab (clean), sign-off run build/signoff/cording_scc/report.json (cording_scc, sign-off 1.6d, verdict PASS, sha256 de5f41cfd918ffc9)
+
+Not checked
+-----------
+
+* r17's own checks and hand-over were not run; r16's were, on the same
+  layout.
+* r15 ran in the working folder on the layout built at fcf0ac2; the
+  commits up to d0c10da changed the Makefile's rule for the change's
+  netlist (b3c20a0), which changes how that netlist is built in a clean
+  checkout, not its content (the same netlist in r16), and no other stage
+  input.
