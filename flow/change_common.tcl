@@ -55,30 +55,49 @@ proc reroute_nets {names} {
     return $found
 }
 
-# clock wires back on the rule after detailed route, as the flow's clean-up does, but no cell
-# moves: the start's placement and clock tree stay as they are
-proc clean_change_clock_wires {drc_report} {
-    set layers [clock_layer_names]
-    for {set round 1} {$round <= $::clock_cleanup_rounds} {incr round} {
-        set widened [widen_clock_tapers $layers]
-        detailed_route -output_drc $drc_report -verbose 0
-        set jogged [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]
-        puts "clock wires, round $round: $widened narrowed pieces widened, [llength $jogged] nets to route again"
-        if {[llength $jogged] == 0} {
-            return
-        }
-        foreach net $jogged {
-            odb::dbWire_destroy [$net getWire]
-        }
-        detailed_route -output_drc $drc_report -verbose 0
-    }
-    set widened [widen_clock_tapers $layers]
-    detailed_route -output_drc $drc_report -verbose 0
-    puts "clock wires, last round: $widened narrowed pieces widened,\
-        [llength [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]] nets still jogged"
-}
-
 # start cells, by the list of the first stage
 proc start_cell {name} {
     return [expr {![dict exists $::added_cells $name]}]
 }
+
+# a routed stage of the change: both corners, the tree's constraints and the flow's routing
+# settings, as the flow's own stages behind the tree have them
+proc read_change_stage {name} {
+    read_corner_stage $name
+    read_tree_constraints
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::routing_layers
+    set_clock_layers
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# repair may change only cells that are not start cells and the nets in touched: the others
+# are set dont_touch here, those that were not already, and free_kept lets them go again
+proc keep_unchanged {is_start touched} {
+    set ::kept_insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[{*}$is_start [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::kept_insts $inst
+        }
+    }
+    set ::kept_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ::kept_nets $net
+        }
+    }
+}
+
+proc free_kept {} {
+    foreach inst $::kept_insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $::kept_nets {
+        $net setDoNotTouch 0
+    }
+}
+

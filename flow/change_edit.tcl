@@ -494,20 +494,7 @@ foreach inst $new_insts {
 # the copied cones are the synthesized netlist's, sized for no wires: setup and slew are
 # repaired on the placement's estimate, as the flow does ahead of the clock tree, with every
 # start cell and every unchanged net kept
-set kept_insts {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend kept_insts $inst
-    }
-}
-set kept_nets {}
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend kept_nets $net
-    }
-}
+keep_unchanged [list dict exists $start_insts] $touched
 set before_repair [dict create]
 foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] 1
@@ -519,12 +506,7 @@ repair_design -slew_margin $slew_margin
 set_opt_config -area_per_period 30 -effort high
 repair_timing -setup -setup_margin $change_setup_margin -skip_placing_again -remap
 report_corner_slacks repaired
-foreach inst $kept_insts {
-    $inst setDoNotTouch 0
-}
-foreach net $kept_nets {
-    $net setDoNotTouch 0
-}
+free_kept
 foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
         foreach iterm [$inst getITerms] {

@@ -4,15 +4,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] change_common.tcl]
 
-read_corner_stage c2_route
-read_tree_constraints
-set_dont_use $dont_use
-set_routing_layers -signal $routing_layers
-set_clock_layers
+read_change_stage c2_route
 set block [ord::get_db_block]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 set added_cells [dict create]
 foreach name [read_list c1_added.txt] {
@@ -32,20 +25,7 @@ puts "change: before repair $setup_misses setup misses, worst hold $hold_worst,\
     [sta::max_fanout_violation_count] fanout misses"
 
 # repair may change only the new cells and the changed nets
-set kept_insts {}
-foreach inst [$block getInsts] {
-    if {[start_cell [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend kept_insts $inst
-    }
-}
-set kept_nets {}
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend kept_nets $net
-    }
-}
+keep_unchanged start_cell $touched
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -74,12 +54,7 @@ detailed_placement
 dict for {name status} $start_status {
     [$block findInst $name] setPlacementStatus $status
 }
-foreach inst $kept_insts {
-    $inst setDoNotTouch 0
-}
-foreach net $kept_nets {
-    $net setDoNotTouch 0
-}
+free_kept
 
 # cells that repair added, resized or moved take their nets' wires with them
 set repaired [dict create]
@@ -123,7 +98,7 @@ foreach hook $route_hooks {
 }
 global_route -end_incremental -congestion_report_file [file join $out_dir c3_global_route.rpt]
 detailed_route -output_drc [file join $out_dir c3_route_drc.rpt] -verbose 1
-clean_change_clock_wires [file join $out_dir c3_route_drc.rpt]
+clean_clock_wires [file join $out_dir c3_route_drc.rpt] 0
 
 # antennas of the rerouted nets
 with_output_to_variable antennas {
@@ -142,24 +117,7 @@ if {![regexp {Found 0 net violations} $antennas]} {
     detailed_route -output_drc [file join $out_dir c3_route_drc.rpt] -verbose 1
 }
 
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supplies
-with_output_to_variable antennas {
-    check_antennas
-}
-puts -nonewline $antennas
-if {![regexp {Found 0 net violations} $antennas]} {
-    fail "antenna violations after the change"
-}
-with_output_to_variable rules {
-    drt::check_drc -output_file [file join $out_dir c3_check_drc.rpt]
-}
-puts -nonewline $rules
-if {![regexp {check_drc: 0 violations} $rules]} {
-    fail "design rule violations after the change, see [file join $out_dir c3_check_drc.rpt]"
-}
+fill_and_check [file join $out_dir c3_check_drc.rpt] "after the change"
 
 # every cell of the final layout that the start did not hold, fill aside: the router's own
 # antenna diodes included

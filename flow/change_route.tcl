@@ -3,15 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] change_common.tcl]
 
-read_corner_stage c1_edit
-read_tree_constraints
-set_dont_use $dont_use
-set_routing_layers -signal $routing_layers
-set_clock_layers
+read_change_stage c1_edit
 set block [ord::get_db_block]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 global_route -start_incremental
 set nets [reroute_nets [read_list c1_touched.txt]]
@@ -23,5 +16,5 @@ global_route -end_incremental -congestion_report_file [file join $out_dir c2_glo
 puts "change: [llength $nets] nets routed again"
 
 detailed_route -output_drc [file join $out_dir c2_route_drc.rpt] -verbose 1
-clean_change_clock_wires [file join $out_dir c2_route_drc.rpt]
+clean_clock_wires [file join $out_dir c2_route_drc.rpt] 0
 write_db [file join $out_dir c2_route.odb]

@@ -569,8 +569,9 @@ proc clock_jog_nets {layers jog_length reach} {
 }
 
 # clock wires back on the rule after detailed route: narrowed pieces widened, and nets
-# with a jog below the clock layers routed again together with their neighbours
-proc clean_clock_wires {drc_report} {
+# with a jog below the clock layers routed again together with their neighbours; with
+# shift_cells 0 no cell moves, as a change on a finished layout needs
+proc clean_clock_wires {drc_report {shift_cells 1}} {
     set layers [clock_layer_names]
     for {set round 1} {$round <= $::clock_cleanup_rounds} {incr round} {
         set widened [widen_clock_tapers $layers]
@@ -587,6 +588,11 @@ proc clean_clock_wires {drc_report} {
     }
     set widened [widen_clock_tapers $layers]
     detailed_route -output_drc $drc_report -verbose 0
+    if {!$shift_cells} {
+        puts "clock wires, last round: $widened narrowed pieces widened,\
+            [llength [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]] nets still jogged"
+        return
+    }
     puts "clock wires, last round: $widened narrowed pieces widened"
 
     # a jog that routing keeps is the stub from a pin to the nearest free track of the rule:
@@ -608,6 +614,29 @@ proc clean_clock_wires {drc_report} {
         set widened [widen_clock_tapers $layers]
         detailed_route -output_drc $drc_report -verbose 0
         puts "clock wires, shifted: [expr {[llength $moved] / 3}] cells moved off their jogs, $widened narrowed pieces widened, [llength [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]] nets still jogged"
+    }
+}
+
+# fill, supplies and the routed layout's antenna and design-rule checks; a violation stops
+# the stage, naming when it was found
+proc fill_and_check {drc_report when} {
+    filler_placement $::fill_cells
+    global_connect
+    check_placement
+    check_supplies
+    with_output_to_variable antennas {
+        check_antennas
+    }
+    puts -nonewline $antennas
+    if {![regexp {Found 0 net violations} $antennas]} {
+        fail "antenna violations $when"
+    }
+    with_output_to_variable rules {
+        drt::check_drc -output_file $drc_report
+    }
+    puts -nonewline $rules
+    if {![regexp {check_drc: 0 violations} $rules]} {
+        fail "design rule violations $when, see $drc_report"
     }
 }
 

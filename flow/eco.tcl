@@ -89,24 +89,7 @@ global_route -end_incremental
 detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
 clean_clock_wires [file join $out_dir eco_drc.rpt]
 
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supplies
-with_output_to_variable antennas {
-    check_antennas
-}
-puts -nonewline $antennas
-if {![regexp {Found 0 net violations} $antennas]} {
-    fail "antenna violations after the ECO round"
-}
-with_output_to_variable rules {
-    drt::check_drc -output_file [file join $out_dir eco_check_drc.rpt]
-}
-puts -nonewline $rules
-if {![regexp {check_drc: 0 violations} $rules]} {
-    fail "design rule violations after the ECO round"
-}
+fill_and_check [file join $out_dir eco_check_drc.rpt] "after the ECO round"
 
 write_db [file join $out_dir 9_eco.odb]
 write_db $final_odb

@@ -3,26 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_corner_stage 7_route
 read_tree_constraints
 
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supplies
-
-# final checks
-with_output_to_variable antennas {
-    check_antennas
-}
-puts -nonewline $antennas
-if {![regexp {Found 0 net violations} $antennas]} {
-    fail "antenna violations in the routed design"
-}
-with_output_to_variable rules {
-    drt::check_drc -output_file [file join $out_dir final_drc.rpt]
-}
-puts -nonewline $rules
-if {![regexp {check_drc: 0 violations} $rules]} {
-    fail "design rule violations in the routed design, see [file join $out_dir final_drc.rpt]"
-}
+fill_and_check [file join $out_dir final_drc.rpt] "in the routed design"
 
 # the database is written before extraction, which drops the router's patches; the final
 # files are the ECO round's, which starts from this database every time
