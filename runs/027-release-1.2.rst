@@ -100,6 +100,7 @@ Own checks and hand-over of the same run:
    check_latch_clocks: PASS (1051 of 1051 hold latches open while clk is low, 17 buffers and inverters from clk; 8 of 8 lockup latches open while their flop's clock is low; final.v)
    check_reset_x: PASS (no control output unknown from 4 cycles after both resets, rtl and netlist)
    check_grid_em: PASS (worst 0.097 of the limit on Metal1, final.def)
+   check_no_topmetal2: PASS (0 DEF objects and 0 GDS shapes on TopMetal2/TopVia2, final.def and final.gds (top cell cording_scc))
    checks: all passed
    check_abstract: PASS (652 signal pins, VDD 50 and VSS 50 TopMetal1 shapes, blocked: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)
    check_models: PASS (8 models, 0 known differences listed)
@@ -115,3 +116,8 @@ Not checked
   netlist (b3c20a0), which changes how that netlist is built in a clean
   checkout, not its content (the same netlist in r16), and no other stage
   input.
+* After the release runs, one commit (see the README) merged code that the
+  change's stages had copied from the flow. It was judged by rebuilding:
+  the change's ``final.def`` (ef742ca3) and the whole flow's (361bdfc2)
+  came out byte-identical, and ``make checks``, ``make flow-selftest`` and
+  ``make check-frozen-config`` passed. No sign-off run was made on it.

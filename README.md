@@ -54,7 +54,9 @@ same `final.def` (md5 ef742ca3). `lock` is not applicable in a clean
 checkout; `signoff lock` in the working folder passes. `bash .ci/run` on
 a fresh clone of c31dd6e with no home folder and a bare environment ended
 `ci: 11 passed, 0 failed`. Commits after d0c10da change documents and run
-records only. The release is described
+records, but for one that merges code the change's stages had copied from
+the flow; the layouts rebuilt from it are byte-identical (run 027, section
+Not checked), and no sign-off run was made on it. The release is described
 in `doc/release.rst`.
 
 ## Targets of release 1.2
