@@ -88,7 +88,8 @@ While ``reg_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the
 ``clk`` domain sees every register at its reset value. Because ``CTRL``
 then reads zero, ``reg_rst_n`` alone stops the drain from the next interval
-end and discards inbound packets from the next header on (see ``CTRL``).
+end and discards inbound packets from the next header sampling edge on,
+without counting them (see ``CTRL`` and Checks).
 
 The first access after a reset is accepted in the first cycle after the
 reset's last low cycle has been sampled at the pin, plus one cycle for the
@@ -289,14 +290,33 @@ Checks
 At the header word (the first word after a ``tlast``) the block reads the
 E1 and sequence number. The packet is discarded through its ``tlast`` when:
 
-- ``CTRL.rx_enable`` is clear when the header arrives (counted in
-  ``RX_DROPS``);
+- ``CTRL.rx_enable`` is clear at the header's sampling edge (see below).
+  Such a packet is counted in no counter;
 - the E1 field (bits 7:0) is 63 or more (``RX_DROPS``);
 - the E1 has a known expected sequence number e, and (e - s) mod 256 is
   1 to 4, where s is bits 23:16 of the header: the packet is late or
   repeated (``RX_DROPS``);
 - the E1's jitter count is 4: the buffer is full, and the packet is a slip
   by deletion (``SLIP_DELETE``).
+
+The header's sampling edge is the edge at which the block takes the header
+word from its inbound queue. The packet is judged with ``CTRL.rx_enable``
+as it stood before that edge. With the queue empty and the block waiting
+for a header, a header transferred at edge t is sampled at edge t+1, so a
+``CTRL`` write accepted at a ``reg_clk`` edge up to and including t decides
+the packet, and one accepted at t+1 or later decides the next header.
+Behind a backlog (``s_axis_tready`` low, or words queued while the
+previous packet is checked) the sampling edge comes later, up to the edge
+at which the header leaves the queue.
+
+A packet refused for several reasons at once is counted once at most.
+With ``rx_enable`` clear it is counted in no counter, whatever else is
+wrong with it (an E1 of 63 or more, a late or repeated sequence number,
+a full jitter buffer, or ``tlast`` or ``tuser`` on its header word). With
+``rx_enable`` set it counts once in ``RX_DROPS`` if any of the other
+checks refuses it, and in ``SLIP_DELETE`` only if the jitter buffer is
+full and nothing else refuses it. Release 1.2 and earlier counted packets
+refused with ``rx_enable`` clear in ``RX_DROPS``.
 
 Any other sequence number is accepted. A packet that passes these is
 written to jitter slot (read slot + count) mod 4 of its E1 as it arrives.
@@ -424,7 +444,7 @@ Registers
    * - 0x0004
      - ``ID``
      - RO
-     - 0x5CC0_0102
+     - 0x5CC0_0103
      - block identity in bits 31:16 (0x5CC0), major version in bits 15:8,
        minor version in bits 7:0
    * - 0x0008
@@ -466,8 +486,8 @@ Registers
      - ``RX_DROPS``
      - RW
      - 0
-     - inbound packets dropped as bad, late or repeated, or while
-       ``rx_enable`` is clear
+     - inbound packets dropped as bad, late or repeated while
+       ``rx_enable`` is set (see Checks)
    * - 0x004C
      - ``SLIP_DELETE``
      - RW
@@ -506,8 +526,10 @@ Registers
 
 The version fields of ``ID`` number the register map, not the release:
 releases 1.0 and 1.1 read 0x5CC0_0100 (map 1.0), release 1.2 reads
-0x5CC0_0102 (map 1.2). A map of 1.2 or higher means that the counters can
-be written.
+0x5CC0_0102 (map 1.2) and release 1.3 reads 0x5CC0_0103 (map 1.3). A map
+of 1.2 or higher means that the counters can be written, and a map of 1.3
+or higher that ``RX_DROPS`` leaves out packets refused with ``rx_enable``
+clear.
 
 The counters are 32 bits wide. They count in the ``clk`` domain, so no
 event is lost, and only ``rst_n`` clears them. A read returns the value that
@@ -602,7 +624,7 @@ Changes in mid-traffic
    * - ``CTRL.tx_enable``
      - at the next interval end
    * - ``CTRL.rx_enable``
-     - at the next inbound header
+     - at the next header sampling edge (see Checks)
    * - ``E1_ENABLE``
      - for each E1 whose bit the drain has not yet read (see Drain)
    * - ``REF_k``

@@ -300,6 +300,16 @@ Counters. ``scc_counters`` holds eight plain 32-bit adders, each stepping
 by one (``LOST`` by up to 255) and wrapping modulo 2^32. The events are
 registered once (``event_step``, ``lost_step``) before they are added.
 
+The rebuild registers its drop event with the header's ``rx_enable``
+(``header_rx_enable``, taken with the header word) as a gate: a drop
+counts only if the packet's header was sampled with ``rx_enable`` set.
+Every state after the check is reached only through a packet that was
+taken, whose ``header_rx_enable`` is set, so the gate acts on the check's
+refusals alone and a refused packet still leaves one drop or none. This
+is the change of release 1.3, which also sets ``ID`` to 0x5CC0_0103; it
+is made on the release 1.2 layout with spare cells and new metal only
+(Cording-SCC releases, Release 1.3).
+
 Since release 1.2 a counter can be written (Cording-SCC interface,
 Counter writes). ``scc_regs`` decodes a write to 0x0040 to 0x005C in
 its acceptance state, a ``reg_clk`` register that lasts one ``reg_clk``
