@@ -549,3 +549,234 @@ reset, for the reasons of finding 5; and ``reg_rst``, which changes only
 at ``reg_clk`` edges, blocks the arming exactly when it would block the
 load, never the step.
 
+
+Release 1.3, rx_enable and RX_DROPS
+-----------------------------------
+
+The specification change of release 1.3 (commit af13add), which leaves out
+of ``RX_DROPS`` the packets refused with ``CTRL.rx_enable`` clear, names
+the header's sampling edge, says how a packet refused for several reasons
+is counted and sets ``ID`` to 0x5CC0_0103, was reviewed before its RTL by
+a reader who had no part in it. The reader had the changed interface
+sections (Clocks, Resets, Inbound packets and its Checks, Configuration
+port, Registers, Counter writes, Changes in mid-traffic), the
+specification's Counters paragraph, the release 1.2 RTL of the rebuild,
+registers, counters, resets and top level, and the planned change
+(``ev_rx_drop`` takes ``drop_now & header_rx_enable``, ``BLOCK_ID``
+becomes 0x5CC0_0103, both as metal and spare cells on the release 1.2
+layout). Each case was worked edge by edge through the interface text and
+the RTL. The cases put a ``CTRL`` write one edge before, at and after a
+header's sampling edge, on an idle queue, behind a backlog and between
+back-to-back packets, with and without a change of ``tx_enable``. They
+also bring a refused packet against a write of ``RX_DROPS`` and both
+resets against a packet in flight. A gate-level netlist of the release
+1.2 RTL, left in the build folder by an earlier synthesis, was read for
+finding 7. Nothing was simulated or synthesized. The interface has not
+yet been changed for these findings, and none of the bench cases below
+has been written or run. Sign-off allows twelve runs and the bench has
+twelve, so the new cases must join an existing comma-list run.
+
+The following were worked through and found sound. ``header_rx_enable``
+loads under exactly the condition that moves the state machine from
+``HEADER`` to ``CHECK``, so the check always judges the header just
+taken. ``BITMAP_LOW`` and every later state are entered only through
+``take_packet``, which needs ``refuse`` low and so ``header_rx_enable``
+set, and the register holds until the next ``HEADER``. ``DROP`` and
+``HEADER`` raise no drop. The gate therefore removes exactly the drops at
+``CHECK`` of packets sampled with ``rx_enable`` clear, whatever else is
+wrong with them, and leaves every other drop. ``slip_now`` already holds
+``~refuse``, so a full buffer with ``rx_enable`` clear counts in no
+``SLIP_DELETE``, in release 1.2 as in 1.3. The change gates the event
+register only. ``drop_now`` still drives the state and ``unpack_cancel``,
+so the queue, ``s_axis_tready``, the discard through ``tlast``, the
+jitter allocation, ``RX_PACKETS``, ``LOST`` and the expected sequence
+numbers do not change. ``header_rx_enable`` has no reset, but after
+``rst`` the state is ``DROP`` and ``HEADER`` loads the register before
+any check, so its power-up value never reaches the event. The event keeps
+its register, so a counted drop still counts two edges after the check
+decides it, and the either-side rule of Counter writes holds as before. A
+packet refused with ``rx_enable`` clear gives no event, so a write of
+``RX_DROPS`` near it takes exactly the written value. On an idle queue a
+header transferred at edge t is in the pin register after t and leaves
+the queue at t+1, and ``CTRL`` loads at the edge that accepts its write
+(``WRITE_ACCEPT``), so a write accepted at t decides the packet and one at
+t+1 does not, as the text says. A ``CTRL`` write that also changes
+``tx_enable`` loads both bits at that edge under ``wstrb`` bit 0, and
+``tx_enable`` is read at the next interval end only, so neither bit
+affects the other. ``rst_n`` while a refused packet is in flight clears
+``ev_rx_drop`` and ``event_step`` with the counters (edges j+2 to m+2),
+and the rebuild then discards through the first ``tlast`` uncounted, as
+before. A packet whose header was sampled before ``reg_rst_n`` cleared
+``rx_enable`` keeps its ``header_rx_enable`` through its check and its
+``tlast``, which the text's "from the next header sampling edge on"
+allows, and a ``CTRL`` write at the edge at which the ``reg_clk`` reset
+takes effect is discarded. The drop logic is the same in releases 1.0,
+1.1 and 1.2, so "release 1.2 and earlier counted" holds. Apart from
+``ID`` and the description of ``RX_DROPS``, the register map, the ports,
+the packet format and the timing at the pins are unchanged, and ``ID``
+reads as map 1.3 in both the register table and the paragraph after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - An E1 at jitter count 4, with no playout of it (so no race with a
+       word-31 request) and a known expected number e, receives with
+       ``rx_enable`` set a header with sequence e and ``tuser`` set, then
+       a one-word packet (``tlast`` on its header) with sequence e. The
+       new Checks text counts both in ``RX_DROPS``, because ``tuser`` and
+       ``tlast`` on the header are other reasons and ``SLIP_DELETE`` is
+       kept for a full buffer with nothing else wrong. The RTL of every
+       release masks the header's ``tlast`` and ``tuser`` with
+       ``~alloc_full`` in ``drop_now`` and sets ``slip_now`` for
+       ``~refuse & alloc_full``, so both count in ``SLIP_DELETE`` (+2) and
+       ``RX_DROPS`` stays. A full-buffer packet whose count differs from
+       its bitmap, or with ``tuser`` on a later word, is discarded at its
+       header and counts in ``SLIP_DELETE`` too, which "nothing else
+       refuses it" leaves open. The release 1.2 bench model agrees with the
+       RTL, not with the text.
+     - serious
+     - The text follows the RTL, which must not change. With
+       ``rx_enable`` set, an E1 of 63 or more or a late or repeated number
+       counts in ``RX_DROPS``. Otherwise a full buffer counts in
+       ``SLIP_DELETE``, whatever the header's ``tlast`` and ``tuser`` and
+       the words after it. Otherwise ``tlast`` or ``tuser`` on the header
+       counts in ``RX_DROPS``.
+     - ``+test=refuse_two_reasons``: at a full E1 with ``rx_enable`` set, a
+       header with ``tuser``, a one-word packet and a packet with count and
+       bitmap apart (``SLIP_DELETE`` +3) and a late packet (``RX_DROPS``
+       +1), then the same four with ``rx_enable`` clear (no counter moves)
+   * - 2
+     - The exact rule holds only for "the queue empty and the block waiting
+       for a header", which the ports do not show. A one-word packet A is
+       transferred at edge a and a header of E1 63, B, right behind it at
+       t = a+1, with the queue empty before A. A leaves the queue at a+1
+       and is checked at a+2 at the earliest, so B leaves it at a+3 = t+2,
+       later if the packet before A is still writing its frame lines. A
+       ``CTRL`` write clearing ``rx_enable`` accepted at t+1 then decides
+       B, which counts nowhere, while a bench that saw no backlog at t
+       expects ``RX_DROPS`` to count B. Behind a good packet the header
+       also waits while the payload is unpacked, which every playout
+       request holds up, so the wait has no bound at the ports. The listed
+       causes (``tready`` low, the previous packet's check) miss that one,
+       and "up to the edge at which the header leaves the queue" repeats
+       the definition.
+     - minor
+     - State a window at the ports. A ``CTRL`` write accepted at or before
+       the edge t at which the header is transferred decides the packet.
+       One accepted at or after the edge before the transfer of the second
+       word after the header (of whichever packet) decides only later
+       headers, because ``tready`` admits that word only once the queue
+       holds at most one word, so the header has left it. A write in
+       between may decide either. The t+1 rule is kept only for a header
+       transferred after a stated number of idle edges without a playout
+       request, derived from the rebuild pipeline.
+     - ``+test=rx_enable_edges``: headers of E1 63 on an idle queue at both
+       ``reg_clk`` phases, with writes that clear and set ``rx_enable``
+       accepted from t-2 to t+3, then the same behind a one-word packet and
+       behind a fully active packet with playout requests running. Writes
+       inside the window are accepted either way, and those outside it are
+       checked against ``RX_DROPS``
+   * - 3
+     - ``rx_enable`` is set and ``reg_rst_n`` alone is first sampled low at
+       the ``reg_clk`` edge at ``clk`` edge c. ``reg_rst`` rises at the
+       next ``reg_clk`` edge and ``CTRL`` clears at the one after, edge
+       c+4. A header of E1 63 sampled at c+2 or c+4 is judged with
+       ``rx_enable`` set and counts in ``RX_DROPS``, and one sampled at c+5
+       counts nowhere. The Resets text discards packets uncounted because
+       ``CTRL`` "then" reads zero, which a bench takes from edge c, and it
+       does not say that a packet sampled before the reset takes effect is
+       counted as usual, even when its check or ``tlast`` comes after.
+     - minor
+     - Name the edge. ``CTRL`` clears at the edge at which the ``reg_clk``
+       domain's reset takes effect (two ``reg_clk`` edges after
+       ``reg_rst_n`` is first sampled low, as in Counter writes). A header
+       sampled after that edge is discarded uncounted, and one sampled at
+       or before it is judged and counted as usual.
+     - ``+test=rx_enable_reset``: ``reg_rst_n`` alone with headers of E1 63
+       sampled on an idle queue at c+2, c+4 and c+5, and a packet with
+       ``tuser`` on its last word whose header was sampled before c+4
+       (``RX_DROPS`` +1)
+   * - 4
+     - A packet of E1 5 with count 8 has its header sampled with
+       ``rx_enable`` set, software clears ``rx_enable`` during its payload,
+       and its last word carries ``tuser``. The RTL counts it in
+       ``RX_DROPS`` while ``rx_enable`` is clear. The register table says
+       "dropped as bad, late or repeated while ``rx_enable`` is set",
+       which reads as the time of the drop, so software that clears
+       ``rx_enable`` and then writes 0 to ``RX_DROPS`` later finds 1.
+     - minor
+     - The ``RX_DROPS`` row reads "inbound packets refused or found bad
+       whose header was sampled with ``rx_enable`` set (see Checks)", and
+       the ``SLIP_DELETE`` row refers to Checks as well. Checks says that
+       the packet whose header was sampled before a write that clears
+       ``rx_enable`` can still count in ``RX_DROPS``, ``RX_PACKETS`` and
+       ``LOST`` after the write.
+     - ``+test=rx_enable_in_flight``: ``rx_enable`` cleared during a packet
+       with ``tuser`` on its last word (``RX_DROPS`` +1) and during a good
+       packet (``RX_PACKETS`` +1), with ``RX_DROPS`` written to 0 after
+       each ``CTRL`` write and read after the ``tlast``
+   * - 5
+     - ``RX_DROPS`` holds 0x0000_00FF. A header of E1 63 lies in the window
+       of finding 2 for a write that clears ``rx_enable``, and ``RX_DROPS``
+       is written with 0x00 under ``wstrb`` 0001 near the drop's counting
+       edge. Counter writes allows the event counted before the write
+       (0x0000_0100, the carry kept) or after it (0x0000_0001). A packet
+       judged with ``rx_enable`` clear gives no event and 0x0000_0000, a
+       third value that the rule does not name.
+     - note
+     - Counter writes names a third outcome, the written value with no
+       event, for an event that may not come at all (a header inside the
+       ``rx_enable`` window). "A drop" among the decided events becomes "a
+       counted drop".
+     - ``+test=rx_drops_write``: the case above with each of the three
+       values accepted, and ``RX_DROPS`` written at every ``reg_clk`` edge
+       around a packet refused with ``rx_enable`` clear, read back as the
+       written value exactly
+   * - 6
+     - Other documents and the bench still describe release 1.2. The
+       integration notes give ``ID`` 0x5CC0_0102, tell the releases apart
+       by 0x0102 alone and, in their reset table, discard packets "from the
+       next header on" without saying that they are not counted. The
+       specification cites a section Release 1.3 of the release document,
+       which does not exist yet, and the README gives 0x5CC0_0102. The
+       verification document expects 0x5CC0_0102 and counts a header that
+       fails several checks by the first of them, ``rx_enable`` included.
+       The bench model counts ``rx_enable`` refusals in ``RX_DROPS``, takes
+       the new ``rx_enable`` at the write's response and judges it at the
+       header's transfer, not at its sampling edge, and the bench expects
+       0x5CC0_0102. The unit benches of the registers and the top level
+       still expect 0x5CC0_0100 from release 1.0 (they are in no make
+       target).
+     - note
+     - Change these with the RTL. The integration notes say that 0x0103 or
+       higher means ``RX_DROPS`` leaves out ``rx_enable`` refusals, the
+       release document has its Release 1.3 section before the
+       specification cites it, the model counts nothing for an
+       ``rx_enable`` refusal and accepts either outcome inside the window
+       of finding 2, and the unit benches are brought to the current map.
+     - ``+test=config`` (``ID`` read as 0x5CC0_0103),
+       ``+test=inbound_errors`` (its packet with ``rx_enable`` clear
+       leaves ``RX_DROPS`` alone), and a reading of the documents
+   * - 7
+     - In the netlist that was read, bit 0 of the read multiplexer in front
+       of ``s_axil_rdata[0]`` has no term for ``ID``, because a constant
+       zero folds away, so 0x0103 is not a tie change but a new decode of
+       address 0x0004 into that bit, all in spare cells. The drop gate is
+       small by comparison. ``ev_rx_drop``'s D input already holds
+       ``drop_now`` with ``rst`` folded in, and ``header_rx_enable`` is a
+       flip-flop with two loads, so one AND cell in front of
+       ``ev_rx_drop`` gives the planned RTL.
+     - note
+     - Plan the spare cells for the decode, reusing the read multiplexer's
+       address decode where it exists, time the ``reg_clk`` read path
+       again, and prove the changed netlist equal to the release 1.3 RTL
+       before sign-off.
+     - the equivalence check of the changed netlist against the release
+       1.3 RTL; ``+test=config`` (``ID``)
