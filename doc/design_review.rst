@@ -780,3 +780,22 @@ reads as map 1.3 in both the register table and the paragraph after it.
        before sign-off.
      - the equivalence check of the changed netlist against the release
        1.3 RTL; ``+test=config`` (``ID``)
+
+All seven findings were taken before the RTL was written. The interface's
+Checks now give the window at the ports of finding 2 (a write accepted up
+to the header's transfer edge t decides the packet, one accepted at u-1 or
+later decides only later headers, either in between) and keep the exact
+t+1 edge for a header after 64 idle edges without a playout request. They
+list the reasons in the order in which the RTL counts them (finding 1),
+and say that a packet sampled with ``rx_enable`` set is counted as usual
+after a later ``CTRL`` write (finding 4). The Resets section names the
+edge at which ``CTRL`` clears (finding 3), the ``RX_DROPS`` row reads as
+finding 4 proposes, and Counter writes names the third outcome of
+finding 5. The other documents, the model and the bench are brought to
+map 1.3 with the RTL (finding 6); the unit benches in tests/unit, which no
+make target runs, are left at map 1.0 and listed as not run. For finding
+7 the layout netlist of release 1.2 already holds the decode of register
+index 1 as one net, so the ``ID`` bit takes one spare multiplexer, as the
+drop gate does (release 1.3 run record). The bench cases named in the
+table are written under those names, and the verification document gives
+their results.

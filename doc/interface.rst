@@ -88,8 +88,12 @@ While ``reg_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the
 ``clk`` domain sees every register at its reset value. Because ``CTRL``
 then reads zero, ``reg_rst_n`` alone stops the drain from the next interval
-end and discards inbound packets from the next header sampling edge on,
-without counting them (see ``CTRL`` and Checks).
+end and discards inbound packets without counting them (see ``CTRL`` and
+Checks). ``CTRL`` clears at the edge at which the ``reg_clk`` domain's
+reset takes effect, two ``reg_clk`` edges after ``reg_rst_n`` is first
+sampled low at the pin. A header sampled after that edge is discarded
+uncounted, and one sampled at or before it is judged and counted as
+usual.
 
 The first access after a reset is accepted in the first cycle after the
 reset's last low cycle has been sampled at the pin, plus one cycle for the
@@ -300,23 +304,35 @@ E1 and sequence number. The packet is discarded through its ``tlast`` when:
   by deletion (``SLIP_DELETE``).
 
 The header's sampling edge is the edge at which the block takes the header
-word from its inbound queue. The packet is judged with ``CTRL.rx_enable``
-as it stood before that edge. With the queue empty and the block waiting
-for a header, a header transferred at edge t is sampled at edge t+1, so a
-``CTRL`` write accepted at a ``reg_clk`` edge up to and including t decides
-the packet, and one accepted at t+1 or later decides the next header.
-Behind a backlog (``s_axis_tready`` low, or words queued while the
-previous packet is checked) the sampling edge comes later, up to the edge
-at which the header leaves the queue.
+word from its inbound queue, and the packet is judged with
+``CTRL.rx_enable`` as it stood before that edge. At the ports this gives a
+window. Let t be the edge at which the header is transferred, and u the
+edge at which the second word after the header (of whichever packet) is
+transferred. A ``CTRL`` write accepted at a ``reg_clk`` edge up to and
+including t decides the packet. A write accepted at u-1 or later decides
+only later headers, because ``s_axis_tready`` admits that word only once
+the header has left the queue. A write accepted between t+1 and u-2 may
+decide either. After 64 or more edges with no word transferred and no
+playout request, the queue is empty and the block waits for a header, so
+a header transferred at t is sampled at t+1: a write accepted at t decides
+the packet and one accepted at t+1 decides only later headers.
 
-A packet refused for several reasons at once is counted once at most.
-With ``rx_enable`` clear it is counted in no counter, whatever else is
-wrong with it (an E1 of 63 or more, a late or repeated sequence number,
-a full jitter buffer, or ``tlast`` or ``tuser`` on its header word). With
-``rx_enable`` set it counts once in ``RX_DROPS`` if any of the other
-checks refuses it, and in ``SLIP_DELETE`` only if the jitter buffer is
-full and nothing else refuses it. Release 1.2 and earlier counted packets
-refused with ``rx_enable`` clear in ``RX_DROPS``.
+A packet refused for several reasons at once is counted once at most, by
+the first of these that applies:
+
+- ``rx_enable`` clear at the header's sampling edge: no counter, whatever
+  else is wrong with the packet;
+- an E1 of 63 or more, or a late or repeated sequence number:
+  ``RX_DROPS``;
+- a full jitter buffer: ``SLIP_DELETE``, whatever the header's ``tlast``
+  and ``tuser`` and the words after it;
+- ``tlast`` or ``tuser`` on the header word: ``RX_DROPS``.
+
+A packet whose header was sampled with ``rx_enable`` set is checked,
+committed and counted as usual to its ``tlast``, even if ``rx_enable`` is
+cleared before then, so it can still count in ``RX_DROPS``,
+``RX_PACKETS`` and ``LOST`` after that write. Release 1.2 and earlier
+counted packets refused with ``rx_enable`` clear in ``RX_DROPS``.
 
 Any other sequence number is accepted. A packet that passes these is
 written to jitter slot (read slot + count) mod 4 of its E1 as it arrives.
@@ -486,13 +502,14 @@ Registers
      - ``RX_DROPS``
      - RW
      - 0
-     - inbound packets dropped as bad, late or repeated while
-       ``rx_enable`` is set (see Checks)
+     - inbound packets refused or found bad whose header was sampled with
+       ``rx_enable`` set (see Checks)
    * - 0x004C
      - ``SLIP_DELETE``
      - RW
      - 0
-     - inbound packets dropped because the jitter buffer was full
+     - inbound packets dropped because the jitter buffer was full (see
+       Checks)
    * - 0x0050
      - ``SLIP_REPEAT``
      - RW
@@ -565,12 +582,15 @@ the counters; ``reg_rst_n`` leaves them as they are.
 - ``TX_PACKETS`` and ``SHORT`` count a packet at edge n+2, where n is the
   edge at which its last word is transferred (``m_axis_tvalid``,
   ``m_axis_tready`` and ``m_axis_tlast`` high). The other counters count
-  two edges after the block decides the event (a commit, a drop, an
+  two edges after the block decides the event (a commit, a counted drop, an
   interval end), which follows the port edge that caused it by a number
   of edges that depends on the traffic, so the interface fixes no port
   edge for them. Software or a bench that writes one of these while its
   events may come must take either outcome for such an event: counted
-  before the write and replaced, or counted after it.
+  before the write and replaced, or counted after it. A packet whose
+  header falls in the ``rx_enable`` window of Checks may give no drop at
+  all, and a write of ``RX_DROPS`` near it then has a third outcome, the
+  written value with no event.
 - With ``rst_n`` first and last sampled low at the pin at edges j and m,
   the counters are cleared at edges j+2 to m+2. A write whose edge lies
   in that range is lost, although its response still comes; reads
