@@ -510,7 +510,7 @@ module scc_rebuild (
       ev_lost        <= 1'b0;
     end else begin
       ev_rx_packet   <= commit;
-      ev_rx_drop     <= drop_now;
+      ev_rx_drop     <= drop_now & header_rx_enable;
       ev_slip_delete <= slip_now;
       ev_lost        <= commit & (packet_lost != 8'd0);
     end

@@ -42,7 +42,7 @@ module scc_regs (
   input  logic [31:0]  idx_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5CC0_0102;
+  localparam logic [31:0] BLOCK_ID = 32'h5CC0_0103;
 
   typedef enum logic [2:0] {
     IDLE,
