@@ -36,6 +36,19 @@ package scc_model_pkg;
     logic [63:0] other;
   } answer_t;
 
+  // a header whose rx_enable window is still open: a CTRL write accepted from its transfer edge t+1 to u-2,
+  // u being the transfer of the second word after it, may decide it either way
+  class header_t;
+    longint at_edge;
+    bit     value;
+    int     counter_set;
+    int     words_after;
+    bit     either;
+    bit     pending;
+    longint pending_edge;
+    bit     pending_value;
+  endclass
+
   class packet_t;
     int      e1;
     int      interval;
@@ -108,6 +121,9 @@ package scc_model_pkg;
     longint    race_edge;
     bit        expect_known [E1S];
     bit [7:0]  expect_seq [E1S];
+    header_t   windows [$];
+    longint    inbound_busy;
+    int        windows_either;
 
     // jitter buffer and playout
     bit [63:0] jitter [E1S][4][32];
@@ -152,6 +168,9 @@ package scc_model_pkg;
     int unsigned short_count;
     int unsigned lost;
 
+    // events that may or may not have been counted, by counter
+    int unsigned either [8];
+
     // faults of the stimulus
     string     hazards [$];
 
@@ -190,6 +209,9 @@ package scc_model_pkg;
       drain_worst = 0;
       drain_last = 0;
       drains_measured = 0;
+      rx_enable = 0;
+      inbound_busy = 0;
+      windows_either = 0;
       clk_reset();
     endfunction
 
@@ -199,9 +221,9 @@ package scc_model_pkg;
 
     // resets
 
+    // rx_enable clears later, at the edge at which the reg_clk domain's reset takes effect (rx_write)
     function void reg_reset();
       tx_enable = 0;
-      rx_enable = 0;
       e1_enable = '0;
       idle = '1;
       for (int i = 0; i < 16; i++)
@@ -249,6 +271,8 @@ package scc_model_pkg;
       overrun = 0;
       short_count = 0;
       lost = 0;
+      either = '{default: 0};
+      windows.delete();
 
       // marker packet
       marker = new();
@@ -859,10 +883,89 @@ package scc_model_pkg;
       expect_known[e1] = 1;
     endfunction
 
+    // rx_enable
+
+    // a CTRL write accepted at this edge, or the clear of a reg_clk reset taking effect
+    function void rx_write(bit value, longint at_edge);
+      rx_enable = value;
+      foreach (windows[i])
+        if (windows[i].at_edge < at_edge) begin
+          windows[i].pending = 1;
+          windows[i].pending_edge = at_edge;
+          windows[i].pending_value = value;
+        end
+    endfunction
+
+    // a header judged one way and then found inside the window of a write that changed rx_enable
+    function void rx_either(header_t header);
+      if (header.either)
+        return;
+      header.either = 1;
+      windows_either++;
+      if (header.counter_set < 0) begin
+        hazard($sformatf("header at edge %0d passes its checks with rx_enable set and lies in the window of a CTRL write",
+                         header.at_edge));
+        return;
+      end
+      if (header.value)
+        case (header.counter_set)
+          2: rx_drops--;
+          default: slip_delete--;
+        endcase
+      either[header.counter_set]++;
+    endfunction
+
+    // called at every edge after the inbound word: a write at edge e-1 or earlier is inside the window of every
+    // header whose second word after it has not come by edge e
+    function void rx_edge(longint at_edge);
+      foreach (windows[i])
+        if (windows[i].pending && windows[i].pending_edge <= at_edge - 1) begin
+          windows[i].pending = 0;
+          if (windows[i].pending_value != windows[i].value)
+            rx_either(windows[i]);
+        end
+    endfunction
+
+    // the read value settles the events that may or may not have been counted
+    function string settle_either(int k, int unsigned seen);
+      int unsigned base;
+      base = counter(k);
+      if (seen - base > either[k])
+        return $sformatf("expected %0d to %0d, seen %0d", base, base + either[k], seen);
+      write_counter(k, seen);
+      either[k] = 0;
+      return "";
+    endfunction
+
+    // counter that a packet counts in with rx_enable set, when its header decides it
+    function int header_counter(beat_t beat, bit race);
+      int       e1;
+      bit [7:0] s;
+      e1 = int'(beat.data[7:0]);
+      s = beat.data[23:16];
+      if (e1 >= E1S || (expect_known[e1] && 8'(expect_seq[e1] - s) >= 1 && 8'(expect_seq[e1] - s) <= 4))
+        return 2;
+      if (race && play[e1][0].count >= 3)
+        return -1;
+      if (play[e1][0].count == 4)
+        return 3;
+      if (beat.last || beat.user)
+        return 2;
+      return -1;
+    endfunction
+
     // returns the fate of a packet ending here; w31_e1 is the E1 of a word-31 request sampled at this edge
     function string rx_packet_word(beat_t beat, longint at_edge, int w31_e1 = -1);
       string result;
       result = "";
+
+      // the second word after a header closes its window, and a write still pending there came at u-1 or later
+      for (int i = windows.size() - 1; i >= 0; i--) begin
+        windows[i].words_after++;
+        if (windows[i].words_after == 2)
+          windows.delete(i);
+      end
+
       case (in_state)
         IN_DISCARD: begin
           if (beat.last)
@@ -887,8 +990,23 @@ package scc_model_pkg;
           dropped = 1;
           if (race_open)
             hazard($sformatf("header at edge %0d before the bench settled the race of E1 %0d", at_edge, race_e1));
+
+          // after 64 idle edges the header is sampled at t+1, and a write from t+1 on decides only later headers
+          if (at_edge - inbound_busy < 65) begin
+            header_t header;
+            header = new();
+            header.at_edge = at_edge;
+            header.value = rx_enable;
+            header.words_after = 0;
+            header.either = 0;
+            header.pending = 0;
+            header.counter_set = header_counter(beat, e1 < E1S && (two[e1] || w31_e1 == e1 ||
+                                                                   at_edge - w31_edge[e1] <= HEADER_RACE_CYCLES));
+            windows.push_back(header);
+          end
+
+          // no counter for a packet refused with rx_enable clear
           if (!rx_enable) begin
-            rx_drops++;
             result = "dropped, rx_enable clear";
           end else if (e1 >= E1S) begin
             rx_drops++;
@@ -912,14 +1030,18 @@ package scc_model_pkg;
               dropped = 0;
               if (!(in_race && play[e1][0].count == 4))
                 in_slot = (play[e1][0].read + play[e1][0].count) % 4;
-              if (in_race && beat.last)
-                hazard($sformatf("E1 %0d one-word packet at edge %0d races a word-31 request", e1, at_edge));
+              if (in_race && (beat.last || beat.user))
+                hazard($sformatf("E1 %0d packet refused at its header at edge %0d races a word-31 request", e1, at_edge));
               in_word = 1;
               in_bitmap = '0;
               in_payload.delete();
               if (beat.last) begin
                 rx_drops++;
                 result = "bad, early tlast";
+              end else if (beat.user) begin
+                rx_drops++;
+                result = "bad, tuser";
+                dropped = 1;
               end else
                 in_state = IN_BODY;
             end
@@ -968,6 +1090,7 @@ package scc_model_pkg;
           in_word++;
         end
       endcase
+      inbound_busy = at_edge;
       return result;
     endfunction
 
@@ -997,6 +1120,7 @@ package scc_model_pkg;
       answer_t answer;
       play_t   now;
 
+      inbound_busy = at_edge;
       if (race_open && e1 == race_e1)
         hazard($sformatf("E1 %0d played at edge %0d before the bench settled its race", e1, at_edge));
       answer.e1 = e1;

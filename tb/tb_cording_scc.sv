@@ -142,7 +142,7 @@ module tb_cording_scc;
   localparam logic [15:0] LOST         = 16'h005C;
   localparam logic [15:0] IDX_NEAR     = 16'h1000;
   localparam logic [15:0] IDX_FAR      = 16'h2000;
-  localparam logic [31:0] ID_VALUE     = 32'h5CC0_0102;
+  localparam logic [31:0] ID_VALUE     = 32'h5CC0_0103;
 
   localparam int INTERVAL_CYCLES = 86016;
   localparam int WORDS_PER_INTERVAL = 63 * 32;
@@ -410,6 +410,8 @@ module tb_cording_scc;
   longint     s_header_edge;
   longint     last_strobe_edge;
   int         strobes_seen;
+  int         reg_low_edges;
+  longint     ctrl_edge;
 
   typedef struct {
     longint  at_edge;
@@ -475,6 +477,19 @@ module tb_cording_scc;
       model.clk_reset();
       pending.delete();
       m_held = 0;
+    end
+
+    // rx_enable changes at the edge that accepts a CTRL write, and clears where reg_rst_n takes effect, two
+    // reg_clk edges after it is first sampled low; a write accepted at that edge is discarded
+    if (edge_no % 2 == 1) begin
+      reg_low_edges = (reg_rst_n !== 1'b1) ? reg_low_edges + 1 : 0;
+      if (reg_low_edges < 3 && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && s_axil_wvalid === 1'b1 &&
+          s_axil_wready === 1'b1 && {s_axil_awaddr[15:2], 2'b00} == CTRL && s_axil_wstrb[0] === 1'b1) begin
+        ctrl_edge = edge_no;
+        model.rx_write(s_axil_wdata[1], edge_no);
+      end
+      if (reg_low_edges == 3)
+        model.rx_write(1'b0, edge_no);
     end
 
     // outputs low in reset and bist
@@ -565,6 +580,7 @@ module tb_cording_scc;
           $display("edge %0d: s_axis_ packet %s", edge_no, result);
       end
     end
+    model.rx_edge(edge_no);
 
     // playout; a request in the two cycles after rst_n may or may not be answered
     if (!finished) begin
@@ -721,10 +737,7 @@ module tb_cording_scc;
       return;
     end
     case (a)
-      CTRL: begin
-        model.tx_enable = value[0];
-        model.rx_enable = value[1];
-      end
+      CTRL:         model.tx_enable = value[0];
       E1_ENABLE_LO: model.e1_enable[31:0] = value;
       E1_ENABLE_HI: model.e1_enable[62:32] = value[30:0];
       IDLE_LO:      model.idle[31:0] = value;
@@ -996,6 +1009,11 @@ module tb_cording_scc;
       if (addresses[i] == SLIP_REPEAT && model.undecided()) begin
         if (data !== model.slip_repeat(0) && data !== model.slip_repeat(1))
           fail($sformatf("counter %s: expected %0d or %0d, seen %0d", names[i], model.slip_repeat(0), model.slip_repeat(1), data));
+      end else if (model.either[i] > 0) begin
+        string result;
+        result = model.settle_either(i, data);
+        if (result != "")
+          fail($sformatf("counter %s, with a header in the rx_enable window: %s", names[i], result));
       end else if (data !== reg_value(addresses[i]))
         fail($sformatf("counter %s: expected %0d, seen %0d", names[i], reg_value(addresses[i]), data));
       else
@@ -4032,6 +4050,8 @@ module tb_cording_scc;
     last_m_edge = 0;
     last_strobe_edge = 0;
     strobes_seen = 0;
+    reg_low_edges = 0;
+    ctrl_edge = -1;
     bist_last_valid = 0;
     bist_last = 0;
     write_latency = 0;
