@@ -39,7 +39,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=outbound", "+test=inbound_errors", "+test=slips", "+test=config", "+test=bist", "+test=reset_alone", "+test=reset_transfer", "+test=overrun_ready,counter_carry,counter_write_idle,counter_write_event,counter_write_partial", "+test=enable_near_drain,index_during_load,ref_change,counter_write_reset,counter_clear,counter_wrap"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=outbound", "+test=inbound_errors", "+test=slips", "+test=config", "+test=bist", "+test=reset_alone", "+test=reset_transfer", "+test=overrun_ready,counter_carry,counter_write_idle,counter_write_event,counter_write_partial,counter_write_short,counter_write_drop,counter_write_overrun", "+test=enable_near_drain,index_during_load,ref_change,counter_write_reset,counter_clear,counter_wrap,rx_enable_edges,rx_drops_write,refuse_two_reasons,rx_enable_reset,rx_enable_in_flight"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scc_model.sv",

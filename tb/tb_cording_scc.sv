@@ -280,6 +280,7 @@ module tb_cording_scc;
   bit           hold_last;
   longint       last_release;
   bit           hold_inbound;
+  bit           hold_old;
   bit           s_at_header;
 
   always @(negedge clk) begin
@@ -290,11 +291,11 @@ module tb_cording_scc;
         if (source_queue.size() < 24)
           m_axis_tready = chance(ready_percent);
       end
-      // headers pass while open, and held last words at their release edge
-      SINK_GATED: m_axis_tready = model.old_queue.size() > 0 || model.tx_queue.size() == 0 ||
+      // headers pass while open, and held last words at their release edge; nothing passes while hold_old
+      SINK_GATED: m_axis_tready = !hold_old && (model.old_queue.size() > 0 || model.tx_queue.size() == 0 ||
                                   ((model.tx_pos != 0 || header_open) &&
                                    (!hold_last || model.tx_pos != model.tx_queue[0].beats.size() - 1 ||
-                                    last_release == edge_no + 1));
+                                    last_release == edge_no + 1)));
       default:   m_axis_tready = sink_level;
     endcase
     if (source_reset_with_dut && rst_n !== 1'b1) begin
@@ -412,6 +413,8 @@ module tb_cording_scc;
   int         strobes_seen;
   int         reg_low_edges;
   longint     ctrl_edge;
+  bit         record_inbound;
+  longint     s_edges [$];
 
   typedef struct {
     longint  at_edge;
@@ -569,6 +572,8 @@ module tb_cording_scc;
         s_header_edge = edge_no;
       s_at_header = s_axis_tlast === 1'b1;
       s_words++;
+      if (record_inbound)
+        s_edges.push_back(edge_no);
       if (!quiet && !finished) begin
         string result;
         int    w31_e1;
@@ -1590,6 +1595,10 @@ module tb_cording_scc;
     packet = far_packet(e1, seq, active);
     foreach (packet.beats[i])
       source_queue.push_back(packet.beats[i]);
+  endfunction
+
+  function automatic beat_t header_beat(int e1, int seq, int count, bit last, bit user);
+    return '{data: {32'h0, 16'(seq), 8'(count), 8'(e1)}, keep: 8'hFF, last: last, user: user};
   endfunction
 
   // packet with one fault
@@ -2689,9 +2698,11 @@ module tb_cording_scc;
              write_delay, read_delay);
   endtask
 
-  // events whose port edge the bench sets: the last word of an outbound packet at the gated sink, a word-31
-  // request of an E1 that repeats its interval, and the header of a fully active inbound packet that commits
-  typedef enum {EVENT_TX, EVENT_W31, EVENT_COMMIT} event_e;
+  // events whose port edge the bench sets: the last word of an outbound packet at the gated sink (of a short
+  // interval for EVENT_SHORT), a word-31 request of an E1 that repeats its interval, the header of a fully active
+  // inbound packet that commits, the header of an E1 63 packet and of a full E1's packet, and a strobe while the
+  // drain holds its last word
+  typedef enum {EVENT_TX, EVENT_W31, EVENT_COMMIT, EVENT_SHORT, EVENT_DROP, EVENT_SLIP, EVENT_OVERRUN} event_e;
 
   // edges from the port edge to the counting edge; the interface gives 2 for TX_PACKETS, the others are measured
   int latency [8];
@@ -2701,12 +2712,17 @@ module tb_cording_scc;
   int commit_seq [63];
   int outcome_calibrated;
   int outcome_other;
+  int full_e1;
 
   function automatic int event_step(event_e kind, int k, int lost_step);
     case (kind)
-      EVENT_TX:  return k == 0 ? 1 : 0;
-      EVENT_W31: return k == 4 ? 1 : 0;
-      default:   return k == 1 ? 1 : (k == 7 ? lost_step : 0);
+      EVENT_TX:      return k == 0 ? 1 : 0;
+      EVENT_W31:     return k == 4 ? 1 : 0;
+      EVENT_SHORT:   return (k == 0 || k == 6) ? 1 : 0;
+      EVENT_DROP:    return k == 2 ? 1 : 0;
+      EVENT_SLIP:    return k == 3 ? 1 : 0;
+      EVENT_OVERRUN: return k == 5 ? 1 : 0;
+      default:       return k == 1 ? 1 : (k == 7 ? lost_step : 0);
     endcase
   endfunction
 
@@ -2717,10 +2733,10 @@ module tb_cording_scc;
 
   task automatic event_ready(event_e kind);
     int waited;
-    if (kind == EVENT_TX) begin
+    if (kind inside {EVENT_TX, EVENT_SHORT, EVENT_OVERRUN}) begin
       if (!last_waiting() && model.tx_idle()) begin
         tick();
-        push_interval(-1, -1, 0);
+        push_interval(kind == EVENT_SHORT ? pool[0] : -1, -1, 0);
         strobe_push(0);
         wait_mapper();
       end
@@ -2731,6 +2747,15 @@ module tb_cording_scc;
           fail("no last word came to the gated sink");
           return;
         end
+      end
+      if (kind == EVENT_SHORT && !model.tx_queue[0].short_interval)
+        fail("the last word at the gated sink is not of a short interval");
+
+      // words of the interval that the timed strobe ends, while the drain holds its last word
+      if (kind == EVENT_OVERRUN) begin
+        tick();
+        push_interval(-1, -1, 0);
+        wait_mapper();
       end
     end else if (kind == EVENT_COMMIT) begin
       while (commit_e1 < 60 && (commit_uses[commit_e1] >= 3 || commit_e1 == slip_e1))
@@ -2745,7 +2770,7 @@ module tb_cording_scc;
     if (edge_no >= at - 1)
       fail($sformatf("event planned for edge %0d at edge %0d", at, edge_no));
     case (kind)
-      EVENT_TX: begin
+      EVENT_TX, EVENT_SHORT: begin
         last_release = at;
         wait_edge(at);
         last_release = -1;
@@ -2760,6 +2785,32 @@ module tb_cording_scc;
         wait_edge(at);
         if (model.w31_edge[slip_e1] != at)
           fail($sformatf("word-31 request planned for edge %0d, sampled at %0d", at, model.w31_edge[slip_e1]));
+      end
+      EVENT_DROP, EVENT_SLIP: begin
+        wait_edge(at - 1);
+        if (source_queue.size() != 0 || s_axis_tvalid === 1'b1)
+          fail("inbound busy at a timed header");
+        if (kind == EVENT_DROP)
+          source_queue.push_back(header_beat(63, 0, 0, 1, 0));
+        else
+          source_queue.push_back(header_beat(full_e1, model.expect_seq[full_e1], 0, 1, 0));
+        wait_edge(at);
+        if (s_header_edge != at)
+          fail($sformatf("inbound header planned for edge %0d, last taken at %0d", at, s_header_edge));
+      end
+      EVENT_OVERRUN: begin
+        wait_edge(at - 1);
+        if (rx_queue.size() != 0 || rx_gap != 0)
+          fail("mapper queue busy at a timed strobe");
+
+        // the held last word goes at edge at+3, the first at which the drain counts as cut
+        hold_old = 1;
+        strobe_push(0);
+        wait_edge(at);
+        if (last_strobe_edge != at)
+          fail($sformatf("strobe planned for edge %0d, sampled at %0d", at, last_strobe_edge));
+        wait_edge(at + 2);
+        hold_old = 0;
       end
       default: begin
         wait_edge(at - 1);
@@ -2776,7 +2827,7 @@ module tb_cording_scc;
   endtask
 
   task automatic settle(event_e kind);
-    if (kind == EVENT_COMMIT)
+    if (kind inside {EVENT_COMMIT, EVENT_DROP, EVENT_SLIP})
       far_wait();
     tick(RACE_CYCLES + 64);
     inbound_log.delete();
@@ -2832,6 +2883,8 @@ module tb_cording_scc;
              counter_name(k), first - 1, first, first - 1);
     if (kind == EVENT_TX)
       expect_equal("TX_PACKETS counting edge after the last word", first - 1, 2);
+    else if (kind == EVENT_SHORT)
+      expect_equal("SHORT counting edge after the last word", first - 1, 2);
     else
       latency[k] = first - 1;
   endtask
@@ -2866,7 +2919,7 @@ module tb_cording_scc;
     axil_read(counter_address(k), seen);
     what = $sformatf("%s at %08h written with %08h under strobes %b, %s counting at the write's edge %s%0d",
                      counter_name(k), old, data, strb, counter_name(event_k), offset < 0 ? "" : "+", offset);
-    if (kind == EVENT_TX || counted_before == counted_after)
+    if (kind inside {EVENT_TX, EVENT_SHORT} || counted_before == counted_after)
       expect_equal(what, seen, want);
     else begin
       checks++;
@@ -3362,6 +3415,687 @@ module tb_cording_scc;
     wait_outbound_done();
     tick(20);
     check_counters();
+  endtask
+
+  // rx_enable and RX_DROPS
+
+  function automatic string signed_text(longint n);
+    return n < 0 ? $sformatf("%0d", n) : $sformatf("+%0d", n);
+  endfunction
+
+  function automatic string pick(bit condition, string yes, string no);
+    if (condition)
+      return yes;
+    return no;
+  endfunction
+
+  // words for a far-end packet of E1 e1, fully active unless active is given
+  function automatic void far_beats(int e1, int seq, ref beat_t beats [$], input logic [127:0] active = '1);
+    packet_t packet;
+    packet = far_packet(e1, seq, active);
+    foreach (packet.beats[i])
+      beats.push_back(packet.beats[i]);
+  endfunction
+
+  // an E1 63 packet of three words, so that its own second word closes its window
+  function automatic void e1_63_beats(ref beat_t beats [$]);
+    beats.push_back(header_beat(63, 0, 0, 0, 0));
+    beats.push_back('{data: rand64(), keep: 8'hFF, last: 1'b0, user: 1'b0});
+    beats.push_back('{data: rand64(), keep: 8'hFF, last: 1'b1, user: 1'b0});
+  endfunction
+
+  task automatic wait_inbound_idle(int edges);
+    while (edge_no - model.inbound_busy < edges || source_queue.size() > 0 || s_axis_tvalid === 1'b1)
+      tick();
+  endtask
+
+  // the first beat is transferred at edge at, and playout requests of words 0 to 30 of E1 play_e1 start with it
+  task automatic send_at(longint at, beat_t beats [$], int play_e1 = -1);
+    if (edge_no >= at - 1)
+      fail($sformatf("inbound words planned for edge %0d at edge %0d", at, edge_no));
+    wait_edge(at - 1);
+    if (source_queue.size() != 0 || s_axis_tvalid === 1'b1 || s_axis_tready !== 1'b1)
+      fail("inbound port busy at a timed packet");
+    if (play_e1 >= 0 && (pl_queue.size() != 0 || pl_gap != 0))
+      fail("playout queue busy at a timed packet");
+    foreach (beats[i])
+      source_queue.push_back(beats[i]);
+    if (play_e1 >= 0)
+      for (int k = 0; k < 31; k++)
+        pl_push(k == 0 ? 0 : 1, play_e1, k);
+    wait_edge(at);
+    if (s_edges.size() == 0 || s_edges[0] != at)
+      fail($sformatf("inbound packet planned for edge %0d, first word taken at %0d", at,
+                     s_edges.size() > 0 ? s_edges[0] : -1));
+  endtask
+
+  // a CTRL write accepted at edge w and packets whose first word is transferred at edge at
+  // a CTRL write accepted at edge w, after one that clears it at clear_at, and packets whose first word is transferred at at
+  task automatic ctrl_trial(longint w, longint at, logic [31:0] ctrl, beat_t beats [$], int play_e1 = -1,
+                            longint clear_at = -1);
+    longint accepted [2];
+    bit     responded [2];
+    s_edges.delete();
+    record_inbound = 1;
+    accepted[0] = clear_at;
+    responded[0] = 1;
+    fork
+      begin
+        if (clear_at >= 0)
+          timed_write(clear_at - write_delay, CTRL, 32'h0, 4'hF, accepted[0], responded[0]);
+        timed_write(w - write_delay, CTRL, ctrl, 4'hF, accepted[1], responded[1]);
+      end
+      send_at(at, beats, play_e1);
+    join
+    far_wait();
+    wait_mapper();
+    record_inbound = 0;
+    if (accepted[0] != clear_at || accepted[1] != w || !responded[0] || !responded[1])
+      fail($sformatf("CTRL writes planned for edges %0d and %0d, accepted at %0d and %0d", clear_at, w, accepted[0],
+                     accepted[1]));
+  endtask
+
+  // 1: a write accepted at w decides the header transferred at t, 0: only later headers, 2: either
+  function automatic int window_rule(longint w, longint t, longint u, bit exact);
+    if (w <= t)
+      return 1;
+    if (exact || w >= u - 1)
+      return 0;
+    return 2;
+  endfunction
+
+  // RX_DROPS read and held to the rule for the E1 63 header judged with old or with new rx_enable; outcomes counts
+  // headers judged with the old and the new value, outside the window and inside it
+  task automatic check_drop(string what, logic [31:0] base, int rule, bit old_value, bit new_value, ref int outcomes [4]);
+    logic [31:0] seen;
+    bit          judged;
+    string       result;
+    axil_read(RX_DROPS, seen);
+    checks++;
+    if (rule == 2 && old_value != new_value) begin
+      if (seen !== base && seen !== base + 1)
+        fail($sformatf("%s: RX_DROPS %0h or %0h expected, seen %0h", what, base, base + 1, seen));
+      outcomes[seen === base + 32'(new_value) ? 3 : 2]++;
+      if (model.either[2] != 1)
+        fail($sformatf("%s: the model has %0d undecided drops, 1 expected", what, model.either[2]));
+    end else begin
+      judged = rule == 1 ? new_value : old_value;
+      if (seen !== base + 32'(judged))
+        fail($sformatf("%s: RX_DROPS %0h expected, seen %0h", what, base + 32'(judged), seen));
+      if (old_value != new_value)
+        outcomes[rule == 1 ? 1 : 0]++;
+      if (model.either[2] != 0)
+        fail($sformatf("%s: the model has %0d undecided drops, none expected", what, model.either[2]));
+    end
+    result = model.settle_either(2, seen);
+    if (result != "")
+      fail($sformatf("%s: model %s", what, result));
+  endtask
+
+  // a counter read, held to the model's range where a header lay in a window
+  task automatic settle_counter(int k, string what);
+    logic [31:0] seen;
+    string       result;
+    axil_read(counter_address(k), seen);
+    checks++;
+    result = model.settle_either(k, seen);
+    if (result != "")
+      fail($sformatf("%s, %s: %s", what, counter_name(k), result));
+  endtask
+
+  // E1 5 started at count 2 for playout requests, E1 20 full and not started
+  task automatic rx_start();
+    counter_test_start();
+    sink_mode = SINK_SET;
+    sink_level = 1;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    tick(12);
+    axil_write(CTRL, 32'h2);
+    tick();
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("discarded after reset");
+    full_e1 = 20;
+    for (int s = 0; s < 4; s++)
+      far_send(full_e1, s);
+    far_send(5, 0);
+    far_send(5, 1);
+    far_wait();
+    tick(RACE_CYCLES + 8);
+    play(5, 31, 31);
+    checks++;
+    if (model.play[full_e1][0].count != 4 || !model.play[5][0].started)
+      fail("E1 20 is not full, or E1 5 is not started");
+    inbound_log.delete();
+    counter_job(JOB_MEASURE);
+  endtask
+
+  task automatic test_rx_enable_edges();
+    int     outcomes [4];
+    int     commit_use;
+    int     commit_seq [63];
+    longint offset_of [2];
+    longint second_word;
+    string  backlog [2];
+    watchdog_cycles = edge_no + 80000;
+    rx_start();
+    outcomes = '{default: 0};
+
+    // idle queue: a write accepted at t decides the header transferred at t, one at t+1 does not
+    for (int dir = 0; dir < 2; dir++)
+      for (int d = -2; d <= 3; d++) begin
+        bit          old_value;
+        longint      w;
+        longint      t;
+        logic [31:0] base;
+        beat_t       beats [$];
+        old_value = dir == 0;
+        axil_write(CTRL, {30'b0, old_value, 1'b0});
+        wait_inbound_idle(70);
+        base = model.counter(2);
+        w = reg_edge(edge_no + write_delay + 8);
+        t = w - d;
+        beats.push_back(header_beat(63, 0, 0, 1, 0));
+        ctrl_trial(w, t, {30'b0, !old_value, 1'b0}, beats);
+        check_drop($sformatf("idle queue, header at t, CTRL write at t%s setting rx_enable to %0b", signed_text(d),
+                             !old_value), base, window_rule(w, t, t, 1), old_value, !old_value, outcomes);
+      end
+    $display("rx_enable on an idle queue: %0d headers judged with the old value and %0d with the new", outcomes[0],
+             outcomes[1]);
+
+    // writes from t-2 to t+3 behind a one-word packet of the full E1 (SLIP_DELETE), and to t+5 behind a fully
+    // active packet and such a one-word packet, whose check waits for the frame lines of the first, with playout
+    // requests running; the first trial of each, whose write keeps rx_enable, places the header. Where the write
+    // sets rx_enable, a write after the second word of the good packet has cleared it
+    backlog = '{"behind a one-word packet", "behind a fully active and a one-word packet with playout"};
+    commit_use = 0;
+    for (int e = 0; e < 63; e++)
+      commit_seq[e] = below(65536);
+    for (int kind = 0; kind < 2; kind++) begin
+      int writes;
+      writes = kind == 0 ? 6 : 8;
+      outcomes = '{default: 0};
+      for (int trial = -1; trial < 2 * writes; trial++) begin
+        bit          old_value;
+        bit          new_value;
+        int          d;
+        longint      w;
+        longint      t;
+        longint      start;
+        longint      u;
+        longint      clear_at;
+        logic [31:0] base;
+        logic [31:0] slips;
+        beat_t       beats [$];
+        old_value = trial < writes;
+        new_value = trial < 0 ? old_value : !old_value;
+        d = trial < 0 ? 0 : trial % writes - 2;
+        axil_write(CTRL, {30'b0, old_value || kind == 1, 1'b0});
+        wait_inbound_idle(70);
+        base = model.counter(2);
+        slips = model.counter(3);
+        if (kind == 1) begin
+          int e1;
+          e1 = 30 + commit_use / 3;
+          far_beats(e1, commit_seq[e1], beats);
+          commit_seq[e1]++;
+          commit_use++;
+        end
+        beats.push_back(header_beat(full_e1, model.expect_seq[full_e1], 0, 1, 0));
+        e1_63_beats(beats);
+        w = reg_edge(edge_no + write_delay + 8 + (trial < 0 ? 0 : offset_of[kind] + 2));
+        start = trial < 0 ? w + 2 : w - d - offset_of[kind];
+        clear_at = kind == 1 && !old_value ? reg_edge(start + second_word + 4) : -1;
+        ctrl_trial(w, start, {30'b0, new_value, 1'b0}, beats, kind == 1 ? 5 : -1, clear_at);
+        t = s_edges[beats.size() - 3];
+        u = s_edges[beats.size() - 1];
+        if (trial < 0) begin
+          offset_of[kind] = t - start;
+          if (kind == 1)
+            second_word = s_edges[2] - start;
+          $display("%s: the E1 63 header is transferred %0d edges after the first word, and its window is t+1 to t+%0d",
+                   backlog[kind], offset_of[kind], u - 2 - t);
+        end else if (w - t != d)
+          $display("header placed at t, write at t%s where t%s was planned", signed_text(w - t), signed_text(d));
+        if (clear_at >= 0 && clear_at < s_edges[2] - 1)
+          fail($sformatf("rx_enable cleared at edge %0d, inside the window of the packet before", clear_at));
+        check_drop($sformatf("%s, header at t, transfer of the second word after it at t+%0d, CTRL write at t%s setting rx_enable to %0b",
+                             backlog[kind], u - t, signed_text(w - t), new_value), base, window_rule(w, t, u, 0), old_value,
+                   new_value, outcomes);
+        if (kind == 0)
+          expect_equal($sformatf("model's SLIP_DELETE after a one-word packet at edge %0d, CTRL write at %0d", s_edges[0], w),
+                       model.counter(3), slips + 32'(window_rule(w, s_edges[0], s_edges[0], 1) == 1 ? new_value : old_value));
+        settle_counter(3, "after a header behind a backlog");
+        check_counter(1, "after a header behind a backlog");
+      end
+      $display("rx_enable %s: %0d headers judged with the old value and %0d with the new outside the window, %0d and %0d in it",
+               backlog[kind], outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    end
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_rx_drops_write();
+    int          outcomes [3];
+    int          commit_use;
+    int          commit_seq [63];
+    longint      offset_of;
+    longint      write_gap;
+    logic [31:0] value;
+    logic [31:0] seen;
+    watchdog_cycles = edge_no + 80000;
+    rx_start();
+
+    // RX_DROPS written at each edge from t-6 to t+12 around a packet refused with rx_enable clear
+    axil_write(CTRL, 32'h0);
+    for (int d = -6; d <= 12; d++) begin
+      longint accepted;
+      longint t;
+      longint w;
+      bit     responded;
+      beat_t  beats [$];
+      string  kind;
+      case ((d + 6) % 7)
+        0: begin kind = "E1 63"; beats.push_back(header_beat(63, 0, 0, 1, 0)); end
+        1: begin kind = "E1 200"; e1_63_beats(beats); beats[0].data[7:0] = 8'd200; end
+        2: begin kind = "late"; far_beats(5, 1, beats); end
+        3: begin kind = "full buffer"; beats.push_back(header_beat(full_e1, model.expect_seq[full_e1], 0, 1, 0)); end
+        4: begin kind = "tuser on the header"; far_beats(6, 0, beats); beats[0].user = 1; end
+        5: begin kind = "one word"; beats.push_back(header_beat(6, 0, 0, 1, 0)); end
+        default: begin kind = "good"; far_beats(6, 0, beats); end
+      endcase
+      wait_inbound_idle(70);
+      value = 32'(rand64());
+      w = reg_edge(edge_no + write_delay + 8);
+      t = w - d;
+      s_edges.delete();
+      record_inbound = 1;
+      fork
+        timed_write(w - write_delay, RX_DROPS, value, 4'hF, accepted, responded);
+        send_at(t, beats);
+      join
+      far_wait();
+      record_inbound = 0;
+      if (accepted != w || !responded)
+        fail($sformatf("RX_DROPS write planned for edge %0d, accepted at %0d, response %b", w, accepted, responded));
+      model.write_counter(2, value);
+      axil_read(RX_DROPS, seen);
+      expect_equal($sformatf("RX_DROPS written at t%s around a %s packet refused with rx_enable clear", signed_text(d),
+                             kind), seen, value);
+      inbound_log.delete();
+    end
+    check_counter(1, "after packets refused with rx_enable clear");
+    check_counter(3, "after packets refused with rx_enable clear");
+
+    // RX_DROPS at 0xFF written with 0 under 0001 near the drop of an E1 63 header behind a fully active packet and
+    // a one-word packet of the full E1, just after or just before a CTRL write that clears rx_enable at each edge
+    // from t-1 to t+14, or from t+2 to t+25; the first trial, whose write keeps rx_enable, places the header
+    outcomes = '{default: 0};
+    commit_use = 0;
+    for (int e = 0; e < 63; e++)
+      commit_seq[e] = below(65536);
+    for (int trial = -1; trial < 40; trial++) begin
+      bit          drops_first;
+      int          delta;
+      longint      w;
+      longint      start;
+      longint      t;
+      longint      u;
+      longint      accepted [2];
+      bit          responded [2];
+      logic [31:0] counted_before;
+      logic [31:0] counted_after;
+      int          rule;
+      int          commit_e1;
+      beat_t       beats [$];
+      string       what;
+      drops_first = trial >= 16;
+      delta = drops_first ? trial - 14 : trial - 1;
+      axil_write(CTRL, 32'h2);
+      axil_write(RX_DROPS, 32'h0000_00FF);
+      wait_inbound_idle(70);
+      commit_e1 = 30 + commit_use / 3;
+      far_beats(commit_e1, commit_seq[commit_e1], beats);
+      commit_seq[commit_e1]++;
+      commit_use++;
+      beats.push_back(header_beat(full_e1, model.expect_seq[full_e1], 0, 1, 0));
+      e1_63_beats(beats);
+      if (trial < 0) begin
+        w = reg_edge(edge_no + write_delay + 8);
+        start = w + 2;
+      end else begin
+        w = reg_edge(edge_no + write_delay + write_gap + offset_of + 30);
+        start = w - delta - offset_of;
+      end
+      s_edges.delete();
+      record_inbound = 1;
+      fork
+        if (drops_first) begin
+          timed_write(w - write_gap - write_delay, RX_DROPS, 32'h0, 4'b0001, accepted[1], responded[1]);
+          timed_write(reg_edge(edge_no + 1), CTRL, 32'h0, 4'hF, accepted[0], responded[0]);
+        end else begin
+          timed_write(w - write_delay, CTRL, trial < 0 ? 32'h2 : 32'h0, 4'hF, accepted[0], responded[0]);
+          timed_write(reg_edge(edge_no + 1), RX_DROPS, 32'h0, 4'b0001, accepted[1], responded[1]);
+        end
+        send_at(start, beats, 5);
+      join
+      far_wait();
+      wait_mapper();
+      record_inbound = 0;
+      t = s_edges[beats.size() - 3];
+      u = s_edges[beats.size() - 1];
+      if (trial < 0) begin
+        offset_of = t - start;
+        write_gap = accepted[1] - accepted[0];
+      end
+      if (accepted[0] != w || !responded[0] || accepted[1] < 0 || !responded[1])
+        fail($sformatf("CTRL write planned for edge %0d, accepted at %0d, RX_DROPS at %0d", w, accepted[0], accepted[1]));
+      rule = trial < 0 ? 0 : window_rule(accepted[0], t, u, 0);
+      if (trial >= 0 && (rule == 2) != (model.either[2] == 1))
+        fail($sformatf("CTRL write at t%s, second word after the header at t+%0d: the model has %0d undecided drops",
+                       signed_text(w - t), u - t, model.either[2]));
+      counted_before = 32'h0000_0100;
+      counted_after = 32'h0000_0001;
+      axil_read(RX_DROPS, seen);
+      what = $sformatf("header at t, its second word after at t+%0d, CTRL %s at t%s, RX_DROPS written at t%s",
+                       u - t, pick(trial < 0, "kept", "cleared"), signed_text(w - t), signed_text(accepted[1] - t));
+      checks++;
+      if (trial < 0)
+        ;
+      else if (seen === 32'h0)
+        outcomes[2]++;
+      else if (seen === counted_before)
+        outcomes[0]++;
+      else if (seen === counted_after)
+        outcomes[1]++;
+      if (rule == 1 && seen !== 32'h0)
+        fail($sformatf("%s: RX_DROPS 0 expected, seen %0h", what, seen));
+      else if (rule == 0 && seen !== counted_before && seen !== counted_after)
+        fail($sformatf("%s: RX_DROPS %0h (counted before) or %0h (after) expected, seen %0h", what, counted_before,
+                       counted_after, seen));
+      else if (rule == 2 && seen !== counted_before && seen !== counted_after && seen !== 32'h0)
+        fail($sformatf("%s: RX_DROPS %0h, %0h or 0 expected, seen %0h", what, counted_before, counted_after, seen));
+      $display("%s: %08h", what, seen);
+      model.either[2] = 0;
+      model.write_counter(2, seen);
+      settle_counter(3, "after a header behind a fully active and a one-word packet");
+      check_counter(1, "after a header behind a fully active and a one-word packet");
+    end
+    $display("RX_DROPS at 0xFF written with 0 under 0001: %0d counted before the write, %0d after, %0d with no drop",
+             outcomes[0], outcomes[1], outcomes[2]);
+    axil_write(CTRL, 32'h2);
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_refuse_two_reasons();
+    string kinds [6];
+    watchdog_cycles = edge_no + 40000;
+    rx_start();
+    kinds = '{"tuser header", "one word", "count", "tuser payload", "tlast and tuser", "late"};
+
+    // at a full E1 every packet with a correct sequence is a slip by deletion, and a late one a drop
+    for (int enable = 1; enable >= 0; enable--) begin
+      axil_write(CTRL, {30'b0, enable[0], 1'b0});
+      foreach (kinds[i]) begin
+        int seq;
+        seq = kinds[i] == "late" ? 2 : 4;
+        tick();
+        if (kinds[i] == "tlast and tuser")
+          source_queue.push_back(header_beat(full_e1, seq, 0, 1, 1));
+        else if (kinds[i] == "late")
+          far_send(full_e1, seq);
+        else
+          far_send_bad(full_e1, seq, kinds[i]);
+        far_wait();
+        expect_inbound(pick(!enable, "dropped, rx_enable clear", pick(kinds[i] == "late", "dropped, late or repeated",
+                                                                      "dropped, buffer full")));
+        check_counter(2, $sformatf("%s at a full E1 with rx_enable %0b", kinds[i], enable[0]));
+        check_counter(3, $sformatf("%s at a full E1 with rx_enable %0b", kinds[i], enable[0]));
+      end
+    end
+
+    // the other header checks with rx_enable clear
+    for (int i = 0; i < 6; i++) begin
+      tick();
+      case (i)
+        0: far_send_bad(7, 0, "e1 63");
+        1: far_send_bad(7, 0, "e1 200");
+        2: far_send(5, 1);
+        3: far_send_bad(7, 0, "tuser header");
+        4: far_send_bad(7, 0, "one word");
+        default: far_send(7, 0);
+      endcase
+      far_wait();
+      expect_inbound("dropped, rx_enable clear");
+      check_counter(2, "a packet refused with rx_enable clear");
+      check_counter(1, "a packet refused with rx_enable clear");
+    end
+
+    // and with rx_enable set, where E1 63, E1 200 and a late packet count
+    axil_write(CTRL, 32'h2);
+    for (int i = 0; i < 3; i++) begin
+      tick();
+      case (i)
+        0: far_send_bad(7, 0, "e1 63");
+        1: far_send_bad(7, 0, "e1 200");
+        default: far_send(5, 1);
+      endcase
+      far_wait();
+      expect_inbound(pick(i < 2, "dropped, E1 63 or more", "dropped, late or repeated"));
+      check_counter(2, "a packet refused with rx_enable set");
+    end
+    tick(20);
+    check_counters();
+  endtask
+
+  // reg_rst_n first sampled low at edge c, held for eight reg_clk cycles
+  task automatic reg_pulse(longint c);
+    wait_edge(c - 2);
+    @(negedge clk);
+    reg_rst_n = 0;
+    repeat (8) @(posedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic test_rx_enable_reset();
+    logic [31:0] base;
+    logic [31:0] seen;
+    beat_t       beats [$];
+    watchdog_cycles = edge_no + 40000;
+    rx_start();
+
+    // E1 63 headers on an idle queue sampled at c to c+6, reg_rst_n first sampled low at c: CTRL clears at c+4
+    for (int k = -1; k <= 5; k++) begin
+      longint c;
+      longint t;
+      axil_write(CTRL, 32'h2);
+      wait_inbound_idle(70);
+      base = model.counter(2);
+      c = reg_edge(edge_no + 12);
+      t = c + k;
+      beats.delete();
+      beats.push_back(header_beat(63, 0, 0, 1, 0));
+      s_edges.delete();
+      record_inbound = 1;
+      fork
+        reg_pulse(c);
+        send_at(t, beats);
+      join
+      record_inbound = 0;
+      after_reg_reset();
+      axil_read(RX_DROPS, seen);
+      expect_equal($sformatf("RX_DROPS after an E1 63 header sampled at c%s, reg_rst_n first sampled low at c",
+                             signed_text(k + 1)), seen, base + 32'(t + 1 <= c + 4));
+      check_counter(2, "model, after an E1 63 header near reg_rst_n");
+    end
+    inbound_log.delete();
+
+    // packets sampled before c+4 and ended after it: tuser on the last word is a drop, a good packet commits
+    for (int good = 0; good < 2; good++) begin
+      longint c;
+      axil_write(CTRL, 32'h2);
+      wait_inbound_idle(70);
+      beats.delete();
+      far_beats(7, 40 + good, beats);
+      beats[beats.size() - 1].user = !good;
+      for (int i = 0; i < beats.size() - 1; i++)
+        source_queue.push_back(beats[i]);
+      while (source_queue.size() > 0 || s_axis_tvalid === 1'b1)
+        tick();
+      c = reg_edge(edge_no + 6);
+      reg_pulse(c);
+      tick(8);
+      source_queue.push_back(beats[beats.size() - 1]);
+      far_wait();
+      expect_inbound(pick(good, "committed", "bad, tuser"));
+      after_reg_reset();
+      check_counter(2, $sformatf("%s packet across reg_rst_n", pick(good, "good", "tuser on the last word of a")));
+      check_counter(1, $sformatf("%s packet across reg_rst_n", pick(good, "good", "tuser on the last word of a")));
+    end
+
+    // and after it, with CTRL still clear, a packet is refused
+    far_send(7, 42);
+    far_wait();
+    expect_inbound("dropped, rx_enable clear");
+    tick(20);
+    check_counters();
+  endtask
+
+  task automatic test_rx_enable_in_flight();
+    beat_t beats [$];
+    watchdog_cycles = edge_no + 40000;
+    rx_start();
+    set_tables(8, 0, 1, 1);
+
+    // CTRL cleared and RX_DROPS written with 0 after the third word of a packet, which then ends
+    for (int kind = 0; kind < 3; kind++) begin
+      string what;
+      what = pick(kind == 0, "tuser on the last word", pick(kind == 1, "good, first", "good, three lost"));
+      axil_write(CTRL, 32'h2);
+      beats.delete();
+      far_beats(8, kind == 0 ? 9 : (kind == 1 ? 10 : 14), beats, first_groups(8));
+      if (kind == 0)
+        beats[beats.size() - 1].user = 1;
+      for (int i = 0; i < 3; i++)
+        source_queue.push_back(beats[i]);
+      while (source_queue.size() > 0 || s_axis_tvalid === 1'b1)
+        tick();
+      axil_write(CTRL, 32'h0);
+      axil_write(RX_DROPS, 32'h0);
+      check_counter(2, $sformatf("written with 0 in a packet (%s) after rx_enable was cleared", what));
+      for (int i = 3; i < beats.size(); i++)
+        source_queue.push_back(beats[i]);
+      far_wait();
+      expect_inbound(pick(kind == 0, "bad, tuser", "committed"));
+      check_counter(2, $sformatf("after the end of a packet (%s) whose header was sampled with rx_enable set", what));
+      check_counter(1, $sformatf("after the end of a packet (%s) whose header was sampled with rx_enable set", what));
+      check_counter(7, $sformatf("after the end of a packet (%s) whose header was sampled with rx_enable set", what));
+    end
+
+    // the next header is refused, and the sequence after it commits with nothing lost
+    far_send(8, 15, first_groups(8));
+    far_wait();
+    expect_inbound("dropped, rx_enable clear");
+    axil_write(CTRL, 32'h2);
+    far_send(8, 15, first_groups(8));
+    far_wait();
+    expect_inbound("committed");
+    tick(20);
+    check_counters();
+  endtask
+
+  // counter writes at the events of SHORT, RX_DROPS, SLIP_DELETE and OVERRUN
+
+  // one E1 in the drain, with the gated sink holding each last word
+  task automatic write_rare_start(int activity);
+    logic [62:0] enables;
+    sink_mode = SINK_GATED;
+    source_mode = SOURCE_QUEUE;
+    start_up();
+    tick(12);
+    outcome_calibrated = 0;
+    outcome_other = 0;
+    latency[0] = 2;
+    latency[6] = 2;
+    pick_pool(1);
+    active_percent[pool[0]] = activity;
+    enables = '0;
+    enables[pool[0]] = 1;
+    setup_pool(enables);
+    tick();
+    strobe_push(0);
+
+    // both halves written whole, so that a short interval drains a word of the one before
+    hold_last = 0;
+    for (int i = 0; i < 2; i++) begin
+      tick();
+      push_interval(-1, -1, 0);
+      strobe_push(0);
+      wait_mapper();
+    end
+    wait_outbound_done();
+    hold_last = 1;
+    source_queue.push_back('{data: 64'h3F, keep: 8'hFF, last: 1'b1, user: 1'b1});
+    far_wait();
+    expect_inbound("discarded after reset");
+    counter_job(JOB_MEASURE);
+  endtask
+
+  task automatic test_counter_write_short();
+    watchdog_cycles = edge_no + 80000;
+    counter_test_start();
+    write_rare_start(1004);
+    counter_job(JOB_CALIBRATE, EVENT_SHORT, 0, 6);
+
+    // 0 with all strobes at each edge from n-2 to n+6 around the last word of a short packet at edge n
+    for (int n = -2; n <= 6; n++)
+      trial(EVENT_SHORT, 6, 6, 2 - n, 32'h0000_0005, 32'h0, 4'hF);
+
+    // a carry out of the written byte, and TX_PACKETS counting the same packet
+    for (int offset = -2; offset <= 1; offset++) begin
+      trial(EVENT_SHORT, 6, 6, offset, 32'h0000_00FF, 32'h0, 4'b0001);
+      trial(EVENT_SHORT, 6, 0, offset, 32'(rand64()), 32'(rand64()), 4'hF);
+    end
+    write_event_end();
+  endtask
+
+  task automatic test_counter_write_drop();
+    watchdog_cycles = edge_no + 80000;
+    counter_test_start();
+    write_rare_start(1004);
+    full_e1 = pool[0] == 20 ? 21 : 20;
+    for (int s = 0; s < 4; s++)
+      far_send(full_e1, s);
+    far_wait();
+    inbound_log.delete();
+    counter_job(JOB_CALIBRATE, EVENT_DROP, 0, 2);
+    counter_job(JOB_CALIBRATE, EVENT_SLIP, 0, 3);
+
+    // either side of the write, each event counted once
+    for (int offset = -4; offset <= 4; offset++) begin
+      trial(EVENT_DROP, 2, 2, offset, 32'(rand64()), 32'h0, 4'hF);
+      trial(EVENT_SLIP, 3, 3, offset, 32'(rand64()), 32'h0, 4'hF);
+    end
+    for (int offset = -2; offset <= 1; offset++) begin
+      trial(EVENT_DROP, 2, 2, offset, 32'h0000_00FF, 32'h0, 4'b0001);
+      trial(EVENT_SLIP, 3, 3, offset, 32'h00FF_FFFF, {8'hAB, 24'(rand64())}, 4'b1000);
+    end
+    write_event_end();
+  endtask
+
+  task automatic test_counter_write_overrun();
+    watchdog_cycles = edge_no + 80000;
+    counter_test_start();
+    write_rare_start(1004);
+    counter_job(JOB_CALIBRATE, EVENT_OVERRUN, 0, 5);
+    for (int offset = -4; offset <= 4; offset++)
+      trial(EVENT_OVERRUN, 5, 5, offset, 32'(rand64()), 32'h0, 4'hF);
+    for (int offset = -2; offset <= 1; offset++)
+      trial(EVENT_OVERRUN, 5, 5, offset, 32'h0000_00FF, 32'h0, 4'b0001);
+    write_event_end();
   endtask
 
   // macro BIST
@@ -3885,6 +4619,62 @@ module tb_cording_scc;
       apart = 0;
     end
 
+  initial
+    forever begin
+      wait (apart == 7);
+      test_rx_enable_edges();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 8);
+      test_rx_drops_write();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 9);
+      test_refuse_two_reasons();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 10);
+      test_rx_enable_reset();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 11);
+      test_rx_enable_in_flight();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 12);
+      test_counter_write_short();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 13);
+      test_counter_write_drop();
+      apart = 0;
+    end
+
+  initial
+    forever begin
+      wait (apart == 14);
+      test_counter_write_overrun();
+      apart = 0;
+    end
+
   initial begin
     wait (started);
     if (run_list.size() > 0) begin
@@ -3903,6 +4693,14 @@ module tb_cording_scc;
           "counter_write_reset":   run_apart(4);
           "counter_clear":         run_apart(5);
           "counter_wrap":          run_apart(6);
+          "rx_enable_edges":       run_apart(7);
+          "rx_drops_write":        run_apart(8);
+          "refuse_two_reasons":    run_apart(9);
+          "rx_enable_reset":       run_apart(10);
+          "rx_enable_in_flight":   run_apart(11);
+          "counter_write_short":   run_apart(12);
+          "counter_write_drop":    run_apart(13);
+          "counter_write_overrun": run_apart(14);
           default: ;
         endcase
       end
@@ -4029,6 +4827,7 @@ module tb_cording_scc;
     hold_last = 0;
     last_release = -1;
     hold_inbound = 0;
+    hold_old = 0;
     s_at_header = 1;
     m_last_edge = -1;
     s_header_edge = -1;
@@ -4052,6 +4851,7 @@ module tb_cording_scc;
     strobes_seen = 0;
     reg_low_edges = 0;
     ctrl_edge = -1;
+    record_inbound = 0;
     bist_last_valid = 0;
     bist_last = 0;
     write_latency = 0;
@@ -4085,7 +4885,9 @@ module tb_cording_scc;
         if (rest.substr(0, cut - 1) inside {"overrun_ready", "counter_carry", "enable_near_drain", "index_during_load",
                                             "ref_change", "counter_write_idle", "counter_write_event",
                                             "counter_write_partial", "counter_write_reset", "counter_clear",
-                                            "counter_wrap"})
+                                            "counter_wrap", "rx_enable_edges", "rx_drops_write", "refuse_two_reasons",
+                                            "rx_enable_reset", "rx_enable_in_flight", "counter_write_short",
+                                            "counter_write_drop", "counter_write_overrun"})
           run_list.push_back(rest.substr(0, cut - 1));
         else if (cut < rest.len() || run_list.size() > 0)
           run_list.push_back("unknown");
