@@ -47,24 +47,24 @@ export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-# Release 1.2 is a functional change on the signed-off release 1.1 layout: that layout is
-# built from its own commit in build/start, and the change's stages take it from there into
+# Release 1.3 is a metal-only change on the signed-off release 1.2 layout: that layout is
+# built from its own commit in build/start, and the metal stages take it from there into
 # $(OUT). LAYOUT_BUILD=full runs the whole flow on the current RTL instead (OUT=build/full,
-# say), which is how the change's run time and figures were compared.
-LAYOUT_BUILD ?= change
-ifeq ($(LAYOUT_BUILD),change)
-FINAL_DONE := $(OUT)/change.done
+# say).
+LAYOUT_BUILD ?= metal
+ifeq ($(LAYOUT_BUILD),metal)
+FINAL_DONE := $(OUT)/metal.done
 else ifeq ($(LAYOUT_BUILD),full)
 FINAL_DONE := $(OUT)/eco.done
 else
-$(error LAYOUT_BUILD is change or full, not $(LAYOUT_BUILD))
+$(error LAYOUT_BUILD is metal or full, not $(LAYOUT_BUILD))
 endif
 
-.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model metal-selftest ci-metal-selftest ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	feed-points check-feed-points feed-points-selftest \
-	cts global route finish eco gds final layout-picture start change-plan change-edit change-route change
+	cts global route finish eco gds final layout-picture start metal-plan metal-edit metal-route metal masks
 
 all: place
 
@@ -161,39 +161,61 @@ $(OUT)/final.gds: $(OUT)/gds.inputs
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(OUT)/final.def --out $@ --tech $(GDS_TECH) \
 		--lef $(GDS_LEFS) --gds $(GDS_CELLS) 2>&1 | tee $(LOGS)/gds.log
 
-# the start of the change: release 1.1's layout, built from its own commit by its own
-# Makefile in a clean environment, and judged to be it by the md5 of its DEF
-START_COMMIT := 660b5b3b5b46777972295013b670ad7d59303f35
-START_DEF_MD5 := 5094451fc046d9ee6000eadfb3ad3d17
-START := build/start
+# the start of the change: release 1.2's layout, built from its own commit by its own Makefile
+# in a clean environment, and judged to be it by the md5 of its DEF. Release 1.2 is itself a
+# change on release 1.1, whose layout is built the same way from its commit in build/start11
+# and put in place for it, since the archive of a commit is no repository to take 1.1 from.
 START_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp
+START11_COMMIT := 660b5b3b5b46777972295013b670ad7d59303f35
+START11_DEF_MD5 := 5094451fc046d9ee6000eadfb3ad3d17
+START11 := build/start11
+START_COMMIT := d0c10da301ab46dcffddb6dd2b7d85c4f2b02c53
+START_DEF_MD5 := ef742ca3b8eaac643d592976f44cf655
+START := build/start
 
-$(START)/start.inputs: FORCE
+$(START11)/start.inputs $(START)/start.inputs: FORCE
 	@mkdir -p $(@D)
-	@echo "$(START_COMMIT) $(START_DEF_MD5)" > $@.new
+	@echo "$(if $(findstring start11,$@),$(START11_COMMIT) $(START11_DEF_MD5),$(START_COMMIT) $(START_DEF_MD5))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(START)/final.def: $(START)/start.inputs
-	rm -rf $(START)/src && mkdir -p $(START)/src
+$(START11)/final.def: $(START11)/start.inputs
+	rm -rf $(START11)/src && mkdir -p $(START11)/src
+	git archive $(START11_COMMIT) | tar -x -C $(START11)/src
+	(cd $(START11)/src && $(START_ENV) make final TOOL_THREADS=$(TOOL_THREADS)) > $(START11)/build.log 2>&1 \
+		|| { tail -20 $(START11)/build.log; exit 1; }
+	echo "$(START11_DEF_MD5)  $(START11)/src/build/flow/final.def" | md5sum -c --quiet \
+		|| { echo "start: the layout built from $(START11_COMMIT) is not release 1.1's"; exit 1; }
+	cp $(START11)/src/build/flow/final.odb $(START11)/final.odb
+	cp $(START11)/src/build/flow/final.v $(START11)/final.v
+	cp $(START11)/src/build/synth/cording_scc.v $(START11)/synth.v
+	cp $(START11)/src/build/flow/final.def $@
+
+# release 1.2's Makefile finds release 1.1 in its build/start, the inputs record first so that
+# the layout is newer than it
+$(START)/final.def: $(START)/start.inputs $(START11)/final.def
+	rm -rf $(START)/src && mkdir -p $(START)/src/build/start
 	git archive $(START_COMMIT) | tar -x -C $(START)/src
+	cp $(START11)/start.inputs $(START)/src/build/start/start.inputs
+	cp $(START11)/final.odb $(START11)/final.v $(START11)/synth.v $(START)/src/build/start/
+	cp $(START11)/final.def $(START)/src/build/start/final.def
 	(cd $(START)/src && $(START_ENV) make final TOOL_THREADS=$(TOOL_THREADS)) > $(START)/build.log 2>&1 \
 		|| { tail -20 $(START)/build.log; exit 1; }
 	echo "$(START_DEF_MD5)  $(START)/src/build/flow/final.def" | md5sum -c --quiet \
-		|| { echo "start: the layout built from $(START_COMMIT) is not release 1.1's"; exit 1; }
+		|| { echo "start: the layout built from $(START_COMMIT) is not release 1.2's"; exit 1; }
 	cp $(START)/src/build/flow/final.odb $(START)/final.odb
 	cp $(START)/src/build/flow/final.v $(START)/final.v
-	cp $(START)/src/build/synth/cording_scc.v $(START)/synth.v
+	cp $(START)/src/build/flow/final.gds $(START)/final.gds
+	cp $(START)/src/build/change/synth/cording_scc.v $(START)/synth.v
 	cp $(START)/src/build/flow/final.def $@
 
 start: $(START)/final.def
 
-# the change's netlist: the flow's synthesis script with the constraints' change mode, which
-# gives the counters' cones the time that repair cannot give them on the finished layout
+# the netlist of the RTL: the flow's synthesis script with the constraints' change mode, as
+# release 1.2's netlist was made, so that the two compare cone by cone
 CHANGE := build/change
 CHANGE_SYNTH_DIR := $(CHANGE)/synth
 CHANGE_NETLIST := $(CHANGE_SYNTH_DIR)/cording_scc.v
-export FLOW_CHANGE_PLAN := $(CHANGE)/plan.tsv
 
 # (the synthesis rule of tools/tools.mk builds it in the inner make, whose SYNTH_DIR is this folder)
 ifneq ($(SYNTH_DIR),$(CHANGE_SYNTH_DIR))
@@ -201,64 +223,83 @@ $(CHANGE_NETLIST): tools/synth.tcl constraints/cording_scc.sdc scripts/grade.tcl
 	$(MAKE) --no-print-directory $(CHANGE_NETLIST) SYNTH_MODE=change SYNTH_DIR=$(CHANGE_SYNTH_DIR)
 endif
 
-# the plan: cones that differ in structure, those of them that the checker finds to differ in
-# function, and the cells and connections that bring them into the layout
-CHANGE_PLAN_ARGS = --old $(START)/synth.v --new $(CHANGE_NETLIST) --layout $(START)/final.v \
-	--lib $(SLOW_LIBS) --out $(CHANGE)
+# the sinks whose cones differ in function: cones that differ in structure, those of them that
+# the checker finds to differ, by register and pin
+METAL := build/metal
+export FLOW_METAL_PATCH := flow/metal_patch.tsv
+export FLOW_METAL_DIFFER := $(METAL)/differ_sinks.txt
 
-$(CHANGE)/plan.inputs: $(START)/final.def $(CHANGE_NETLIST) FORCE
+$(METAL)/plan.inputs: $(START)/final.def $(CHANGE_NETLIST) FORCE
 	$(call stage_inputs,flow/change_plan.py tools/cone_diff.py $(START)/synth.v $(CHANGE_NETLIST) $(START)/final.v $(SLOW_LIBS))
 
-$(CHANGE)/plan.tsv: $(CHANGE)/plan.inputs
-	$(PYTHON) flow/change_plan.py $(CHANGE_PLAN_ARGS) 2>&1 | tee $(CHANGE)/plan.log
-	$(CONE_DIFF) --old $(CHANGE)/old_cones.v --new $(CHANGE)/new_cones.v --lib $(firstword $(SLOW_LIBS)) \
-		--work $(CHANGE)/cone_diff --out $(CHANGE)/differ.txt 2>&1 | tee -a $(CHANGE)/plan.log
-	$(PYTHON) flow/change_plan.py $(CHANGE_PLAN_ARGS) --differ $(CHANGE)/differ.txt 2>&1 | tee -a $(CHANGE)/plan.log
+$(METAL)/differ_sinks.txt: $(METAL)/plan.inputs
+	$(PYTHON) flow/change_plan.py --old $(START)/synth.v --new $(CHANGE_NETLIST) --layout $(START)/final.v \
+		--lib $(SLOW_LIBS) --out $(METAL) 2>&1 | tee $(METAL)/plan.log
+	$(CONE_DIFF) --old $(METAL)/old_cones.v --new $(METAL)/new_cones.v --lib $(firstword $(SLOW_LIBS)) \
+		--work $(METAL)/cone_diff --out $(METAL)/differ.txt 2>&1 | tee -a $(METAL)/plan.log
+	{ echo "# generated by the Makefile from differ.txt and cones.tsv: sinks whose cones differ in function"; \
+	  awk -F'\t' 'NR == FNR { if ($$0 !~ /^#/ && $$0 != "") differ[$$1] = 1; next } \
+	      $$0 !~ /^#/ && ($$1 in differ) { print $$2 "/" $$3 }' $(METAL)/differ.txt $(METAL)/cones.tsv; } > $@.new
+	test $$(grep -vc '^#' $@.new) -eq $$(grep -vc '^#' $(METAL)/differ.txt)
+	mv $@.new $@
 
-change-plan: $(CHANGE)/plan.tsv
+metal-plan: $(METAL)/differ_sinks.txt
 
-$(OUT)/c0_start.odb: $(START)/final.def
+# the metal-only change: spare gates wired by the patch, the changed nets routed with every
+# other wire held, the checks and final files, and a proof that the layout's netlist is the RTL
+$(OUT)/m0_start.odb: $(START)/final.def
 	@mkdir -p $(@D)
 	cp $(START)/final.odb $@
 
-$(OUT)/change_edit.inputs: $(OUT)/c0_start.odb $(CHANGE)/plan.tsv FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/change_edit.tcl flow/change_common.tcl flow/spares.tcl $(FLOW_SDC) \
-	    $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $(FAST_LIBS) $(CHANGE)/plan.tsv $<)
+$(OUT)/metal_edit.inputs: $(OUT)/m0_start.odb $(METAL)/differ_sinks.txt FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/metal_edit.tcl flow/change_common.tcl flow/metal_patch.tsv \
+	    $(METAL)/differ_sinks.txt $(FLOW_LIBS) $<)
 
-$(OUT)/change_route.inputs: $(OUT)/c1_edit.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/change_route.tcl flow/change_common.tcl $(GRADE_DIR)/clock_rule.tcl \
-	    $(FLOW_ROUTE_HOOKS) $<)
+$(OUT)/metal_route.inputs: $(OUT)/m1_edit.odb FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/metal_route.tcl flow/change_common.tcl flow/metal_splice.py \
+	    $(FLOW_SDC) $(FLOW_LIBS) $(FAST_LIBS) $<)
 
-$(OUT)/change_finish.inputs: $(OUT)/c2_route.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/change_finish.tcl flow/change_common.tcl $(FLOW_ROUTE_HOOKS) $<)
+$(OUT)/metal_finish.inputs: $(OUT)/m2_route.def FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/metal_finish.tcl flow/change_common.tcl scripts/check_metal_change.py \
+	    tools/equiv.sh $(FLOW_SDC) $(FLOW_LIBS) $(FAST_LIBS) $(RTL_FILES) $<)
 
-$(OUT)/c1_edit.odb: $(OUT)/change_edit.inputs
+$(OUT)/m1_edit.odb: $(OUT)/metal_edit.inputs
 	@mkdir -p $(LOGS)
-	$(PNR) flow/change_edit.tcl 2>&1 | tee $(LOGS)/c1_edit.log
+	$(PNR) flow/metal_edit.tcl 2>&1 | tee $(LOGS)/m1_edit.log
 
-$(OUT)/c2_route.odb: $(OUT)/change_route.inputs
+$(OUT)/m2_route.def: $(OUT)/metal_route.inputs
 	@mkdir -p $(LOGS)
-	$(PNR) flow/change_route.tcl 2>&1 | tee $(LOGS)/c2_route.log
+	$(PNR) flow/metal_route.tcl 2>&1 | tee $(LOGS)/m2_route.log
+	$(PYTHON) flow/metal_splice.py --edit $(OUT)/m1_edit.def --routed $(OUT)/m2_scratch.def \
+		--nets $(OUT)/m1_touched.txt --held $(OUT)/m2_held.txt --out $@ 2>&1 | tee -a $(LOGS)/m2_route.log
 
-$(OUT)/change.done: $(OUT)/change_finish.inputs
+$(OUT)/metal.done: $(OUT)/metal_finish.inputs
 	@mkdir -p $(LOGS)
-	$(PNR) flow/change_finish.tcl 2>&1 | tee $(LOGS)/c3_finish.log
+	$(PNR) flow/metal_finish.tcl 2>&1 | tee $(LOGS)/m3_finish.log
+	$(PYTHON) scripts/check_metal_change.py --start $(START)/final.def --final $(OUT)/final.def \
+		--nets $(OUT)/m1_touched.txt --report $(OUT)/metal_nets.tsv 2>&1 | tee $(LOGS)/metal_check.log
+	EQ_STAGES=$(CHANGE_SYNTH_DIR)/stages EQ_DIR=$(METAL)/equivalence $(EQUIV) $(OUT)/final.v 2>&1 \
+		| tail -3 | tee $(LOGS)/metal_equiv.log
 	@touch $@
 
-change-edit: $(OUT)/c1_edit.odb
-change-route: $(OUT)/c2_route.odb
-change: $(OUT)/change.done
+metal-edit: $(OUT)/m1_edit.odb
+metal-route: $(OUT)/m2_route.def
+metal: $(OUT)/metal.done
 
-# sign-off's [frozen] table, written from the change's lists, and compared with them before sign-off
-FROZEN_CONFIG := signoff/$(DESIGN).frozen.toml
-FROZEN_ARGS = --removed $(OUT)/c1_removed.txt --sinks $(OUT)/c1_sinks.txt --out $(FROZEN_CONFIG)
-.PHONY: frozen-config check-frozen-config
+# the masks that the change needs: the GDS layers that differ from the start's; any layer
+# other than metal and via that differs fails
+MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+$(OUT)/masks.txt: $(OUT)/final.gds $(START)/final.def
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py --old $(START)/final.gds --new $(OUT)/final.gds --layers $(MASK_LAYERS) \
+		--out $@.new 2>&1 | tee $(LOGS)/masks.log
+	mv $@.new $@
 
-frozen-config: $(OUT)/change.done
-	$(PYTHON) scripts/frozen_config.py $(FROZEN_ARGS)
+masks: $(OUT)/masks.txt
 
-check-frozen-config: $(OUT)/change.done
-	$(PYTHON) scripts/frozen_config.py $(FROZEN_ARGS) --check
+# both checks of the metal change on small layouts written by the test: good cases pass and
+# damaged ones (a moved cell, a net outside the change, a new contact) fail
+metal-selftest:
+	$(KLAYOUT_PYTHON) tests/cases/metal/selftest.py build/metal_selftest $(MASK_LAYERS)
 
 cts: $(OUT)/5_cts.odb
 global: $(OUT)/6_global.odb
@@ -266,7 +307,11 @@ route: $(OUT)/7_route.odb
 finish: $(OUT)/8_finish.odb
 eco: $(OUT)/eco.done
 gds: $(OUT)/final.gds
+ifeq ($(LAYOUT_BUILD),metal)
+final: gds masks
+else
 final: gds
+endif
 
 floorplan: $(OUT)/1_floorplan.odb
 pins: $(OUT)/2_pins.odb
@@ -321,12 +366,14 @@ grid-report: $(OUT)/4_place.odb
 	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
 
 # placed cells of the final layout by origin; a cell of no known origin fails the target,
-# and the damaged cases under tests/cases must fail it too. A change layout counts the
-# start's cells by their stage in the start's own flow, and the change's cells apart.
+# and the damaged cases under tests/cases must fail it too. The metal-only layout has release
+# 1.2's cells: those of release 1.1 by their stage in its own flow, release 1.2's change apart,
+# and the spares in use or not as the final layout wires them.
 CELL_ORIGINS_OUT := build/cell_origins
 CELL_ORIGINS_CASES := tests/cases/cell_origins
-ifeq ($(LAYOUT_BUILD),change)
-CELL_ORIGINS_ARGS = --flow $(START)/src/build/flow --netlist $(START)/synth.v --change $(OUT)
+ifeq ($(LAYOUT_BUILD),metal)
+CELL_ORIGINS_ARGS = --flow $(START11)/src/build/flow --netlist $(START11)/synth.v --change $(START)/src/build/flow \
+	--final $(OUT)/final.odb
 else
 CELL_ORIGINS_ARGS = --flow $(OUT) --netlist $(NETLIST)
 endif
@@ -427,7 +474,7 @@ equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
 # the checks of a landing, in order; each must pass
-CI_STEPS := bench place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest early equivalence
+CI_STEPS := bench place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest metal-selftest early equivalence
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -439,12 +486,11 @@ ci:
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
+ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-metal-selftest ci-early ci-equivalence: ci-%:
 	$(MAKE) --no-print-directory $*
 
 signoff: final
 	$(MAKE) --no-print-directory check-feed-points
-	$(MAKE) --no-print-directory check-frozen-config
 	SCC_SIGNOFF_RUN=$(abspath $(SIGNOFF_OUT)) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 	$(MAKE) handover
@@ -479,6 +525,7 @@ handover:
 	rm -rf $(HANDOVER) $(HANDOVER_WORK)
 	mkdir -p $(HANDOVER)/timing $(HANDOVER)/parasitics $(HANDOVER_WORK)
 	cp $(HANDOVER_GDS) $(HANDOVER)/$(DESIGN).gds
+	$(if $(filter metal,$(LAYOUT_BUILD)),cp $(OUT)/masks.txt $(HANDOVER)/$(DESIGN)_masks.txt)
 	for view in netlist:slow:func abstract:slow:func $(addprefix constraints:slow:,$(HANDOVER_MODES)) \
 	    $(addprefix model:,$(HANDOVER_MODELS)); do \
 	    IFS=: read kind corner mode <<< "$$view"; \

@@ -199,7 +199,6 @@ set corner_capacitance_scales {slow 1.12 fast 0.88}
 set eco_hold_margin 0.05
 set eco_buffer_pins {}
 
-# functional change on the finished layout: the copied cones are repaired on the placement's
-# estimate with this much setup in hand, since their routes, laid among the start's wires,
-# came out about 1.2 ns later than that estimate on the counter writes of release 1.2
-set change_setup_margin 1.2
+# metal-only change: the changed nets route on the two lowest routing layers, one in each
+# direction, since every layer that a wire touches is a new mask
+set metal_route_layers Metal2-Metal3

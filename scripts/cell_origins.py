@@ -587,6 +587,8 @@ def main():
     parser.add_argument("--netlist", default="build/synth/cording_scc.v", help="the netlist that the flow placed")
     parser.add_argument("--change", help="count the layout of the change in this folder, from its stage databases "
                                          "and its lists of added and removed cells, on the start in --flow")
+    parser.add_argument("--final", help="with --change, take this database as the change's final layout: a "
+                                        "metal-only change on it, whose cells are the change's, with spares wired")
     parser.add_argument("--out", default="build/cell_origins")
     parser.add_argument("--dumps", help="read these stage dumps instead of dumping the stage databases")
     parser.add_argument("--last-stage", default="final", choices=STAGES,
@@ -594,6 +596,8 @@ def main():
     args = parser.parse_args()
     if args.change and args.last_stage != "final":
         fail("a change starts from the final layout, so --last-stage does not apply")
+    if args.final and not args.change:
+        fail("--final names the final layout of a change, so it needs --change")
     stage_names = STAGES[:STAGES.index(args.last_stage) + 1]
     change_names = list(CHANGE_STAGES) if args.change else []
 
@@ -606,6 +610,8 @@ def main():
         databases = {stage: os.path.join(args.flow, stage + ".odb") for stage in stage_names}
         for stage in change_names:
             databases[stage] = os.path.join(args.change, CHANGE_STAGES[stage])
+        if args.final:
+            databases[change_names[-1]] = args.final
         run_dumps(pnr, dump_dir, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_origins.tcl"),
                   databases, {args.last_stage} | set(change_names[-1:]))
 
@@ -653,7 +659,8 @@ def main():
         start_placed = len(start_rows) - start_counts.get(("physical", "fill"), 0)
         added_counts = collections.Counter(row[4] for row in rows if row[3] == "change")
         added_total = sum(added_counts.values())
-        lines.append(f"change layout (stages c1_edit, c2_route and c3_finish, the final layout, of {args.change}, "
+        final_name = f"the final layout {args.final}, a metal-only change on it" if args.final else "the final layout"
+        lines.append(f"change layout (stages c1_edit, c2_route and c3_finish, {final_name}, of {args.change}, "
                      f"on the start in {args.dumps or args.flow}): {len(rows)} cells besides the macros, {fill} of "
                      f"them fill and {placed} placed standard cells (antenna diodes and taps included)")
         lines.append(f"  {start_placed} placed cells of the start, less {len(gone)} removed: "

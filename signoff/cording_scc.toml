@@ -1,6 +1,6 @@
 # the locked limits, the feed points of the chip's TopMetal2 supply (written by make feed-points),
-# the faults that the own checks must catch, and what the change keeps of release 1.1's layout
-# (written by make frozen-config)
+# the faults that the own checks must catch, and what the metal-only change keeps of release
+# 1.2's layout
 include = ["signoff/cording_scc.limits.toml", "signoff/cording_scc.feed.toml", "signoff/cording_scc.faults.toml",
     "signoff/cording_scc.frozen.toml"]
 design = "design.json"
@@ -9,8 +9,8 @@ design = "design.json"
 [vars]
 layout = "build/flow"
 
-# synth is the netlist that the change was copied from: the RTL through the flow's synthesis
-# script under the constraints' change mode
+# synth is the RTL through the flow's synthesis script under the constraints' change mode, as
+# release 1.2's netlist was made, which the metal change's cones were compared with
 [files]
 synth = "build/change/synth/cording_scc.v"
 def = "$layout/final.def"
