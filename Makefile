@@ -60,7 +60,7 @@ else
 $(error LAYOUT_BUILD is metal or full, not $(LAYOUT_BUILD))
 endif
 
-.PHONY: model metal-selftest ci-metal-selftest ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model metal-selftest ci-metal-selftest check-abstract-pins ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	feed-points check-feed-points feed-points-selftest \
@@ -547,6 +547,7 @@ handover:
 	# a failed check leaves the set complete, with its log and manifest, and fails at the end
 	status=0; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
+	$(if $(filter metal,$(LAYOUT_BUILD)),$(MAKE) --no-print-directory check-abstract-pins || status=1;) \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	cp $(HANDOVER_WORK)/check_abstract.log $(HANDOVER_WORK)/check_models.log $(HANDOVER)/checks/; \
 	cp $(HANDOVER_WORK)/check_models/summary.tsv $(HANDOVER)/checks/check_models_summary.tsv; \
@@ -561,6 +562,25 @@ handover:
 check-abstract:
 	CHECK_ABSTRACT_LEF=$(HANDOVER)/$(DESIGN).lef $(PNR) scripts/check_abstract.tcl 2>&1 | tee $(HANDOVER_WORK)/check_abstract.log
 	@grep -q "^check_abstract: PASS" $(HANDOVER_WORK)/check_abstract.log
+
+# a metal-only change leaves the ports' nets alone, so its abstract's pins, shapes and antenna
+# figures are the start's: that abstract is written from the start's layout the same way, and
+# the PIN blocks of both must be the same text
+ABSTRACT_PINS_REFERENCE ?= $(HANDOVER_WORK)/start/$(DESIGN).lef
+check-abstract-pins:
+	@mkdir -p $(HANDOVER_WORK)/start
+	$(if $(filter $(HANDOVER_WORK)/start/%,$(ABSTRACT_PINS_REFERENCE)),FLOW_OUT=$(START) FLOW_HANDOVER=$(HANDOVER_WORK)/start \
+	    FLOW_HANDOVER_WORK=$(HANDOVER_WORK)/start FLOW_VIEW=abstract FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=func \
+	    $(PNR) flow/handover.tcl > $(HANDOVER_WORK)/start/abstract.log 2>&1 || { tail -5 $(HANDOVER_WORK)/start/abstract.log; exit 1; })
+	awk '$$1 == "PIN" { pin = $$2 } pin != "" { print } $$1 == "END" && $$2 == pin { pin = "" }' \
+	    $(ABSTRACT_PINS_REFERENCE) > $(HANDOVER_WORK)/pins_start.txt
+	awk '$$1 == "PIN" { pin = $$2 } pin != "" { print } $$1 == "END" && $$2 == pin { pin = "" }' \
+	    $(HANDOVER)/$(DESIGN).lef > $(HANDOVER_WORK)/pins_final.txt
+	@test -s $(HANDOVER_WORK)/pins_final.txt || { echo "check_abstract_pins: FAIL no PIN blocks read"; exit 1; }
+	@diff -q $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt > /dev/null \
+	    && echo "check_abstract_pins: PASS, $$(grep -c '^ *PIN ' $(HANDOVER_WORK)/pins_final.txt) pins the same as the start's" \
+	    || { diff $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt | head -20; \
+	         echo "check_abstract_pins: FAIL the abstract's pins differ from the start's"; exit 1; }
 
 # each timing model against the block's flat timing, both in a wrapper with a register at every port
 check-models:
