@@ -1149,6 +1149,435 @@ spent over 20 minutes on one function, since all the new tests were
 compiled into the process of the comma list. 33835de gives them processes
 of their own.
 
+Release 1.3
+-----------
+
+Release 1.3 leaves out of ``RX_DROPS`` the inbound packets refused because
+``CTRL.rx_enable`` was clear at the header's sampling edge, and sets ``ID``
+to 0x5CC0_0103 (Cording-SCC interface, Checks, Registers and Counter
+writes). The bench was brought to register map 1.3 from the interface text
+and from the design review's section "Release 1.3, rx_enable and
+RX_DROPS", and run on the release 1.3 RTL of e8d318c.
+
+Changes to the release 1.2 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 checks stay as they were, except for these:
+
+- ``ID`` is expected to read 0x5CC0_0103.
+- The model counts nothing for a packet refused with ``rx_enable`` clear.
+  ``inbound_errors`` (its packet sent with ``rx_enable`` clear) and
+  ``config`` (the drain looped back with ``rx_enable`` clear) now expect
+  ``RX_DROPS`` without those packets.
+- The model changes ``rx_enable`` at the ``reg_clk`` edge that accepts a
+  ``CTRL`` write with ``wstrb`` bit 0 set, which the monitor sees in the
+  handshake. It changed at the write's response before. ``reg_rst_n``
+  clears it at the second ``reg_clk`` edge after ``reg_rst_n`` is first
+  sampled low, and a ``CTRL`` write accepted at that edge is discarded.
+- A header is judged with ``rx_enable`` as it stood after its transfer
+  edge t. For a header transferred after 64 or more edges with no inbound
+  word and no playout request, that judgement is final. For any other
+  header, a ``CTRL`` write that changes ``rx_enable`` and is accepted from
+  t+1 to u-2 (u being the transfer of the second word after the header)
+  leaves the packet undecided. The counter that the packet counts in with
+  ``rx_enable`` set, ``RX_DROPS`` or ``SLIP_DELETE``, then holds one event
+  that may or may not have come. The counters at the end of a run are
+  accepted in that range, and the new tests settle each such event by a
+  read. A packet that would pass its header checks must not lie in such a
+  window, and the model reports one as a fault of the stimulus.
+- ``tuser`` on a header word refuses the packet at its header, where the
+  model found it at the ``tlast`` before. The count is the same.
+- The gated sink can keep holding the old drain's word after a strobe, and
+  the bench records the edge of each inbound word. Only the new tests use
+  them.
+
+The 20 tests of the release 1.2 bench, with ``random`` at both seeds, were
+also run one by one in the simulator with a copy of the bench that printed
+the model's count of headers found in a window. No header of them lay in
+one, so their counter checks are as exact as before.
+
+Placing a write around a header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new tests take the edges t and u from the inbound words recorded in
+each trial and hold the outcome to the interface's rule. A write accepted
+at or before t decides the header. One accepted at u-1 or later, or at t+1
+or later after 64 idle edges, decides only later headers. One in between
+may do either, and the test accepts both and counts which came. The
+headers are of E1 63, which count in ``RX_DROPS`` with ``rx_enable`` set
+and nowhere with it clear. A first trial, whose ``CTRL`` write keeps the
+value, places the header behind each backlog, and the later trials present
+the packets so that the write falls at the planned distance from t.
+
+New tests
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Content
+   * - ``rx_enable_edges``
+     - On an idle queue, after 70 edges with no inbound word and no playout
+       request, an E1 63 header is transferred at t and ``rx_enable`` is
+       cleared, or set, by a write accepted at each edge from t-2 to t+3,
+       so that t falls at both ``reg_clk`` phases. The exact rule holds.
+       The same writes then come behind a one-word packet of a full E1
+       (which counts in ``SLIP_DELETE`` with ``rx_enable`` set), and from
+       t-2 to t+5 behind a fully active packet and such a one-word packet
+       with playout requests for a started E1 on every second edge. Where
+       the write sets ``rx_enable`` there, a write after the second word of
+       the good packet has cleared it, so that the good packet is taken.
+   * - ``rx_drops_write``
+     - With ``rx_enable`` clear, ``RX_DROPS`` is written with a random value
+       at each edge from t-6 to t+12 around a refused packet (E1 63, E1 200,
+       late, full buffer, ``tuser`` on the header, one word, good), and must
+       read back exactly that value. Then ``RX_DROPS`` holds 0x0000_00FF and
+       is written with 0 under strobe 0001, 10 edges after a write that
+       clears ``rx_enable`` at each edge from t-1 to t+14, and 10 edges
+       before one at each edge from t+2 to t+25, with the E1 63 header
+       behind a fully active packet and a one-word packet of a full E1.
+       0x0000_0100, 0x0000_0001 and 0 are each held to the window.
+   * - ``refuse_two_reasons``
+     - At a full E1 with a known expected number, with ``rx_enable`` set, a
+       header with ``tuser``, a one-word packet, a packet whose count and
+       bitmap differ, a packet with ``tuser`` on a payload word and a header
+       with ``tlast`` and ``tuser`` each count in ``SLIP_DELETE``, and a late
+       packet in ``RX_DROPS``. The six come again with ``rx_enable`` clear
+       and count nowhere. E1 63, E1 200, a late packet, ``tuser`` on a
+       header, a one-word packet and a good packet at another E1 are refused
+       with ``rx_enable`` clear, and the first three counted with it set.
+       Both counters are read after every packet.
+   * - ``rx_enable_reset``
+     - With ``rx_enable`` set, ``reg_rst_n`` alone is first sampled low at
+       edge c, and an E1 63 header on an idle queue is sampled at each edge
+       from c to c+6 (one pulse each). Headers sampled up to c+4 count in
+       ``RX_DROPS`` and later ones do not. A fully active packet with
+       ``tuser`` on its last word, and a good one, are sampled before the
+       pulse and end after it: the first counts in ``RX_DROPS`` and the
+       second commits. The next packet, with ``CTRL`` still clear, is
+       refused.
+   * - ``rx_enable_in_flight``
+     - A packet of E1 8 with count 8 is held after its third word, and
+       ``CTRL`` is cleared and ``RX_DROPS`` written with 0. The packet then
+       ends: with ``tuser`` on its last word it counts in ``RX_DROPS``,
+       and two good packets commit, the second adding 3 to ``LOST``. The
+       next header is refused, and the same sequence number then commits
+       with nothing lost.
+   * - ``counter_write_short``
+     - One E1 with short intervals at the gated sink. ``SHORT`` at 5 is
+       written with 0 at each edge from n-2 to n+6 around a short packet's
+       last word at edge n, and must read 1 for a write's edge up to n+2 and
+       0 from n+3. At 0x0000_00FF under strobe 0001 it reads 0x0000_0100 or
+       0x0000_0001 by the same rule, and ``TX_PACKETS`` written while
+       ``SHORT`` counts keeps that step.
+   * - ``counter_write_drop``
+     - ``RX_DROPS`` around the header of an E1 63 packet on an idle queue and
+       ``SLIP_DELETE`` around the header of a full E1's packet, each with
+       its counting edge from 4 before the write's edge to 4 after, written
+       with 0, and from 2 before to 1 after under strobes 0001 (at
+       0x0000_00FF) and 1000 (at 0x00FF_FFFF). Either side is accepted, and
+       every other counter is read after each write.
+   * - ``counter_write_overrun``
+     - The gated sink holds a drain's last word, and the next strobe comes
+       at a chosen edge n with the word released to go at n+3, which makes
+       an overrun. ``OVERRUN`` is written around it as ``RX_DROPS`` is in
+       ``counter_write_drop``.
+
+Counting edges seen
+~~~~~~~~~~~~~~~~~~~
+
+Each was read by the calibration of the counter-write tests (reads handshaken
+edge by edge after the port edge) or from the outcomes of a sweep, in the
+sign-off run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Port edge
+     - Counted at
+   * - short packet
+     - last word transferred at n
+     - n+2, the interface's edge
+   * - E1 63 header on an idle queue
+     - header transferred at n
+     - n+4
+   * - header of a full E1 on an idle queue
+     - header transferred at n
+     - n+4
+   * - overrun, last word held to n+3
+     - strobe at n
+     - n+5
+   * - E1 63 header behind a fully active and a one-word packet
+     - header transferred at t
+     - t+7 (``RX_DROPS`` written at t+7 read 0x0000_0001, at t+8
+       0x0000_0100)
+
+Behind a one-word packet, the second word after the E1 63 header came at
+t+3, so its window was t+1 alone. Behind the fully active and the one-word
+packet it came at t+5, and the window was t+1 to t+3. Every write inside a
+window decided the header (2 of 2 and 6 of 6 trials), so the design sampled
+those headers at u-1. Writes at u-1 and u decided only later headers, and
+on an idle queue writes at t decided the header and those at t+1 did not.
+Of the 40 trials of ``rx_drops_write`` near a drop, 19 read 0x0000_0100
+(counted before the write), 14 read 0x0000_0001 (after) and 7 read 0 (no
+drop). The five with the write inside the window all read 0.
+
+Review findings of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case named
+     - Shown by
+   * - 1, the order of several reasons
+     - ``refuse_two_reasons``
+     - ``refuse_two_reasons`` as named, with two more full-buffer packets
+       (``tuser`` on a payload word, ``tlast`` and ``tuser`` on the header)
+   * - 2, the window at the ports
+     - ``rx_enable_edges``
+     - ``rx_enable_edges``. Behind the fully active packet a one-word
+       packet was added, since without it the header was sampled at t+1 and
+       the window was empty
+   * - 3, the ``reg_rst_n`` edge
+     - ``rx_enable_reset``
+     - ``rx_enable_reset``, sampled at every edge from c to c+6, and a good
+       packet across the reset besides
+   * - 4, the ``RX_DROPS`` row
+     - ``rx_enable_in_flight``
+     - ``rx_enable_in_flight`` as named, with ``LOST`` after the write
+   * - 5, the third outcome
+     - ``rx_drops_write``
+     - ``rx_drops_write``
+   * - 6, documents and bench at 1.2
+     - ``config``, ``inbound_errors``
+     - ``config`` (``ID``) and ``inbound_errors``. The other documents and
+       the unit benches in tests/unit are not part of this work
+   * - 7, the ``ID`` decode
+     - equivalence check, ``config``
+     - ``config`` and every counter-write test read ``ID``. The equivalence
+       check is outside the bench and was not run here
+
+Runs of release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Before the results below, each new test was run alone in the simulator on
+the release 1.2 RTL of d0c10da. Each failed there on ``ID`` at its first
+read, and the five ``rx_enable`` tests also failed on ``RX_DROPS``. The
+same tests were run on a copy of that RTL with only ``ID`` changed to
+0x5CC0_0103, which gave the first failures below. The three counter-write
+tests passed on that copy, as they must, since the 1.2 RTL counts those
+events in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First failure on the release 1.2 RTL with ``ID`` 0x5CC0_0103
+   * - ``rx_enable_edges``
+     - edge 637, idle queue, ``CTRL`` cleared at t-2: ``RX_DROPS`` 0
+       expected, 1 seen
+   * - ``rx_drops_write``
+     - edge 633, ``RX_DROPS`` written at t-6 around a refused E1 63 packet:
+       64d5bf6b expected, 64d5bf6c seen
+   * - ``refuse_two_reasons``
+     - edge 1147, header with ``tuser`` at a full E1 with ``rx_enable``
+       clear: ``RX_DROPS`` 1 expected, 2 seen
+   * - ``rx_enable_reset``
+     - edge 1005, E1 63 header sampled at c+5: ``RX_DROPS`` 5 expected, 6
+       seen
+   * - ``rx_enable_in_flight``
+     - edge 1345, the packet refused after the write: ``RX_DROPS`` 0
+       expected, 1 seen
+   * - ``counter_write_short``, ``counter_write_drop``,
+       ``counter_write_overrun``
+     - none (pass)
+
+Where a test or a part of it passes on both RTLs, a fault was put into a
+scratch copy of the release 1.3 RTL, and each such copy failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - First failure
+   * - the drop event gated by ``rx_enable`` as it stands at the drop, not
+       at the header
+     - ``rx_enable_in_flight``
+     - edge 877, ``tuser`` on the last word after ``rx_enable`` was
+       cleared: ``RX_DROPS`` 1 expected, 0 seen
+   * - the header takes ``rx_enable`` through one more register
+     - ``rx_enable_edges``
+     - edge 833, idle queue, ``CTRL`` cleared at t: ``RX_DROPS`` 0
+       expected, 1 seen
+   * - ``tlast`` or ``tuser`` on the header counted in ``RX_DROPS``
+       ahead of a full buffer
+     - ``refuse_two_reasons``
+     - edge 599, header with ``tuser`` at a full E1: ``RX_DROPS`` 0
+       expected, 1 seen
+   * - a write at the counting edge of ``RX_DROPS`` drops that edge's
+       event
+     - ``counter_write_drop``, ``rx_drops_write``
+     - edge 9785, ``RX_DROPS`` at 0xFF written under 0001 with its event at
+       the write's edge: 100 or 1 expected, 0 seen; edge 9763, the write at
+       t+7 near a windowed drop: 100 or 1 expected, 0 seen
+   * - the same for ``SLIP_DELETE``
+     - ``counter_write_drop``
+     - edge 10053, ab000000 or ac000000 expected, abffffff seen
+   * - the same for ``OVERRUN``
+     - ``counter_write_overrun``
+     - edge 5893, 100 or 1 expected, 0 seen
+   * - the same for ``SHORT``
+     - ``counter_write_short``
+     - edge 4271, ``SHORT`` written at its counting edge: 1 expected, 0
+       seen
+   * - ``SHORT`` counted one edge late
+     - ``counter_write_short``
+     - edge 2727, counting edge after the last word: 2 expected, 3 seen
+
+The model's new rules were shown the same way, each by a copy of the bench
+with one rule made wrong, on the release 1.3 RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong rule
+     - First failure
+   * - a write at u-1 lies inside the window
+     - ``rx_enable_edges``, edge 2427, behind a one-word packet, write at
+       t+2 with u at t+3: the model has an undecided drop
+   * - ``reg_rst_n`` clears ``rx_enable`` where it is first sampled low
+     - ``rx_enable_reset``, edge 679, ``RX_DROPS`` 1 expected by the model,
+       2 seen
+   * - no exact rule after 64 idle edges
+     - ``rx_enable_edges``, edge 735, idle queue, write at t-1: the model
+       has an undecided drop
+
+The sign-off bench check was run twice on the bench and RTL of 92f7c73,
+four threads, and all twelve runs passed both times. The first run
+(``build/tb13/signoff_bench_head``) read a clean export of that commit.
+The second (``build/tb13/signoff_bench``) read the working tree, which
+also held an uncommitted change to ``rtl/scc_hold_latch.sv`` that is not
+part of this release's bench (a simulation view of the hold latches). Cycles
+are the ``clk`` edges to the end of a run, the same in both. CPU time is
+that of the two-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - CPU (s), committed RTL
+     - CPU (s), working tree
+   * - ``workload``
+     - 519,120
+     - 126.6
+     - 9.06
+   * - ``random +seed=1``
+     - 16,890
+     - 3.74
+     - 0.42
+   * - ``random +seed=2``
+     - 17,242
+     - 4.10
+     - 0.42
+   * - ``outbound``
+     - 12,838
+     - 3.45
+     - 0.29
+   * - ``inbound_errors``
+     - 4,472
+     - 1.10
+     - 0.11
+   * - ``slips``
+     - 25,898
+     - 6.50
+     - 0.59
+   * - ``config``
+     - 33,934
+     - 8.46
+     - 0.80
+   * - ``bist``
+     - 7,424
+     - 1.85
+     - 0.17
+   * - ``reset_alone``
+     - 14,434
+     - 3.65
+     - 0.36
+   * - ``reset_transfer``
+     - 16,724
+     - 4.19
+     - 0.38
+   * - ``overrun_ready`` to ``counter_write_overrun``
+     - 176,016
+     - 44.5
+     - 4.20
+   * - ``enable_near_drain`` to ``rx_enable_in_flight``
+     - 144,366
+     - 35.6
+     - 4.18
+   * - all twelve
+     - 989,358
+     - 243.7
+     - 21.0
+
+The three counter-write tests add 26,078 cycles to the first comma list
+(149,938 in release 1.2) and the five ``rx_enable`` tests 23,834 to the
+second (120,532). Run alone in the simulator, they take 9,036 (``counter_write_short``),
+10,778 (``counter_write_drop``), 6,362 (``counter_write_overrun``), 6,680
+(``rx_enable_edges``), 11,600 (``rx_drops_write``), 2,568
+(``refuse_two_reasons``), 1,662 (``rx_enable_reset``) and 1,414
+(``rx_enable_in_flight``) cycles, each with its own start-up. On the
+committed RTL the runs take 244 s together against the limit of 40 s, as
+in release 1.2 (216 s), and the two comma lists grew from 35.2 s and 29.8
+s. The limit is met only with the change to the hold latches.
+
+The coverage and mutant checks were run after them on the same working
+tree, one at a time with four threads. Coverage (``build/tb13/signoff_coverage``)
+reached 98.9% of the RTL's lines (969 of 980) and 97.7% of its branches
+(425 of 435). The lines and branches left are those of release 1.2, among
+them the rebuild's drops at a bitmap word with ``tlast`` or ``tuser``. The
+mutant check (``build/tb13/signoff_mutants``) caught 30 of 30 mutants drawn
+over all modules and 20 of 20 in control logic, six of them by a hang, in
+560 s. No mutant of that draw was first caught by a run that holds a new
+test.
+
+Not shown by the bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every write inside a window decided the header, so the bench never saw
+  the design take the other outcome that the interface allows there.
+- A header with no second word after it has no u, and the interface then
+  bounds its window only by the 64 idle edges. The model keeps such a
+  window open, so a later ``CTRL`` write would leave its packet undecided.
+  The new tests send the words that close every window they open, or place
+  the header after 64 idle edges.
+- No full-buffer packet lay inside a window, so an undecided
+  ``SLIP_DELETE`` was never settled.
+- A packet that would pass its header checks is never placed inside a
+  window (the model refuses that stimulus).
+- No ``CTRL`` write near a header also changes ``tx_enable``, and no
+  ``rst_n`` falls while a refused packet is in flight, although the review
+  worked both cases through.
+- The ``RX_DROPS`` write near a windowed drop can come 10 edges before or
+  after the ``CTRL`` write at the nearest, since one port takes one access
+  at a time. The write at the drop's own counting edge, which the planted
+  fault needed, came with the ``CTRL`` write at t+17, outside the window.
+- ``OVERRUN`` is written only around an overrun made by a held last word at
+  n+3, and ``SHORT`` only around short intervals with one word missing.
+- The unit benches in tests/unit still expect ``ID`` 0x5CC0_0100 and were
+  not run.
+
+The Runs table and the choices list above, and the limits list below,
+describe release 1.2 and were not changed here. The new tests place the
+events of ``RX_DROPS``, ``SLIP_DELETE``, ``OVERRUN`` and ``SHORT`` at a
+write's edge, which that list still gives as a limit.
+
 Limits of the bench
 -------------------
 
