@@ -392,7 +392,7 @@ cell-origins: $(OUT)/final.odb
 
 # worst hold by endpoint class, aged and unaged at slow and fast, on sign-off's parasitics
 HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-.PHONY: hold-report
+.PHONY: hold-report new-logic-paths
 
 hold-report: $(OUT)/final.odb
 	@mkdir -p $(LOGS)
@@ -400,6 +400,16 @@ hold-report: $(OUT)/final.odb
 		log=$(LOGS)/hold_$${view/:/_}.log; \
 		if HOLD_VIEW=$$view HOLD_ODB=$< HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) $(PNR) scripts/hold_classes.tcl > $$log 2>&1; \
 		then grep '^hold ' $$log; else tail -3 $$log; exit 1; fi; \
+	done
+
+# setup and hold through each gate that the metal change wired, per mode and corner, on
+# sign-off's parasitics
+new-logic-paths: $(OUT)/final.odb
+	@mkdir -p $(LOGS)
+	@for view in func:slow func:fast func_unaged:slow func_unaged:fast; do \
+		log=$(LOGS)/new_logic_$${view/:/_}.log; \
+		if PATHS_VIEW=$$view PATHS_ODB=$< PATHS_SPEF_DIR=$(HOLD_SPEF_DIR) $(PNR) scripts/new_logic_paths.tcl > $$log 2>&1; \
+		then grep '^new logic ' $$log; else tail -3 $$log; exit 1; fi; \
 	done
 
 # the report must stop on each broken input of tests/cases/hold, and run to its end on the
