@@ -6,18 +6,53 @@ in orientation R0 with its long side east-west. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. The final layout is that of release 1.2 (``final.def`` with md5
-ef742ca3...), made in run 026 as a functional change on the signed-off
-layout of release 1.1 (run 023, md5 5094451f...). Its figures come from r15,
-the sign-off record run of that layout, unless another run is named, and the
-release 1.1 figures kept for comparison come from r11 on the run 023 layout.
-Sign-off run r15 passed all 31 checks that apply, among them the fault
-check, in which the project's own checks must catch faults planted in a
-copy, and the ``frozen`` check against the release 1.1 layout. Release 1.2
-changes only the inside of the block. Pins, outline, supply straps, feed
-points and port budgets are those of releases 1.0 and 1.1. The next section
-gives what software and test see differently, and the section Changes
-between releases lists what the chip sees differently in each release.
+left corner. The final layout is that of release 1.3 (run 029), a
+metal-only change on the signed-off layout of release 1.2 (``final.def``
+with md5 ef742ca3..., run 026), which was itself a functional change on
+release 1.1 (run 023, md5 5094451f...). Release 1.3 keeps every cell,
+every pin and every wire of release 1.2 but those of 8 nets, which it routes
+again on Metal2 and Metal3. The figures in the sections after the next two
+are those of release 1.2's layout, from r15, the sign-off record run of
+that layout, unless another run is named; the release 1.1 figures kept for
+comparison come from r11 on the run 023 layout. The section Release 1.3
+for the chip gives the figures of the release 1.3 layout that the chip
+reads (sign-off run r20). Pins, outline, supply straps, feed points and
+port budgets are those of releases 1.0 to 1.2. The next sections give what
+software and test see differently, and the section Changes between
+releases lists what the chip sees differently in each release.
+
+Release 1.3 for the chip
+------------------------
+
+``RX_DROPS`` no longer counts a packet refused because ``CTRL.rx_enable``
+was clear at its header's sampling edge; such a packet is counted in no
+counter. A packet refused for another reason while ``rx_enable`` is set
+is counted as before, and a packet refused for several reasons counts once
+at most, in the order that the Cording-SCC interface, section Checks,
+gives. That section also gives the edges at which ``rx_enable`` is judged,
+at the ports and around ``reg_rst_n``.
+
+``ID`` reads 0x5CC0_0103 (register map 1.3). Software that finds 0x0103 or
+higher in bits 15:0 can rely on ``RX_DROPS`` leaving out packets refused
+with ``rx_enable`` clear; with 0x0102 it counts them, and with 0x0100 the
+counters are also read-only.
+
+Release 1.3 changes four masks of the block and no other: Via1, Metal2,
+Via2 and Metal3 (``cording_scc_masks.txt`` in the hand-over set, written
+by ``scripts/mask_diff.py`` from the GDS of releases 1.2 and 1.3). Every
+layer below Metal1, ``Cont`` included, and Metal1, Via3 to TopMetal1 are
+release 1.2's. The change adds, removes, moves or resizes no cell; it
+wires two spare multiplexers of release 1.2's clusters and routes 8 nets
+again (run 029). Sign-off's ``frozen`` check against release 1.2's DEF
+passes on ports, pins, pin order, outline, placement, ``base_layers``,
+clock tree and the layers Via3 to TopMetal1.
+
+At the block's edge nothing changes: no port's net is touched, the
+abstract's pins with their antenna figures are those of release 1.2
+(``make check-abstract-pins`` in the hand-over), and the constraints, port
+budgets and feed points are unchanged. The chip reads the release 1.3
+timing models and SPEF, whose parasitics differ from release 1.2's on the
+8 nets and on the wires that run beside them.
 
 Release 1.2 for the chip
 ------------------------
@@ -241,7 +276,10 @@ take 0.134, 0.083 and 0.053 ns of it on ``clk`` and 0.138, 0.086 and
 reports the driver sees 54.9, 51.9 and 49.0 fF on ``clk`` and 56.2, 53.0
 and 50.0 fF on ``reg_clk`` at the rising edge. The pin wires are those of
 release 1.1, and the extraction gives them 1.0 fF (``clk``) and 0.5 fF
-(``reg_clk``) more at the slow corner, for a reason that was not traced.
+(``reg_clk``) more than in release 1.1 at the nominal corner (1.15 fF and
+0.51 fF at slow). Run 028 traces it to neighbour wires of the change,
+chiefly ``u_regs.awaddr_pin[11]``, which now runs 92 um beside ``clk`` on
+Metal4; the pin wires themselves are unchanged.
 Sign-off's aged modes take 0.95 of each delay early and 1.113 late.
 
 Resets
@@ -841,8 +879,14 @@ same way. Without those lines the two files are identical::
 Release 1.2 changes the antenna figures of ``scan_in[1]`` and
 ``scan_in[2]`` alone. The ``ANTENNAMAXAREACAR`` of ``scan_in[1]`` rises
 from 302 to 706 on Metal5, and that of ``scan_in[2]`` falls from 195 to
-194.8. The chip's antenna check must therefore read the release 1.2
-abstract. The largest ``ANTENNAMAXAREACAR`` of any pin is still 1162 on
+194.8. The chip's antenna check must therefore read the release 1.2 (or
+1.3) abstract. Run 028 traces both to the change's router, which moved the
+ends of these nets as neighbours of new wires; ``scan_in[1]`` lost a short
+Metal5 jumper and carries a diode, so its limit is far above 706.
+``scan_in[2]`` has no diode, and at 194.8 against the limit of 200 it
+leaves the chip's own wire to that pin under 3 um of minimum-width Metal5
+for a checker that adds the pin's figure; the chip should put a diode or a
+jumper beside that pin, as it should have for releases 1.1 and 1.2. The largest ``ANTENNAMAXAREACAR`` of any pin is still 1162 on
 Metal5 (``tdm_pl_widx[3]``), against 1164 in release 1.0.
 
 Port budgets, feed points, supply straps and outline are unchanged. The
