@@ -1,4 +1,4 @@
-# procedures of the functional change's stages
+# procedures of the metal change's stages
 
 proc read_list {file} {
     set path [file join $::out_dir $file]
@@ -55,13 +55,8 @@ proc reroute_nets {names} {
     return $found
 }
 
-# start cells, by the list of the first stage
-proc start_cell {name} {
-    return [expr {![dict exists $::added_cells $name]}]
-}
-
-# a routed stage of the change: both corners, the tree's constraints and the flow's routing
-# settings, as the flow's own stages behind the tree have them
+# a routed stage: both corners, the tree's constraints and the flow's routing settings, as the
+# flow's own stages behind the tree have them
 proc read_change_stage {name} {
     read_corner_stage $name
     read_tree_constraints
@@ -72,32 +67,3 @@ proc read_change_stage {name} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
-
-# repair may change only cells that are not start cells and the nets in touched: the others
-# are set dont_touch here, those that were not already, and free_kept lets them go again
-proc keep_unchanged {is_start touched} {
-    set ::kept_insts {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[{*}$is_start [$inst getName]] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend ::kept_insts $inst
-        }
-    }
-    set ::kept_nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend ::kept_nets $net
-        }
-    }
-}
-
-proc free_kept {} {
-    foreach inst $::kept_insts {
-        $inst setDoNotTouch 0
-    }
-    foreach net $::kept_nets {
-        $net setDoNotTouch 0
-    }
-}
-

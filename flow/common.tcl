@@ -571,7 +571,7 @@ proc clock_jog_nets {layers jog_length reach} {
 # clock wires back on the rule after detailed route: narrowed pieces widened, and nets
 # with a jog below the clock layers routed again together with their neighbours; with
 # shift_cells 0 no cell moves, as a change on a finished layout needs
-proc clean_clock_wires {drc_report {shift_cells 1}} {
+proc clean_clock_wires {drc_report} {
     set layers [clock_layer_names]
     for {set round 1} {$round <= $::clock_cleanup_rounds} {incr round} {
         set widened [widen_clock_tapers $layers]
@@ -588,11 +588,6 @@ proc clean_clock_wires {drc_report {shift_cells 1}} {
     }
     set widened [widen_clock_tapers $layers]
     detailed_route -output_drc $drc_report -verbose 0
-    if {!$shift_cells} {
-        puts "clock wires, last round: $widened narrowed pieces widened,\
-            [llength [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]] nets still jogged"
-        return
-    }
     puts "clock wires, last round: $widened narrowed pieces widened"
 
     # a jog that routing keeps is the stub from a pin to the nearest free track of the rule:
