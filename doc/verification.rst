@@ -101,9 +101,10 @@ Checks made in every run
 Runs
 ----
 
-Twenty tests in twelve runs make up the bench: nine runs of one test
-each, the second seed of ``random``, and two runs of a comma list. The six
-counter-write tests of release 1.2 are described in their own section. Sign-off
+Twenty-eight tests in twelve runs make up the bench: nine runs of one
+test each, the second seed of ``random``, and two runs of a comma list.
+The six counter-write tests of release 1.2 and the eight tests of release
+1.3 are described in their own sections. Sign-off
 allows twelve runs at most. All of them run under sign-off, each with
 ``+period_ns=11.625`` added.
 
@@ -295,7 +296,10 @@ The bench takes these readings and holds the design to them:
 - The words discarded after ``rst_n`` up to the first ``tlast`` are not
   counted in ``RX_DROPS``.
 - When a header fails more than one check, it is counted by the first in
-  the interface's order (``rx_enable``, E1, late, full).
+  the interface's order (``rx_enable``, E1, late, full, ``tlast`` or
+  ``tuser`` on the header). From release 1.3 a refusal for ``rx_enable``
+  counts nowhere, and ``rx_enable`` is judged at the header's sampling
+  edge, either way inside the interface's window.
 - An ``E1_ENABLE`` change is taken by the model at the edge that accepts
   the write. For the E1s up to the fourth enabled after the last header
   transferred, the model accepts the packet or its absence, and it checks
@@ -1535,7 +1539,8 @@ second (120,532). Run alone in the simulator, they take 9,036 (``counter_write_s
 (``rx_enable_in_flight``) cycles, each with its own start-up. On the
 committed RTL the runs take 244 s together against the limit of 40 s, as
 in release 1.2 (216 s), and the two comma lists grew from 35.2 s and 29.8
-s. The limit is met only with the change to the hold latches.
+s. The limit is not met (section Bench run time below); the working-tree
+column shows the simulation view that was tried there and not kept.
 
 The coverage and mutant checks were run after them on the same working
 tree, one at a time with four threads. Coverage (``build/tb13/signoff_coverage``)
@@ -1573,10 +1578,84 @@ Not shown by the bench
 - The unit benches in tests/unit still expect ``ID`` 0x5CC0_0100 and were
   not run.
 
-The Runs table and the choices list above, and the limits list below,
-describe release 1.2 and were not changed here. The new tests place the
-events of ``RX_DROPS``, ``SLIP_DELETE``, ``OVERRUN`` and ``SHORT`` at a
-write's edge, which that list still gives as a limit.
+Bench run time
+~~~~~~~~~~~~~~
+
+The bench runs have been far over the 40 s limit since release 1.1
+because of the simulation model of the hold latch cell. Sign-off compiles
+the bench with its own model of each kit cell that the RTL places, and its
+model of ``sg13g2_dllrq_1`` is an event process for each bit, woken by any
+change of D, GATE_N or RESET_B. The 1,051 hold latches at the macro inputs
+each add such a process and trigger, and the simulator evaluates every
+trigger several times in each time step. The clock gates, modelled as a
+level-sensitive latch and an AND gate, cost little beside them. A profile
+of ``inbound_errors`` counted 1.62 G instructions with the cell model and
+0.36 G with the view below, in about as many scheduling passes.
+
+On the bench of that time, 772dbb2, which added the hold latches, took the
+runs from 6.9 s (its parent 007609b) to 184.9 s of CPU. A simulation view
+of ``scc_hold_latch`` that latches the whole word in one process brought
+that commit back to 10.1 s. In sign-off's bench check on 074a81e it cut the
+runs from 227.9 s (``build/benchspeed/signoff_bench_head``) to 20.5 s
+(``build/benchspeed/signoff_bench_view``). Every run passed in both and
+printed the same lines, and synthesis gave byte-identical netlists with and
+without it, since synthesis does not read the view.
+
+The view is not in the RTL, after three attempts. Under a define that only
+simulation sets, sign-off's design check refuses it (``rtl/tool_switches``),
+since simulation would read other code than synthesis. A plain latch
+written in the RTL, with no switch, is refused by synthesis at these
+inputs, and would rename the 1,051 cells that the metal-only change keeps.
+The simulator's options in sign-off's bench check are sign-off's own.
+Gate-level and mutant runs simulate the cell in either case, so the view
+would not have shortened them. The limit is not met, and the project's
+pending list holds it with this figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPU (s), cell model
+     - CPU (s), simulation view
+   * - ``workload``
+     - 118.1
+     - 9.4
+   * - ``random +seed=1``
+     - 4.0
+     - 0.4
+   * - ``random +seed=2``
+     - 4.4
+     - 0.4
+   * - ``outbound``
+     - 3.0
+     - 0.3
+   * - ``inbound_errors``
+     - 1.2
+     - 0.1
+   * - ``slips``
+     - 5.7
+     - 0.6
+   * - ``config``
+     - 8.4
+     - 0.8
+   * - ``bist``
+     - 1.6
+     - 0.2
+   * - ``reset_alone``
+     - 3.3
+     - 0.4
+   * - ``reset_transfer``
+     - 4.0
+     - 0.4
+   * - ``overrun_ready`` to ``counter_write_overrun``
+     - 40.4
+     - 4.0
+   * - ``enable_near_drain`` to ``rx_enable_in_flight``
+     - 33.9
+     - 3.6
+   * - Total
+     - 227.9
+     - 20.5
 
 Limits of the bench
 -------------------
@@ -1608,11 +1687,11 @@ Limits of the bench
   from zero past bit 16 and no further. A ``LOST`` step of 252 to 255
   cannot be sent, because a packet 1 to 4 behind the expected sequence
   number is dropped as late, so 251 is the largest step run.
-- The events of ``RX_DROPS``, ``SLIP_DELETE``, ``OVERRUN`` and ``SHORT``
-  are never placed at a write's edge. ``SHORT`` shares the counting edge
-  of ``TX_PACKETS`` in the interface, but no short packet's last word is
-  timed. These four are written only with no event of their own near the
-  write, or while another counter counts.
+- Up to release 1.2 the events of ``RX_DROPS``, ``SLIP_DELETE``,
+  ``OVERRUN`` and ``SHORT`` were never placed at a write's edge. The tests
+  of release 1.3 place them there (``SHORT`` at its exact edge, the others
+  on either side), but ``OVERRUN`` only after a held last word and
+  ``SHORT`` only with one word missing (section Release 1.3).
 - The counting edges of ``SLIP_REPEAT`` and of a commit were measured only
   in quiet conditions (one request or one 35-word packet, no other
   traffic). The interface gives them no port edge, so a write near them
