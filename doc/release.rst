@@ -9,6 +9,11 @@ Cording-SCC releases
      - Sign-off runs
      - Placed cells
      - Record
+   * - 1.3
+     - release commit (run 030)
+     - r21 (``make signoff``), r22 (``--release``); r20 (``--record``)
+     - 53,974
+     - ``runs/029-release-1.3-metal-change.rst``, ``runs/030-release-1.3.rst``
    * - 1.2
      - d0c10da
      - r16 (``make signoff``), r17 (``--release``); r15 (``--record``)
@@ -25,14 +30,124 @@ Cording-SCC releases
      - 59,646
      - ``runs/018-release.rst``
 
-All three releases have the same outline, pins, port budgets and supply
+All four releases have the same outline, pins, port budgets and supply
 feed points. Release 1.2 is release 1.1's layout with a functional change
 made on it, so every cell of release 1.1 that the change keeps stands where
-it stood, and the clock tree is release 1.1's with eight more sinks. Each
-release stays buildable from its commit: ``make signoff`` on a clean
-checkout of 660b5b3 builds and signs off release 1.1, and on one of the
-release 1.2 commit it builds release 1.1's layout from 660b5b3 first
-(``make start``) and then the change.
+it stood, and the clock tree is release 1.1's with eight more sinks.
+Release 1.3 is release 1.2's layout with a metal-only change: the same
+cells in the same places, and new wire on Metal2 and Metal3 for 8 nets.
+Each release stays buildable from its commit: ``make signoff`` on a clean
+checkout of e047c5b or 660b5b3 builds and signs off release 1.0 or 1.1; on
+one of d0c10da it builds release 1.1's layout from 660b5b3 first (``make
+start``) and then the change; on one of the release 1.3 commit it builds
+release 1.1 from 660b5b3 in ``build/start11``, release 1.2 from d0c10da on
+it in ``build/start``, each judged by its DEF md5, and then the metal
+change (``make metal``).
+
+Release 1.3
+-----------
+
+Release 1.3 is the release commit named in run 030. ``RX_DROPS`` no longer counts inbound
+packets refused because ``CTRL.rx_enable`` is clear at the header's
+sampling edge, and ``ID`` reads 0x5CC0_0103 (interface document, sections
+Checks and Registers). Nothing else of the register map, the ports, the
+packet format or the timing at the pins changes. The specification was
+reviewed before the RTL (design review, section Release 1.3, rx_enable and
+RX_DROPS, seven findings, all taken), and the bench gained eight tests.
+
+The layout is release 1.2's with a metal-only change (run 029): two spare
+multiplexers of release 1.2's clusters (15 and 37) take the drop event's
+gate and the ``ID`` bit, 8 nets are routed again on Metal2 and Metal3 with
+every other wire held, and no cell is added, removed, moved or resized.
+Four masks change: Via1, Metal2, Via2 and Metal3. Sign-off's ``frozen``
+check compares the result with release 1.2's DEF on ports, pins, pin
+order, outline, placement, ``base_layers``, clock tree and the layers Via3
+to TopMetal1, with no exception.
+
+Run r20, ``signoff run --record`` on that layout in the working folder,
+and the release runs on clean checkouts of the release commit are
+recorded in ``runs/030-release-1.3.rst``; the change itself in
+``runs/029-release-1.3-metal-change.rst``.
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``RX_DROPS`` leaves out packets refused with ``rx_enable`` clear, which
+  are counted in no counter; the interface gives the window in which a
+  ``CTRL`` write decides a packet, the order in which a packet refused for
+  several reasons is counted, and the edge at which ``reg_rst_n`` clears
+  ``CTRL``.
+- ``ID`` 0x5CC0_0103.
+- The flow makes a metal-only change (``flow/metal_*``): a patch of spare
+  gates by sink, a route with every other net held, a splice of the new
+  wiring, a DEF check that only the changed nets differ, an equivalence
+  proof against the RTL, and the list of changed masks (run 029). Release
+  1.2's functional-change stages leave the tree; they build release 1.2
+  from d0c10da.
+- The hand-over set holds the mask list, and its abstract's pins are
+  checked against an abstract of release 1.2's layout.
+- Run 028 traces the abstract's antenna figures of ``scan_in[1]`` and
+  ``scan_in[2]`` and the clock pin wires' extra capacitance in release 1.2
+  to the change's router moving neighbour wires.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r20)
+     - Release 1.3
+     - Release 1.2 (r15)
+   * - Standard cells, synthesized and placed
+     - 37,781 (the change mode's netlist) and 53,974
+     - 38,585 and 53,974
+   * - Cells added, removed, moved, resized against release 1.2
+     - 0, 0, 0, 0 (r19)
+     - -
+   * - Nets rerouted, masks changed
+     - 8; Via1, Metal2, Via2, Metal3
+     - -
+   * - Setup slack, slow, ``func`` and ``func_unaged``
+     - +0.925 ns and +1.616 ns
+     - +0.925 ns and +1.616 ns
+   * - Hold slack, fast, ``func``
+     - +0.098 ns
+     - +0.098 ns
+   * - Scan shift setup slack, slow
+     - +18.680 ns
+     - +18.680 ns
+   * - Core skew, ``clk``, macros included (own check)
+     - 0.524 ns
+     - 0.524 ns
+   * - Bench runs, all together
+     - 220 s
+     - 216 s
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.2 below hold, but for the bench cases at the edges of
+``RX_DROPS``, ``SLIP_DELETE``, ``OVERRUN`` and ``SHORT`` events, which
+release 1.3 adds, and for the change's run time, which the metal change
+does not share (its stages take 81 s). Also:
+
+- The bench runs take 228 s against 40 s; the cause is sign-off's model of
+  the hold latch cell, and the one view that met the limit is refused by
+  sign-off's design check (verification document, Bench run time). The
+  project's pending list holds it.
+- Sign-off's ``frozen`` table names in ``layers`` the layers held
+  unchanged, so it lists Via3 to TopMetal1; Metal1 to Metal3, Via1 and
+  Via2, where the change routes, are judged by ``base_layers``, the mask
+  list and the DEF check only.
+- The patch is written by hand against the release 1.2 netlist, and
+  judged by the equivalence proof and by sign-off's ``equiv`` and ``rtl``
+  checks.
+- ``scan_in[2]`` carries no antenna diode and its abstract figure is 194.8
+  against 200, so the chip must add a diode or jumper at that pin, as for
+  releases 1.1 and 1.2 (integration notes).
+- The unit benches under tests/unit still expect ``ID`` 0x5CC0_0100 and
+  are in no make target.
 
 Release 1.2
 -----------

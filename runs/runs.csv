@@ -16,3 +16,4 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 016,hold,7836354,routed,0.943,0.000,0.079,76,0,1092957,52.6,59646
 023,clock-tree-1.1,43ebe14,routed,0.927,0.000,0.098,69,0,980300,51.0,52524
 026,release-1.2-change,fcf0ac2,routed,0.925,0.000,0.098,2085,0,996848,51.2,53974
+029,release-1.3-metal,0e868fb,routed,0.925,0.000,0.098,0,0,996848,51.2,53974
