@@ -8,8 +8,8 @@ cording_scc,excepted_endpoints,0
 cording_scc,exceptions,1
 cording_scc,hold_slack_ns,0.09812
 cording_scc,period_ns,11.625
-cording_scc,power_mw,19.0455
+cording_scc,power_mw,19.0456
 cording_scc,setup_slack_ns,0.924639
 cording_scc,synth_cells,37781
 cording_scc,timed_endpoints,101500
-cording_scc,wire_length_um,6.17108e+06
+cording_scc,wire_length_um,6.172e+06
