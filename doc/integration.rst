@@ -800,71 +800,88 @@ The chip sees these differences:
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - event counters at 0x0040 to 0x005C
      - read-only
      - read-only
      - writable under ``wstrb``
+     - writable under ``wstrb``; ``RX_DROPS`` leaves out ``rx_enable`` refusals
    * - ``ID``
      - 0x5CC0_0100
      - 0x5CC0_0100
      - 0x5CC0_0102
+     - 0x5CC0_0103
    * - duty cycle of ``clk`` at the pin
      - not constrained
+     - 45% to 55%
      - 45% to 55%
      - 45% to 55%
    * - ``scan_en`` in the shift modes
      - held at 1, not timed
      - held at 1, not timed
      - timed, 0 to 20 ns after ``clk``
+     - timed, 0 to 20 ns after ``clk``
    * - mean ``clk`` arrival at the flip-flops, slow / typical / fast (ns)
      - 2.453 / 1.529 / 0.996
      - 2.796 / 1.753 / 1.166
      - 2.802 / 1.757 / 1.169
+     - as release 1.2 (own clock-tree check on r20, same to 1 ps)
    * - mean ``reg_clk`` arrival at the flip-flops, slow / typical / fast (ns)
      - 2.299 / 1.461 / 1.007
      - 2.922 / 1.868 / 1.301
      - 2.932 / 1.875 / 1.305
+     - as release 1.2 (same check)
    * - ``clk`` macro pins, slow (ns)
      - 2.113 to 2.324
      - 2.468 to 2.650
      - 2.472 to 2.657
+     - 2.472 to 2.657 (same check)
    * - ``reg_clk`` at most after / before ``clk`` (ns)
      - 0.21 / 0.24
      - 0.32 / 0.23
      - 0.23 / 0.23
+     - 0.23 / 0.23 (hold 0.234 and 0.235 ns, r20 parasitics)
    * - setup across the two clocks, slow (ns)
      - 2.99
      - 2.22
      - 1.57
+     - 1.57 (r20 parasitics, read as for release 1.2)
    * - load on the ``clk`` / ``reg_clk`` driver, slow (fF)
      - 52.9 / 58.3
      - 53.8 / 55.7
      - 54.9 / 56.2
+     - as release 1.2; the clock pin wires and their neighbours are unchanged
    * - scan chain lengths
      - 1,233 and 1,234
      - 1,076 and 1,077, in a new order
      - 1,076 to 1,080, with the eight new registers
+     - 1,076 to 1,080, unchanged
    * - ``scan_en`` loads, and its delay to the last at slow (ns)
      - 9,918, 2.94
      - 8,750, 2.59
      - 8,758, 2.59
+     - 8,758, unchanged
    * - margin on ``s_axil_bready`` and ``s_axil_rready``, slow, hold /
        setup (ns)
      - 0.109 / 0.018
      - 0.158 / 0.019
      - 0.158 / 0.019
+     - as release 1.2; the port nets are unchanged
    * - worst static drop at the feed points, VDD / VSS
      - 0.0393 % / 0.0353 %
      - 0.0438 % / 0.0493 %
      - 0.0451 % / 0.0487 %
+     - 0.0451 % / 0.0487 % (r20)
    * - power at typical in the sign-off workload
      - 27.3 mW
      - 18.99 mW
      - 19.05 mW
+     - 19.05 mW (r20)
    * - antenna figures of the abstract's pins
      - as in the release 1.0 abstract
      - changed on 560 of the 654 pins
      - changed on 2 of the 654 pins against release 1.1
+     - those of release 1.2 (``make check-abstract-pins``)
 
 The abstract of the release 1.2 hand-over set (see Hand-over views)
 differs from that of release 1.1, kept in ``build/handover_1.1``, only in
