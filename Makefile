@@ -557,7 +557,9 @@ handover:
 	# a failed check leaves the set complete, with its log and manifest, and fails at the end
 	status=0; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
-	$(if $(filter metal,$(LAYOUT_BUILD)),$(MAKE) --no-print-directory check-abstract-pins || status=1;) \
+	$(if $(filter metal,$(LAYOUT_BUILD)),$(MAKE) --no-print-directory check-abstract-pins \
+	    > $(HANDOVER_WORK)/check_abstract_pins.log 2>&1 || status=1; cat $(HANDOVER_WORK)/check_abstract_pins.log; \
+	    cp $(HANDOVER_WORK)/check_abstract_pins.log $(HANDOVER)/checks/;) \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	cp $(HANDOVER_WORK)/check_abstract.log $(HANDOVER_WORK)/check_models.log $(HANDOVER)/checks/; \
 	cp $(HANDOVER_WORK)/check_models/summary.tsv $(HANDOVER)/checks/check_models_summary.tsv; \
@@ -575,21 +577,21 @@ check-abstract:
 
 # a metal-only change leaves the ports' nets alone, so its abstract's pins, shapes and antenna
 # figures are the start's: that abstract is written from the start's layout the same way, and
-# the PIN blocks of both must be the same text
+# PIN blocks of both, taken by pin name in any order, must be the same text
 ABSTRACT_PINS_REFERENCE ?= $(HANDOVER_WORK)/start/$(DESIGN).lef
 check-abstract-pins:
 	@mkdir -p $(HANDOVER_WORK)/start
 	$(if $(filter $(HANDOVER_WORK)/start/%,$(ABSTRACT_PINS_REFERENCE)),FLOW_OUT=$(START) FLOW_HANDOVER=$(HANDOVER_WORK)/start \
 	    FLOW_HANDOVER_WORK=$(HANDOVER_WORK)/start FLOW_VIEW=abstract FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=func \
 	    $(PNR) flow/handover.tcl > $(HANDOVER_WORK)/start/abstract.log 2>&1 || { tail -5 $(HANDOVER_WORK)/start/abstract.log; exit 1; })
-	awk '$$1 == "PIN" { pin = $$2 } pin != "" { print } $$1 == "END" && $$2 == pin { pin = "" }' \
-	    $(ABSTRACT_PINS_REFERENCE) > $(HANDOVER_WORK)/pins_start.txt
-	awk '$$1 == "PIN" { pin = $$2 } pin != "" { print } $$1 == "END" && $$2 == pin { pin = "" }' \
-	    $(HANDOVER)/$(DESIGN).lef > $(HANDOVER_WORK)/pins_final.txt
+	awk '$$1 == "PIN" { pin = $$2; block = "" } pin != "" { block = block $$0 "|" } \
+	    pin != "" && $$1 == "END" && $$2 == pin { print pin "\t" block; pin = "" }' $(ABSTRACT_PINS_REFERENCE) | sort > $(HANDOVER_WORK)/pins_start.txt
+	awk '$$1 == "PIN" { pin = $$2; block = "" } pin != "" { block = block $$0 "|" } \
+	    pin != "" && $$1 == "END" && $$2 == pin { print pin "\t" block; pin = "" }' $(HANDOVER)/$(DESIGN).lef | sort > $(HANDOVER_WORK)/pins_final.txt
 	@test -s $(HANDOVER_WORK)/pins_final.txt || { echo "check_abstract_pins: FAIL no PIN blocks read"; exit 1; }
 	@diff -q $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt > /dev/null \
-	    && echo "check_abstract_pins: PASS, $$(grep -c '^ *PIN ' $(HANDOVER_WORK)/pins_final.txt) pins the same as the start's" \
-	    || { diff $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt | head -20; \
+	    && echo "check_abstract_pins: PASS, $$(wc -l < $(HANDOVER_WORK)/pins_final.txt) pins the same as the start's" \
+	    || { diff $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt | cut -c1-300 | head -20 || true; \
 	         echo "check_abstract_pins: FAIL the abstract's pins differ from the start's"; exit 1; }
 
 # each timing model against the block's flat timing, both in a wrapper with a register at every port

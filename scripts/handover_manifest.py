@@ -66,6 +66,10 @@ def describe(name, exact_gds):
         return 'routed netlist with supply connections'
     if name == 'cording_scc_clock_nets.csv':
         return 'clock nets above the leaves, with layer and width'
+    if name == 'cording_scc_masks.txt':
+        return 'GDS layers that differ from the start layout of a metal-only change: the masks that it needs'
+    if name == 'checks/check_abstract_pins.log':
+        return "log of the comparison of the abstract's PIN blocks with an abstract of the start layout"
     if name.startswith('parasitics/cording_scc_') and name.endswith('.spef'):
         return f'SPEF of the final layout at {stem.split("cording_scc_", 1)[1]}, from sign-off extraction'
     if name.startswith('cording_scc_') and name.endswith('.sdc'):
