@@ -60,7 +60,7 @@ else
 $(error LAYOUT_BUILD is metal or full, not $(LAYOUT_BUILD))
 endif
 
-.PHONY: model metal-selftest ci-metal-selftest check-abstract-pins ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model metal-selftest masks-selftest ci-metal-selftest check-abstract-pins ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	feed-points check-feed-points feed-points-selftest \
@@ -295,6 +295,16 @@ $(OUT)/masks.txt: $(OUT)/final.gds $(START)/final.def
 	mv $@.new $@
 
 masks: $(OUT)/masks.txt
+
+# the mask list on a copy of the final GDS with one cell moved by a site must fail
+masks-selftest: $(OUT)/final.gds
+	@mkdir -p build/metal_selftest
+	$(KLAYOUT_PYTHON) tests/cases/metal/move_one_cell.py $(OUT)/final.gds build/metal_selftest/moved.gds
+	@if $(KLAYOUT_PYTHON) scripts/mask_diff.py --old $(OUT)/final.gds --new build/metal_selftest/moved.gds \
+	    --layers $(MASK_LAYERS) --out build/metal_selftest/moved_masks.txt > build/metal_selftest/moved.log 2>&1; \
+	    then cat build/metal_selftest/moved.log; echo "masks-selftest: the layout with a moved cell passed"; exit 1; fi
+	@grep "layers other than metal and via differ" build/metal_selftest/moved.log
+	@echo "masks-selftest: PASS, the mask list fails on the layout with a moved cell"
 
 # both checks of the metal change on small layouts written by the test: good cases pass and
 # damaged ones (a moved cell, a net outside the change, a new contact) fail
