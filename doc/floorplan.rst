@@ -271,9 +271,9 @@ Spare cells
 -----------
 
 From release 1.2 on, the layout carries clusters of spare cells, so that a
-logic fix after tape-out can be made by changing metal and vias alone. The
-change stage adds them after its own new cells are placed and before it
-routes, with ``add_spare_cells``. Every cell of a cluster is ``dont_touch``,
+logic fix after tape-out can be made by changing metal and vias alone.
+Release 1.2's change stage added them after its own new cells were placed
+and before it routed (``add_spare_cells`` in d0c10da). Every cell of a cluster is ``dont_touch``,
 its inputs are tied and its outputs are left open.
 
 .. list-table::
@@ -321,6 +321,10 @@ in reset with its clock low, so it is no clock sink and its output is a
 known 0. The scan checks recognise an unused spare flip-flop by its name
 and by its clock and scan enable being on tie cells. Once a fix connects
 its clock, it is held to the chain rules like any other flip-flop.
+
+Release 1.3 uses two of them: the multiplexers of clusters 15 and 37 take
+the drop event's gate and bit 0 of the ``ID`` read, each with one input
+left on its tie (run 029). 547 spare gates remain unused.
 
 The 19 tied inputs of a cluster need three tie cells, because a tie cell
 takes at most eight loads (the kit's fanout limit). Every spare instance is
