@@ -300,6 +300,44 @@ layer map. Any shape on them, in any cell of the final GDS and at any
 datatype, is a miss. The DEF is searched for both layers, and for every via
 that reaches them, in its pins, special nets and nets.
 
+Checks of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds three checks that judge the change against its start,
+run by the flow and the hand-over rather than by ``make checks``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Target or script
+     - Measures
+     - Fails on
+   * - ``scripts/check_metal_change.py`` (``make metal``)
+     - every DEF section but ``NETS`` against the start's, and which nets
+       differ
+     - any other section that differs (a cell moved, swapped, added or
+       gone, a pin, a special net), a net of the start that is gone, or a
+       net outside the change's list that differs
+   * - ``scripts/mask_diff.py`` (``make masks``)
+     - the GDS layers that differ from the start's, by XOR in the windows
+       where the layouts differ
+     - any difference on a layer other than Metal1 to TopMetal2 and their
+       vias, or no difference at all
+   * - ``check-abstract-pins`` (``make handover``)
+     - the abstract's PIN blocks, by pin name, against an abstract written
+       the same way from the start's layout
+     - any pin whose shapes, direction or antenna figures differ
+
+``make metal-selftest`` (in CI) runs the first two on small layouts that
+it writes: a good case passes, and a moved cell, a net outside the
+change, a lost net, a new contact and an unchanged layout fail with their
+messages. ``make masks-selftest`` moves one cell of the final GDS by one
+site in a copy, and the mask list fails on it, naming Activ, GatPoly,
+Cont and pSD (run 029). ``check-abstract-pins`` failed on release 1.2's
+abstract against release 1.1's, whose antenna figures differ on two pins
+(run 029, the hand-over).
+
 Tests of the checks
 -------------------
 
