@@ -336,7 +336,7 @@ messages. ``make masks-selftest`` moves one cell of the final GDS by one
 site in a copy, and the mask list fails on it, naming Activ, GatPoly,
 Cont and pSD (run 029). ``check-abstract-pins`` failed on release 1.2's
 abstract against release 1.1's, whose antenna figures differ on two pins
-(run 029, the hand-over).
+(run 030).
 
 Tests of the checks
 -------------------
