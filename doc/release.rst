@@ -10,8 +10,8 @@ Cording-SCC releases
      - Placed cells
      - Record
    * - 1.3
-     - release commit (run 030)
-     - r21 (``make signoff``), r22 (``--release``); r20 (``--record``)
+     - 2efab96
+     - r23 (``make signoff``), r24 (``--release``); r20 (``--record``)
      - 53,974
      - ``runs/029-release-1.3-metal-change.rst``, ``runs/030-release-1.3.rst``
    * - 1.2
@@ -47,7 +47,7 @@ change (``make metal``).
 Release 1.3
 -----------
 
-Release 1.3 is the release commit named in run 030. ``RX_DROPS`` no longer counts inbound
+Release 1.3 is commit 2efab96. ``RX_DROPS`` no longer counts inbound
 packets refused because ``CTRL.rx_enable`` is clear at the header's
 sampling edge, and ``ID`` reads 0x5CC0_0103 (interface document, sections
 Checks and Registers). Nothing else of the register map, the ports, the
@@ -65,9 +65,14 @@ order, outline, placement, ``base_layers``, clock tree and the layers Via3
 to TopMetal1, with no exception.
 
 Run r20, ``signoff run --record`` on that layout in the working folder,
-and the release runs on clean checkouts of the release commit are
-recorded in ``runs/030-release-1.3.rst``; the change itself in
-``runs/029-release-1.3-metal-change.rst``.
+printed ``SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt,
+levels, record``, and every own check passed on it. ``signoff run signoff/cording_scc.toml --release`` on a clean checkout of
+2efab96, with its folder in ``SCC_SIGNOFF_RUN`` (run r24), printed
+``SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt,
+levels``. ``make signoff`` on a fresh clean checkout of 2efab96 (run r23)
+is recorded in run 030. The records
+are in ``runs/029-release-1.3-metal-change.rst`` (the change) and
+``runs/030-release-1.3.rst`` (the release runs).
 
 What changed from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,7 +21,7 @@ nets routed anew on Metal2 and Metal3.
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
-| 1.3 | the release 1.3 commit (run 030) | release runs in run 030; r20 (`--record`, working folder) | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
+| 1.3 | 2efab96 | r24 (`--release`, clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 13 of 13 on `base_layers` and no `except`; r20 (`--record`); r23 (`make signoff`, clean checkout) in run 030 | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
 | 1.2 | d0c10da | r16 (`make signoff`, clean checkout) and r17 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` judged and passing; r15 (`--record`) | 53,974 | `runs/026-release-1.2-change.rst`, `runs/027-release-1.2.rst` |
 | 1.1 | 660b5b3 | r12 (`make signoff`, clean checkout) and r14 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 52,524 | `runs/024-release-1.1.rst` |
 | 1.0 | e047c5b | r8 (`make signoff`, clean checkout) and r9 (`--release`): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 59,646 | `runs/018-release.rst` |
@@ -34,7 +34,7 @@ checkout:
 | 1.0 | e047c5b | the whole flow |
 | 1.1 | 660b5b3 | the whole flow |
 | 1.2 | d0c10da | release 1.1 from 660b5b3 in `build/start` (DEF md5 5094451f...), then the functional change on it |
-| 1.3 | the release 1.3 commit | release 1.1 from 660b5b3 in `build/start11`, release 1.2 from d0c10da on it in `build/start` (DEF md5 ef742ca3...), then the metal-only change |
+| 1.3 | 2efab96 | release 1.1 from 660b5b3 in `build/start11`, release 1.2 from d0c10da on it in `build/start` (DEF md5 ef742ca3...), then the metal-only change |
 
 All four have the same outline, pins, port budgets and supply feed points.
 
@@ -45,8 +45,21 @@ It is a metal-only change on release 1.2's signed-off layout, made by
 scripted make stages: two spare multiplexers of release 1.2's clusters
 are wired in, 8 nets are routed again on Metal2 and Metal3 with every other
 wire held, and no cell is added, removed, moved or resized. Four masks
-change: Via1, Metal2, Via2 and Metal3 (run 029). The release runs on clean
-checkouts of the release commit are recorded in run 030.
+change: Via1, Metal2, Via2 and Metal3 (run 029). Run r20, `signoff run
+--record` on the layout in the working folder, printed `SIGNOFF PASS
+cording_scc: 31 passed; not applicable: rebuilt, levels, record`, with
+`frozen` 13 of 13 against release 1.2's layout and no `except`, and every
+own check passed on it. `SCC_SIGNOFF_RUN=<its folder> signoff run signoff/cording_scc.toml
+--release` on a clean checkout of the release commit 2efab96 (run r24)
+printed `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock,
+rebuilt, levels`, with `record` 16 of 16. `make signoff` on a fresh clean
+checkout of 2efab96 (run r23), which builds releases 1.1, 1.2 and the metal
+change from nothing and then runs sign-off, the own checks and the
+hand-over, is recorded in run 030. All layouts have the same `final.def`
+(md5 16d6dd6e). `lock` is not applicable in a clean checkout; `signoff
+lock` in the working folder passes. `bash .ci/run` on a fresh clone of
+2efab96 with no home folder and a bare environment ended `ci: 12 passed,
+0 failed`. The release is described in `doc/release.rst`.
 
 **Release 1.2** makes the eight event counters writable under `wstrb`
 (interface document, section Counter writes) and sets `ID` to 0x5CC0_0102.
@@ -73,7 +86,7 @@ reports, as named.
 | Drain, playout | 2,849 / 5 cycles | unchanged | 2,849 / 5 cycles | r20 bench, `workload` |
 | Placed cells | 53,974 | 53,974 | 53,974 (547 spares unused, 2 in use) | `make cell-origins` |
 | Bench runs, all together | 216 s | under 40 s | 220 s, not met (pending) | r20 bench; verification document |
-| New logic, setup slow / hold fast (`func`) | - | - | drop gate +2.606 / +0.176 ns, `ID` gate +14.317 / +1.396 ns | `make new-logic-paths` on r18's parasitics |
+| New logic, setup slow / hold fast (`func`) | - | - | drop gate +2.606 / +0.176 ns, `ID` gate +14.317 / +1.396 ns | `make new-logic-paths` on r20's parasitics (run 029) |
 
 ## All targets
 
@@ -88,22 +101,32 @@ reports, as named.
 | Core skew, `clk`, macros included | 0.6 ns | 0.524 ns (slow) | own check on r20 |
 | Bench runs, all together | 40 s | 220 s, not met | r20 bench (pending list) |
 | LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r20 lvs, antenna, routing |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2% | see run 030 | r20 ir |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2% | 0.049% | r20 ir |
 | Die area, fixed outline | 8,561,000 um2 | 8,560,597 um2 | r20 goals |
-
-The own checks' figures, DRC, coverage, mutants, faults and power of the
-release are given in run 030, with the release runs.
+| Slew at every clock-tree pin, every corner and mode | 0.4 ns | 0.229 ns | own check on r20 |
+| Clock nets above the leaves on Metal4/Metal5, 0.4 um wide, 0.42 um apart | no wire off the rule | none off the rule on 781 nets | own check |
+| Hold latches' gate from `clk` through buffers and inverters only | every latch | 1,051 of 1,051, and 8 of 8 lockup latches | own check |
+| Grid current density | LEF DC limit | 0.097 of the limit | own check on r20's currents |
+| Scan chains balanced | within 5% | 1,076 to 1,080 flip-flops | own check |
+| DRC, kit's main and extra rules | no marker | 0 markers | r20 drc |
+| Coverage, lines and branches | 90% | 98.9% and 97.7% | r20 coverage |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r20 mutants |
+| Planted faults caught by the own checks | all | 7 of 7 | r20 faults |
+| Power at the workload, typical | none | 19.05 mW | r20 power |
 
 ## What is closed and what is open
 
-Closed on the release 1.3 layout (r20, working folder, before its DRC,
-mutant, fault and record checks ended): setup and hold in all four modes
+Closed on the release 1.3 layout (r20, `signoff run --record` in the
+working folder: `SIGNOFF PASS cording_scc: 31 passed; not applicable:
+rebuilt, levels, record`): setup and hold in all four modes
 at the slow, typical and fast corners, with `scan_en` timed in the shift
 modes; clocks, electrical limits, constraints and exceptions; equivalence
 with the synthesized netlist and with the RTL; gate-level simulation;
 crossings; placement; macros; the power grid; antennas; routing; LVS;
-static drop; power; the bench and coverage; and `frozen` against release
-1.2's layout with no exception. Run 030 gives the release runs.
+static drop; power; DRC; the bench, coverage and mutants; the planted
+faults; and `frozen` against release 1.2's layout with no exception. The
+project's own checks pass on r20's parasitics. Run 030 gives the release
+runs on clean checkouts.
 
 Open or not checked:
 
