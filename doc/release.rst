@@ -66,11 +66,19 @@ to TopMetal1, with no exception.
 
 Run r20, ``signoff run --record`` on that layout in the working folder,
 printed ``SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt,
-levels, record``, and every own check passed on it. ``signoff run signoff/cording_scc.toml --release`` on a clean checkout of
-2efab96, with its folder in ``SCC_SIGNOFF_RUN`` (run r24), printed
-``SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt,
-levels``. ``make signoff`` on a fresh clean checkout of 2efab96 (run r23)
-is recorded in run 030. The records
+levels, record``, and every own check passed on it. ``make signoff`` on a fresh clean checkout of 2efab96 (run r23) built
+release 1.1's layout from 660b5b3, release 1.2's from d0c10da, made the
+metal change and printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels
+
+Every own check passed, and ``make handover`` wrote the hand-over set of 57 files from the clean commit, with its abstract, abstract-pins and model checks passing.
+``signoff run signoff/cording_scc.toml --release`` on a second clean
+checkout of 2efab96, with its folder in ``SCC_SIGNOFF_RUN`` (run r24),
+printed the same line. The layouts have the same ``final.def`` (md5
+16d6dd6e). The records
 are in ``runs/029-release-1.3-metal-change.rst`` (the change) and
 ``runs/030-release-1.3.rst`` (the release runs).
 

@@ -97,11 +97,50 @@ time.
 r23: make signoff
 -----------------
 
-``make signoff TOOL_THREADS=6`` on a fresh clean clone of 2efab96, started
-00:46: ``make start`` built release 1.1's layout from 660b5b3 (5094451f)
-and release 1.2's from d0c10da on it (ef742ca3), and the metal stages gave
-16d6dd6e; at 02:29 every sign-off check but ``drc``, ``faults``,
-``goals`` and ``record`` had passed, and the DRC deck was still running.
+``make signoff TOOL_THREADS=6`` on a fresh clean clone of 2efab96 (00:46 to
+02:57): ``make start`` built release 1.1's layout from 660b5b3
+(5094451f) and release 1.2's from d0c10da on it (ef742ca3), the metal
+stages gave 16d6dd6e with ``check_metal_change: PASS``, then::
+
+  SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  frozen       13 of 13 items passed, 414 s
+   PASS  bench        16 of 16 items passed, 986 s
+           note: the runs took 255 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        60 of 60 items passed, 1264 s
+   PASS  clocks       32 of 32 items passed, 1731 s
+   PASS  lvs          12 of 12 items passed, 2218 s
+   PASS  ir           2 of 2 items passed, 2291 s
+   PASS  drc          3 of 3 items passed, 6173 s
+   PASS  faults       7 of 7 items passed, 216 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels
+
+Own checks of the same run:
+
+.. code-block:: text
+
+   check_clock_slew: PASS (worst 0.229 ns at clkbuf_0__01811_/A against 0.4 ns, 12 modes and corners, final.def)
+   check_clock_nets: PASS (781 nets above the leaves on Metal4/Metal5, at least 0.4 um wide and 0.42 um from other nets, build/flow/final.def)
+   check_clock_tree: PASS (worst clk skew 0.524 ns at slow_1p08V_125C against 0.6 ns, utilization 51.2%, final.def)
+   check_scan_shift: PASS (8 chains of 1076 to 1080 flops, 790 bits shifted through, final.v)
+   check_latch_clocks: PASS (1051 of 1051 hold latches open while clk is low, 17 buffers and inverters from clk; 8 of 8 lockup latches open while their flop's clock is low; final.v)
+   check_reset_x: PASS (no control output unknown from 4 cycles after both resets, rtl and netlist)
+   check_grid_em: PASS (worst 0.097 of the limit on Metal1, final.def)
+   check_no_topmetal2: PASS (0 DEF objects and 0 GDS shapes on TopMetal2/TopVia2, final.def and final.gds (top cell cording_scc))
+   checks: all passed
+
+Hand-over of the same run, written from the clean commit:
+
+.. code-block:: text
+
+   check_abstract: PASS (652 signal pins, VDD 50 and VSS 50 TopMetal1 shapes, blocked: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)
+   check_abstract_pins: PASS, 654 pins the same as the start's
+   check_models: PASS (8 models, 0 known differences listed)
+   handover_manifest: 57 files, commit 2efab96b19e9 (clean), sign-off run build/signoff/cording_scc/report.json (cording_scc, sign-off 1.6d, verdict PASS, sha256 e5d4b9a53f63da62)
 
 The first attempts of r23 and r24 on 5d3dff3 stopped when the disk filled
 (``No space left on device`` in the start's plan and in sign-off's

@@ -21,7 +21,7 @@ nets routed anew on Metal2 and Metal3.
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
-| 1.3 | 2efab96 | r24 (`--release`, clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 13 of 13 on `base_layers` and no `except`; r20 (`--record`); r23 (`make signoff`, clean checkout) in run 030 | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
+| 1.3 | 2efab96 | r23 (`make signoff`, clean checkout) and r24 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 13 of 13 on `base_layers` and no `except`; r20 (`--record`) | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
 | 1.2 | d0c10da | r16 (`make signoff`, clean checkout) and r17 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` judged and passing; r15 (`--record`) | 53,974 | `runs/026-release-1.2-change.rst`, `runs/027-release-1.2.rst` |
 | 1.1 | 660b5b3 | r12 (`make signoff`, clean checkout) and r14 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 52,524 | `runs/024-release-1.1.rst` |
 | 1.0 | e047c5b | r8 (`make signoff`, clean checkout) and r9 (`--release`): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 59,646 | `runs/018-release.rst` |
@@ -49,17 +49,19 @@ change: Via1, Metal2, Via2 and Metal3 (run 029). Run r20, `signoff run
 --record` on the layout in the working folder, printed `SIGNOFF PASS
 cording_scc: 31 passed; not applicable: rebuilt, levels, record`, with
 `frozen` 13 of 13 against release 1.2's layout and no `except`, and every
-own check passed on it. `SCC_SIGNOFF_RUN=<its folder> signoff run signoff/cording_scc.toml
---release` on a clean checkout of the release commit 2efab96 (run r24)
+own check passed on it. **Release 1.3: signed off.** `make signoff` on a fresh clean checkout of
+2efab96 (run r23, 00:46 to 02:57) built release 1.1's layout from
+660b5b3, release 1.2's from d0c10da and the metal change on it, and
 printed `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock,
-rebuilt, levels`, with `record` 16 of 16. `make signoff` on a fresh clean
-checkout of 2efab96 (run r23), which builds releases 1.1, 1.2 and the metal
-change from nothing and then runs sign-off, the own checks and the
-hand-over, is recorded in run 030. All layouts have the same `final.def`
-(md5 16d6dd6e). `lock` is not applicable in a clean checkout; `signoff
-lock` in the working folder passes. `bash .ci/run` on a fresh clone of
-2efab96 with no home folder and a bare environment ended `ci: 12 passed,
-0 failed`. The release is described in `doc/release.rst`.
+rebuilt, levels`; every own check passed (`checks: all passed`) and
+`make handover` wrote the hand-over set of 57 files from the clean commit, with its abstract, abstract-pins and model checks passing. `SCC_SIGNOFF_RUN=<its folder> signoff run
+signoff/cording_scc.toml --release` on a second clean checkout of 2efab96
+(run r24) printed the same line, with `record` 16 of 16. All layouts have
+the same `final.def` (md5 16d6dd6e). `lock` is not applicable in a clean
+checkout; `signoff lock` in the working folder passes. `bash .ci/run` on a
+fresh clone of 2efab96 with no home folder and a bare environment ended
+`ci: 12 passed, 0 failed`. Commits after 2efab96 change documents and run
+records only. The release is described in `doc/release.rst`.
 
 **Release 1.2** makes the eight event counters writable under `wstrb`
 (interface document, section Counter writes) and sets `ID` to 0x5CC0_0102.
