@@ -174,7 +174,12 @@ Four masks change: Via1, Metal2, Via2 and Metal3. Metal1, Cont and every
 layer below Metal1 show no difference. The first version compared each
 layer of the whole layout by XOR in 6 minutes; the present one compares the
 windows where the layouts can differ and gave the same layers and areas in
-43 s. ``make metal-selftest`` shows both checks on small layouts: a moved
+43 s. ``make masks-selftest`` moves one inverter of the release 1.3 GDS by
+one site (0.48 um) in a copy, and the mask list fails on it::
+
+  mask_diff: FAIL layers other than metal and via differ: Activ.drawing, GatPoly.drawing, Cont.drawing, pSD.drawing (instances only in one layout, such as sg13g2_inv_1)
+
+``make metal-selftest`` shows both checks on small layouts in CI: a moved
 cell fails each, a net outside the change fails the DEF check, and a new
 contact fails the mask list.
 
