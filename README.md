@@ -78,7 +78,7 @@ reports, as named.
 
 | Figure | Release 1.2 (r15) | Target of 1.3 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, `frozen` 7 of 7 | SIGNOFF PASS with `frozen` judged on `base_layers` and passing, no `except` | `frozen` 13 of 13 (ports, pins, pin order, outline, placement, `base_layers`, clock tree, layers Via3 to TopMetal1), no `except`; full verdicts in run 030 | r19, r20 |
+| Sign-off | SIGNOFF PASS, `frozen` 7 of 7 | SIGNOFF PASS with `frozen` judged on `base_layers` and passing, no `except` | `frozen` 13 of 13 (ports, pins, pin order, outline, placement, `base_layers`, clock tree, layers Via3 to TopMetal1), no `except`; SIGNOFF PASS in r20, r23 and r24 | r19, r20, r23, r24 |
 | Cells added, removed, moved, resized | 2,308 / 858 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | r19 frozen |
 | Changed masks | - | metal and via layers only, listed | Via1, Metal2, Via2, Metal3 | `make masks` (run 029) |
 | Setup, slow, `func` | +0.925 ns | at least +0.80 ns | +0.925 ns | r20 slack |
