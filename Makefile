@@ -589,15 +589,16 @@ check-abstract:
 # figures are the start's: that abstract is written from the start's layout the same way, and
 # PIN blocks of both, taken by pin name in any order, must be the same text
 ABSTRACT_PINS_REFERENCE ?= $(HANDOVER_WORK)/start/$(DESIGN).lef
+# each PIN block of a LEF on one line, led by the pin's name
+PIN_BLOCKS = awk '$$1 == "PIN" { pin = $$2; block = "" } pin != "" { block = block $$0 "|" } \
+    pin != "" && $$1 == "END" && $$2 == pin { print pin "\t" block; pin = "" }'
 check-abstract-pins:
 	@mkdir -p $(HANDOVER_WORK)/start
 	$(if $(filter $(HANDOVER_WORK)/start/%,$(ABSTRACT_PINS_REFERENCE)),FLOW_OUT=$(START) FLOW_HANDOVER=$(HANDOVER_WORK)/start \
 	    FLOW_HANDOVER_WORK=$(HANDOVER_WORK)/start FLOW_VIEW=abstract FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=func \
 	    $(PNR) flow/handover.tcl > $(HANDOVER_WORK)/start/abstract.log 2>&1 || { tail -5 $(HANDOVER_WORK)/start/abstract.log; exit 1; })
-	awk '$$1 == "PIN" { pin = $$2; block = "" } pin != "" { block = block $$0 "|" } \
-	    pin != "" && $$1 == "END" && $$2 == pin { print pin "\t" block; pin = "" }' $(ABSTRACT_PINS_REFERENCE) | sort > $(HANDOVER_WORK)/pins_start.txt
-	awk '$$1 == "PIN" { pin = $$2; block = "" } pin != "" { block = block $$0 "|" } \
-	    pin != "" && $$1 == "END" && $$2 == pin { print pin "\t" block; pin = "" }' $(HANDOVER)/$(DESIGN).lef | sort > $(HANDOVER_WORK)/pins_final.txt
+	$(PIN_BLOCKS) $(ABSTRACT_PINS_REFERENCE) | sort > $(HANDOVER_WORK)/pins_start.txt
+	$(PIN_BLOCKS) $(HANDOVER)/$(DESIGN).lef | sort > $(HANDOVER_WORK)/pins_final.txt
 	@test -s $(HANDOVER_WORK)/pins_final.txt || { echo "check_abstract_pins: FAIL no PIN blocks read"; exit 1; }
 	@diff -q $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt > /dev/null \
 	    && echo "check_abstract_pins: PASS, $$(wc -l < $(HANDOVER_WORK)/pins_final.txt) pins the same as the start's" \
