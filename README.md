@@ -11,8 +11,9 @@ intervals. The block, `cording_scc`, is one flat level on IHP SG13G2 at
 
 ![Routed layout](doc/figures/layout.png)
 
-The routed block of release 1.3 (run 029, drawn by `make layout-picture`
-at 0e868fb), 3.81 by 2.25 mm: the interval buffer along the north edge,
+The routed block of release 1.3 (run 029, drawn by `flow/picture.tcl`,
+the script of `make layout-picture`, from the layout built at 0e868fb,
+whose `final.def` r23 and r24 rebuilt byte for byte), 3.81 by 2.25 mm: the interval buffer along the north edge,
 the jitter buffer along the south edge, the two index tables at the centre
 and the logic bands between the rows. It is release 1.2's layout with 8
 nets routed anew on Metal2 and Metal3.
