@@ -49,6 +49,9 @@ SIM_ARGS ?=
 sim: $(RTL_FILES) $(BENCH_FILES)
 	$(SIM) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
+# one run of a unit bench: $(call UNIT_SIM,file list,top,parameters as NAME=VALUE,plusargs)
+UNIT_SIM ?= $(SIM) -f $(1) --top $(2) $(addprefix -G,$(3)) $(4)
+
 # equivalence
 EQUIV ?= tools/equiv.sh
 
