@@ -494,7 +494,7 @@ equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
 # the checks of a landing, in order; each must pass
-CI_STEPS := bench place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest metal-selftest early equivalence
+CI_STEPS := bench unit place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest metal-selftest early equivalence
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -505,6 +505,13 @@ ci:
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# the unit benches of tests/unit
+-include tests/unit/unit.mk
+
+.PHONY: ci-unit
+ci-unit:
+	$(MAKE) --no-print-directory unit
 
 ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-metal-selftest ci-early ci-equivalence: ci-%:
 	$(MAKE) --no-print-directory $*

@@ -1575,8 +1575,9 @@ Not shown by the bench
   fault needed, came with the ``CTRL`` write at t+17, outside the window.
 - ``OVERRUN`` is written only around an overrun made by a held last word at
   n+3, and ``SHORT`` only around short intervals with one word missing.
-- The unit benches in tests/unit still expect ``ID`` 0x5CC0_0100 and were
-  not run.
+- The unit benches in tests/unit still expected ``ID`` 0x5CC0_0100 and
+  were not run in release 1.3 (brought to map 1.3 in the section Compact
+  derivative C1.0).
 
 Bench run time
 ~~~~~~~~~~~~~~
@@ -1656,6 +1657,75 @@ pending list holds it with this figure and cause.
    * - Total
      - 227.9
      - 20.5
+
+Compact derivative C1.0
+-----------------------
+
+Release C1.0 has release 1.3's RTL, testbench and model unchanged, so the
+bench, coverage and mutant figures are sign-off's on the same sources.
+
+Unit benches
+~~~~~~~~~~~~
+
+Beside the block testbench, tests/unit holds twelve unit benches, each a
+self-checking module with its own file list, for the inbound path, the
+outbound path and the infrastructure units. Each bench is compiled from the
+RTL as it stands, with the kit's SRAM and cell models. ``make unit`` runs
+each bench that takes ``COMPACT_GROUPS`` at both 64 and 128, and the
+outbound bench also with random activity and backpressure, which makes 21
+runs. A run passes only when the simulator ends cleanly and the bench's
+last line reads ``NAME: PASS``. A compile error, a missing file, a run
+longer than 120 s or a bench file with no run fails the target.
+
+The benches expect register map 1.3 (Cording-SCC interface, Registers).
+``ID`` reads 0x5CC0_0103, a counter write is handed from ``scc_regs`` to
+``scc_counters`` in its acceptance cycle and loads at the write's edge with
+that edge's step on top (Counter writes), and a packet refused with
+``rx_enable`` clear is counted in no counter (Checks). The compaction,
+packing and outbound benches now use the RTL's clock gate with the kit's
+cell model instead of a model of their own.
+
+Every bench was seen to fail on a damaged copy of the RTL or a corrupted
+stimulus, in a scratch copy of the project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damage
+     - Runs that failed
+   * - ``BLOCK_ID`` 0x5CC0_0102
+     - ``scc_regs`` (read of 0x0004), both smoke runs
+   * - counter arming without ``~reg_rst``
+     - ``scc_counters``
+   * - index request without ``~mbist_active``
+     - ``scc_idx_access``, both smoke runs
+   * - the 2048x64 wrapper grants port B under a port A request
+     - ``scc_sram``
+   * - the release 1.3 drop gate taken out (``ev_rx_drop <= drop_now``)
+     - both ``scc_inbound`` runs
+   * - ``+corrupt`` on the stimulus
+     - ``scc_expand``, ``scc_unpack``, ``scc_jitter_ctrl``, ``scc_inbound``
+       (seven runs)
+   * - ``ev_short`` without ``out_short``
+     - both ``pack`` runs, four outbound runs, both smoke runs
+   * - the prefix add of ``scc_compact`` made an OR
+     - both ``compact`` runs, both random outbound runs
+   * - the E1 enable ignored by the drain
+     - both random outbound runs, both smoke runs
+   * - the hold latch's source file removed, a syntax error in a bench, a
+       time-out of 3 s, a bench file with no run, the simulator command
+       removed
+     - the runs concerned, each without a result line or with the target's
+       own failure message
+
+One damage survived: the SRAM wrapper capturing read data on every BIST
+access rather than on reads only. The kit's behavioural SRAM model keeps
+its output on a write without read enable, so no unit bench can see it.
+It is listed here as a weakness of the unit benches.
+
+``make unit`` is a CI step after the block testbench. It took 45.6 s of
+wall time at ``TOOL_THREADS`` of 4 (``make ci-unit`` on the tree that added
+the target).
 
 Limits of the bench
 -------------------

@@ -184,9 +184,9 @@ module scc_expand_tb #(
       errors++;
     end
     if (errors != 0) begin
-      $error("scc_expand: %0d errors in %0d lines", errors, lines_checked);
+      $display("scc_expand_tb: FAIL, %0d errors in %0d lines at %0d groups", errors, lines_checked, COMPACT_GROUPS);
     end else begin
-      $display("scc_expand: %0d lines passed at %0d groups", lines_checked, COMPACT_GROUPS);
+      $display("scc_expand_tb: PASS, %0d lines at %0d groups", lines_checked, COMPACT_GROUPS);
     end
     $finish;
   end

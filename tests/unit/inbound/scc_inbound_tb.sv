@@ -56,6 +56,8 @@ module scc_inbound_tb #(
   logic [8:0]   load_addr;
   logic [63:0]  load_data;
 
+  int           errors = 0;
+
   always #5.8125 clk = ~clk;
 
   scc_inbound #(
@@ -118,18 +120,20 @@ module scc_inbound_tb #(
       .b_mask     ('1),
       .b_grant    (grant),
       .bist_en    (1'b0),
-      .bist_hit   (1'b0),
-      .bist_write (1'b0),
-      .bist_read  (1'b0),
-      .bist_addr  ('0),
-      .bist_wdata ('0),
-      .bist_mask  ('0),
+      .bist_hit       (1'b0),
+      .bist_read      (1'b0),
+      .bist_pin_write (1'b0),
+      .bist_pin_read  (1'b0),
+      .bist_pin_addr  ('0),
+      .bist_pin_wdata ('0),
+      .bist_pin_mask  ('0),
       .rdata      (jtb_rdata[64*q +: 64])
     );
 
     always @(posedge clk) begin
       if (!rst && jtb_b_req && !grant) begin
         $error("quarter %0d refused a frame line write", q);
+        errors++;
       end
     end
   end
@@ -150,12 +154,13 @@ module scc_inbound_tb #(
     .b_mask     ('1),
     .b_grant    (),
     .bist_en    (1'b0),
-    .bist_hit   (1'b0),
-    .bist_write (1'b0),
-    .bist_read  (1'b0),
-    .bist_addr  ('0),
-    .bist_wdata ('0),
-    .bist_mask  ('0),
+    .bist_hit       (1'b0),
+    .bist_read      (1'b0),
+    .bist_pin_write (1'b0),
+    .bist_pin_read  (1'b0),
+    .bist_pin_addr  ('0),
+    .bist_pin_wdata ('0),
+    .bist_pin_mask  ('0),
     .rdata      (idx_far_rdata)
   );
 
@@ -193,7 +198,6 @@ module scc_inbound_tb #(
   int            lookup_widx;
 
   int            cycle = 0;
-  int            errors = 0;
   int            request_rate = 0;
   int            stream_rate = 90;
   int            played = 0;
@@ -204,12 +208,14 @@ module scc_inbound_tb #(
   bit            reset_due = 1'b0;
   int            resets = 0;
   int            losses = 0;
+  int            refused_quietly = 0;
 
   task automatic fail(string text);
     $error("%0d: %s", cycle, text);
     errors++;
     if (errors == 20) begin
-      $fatal(1, "scc_inbound: stopped after %0d errors", errors);
+      $display("scc_inbound_tb: FAIL, stopped after %0d errors at %0d groups", errors, COMPACT_GROUPS);
+      $fatal(1, "scc_inbound_tb: stopped after %0d errors", errors);
     end
   endtask
 
@@ -421,7 +427,9 @@ module scc_inbound_tb #(
           if (dut.u_rebuild.header_seq != packet_seq[number]) begin
             fail($sformatf("header of packet %0d out of order", number));
           end
-          if (!cfg_rx_enable || packet_field[number] >= 63 ||
+          if (!cfg_rx_enable) begin
+            refused_quietly++;
+          end else if (packet_field[number] >= 63 ||
               (known[e1] && 8'(expected[e1] - packet_seq[number]) inside {[1:4]})) begin
             outcome_kind.push_back(DROP);
             outcome_lost.push_back(0);
@@ -645,12 +653,15 @@ module scc_inbound_tb #(
     if (outcome_kind.size() != 0 || pending.size() != 0 || committing >= 0) begin
       fail("packets left unresolved");
     end
+    if (refused_quietly == 0) begin
+      fail("no packet refused with rx_enable clear");
+    end
+    $display("%0d committed (%0d after a gap), %0d dropped, %0d deleted, %0d refused uncounted, %0d words played (%0d idle), %0d repeated, %0d resets",
+             tally[COMMIT], losses, tally[DROP], tally[SLIP], refused_quietly, played, idle_played, slips_repeated, resets);
     if (errors != 0) begin
-      $error("scc_inbound: %0d errors", errors);
+      $display("scc_inbound_tb: FAIL, %0d errors at %0d groups", errors, COMPACT_GROUPS);
     end else begin
-      $display("scc_inbound: passed at %0d groups, %0d committed (%0d after a gap), %0d dropped, %0d deleted, %0d words played (%0d idle), %0d repeated, %0d resets",
-               COMPACT_GROUPS, tally[COMMIT], losses, tally[DROP], tally[SLIP], played, idle_played, slips_repeated,
-               resets);
+      $display("scc_inbound_tb: PASS at %0d groups", COMPACT_GROUPS);
     end
     $finish;
   end

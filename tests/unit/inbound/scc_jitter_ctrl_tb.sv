@@ -151,9 +151,9 @@ module scc_jitter_ctrl_tb;
     end
 
     if (errors != 0) begin
-      $error("scc_jitter_ctrl: %0d errors", errors);
+      $display("scc_jitter_ctrl_tb: FAIL, %0d errors", errors);
     end else begin
-      $display("scc_jitter_ctrl: passed, %0d advances, %0d slips, %0d commits with an advance", advances,
+      $display("scc_jitter_ctrl_tb: PASS, %0d advances, %0d slips, %0d commits with an advance", advances,
                slips, both);
     end
     $finish;

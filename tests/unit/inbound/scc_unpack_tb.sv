@@ -219,9 +219,9 @@ module scc_unpack_tb #(
     end
 
     if (errors != 0) begin
-      $error("scc_unpack: %0d errors in %0d units", errors, units_checked);
+      $display("scc_unpack_tb: FAIL, %0d errors in %0d units at %0d groups", errors, units_checked, COMPACT_GROUPS);
     end else begin
-      $display("scc_unpack: %0d units passed at %0d groups", units_checked, COMPACT_GROUPS);
+      $display("scc_unpack_tb: PASS, %0d units at %0d groups", units_checked, COMPACT_GROUPS);
     end
     $finish;
   end

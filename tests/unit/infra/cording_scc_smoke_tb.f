@@ -1,6 +1,7 @@
 -DFUNCTIONAL
 tests/unit/infra/cording_scc_smoke_tb.sv
 rtl/scc_clock_gate.sv
+rtl/scc_hold_latch.sv
 rtl/scc_sram_512x64.sv
 rtl/scc_sram_1024x64.sv
 rtl/scc_sram_2048x64.sv

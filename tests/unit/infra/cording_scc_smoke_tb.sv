@@ -316,7 +316,7 @@ module cording_scc_smoke_tb #(
     check(s_axil_bresp === 2'b00 && s_axil_rresp === 2'b00, "responses not OKAY");
 
     // registers
-    expect_read(16'h0004, 32'h5CC0_0100);
+    expect_read(16'h0004, 32'h5CC0_0103);
     expect_read(16'h0010, 32'hFFFF_FFFF);
     expect_read(16'h0014, 32'hFFFF_FFFF);
     axil_write(16'h000C, 32'hFFFF_FFFF, 4'hF);
@@ -336,6 +336,18 @@ module cording_scc_smoke_tb #(
     // the marker packet after rst_n is the only one counted
     expect_read(16'h0040, 32'h1);
     for (int k = 1; k < 8; k++) begin
+      expect_read(16'(16'h0040 + 4 * k), 32'h0);
+    end
+
+    // counter writes replace the strobed bytes
+    axil_write(16'h0044, 32'hFFFF_FF00, 4'h6);
+    expect_read(16'h0044, 32'h00FF_FF00);
+    axil_write(16'h005C, 32'hFFFF_FFF0, 4'hF);
+    expect_read(16'h005C, 32'hFFFF_FFF0);
+    axil_write(16'h0040, 32'h0, 4'hF);
+    axil_write(16'h0044, 32'h0, 4'hF);
+    axil_write(16'h005C, 32'h0, 4'hF);
+    for (int k = 0; k < 8; k++) begin
       expect_read(16'(16'h0040 + 4 * k), 32'h0);
     end
     axil_write(16'h000C, 32'h0, 4'hF);
@@ -405,7 +417,8 @@ module cording_scc_smoke_tb #(
     axil_write(16'h1000 + 16'(8 * 9), 32'h1111_2222, 4'hF);
     expect_read(16'h1000 + 16'(8 * 9), 32'h1111_2222);
 
-    // reg_rst_n alone clears the registers
+    // reg_rst_n alone clears the registers but not the counters
+    axil_write(16'h0050, 32'h1234_5678, 4'hF);
     @(posedge reg_clk);
     #1;
     reg_rst_n = 1'b0;
@@ -414,6 +427,8 @@ module cording_scc_smoke_tb #(
     wait_reg(2);
     expect_read(16'h0020, 32'h0);
     expect_read(16'h0010, 32'hFFFF_FFFF);
+    expect_read(16'h0050, 32'h1234_5678);
+    axil_write(16'h0050, 32'h0, 4'hF);
 
     // traffic: four E1 fully delivered for five intervals, packets looped
     // back, playout requests in a quarter of the cycles
@@ -484,9 +499,9 @@ module cording_scc_smoke_tb #(
     repeat (10) @(posedge clk);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
-      $display("cording_scc_smoke_tb: 1 passed, 0 failed");
+      $display("cording_scc_smoke_tb: PASS at %0d groups", COMPACT_GROUPS);
     end else begin
-      $display("cording_scc_smoke_tb: 0 passed, 1 failed");
+      $display("cording_scc_smoke_tb: FAIL, %0d errors at %0d groups", errors, COMPACT_GROUPS);
     end
     $finish;
   end
@@ -494,6 +509,7 @@ module cording_scc_smoke_tb #(
   initial begin
     #5ms;
     $error("watchdog");
+    $display("cording_scc_smoke_tb: FAIL, watchdog");
     $finish;
   end
 

@@ -9,6 +9,7 @@ module scc_idx_access_tb;
   logic         rst;
   logic         reg_rst;
   logic         mbist_active = 1'b0;
+  logic         scan_en = 1'b0;
 
   logic         s_axil_awvalid;
   logic         s_axil_awready;
@@ -34,6 +35,10 @@ module scc_idx_access_tb;
   logic [255:0] cfg_ref;
   logic [63:0]  cfg_idle_word;
   logic [255:0] counters = '0;
+  logic         counter_write;
+  logic [2:0]   counter_index;
+  logic [31:0]  counter_wdata;
+  logic [3:0]   counter_wstrb;
 
   logic         idx_req;
   logic         idx_write;
@@ -82,8 +87,8 @@ module scc_idx_access_tb;
     .a_req(near_a_req), .a_write(1'b0), .a_addr(near_a_addr), .a_wdata(mem_wdata), .a_mask(mem_mask),
     .b_req(near_req), .b_write(mem_write), .b_addr(mem_addr), .b_wdata(mem_wdata), .b_mask(mem_mask),
     .b_grant(near_grant),
-    .bist_en(mbist_active), .bist_hit(1'b0), .bist_write(1'b0), .bist_read(1'b0),
-    .bist_addr('0), .bist_wdata('0), .bist_mask('0),
+    .bist_en(mbist_active), .bist_hit(1'b0), .bist_read(1'b0),
+    .bist_pin_write(1'b0), .bist_pin_read(1'b0), .bist_pin_addr('0), .bist_pin_wdata('0), .bist_pin_mask('0),
     .rdata(near_rdata)
   );
 
@@ -92,8 +97,8 @@ module scc_idx_access_tb;
     .a_req(far_a_req), .a_write(1'b0), .a_addr(far_a_addr), .a_wdata(mem_wdata), .a_mask(mem_mask),
     .b_req(far_req), .b_write(mem_write), .b_addr(mem_addr), .b_wdata(mem_wdata), .b_mask(mem_mask),
     .b_grant(far_grant),
-    .bist_en(mbist_active), .bist_hit(1'b0), .bist_write(1'b0), .bist_read(1'b0),
-    .bist_addr('0), .bist_wdata('0), .bist_mask('0),
+    .bist_en(mbist_active), .bist_hit(1'b0), .bist_read(1'b0),
+    .bist_pin_write(1'b0), .bist_pin_read(1'b0), .bist_pin_addr('0), .bist_pin_wdata('0), .bist_pin_mask('0),
     .rdata(far_rdata)
   );
 
@@ -470,9 +475,9 @@ module scc_idx_access_tb;
 
     $display("%0d transactions completed, %0d reads checked, %0d macro accesses, %0d errors", completed, reads_checked, accesses, errors);
     if (errors == 0) begin
-      $display("scc_idx_access_tb: 1 passed, 0 failed");
+      $display("scc_idx_access_tb: PASS");
     end else begin
-      $display("scc_idx_access_tb: 0 passed, 1 failed");
+      $display("scc_idx_access_tb: FAIL, %0d errors", errors);
     end
     $finish;
   end
@@ -480,6 +485,7 @@ module scc_idx_access_tb;
   initial begin
     #50ms;
     $error("watchdog");
+    $display("scc_idx_access_tb: FAIL, watchdog");
     $finish;
   end
 

@@ -32,6 +32,10 @@ module scc_regs_tb;
   logic [255:0] cfg_ref;
   logic [63:0]  cfg_idle_word;
   logic [255:0] counters;
+  logic         counter_write;
+  logic [2:0]   counter_index;
+  logic [31:0]  counter_wdata;
+  logic [3:0]   counter_wstrb;
 
   logic         idx_req;
   logic         idx_write;
@@ -202,6 +206,29 @@ module scc_regs_tb;
     reset_seen = reg_rst;
   end
 
+  // a write to a counter is handed over in its acceptance cycle, as it is
+  // accepted, and no other access reaches the counters
+  int counter_writes = 0;
+
+  always @(posedge reg_clk) begin
+    bit expected;
+    expected = s_axil_awvalid && s_axil_wvalid && s_axil_awready
+               && s_axil_awaddr[15:12] == 4'h0 && s_axil_awaddr[11:5] == 7'd2;
+    if (!reg_rst) begin
+      if (counter_write !== expected) begin
+        $error("reg cycle %0d: counter_write %b, expected %b", reg_cycle, counter_write, expected);
+        errors++;
+      end else if (expected) begin
+        if (counter_index !== s_axil_awaddr[4:2] || counter_wdata !== s_axil_wdata || counter_wstrb !== s_axil_wstrb) begin
+          $error("reg cycle %0d: counter write %0d %h %h, expected %0d %h %h", reg_cycle, counter_index,
+                 counter_wdata, counter_wstrb, s_axil_awaddr[4:2], s_axil_wdata, s_axil_wstrb);
+          errors++;
+        end
+        counter_writes++;
+      end
+    end
+  end
+
   // master
 
   task automatic wait_reg(int cycles);
@@ -335,7 +362,7 @@ module scc_regs_tb;
     for (int i = 0; i < 32; i++) begin
       model[i] = 32'h0;
     end
-    model[1] = 32'h5CC0_0100;
+    model[1] = 32'h5CC0_0103;
     model[4] = 32'hFFFF_FFFF;
     model[5] = 32'hFFFF_FFFF;
   endtask
@@ -639,11 +666,16 @@ module scc_regs_tb;
       end
     end
 
-    $display("%0d reads checked, %0d index accesses, %0d errors", reads_checked, stub_accesses, errors);
+    $display("%0d reads checked, %0d index accesses, %0d counter writes, %0d errors", reads_checked, stub_accesses,
+             counter_writes, errors);
+    if (counter_writes < 20) begin
+      $error("only %0d counter writes", counter_writes);
+      errors++;
+    end
     if (errors == 0) begin
-      $display("scc_regs_tb: 1 passed, 0 failed");
+      $display("scc_regs_tb: PASS");
     end else begin
-      $display("scc_regs_tb: 0 passed, 1 failed");
+      $display("scc_regs_tb: FAIL, %0d errors", errors);
     end
     $finish;
   end
@@ -651,6 +683,7 @@ module scc_regs_tb;
   initial begin
     #20ms;
     $error("watchdog");
+    $display("scc_regs_tb: FAIL, watchdog");
     $finish;
   end
 

@@ -4,6 +4,7 @@ rtl/scc_sram_512x64.sv
 rtl/scc_sram_1024x64.sv
 rtl/scc_sram_2048x64.sv
 rtl/scc_clock_gate.sv
+rtl/scc_hold_latch.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v

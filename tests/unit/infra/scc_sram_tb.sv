@@ -29,10 +29,34 @@ module scc_sram_tb;
   logic [63:0] bist_wdata;
   logic [63:0] bist_mask;
 
+  logic        stage_write;
+  logic        stage_read;
+  logic [10:0] stage_addr;
+  logic [63:0] stage_wdata;
+  logic [63:0] stage_mask;
+  logic [140:0] bist_pins;
+
   logic [UNITS-1:0] b_grant;
   logic [63:0]      rdata [UNITS];
 
   always #(PERIOD / 2.0) clk = ~clk;
+
+  // the bist stage and pin latches that the top gives all macros
+  always_ff @(posedge clk) begin
+    stage_write <= bist_write;
+    stage_read  <= bist_read;
+    stage_addr  <= bist_addr;
+    stage_wdata <= bist_wdata;
+    stage_mask  <= bist_mask;
+  end
+
+  scc_hold_latch #(
+    .WIDTH (141)
+  ) u_bist_hold (
+    .clk (clk),
+    .d   ({stage_write, stage_read, stage_addr, stage_wdata, stage_mask}),
+    .q   (bist_pins)
+  );
 
   // units under test, as the top uses them
   scc_sram_512x64 u_small (
@@ -40,8 +64,9 @@ module scc_sram_tb;
     .a_req(a_req), .a_write(a_write), .a_addr(a_addr[8:0]), .a_wdata(a_wdata), .a_mask(a_mask),
     .b_req(b_req), .b_write(b_write), .b_addr(b_addr[8:0]), .b_wdata(b_wdata), .b_mask(b_mask),
     .b_grant(b_grant[0]),
-    .bist_en(bist_en), .bist_hit(bist_hit), .bist_write(bist_write), .bist_read(bist_read),
-    .bist_addr(bist_addr), .bist_wdata(bist_wdata), .bist_mask(bist_mask),
+    .bist_en(bist_en), .bist_hit(bist_hit), .bist_read(stage_read),
+    .bist_pin_write(bist_pins[140]), .bist_pin_read(bist_pins[139]), .bist_pin_addr(bist_pins[138:128]),
+    .bist_pin_wdata(bist_pins[127:64]), .bist_pin_mask(bist_pins[63:0]),
     .rdata(rdata[0])
   );
 
@@ -50,8 +75,9 @@ module scc_sram_tb;
     .a_req(a_req), .a_write(a_write), .a_addr(a_addr[9:0]), .a_wdata(a_wdata), .a_mask(a_mask),
     .b_req(b_req), .b_write(b_write), .b_addr(b_addr[9:0]), .b_wdata(b_wdata), .b_mask(b_mask),
     .b_grant(b_grant[1]),
-    .bist_en(bist_en), .bist_hit(bist_hit), .bist_write(bist_write), .bist_read(bist_read),
-    .bist_addr(bist_addr), .bist_wdata(bist_wdata), .bist_mask(bist_mask),
+    .bist_en(bist_en), .bist_hit(bist_hit), .bist_read(stage_read),
+    .bist_pin_write(bist_pins[140]), .bist_pin_read(bist_pins[139]), .bist_pin_addr(bist_pins[138:128]),
+    .bist_pin_wdata(bist_pins[127:64]), .bist_pin_mask(bist_pins[63:0]),
     .rdata(rdata[1])
   );
 
@@ -60,8 +86,9 @@ module scc_sram_tb;
     .a_req(a_req), .a_write(a_write), .a_addr(a_addr), .a_wdata(a_wdata), .a_mask(a_mask),
     .b_req(b_req), .b_write(b_write), .b_addr(b_addr), .b_wdata(b_wdata), .b_mask(b_mask),
     .b_grant(b_grant[2]),
-    .bist_en(bist_en), .bist_hit(bist_hit), .bist_write(bist_write), .bist_read(bist_read),
-    .bist_addr(bist_addr), .bist_wdata(bist_wdata), .bist_mask(bist_mask),
+    .bist_en(bist_en), .bist_hit(bist_hit), .bist_read(stage_read),
+    .bist_pin_write(bist_pins[140]), .bist_pin_read(bist_pins[139]), .bist_pin_addr(bist_pins[138:128]),
+    .bist_pin_wdata(bist_pins[127:64]), .bist_pin_mask(bist_pins[63:0]),
     .rdata(rdata[2])
   );
 
@@ -362,9 +389,9 @@ module scc_sram_tb;
     end
     $display("%0d reads checked, %0d errors", reads_checked, errors);
     if (errors == 0) begin
-      $display("scc_sram_tb: 1 passed, 0 failed");
+      $display("scc_sram_tb: PASS");
     end else begin
-      $display("scc_sram_tb: 0 passed, 1 failed");
+      $display("scc_sram_tb: FAIL, %0d errors", errors);
     end
     $finish;
   end

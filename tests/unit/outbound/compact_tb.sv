@@ -1,4 +1,6 @@
-module tb;
+`timescale 1ns/1ps
+
+module compact_tb;
 
   parameter int COMPACT_GROUPS = 128;
   parameter int MASKS = 300;
@@ -220,9 +222,9 @@ module tb;
       errors++;
     end
     if (errors != 0)
-      $error("compact: %0d errors in %0d parts", errors, checked);
+      $display("compact_tb: FAIL, %0d errors in %0d parts at %0d groups", errors, checked, GROUPS);
     else
-      $display("compact: PASS, %0d parts checked at %0d groups", checked, GROUPS);
+      $display("compact_tb: PASS, %0d parts checked at %0d groups", checked, GROUPS);
     $finish;
   end
 

@@ -1,4 +1,6 @@
-module tb;
+`timescale 1ns/1ps
+
+module outbound_tb;
 
   parameter int COMPACT_GROUPS = 128;
   // 0: all E1 fully active, tready high, real word rate; 1: random activity and backpressure
@@ -416,9 +418,9 @@ module tb;
     $display("outbound: %0d packets, %0d cut, %0d dropped, %0d short, %0d overruns, worst drain %0d cycles",
              packets, cut, dropped, shorts, overrun_events, drain_cycles);
     if (errors != 0)
-      $error("outbound: %0d errors", errors);
+      $display("outbound_tb: FAIL, %0d errors at %0d groups, mode %0d", errors, COMPACT_GROUPS, MODE);
     else
-      $display("outbound: PASS at %0d groups, mode %0d", COMPACT_GROUPS, MODE);
+      $display("outbound_tb: PASS at %0d groups, mode %0d", COMPACT_GROUPS, MODE);
     $finish;
   end
 

@@ -1,4 +1,6 @@
-module tb;
+`timescale 1ns/1ps
+
+module pack_tb;
 
   parameter int COMPACT_GROUPS = 128;
   parameter int PACKETS = 400;
@@ -197,6 +199,7 @@ module tb;
   initial begin
     #20000000;
     $error("pack: timeout");
+    $display("pack_tb: FAIL, timeout");
     $finish;
   end
 
@@ -349,9 +352,9 @@ module tb;
       errors++;
     end
     if (errors != 0)
-      $error("pack: %0d errors in %0d words", errors, beats);
+      $display("pack_tb: FAIL, %0d errors in %0d words at %0d groups", errors, beats, GROUPS);
     else
-      $display("pack: PASS, %0d words in %0d packets, %0d cut, at %0d groups", beats, packets_seen, closed, GROUPS);
+      $display("pack_tb: PASS, %0d words in %0d packets, %0d cut, at %0d groups", beats, packets_seen, closed, GROUPS);
     $finish;
   end
 
