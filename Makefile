@@ -41,30 +41,20 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-# the hand-over views read the parasitics of the sign-off run
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# the hand-over views read the parasitics of the sign-off run of the compact derivative
+SIGNOFF_NAME := cording_scc_compact
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-# Release 1.3 is a metal-only change on the signed-off release 1.2 layout: that layout is
-# built from its own commit in build/start, and the metal stages take it from there into
-# $(OUT). LAYOUT_BUILD=full runs the whole flow on the current RTL instead (OUT=build/full,
-# say).
-LAYOUT_BUILD ?= metal
-ifeq ($(LAYOUT_BUILD),metal)
-FINAL_DONE := $(OUT)/metal.done
-else ifeq ($(LAYOUT_BUILD),full)
 FINAL_DONE := $(OUT)/eco.done
-else
-$(error LAYOUT_BUILD is metal or full, not $(LAYOUT_BUILD))
-endif
 
-.PHONY: model metal-selftest masks-selftest ci-metal-selftest check-abstract-pins ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
 	feed-points check-feed-points feed-points-selftest \
-	cts global route finish eco gds final layout-picture start metal-plan metal-edit metal-route metal masks
+	cts global route finish eco gds final layout-picture
 
 all: place
 
@@ -87,7 +77,7 @@ $(OUT)/pdn.inputs: $(OUT)/2_pins.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/pdn.tcl $<)
 
 $(OUT)/place.inputs: $(OUT)/3_pdn.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/clusters.tcl \
+	$(call stage_inputs,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/clusters.tcl flow/spares.tcl \
 	    flow/tie_share.tcl flow/scan_enable_tree.tcl $(FLOW_SDC) $(GRADE_DIR)/grade_aged.sdc $(FLOW_LIBS) $<)
 
 $(OUT)/cts.inputs: $(OUT)/4_place.odb FORCE
@@ -161,167 +151,13 @@ $(OUT)/final.gds: $(OUT)/gds.inputs
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(OUT)/final.def --out $@ --tech $(GDS_TECH) \
 		--lef $(GDS_LEFS) --gds $(GDS_CELLS) 2>&1 | tee $(LOGS)/gds.log
 
-# the start of the change: release 1.2's layout, built from its own commit by its own Makefile
-# in a clean environment, and judged to be it by the md5 of its DEF. Release 1.2 is itself a
-# change on release 1.1, whose layout is built the same way from its commit in build/start11
-# and put in place for it, since the archive of a commit is no repository to take 1.1 from.
-START_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
-	PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp
-START11_COMMIT := 660b5b3b5b46777972295013b670ad7d59303f35
-START11_DEF_MD5 := 5094451fc046d9ee6000eadfb3ad3d17
-START11 := build/start11
-START_COMMIT := d0c10da301ab46dcffddb6dd2b7d85c4f2b02c53
-START_DEF_MD5 := ef742ca3b8eaac643d592976f44cf655
-START := build/start
-
-$(START11)/start.inputs $(START)/start.inputs: FORCE
-	@mkdir -p $(@D)
-	@echo "$(if $(findstring start11,$@),$(START11_COMMIT) $(START11_DEF_MD5),$(START_COMMIT) $(START_DEF_MD5))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(START11)/final.def: $(START11)/start.inputs
-	rm -rf $(START11)/src && mkdir -p $(START11)/src
-	git archive $(START11_COMMIT) | tar -x -C $(START11)/src
-	(cd $(START11)/src && $(START_ENV) make final TOOL_THREADS=$(TOOL_THREADS)) > $(START11)/build.log 2>&1 \
-		|| { tail -20 $(START11)/build.log; exit 1; }
-	echo "$(START11_DEF_MD5)  $(START11)/src/build/flow/final.def" | md5sum -c --quiet \
-		|| { echo "start: the layout built from $(START11_COMMIT) is not release 1.1's"; exit 1; }
-	cp $(START11)/src/build/flow/final.odb $(START11)/final.odb
-	cp $(START11)/src/build/flow/final.v $(START11)/final.v
-	cp $(START11)/src/build/synth/cording_scc.v $(START11)/synth.v
-	cp $(START11)/src/build/flow/final.def $@
-
-# release 1.2's Makefile finds release 1.1 in its build/start, the inputs record first so that
-# the layout is newer than it
-$(START)/final.def: $(START)/start.inputs $(START11)/final.def
-	rm -rf $(START)/src && mkdir -p $(START)/src/build/start
-	git archive $(START_COMMIT) | tar -x -C $(START)/src
-	cp $(START11)/start.inputs $(START)/src/build/start/start.inputs
-	cp $(START11)/final.odb $(START11)/final.v $(START11)/synth.v $(START)/src/build/start/
-	cp $(START11)/final.def $(START)/src/build/start/final.def
-	(cd $(START)/src && $(START_ENV) make final TOOL_THREADS=$(TOOL_THREADS)) > $(START)/build.log 2>&1 \
-		|| { tail -20 $(START)/build.log; exit 1; }
-	echo "$(START_DEF_MD5)  $(START)/src/build/flow/final.def" | md5sum -c --quiet \
-		|| { echo "start: the layout built from $(START_COMMIT) is not release 1.2's"; exit 1; }
-	cp $(START)/src/build/flow/final.odb $(START)/final.odb
-	cp $(START)/src/build/flow/final.v $(START)/final.v
-	cp $(START)/src/build/flow/final.gds $(START)/final.gds
-	cp $(START)/src/build/change/synth/cording_scc.v $(START)/synth.v
-	cp $(START)/src/build/flow/final.def $@
-
-start: $(START)/final.def
-
-# the netlist of the RTL: the flow's synthesis script with the constraints' change mode, as
-# release 1.2's netlist was made, so that the two compare cone by cone
-CHANGE := build/change
-CHANGE_SYNTH_DIR := $(CHANGE)/synth
-CHANGE_NETLIST := $(CHANGE_SYNTH_DIR)/cording_scc.v
-
-# (the synthesis rule of tools/tools.mk builds it in the inner make, whose SYNTH_DIR is this folder)
-ifneq ($(SYNTH_DIR),$(CHANGE_SYNTH_DIR))
-$(CHANGE_NETLIST): tools/synth.tcl constraints/cording_scc.sdc scripts/grade.tcl $(DESIGN_JSON) $(RTL_FILES)
-	$(MAKE) --no-print-directory $(CHANGE_NETLIST) SYNTH_MODE=change SYNTH_DIR=$(CHANGE_SYNTH_DIR)
-endif
-
-# the sinks whose cones differ in function: cones that differ in structure, those of them that
-# the checker finds to differ, by register and pin
-METAL := build/metal
-export FLOW_METAL_PATCH := flow/metal_patch.tsv
-export FLOW_METAL_DIFFER := $(METAL)/differ_sinks.txt
-
-$(METAL)/plan.inputs: $(START)/final.def $(CHANGE_NETLIST) FORCE
-	$(call stage_inputs,flow/change_plan.py tools/cone_diff.py $(START)/synth.v $(CHANGE_NETLIST) $(START)/final.v $(SLOW_LIBS))
-
-$(METAL)/differ_sinks.txt: $(METAL)/plan.inputs
-	$(PYTHON) flow/change_plan.py --old $(START)/synth.v --new $(CHANGE_NETLIST) --layout $(START)/final.v \
-		--lib $(SLOW_LIBS) --out $(METAL) 2>&1 | tee $(METAL)/plan.log
-	$(CONE_DIFF) --old $(METAL)/old_cones.v --new $(METAL)/new_cones.v --lib $(firstword $(SLOW_LIBS)) \
-		--work $(METAL)/cone_diff --out $(METAL)/differ.txt 2>&1 | tee -a $(METAL)/plan.log
-	{ echo "# generated by the Makefile from differ.txt and cones.tsv: sinks whose cones differ in function"; \
-	  awk -F'\t' 'NR == FNR { if ($$0 !~ /^#/ && $$0 != "") differ[$$1] = 1; next } \
-	      $$0 !~ /^#/ && ($$1 in differ) { print $$2 "/" $$3 }' $(METAL)/differ.txt $(METAL)/cones.tsv; } > $@.new
-	test $$(grep -vc '^#' $@.new) -eq $$(grep -vc '^#' $(METAL)/differ.txt)
-	mv $@.new $@
-
-metal-plan: $(METAL)/differ_sinks.txt
-
-# the metal-only change: spare gates wired by the patch, the changed nets routed with every
-# other wire held, the checks and final files, and a proof that the layout's netlist is the RTL
-$(OUT)/m0_start.odb: $(START)/final.def
-	@mkdir -p $(@D)
-	cp $(START)/final.odb $@
-
-$(OUT)/metal_edit.inputs: $(OUT)/m0_start.odb $(METAL)/differ_sinks.txt FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/metal_edit.tcl flow/change_common.tcl flow/metal_patch.tsv \
-	    $(METAL)/differ_sinks.txt $(FLOW_LIBS) $<)
-
-$(OUT)/metal_route.inputs: $(OUT)/m1_edit.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/metal_route.tcl flow/change_common.tcl flow/metal_splice.py \
-	    $(FLOW_SDC) $(FLOW_LIBS) $(FAST_LIBS) $<)
-
-$(OUT)/metal_finish.inputs: $(OUT)/m2_route.def FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/metal_finish.tcl flow/change_common.tcl scripts/check_metal_change.py \
-	    tools/equiv.sh $(FLOW_SDC) $(FLOW_LIBS) $(FAST_LIBS) $(RTL_FILES) $<)
-
-$(OUT)/m1_edit.odb: $(OUT)/metal_edit.inputs
-	@mkdir -p $(LOGS)
-	$(PNR) flow/metal_edit.tcl 2>&1 | tee $(LOGS)/m1_edit.log
-
-$(OUT)/m2_route.def: $(OUT)/metal_route.inputs
-	@mkdir -p $(LOGS)
-	$(PNR) flow/metal_route.tcl 2>&1 | tee $(LOGS)/m2_route.log
-	$(PYTHON) flow/metal_splice.py --edit $(OUT)/m1_edit.def --routed $(OUT)/m2_scratch.def \
-		--nets $(OUT)/m1_touched.txt --held $(OUT)/m2_held.txt --out $@ 2>&1 | tee -a $(LOGS)/m2_route.log
-
-$(OUT)/metal.done: $(OUT)/metal_finish.inputs
-	@mkdir -p $(LOGS)
-	$(PNR) flow/metal_finish.tcl 2>&1 | tee $(LOGS)/m3_finish.log
-	$(PYTHON) scripts/check_metal_change.py --start $(START)/final.def --final $(OUT)/final.def \
-		--nets $(OUT)/m1_touched.txt --report $(OUT)/metal_nets.tsv 2>&1 | tee $(LOGS)/metal_check.log
-	EQ_STAGES=$(CHANGE_SYNTH_DIR)/stages EQ_DIR=$(METAL)/equivalence $(EQUIV) $(OUT)/final.v 2>&1 \
-		| tail -3 | tee $(LOGS)/metal_equiv.log
-	@touch $@
-
-metal-edit: $(OUT)/m1_edit.odb
-metal-route: $(OUT)/m2_route.def
-metal: $(OUT)/metal.done
-
-# the masks that the change needs: the GDS layers that differ from the start's; any layer
-# other than metal and via that differs fails
-MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-$(OUT)/masks.txt: $(OUT)/final.gds $(START)/final.def
-	$(KLAYOUT_PYTHON) scripts/mask_diff.py --old $(START)/final.gds --new $(OUT)/final.gds --layers $(MASK_LAYERS) \
-		--out $@.new 2>&1 | tee $(LOGS)/masks.log
-	mv $@.new $@
-
-masks: $(OUT)/masks.txt
-
-# the mask list on a copy of the final GDS with one cell moved by a site must fail
-masks-selftest: $(OUT)/final.gds
-	@mkdir -p build/metal_selftest
-	$(KLAYOUT_PYTHON) tests/cases/metal/move_one_cell.py $(OUT)/final.gds build/metal_selftest/moved.gds
-	@if $(KLAYOUT_PYTHON) scripts/mask_diff.py --old $(OUT)/final.gds --new build/metal_selftest/moved.gds \
-	    --layers $(MASK_LAYERS) --out build/metal_selftest/moved_masks.txt > build/metal_selftest/moved.log 2>&1; \
-	    then cat build/metal_selftest/moved.log; echo "masks-selftest: the layout with a moved cell passed"; exit 1; fi
-	@grep "layers other than metal and via differ" build/metal_selftest/moved.log
-	@echo "masks-selftest: PASS, the mask list fails on the layout with a moved cell"
-
-# both checks of the metal change on small layouts written by the test: good cases pass and
-# damaged ones (a moved cell, a net outside the change, a new contact) fail
-metal-selftest:
-	$(KLAYOUT_PYTHON) tests/cases/metal/selftest.py build/metal_selftest $(MASK_LAYERS)
-
 cts: $(OUT)/5_cts.odb
 global: $(OUT)/6_global.odb
 route: $(OUT)/7_route.odb
 finish: $(OUT)/8_finish.odb
 eco: $(OUT)/eco.done
 gds: $(OUT)/final.gds
-ifeq ($(LAYOUT_BUILD),metal)
-final: gds masks
-else
 final: gds
-endif
 
 floorplan: $(OUT)/1_floorplan.odb
 pins: $(OUT)/2_pins.odb
@@ -376,17 +212,10 @@ grid-report: $(OUT)/4_place.odb
 	$(PNR) flow/grid_report.tcl 2>&1 | tee $(LOGS)/grid_report.log
 
 # placed cells of the final layout by origin; a cell of no known origin fails the target,
-# and the damaged cases under tests/cases must fail it too. The metal-only layout has release
-# 1.2's cells: those of release 1.1 by their stage in its own flow, release 1.2's change apart,
-# and the spares in use or not as the final layout wires them.
+# and the damaged cases under tests/cases must fail it too
 CELL_ORIGINS_OUT := build/cell_origins
 CELL_ORIGINS_CASES := tests/cases/cell_origins
-ifeq ($(LAYOUT_BUILD),metal)
-CELL_ORIGINS_ARGS = --flow $(START11)/src/build/flow --netlist $(START11)/synth.v --change $(START)/src/build/flow \
-	--final $(OUT)/final.odb
-else
 CELL_ORIGINS_ARGS = --flow $(OUT) --netlist $(NETLIST)
-endif
 
 cell-origins: $(OUT)/final.odb
 	@mkdir -p $(CELL_ORIGINS_OUT)
@@ -402,7 +231,7 @@ cell-origins: $(OUT)/final.odb
 
 # worst hold by endpoint class, aged and unaged at slow and fast, on sign-off's parasitics
 HOLD_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-.PHONY: hold-report new-logic-paths
+.PHONY: hold-report
 
 hold-report: $(OUT)/final.odb
 	@mkdir -p $(LOGS)
@@ -410,16 +239,6 @@ hold-report: $(OUT)/final.odb
 		log=$(LOGS)/hold_$${view/:/_}.log; \
 		if HOLD_VIEW=$$view HOLD_ODB=$< HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) $(PNR) scripts/hold_classes.tcl > $$log 2>&1; \
 		then grep '^hold ' $$log; else tail -3 $$log; exit 1; fi; \
-	done
-
-# setup and hold through each gate that the metal change wired, per mode and corner, on
-# sign-off's parasitics
-new-logic-paths: $(OUT)/final.odb
-	@mkdir -p $(LOGS)
-	@for view in func:slow func:fast func_unaged:slow func_unaged:fast; do \
-		log=$(LOGS)/new_logic_$${view/:/_}.log; \
-		if PATHS_VIEW=$$view PATHS_ODB=$< PATHS_SPEF_DIR=$(HOLD_SPEF_DIR) $(PNR) scripts/new_logic_paths.tcl > $$log 2>&1; \
-		then grep '^new logic ' $$log; else tail -3 $$log; exit 1; fi; \
 	done
 
 # the report must stop on each broken input of tests/cases/hold, and run to its end on the
@@ -469,7 +288,7 @@ flow-selftest: $(OUT)/4_place.odb
 # feed points of the chip's TopMetal2 supply, for sign-off's drop check: written from the
 # layout's straps, and checked against them before sign-off and in CI (the placed DEF has
 # the same straps); the selftest moves one strap and must see the check fail
-FEED_POINTS := signoff/$(DESIGN).feed.toml
+FEED_POINTS := signoff/$(SIGNOFF_NAME).feed.toml
 
 feed-points: $(OUT)/4_place.def
 	$(PYTHON) scripts/feed_points.py $< $(FEED_POINTS)
@@ -487,14 +306,14 @@ feed-points-selftest: $(OUT)/4_place.def
 	@echo "feed points selftest: a VDD strap with one end moved by 0.48 um fails the check as it must"
 
 early: $(OUT)/4_place.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff_early
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $< --out build/signoff_early
 
 equivalence: EQ_DIR = $(OUT)/equivalence
 equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
 # the checks of a landing, in order; each must pass
-CI_STEPS := bench unit place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest metal-selftest early equivalence
+CI_STEPS := bench unit place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest early equivalence
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -504,7 +323,7 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # the unit benches of tests/unit
 -include tests/unit/unit.mk
@@ -513,12 +332,12 @@ ci-bench:
 ci-unit:
 	$(MAKE) --no-print-directory unit
 
-ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-metal-selftest ci-early ci-equivalence: ci-%:
+ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
 	$(MAKE) --no-print-directory $*
 
 signoff: final
 	$(MAKE) --no-print-directory check-feed-points
-	SCC_SIGNOFF_RUN=$(abspath $(SIGNOFF_OUT)) $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	SCC_SIGNOFF_RUN=$(abspath $(SIGNOFF_OUT)) $(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 	$(MAKE) handover
 
@@ -552,7 +371,6 @@ handover:
 	rm -rf $(HANDOVER) $(HANDOVER_WORK)
 	mkdir -p $(HANDOVER)/timing $(HANDOVER)/parasitics $(HANDOVER_WORK)
 	cp $(HANDOVER_GDS) $(HANDOVER)/$(DESIGN).gds
-	$(if $(filter metal,$(LAYOUT_BUILD)),cp $(OUT)/masks.txt $(HANDOVER)/$(DESIGN)_masks.txt)
 	for view in netlist:slow:func abstract:slow:func $(addprefix constraints:slow:,$(HANDOVER_MODES)) \
 	    $(addprefix model:,$(HANDOVER_MODELS)); do \
 	    IFS=: read kind corner mode <<< "$$view"; \
@@ -574,9 +392,6 @@ handover:
 	# a failed check leaves the set complete, with its log and manifest, and fails at the end
 	status=0; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
-	$(if $(filter metal,$(LAYOUT_BUILD)),$(MAKE) --no-print-directory check-abstract-pins \
-	    > $(HANDOVER_WORK)/check_abstract_pins.log 2>&1 || status=1; cat $(HANDOVER_WORK)/check_abstract_pins.log; \
-	    cp $(HANDOVER_WORK)/check_abstract_pins.log $(HANDOVER)/checks/;) \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	cp $(HANDOVER_WORK)/check_abstract.log $(HANDOVER_WORK)/check_models.log $(HANDOVER)/checks/; \
 	cp $(HANDOVER_WORK)/check_models/summary.tsv $(HANDOVER)/checks/check_models_summary.tsv; \
@@ -591,26 +406,6 @@ handover:
 check-abstract:
 	CHECK_ABSTRACT_LEF=$(HANDOVER)/$(DESIGN).lef $(PNR) scripts/check_abstract.tcl 2>&1 | tee $(HANDOVER_WORK)/check_abstract.log
 	@grep -q "^check_abstract: PASS" $(HANDOVER_WORK)/check_abstract.log
-
-# a metal-only change leaves the ports' nets alone, so its abstract's pins, shapes and antenna
-# figures are the start's: that abstract is written from the start's layout the same way, and
-# PIN blocks of both, taken by pin name in any order, must be the same text
-ABSTRACT_PINS_REFERENCE ?= $(HANDOVER_WORK)/start/$(DESIGN).lef
-# each PIN block of a LEF on one line, led by the pin's name
-PIN_BLOCKS = awk '$$1 == "PIN" { pin = $$2; block = "" } pin != "" { block = block $$0 "|" } \
-    pin != "" && $$1 == "END" && $$2 == pin { print pin "\t" block; pin = "" }'
-check-abstract-pins:
-	@mkdir -p $(HANDOVER_WORK)/start
-	$(if $(filter $(HANDOVER_WORK)/start/%,$(ABSTRACT_PINS_REFERENCE)),FLOW_OUT=$(START) FLOW_HANDOVER=$(HANDOVER_WORK)/start \
-	    FLOW_HANDOVER_WORK=$(HANDOVER_WORK)/start FLOW_VIEW=abstract FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=func \
-	    $(PNR) flow/handover.tcl > $(HANDOVER_WORK)/start/abstract.log 2>&1 || { tail -5 $(HANDOVER_WORK)/start/abstract.log; exit 1; })
-	$(PIN_BLOCKS) $(ABSTRACT_PINS_REFERENCE) | sort > $(HANDOVER_WORK)/pins_start.txt
-	$(PIN_BLOCKS) $(HANDOVER)/$(DESIGN).lef | sort > $(HANDOVER_WORK)/pins_final.txt
-	@test -s $(HANDOVER_WORK)/pins_final.txt || { echo "check_abstract_pins: FAIL no PIN blocks read"; exit 1; }
-	@diff -q $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt > /dev/null \
-	    && echo "check_abstract_pins: PASS, $$(wc -l < $(HANDOVER_WORK)/pins_final.txt) pins the same as the start's" \
-	    || { diff $(HANDOVER_WORK)/pins_start.txt $(HANDOVER_WORK)/pins_final.txt | cut -c1-300 | head -20 || true; \
-	         echo "check_abstract_pins: FAIL the abstract's pins differ from the start's"; exit 1; }
 
 # each timing model against the block's flat timing, both in a wrapper with a register at every port
 check-models:

@@ -45,6 +45,40 @@ proc find_macro {role} {
     return [lindex $found 0]
 }
 
+# edges of the macro rows of the plan, in database units: lowest and highest y of each row, and
+# the east end of the north row
+proc plan_rows {} {
+    set rows {}
+    foreach {role row column orient align} $::macro_plan {
+        set box [[find_macro $role] getBBox]
+        if {![dict exists $rows $row]} {
+            dict set rows $row [list [$box yMin] [$box yMax] [$box xMax]]
+        }
+        lassign [dict get $rows $row] low high east
+        dict set rows $row [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}] \
+            [expr {max($east, [$box xMax])}]]
+    }
+    return $rows
+}
+
+# the two logic bands between the rows, in um: inbound between the south and middle rows,
+# outbound between the middle and north rows
+proc plan_bands {} {
+    set dbu [expr {double([[ord::get_db_block] getDefUnits])}]
+    set rows [plan_rows]
+    return [list \
+        inbound [list [expr {[lindex [dict get $rows south] 1] / $dbu}] [expr {[lindex [dict get $rows middle] 0] / $dbu}]] \
+        outbound [list [expr {[lindex [dict get $rows middle] 1] / $dbu}] [expr {[lindex [dict get $rows north] 0] / $dbu}]]]
+}
+
+# the north channel, in um: from the north row's halo to the core's east edge
+proc north_channel {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    set rows [plan_rows]
+    return [list [expr {[lindex [dict get $rows north] 2] / $dbu + $::macro_halo}] [expr {[[$block getCoreArea] xMax] / $dbu}]]
+}
+
 proc all_macros {} {
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {

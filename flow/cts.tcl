@@ -40,19 +40,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_tree_slew -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance \
     -apply_ndr none
 
-# roots at the south end of the north channel, below their pins
-set west_edge 0
-set east_edge [[$block getDieArea] xMax]
-set channel_floor [[$block getDieArea] yMax]
-foreach role [concat $interval_west $interval_east] {
-    set box [[find_macro $role] getBBox]
-    set channel_floor [expr {min($channel_floor, [$box yMin])}]
-    if {$role in $interval_west} {
-        set west_edge [expr {max($west_edge, [$box xMax])}]
-    } else {
-        set east_edge [expr {min($east_edge, [$box xMin])}]
-    }
-}
+# roots in the north channel, below their pins at the height of the north row's foot
+lassign [north_channel] channel_west channel_east
+set west_edge [expr {round($channel_west * $dbu)}]
+set east_edge [expr {round($channel_east * $dbu)}]
+set channel_floor [lindex [dict get [plan_rows] north] 0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set root_y [expr {$channel_floor + $clock_root_rows * $row_height}]
 foreach port $clock_ports {
@@ -99,8 +91,22 @@ puts [format "macro target: %.3f ns, registers at %.3f ns mean and %.3f ns lates
 foreach inst [all_macros] {
     set name [$inst getName]
     set leaf [[$inst findITerm A_CLK] getNet]
-    if {[[$inst findITerm A_BIST_CLK] getNet] ne $leaf} {
-        fail "A_CLK and A_BIST_CLK of $name are on different nets"
+
+    # the tree builder may hang the two clock pins of a macro on different leaves
+    set bist_clock [$inst findITerm A_BIST_CLK]
+    set bist_leaf [$bist_clock getNet]
+    if {$bist_leaf ne $leaf} {
+        set bist_driver [net_driver $bist_leaf]
+        if {$bist_driver eq "NULL" || ![string match clkbuf_* [[$bist_driver getInst] getName]]} {
+            fail "A_BIST_CLK of $name is on [$bist_leaf getName], no leaf of the clock tree"
+        }
+        $bist_clock disconnect
+        $bist_clock connect $leaf
+        if {[llength [net_loads $bist_leaf]] == 0} {
+            odb::dbInst_destroy [$bist_driver getInst]
+            odb::dbNet_destroy $bist_leaf
+        }
+        puts "macro clock: $name A_BIST_CLK joins A_CLK on [$leaf getName]"
     }
     set before [pin_arrival $name/A_CLK slow]
     set pin_box [[$inst findITerm A_CLK] getBBox]
@@ -174,6 +180,36 @@ while {$register_clock_mean < $clk_mean - $clock_balance_tolerance} {
     set register_clock_mean [mean_clock_arrival reg_clk slow]
     puts [format "clock balance: reg_clk at %.3f ns after a stage" $register_clock_mean]
 }
+
+# an antenna diode at every input pin, on the first row inside the core beside it, since the
+# chip's wire to the pin is unknown here. They come after the tree, which would take a diode on
+# a clock port for a sink; a clock pin's diode stays below the pin, away from its root buffer,
+# so that the net keeps its clock layers with a via stack at the diode.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        fail "input [$bterm getName] is on no net"
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter] - [$diode_master getWidth] / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max([$pin yCenter] - [$diode_master getHeight] / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set diode [odb::dbInst_create $block $diode_master "pin_diode_[incr diodes]"]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    $diode setDoNotTouch 1
+}
+global_connect
+puts "input diodes: $diodes"
 detailed_placement
 
 # scan hops within a clock leaf need no hold repair

@@ -28,14 +28,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # one tie cell for each tied pin, made before the macros are placed so that none lands in a halo
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-# the outline that the frozen netlist gave at the planned utilization and aspect, for
-# comparison only: the die is the fixed one of the settings
+# the outline from the slot: whole sites and rows inside it, release 1.3's margins round the
+# core; the settings' die must be this one
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} {
@@ -44,13 +43,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set b [expr {2.0 * ($die_aspect * $core_margin_y - $core_margin_x)}]
-set derived_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set derived_height [expr {round($derived_height / $row_height) * $row_height}]
-set derived_width [expr {round($core_target / $derived_height / $site_width) * $site_width}]
-puts [format "derived: core %.2f x %.2f um, die %.2f x %.2f um at %.0f%% and %.2f:1" \
-    $derived_width $derived_height [expr {$derived_width + 2.0 * $core_margin_x}] \
-    [expr {$derived_height + 2.0 * $core_margin_y}] [expr {100.0 * $utilization}] $die_aspect]
+lassign $slot slot_width slot_height slot_area
+set sites [expr {int(floor(($slot_width - 2.0 * $core_margin_x) / $site_width + 1e-9))}]
+set rows [expr {int(floor(($slot_height - 2.0 * $core_margin_y) / $row_height + 1e-9))}]
+set slot_die_width [expr {$sites * $site_width + 2.0 * $core_margin_x}]
+set slot_die_height [expr {$rows * $row_height + 2.0 * $core_margin_y}]
+puts [format "slot: %d sites x %d rows, die %.2f x %.2f um (%.0f um2) in the slot of %.0f x %.0f um (%.0f um2)" \
+    $sites $rows $slot_die_width $slot_die_height [expr {$slot_die_width * $slot_die_height}] \
+    $slot_width $slot_height $slot_area]
+if {abs($slot_die_width - $die_width) > 1e-6 || abs($slot_die_height - $die_height) > 1e-6} {
+    fail "die $die_width x $die_height um is not the largest one of whole sites and rows in the slot"
+}
+if {$die_width * $die_height > $slot_area} {
+    fail "die area [expr {$die_width * $die_height}] um2 is over the slot's $slot_area um2"
+}
 
 # fixed die; the margins keep the core on the site and track grid
 set core_width [expr {$die_width - 2.0 * $core_margin_x}]
@@ -109,58 +115,84 @@ set y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$x1 - $x0}]
 set core_height [expr {$y1 - $y0}]
 
-# jitter row, flush with the south edge, centred
-set jitter {}
-foreach role $jitter_row {
-    lappend jitter [find_macro $role]
+# rows from the plan: the south row on the core's south edge, the north row on its north edge,
+# columns from the west edge a macro width and a gap apart; the middle row stands above the
+# inbound band, which takes its share of the height that the rows leave
+proc plan_height {row} {
+    set height 0.0
+    foreach {role plan_row column orient align} $::macro_plan {
+        if {$plan_row eq $row} {
+            lassign [macro_size [find_macro $role]] w h
+            if {$align eq "stack"} {
+                set h [expr {2.0 * $h + $::macro_gap}]
+            }
+            set height [expr {max($height, $h)}]
+        }
+    }
+    return $height
 }
-lassign [macro_size [lindex $jitter 0]] jitter_width jitter_height
-set row_width [expr {4 * $jitter_width + 3 * $macro_gap}]
-if {$row_width > $core_width} {
-    fail "jitter row ($row_width um) is wider than the core"
-}
-set x [expr {$x0 + ($core_width - $row_width) / 2.0}]
-foreach inst $jitter {
-    put_macro $inst $x $y0 $jitter_orient
-    set x [expr {$x + $jitter_width + $macro_gap}]
-}
-
-# interval row, flush with the north edge, a pair at each end
-set west {}
-foreach role $interval_west {
-    lappend west [find_macro $role]
-}
-set east {}
-foreach role $interval_east {
-    lappend east [find_macro $role]
-}
-lassign [macro_size [lindex $west 0]] interval_width interval_height
-set interval_y [expr {$y1 - $interval_height}]
-set channel [expr {$core_width - 4 * $interval_width - 2 * $macro_gap - 2 * $macro_halo}]
-if {$channel < 200.0} {
-    fail "north channel of $channel um is too narrow for the north pins"
-}
-put_macro [lindex $west 0] $x0 $interval_y $interval_orient
-put_macro [lindex $west 1] [expr {$x0 + $interval_width + $macro_gap}] $interval_y $interval_orient
-put_macro [lindex $east 1] [expr {$x1 - $interval_width}] $interval_y $interval_orient
-put_macro [lindex $east 0] [expr {$x1 - 2 * $interval_width - $macro_gap}] $interval_y $interval_orient
-
-# index macros back to back at mid-width; the free height is split between the two bands
-set far [find_macro $index_far]
-set near [find_macro $index_near]
-lassign [macro_size $far] index_width index_height
-set free_height [expr {$core_height - $jitter_height - $interval_height - 2 * $index_height - $macro_gap}]
+set south_height [plan_height south]
+set middle_height [plan_height middle]
+set north_height [plan_height north]
+set free_height [expr {$core_height - $south_height - $middle_height - $north_height}]
 set inbound_height [expr {$inbound_share * $free_height}]
 set outbound_height [expr {$free_height - $inbound_height}]
 if {$inbound_height < 4 * $macro_halo || $outbound_height < 4 * $macro_halo} {
     fail "bands of $inbound_height and $outbound_height um leave no room beside the halos"
 }
-set index_x [expr {$x0 + ($core_width - $index_width) / 2.0}]
-set far_y [expr {$y0 + $jitter_height + $inbound_height}]
-put_macro $far $index_x $far_y $index_far_orient
-put_macro $near $index_x [expr {$far_y + $index_height + $macro_gap}] $index_near_orient
-puts [format "bands: inbound %.1f um, outbound %.1f um, north channel %.1f um between halos" \
-    $inbound_height $outbound_height $channel]
+set middle_y [snap [expr {$y0 + $south_height + $inbound_height}] $track_pitch_y]
+set row_east {}
+foreach {role plan_row column orient align} $macro_plan {
+    set inst [find_macro $role]
+    lassign [macro_size $inst] w h
+    set x [expr {$x0 + $column * ($w + $macro_gap)}]
+    if {$plan_row eq "middle"} {
+        set x [expr {$x + [tcl::mathop::+ 0.0 {*}[lrange $middle_channels 0 [expr {$column - 1}]]]}]
+    }
+    if {![dict exists $row_east $plan_row] || [dict get $row_east $plan_row] < $x + $w} {
+        dict set row_east $plan_row [expr {$x + $w}]
+    }
+    switch -- $plan_row/$align {
+        south/bottom {set y $y0}
+        north/top {set y [expr {$y1 - $h}]}
+        middle/bottom {set y $middle_y}
+        middle/top {set y [expr {$middle_y + $middle_height - $h}]}
+        middle/stack {set y [expr {$middle_y + $h + $macro_gap}]}
+        default {fail "macro $role: no place for row $plan_row, $align"}
+    }
+    if {$x + $w > $x1 + 1e-6} {
+        fail "macro $role in column $column ends at [expr {$x + $w}] um, east of the core"
+    }
+    put_macro $inst $x $y $orient
+}
+# the channels between the middle row's columns are kept for wires: cells there would crowd
+# the only passages between the bands west of the east strip
+set middle_boxes {}
+foreach {role plan_row column orient align} $macro_plan {
+    if {$plan_row eq "middle"} {
+        set box [[find_macro $role] getBBox]
+        dict lappend middle_boxes $column [list [$box xMin] [$box xMax]]
+    }
+}
+set columns [lsort -integer [dict keys $middle_boxes]]
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    set channel_x0 [tcl::mathfunc::max {*}[lmap box [dict get $middle_boxes $west] {lindex $box 1}]]
+    set channel_x1 [tcl::mathfunc::min {*}[lmap box [dict get $middle_boxes $east] {lindex $box 0}]]
+    if {$channel_x1 - $channel_x0 > 2 * $macro_halo * $dbu} {
+        odb::dbBlockage_create $block $channel_x0 [expr {round($middle_y * $dbu)}] $channel_x1 \
+            [expr {round(($middle_y + $middle_height) * $dbu)}]
+        puts [format "channel: %.2f to %.2f um, kept free of cells" [expr {$channel_x0 / double($dbu)}] \
+            [expr {$channel_x1 / double($dbu)}]]
+    }
+}
+
+set strip [expr {$x1 - [tcl::mathfunc::max {*}[dict values $row_east]] - $macro_halo}]
+set north_strip [expr {$x1 - [dict get $row_east north] - $macro_halo}]
+puts [format "bands: inbound %.1f um, outbound %.1f um, east strip %.1f um beside the halos, %.1f um beside the north row" \
+    $inbound_height $outbound_height $strip $north_strip]
+if {$north_strip < 200.0} {
+    fail "north channel of $north_strip um is too narrow for the north pins"
+}
 
 check_macros_legal
 

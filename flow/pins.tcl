@@ -25,15 +25,9 @@ proc group_ports {patterns} {
     return [lsort -dictionary $names]
 }
 
-# band edges from the placed macros
-set jitter_top [um [[[find_macro [lindex $jitter_row 0]] getBBox] yMax]]
-set far_bottom [um [[[find_macro $index_far] getBBox] yMin]]
-set near_top [um [[[find_macro $index_near] getBBox] yMax]]
-set interval_bottom [um [[[find_macro [lindex $interval_west 0]] getBBox] yMin]]
-set band(inbound) [list $jitter_top $far_bottom]
-set band(outbound) [list $near_top $interval_bottom]
-set channel_west [expr {[um [[[find_macro [lindex $interval_west 1]] getBBox] xMax]] + $macro_halo}]
-set channel_east [expr {[um [[[find_macro [lindex $interval_east 0]] getBBox] xMin]] - $macro_halo}]
+# band edges and the north channel from the placed macros
+array set band [plan_bands]
+lassign [north_channel] channel_west channel_east
 
 set placed {}
 
@@ -59,7 +53,7 @@ foreach {edge layer groups x} [list \
     }
 }
 
-# north edge, in the channel between the interval pairs, clocks as near its centre as the groups allow
+# north edge, in the channel east of the north row, clocks as near its centre as the groups allow
 set pitch [expr {$pin_pitch_tracks * $track_pitch_x}]
 set gap [expr {$pin_group_gap_tracks * $track_pitch_x}]
 set spans {}

@@ -115,6 +115,12 @@ foreach net {VDD VSS} {
 }
 check_constrained [file join $out_dir place_constraints.rpt] {-unconstrained_endpoints -no_clock -generated_clocks -loops}
 
+# spare clusters for metal fixes, placed once the chains are stitched so that none joins one;
+# their flops have no clock, so they come after the constraint check
+source [file join $flow_dir spares.tcl]
+add_spare_cells -report [file join $out_dir spares.tsv]
+check_placement
+
 # timing of the functional mode
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement

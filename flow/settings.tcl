@@ -24,15 +24,15 @@ set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
-# floorplan: the outline is the chip's contract, fixed at RTL freeze from the frozen netlist
-# at 50% starting utilization and 1.7:1 (doc/floorplan.rst gives the derivation); later
-# netlists keep it, and the floorplan stage and check fail where their utilization leaves
-# the ranges below
-set die_width 3812.64
-set die_height 2245.32
-set utilization 0.50
-set die_aspect 1.7
-set start_utilization_range {0.45 0.55}
+# floorplan of the compact derivative C1.0: the die is the largest of whole sites and rows, with
+# release 1.3's margins, that fits the chip's slot of 2,880 x 2,310 um (doc/floorplan.rst, section
+# "Compact derivative C1.0"). The slot, not an aspect ratio, bounds it; the floorplan stage and
+# check fail where the netlist's utilization leaves the ranges below, which follow from the
+# slot's area rather than release 1.x's 50 %.
+set die_width 2880.00
+set die_height 2309.58
+set slot {2880.0 2310.0 6652800.0}
+set start_utilization_range {0.60 0.68}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set track_pitch_x 0.48
@@ -42,16 +42,30 @@ set macro_halo 40.0
 set macro_gap 10.08
 set inbound_share 0.45
 
-# macro rows and their orientations, west to east
-set jitter_row {u_jtb_q0 u_jtb_q1 u_jtb_q2 u_jtb_q3}
-set jitter_orient MX
-set interval_west {u_ivb_q0 u_ivb_q1}
-set interval_east {u_ivb_q2 u_ivb_q3}
-set interval_orient R0
-set index_far u_idx_far
-set index_far_orient R0
-set index_near u_idx_near
-set index_near_orient MX
+# routing channels between neighbouring macros of the middle row, west to east: the bands'
+# passages west of the east strip
+set middle_channels {140.0 140.0}
+
+# three rows of macros, flush with the west edge of the core, each macro's pin edge on a band:
+# south row (jitter, pins north into the inbound band), middle row (a jitter macro and the far
+# index facing south into the inbound band, the near index on the far one's back and an
+# interval macro facing north into the outbound band), north row (interval, pins south into
+# the outbound band). East of the rows a strip of logic runs the full height. Each entry:
+# role, row, column west to east, orientation, and in the middle row where the macro stands:
+# bottom (on the inbound band), top (on the outbound band) or stack (on the back of the
+# macro below it in the same column).
+set macro_plan {
+    u_jtb_q0   south  0 MX bottom
+    u_jtb_q1   south  1 MX bottom
+    u_jtb_q2   south  2 MX bottom
+    u_jtb_q3   middle 0 R0 bottom
+    u_idx_far  middle 1 R0 bottom
+    u_idx_near middle 1 MX stack
+    u_ivb_q3   middle 2 MX top
+    u_ivb_q0   north  0 R0 top
+    u_ivb_q1   north  1 R0 top
+    u_ivb_q2   north  2 R0 top
+}
 
 # pins by edge and interface; side groups sit beside the band they serve
 set pin_pitch_tracks 2
@@ -106,7 +120,10 @@ set scan_enable_reach 600.0
 set routing_layers Metal2-Metal5
 set place_density 0.60
 set capture_strip_density 0.4
-set utilization_range {0.47 0.58}
+set utilization_range {0.62 0.72}
+
+# spare clusters on a lattice no coarser than this
+set spare_max_pitch 250.0
 
 # loads per tie cell and per scan-enable buffer: the kit's Liberty default_max_fanout
 set fanout_limit 8
@@ -192,13 +209,9 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set corner_capacitance_scales {slow 1.12 fast 0.88}
 
 # ECO round on the routed design: once the worst hold end at either corner is under the margin,
-# every end under it is repaired. On sign-off's parasitics the flow reads fast hold about 10 ps
-# under sign-off (its graded Liberty is the kit's newer cell release) and the round's routing
-# left its worst end above the target, so 0.05 ns came out at 0.079 ns in sign-off (run 016);
-# 0.03 ns had left nothing while the flow's own extraction read fast hold 30 ps high
+# every end under it is repaired. On sign-off's parasitics the flow read fast hold about 10 ps
+# under sign-off while it graded the kit's newer cell release, and the round's routing left its
+# worst end above the target, so 0.05 ns came out at 0.079 ns in sign-off (run 016); 0.03 ns had
+# left nothing while the flow's own extraction read fast hold 30 ps high
 set eco_hold_margin 0.05
 set eco_buffer_pins {}
-
-# metal-only change: the changed nets route on the two lowest routing layers, one in each
-# direction, since every layer that a wire touches is a new mask
-set metal_route_layers Metal2-Metal3

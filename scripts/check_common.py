@@ -184,7 +184,7 @@ def signoff_spef_fault(check, digest, spef_dir, report):
 # other extraction would not be sign-off's, so a layout that neither gives fails the check.
 def parasitics(check, layout, out_dir):
     digest = file_digest(layout)
-    spef_dir = input_path("CHECK_SPEF_DIR", "build/signoff/cording_scc/parasitics")
+    spef_dir = input_path("CHECK_SPEF_DIR", "build/signoff/cording_scc_compact/parasitics")
     report = input_path("CHECK_SIGNOFF_REPORT", spef_dir.parent / "report.json")
     fault = signoff_spef_fault(check, digest, spef_dir, report)
     if fault is None:

@@ -39,14 +39,16 @@ proc find_role {role} {
     return $found
 }
 
-# outline
+# outline: the settings' die, inside the chip's slot (no aspect bound: the slot sets the shape)
 set drawn_width [um [$die dx]]
 set drawn_height [um [$die dy]]
-set aspect [expr {$drawn_width / $drawn_height}]
-verdict outline [expr {abs($aspect - $die_aspect) <= 0.02 * $die_aspect}] \
-    [format "die %.2f x %.2f um, %.3f:1 (plan %.2f:1, east-west long)" $drawn_width $drawn_height $aspect $die_aspect]
+lassign $slot slot_width slot_height slot_area
+verdict slot [expr {$drawn_width <= $slot_width && $drawn_height <= $slot_height &&
+    $drawn_width * $drawn_height <= $slot_area}] \
+    [format "die %.2f x %.2f um, %.0f um2 (slot %.0f x %.0f um, %.0f um2)" $drawn_width $drawn_height \
+        [expr {$drawn_width * $drawn_height}] $slot_width $slot_height $slot_area]
 verdict die [expr {abs($drawn_width - $die_width) < 0.001 && abs($drawn_height - $die_height) < 0.001}] \
-    [format "die %.2f x %.2f um (contract %.2f x %.2f um, %.0f um2)" $drawn_width $drawn_height \
+    [format "die %.2f x %.2f um (settings %.2f x %.2f um, %.0f um2)" $drawn_width $drawn_height \
         $die_width $die_height [expr {$die_width * $die_height}]]
 
 # utilization of cells and macros over the core
@@ -72,17 +74,9 @@ verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; range %.0f%% to %.0f%%)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
 
-# macros by role, orientation and row
-set role_orient {}
-foreach role $jitter_row {
-    lappend role_orient $role $jitter_orient
-}
-foreach role [concat $interval_west $interval_east] {
-    lappend role_orient $role $interval_orient
-}
-lappend role_orient $index_far $index_far_orient $index_near $index_near_orient
+# macros by role: orientation, column and row of the plan
 verdict macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
-foreach {role orient} $role_orient {
+foreach {role row column orient align} $macro_plan {
     set found [find_role $role]
     if {[llength $found] != 1} {
         verdict "macro $role" 0 "[llength $found] instances match"
@@ -94,48 +88,71 @@ foreach {role orient} $role_orient {
 }
 set tolerance [expr {round($track_pitch_y * $dbu)}]
 if {[array size box] == 10} {
-    set x_previous [$core xMin]
-    set row_ok 1
-    foreach role $jitter_row {
-        if {[$box($role) yMin] != [$core yMin] || [$box($role) xMin] < $x_previous} {
-            set row_ok 0
+    # rows: south flush with the core's south edge, north with its north edge, the middle row's
+    # macros on its foot, its top or the back of the macro below
+    set middle_low [$core yMax]
+    set middle_high [$core yMin]
+    foreach {role row column orient align} $macro_plan {
+        if {$row eq "middle" && $align ne "stack"} {
+            set middle_low [expr {min($middle_low, [$box($role) yMin])}]
+            set middle_high [expr {max($middle_high, [$box($role) yMax])}]
         }
-        set x_previous [$box($role) xMax]
     }
-    verdict "jitter row" $row_ok "south edge of the core, [join $jitter_row {, }] west to east"
+    set misplaced {}
+    foreach {role row column orient align} $macro_plan {
+        set b $box($role)
+        set width [$b getDX]
+        set want_x [expr {[$core xMin] + round($column * ($width + $macro_gap * $dbu))}]
+        if {$row eq "middle"} {
+            set want_x [expr {$want_x + round([tcl::mathop::+ 0.0 {*}[lrange $middle_channels 0 [expr {$column - 1}]]] * $dbu)}]
+        }
+        switch -- $row/$align {
+            south/bottom {set ok [expr {[$b yMin] == [$core yMin]}]}
+            north/top {set ok [expr {[$core yMax] - [$b yMax] <= $tolerance}]}
+            middle/bottom {set ok [expr {[$b yMin] == $middle_low}]}
+            middle/top {set ok [expr {$middle_high - [$b yMax] <= $tolerance}]}
+            middle/stack {
+                set ok 0
+                foreach {other other_row other_column other_orient other_align} $macro_plan {
+                    if {$other ne $role && $other_row eq "middle" && $other_column == $column &&
+                        [$b yMin] >= [$box($other) yMax] &&
+                        [$b yMin] - [$box($other) yMax] <= round($macro_gap * $dbu) + $tolerance} {
+                        set ok 1
+                    }
+                }
+            }
+            default {set ok 0}
+        }
+        if {!$ok || abs([$b xMin] - $want_x) > round($track_pitch_x * $dbu)} {
+            lappend misplaced "$role at [um [$b xMin]] [um [$b yMin]]"
+        }
+    }
+    verdict "macro rows" [expr {[llength $misplaced] == 0}] \
+        "south row on the core's south edge, north row on its north edge, middle row between the bands, columns from the west edge [lrange $misplaced 0 3]"
 
-    set mid [expr {([$core xMin] + [$core xMax]) / 2}]
-    set row_ok 1
-    foreach role [concat $interval_west $interval_east] {
-        if {[$core yMax] - [$box($role) yMax] > $tolerance} {
-            set row_ok 0
+    # each pin edge faces a band: no macro within two halos of it
+    set blocked {}
+    foreach {role row column orient align} $macro_plan {
+        set b $box($role)
+        if {$orient eq "MX"} {
+            set face_low [$b yMax]
+            set face_high [expr {[$b yMax] + round(2 * $macro_halo * $dbu)}]
+        } else {
+            set face_low [expr {[$b yMin] - round(2 * $macro_halo * $dbu)}]
+            set face_high [$b yMin]
+        }
+        foreach {other other_row other_column other_orient other_align} $macro_plan {
+            set o $box($other)
+            if {$other ne $role && [$o xMax] > [$b xMin] && [$o xMin] < [$b xMax] &&
+                [$o yMax] > $face_low && [$o yMin] < $face_high} {
+                lappend blocked "$role by $other"
+            }
+        }
+        if {$face_low < [$core yMin] || $face_high > [$core yMax]} {
+            lappend blocked "$role by the core's edge"
         }
     }
-    foreach role $interval_west {
-        if {[$box($role) xMax] > $mid} {
-            set row_ok 0
-        }
-    }
-    foreach role $interval_east {
-        if {[$box($role) xMin] < $mid} {
-            set row_ok 0
-        }
-    }
-    if {[$box([lindex $interval_west 0]) xMax] > [$box([lindex $interval_west 1]) xMin] ||
-        [$box([lindex $interval_east 0]) xMax] > [$box([lindex $interval_east 1]) xMin]} {
-        set row_ok 0
-    }
-    verdict "interval row" $row_ok "north edge of the core, two macros each side of the channel"
-
-    set far $box($index_far)
-    set near $box($index_near)
-    set centre_far [expr {([$far xMin] + [$far xMax]) / 2}]
-    set centre_near [expr {([$near xMin] + [$near xMax]) / 2}]
-    set stack_ok [expr {abs($centre_far - $mid) <= $dbu && abs($centre_near - $mid) <= $dbu &&
-        [$near yMin] >= [$far yMax] && [$near yMin] - [$far yMax] <= round($macro_gap * $dbu) + $tolerance &&
-        [$far yMin] > [$box([lindex $jitter_row 0]) yMax] &&
-        [$near yMax] < [$box([lindex $interval_west 0]) yMin]}]
-    verdict "index stack" $stack_ok "$index_far below $index_near, back to back at mid-width between the rows"
+    verdict "pin edges" [expr {[llength $blocked] == 0}] "every macro's pin edge faces a band [lrange $blocked 0 3]"
 }
 
 # no standard cell in a halo

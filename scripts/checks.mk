@@ -21,7 +21,7 @@ CHECK_MACRO_MODELS ?= $(foreach size,1024x64 2048x64 512x64,$(CHECK_KIT)/libs.re
 # The final layout is taken when it exists, else the newest stage, on which every check fails.
 # All of these are read when a recipe runs, after the flow has written its files.
 CHECK_FLOW ?= build/flow
-CHECK_SIGNOFF_OUT ?= build/signoff/cording_scc
+CHECK_SIGNOFF_OUT ?= build/signoff/cording_scc_compact
 CHECK_DEF ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[0-9]_*.def))),$(CHECK_FLOW)/final.def)
 CHECK_DEF_PARTIAL ?= $(if $(filter $(CHECK_FLOW)/final.def,$(CHECK_DEF)),,$(notdir $(CHECK_DEF)) is not the final layout)
 CHECK_NETLIST ?= $(or $(wildcard $(CHECK_FLOW)/final.v),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[0-9]_*.v))),$(CHECK_FLOW)/final.v)
@@ -31,7 +31,7 @@ CHECK_GDS ?= $(CHECK_FLOW)/final.gds
 CHECK_SPEF_DIR ?= $(CHECK_SIGNOFF_OUT)/parasitics
 CHECK_SIGNOFF_REPORT ?= $(CHECK_SIGNOFF_OUT)/report.json
 CHECK_CURRENTS ?= VDD=$(CHECK_SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(CHECK_SIGNOFF_OUT)/ir/VSS.current.csv
-CHECK_SIGNOFF_CONFIG ?= signoff/cording_scc.toml
+CHECK_SIGNOFF_CONFIG ?= signoff/cording_scc_compact.toml
 CHECK_DESIGN_JSON ?= design.json
 CHECK_RTL ?=
 

@@ -26,6 +26,13 @@ proc row {item stock graded note} {
     lappend ::rows [list $item $stock $graded $note]
 }
 
+# the Liberty that sign-off reads: the flow platform's copy of the cell library (revision
+# 0.1.3), and the kit's macro views, which are the platform's with the A_DOUT load limit in
+# picofarads (the platform's copy gives it in farads, so every read net would miss it)
+if {![info exists env(FLOW_HOME)] || $env(FLOW_HOME) eq ""} {
+    fail "FLOW_HOME is not set, so the platform's Liberty cannot be found"
+}
+set platform [file join $env(FLOW_HOME) platforms ihp-sg13g2 lib]
 set pdk_root /opt/pdk
 if {[info exists env(PDK_ROOT)] && $env(PDK_ROOT) ne ""} {
     set pdk_root $env(PDK_ROOT)
@@ -55,7 +62,7 @@ row "early derate, unaged modes" $early $early "5% OCV"
 # liberty copies, max_transition capped
 set libraries {}
 foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-    lappend libraries [file join $kit sg13g2_stdcell lib sg13g2_stdcell_$corner.lib]
+    lappend libraries [file join $platform sg13g2_stdcell_$corner.lib]
 }
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist} {
     foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
@@ -124,7 +131,7 @@ row "max transition, clock paths (constraints)" $cell_stock_transition $clock_tr
 # clock rule from the technology LEF
 set layer ""
 set routing {}
-foreach line [split [slurp [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]] \n] {
+foreach line [split [slurp [file join $env(FLOW_HOME) platforms ihp-sg13g2 lef sg13g2_tech.lef]] \n] {
     set words [regexp -all -inline {[^\s;]+} $line]
     switch -- [lindex $words 0] {
         LAYER {

@@ -1,18 +1,15 @@
-# the locked limits, the feed points of the chip's TopMetal2 supply (written by make feed-points),
-# the faults that the own checks must catch, and what the metal-only change keeps of release
-# 1.2's layout
-include = ["signoff/cording_scc.limits.toml", "signoff/cording_scc.feed.toml", "signoff/cording_scc.faults.toml",
-    "signoff/cording_scc.frozen.toml"]
+# the locked limits of the compact derivative, the feed points of the chip's TopMetal2 supply on
+# its outline (written by make feed-points), and the faults that the own checks must catch on it
+include = ["signoff/cording_scc_compact.limits.toml", "signoff/cording_scc_compact.feed.toml",
+    "signoff/cording_scc_compact.faults.toml"]
 design = "design.json"
 
 # the layout folder, so that a copy of a finished layout can be judged while the flow goes on
 [vars]
 layout = "build/flow"
 
-# synth is the RTL through the flow's synthesis script under the constraints' change mode, as
-# release 1.2's netlist was made, which the metal change's cones were compared with
 [files]
-synth = "build/change/synth/cording_scc.v"
+synth = "build/synth/cording_scc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
