@@ -55,9 +55,6 @@ UNIT_SIM ?= $(SIM) -f $(1) --top $(2) $(addprefix -G,$(3)) $(4)
 # equivalence
 EQUIV ?= tools/equiv.sh
 
-# cones that a functional change alters: the checker names those that differ, a few a round,
-# until it proves the rest equal
-CONE_DIFF ?= python3 tools/cone_diff.py --threads $(TOOL_THREADS)
 EQ_NETLIST ?= $(SYNTH_DIR)/cording_scc.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= build/eqcheck
