@@ -92,8 +92,8 @@ $(OUT)/route.inputs: $(OUT)/6_global.odb FORCE
 $(OUT)/finish.inputs: $(OUT)/7_route.odb FORCE
 	$(call stage_inputs,$(FLOW_COMMON) flow/finish.tcl $<)
 
-$(OUT)/eco.inputs: $(OUT)/8_finish.odb FORCE
-	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $(FLOW_ROUTE_HOOKS) $<)
+$(OUT)/eco.inputs: $(OUT)/8_finish.odb $(OUT)/antenna_pins.tsv FORCE
+	$(call stage_inputs,$(FLOW_COMMON) flow/eco.tcl $(FLOW_ROUTE_HOOKS) $(OUT)/antenna_pins.tsv $<)
 
 $(OUT)/gds.inputs: $(FINAL_DONE) FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
@@ -141,9 +141,25 @@ $(OUT)/8_finish.odb: $(OUT)/finish.inputs
 	@mkdir -p $(LOGS)
 	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
 
+# gate pins whose routed nets come within ANTENNA_MARGIN percent of the antenna limit as the
+# open extractor counts it (the router's own check reads some of them far lower); the ECO
+# round puts a diode beside each, and no net of the final layout may reach the limit
+ANTENNA_MARGIN := 10
+export FLOW_ANTENNA_PINS := $(OUT)/antenna_pins.tsv
+define antenna_list
+	FLOW_ANTENNA_DEF=$(1) FLOW_ANTENNA_REPORT=$(2).rpt $(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit \
+		flow/antenna_report.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+	$(PYTHON) flow/antenna_pins.py --report $(2).rpt --margin $(ANTENNA_MARGIN) $(3) --out $(2).tsv
+endef
+
+$(OUT)/antenna_pins.tsv: $(OUT)/8_finish.odb flow/settings.tcl flow/antenna_report.tcl flow/antenna_pins.py
+	@mkdir -p $(LOGS)
+	$(call antenna_list,$(OUT)/8_finish.def,$(OUT)/antenna_pins)
+
 $(OUT)/eco.done: $(OUT)/eco.inputs
 	@mkdir -p $(LOGS)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	$(call antenna_list,$(OUT)/final.def,$(OUT)/antenna_final,--fail-at 1.0)
 	@touch $@
 
 $(OUT)/final.gds: $(OUT)/gds.inputs

@@ -303,40 +303,24 @@ that reaches them, in its pins, special nets and nets.
 Checks of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds three checks that judge the change against its start,
-run by the flow and the hand-over rather than by ``make checks``:
+Release 1.3 judged its metal-only change against its start with three
+checks of its own (the DEF sections, the changed masks and the abstract's
+pins). They judge a change on an earlier layout, and the compact
+derivative places every cell anew, so they stay at release 1.3's commit
+2efab96 with the stages that used them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 42 36
+Antenna margin of the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Target or script
-     - Measures
-     - Fails on
-   * - ``scripts/check_metal_change.py`` (``make metal``)
-     - every DEF section but ``NETS`` against the start's, and which nets
-       differ
-     - any other section that differs (a cell moved, swapped, added or
-       gone, a pin, a special net), a net of the start that is gone, or a
-       net outside the change's list that differs
-   * - ``scripts/mask_diff.py`` (``make masks``)
-     - the GDS layers that differ from the start's, by XOR in the windows
-       where the layouts differ
-     - any difference on a layer other than Metal1 to TopMetal2 and their
-       vias, or no difference at all
-   * - ``check-abstract-pins`` (``make handover``)
-     - the abstract's PIN blocks, by pin name, against an abstract written
-       the same way from the start's layout
-     - any pin whose shapes, direction or antenna figures differ
-
-``make metal-selftest`` (in CI) runs the first two on small layouts that
-it writes: a good case passes, and a moved cell, a net outside the
-change, a lost net, a new contact and an unchanged layout fail with their
-messages. ``make masks-selftest`` moves one cell of the final GDS by one
-site in a copy, and the mask list fails on it, naming Activ, GatPoly,
-Cont and pSD (run 029). ``check-abstract-pins`` failed on release 1.2's
-abstract against release 1.1's, whose antenna figures differ on two pins
-(run 030).
+The flow reads the routed layout with the open extractor's antenna check
+(``flow/antenna_report.tcl``) and lists every gate pin whose net comes
+within 10 % of its limit (``flow/antenna_pins.py``); the ECO round puts a
+diode beside each. The same list on the final DEF fails the flow if any
+net reaches its limit. This is a flow step, not a check of sign-off's: it
+exists because the router's own antenna check read some nets far below
+the open extractor, 124 against 200.51 on one macro pin (run 032). The
+script fails on a report with no net, and the flow fails on a net at
+100.3 % of its limit (run 032).
 
 Tests of the checks
 -------------------

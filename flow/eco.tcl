@@ -47,6 +47,34 @@ if {$hold_worst < $eco_hold_margin} {
 foreach {pin cell} $eco_buffer_pins {
     insert_buffer -buffer_cell $cell -load_pins [list $pin]
 }
+
+# a diode beside each gate whose routed net comes within the margin of its antenna limit as
+# the open extractor counts it, which reads some nets well above the router's own check
+# (run 032); the new diode's net is routed again below
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set handle [open $::env(FLOW_ANTENNA_PINS)]
+set diodes 0
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] net_name pin_name
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        fail "antenna list names $pin_name, which is no pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_[incr diodes]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$box xCenter] [$box yCenter]
+    $diode setPlacementStatus PLACED
+    $diode setDoNotTouch 1
+}
+close $handle
+global_connect
+puts "eco: $diodes antenna diodes"
 detailed_placement
 
 # new, resized, moved and removed cells take the wires of their nets with them

@@ -8,6 +8,7 @@ fill_and_check [file join $out_dir final_drc.rpt] "in the routed design"
 # the database is written before extraction, which drops the router's patches; the final
 # files are the ECO round's, which starts from this database every time
 write_db [file join $out_dir 8_finish.odb]
+write_def [file join $out_dir 8_finish.def]
 
 # extracted timing, with parasitics by corner as sign-off takes them
 read_corner_parasitics final
