@@ -80,16 +80,35 @@ set_placement_padding -instances $tree_buffers -left $clock_buffer_padding -righ
 detailed_placement
 
 # each macro is tapped higher up its tree by a buffer of its own, at the net whose arrival
-# comes nearest to macro_clock_advance ahead of the registers, but no earlier than the skew
-# budget allows below the latest register; its read into the capture register gains
+# comes nearest to macro_clock_advance ahead of its own capture registers, but no earlier than
+# the skew budget allows below the latest register; its read into the capture register gains.
+# The capture registers sit behind clock gates of their own, so the mean of all registers is
+# no measure of them (run 032).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 set register_latest [latest_clock_arrival clk slow]
-set macro_target [expr {max($register_mean - $macro_clock_advance, $register_latest - $macro_skew_budget)}]
-puts [format "macro target: %.3f ns, registers at %.3f ns mean and %.3f ns latest" $macro_target $register_mean $register_latest]
+puts [format "registers: %.3f ns mean and %.3f ns latest" $register_mean $register_latest]
 foreach inst [all_macros] {
     set name [$inst getName]
+    set capture_sum 0.0
+    set captures 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                set capture_sum [expr {$capture_sum + [pin_arrival [[$load getInst] getName]/CLK slow]}]
+                incr captures
+            }
+        }
+    }
+    if {$captures == 0} {
+        fail "no capture register on the outputs of $name"
+    }
+    set capture_mean [expr {$capture_sum / $captures}]
+    set macro_target [expr {max($capture_mean - $macro_clock_advance, $register_latest - $macro_skew_budget)}]
     set leaf [[$inst findITerm A_CLK] getNet]
 
     # the tree builder may hang the two clock pins of a macro on different leaves
@@ -143,9 +162,27 @@ foreach inst [all_macros] {
         set arrival $next
     }
 
-    # a macro that came out a level too early gets stages behind its tap
+    # a tap that can climb no higher than the leaf it left only adds its own delay, so the
+    # macro goes back on the leaf (run 032)
+    set tapped_from [[$tap_input getNet] getName]
     set stages 0
-    while {$arrival < $macro_target - $macro_clock_tolerance && $stages < 3} {
+    if {$arrival > $before && [$tap_input getNet] eq $leaf} {
+        set tap_net [[$inst findITerm A_CLK] getNet]
+        foreach pin {A_CLK A_BIST_CLK} {
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        estimate_parasitics -placement
+        set arrival [pin_arrival $name/A_CLK slow]
+        set tapped_from "none, on [$leaf getName]"
+        set stages -1
+    }
+
+    # a macro that came out a level too early gets stages behind its tap
+    while {$stages >= 0 && $arrival < $macro_target - $macro_clock_tolerance && $stages < 3} {
         insert_buffer -buffer_cell $macro_clock_buffer -net [[[$inst findITerm A_CLK] getNet] getName] \
             -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
         estimate_parasitics -placement
@@ -162,8 +199,8 @@ foreach inst [all_macros] {
         odb::dbNet_destroy $leaf
     }
     estimate_parasitics -placement
-    puts [format "macro clock: %-18s %.3f ns before, %.3f ns after, tapped from %s with %d stages behind, registers at %.3f ns" \
-        $name $before [pin_arrival $name/A_CLK slow] [[$tap_input getNet] getName] $stages $register_mean]
+    puts [format "macro clock: %-18s %.3f ns before, %.3f ns after, tapped from %s with %d stages behind, capture registers at %.3f ns" \
+        $name $before [pin_arrival $name/A_CLK slow] $tapped_from [expr {max($stages, 0)}] $capture_mean]
 }
 
 # reg_clk meets clk at the crossing registers: stages behind its root bring its mean arrival up to clk's

@@ -52,20 +52,20 @@ def loose_scan_enable(text):
     return text[:start] + body + text[end:], "scan enable"
 
 
-# a scan flop named as a spare, with its scan enable on a tie but its clock live, is still held
-# to the scan rules
+# a scan flop of a chain named as a spare (under a number that no cluster of the flow takes), with
+# its scan enable on a tie but its clock live, is still held to the scan rules
 def spare_by_name(text):
     start, end = section(text, "COMPONENTS")
-    flop = re.search(r"- (\S+) sg13g2_sdfrbpq_1 ", text[start:end])
+    flop = re.search(r"- ((?!spare_)\S+) sg13g2_sdfrbpq_1 ", text[start:end])
     assert flop, "no scan flop found"
     name = re.escape(flop.group(1))
-    text = text[:start] + text[start:end].replace(f"- {flop.group(1)} ", "- spare_0_flop ", 1) + text[end:]
+    text = text[:start] + text[start:end].replace(f"- {flop.group(1)} ", "- spare_999_flop ", 1) + text[end:]
     start, end = section(text, "NETS")
-    body, count = re.subn(rf"\( {name} (\S+) \)", r"( spare_0_flop \1 )", text[start:end])
+    body, count = re.subn(rf"\( {name} (\S+) \)", r"( spare_999_flop \1 )", text[start:end])
     assert count > 0, "scan flop on no net"
-    body, count = re.subn(r" \( spare_0_flop SCE \)", "", body, count=1)
+    body, count = re.subn(r" \( spare_999_flop SCE \)", "", body, count=1)
     assert count == 1, "scan flop without a scan enable"
-    body, count = re.subn(r"(\( \S+ L_(LO|HI) \))", r"\1 ( spare_0_flop SCE )", body, count=1)
+    body, count = re.subn(r"(\( \S+ L_(LO|HI) \))", r"\1 ( spare_999_flop SCE )", body, count=1)
     assert count == 1, "no tie net found"
     return text[:start] + body + text[end:], "scan enable"
 
