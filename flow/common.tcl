@@ -532,7 +532,7 @@ proc widen_clock_tapers {layers} {
 # nets whose wires on the clock layers pass within reach of that jog
 # wire shapes of clock nets above the leaves that run below the clock layers for longer
 # than jog_length, as a list of net and box
-proc clock_jogs {layers jog_length} {
+proc clock_jogs {layers jog_length {kinds {jog narrow}}} {
     set dbu [[ord::get_db_block] getDefUnits]
     set jogs {}
     foreach net [clock_upper_nets] {
@@ -540,20 +540,50 @@ proc clock_jogs {layers jog_length} {
         if {$wire eq "NULL"} {
             continue
         }
+        set rule [$net getNonDefaultRule]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
         set iterator [odb::dbWireShapeItr]
         set shape [odb::dbShape]
         $iterator begin $wire
         while {[$iterator next $shape]} {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} {
+            if {[$shape isVia]} {
                 continue
             }
             # a patch counts by its whole length, a path by its length between centres, as the clock-net check takes them
+            set width [expr {min([$shape getDX], [$shape getDY])}]
             if {[$iterator isPatch]} {
                 set long [expr {max([$shape getDX], [$shape getDY])}]
             } else {
-                set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+                set long [expr {max([$shape getDX], [$shape getDY]) - $width}]
             }
-            if {$long > $jog_length * $dbu} {
+            set layer [$shape getTechLayer]
+            if {[$layer getName] ni $layers} {
+                if {"jog" in $kinds && $long > $jog_length * $dbu} {
+                    lappend jogs $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+                continue
+            }
+
+            # on a clock layer, a piece that the router narrowed below the rule and that is no
+            # landing pad at a pin counts too
+            if {"narrow" ni $kinds || $rule eq "NULL" || [$rule getLayerRule $layer] eq "NULL" ||
+                $width >= [[$rule getLayerRule $layer] getWidth] || $long <= $width} {
+                continue
+            }
+            set at_pin 0
+            foreach box $pins {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMin] <= $x1 + $jog_length * $dbu && [$shape xMax] >= $x0 - $jog_length * $dbu &&
+                    [$shape yMin] <= $y1 + $jog_length * $dbu && [$shape yMax] >= $y0 - $jog_length * $dbu} {
+                    set at_pin 1
+                    break
+                }
+            }
+            if {!$at_pin} {
                 lappend jogs $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
@@ -644,6 +674,37 @@ proc clean_clock_wires {drc_report} {
         detailed_route -output_drc $drc_report -verbose 0
         puts "clock wires, shifted: [expr {[llength $moved] / 3}] cells moved off their jogs, $widened narrowed pieces widened, [llength [clock_jog_nets $layers $::clock_jog_length $::clock_jog_reach]] nets still jogged"
     }
+
+    # a narrowed piece that routing keeps lies where the rule's wire cannot reach its via, such
+    # as a Metal5 trunk along a macro's edge (run 032): its net is routed again with the spot
+    # blocked on the clock layers, and the blockages go once it is routed
+    set narrow [clock_jogs $layers $::clock_jog_length narrow]
+    if {[llength $narrow] == 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set grow [expr {round($::clock_jog_reach * $dbu)}]
+    set obstructions {}
+    set nets [dict create]
+    foreach {net box} $narrow {
+        lassign $box x0 y0 x1 y1
+        foreach name $layers {
+            lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        }
+        dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $drc_report -verbose 0
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set widened [widen_clock_tapers $layers]
+    detailed_route -output_drc $drc_report -verbose 0
+    puts "clock wires, blocked: [dict size $nets] nets routed again around [expr {[llength $narrow] / 2}] narrowed pieces, $widened pieces widened, [expr {[llength [clock_jogs $layers $::clock_jog_length narrow]] / 2}] narrowed pieces left"
 }
 
 # fill, supplies and the routed layout's antenna and design-rule checks; a violation stops
