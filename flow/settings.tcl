@@ -166,8 +166,12 @@ set clock_buffer_distance 300
 set clock_root_rows 2
 set macro_clock_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_8
-set macro_clock_advance 0.3
 set macro_skew_budget 0.5
+
+# each macro is clocked with its own capture registers, not ahead of them: on this outline the
+# routed tree spreads the registers by 0.55 ns, and macros 0.3 ns ahead took the core skew to
+# 0.66 ns against its 0.6 ns limit, while the slowest read keeps +0.54 ns without (run 032)
+set macro_clock_advance 0.0
 set clock_buffer_padding 8
 set macro_clock_tolerance 0.05
 set clock_balance_tolerance 0.08
