@@ -129,6 +129,14 @@ the capture registers alone, and it comes off the half period of the hold
 latches' paths into the macro. The worst setup paths of the block are
 these two kinds, and 0.3 ns balanced them (run 023).
 
+The compact derivative C1.0 aims each macro at the mean arrival of its
+own capture registers, which sit behind clock gates of their own, with no
+advance, and a tap that cannot climb above the leaf it left goes back to
+that leaf. With its roots in the block's north-east corner the routed
+tree spreads the registers by about 0.55 ns at slow, and macros 0.3 ns
+early took the core skew to 0.66 ns. Without the advance the skew is
+0.401 ns and the slowest read, ``u_jtb_q3``'s, keeps +0.54 ns (run 032).
+
 .. list-table::
    :header-rows: 1
 

@@ -799,3 +799,159 @@ index 1 as one net, so the ``ID`` bit takes one spare multiplexer, as the
 drop gate does (release 1.3 run record). The bench cases named in the
 table are written under those names, and the verification document gives
 their results.
+
+Compact derivative C1.0
+-----------------------
+
+The derivative's floorplan plan (floorplan document, section Compact
+derivative C1.0) was read before the first placement by a reader who had
+no part in it, hunting failures between its parts. The reader had the plan,
+the settings and the floorplan, pin, grid, placement and clock-tree
+scripts as they stood, the RTL of the playout, BIST and reset units, the
+macro, cell and technology LEFs, and the floorplan database after the
+grid; rows, pins, macros and grid shapes were taken from it, and release
+1.3's placement was read for comparison. Nothing was placed, routed or
+timed for the review, so every timing and congestion figure in it was an
+estimate from geometry. Found sound: the playout path (the last cycle's
+wire from ``u_jtb_q2``'s farthest ``A_DOUT`` to the ``tdm_pl_data``
+registers about 2,460 um, against 3,480 um in release 1.3), the pin plan
+(346 north pins in x 2,423.5 to 2,769.1 um of a channel that ends at
+2,869.9 um), the macro grid's VDD strap on every pin edge, the feed points
+(every TopMetal2 row of the chip falls on the straps) and the band area
+against release 1.3's placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - The clock-tree stage put a diode on every input net before the tree
+       was built, ``clk`` and ``reg_clk`` included. The root search then
+       finds two input pins on the port net and stops, and the tree
+       builder may take the diode for a sink.
+     - serious
+     - The input diodes are placed after the tree, its roots and the
+       ``reg_clk`` balance stages.
+     - Run 032: both roots placed, 398 input diodes, the clock-net check
+       passing on the final layout (671 nets, r25's layout).
+   * - 2
+     - The east strip was the only north-south passage between the bands
+       west of x 2,383 um (Metal5 runs east-west over the macros), with
+       about 1,200 vertical tracks beside the middle row for 600 to 1,100
+       wires between the bands on top of the strip's own logic.
+     - serious
+     - Channels of 140 um between the middle row's columns, kept free of
+       cells.
+     - Run 031: overflow 12,383 tracks and setup -2.97 ns after global
+       route without channels, 836 and +0.47 ns with them.
+   * - 3
+     - Placement and tree estimates use straight Steiner lengths, while a
+       net between the bands routes round the middle row (the reset
+       register's fan-out, the BIST stage, macro clock taps).
+     - minor
+     - The channels of finding 2 shorten the detours; the repairs after
+       global route and the ECO round on extracted parasitics time the
+       real routes.
+     - Run 032 and r25: no setup or hold miss in sign-off on the final
+       layout (setup +0.550 ns, hold +0.035 ns).
+   * - 4
+     - The gaps between the middle row's columns come out at 9.92 um
+       after snapping, about 20 tracks a layer, and would overflow first.
+     - minor
+     - Replaced by the channels of finding 2; the document gives 9.92 um
+       for the other rows.
+     - Run 031, arrangement A's hot gcell in that gap.
+   * - 5
+     - The halos of ``u_jtb_q3`` and ``u_ivb_q3`` clip the rows under the
+       ends of ``u_idx_near``'s pin edge, so its outermost capture
+       registers sit 10 to 30 um from their pins.
+     - note
+     - None; the 512x64 read has room.
+     - r25: no setup miss anywhere; the worst path, +0.550 ns, is
+       ``u_jtb_q3``'s read.
+   * - 6
+     - The plan gave Metal5 over the macros as 5 % taken by the grid; it
+       is a VDD and a VSS strap in every 40 um, 10 % of the metal and about
+       13 % of the tracks. The row width quoted 10.08 um gaps, which are
+       9.92 um once snapped.
+     - note
+     - Figures corrected in the floorplan document.
+     - The floorplan document, section Compact derivative C1.0.
+   * - 7
+     - The BIST read path from ``u_jtb_q0``'s capture registers to the
+       ``mbist_rdata`` register at the north pins is about 4,100 um,
+       against 3,070 um in release 1.3.
+     - note
+     - None unless timing shows it.
+     - r25: every setup path has at least +0.550 ns, the BIST read
+       paths included.
+   * - 8
+     - The clock roots sit in the north-east, 3,930 um from the farthest
+       sink against 3,120 um in release 1.3, so more of the tree is
+       unshared.
+     - note
+     - None; watched.
+     - Run 032: the advance of the macro clocks had to go; core skew
+       0.401 ns and insertion delay 2.83 to 3.23 ns at slow on r25's
+       parasitics.
+   * - 9
+     - Chains stitched by location cross a macro row once per slice, links
+       of 1.5 to 5 mm.
+     - note
+     - None at 20 MHz shift.
+     - Sign-off's shift modes.
+   * - 10
+     - 233 north input diodes of 1.44 um crowd the top row of a 446 um
+       channel, and the ``clk`` and ``reg_clk`` diodes are asked for at
+       overlapping places.
+     - note
+     - None; legalisation places them.
+     - Run 032: 398 diodes placed, the floorplan check's halo item
+       passing.
+
+The plan of the derivative had also been read for the requirements and
+the release as a whole. Those findings and what shows each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Finding
+     - Fix
+     - Shown by
+   * - The requirements' outline (1.7:1 at about 50 %) cannot hold in the
+       slot: a 1.7:1 die 2,880 um wide is 1,694 um tall and 86 % full.
+     - The derivative's outline is derived from the slot (largest die of
+       whole sites and rows, release 1.3's margins); its floorplan stage
+       and check bound utilization (60 % to 68 % at the start, 62 % to
+       72 % placed) and the slot, with no aspect bound.
+     - Run 032: floorplan check on the final layout (slot, die,
+       utilization).
+   * - Release 1.3 must stay buildable, while the head's settings, checks
+       and grade serve the derivative.
+     - Release 1.3 is built by ``make signoff`` at its release commit
+       2efab96; the head no longer carries release 1.3's metal-change
+       stages or its sign-off configuration.
+     - Run 030 (r23, ``make signoff`` on a fresh clone of 2efab96).
+   * - The derivative needs faults of its own, read from its own build
+       and sign-off folders.
+     - ``signoff/cording_scc_compact.faults.toml``, whose faults damage
+       the derivative's layout and read its sign-off run.
+     - The derivative's sign-off run, check ``faults`` (run 033).
+   * - Macro orientation: turned by 90 degrees, a macro's Metal4 supply
+       pins run along Metal5, so the grid's straps would cut every signal
+       track over it, and its Metal2 pins would face east or west under
+       the whole-macro Metal3 obstruction.
+     - Only R0 and MX are used, and the floorplan check holds each macro
+       to its planned orientation and its pin edge to a band.
+     - Run 032: floorplan check items ``orient`` and ``pin edges``.
+   * - The first record: ``runs/signoff.csv`` holds release 1.3's figures
+       only, so the derivative's record check has nothing to compare.
+     - A ``--record`` run on the derivative's layout renews the file
+       before the release commit.
+     - Run 033.

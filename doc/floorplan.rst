@@ -425,3 +425,222 @@ netlist, which stops the floorplan stage on its starting utilization.
        flop once, lengths within 5 % of the longest; every scan enable pin
        reached from ``scan_en``; unused spare flops (clock and scan enable
        on tie cells) apart
+
+Compact derivative C1.0
+=======================
+
+Release C1.0 lays out the block of release 1.3 (same RTL, constraints,
+grade and targets) on a new outline that fits a second chip's slot of at
+most 2,880 um east-west by 2,310 um north-south (6,652,800 um2). Release
+1.3's own floorplan, above, is that of its commit; this section is the
+plan of the derivative, and the settings, floorplan stage and floorplan
+check of the project's head follow it. The figures are those of the
+floorplan stage on the synthesized netlist of release 1.3's RTL (cells
+timed with the same cell library revision, 0.1.3, that sign-off reads).
+
+Outline
+-------
+
+The die is the largest one of whole sites and rows, with release 1.3's
+margins (10.08 um east and west, 11.34 um north and south), that the slot
+holds: 5,958 sites of 0.48 um and 605 rows of 3.78 um, a core of
+2,859.84 x 2,286.90 um and a die of 2,880.00 x 2,309.58 um (6,651,590 um2,
+22.3 % less than release 1.3's 8,560,597 um2, 1.247:1). The floorplan
+stage derives it from the slot and stops if the settings' die differs or
+its area exceeds the slot's.
+
+The requirements' outline (1.7:1 at about 50 % starting utilization) is
+release 1.x's and is departed from on purpose: a 1.7:1 die 2,880 um wide
+would be 1,694 um tall and 86 % full. The derivative starts at 63.7 %
+(841,352 um2 of cells, each flip-flop at its scan twin's size, and
+3,322,524 um2 of macros in 6,540,168 um2 of core). Its floorplan stage
+stops outside 60 % to 68 % starting utilization, and its floorplan check
+judges the placed utilization against 62 % to 72 % and the die against the
+slot (width, height, area), with no aspect bound.
+
+Macro arrangement
+-----------------
+
+A macro is 784.48 um wide, so a row holds at most three (2,373.28 um with
+two gaps of 9.92 um once the positions are snapped to the track grid; four
+would take 3,168 um). The ten macros therefore stand in three rows flush
+with the core's west edge, three columns each, and every macro is R0 or
+MX, so that its pins (all on one long edge, from 3.3 to 780.9 um along it,
+on Metal2) face a logic band. The middle row's columns stand 140 um
+further apart than the others, so that two routing channels join the
+bands west of the east strip (run 031; see Channels below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Orientation, pins facing
+     - y of the lower edge (um)
+   * - north
+     - ``u_ivb_q0``, ``u_ivb_q1``, ``u_ivb_q2`` (1024x64)
+     - R0, south into the outbound band
+     - 1961.40
+   * - middle
+     - ``u_jtb_q3`` (2048x64); ``u_idx_far`` (512x64) with
+       ``u_idx_near`` on its back; ``u_ivb_q3`` (1024x64)
+     - ``u_jtb_q3`` and ``u_idx_far`` R0, south into the inbound band;
+       ``u_idx_near`` and ``u_ivb_q3`` MX, north towards the outbound band
+     - 951.30; 951.30 and 1152.48; 1241.52 (x 10.08, 944.64, 1879.20)
+   * - south
+     - ``u_jtb_q0``, ``u_jtb_q1``, ``u_jtb_q2`` (2048x64)
+     - MX, north into the inbound band
+     - 11.34
+
+The middle row is as tall as ``u_jtb_q3`` (626.70 um). ``u_ivb_q3`` stands
+at the row's top, so that its pins reach the outbound band, and leaves a
+pocket of 290 um below it that opens into the inbound band and the east
+strip. The index stack stands on the row's foot, and leaves a pocket of
+234 um above ``u_idx_near``, whose pins face into it, that opens into the
+outbound band. No R90 or R270 is used: turned, the macros' Metal4 supply
+pins would run along Metal5 and their Metal2 pins would face east or west
+under the whole-macro Metal3 obstruction.
+
+Bands and data flow
+-------------------
+
+The height that the three rows leave, 697 um, is split as in release 1.3:
+0.45 to the inbound band and the rest to the outbound band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+     - Contents
+   * - outbound band
+     - 1578.0 to 1961.4 (383 um)
+     - ``A_DOUT`` capture strips of ``u_ivb_q0`` to ``q2`` (from above)
+       and ``u_ivb_q3`` (from below), match against ``u_idx_near`` in the
+       pocket above the index stack, compaction, packing towards the
+       east; ``tdm_rx_`` pins at the west, ``m_axis_`` at the east
+   * - inbound band
+     - 638.0 to 951.3 (313 um)
+     - capture strips of ``u_jtb_q0`` to ``q2`` (from below) and
+       ``u_jtb_q3`` (from above), rebuild, unpack, expansion and fill
+       from the east, ``u_idx_far``'s strip, jitter write registers;
+       playout and ``tdm_pl_`` pins at the west, ``s_axis_`` at the east
+   * - east strip
+     - full height, x 2383.4 to 2869.9 (446 um beside the halos of the
+       north and south rows, 166 um beside ``u_ivb_q3``)
+     - the north pins and both clock roots, register file, counters and
+       BIST, and the east ends of both data paths
+   * - channels
+     - x 794.6 to 944.6 and 1729.1 to 1879.2, the middle row's height
+     - no cells; wires between the bands
+
+Outbound words enter at the west of the outbound band and are written
+into the four interval macros, all of whose pins face that band; the drain
+reads a frame line of four times 64 bits, captured under each macro's
+pins, and the match, compaction and packing run east to ``m_axis_``.
+Inbound packets enter at the east of the inbound band, and rebuild,
+unpack, expansion and fill run west along it and write frame lines into
+the four jitter macros, whose pins all face it. Neither data path crosses
+a macro row: the 256-bit frame lines run east-west inside their bands on
+Metal3 and Metal5. What joins the two bands (configuration, counters,
+BIST, resets, scan and the clock trunk) passes through the two channels
+and the east strip.
+
+Metal5 over the macros
+----------------------
+
+The macros block Metal1 to Metal4. Over them, Metal5 carries the macro
+grid's straps (a VDD and a VSS strap of 2.0 um in every 40 um, 10 % of the
+metal and about 13 % of the tracks) and signals. No plan wire needs to cross a macro row north-south (Metal5
+runs east-west), and the east-west lines of both data paths have their
+bands, so Metal5 over the macros is left to the router's detours and to
+the wires between a band's west end and the macros of the middle row.
+The grid keeps Metal5 off the bands, as in release 1.3. Global routing
+of the final arrangement uses 17 % of Metal5's tracks (run 031,
+arrangement D).
+
+Playout path
+------------
+
+Playout is a fixed pipeline of five cycles (architecture, section on
+playout): the request is registered at the west pins, the read slot and
+address are formed, the address crosses to every jitter macro's own
+address register, ``A_DOUT`` is captured under each macro's pins, and the
+last cycle selects the quarter and crosses west into the output registers
+at the ``tdm_pl_`` pins. The farthest jitter macro is ``u_jtb_q2``, whose
+pins span x 1,602 to 2,379 um: from its far end to the west pins is about
+2,380 um east-west and 160 um north-south, all inside the inbound band,
+against about 3,490 um from release 1.3's farthest jitter macro. The
+address crosses the same distance one cycle earlier. ``u_jtb_q3``'s pins
+face the same band from above, 313 um north of the others'.
+
+Pins
+----
+
+As in release 1.3: groups by interface at two tracks' pitch, west and
+east pins on Metal3, north pins on Metal4. ``tdm_pl_`` and ``s_axis_``
+are centred on the inbound band, ``tdm_rx_`` and ``m_axis_`` on the
+outbound band. The north pins (``mbist_``, ``scan_``, clocks and resets,
+``s_axil_``) stand in the north channel, east of the north row's halo
+(x 2423.4 to 2869.9 um), clock pins nearest its centre. Every input pin
+gets an antenna diode (sg13g2_antennanp) on the first row inside the core
+beside it, since the chip's wire to the pin is unknown to the block; the
+clock pins' diodes sit below their pins, apart from the root buffers, so
+that the clock net keeps its Metal4 and Metal5 wiring with a via stack at
+the diode's pin as at any other pin.
+
+Halos and channels
+------------------
+
+Every macro keeps a 40 um placement halo (release 1.3's). Macros of the
+north and south rows are 9.92 um apart, inside each other's halos. The
+middle row's columns are 150 um apart, and each channel between them is a
+placement blockage over the row's full height, since cells in the 70 um
+between the halos would crowd the passage. The strips beside each pin edge
+(capture registers, hold latches and their delay cells) are placed by the
+flow as in release 1.3. The pockets beside ``u_ivb_q3`` and the index
+stack are at least 234 um tall and open on one side.
+
+Without the channels, everything that joins the bands west of the east
+strip went through the 9.92 um gaps of the middle row, and global routing
+overflowed by 12,383 tracks with setup 2.97 ns short (run 031,
+arrangement A). Channels of 140 um brought that to 836 tracks, split about
+evenly between the east channel and the strip beside ``u_ivb_q3``; wider
+channels or one wide channel moved the overflow to the passage that lost
+width.
+
+Power and feed points
+---------------------
+
+Release 1.3's grid: Metal1 rails straight up to TopMetal1 straps of
+2.2 um at 75.6 um, which are the block's supply pins, and a Metal5 macro
+grid over each macro's Metal4 supply pins. The chip's TopMetal2 grid is
+taken to be the first chip's, 150 um per net, so the feed points are
+where such straps cross the block's TopMetal1 straps on the new outline
+(a feed file of the derivative, written by ``make feed-points``). The
+macros' supply pins sit along their pin edges, which now face bands from
+both sides of the middle row; the macro grid joins them at every
+TopMetal1 strap over the macro.
+
+Clock
+-----
+
+Both roots stand in the north channel below their pins, two rows above
+the north row's foot. The trunk runs down the east strip and west along
+both bands on Metal4 and Metal5 at double width and spacing (the grade's
+rule), and the tree builder's leaves serve each band's registers and the
+macros facing it. Each macro gets a tap buffer of its own, aimed at the
+mean clock arrival of its own capture registers rather than ahead of the
+registers as in release 1.3: the routed tree spreads the registers by
+about 0.55 ns on this outline, and macros clocked 0.3 ns early took the
+core skew over its 0.6 ns limit (run 032).
+
+Scan and spares
+---------------
+
+Eight chains within 5 %, stitched by location after global placement, as
+in release 1.3, so the chain order follows the new placement. Spare
+clusters of release 1.2's kinds (two NAND2, two NOR2, two inverters, a
+mux, a buffer, a scan flop, inputs on shared ties, dont_touch) are placed
+by the flow after scan stitching on a lattice of at most 250 um over the
+registers and the likely units, and are kept out of the chains.

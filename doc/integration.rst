@@ -1,8 +1,11 @@
 Cording-SCC integration notes
 =============================
 
-``cording_scc`` is a hard block of 3812.64 x 2245.32 um, placed in the chip
-in orientation R0 with its long side east-west. Its signals and clock trees
+``cording_scc`` is a hard block of 3812.64 x 2245.32 um in releases 1.0 to
+1.3 (the first chip), and of 2880.00 x 2309.58 um in the compact derivative
+C1.0 (a second chip's slot), placed in the chip in orientation R0 with its
+long side east-west. The next section gives C1.0; the rest of these notes
+describe release 1.3 unless they name C1.0. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
@@ -20,6 +23,63 @@ reads (sign-off run r20). Pins, outline, supply straps, feed points and
 port budgets are those of releases 1.0 to 1.2. The next sections give what
 software and test see differently, and the section Changes between
 releases lists what the chip sees differently in each release.
+
+Compact derivative C1.0 for the chip
+------------------------------------
+
+C1.0 is release 1.3's RTL (register map 1.3, ``ID`` 0x5CC0_0103) laid out
+anew for a slot of at most 2,880 um east-west by 2,310 um north-south. Its
+function, ports, constraints by mode, port budgets, clocks, resets, scan
+and BIST are release 1.3's, and the sections Signal pins to Scan below
+hold for it but for the coordinates. What differs is the outline, the
+pins' positions, the supply straps' count and length, the feed points,
+the antenna diodes at the input pins, and every cell and wire inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C1.0
+   * - Outline
+     - 2880.00 x 2309.58 um (6,651,590 um2), core 2859.84 x 2286.90 um
+       from (10.08, 11.34); R0, long side east-west
+   * - West pins, Metal3, x = 0
+     - ``tdm_pl_`` (77) at y 762.72 to 826.56; ``tdm_rx_`` (77) at y
+       1737.96 to 1801.80; 0.84 um apart
+   * - East pins, Metal3, x = 2880.00
+     - ``s_axis_`` (76) at y 763.14 to 826.14; ``m_axis_`` (76) at y
+       1738.38 to 1801.38
+   * - North pins, Metal4, y = 2309.58
+     - ``mbist_`` x 2423.52 to 2625.12; ``scan_en``, ``scan_in``,
+       ``scan_out`` x 2630.88 to 2646.24; ``clk`` 2652.00, ``reg_clk``
+       2652.96, ``reg_rst_n`` 2653.92, ``rst_n`` 2654.88; ``s_axil_``
+       x 2660.64 to 2769.12; 0.96 um apart
+   * - Supply pins, TopMetal1, 2.2 um
+     - VDD at x = 23.68 + 75.6 k and VSS at x = 61.48 + 75.6 k, k = 0 to
+       37 (38 straps each), y 10.71 to 2298.87
+   * - TopMetal2 feed
+     - the first chip's grid is taken for the second chip: each net's
+       TopMetal2 straps every 150 um, VDD at y = 75 + 150 k and VSS at
+       y = 150 + 150 k (k = 0 to 14), a TopVia2 array at each crossing
+       with a TopMetal1 strap of the net: 570 feed points on each net
+       (``signoff/cording_scc_compact.feed.toml``)
+   * - Input antenna diodes
+     - an sg13g2_antennanp on every input pin's net on the first row
+       inside the core beside the pin (398), so the chip's wire to a pin
+       is protected by the block; the abstract carries each pin's figures
+
+The taller outline takes one VSS row more than release 1.3's (y =
+2,250 um), and the narrower one 12 TopMetal1 straps fewer on each net.
+If the second chip's TopMetal2 grid differs from the first's, the feed
+file must be written again for it and sign-off's drop judged anew.
+
+The chip reads C1.0's own hand-over set (``build/handover`` of its
+release build): the GDS, the netlists, the abstract with C1.0's pins and
+antenna figures, the timing models checked against the block's flat
+timing, the graded constraints of the four modes, the SPEF of each
+corner, the list of clock nets above the leaves with their layer and
+width, and the manifest. Release 1.3's set is built from its own commit
+(2efab96) and stays the first chip's.
 
 Release 1.3 for the chip
 ------------------------

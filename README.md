@@ -9,19 +9,27 @@ subchannels and plays the E1s out through a jitter buffer of four
 intervals. The block, `cording_scc`, is one flat level on IHP SG13G2 at
 86.016 MHz, graded for a 15-year life, with ten SRAM macros.
 
-![Routed layout](doc/figures/layout.png)
+| Compact derivative C1.0 | Release 1.3 |
+|---|---|
+| ![C1.0 layout](doc/figures/layout.png) | ![Release 1.3 layout](doc/figures/layout-1.3.png) |
 
-The routed block of release 1.3 (run 029, drawn by `flow/picture.tcl`,
-the script of `make layout-picture`, from the layout built at 0e868fb,
-whose `final.def` r23 and r24 rebuilt byte for byte), 3.81 by 2.25 mm: the interval buffer along the north edge,
-the jitter buffer along the south edge, the two index tables at the centre
-and the logic bands between the rows. It is release 1.2's layout with 8
-nets routed anew on Metal2 and Metal3.
+Left, the compact derivative C1.0 (2.88 by 2.31 mm, drawn by `make
+layout-picture` from the layout of run 032): the interval buffer in the
+north row, the jitter buffer in the south row and the west end of the
+middle row, the index tables and the fourth interval macro in the middle
+row, the two logic bands between the rows, the channels between the
+middle row's macros and the strip of logic along the east edge. Right,
+release 1.3 (run 029, drawn by `flow/picture.tcl` from the layout built at
+0e868fb, whose `final.def` r23 and r24 rebuilt byte for byte), 3.81 by
+2.25 mm: the interval buffer along the
+north edge, the jitter buffer along the south edge, the two index tables
+at the centre and the logic bands between the rows.
 
 ## Releases
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
+| C1.0, compact derivative | this commit and later (run 033) | r25 (`--record --only`, working folder); the release runs of run 033 are under way | 52,862 | `runs/031-compact-arrangement.rst`, `runs/032-compact-layout.rst`, `runs/033-release-c1.0.rst` |
 | 1.3 | 2efab96 | r23 (`make signoff`, clean checkout) and r24 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 13 of 13 on `base_layers` and no `except`; r20 (`--record`) | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
 | 1.2 | d0c10da | r16 (`make signoff`, clean checkout) and r17 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` judged and passing; r15 (`--record`) | 53,974 | `runs/026-release-1.2-change.rst`, `runs/027-release-1.2.rst` |
 | 1.1 | 660b5b3 | r12 (`make signoff`, clean checkout) and r14 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 52,524 | `runs/024-release-1.1.rst` |
@@ -32,183 +40,148 @@ checkout:
 
 | Release | Checkout | What `make signoff` builds |
 |---|---|---|
-| 1.0 | e047c5b | the whole flow |
-| 1.1 | 660b5b3 | the whole flow |
+| C1.0 | the release commit of run 033 | the whole flow on the compact outline, signed off as `cording_scc_compact` (`signoff/cording_scc_compact.toml`) |
+| 1.3 | 2efab96 | release 1.1 from 660b5b3 in `build/start11`, release 1.2 from d0c10da on it in `build/start` (DEF md5 ef742ca3...), then the metal-only change, signed off as `cording_scc` |
 | 1.2 | d0c10da | release 1.1 from 660b5b3 in `build/start` (DEF md5 5094451f...), then the functional change on it |
-| 1.3 | 2efab96 | release 1.1 from 660b5b3 in `build/start11`, release 1.2 from d0c10da on it in `build/start` (DEF md5 ef742ca3...), then the metal-only change |
+| 1.1 | 660b5b3 | the whole flow |
+| 1.0 | e047c5b | the whole flow |
 
-All four have the same outline, pins, port budgets and supply feed points.
+The head of the repository builds the compact derivative. Release 1.3
+stays the first chip's block and is built only from 2efab96; the head no
+longer holds its metal-change stages or its sign-off configuration.
+Releases 1.0 to 1.3 share one outline, pin plan, port budgets and feed
+points; C1.0 has release 1.3's RTL, register map (`ID` 0x5CC0_0103),
+constraints, testbench and targets on an outline of its own.
 
-**Release 1.3** leaves out of `RX_DROPS` the inbound packets refused
-because `CTRL.rx_enable` is clear at the header's sampling edge, and sets
-`ID` to 0x5CC0_0103 (interface document, sections Checks and Registers).
-It is a metal-only change on release 1.2's signed-off layout, made by
-scripted make stages: two spare multiplexers of release 1.2's clusters
-are wired in, 8 nets are routed again on Metal2 and Metal3 with every other
-wire held, and no cell is added, removed, moved or resized. Four masks
-change: Via1, Metal2, Via2 and Metal3 (run 029). Run r20, `signoff run
---record` on the layout in the working folder, printed `SIGNOFF PASS
-cording_scc: 31 passed; not applicable: rebuilt, levels, record`, with
-`frozen` 13 of 13 against release 1.2's layout and no `except`, and every
-own check passed on it. **Release 1.3: signed off.** `make signoff` on a fresh clean checkout of
-2efab96 (run r23, 00:46 to 02:57) built release 1.1's layout from
-660b5b3, release 1.2's from d0c10da and the metal change on it, and
-printed `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock,
-rebuilt, levels`; every own check passed (`checks: all passed`) and
-`make handover` wrote the hand-over set of 57 files from the clean commit, with its abstract, abstract-pins and model checks passing. `SCC_SIGNOFF_RUN=<its folder> signoff run
-signoff/cording_scc.toml --release` on a second clean checkout of 2efab96
-(run r24) printed the same line, with `record` 16 of 16. All layouts have
-the same `final.def` (md5 16d6dd6e). `lock` is not applicable in a clean
-checkout; `signoff lock` in the working folder passes. `bash .ci/run` on a
-fresh clone of 2efab96 with no home folder and a bare environment ended
-`ci: 12 passed, 0 failed`. Commits after 2efab96 change documents and run
-records only. The release is described in `doc/release.rst`.
+**Compact derivative C1.0** fits the block into a second chip's slot of
+at most 2,880 by 2,310 um: a die of 2,880.00 by 2,309.58 um (6,651,590
+um2, 22 % less than release 1.3's), the ten macros in three rows of
+three with routing channels between the middle row's columns, the logic
+bands between the rows and a strip of logic along the east edge
+(`doc/floorplan.rst`, section Compact derivative C1.0; runs 031 and 032).
+Pins keep release 1.3's edges, layers and groups at new positions, every
+input pin has an antenna diode, and release 1.2's spare clusters are
+placed by the flow on a lattice of 240 um. Its release runs are under way (run 033).
 
-**Release 1.2** makes the eight event counters writable under `wstrb`
-(interface document, section Counter writes) and sets `ID` to 0x5CC0_0102.
-It is a functional change on release 1.1's layout; r15 (`--record`), r16
-(`make signoff`, clean checkout) and r17 (`--release`) printed `SIGNOFF
-PASS` with `frozen` judged against release 1.1 (runs 026 and 027,
-`doc/release.rst`).
+## Targets of C1.0
+
+Figures of sign-off run r25 (`signoff run --record --only
+size,placement,bench,exceptions,slack,power,routing,parasitics,goals` on
+the C1.0 layout in the working folder, `final.def` md5 25b00c4c), of
+the release runs (run 033, under way) and of the own checks on
+r25's parasitics, as named.
+
+| Figure | Release 1.3 (r20) | Target of C1.0 | C1.0 | Source |
+|---|---|---|---|---|
+| Die | 3,812.64 x 2,245.32 um, 8,560,597 um2 | width <= 2,880 um, height <= 2,310 um, area <= 6,652,800 um2 | 2,880.00 x 2,309.58 um, 6,651,590 um2 | r25 goals |
+| Sign-off | SIGNOFF PASS, `cording_scc` | SIGNOFF PASS, `cording_scc_compact`, pending list no longer than release 1.3's | under way; pending list: one row, `bench-seconds`, as in release 1.3 | release runs (run 033) |
+| Setup, slow, `func` (OCV and aging) | +0.925 ns | >= 0 | +0.550 ns (a read of `u_jtb_q3` into its capture register; run 032) | r25 slack |
+| Hold, all corners and modes | +0.098 ns | >= 0 | +0.035 ns (fast, `func` and `shift`, `tdm_pl_widx[1]` into the playout request register) | r25 slack |
+| Shift modes, `scan_en` timed | +18.680 ns | >= 0 | +18.543 ns setup, +0.035 ns hold | r25 slack |
+| Core skew, own check | 0.524 ns | <= 0.6 ns | 0.401 ns (slow) | `make check-clock-tree` on r25's parasitics |
+| Clock slew, every tree pin | 0.229 ns | <= 0.4 ns | 0.230 ns | `make check-clock-slew` on r25's parasitics |
+| Clock nets above the leaves | none off the rule | none off the rule | none off the rule on 671 nets | `make check-clock-nets` |
+| Drain, playout | 2,849 / 5 cycles | <= 3,440 / <= 5 cycles | 2,849 / 5 cycles | r25 bench, `workload` |
+| Static IR drop, grid current density | 0.049 %, 0.097 of the limit | <= 2 %, <= the LEF's DC limit | from the release runs | release runs (run 033) ir, `make check-grid-em` |
+| Scan chains | 1,076 to 1,080 | eight, within 5 % | eight, 1,077 to 1,078 flip-flops | `make check-scan-shift` |
+| Antennas | 0 | 0, a diode at every input pin | from the release runs; 398 input diodes, 90 more from the ECO round | release runs (run 033) antenna; run 032 |
+| Placed cells | 53,974 | given with its run, by origin | 52,862: 36,105 synthesized, 10,844 placement repair, 727 setup repair, 1,986 clock, 1,326 scan-enable tree, 642 hold, 744 spares (unused), 488 antenna diodes | `make cell-origins` on the r25 layout |
+| Power, workload, typical | 19.05 mW | given with its run | 19.14 mW | r25 power |
+| Wire length | 6.172e6 um | given with its run | 5.933e6 um | r25 |
+| Utilization, cells and macros over the core | - | given with its run | 65.9 % (987,973 um2 of cells, 3,322,524 um2 of macros) | r25 placement |
+| Bench runs, all together | 220 s | (40 s, pending since release 1.1) | 255 s, not met (pending) | r25 bench |
 
 ## Targets of release 1.3
 
-Figures of sign-off run r20 (`signoff run --record` on the release 1.3
-layout in the working folder), of r19 (`frozen`) and of the flow's own
-reports, as named.
-
-| Figure | Release 1.2 (r15) | Target of 1.3 | Release 1.3 | Source |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, `frozen` 7 of 7 | SIGNOFF PASS with `frozen` judged on `base_layers` and passing, no `except` | `frozen` 13 of 13 (ports, pins, pin order, outline, placement, `base_layers`, clock tree, layers Via3 to TopMetal1), no `except`; SIGNOFF PASS in r20, r23 and r24 | r19, r20, r23, r24 |
-| Cells added, removed, moved, resized | 2,308 / 858 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | r19 frozen |
-| Changed masks | - | metal and via layers only, listed | Via1, Metal2, Via2, Metal3 | `make masks` (run 029) |
-| Setup, slow, `func` | +0.925 ns | at least +0.80 ns | +0.925 ns | r20 slack |
-| Hold, fast, `func` | +0.098 ns | at least +0.05 ns | +0.098 ns | r20 slack |
-| Shift modes, `scan_en` timed | +18.680 ns | slack >= 0 | +18.680 ns setup, +0.098 ns hold | r20 slack |
-| Core skew, own check | 0.524 ns | at most 0.6 ns | 0.524 ns | own check on r20 |
-| Drain, playout | 2,849 / 5 cycles | unchanged | 2,849 / 5 cycles | r20 bench, `workload` |
-| Placed cells | 53,974 | 53,974 | 53,974 (547 spares unused, 2 in use) | `make cell-origins` |
-| Bench runs, all together | 216 s | under 40 s | 220 s, not met (pending) | r20 bench; verification document |
-| New logic, setup slow / hold fast (`func`) | - | - | drop gate +2.606 / +0.176 ns, `ID` gate +14.317 / +1.396 ns | `make new-logic-paths` on r20's parasitics (run 029) |
-
-## All targets
-
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Setup, slow, `func` (5% OCV and 6% aging) | slack >= 0 | +0.925 ns | r20 slack |
-| Setup, slow, `func_unaged` | slack >= 0 | +1.616 ns | r20 slack |
-| Hold, slow, typical and fast, all four modes | slack >= 0 | +0.098 ns (fast, `func` and `shift`) | r20 slack |
-| Scan shift at 20 MHz, `shift` and `shift_unaged`, `scan_en` timed | slack >= 0 | +18.680 ns setup | r20 slack |
-| Drain, interval end to last packet word, 63 E1 fully active | 3,440 cycles | 2,849 cycles | r20 bench, `workload` |
-| Playout, request to data | 5 cycles | 5 cycles | r20 bench, `workload` |
-| Core skew, `clk`, macros included | 0.6 ns | 0.524 ns (slow) | own check on r20 |
-| Bench runs, all together | 40 s | 220 s, not met | r20 bench (pending list) |
-| LVS, antennas, router | clean, 0, 0 | clean, 0, 0 | r20 lvs, antenna, routing |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2% | 0.049% | r20 ir |
-| Die area, fixed outline | 8,561,000 um2 | 8,560,597 um2 | r20 goals |
-| Slew at every clock-tree pin, every corner and mode | 0.4 ns | 0.229 ns | own check on r20 |
-| Clock nets above the leaves on Metal4/Metal5, 0.4 um wide, 0.42 um apart | no wire off the rule | none off the rule on 781 nets | own check |
-| Hold latches' gate from `clk` through buffers and inverters only | every latch | 1,051 of 1,051, and 8 of 8 lockup latches | own check |
-| Grid current density | LEF DC limit | 0.097 of the limit | own check on r20's currents |
-| Scan chains balanced | within 5% | 1,076 to 1,080 flip-flops | own check |
-| DRC, kit's main and extra rules | no marker | 0 markers | r20 drc |
-| Coverage, lines and branches | 90% | 98.9% and 97.7% | r20 coverage |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r20 mutants |
-| Planted faults caught by the own checks | all | 7 of 7 | r20 faults |
-| Power at the workload, typical | none | 19.05 mW | r20 power |
+Release 1.3's figures are those of its own commit and runs (r20, r23,
+r24), given in `doc/release.rst`, section Release 1.3, and in
+`runs/030-release-1.3.rst`.
 
 ## What is closed and what is open
 
-Closed on the release 1.3 layout (r20, `signoff run --record` in the
-working folder: `SIGNOFF PASS cording_scc: 31 passed; not applicable:
-rebuilt, levels, record`): setup and hold in all four modes
-at the slow, typical and fast corners, with `scan_en` timed in the shift
-modes; clocks, electrical limits, constraints and exceptions; equivalence
-with the synthesized netlist and with the RTL; gate-level simulation;
-crossings; placement; macros; the power grid; antennas; routing; LVS;
-static drop; power; DRC; the bench, coverage and mutants; the planted
-faults; and `frozen` against release 1.2's layout with no exception. The
-project's own checks pass on r20's parasitics. Run 030 gives the release
-runs on clean checkouts.
+Closed on the C1.0 layout (`final.def` md5 25b00c4c): setup and hold in all four modes at the three corners, with `scan_en`
+timed in the shift modes; placement, sizes, bench figures, exceptions,
+routing, parasitics, power and the die goals (r25); the own checks of
+clock slew, skew, clock-net rule, scan shift, latch clocks, reset and
+TopMetal2 on r25's parasitics; and the floorplan check. The full sign-off
+of the release commit (`make signoff` on a clean checkout) and the
+`--release` run are under way (run 033); until they end, C1.0 is not
+signed off. An earlier layout of the same floorplan (run 032, L1) passed
+every check of a full sign-off run but `antenna` and the two faults whose
+checks its clock wires and skew failed; each has its fix in the flow.
 
 Open or not checked:
 
-- The bench's runs take 220 s against the 40 s that `design.json` gives
-  them (r20; 216 s in release 1.2). The cause is sign-off's per-bit event
+- The bench's runs take 255 s against the 40 s that `design.json` gives
+  them (r25; 220 s in release 1.3). The cause is sign-off's per-bit event
   model of the 1,051 hold latch cells; the one view that met the limit
   (20.5 s) is refused by sign-off's design check, and `signoff/pending`
   holds the item (verification document, Bench run time).
-- Sign-off's `frozen` table names in `layers` the layers that must stay
-  unchanged, so it lists Via3 to TopMetal1; the layers where the change
-  routes (Metal1 to Metal3, Via1, Via2) are judged by `base_layers`, the
-  project's DEF check of the change and the mask list.
-- The metal patch (`flow/metal_patch.tsv`) is written by hand against the
-  release 1.2 layout netlist; the equivalence proof of the final netlist
-  against the RTL and sign-off's `equiv` and `rtl` checks judge it.
-- `scan_in[2]` has no antenna diode and its abstract figure is 194.8
-  against 200 (run 028): the chip must put a diode or jumper beside that
-  pin, as for releases 1.1 and 1.2.
-- The unit benches in `tests/unit` still expect `ID` 0x5CC0_0100 and are
-  in no make target.
-- The bench never saw the design take the "later header" outcome inside
-  the `rx_enable` window, nor an undecided `SLIP_DELETE` (verification
-  document, Not shown by the bench).
+- The second chip's TopMetal2 grid is taken to be the first chip's (150 um
+  per net); if it differs, the feed file must be written again and the drop
+  judged anew (integration notes, Compact derivative C1.0 for the chip).
+- The derivative's outline departs from the requirements' 1.7:1 at 50 %
+  by design: the slot allows at most 1.25:1, and the floorplan stage and
+  check hold the slot and their own utilization bounds instead
+  (`doc/floorplan.rst`).
+- Hold at the fast corner is +0.035 ns, on an input port path
+  (`tdm_pl_widx[1]`), against +0.098 ns in release 1.3; it meets the
+  target of 0 with less margin.
+- Setup fell from +0.925 to +0.550 ns: the worst path is still a read of a
+  2048x64 macro into its capture register, and the macros are now clocked
+  with their capture registers rather than ahead of them, since the
+  deeper tree from the north-east roots left no skew budget for an
+  advance (run 032).
+- The unit benches miss one change that the reviewer's probe made (the
+  SRAM wrapper capturing read data on every BIST access), which the
+  kit's SRAM model hides (verification document, Unit benches).
 - `A_BIST_EN` has no timing arc in the macros' Liberty and its path is
   untimed, as in release 1.0.
 - Sign-off's rtl check rests some compare points on random cycles rather
-  than a proof (15 of 30,015 in r20).
+  than a proof (10 of 30,015 in the full run of run 032, L1).
 - The mux selects of the drain and the expander and the synchronous reset
   were not given duplicated driving registers (`doc/release.rst`).
 - DRC runs without the density rules; metal fill is left to the chip.
-- The flow times with Liberty graded from the kit's cell library revision
-  0.1.4, sign-off with the platform's 0.1.3.
 - Sign-off's routing check holds nets with a non-default rule to the LEF's
   spacing, so the doubled clock spacing rests on the project's clock-net
   check.
-- Release 1.2's refactor of the change's stages (f2a5d05) had no full
-  sign-off run of its own. Release 1.3 keeps of it the shared procedures
-  that the metal stages use (the fill and check procedure, the routed-stage
-  reader, the plan's cone walk), which the release 1.3 runs sign off; the
-  functional-change stages themselves left the tree, and release 1.2 is
-  built from d0c10da, which predates the refactor.
+- The router's own antenna check reads some nets far below the open
+  extractor that sign-off runs (124 against 200.51 on one macro pin); the
+  flow's ECO round uses the open extractor's figures (run 032).
 
 RTL: frozen at commit 3370714 for release 1.0; release 1.1 changed it in
 772dbb2 and 4d32475; release 1.2 in dc70cf3 and eb43793 (counter writes
-and `ID`); release 1.3 in e8d318c (`RX_DROPS` and `ID`).
+and `ID`); release 1.3 in e8d318c (`RX_DROPS` and `ID`). C1.0 has release
+1.3's RTL unchanged.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it needs and runs
 `make ci`: the testbench with coverage and mutants under the sign-off
-command, synthesis and placement, the floorplan check and its selftest,
-the check of the committed feed points against the layout's straps and its
-selftest, the hold-class report's selftest, the flow's and the own checks'
-selftests, the metal change's two checks on small layouts
-(`make metal-selftest`), the early sign-off run on the placed design and
-the equivalence proof of the placed netlist. It ends with a
-`ci: N passed, N failed` line.
+command, the unit benches (`make unit`), synthesis and placement of the
+compact derivative, the floorplan check and its selftest, the check of the
+committed feed points against the layout's straps and its selftest, the
+hold-class report's selftest, the flow's and the own checks' selftests,
+the early sign-off run on the placed design and the equivalence proof of
+the placed netlist. It ends with a `ci: N passed, N failed` line.
 
-`make signoff` builds every result from a clean checkout to GDS, then runs
-the sign-off command (which also plants the project's faults), the
-project's own checks (`make checks`) and writes and checks the hand-over
-set (`make handover`). For release 1.3 the build is: release 1.1's layout
-from 660b5b3 in `build/start11`, release 1.2's from d0c10da on it in
-`build/start` (`make start`, each checked by its DEF md5), the plan of the
-sinks that differ (`make metal-plan`), the metal change (`make metal`) and
-the GDS with the list of changed masks (`make masks`). A sign-off run
-started by hand, such as `signoff run signoff/cording_scc.toml --release`,
-must name its own output folder (absolute) in `SCC_SIGNOFF_RUN`, as
-`make signoff` does, since the planted grid fault fetches its currents from
-there; without it the fault check fails on its clean copy.
+`make signoff` builds the compact derivative from a clean checkout to GDS
+(`make final`), checks the feed points, runs the sign-off command on
+`signoff/cording_scc_compact.toml` into `build/signoff/cording_scc_compact`
+(which also plants the project's faults), the project's own checks (`make
+checks`) and writes and checks the hand-over set (`make handover`). A
+sign-off run started by hand, such as `signoff run
+signoff/cording_scc_compact.toml --release`, must name its own output
+folder (absolute) in `SCC_SIGNOFF_RUN`, as `make signoff` does, since the
+planted grid fault fetches its currents from there; without it the fault
+check fails on its clean copy. Release 1.3 and the releases before it are
+built by `make signoff` at their own commits (table above).
 
 Other targets, outside CI: `make hold-report` gives the worst hold by
-endpoint class on sign-off's parasitics, `make new-logic-paths` the setup
-and hold through each gate that the metal change wired, `make cell-origins`
-the breakdown of the placed cells by origin (release 1.1's cells by their
-stage in its own flow, release 1.2's change apart, spares in use or not),
+endpoint class on sign-off's parasitics, `make cell-origins` the breakdown
+of the placed cells by origin, `make layout-picture` the picture above,
 and `make model` runs the protocol models of the sequence window and the
-jitter slots. `LAYOUT_BUILD=full` runs the whole flow on the current RTL
-instead of the metal change.
+jitter slots.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ihp-sg13g2 kit in `$PDK_ROOT`, OpenROAD's flow scripts in `$FLOW_HOME`
@@ -224,6 +197,6 @@ their versions and the steps they run are listed in `tools/README.rst`.
 - `doc/constraints.rst`: constraints by mode and the grade
 - `doc/verification.rst`: testbench runs and results
 - `doc/own_checks.rst`: the project's own sign-off scripts and their planted faults
-- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their contents, limitations and open items
+- `doc/release.rst`: releases C1.0, 1.3, 1.2, 1.1 and 1.0, their contents, limitations and open items
 - `doc/design_review.rst`: review findings and the runs that show them
 - `runs/`: the run table and a record of each run that decided something
