@@ -70,8 +70,19 @@ the antenna diodes at the input pins, and every cell and wire inside.
 
 The taller outline takes one VSS row more than release 1.3's (y =
 2,250 um), and the narrower one 12 TopMetal1 straps fewer on each net.
+Fed at those points, sign-off's static drop on the C1.0 layout is 0.490 mV
+(0.041 %) on VDD and 0.545 mV (0.045 %) on VSS (r26, at the workload's
+power of 19.14 mW), against the limit of 2 % per rail; the drop of the
+chip's own TopMetal2 comes on top of it.
 If the second chip's TopMetal2 grid differs from the first's, the feed
 file must be written again for it and sign-off's drop judged anew.
+
+The timing models of C1.0 hold one known difference from the block's
+flat timing: ``scan_in[6]``'s hold requirement is up to 27 ps above the
+models' (slow ``func_unaged``), because that pin runs about 820 um of wire
+to its first buffer and the models carry the wire in their arcs. The chip
+must keep that much more hold margin at ``scan_in[6]`` in the shift modes
+(``flow/model_differences.tsv``, run 033).
 
 The chip reads C1.0's own hand-over set (``build/handover`` of its
 release build): the GDS, the netlists, the abstract with C1.0's pins and
@@ -777,7 +788,8 @@ slow and typical corners, and at the fast corner and in the slow
 ``shift`` model from a half-cycle path, from a BIST hold latch
 (``u_bist_hold``) at the falling edge to a macro's ``A_BIST_ADDR`` pin at
 the rising edge, as in release 1.1. The list of known differences is empty
-since release 1.2. Its one entry, the hold of ``tdm_pl_e1[1]``, which run
+since release 1.2 for releases 1.2 and 1.3 (C1.0 lists one entry, section
+Compact derivative C1.0 for the chip). Its one entry, the hold of ``tdm_pl_e1[1]``, which run
 020 listed as up to 21 ps optimistic on the run 022 layout, was 3.6 ps
 pessimistic in the slow ``func_unaged`` model of release 1.1, and it would
 hide a later regression at that port.
