@@ -67,6 +67,8 @@ the antenna diodes at the input pins, and every cell and wire inside.
      - an sg13g2_antennanp on every input pin's net on the first row
        inside the core beside the pin (398), so the chip's wire to a pin
        is protected by the block; the abstract carries each pin's figures
+       (``scan_in[2]``, 194.8 of 200 without a diode in release 1.3, reads
+       22.35 with ``ANTENNADIFFAREA 2.0154``)
 
 The taller outline takes one VSS row more than release 1.3's (y =
 2,250 um), and the narrower one 12 TopMetal1 straps fewer on each net.

@@ -75,7 +75,7 @@ Clock slew
 
 The layout is timed once for each of the four modes (``func``,
 ``func_unaged``, ``shift``, ``shift_unaged``) at each of the three corners,
-with the constraints that ``signoff/cording_scc.toml`` lists for the mode and
+with the constraints that ``signoff/cording_scc_compact.toml`` lists for the mode and
 with propagated clocks. The fast corner takes the macros' -55 C views, as
 the kit has no -40 C view of them. The clock tree is traced from the port of
 every clock through each cell whose output the timer counts as clock, and
@@ -431,7 +431,8 @@ Planted faults
 --------------
 
 Sign-off's ``faults`` check plants the faults of
-``signoff/cording_scc.faults.toml``, each in a throw-away copy of the project
+``signoff/cording_scc_compact.faults.toml`` (release 1.3's were those of
+``signoff/cording_scc.faults.toml`` at its commit, the same seven), each in a throw-away copy of the project
 and its build. A script under ``tests/faults/`` damages one built file of the
 copy, and the own check then runs there with one tool thread. A fault is
 caught when the check fails and prints the line given in the table. The same
@@ -481,6 +482,12 @@ link, as it is in a checkout.
        ``final.gds``
      - ``check-no-topmetal2``
      - ``shapes on TopMetal2 (``
+
+On the compact derivative's layout all seven were caught in r26 and r27
+(run 033). On an earlier layout of it (run 032, L1), ``clock_wire_on_metal3``
+and ``late_clock_branch`` could not be judged, because their checks
+already failed on the clean copy (two narrowed clock wires, core skew
+0.807 ns); sign-off reported both as errors, not as catches.
 
 The two buffer faults need the layout tool and run as
 ``make -f Makefile -f tests/faults/faults.mk fault-clock-buffer``. In the

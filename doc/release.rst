@@ -9,6 +9,11 @@ Cording-SCC releases
      - Sign-off runs
      - Placed cells
      - Record
+   * - C1.0
+     - 8ec2dd1
+     - r28 (``make signoff``), r29 (``--release``); r25 (``--record --only``); r26 and r27 at 8ec2dd1
+     - 52,862
+     - ``runs/031-compact-arrangement.rst``, ``runs/032-compact-layout.rst``, ``runs/033-release-c1.0.rst``
    * - 1.3
      - 2efab96
      - r23 (``make signoff``), r24 (``--release``); r20 (``--record``)
@@ -30,8 +35,9 @@ Cording-SCC releases
      - 59,646
      - ``runs/018-release.rst``
 
-All four releases have the same outline, pins, port budgets and supply
-feed points. Release 1.2 is release 1.1's layout with a functional change
+Releases 1.0 to 1.3 have the same outline, pins, port budgets and supply
+feed points; the compact derivative C1.0 has release 1.3's RTL on an
+outline of its own. Release 1.2 is release 1.1's layout with a functional change
 made on it, so every cell of release 1.1 that the change keeps stands where
 it stood, and the clock tree is release 1.1's with eight more sinks.
 Release 1.3 is release 1.2's layout with a metal-only change: the same
@@ -43,6 +49,60 @@ start``) and then the change; on one of the release 1.3 commit it builds
 release 1.1 from 660b5b3 in ``build/start11``, release 1.2 from d0c10da on
 it in ``build/start``, each judged by its DEF md5, and then the metal
 change (``make metal``).
+
+Compact derivative C1.0
+-----------------------
+
+Release C1.0 is commit 8ec2dd1. It is release 1.3's RTL, register map,
+constraints, testbench and targets, laid out anew on an outline that fits
+a second chip's slot of at most 2,880 by 2,310 um: a die of 2,880.00 by
+2,309.58 um, 22 % smaller than release 1.3's and 1.247:1 rather than
+1.7:1. Its floorplan (floorplan document, section Compact derivative C1.0)
+was reviewed before the first placement (design review, section Compact
+derivative C1.0); the arrangement of the macros was judged at placement
+and global route (run 031) and the layout closed in run 032. ``make
+signoff`` at 8ec2dd1 builds it from synthesis to GDS and signs it off as
+``cording_scc_compact``. Release 1.3 stays the first chip's block and is
+built from its own commit.
+
+What differs from release 1.3 at the block's edge is the outline, the
+pins' positions (same edges, layers and groups), the supply straps' count
+and length, the feed points, and an antenna diode on every input pin
+(integration notes, Compact derivative C1.0 for the chip). Inside, every
+cell is placed anew: the macros in three rows of three with two routing
+channels in the middle row, release 1.2's spare clusters on a 240 um
+lattice, each macro clocked with its own capture registers, and diodes
+where a net comes within 10 % of its antenna limit in the open extractor's
+count. The flow now grades the cell Liberty that sign-off reads (the
+platform's revision 0.1.3) and the kit's macro views, so the flow's and
+sign-off's timing agree within about 30 ps (run 032). The unit benches
+were brought to register map 1.3 and into CI.
+
+Sign-off (run 033): r25 recorded the derivative's figures in
+``runs/signoff.csv`` before the first release commit 8ec2dd1. ``make
+signoff`` on a clean checkout of 8ec2dd1 (r26) and ``--release`` on
+another (r27) printed ``SIGNOFF PASS cording_scc_compact: 30 passed; not
+applicable: lock, frozen, rebuilt, levels``, and every own check passed;
+r26's hand-over stopped on the timing models' check, whose models give
+``scan_in[6]`` up to 27 ps more hold slack than the flat timing. The
+release commit 3efcb52 lists that port as a known difference (integration
+notes, Compact derivative C1.0 for the chip). ``make signoff`` on a clean checkout of 3efcb52 (r28) and ``--release`` on
+another (r29) printed the same ``SIGNOFF PASS`` line, every own check
+passed, and r28's hand-over passed its abstract and model checks (one
+known difference listed). All builds gave ``final.def`` md5 25b00c4c.
+
+Figures of C1.0 (r25, r26): setup +0.550 ns and hold +0.035 ns in
+``func``, +18.543 ns in the shift modes, core skew 0.401 ns, clock slew
+0.230 ns, static drop 0.041 % and 0.045 %, grid current 0.091 of the
+limit, drain 2,849 and playout 5 cycles, power 19.14 mW, 52,862 placed
+cells, wire length 5.93 m. Against release 1.3, setup loses 0.375 ns on
+the same kind of path, a 2048x64 read into its capture register (run 033
+gives the path), and hold 0.063 ns, now on an input port.
+
+Open in C1.0, besides release 1.3's items: the bench time (pending, as
+in release 1.3), the second chip's TopMetal2 grid taken to be the
+first's, the known difference at ``scan_in[6]``, and the unit benches'
+one surviving probe (verification document, Unit benches).
 
 Release 1.3
 -----------

@@ -29,7 +29,7 @@ at the centre and the logic bands between the rows.
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
-| C1.0, compact derivative | this commit and later (run 033) | r25 (`--record --only`, working folder); the release runs of run 033 are under way | 52,862 | `runs/031-compact-arrangement.rst`, `runs/032-compact-layout.rst`, `runs/033-release-c1.0.rst` |
+| C1.0, compact derivative | 3efcb52 | r28 (`make signoff`, clean checkout of 3efcb52) and r29 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels`, every own check and the hand-over's checks passing; r26 (`make signoff`, clean checkout of 8ec2dd1) and r27 (`--release`): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels`; r25 (`--record --only`) | 52,862 | `runs/031-compact-arrangement.rst`, `runs/032-compact-layout.rst`, `runs/033-release-c1.0.rst` |
 | 1.3 | 2efab96 | r23 (`make signoff`, clean checkout) and r24 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 13 of 13 on `base_layers` and no `except`; r20 (`--record`) | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
 | 1.2 | d0c10da | r16 (`make signoff`, clean checkout) and r17 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` judged and passing; r15 (`--record`) | 53,974 | `runs/026-release-1.2-change.rst`, `runs/027-release-1.2.rst` |
 | 1.1 | 660b5b3 | r12 (`make signoff`, clean checkout) and r14 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 30 passed; not applicable: lock, frozen, rebuilt, levels` | 52,524 | `runs/024-release-1.1.rst` |
@@ -40,7 +40,7 @@ checkout:
 
 | Release | Checkout | What `make signoff` builds |
 |---|---|---|
-| C1.0 | the release commit of run 033 | the whole flow on the compact outline, signed off as `cording_scc_compact` (`signoff/cording_scc_compact.toml`) |
+| C1.0 | 3efcb52 | the whole flow on the compact outline, signed off as `cording_scc_compact` (`signoff/cording_scc_compact.toml`) |
 | 1.3 | 2efab96 | release 1.1 from 660b5b3 in `build/start11`, release 1.2 from d0c10da on it in `build/start` (DEF md5 ef742ca3...), then the metal-only change, signed off as `cording_scc` |
 | 1.2 | d0c10da | release 1.1 from 660b5b3 in `build/start` (DEF md5 5094451f...), then the functional change on it |
 | 1.1 | 660b5b3 | the whole flow |
@@ -61,30 +61,39 @@ bands between the rows and a strip of logic along the east edge
 (`doc/floorplan.rst`, section Compact derivative C1.0; runs 031 and 032).
 Pins keep release 1.3's edges, layers and groups at new positions, every
 input pin has an antenna diode, and release 1.2's spare clusters are
-placed by the flow on a lattice of 240 um. Its release runs are under way (run 033).
+placed by the flow on a lattice of 240 um. **C1.0: signed off.** `make signoff` on a fresh clean
+checkout of the release commit 3efcb52 (run r28, 07:28 to 08:40) built
+the layout from nothing (`final.def` md5 25b00c4c, as in the working
+folder) and printed `SIGNOFF PASS cording_scc_compact: 30 passed; not
+applicable: lock, frozen, rebuilt, levels`; every own check passed
+(`checks: all passed`) and `make handover` wrote the hand-over set with
+its abstract and model checks passing. `--release` on a second clean
+checkout of 3efcb52 (run r29) printed the same line, with `record` 16 of
+16 and the seven planted faults caught. Commits after 3efcb52 change
+documents only. The release is described in `doc/release.rst`.
 
 ## Targets of C1.0
 
 Figures of sign-off run r25 (`signoff run --record --only
 size,placement,bench,exceptions,slack,power,routing,parasitics,goals` on
-the C1.0 layout in the working folder, `final.def` md5 25b00c4c), of
-the release runs (run 033, under way) and of the own checks on
-r25's parasitics, as named.
+the C1.0 layout in the working folder, `final.def` md5 25b00c4c), of the
+full sign-off of the same layout in the release runs (run 033) and of the
+own checks on r25's and r26's parasitics, as named.
 
 | Figure | Release 1.3 (r20) | Target of C1.0 | C1.0 | Source |
 |---|---|---|---|---|
 | Die | 3,812.64 x 2,245.32 um, 8,560,597 um2 | width <= 2,880 um, height <= 2,310 um, area <= 6,652,800 um2 | 2,880.00 x 2,309.58 um, 6,651,590 um2 | r25 goals |
-| Sign-off | SIGNOFF PASS, `cording_scc` | SIGNOFF PASS, `cording_scc_compact`, pending list no longer than release 1.3's | under way; pending list: one row, `bench-seconds`, as in release 1.3 | release runs (run 033) |
-| Setup, slow, `func` (OCV and aging) | +0.925 ns | >= 0 | +0.550 ns (a read of `u_jtb_q3` into its capture register; run 032) | r25 slack |
+| Sign-off | SIGNOFF PASS, `cording_scc` | SIGNOFF PASS, `cording_scc_compact`, pending list no longer than release 1.3's | SIGNOFF PASS `cording_scc_compact` (30 passed; not applicable: lock, frozen, rebuilt, levels) in r26, r27, r28 and r29; pending list: one row, `bench-seconds`, as in release 1.3 | r26, r27, r28 and r29 |
+| Setup, slow, `func` (OCV and aging) | +0.925 ns | >= 0 | +0.550 ns, a read of `u_jtb_q3` into its capture register; the loss against release 1.3 is explained by that path in run 033 | r25 slack |
 | Hold, all corners and modes | +0.098 ns | >= 0 | +0.035 ns (fast, `func` and `shift`, `tdm_pl_widx[1]` into the playout request register) | r25 slack |
 | Shift modes, `scan_en` timed | +18.680 ns | >= 0 | +18.543 ns setup, +0.035 ns hold | r25 slack |
 | Core skew, own check | 0.524 ns | <= 0.6 ns | 0.401 ns (slow) | `make check-clock-tree` on r25's parasitics |
 | Clock slew, every tree pin | 0.229 ns | <= 0.4 ns | 0.230 ns | `make check-clock-slew` on r25's parasitics |
 | Clock nets above the leaves | none off the rule | none off the rule | none off the rule on 671 nets | `make check-clock-nets` |
 | Drain, playout | 2,849 / 5 cycles | <= 3,440 / <= 5 cycles | 2,849 / 5 cycles | r25 bench, `workload` |
-| Static IR drop, grid current density | 0.049 %, 0.097 of the limit | <= 2 %, <= the LEF's DC limit | from the release runs | release runs (run 033) ir, `make check-grid-em` |
+| Static IR drop, grid current density | 0.049 %, 0.097 of the limit | <= 2 %, <= the LEF's DC limit | 0.041 % on VDD, 0.045 % on VSS; 0.091 of the limit | r26 ir, `make check-grid-em` on r26's currents |
 | Scan chains | 1,076 to 1,080 | eight, within 5 % | eight, 1,077 to 1,078 flip-flops | `make check-scan-shift` |
-| Antennas | 0 | 0, a diode at every input pin | from the release runs; 398 input diodes, 90 more from the ECO round | release runs (run 033) antenna; run 032 |
+| Antennas | 0 | 0, a diode at every input pin | 0; 398 input diodes, 90 more from the ECO round | r26 and r27 antenna; run 032 |
 | Placed cells | 53,974 | given with its run, by origin | 52,862: 36,105 synthesized, 10,844 placement repair, 727 setup repair, 1,986 clock, 1,326 scan-enable tree, 642 hold, 744 spares (unused), 488 antenna diodes | `make cell-origins` on the r25 layout |
 | Power, workload, typical | 19.05 mW | given with its run | 19.14 mW | r25 power |
 | Wire length | 6.172e6 um | given with its run | 5.933e6 um | r25 |
@@ -99,16 +108,26 @@ r24), given in `doc/release.rst`, section Release 1.3, and in
 
 ## What is closed and what is open
 
-Closed on the C1.0 layout (`final.def` md5 25b00c4c): setup and hold in all four modes at the three corners, with `scan_en`
-timed in the shift modes; placement, sizes, bench figures, exceptions,
-routing, parasitics, power and the die goals (r25); the own checks of
-clock slew, skew, clock-net rule, scan shift, latch clocks, reset and
-TopMetal2 on r25's parasitics; and the floorplan check. The full sign-off
-of the release commit (`make signoff` on a clean checkout) and the
-`--release` run are under way (run 033); until they end, C1.0 is not
-signed off. An earlier layout of the same floorplan (run 032, L1) passed
-every check of a full sign-off run but `antenna` and the two faults whose
-checks its clock wires and skew failed; each has its fix in the flow.
+Closed on the C1.0 layout (`final.def` md5 25b00c4c, built alike in the
+working folder and in every clean checkout of run 033): every check of
+the sign-off command in r26 (`make signoff` on a clean checkout of
+8ec2dd1) and r27 (`--release` on another), both `SIGNOFF PASS
+cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt,
+levels`: setup and hold in all four modes at the three corners with
+`scan_en` timed in the shift modes, clocks, electrical limits,
+constraints and exceptions, equivalence with the synthesized netlist and
+the RTL, gate-level simulation, crossings, placement, macros, the grid,
+antennas, routing, LVS, static drop, power, DRC (main and extra rules in
+r26), the bench, coverage and mutants, the seven planted faults of the
+derivative, the goals of the slot and the record against r25. Every own
+check passed on r26's parasitics (`checks: all passed`), and the
+abstract check of its hand-over. The timing models' check of that
+hand-over failed on one port (`scan_in[6]`, its hold up to 27 ps
+optimistic in the models, over the 20 ps bound); the release commit
+3efcb52 lists it as a known difference, and the integration notes give
+the chip the margin. r28 and r29, on clean checkouts of the release commit 3efcb52, repeated r26 and r27 with the same verdict, and r28's hand-over passed its abstract and model checks. `signoff lock` in the working folder
+passes, and `bash .ci/run` on a fresh clone of 8ec2dd1 ended `ci: 12
+passed, 0 failed`.
 
 Open or not checked:
 
@@ -124,6 +143,9 @@ Open or not checked:
   by design: the slot allows at most 1.25:1, and the floorplan stage and
   check hold the slot and their own utilization bounds instead
   (`doc/floorplan.rst`).
+- The timing models' hold at `scan_in[6]` is up to 27 ps above the
+  block's flat timing, a known difference that the chip must allow for
+  (integration notes).
 - Hold at the fast corner is +0.035 ns, on an input port path
   (`tdm_pl_widx[1]`), against +0.098 ns in release 1.3; it meets the
   target of 0 with less margin.
