@@ -79,6 +79,37 @@ proc north_channel {} {
     return [list [expr {[lindex [dict get $rows north] 2] / $dbu + $::macro_halo}] [expr {[[$block getCoreArea] xMax] / $dbu}]]
 }
 
+# the registers that take a macro's outputs at their D pins
+proc capture_registers {inst} {
+    set flops {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                lappend flops [$load getInst]
+            }
+        }
+    }
+    if {[llength $flops] == 0} {
+        fail "no capture register on the outputs of [$inst getName]"
+    }
+    return $flops
+}
+
+# an antenna diode on a net, placed at x y (database units) for legalisation to settle
+proc add_diode {net name x y} {
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::antenna_cell] $name]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    $diode setDoNotTouch 1
+}
+
 proc all_macros {} {
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {

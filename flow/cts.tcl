@@ -92,22 +92,11 @@ puts [format "registers: %.3f ns mean and %.3f ns latest" $register_mean $regist
 foreach inst [all_macros] {
     set name [$inst getName]
     set capture_sum 0.0
-    set captures 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-                set capture_sum [expr {$capture_sum + [pin_arrival [[$load getInst] getName]/CLK slow]}]
-                incr captures
-            }
-        }
+    set captures [capture_registers $inst]
+    foreach flop $captures {
+        set capture_sum [expr {$capture_sum + [pin_arrival [$flop getName]/CLK slow]}]
     }
-    if {$captures == 0} {
-        fail "no capture register on the outputs of $name"
-    }
-    set capture_mean [expr {$capture_sum / $captures}]
+    set capture_mean [expr {$capture_sum / [llength $captures]}]
     set macro_target [expr {max($capture_mean - $macro_clock_advance, $register_latest - $macro_skew_budget)}]
     set leaf [[$inst findITerm A_CLK] getNet]
 
@@ -236,14 +225,7 @@ foreach bterm [$block getBTerms] {
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xCenter] - [$diode_master getWidth] / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
     set y [expr {min(max([$pin yCenter] - [$diode_master getHeight] / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
-    set diode [odb::dbInst_create $block $diode_master "pin_diode_[incr diodes]"]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$diode findITerm A] connect $net
-    $net setDoNotTouch $held
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    $diode setDoNotTouch 1
+    add_diode $net "pin_diode_[incr diodes]" $x $y
 }
 global_connect
 puts "input diodes: $diodes"

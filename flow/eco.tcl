@@ -51,7 +51,6 @@ foreach {pin cell} $eco_buffer_pins {
 # a diode beside each gate whose routed net comes within the margin of its antenna limit as
 # the open extractor counts it, which reads some nets well above the router's own check
 # (run 032); the new diode's net is routed again below
-set diode_master [[ord::get_db] findMaster $antenna_cell]
 set handle [open $::env(FLOW_ANTENNA_PINS)]
 set diodes 0
 foreach line [split [read $handle] \n] {
@@ -64,13 +63,8 @@ foreach line [split [read $handle] \n] {
         fail "antenna list names $pin_name, which is no pin"
     }
     set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
     set box [$iterm getBBox]
-    set diode [odb::dbInst_create $block $diode_master "eco_diode_[incr diodes]"]
-    [$diode findITerm A] connect $net
-    $diode setLocation [$box xCenter] [$box yCenter]
-    $diode setPlacementStatus PLACED
-    $diode setDoNotTouch 1
+    add_diode [$iterm getNet] "eco_diode_[incr diodes]" [$box xCenter] [$box yCenter]
 }
 close $handle
 global_connect

@@ -20,22 +20,10 @@ set dbu [$block getDefUnits]
 set halo [expr {round($macro_halo * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [all_macros] {
-    set flops {}
+    set flops [capture_registers $inst]
     set flop_area 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-                set flop [$load getInst]
-                lappend flops $flop
-                set flop_area [expr {$flop_area + [[$flop getMaster] getWidth] * double([[$flop getMaster] getHeight])}]
-            }
-        }
-    }
-    if {[llength $flops] == 0} {
-        fail "no capture register on the outputs of [$inst getName]"
+    foreach flop $flops {
+        set flop_area [expr {$flop_area + [[$flop getMaster] getWidth] * double([[$flop getMaster] getHeight])}]
     }
     set box [$inst getBBox]
     set rows [expr {max(2, int(ceil($flop_area / ([$box dx] * $capture_strip_density * $row_height))))}]
