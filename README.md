@@ -70,7 +70,9 @@ applicable: lock, frozen, rebuilt, levels`; every own check passed
 its abstract and model checks passing. `--release` on a second clean
 checkout of 3efcb52 (run r29) printed the same line, with `record` 16 of
 16 and the seven planted faults caught. Commits after 3efcb52 change
-documents only. The release is described in `doc/release.rst`.
+documents, except 2192e70, which makes two flow procedures shared without
+changing the layout: the whole flow rebuilt at 2192e70 in the working
+folder gave the same `final.def` (md5 25b00c4c); no sign-off ran at it. The release is described in `doc/release.rst`.
 
 ## Targets of C1.0
 
