@@ -426,6 +426,180 @@ netlist, which stops the floorplan stage on its starting utilization.
        reached from ``scan_en``; unused spare flops (clock and scan enable
        on tie cells) apart
 
+Release 1.4
+===========
+
+Release 1.4 is the first chip's block laid out anew, from synthesis, by the
+flow that built the compact derivative. The RTL, register map (``ID``
+0x5CC0_0103), constraints, grade and testbench are release 1.3's. Release
+1.3 was release 1.1's layout with two metal-only changes on it, so it could
+be rebuilt only through three builds from three commits. The next revision
+of the first chip takes a full mask set, which frees every layer below
+TopMetal1. One flow at the head then builds both chips' blocks, chosen by
+the make variable ``BLOCK`` (``cording_scc`` or ``cording_scc_compact``),
+each with its settings in ``flow/blocks``.
+
+What is kept
+------------
+
+The chip's top level is wired to release 1.3's block, so the following
+stay exactly as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Why it stays
+   * - Outline
+     - 3,812.64 x 2,245.32 um, core margins 10.08 and 11.34 um
+     - the chip's place and route reserve this area
+   * - Ports, pins, pin order
+     - 652 signal pins on release 1.1's rules (west and east on Metal3,
+       north on Metal4, 0.96 um and 0.84 um pitch, 12-track gaps between
+       groups)
+     - the chip's wires end on them; sign-off's ``frozen`` check compares
+       ports, pins, pin order and outline with release 1.3's ``final.def``
+   * - Supply pins and TopMetal1 straps
+     - 2.2 um straps every 75.6 um from 13.6 um
+     - the chip's TopMetal2 grid lands on them at release 1.3's feed points
+   * - Macro arrangement
+     - release 1.1's: jitter row on the south edge (centred, MX), index pair
+       back to back at mid-width (far R0 facing south, near MX facing north),
+       interval row on the north edge in two pairs (R0) with the north
+       channel between them
+     - the west and east pin groups sit on the two bands, the north groups in
+       the channel; another arrangement would put a macro or halo in front of
+       a pin group
+   * - Bands
+     - inbound 390.0 um, outbound 476.7 um (45 % of the free height inbound)
+     - they follow from the arrangement
+   * - North channel
+     - 554.4 um between the halos of ``u_ivb_q1`` and ``u_ivb_q2`` (1,629.0
+       to 2,183.4 um)
+     - it holds the 346 north pins and the clock roots
+
+The pins are placed by query of the ports with release 1.1's rules, the
+bands and channel taken from the placed macros. The floorplan and pin
+stages of the head's flow were run on the synthesized netlist before this
+plan was written. The macro positions and all 652 signal pins, with their
+layers, shapes and order, came out equal to release 1.3's ``final.def``,
+and the compact derivative's came out equal to C1.0's.
+
+What comes from the head's flow
+-------------------------------
+
+Release 1.4 takes every fix that the compact derivative's flow brought.
+
+* The flow times with graded copies of the cell Liberty revision that
+  sign-off reads (0.1.3). Release 1.3's flow graded 0.1.4.
+* An antenna diode (``sg13g2_antennanp``, 1.44 x 3.78 um) stands at every
+  input pin, 398 in all, on the core's first row beside the pin, placed
+  after the clock tree. Release 1.3 had diodes at some pins only, and
+  ``scan_in[2]`` stood at 194.8 of 200 in the abstract with none. The
+  diodes at ``clk`` and ``reg_clk`` stay below their pins, away from the
+  root buffers, so those nets keep the clock-net rule.
+* The ECO round puts a diode at every gate pin whose net comes within 10 %
+  of the antenna limit as the open extractor counts it, and the flow fails
+  on a net at its limit. The router's own check read one net at 124 where
+  sign-off read 200.51.
+* Spare clusters of release 1.2's kinds are placed by the flow after scan
+  stitching, on a lattice of at most 250 um, with their flops out of the
+  chains. Release 1.3's spares were added by release 1.2's change stage.
+* A narrowed clock stub that rerouting keeps is routed again with its spot
+  blocked.
+
+Spares in the bands
+-------------------
+
+Clusters follow the registers and the four most likely units to change
+(section Spare cells): each tile of the lattice that holds at least five of
+their cells gets one cluster at their centroid. The pitch comes from the
+budget of 1 % of the placed cells, capped at 250 um, which gave 61 clusters
+on release 1.1's layout (run 024). The registers stand in the bands, the
+north channel and beside the index pair, so the clusters do too. A cluster
+is nine gates and three tie cells in one place, kept out of the halos and
+capture strips. Clusters near the pin groups are moved by legalization like
+any other cell, and the pin-access rows are not kept clear for them.
+
+Input diodes at the north pins
+------------------------------
+
+233 of the 346 north pins are inputs, in groups at 0.96 um pitch. Their
+diodes are 1.44 um wide, so a group's diodes cannot all sit under their
+pins in one row: legalization spreads them over the first three or four
+rows of the channel below the pins. The port buffers of those pins stand in
+the same rows, placed first. The 77 inputs in one run at the channel's west
+end (``mbist_*``, 74 um of pins) need 111 um of diode row, and that end is
+48 um from ``u_ivb_q1``'s halo, so legalization moves some diodes four or
+five rows down and sideways. The tree stage reports the diode farthest from
+its pin. The west and east groups run at 0.84 um pitch, so about four
+diodes share each 3.78 um row and the diodes spread over a strip about
+7 um wide beside each group.
+
+Clock tree
+----------
+
+The roots of ``clk`` and ``reg_clk`` stand two rows above the foot of the
+north row, at the x of their pins in the north channel, as in release
+1.1. From there the tree covers a 3.8 mm die, and the core's south
+corners lie about 3.8 mm of Manhattan wire from the roots (the derivative's
+far corner about 4.6 mm). Release 1.3's ``clk`` arrivals were 2.628 to
+2.996 ns at slow.
+
+Macros are clocked 0.3 ns ahead of the mean arrival of their own capture
+registers, with the skew budget (0.5 ns below the latest register) as
+floor. Release 1.1 clocked them 0.3 ns ahead of the mean of all registers
+and kept +0.925 ns of setup with 0.524 ns of core skew. The derivative had
+to drop the advance, since its tree spread the registers by 0.55 ns and the
+advance took core skew to 0.66 ns. Whether the advance holds here is read
+from the core skew check after the tree and at sign-off; without it the
+slowest read is expected near the derivative's +0.55 ns.
+
+Hold at the port registers
+--------------------------
+
+Port budgets count from the mean clock arrival at the registers, so a new
+tree changes every port's hold margin and each port's latency in the
+hand-over timing models, which the chip's top level was closed with. The
+models of release 1.4 are compared with release 1.3's port by port for the
+integration notes. The flow repairs hold at slow and
+fast with a 0.1 ns margin after the tree, and the ECO round repairs any end
+under 0.05 ns on sign-off's parasitics. Release 1.3 had +0.098 ns worst
+hold, the derivative +0.035 ns on ``tdm_pl_widx[1]``.
+
+Clock pins
+----------
+
+Sign-off takes ``clk`` and ``reg_clk`` as aligned at their pins and does not
+judge the window between them. The chip was built to release 1.3's window
+of +-0.23 ns, from its worst cross-clock hold at fast (0.234 and 0.235 ns).
+The flow keeps that window as hold margin across the clocks: from the tree
+on, paths between ``clk`` and ``reg_clk`` are repaired to 0.28 ns of hold
+(the window and the constraints' own 0.05 ns) in both directions. An own
+check (``check-clock-window``) reads the worst cross-clock hold at each
+corner on sign-off's parasitics, with one corner loaded per session, and
+fails where either direction at fast is under 0.23 ns.
+
+Power and feed points
+---------------------
+
+The TopMetal1 straps and their feed points are release 1.3's. Below them
+the grid is rebuilt by the flow on the same settings (Metal1 rails, Metal5
+straps over the macros), and the static drop is judged at release 1.3's
+feed points.
+
+Building and judging
+--------------------
+
+``make final`` for the first chip also builds ``build/start/final.def``:
+release 1.3's layout, built by its own Makefile from commit 2efab96 in a
+clone of the repository and checked against its md5 (16d6dd6e). Sign-off's
+``frozen`` check reads it, so every procedure that builds the layout has it
+(``make signoff``, and ``make final`` ahead of a ``--record`` or
+``--release`` run). It takes about 15 minutes at four threads and three
+layouts of disk, which the rule removes once the DEF is copied.
+
 Compact derivative C1.0
 =======================
 
