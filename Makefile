@@ -4,7 +4,18 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 DESIGN := cording_scc
-OUT := build/flow
+
+# the block to lay out: the first chip's (cording_scc, release 1.4, in build/flow) or the compact
+# derivative (cording_scc_compact, in build/flow_compact); each has its settings in flow/blocks,
+# its sign-off configuration, feed points and faults in signoff/, and its own build folders
+BLOCKS := cording_scc cording_scc_compact
+BLOCK ?= cording_scc
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK is $(BLOCK), not one of $(BLOCKS))
+endif
+BLOCK_SUFFIX := $(patsubst cording_scc%,%,$(BLOCK))
+OUT := build/flow$(BLOCK_SUFFIX)
+export FLOW_BLOCK := $(BLOCK)
 LOGS := $(OUT)/logs
 NETLIST := build/synth/$(DESIGN).v
 FLOW_SDC ?= constraints/$(DESIGN).sdc
@@ -41,19 +52,19 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-# the hand-over views read the parasitics of the sign-off run of the compact derivative
-SIGNOFF_NAME := cording_scc_compact
+# the hand-over views read the parasitics of the block's sign-off run
+SIGNOFF_NAME := $(BLOCK)
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 export FLOW_SIGNOFF_OUT := $(SIGNOFF_OUT)
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/common.tcl
 
 FINAL_DONE := $(OUT)/eco.done
 
-.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
+.PHONY: model ci-bench ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-pins ci-check-pins-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence
 .PHONY: all synth floorplan pins pdn place picture check-floorplan check-floorplan-selftest \
 	flow-selftest congestion grid-report early equivalence ci signoff handover clean FORCE \
-	feed-points check-feed-points feed-points-selftest \
+	feed-points check-feed-points feed-points-selftest check-pins check-pins-selftest \
 	cts global route finish eco gds final layout-picture
 
 all: place
@@ -99,10 +110,10 @@ $(OUT)/gds.inputs: $(FINAL_DONE) FORCE
 	$(call stage_inputs,flow/gds.py $(OUT)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
 
 $(OUT)/layout_picture.inputs: $(FINAL_DONE) FORCE
-	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $(OUT)/final.def)
+	$(call stage_inputs,flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/picture.tcl $(OUT)/final.def)
 
 $(OUT)/picture.inputs: $(OUT)/4_place.def FORCE
-	$(call stage_inputs,flow/settings.tcl flow/picture.tcl $<)
+	$(call stage_inputs,flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/picture.tcl $<)
 
 $(OUT)/1_floorplan.odb: $(OUT)/floorplan.inputs
 	@mkdir -p $(LOGS)
@@ -152,7 +163,7 @@ define antenna_list
 	$(PYTHON) flow/antenna_pins.py --report $(2).rpt --margin $(ANTENNA_MARGIN) $(3) --out $(2).tsv
 endef
 
-$(OUT)/antenna_pins.tsv: $(OUT)/8_finish.odb flow/settings.tcl flow/antenna_report.tcl flow/antenna_pins.py
+$(OUT)/antenna_pins.tsv: $(OUT)/8_finish.odb flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/antenna_report.tcl flow/antenna_pins.py
 	@mkdir -p $(LOGS)
 	$(call antenna_list,$(OUT)/8_finish.def,$(OUT)/antenna_pins)
 
@@ -173,7 +184,45 @@ route: $(OUT)/7_route.odb
 finish: $(OUT)/8_finish.odb
 eco: $(OUT)/eco.done
 gds: $(OUT)/final.gds
-final: gds
+# the first chip's layout comes with release 1.3's, the start of sign-off's frozen check, and
+# must keep its outline and pins; the layout's straps must meet the chip's feed points
+final: gds $(if $(BLOCK_SUFFIX),,start)
+	$(MAKE) --no-print-directory check-feed-points
+	$(if $(BLOCK_SUFFIX),,$(MAKE) --no-print-directory check-pins)
+
+# the start of release 1.4's frozen pins and outline: release 1.3's layout, built by its own
+# Makefile from its commit in a clone of this repository, in a clean environment, and judged to
+# be it by the md5 of its DEF. Release 1.3's make final builds releases 1.1 and 1.2 on its way.
+# Every procedure that builds the first chip's layout builds it, since sign-off's frozen check
+# reads it.
+START_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+	PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp
+START_COMMIT := 2efab96b19e9a24a0ae0c259908a0b60be069b4e
+START_DEF_MD5 := 16d6dd6ee3260967267ee39e052e6729
+START := build/start
+
+$(START)/start.inputs: FORCE
+	@mkdir -p $(@D)
+	@echo "$(START_COMMIT) $(START_DEF_MD5)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(START)/final.def: $(START)/start.inputs
+	@git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "start: commit $(START_COMMIT) of release 1.3 is not in this checkout (a full clone is needed)"; exit 1; }
+	rm -rf $(START)/src
+	git clone -q --no-local --no-checkout "$(CURDIR)" $(START)/src
+	git -C $(START)/src checkout -q $(START_COMMIT)
+	(cd $(START)/src && $(START_ENV) make final TOOL_THREADS=$(TOOL_THREADS)) > $(START)/build.log 2>&1 \
+		|| { tail -20 $(START)/build.log; rm -rf $(START)/src; exit 1; }
+	echo "$(START_DEF_MD5)  $(START)/src/build/flow/final.def" | md5sum -c --quiet \
+		|| { echo "start: the layout built from $(START_COMMIT) is not release 1.3's"; rm -rf $(START)/src; exit 1; }
+	cp $(START)/src/build/flow/final.odb $(START)/final.odb
+	cp $(START)/src/build/flow/final.def $@.new
+	rm -rf $(START)/src
+	mv $@.new $@
+
+.PHONY: start
+start: $(START)/final.def
 
 floorplan: $(OUT)/1_floorplan.odb
 pins: $(OUT)/2_pins.odb
@@ -204,9 +253,10 @@ check-floorplan: $(OUT)/4_place.def
 
 # the check must fail on each damaged copy of the placed design
 check-floorplan-selftest: $(OUT)/4_place.def
-	@mkdir -p $(OUT)/selftest
-	$(PYTHON) tests/cases/damage_floorplan.py $< $(OUT)/selftest
-	@for case in $(OUT)/selftest/*.def; do \
+	@rm -rf $(OUT)/selftest_floorplan && mkdir -p $(OUT)/selftest_floorplan
+	$(PYTHON) tests/cases/damage_floorplan.py $< $(OUT)/selftest_floorplan $(BLOCK) \
+		$(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+	@for case in $(OUT)/selftest_floorplan/*.def; do \
 		expect=$$(cat $${case%.def}.expect); \
 		if CHECK_DEF=$$case $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $${case%.def}.log 2>&1; then \
 			echo "selftest: $$case passed the check"; exit 1; \
@@ -229,7 +279,7 @@ grid-report: $(OUT)/4_place.odb
 
 # placed cells of the final layout by origin; a cell of no known origin fails the target,
 # and the damaged cases under tests/cases must fail it too
-CELL_ORIGINS_OUT := build/cell_origins
+CELL_ORIGINS_OUT := build/cell_origins$(BLOCK_SUFFIX)
 CELL_ORIGINS_CASES := tests/cases/cell_origins
 CELL_ORIGINS_ARGS = --flow $(OUT) --netlist $(NETLIST)
 
@@ -286,7 +336,9 @@ hold-report-selftest: $(OUT)/4_place.odb
 # unconstrained endpoint, overlapping macros, a macro supply left off the grid and a
 # chain list that does not match the settings
 flow-selftest: $(OUT)/4_place.odb
-	@while read -r name stage expect; do \
+	@while read -r block name stage expect; do \
+		case " $(BLOCKS) * " in *" $$block "*) ;; *) echo "flow selftest: $$name is for no block ($$block)"; exit 1;; esac; \
+		if [ "$$block" != "*" ] && [ "$$block" != $(BLOCK) ]; then continue; fi; \
 		dir=$(OUT)/selftest_flow/$${name%.*}; \
 		rm -rf $$dir; mkdir -p $$dir; cp $(OUT)/[0-9]_*.odb $(OUT)/scan_chains.txt $$dir/; \
 		sdc=$(FLOW_SDC); settings=flow/settings.tcl; \
@@ -306,7 +358,9 @@ flow-selftest: $(OUT)/4_place.odb
 # the same straps); the selftest moves one strap and must see the check fail
 FEED_POINTS := signoff/$(SIGNOFF_NAME).feed.toml
 
+# the first chip's feed points are release 1.3's, which the chip's grid was built to
 feed-points: $(OUT)/4_place.def
+	@test -n "$(BLOCK_SUFFIX)" || { echo "feed-points: the first chip keeps release 1.3's feed points, $(FEED_POINTS)"; exit 1; }
 	$(PYTHON) scripts/feed_points.py $< $(FEED_POINTS)
 
 check-feed-points: $(OUT)/4_place.def
@@ -321,15 +375,68 @@ feed-points-selftest: $(OUT)/4_place.def
 	@grep -q "feed_points: FAIL" $(OUT)/selftest/moved_strap.log || { echo "feed points selftest: no FAIL line"; exit 1; }
 	@echo "feed points selftest: a VDD strap with one end moved by 0.48 um fails the check as it must"
 
+# the first chip's outline and PINS section against release 1.3's, whose ports, pin shapes and
+# pin order the chip is wired to; sign-off's frozen check compares them again with release
+# 1.3's own layout. The status of a pin (FIXED or PLACED) is not compared, its place is. The
+# nets of the output pins are compared in the final DEF only, because the placement ties each
+# scan output to the net of its chain's last flop.
+PINS_FIXTURE := tests/fixtures/release13_pins.def
+PINS_DEF = $(if $(wildcard $(OUT)/final.def),$(OUT)/final.def,$(OUT)/4_place.def --placed)
+
+ifeq ($(BLOCK_SUFFIX),)
+check-pins: $(OUT)/4_place.def
+	$(PYTHON) scripts/check_pins.py $(PINS_DEF) $(PINS_FIXTURE)
+
+# the check must pass on the DEF and fail on each damaged copy of it: clk moved by one track,
+# the third and fourth pins swapped, the first VDD strap removed, the die one site (0.48 um)
+# wider, and no PINS section, no DIEAREA and a pin statement that the check does not read
+check-pins-selftest: $(OUT)/4_place.def
+	@rm -f $(OUT)/selftest/pins_* && mkdir -p $(OUT)/selftest
+	@source=$(word 1,$(PINS_DEF)); placed="$(word 2,$(PINS_DEF))"; \
+	$(PYTHON) scripts/check_pins.py $$source $(PINS_FIXTURE) $$placed > $(OUT)/selftest/pins_source.log 2>&1 \
+		|| { cat $(OUT)/selftest/pins_source.log; echo "pins selftest: $$source fails the check undamaged"; exit 1; }; \
+	for damage in moved swapped strap die no_pins no_die unread; do \
+		copy=$(OUT)/selftest/pins_$$damage.def; \
+		case $$damage in \
+		moved) expect="MISS  pin clk: placement"; \
+			awk '/^PINS /{s=1} /^END PINS/{s=0} s && $$1=="-"{pin=$$2} s && pin=="clk" && /\+ (FIXED|PLACED) \(/{$$4+=480} 1' $$source > $$copy;; \
+		swapped) expect="MISS  pin order"; \
+			awk '/^END PINS/{s=0; for (i=1; i<=n; i++) printf "%s", block[i==3 ? 4 : i==4 ? 3 : i]} \
+				s{if ($$1=="-") n++; block[n]=block[n] $$0 "\n"; next} /^PINS /{s=1} 1' $$source > $$copy;; \
+		strap) expect="MISS  pin VDD: shapes lack LAYER TopMetal1"; \
+			awk '/^PINS /{s=1} /^END PINS/{s=0} s && $$1=="-"{pin=$$2} s && pin=="VDD" && !done && /LAYER TopMetal1/{done=1; next} 1' $$source > $$copy;; \
+		die) expect="MISS  die area"; \
+			awk '/^DIEAREA /{$$7+=480} 1' $$source > $$copy;; \
+		no_pins) expect="check_pins: FAIL, cannot read .*: no PINS section"; \
+			awk '/^PINS /{s=1} !s; /^END PINS/{s=0}' $$source > $$copy;; \
+		no_die) expect="check_pins: FAIL, cannot read .*: no DIEAREA"; \
+			awk '!/^DIEAREA /' $$source > $$copy;; \
+		unread) expect="check_pins: FAIL, cannot read .*: pin clk: unparsed statement"; \
+			awk '/^PINS /{s=1} /^END PINS/{s=0} s && $$1=="-" && $$2=="clk"{$$0=$$0 " + ANTENNAPINDIFFAREA 1000"} 1' $$source > $$copy;; \
+		esac; \
+		if cmp -s $$source $$copy; then echo "pins selftest: $$damage left the DEF as it was"; exit 1; fi; \
+		if $(PYTHON) scripts/check_pins.py $$copy $(PINS_FIXTURE) $$placed > $${copy%.def}.log 2>&1; then \
+			echo "pins selftest: $$copy passed the check"; exit 1; \
+		fi; \
+		grep -q "^$$expect" $${copy%.def}.log || { echo "pins selftest: $$copy failed without '$$expect'"; exit 1; }; \
+		echo "pins selftest: $$damage fails as it must: $$(grep -m1 "^$$expect" $${copy%.def}.log)"; \
+		rm $$copy; \
+	done
+else
+check-pins check-pins-selftest:
+	@echo "$@: $(BLOCK) has pins of its own, only cording_scc keeps release 1.3's"; exit 1
+endif
+
 early: $(OUT)/4_place.def
-	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $< --out build/signoff_early
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $< --out build/signoff_early$(BLOCK_SUFFIX)
 
 equivalence: EQ_DIR = $(OUT)/equivalence
 equivalence: $(OUT)/4_place.v
 	$(EQUIV) $<
 
 # the checks of a landing, in order; each must pass
-CI_STEPS := bench unit place check-floorplan check-floorplan-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest early equivalence
+CI_STEPS := bench unit place check-floorplan check-floorplan-selftest check-pins check-pins-selftest check-feed-points feed-points-selftest hold-report-selftest flow-selftest checks-selftest early equivalence \
+	compact-place compact-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -348,11 +455,15 @@ ci-bench:
 ci-unit:
 	$(MAKE) --no-print-directory unit
 
-ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
+# the compact derivative is placed too, for its floorplan check
+.PHONY: ci-compact-place ci-compact-check-floorplan
+ci-compact-place ci-compact-check-floorplan: ci-compact-%:
+	$(MAKE) --no-print-directory $* BLOCK=cording_scc_compact
+
+ci-place ci-check-floorplan ci-check-floorplan-selftest ci-check-pins ci-check-pins-selftest ci-check-feed-points ci-feed-points-selftest ci-hold-report-selftest ci-flow-selftest ci-checks-selftest ci-early ci-equivalence: ci-%:
 	$(MAKE) --no-print-directory $*
 
 signoff: final
-	$(MAKE) --no-print-directory check-feed-points
 	SCC_SIGNOFF_RUN=$(abspath $(SIGNOFF_OUT)) $(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) checks
 	$(MAKE) handover
@@ -360,7 +471,7 @@ signoff: final
 # hand-over set from the final layout and its sign-off run: GDS, netlists, abstract, timing
 # models, SPEF, the graded constraints of every mode, sign-off's timing reports, the clock
 # nets and a manifest; the views are written and checked in a work folder beside it
-HANDOVER ?= build/handover
+HANDOVER ?= build/handover$(BLOCK_SUFFIX)
 HANDOVER_WORK = $(HANDOVER)_work
 HANDOVER_MODES := func func_unaged shift shift_unaged
 HANDOVER_MODELS := slow:func typ:func fast:func slow:func_unaged typ:func_unaged fast:func_unaged \
@@ -426,7 +537,8 @@ check-abstract:
 # each timing model against the block's flat timing, both in a wrapper with a register at every port
 check-models:
 	$(PYTHON) scripts/check_models.py --handover $(HANDOVER) --work $(HANDOVER_WORK)/check_models \
-	    --pnr "$(PNR)" --models "$(HANDOVER_MODELS)" --grade $(GRADE_DIR) 2>&1 | tee $(HANDOVER_WORK)/check_models.log
+	    --pnr "$(PNR)" --models "$(HANDOVER_MODELS)" --grade $(GRADE_DIR) \
+	    --differences flow/model_differences/$(BLOCK).tsv 2>&1 | tee $(HANDOVER_WORK)/check_models.log
 
 # each check must fail on its damaged inputs: an abstract with TopMetal1 open, a pin off its
 # edge or a supply on TopMetal2, and a model with one arc edited, a model whose reg_clk least
@@ -456,13 +568,13 @@ check-models-selftest:
 	done
 
 handover-manifest:
-	$(PYTHON) scripts/handover_manifest.py write --report $(SIGNOFF_OUT)/report.json $(HANDOVER)
+	$(PYTHON) scripts/handover_manifest.py write --report $(SIGNOFF_OUT)/report.json --layout $(OUT) $(HANDOVER)
 
 # protocol models of the sequence window and jitter slots, outside CI
 model:
 	MODEL_OUT=$(CURDIR)/build/model bash model/run.sh
 
 clean:
-	rm -rf $(OUT) build/signoff_ci build/signoff_early
+	rm -rf $(OUT) build/signoff_ci build/signoff_early$(BLOCK_SUFFIX)
 
 FORCE:

@@ -71,12 +71,37 @@ proc plan_bands {} {
         outbound [list [expr {[lindex [dict get $rows middle] 1] / $dbu}] [expr {[lindex [dict get $rows north] 0] / $dbu}]]]
 }
 
-# the north channel, in um: from the north row's halo to the core's east edge
+# the north channel, in um: the widest gap along the north row, between two of its macros'
+# halos (release 1.1's arrangement, between its interval pairs) or between one halo and the
+# core's edge (the compact derivative, east of its north row)
 proc north_channel {} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDefUnits])}]
-    set rows [plan_rows]
-    return [list [expr {[lindex [dict get $rows north] 2] / $dbu + $::macro_halo}] [expr {[[$block getCoreArea] xMax] / $dbu}]]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach {role row column orient align} $::macro_plan {
+        if {$row eq "north"} {
+            set box [[find_macro $role] getBBox]
+            lappend boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+        }
+    }
+    set west [expr {[$core xMin] / $dbu}]
+    set best {}
+    set best_width -1.0
+    foreach box [lsort -real -index 0 $boxes] {
+        lassign $box box_west box_east
+        set east [expr {$box_west - $::macro_halo}]
+        if {$east - $west > $best_width} {
+            set best [list $west $east]
+            set best_width [expr {$east - $west}]
+        }
+        set west [expr {$box_east + $::macro_halo}]
+    }
+    set east [expr {[$core xMax] / $dbu}]
+    if {$east - $west > $best_width} {
+        set best [list $west $east]
+    }
+    return $best
 }
 
 # the registers that take a macro's outputs at their D pins
@@ -234,6 +259,14 @@ proc read_tree_constraints {} {
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
     source $::rc_script
+
+    # the chip's alignment window between the clock pins is kept as hold margin across the
+    # clocks, since sign-off takes the pins as aligned and would not see it shrink
+    if {$::clock_window > 0.0} {
+        set uncertainty [expr {$::clock_window + $::clock_hold_uncertainty}]
+        set_clock_uncertainty -hold $uncertainty -from [get_clocks clk] -to [get_clocks reg_clk]
+        set_clock_uncertainty -hold $uncertainty -from [get_clocks reg_clk] -to [get_clocks clk]
+    }
 }
 
 # clock nets that drive a buffer, inverter or clock gate of the tree

@@ -231,6 +231,28 @@ global_connect
 puts "input diodes: $diodes"
 detailed_placement
 
+# legalization spreads the diodes of a dense pin group over several rows
+set farthest 0
+set farthest_pin ""
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match pin_diode_* [[$iterm getInst] getName]]} {
+            set pin [$bterm getBBox]
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+            if {$distance > $farthest} {
+                set farthest $distance
+                set farthest_pin [$bterm getName]
+            }
+        }
+    }
+}
+puts [format "input diodes: farthest %.1f um from its pin (%s)" [expr {$farthest / double($dbu)}] $farthest_pin]
+
 # scan hops within a clock leaf need no hold repair
 source [file join [file dirname [info script]] scan_restitch.tcl]
 

@@ -33,8 +33,6 @@ foreach inst [$block getInsts] {
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-# the outline from the slot: whole sites and rows inside it, release 1.3's margins round the
-# core; the settings' die must be this one
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} {
@@ -43,19 +41,39 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
-lassign $slot slot_width slot_height slot_area
-set sites [expr {int(floor(($slot_width - 2.0 * $core_margin_x) / $site_width + 1e-9))}]
-set rows [expr {int(floor(($slot_height - 2.0 * $core_margin_y) / $row_height + 1e-9))}]
-set slot_die_width [expr {$sites * $site_width + 2.0 * $core_margin_x}]
-set slot_die_height [expr {$rows * $row_height + 2.0 * $core_margin_y}]
-puts [format "slot: %d sites x %d rows, die %.2f x %.2f um (%.0f um2) in the slot of %.0f x %.0f um (%.0f um2)" \
-    $sites $rows $slot_die_width $slot_die_height [expr {$slot_die_width * $slot_die_height}] \
-    $slot_width $slot_height $slot_area]
-if {abs($slot_die_width - $die_width) > 1e-6 || abs($slot_die_height - $die_height) > 1e-6} {
-    fail "die $die_width x $die_height um is not the largest one of whole sites and rows in the slot"
-}
-if {$die_width * $die_height > $slot_area} {
-    fail "die area [expr {$die_width * $die_height}] um2 is over the slot's $slot_area um2"
+
+if {[info exists slot]} {
+    # the outline from the slot: whole sites and rows inside it, release 1.3's margins round
+    # the core; the settings' die must be this one
+    lassign $slot slot_width slot_height slot_area
+    set sites [expr {int(floor(($slot_width - 2.0 * $core_margin_x) / $site_width + 1e-9))}]
+    set rows [expr {int(floor(($slot_height - 2.0 * $core_margin_y) / $row_height + 1e-9))}]
+    set slot_die_width [expr {$sites * $site_width + 2.0 * $core_margin_x}]
+    set slot_die_height [expr {$rows * $row_height + 2.0 * $core_margin_y}]
+    puts [format "slot: %d sites x %d rows, die %.2f x %.2f um (%.0f um2) in the slot of %.0f x %.0f um (%.0f um2)" \
+        $sites $rows $slot_die_width $slot_die_height [expr {$slot_die_width * $slot_die_height}] \
+        $slot_width $slot_height $slot_area]
+    if {abs($slot_die_width - $die_width) > 1e-6 || abs($slot_die_height - $die_height) > 1e-6} {
+        fail "die $die_width x $die_height um is not the largest one of whole sites and rows in the slot"
+    }
+    if {$die_width * $die_height > $slot_area} {
+        fail "die area [expr {$die_width * $die_height}] um2 is over the slot's $slot_area um2"
+    }
+} else {
+    # the outline that this netlist would give at the planned utilization and aspect, for
+    # comparison only: the die is the fixed one of the settings, within 2 % of the aspect
+    set core_target [expr {($cell_area + $macro_area) / $utilization}]
+    set b [expr {2.0 * ($die_aspect * $core_margin_y - $core_margin_x)}]
+    set derived_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
+    set derived_height [expr {round($derived_height / $row_height) * $row_height}]
+    set derived_width [expr {round($core_target / $derived_height / $site_width) * $site_width}]
+    puts [format "derived: core %.2f x %.2f um, die %.2f x %.2f um at %.0f%% and %.2f:1" \
+        $derived_width $derived_height [expr {$derived_width + 2.0 * $core_margin_x}] \
+        [expr {$derived_height + 2.0 * $core_margin_y}] [expr {100.0 * $utilization}] $die_aspect]
+    if {abs($die_width / $die_height - $die_aspect) > 0.02 * $die_aspect} {
+        fail [format "die %.2f x %.2f um is %.3f:1, not within 2%% of %.2f:1" $die_width $die_height \
+            [expr {$die_width / $die_height}] $die_aspect]
+    }
 }
 
 # fixed die; the margins keep the core on the site and track grid
@@ -140,15 +158,66 @@ set outbound_height [expr {$free_height - $inbound_height}]
 if {$inbound_height < 4 * $macro_halo || $outbound_height < 4 * $macro_halo} {
     fail "bands of $inbound_height and $outbound_height um leave no room beside the halos"
 }
-set middle_y [snap [expr {$y0 + $south_height + $inbound_height}] $track_pitch_y]
+set middle_foot [expr {$y0 + $south_height + $inbound_height}]
+set middle_y [snap $middle_foot $track_pitch_y]
+# columns of a row: west from the core's west edge, centre on the core's width, ends with the
+# row's west half from the west edge and its east half against the east edge; the middle row
+# has its channels between columns
+proc column_widths {row} {
+    set widths {}
+    foreach {role plan_row column orient align} $::macro_plan {
+        if {$plan_row eq $row} {
+            set w [lindex [macro_size [find_macro $role]] 0]
+            if {![dict exists $widths $column] || [dict get $widths $column] < $w} {
+                dict set widths $column $w
+            }
+        }
+    }
+    return $widths
+}
+proc column_x {row column} {
+    set widths [column_widths $row]
+    set columns [lsort -integer [dict keys $widths]]
+    set count [llength $columns]
+    set channels [expr {$row eq "middle" ? $::middle_channels : {}}]
+    set offset 0.0
+    set row_width 0.0
+    foreach c $columns {
+        if {$c < $column} {
+            set channel [expr {$c < [llength $channels] ? [lindex $channels $c] : 0.0}]
+            set offset [expr {$offset + [dict get $widths $c] + $::macro_gap + $channel}]
+        }
+        set row_width [expr {$row_width + [dict get $widths $c]}]
+    }
+    set row_width [expr {$row_width + ($count - 1) * $::macro_gap + [tcl::mathop::+ 0.0 {*}$channels]}]
+    set alignment [dict get $::row_alignment $row]
+    switch -- $alignment {
+        west {return [expr {$::x0 + $offset}]}
+        centre {return [expr {$::x0 + ($::core_width - $row_width) / 2.0 + $offset}]}
+        ends {
+            if {$column < $count / 2} {
+                return [expr {$::x0 + $offset}]
+            }
+            set east 0.0
+            foreach c $columns {
+                if {$c >= $column} {
+                    set east [expr {$east + [dict get $widths $c]}]
+                    if {$c > $column} {
+                        set east [expr {$east + $::macro_gap}]
+                    }
+                }
+            }
+            return [expr {$::x1 - $east}]
+        }
+        default {fail "row $row: no alignment $alignment"}
+    }
+}
+
 set row_east {}
 foreach {role plan_row column orient align} $macro_plan {
     set inst [find_macro $role]
     lassign [macro_size $inst] w h
-    set x [expr {$x0 + $column * ($w + $macro_gap)}]
-    if {$plan_row eq "middle"} {
-        set x [expr {$x + [tcl::mathop::+ 0.0 {*}[lrange $middle_channels 0 [expr {$column - 1}]]]}]
-    }
+    set x [column_x $plan_row $column]
     if {![dict exists $row_east $plan_row] || [dict get $row_east $plan_row] < $x + $w} {
         dict set row_east $plan_row [expr {$x + $w}]
     }
@@ -157,7 +226,7 @@ foreach {role plan_row column orient align} $macro_plan {
         north/top {set y [expr {$y1 - $h}]}
         middle/bottom {set y $middle_y}
         middle/top {set y [expr {$middle_y + $middle_height - $h}]}
-        middle/stack {set y [expr {$middle_y + $h + $macro_gap}]}
+        middle/stack {set y [expr {($stack_base eq "foot" ? $middle_foot : $middle_y) + $h + $macro_gap}]}
         default {fail "macro $role: no place for row $plan_row, $align"}
     }
     if {$x + $w > $x1 + 1e-6} {
@@ -187,11 +256,15 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
 }
 
 set strip [expr {$x1 - [tcl::mathfunc::max {*}[dict values $row_east]] - $macro_halo}]
-set north_strip [expr {$x1 - [dict get $row_east north] - $macro_halo}]
-puts [format "bands: inbound %.1f um, outbound %.1f um, east strip %.1f um beside the halos, %.1f um beside the north row" \
-    $inbound_height $outbound_height $strip $north_strip]
-if {$north_strip < 200.0} {
-    fail "north channel of $north_strip um is too narrow for the north pins"
+lassign [north_channel] channel_west channel_east
+set channel [expr {$channel_east - $channel_west}]
+puts [format "bands: inbound %.1f um, outbound %.1f um, north channel %.1f um (%.1f to %.1f um)" \
+    $inbound_height $outbound_height $channel $channel_west $channel_east]
+if {$strip > 0.0} {
+    puts [format "east strip: %.1f um beside the halos" $strip]
+}
+if {$channel < 200.0} {
+    fail "north channel of $channel um is too narrow for the north pins"
 }
 
 check_macros_legal

@@ -53,7 +53,7 @@ foreach {edge layer groups x} [list \
     }
 }
 
-# north edge, in the channel east of the north row, clocks as near its centre as the groups allow
+# north edge, in the north channel, clocks as near its centre as the groups allow
 set pitch [expr {$pin_pitch_tracks * $track_pitch_x}]
 set gap [expr {$pin_group_gap_tracks * $track_pitch_x}]
 set spans {}

@@ -1,6 +1,20 @@
 set design cording_scc
 set threads 8
 
+# the block that the flow lays out: the first chip's (cording_scc) or the compact derivative
+# (cording_scc_compact); its own settings, read at the end of this file, give its outline,
+# macro plan and the choices that differ between the two
+if {![info exists ::env(FLOW_BLOCK)]} {
+    puts "FLOW-FAIL: FLOW_BLOCK names no block"
+    exit 1
+}
+set block_name $::env(FLOW_BLOCK)
+set block_settings [file join flow blocks $block_name.tcl]
+if {![file exists $block_settings]} {
+    puts "FLOW-FAIL: no settings for block $block_name ($block_settings)"
+    exit 1
+}
+
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -24,15 +38,6 @@ set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
-# floorplan of the compact derivative C1.0: the die is the largest of whole sites and rows, with
-# release 1.3's margins, that fits the chip's slot of 2,880 x 2,310 um (doc/floorplan.rst, section
-# "Compact derivative C1.0"). The slot, not an aspect ratio, bounds it; the floorplan stage and
-# check fail where the netlist's utilization leaves the ranges below, which follow from the
-# slot's area rather than release 1.x's 50 %.
-set die_width 2880.00
-set die_height 2309.58
-set slot {2880.0 2310.0 6652800.0}
-set start_utilization_range {0.60 0.68}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set track_pitch_x 0.48
@@ -41,31 +46,6 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 40.0
 set macro_gap 10.08
 set inbound_share 0.45
-
-# routing channels between neighbouring macros of the middle row, west to east: the bands'
-# passages west of the east strip
-set middle_channels {140.0 140.0}
-
-# three rows of macros, flush with the west edge of the core, each macro's pin edge on a band:
-# south row (jitter, pins north into the inbound band), middle row (a jitter macro and the far
-# index facing south into the inbound band, the near index on the far one's back and an
-# interval macro facing north into the outbound band), north row (interval, pins south into
-# the outbound band). East of the rows a strip of logic runs the full height. Each entry:
-# role, row, column west to east, orientation, and in the middle row where the macro stands:
-# bottom (on the inbound band), top (on the outbound band) or stack (on the back of the
-# macro below it in the same column).
-set macro_plan {
-    u_jtb_q0   south  0 MX bottom
-    u_jtb_q1   south  1 MX bottom
-    u_jtb_q2   south  2 MX bottom
-    u_jtb_q3   middle 0 R0 bottom
-    u_idx_far  middle 1 R0 bottom
-    u_idx_near middle 1 MX stack
-    u_ivb_q3   middle 2 MX top
-    u_ivb_q0   north  0 R0 top
-    u_ivb_q1   north  1 R0 top
-    u_ivb_q2   north  2 R0 top
-}
 
 # pins by edge and interface; side groups sit beside the band they serve
 set pin_pitch_tracks 2
@@ -120,7 +100,6 @@ set scan_enable_reach 600.0
 set routing_layers Metal2-Metal5
 set place_density 0.60
 set capture_strip_density 0.4
-set utilization_range {0.62 0.72}
 
 # spare clusters on a lattice no coarser than this
 set spare_max_pitch 250.0
@@ -164,14 +143,11 @@ set clock_tree_slew 0.25
 set clock_max_skew 0.25
 set clock_buffer_distance 300
 set clock_root_rows 2
+set clock_hold_uncertainty 0.05
 set macro_clock_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_8
 set macro_skew_budget 0.5
 
-# each macro is clocked with its own capture registers, not ahead of them: on this outline the
-# routed tree spreads the registers by 0.55 ns, and macros 0.3 ns ahead took the core skew to
-# 0.66 ns against its 0.6 ns limit, while the slowest read keeps +0.54 ns without (run 032)
-set macro_clock_advance 0.0
 set clock_buffer_padding 8
 set macro_clock_tolerance 0.05
 set clock_balance_tolerance 0.08
@@ -219,3 +195,6 @@ set corner_capacitance_scales {slow 1.12 fast 0.88}
 # left nothing while the flow's own extraction read fast hold 30 ps high
 set eco_hold_margin 0.05
 set eco_buffer_pins {}
+
+# the block's own settings
+source $block_settings

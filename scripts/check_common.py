@@ -184,7 +184,10 @@ def signoff_spef_fault(check, digest, spef_dir, report):
 # other extraction would not be sign-off's, so a layout that neither gives fails the check.
 def parasitics(check, layout, out_dir):
     digest = file_digest(layout)
-    spef_dir = input_path("CHECK_SPEF_DIR", "build/signoff/cording_scc_compact/parasitics")
+    # each block has a sign-off run of its own, so the folder has no default
+    if not os.environ.get("CHECK_SPEF_DIR"):
+        check.give_up("no sign-off parasitics folder: CHECK_SPEF_DIR is not set, make sets it for the block")
+    spef_dir = input_path("CHECK_SPEF_DIR", "")
     report = input_path("CHECK_SIGNOFF_REPORT", spef_dir.parent / "report.json")
     fault = signoff_spef_fault(check, digest, spef_dir, report)
     if fault is None:

@@ -39,14 +39,21 @@ proc find_role {role} {
     return $found
 }
 
-# outline: the settings' die, inside the chip's slot (no aspect bound: the slot sets the shape)
+# outline: the settings' die, inside the chip's slot where the block has one (the slot then sets
+# the shape), else within 2 % of the planned aspect
 set drawn_width [um [$die dx]]
 set drawn_height [um [$die dy]]
-lassign $slot slot_width slot_height slot_area
-verdict slot [expr {$drawn_width <= $slot_width && $drawn_height <= $slot_height &&
-    $drawn_width * $drawn_height <= $slot_area}] \
-    [format "die %.2f x %.2f um, %.0f um2 (slot %.0f x %.0f um, %.0f um2)" $drawn_width $drawn_height \
-        [expr {$drawn_width * $drawn_height}] $slot_width $slot_height $slot_area]
+if {[info exists slot]} {
+    lassign $slot slot_width slot_height slot_area
+    verdict slot [expr {$drawn_width <= $slot_width && $drawn_height <= $slot_height &&
+        $drawn_width * $drawn_height <= $slot_area}] \
+        [format "die %.2f x %.2f um, %.0f um2 (slot %.0f x %.0f um, %.0f um2)" $drawn_width $drawn_height \
+            [expr {$drawn_width * $drawn_height}] $slot_width $slot_height $slot_area]
+} else {
+    set aspect [expr {$drawn_width / $drawn_height}]
+    verdict outline [expr {abs($aspect - $die_aspect) <= 0.02 * $die_aspect}] \
+        [format "die %.2f x %.2f um, %.3f:1 (plan %.2f:1, east-west long)" $drawn_width $drawn_height $aspect $die_aspect]
+}
 verdict die [expr {abs($drawn_width - $die_width) < 0.001 && abs($drawn_height - $die_height) < 0.001}] \
     [format "die %.2f x %.2f um (settings %.2f x %.2f um, %.0f um2)" $drawn_width $drawn_height \
         $die_width $die_height [expr {$die_width * $die_height}]]
@@ -75,7 +82,8 @@ verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
 
 # macros by role: orientation, column and row of the plan
-verdict macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
+set plan_count [expr {[llength $macro_plan] / 5}]
+verdict macro_count [expr {[llength $macros] == $plan_count}] "[llength $macros] macros (plan $plan_count)"
 foreach {role row column orient align} $macro_plan {
     set found [find_role $role]
     if {[llength $found] != 1} {
@@ -84,10 +92,64 @@ foreach {role row column orient align} $macro_plan {
     }
     set inst [lindex $found 0]
     set box($role) [$inst getBBox]
+    set width($role) [[$inst getMaster] getWidth]
     verdict "orient $role" [expr {[$inst getOrient] eq $orient}] "[$inst getOrient] (plan $orient)"
 }
+
+# x of a row's column in dbu as the floorplan places it: from the core's west edge, centred on
+# the core, or the row's west half from the west edge and its east half against the east edge.
+# The middle row has its channels between columns.
+proc column_x {row column} {
+    if {![dict exists $::row_alignment $row]} {
+        return ""
+    }
+    set widths {}
+    foreach {role plan_row plan_column orient align} $::macro_plan {
+        if {$plan_row eq $row && (![dict exists $widths $plan_column] || [dict get $widths $plan_column] < $::width($role))} {
+            dict set widths $plan_column $::width($role)
+        }
+    }
+    set columns [lsort -integer [dict keys $widths]]
+    set gap [expr {round($::macro_gap * $::dbu)}]
+    set channels {}
+    if {$row eq "middle"} {
+        set channels [lmap channel $::middle_channels {expr {round($channel * $::dbu)}}]
+    }
+    set offset 0
+    set row_width [expr {([llength $columns] - 1) * $gap + [tcl::mathop::+ 0 {*}$channels]}]
+    foreach c $columns {
+        if {$c < $column} {
+            set channel [expr {$c < [llength $channels] ? [lindex $channels $c] : 0}]
+            incr offset [expr {[dict get $widths $c] + $gap + $channel}]
+        }
+        incr row_width [dict get $widths $c]
+    }
+    set x0 [$::core xMin]
+    set x1 [$::core xMax]
+    switch -- [dict get $::row_alignment $row] {
+        west {return [expr {$x0 + $offset}]}
+        centre {return [expr {$x0 + round(($x1 - $x0 - $row_width) / 2.0) + $offset}]}
+        ends {
+            if {$column < [llength $columns] / 2} {
+                return [expr {$x0 + $offset}]
+            }
+            set east 0
+            foreach c $columns {
+                if {$c >= $column} {
+                    incr east [dict get $widths $c]
+                }
+                if {$c > $column} {
+                    incr east $gap
+                }
+            }
+            return [expr {$x1 - $east}]
+        }
+    }
+    return ""
+}
+
 set tolerance [expr {round($track_pitch_y * $dbu)}]
-if {[array size box] == 10} {
+if {[array size box] == $plan_count} {
     # rows: south flush with the core's south edge, north with its north edge, the middle row's
     # macros on its foot, its top or the back of the macro below
     set middle_low [$core yMax]
@@ -101,11 +163,7 @@ if {[array size box] == 10} {
     set misplaced {}
     foreach {role row column orient align} $macro_plan {
         set b $box($role)
-        set width [$b getDX]
-        set want_x [expr {[$core xMin] + round($column * ($width + $macro_gap * $dbu))}]
-        if {$row eq "middle"} {
-            set want_x [expr {$want_x + round([tcl::mathop::+ 0.0 {*}[lrange $middle_channels 0 [expr {$column - 1}]]] * $dbu)}]
-        }
+        set want_x [column_x $row $column]
         switch -- $row/$align {
             south/bottom {set ok [expr {[$b yMin] == [$core yMin]}]}
             north/top {set ok [expr {[$core yMax] - [$b yMax] <= $tolerance}]}
@@ -123,12 +181,12 @@ if {[array size box] == 10} {
             }
             default {set ok 0}
         }
-        if {!$ok || abs([$b xMin] - $want_x) > round($track_pitch_x * $dbu)} {
+        if {!$ok || $want_x eq "" || abs([$b xMin] - $want_x) > round($track_pitch_x * $dbu)} {
             lappend misplaced "$role at [um [$b xMin]] [um [$b yMin]]"
         }
     }
     verdict "macro rows" [expr {[llength $misplaced] == 0}] \
-        "south row on the core's south edge, north row on its north edge, middle row between the bands, columns from the west edge [lrange $misplaced 0 3]"
+        "south row on the core's south edge, north row on its north edge, middle row between the bands, columns by row ($row_alignment) [lrange $misplaced 0 3]"
 
     # each pin edge faces a band: no macro within two halos of it
     set blocked {}
@@ -231,6 +289,130 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins [expr {[llength $pin_misses] == 0}] \
     "$pin_count signal pins, [llength $pin_misses] off their edge, out of the die or on another layer [lrange $pin_misses 0 4]"
+
+# pin groups: each side group within its band and each north group within the north channel,
+# with no macro halo between a pin and the core
+proc overlaps_halo {x_low y_low x_high y_high} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach macro $::macros {
+        set b [$macro getBBox]
+        if {[$b xMin] - $halo < $x_high && [$b xMax] + $halo > $x_low &&
+            [$b yMin] - $halo < $y_high && [$b yMax] + $halo > $y_low} {
+            return [$macro getName]
+        }
+    }
+    return ""
+}
+
+if {[array size box] == $plan_count} {
+    set rows {}
+    foreach {role row column orient align} $macro_plan {
+        set b $box($role)
+        if {[dict exists $rows $row]} {
+            lassign [dict get $rows $row] low high
+            dict set rows $row [list [expr {min($low, [$b yMin])}] [expr {max($high, [$b yMax])}]]
+        } else {
+            dict set rows $row [list [$b yMin] [$b yMax]]
+        }
+    }
+    set band(inbound) [list [lindex [dict get $rows south] 1] [lindex [dict get $rows middle] 0]]
+    set band(outbound) [list [lindex [dict get $rows middle] 1] [lindex [dict get $rows north] 0]]
+
+    # the widest gap along the north row, between two halos or a halo and the core's edge
+    set halo [expr {round($macro_halo * $dbu)}]
+    set north_boxes {}
+    foreach {role row column orient align} $macro_plan {
+        if {$row eq "north"} {
+            lappend north_boxes [list [$box($role) xMin] [$box($role) xMax]]
+        }
+    }
+    set west [$core xMin]
+    set channel {}
+    set channel_width -1
+    foreach north_box [lsort -integer -index 0 $north_boxes] {
+        lassign $north_box box_west box_east
+        if {$box_west - $halo - $west > $channel_width} {
+            set channel [list $west [expr {$box_west - $halo}]]
+            set channel_width [expr {$box_west - $halo - $west}]
+        }
+        set west [expr {$box_east + $halo}]
+    }
+    if {[$core xMax] - $west > $channel_width} {
+        set channel [list $west [$core xMax]]
+    }
+    lassign $channel channel_west channel_east
+
+    set groups {}
+    foreach group $west_groups {
+        lappend groups west [lindex $group 0] [lindex $group 1]
+    }
+    foreach group $east_groups {
+        lappend groups east [lindex $group 0] [lindex $group 1]
+    }
+    foreach group $north_groups {
+        lappend groups north $group {}
+    }
+    set group_misses {}
+    set group_pins 0
+    foreach {edge patterns place} $groups {
+        set matched 0
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            set hit 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set hit 1
+                }
+            }
+            if {!$hit || [$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            incr matched
+            incr group_pins
+            set pins [$bterm getBPins]
+            if {[llength $pins] != 1} {
+                lappend group_misses "$name has [llength $pins] pins"
+                continue
+            }
+            set shape [lindex [[lindex $pins 0] getBoxes] 0]
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set at [format "%.2f %.2f" [um $x] [um $y]]
+            switch $edge {
+                west {
+                    lassign $band($place) low high
+                    set inside [expr {$y >= $low && $y <= $high}]
+                    set where "$place band"
+                    set blocker [overlaps_halo [$die xMin] [$shape yMin] [expr {[$core xMin] + 2 * $halo}] [$shape yMax]]
+                }
+                east {
+                    lassign $band($place) low high
+                    set inside [expr {$y >= $low && $y <= $high}]
+                    set where "$place band"
+                    set blocker [overlaps_halo [expr {[$core xMax] - 2 * $halo}] [$shape yMin] [$die xMax] [$shape yMax]]
+                }
+                north {
+                    set inside [expr {$x >= $channel_west && $x <= $channel_east}]
+                    set where "north channel"
+                    set blocker [overlaps_halo [$shape xMin] [expr {[$core yMax] - 2 * $halo}] [$shape xMax] [$die yMax]]
+                }
+            }
+            if {!$inside} {
+                lappend group_misses "$name at $at outside the $where"
+            } elseif {$blocker ne ""} {
+                lappend group_misses "$name at $at behind $blocker"
+            }
+        }
+        if {$matched == 0} {
+            lappend group_misses "no port matches $patterns"
+        }
+    }
+    verdict "pin groups" [expr {[llength $group_misses] == 0}] \
+        [format "%d pins, %d off their band or channel or behind a halo (inbound %.2f to %.2f um, outbound %.2f to %.2f um, north channel %.2f to %.2f um) %s" \
+            $group_pins [llength $group_misses] [um [lindex $band(inbound) 0]] [um [lindex $band(inbound) 1]] \
+            [um [lindex $band(outbound) 0]] [um [lindex $band(outbound) 1]] [um $channel_west] [um $channel_east] \
+            [lrange $group_misses 0 4]]
+}
 
 # signal layers and no TopMetal2 in the block
 lassign [split $routing_layers -] bottom top

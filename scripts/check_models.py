@@ -13,7 +13,7 @@ CORNERS = {'slow': 'slow_1p08V_125C', 'typ': 'typ_1p20V_25C', 'fast': 'fast_1p32
 LIB_VARIABLES = {'slow': 'FLOW_LIBS', 'typ': 'FLOW_TYP_LIBS', 'fast': 'FLOW_FAST_LIBS'}
 PERIOD_SHARE = 0.02
 FLOOR_NS = 0.020
-KNOWN = Path(__file__).resolve().parent.parent / 'flow' / 'model_differences.tsv'
+DIFFERENCES = Path(__file__).resolve().parent.parent / 'flow' / 'model_differences'
 DESIGN = Path(__file__).resolve().parent.parent / 'design.json'
 REGISTER = 'sg13g2_dfrbpq_1'
 EDGES = ('rise', 'fall')
@@ -397,7 +397,8 @@ def main():
     parser.add_argument('--pnr', required=True)
     parser.add_argument('--models', required=True)
     parser.add_argument('--grade', required=True)
-    parser.add_argument('--known', default=str(KNOWN), help='differences over the bound that are known, with their reason')
+    parser.add_argument('--differences', help="the block's known differences over the bound, with their reason "
+                        "(default: the list of the block that FLOW_BLOCK names)")
     parser.add_argument('--design', default=str(DESIGN), help='design description with the clock periods')
     parser.add_argument('--flat-from', help='take the flat side from this earlier work folder')
     args = parser.parse_args()
@@ -408,17 +409,27 @@ def main():
     failed = []
 
     # The list is read once and its size printed, so that an empty list shows in the log. A
-    # missing or unreadable list stops the check.
+    # missing or unreadable list stops the check, as does a run that names no block.
+    differences = args.differences
+    if not differences and os.environ.get('FLOW_BLOCK'):
+        differences = DIFFERENCES / f"{os.environ['FLOW_BLOCK']}.tsv"
+    if not differences:
+        print('MISS  known differences: no list, neither --differences nor FLOW_BLOCK names the block')
+        print('check_models: FAIL (known differences unreadable)')
+        return 1
     try:
-        known = read_known(args.known)
+        known = read_known(differences)
     except CheckError as error:
         print(f'MISS  known differences: {error}')
         print('check_models: FAIL (known differences unreadable)')
         return 1
-    print(f'known differences: {len(known)} in {args.known}')
+    print(f'known differences: {len(known)} in {differences}')
     for port, side, largest, reason in known:
         print(f'known  {port} {side} up to {largest:.3f} ns: {reason}')
 
+    if not args.models.split():
+        print('check_models: FAIL (no models named)')
+        return 1
     for spec in args.models.split():
         try:
             if not check_model(spec, args, environment, summary, known):

@@ -4,7 +4,7 @@ CHECK_SIM ?= $(SIM)
 CHECK_PYTHON ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OUT_DIR ?= build/checks
-CHECK_NAMES := clock-slew clock-nets clock-tree scan-shift latch-clocks reset-x grid-em no-topmetal2
+CHECK_NAMES := clock-slew clock-nets clock-tree clock-window scan-shift latch-clocks reset-x grid-em no-topmetal2
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # kit views
@@ -20,8 +20,8 @@ CHECK_MACRO_MODELS ?= $(foreach size,1024x64 2048x64 512x64,$(CHECK_KIT)/libs.re
 
 # The final layout is taken when it exists, else the newest stage, on which every check fails.
 # All of these are read when a recipe runs, after the flow has written its files.
-CHECK_FLOW ?= build/flow
-CHECK_SIGNOFF_OUT ?= build/signoff/cording_scc_compact
+CHECK_FLOW ?= $(OUT)
+CHECK_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 CHECK_DEF ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[0-9]_*.def))),$(CHECK_FLOW)/final.def)
 CHECK_DEF_PARTIAL ?= $(if $(filter $(CHECK_FLOW)/final.def,$(CHECK_DEF)),,$(notdir $(CHECK_DEF)) is not the final layout)
 CHECK_NETLIST ?= $(or $(wildcard $(CHECK_FLOW)/final.v),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[0-9]_*.v))),$(CHECK_FLOW)/final.v)
@@ -31,9 +31,12 @@ CHECK_GDS ?= $(CHECK_FLOW)/final.gds
 CHECK_SPEF_DIR ?= $(CHECK_SIGNOFF_OUT)/parasitics
 CHECK_SIGNOFF_REPORT ?= $(CHECK_SIGNOFF_OUT)/report.json
 CHECK_CURRENTS ?= VDD=$(CHECK_SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(CHECK_SIGNOFF_OUT)/ir/VSS.current.csv
-CHECK_SIGNOFF_CONFIG ?= signoff/cording_scc_compact.toml
+CHECK_SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 CHECK_DESIGN_JSON ?= design.json
 CHECK_RTL ?=
+
+# the block's clock_window stands unless a window is given here
+CHECK_CLOCK_WINDOW ?=
 
 # a check's output goes to its log as well as to the screen, and its exit status is kept
 define run_check
@@ -52,6 +55,12 @@ check-clock-tree:
 	$(call run_check,clock_tree,CHECK_DEF="$(CHECK_DEF)" CHECK_PARTIAL="$(CHECK_DEF_PARTIAL)" \
 		CHECK_SPEF_DIR="$(CHECK_SPEF_DIR)" CHECK_SIGNOFF_REPORT="$(CHECK_SIGNOFF_REPORT)" \
 		CHECK_SIGNOFF_CONFIG="$(CHECK_SIGNOFF_CONFIG)" CHECK_PNR="$(CHECK_PNR)" CHECK_OUT="$(CHECK_OUT_DIR)/clock_tree" $(CHECK_PYTHON) scripts/check_clock_tree.py)
+
+check-clock-window:
+	$(call run_check,clock_window,CHECK_DEF="$(CHECK_DEF)" CHECK_PARTIAL="$(CHECK_DEF_PARTIAL)" \
+		CHECK_SPEF_DIR="$(CHECK_SPEF_DIR)" CHECK_SIGNOFF_REPORT="$(CHECK_SIGNOFF_REPORT)" \
+		CHECK_SIGNOFF_CONFIG="$(CHECK_SIGNOFF_CONFIG)" CHECK_CLOCK_WINDOW="$(CHECK_CLOCK_WINDOW)" \
+		CHECK_PNR="$(CHECK_PNR)" CHECK_OUT="$(CHECK_OUT_DIR)/clock_window" $(CHECK_PYTHON) scripts/check_clock_window.py)
 
 check-clock-nets:
 	$(call run_check,clock_nets,CHECK_DEF="$(CHECK_DEF)" CHECK_PARTIAL="$(CHECK_DEF_PARTIAL)" \

@@ -90,15 +90,20 @@ def main():
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     text = Path(args.def_file).read_text()
-    wanted = render(feed_points(text), "build/flow/final.def")
+    points = feed_points(text)
     out = Path(args.out)
     if args.check:
-        if not out.exists() or out.read_text() != wanted:
+        # The whole file must match except the DEF named in its header, because a file written
+        # from the placed DEF is checked against the final one.
+        held = out.read_text() if out.exists() else ""
+        source = re.search(r"^# .* Source: (\S+)$", held, re.M)
+        wanted = render(points, source.group(1) if source else args.def_file)
+        if held != wanted:
             sys.exit(f"feed_points: FAIL: {out} does not hold the feed points of {args.def_file}; run make feed-points")
         print(f"feed_points: {out} matches {args.def_file}")
         return
-    out.write_text(wanted)
-    print(f"feed_points: wrote {out}: " + ", ".join(f"{net} {len(p)} points" for net, p in sorted(feed_points(text).items())))
+    out.write_text(render(points, args.def_file))
+    print(f"feed_points: wrote {out}: " + ", ".join(f"{net} {len(p)} points" for net, p in sorted(points.items())))
 
 
 if __name__ == "__main__":

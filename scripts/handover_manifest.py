@@ -133,8 +133,13 @@ def write(args):
            f'sha256 {sha256(args.report)[:16]})')
     files = sorted(str(path.relative_to(folder)) for path in folder.rglob('*')
                    if path.is_file() and path.name not in ('MANIFEST.tsv', 'MANIFEST.rst'))
+    recorded_as = (Path(args.layout) / 'final.gds').as_posix()
+    recorded = report['inputs'].get(recorded_as)
+    if recorded is None:
+        print(f'handover_manifest: FAIL (the sign-off run read no {recorded_as})')
+        return 1
     gds = folder / 'cording_scc.gds'
-    exact_gds = gds.is_file() and sha256(gds) == report['inputs'].get('build/flow/final.gds')
+    exact_gds = gds.is_file() and sha256(gds) == recorded
     rows = []
     unknown = []
     for name in files:
@@ -166,6 +171,7 @@ def main():
     source.add_argument('files', nargs='+')
     manifest = commands.add_parser('write')
     manifest.add_argument('--report', required=True)
+    manifest.add_argument('--layout', required=True, help='the layout folder as the sign-off configuration names it')
     manifest.add_argument('folder')
     args = parser.parse_args()
     return check_source(args) if args.command == 'check-source' else write(args)

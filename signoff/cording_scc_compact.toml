@@ -6,7 +6,7 @@ design = "design.json"
 
 # the layout folder, so that a copy of a finished layout can be judged while the flow goes on
 [vars]
-layout = "build/flow"
+layout = "build/flow_compact"
 
 [files]
 synth = "build/synth/cording_scc.v"

@@ -1,5 +1,6 @@
 import re
 import sys
+from functools import partial
 from pathlib import Path
 
 
@@ -78,15 +79,76 @@ def other_outline(text):
     return text[:match.start()] + f"DIEAREA ( 0 0 ) ( {width} {match.group(2)} ) ;" + text[match.end():], "die"
 
 
+def macro_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        name = None
+        for line in Path(lef).read_text().splitlines():
+            macro = re.match(r"\s*MACRO (\S+)", line)
+            if macro:
+                name = macro.group(1)
+            size = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
+            if size and name:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+                name = None
+    assert sizes, "no macro size in the LEF files"
+    return sizes
+
+
+# the die 5 % taller: outside the slot of a block that has one, else off the planned aspect
+def stretched_die(text, block):
+    area = re.compile(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;")
+    match = area.search(text)
+    assert match, "DIEAREA not found"
+    height = round(int(match.group(2)) * 1.05)
+    settings = Path("flow/blocks") / f"{block}.tcl"
+    expect = "slot" if re.search(r"^set slot ", settings.read_text(), re.MULTILINE) else "outline"
+    return text[:match.start()] + f"DIEAREA ( 0 0 ) ( {match.group(1)} {height} ) ;" + text[match.end():], expect
+
+
+# the north-row macro nearest the north pins moved until one of its edges stands at their middle,
+# so that it covers half of them and splits the north channel
+def moved_macro(text, sizes):
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text)
+    die_width, die_height = int(die.group(1)), int(die.group(2))
+    start, end = section(text, "PINS")
+    pin = re.compile(r"- \S+ \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER \S+ "
+                     r"\( -?\d+ -?\d+ \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;")
+    north = sorted(int(m.group(3)) for m in pin.finditer(text[start:end])
+                   if int(m.group(4)) + int(m.group(2)) == die_height)
+    assert north, "no pin on the north edge"
+    middle = north[len(north) // 2]
+    start, end = section(text, "COMPONENTS")
+    component = re.compile(r"(- (\S+) (RM_\S+) \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \w+ ;)")
+    macros = []
+    for m in component.finditer(text, start, end):
+        width, height = (round(value * units) for value in sizes[m.group(3)])
+        macros.append((m, int(m.group(4)), int(m.group(5)) + height, width))
+    assert macros, "no macro found"
+    top = max(macro[2] for macro in macros)
+    row = [macro for macro in macros if macro[2] == top]
+    m, x, _, width = min(row, key=lambda macro: abs(macro[1] + macro[3] / 2 - middle))
+    x = middle - width if x + width / 2 < middle else middle
+    pitch = round(0.48 * units)
+    x = x // pitch * pitch
+    assert 0 <= x and x + width <= die_width, f"{m.group(2)} would leave the die"
+    moved = f"{m.group(1)}{x} {m.group(5)}{m.group(6)}"
+    return text[:m.start()] + moved + text[m.end():], "pin groups"
+
+
 def main():
     source = Path(sys.argv[1]).read_text()
     folder = Path(sys.argv[2])
+    block = sys.argv[3]
+    sizes = macro_sizes(sys.argv[4:])
     folder.mkdir(parents=True, exist_ok=True)
     for damage in (other_outline, flipped_macro, cell_in_halo, pin_on_wrong_layer, broken_chain, loose_scan_enable,
-                   spare_by_name):
+                   spare_by_name, partial(stretched_die, block=block), partial(moved_macro, sizes=sizes)):
+        name = getattr(damage, "func", damage).__name__
         text, expect = damage(source)
-        (folder / f"{damage.__name__}.def").write_text(text)
-        (folder / f"{damage.__name__}.expect").write_text(expect + "\n")
+        (folder / f"{name}.def").write_text(text)
+        (folder / f"{name}.expect").write_text(expect + "\n")
 
 
 if __name__ == "__main__":

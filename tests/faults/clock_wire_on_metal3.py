@@ -1,11 +1,11 @@
 import re
 
-from damage import built_file, def_units, fail, rewrite
+from damage import def_units, fail, layout_file, rewrite
 
 NET = "clknet_0_clk"
 SHORTEST_UM = 5.0
 
-path = built_file("build/flow/final.def")
+path = layout_file("final.def")
 dbu = def_units(path)
 wire = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(Metal4|Metal5)( \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)\s*;?\s*)$")
 moved = []

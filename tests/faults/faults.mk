@@ -1,10 +1,11 @@
-# faults that need the layout tool, read with the top Makefile for the flow's settings:
-# make -f Makefile -f tests/faults/faults.mk fault-clock-buffer FAULT_CELL=CELL
+# faults that need the layout tool, read with the top Makefile for the flow's settings and the
+# block's layout folder: make -f Makefile -f tests/faults/faults.mk fault-clock-buffer FAULT_CELL=CELL BLOCK=NAME
 FAULT_CELL ?=
 
 .PHONY: fault-clock-buffer grid-currents fault-grid-current check-grid-em-kept
 fault-clock-buffer:
 	@test -n "$(FAULT_CELL)" || { echo "fault-clock-buffer: FAULT_CELL names no cell"; exit 1; }
+	@test -s $(OUT)/final.odb || { echo "fault-clock-buffer: no final layout of $(BLOCK) in $(OUT)"; exit 1; }
 	@mkdir -p build/faults
 	FAULT_CELL=$(FAULT_CELL) $(PNR) tests/faults/swap_clock_buffer.tcl 2>&1 | tee build/faults/clock_buffer.log
 

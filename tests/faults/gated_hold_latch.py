@@ -1,8 +1,8 @@
 import re
 
-from damage import built_file, fail, rewrite
+from damage import fail, layout_file, rewrite
 
-path = built_file("build/flow/final.v")
+path = layout_file("final.v")
 text = path.read_text()
 instance = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 pin = re.compile(r"\.(\w+)\(([^()]*)\)")

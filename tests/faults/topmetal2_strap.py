@@ -3,11 +3,11 @@ from pathlib import Path
 
 import klayout.db
 
-from damage import built_file, fail
+from damage import fail, layout_file
 
 STRAP_UM = 4.0
 
-path = built_file("build/flow/final.gds")
+path = layout_file("final.gds")
 layer_map = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"
 if not layer_map.is_file():
     fail(f"no layer map of the kit: {layer_map} does not exist")

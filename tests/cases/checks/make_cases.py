@@ -79,7 +79,7 @@ def timing_case(check, name, components, parasitics, nets, expect, report_layout
     layout = layout_def(components, pins, nets)
     digest = hashlib.sha256(layout.encode()).hexdigest() if report_layout else "0" * 64
     files = {"layout.def": layout, "case.sdc": sdc,
-             "report.json": json.dumps({"inputs": {"build/flow/final.def": digest}}) + "\n"}
+             "report.json": json.dumps({"inputs": {"layout.def": digest}}) + "\n"}
     for corner in CORNERS:
         files[f"{corner}.spef"] = spef(parasitics, ["clk"])
     folder = case(check, name, files, expect, {
@@ -127,6 +127,11 @@ timing_case("clock-slew", "bad_stale_parasitics", *leaf_tree("sg13g2_buf_8", 0.0
             ["read another layout, so this layout is extracted as sign-off does",
              "check_clock_slew: FAIL (this layout could not be extracted as sign-off does"],
             report_layout=False, variables={"OPENROAD": "{here}/no_extraction_tool"})
+
+# no folder of sign-off's parasitics named, which make gives for the block
+timing_case("clock-tree", "bad_no_parasitics_folder", *leaf_tree("sg13g2_buf_8", 0.075), tree_nets,
+            ["check_clock_tree: FAIL (no sign-off parasitics folder: CHECK_SPEF_DIR is not set"],
+            variables={"CHECK_SPEF_DIR": ""})
 
 # clock tree: one branch runs through eight more buffers than the other
 near = flops("near_", 8, 20160, 30240)
@@ -471,4 +476,55 @@ endmodule
 case("reset-x", "bad_read_valid", {"top.sv": reset_top(False)}, ["s_axil_rvalid is unknown 4 cycles after the resets rose"],
      {"CHECK_RTL": "{here}/top.sv", "CHECK_RESET_NETLIST": ""})
 case("reset-x", "good_read_valid", {"top.sv": reset_top(True)}, [], {"CHECK_RTL": "{here}/top.sv", "CHECK_RESET_NETLIST": ""})
+
+
+# clock window: a flop on each clock, each feeding the other (or itself) through two delay cells
+def window_case(name, expect, crossing=True, corners=CORNERS, variables=None):
+    cells = [("u_clk_flop", "sg13g2_dfrbpq_1", 20160, 30240), ("u_reg_flop", "sg13g2_dfrbpq_1", 120960, 30240)]
+    nets = [("clk", ["( PIN clk )", "( u_clk_flop CLK )"], " + USE CLOCK", ""),
+            ("reg_clk", ["( PIN reg_clk )", "( u_reg_flop CLK )"], " + USE CLOCK", "")]
+    loads = [("clk", 0.005, "clk", ["u_clk_flop:CLK"]), ("reg_clk", 0.005, "reg_clk", ["u_reg_flop:CLK"])]
+    for row, source in enumerate(("u_clk_flop", "u_reg_flop")):
+        target = {"u_clk_flop": "u_reg_flop", "u_reg_flop": "u_clk_flop"}[source] if crossing else source
+        delays = [f"{source}_delay_{index}" for index in range(2)]
+        cells += [(delay, "sg13g2_dlygate4sd3_1", 60480 + 9600 * index, 45360 + 15120 * row)
+                  for index, delay in enumerate(delays)]
+        drivers = [(source, "Q")] + [(delay, "X") for delay in delays]
+        receivers = [(delay, "A") for delay in delays] + [(target, "D")]
+        for index, ((driver, output), (receiver, pin)) in enumerate(zip(drivers, receivers)):
+            net = f"{source}_path_{index}"
+            nets.append((net, [f"( {driver} {output} )", f"( {receiver} {pin} )"], "", ""))
+            loads.append((net, 0.005, f"{driver}:{output}", [f"{receiver}:{pin}"]))
+    pins = [("clk", "INPUT", 82080, 173780), ("reg_clk", "INPUT", 60480, 173780)]
+    layout = layout_def(cells, pins, nets)
+    sdc = ("create_clock -name clk -period 11.625 [get_ports clk]\n"
+           "create_clock -name reg_clk -period 23.25 [get_ports reg_clk]\n"
+           "set_clock_uncertainty -setup 0.35 [all_clocks]\n"
+           "set_clock_uncertainty -hold 0.05 [all_clocks]\n"
+           "set_input_transition 0.1 [get_ports {clk reg_clk}]\n")
+    files = {"layout.def": layout, "case.sdc": sdc,
+             "report.json": json.dumps({"inputs": {"layout.def": hashlib.sha256(layout.encode()).hexdigest()}}) + "\n"}
+    for corner in corners:
+        files[f"{corner}.spef"] = spef(loads, ["clk", "reg_clk"])
+    folder = case("clock-window", name, files, expect, {
+        "CHECK_DEF": "{here}/layout.def",
+        "CHECK_SIGNOFF_CONFIG": "{here}/modes.toml",
+        "CHECK_SPEF_DIR": "{here}",
+        "CHECK_SIGNOFF_REPORT": "{here}/report.json",
+        "CHECK_CLOCK_WINDOW": "",
+        **(variables or {}),
+    })
+    modes = "".join(f'[[mode]]\nname = "{mode}"\nsdc = ["{folder}/case.sdc"]\n\n' for mode in MODES)
+    (folder / "modes.toml").write_text(modes)
+
+
+window_case("good_delays", [])
+window_case("bad_window_over_slack", ["MISS  fast_1p32V_m40C: hold from clk to reg_clk",
+                                      "MISS  fast_1p32V_m40C: hold from reg_clk to clk",
+                                      "under the window of 2.000 ns", "check_clock_window: FAIL ("],
+            variables={"CHECK_CLOCK_WINDOW": "2.0"})
+window_case("bad_no_fast_parasitics", ["left no fast_1p32V_m40C.spef", "check_clock_window: FAIL ("],
+            corners=CORNERS[:2])
+window_case("bad_no_crossing", ["no hold path from clk to reg_clk", "check_clock_window: FAIL ("], crossing=False)
+
 print(f"cases written under {OUT}")
