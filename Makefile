@@ -239,13 +239,15 @@ doc/figures/placed.png: $(OUT)/picture.inputs
 picture: doc/figures/placed.png
 
 # picture of the routed layout
-doc/figures/layout.png: $(OUT)/layout_picture.inputs
+LAYOUT_PICTURE := doc/figures/layout$(if $(BLOCK_SUFFIX),-c1.0,).png
+
+$(LAYOUT_PICTURE): $(OUT)/layout_picture.inputs
 	@mkdir -p $(@D) $(LOGS)
 	PICTURE_VIEW=wires PICTURE_DEF=$(OUT)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		timeout 300 $(OPENROAD) -gui -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
 	@test -s $@
 
-layout-picture: doc/figures/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 
 check-floorplan: $(OUT)/4_place.def
 	@mkdir -p $(LOGS)

@@ -955,3 +955,117 @@ the release as a whole. Those findings and what shows each:
      - A ``--record`` run on the derivative's layout renews the file
        before the release commit.
      - Run 033.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (floorplan document, section Release 1.4) was read
+before the first placement by a reader who had no part in it, hunting
+failures between its parts. The reader had the plan, the per-block flow as
+it stood (settings, floorplan, pin, grid, placement, tree, routing, ECO
+and finish scripts), the Makefile with the start rule, the checks, the
+sign-off configurations, release 1.3's commit and release 1.1's flow, and
+wrote the pin stage's database as DEF to compare it with release 1.3's
+``final.def``. Nothing was placed, routed or timed for the review. Found
+sound: all 652 signal pins, the die and the ten macro positions equal to
+release 1.3's, the west and east groups at least 166 um from any halo, the
+north group 47.7 um from ``u_ivb_q1``'s halo and 161 um from
+``u_ivb_q2``'s, and the feed points equal to release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - The macros clocked 0.3 ns ahead of their capture registers could
+       take core skew past its 0.6 ns limit on the 3.8 mm tree, as the
+       advance did on the derivative (0.66 ns), while the tree stage's
+       estimate puts the registers within 0.1 ns of each other and
+       nothing in the flow judges the routed skew.
+     - serious
+     - Both advances were built from one placement and judged on
+       sign-off's extraction. The first chip keeps 0.3 ns, the derivative
+       none, each in its block's settings.
+     - Run 034: 0.3 ns gives setup +0.886 ns and core skew 0.516 ns, 0.0 ns
+       gives setup +0.204 ns.
+   * - 2
+     - The chip was built to ``reg_clk`` within 0.23 ns of ``clk``, but
+       sign-off takes the pins as aligned and no check bounds the window,
+       so the new tree could shrink it unseen.
+     - serious
+     - From the tree on, the flow repairs hold across the two clocks to
+       the window plus the constraints' 0.05 ns. The own check
+       ``check-clock-window`` reads the worst cross-clock hold at each
+       corner on sign-off's parasitics and fails under the window at
+       fast; its damaged cases (a window over the slack, no fast
+       parasitics, no crossing path) fail.
+     - Run 034: 0.469 and 0.439 ns at fast on L1 (release 1.3: 0.234 and
+       0.235 ns); run 035: the check on the release layout.
+   * - 3
+     - The flow selftest's slot cases would stop the first chip's
+       floorplan stage on its aspect rather than on the slot, so the
+       selftest would fail in CI on the first chip's block.
+     - serious
+     - The case list names its block on each line; the first chip has an
+       outline off 1.7:1 and a die too small for its starting
+       utilization, the derivative its two slot cases.
+     - ``make flow-selftest`` for both blocks, eight cases each, every one
+       stopping on its message.
+   * - 4
+     - CI placed one block only, so the derivative's floorplan would go
+       unchecked although it shares the row alignment and north channel
+       code.
+     - minor
+     - CI also places the derivative and runs its floorplan check.
+     - CI at 926bd70 and later.
+   * - 5
+     - Pins and outline were compared with release 1.3's only at
+       sign-off, and the feed-point check ran in ``make signoff`` but not
+       ahead of a ``--release`` run.
+     - minor
+     - ``check-pins`` compares DIEAREA and the whole PINS section with a
+       fixture generated from release 1.3's ``final.def``, in CI on the
+       placed DEF and in ``make final`` on the final one; ``make final``
+       runs the feed-point check too.
+     - Run 034 (pins and feed points passing on L2); the check's damaged
+       copies (a moved pin, two pins swapped, a strap removed, a wider
+       die) fail.
+   * - 6
+     - The start rule needs the repository's history and leaves three
+       layouts behind on a failure.
+     - minor
+     - The rule stops with a plain message where commit 2efab96 is
+       missing and removes its build on a failure. Under ``make -j`` the
+       start and the layout build side by side, each at its thread count.
+     - Run 035: the start built in the working folder and in each clean
+       checkout.
+   * - 7
+     - 77 inputs at the west end of the north channel need 111 um of
+       diode row over 74 um of pins, 48 um from ``u_ivb_q1``'s halo, so
+       legalization pushes diodes down and sideways.
+     - minor
+     - The tree stage reports the diode farthest from its pin.
+     - Run 034: farthest 25.0 um (``s_axil_wdata[23]``); antenna check
+       passing.
+   * - 8
+     - A new tree changes every port's latency in the hand-over timing
+       models, with which the chip's top level was closed.
+     - minor
+     - The models of release 1.4 are compared with release 1.3's port by
+       port and the differences go into the integration notes.
+     - Integration notes, section Release 1.4.
+   * - 9
+     - The plan placed the roots below the north row's foot, described
+       the spare lattice wrongly and the pin stage's comment named the
+       derivative's channel; the floorplan stage printed a negative east
+       strip for the first chip, and ``make feed-points`` could rewrite
+       release 1.3's feed points.
+     - note
+     - Text and comment corrected; the east strip is printed only where
+       it exists; ``make feed-points`` refuses the first chip.
+     - Commit 926bd70 and the floorplan document.

@@ -11,7 +11,7 @@ intervals. The block, `cording_scc`, is one flat level on IHP SG13G2 at
 
 | Compact derivative C1.0 | Release 1.3 |
 |---|---|
-| ![C1.0 layout](doc/figures/layout.png) | ![Release 1.3 layout](doc/figures/layout-1.3.png) |
+| ![C1.0 layout](doc/figures/layout-c1.0.png) | ![Release 1.3 layout](doc/figures/layout-1.3.png) |
 
 Left, the compact derivative C1.0 (2.88 by 2.31 mm, drawn by `make
 layout-picture` from the layout of run 032): the interval buffer in the
