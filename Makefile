@@ -569,6 +569,37 @@ check-models-selftest:
 	    echo "models selftest: $$(basename $$case) fails on '$$expect' as it must"; \
 	done
 
+# each port's arcs in the timing models of two hand-over sets, for the top level closed on the older one
+.PHONY: compare-models compare-models-selftest
+MODELS_REFERENCE ?=
+MODELS_COMPARED ?= $(HANDOVER)
+MODELS_OUT ?= build/compare_models$(BLOCK_SUFFIX)
+
+compare-models:
+	@test -n "$(MODELS_REFERENCE)" || { echo "compare-models: set MODELS_REFERENCE to the hand-over set that the top level was closed on"; exit 1; }
+	$(PYTHON) scripts/compare_models.py --reference $(MODELS_REFERENCE) --models $(MODELS_COMPARED) --out $(MODELS_OUT)
+
+# the comparison must pass a set against itself and fail on a model missing, a table short of a
+# row, a file cut inside a pin, a pin's direction without a value, a library without its cell
+# and a model without timing groups
+compare-models-selftest:
+	$(PYTHON) tests/cases/models/damage_models.py $(MODELS_COMPARED) $(MODELS_OUT)/selftest
+	$(PYTHON) scripts/compare_models.py --reference $(MODELS_COMPARED) --models $(MODELS_COMPARED) \
+	    --out $(MODELS_OUT)/selftest/same > $(MODELS_OUT)/selftest/same.log 2>&1 \
+	    || { cat $(MODELS_OUT)/selftest/same.log; echo "compare models selftest: the set fails against itself"; exit 1; }
+	@test "$$(grep -c ' 0 only in the reference, 0 only in the new set, 0 direction and 0 capacitance changes, .* (0/0 on one side), 0 worse by over .*, no arc worse$$' $(MODELS_OUT)/selftest/same.log)" = 8 \
+	    || { echo "compare models selftest: the set differs from itself, see $(MODELS_OUT)/selftest/same.log"; exit 1; }
+	@for case in $(MODELS_OUT)/selftest/*/; do \
+	    test -f $$case/expect || continue; \
+	    expect=$$(cat $$case/expect); \
+	    if $(PYTHON) scripts/compare_models.py --reference $$case/reference --models $$case/models --out $$case/out \
+	        > $$case/compare.log 2>&1; then \
+	        echo "compare models selftest: $$case passed the comparison"; exit 1; \
+	    fi; \
+	    grep -qF -- "$$expect" $$case/compare.log || { echo "compare models selftest: $$case failed without '$$expect'"; cat $$case/compare.log; exit 1; }; \
+	    echo "compare models selftest: $$(basename $$case) fails as it must: $$(cat $$case/compare.log)"; \
+	done
+
 handover-manifest:
 	$(PYTHON) scripts/handover_manifest.py write --report $(SIGNOFF_OUT)/report.json --layout $(OUT) $(HANDOVER)
 
