@@ -13,7 +13,8 @@ that begin with ``MISS``, and ends with one verdict line,
 ``check_NAME: PASS (...)`` or ``check_NAME: FAIL (...)``. It exits non-zero
 on a miss and on anything that keeps it from judging: a missing tool, file
 or report section, a line it cannot read, a crash, a time-out or an
-unfinished simulation. The layout checks read ``build/flow/final.def``.
+unfinished simulation. The layout checks read the block's ``final.def`` (``build/flow`` for the
+first chip, ``build/flow_compact`` for the derivative, as ``BLOCK`` selects).
 While that file does not exist they take the newest stage DEF, print its
 figures and fail, because a stage is not the final layout. Results and logs
 are written under ``build/checks/NAME/``.
@@ -64,6 +65,12 @@ Checks
      - shapes on TopMetal2 and TopVia2
      - none
      - final DEF and final GDS
+   * - ``check-clock-window``
+     - worst hold across ``clk`` and ``reg_clk`` in each direction at each
+       corner, worst setup across them at slow, mode ``func``
+     - hold at fast and setup at slow no less than the block's clock-pin
+       window (0.23 ns for the first chip, none for the derivative)
+     - final DEF, sign-off's SPEF of each corner, one corner a session
 
 The clock and scan limits are those of the specification (sections
 Clocking, Scan and Grade). The supply grid is held to the kit's DC current
@@ -309,6 +316,43 @@ pins). They judge a change on an earlier layout, and the compact
 derivative places every cell anew, so they stay at release 1.3's commit
 2efab96 with the stages that used them.
 
+Clock-pin window
+~~~~~~~~~~~~~~~~
+
+Sign-off takes ``clk`` and ``reg_clk`` as aligned at their pins, but the
+first chip delivers them within 0.23 ns of each other either way
+(integration notes, section Clocks). The paths between the two clocks bound
+that window by their hold slack, so the check times the final layout on
+sign-off's parasitics, one corner in each session of the layout tool, and
+reads the worst hold from the clock pins of one clock's registers to the
+registers of the other, each way, and the worst setup across them. Paths
+from or to ports are left out, since the chip times those. It fails where
+either hold at fast or the setup at slow is under the block's window
+(``clock_window`` in its settings), where a corner's parasitics are missing
+or belong to another layout, where the corners leave different numbers of
+nets without parasitics, and where no path crosses the clocks.
+
+Pins and outline of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-pins`` compares the first chip's DIEAREA and whole PINS
+section, signal and supply pins, with ``tests/fixtures/release13_pins.def``,
+which ``scripts/check_pins.py --write`` generated from release 1.3's
+``final.def`` (md5 16d6dd6e). It runs in CI on the placed DEF, where the
+scan outputs are still on their chains' last nets, so output pins' nets are
+not compared there, and in ``make final`` on the final DEF in full.
+Sign-off's ``frozen`` check against ``build/start/final.def`` judges the
+same items at sign-off.
+
+Timing models against another release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-models MODELS_REFERENCE=folder`` compares the hand-over
+timing models with another release's, port by port and arc by arc (the
+worst value of each table and its first index point), and the ports'
+directions and capacitances. It judges nothing and serves the integration
+notes; it fails on a model missing on either side or a table it cannot read.
+
 Antenna margin of the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -338,6 +382,23 @@ must pass. The results of the selftest were:
    * - Case
      - Input
      - Result
+   * - clock-window, bad_window_over_slack
+     - one flip-flop on each clock, two delay cells each way, checked
+       against a window of 2.0 ns
+     - fails: hold 0.6295 ns each way at fast, under the window
+   * - clock-window, bad_no_fast_parasitics
+     - the same, with no SPEF of the fast corner
+     - fails: the run left no ``fast_1p32V_m40C.spef``
+   * - clock-window, bad_no_crossing
+     - no path between the clocks
+     - fails: no hold path from ``clk`` registers to ``reg_clk`` registers,
+       nor back
+   * - clock-window, good_delays
+     - the two flip-flops and their delay cells, window 0.23 ns
+     - passes: 0.6295 ns each way at fast
+   * - clock-tree, bad_no_parasitics_folder
+     - no sign-off parasitics folder named
+     - fails: ``CHECK_SPEF_DIR`` is not set
    * - clock-slew, bad_heavy_leaf
      - a ``sg13g2_buf_1`` drives 32 clock pins and 1.5 pF
      - fails: 9.87 ns at ``u_leaf/X`` at slow, misses in all 12 modes and corners
