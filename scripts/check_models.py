@@ -143,6 +143,125 @@ def write_wrapper_sdc(folder, periods, cases, grade_file):
     (folder / 'wrapper.sdc').write_text('\n'.join(lines) + '\n')
 
 
+# The block's SPEF starts each port net at the block's port, which the wrapper's flat netlist
+# holds only as the hierarchical pin u_block/<port>. Read below u_block, such a net keeps its
+# capacitance but loses its resistance and slew, which made the flat clock arrive 20 to 24 ps
+# early at slow on a 340 um clock port net. This copy of the port nets, in the wrapper's own
+# names, joins each to its real driver or load: the top port for clocks and held inputs, the
+# launch register's Q or the capture register's D for the others.
+def write_port_spef(spef, port_map, top_ports, out):
+    register_pin = {}
+    for register, port, direction, clock in port_map:
+        register_pin[port] = (f'{register}:Q', 'O') if direction == 'input' else (f'{register}:D', 'I')
+    names = {}
+    header = []
+    nets = []
+    state = 'head'
+    current = None
+    for line in read_text(spef).splitlines(keepends=True):
+        if state == 'head':
+            if line.startswith('*NAME_MAP'):
+                state = 'map'
+                continue
+            if line.startswith('*DESIGN '):
+                line = '*DESIGN "cording_scc_wrapper"\n'
+            header.append(line)
+            continue
+        if state == 'map':
+            if line.startswith('*PORTS') or line.startswith('*D_NET'):
+                state = 'nets'
+            else:
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+                elif fields:
+                    raise CheckError(f'{spef}: unparsed name map line {line.strip()!r}')
+                continue
+        if line.startswith('*D_NET'):
+            current = [line]
+            continue
+        if current is not None:
+            current.append(line)
+            if line.startswith('*END'):
+                if any(entry.startswith('*P ') for entry in current):
+                    nets.append(current)
+                current = None
+    if state != 'nets':
+        raise CheckError(f'{spef}: no nets after the name map')
+
+    def name(token):
+        return names.get(token, token)
+
+    # an instance pin or a net's inner node keeps its name below u_block, a port becomes its
+    # place in the wrapper
+    def node(token):
+        if ':' in token:
+            base, suffix = token.split(':', 1)
+            return f'u_block/{name(base)}:{suffix}'
+        port = name(token)
+        if port in top_ports:
+            return port
+        if port in register_pin:
+            return register_pin[port][0]
+        raise CheckError(f'{spef}: node {token} is neither a port nor an instance pin')
+
+    written = set()
+    with open(out, 'w') as handle:
+        handle.writelines(header)
+        for net in nets:
+            fields = net[0].split()
+            if len(fields) != 3:
+                raise CheckError(f'{spef}: unparsed net header {net[0].strip()!r}')
+            ident, total = fields[1], fields[2]
+            ports = [name(entry.split()[1]) for entry in net if entry.startswith('*P ')]
+            for port in ports:
+                if port not in top_ports and port not in register_pin:
+                    raise CheckError(f'{spef}: port {port} of net {name(ident)} has no place in the wrapper')
+            pins = set(entry.split()[1] for entry in net if entry.startswith('*I '))
+            handle.write(f'*D_NET u_block/{name(ident)} {total}\n')
+            section = None
+            for line in net[1:]:
+                fields = line.split()
+                if not fields:
+                    handle.write(line)
+                    continue
+                if fields[0] in ('*CONN', '*CAP', '*RES', '*END'):
+                    section = fields[0]
+                    handle.write(line)
+                    continue
+                if section == '*CONN':
+                    if fields[0] == '*P':
+                        port = name(fields[1])
+                        if port in top_ports:
+                            handle.write(f'*P {port} {fields[2]}\n')
+                        else:
+                            handle.write(f'*I {register_pin[port][0]} {register_pin[port][1]}\n')
+                    elif fields[0] == '*I':
+                        handle.write(f'*I {node(fields[1])} ' + ' '.join(fields[2:]) + '\n')
+                    elif fields[0] == '*N':
+                        handle.write(line)
+                    else:
+                        raise CheckError(f'{spef}: unparsed connection {line.strip()!r} of net {name(ident)}')
+                elif section == '*CAP' and len(fields) == 3:
+                    handle.write(f'{fields[0]} {node(fields[1])} {fields[2]}\n')
+                elif section == '*CAP' and len(fields) == 4:
+                    # a coupling capacitance goes to ground at this net's own node
+                    own = [token for token in fields[1:3] if token.split(':')[0] == ident
+                           or name(token) in ports or token in pins]
+                    if len(own) != 1:
+                        raise CheckError(f'{spef}: coupling line {line.strip()!r} of net {name(ident)}')
+                    handle.write(f'{fields[0]} {node(own[0])} {fields[3]}\n')
+                elif section == '*RES' and len(fields) == 4:
+                    handle.write(f'{fields[0]} {node(fields[1])} {node(fields[2])} {fields[3]}\n')
+                else:
+                    raise CheckError(f'{spef}: unparsed line {line.strip()!r} of net {name(ident)}')
+            written.update(ports)
+    missing = (set(top_ports) | set(register_pin)) - written
+    if missing:
+        raise CheckError(f'{spef}: no net for the ports {sorted(missing)[:5]}')
+    return len(written)
+
+
 def run_side(side, folder, pnr, environment):
     out = folder / f'{side}.tsv'
     log = folder / f'{side}.log'
@@ -339,10 +458,13 @@ def check_model(spec, args, environment, summary, known):
     periods, uncertainty, clock_ports, port_clock, cases = mode_constraints(sdc)
     port_map, held = write_wrapper(folder, ports, clock_ports, port_clock, cases)
     write_wrapper_sdc(folder, periods, cases, grade)
+    top_ports = sorted(set(clock_ports) | set(held))
+    write_port_spef(spef, port_map, top_ports, folder / 'ports.spef')
     environment = dict(environment, CHECK_WRAPPER=str(folder / 'wrapper.v'), CHECK_PORT_MAP=str(folder / 'ports.tsv'),
                        CHECK_WRAPPER_SDC=str(folder / 'wrapper.sdc'), CHECK_LIBS=' '.join(libs),
                        CHECK_NETLIST=str(netlist), CHECK_SPEF=str(spef), CHECK_MODEL=str(model),
-                       CHECK_ABSTRACT=str(abstract))
+                       CHECK_ABSTRACT=str(abstract), CHECK_PORT_SPEF=str(folder / 'ports.spef'),
+                       CHECK_CLOCK_PORTS=' '.join(sorted(clock_ports)))
 
     # both sides; a selftest may take the flat side from an earlier run
     if args.flat_from:

@@ -61,6 +61,22 @@ if {$side eq "flat"} {
         fail "cannot read the parasitic annotation report, see $spef_log"
     }
     puts "flat: $unannotated nets without parasitics"
+
+    # the port nets again, joined to the wrapper's drivers and loads; afterwards only the clock
+    # nets may keep loads off their resistors (the wrapper's own registers on them)
+    set port_log [file join [file dirname $::env(CHECK_OUT)] read_port_spef.log]
+    with_output_to_variable text {
+        read_spef $::env(CHECK_PORT_SPEF)
+    }
+    set handle [open $port_log w]
+    puts $handle $text
+    close $handle
+    set unjoined 0
+    regexp {\d+ loads of (\d+) nets are not joined} $text -> unjoined
+    if {$unjoined > [llength $::env(CHECK_CLOCK_PORTS)]} {
+        fail "$unjoined port nets stay off their drivers after the port SPEF, see $port_log"
+    }
+    puts "flat: port nets joined to the wrapper, $unjoined clock nets with the wrapper's own loads"
 }
 
 proc worst_slack {side args} {

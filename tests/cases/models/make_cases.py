@@ -96,6 +96,26 @@ def main():
         (case / 'flat' / 'fast_func' / 'flat.tsv').write_text(''.join(edited))
         write_case(case, expect)
 
+    # the slow corner's SPEF with one port net's port renamed, and with one port net left out:
+    # the check cannot join the port nets to the wrapper and must stop
+    spef_name = 'parasitics/cording_scc_fast_1p32V_m40C.spef'
+    spef = (handover / spef_name).read_text()
+    start = spef.index('*D_NET')
+    match = re.search(r'^\*P (\S+) ', spef[start:], re.M)
+    if not match:
+        sys.exit(f'make_cases: no port in {spef_name}')
+    net_start = spef.rindex('*D_NET', 0, start + match.start())
+    net_end = spef.index('*END', net_start) + len('*END\n')
+    renamed = spef[:start + match.start()] + f'*P no_such_port ' + spef[start + match.end():]
+    for name, text, expect in (('spef_unknown_port', renamed, 'has no place in the wrapper'),
+                               ('spef_port_net_missing', spef[:net_start] + spef[net_end:], 'no net for the ports')):
+        case = out / name
+        linked_copy(handover, case / 'handover', leave_out=(spef_name,))
+        (case / 'handover' / spef_name).write_text(text)
+        (case / 'flat' / 'fast_func').mkdir(parents=True)
+        shutil.copy(flat_table, case / 'flat' / 'fast_func')
+        write_case(case, expect)
+
 
 if __name__ == '__main__':
     main()
