@@ -161,6 +161,16 @@ The arrivals are the flow's for the release 1.1 layout (commit 43ebe14), at
 the slow corner on placement estimates, midway between early and late; the
 registers' mean was 2.771 ns and the target 2.471 ns.
 
+Release 1.4 aims each macro 0.3 ns ahead of the mean arrival of its own
+capture registers, with the 0.5 ns floor below the latest register. The
+roots stand in the north channel at mid-width as in release 1.1, and the
+routed tree spreads the registers less than the derivative's: the core
+skew is 0.516 ns with the advance (run 034, r30). Without it the reads
+bind and setup falls to +0.204 ns, so the first chip keeps the advance and
+the derivative does not; each block's settings hold its choice. On the
+release 1.4 layout the macros came out between 2.420 and 2.530 ns on the
+tree stage's estimate, against capture registers at 2.745 to 2.770 ns.
+
 Macro inputs
 ------------
 
@@ -392,6 +402,17 @@ tree deeper still: its mean comes out 0.21 ns after ``clk``'s (2.983 ns
 against 2.774 ns), the flow inserts no stage, and hold repair pads the
 crossing paths from ``clk`` into ``reg_clk``. The chip's alignment bounds
 follow from those paths (integration notes, section Clocks).
+
+In release 1.4 and the compact derivative the ``reg_clk`` tree comes out
+far earlier (1.02 ns against 2.75 ns at slow on the tree stage's estimate
+in release 1.4), and the flow inserts 18 stages (17 in C1.0). From the
+tree on, the first chip's flow also repairs hold across the two clocks to
+0.28 ns, the chip's window of 0.23 ns between the pins and the
+constraints' own 0.05 ns, since sign-off takes the pins as aligned. On
+r30's parasitics the worst cross-clock hold at fast is 0.469 ns from
+``clk`` to ``reg_clk`` and 0.439 ns back (``make check-clock-window``),
+and the mean arrivals at slow are 2.757 ns for ``clk`` and 2.790 ns for
+``reg_clk`` (``make check-clock-tree``).
 
 Timing behind the tree
 ----------------------

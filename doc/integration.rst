@@ -2,27 +2,106 @@ Cording-SCC integration notes
 =============================
 
 ``cording_scc`` is a hard block of 3812.64 x 2245.32 um in releases 1.0 to
-1.3 (the first chip), and of 2880.00 x 2309.58 um in the compact derivative
+1.4 (the first chip), and of 2880.00 x 2309.58 um in the compact derivative
 C1.0 (a second chip's slot), placed in the chip in orientation R0 with its
-long side east-west. The next section gives C1.0; the rest of these notes
-describe release 1.3 unless they name C1.0. Its signals and clock trees
+long side east-west. The first chip's current block is release 1.4, laid
+out anew from synthesis on release 1.3's outline, pins and feed points; the
+next section gives what the chip sees differently in it, and the section
+after it gives C1.0. The rest of these notes describe release 1.3 unless
+they name another release, and hold for release 1.4 where the next section
+does not say otherwise. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
-left corner. The final layout is that of release 1.3 (run 029), a
+left corner. Release 1.3's layout (run 029) was a
 metal-only change on the signed-off layout of release 1.2 (``final.def``
 with md5 ef742ca3..., run 026), which was itself a functional change on
 release 1.1 (run 023, md5 5094451f...). Release 1.3 keeps every cell,
 every pin and every wire of release 1.2 but those of 8 nets, which it routes
-again on Metal2 and Metal3. The figures in the sections after the next two
+again on Metal2 and Metal3. The figures in the sections after the next three
 are those of release 1.2's layout, from r15, the sign-off record run of
 that layout, unless another run is named; the release 1.1 figures kept for
 comparison come from r11 on the run 023 layout. The section Release 1.3
 for the chip gives the figures of the release 1.3 layout that the chip
 reads (sign-off run r20). Pins, outline, supply straps, feed points and
-port budgets are those of releases 1.0 to 1.2. The next sections give what
+port budgets are those of releases 1.0 to 1.4. The next sections give what
 software and test see differently, and the section Changes between
 releases lists what the chip sees differently in each release.
+
+Release 1.4 for the chip
+------------------------
+
+Release 1.4 is release 1.3's RTL (register map 1.3, ``ID`` 0x5CC0_0103),
+constraints and port budgets, placed and routed anew from synthesis. Every
+mask of the block changes. The outline, every port, every pin's shape,
+layer and place, the pin order, the supply pins and the feed points of the
+chip's TopMetal2 grid do not: sign-off's ``frozen`` check passes on ports,
+pins, pin order and outline against release 1.3's ``final.def`` (r30, 4 of
+4), ``make check-pins`` finds the DIEAREA and the whole PINS section,
+supply straps included, equal to release 1.3's, and the feed-point check
+finds the TopMetal1 straps where release 1.3's feed points are. The chip's
+wiring and grid to the block stay as they are. ``runs/signoff.csv``'s
+``cording_scc`` rows hold release 1.4's figures from r30 under the same
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (r20)
+     - Release 1.4 (r30)
+   * - ``clk`` insertion delay at slow, flip-flops and macro pins
+     - 2.628 to 2.996 ns
+     - 2.394 to 2.910 ns (mean 2.757 ns)
+   * - ``reg_clk`` insertion delay at slow
+     - mean 2.932 ns
+     - 2.779 to 2.831 ns (mean 2.790 ns)
+   * - Worst cross-clock hold at fast, ``func``, ``clk`` to ``reg_clk`` /
+       ``reg_clk`` to ``clk``
+     - 0.234 / 0.235 ns
+     - 0.469 / 0.439 ns
+   * - Worst setup across the clocks at slow
+     - 1.57 ns
+     - 1.118 ns (``reg_clk`` to ``clk``)
+   * - Scan chains
+     - eight, 1,076 to 1,080 flip-flops
+     - eight, 1,077 to 1,078 flip-flops, in an order of their own
+   * - Input antenna diodes
+     - at some pins; ``scan_in[2]`` at 194.8 of 200 without one
+     - at all 398 input pins (``ANTENNADIFFAREA 2.0154`` on each in the
+       abstract)
+   * - Power, workload, typical
+     - 19.05 mW
+     - 19.96 mW
+   * - Static drop at the feed points, VDD / VSS
+     - 0.049 %
+     - 0.0488 % / 0.0486 %
+
+The window between the clock pins stays the chip's: ``reg_clk`` may arrive
+at most 0.23 ns after ``clk`` and at most 0.23 ns before it. Release 1.4
+holds it with more margin than release 1.3, because its flow repairs hold
+across the clocks to 0.28 ns (the window and the constraints' 0.05 ns).
+The setup across the clocks, 1.118 ns at slow, also covers a pin 0.23 ns
+off.
+
+The scan chains are stitched anew, by location, so the test program must
+take release 1.4's chain order from its netlist (``cording_scc.v`` of the
+hand-over); the lengths and the ports are as before.
+
+The port budgets are unchanged and sign-off meets them (r30), but every
+port's arcs in the timing models change with the new tree (``make
+compare-models MODELS_REFERENCE=`` release 1.3's hand-over set). At slow,
+``func``, the clock-tree paths are 0.13 ns (``clk``) and 0.19 ns
+(``reg_clk``) shorter; clock-to-output delays are 0.24 ns shorter on the
+median port, from 0.68 ns shorter (``tdm_pl_data[20]``) to 1.05 ns longer
+(``scan_out[2]``); input setup requirements are 0.18 ns smaller on the
+median port, from 1.12 ns smaller (``tdm_pl_widx[0]``) to 0.71 ns larger
+(``scan_in[2]``); input hold requirements 0.04 ns larger on the median,
+from 0.71 ns smaller (``scan_in[2]``) to 0.82 ns larger
+(``tdm_pl_widx[0]``). The chip must time the block with release 1.4's
+models, not release 1.3's. Release 1.4's models agree with the block's
+flat timing within 14 ps at every port (``check_models`` in the hand-over,
+run 035) and need no known-difference entry.
 
 Compact derivative C1.0 for the chip
 ------------------------------------
@@ -79,12 +158,14 @@ chip's own TopMetal2 comes on top of it.
 If the second chip's TopMetal2 grid differs from the first's, the feed
 file must be written again for it and sign-off's drop judged anew.
 
-The timing models of C1.0 hold one known difference from the block's
-flat timing: ``scan_in[6]``'s hold requirement is up to 27 ps above the
-models' (slow ``func_unaged``), because that pin runs about 820 um of wire
-to its first buffer and the models carry the wire in their arcs. The chip
-must keep that much more hold margin at ``scan_in[6]`` in the shift modes
-(``flow/model_differences.tsv``, run 033).
+C1.0's hand-over listed one known difference between its timing models
+and the block's flat timing: ``scan_in[6]``'s hold, up to 27 ps (run 033).
+That difference was the model check's own error, since its flat side
+dropped the resistance of the block's port nets (run 035): with the
+corrected check, C1.0's models rebuilt from its layout and r25's
+parasitics pass at every port with no known difference (worst 23.3 ps at
+``scan_in[6]`` setup at slow, within that side's bound). The models were
+right, and the chip needs no extra margin at ``scan_in[6]``.
 
 The chip reads C1.0's own hand-over set (``build/handover`` of its
 release build): the GDS, the netlists, the abstract with C1.0's pins and
