@@ -69,7 +69,7 @@ name.
    * - Input antenna diodes
      - at some pins; ``scan_in[2]`` at 194.8 of 200 without one
      - at all 398 input pins (``ANTENNADIFFAREA 2.0154`` on each in the
-       abstract)
+       abstract; every PIN block but its antenna lines as release 1.3's)
    * - Power, workload, typical
      - 19.05 mW
      - 19.96 mW

@@ -9,8 +9,13 @@ Cording-SCC releases
      - Sign-off runs
      - Placed cells
      - Record
+   * - 1.4
+     - cf5cf98
+     - r31 (``make signoff``), r32 (``--release``); r30 (``--record``)
+     - 53,906
+     - ``runs/034-release-1.4-layout.rst``, ``runs/035-release-1.4.rst``
    * - C1.0
-     - 8ec2dd1
+     - 3efcb52
      - r28 (``make signoff``), r29 (``--release``); r25 (``--record --only``); r26 and r27 at 8ec2dd1
      - 52,862
      - ``runs/031-compact-arrangement.rst``, ``runs/032-compact-layout.rst``, ``runs/033-release-c1.0.rst``
@@ -35,9 +40,9 @@ Cording-SCC releases
      - 59,646
      - ``runs/018-release.rst``
 
-Releases 1.0 to 1.3 have the same outline, pins, port budgets and supply
+Releases 1.0 to 1.4 have the same outline, pins, port budgets and supply
 feed points; the compact derivative C1.0 has release 1.3's RTL on an
-outline of its own. Release 1.2 is release 1.1's layout with a functional change
+outline of its own. Release 1.4 is laid out anew from synthesis. Release 1.2 is release 1.1's layout with a functional change
 made on it, so every cell of release 1.1 that the change keeps stands where
 it stood, and the clock tree is release 1.1's with eight more sinks.
 Release 1.3 is release 1.2's layout with a metal-only change: the same
@@ -50,10 +55,58 @@ release 1.1 from 660b5b3 in ``build/start11``, release 1.2 from d0c10da on
 it in ``build/start``, each judged by its DEF md5, and then the metal
 change (``make metal``).
 
+Release 1.4
+-----------
+
+Release 1.4 is commit cf5cf98, the first chip's block for its next
+revision, which takes a full mask set. It is release 1.3's RTL, register
+map (``ID`` 0x5CC0_0103), constraints and testbench, laid out from
+synthesis by the head's flow with ``BLOCK=cording_scc`` on release 1.3's
+outline, macro arrangement, pins, pin order, supply pins and feed points
+(floorplan document, section Release 1.4; runs 034 and 035). ``make
+signoff`` on a clean checkout of cf5cf98 builds release 1.3's layout from
+2efab96 (``make start``, judged by its DEF md5 16d6dd6e) as the start of
+sign-off's ``frozen`` check, builds release 1.4 from synthesis to GDS and
+signs it off as ``cording_scc``. The head's flow builds both chips' blocks
+from then on; ``BLOCK=cording_scc_compact`` builds the derivative, whose
+layout at the head is C1.0's (``final.def`` md5 25b00c4c, run 034).
+
+``make signoff`` on a fresh clean checkout of cf5cf98 (r31) and
+``--release`` on another (r32) printed ``SIGNOFF PASS cording_scc: 31
+passed; not applicable: lock, rebuilt, levels``, with ``frozen`` and
+``record`` passing; in r31 every own check passed and the hand-over passed
+its abstract and model checks. The record run r30 on the working folder's
+layout wrote release 1.4's figures to ``runs/signoff.csv`` under
+``cording_scc`` (commit 6d08a4a). The release commit moved from 6d08a4a to
+cf5cf98 because the hand-over's model check was corrected (run 035); the
+layout is the same.
+
+What changes for the chip is every mask, the clock trees, the scan order,
+the timing models' arcs, an antenna diode on every input pin, power and
+static drop (integration notes, Release 1.4 for the chip). What release
+1.4 takes from the derivative's flow is the cell Liberty revision that
+sign-off reads (0.1.3), the input diodes, the ECO round's diodes from the
+open extractor's antenna count, release 1.2's spare clusters placed by the
+flow (60 clusters on a 250 um lattice, out of the chains) and the reroute
+of narrowed clock stubs. It keeps release 1.1's 0.3 ns macro clock advance
+(run 034) and adds a hold repair across the two clocks that keeps the
+chip's 0.23 ns window between the clock pins, with an own check for it.
+
+Known limitations of release 1.4:
+
+* The timing models' arcs differ from release 1.3's port by port, so the
+  chip's top level must be timed again with release 1.4's models.
+* Power is 19.96 mW against release 1.3's 19.05 mW (+4.8 %), from the
+  clock tree's buffers (run 035).
+* The bench's runs take 257 s against 40 s (pending, as in release 1.3).
+* Carried from release 1.3: ``A_BIST_EN`` untimed, no duplicated select
+  registers, DRC without the density rules, the routing check's spacing
+  for nets with a non-default rule, random points in the rtl check.
+
 Compact derivative C1.0
 -----------------------
 
-Release C1.0 is commit 8ec2dd1. It is release 1.3's RTL, register map,
+Release C1.0 is commit 3efcb52 (first 8ec2dd1, whose hand-over model check failed on one port). It is release 1.3's RTL, register map,
 constraints, testbench and targets, laid out anew on an outline that fits
 a second chip's slot of at most 2,880 by 2,310 um: a die of 2,880.00 by
 2,309.58 um, 22 % smaller than release 1.3's and 1.247:1 rather than

@@ -19,3 +19,5 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 029,release-1.3-metal,0e868fb,routed,0.925,0.000,0.098,0,0,996848,51.2,53974
 031,compact-arrangement-d,f706cc5,global route,0.472,0.000,0.100,836,not routed,,,
 033,release-c1.0,3efcb52,routed,0.550,0.000,0.035,961,0,987973,65.9,52862
+034,release-1.4-layout,926bd70,routed,0.886,0.000,0.080,896,0,997158,51.2,53906
+035,release-1.4,cf5cf98,routed,0.886,0.000,0.080,896,0,997158,51.2,53906
