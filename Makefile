@@ -335,8 +335,9 @@ hold-report-selftest: $(OUT)/4_place.odb
 	done < tests/cases/hold/cases.txt
 
 # each stage must stop on a damaged input: a constraint that matches nothing, an
-# unconstrained endpoint, overlapping macros, a macro supply left off the grid and a
-# chain list that does not match the settings
+# unconstrained endpoint, overlapping macros, a macro supply left off the grid, a chain list
+# that does not match the settings, and an outline outside the block's own bounds; each case
+# names the block it is for, or * for both
 flow-selftest: $(OUT)/4_place.odb
 	@while read -r block name stage expect; do \
 		case " $(BLOCKS) * " in *" $$block "*) ;; *) echo "flow selftest: $$name is for no block ($$block)"; exit 1;; esac; \
