@@ -855,7 +855,12 @@ against flat timing and must not exceed the clock's period in the
 constraints, which is 11.625 ns for ``clk`` and 23.25 ns for ``reg_clk``
 in the functional modes and 50 ns for both in the shift modes. All eight
 models of release 1.0 (run 016 layout) pass with no known difference
-(run 020).
+(run 020). Up to release 1.3 and in C1.0, the flat side left out the
+resistance of the block's port nets, which made its clock arrive early by
+the delay of the wire from each clock pin to its root buffer (about 15 ps
+at slow in release 1.3, 23 ps in release 1.4); the figures of those
+releases below carry that error. From cf5cf98 on the flat side joins each
+port net to the wrapper (run 035).
 
 For release 1.2, ``make handover`` wrote the set from the run 026 layout
 and r15. The abstract check passes (652 signal pins, 50 VDD and 50 VSS
