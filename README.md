@@ -180,9 +180,11 @@ and the goals. Every own check passed on r30's parasitics (`checks: all
 passed`), the clock-pin window check among them, and `make final` ran the
 pin and feed-point checks against release 1.3. The hand-over set of r30
 passed its abstract and model checks at cf5cf98, its abstract's pins
-equal to release 1.3's. r31 (`make signoff`) and r32 (`--release`), on clean checkouts of the
-release commit cf5cf98, repeated r30's verdict with `record` 16 of 16, and
-r31's own checks and hand-over checks passed. `bash .ci/run` on fresh clones of
+equal to release 1.3's. r31 (`make signoff`) and r32 (`--release`), on
+clean checkouts of the release commit cf5cf98, printed `SIGNOFF PASS
+cording_scc: 31 passed; not applicable: lock, rebuilt, levels` with
+`frozen` 4 of 4 and `record` 16 of 16, and r31's own checks and hand-over
+checks passed. `bash .ci/run` on fresh clones of
 926bd70 and of 481fc8d ended `ci: 16 passed, 0 failed`.
 
 Open or not checked in release 1.4:
@@ -199,6 +201,11 @@ Open or not checked in release 1.4:
 - The timing models' arcs differ from release 1.3's port by port (run
   035, integration notes); the chip's top level must be timed again with
   release 1.4's models.
+- The model check's new guard against port nets left off their drivers
+  was not seen to fail on a bad input; its two damaged SPEFs fail earlier,
+  where the port nets are written for the wrapper (run 035).
+- The compact derivative had no sign-off run at the head; its layout
+  there is C1.0's byte for byte (run 034).
 - Carried from release 1.3: `A_BIST_EN` untimed, no duplicated select
   registers, DRC without the density rules, the routing check's spacing
   for nets with a non-default rule, random points in the rtl check, the
