@@ -179,8 +179,17 @@ difference (the first chip's empty list was given)::
 So C1.0's listed difference at ``scan_in[6]`` (run 033) was the check's
 error too, and its entry leaves the derivative's list at the head.
 The selftest of the model check gained two damaged SPEFs (a port renamed,
-a port net left out), each failing on its message. The guard on ports
-left off their drivers was not seen to fail on a bad input.
+a port net left out), each failing on its message. The guard on port nets
+left off their drivers, as committed in cf5cf98, read the timer's warning
+before the timer gave it, so it could not fail; from d181e01's successor
+on, the guard compares the nets that the port SPEF gives whole with the
+nets that the block's SPEF left with loads off their drivers (652 each on
+release 1.4). Run by hand on the fast model's flat side with a port SPEF
+holding the two clock nets only, it failed::
+
+  check_models: FAIL (the port SPEF gives 2 nets whole, 652 nets have loads off their drivers, ...)
+
+and the whole check on r30's hand-over still passed with it.
 
 Power
 -----

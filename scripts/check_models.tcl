@@ -57,26 +57,35 @@ if {$side eq "flat"} {
     set handle [open $spef_log w]
     puts $handle $text
     close $handle
-    if {![regexp {Found (\d+) unannotated} $text -> unannotated]} {
+    if {![regexp {Found (\d+) unannotated} $text -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated} $text -> partial]} {
         fail "cannot read the parasitic annotation report, see $spef_log"
     }
-    puts "flat: $unannotated nets without parasitics"
+    puts "flat: $unannotated nets without parasitics, $partial with loads off their drivers"
 
     # the port nets again, joined to the wrapper's drivers and loads; afterwards only the clock
     # nets may keep loads off their resistors (the wrapper's own registers on them)
     set port_log [file join [file dirname $::env(CHECK_OUT)] read_port_spef.log]
     with_output_to_variable text {
         read_spef $::env(CHECK_PORT_SPEF)
+
+        # the timer reports nets left off their drivers when it first times them
+        report_checks -path_delay max -group_path_count 1 -format end
     }
     set handle [open $port_log w]
     puts $handle $text
     close $handle
+    set whole 0
+    regexp {(\d+) nets, as \S+, are given whole} $text -> whole
+    if {$whole < $partial} {
+        fail "the port SPEF gives $whole nets whole, $partial nets have loads off their drivers, see $port_log"
+    }
     set unjoined 0
     regexp {\d+ loads of (\d+) nets are not joined} $text -> unjoined
     if {$unjoined > [llength $::env(CHECK_CLOCK_PORTS)]} {
         fail "$unjoined port nets stay off their drivers after the port SPEF, see $port_log"
     }
-    puts "flat: port nets joined to the wrapper, $unjoined clock nets with the wrapper's own loads"
+    puts "flat: $whole port nets joined to the wrapper, $unjoined clock nets with the wrapper's own loads"
 }
 
 proc worst_slack {side args} {

@@ -201,9 +201,12 @@ Open or not checked in release 1.4:
 - The timing models' arcs differ from release 1.3's port by port (run
   035, integration notes); the chip's top level must be timed again with
   release 1.4's models.
-- The model check's new guard against port nets left off their drivers
-  was not seen to fail on a bad input; its two damaged SPEFs fail earlier,
-  where the port nets are written for the wrapper (run 035).
+- The model check's guard against port nets left off their drivers, as
+  it stood in the release commit cf5cf98, could not fail (it read the
+  timer's warning too early); the head's guard counts the port nets joined
+  and was seen to fail by hand on a port SPEF without the data ports, but
+  it has no selftest case (run 035). r31's model check passed with the
+  earlier guard and passes with the new one on the same hand-over.
 - The compact derivative had no sign-off run at the head; its layout
   there is C1.0's byte for byte (run 034).
 - Carried from release 1.3: `A_BIST_EN` untimed, no duplicated select
