@@ -181,7 +181,7 @@ error too, and its entry leaves the derivative's list at the head.
 The selftest of the model check gained two damaged SPEFs (a port renamed,
 a port net left out), each failing on its message. The guard on port nets
 left off their drivers, as committed in cf5cf98, read the timer's warning
-before the timer gave it, so it could not fail; from d181e01's successor
+before the timer gave it, so it could not fail; from dcb70f9
 on, the guard compares the nets that the port SPEF gives whole with the
 nets that the block's SPEF left with loads off their drivers (652 each on
 release 1.4). Run by hand on the fast model's flat side with a port SPEF
