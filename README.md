@@ -184,8 +184,8 @@ equal to release 1.3's. r31 (`make signoff`) and r32 (`--release`), on
 clean checkouts of the release commit cf5cf98, printed `SIGNOFF PASS
 cording_scc: 31 passed; not applicable: lock, rebuilt, levels` with
 `frozen` 4 of 4 and `record` 16 of 16, and r31's own checks and hand-over
-checks passed. `bash .ci/run` on fresh clones of
-926bd70 and of 481fc8d ended `ci: 16 passed, 0 failed`.
+checks passed. `bash .ci/run` on fresh clones of 926bd70, 481fc8d
+and 1e4e9ed ended `ci: 16 passed, 0 failed`.
 
 Open or not checked in release 1.4:
 
