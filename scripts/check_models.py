@@ -259,7 +259,6 @@ def write_port_spef(spef, port_map, top_ports, out):
     missing = (set(top_ports) | set(register_pin)) - written
     if missing:
         raise CheckError(f'{spef}: no net for the ports {sorted(missing)[:5]}')
-    return len(written)
 
 
 def run_side(side, folder, pnr, environment):

@@ -96,7 +96,7 @@ def main():
         (case / 'flat' / 'fast_func' / 'flat.tsv').write_text(''.join(edited))
         write_case(case, expect)
 
-    # the slow corner's SPEF with one port net's port renamed, and with one port net left out:
+    # the fast corner's SPEF with one port net's port renamed, and with one port net left out:
     # the check cannot join the port nets to the wrapper and must stop
     spef_name = 'parasitics/cording_scc_fast_1p32V_m40C.spef'
     spef = (handover / spef_name).read_text()
@@ -106,7 +106,7 @@ def main():
         sys.exit(f'make_cases: no port in {spef_name}')
     net_start = spef.rindex('*D_NET', 0, start + match.start())
     net_end = spef.index('*END', net_start) + len('*END\n')
-    renamed = spef[:start + match.start()] + f'*P no_such_port ' + spef[start + match.end():]
+    renamed = spef[:start + match.start()] + '*P no_such_port ' + spef[start + match.end():]
     for name, text, expect in (('spef_unknown_port', renamed, 'has no place in the wrapper'),
                                ('spef_port_net_missing', spef[:net_start] + spef[net_end:], 'no net for the ports')):
         case = out / name
