@@ -182,15 +182,24 @@ that E1's index load. The index load and match pass run ahead of the
 output, so the bit of an E1 may be read while the packets of up to four
 enabled E1s before it are still to be sent. For a change of ``E1_ENABLE``
 accepted during a drain, let p be the E1 whose header was last transferred
-and count the E1s above p that were enabled before the change:
+and count the E1s above p whose bits have stayed set from the start of the
+drain to the change:
 
 - the change applies to every E1 above the fourth of them;
 - it does not apply to p or to any E1 below p in this drain;
-- for the E1s above p up to the fourth, the outcome is free. Each such E1
-  is either sent, with its whole packet in its place in E1 order, or not
-  sent at all. The other packets of the drain are not affected.
+- for the E1s above p up to the fourth of them, or for every E1 above p
+  when fewer than four are counted, the outcome is free. Each such E1 is
+  either sent, with its whole packet in its place in E1 order, or not sent
+  at all. The other packets of the drain are not affected.
 
-The next drain follows the new bits for every E1.
+A drain ends when its last word is transferred. A drain that finds no E1
+enabled sends nothing and ends at once. With the strobe sampled at edge n,
+it reads the bits as they stand after edge n+3, so a write accepted at n+3
+or earlier counts for it and a later one does not. A change of
+``E1_ENABLE`` accepted after the drain has ended applies to the next drain
+only, so an E1 above p that is enabled after the drain's last word has been
+transferred is sent in the next drain. The next drain follows the new bits
+for every E1.
 
 For each E1 the drain reads its 128 near-end indices from the near index
 table (``IDX_NEAR`` words {e1, 0} to {e1, 7}) and decides each group:
@@ -270,7 +279,12 @@ after the strobe. For a strobe sampled at edge n:
   packet;
 - the interval end counts as an overrun when the last word of the old
   drain is transferred at edge n+3 or later, or never. A drain whose last
-  word is transferred by edge n+2 is complete, and nothing is counted.
+  word is transferred by edge n+2 is complete, and nothing is counted. A
+  drain with no enabled E1 is complete at once (see Drain).
+
+The marker packet and a closing word belong to no drain, and neither does
+a word of a drain already cut that is still held at the pins. None of them
+makes an interval end count.
 
 With ``tready`` held low from the strobe on, the word presented at the
 strobe is therefore the only one taken before the closing word. With all

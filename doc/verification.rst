@@ -1667,12 +1667,12 @@ bench, coverage and mutant figures are sign-off's on the same sources.
 Unit benches
 ~~~~~~~~~~~~
 
-Beside the block testbench, tests/unit holds twelve unit benches, each a
+Beside the block testbench, tests/unit holds thirteen unit benches, each a
 self-checking module with its own file list, for the inbound path, the
 outbound path and the infrastructure units. Each bench is compiled from the
 RTL as it stands, with the kit's SRAM and cell models. ``make unit`` runs
 each bench that takes ``COMPACT_GROUPS`` at both 64 and 128, and the
-outbound bench also with random activity and backpressure, which makes 21
+outbound bench also with random activity and backpressure, which makes 23
 runs. A run passes only when the simulator ends cleanly and the bench's
 last line reads ``NAME: PASS``. A compile error, a missing file, a run
 longer than 120 s or a bench file with no run fails the target.
@@ -1717,6 +1717,24 @@ stimulus, in a scratch copy of the project:
        removed
      - the runs concerned, each without a result line or with the target's
        own failure message
+
+The overrun bench (``overrun_tb``) drives the whole block at its ports and
+holds it to the interface's Overrun and Drain rules where the block
+testbench does not go: a drain whose last word is transferred by edge n+2
+of the next strobe's edge n (E1 0 alone with 5 active groups, the next
+strobe from 2 cycles before the last word to 25 after it, and E1 62 alone),
+a drain with no enabled E1 followed by a strobe 4 to 60 cycles later, a
+marker held at the pins through the first drain's interval end, and a
+header held after its drain was cut by a ``tx_enable`` clear. None of these
+may count an overrun, and strobes 3 and 4 cycles before the last word must.
+It also checks that an E1 enabled after a drain's last word is sent in the
+next drain only, and that in a drain with no enabled E1 a write of
+``E1_ENABLE`` accepted up to 3 cycles after the strobe counts for that
+drain and one accepted 4 or more cycles after it does not. On the RTL
+before the drain's busy flag was narrowed to its own words, both runs
+failed on E1 0's drain, the drain with no enabled E1, the held marker, the
+held header and the late enable of E1 62, and passed on E1 62's drain. On
+the current RTL every case of both runs passes.
 
 One damage survived: the SRAM wrapper capturing read data on every BIST
 access rather than on reads only. The kit's behavioural SRAM model keeps

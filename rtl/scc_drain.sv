@@ -82,8 +82,16 @@ module scc_drain #(
   logic       scan_enabled;
   logic       scan_short;
 
+  logic       scan_ahead;
+  logic [62:0] scan_from;
+
   assign scan_enabled = cfg_e1_enable[scan_e1 < 6'd63 ? scan_e1 : 6'd0];
   assign scan_short = short_interval[scan_e1 < 6'd63 ? scan_e1 : 6'd0];
+
+  // an enabled E1 at or above the scan position: without one the drain has nothing left to
+  // read, and the front stops at once rather than stepping through the rest
+  assign scan_from = {63{1'b1}} << scan_e1;
+  assign scan_ahead = (cfg_e1_enable & scan_from) != 63'd0;
 
   // pack reads
   logic       switch_e1;
@@ -158,7 +166,7 @@ module scc_drain #(
     end else begin
       case (front)
         FRONT_SCAN: begin
-          if (scan_e1 == 6'd63) begin
+          if (!scan_ahead) begin
             front <= FRONT_IDLE;
           end else begin
             if (scan_enabled) begin
@@ -361,7 +369,10 @@ module scc_drain #(
     .ev_short        (ev_short)
   );
 
-  assign busy = front != FRONT_IDLE || match_full || result_valid || match_flight || count_wait != 2'd0 || packet_valid
+  // at an interval end the drain is busy while a word of its own is still to be sent: an
+  // enabled E1 ahead of the front, an E1 in its index load, match, result or pack stages, or
+  // its word in the packer, the skid register or at the pins
+  assign busy = (front == FRONT_SCAN && scan_ahead) || front == FRONT_INDEX || front == FRONT_MATCH || match_full || result_valid || match_flight || count_wait != 2'd0 || packet_valid
                 || pack_left != 4'd0 || pack_flight || !compact_empty || pack_busy;
 
 endmodule

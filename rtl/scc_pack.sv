@@ -55,6 +55,7 @@ module scc_pack #(
   logic                  push_last;
   logic                  push_user;
   logic                  push_short;
+  logic                  push_own;
 
   // piece selection
   logic                  select_enable;
@@ -158,6 +159,7 @@ module scc_pack #(
     push_last = 1'b0;
     push_user = short_current;
     push_short = short_current;
+    push_own = 1'b1;
     case (state)
       IDLE: begin
         if (marker_pending && !mbist_active) begin
@@ -166,12 +168,14 @@ module scc_pack #(
           push_last = 1'b1;
           push_user = 1'b1;
           push_short = 1'b0;
+          push_own = 1'b0;
         end else if (close_pending) begin
           // a word already at the pins goes out unchanged, so the closing word follows it
           push = space;
           push_data = 64'd0;
           push_last = 1'b1;
           push_user = 1'b1;
+          push_own = 1'b0;
         end else if (packet_valid) begin
           push = space;
           header_push = space && !flush;
@@ -271,7 +275,9 @@ module scc_pack #(
   logic        skid_last;
   logic        skid_user;
   logic        skid_short;
+  logic        skid_own;
   logic        out_short;
+  logic        out_own;
   logic        load_output;
   logic        load_skid;
 
@@ -344,6 +350,22 @@ module scc_pack #(
     end
   end
 
+  // a word of the drain under way, not the marker, a closing word or a word held from a drain
+  // already cut
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      out_own <= 1'b0;
+      skid_own <= 1'b0;
+    end else begin
+      if (load_skid)
+        out_own <= skid_own;
+      else if (load_output && push)
+        out_own <= push_own;
+      if (!load_output && push)
+        skid_own <= push_own;
+    end
+  end
+
   // events
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,6 +377,8 @@ module scc_pack #(
     end
   end
 
-  assign busy = state != IDLE || close_pending || stage_valid || select_enable || m_axis_tvalid || skid_valid;
+  // busy with the drain under way: the marker, a closing word and a word held from a drain
+  // already cut are not its own
+  assign busy = state != IDLE || stage_valid || select_enable || (m_axis_tvalid && out_own) || (skid_valid && skid_own);
 
 endmodule

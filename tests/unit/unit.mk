@@ -20,6 +20,8 @@ UNIT_RUN.outbound_64 := outbound/outbound.f outbound_tb COMPACT_GROUPS=64 MODE=0
 UNIT_RUN.outbound_128 := outbound/outbound.f outbound_tb COMPACT_GROUPS=128 MODE=0
 UNIT_RUN.outbound_random_64 := outbound/outbound.f outbound_tb COMPACT_GROUPS=64 MODE=1
 UNIT_RUN.outbound_random_128 := outbound/outbound.f outbound_tb COMPACT_GROUPS=128 MODE=1
+UNIT_RUN.overrun_64 := outbound/overrun_tb.f overrun_tb COMPACT_GROUPS=64
+UNIT_RUN.overrun_128 := outbound/overrun_tb.f overrun_tb COMPACT_GROUPS=128
 UNIT_RUN.scc_counters := infra/scc_counters_tb.f scc_counters_tb
 UNIT_RUN.scc_regs := infra/scc_regs_tb.f scc_regs_tb
 UNIT_RUN.scc_idx_access := infra/scc_idx_access_tb.f scc_idx_access_tb
