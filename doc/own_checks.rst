@@ -69,7 +69,7 @@ Checks
      - worst hold across ``clk`` and ``reg_clk`` in each direction at each
        corner, worst setup across them at slow, mode ``func``
      - hold at fast and setup at slow no less than the block's clock-pin
-       window (0.23 ns for the first chip, none for the derivative)
+       window (0.23 ns)
      - final DEF, sign-off's SPEF of each corner, one corner a session
 
 The clock and scan limits are those of the specification (sections
@@ -320,8 +320,8 @@ Clock-pin window
 ~~~~~~~~~~~~~~~~
 
 Sign-off takes ``clk`` and ``reg_clk`` as aligned at their pins, but the
-first chip delivers them within 0.23 ns of each other either way
-(integration notes, section Clocks). The paths between the two clocks bound
+chips deliver them within 0.23 ns of each other either way (integration
+notes, section Clocks). The paths between the two clocks bound
 that window by their hold slack, so the check times the final layout on
 sign-off's parasitics, one corner in each session of the layout tool, and
 reads the worst hold from the clock pins of one clock's registers to the

@@ -48,5 +48,7 @@ set row_alignment {south west middle west north west}
 # 0.66 ns against its 0.6 ns limit, while the slowest read keeps +0.54 ns without (run 032)
 set macro_clock_advance 0.0
 
-# no window between clk and reg_clk beyond the constraints' own
-set clock_window 0.0
+# the second chip takes the first chip's window between the clock pins (integration notes,
+# section Clocks), so hold across the two clocks is repaired to 0.23 ns on top of the
+# constraints' 0.05 ns
+set clock_window 0.23
