@@ -79,15 +79,82 @@ registered at its pin before it is distributed.
        index-table access
      - everything in the ``clk`` domain
 
-While ``rst_n`` is low, ``m_axis_tvalid``, ``s_axis_tready`` and
-``tdm_pl_valid`` are low, receive words and playout requests are ignored,
-and AXI4-Lite accesses to the index tables wait. Other AXI4-Lite accesses
-proceed, and the event counters read zero.
+Each reset is registered at its pin and once more for distribution, so it
+acts two edges after it is sampled. Let j be the first ``clk`` edge at which
+``rst_n`` is sampled low and r the first at which it is sampled high again.
+The ``clk`` domain is held in reset at edges j+2 to r+1, and whatever is
+under way there at j+2 is dropped. For ``reg_rst_n``, j' and r' are the
+same ``reg_clk`` edges, and the ``reg_clk`` domain is held in reset at
+``reg_clk`` edges j'+2 to r'+1.
 
-While ``reg_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and the
-``clk`` domain sees every register at its reset value. Because ``CTRL``
-then reads zero, ``reg_rst_n`` alone stops the drain from the next interval
+.. list-table:: Ports at ``rst_n``
+   :header-rows: 1
+
+   * - Ports
+     - Entry
+     - Exit
+   * - ``m_axis_``
+     - ``tvalid`` as usual up to edge j+2, so a word can still be
+       transferred at j+1 or j+2; low from j+3, with no closing word
+     - the marker presented from edge r+3 at the earliest
+   * - ``s_axis_``
+     - ``tready`` as usual up to edge j+2 and low from j+3. A word
+       transferred at j+2 or earlier is lost with its packet unless the
+       packet was committed.
+     - ``tready`` high from edge r+3
+   * - ``tdm_rx_``
+     - a word sampled at edge j or earlier is written to the interval
+       buffer; words sampled at j+1 to r+1 and strobes sampled at j to r+1
+       are ignored
+     - words and strobes sampled at r+2 or later taken
+   * - ``tdm_pl_``
+     - requests sampled at j-3 or earlier answered, the last at edge j+2;
+       requests sampled at j-2 to r+1 not answered
+     - requests sampled at r+2 or later answered, the first at edge r+7
+   * - Event counters
+     - cleared at edges j+2 to r+1; a read accepted at edge j+3 or later
+       returns zero until an event is counted
+     - a counter write takes effect from edge r+2; the marker counts at
+       edge r+5 at the earliest
+   * - Index tables
+     - AXI4-Lite accesses to them wait from edge j+2; other accesses
+       proceed
+     - a waiting access reaches its table at edge r+3 at the earliest
+
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+and ``s_axil_rvalid`` are as usual up to ``reg_clk`` edge j'+2, so a
+response presented at j'+1 or j'+2 completes if ``bready`` or ``rready`` is
+high there, and they are low from j'+3 to r'+2. An access is accepted two
+``reg_clk`` edges after its valids are first sampled, and its fate at
+``reg_rst_n`` follows from the edge at which that happens.
+
+.. list-table:: Accesses at ``reg_rst_n``
+   :header-rows: 1
+
+   * - Valids first sampled at
+     - Outcome
+   * - j'-3 or j'-2
+     - an index-table access is carried out after the reset has taken
+       effect, with no response
+   * - j'-1
+     - accepted at j'+1, response presented at j'+2. A register write
+       takes effect at j'+1 and is set back to its reset value at j'+2, so
+       the ``clk`` domain sees it at two ``clk`` edges. A counter write
+       takes effect and is kept. An index-table access is not started and
+       has no response.
+   * - j'
+     - accepted at j'+2, with no effect and no response
+   * - j'+1 to r'
+     - ignored
+   * - r'+1 or later
+     - accepted as usual, at r'+3 at the earliest, also when the valids
+       are held through the reset
+
+A write whose valids were sampled at the ``reg_clk`` edges before
+``reg_rst_n`` is first sampled low may therefore still be carried out, even
+if the master withdraws it in reset, as AXI4 requires, and no handshake
+follows. While the ``reg_clk`` domain is in reset, the ``clk`` domain sees
+every register at its reset value. Because ``CTRL`` then reads zero, ``reg_rst_n`` alone stops the drain from the next interval
 end and discards inbound packets without counting them (see ``CTRL`` and
 Checks). ``CTRL`` clears at the edge at which the ``reg_clk`` domain's
 reset takes effect, two ``reg_clk`` edges after ``reg_rst_n`` is first
@@ -95,11 +162,9 @@ sampled low at the pin. A header sampled after that edge is discarded
 uncounted, and one sampled at or before it is judged and counted as
 usual.
 
-The first access after a reset is accepted in the first cycle after the
-reset's last low cycle has been sampled at the pin, plus one cycle for the
-distribution register. A testbench can rely on an access presented two
-``clk`` cycles after ``rst_n`` rises (two ``reg_clk`` cycles after
-``reg_rst_n`` rises) being accepted.
+A testbench can rely on an access presented two ``clk`` cycles after
+``rst_n`` rises (two ``reg_clk`` cycles after ``reg_rst_n`` rises) being
+accepted.
 
 After ``rst_n``:
 
@@ -147,12 +212,14 @@ There is no backpressure. A word is taken in every cycle that
 ``tdm_rx_valid`` is high. It is written to the interval buffer of the
 current write half, at E1 ``tdm_rx_e1``, frame ``widx[4:2]`` and quarter
 ``widx[1:0]``. A word for E1 63 is ignored. A later word for the same E1
-and index overwrites the earlier one. Words are ignored while ``rst_n`` is
-low or ``mbist_en`` is high.
+and index overwrites the earlier one. Words are ignored while ``mbist_en``
+is high and around ``rst_n`` as given in Resets.
 
 A word presented in the same cycle as ``tdm_rx_ivl`` belongs to the
 interval that ends. At ``tdm_rx_ivl`` the halves swap and, except for the
 first strobe after ``rst_n``, the completed half is handed to the drain.
+The strobe comes once per interval, nominally every 86,016 cycles. Strobes
+fewer than 4 cycles apart are forbidden.
 
 The block counts the words of each E1 in each interval. An E1 whose count
 is not exactly 32 at the interval end has a short interval: its packet is
@@ -167,7 +234,7 @@ Outbound packets (``m_axis_``)
 ``tdata[63:0]``, ``tkeep[7:0]``, ``tlast`` and ``tuser`` (one bit). A word
 is transferred at an edge where ``tvalid`` and ``tready`` are both high.
 Once ``tvalid`` is high it stays high, with the word unchanged, until the
-word is transferred, except that ``rst_n`` drops it at once.
+word is transferred, except that ``rst_n`` drops it (see Resets).
 
 Drain
 ~~~~~
@@ -295,12 +362,14 @@ Inbound packets (``s_axis_``)
 -----------------------------
 
 ``s_axis_`` is an AXI4-Stream slave with the same signals as ``m_axis_``.
-``s_axis_tready`` is low while ``rst_n`` is low or ``mbist_en`` is high. It
-also falls after the second bitmap word while the previous packet's last
-frame lines are written and the far-end indices of the new one are loaded
-(10 to 25 cycles, the longest for packets with few active groups), and in
-every cycle in which a playout request holds the jitter buffer. A fully
-active packet of 35 words takes about 45 cycles.
+``s_axis_tready`` is low while ``mbist_en`` is high and around ``rst_n`` as
+given in Resets. It also falls after the second bitmap word while the
+previous packet's last frame lines are written and the far-end indices of
+the new one are loaded, and in every cycle in which a playout request holds
+the jitter buffer. With no playout request that stall lasts at most 37
+cycles (35 at a compaction width of 128), the longest after a packet with
+four active groups, one in each quarter. A fully active packet of 35 words
+takes about 45 cycles.
 
 Checks
 ~~~~~~
@@ -363,7 +432,13 @@ its ``tlast`` is discarded. ``tkeep`` and header bits 63:32 are not checked.
 
 At a commit, the E1's jitter count goes up by one, ``RX_PACKETS`` counts
 one, and the expected sequence number becomes s+1. If the E1 had an
-expected number e and s is not e, ``LOST`` grows by (s - e) mod 256.
+expected number e and s is not e, ``LOST`` grows by (s - e) mod 256. With
+no playout request, a packet is committed at most 64 edges (54 at a
+compaction width of 128) after the edge at which its ``tlast`` is
+transferred, the longest for a packet with no active group that follows
+one with four active groups, one in each quarter. ``RX_PACKETS`` and
+``LOST`` step two edges after the commit, so a read accepted 67 (57) or
+more ``clk`` edges after the ``tlast`` edge returns them.
 
 Rebuild
 ~~~~~~~
@@ -408,8 +483,8 @@ Jitter buffer and playout (``tdm_pl_``)
 
 A request sampled at edge n is answered at edge n+5: ``tdm_pl_valid`` is
 high, with the word, in the cycle after edge n+4, and only then. Requests
-may come in every cycle. Requests are ignored while ``rst_n`` is low or
-``mbist_en`` is high.
+may come in every cycle. Requests are ignored while ``mbist_en`` is high,
+and around ``rst_n`` as given in Resets.
 
 Each E1 has a read slot (0 to 3), a count of committed slots (0 to 4,
 including the one being played) and a started flag. The response to a
@@ -470,7 +545,7 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``tx_enable``, bit 1 ``rx_enable``
+     - bit 0 ``tx_enable``, bit 1 ``rx_enable``; bits 31:2 read zero
    * - 0x0004
      - ``ID``
      - RO
@@ -506,7 +581,8 @@ Registers
      - ``TX_PACKETS``
      - RW
      - 0
-     - packets sent, marker packets included
+     - packets sent, marker packets included; a cut packet counts at its
+       closing word
    * - 0x0044
      - ``RX_PACKETS``
      - RW
@@ -538,7 +614,8 @@ Registers
      - ``SHORT``
      - RW
      - 0
-     - packets sent for short intervals
+     - packets sent for short intervals; a cut packet counts at its
+       closing word
    * - 0x005C
      - ``LOST``
      - RW
@@ -632,19 +709,22 @@ Word w (0 to 511) of an index table holds the indices of E1 w/8, groups
 4(g mod 16)+3:4(g mod 16). Words 504 to 511 are unused. Bits 31:0 of word
 w are at table base + 8w and bits 63:32 at table base + 8w + 4.
 
-An index-table access crosses to the ``clk`` domain with a four-phase
-handshake and waits for a free cycle of its SRAM: the drain's and the
-rebuild's reads have priority. Its response comes some cycles later
-(typically 6 to 10 ``clk`` cycles). A write changes only the bytes that
-``wstrb`` selects.
+A register or counter access has its response (``bvalid`` or ``rvalid``)
+raised at the edge that accepts it. An index-table access crosses to the
+``clk`` domain with a four-phase handshake and waits for a free cycle of
+its SRAM. The drain's and the rebuild's reads have priority, but each holds
+a table for at most 8 consecutive ``clk`` cycles, so for an access accepted
+at ``reg_clk`` edge a, ``bvalid`` rises at ``reg_clk`` edge a+3 to a+7 for
+a write and ``rvalid`` at a+4 to a+8 for a read, whatever the traffic. A
+write changes only the bytes that ``wstrb`` selects.
 
 - ``rst_n`` alone during an access: the access waits, and is carried out
   after ``rst_n`` rises. A write whose response had not yet reached the
   ``reg_clk`` side may be carried out twice, with the same result. No
   access is lost.
-- ``reg_rst_n`` alone during an access: the access and its response are
-  discarded. An access that the ``clk`` side had already carried out stays
-  done. ``reg_rst_n`` never starts an access.
+- ``reg_rst_n`` alone during an access: the response is discarded. An
+  access handed to the ``clk`` side before the reset took effect may still
+  be carried out (see Resets). ``reg_rst_n`` never starts an access.
 - While ``mbist_en`` is high, index-table accesses wait.
 
 Changes in mid-traffic

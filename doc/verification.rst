@@ -257,9 +257,9 @@ Accesses after a reset
 An access is presented two cycles after its reset rises, which is the cycle
 the interface promises. If edge L is the last edge at which ``rst_n`` is
 sampled low, the first ``clk`` access is sampled at edge L+3. The interface
-leaves open whether an input sampled at edge L+1 or L+2 is taken. The bench
-presents no strobe there, and a playout request there may be answered or
-not. The same holds for ``reg_rst_n`` and ``reg_clk``.
+has inputs sampled at edges L+1 and L+2 ignored (Resets). The bench
+presents no strobe there and does not judge whether a playout request
+there is answered. The same holds for ``reg_rst_n`` and ``reg_clk``.
 
 Where the interface leaves a choice
 -----------------------------------
