@@ -5,14 +5,17 @@ The timing constraints of ``cording_scc`` are one SDC file,
 ``constraints/cording_scc.sdc``, which serves all four modes. The mode is
 chosen by the variable ``SCC_MODE``, read as a Tcl variable or from the
 environment, and is ``func`` when neither is set. The sign-off
-configuration sets it for each mode, and synthesis and the layout flow set
-it in the environment. An unknown mode stops the file with an error.
+configuration sets it for each mode, and synthesis sets it in the
+environment. An unknown mode stops the file with an error.
 
-A fifth mode, ``flow``, is for layout alone. It is ``func`` with
-``scan_en`` left free, so that repair after the tree sees the scan paths and
-repairs hold on the chains, which the functional modes cut off. The
-scan-enable tree itself is built by the flow at placement (run 019), not
-grown by repair. Sign-off never reads it.
+The layout stages do not set it (the hand-over sets it for each of its
+views). They read mode ``func`` and remove the case analysis on ``scan_en``
+themselves, at placement and again from the clock tree on, so that the
+chains are timed and repair after the tree fixes hold on them, which the
+functional modes cut off. The scan-enable tree itself is built by the flow
+at placement (run 019), not grown by repair. The file also accepts a fifth
+mode, ``flow`` (``func`` with ``scan_en`` left free), which no stage and no
+sign-off run reads.
 
 A sixth mode, ``change``, is for the synthesis of a functional change on a
 finished layout alone (release 1.2, run 026). It is ``func`` with a maximum
