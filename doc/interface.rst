@@ -244,10 +244,12 @@ At each interval end (other than the first after ``rst_n``), if
 packet for each enabled E1, in ascending E1 order. ``CTRL.tx_enable`` is
 read at the interval end only.
 
-The enable bit of an E1 is read once in each drain, when the drain starts
-that E1's index load. The index load and match pass run ahead of the
-output, so the bit of an E1 may be read while the packets of up to four
-enabled E1s before it are still to be sent. For a change of ``E1_ENABLE``
+The drain scans the E1s in ascending order and takes an E1 whose enable
+bit is set when the scan reaches it, just before that E1's index load. The
+scan stops as soon as no bit at or above its position is set. The index
+load and match pass run ahead of the output, so the scan may reach an E1
+while the packets of up to four enabled E1s before it are still to be
+sent. For a change of ``E1_ENABLE``
 accepted during a drain, let p be the E1 whose header was last transferred
 and count the E1s above p whose bits have stayed set from the start of the
 drain to the change:
@@ -740,7 +742,8 @@ Changes in mid-traffic
    * - ``CTRL.rx_enable``
      - at the next header sampling edge (see Checks)
    * - ``E1_ENABLE``
-     - for each E1 whose bit the drain has not yet read (see Drain)
+     - for each E1 that the drain's scan has not yet reached, while it
+       scans (see Drain)
    * - ``REF_k``
      - at once (see below)
    * - ``IDX_NEAR`` word

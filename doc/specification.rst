@@ -270,11 +270,19 @@ cycles in all. At that edge the drain's front, match and compaction are
 cleared, and ``scc_pack`` drops the word in its output skid register,
 which was never presented. The word at the pins stays, and the closing
 word follows it when the last word loaded at the pins did not end its
-packet. The drain counts an overrun when it is still busy at that edge,
-which includes a last word that is presented but not yet transferred.
+packet. The drain counts an overrun when it is still busy at that edge
+with words of its own: an enabled E1 at or above the front's scan
+position, an E1 in its index load, match, result or pack stages, or its
+own word in the packer, the skid register or at the pins, which includes a
+last word that is presented but not yet transferred. ``scc_pack`` marks
+each word at the pins and in the skid register as the drain's own or not,
+so the marker, a closing word and a word held after a cut make no overrun.
+The front stops as soon as no enabled E1 lies at or above its scan
+position, and a drain with no enabled E1 is never busy.
 
 ``E1_ENABLE``. The front reads an E1's enable bit as it scans that E1, just
 before the E1's index load, and the bit is not read again in that drain.
+The front also stops once no bit at or above its scan position is set.
 Behind the front, one E1 waits in the packer, one in the result register
 and one in the finished match, so the front can be four enabled E1s past
 the one whose header was last transferred (the packer's header may still
