@@ -111,6 +111,53 @@ global_route -end_incremental
 detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 1
 clean_clock_wires [file join $out_dir eco_drc.rpt]
 
+# a clock jog at a block pin cannot move with a cell, so the port's net is routed again with
+# the layers below the clock layers blocked around the jog, and it must leave the pin on the
+# pin's own layer (run 037)
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set clock_names [clock_layer_names]
+set low [[$tech findLayer [lindex $clock_names 0]] getRoutingLevel]
+set reach [expr {round($clock_jog_reach * $dbu)}]
+set obstructions {}
+set pin_nets [dict create]
+foreach {net box} [clock_jogs $clock_names $clock_jog_length jog] {
+    lassign $box x0 y0 x1 y1
+    foreach bterm [$net getBTerms] {
+        set pin [$bterm getBBox]
+        if {[$pin xMin] > $x1 + $reach || [$pin xMax] < $x0 - $reach ||
+            [$pin yMin] > $y1 + $reach || [$pin yMax] < $y0 - $reach} {
+            continue
+        }
+        dict set pin_nets [$net getName] $net
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $low} {
+                lappend obstructions [odb::dbObstruction_create $block $layer \
+                    [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+            }
+        }
+    }
+}
+if {[dict size $pin_nets] > 0} {
+    dict for {name net} $pin_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 0
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set widened [widen_clock_tapers $clock_names]
+    detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 0
+    set left 0
+    foreach {net box} [clock_jogs $clock_names $clock_jog_length jog] {
+        if {[dict exists $pin_nets [$net getName]]} {
+            incr left
+        }
+    }
+    puts "clock wires, at pins: [dict size $pin_nets] port nets routed again with the layers below\
+        blocked at [expr {[llength $obstructions] / ($low - 1)}] jogs, $widened pieces widened, $left jogs left on them"
+}
+
 fill_and_check [file join $out_dir eco_check_drc.rpt] "after the ECO round"
 
 write_db [file join $out_dir 9_eco.odb]
