@@ -1,18 +1,18 @@
 name,figure,value
 cording_scc,bench_drain_cycles,2849
 cording_scc,bench_playout_cycles,5
-cording_scc,cell_area_um2,997158
+cording_scc,cell_area_um2,995371
 cording_scc,core_area_um2,8.42932e+06
 cording_scc,die_area_um2,8.5606e+06
 cording_scc,excepted_endpoints,0
 cording_scc,exceptions,1
-cording_scc,hold_slack_ns,0.079814
+cording_scc,hold_slack_ns,0.088826
 cording_scc,period_ns,11.625
-cording_scc,power_mw,19.956
-cording_scc,setup_slack_ns,0.885588
-cording_scc,synth_cells,37890
-cording_scc,timed_endpoints,101500
-cording_scc,wire_length_um,6.01644e+06
+cording_scc,power_mw,18.9295
+cording_scc,setup_slack_ns,0.797613
+cording_scc,synth_cells,37811
+cording_scc,timed_endpoints,101520
+cording_scc,wire_length_um,6.11059e+06
 cording_scc_compact,bench_drain_cycles,2849
 cording_scc_compact,bench_playout_cycles,5
 cording_scc_compact,cell_area_um2,987973
