@@ -239,7 +239,7 @@ doc/figures/placed.png: $(OUT)/picture.inputs
 picture: doc/figures/placed.png
 
 # picture of the routed layout
-LAYOUT_PICTURE := doc/figures/layout$(if $(BLOCK_SUFFIX),-c1.0,).png
+LAYOUT_PICTURE := doc/figures/layout$(if $(BLOCK_SUFFIX),-compact,).png
 
 $(LAYOUT_PICTURE): $(OUT)/layout_picture.inputs
 	@mkdir -p $(@D) $(LOGS)

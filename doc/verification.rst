@@ -1734,7 +1734,16 @@ drain and one accepted 4 or more cycles after it does not. On the RTL
 before the drain's busy flag was narrowed to its own words, both runs
 failed on E1 0's drain, the drain with no enabled E1, the held marker, the
 held header and the late enable of E1 62, and passed on E1 62's drain. On
-the current RTL every case of both runs passes.
+the current RTL every case of both runs passes. The bench has one E1 per
+drain with ``tready`` high in its first case. It sweeps no backpressure,
+changes no ``E1_ENABLE`` bit while the scan heads for a higher E1, and cuts
+no drain a second time while a closing word waits in the skid register.
+Those cases were searched once with scratch benches at the block's ports, a
+sweep of the cutting strobe against an uncut reference run over 14
+scenarios (3,669 runs at width 64, 3,657 at 128) and 600 random runs of the
+``E1_ENABLE`` rule at each width, with no miss on the current RTL and
+misses in 5 scenarios on the RTL before the change (run 037); these benches
+are not in the repository.
 
 One damage survived: the SRAM wrapper capturing read data on every BIST
 access rather than on reads only. The kit's behavioural SRAM model keeps
