@@ -15,15 +15,15 @@ cording_scc,timed_endpoints,101520
 cording_scc,wire_length_um,6.11059e+06
 cording_scc_compact,bench_drain_cycles,2849
 cording_scc_compact,bench_playout_cycles,5
-cording_scc_compact,cell_area_um2,987973
+cording_scc_compact,cell_area_um2,1.0049e+06
 cording_scc_compact,core_area_um2,6.54017e+06
 cording_scc_compact,die_area_um2,6.65159e+06
 cording_scc_compact,excepted_endpoints,0
 cording_scc_compact,exceptions,1
-cording_scc_compact,hold_slack_ns,0.035076
+cording_scc_compact,hold_slack_ns,0.060103
 cording_scc_compact,period_ns,11.625
-cording_scc_compact,power_mw,19.1391
-cording_scc_compact,setup_slack_ns,0.550111
-cording_scc_compact,synth_cells,37890
-cording_scc_compact,timed_endpoints,101500
-cording_scc_compact,wire_length_um,5.93265e+06
+cording_scc_compact,power_mw,19.3671
+cording_scc_compact,setup_slack_ns,0.222211
+cording_scc_compact,synth_cells,37811
+cording_scc_compact,timed_endpoints,101520
+cording_scc_compact,wire_length_um,5.99316e+06
