@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_corner_stage 8_finish
 read_tree_constraints
+
 set_routing_layers -signal $routing_layers
 set_clock_layers
 set_dont_use $dont_use
@@ -14,6 +15,24 @@ write_def [file join $out_dir final.def]
 write_verilog [file join $out_dir final.v]
 
 read_corner_parasitics eco
+
+# the window between the clock pins costs setup across the clocks as well as hold: where that
+# setup falls short of the window, the round repairs it to the window on top of the
+# constraints' 0.35 ns (run 037)
+if {$clock_window > 0.0} {
+    set crossing {}
+    foreach {from to} {clk reg_clk reg_clk clk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max] {
+            lappend crossing [get_property $path slack]
+        }
+    }
+    if {[llength $crossing] > 0 && [tcl::mathfunc::min {*}$crossing] < $clock_window} {
+        set uncertainty [expr {$clock_window + 0.35}]
+        set_clock_uncertainty -setup $uncertainty -from [get_clocks clk] -to [get_clocks reg_clk]
+        set_clock_uncertainty -setup $uncertainty -from [get_clocks reg_clk] -to [get_clocks clk]
+        puts "eco: setup across the clocks [format %.3f [tcl::mathfunc::min {*}$crossing]] ns, under the window, repaired to it"
+    }
+}
 report_corner_slacks eco
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
