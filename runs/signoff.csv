@@ -20,10 +20,10 @@ cording_scc_compact,core_area_um2,6.54017e+06
 cording_scc_compact,die_area_um2,6.65159e+06
 cording_scc_compact,excepted_endpoints,0
 cording_scc_compact,exceptions,1
-cording_scc_compact,hold_slack_ns,0.060103
+cording_scc_compact,hold_slack_ns,0.060082
 cording_scc_compact,period_ns,11.625
 cording_scc_compact,power_mw,19.3671
-cording_scc_compact,setup_slack_ns,0.222211
+cording_scc_compact,setup_slack_ns,0.36789
 cording_scc_compact,synth_cells,37811
 cording_scc_compact,timed_endpoints,101520
-cording_scc_compact,wire_length_um,5.99316e+06
+cording_scc_compact,wire_length_um,5.99314e+06
