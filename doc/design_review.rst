@@ -1069,3 +1069,68 @@ north group 47.7 um from ``u_ivb_q1``'s halo and 161 um from
      - Text and comment corrected; the east strip is printed only where
        it exists; ``make feed-points`` refuses the first chip.
      - Commit 926bd70 and the floorplan document.
+
+Release 1.5 and C1.1, the overrun count
+---------------------------------------
+
+The change of the drain's busy flag (commit c0bae3f) was read after it was
+written and before sign-off by a reader who had no part in it, with the
+RTL before and after, the interface's Drain, Marker packet, Overrun and
+Changes in mid-traffic sections and the unit benches, hunting cases where
+an interval end with a word of the drain still to be sent is not counted,
+where an old drain's word follows an interval end that did not count, or
+where a word of no drain makes an interval end count. The reader searched
+them with scratch benches at the block's ports (run 037) and found none.
+Found sound: every place a drain's word can be is in the flag with no gap
+between stages, the packer's own-word marks follow the load conditions of
+the pins and the skid register and clear on a flush, the marker, closing
+word and header keep their order, and the "fourth" bound of the
+``E1_ENABLE`` rule holds (a rule taken to apply above the second counted
+E1 failed 19 of 600 random runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - 1
+     - The Drain section said that an E1's bit is read when its index
+       load starts, and the table of changes in mid-traffic that a change
+       applies to each E1 whose bit the drain has not yet read. The scan
+       now stops once no bit ahead is set, so an E1 enabled after that
+       waits for the next drain although its bit was never read.
+     - minor
+     - Both say that the scan takes an E1 whose bit is set when it
+       reaches it and stops once no bit at or above its position is set.
+     - Commit a702c7d; scratch case with E1 5 enabled after E1 0's match,
+       sent in the next drain.
+   * - 2
+     - "A drain ends when its last word is transferred" can be judged
+       only afterwards: a write that enables a higher E1 while the scan
+       still runs makes that E1's packet the drain's last.
+     - minor
+     - Kept: the rule that the interface needs is that an E1 enabled
+       after the last word sent is sent in the next drain, which holds,
+       and the outcome of a change before it is free as stated.
+     - Scratch case with E1 61 enabled two cycles after E1 0's last word,
+       sent in the same drain.
+   * - 3
+     - A bit cleared at edge n+2 of the next strobe for the one E1 left
+       ahead of the scan gives no overrun, and one cleared at n+3 gives
+       one, since the flag reads the bits before edge n+3.
+     - note
+     - None: that E1's outcome is free, and the count follows it. A
+       model of the block must accept either.
+     - Argued from the RTL.
+   * - 4
+     - The overrun bench sweeps no backpressure, no change of
+       ``E1_ENABLE`` during the scan and no second cut with a closing word
+       in the skid register.
+     - note
+     - Listed as a limit of the bench (verification document, Unit
+       benches); the scratch benches covered these cases once.
+     - Run 037.

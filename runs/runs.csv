@@ -21,3 +21,5 @@ run,name,flow_commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,cell_ar
 033,release-c1.0,3efcb52,routed,0.550,0.000,0.035,961,0,987973,65.9,52862
 034,release-1.4-layout,926bd70,routed,0.886,0.000,0.080,896,0,997158,51.2,53906
 035,release-1.4,cf5cf98,routed,0.886,0.000,0.080,896,0,997158,51.2,53906
+037,release-1.5,9695c6c,routed,0.798,0.000,0.089,48,0,995371,51.2,53962
+037,release-c1.1,aba5c3e,routed,0.368,0.000,0.060,344,0,1004896,66.2,54263
