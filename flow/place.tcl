@@ -84,6 +84,9 @@ foreach {inst y0 rows} $capture_strips {
     }
 }
 
+# the chains are stitched, so every endpoint is judged now, before the tree's own checks
+check_constrained [file join $out_dir place_constraints.rpt] {-unconstrained_endpoints -no_clock -generated_clocks -loops}
+
 # scan-enable tree sized where it now stands
 size_scan_enable_tree
 estimate_parasitics -placement
@@ -101,7 +104,6 @@ foreach net {VDD VSS} {
         fail "supply $net is not connected: $message"
     }
 }
-check_constrained [file join $out_dir place_constraints.rpt] {-unconstrained_endpoints -no_clock -generated_clocks -loops}
 
 # spare clusters for metal fixes, placed once the chains are stitched so that none joins one;
 # their flops have no clock, so they come after the constraint check
