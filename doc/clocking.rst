@@ -403,16 +403,18 @@ against 2.774 ns), the flow inserts no stage, and hold repair pads the
 crossing paths from ``clk`` into ``reg_clk``. The chip's alignment bounds
 follow from those paths (integration notes, section Clocks).
 
-In release 1.4 and the compact derivative the ``reg_clk`` tree comes out
-far earlier (1.02 ns against 2.75 ns at slow on the tree stage's estimate
-in release 1.4), and the flow inserts 18 stages (17 in C1.0). From the
-tree on, the first chip's flow also repairs hold across the two clocks to
-0.28 ns, the chip's window of 0.23 ns between the pins and the
-constraints' own 0.05 ns, since sign-off takes the pins as aligned. On
-r30's parasitics the worst cross-clock hold at fast is 0.469 ns from
-``clk`` to ``reg_clk`` and 0.439 ns back (``make check-clock-window``),
-and the mean arrivals at slow are 2.757 ns for ``clk`` and 2.790 ns for
-``reg_clk`` (``make check-clock-tree``).
+In releases 1.4 and 1.5 and the compact derivatives the ``reg_clk`` tree
+comes out far earlier (1.02 ns against 2.75 ns at slow on the tree stage's
+estimate in release 1.4), and the flow inserts 18 stages (17 in C1.0, 21 in
+C1.1). From the tree on, the flow of both blocks also repairs hold across
+the two clocks to 0.28 ns, the chips' window of 0.23 ns between the pins
+and the constraints' own 0.05 ns, since sign-off takes the pins as aligned,
+and the ECO round repairs setup across them to the window where it falls
+short (C1.1). On r33's parasitics release 1.5's worst cross-clock hold at
+fast is 0.397 ns from ``clk`` to ``reg_clk`` and 0.458 ns back, and C1.1's
+0.425 and 0.410 ns on r37's (``make check-clock-window``); the mean
+arrivals at slow are 3.081 ns for ``clk`` and 2.977 ns for ``reg_clk`` in
+release 1.5 (``make check-clock-tree``).
 
 Timing behind the tree
 ----------------------

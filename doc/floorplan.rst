@@ -578,8 +578,11 @@ The flow keeps that window as hold margin across the clocks: from the tree
 on, paths between ``clk`` and ``reg_clk`` are repaired to 0.28 ns of hold
 (the window and the constraints' own 0.05 ns) in both directions. An own
 check (``check-clock-window``) reads the worst cross-clock hold at each
-corner on sign-off's parasitics, with one corner loaded per session, and
-fails where either direction at fast is under 0.23 ns.
+corner and the setup across the clocks on sign-off's parasitics, with one
+corner loaded per session, and fails where either direction at fast or the
+setup at slow is under 0.23 ns. The compact derivative keeps the same
+window since C1.1, whose ECO round also repairs the setup across the
+clocks to it.
 
 Power and feed points
 ---------------------

@@ -2,14 +2,15 @@ Cording-SCC integration notes
 =============================
 
 ``cording_scc`` is a hard block of 3812.64 x 2245.32 um in releases 1.0 to
-1.4 (the first chip), and of 2880.00 x 2309.58 um in the compact derivative
-C1.0 (a second chip's slot), placed in the chip in orientation R0 with its
-long side east-west. The first chip's current block is release 1.4, laid
-out anew from synthesis on release 1.3's outline, pins and feed points; the
-next section gives what the chip sees differently in it, and the section
-after it gives C1.0. The rest of these notes describe release 1.3 unless
-they name another release, and hold for release 1.4 where the next section
-does not say otherwise. Its signals and clock trees
+1.5 (the first chip), and of 2880.00 x 2309.58 um in the compact derivatives
+C1.0 and C1.1 (a second chip's slot), placed in the chip in orientation R0
+with its long side east-west. The first chip's current block is release
+1.5, laid out anew from synthesis on release 1.3's outline, pins and feed
+points, and the second chip's is C1.1; the next section gives what the
+first chip sees differently in release 1.5, and the section after it gives
+C1.1. The rest of these notes describe release 1.3 unless they name
+another release, and hold for release 1.5 where the next section does not
+say otherwise. Its signals and clock trees
 use Metal1 to Metal5, its supply pins are TopMetal1 straps, and it draws
 nothing on TopMetal2, which is left to the chip for the supply feed and for
 routes over the block. Coordinates below are in um from the block's lower
@@ -24,25 +25,32 @@ that layout, unless another run is named; the release 1.1 figures kept for
 comparison come from r11 on the run 023 layout. The section Release 1.3
 for the chip gives the figures of the release 1.3 layout that the chip
 reads (sign-off run r20). Pins, outline, supply straps, feed points and
-port budgets are those of releases 1.0 to 1.4. The next sections give what
+port budgets are those of releases 1.0 to 1.5. The next sections give what
 software and test see differently, and the section Changes between
 releases lists what the chip sees differently in each release.
 
-Release 1.4 for the chip
+Release 1.5 for the chip
 ------------------------
 
-Release 1.4 is release 1.3's RTL (register map 1.3, ``ID`` 0x5CC0_0103),
-constraints and port budgets, placed and routed anew from synthesis. Every
-mask of the block changes. The outline, every port, every pin's shape,
-layer and place, the pin order, the supply pins and the feed points of the
-chip's TopMetal2 grid do not: sign-off's ``frozen`` check passes on ports,
-pins, pin order and outline against release 1.3's ``final.def`` (r30, 4 of
-4), ``make check-pins`` finds the DIEAREA and the whole PINS section,
-supply straps included, equal to release 1.3's, and the feed-point check
-finds the TopMetal1 straps where release 1.3's feed points are. The chip's
-wiring and grid to the block stay as they are. ``runs/signoff.csv``'s
-``cording_scc`` rows hold release 1.4's figures from r30 under the same
-name.
+Release 1.5 is release 1.4 with one change of function: an interval end
+counts in ``OVERRUN`` only while a word of the drain under way is still to
+be sent (interface document, Drain and Overrun). A drain that ended by
+edge n+2 of the next strobe, a drain with no enabled E1, the marker and a
+word held from a drain already cut no longer count, and the drain's scan
+stops once no enabled E1 lies ahead, so an E1 enabled after a drain's last
+word is sent in the next drain. Nothing else at the ports changes, and the
+register map stays 1.3 (``ID`` 0x5CC0_0103). Software that took
+``OVERRUN`` as a count of cut drains reads it as before, with the false
+counts gone.
+
+The block is laid out anew from synthesis by the flow of release 1.4, so
+every mask changes again. The outline, every port, every pin's shape,
+layer and place, the pin order, the supply pins and the feed points stay
+release 1.3's: sign-off's ``frozen`` check passes on ports, pins, pin order
+and outline against release 1.3's ``final.def`` (r33, 4 of 4), ``make
+check-pins`` finds the DIEAREA and the whole PINS section equal to release
+1.3's, and the feed-point check passes. ``runs/signoff.csv``'s
+``cording_scc`` rows hold release 1.5's figures from r33.
 
 .. list-table::
    :header-rows: 1
@@ -50,75 +58,82 @@ name.
    * - Item
      - Release 1.3 (r20)
      - Release 1.4 (r30)
+     - Release 1.5 (r33)
    * - ``clk`` insertion delay at slow, flip-flops and macro pins
      - 2.628 to 2.996 ns
      - 2.394 to 2.910 ns (mean 2.757 ns)
+     - 2.704 to 3.271 ns (mean 3.081 ns)
    * - ``reg_clk`` insertion delay at slow
      - mean 2.932 ns
      - 2.779 to 2.831 ns (mean 2.790 ns)
+     - 2.931 to 2.996 ns (mean 2.977 ns)
    * - Worst cross-clock hold at fast, ``func``, ``clk`` to ``reg_clk`` /
        ``reg_clk`` to ``clk``
      - 0.234 / 0.235 ns
      - 0.469 / 0.439 ns
+     - 0.397 / 0.458 ns
    * - Worst setup across the clocks at slow
      - 1.57 ns
-     - 1.118 ns (``reg_clk`` to ``clk``)
+     - 1.118 ns
+     - 0.971 ns
    * - Scan chains
      - eight, 1,076 to 1,080 flip-flops
      - eight, 1,077 to 1,078 flip-flops, in an order of their own
+     - eight, 1,077 to 1,078 flip-flops, in release 1.5's own order
    * - Input antenna diodes
      - at some pins; ``scan_in[2]`` at 194.8 of 200 without one
      - at all 398 input pins (``ANTENNADIFFAREA 2.0154`` on each in the
-       abstract; every PIN block but its antenna lines as release 1.3's)
+       abstract)
+     - at all 398 input pins, as in release 1.4
    * - Power, workload, typical
      - 19.05 mW
      - 19.96 mW
+     - 18.93 mW
    * - Static drop at the feed points, VDD / VSS
      - 0.049 %
      - 0.0488 % / 0.0486 %
+     - 0.0522 % / 0.0453 %
 
 The window between the clock pins stays the chip's: ``reg_clk`` may arrive
-at most 0.23 ns after ``clk`` and at most 0.23 ns before it. Release 1.4
-holds it with more margin than release 1.3, because its flow repairs hold
-across the clocks to 0.28 ns (the window and the constraints' 0.05 ns).
-The setup across the clocks, 1.118 ns at slow, also covers a pin 0.23 ns
-off.
+at most 0.23 ns after ``clk`` and at most 0.23 ns before it. The flow
+repairs hold across the clocks to 0.28 ns (the window and the constraints'
+0.05 ns), and ``make check-clock-window`` holds the layout to the window
+on sign-off's parasitics. The setup across the clocks, 0.971 ns at slow,
+also covers a pin 0.23 ns off.
 
 The scan chains are stitched anew, by location, so the test program must
-take release 1.4's chain order from its netlist (``cording_scc.v`` of the
+take release 1.5's chain order from its netlist (``cording_scc.v`` of the
 hand-over); the lengths and the ports are as before.
 
-The port budgets are unchanged and sign-off meets them (r30), but every
-port's arcs in the timing models change with the new tree (``make
-compare-models MODELS_REFERENCE=`` release 1.3's hand-over set). At slow,
-``func``, the clock-tree paths are 0.13 ns (``clk``) and 0.19 ns
-(``reg_clk``) shorter; clock-to-output delays are 0.24 ns shorter on the
-median port, from 0.68 ns shorter (``tdm_pl_data[20]``) to 1.05 ns longer
-(``scan_out[2]``); input setup requirements are 0.18 ns smaller on the
-median port, from 1.12 ns smaller (``tdm_pl_widx[0]``) to 0.71 ns larger
-(``scan_in[2]``); input hold requirements 0.04 ns larger on the median,
-from 0.71 ns smaller (``scan_in[2]``) to 0.82 ns larger
-(``tdm_pl_widx[0]``). The chip must time the block with release 1.4's
-models, not release 1.3's. Release 1.4's models agree with the block's
-flat timing within 14 ps at every port (``check_models`` in the hand-over,
-run 035) and need no known-difference entry.
+The port budgets are unchanged and sign-off meets them (r33). The clock
+trees are new and reach their sinks about 0.3 ns later at slow than
+release 1.4's, so every port's arcs in the timing models change, and the
+chip must time the block with release 1.5's models. They were not
+compared port by port with release 1.4's (``make compare-models``), since
+release 1.4's hand-over set was not built again for it. Release 1.5's
+models agree with the block's flat timing at every port (``check_models``
+in the hand-over, run 037) and need no known-difference entry.
 
-Compact derivative C1.0 for the chip
+Compact derivative C1.1 for the chip
 ------------------------------------
 
-C1.0 is release 1.3's RTL (register map 1.3, ``ID`` 0x5CC0_0103) laid out
-anew for a slot of at most 2,880 um east-west by 2,310 um north-south. Its
-function, ports, constraints by mode, port budgets, clocks, resets, scan
-and BIST are release 1.3's, and the sections Signal pins to Scan below
-hold for it but for the coordinates. What differs is the outline, the
-pins' positions, the supply straps' count and length, the feed points,
-the antenna diodes at the input pins, and every cell and wire inside.
+C1.1 is release 1.5's RTL (register map 1.3, ``ID`` 0x5CC0_0103) laid out
+anew on C1.0's outline and pins, for a slot of at most 2,880 um east-west
+by 2,310 um north-south. Its function is release 1.5's (the ``OVERRUN``
+count of the section before), and its ports, constraints by mode, port
+budgets, clocks, resets, scan and BIST are release 1.3's, so the sections
+Signal pins to Scan below hold for it but for the coordinates, the window
+between the clock pins included. What differs from the first chip's block
+is the outline, the pins' positions, the supply straps' count and length,
+the feed points, and every cell and wire inside. C1.1's DIEAREA and every
+pin's name, layer and rectangles equal C1.0's (run 037), so the second
+chip's wiring to the block stays as it was for C1.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - C1.0
+     - C1.0 and C1.1
    * - Outline
      - 2880.00 x 2309.58 um (6,651,590 um2), core 2859.84 x 2286.90 um
        from (10.08, 11.34); R0, long side east-west
@@ -147,33 +162,39 @@ the antenna diodes at the input pins, and every cell and wire inside.
        inside the core beside the pin (398), so the chip's wire to a pin
        is protected by the block; the abstract carries each pin's figures
        (``scan_in[2]``, 194.8 of 200 without a diode in release 1.3, reads
-       22.35 with ``ANTENNADIFFAREA 2.0154``)
+       22.35 in C1.0 and 16.33 in C1.1 with ``ANTENNADIFFAREA 2.0154``)
 
 The taller outline takes one VSS row more than release 1.3's (y =
 2,250 um), and the narrower one 12 TopMetal1 straps fewer on each net.
-Fed at those points, sign-off's static drop on the C1.0 layout is 0.490 mV
-(0.041 %) on VDD and 0.545 mV (0.045 %) on VSS (r26, at the workload's
-power of 19.14 mW), against the limit of 2 % per rail; the drop of the
-chip's own TopMetal2 comes on top of it.
-If the second chip's TopMetal2 grid differs from the first's, the feed
-file must be written again for it and sign-off's drop judged anew.
+Fed at those points, sign-off's static drop on the C1.1 layout is 0.511 mV
+(0.0426 %) on VDD and 0.517 mV (0.0431 %) on VSS (r38, at the workload's
+power of 19.37 mW),
+against the limit of 2 % per rail; the drop of the chip's own TopMetal2
+comes on top of it. If the second chip's TopMetal2 grid differs from the
+first's, the feed file must be written again for it and sign-off's drop
+judged anew.
 
-C1.0's hand-over listed one known difference between its timing models
-and the block's flat timing: ``scan_in[6]``'s hold, up to 27 ps (run 033).
-That difference was the model check's own error, since its flat side
-dropped the resistance of the block's port nets (run 035): with the
-corrected check, C1.0's models rebuilt from its layout and r25's
-parasitics pass at every port with no known difference (worst 23.3 ps at
-``scan_in[6]`` setup at slow, within that side's bound). The models were
-right, and the chip needs no extra margin at ``scan_in[6]``.
+The second chip may deliver ``reg_clk`` up to 0.23 ns after or before
+``clk`` (section Clocks). C1.1's flow repairs hold across the clocks to
+0.28 ns (the window and the constraints' 0.05 ns) from the tree on, and
+its ECO round repairs setup across them to the window, and ``make
+check-clock-window`` holds the layout to 0.23 ns on sign-off's
+parasitics: hold 0.425 ns from ``clk`` to ``reg_clk`` and 0.410 ns back at fast, and setup across the clocks 0.368 ns at slow (r37). C1.0 was built to no window, and no run
+measured its crossing hold.
 
-The chip reads C1.0's own hand-over set (``build/handover`` of its
-release build): the GDS, the netlists, the abstract with C1.0's pins and
+The clock trees, the scan order and every port's arcs in the timing
+models are new, so the second chip must time the block with C1.1's models
+and take C1.1's chain order from its netlist. C1.1's models agree with the
+block's flat timing at every port (``check_models`` in the hand-over, run
+037) with no known-difference entry.
+
+The chip reads C1.1's own hand-over set (``build/handover`` of its
+release build): the GDS, the netlists, the abstract with C1.1's pins and
 antenna figures, the timing models checked against the block's flat
 timing, the graded constraints of the four modes, the SPEF of each
 corner, the list of clock nets above the leaves with their layer and
-width, and the manifest. Release 1.3's set is built from its own commit
-(2efab96) and stays the first chip's.
+width, and the manifest. The first chip reads release 1.5's set, built
+from its own commit.
 
 Release 1.3 for the chip
 ------------------------

@@ -9,6 +9,17 @@ Cording-SCC releases
      - Sign-off runs
      - Placed cells
      - Record
+   * - 1.5
+     - 2d39f9e
+     - r36 (``make signoff``); r33 (``--record``)
+     - 53,962
+     - ``runs/037-release-1.5-c1.1.rst``
+   * - C1.1
+     - 6d5bfaa
+     - r38 (``make signoff``); r37 (``--record --only``); r35 (``--record``,
+       the layout before the crossing setup repair)
+     - 54,263
+     - ``runs/037-release-1.5-c1.1.rst``
    * - 1.4
      - cf5cf98
      - r31 (``make signoff``), r32 (``--release``); r30 (``--record``)
@@ -40,9 +51,10 @@ Cording-SCC releases
      - 59,646
      - ``runs/018-release.rst``
 
-Releases 1.0 to 1.4 have the same outline, pins, port budgets and supply
+Releases 1.0 to 1.5 have the same outline, pins, port budgets and supply
 feed points; the compact derivative C1.0 has release 1.3's RTL on an
-outline of its own. Release 1.4 is laid out anew from synthesis. Release 1.2 is release 1.1's layout with a functional change
+outline of its own, and C1.1 release 1.5's RTL on C1.0's outline and pins.
+Releases 1.4, 1.5 and C1.1 are laid out anew from synthesis. Release 1.2 is release 1.1's layout with a functional change
 made on it, so every cell of release 1.1 that the change keeps stands where
 it stood, and the clock tree is release 1.1's with eight more sinks.
 Release 1.3 is release 1.2's layout with a metal-only change: the same
@@ -54,6 +66,87 @@ start``) and then the change; on one of the release 1.3 commit it builds
 release 1.1 from 660b5b3 in ``build/start11``, release 1.2 from d0c10da on
 it in ``build/start``, each judged by its DEF md5, and then the metal
 change (``make metal``).
+
+Release 1.5 and C1.1
+--------------------
+
+Release 1.5 (commit 2d39f9e) and C1.1 (6d5bfaa) share one change of
+function: the drain counts an interval end in ``OVERRUN`` only while a word
+of its own is still to be sent (an enabled E1 ahead of its scan, an E1 in
+its index load, match, result or pack stages, or its word in the packer,
+the skid register or at the pins), and its scan stops once no enabled E1
+lies ahead (commit c0bae3f; interface document, sections Drain and
+Overrun). Before it, a drain complete up to about 20 cycles before the
+next interval end, a drain with no enabled E1, a marker held at the pins
+and a word held from a drain already cut each counted an overrun. Nothing
+else at the ports changes, and the register map stays 1.3. The unit bench
+``overrun_tb`` at the block's ports holds the cases (both runs failing
+before the change and passing after it), and the change was read by a
+reviewer (design review, section Release 1.5 and C1.1, the overrun count)
+and searched with scratch benches (run 037). The interface also gained the
+resets' edges per port group and bounds on the inbound stall, the commit
+delay and the index-table response (run 036).
+
+C1.1 further repairs hold across ``clk`` and ``reg_clk`` to the chips'
+0.23 ns window between the clock pins (``clock_window`` in its block
+settings, commit 8a3fe0a), which the integration notes promised the second
+chip for C1.0 although C1.0 was built to no window, and its clock-window
+check holds it to 0.23 ns. The ECO stage gained two steps that C1.1's
+layout needed: a reroute of a clock port net's jog at its block pin
+(commit 9695c6c), since the first layout's own clock-net check failed on
+``clk`` and ``reg_clk``, which sign-off's planted clock-wire fault found as
+its clean run failing (r34), and a repair of setup across the clocks to the
+window where it falls short (commit aba5c3e), since the window's hold
+repair left the counter writes from ``reg_clk`` at +0.222 ns and the
+clock-window check failed on it (r35's layout). Release 1.5's layout is the
+same with and without both steps.
+
+Both blocks were laid out once from synthesis (run 037). Release 1.5
+keeps release 1.3's outline, pins, pin order, supply pins and feed points
+(``frozen`` 4 of 4 against release 1.3's ``final.def``, ``make
+check-pins``). C1.1 keeps C1.0's outline and every pin's name, layer and
+rectangles, compared with C1.0's placed layout rebuilt from 3efcb52; only
+the nets on the ``scan_out`` pins differ, which the chain order sets.
+
+Sign-off (run 037): r33 recorded release 1.5's figures and r37 C1.1's in
+``runs/signoff.csv`` before the release commits. ``make signoff`` on a
+fresh clean checkout of 2d39f9e (r36) printed ``SIGNOFF PASS cording_scc:
+31 passed; not applicable: lock, rebuilt, levels``, with ``frozen`` 4 of 4
+and ``record`` 16 of 16, and ``make signoff BLOCK=cording_scc_compact`` on
+a fresh clean checkout of 6d5bfaa (r38) printed ``SIGNOFF PASS
+cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt,
+levels``, with ``record`` 16 of 16. In both every own check passed and the
+hand-over set of 55 files passed its abstract and model checks, with no
+known model difference. No ``--release`` run was made for either. CI at the
+release commits fails its flow selftest's case with an unconstrained
+endpoint, which on the new netlist stopped at the scan-enable tree's check
+before the constraint check that it expects; 399088a moves that check
+ahead, builds the same two layouts and passes CI (``ci: 16 passed, 0
+failed`` on a fresh clone).
+
+Figures of release 1.5 (r33): setup +0.798 ns and hold +0.089 ns in
+``func``, +18.066 ns in the shift modes, core skew 0.566 ns, clock slew
+0.275 ns, window 0.397 and 0.458 ns, static drop 0.052 % and 0.045 %,
+power 18.93 mW, 53,962 placed cells, wire length 6.11 m. Figures of C1.1
+(r37, r38): setup +0.368 ns and hold +0.060 ns in ``func``, +18.546 ns in
+the shift modes, core skew 0.450 ns, clock slew 0.284 ns, window 0.425 and
+0.410 ns with setup across the clocks 0.368 ns, static drop 0.043 % and
+0.043 %, power 19.37 mW, 54,263 placed cells, wire length 5.99 m.
+
+Known limitations of release 1.5 and C1.1:
+
+* The timing models' arcs change with the new trees (release 1.5's
+  ``clk`` reaches its sinks about 0.3 ns later at slow than release
+  1.4's), so each chip must time the block again with its new models. They
+  were not compared port by port with release 1.4's or C1.0's, whose
+  hand-over sets were not built again.
+* The bench's runs take about 216 s against 40 s (pending, as before).
+* The overrun bench sweeps no backpressure and no ``E1_ENABLE`` change
+  during the scan; scratch benches covered those once (run 037).
+* Carried from release 1.3: ``A_BIST_EN`` untimed, no duplicated select
+  registers, DRC without the density rules, the routing check's spacing
+  for nets with a non-default rule, random points in the rtl check, the
+  unit benches' surviving SRAM wrapper probe.
 
 Release 1.4
 -----------
