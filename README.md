@@ -99,6 +99,11 @@ hand-over set of 55 files passed its abstract and model checks
 (`check_models: PASS (8 models, 0 known differences listed)`). No
 `--release` run was made.
 
+No functional ECO or metal patch was written for releases 1.5 and C1.1,
+whose layouts are new runs; the change stages of releases 1.2 and 1.3 left
+the head earlier and run at their own commits, d0c10da and 2efab96 (table
+above).
+
 Earlier releases are described in `doc/release.rst`, and what the chips
 see differently in `doc/integration.rst` (sections Release 1.5 for the
 chip and Compact derivative C1.1 for the chip).
