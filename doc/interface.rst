@@ -55,8 +55,7 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
-domain. Both are active low and synchronous to their own clock, and each is
-registered at its pin before it is distributed.
+domain. Both are active low and synchronous to their own clock.
 
 .. list-table::
    :header-rows: 1
@@ -154,13 +153,13 @@ A write whose valids were sampled at the ``reg_clk`` edges before
 ``reg_rst_n`` is first sampled low may therefore still be carried out, even
 if the master withdraws it in reset, as AXI4 requires, and no handshake
 follows. While the ``reg_clk`` domain is in reset, the ``clk`` domain sees
-every register at its reset value. Because ``CTRL`` then reads zero, ``reg_rst_n`` alone stops the drain from the next interval
-end and discards inbound packets without counting them (see ``CTRL`` and
-Checks). ``CTRL`` clears at the edge at which the ``reg_clk`` domain's
-reset takes effect, two ``reg_clk`` edges after ``reg_rst_n`` is first
-sampled low at the pin. A header sampled after that edge is discarded
-uncounted, and one sampled at or before it is judged and counted as
-usual.
+every register at its reset value. Because ``CTRL`` then reads zero,
+``reg_rst_n`` alone stops the drain from the next interval end and discards
+inbound packets without counting them (see ``CTRL`` and Checks). ``CTRL``
+clears at the edge at which the ``reg_clk`` domain's reset takes effect,
+two ``reg_clk`` edges after ``reg_rst_n`` is first sampled low at the pin.
+A header sampled after that edge is discarded uncounted, and one sampled at
+or before it is judged and counted as usual.
 
 A testbench can rely on an access presented two ``clk`` cycles after
 ``rst_n`` rises (two ``reg_clk`` cycles after ``reg_rst_n`` rises) being
