@@ -11,12 +11,12 @@ Cording-SCC releases
      - Record
    * - 1.5
      - 2d39f9e
-     - r36 (``make signoff``); r33 (``--record``)
+     - r36 (``make signoff``), r39 (``--release``); r33 (``--record``)
      - 53,962
      - ``runs/037-release-1.5-c1.1.rst``
    * - C1.1
      - 6d5bfaa
-     - r38 (``make signoff``); r37 (``--record --only``); r35 (``--record``,
+     - r38 (``make signoff``), r40 (``--release``); r37 (``--record --only``); r35 (``--record``,
        the layout before the crossing setup repair)
      - 54,263
      - ``runs/037-release-1.5-c1.1.rst``
@@ -117,12 +117,14 @@ a fresh clean checkout of 6d5bfaa (r38) printed ``SIGNOFF PASS
 cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt,
 levels``, with ``record`` 16 of 16. In both every own check passed and the
 hand-over set of 55 files passed its abstract and model checks, with no
-known model difference. No ``--release`` run was made for either. CI at the
-release commits fails its flow selftest's case with an unconstrained
-endpoint, which on the new netlist stopped at the scan-enable tree's check
-before the constraint check that it expects; 399088a moves that check
-ahead, builds the same two layouts and passes CI (``ci: 16 passed, 0
-failed`` on a fresh clone).
+known model difference. ``make final`` and ``--release`` on a second clean
+checkout of each release commit (r39, r40) printed the same lines, with
+``record`` 16 of 16 and the same ``final.def`` md5s. CI at the release
+commits fails its flow selftest's case with an unconstrained endpoint,
+which on the new netlist stopped at the scan-enable tree's check before the
+constraint check that it expects; 399088a moves that check ahead, builds
+the same two layouts and passes CI (``ci: 16 passed, 0 failed`` on a fresh
+clone).
 
 Figures of release 1.5 (r33): setup +0.798 ns and hold +0.089 ns in
 ``func``, +18.066 ns in the shift modes, core skew 0.566 ns, clock slew

@@ -186,6 +186,21 @@ Sign-off
        known differences listed)``; ``final.def`` md5 fe403afe; 00:12 to
        01:13
 
+   * - r39
+     - ``make final``, then ``signoff run signoff/cording_scc.toml
+       --release`` with ``SCC_SIGNOFF_RUN`` set, on a second clean
+       checkout of 2d39f9e
+     - ``SIGNOFF PASS cording_scc: 31 passed; not applicable: lock,
+       rebuilt, levels``; ``frozen`` 4 of 4, ``record`` 16 of 16, faults 7
+       of 7; DRC 1,592 s; ``final.def`` md5 52b526c5
+   * - r40
+     - ``make final BLOCK=cording_scc_compact``, then ``signoff run
+       signoff/cording_scc_compact.toml --release``, on a second clean
+       checkout of 6d5bfaa
+     - ``SIGNOFF PASS cording_scc_compact: 30 passed; not applicable:
+       lock, frozen, rebuilt, levels``; ``record`` 16 of 16, faults 7 of
+       7; ``final.def`` md5 fe403afe
+
 A first clean checkout of C1.1 at 247716f, with r35's rows, was stopped
 during its layout build once the clock-window check had failed.
 

@@ -29,8 +29,8 @@ Release 1.3's layout, whose outline, pins and feed points releases 1.4 and
 
 | Release | Commit | Sign-off | Placed cells | Record |
 |---|---|---|---|---|
-| 1.5, the first chip | 2d39f9e | r36 (`make signoff`, fresh clean checkout of 2d39f9e, 23:17 to 00:46): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 4 of 4 against release 1.3's `final.def` and `record` 16 of 16, every own check and the hand-over's checks passing; r33 (`--record`, working folder): `SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt, levels, record` | 53,962 | `runs/037-release-1.5-c1.1.rst` |
-| C1.1, compact derivative | 6d5bfaa | r38 (`make signoff BLOCK=cording_scc_compact`, fresh clean checkout of 6d5bfaa, 00:12 to 01:13): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels`, with `record` 16 of 16, every own check and the hand-over's checks passing; r37 (`--record --only`, working folder) wrote its figures; r35 (`--record`, the full run, on the layout before the crossing setup repair): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: frozen, rebuilt, levels, record` | 54,263 | `runs/037-release-1.5-c1.1.rst` |
+| 1.5, the first chip | 2d39f9e | r36 (`make signoff`, fresh clean checkout of 2d39f9e, 23:17 to 00:46): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 4 of 4 against release 1.3's `final.def` and `record` 16 of 16, every own check and the hand-over's checks passing; r39 (`--release`, second clean checkout after `make final`): the same line, `record` 16 of 16, faults 7 of 7; r33 (`--record`, working folder): `SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt, levels, record` | 53,962 | `runs/037-release-1.5-c1.1.rst` |
+| C1.1, compact derivative | 6d5bfaa | r38 (`make signoff BLOCK=cording_scc_compact`, fresh clean checkout of 6d5bfaa, 00:12 to 01:13): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels`, with `record` 16 of 16, every own check and the hand-over's checks passing; r40 (`--release`, second clean checkout after `make final`): the same line, `record` 16 of 16, faults 7 of 7; r37 (`--record --only`, working folder) wrote its figures; r35 (`--record`, the full run, on the layout before the crossing setup repair): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: frozen, rebuilt, levels, record` | 54,263 | `runs/037-release-1.5-c1.1.rst` |
 | 1.4, the first chip | cf5cf98 | r31 (`make signoff`, clean checkout of cf5cf98) and r32 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 4 of 4 against release 1.3's `final.def` and `record` 16 of 16, every own check and the hand-over's checks passing in r31; r30 (`--record`, working folder): `SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt, levels, record` | 53,906 | `runs/034-release-1.4-layout.rst`, `runs/035-release-1.4.rst` |
 | C1.0, compact derivative | 3efcb52 | r28 (`make signoff`, clean checkout of 3efcb52) and r29 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels`, every own check and the hand-over's checks passing; r26 (`make signoff`, clean checkout of 8ec2dd1) and r27 (`--release`): `SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels`; r25 (`--record --only`) | 52,862 | `runs/031-compact-arrangement.rst`, `runs/032-compact-layout.rst`, `runs/033-release-c1.0.rst` |
 | 1.3 | 2efab96 | r23 (`make signoff`, clean checkout) and r24 (`--release`, second clean checkout): `SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels`, with `frozen` 13 of 13 on `base_layers` and no `except`; r20 (`--record`) | 53,974 | `runs/029-release-1.3-metal-change.rst`, `runs/030-release-1.3.rst` |
@@ -86,7 +86,9 @@ not applicable: lock, rebuilt, levels`, with `frozen` 4 of 4, `record` 16
 of 16 and the seven planted faults caught; every own check passed
 (`checks: all passed`) and the hand-over set of 55 files passed its
 abstract and model checks (`check_models: PASS (8 models, 0 known
-differences listed)`). No `--release` run was made.
+differences listed)`). `make final` and `signoff run --release` on a
+second clean checkout of 2d39f9e (run r39) printed the same line, with
+`record` 16 of 16 and `final.def` md5 52b526c5 again.
 
 **C1.1: signed off.** `make signoff BLOCK=cording_scc_compact` on a fresh
 clean checkout of the release commit 6d5bfaa (run r38, 00:12 to 01:13)
@@ -96,8 +98,10 @@ not applicable: lock, frozen, rebuilt, levels`, with `record` 16 of 16 and
 the seven planted faults caught; every own check passed (`checks: all
 passed`), the clock-pin window check at 0.23 ns among them, and the
 hand-over set of 55 files passed its abstract and model checks
-(`check_models: PASS (8 models, 0 known differences listed)`). No
-`--release` run was made.
+(`check_models: PASS (8 models, 0 known differences listed)`). `make
+final BLOCK=cording_scc_compact` and `signoff run --release` on a second
+clean checkout of 6d5bfaa (run r40) printed the same line, with `record`
+16 of 16 and `final.def` md5 fe403afe again.
 
 No functional ECO or metal patch was written for releases 1.5 and C1.1,
 whose layouts are new runs; the change stages of releases 1.2 and 1.3 left
@@ -186,7 +190,9 @@ rules), the bench, coverage and mutants, the seven planted faults, the
 goals and, in r36, the record against r33. Every own check passed on r33's
 and r36's parasitics (`checks: all passed`), the clock-pin window check
 among them, `make final` ran the pin and feed-point checks against release
-1.3, and r36's hand-over set passed its abstract and model checks.
+1.3, and r36's hand-over set passed its abstract and model checks. r39
+(`--release` on a second clean checkout of 2d39f9e) printed the same
+verdict.
 
 C1.1, on its layout (`final.def` md5 fe403afe, built alike in the working
 folder and in the clean checkout of r38): every check of the sign-off
@@ -198,12 +204,13 @@ derivative's goals of the slot, its seven planted faults and the record
 against r37. Every own check passed on r38's parasitics (`checks: all
 passed`), the clock-pin window check at 0.23 ns among them (hold 0.425 and
 0.410 ns at fast, setup across the clocks 0.368 ns at slow), and r38's
-hand-over set passed its abstract and model checks. r35, the full sign-off
-run of the layout before the ECO round's setup repair across the clocks,
-also passed the sign-off command, while the own clock-window check failed
-on that layout (run 037). The own checks on r37's parasitics passed but
-the grid-current check, which needs the supply currents of a full run;
-r38's full run passed it (worst 0.081 of the limit).
+hand-over set passed its abstract and model checks, and r40 (`--release`
+on a second clean checkout of 6d5bfaa) printed the same verdict. r35, the
+full sign-off run of the layout before the ECO round's setup repair across
+the clocks, also passed the sign-off command, while the own clock-window
+check failed on that layout (run 037). The own checks on r37's parasitics
+passed but the grid-current check, which needs the supply currents of a
+full run; r38's full run passed it (worst 0.081 of the limit).
 
 The overrun count: the unit bench `overrun_tb` fails at both widths on the
 RTL before c0bae3f and passes after it (`make unit`: 23 passed, 0 failed),
