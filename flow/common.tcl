@@ -746,18 +746,30 @@ proc clean_clock_wires {drc_report} {
     if {[llength $narrow] == 0} {
         return
     }
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set grow [expr {round($::clock_jog_reach * $dbu)}]
-    set obstructions {}
+    set tech [ord::get_db_tech]
     set nets [dict create]
+    set blocked {}
     foreach {net box} $narrow {
-        lassign $box x0 y0 x1 y1
-        foreach name $layers {
-            lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-        }
         dict set nets [$net getName] $net
+        foreach name $layers {
+            lappend blocked [$tech findLayer $name] $box
+        }
+    }
+    set widened [route_blocked $nets $blocked $layers $drc_report]
+    puts "clock wires, blocked: [dict size $nets] nets routed again around [expr {[llength $narrow] / 2}] narrowed pieces, $widened pieces widened, [expr {[llength [clock_jogs $layers $::clock_jog_length narrow]] / 2}] narrowed pieces left"
+}
+
+# clock nets routed again with obstructions on the given layers and boxes, each box grown by
+# the jog reach; the obstructions go once the nets are routed, and the tapers are widened
+# again. blocked is a list of layer and box; returns the number of pieces widened
+proc route_blocked {nets blocked layers drc_report} {
+    set block [ord::get_db_block]
+    set grow [expr {round($::clock_jog_reach * [$block getDefUnits])}]
+    set obstructions {}
+    foreach {layer box} $blocked {
+        lassign $box x0 y0 x1 y1
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+            [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
     }
     dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
@@ -768,7 +780,7 @@ proc clean_clock_wires {drc_report} {
     }
     set widened [widen_clock_tapers $layers]
     detailed_route -output_drc $drc_report -verbose 0
-    puts "clock wires, blocked: [dict size $nets] nets routed again around [expr {[llength $narrow] / 2}] narrowed pieces, $widened pieces widened, [expr {[llength [clock_jogs $layers $::clock_jog_length narrow]] / 2}] narrowed pieces left"
+    return $widened
 }
 
 # fill, supplies and the routed layout's antenna and design-rule checks; a violation stops

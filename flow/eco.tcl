@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_corner_stage 8_finish
 read_tree_constraints
-
 set_routing_layers -signal $routing_layers
 set_clock_layers
 set_dont_use $dont_use
@@ -18,7 +17,7 @@ read_corner_parasitics eco
 
 # the window between the clock pins costs setup across the clocks as well as hold: where that
 # setup falls short of the window, the round repairs it to the window on top of the
-# constraints' 0.35 ns (run 037)
+# constraints' own setup uncertainty (run 037)
 if {$clock_window > 0.0} {
     set crossing {}
     foreach {from to} {clk reg_clk reg_clk clk} {
@@ -26,11 +25,11 @@ if {$clock_window > 0.0} {
             lappend crossing [get_property $path slack]
         }
     }
-    if {[llength $crossing] > 0 && [tcl::mathfunc::min {*}$crossing] < $clock_window} {
-        set uncertainty [expr {$clock_window + 0.35}]
+    if {[llength $crossing] > 0 && [set worst [tcl::mathfunc::min {*}$crossing]] < $clock_window} {
+        set uncertainty [expr {$clock_window + $clock_setup_uncertainty}]
         set_clock_uncertainty -setup $uncertainty -from [get_clocks clk] -to [get_clocks reg_clk]
         set_clock_uncertainty -setup $uncertainty -from [get_clocks reg_clk] -to [get_clocks clk]
-        puts "eco: setup across the clocks [format %.3f [tcl::mathfunc::min {*}$crossing]] ns, under the window, repaired to it"
+        puts "eco: setup across the clocks [format %.3f $worst] ns, under the window, repaired to it"
     }
 }
 report_corner_slacks eco
@@ -134,12 +133,12 @@ clean_clock_wires [file join $out_dir eco_drc.rpt]
 # the layers below the clock layers blocked around the jog, and it must leave the pin on the
 # pin's own layer (run 037)
 set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
 set clock_names [clock_layer_names]
 set low [[$tech findLayer [lindex $clock_names 0]] getRoutingLevel]
-set reach [expr {round($clock_jog_reach * $dbu)}]
-set obstructions {}
+set reach [expr {round($clock_jog_reach * [$block getDefUnits])}]
 set pin_nets [dict create]
+set blocked {}
+set jogs 0
 foreach {net box} [clock_jogs $clock_names $clock_jog_length jog] {
     lassign $box x0 y0 x1 y1
     foreach bterm [$net getBTerms] {
@@ -149,24 +148,16 @@ foreach {net box} [clock_jogs $clock_names $clock_jog_length jog] {
             continue
         }
         dict set pin_nets [$net getName] $net
+        incr jogs
         foreach layer [$tech getLayers] {
             if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $low} {
-                lappend obstructions [odb::dbObstruction_create $block $layer \
-                    [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+                lappend blocked $layer $box
             }
         }
     }
 }
 if {[dict size $pin_nets] > 0} {
-    dict for {name net} $pin_nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 0
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    set widened [widen_clock_tapers $clock_names]
-    detailed_route -output_drc [file join $out_dir eco_drc.rpt] -verbose 0
+    set widened [route_blocked $pin_nets $blocked $clock_names [file join $out_dir eco_drc.rpt]]
     set left 0
     foreach {net box} [clock_jogs $clock_names $clock_jog_length jog] {
         if {[dict exists $pin_nets [$net getName]]} {
@@ -174,7 +165,7 @@ if {[dict size $pin_nets] > 0} {
         }
     }
     puts "clock wires, at pins: [dict size $pin_nets] port nets routed again with the layers below\
-        blocked at [expr {[llength $obstructions] / ($low - 1)}] jogs, $widened pieces widened, $left jogs left on them"
+        blocked at $jogs jogs, $widened pieces widened, $left jogs left on them"
 }
 
 fill_and_check [file join $out_dir eco_check_drc.rpt] "after the ECO round"

@@ -144,6 +144,7 @@ set clock_max_skew 0.25
 set clock_buffer_distance 300
 set clock_root_rows 2
 set clock_hold_uncertainty 0.05
+set clock_setup_uncertainty 0.35
 set macro_clock_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_8
 set macro_skew_budget 0.5
