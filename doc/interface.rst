@@ -84,7 +84,8 @@ acts two edges after it is sampled. Let j be the first ``clk`` edge at which
 The ``clk`` domain is held in reset at edges j+2 to r+1, and whatever is
 under way there at j+2 is dropped. For ``reg_rst_n``, j' and r' are the
 same ``reg_clk`` edges, and the ``reg_clk`` domain is held in reset at
-``reg_clk`` edges j'+2 to r'+1.
+``reg_clk`` edges j'+2 to r'+1. The edges below were measured at the
+block's ports (run 036).
 
 .. list-table:: Ports at ``rst_n``
    :header-rows: 1
@@ -263,7 +264,7 @@ drain to the change:
 A drain ends when its last word is transferred. A drain that finds no E1
 enabled sends nothing and ends at once. With the strobe sampled at edge n,
 it reads the bits as they stand after edge n+3, so a write accepted at n+3
-or earlier counts for it and a later one does not. A change of
+or earlier counts for it and a later one does not (run 037). A change of
 ``E1_ENABLE`` accepted after the drain has ended applies to the next drain
 only, so an E1 above p that is enabled after the drain's last word has been
 transferred is sent in the next drain. The next drain follows the new bits
@@ -369,8 +370,8 @@ previous packet's last frame lines are written and the far-end indices of
 the new one are loaded, and in every cycle in which a playout request holds
 the jitter buffer. With no playout request that stall lasts at most 37
 cycles (35 at a compaction width of 128), the longest after a packet with
-four active groups, one in each quarter. A fully active packet of 35 words
-takes about 45 cycles.
+four active groups, one in each quarter (run 036). A fully active packet of
+35 words takes about 45 cycles.
 
 Checks
 ~~~~~~
@@ -436,8 +437,8 @@ one, and the expected sequence number becomes s+1. If the E1 had an
 expected number e and s is not e, ``LOST`` grows by (s - e) mod 256. With
 no playout request, a packet is committed at most 64 edges (54 at a
 compaction width of 128) after the edge at which its ``tlast`` is
-transferred, the longest for a packet with no active group that follows
-one with four active groups, one in each quarter. ``RX_PACKETS`` and
+transferred, the longest for a packet with no active group that follows one
+with four active groups, one in each quarter (run 036). ``RX_PACKETS`` and
 ``LOST`` step two edges after the commit, so a read accepted 67 (57) or
 more ``clk`` edges after the ``tlast`` edge returns them.
 
@@ -716,8 +717,8 @@ raised at the edge that accepts it. An index-table access crosses to the
 its SRAM. The drain's and the rebuild's reads have priority, but each holds
 a table for at most 8 consecutive ``clk`` cycles, so for an access accepted
 at ``reg_clk`` edge a, ``bvalid`` rises at ``reg_clk`` edge a+3 to a+7 for
-a write and ``rvalid`` at a+4 to a+8 for a read, whatever the traffic. A
-write changes only the bytes that ``wstrb`` selects.
+a write and ``rvalid`` at a+4 to a+8 for a read, whatever the traffic (run
+036). A write changes only the bytes that ``wstrb`` selects.
 
 - ``rst_n`` alone during an access: the access waits, and is carried out
   after ``rst_n`` rises. A write whose response had not yet reached the

@@ -220,6 +220,24 @@ timed-endpoint count, which stays r35's (101,520) on the same endpoints.
   PASS  faults       7 of 7 items passed, 115 s
   SIGNOFF PASS cording_scc: 31 passed; not applicable: rebuilt, levels, record
 
+From r38, the clean checkout of C1.1's release commit::
+
+  figures: bench_drain_cycles=2849 bench_playout_cycles=5 synth_cells=37811 die_area_um2=6.6516e+06
+    core_area_um2=6.5402e+06 cell_area_um2=1.0049e+06 wire_length_um=5.9931e+06 power_mw=19.367
+    period_ns=11.625 setup_slack_ns=0.36789 hold_slack_ns=0.060082 timed_endpoints=1.0152e+05
+  PASS  ir           2 of 2 items passed, 1605 s
+  PASS  drc          3 of 3 items passed, 2900 s
+  PASS  faults       7 of 7 items passed, 142 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS cording_scc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+From r39, the ``--release`` run on a second clean checkout of 2d39f9e::
+
+  PASS  frozen       4 of 4 items passed, 307 s
+  PASS  drc          3 of 3 items passed, 1592 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS cording_scc: 31 passed; not applicable: lock, rebuilt, levels
+
 Own checks on r33's parasitics (``make checks`` in the working folder)::
 
   check_clock_slew: PASS (worst 0.275 ns at clkbuf_leaf_3_clk/A against 0.4 ns, 12 modes and corners, final.def)
