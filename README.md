@@ -219,8 +219,9 @@ r36 and r35 bench, coverage and mutants checks). The interface's
 corrections (resets' edges, stall, commit and index-table bounds,
 counters, strobe spacing, `CTRL` bits) and the constraints document's
 account of the layout mode are documents only (run 036). `signoff lock` in
-the working folder passes. `bash .ci/run` on a fresh clone of 399088a
-ended `ci: 16 passed, 0 failed`; CI at the release commits 2d39f9e and
+the working folder passes. `bash .ci/run` on fresh clones of 399088a
+and of 3f09006 (after the flow's refactor in 0d5e034) ended `ci: 16
+passed, 0 failed`; CI at the release commits 2d39f9e and
 6d5bfaa fails its flow selftest's case with an unconstrained endpoint,
 which on the new netlist stopped at the scan-enable tree's check first,
 and 399088a moves the constraint check ahead of it with the same two
@@ -294,7 +295,7 @@ hold-class report's selftest, the flow's and the own checks' selftests,
 the early sign-off run on the placed design, the equivalence proof of the
 placed netlist, and the placement and floorplan check of the compact
 derivative. It ends with a `ci: N passed, N failed` line (`ci: 16 passed,
-0 failed` on a fresh clone of 399088a).
+0 failed` on a fresh clone of 3f09006).
 
 `make signoff` builds release 1.3's layout from 2efab96 (`make start`, the
 start of the `frozen` check), builds release 1.5 from a clean checkout to
