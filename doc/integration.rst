@@ -481,7 +481,8 @@ reset is first sampled low. The interface document gives the full behaviour.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (16 ``clk`` cycles)
      - every configuration register, the AXI4-Lite slave, a pending
-       index-table access
+       index-table access not yet handed to the ``clk`` side, any
+       index-table response
      - everything in the ``clk`` domain
 
 One reset alone shows at the ports as follows.
@@ -515,7 +516,9 @@ One reset alone shows at the ports as follows.
      - register accesses proceed and the counters read zero. Index-table
        accesses wait until ``rst_n`` rises.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low.
-       A pending index-table access and its response are dropped.
+       A pending index-table access not yet handed to the ``clk`` side is
+       dropped; one already handed over may still be carried out. Neither
+       has a response (interface document, Resets).
    * - ``mbist_rdata``
      - holds its last word
      - holds its last word

@@ -74,8 +74,9 @@ domain. Both are active low and synchronous to their own clock.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (16 ``clk`` cycles)
      - every configuration register to its reset value (the counters
-       keep theirs), the AXI4-Lite slave, a pending
-       index-table access
+       keep theirs), the AXI4-Lite slave, a pending index-table access not
+       yet handed to the ``clk`` side, any index-table response; an access
+       already handed over may still be carried out (see the table below)
      - everything in the ``clk`` domain
 
 Each reset is registered at its pin and once more for distribution, so it
