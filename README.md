@@ -218,7 +218,13 @@ and the block testbench, coverage and mutants pass on the new RTL (r33,
 r36 and r35 bench, coverage and mutants checks). The interface's
 corrections (resets' edges, stall, commit and index-table bounds,
 counters, strobe spacing, `CTRL` bits) and the constraints document's
-account of the layout mode are documents only (run 036). `signoff lock` in
+account of the layout mode are documents only (run 036). After the
+releases, a924610 (documents only) makes the `reg_rst_n` rows of the
+interface's and integration notes' reset tables agree with the interface's
+access table and Index tables section: the reset drops an index-table
+access not yet handed to the `clk` side and every index-table response,
+and an access already handed over may still be carried out. The release
+commits 2d39f9e and 6d5bfaa hold the earlier wording. `signoff lock` in
 the working folder passes. `bash .ci/run` on fresh clones of 399088a
 and of 3f09006 (after the flow's refactor in 0d5e034) ended `ci: 16
 passed, 0 failed`; CI at the release commits 2d39f9e and
