@@ -225,9 +225,9 @@ access table and Index tables section: the reset drops an index-table
 access not yet handed to the `clk` side and every index-table response,
 and an access already handed over may still be carried out. The release
 commits 2d39f9e and 6d5bfaa hold the earlier wording. `signoff lock` in
-the working folder passes. `bash .ci/run` on fresh clones of 399088a
-and of 3f09006 (after the flow's refactor in 0d5e034) ended `ci: 16
-passed, 0 failed`; CI at the release commits 2d39f9e and
+the working folder passes. `bash .ci/run` on fresh clones of 399088a,
+of 3f09006 (after the flow's refactor in 0d5e034) and of 6c07601 (after
+the reset tables' correction) ended `ci: 16 passed, 0 failed`; CI at the release commits 2d39f9e and
 6d5bfaa fails its flow selftest's case with an unconstrained endpoint,
 which on the new netlist stopped at the scan-enable tree's check first,
 and 399088a moves the constraint check ahead of it with the same two
