@@ -263,10 +263,16 @@ proc read_tree_constraints {} {
     # the chip's alignment window between the clock pins is kept as hold margin across the
     # clocks, since sign-off takes the pins as aligned and would not see it shrink
     if {$::clock_window > 0.0} {
-        set uncertainty [expr {$::clock_window + $::clock_hold_uncertainty}]
-        set_clock_uncertainty -hold $uncertainty -from [get_clocks clk] -to [get_clocks reg_clk]
-        set_clock_uncertainty -hold $uncertainty -from [get_clocks reg_clk] -to [get_clocks clk]
+        set_window_uncertainty hold $::clock_hold_uncertainty
     }
+}
+
+# the clock-pin window on top of the constraints' own uncertainty, for setup or hold, in both
+# directions across clk and reg_clk
+proc set_window_uncertainty {side base} {
+    set uncertainty [expr {$::clock_window + $base}]
+    set_clock_uncertainty -$side $uncertainty -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_clock_uncertainty -$side $uncertainty -from [get_clocks reg_clk] -to [get_clocks clk]
 }
 
 # clock nets that drive a buffer, inverter or clock gate of the tree

@@ -26,9 +26,7 @@ if {$clock_window > 0.0} {
         }
     }
     if {[llength $crossing] > 0 && [set worst [tcl::mathfunc::min {*}$crossing]] < $clock_window} {
-        set uncertainty [expr {$clock_window + $clock_setup_uncertainty}]
-        set_clock_uncertainty -setup $uncertainty -from [get_clocks clk] -to [get_clocks reg_clk]
-        set_clock_uncertainty -setup $uncertainty -from [get_clocks reg_clk] -to [get_clocks clk]
+        set_window_uncertainty setup $clock_setup_uncertainty
         puts "eco: setup across the clocks [format %.3f $worst] ns, under the window, repaired to it"
     }
 }
