@@ -226,8 +226,13 @@ access not yet handed to the `clk` side and every index-table response,
 and an access already handed over may still be carried out. The release
 commits 2d39f9e and 6d5bfaa hold the earlier wording. `signoff lock` in
 the working folder passes. `bash .ci/run` on fresh clones of 399088a,
-of 3f09006 (after the flow's refactor in 0d5e034) and of 6c07601 (after
-the reset tables' correction) ended `ci: 16 passed, 0 failed`; CI at the release commits 2d39f9e and
+of 3f09006 (after the flow's refactor in 0d5e034), of 6c07601 (after
+the reset tables' correction) and of 541829e ended `ci: 16 passed, 0
+failed`. 541829e sets the clock-pin window's uncertainty across the clocks
+by one proc for the tree's hold margin and the ECO round's setup repair;
+`make final` for both blocks at it in the working folder gave `final.def`
+md5 52b526c5 and fe403afe again, and `make flow-selftest` passed for both.
+CI at the release commits 2d39f9e and
 6d5bfaa fails its flow selftest's case with an unconstrained endpoint,
 which on the new netlist stopped at the scan-enable tree's check first,
 and 399088a moves the constraint check ahead of it with the same two
